@@ -1,0 +1,498 @@
+PPMD specification
+==================
+
+The PPM demapper (PPMD) turns photon counts from a 64-pixel detector array
+into 8-bit slot log-likelihood ratios (LLRs) for an SCPPM decoder. It weights
+each pixel's count by log(1 + s/b), where s and b are the pixel's signal and
+background means, and it tracks both means from the slot posteriors that the
+decoder returns. The block sits between the photon slot binner (west) and the
+decoder (east) of an optical ground receiver. It is one flat block, ``ppmd``,
+in IHP SG13G2 at 115 MHz.
+
+The datapath and its 12 SRAMs are on a switchable supply, VDD_PD. The
+register block, the power control, the isolation clamps and a 129-bit
+feed-through for the binner's time tags are on VDD_AO, which stays on while
+the board turns VDD_PD off between passes.
+
+Ports, registers and the software sequences are given in the PPMD interface
+manual. This document gives the function behind them, bit for bit, and the
+structure, clocking and floorplan of the block.
+
+Main figures
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Derivation
+   * - ``clk_core``
+     - 115 MHz (8.695 ns)
+     - specification
+   * - ``clk_cfg``
+     - 57.5 MHz (17.39 ns)
+     - ``clk_core`` / 2
+   * - Symbol time at 64 lanes
+     - 16 cycles
+     - one slot per cycle, 16-PPM
+   * - Symbol rate
+     - 7.1875 Msymbols/s
+     - 115 MHz / 16
+   * - Coded bit rate
+     - 28.75 Mb/s
+     - 4 bits per 16-PPM symbol
+   * - Count-to-LLR-written latency
+     - 6 cycles
+     - pipeline below, limit 8
+   * - Last posterior of a batch to first new-weight slot
+     - at most 124 cycles
+     - 16 + 64 + 28 + 16, limit 160
+   * - Held symbols in the count store
+     - 64
+     - 4 x 512 words of 64 bits, 16 words of 128 bits a symbol
+   * - LLR buffer
+     - 512 symbols
+     - 2 x 512 words of 64 bits, 8 LLRs a word
+   * - Posterior buffer
+     - 64 held symbols
+     - 2 x 64 words of 64 bits
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Format
+   * - count c
+     - 2
+     - photons in one slot of one pixel, 0 to 3
+   * - posterior P
+     - 8
+     - probability of the pulse in a slot, units of 1/256
+   * - weight w
+     - 8
+     - unsigned, 5 fraction bits (32 is 1.0)
+   * - slot LLR
+     - 8
+     - unsigned, saturated
+   * - means s, b
+     - 16
+     - unsigned, 14 fraction bits (16384 is one photon a slot)
+   * - E accumulator
+     - 18
+     - sum of P x c over a batch, saturating
+   * - T accumulator
+     - 14
+     - sum of c over a batch, saturating
+   * - log-table entry
+     - 16
+     - unsigned, 16 fraction bits
+
+Combiner
+--------
+
+For each slot t of a symbol the combiner forms
+
+.. code-block:: text
+
+   sum  = c[0][t] * w[0] + c[1][t] * w[1] + ... + c[63][t] * w[63]
+   llr  = min(255, sum >> SHIFT)
+
+where c[p][t] is bits 2p+1:2p of the slot's count beat, w[p] the active
+weight of pixel p and ``SHIFT`` the value of ``LLR_SCALE.SHIFT`` latched when
+the symbol's slot 0 was accepted. The sum needs 16 bits (64 x 3 x 255 =
+48,960).
+
+The combiner has ``LANES`` lanes (64, or 32). With 64 lanes each lane takes
+one pixel and a slot is combined every cycle. With 32 lanes each lane takes
+two pixels in two cycles, the count port accepts a beat every other cycle
+and the symbol rate halves.
+
+Pipeline at 64 lanes, counted in ``clk_core`` edges from the edge that
+accepts a count beat (edge 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - 0
+     - count beat, slot number, symbol's shift
+   * - 1
+     - 64 products c x w (10 bits each)
+   * - 2
+     - 16 sums of four products
+   * - 3
+     - 4 sums of four
+   * - 4
+     - slot sum
+   * - 5
+     - shifted and saturated LLR, its LLR-buffer address and byte mask
+   * - 6
+     - LLR written into LLR0 (even slots) or LLR1 (odd slots)
+
+The count beat is also written into the count store at edge 1 when its
+symbol is held.
+
+Weights
+~~~~~~~
+
+The weight bank holds two banks of 64 weights in flip-flops. One bank is
+active and feeds the lanes, the other is the shadow bank that the weight unit
+writes. A datapath reset sets every weight of both banks to 32 (1.0), so
+that the LLRs are plain count sums, scaled by ``SHIFT``, until the first batch
+completes. With the reset value of ``SHIFT`` (5) the LLR of a slot is then
+its total count, saturated.
+
+A set is the 64 weights of one batch, written in pixel order 0 to 63. The
+banks swap under these rules:
+
+- the first write of a set cancels a swap that is armed and not yet made;
+- a swap is armed when the 64th weight of a set is written and the pass that
+  produced it has been committed (see Estimator);
+- an armed swap is made at the next symbol boundary, which is the first cycle
+  in which the lanes are not in the middle of a symbol (between slot 15 of
+  one symbol and slot 0 of the next, or with no symbol in progress).
+
+Every swap therefore makes one complete set active, and every symbol is
+combined with one set for all 16 of its slots. The estimator is never
+stalled for a swap.
+
+Held symbols and the count store
+--------------------------------
+
+Symbol i (numbered from 0 at each enable) is held when i mod D is 0, where D
+is ``HOLD.D``. It is held symbol h = i / D. The ingress writes the 16 count
+words of a held symbol into the count store, and the posterior intake keeps
+the decoder's posterior of a held symbol for the estimator. Posteriors of
+other symbols are accepted and dropped.
+
+The count store is four 512x64 SRAMs used as two 128-bit pairs. Held symbol
+h is stored in pair h mod 2 (CS0 and CS1 for pair 0, CS2 and CS3 for pair 1),
+at words ((h / 2) mod 32) x 16 + t for slots t = 0 to 15, so the store keeps
+the last 64 held symbols. Pixels 0 to 31 go into the first SRAM of the pair,
+pixels 32 to 63 into the second. The ingress writes one word per cycle and
+has priority. An estimator read that meets a write to the same pair waits,
+for at most 16 cycles.
+
+Each of the 64 entries carries the held-symbol number of the symbol written
+into it, modulo 256, and a valid bit. An enable clears the valid bits.
+
+Posterior intake
+~~~~~~~~~~~~~~~~
+
+The posterior intake numbers posterior beats as the ingress numbers symbols.
+The posterior of held symbol h is put into the posterior buffer if, in the
+cycle in which it is accepted, entry h mod 64 is valid and holds held symbol
+h. Otherwise the ingress has already started to overwrite the entry with held
+symbol h + 64: the posterior is dropped and ``DROPS.OVERRUN`` counts it. An
+entry is overwritten from the cycle in which slot 0 of the new held symbol is
+written (edge 1 after its acceptance). A posterior is never paired with the
+counts of another symbol.
+
+``OWED`` counts symbols whose slot 0 has been accepted and whose posterior
+has not. The posterior buffer is a FIFO of 64 entries over POST0 (slots 0 to
+7) and POST1 (slots 8 to 15), with the held-symbol number of each entry,
+modulo 256, in flip-flops beside it.
+
+Estimator
+---------
+
+A pass processes one held symbol from the posterior buffer, with its counts
+from the count store and its pixels' words from the means memories. Sixteen
+lanes run in pixel-major order: in pass cycle 16g + t, lane l takes pixel
+16g + l and slot t. For each pixel the pass forms
+
+.. code-block:: text
+
+   E = P[0] * c[p][0] + ... + P[15] * c[p][15]     (at most 12,240)
+   T = c[p][0] + ... + c[p][15]                       (at most 48)
+
+so the pass reads each of the 16 count words of the symbol four times, once
+for each group of 16 pixels, 64 reads in all.
+
+The means memories MEAN0 and MEAN1 are a ping-pong pair with one word per
+pixel: s in bits 15:0, b in bits 31:16, the E accumulator in bits 49:32 and
+the T accumulator in bits 63:50. A pass reads every pixel's word from the
+current memory and writes the updated word into the other. Each group's 16
+words are updated one pixel per cycle once the group's sums are complete.
+For every pixel:
+
+.. code-block:: text
+
+   Eacc = min(Eacc + E, 2^18 - 1)
+   Tacc = min(Tacc + T, 2^14 - 1)
+
+A batch is 2^K held symbols, counted in committed passes. The pass that
+completes a batch also computes the batch estimates and applies forgetting
+before it writes the word:
+
+.. code-block:: text
+
+   diff = max(0, Tacc * 256 - Eacc)
+   xb   = min(65535, (diff * 4369) >> (10 + K))
+   xs   = min(65535, max(0, ((Eacc * 64) >> K) - xb))
+   s    = forget(s, xs)
+   b    = forget(b, xb)
+   Eacc = 0
+   Tacc = 0
+
+with
+
+.. code-block:: text
+
+   forget(m, x) = min(65535, max(0, m + r))
+   r = x - m                                   when F is 0
+   r = (x - m + 2^(F - 1)) >> F  (arithmetic)  when F is 1 to 15
+
+E is the expected count in the pulse slot, whose mean is s + b, and T - E
+covers the other 15 slots, whose mean is 15b. So b is (T - E) / 15 and s is
+E - b, clamped at zero. The constant 4369 is 2^16 / 15 rounded down, and the
+shifts bring both estimates to 14 fraction bits and divide by 2^K. The
+completing pass also sends each pixel's new s and b to the weight unit in
+pixel order, one pixel per cycle.
+
+``K`` and ``F`` are latched when the first pass of a batch starts. So a write
+to ``ESTIMATOR`` in the middle of a batch takes effect for the next batch,
+which keeps a batch from running past its accumulators' range.
+
+Commit and discard
+~~~~~~~~~~~~~~~~~~
+
+A pass is discarded if the ingress writes into its count-store entry in or
+before the cycle of the pass's last count read (that is, if slot 0 of held
+symbol h + 64 is accepted before the pass has read all its counts). A
+discarded pass is counted in ``DROPS.DISCARD``, leaves the current means
+memory as it is (the ping-pong pointer does not move), does not advance the
+batch and arms no swap. Any shadow weights that it wrote are overwritten by
+the next set. Otherwise the pass is committed: the pointer moves to the
+memory just written and the batch count advances.
+
+Pass spacing and order
+~~~~~~~~~~~~~~~~~~~~~~
+
+A pass reads the memory that the previous pass wrote, so a pass starts no
+sooner than the cycle after the previous pass's last write. A pass takes 64
+cycles of count reads and about 28 more cycles until its last write. The
+lanes can therefore begin a held symbol about every 92 cycles, faster than
+held symbols arrive at D = 8 (every 128 cycles), so the posterior buffer
+drains after a decoder burst.
+
+A held posterior that would complete a batch (counting the passes in
+progress and those queued in the posterior buffer) is accepted only when the
+posterior buffer is empty and the estimator is idle. Its pass then starts at
+once, so the time from the last posterior of a batch to the first slot
+combined with the new weights is at most 16 (count-store wait) + 64 (count
+reads) + 28 (update, weight unit and swap arming) + 16 (symbol boundary) =
+124 cycles, within the limit of 160.
+
+Initial pass
+~~~~~~~~~~~~
+
+When the datapath reset is released, a pass of 64 cycles writes
+{``S_INIT``, ``B_INIT``, 0, 0} into every word of MEAN0 and MEAN1, sets the
+pointer to MEAN0 and the batch count to zero, and then sets
+``STATUS.INIT_DONE``.
+
+Weight unit
+-----------
+
+For each pixel the weight unit computes w = log2(s + b) - log2(b) as
+
+.. code-block:: text
+
+   a    = max(1, s + b)                  (17 bits)
+   d    = max(1, b)
+   L(x) = e(x) * 65536 + LT[m(x)]
+   w    = min(255, max(0, (L(a) - L(d)) >> 11))     (arithmetic shift)
+
+where e(x) is the position of the leading one of x (0 to 16) and m(x) is the
+8 bits below it (x shifted left by 16 - e(x), bits 15:8). LT0 serves L(a)
+and LT1 serves L(d), so both lookups happen in the same cycle. The tables are
+loaded by software after each power-up with the same contents, normally
+
+.. code-block:: text
+
+   LT[m] = round(65536 * log2(1 + m / 256)),   m = 0 to 255
+
+The floors keep a zero background finite (it gives the largest weight) and
+the saturation at 255 covers s / b above about 250.
+
+LLR buffer and egress
+---------------------
+
+The LLR buffer is a FIFO of 512 symbols. Word j of LLR0 holds the even slots
+of symbol j mod 512 (slot 2n in byte n) and word j of LLR1 holds the odd
+slots (slot 2n + 1 in byte n). Each slot is written alone, with its byte
+mask, so at full rate each macro is written every other cycle and is free in
+the cycles between. The egress reads both words of the oldest complete symbol
+in free cycles into a 128-bit register and sends it as two beats. The buffer
+drains up to eight times faster than it fills, so a backlog from a decoder
+stall clears once the decoder runs again.
+
+Room for a symbol is reserved when its slot 0 is accepted and released when
+its second beat is taken.
+
+Stop and flush
+--------------
+
+``STATUS.STOPPED`` is high when the datapath is disabled, no symbol is in
+progress at the ingress or in the combiner, the LLR buffer and the posterior
+buffer are empty, ``OWED`` is 0 and the estimator and weight unit are idle.
+Because ``OWED`` must reach 0 before a stop ends, every symbol sent to the
+decoder gets its posterior before the datapath can be enabled again or
+powered down. The numbering of posteriors after the next enable therefore
+starts in step with the numbering of symbols. ``CTRL.FLUSH`` abandons a stop
+for a decoder that the system has reset.
+
+Register block
+--------------
+
+The register block runs on ``clk_cfg`` in the always-on domain. Settings
+reach the datapath as levels. Because every ``clk_cfg`` edge is a ``clk_core``
+edge and the clocks come from one source, every path between the register
+block and the datapath is timed as a synchronous path with no synchronizer.
+``CTRL.FLUSH`` and the ``IRQ_STATUS`` clears are pulses one ``clk_cfg``
+cycle long, and the datapath acts on their first ``clk_core`` cycle.
+
+Datapath accesses (``WEIGHT``, ``LOG_TABLE``) use a four-phase handshake:
+the register block raises a request with the address, data and byte mask
+held, the datapath answers with an acknowledge and read data, the request
+falls and the acknowledge follows. The register block aborts a pending
+access with SLVERR when it sees the clamp enable or the datapath reset, and
+starts no new one until the acknowledge is low.
+
+Event counters and interrupt status bits are kept in the datapath, on
+``clk_core`` beside their events, and the register block reads their held
+values, so no single-cycle event is lost at the slower clock.
+
+Clocks and resets
+-----------------
+
+``clk_core`` clocks the feed-through and the power control in the always-on
+domain, and the datapath through a root clock gate (``ppmd_clock_gate``,
+sg13g2_slgcp_1) inside the datapath. The gate is open while ``POWER.PD_REQ``
+is 1 and ``scan_en`` forces it open in shift. ``clk_cfg`` clocks only the
+register block. The clock trees of both domains and of ``clk_cfg`` are built
+to one insertion delay, that of the datapath tree behind its root gate.
+
+Each reset port goes through a ``ppmd_reset_sync`` of two stages that
+registers assertion and release on the side's own clock. Its flip-flops have
+no asynchronous clear outside test mode, so the reset of each side changes
+only just after an edge of its own clock. A reset of one side alone then
+reaches the other side's flip-flops only through timed paths, and no
+flip-flop of the other side can see a reset edge inside its setup window. In
+test mode the synchronizer passes the port's reset straight through, so that
+the resets can be controlled from the tester.
+
+The datapath reset is asserted while the ``clk_core`` side is in reset or
+``POWER.PD_RESET`` is 1. It goes through a synchronizer of its own in
+``ppmd_power`` and drives the datapath's asynchronous clears. Because the
+datapath flip-flops see that reset low as soon as VDD_PD rises, they power up
+cleared.
+
+Power intent and clamps
+-----------------------
+
+The UPF has two domains: PD (``u_datapath`` with the 12 SRAMs) on VDD_PD and
+AO (the rest of ``ppmd``) on VDD_AO, with VSS shared. Every datapath output
+that reaches a port or an always-on cell passes one clamp cell on VDD_AO
+whose enable is ``POWER.CLAMP``, gated off by ``test_mode``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Datapath outputs
+     - Clamp
+     - Value
+   * - ``cnt_ready``, ``llr_valid``, ``llr_last``, ``llr_data``, ``post_ready``
+     - ``ppmd_iso_and``
+     - 0
+   * - status, counters, interrupt status, access acknowledge and read data
+     - ``ppmd_iso_and``
+     - 0
+   * - ``busy`` (the inverse of ``STATUS.STOPPED``)
+     - ``ppmd_iso_or``
+     - 1
+
+Signals from the always-on domain into the datapath need no clamp.
+
+Structure
+---------
+
+One module per file, named as below. Instance names are fixed, since the
+floorplan, the constraints and the power intent find cells through them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Domain
+     - Content
+   * - (top)
+     - ``ppmd``
+     - AO
+     - clamps ``u_iso_*``, wiring
+   * - ``u_core_rst``, ``u_cfg_rst``
+     - ``ppmd_reset_sync``
+     - AO
+     - port reset synchronizers
+   * - ``u_regs``
+     - ``ppmd_regs``
+     - AO
+     - AXI4-Lite registers, ``pwr_pd_good`` synchronizer (``ppmd_sync``)
+   * - ``u_power``
+     - ``ppmd_power``
+     - AO
+     - datapath reset synchronizer, clock enable
+   * - ``u_feedthrough``
+     - ``ppmd_feedthrough``
+     - AO
+     - two register stages, ``stage1_*`` at the west, ``stage2_*`` at the east
+   * - ``u_datapath``
+     - ``ppmd_datapath``
+     - PD
+     - root clock gate ``u_clock_gate``, the units below
+   * - ``u_ingress``
+     - ``ppmd_ingress``
+     - PD
+     - port register, symbol and held counters, shift latch
+   * - ``u_count_store``
+     - ``ppmd_count_store``
+     - PD
+     - CS0 to CS3, entry tags, read arbitration
+   * - ``u_combiner``
+     - ``ppmd_combiner``
+     - PD
+     - ``ppmd_lane`` x LANES, ``ppmd_adder_tree``, scaling
+   * - ``u_weight_bank``
+     - ``ppmd_weight_bank``
+     - PD
+     - two banks, swap control
+   * - ``u_weight_unit``
+     - ``ppmd_weight_unit``
+     - PD
+     - LT0, LT1, normalizers, log difference
+   * - ``u_estimator``
+     - ``ppmd_estimator``
+     - PD
+     - ``ppmd_estimator_lane`` x 16, MEAN0, MEAN1, update pipeline
+   * - ``u_posterior_buffer``
+     - ``ppmd_posterior_buffer``
+     - PD
+     - intake check, POST0, POST1, owed count
+   * - ``u_llr_buffer``
+     - ``ppmd_llr_buffer``
+     - PD
+     - LLR0, LLR1, FIFO pointers, egress register
+
+SRAMs sit behind ``ppmd_sram_512x64``, ``ppmd_sram_64x64`` and
+``ppmd_sram_256x16``, whose macro instance is ``u_macro``. The wrappers tie
+the BIST inputs off and ``A_DLY`` high. Every read is captured in a register
+at the macro's pins with no logic between, because the 512x64 macro's clock
+to output is about 6.5 ns at the slow corner.
