@@ -1,0 +1,97 @@
+DESIGN := ppmd
+THREADS ?= 8
+LANES ?= 64
+
+BUILD_DIR ?= build/flow
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+SYNTH_SDC ?= constraints/ppmd_flow.sdc
+FLOW_SDC ?= constraints/ppmd_flow.sdc
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+
+export THREADS LANES BUILD_DIR RTL_FILES SYNTH_SDC FLOW_SDC PLATFORM_DIR SRAM_DIR MACROS
+
+include tools/tools.mk
+-include tests/tests.mk
+
+.PHONY: all synth floorplan scan-swap grid global-place scan-stitch place report picture \
+        check-flow check-floorplan eqcheck signoff-early ci-flow clean-flow FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# content stamps: a stamp is rewritten only when the content of its file or setting changes,
+# so a stage reruns only when what it reads has changed
+SUMS := $(BUILD_DIR)/sums
+sum = $(addprefix $(SUMS)/,$(addsuffix .sum,$(1)))
+
+$(SUMS)/%.sum: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+
+$(SUMS)/lanes.sum: FORCE
+	@mkdir -p $(@D)
+	@echo "LANES=$(LANES)" | cmp -s - $@ || echo "LANES=$(LANES)" > $@
+
+FORCE:
+
+LOGS := $(BUILD_DIR)/logs
+COMMON := flow/common.tcl flow/domains.tcl flow/pins.tcl flow/settings/floorplan.tcl
+
+# synthesis
+SYNTH_DIR := $(BUILD_DIR)/synth
+export SYNTH_DIR
+NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+
+$(NETLIST): $(call sum,$(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT)) $(SUMS)/lanes.sum
+	@mkdir -p $(SYNTH_DIR)/reference $(LOGS)
+	$(SYNTH_RUN) > $(LOGS)/1_synth.log 2>&1 || (tail -20 $(LOGS)/1_synth.log; exit 1)
+	@grep "FLOW-040" $(LOGS)/1_synth.log
+
+synth: $(NETLIST)
+
+# layout stages, each from the checkpoint before it
+stage = $(PNR_RUN) flow/$(1).tcl > $(LOGS)/$(2).log 2>&1 || (tail -30 $(LOGS)/$(2).log; exit 1)
+
+$(BUILD_DIR)/2_floorplan.def: $(call sum,$(NETLIST) $(FLOW_SDC) flow/floorplan.tcl $(COMMON))
+	@mkdir -p $(LOGS)
+	NETLIST=$(NETLIST) $(call stage,floorplan,2_floorplan)
+
+$(BUILD_DIR)/3_scan.def: $(call sum,$(BUILD_DIR)/2_floorplan.def flow/scan_swap.tcl flow/settings/scan.tcl $(COMMON))
+	$(call stage,scan_swap,3_scan)
+
+$(BUILD_DIR)/4_grid.def: $(call sum,$(BUILD_DIR)/3_scan.def flow/power_grid.tcl flow/settings/power_grid.tcl $(COMMON))
+	$(call stage,power_grid,4_grid)
+
+$(BUILD_DIR)/5_global.def: $(call sum,$(BUILD_DIR)/4_grid.def $(FLOW_SDC) flow/global_place.tcl flow/settings/place.tcl $(COMMON))
+	$(call stage,global_place,5_global)
+
+$(BUILD_DIR)/6_stitch.def: $(call sum,$(BUILD_DIR)/5_global.def flow/scan_stitch.tcl flow/settings/scan.tcl $(COMMON))
+	@mkdir -p $(BUILD_DIR)/reports
+	$(call stage,scan_stitch,6_stitch)
+
+$(BUILD_DIR)/7_placed.def: $(call sum,$(BUILD_DIR)/6_stitch.def $(FLOW_SDC) flow/detail_place.tcl flow/settings/place.tcl $(COMMON))
+	$(call stage,detail_place,7_placed)
+
+$(BUILD_DIR)/reports/placed_timing.txt: $(call sum,$(BUILD_DIR)/7_placed.def $(FLOW_SDC) flow/report_place.tcl $(COMMON))
+	@mkdir -p $(@D)
+	$(call stage,report_place,8_report)
+	@grep -h "^worst slack" $@
+
+$(BUILD_DIR)/reports/placed.png: $(BUILD_DIR)/7_placed.def flow/picture.tcl
+	@mkdir -p $(@D)
+	DEF=$< PICTURE=$@ $(PICTURE_RUN) flow/picture.tcl > $(LOGS)/picture.log 2>&1 || (tail -20 $(LOGS)/picture.log; exit 1)
+
+floorplan: $(BUILD_DIR)/2_floorplan.def
+scan-swap: $(BUILD_DIR)/3_scan.def
+grid: $(BUILD_DIR)/4_grid.def
+global-place: $(BUILD_DIR)/5_global.def
+scan-stitch: $(BUILD_DIR)/6_stitch.def
+place: $(BUILD_DIR)/7_placed.def report picture
+report: $(BUILD_DIR)/reports/placed_timing.txt
+picture: $(BUILD_DIR)/reports/placed.png
+
+clean-flow:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,25 @@
+source [file dirname [info script]]/common.tcl
+source $flow_dir/settings/place.tcl
+
+open_stage 6_stitch
+set block [ord::get_db_block]
+
+# a tie cell next to each tied pin
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
+set_power_domains
+
+# drive, slew and fanout, with the scan enable and the resets among the wide nets
+estimate_parasitics -placement
+repair_design
+set_power_domains
+
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+save_stage 7_placed
+write_verilog $build/7_placed.v

@@ -1,0 +1,159 @@
+# power domains by hierarchy, and supplies by domain
+set pd_cells {u_datapath.*}
+set ao_west_cells {u_iso_cnt_ready*}
+set ao_east_cells {u_iso_llr* u_iso_post_ready*}
+set clamp_cells {u_iso_*}
+
+proc matches_any {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc domain_group {name} {
+    return [[ord::get_db_block] findGroup $name]
+}
+
+proc hierarchy_group {inst} {
+    set name [$inst getName]
+    if {[matches_any $name $::pd_cells]} {
+        return PD
+    }
+    if {[matches_any $name $::ao_west_cells]} {
+        return AO_WEST
+    }
+    if {[matches_any $name $::ao_east_cells]} {
+        return AO_EAST
+    }
+    return AO_SOUTH
+}
+
+proc group_name {inst} {
+    set group [$inst getGroup]
+    if {$group == "NULL"} {
+        return ""
+    }
+    return [$group getName]
+}
+
+# a cell that the flow added serves its loads: any always-on load other than a clamp keeps it always-on,
+# so that no always-on cell hangs on the switched supply; a cell before clamps stays on the side of its driver
+proc connected_group {inst} {
+    set votes [dict create]
+    set ao_votes [dict create]
+    set clamp_votes [dict create]
+    set driver_group ""
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net == "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$iterm isInputSignal]} {
+            set driver [$net getFirstOutput]
+            if {$driver != "NULL"} {
+                set driver_group [group_name [$driver getInst]]
+            }
+            continue
+        }
+        foreach load [$net getITerms] {
+            set other [$load getInst]
+            if {$other == $inst || ![$load isInputSignal]} {
+                continue
+            }
+            set group [group_name $other]
+            if {$group == ""} {
+                return ""
+            }
+            if {[matches_any [$other getName] $::clamp_cells]} {
+                dict incr clamp_votes $group
+            } elseif {$group != "PD"} {
+                dict incr ao_votes $group
+            } else {
+                dict incr votes $group
+            }
+        }
+    }
+    if {[dict size $ao_votes] > 0} {
+        return [most_votes $ao_votes]
+    }
+    if {[dict size $votes] > 0} {
+        return [most_votes $votes]
+    }
+    if {[dict size $clamp_votes] > 0 && $driver_group != "PD"} {
+        return [most_votes $clamp_votes]
+    }
+    return $driver_group
+}
+
+proc most_votes {votes} {
+    set best ""
+    set most 0
+    dict for {group count} $votes {
+        if {$count > $most} {
+            set best $group
+            set most $count
+        }
+    }
+    return $best
+}
+
+proc set_power_domains {{from_hierarchy 0}} {
+    set block [ord::get_db_block]
+    set added 0
+    foreach inst [$block getInsts] {
+        if {$from_hierarchy && [group_name $inst] == ""} {
+            [domain_group [hierarchy_group $inst]] addInst $inst
+        }
+    }
+    set open {}
+    foreach inst [$block getInsts] {
+        if {[group_name $inst] == ""} {
+            lappend open $inst
+        }
+    }
+    while {[llength $open] > 0} {
+        set left {}
+        foreach inst $open {
+            set group [connected_group $inst]
+            if {$group == ""} {
+                lappend left $inst
+            } else {
+                [domain_group $group] addInst $inst
+                incr added
+            }
+        }
+        if {[llength $left] == [llength $open]} {
+            foreach inst $left {
+                utl::warn FLW 1 "[$inst getName] has no domain by hierarchy or connection, so it goes to AO_SOUTH"
+                [domain_group AO_SOUTH] addInst $inst
+                incr added
+            }
+            break
+        }
+        set open $left
+    }
+
+    # supplies
+    set vdd_pd [$block findNet VDD_PD]
+    set vdd_ao [$block findNet VDD_AO]
+    set vss [$block findNet VSS]
+    set counts [dict create PD 0 AO_SOUTH 0 AO_WEST 0 AO_EAST 0]
+    foreach inst [$block getInsts] {
+        set group [group_name $inst]
+        dict incr counts $group
+        set supply [expr {$group == "PD" ? $vdd_pd : $vdd_ao}]
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type == "POWER"} {
+                $iterm connect $supply
+            } elseif {$type == "GROUND"} {
+                $iterm connect $vss
+            }
+        }
+    }
+    utl::report "power domains: [dict get $counts PD] cells in PD, [dict get $counts AO_SOUTH] in the AO strip, [dict get $counts AO_WEST] in the AO west column, [dict get $counts AO_EAST] in the AO east column, $added newly assigned"
+    return $counts
+}

@@ -1,0 +1,101 @@
+source [file dirname [info script]]/common.tcl
+source $flow_dir/settings/power_grid.tcl
+
+open_stage 3_scan
+set block [ord::get_db_block]
+set_power_domains
+
+proc region_box {name} {
+    set box [lindex [[[ord::get_db_block] findRegion $name] getBoundaries] 0]
+    return [list [dbu_to_um [$box xMin]] [dbu_to_um [$box yMin]] [dbu_to_um [$box xMax]] [dbu_to_um [$box yMax]]]
+}
+set core [$block getCoreArea]
+set x0 [dbu_to_um [$core xMin]]
+lassign [region_box AO_WEST] west_x0 - west_x1
+lassign [region_box AO_EAST] east_x0 - east_x1
+
+# straps take a tenth of the area for each net, so each net has one strap of this width every pitch
+set tm1_spacing [expr {$tm1_strap_pitch / 2 - $tm1_strap_width}]
+set tm2_spacing [expr {$tm2_strap_pitch / 2 - $tm2_strap_width}]
+
+set_voltage_domain -name CORE -power VDD_AO -ground VSS
+set_voltage_domain -name PD -region PD -power VDD_PD -ground VSS
+
+# always-on strip and columns; the columns carry VDD_AO up from the strip on TopMetal1
+set column_width [expr {$west_x1 - $west_x0 - 2}]
+set column_pitch [expr {($east_x0 + $east_x1) / 2 - ($west_x0 + $west_x1) / 2}]
+define_pdn_grid -name ao_grid -voltage_domains CORE
+add_pdn_stripe -grid ao_grid -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid ao_grid -layer TopMetal1 -width $column_width -pitch $column_pitch \
+    -offset [expr {($west_x0 + $west_x1) / 2 - $x0 - $column_width / 2}] -nets VDD_AO
+add_pdn_stripe -grid ao_grid -layer TopMetal1 -width $tm1_strap_width -pitch $tm1_strap_pitch \
+    -offset [expr {$west_x1 - $x0 + 20}] -spacing $tm1_spacing
+add_pdn_stripe -grid ao_grid -layer TopMetal2 -width $tm2_strap_width -pitch $tm2_strap_pitch -offset 10 -spacing 30
+add_pdn_connect -grid ao_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid ao_grid -layers {TopMetal1 TopMetal2}
+
+# switched domain
+define_pdn_grid -name pd_grid -voltage_domains PD
+add_pdn_stripe -grid pd_grid -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid pd_grid -layer TopMetal1 -width $tm1_strap_width -pitch $tm1_strap_pitch -offset 10 -spacing $tm1_spacing
+lassign [region_box PD] - pd_y0 - pd_y1
+set pd_tm2_offset [expr {fmod($pd_y1 - $pd_y0 - $tap_margin - $tm2_strap_width - $tm2_strap_pitch / 2, $tm2_strap_pitch)}]
+add_pdn_stripe -grid pd_grid -layer TopMetal2 -width $tm2_strap_width -pitch $tm2_strap_pitch -offset $pd_tm2_offset -spacing $tm2_spacing
+add_pdn_connect -grid pd_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid pd_grid -layers {TopMetal1 TopMetal2}
+
+# untrimmed, so that the straps still reach the memories at the north edge
+pdngen -skip_trim -dont_add_pins
+
+# memories: Metal5 straps across their Metal4 supply pins, joined to the TopMetal1 straps above.
+# They are built in a second pass on the finished straps, since a macro grid beside a core grid
+# that joins Metal1 to TopMetal1 comes out empty.
+pdngen -reset
+set_voltage_domain -name CORE -power VDD_AO -ground VSS
+set_voltage_domain -name PD -region PD -power VDD_PD -ground VSS
+define_pdn_grid -existing -name straps
+define_pdn_grid -macro -name sram_grid -voltage_domains PD -cells {RM_IHPSG13_.*}
+add_pdn_stripe -grid sram_grid -layer Metal5 -width $metal5_strap_width -pitch $metal5_strap_pitch -offset 5 -starts_with POWER
+add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
+add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
+pdngen -dont_add_pins
+
+# supply taps on TopMetal2, spread along the outermost strap of each net
+proc add_taps {net_name edge count} {
+    set block [ord::get_db_block]
+    set net [$block findNet $net_name]
+    set layer [[ord::get_db_tech] findLayer TopMetal2]
+    set strap ""
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] != $layer} {
+                continue
+            }
+            if {$strap == "" || ($edge == "north" && [$box yMin] > [$strap yMin]) || ($edge == "south" && [$box yMin] < [$strap yMin])} {
+                set strap $box
+            }
+        }
+    }
+    set length [um $::tap_length]
+    set step [expr {([$strap xMax] - [$strap xMin]) / $count}]
+    for {set i 0} {$i < $count} {incr i} {
+        set x [expr {[$strap xMin] + $step / 2 + $i * $step}]
+        set bterm [odb::dbBTerm_create $net ${net_name}_${edge}_$i]
+        $bterm setSigType [$net getSigType]
+        $bterm setIoType INOUT
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin $layer [expr {$x - $length / 2}] [$strap yMin] [expr {$x + $length / 2}] [$strap yMax]
+        $pin setPlacementStatus FIRM
+    }
+    utl::report [format "taps: %d of %s on TopMetal2 at y %.2f" $count $net_name [dbu_to_um [$strap yMin]]]
+}
+add_taps VDD_PD north 6
+add_taps VSS north 3
+add_taps VDD_AO south 4
+add_taps VSS south 3
+
+foreach net {VDD_PD VDD_AO VSS} {
+    check_power_grid -net $net
+}
+
+save_stage 4_grid

@@ -1,0 +1,42 @@
+source [file dirname [info script]]/common.tcl
+source $flow_dir/settings/scan.tcl
+
+open_stage 2_floorplan
+set block [ord::get_db_block]
+
+# mux-D twins of the flip-flops, made anew under the same names since their pins differ;
+# the scan data pins stay open until the chains are stitched
+set twins {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+set enable [[$block findBTerm scan_en] getNet]
+set swapped 0
+set left 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $twins $master]} {
+        set name [$inst getName]
+        set group [$inst getGroup]
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] != "NULL"} {
+                lappend pins [[$iterm getMTerm] getName] [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        set twin [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $twins $master]] $name]
+        foreach {pin net} $pins {
+            [$twin findITerm $pin] connect $net
+        }
+        [$twin findITerm SCE] connect $enable
+        $group addInst $twin
+        incr swapped
+    } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && ![string match *slgcp* $master]} {
+        utl::warn FLW 10 "[$inst getName] ($master) has no scan twin"
+        incr left
+    }
+}
+utl::report "scan: $swapped flip-flops swapped, $left left without a twin"
+if {$left > 0} {
+    utl::error FLW 11 "$left flip-flops have no scan twin"
+}
+
+save_stage 3_scan

@@ -1,0 +1,2 @@
+set place_density 0.45
+set place_seed 1
