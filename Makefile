@@ -68,7 +68,7 @@ $(BUILD_DIR)/4_grid.def: $(call sum,$(BUILD_DIR)/3_scan.def flow/power_grid.tcl 
 $(BUILD_DIR)/5_global.def: $(call sum,$(BUILD_DIR)/4_grid.def $(FLOW_SDC) flow/global_place.tcl flow/settings/place.tcl $(COMMON))
 	$(call stage,global_place,5_global)
 
-$(BUILD_DIR)/6_stitch.def: $(call sum,$(BUILD_DIR)/5_global.def flow/scan_stitch.tcl flow/settings/scan.tcl $(COMMON))
+$(BUILD_DIR)/6_stitch.def: $(call sum,$(BUILD_DIR)/5_global.def flow/scan_stitch.tcl flow/scan_common.tcl flow/settings/scan.tcl $(COMMON))
 	@mkdir -p $(BUILD_DIR)/reports
 	$(call stage,scan_stitch,6_stitch)
 
@@ -92,6 +92,22 @@ scan-stitch: $(BUILD_DIR)/6_stitch.def
 place: $(BUILD_DIR)/7_placed.def report picture
 report: $(BUILD_DIR)/reports/placed_timing.txt
 picture: $(BUILD_DIR)/reports/placed.png
+
+# checks on the flow; each fails the build
+check = CHECK_STAGE=$(2) $(CHECK_ENV) $(PNR_RUN) scripts/$(1).tcl > $(LOGS)/$(1).log 2>&1 || (grep -v "^read" $(LOGS)/$(1).log | tail -20; exit 1)
+
+check-flow: $(BUILD_DIR)/5_global.def
+	$(call check,check_constraints,5_global)
+	$(call check,check_macros,5_global)
+	$(call check,check_supply,5_global)
+	@grep -h "^constraints:\|^macros:\|^supply:" $(LOGS)/check_constraints.log $(LOGS)/check_macros.log $(LOGS)/check_supply.log
+
+check-floorplan: $(BUILD_DIR)/7_placed.def
+	$(call check,check_floorplan,7_placed)
+	CHECK_LEGAL=1 $(call check,check_supply,7_placed)
+	@grep -h "^floorplan: core\|^floorplan: escape\|^floorplan: [0-9]* faults" $(LOGS)/check_floorplan.log
+
+ci-flow: check-flow check-floorplan eqcheck
 
 clean-flow:
 	rm -rf $(BUILD_DIR)

@@ -1,53 +1,9 @@
 source [file dirname [info script]]/common.tcl
 source $flow_dir/settings/scan.tcl
+source $flow_dir/scan_common.tcl
 
 open_stage 5_global
 set block [ord::get_db_block]
-
-# the clock port behind a clock pin, through buffers and clock gates
-proc clock_source {iterm} {
-    set net [$iterm getNet]
-    while {$net != "NULL"} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] == "INPUT"} {
-                return [$bterm getName]
-            }
-        }
-        set driver [$net getFirstOutput]
-        if {$driver == "NULL"} {
-            return ""
-        }
-        set inst [$driver getInst]
-        set input [$inst findITerm CLK]
-        if {$input == "NULL"} {
-            set input [$inst findITerm A]
-        }
-        if {$input == "NULL"} {
-            return ""
-        }
-        set net [$input getNet]
-    }
-    return ""
-}
-
-proc is_tie {inst} {
-    return [string match *tie* [[$inst getMaster] getName]]
-}
-
-# a flip-flop that takes a constant or a port straight into a single flip-flop is the first stage
-# of a synchronizer or of a port register; no chain may end on one
-proc is_first_stage {inst} {
-    set net [[$inst findITerm D] getNet]
-    set driver [$net getFirstOutput]
-    set from_outside [expr {[llength [$net getBTerms]] > 0 || ($driver != "NULL" && [is_tie [$driver getInst]])}]
-    set loads 0
-    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            incr loads
-        }
-    }
-    return [expr {$from_outside && $loads == 1}]
-}
 
 # flip-flops by clock and domain
 set classes [dict create]

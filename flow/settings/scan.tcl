@@ -3,3 +3,6 @@ set scan_pd_chains {0 1 2 3 4 5 6 7 8 9 10 11 12}
 set scan_ao_core_chains {13}
 set scan_cfg_chains {14 15}
 set scan_band 20
+
+# first stages of the synchronizers, which no chain may end on
+set sync_first_stage {\.stage1(\$|$)}

@@ -1,0 +1,80 @@
+# the clock port behind a clock pin, through buffers and clock gates
+proc clock_source {iterm} {
+    set net [$iterm getNet]
+    while {$net != "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] == "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver == "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm CLK]
+        if {$input == "NULL"} {
+            set input [$inst findITerm A]
+        }
+        if {$input == "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+proc is_tie {inst} {
+    return [string match *tie* [[$inst getMaster] getName]]
+}
+
+# the first stage of a synchronizer, by the register name inside the synchronizer wrappers
+proc is_first_stage {inst} {
+    return [regexp $::sync_first_stage [$inst getName]]
+}
+
+# whether a net reaches a port through combinational cells, such as a clamp and port buffers
+proc reaches_port {net port {depth 0}} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] == $port} {
+            return 1
+        }
+    }
+    if {$depth > 8} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$inst getMaster] isSequential]} {
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] != "NULL" && [reaches_port [$output getNet] $port [expr {$depth + 1}]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# the scan data pin that a net feeds, also behind buffers that repair put in
+proc scan_load {net {depth 0}} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] == "SCD"} {
+            return $iterm
+        }
+    }
+    if {$depth > 8} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [$master getName]]} {
+            set found [scan_load [[[$iterm getInst] findITerm X] getNet] [expr {$depth + 1}]]
+            if {$found != ""} {
+                return $found
+            }
+        }
+    }
+    return ""
+}

@@ -1,0 +1,202 @@
+# holds the placed design and the flow settings to the floorplan and scan targets
+source [file dirname [info script]]/../flow/common.tcl
+source $flow_dir/settings/scan.tcl
+source $flow_dir/settings/power_grid.tcl
+source $flow_dir/scan_common.tcl
+
+read_db $build/$::env(CHECK_STAGE).odb
+set block [ord::get_db_block]
+set faults 0
+proc fault {text} {
+    puts "floorplan: $text"
+    incr ::faults
+}
+
+# settings against the targets
+if {$utilization != 0.52} { fault "the outline is sized at $utilization, not 0.52" }
+if {$aspect != 1.5} { fault "the aspect ratio is $aspect, not 1.5" }
+if {$macro_halo < 10} { fault "macro halos are $macro_halo um, under 10" }
+if {$escape_width < 95 || $channel_width < 95} { fault "escape $escape_width um and channel $channel_width um, under 100" }
+if {$top_signal_layer != "Metal5" || $signal_layers != "Metal2-Metal5"} { fault "signals are routed on $signal_layers" }
+if {$scan_chains != 16} { fault "$scan_chains scan chains, not 16" }
+
+# outline and utilization
+set core [$block getCoreArea]
+set width [dbu_to_um [$core dx]]
+set height [dbu_to_um [$core dy]]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[dbu_to_um [$master getWidth]] * [dbu_to_um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {![$master isFiller]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set used [expr {($cell_area + $macro_area) / ($width * $height)}]
+puts [format "floorplan: core %.1f x %.1f um, aspect %.3f, cells and macros fill %.1f%%" $width $height [expr {$width / $height}] [expr {100 * $used}]]
+if {abs($width / $height - $aspect) > 0.01} { fault "the core is [format %.3f [expr {$width / $height}]] to 1" }
+if {$used > 0.70} { fault "placed utilization [format %.1f [expr {100 * $used}]]% leaves no room for the clock tree and repair" }
+
+# macros: orientation, halos and escape room
+set facing {CS0 R0 CS1 R0 CS2 MX CS3 MX MEAN0 R0 MEAN1 R0 LT0 R0 LT1 R0 LLR0 MX LLR1 MX POST0 R0 POST1 R0}
+set pd [lindex [[$block findRegion PD] getBoundaries] 0]
+dict for {name orient} $facing {
+    set box [macro_box *.$name.u_macro]
+    set inst ""
+    foreach candidate [$block getInsts] {
+        if {[string match *.$name.u_macro [$candidate getName]]} {
+            set inst $candidate
+        }
+    }
+    if {[$inst getOrient] != $orient} { fault "$name faces [$inst getOrient], not $orient" }
+    dict set boxes $name $box
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set cell [$inst getBBox]
+    dict for {name box} $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {[dbu_to_um [$cell xMax]] > $bx0 - $macro_halo && [dbu_to_um [$cell xMin]] < $bx1 + $macro_halo &&
+            [dbu_to_um [$cell yMax]] > $by0 - $macro_halo && [dbu_to_um [$cell yMin]] < $by1 + $macro_halo} {
+            fault "[$inst getName] lies in the halo of $name"
+        }
+    }
+}
+set west_room [expr {[lindex [dict get $boxes CS0] 0] - [dbu_to_um [$pd xMin]]}]
+set east_room [expr {[dbu_to_um [$pd xMax]] - [lindex [dict get $boxes LLR1] 2]}]
+set north_channel [expr {[lindex [dict get $boxes CS0] 1] - [lindex [dict get $boxes CS2] 3]}]
+set south_channel [expr {[lindex [dict get $boxes POST0] 1] - [lindex [dict get $boxes LLR0] 3]}]
+puts [format "floorplan: escape %.1f um west of the count store, %.1f um east of the LLR buffer, channels %.1f and %.1f um" \
+    $west_room $east_room $north_channel $south_channel]
+foreach room [list $west_room $east_room $north_channel $south_channel] {
+    if {$room < 0.95 * $escape_width} { fault "escape room or channel of [format %.1f $room] um" }
+}
+
+# pins by edge, signals no higher than Metal5, supplies on TopMetal2 only
+set die [$block getDieArea]
+set west {cnt_* tag_in_*}
+set east {llr_* post_* tag_out_*}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            set level [[$box getTechLayer] getRoutingLevel]
+            if {[$bterm getSigType] in {POWER GROUND}} {
+                if {$layer != "TopMetal2"} { fault "supply pin $name on $layer" }
+                continue
+            }
+            if {$level > [[[ord::get_db_tech] findLayer $top_signal_layer] getRoutingLevel]} { fault "pin $name on $layer" }
+            set edge south
+            if {[$box xMin] <= [$die xMin]} { set edge west }
+            if {[$box xMax] >= [$die xMax]} { set edge east }
+            if {[$box yMax] >= [$die yMax]} { set edge north }
+            set want south
+            if {[matches_any $name $west]} { set want west }
+            if {[matches_any $name $east]} { set want east }
+            if {$edge != $want} { fault "pin $name on the $edge edge, not $want" }
+        }
+    }
+}
+
+# wide TopMetal2 lines side by side over 50 um stay 5 um apart
+set wide {}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] == "TopMetal2"} {
+                lappend wide [list [$net getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+}
+set close 0
+foreach a $wide {
+    lassign $a net ax0 ay0 ax1 ay1
+    foreach b $wide {
+        lassign $b other bx0 by0 bx1 by1
+        if {$by0 <= $ay1 || ($ay1 - $ay0 <= [um 5] && $by1 - $by0 <= [um 5])} {
+            continue
+        }
+        if {[expr {min($ax1, $bx1) - max($ax0, $bx0)}] > [um 50] && $by0 - $ay1 < [um $tm2_wide_spacing]} {
+            incr close
+        }
+    }
+}
+if {$close > 0} { fault "$close pairs of wide TopMetal2 lines closer than $tm2_wide_spacing um" }
+
+# every cell in its domain's fence
+foreach inst [$block getInsts] {
+    set group [group_name $inst]
+    if {$group == ""} {
+        fault "[$inst getName] has no domain"
+        continue
+    }
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set region [lindex [[$block findRegion $group] getBoundaries] 0]
+    set box [$inst getBBox]
+    if {[$box xMin] < [$region xMin] || [$box xMax] > [$region xMax] || [$box yMin] < [$region yMin] || [$box yMax] > [$region yMax]} {
+        fault "[$inst getName] lies outside its domain $group"
+    }
+    if {$group == "PD" && ![matches_any [$inst getName] $pd_cells] && [string match u_* [$inst getName]]} {
+        fault "[$inst getName] of the always-on logic is in PD"
+    }
+    if {$group != "PD" && [matches_any [$inst getName] $pd_cells]} {
+        fault "[$inst getName] of the datapath is in $group"
+    }
+}
+
+# scan chains: one clock and one domain each, as planned, never ending on a synchronizer's first stage
+set plan [dict create]
+foreach chain $scan_pd_chains { dict set plan $chain clk_core/PD }
+foreach chain $scan_ao_core_chains { dict set plan $chain clk_core/AO }
+foreach chain $scan_cfg_chains { dict set plan $chain clk_cfg/AO }
+set chained 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set classes {}
+    set length 0
+    set last ""
+    while {$net != "NULL"} {
+        set load [scan_load $net]
+        if {$load == ""} {
+            break
+        }
+        set next [$load getInst]
+        set class [clock_source [$next findITerm CLK]]/[expr {[group_name $next] == "PD" ? "PD" : "AO"}]
+        if {$class ni $classes} {
+            lappend classes $class
+        }
+        incr length
+        set last $next
+        set net [[$next findITerm Q] getNet]
+        if {$length > 100000} {
+            break
+        }
+    }
+    set reaches [expr {$net != "NULL" && [reaches_port $net "scan_out\[$chain\]"]}]
+    incr chained $length
+    puts "floorplan: chain $chain has $length flip-flops on [join $classes {, }]"
+    if {$classes != [list [dict get $plan $chain]]} { fault "chain $chain runs on $classes, not [dict get $plan $chain]" }
+    if {!$reaches} { fault "chain $chain does not reach scan_out\[$chain\]" }
+    if {$last != "" && [is_first_stage $last]} { fault "chain $chain ends on [$last getName]" }
+}
+set flops 0
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        incr flops
+    }
+}
+if {$chained != $flops} { fault "$chained of $flops scan flip-flops are on a chain" }
+
+puts "floorplan: $faults faults"
+if {$faults > 0} {
+    exit 1
+}
