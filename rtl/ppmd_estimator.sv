@@ -1,0 +1,422 @@
+module ppmd_estimator (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic [3:0]   cfg_k,
+    input  logic [3:0]   cfg_f,
+    input  logic [15:0]  cfg_s_init,
+    input  logic [15:0]  cfg_b_init,
+    output logic         init_done,
+
+    input  logic         pb_valid,
+    input  logic [127:0] pb_post,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [7:0]   pb_held,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output logic         pb_pop,
+
+    output logic         cs_rd_req,
+    output logic         cs_rd_pair,
+    output logic [8:0]   cs_rd_address,
+    input  logic         cs_rd_grant,
+    input  logic [127:0] cs_rd_data,
+    input  logic         cs_overwrite,
+    input  logic [5:0]   cs_overwrite_entry,
+
+    output logic         wu_valid,
+    output logic [5:0]   wu_pixel,
+    output logic [15:0]  wu_s,
+    output logic [15:0]  wu_b,
+    output logic         wu_commit,
+
+    output logic         idle,
+    output logic [8:0]   batch_remaining,
+    output logic         discard,
+    output logic         batch_end
+);
+
+    // pass control
+    logic        busy;
+    logic        reading;
+    logic        completing;
+    logic        stale;
+    logic [5:0]  read_index;
+    logic [7:0]  batch_count;
+    logic [3:0]  batch_k;
+    logic [3:0]  batch_f;
+    logic        current;
+    logic        start;
+    logic        last_read;
+    logic [3:0]  start_k;
+    logic [8:0]  batch_size;
+    logic        pass_end;
+
+    // overwrite watch
+    logic [5:0]  overwrite_entry;
+    logic [1:0]  overwrite_age;
+    logic        head_seen;
+    logic        head_stale;
+    logic        live_hit;
+    logic        recent_hit;
+    logic        stale_now;
+
+    // count reads
+    logic        s1_valid;
+    logic [3:0]  s1_slot;
+    logic [1:0]  s1_group;
+    logic        s2_valid;
+    logic [3:0]  s2_slot;
+    logic [1:0]  s2_group;
+    logic [7:0]  s2_posterior;
+    logic        s3_first;
+    logic        s3_last;
+    logic [7:0]  s3_posterior;
+    logic [9:0]  s3_triple;
+    logic [31:0] s3_counts;
+    logic [13:0] lane_e [17];
+    logic [5:0]  lane_t [17];
+
+    // means update
+    logic        mean_reading;
+    logic [5:0]  mean_read_address;
+    logic [1:0]  mean_wait;
+    logic [63:0] mean0_data;
+    logic [63:0] mean1_data;
+    logic        mean0_read;
+    logic        mean0_write;
+    logic [5:0]  mean0_address;
+    logic        mean1_read;
+    logic        mean1_write;
+    logic [5:0]  mean1_address;
+    logic        u0_valid;
+    logic [63:0] u0_word;
+    logic [18:0] e_total;
+    logic        u1_valid;
+    logic [15:0] u1_s;
+    logic [15:0] u1_b;
+    logic [17:0] u1_e;
+    logic [13:0] u1_t;
+    logic        c5_valid;
+    logic [15:0] c5_s;
+    logic [15:0] c5_b;
+    logic [15:0] c5_xs;
+    logic [15:0] c5_xb;
+    logic        c6_valid;
+    logic [15:0] new_s;
+    logic [15:0] new_b;
+
+    // means write
+    logic [6:0]  init_index;
+    logic        init_write;
+    logic        mean_write;
+    logic        mean_write_both;
+    logic [5:0]  write_address;
+    logic [63:0] write_data;
+
+    // pass start and batch
+    assign start = pb_valid & ~busy & init_done;
+    assign start_k = (batch_count == 8'd0) ? cfg_k : batch_k;
+    assign last_read = cs_rd_grant & (read_index == 6'd63);
+    assign pass_end = mean_write & ~mean_write_both & (write_address == 6'd63);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            busy <= 1'b0;
+            reading <= 1'b0;
+            completing <= 1'b0;
+            stale <= 1'b0;
+            read_index <= '0;
+            batch_count <= '0;
+            batch_k <= '0;
+            batch_f <= '0;
+            current <= 1'b0;
+            pb_pop <= 1'b0;
+            discard <= 1'b0;
+            wu_commit <= 1'b0;
+        end else begin
+            if (start) begin
+                busy <= 1'b1;
+            end else if (pass_end) begin
+                busy <= 1'b0;
+            end
+
+            if (start) begin
+                reading <= 1'b1;
+            end else if (last_read) begin
+                reading <= 1'b0;
+            end
+
+            if (cs_rd_grant) begin
+                read_index <= read_index + 6'd1;
+            end
+
+            if (start) begin
+                completing <= batch_count == ~(8'hff << start_k);
+            end
+
+            // K and F hold for the whole batch
+            if (start && batch_count == 8'd0) begin
+                batch_k <= cfg_k;
+                batch_f <= cfg_f;
+            end
+
+            if (last_read) begin
+                stale <= stale_now;
+            end
+
+            pb_pop <= last_read;
+
+            if (pass_end && !stale) begin
+                current <= ~current;
+                batch_count <= completing ? 8'd0 : batch_count + 8'd1;
+            end
+
+            discard <= pass_end & stale;
+            wu_commit <= pass_end & ~stale & completing;
+
+            // a grant answers a request, and a pass starts after the last write of the one before
+            assert (!cs_rd_grant || reading);
+            assert (!start || (!mean_reading && !mean_write));
+        end
+    end
+
+    assign batch_end = wu_commit;
+    assign idle = init_done & ~busy & ~pb_valid;
+
+    // Passes still needed for the batch, not counting one whose posterior has been
+    // popped. While the completing pass runs this is the next batch's size, and its
+    // own posterior is still counted in the buffer until its last count read.
+    assign batch_size = 9'd1 << ((batch_count == 8'd0 && !busy) ? cfg_k : batch_k);
+    assign batch_remaining = (busy & completing) ? (9'd1 << cfg_k) + {8'd0, reading}
+                           : batch_size - {1'b0, batch_count} - {8'd0, busy & ~reading};
+
+    // overwrite watch
+    // The posterior buffer needs three cycles from accepting a posterior to
+    // presenting it, so an overwrite of the entry in those cycles is caught by
+    // the age of the last overwrite.
+    assign live_hit = cs_overwrite & (cs_overwrite_entry == pb_held[5:0]);
+    assign recent_hit = ~head_seen & (overwrite_age != 2'd3) & (overwrite_entry == pb_held[5:0]);
+    assign stale_now = head_stale | live_hit | recent_hit;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            overwrite_entry <= '0;
+            overwrite_age <= 2'd3;
+            head_seen <= 1'b0;
+            head_stale <= 1'b0;
+        end else begin
+            if (cs_overwrite) begin
+                overwrite_entry <= cs_overwrite_entry;
+                overwrite_age <= 2'd0;
+            end else if (overwrite_age != 2'd3) begin
+                overwrite_age <= overwrite_age + 2'd1;
+            end
+            head_seen <= pb_valid;
+            head_stale <= pb_valid & stale_now;
+        end
+    end
+
+    // count reads
+    assign cs_rd_req = reading;
+    assign cs_rd_pair = pb_held[0];
+    assign cs_rd_address = {pb_held[5:1], read_index[3:0]};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            s1_valid <= 1'b0;
+            s1_slot <= '0;
+            s1_group <= '0;
+            s2_valid <= 1'b0;
+            s2_slot <= '0;
+            s2_group <= '0;
+            s2_posterior <= '0;
+            s3_first <= 1'b0;
+            s3_last <= 1'b0;
+            s3_posterior <= '0;
+            s3_triple <= '0;
+            s3_counts <= '0;
+        end else begin
+            s1_valid <= cs_rd_grant;
+            s1_slot <= read_index[3:0];
+            s1_group <= read_index[5:4];
+            s2_valid <= s1_valid;
+            s2_slot <= s1_slot;
+            s2_group <= s1_group;
+            s2_posterior <= pb_post[{s1_slot, 3'd0} +: 8];
+            s3_first <= s2_valid & (s2_slot == 4'd0);
+            s3_last <= s2_valid & (s2_slot == 4'd15);
+            s3_posterior <= s2_posterior;
+            s3_triple <= {1'b0, s2_posterior, 1'b0} + {2'd0, s2_posterior};
+            s3_counts <= {32{s2_valid}} & cs_rd_data[{s2_group, 5'd0} +: 32];
+        end
+    end
+
+    // lanes
+    assign lane_e[16] = '0;
+    assign lane_t[16] = '0;
+
+    for (genvar l = 0; l < 16; l++) begin : lane
+        ppmd_estimator_lane u_lane (
+            .clk       (clk),
+            .rst_n     (rst_n),
+            .first     (s3_first),
+            .last      (s3_last),
+            .count     (s3_counts[2 * l +: 2]),
+            .posterior (s3_posterior),
+            .triple    (s3_triple),
+            .chain_e   (lane_e[l + 1]),
+            .chain_t   (lane_t[l + 1]),
+            .sum_e     (lane_e[l]),
+            .sum_t     (lane_t[l])
+        );
+    end
+
+    // means reads, timed so that pixel j of a group arrives with its sums
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mean_reading <= 1'b0;
+            mean_read_address <= '0;
+            mean_wait <= '0;
+            u0_valid <= 1'b0;
+            u0_word <= '0;
+        end else begin
+            if (cs_rd_grant && read_index[3:0] == 4'd15) begin
+                mean_reading <= 1'b1;
+            end else if (mean_read_address[3:0] == 4'd15) begin
+                mean_reading <= 1'b0;
+            end
+            if (mean_reading) begin
+                mean_read_address <= mean_read_address + 6'd1;
+            end
+            mean_wait <= {mean_wait[0], mean_reading};
+            u0_valid <= mean_wait[1];
+            u0_word <= current ? mean1_data : mean0_data;
+        end
+    end
+
+    // accumulate
+    assign e_total = {1'b0, u0_word[49:32]} + {5'd0, lane_e[0]};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            u1_valid <= 1'b0;
+            u1_s <= '0;
+            u1_b <= '0;
+            u1_e <= '0;
+            u1_t <= '0;
+            c6_valid <= 1'b0;
+        end else begin
+            u1_valid <= u0_valid;
+            u1_s <= u0_word[15:0];
+            u1_b <= u0_word[31:16];
+            u1_e <= e_total[18] ? 18'h3ffff : e_total[17:0];
+            // at most 2^8 passes of 48 in a batch, so T cannot overflow
+            u1_t <= u0_word[63:50] + {8'd0, lane_t[0]};
+            c6_valid <= c5_valid;
+        end
+    end
+
+    // batch estimates and forgetting
+    ppmd_est_batch u_batch (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .k         (batch_k),
+        .in_valid  (u1_valid & completing),
+        .in_s      (u1_s),
+        .in_b      (u1_b),
+        .in_e      (u1_e),
+        .in_t      (u1_t),
+        .out_valid (c5_valid),
+        .out_s     (c5_s),
+        .out_b     (c5_b),
+        .out_xs    (c5_xs),
+        .out_xb    (c5_xb)
+    );
+
+    ppmd_est_forget u_forget_s (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .f       (batch_f),
+        .mean    (c5_s),
+        .target  (c5_xs),
+        .updated (new_s)
+    );
+
+    ppmd_est_forget u_forget_b (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .f       (batch_f),
+        .mean    (c5_b),
+        .target  (c5_xb),
+        .updated (new_b)
+    );
+
+    // means writes, in pixel order from a free-running address
+    assign init_write = ~init_index[6];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            init_index <= '0;
+            init_done <= 1'b0;
+            mean_write <= 1'b0;
+            mean_write_both <= 1'b0;
+            write_address <= '0;
+            write_data <= '0;
+            wu_valid <= 1'b0;
+        end else begin
+            if (init_write) begin
+                init_index <= init_index + 7'd1;
+            end
+            if (mean_write_both && write_address == 6'd63) begin
+                init_done <= 1'b1;
+            end
+            mean_write <= init_write | (u1_valid & ~completing) | c6_valid;
+            mean_write_both <= init_write;
+            if (mean_write) begin
+                write_address <= write_address + 6'd1;
+            end
+            if (init_write) begin
+                write_data <= {32'd0, cfg_b_init, cfg_s_init};
+            end else if (c6_valid) begin
+                write_data <= {32'd0, new_b, new_s};
+            end else begin
+                write_data <= {u1_t, u1_e, u1_b, u1_s};
+            end
+            wu_valid <= c6_valid;
+        end
+    end
+
+    assign wu_pixel = write_address;
+    assign wu_s = write_data[15:0];
+    assign wu_b = write_data[31:16];
+
+    // reads from the current memory, writes to the other one
+    assign mean0_read = mean_reading & ~current;
+    assign mean0_write = mean_write & (mean_write_both | current);
+    assign mean0_address = (mean_write_both | current) ? write_address : mean_read_address;
+    assign mean1_read = mean_reading & current;
+    assign mean1_write = mean_write & (mean_write_both | ~current);
+    assign mean1_address = (mean_write_both | ~current) ? write_address : mean_read_address;
+
+    ppmd_sram_64x64 MEAN0 (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .read       (mean0_read),
+        .write      (mean0_write),
+        .address    (mean0_address),
+        .write_data (write_data),
+        .write_mask ({64{1'b1}}),
+        .read_data  (mean0_data)
+    );
+
+    ppmd_sram_64x64 MEAN1 (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .read       (mean1_read),
+        .write      (mean1_write),
+        .address    (mean1_address),
+        .write_data (write_data),
+        .write_mask ({64{1'b1}}),
+        .read_data  (mean1_data)
+    );
+
+endmodule

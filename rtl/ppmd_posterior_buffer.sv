@@ -1,0 +1,166 @@
+module ppmd_posterior_buffer (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         start,
+    input  logic         flush,
+    input  logic [6:0]   cfg_hold,
+
+    input  logic         post_valid,
+    input  logic [127:0] post_data,
+    output logic         post_ready,
+    input  logic         sym_start,
+
+    output logic [5:0]   tag_entry,
+    output logic [7:0]   tag_held,
+    input  logic         tag_match,
+    input  logic [8:0]   batch_remaining,
+    input  logic         est_idle,
+
+    output logic         pb_valid,
+    output logic [127:0] pb_post,
+    output logic [7:0]   pb_held,
+    input  logic         pb_pop,
+
+    output logic [15:0]  owed,
+    output logic         empty,
+    output logic         overrun
+);
+
+    // intake numbering
+    logic [6:0]   phase;
+    logic [6:0]   phase_step;
+    logic [6:0]   next_phase;
+    logic [7:0]   held_number;
+    logic         accept;
+    logic         incoming;
+
+    // fifo
+    logic         store;
+    logic [127:0] store_data;
+    logic [7:0]   store_held;
+    logic [7:0]   held_memory [64];
+    logic [5:0]   write_pointer;
+    logic [5:0]   read_pointer;
+    logic [6:0]   count;
+    logic         fetch;
+    logic         fetching;
+    logic         taken;
+    logic [5:0]   post_address;
+
+    // ready
+    logic [6:0]   next_queued;
+    logic [15:0]  next_owed;
+    logic         batch_wait;
+
+    assign accept = post_valid & post_ready;
+    assign incoming = accept & (phase == 7'd0);
+    assign phase_step = phase + 7'd1;
+    assign next_phase = start ? 7'd0 : !accept ? phase : (phase_step == cfg_hold) ? 7'd0 : phase_step;
+
+    assign tag_entry = held_number[5:0];
+    assign tag_held = held_number;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            phase <= '0;
+            held_number <= '0;
+            store <= 1'b0;
+            store_data <= '0;
+            store_held <= '0;
+            overrun <= 1'b0;
+        end else begin
+            phase <= next_phase;
+            if (start) begin
+                held_number <= '0;
+            end else if (incoming) begin
+                held_number <= held_number + 8'd1;
+            end
+            store <= incoming & tag_match & ~flush;
+            store_data <= post_data;
+            store_held <= held_number;
+            overrun <= incoming & ~tag_match;
+        end
+    end
+
+    // fifo, posteriors in POST0 and POST1 and held numbers beside them
+    assign taken = pb_pop & pb_valid;
+    assign fetch = ~pb_valid & ~fetching & ~store & (count != 7'd0);
+    assign post_address = store ? write_pointer : read_pointer;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int i = 0; i < 64; i++) begin
+                held_memory[i] <= '0;
+            end
+            write_pointer <= '0;
+            read_pointer <= '0;
+            count <= '0;
+            fetching <= 1'b0;
+            pb_valid <= 1'b0;
+            pb_held <= '0;
+        end else begin
+            if (store) begin
+                held_memory[write_pointer] <= store_held;
+            end
+            if (fetch) begin
+                pb_held <= held_memory[read_pointer];
+            end
+            if (flush) begin
+                write_pointer <= '0;
+                read_pointer <= '0;
+                count <= '0;
+            end else begin
+                write_pointer <= write_pointer + {5'd0, store};
+                read_pointer <= read_pointer + {5'd0, fetch};
+                count <= count + {6'd0, store} - {6'd0, taken};
+            end
+            fetching <= fetch & ~flush;
+            pb_valid <= ~flush & (fetching | (pb_valid & ~pb_pop));
+        end
+    end
+
+    ppmd_sram_64x64 POST0 (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .read       (fetch),
+        .write      (store),
+        .address    (post_address),
+        .write_data (store_data[63:0]),
+        .write_mask ({64{1'b1}}),
+        .read_data  (pb_post[63:0])
+    );
+
+    ppmd_sram_64x64 POST1 (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .read       (fetch),
+        .write      (store),
+        .address    (post_address),
+        .write_data (store_data[127:64]),
+        .write_mask ({64{1'b1}}),
+        .read_data  (pb_post[127:64])
+    );
+
+    assign empty = (count == 7'd0) & ~store;
+
+    // Ready for the next cycle. A held posterior accepted now is counted before its
+    // tag check is known, which can only hold ready low one cycle longer.
+    assign next_queued = count + {6'd0, store} + {6'd0, incoming} - {6'd0, taken};
+    assign next_owed = owed + {15'd0, sym_start} - {15'd0, accept};
+    assign batch_wait = (next_phase == 7'd0)
+                      & ({2'd0, next_queued} + 9'd1 == batch_remaining)
+                      & ~((next_queued == 7'd0) & est_idle);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            owed <= '0;
+            post_ready <= 1'b0;
+        end else begin
+            owed <= flush ? 16'd0 : next_owed;
+            post_ready <= ~flush & (next_owed != 16'd0) & (next_queued != 7'd64) & ~batch_wait;
+            assert (!store || count != 7'd64);
+            assert (!accept || owed != 16'd0);
+        end
+    end
+
+endmodule
