@@ -33,7 +33,6 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 synthesize -stages $out/stages
 write_netlist -flat -paths $out/ppmd.v
 write_register_record $out/registers.tsv
-write_reference $out/reference/ppmd_ref.v
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cells.txt
 report_design_area > $out/area.txt
