@@ -46,7 +46,7 @@ export SYNTH_DIR
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 
 $(NETLIST): $(call sum,$(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT)) $(SUMS)/lanes.sum
-	@mkdir -p $(SYNTH_DIR)/reference $(LOGS)
+	@mkdir -p $(SYNTH_DIR) $(LOGS)
 	$(SYNTH_RUN) > $(LOGS)/1_synth.log 2>&1 || (tail -20 $(LOGS)/1_synth.log; exit 1)
 	@grep "FLOW-040" $(LOGS)/1_synth.log
 
@@ -75,10 +75,13 @@ $(BUILD_DIR)/6_stitch.def: $(call sum,$(BUILD_DIR)/5_global.def flow/scan_stitch
 $(BUILD_DIR)/7_placed.def: $(call sum,$(BUILD_DIR)/6_stitch.def $(FLOW_SDC) flow/detail_place.tcl flow/settings/place.tcl $(COMMON))
 	$(call stage,detail_place,7_placed)
 
-$(BUILD_DIR)/reports/placed_timing.txt: $(call sum,$(BUILD_DIR)/7_placed.def $(FLOW_SDC) flow/report_place.tcl $(COMMON))
+# placed timing under the flow's constraints and in each sign-off mode
+MODES := flow func pdoff shift
+$(BUILD_DIR)/reports/placed_timing.txt: $(call sum,$(BUILD_DIR)/7_placed.def $(wildcard constraints/*.sdc) flow/report_place.tcl $(COMMON))
 	@mkdir -p $(@D)
-	$(call stage,report_place,8_report)
-	@grep -h "^worst slack" $@
+	$(foreach mode,$(MODES),REPORT_MODE=$(mode) FLOW_SDC=$(if $(filter flow,$(mode)),$(FLOW_SDC),constraints/$(DESIGN)_$(mode).sdc) $(call stage,report_place,8_report_$(mode)) &&) true
+	cat $(foreach mode,$(MODES),$(@D)/$(mode)/placed_timing.txt) > $@
+	@cat $@
 
 $(BUILD_DIR)/reports/placed.png: $(BUILD_DIR)/7_placed.def flow/picture.tcl
 	@mkdir -p $(@D)
@@ -106,6 +109,11 @@ check-floorplan: $(BUILD_DIR)/7_placed.def
 	$(call check,check_floorplan,7_placed)
 	CHECK_LEGAL=1 $(call check,check_supply,7_placed)
 	@grep -h "^floorplan: core\|^floorplan: escape\|^floorplan: [0-9]* faults" $(LOGS)/check_floorplan.log
+
+# equivalence of the placed, stitched netlist with the text; the recipe is with the tool commands
+EQ_STAGE ?= 7_placed
+EQ_DIR = $(realpath $(dir $(BUILD_DIR)))/$(notdir $(BUILD_DIR))/eqcheck
+eqcheck: $(BUILD_DIR)/$(EQ_STAGE).def $(NETLIST)
 
 ci-flow: check-flow check-floorplan eqcheck
 

@@ -9,11 +9,23 @@ repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 set_power_domains
 
+split_domain_nets sg13g2_buf_8
+
 # drive, slew and fanout, with the scan enable and the resets among the wide nets
 estimate_parasitics -placement
-repair_design
+repair_design -pre_placement
 set_power_domains
 
+# setup at the slow corner under ideal clocks
+repair_timing -setup -setup_margin $setup_margin
+set_power_domains
+
+detailed_placement
+
+# once more on the legal places, where long moves into a fence have stretched some nets
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+set_power_domains
 detailed_placement
 check_placement -verbose
 

@@ -157,3 +157,59 @@ proc set_power_domains {{from_hierarchy 0}} {
     utl::report "power domains: [dict get $counts PD] cells in PD, [dict get $counts AO_SOUTH] in the AO strip, [dict get $counts AO_WEST] in the AO west column, [dict get $counts AO_EAST] in the AO east column, $added newly assigned"
     return $counts
 }
+
+# A net from the always-on side that also reaches switched cells gets a buffer of its own for those,
+# placed among them, so that repair never builds one tree for both domains.
+proc split_domain_nets {buffer_master} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer_master]
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL RESET SCAN TIEOFF}} {
+            continue
+        }
+        set pd_loads {}
+        set ao_loads 0
+        set clock 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[$iterm isClocked] || [[$iterm getMTerm] getName] in {CLK A_CLK}} {
+                set clock 1
+            }
+            set inst [$iterm getInst]
+            if {[group_name $inst] == "PD"} {
+                lappend pd_loads $iterm
+            } elseif {![matches_any [$inst getName] $::clamp_cells]} {
+                incr ao_loads
+            }
+        }
+        if {$clock || $ao_loads == 0 || [llength $pd_loads] == 0} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver != "NULL" && [group_name [$driver getInst]] == "PD"} {
+            continue
+        }
+        set x 0
+        set y 0
+        foreach iterm $pd_loads {
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            incr x $load_x
+            incr y $load_y
+        }
+        set feed [odb::dbNet_create $block "[$net getName]_pd"]
+        set buffer [odb::dbInst_create $block $master "[$net getName]_pd_buffer"]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $feed
+        foreach iterm $pd_loads {
+            $iterm connect $feed
+        }
+        $buffer setLocation [expr {$x / [llength $pd_loads]}] [expr {$y / [llength $pd_loads]}]
+        $buffer setPlacementStatus PLACED
+        [domain_group PD] addInst $buffer
+        incr count
+    }
+    utl::report "power domains: $count nets split at the border of the switched domain"
+}

@@ -124,13 +124,20 @@ put_macro *CS3.u_macro [expr {$north_x + $wide_width + $macro_gap}] $row2_y MX
 put_macro *MEAN0.u_macro $north_x $means_y R0
 set north_box [put_macro *MEAN1.u_macro [expr {$north_x + $wide_width + $macro_gap}] $means_y R0]
 
-# log tables at the north edge, east of the count store
-set table_x [expr {$pd_x1 - $macro_halo - 2 * $table_width - $macro_gap}]
+# log tables at the north edge, east of the count store: side by side where the outline leaves room,
+# else one above the other with a channel for the upper one's pins
+set table_room [expr {$pd_x1 - $macro_halo - ([lindex $north_box 2] + $macro_halo)}]
 set table_y [expr {$y1 - $macro_halo - $table_height}]
-put_macro *LT0.u_macro $table_x $table_y R0
-put_macro *LT1.u_macro [expr {$table_x + $table_width + $macro_gap}] $table_y R0
-if {$table_x - $macro_halo < [lindex $north_box 2] + $macro_halo} {
-    utl::error FLW 3 "log tables overlap the count store: the outline is too narrow"
+if {$table_room >= 2 * $table_width + $macro_gap + 2 * $macro_halo} {
+    set table_x [expr {$pd_x1 - $macro_halo - 2 * $table_width - $macro_gap}]
+    put_macro *LT0.u_macro $table_x $table_y R0
+    put_macro *LT1.u_macro [expr {$table_x + $table_width + $macro_gap}] $table_y R0
+} elseif {$table_room >= $table_width + 2 * $macro_halo} {
+    set table_x [expr {$pd_x1 - $macro_halo - $table_width}]
+    put_macro *LT0.u_macro $table_x $table_y R0
+    put_macro *LT1.u_macro $table_x [expr {$table_y - $table_channel - $table_height}] R0
+} else {
+    utl::error FLW 3 "the log tables find no room east of the count store: the outline is too narrow"
 }
 
 # south block: LLR rows and posterior rows facing a channel, with room to the east for the ports

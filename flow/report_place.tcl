@@ -1,8 +1,11 @@
 source [file dirname [info script]]/common.tcl
 
+# one mode a session: the flow's own constraints, or a sign-off mode's
+set mode $::env(REPORT_MODE)
 open_stage 7_placed
 estimate_parasitics -placement
-set reports $build/reports
+set reports $build/reports/$mode
+file mkdir $reports
 
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $reports/placed_paths.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/placed_hold.txt
@@ -51,7 +54,6 @@ close $table
 set period [get_property [get_clocks clk_core] period]
 set worst [sta::worst_slack -max]
 set summary [open $reports/placed_timing.txt w]
-puts $summary [format "worst slack %.3f ns at the slow corner, %.1f%% of the %.3f ns period, total negative slack %.3f ns" \
-    $worst [expr {100.0 * $worst / $period}] $period [sta::total_negative_slack -max]]
-puts $summary [format "worst hold slack %.3f ns at the slow corner" [sta::worst_slack -min]]
+puts $summary [format "worst slack %.3f ns in %s at the slow corner, %.1f%% of the %.3f ns period, total negative slack %.3f ns, worst hold slack %.3f ns" \
+    $worst $mode [expr {100.0 * $worst / $period}] $period [sta::total_negative_slack -max] [sta::worst_slack -min]]
 close $summary

@@ -30,7 +30,8 @@ proc location {inst} {
     return [list [dbu_to_um $x] [dbu_to_um $y]]
 }
 
-# order by location: slabs across the longer side of the class's area, each walked in bands
+# order by location: slabs across the longer side of the class's area, each walked up one half and down
+# the other in bands, so that a chain starts and ends near the south edge, where its ports are
 proc order_chains {members count} {
     set xs {}
     set ys {}
@@ -52,20 +53,24 @@ proc order_chains {members count} {
     for {set chain 0} {$chain < $count} {incr chain} {
         set first [expr {$chain * $total / $count}]
         set last [expr {($chain + 1) * $total / $count - 1}]
-        set keyed {}
-        foreach item [lrange $sorted $first $last] {
-            set inst [lindex $item 1]
-            set point [location $inst]
-            set band [expr {int([lindex $point $along] / $::scan_band)}]
-            set side [lindex $point $across]
-            if {$band % 2} {
-                set side [expr {-$side}]
-            }
-            lappend keyed [list $band $side $inst]
-        }
+        set slab [lrange $sorted $first $last]
+        set half [expr {[llength $slab] / 2}]
         set ordered {}
-        foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-            lappend ordered [lindex $item 2]
+        foreach part [list [lrange $slab 0 [expr {$half - 1}]] [lrange $slab $half end]] direction {1 -1} {
+            set keyed {}
+            foreach item $part {
+                set inst [lindex $item 1]
+                set point [location $inst]
+                set band [expr {$direction * int([lindex $point $along] / $::scan_band)}]
+                set side [lindex $point $across]
+                if {$band % 2} {
+                    set side [expr {-$side}]
+                }
+                lappend keyed [list $band $side $inst]
+            }
+            foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+                lappend ordered [lindex $item 2]
+            }
         }
         lappend chains $ordered
     }
@@ -139,5 +144,8 @@ foreach inst [$block getInsts] {
         }
     }
 }
+
+# scan ports next to the ends of their chains
+place_ports
 
 save_stage 6_stitch

@@ -15,6 +15,7 @@ set macro_halo 10
 set macro_gap 20
 set channel_width 100
 set escape_width 100
+set table_channel 40
 
 # pins and routing layers
 set pin_layer_vertical Metal2
