@@ -1,0 +1,21 @@
+module ppmd_iso_and #(
+    parameter int WIDTH = 1
+) (
+    input  logic [WIDTH-1:0] data_in,
+    input  logic             clamp,
+    output logic [WIDTH-1:0] data_out
+);
+
+    logic clamp_n;
+
+    assign clamp_n = ~clamp;
+
+    for (genvar i = 0; i < WIDTH; i++) begin : g_bit
+        sg13g2_and2_1 u_cell (
+            .X (data_out[i]),
+            .A (data_in[i]),
+            .B (clamp_n)
+        );
+    end
+
+endmodule
