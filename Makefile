@@ -31,9 +31,12 @@ $(SUMS)/%.sum: % FORCE
 	@mkdir -p $(@D)
 	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
 
-$(SUMS)/lanes.sum: FORCE
+# settings given on the command line count as inputs too
+SYNTH_VARS := LANES=$(LANES) RTL_FILES=$(RTL_FILES) SYNTH_SDC=$(SYNTH_SDC) PLATFORM_DIR=$(PLATFORM_DIR)
+FLOW_VARS := FLOW_SDC=$(FLOW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR)
+$(SUMS)/%.vars.sum: FORCE
 	@mkdir -p $(@D)
-	@echo "LANES=$(LANES)" | cmp -s - $@ || echo "LANES=$(LANES)" > $@
+	@echo "$($*_VARS)" | cmp -s - $@ || echo "$($*_VARS)" > $@
 
 FORCE:
 
@@ -45,7 +48,7 @@ SYNTH_DIR := $(BUILD_DIR)/synth
 export SYNTH_DIR
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 
-$(NETLIST): $(call sum,$(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT)) $(SUMS)/lanes.sum
+$(NETLIST): $(call sum,$(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT)) $(SUMS)/SYNTH.vars.sum
 	@mkdir -p $(SYNTH_DIR) $(LOGS)
 	$(SYNTH_RUN) > $(LOGS)/1_synth.log 2>&1 || (tail -20 $(LOGS)/1_synth.log; exit 1)
 	@grep "FLOW-040" $(LOGS)/1_synth.log
@@ -55,7 +58,7 @@ synth: $(NETLIST)
 # layout stages, each from the checkpoint before it
 stage = $(PNR_RUN) flow/$(1).tcl > $(LOGS)/$(2).log 2>&1 || (tail -30 $(LOGS)/$(2).log; exit 1)
 
-$(BUILD_DIR)/2_floorplan.def: $(call sum,$(NETLIST) $(FLOW_SDC) flow/floorplan.tcl $(COMMON))
+$(BUILD_DIR)/2_floorplan.def: $(call sum,$(NETLIST) $(FLOW_SDC) flow/floorplan.tcl $(COMMON)) $(SUMS)/FLOW.vars.sum
 	@mkdir -p $(LOGS)
 	NETLIST=$(NETLIST) $(call stage,floorplan,2_floorplan)
 
@@ -65,14 +68,14 @@ $(BUILD_DIR)/3_scan.def: $(call sum,$(BUILD_DIR)/2_floorplan.def flow/scan_swap.
 $(BUILD_DIR)/4_grid.def: $(call sum,$(BUILD_DIR)/3_scan.def flow/power_grid.tcl flow/settings/power_grid.tcl $(COMMON))
 	$(call stage,power_grid,4_grid)
 
-$(BUILD_DIR)/5_global.def: $(call sum,$(BUILD_DIR)/4_grid.def $(FLOW_SDC) flow/global_place.tcl flow/settings/place.tcl $(COMMON))
+$(BUILD_DIR)/5_global.def: $(call sum,$(BUILD_DIR)/4_grid.def $(FLOW_SDC) flow/global_place.tcl flow/settings/place.tcl $(COMMON)) $(SUMS)/FLOW.vars.sum
 	$(call stage,global_place,5_global)
 
 $(BUILD_DIR)/6_stitch.def: $(call sum,$(BUILD_DIR)/5_global.def flow/scan_stitch.tcl flow/scan_common.tcl flow/settings/scan.tcl $(COMMON))
 	@mkdir -p $(BUILD_DIR)/reports
 	$(call stage,scan_stitch,6_stitch)
 
-$(BUILD_DIR)/7_placed.def: $(call sum,$(BUILD_DIR)/6_stitch.def $(FLOW_SDC) flow/detail_place.tcl flow/settings/place.tcl $(COMMON))
+$(BUILD_DIR)/7_placed.def: $(call sum,$(BUILD_DIR)/6_stitch.def $(FLOW_SDC) flow/detail_place.tcl flow/settings/place.tcl $(COMMON)) $(SUMS)/FLOW.vars.sum
 	$(call stage,detail_place,7_placed)
 
 # placed timing under the flow's constraints and in each sign-off mode
@@ -97,7 +100,8 @@ report: $(BUILD_DIR)/reports/placed_timing.txt
 picture: $(BUILD_DIR)/reports/placed.png
 
 # checks on the flow; each fails the build
-check = CHECK_STAGE=$(2) $(CHECK_ENV) $(PNR_RUN) scripts/$(1).tcl > $(LOGS)/$(1).log 2>&1 || (grep -v "^read" $(LOGS)/$(1).log | tail -20; exit 1)
+CHECK_SDC ?= $(FLOW_SDC)
+check = CHECK_STAGE=$(2) CHECK_SDC=$(CHECK_SDC) $(PNR_RUN) scripts/$(1).tcl > $(LOGS)/$(1).log 2>&1 || (grep -v "^read" $(LOGS)/$(1).log | tail -20; exit 1)
 
 check-flow: $(BUILD_DIR)/5_global.def
 	$(call check,check_constraints,5_global)

@@ -200,7 +200,7 @@ proc split_domain_nets {buffer_master} {
             incr y $load_y
         }
         set feed [odb::dbNet_create $block "[$net getName]_pd"]
-        set buffer [odb::dbInst_create $block $master "[$net getName]_pd_buffer"]
+        set buffer [odb::dbInst_create $block $master "pd_split_$count"]
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $feed
         foreach iterm $pd_loads {

@@ -57,7 +57,7 @@ proc reaches_port {net port {depth 0}} {
     return 0
 }
 
-# the scan data pin that a net feeds, also behind buffers that repair put in
+# the scan data pin that a net feeds, also behind buffers and inverters that repair put in
 proc scan_load {net {depth 0}} {
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] == "SCD"} {
@@ -69,8 +69,9 @@ proc scan_load {net {depth 0}} {
     }
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
-        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [$master getName]]} {
-            set found [scan_load [[[$iterm getInst] findITerm X] getNet] [expr {$depth + 1}]]
+        if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [$master getName] - kind]} {
+            set output [[$iterm getInst] findITerm [expr {$kind == "buf" ? "X" : "Y"}]]
+            set found [scan_load [$output getNet] [expr {$depth + 1}]]
             if {$found != ""} {
                 return $found
             }

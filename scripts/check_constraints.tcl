@@ -3,7 +3,7 @@ source [file dirname [info script]]/../flow/common.tcl
 
 read_libraries
 read_db $build/$::env(CHECK_STAGE).odb
-tee -variable sdc_log [list read_sdc $::env(FLOW_SDC)]
+tee -variable sdc_log [list read_sdc $::env(CHECK_SDC)]
 source $platform/setRC.tcl
 
 set unmatched [regexp -all -line -nocase {^.*(not found|matches nothing|no valid objects|is empty).*$} $sdc_log]
@@ -13,8 +13,7 @@ foreach line [split $sdc_log \n] {
     }
 }
 
-# The scan enable is left free in the flow constraints and the sign-off modes hold it, and the scan
-# data pins stay open until the chains are stitched, so neither counts here.
+# the scan data pins stay open until the chains are stitched
 tee -variable setup_log {check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks}
 set unconstrained 0
 set heading ""
@@ -25,7 +24,7 @@ foreach line [split $setup_log \n] {
     if {![regexp {^\s+(\S+)$} $line - name]} {
         continue
     }
-    if {[string match *unconstrained* $heading] && [regexp {/(SCD|SCE)$} $name]} {
+    if {[string match *unconstrained* $heading] && [regexp {/SCD$} $name]} {
         continue
     }
     puts "unconstrained: $heading $name"
