@@ -93,9 +93,20 @@ reason = "board resets and supply monitor, each registered by a two-stage synchr
 
 [[crossing]]
 scheme = "other"
-from = ["rst_core_n", "rst_cfg_n", "pwr_pd_good"]
+from = ["rst_core_n", "rst_cfg_n"]
 modes = ["shift"]
-reason = "in test mode the reset ports clear the registers directly, past their synchronizers, and the tester holds all three steady while the chains shift"
+reason = "in test mode the reset ports clear the registers directly, past their synchronizers, and the tester holds both high while the chains shift"
+
+# netlist structure
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the register block answers only OKAY (0) or SLVERR (2), so bit 0 of a response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "registers sit on word addresses, so the byte offset within a word is not decoded"
 
 # scan
 [[inserted]]
@@ -104,10 +115,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and the 16 chains are put in by the flow after synthesis; the RTL declares the scan ports and ties the outputs low"
 
-# IR drop, fed at the TopMetal2 taps only: VDD_PD six on the north edge, VDD_AO four on the south edge,
-# VSS three on each. The coordinates are the taps' places in the floorplan (outline of about 2280 x 1520 um)
-# and must be taken again from it whenever the outline or the top straps move.
+# IR drop, fed at the TopMetal2 supply taps only: VDD_PD six along the north edge, VDD_AO four along
+# the south edge and VSS three on each. Each point is the centre of a tap on the outermost full-length
+# TopMetal2 strap of its net, spread evenly along it, in the floorplan of a 2198.4 x 1474.2 um die.
+# They come from the floorplan and the power grid, and must be taken again whenever the outline or
+# the top straps move.
 [power]
-sources.VDD_PD = [["TopMetal2", 190.0, 1510.0], ["TopMetal2", 570.0, 1510.0], ["TopMetal2", 950.0, 1510.0], ["TopMetal2", 1330.0, 1510.0], ["TopMetal2", 1710.0, 1510.0], ["TopMetal2", 2090.0, 1510.0]]
-sources.VDD_AO = [["TopMetal2", 285.0, 10.0], ["TopMetal2", 855.0, 10.0], ["TopMetal2", 1425.0, 10.0], ["TopMetal2", 1995.0, 10.0]]
-sources.VSS = [["TopMetal2", 380.0, 1510.0], ["TopMetal2", 1140.0, 1510.0], ["TopMetal2", 1900.0, 1510.0], ["TopMetal2", 380.0, 10.0], ["TopMetal2", 1140.0, 10.0], ["TopMetal2", 1900.0, 10.0]]
+sources.VDD_PD = [["TopMetal2", 203.96, 1446.64], ["TopMetal2", 558.12, 1446.64], ["TopMetal2", 912.28, 1446.64], ["TopMetal2", 1266.44, 1446.64], ["TopMetal2", 1620.60, 1446.64], ["TopMetal2", 1974.76, 1446.64]]
+sources.VDD_AO = [["TopMetal2", 278.40, 57.56], ["TopMetal2", 825.60, 57.56], ["TopMetal2", 1372.80, 57.56], ["TopMetal2", 1920.00, 57.56]]
+sources.VSS = [["TopMetal2", 381.04, 1396.64], ["TopMetal2", 1089.36, 1396.64], ["TopMetal2", 1797.68, 1396.64], ["TopMetal2", 369.60, 17.56], ["TopMetal2", 1099.20, 17.56], ["TopMetal2", 1828.80, 17.56]]
