@@ -4,7 +4,7 @@ PPMD constraints and power intent
 ``ppmd`` is timed in three modes: ``func`` (normal operation), ``pdoff``
 (VDD_PD off, always-on logic only) and ``shift`` (scan shift at 25 MHz).
 Each mode has its own SDC in ``constraints/``, built from shared parts, and
-the layout flow reads a fourth file that leaves the test controls free. The
+the layout flow reads a fourth file that leaves ``scan_en`` free. The
 power intent is ``power/ppmd.upf``.
 
 Modes
@@ -37,7 +37,7 @@ Modes
      - ``ppmd_flow.sdc``
      - 8.695 ns
      - 17.39 ns (divide by 2)
-     - none
+     - ``test_mode`` 0
 
 The shared parts are ``ppmd_clocks.sdc`` (clocks, uncertainty, derates),
 ``ppmd_board.sdc`` (drive, load, asynchronous inputs and the scan ports'
@@ -213,14 +213,14 @@ the clocks.
 Layout flow
 -----------
 
-Synthesis and the layout flow read ``ppmd_flow.sdc``. It has the ``func``
-clocks and budgets, but holds neither ``test_mode`` nor ``scan_en``, so that
-the functional paths and the scan shift paths are both built and repaired at
-the functional clock. Both inputs are timed from a ``clk_cfg`` edge, which
-is also a ``clk_core`` edge, to give their fanout trees a full cycle. With
-``test_mode`` free the reset ports also reach every register's clear and,
-through it, the outputs, so the asynchronous bound is one ``clk_cfg``
-period (17.39 ns) there.
+Synthesis and the layout flow read ``ppmd_flow.sdc``. It is ``func`` with
+``scan_en`` left free, so that the scan shift paths are built and repaired
+at the functional clock beside the functional ones. ``scan_en`` is timed
+from a ``clk_cfg`` edge, which is also a ``clk_core`` edge, to give its
+fanout tree a full cycle of either clock. ``test_mode`` stays held at 0. It
+only selects the reset bypass and opens the clamps, both of which ``shift``
+times at 40 ns, and left free it would time false paths through the reset
+muxes (``POWER.PD_RESET`` to every datapath clear, for one).
 
 The SDC sources ``/opt/signoff/sdc.tcl``. Synthesis needs that folder among
 those that its SDC reader may read.
