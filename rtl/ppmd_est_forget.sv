@@ -7,21 +7,23 @@ module ppmd_est_forget (
     output logic [15:0] updated
 );
 
-    logic [18:0] step;
+    logic [16:0] diff;
     logic [15:0] held_mean;
+    logic [17:0] step;
 
-    // (2 (x - m) + 2^F) >>> (F + 1) is the rounded (x - m) >>> F, and x - m itself at F = 0.
-    // The result always lies between m and x, so it needs no clamp.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            step <= '0;
+            diff <= '0;
             held_mean <= '0;
         end else begin
-            step <= {2'd0, target, 1'b0} - {2'd0, mean, 1'b0} + (19'd1 << f);
+            diff <= {1'b0, target} - {1'b0, mean};
             held_mean <= mean;
         end
     end
 
-    assign updated = held_mean + 16'($signed(step) >>> ({1'b0, f} + 5'd1));
+    // m + ((x - m + 2^(F-1)) >>> F) is (2m + 1 + (2 (x - m) >>> F)) >> 1, which also
+    // gives x at F = 0. The result lies between m and x, so it needs no clamp.
+    assign step = $signed({diff, 1'b0}) >>> f;
+    assign updated = 16'(({1'b0, held_mean, 1'b1} + step) >> 1);
 
 endmodule

@@ -40,14 +40,14 @@ module ppmd_estimator (
     logic        completing;
     logic        stale;
     logic [5:0]  read_index;
-    logic [7:0]  batch_count;
+    logic        batch_open;
+    logic [8:0]  batch_left;
+    logic [8:0]  start_left;
     logic [3:0]  batch_k;
     logic [3:0]  batch_f;
     logic        current;
     logic        start;
     logic        last_read;
-    logic [3:0]  start_k;
-    logic [8:0]  batch_size;
     logic        pass_end;
 
     // overwrite watch
@@ -114,7 +114,7 @@ module ppmd_estimator (
 
     // pass start and batch
     assign start = pb_valid & ~busy & init_done;
-    assign start_k = (batch_count == 8'd0) ? cfg_k : batch_k;
+    assign start_left = batch_open ? batch_left : 9'd1 << cfg_k;
     assign last_read = cs_rd_grant & (read_index == 6'd63);
     assign pass_end = mean_write & ~mean_write_both & (write_address == 6'd63);
 
@@ -125,7 +125,8 @@ module ppmd_estimator (
             completing <= 1'b0;
             stale <= 1'b0;
             read_index <= '0;
-            batch_count <= '0;
+            batch_open <= 1'b0;
+            batch_left <= '0;
             batch_k <= '0;
             batch_f <= '0;
             current <= 1'b0;
@@ -150,11 +151,11 @@ module ppmd_estimator (
             end
 
             if (start) begin
-                completing <= batch_count == ~(8'hff << start_k);
+                completing <= start_left == 9'd1;
             end
 
             // K and F hold for the whole batch
-            if (start && batch_count == 8'd0) begin
+            if (start && !batch_open) begin
                 batch_k <= cfg_k;
                 batch_f <= cfg_f;
             end
@@ -167,7 +168,18 @@ module ppmd_estimator (
 
             if (pass_end && !stale) begin
                 current <= ~current;
-                batch_count <= completing ? 8'd0 : batch_count + 8'd1;
+                batch_open <= ~completing;
+            end
+
+            // Passes the batch still needs, less one whose posterior has left the
+            // buffer. The completing pass counts the next batch instead, and its
+            // own posterior until that leaves the buffer.
+            if (start) begin
+                batch_left <= (start_left == 9'd1) ? (9'd1 << cfg_k) + 9'd1 : start_left;
+            end else if (last_read) begin
+                batch_left <= batch_left - 9'd1;
+            end else if (pass_end && stale) begin
+                batch_left <= completing ? 9'd1 : batch_left + 9'd1;
             end
 
             discard <= pass_end & stale;
@@ -182,12 +194,7 @@ module ppmd_estimator (
     assign batch_end = wu_commit;
     assign idle = init_done & ~busy & ~pb_valid;
 
-    // Passes still needed for the batch, not counting one whose posterior has been
-    // popped. While the completing pass runs this is the next batch's size, and its
-    // own posterior is still counted in the buffer until its last count read.
-    assign batch_size = 9'd1 << ((batch_count == 8'd0 && !busy) ? cfg_k : batch_k);
-    assign batch_remaining = (busy & completing) ? (9'd1 << cfg_k) + {8'd0, reading}
-                           : batch_size - {1'b0, batch_count} - {8'd0, busy & ~reading};
+    assign batch_remaining = (batch_open | busy) ? batch_left : 9'd1 << cfg_k;
 
     // overwrite watch
     // The posterior buffer needs three cycles from accepting a posterior to
