@@ -6,12 +6,9 @@ foreach macro $::env(MACROS) {
 }
 read_def $::env(DEF)
 
-gui::set_display_controls "Layers/*" visible false
-foreach layer {Metal1 Metal5 TopMetal1 TopMetal2} {
-    gui::set_display_controls "Layers/$layer" visible true
+# cells and macros over a faint grid
+set options {}
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+    lappend options -display_option [list Layers/$layer false]
 }
-gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Nets/Clock" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Misc/Regions" visible true
-save_image -resolution 1.5 $::env(PICTURE)
+save_image -resolution 1.5 {*}$options $::env(PICTURE)
