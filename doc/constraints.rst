@@ -66,7 +66,8 @@ Both resets are registered on their own clock before they reach any
 register (specification, Clocks and resets). The reset network is timed as
 ordinary paths, and the clear-to-output arcs of the registers are timed too,
 because ``clk_cfg`` logic reads registers that the ``clk_core`` reset
-clears. No reset path carries an exception in ``func`` or ``pdoff``.
+clears. Apart from the reset ports themselves (below), the reset network
+carries no exception.
 
 Port budgets
 ------------
