@@ -75,7 +75,7 @@ $(BUILD_DIR)/6_stitch.def: $(call sum,$(BUILD_DIR)/5_global.def flow/scan_stitch
 	@mkdir -p $(BUILD_DIR)/reports
 	$(call stage,scan_stitch,6_stitch)
 
-$(BUILD_DIR)/7_placed.def: $(call sum,$(BUILD_DIR)/6_stitch.def $(FLOW_SDC) flow/detail_place.tcl flow/settings/place.tcl $(COMMON)) $(SUMS)/FLOW.vars.sum
+$(BUILD_DIR)/7_placed.def: $(call sum,$(BUILD_DIR)/6_stitch.def $(FLOW_SDC) flow/detail_place.tcl flow/trees.tcl flow/settings/place.tcl $(COMMON)) $(SUMS)/FLOW.vars.sum
 	$(call stage,detail_place,7_placed)
 
 # placed timing under the flow's constraints and in each sign-off mode

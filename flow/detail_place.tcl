@@ -1,5 +1,6 @@
 source [file dirname [info script]]/common.tcl
 source $flow_dir/settings/place.tcl
+source $flow_dir/trees.tcl
 
 open_stage 6_stitch
 set block [ord::get_db_block]
@@ -10,6 +11,14 @@ repair_tie_fanout sg13g2_tiehi/L_HI
 set_power_domains
 
 split_domain_nets sg13g2_buf_8
+
+# a buffer at each port, so that no board load or long pin wire sits on a register or a clamp
+buffer_ports
+set_power_domains
+
+# trees by location for the widest nets
+build_trees $tree_least_loads sg13g2_buf_8 $tree_tiles
+set_power_domains
 
 # drive, slew and fanout, with the scan enable and the resets among the wide nets
 estimate_parasitics -placement
