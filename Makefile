@@ -119,6 +119,10 @@ EQ_STAGE ?= 7_placed
 EQ_DIR = $(realpath $(dir $(BUILD_DIR)))/$(notdir $(BUILD_DIR))/eqcheck
 eqcheck: $(BUILD_DIR)/$(EQ_STAGE).def $(NETLIST)
 
+# constraints and taps of the placed design, in every mode and corner
+signoff-early: $(BUILD_DIR)/7_placed.def
+	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/7_placed.def --out $(BUILD_DIR)/signoff-early
+
 ci-flow: check-flow check-floorplan eqcheck
 
 clean-flow:
