@@ -121,7 +121,7 @@ eqcheck: $(BUILD_DIR)/$(EQ_STAGE).def $(NETLIST)
 
 # constraints and taps of the placed design, in every mode and corner
 signoff-early: $(BUILD_DIR)/7_placed.def
-	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/7_placed.def --out $(BUILD_DIR)/signoff-early
+	signoff run -j $(THREADS) signoff/$(DESIGN).toml --early $(BUILD_DIR)/7_placed.def --out $(BUILD_DIR)/signoff-early
 
 ci-flow: check-flow check-floorplan eqcheck
 
