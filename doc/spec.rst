@@ -319,8 +319,9 @@ loaded by software after each power-up with the same contents, normally
 
    LT[m] = round(65536 * log2(1 + m / 256)),   m = 0 to 255
 
-The floors keep a zero background finite (it gives the largest weight) and
-the saturation at 255 covers s / b above about 250.
+The floors keep a zero background finite: b = 0 gives log2(s) in weight
+units, close to the weight of a background of one LSB. The saturation at 255
+covers s / b above about 250.
 
 LLR buffer and egress
 ---------------------
