@@ -1,0 +1,125 @@
+module ppmd_count_store (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         start,
+    input  logic         write,
+    input  logic [7:0]   write_held,
+    input  logic [3:0]   write_slot,
+    input  logic [127:0] write_counts,
+    input  logic         rd_req,
+    input  logic         rd_pair,
+    input  logic [8:0]   rd_address,
+    output logic         rd_grant,
+    output logic [127:0] rd_data,
+    output logic         overwrite,
+    output logic [5:0]   overwrite_entry,
+    input  logic [5:0]   tag_entry,
+    input  logic [7:0]   tag_held,
+    output logic         tag_match
+);
+
+    logic [1:0]   pair_write;
+    logic [1:0]   pair_read;
+    logic [8:0]   write_address;
+    logic [8:0]   pair_address [2];
+    logic [255:0] pair_data;
+    logic         read_pair_granted;
+    logic         read_pair_data;
+    logic [7:0]   entry_tag [64];
+    logic [63:0]  entry_valid;
+
+    // ingress writes first, the estimator waits on the same pair
+    assign write_address = {write_held[5:1], write_slot};
+    assign pair_write[0] = write & ~write_held[0];
+    assign pair_write[1] = write & write_held[0];
+    assign rd_grant = rd_req & ~pair_write[rd_pair];
+    assign pair_read[0] = rd_grant & ~rd_pair;
+    assign pair_read[1] = rd_grant & rd_pair;
+
+    for (genvar p = 0; p < 2; p++) begin : pair
+        assign pair_address[p] = pair_write[p] ? write_address : rd_address;
+    end
+
+    ppmd_sram_512x64 CS0 (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .read       (pair_read[0]),
+        .write      (pair_write[0]),
+        .address    (pair_address[0]),
+        .write_data (write_counts[63:0]),
+        .write_mask ({64{1'b1}}),
+        .read_data  (pair_data[63:0])
+    );
+
+    ppmd_sram_512x64 CS1 (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .read       (pair_read[0]),
+        .write      (pair_write[0]),
+        .address    (pair_address[0]),
+        .write_data (write_counts[127:64]),
+        .write_mask ({64{1'b1}}),
+        .read_data  (pair_data[127:64])
+    );
+
+    ppmd_sram_512x64 CS2 (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .read       (pair_read[1]),
+        .write      (pair_write[1]),
+        .address    (pair_address[1]),
+        .write_data (write_counts[63:0]),
+        .write_mask ({64{1'b1}}),
+        .read_data  (pair_data[191:128])
+    );
+
+    ppmd_sram_512x64 CS3 (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .read       (pair_read[1]),
+        .write      (pair_write[1]),
+        .address    (pair_address[1]),
+        .write_data (write_counts[127:64]),
+        .write_mask ({64{1'b1}}),
+        .read_data  (pair_data[255:192])
+    );
+
+    // read data select, two cycles after the grant
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_pair_granted <= 1'b0;
+            read_pair_data <= 1'b0;
+        end else begin
+            if (rd_grant) begin
+                read_pair_granted <= rd_pair;
+            end
+            read_pair_data <= read_pair_granted;
+        end
+    end
+
+    assign rd_data = read_pair_data ? pair_data[255:128] : pair_data[127:0];
+
+    // entry tags
+    assign overwrite = write & (write_slot == 4'd0);
+    assign overwrite_entry = write_held[5:0];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            entry_valid <= '0;
+            for (int e = 0; e < 64; e++) begin
+                entry_tag[e] <= '0;
+            end
+        end else if (start) begin
+            entry_valid <= '0;
+        end else if (overwrite) begin
+            entry_valid[overwrite_entry] <= 1'b1;
+            entry_tag[overwrite_entry] <= write_held;
+        end
+    end
+
+    // an entry counts as overwritten already in the cycle of its slot 0 write
+    assign tag_match = entry_valid[tag_entry]
+                     & (entry_tag[tag_entry] == tag_held)
+                     & ~(overwrite & (overwrite_entry == tag_entry));
+
+endmodule
