@@ -192,7 +192,9 @@ module ppmd_estimator (
     end
 
     assign batch_end = wu_commit;
-    assign idle = init_done & ~busy & ~pb_valid;
+    // The initial pass does not count as busy, so the log tables can be loaded while
+    // it runs. It touches only the means memories, and no pass starts before it ends.
+    assign idle = ~busy & ~pb_valid;
 
     assign batch_remaining = (batch_open | busy) ? batch_left : 9'd1 << cfg_k;
 
