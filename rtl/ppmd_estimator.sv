@@ -113,7 +113,8 @@ module ppmd_estimator (
     logic [63:0] write_data;
 
     // pass start and batch
-    assign start = pb_valid & ~busy & init_done;
+    // no posterior can arrive before the enable, which waits for init_done
+    assign start = pb_valid & ~busy;
     assign start_left = batch_open ? batch_left : 9'd1 << cfg_k;
     assign last_read = cs_rd_grant & (read_index == 6'd63);
     assign pass_end = mean_write & ~mean_write_both & (write_address == 6'd63);
@@ -199,9 +200,8 @@ module ppmd_estimator (
     assign batch_remaining = (batch_open | busy) ? batch_left : 9'd1 << cfg_k;
 
     // overwrite watch
-    // The posterior buffer needs three cycles from accepting a posterior to
-    // presenting it, so an overwrite of the entry in those cycles is caught by
-    // the age of the last overwrite.
+    // A posterior reaches the head of an empty buffer four cycles after it was
+    // accepted, so the age of the last overwrite covers the three cycles between.
     assign live_hit = cs_overwrite & (cs_overwrite_entry == pb_held[5:0]);
     assign recent_hit = ~head_seen & (overwrite_age != 2'd3) & (overwrite_entry == pb_held[5:0]);
     assign stale_now = head_stale | live_hit | recent_hit;
