@@ -484,9 +484,9 @@ isolated. The sequences are:
 
 The initial pass starts when the datapath reset is released and writes
 ``INIT_MEANS`` into every pixel's word of both means memories, with the
-accumulators cleared. It takes 64 cycles of ``clk_core``, so it has ended
-before the clamps can be released. Software loads the log tables after the
-clamps are off.
+accumulators cleared. It takes 64 cycles of ``clk_core``. Software loads the
+log tables after the clamps are off, which may overlap the pass, since the
+pass uses only the means memories, and then waits for ``STATUS.INIT_DONE``.
 
 A ``POWER`` write is refused with SLVERR, and changes nothing, when:
 
@@ -518,7 +518,13 @@ Both resets are asserted asynchronously at the ports and are taken into the
 block through synchronizers, which register the assertion as well as the
 release on the side's own clock. A reset therefore acts at the second rising
 edge of its clock after the port falls, and ends at the second rising edge
-after the port rises. Each reset must be held low for at least 16 cycles of
+after the port rises. The datapath reset passes one more synchronizer of two
+stages on ``clk_core``, so after ``rst_core_n`` falls the datapath is reset
+at the fourth rising edge of ``clk_core``, and after ``POWER.PD_RESET`` is
+set, at the second ``clk_core`` edge after the register changes. It is
+released in the same way. Until the reset acts, the datapath's ports work as
+before, and a transfer that they accept in those cycles is lost with the
+reset. Each reset must be held low for at least 16 cycles of
 ``clk_core`` (8 of ``clk_cfg``) with both clocks running. That covers the
 synchronizers, the datapath reset's own synchronizer, the register block's
 view of the datapath reset and the abort of an access in flight.
