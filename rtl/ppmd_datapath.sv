@@ -120,6 +120,7 @@ module ppmd_datapath #(
     logic [7:0]   wr_weight;
     logic         wr_commit;
     logic         tab_req;
+    logic         acc_ack_next;
     logic         tab_ack;
     logic [15:0]  tab_rdata;
     logic         wu_idle;
@@ -336,16 +337,19 @@ module ppmd_datapath #(
     );
 
     // datapath access, WEIGHT from the active bank and LOG_TABLE from the
-    // weight unit; read data is taken once, as the acknowledge rises
+    // weight unit
+    // Read data is taken once, as the acknowledge rises, so it holds while
+    // the register block samples it at the slower clock.
     assign tab_req = acc_req & acc_table;
+    assign acc_ack_next = tab_ack | (acc_req & ~acc_table);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             acc_ack <= 1'b0;
             acc_rdata <= '0;
         end else begin
-            acc_ack <= tab_ack | (acc_req & ~acc_table);
-            if (!acc_ack) begin
+            acc_ack <= acc_ack_next;
+            if (acc_ack_next & ~acc_ack) begin
                 acc_rdata <= acc_table ? tab_rdata : {8'd0, read_weight};
             end
         end

@@ -36,8 +36,17 @@ module ppmd_llr_buffer (
     logic [63:0]  upper_half;
 
     // room, reserved at slot 0 and released with the second beat
+    // llr_ready comes late from the port, so it only selects between
+    // precomputed levels
     assign release_room = llr_valid & llr_ready & llr_last;
-    assign level_next = level + {9'd0, reserve} - {9'd0, release_room};
+
+    always_comb begin
+        case ({reserve, release_room})
+            2'b10:   level_next = level + 10'd1;
+            2'b01:   level_next = level - 10'd1;
+            default: level_next = level;
+        endcase
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
