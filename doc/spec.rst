@@ -331,9 +331,10 @@ of symbol j mod 512 (slot 2n in byte n) and word j of LLR1 holds the odd
 slots (slot 2n + 1 in byte n). Each slot is written alone, with its byte
 mask, so at full rate each macro is written every other cycle and is free in
 the cycles between. The egress reads both words of the oldest complete symbol
-in free cycles into a 128-bit register and sends it as two beats. The buffer
-drains up to eight times faster than it fills, so a backlog from a decoder
-stall clears once the decoder runs again.
+in free cycles into a 128-bit register and sends it as two beats. A symbol
+leaves every three cycles with the macros free and about every four at full
+input rate, so the buffer drains four to five times faster than it fills and
+a backlog from a decoder stall clears once the decoder runs again.
 
 Room for a symbol is reserved when its slot 0 is accepted and released when
 its second beat is taken.
