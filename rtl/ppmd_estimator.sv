@@ -195,7 +195,8 @@ module ppmd_estimator (
     assign batch_end = wu_commit;
     // The initial pass does not count as busy, so the log tables can be loaded while
     // it runs. It touches only the means memories, and no pass starts before it ends.
-    assign idle = ~busy & ~pb_valid;
+    // A posterior waiting to start is still in the buffer, which is not empty then.
+    assign idle = ~busy;
 
     assign batch_remaining = (batch_open | busy) ? batch_left : 9'd1 << cfg_k;
 

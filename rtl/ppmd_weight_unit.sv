@@ -21,7 +21,6 @@ module ppmd_weight_unit (
 );
 
     logic [4:0]  valid;
-    logic [4:0]  commit;
     logic [5:0]  pixel [5];
     logic [16:0] total;
     logic [15:0] background;
@@ -63,7 +62,6 @@ module ppmd_weight_unit (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             valid <= '0;
-            commit <= '0;
             for (int i = 0; i < 5; i++) begin
                 pixel[i] <= '0;
             end
@@ -82,7 +80,6 @@ module ppmd_weight_unit (
             wr_weight <= '0;
         end else begin
             valid <= {valid[3:0], in_valid};
-            commit <= {commit[3:0], in_commit};
             pixel[0] <= in_pixel;
             for (int i = 1; i < 5; i++) begin
                 pixel[i] <= pixel[i - 1];
@@ -103,13 +100,14 @@ module ppmd_weight_unit (
             shifted <= 11'(log_diff >> 11);
 
             wr_valid <= valid[4];
-            wr_commit <= commit[4];
+            // the estimator commits after the last pixel of a set, long after its first weight
+            wr_commit <= in_commit;
             wr_pixel <= pixel[4];
             wr_weight <= shifted[10] ? 8'd0 : (|shifted[9:8]) ? 8'hff : shifted[7:0];
         end
     end
 
-    assign idle = ~(|valid) & ~(|commit) & ~wr_valid & ~wr_commit;
+    assign idle = ~(|valid) & ~wr_valid & ~wr_commit;
 
     // table access, one access per request
     assign table_go = tab_req & ~table_seen;
