@@ -388,7 +388,18 @@ module ppmd #(
         .data_out (st_llr_level)
     );
 
-    // scan chains are stitched after synthesis
-    assign scan_out = '0;
+    // datapath chain ends
+    // The flow stitches the last flop of datapath chain i to data_in[i] of
+    // this clamp, so that no datapath net reaches a port unclamped.
+    ppmd_iso_and #(
+        .WIDTH (13)
+    ) u_iso_scan_out (
+        .data_in  (13'b0),
+        .clamp    (clamp_enable),
+        .data_out (scan_out[12:0])
+    );
+
+    // always-on chain ends, stitched after synthesis
+    assign scan_out[15:13] = '0;
 
 endmodule
