@@ -187,7 +187,7 @@ module ppmd_estimator (
             wu_commit <= pass_end & ~stale & completing;
 
             // a grant answers a request, and a pass starts after the last write of the one before
-            assert (!cs_rd_grant || reading);
+            assert (!cs_rd_grant || cs_rd_req);
             assert (!start || (!mean_reading && !mean_write));
         end
     end
@@ -226,7 +226,8 @@ module ppmd_estimator (
     end
 
     // count reads
-    assign cs_rd_req = reading;
+    // the first read goes out in the cycle the pass starts
+    assign cs_rd_req = reading | start;
     assign cs_rd_pair = pb_held[0];
     assign cs_rd_address = {pb_held[5:1], read_index[3:0]};
 

@@ -20,8 +20,8 @@ module ppmd_weight_unit (
     output logic        idle
 );
 
-    logic [4:0]  valid;
-    logic [5:0]  pixel [5];
+    logic [3:0]  valid;
+    logic [5:0]  pixel [4];
     logic [16:0] total;
     logic [15:0] background;
     logic [4:0]  total_exponent;
@@ -57,12 +57,13 @@ module ppmd_weight_unit (
     );
 
     assign log_diff = {1'b0, exponent_a[2], log_a} - {1'b0, exponent_d[2], log_d};
+    assign shifted = 11'(log_diff >> 11);
 
-    // stages: sum, normalize, table read, table data, log difference, clamp
+    // stages: sum, normalize, table read, table data, log difference and clamp
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             valid <= '0;
-            for (int i = 0; i < 5; i++) begin
+            for (int i = 0; i < 4; i++) begin
                 pixel[i] <= '0;
             end
             total <= '0;
@@ -73,15 +74,14 @@ module ppmd_weight_unit (
             end
             mantissa_a <= '0;
             mantissa_d <= '0;
-            shifted <= '0;
             wr_valid <= 1'b0;
             wr_commit <= 1'b0;
             wr_pixel <= '0;
             wr_weight <= '0;
         end else begin
-            valid <= {valid[3:0], in_valid};
+            valid <= {valid[2:0], in_valid};
             pixel[0] <= in_pixel;
-            for (int i = 1; i < 5; i++) begin
+            for (int i = 1; i < 4; i++) begin
                 pixel[i] <= pixel[i - 1];
             end
 
@@ -97,12 +97,10 @@ module ppmd_weight_unit (
                 exponent_d[i] <= exponent_d[i - 1];
             end
 
-            shifted <= 11'(log_diff >> 11);
-
-            wr_valid <= valid[4];
+            wr_valid <= valid[3];
             // the estimator commits after the last pixel of a set, long after its first weight
             wr_commit <= in_commit;
-            wr_pixel <= pixel[4];
+            wr_pixel <= pixel[3];
             wr_weight <= shifted[10] ? 8'd0 : (|shifted[9:8]) ? 8'hff : shifted[7:0];
         end
     end
