@@ -1,0 +1,66 @@
+# top-level testbench
+
+BENCH_TOP := ppmd_tb
+BENCH_DIR ?= build/tb
+BENCH_THREADS ?= 2
+BENCH_SEED ?= 1
+PERIOD_NS ?= 8.695
+TEST ?=
+
+BENCH_MODEL ?= tb/ppmd_model_pkg.sv
+BENCH_RTL ?= $(RTL_FILES)
+KIT_SRAM_MODELS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+KIT_CELL_MODELS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+BENCH_KIT_MODELS ?= $(addprefix $(KIT_SRAM_MODELS)/,$(addsuffix .v,$(MACROS)) RM_IHPSG13_1P_core_behavioral_bm_bist.v) \
+	$(KIT_CELL_MODELS)/sg13g2_udp.v $(KIT_CELL_MODELS)/sg13g2_stdcell.v
+BENCH_SOURCES = $(BENCH_MODEL) $(BENCH_RTL) $(BENCH_KIT_MODELS) tb/ppmd_tb.sv
+BENCH_INCLUDE_DIRS = tb
+BENCH_DEFINES ?= FUNCTIONAL
+BENCH_RUNS := tests/runs.txt
+
+include tools/sim.mk
+
+# one line of runs.txt a run; TEST picks the runs whose plusargs name it
+bench_lines = $(if $(TEST),grep -E '(^| )\+test=$(TEST)( |$$)' $(BENCH_RUNS),cat $(BENCH_RUNS))
+
+.PHONY: bench bench-build bench-sim
+
+$(BENCH_EXE): $(BENCH_SOURCES) $(wildcard tb/*.svh) tests/tests.mk tools/sim.mk
+	@mkdir -p $(BENCH_OBJ_DIR)
+	$(bench_build) > $(BENCH_DIR)/build.log 2>&1 || (tail -40 $(BENCH_DIR)/build.log; exit 1)
+
+bench-build: $(BENCH_EXE)
+
+# a run passes when its last line of its own is BENCH PASS and no line says BENCH FAIL
+define bench_loop
+	@mkdir -p $(BENCH_DIR)/logs
+	@failed=0; total=0; lines=$$($(bench_lines)); \
+	if [ -z "$$lines" ]; then echo "no run matches TEST=$(TEST)"; exit 1; fi; \
+	while read -r args; do \
+	  [ -z "$$args" ] && continue; \
+	  name=$$(echo "$$args" | sed -e 's/^+//' -e 's/ +/,/g'); \
+	  log=$(BENCH_DIR)/logs/$(1)-$$name.log; \
+	  start=$$(date +%s.%N); \
+	  $(2) $$args +period_ns=$(PERIOD_NS) > $$log 2>&1 < /dev/null; \
+	  code=$$?; \
+	  end=$$(date +%s.%N); \
+	  seconds=$$(echo "$$end - $$start" | bc); \
+	  last=$$(grep -Ev '$(BENCH_TRAILER)' $$log | grep -v '^$$' | tail -1); \
+	  total=$$(echo "$$total + $$seconds" | bc); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log && [ $$code -eq 0 ]; then \
+	    printf "PASS  %-22s %6.1f s\n" "$$name" "$$seconds"; \
+	  else \
+	    printf "FAIL  %-22s %6.1f s  (%s)\n" "$$name" "$$seconds" "$$log"; failed=$$((failed + 1)); \
+	  fi; \
+	done <<< "$$lines"; \
+	printf "%d failed, %.1f s in all\n" "$$failed" "$$total"; \
+	[ $$failed -eq 0 ]
+endef
+
+bench: SHELL := /bin/bash
+bench: $(BENCH_EXE)
+	$(call bench_loop,compiled,$(bench_run))
+
+bench-sim: SHELL := /bin/bash
+bench-sim:
+	$(call bench_loop,event,$(bench_sim))
