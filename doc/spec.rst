@@ -46,8 +46,8 @@ Main figures
      - 6 cycles
      - pipeline below, limit 8
    * - Last posterior of a batch to first new-weight slot
-     - at most 124 cycles
-     - 16 + 64 + 28 + 16, limit 160
+     - at most 132 cycles
+     - 16 + 64 + 36 + 16, limit 160
    * - Held symbols in the count store
      - 64
      - 4 x 512 words of 64 bits, 16 words of 128 bits a symbol
@@ -227,6 +227,9 @@ For every pixel:
    Eacc = min(Eacc + E, 2^18 - 1)
    Tacc = min(Tacc + T, 2^14 - 1)
 
+With K at most 8, Tacc stays at or below 48 x 256 = 12,288, so its bound
+never acts. Eacc reaches its bound with unnormalized posteriors.
+
 A batch is 2^K held symbols, counted in committed passes. The pass that
 completes a batch also computes the batch estimates and applies forgetting
 before it writes the word:
@@ -265,7 +268,10 @@ Commit and discard
 
 A pass is discarded if the ingress writes into its count-store entry in or
 before the cycle of the pass's last count read (that is, if slot 0 of held
-symbol h + 64 is accepted before the pass has read all its counts). A
+symbol h + 64 is accepted before the pass has read all its counts). The
+pass checks the entry's held-symbol number when it starts, since the entry
+may have been overwritten while the posterior waited in the buffer, and
+watches the ingress's writes from then until its last count read. A
 discarded pass is counted in ``DROPS.DISCARD``, leaves the current means
 memory as it is (the ping-pong pointer does not move), does not advance the
 batch and arms no swap. Any shadow weights that it wrote are overwritten by
@@ -277,7 +283,7 @@ Pass spacing and order
 
 A pass reads the memory that the previous pass wrote, so a pass starts no
 sooner than the cycle after the previous pass's last write. A pass takes 64
-cycles of count reads and about 28 more cycles until its last write. The
+cycles of count reads and about 27 more cycles until its last write. The
 lanes can therefore begin a held symbol about every 92 cycles, faster than
 held symbols arrive at D = 8 (every 128 cycles), so the posterior buffer
 drains after a decoder burst.
@@ -287,8 +293,8 @@ progress and those queued in the posterior buffer) is accepted only when the
 posterior buffer is empty and the estimator is idle. Its pass then starts at
 once, so the time from the last posterior of a batch to the first slot
 combined with the new weights is at most 16 (count-store wait) + 64 (count
-reads) + 28 (update, weight unit and swap arming) + 16 (symbol boundary) =
-124 cycles, within the limit of 160.
+reads) + 36 (intake, update, weight unit and swap arming) + 16 (symbol
+boundary) = 132 cycles, within the limit of 160.
 
 Initial pass
 ~~~~~~~~~~~~
