@@ -318,6 +318,15 @@ task automatic axi_read_now(input logic [11:0] address, output axi_result_t resu
     axi_idle_outputs();
 endtask
 
+function automatic string access_name(input bit read, input logic [11:0] address);
+  string name;
+  if (read)
+    name = "read of";
+  else
+    name = "write to";
+  return $sformatf("%s %h", name, address);
+endfunction
+
 function automatic string response_name(input int response);
   case (response)
     OKAY: return "OKAY";
@@ -425,8 +434,8 @@ initial begin
     if (axi_request.kind != REQUEST_READ && result.status == AXI_DONE && result.resp == 2'(OKAY))
       register_written(axi_request.address, axi_request.data, axi_request.strobe, result);
     if (axi_request.expected != -2) begin
-      if (axi_outcome_ok($sformatf("%s of %h at %h", (axi_request.kind == REQUEST_READ) ? "read" : "write",
-                                   axi_request.data, axi_request.address), result, axi_request.expected) &&
+      if (axi_outcome_ok($sformatf("%s %h", access_name(axi_request.kind == REQUEST_READ, axi_request.address),
+                                   axi_request.data), result, axi_request.expected) &&
           axi_request.kind == REQUEST_READ && result.resp == 2'(SLVERR) && result.data !== 0)
         fail($sformatf("failed read of %h returned %h, expected 0", axi_request.address, result.data));
     end

@@ -350,10 +350,14 @@ task automatic measure_access(input logic [11:0] address, input bit write, outpu
 endtask
 
 // a datapath access with rst_core_n falling a given number of clk_core cycles after it is presented
+int sweep_okay = 0;
+int sweep_slverr = 0;
+
 task automatic access_under_core_reset(input logic [11:0] address, input bit write, input int delay, input logic [31:0] good);
   axi_result_t result;
   string what;
-  what = $sformatf("%s of %h with rst_core_n %0d cycles in", write ? "write" : "read", address, delay);
+  longint fell;
+  what = $sformatf("%s with rst_core_n %0d cycles in", access_name(!write, address), delay);
   axi_claim();
   cfg_step();
   fork
@@ -365,26 +369,47 @@ task automatic access_under_core_reset(input logic [11:0] address, input bit wri
       core_cycles(delay);
       #(skew_ns);
       core_reset_low();
+      fell = cycle;
       sb_datapath_reset();
       ports_close();
     end
   join
   axi_release();
-  if (axi_outcome_ok(what, result, EITHER) && result.resp == 2'(OKAY) && !write && result.data !== good)
-    fail($sformatf("%s answered OKAY with %h, expected %h", what, result.data, good));
-  if (!write && result.resp == 2'(SLVERR) && result.data !== 0)
-    fail($sformatf("%s failed with data %h", what, result.data));
+  if (axi_outcome_ok(what, result, EITHER)) begin
+    sweep_okay += (result.resp == 2'(OKAY));
+    sweep_slverr += (result.resp == 2'(SLVERR));
+    if (result.resp == 2'(OKAY) && !write && result.data !== good)
+      fail($sformatf("%s answered OKAY with %h, expected %h", what, result.data, good));
+    if (result.resp == 2'(SLVERR) && !write && result.data !== 0)
+      fail($sformatf("%s failed with data %h", what, result.data));
+
+    // 16 cycles cover the synchronizers and the register block's view of the datapath reset
+    if (result.resp == 2'(OKAY) && result.responded > fell + 16)
+      fail($sformatf("%s answered OKAY %0d cycles after rst_core_n fell", what, result.responded - fell));
+  end
   wait (core_reset_history[15:0] == 16'hFFFF);
   #(skew_ns);
   rst_core_n = 1'b1;
   recover_after_core_reset();
 endtask
 
+task automatic reset_sweep(input logic [11:0] address, input bit write, input logic [31:0] good);
+  int length;
+  measure_access(address, write, length);
+  sweep_okay = 0;
+  sweep_slverr = 0;
+  for (int delay = 0; delay <= length + 2; delay++)
+    access_under_core_reset(address, write, delay, good);
+  note($sformatf("%s takes %0d cycles; with rst_core_n in each cycle: %0d OKAY, %0d SLVERR",
+                 access_name(!write, address), length, sweep_okay, sweep_slverr));
+  if (sweep_slverr == 0)
+    fail("no access was aborted by rst_core_n");
+endtask
+
 // register port and datapath accesses under isolation, resets and enable
 task automatic test_axi();
   axi_result_t result, read_result;
   logic [31:0] data;
-  int length;
 
   // unmapped, read-only and isolated accesses
   reg_expect(ID, 32'h50504D01);
@@ -466,18 +491,9 @@ task automatic test_axi();
   wait_status(INIT_DONE | STOPPED, INIT_DONE | STOPPED);
 
   // datapath reset in each cycle of a WEIGHT read, a LOG_TABLE read and a LOG_TABLE write
-  measure_access(WEIGHT + 12'h20, 0, length);
-  note($sformatf("WEIGHT read takes %0d cycles", length));
-  for (int delay = 0; delay <= length + 2; delay++)
-    access_under_core_reset(WEIGHT + 12'h20, 0, delay, 32'd32);
-  measure_access(LOG_TABLE + 12'h40, 0, length);
-  note($sformatf("LOG_TABLE read takes %0d cycles", length));
-  for (int delay = 0; delay <= length + 2; delay++)
-    access_under_core_reset(LOG_TABLE + 12'h40, 0, delay, {16'h0, log_table[16]});
-  measure_access(LOG_TABLE + 12'h40, 1, length);
-  note($sformatf("LOG_TABLE write takes %0d cycles", length));
-  for (int delay = 0; delay <= length + 2; delay++)
-    access_under_core_reset(LOG_TABLE + 12'h40, 1, delay, {16'h0, log_table[16]});
+  reset_sweep(WEIGHT + 12'h20, 0, 32'd32);
+  reset_sweep(LOG_TABLE + 12'h40, 0, {16'h0, log_table[16]});
+  reset_sweep(LOG_TABLE + 12'h40, 1, {16'h0, log_table[16]});
   load_log_table(1);
 
   // tables are the weight unit's while enabled or stopping; WEIGHT stays readable
@@ -757,6 +773,7 @@ endtask
 task automatic test_resets();
   axi_result_t result;
   int length;
+  int lost = 0;
 
   // random inputs while both resets are held, released at different times
   repeat (10 + random_below(10)) begin
@@ -869,6 +886,7 @@ task automatic test_resets();
       join
       axi_idle_outputs();
       axi_release();
+      lost += (result.status == AXI_LOST);
       if (result.status == AXI_HUNG)
         fail("LOG_TABLE write hangs in rst_cfg_n");
       if (result.status == AXI_DONE && result.resp !== 2'(OKAY) && result.resp !== 2'(SLVERR))
@@ -886,6 +904,9 @@ task automatic test_resets();
       reg_expect(POWER, 32'h6);
       power_up(0);
     end
+  note($sformatf("LOG_TABLE write of %0d cycles with rst_cfg_n in each: %0d of %0d lost", length, lost, 2 * (length + 3)));
+  if (lost == 0)
+    fail("no access was lost in rst_cfg_n");
   load_log_table();
   write_estimator(1, 2);
   enable_datapath();
