@@ -76,7 +76,8 @@
    "+test=resets",
    "+test=stop",
    "+test=swap",
-   "+test=overwrite"
+   "+test=overwrite",
+   "+test=resets +seed=5"
   ],
   "timescale": "1ns/1ps"
  },
