@@ -1,0 +1,177 @@
+PPMD design review
+==================
+
+The plan was worked through against concrete cases for ordinary operation,
+limits and mode changes, and timing, power and area budgets. Each fault below
+was shown by a failing case, and the design carries the fix. The last column
+names the testbench run (``+test=NAME``) or the flow or sign-off run that
+shows the fix, and the result stands in the README's table of results.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The background was taken as (T - E) / 16 and the signal as E, so an
+       off-spot pixel (s = 0, b = 0.05) got a weight of 1.05 and added its
+       background to every slot LLR.
+     - serious
+     - b = (T - E) / 15 and s = E - b, clamped at zero (specification,
+       Estimator).
+     - model test; ``+test=means`` (dark pixels settle at weight 0, LLRs
+       match the model)
+   * - R2
+     - With slots 0 to 7 in one LLR macro and 8 to 15 in the other, one macro
+       was written every cycle at full rate and the egress could only keep
+       pace, so a backlog never cleared and ``cnt_ready`` fell after 512
+       stalled symbols in total.
+     - serious
+     - Even slots in LLR0 and odd slots in LLR1, egress reads in free cycles
+       into a 128-bit register.
+     - ``+test=stalls``
+   * - R3
+     - Back-to-back passes read one means macro for group 0 while the
+       previous pass still wrote it for group 3.
+     - minor
+     - A pass starts after the previous pass's last write.
+     - ``+test=workload`` with the single-access assertion in the SRAM
+       wrappers
+   * - R4
+     - A zero background reached log2(0), the forgetting shift let low means
+       sink to zero, and unnormalized posteriors overflowed the E
+       accumulator after 22 held symbols.
+     - serious
+     - Saturating accumulators, rounded shift, floors of one LSB on b and
+       s + b, saturated weight, K 0 to 8 and F 0 to 15.
+     - model test; ``+test=means``
+   * - R5
+     - After a decoder stall longer than 64 x D symbols, a returning
+       posterior found its count-store entry valid but holding a newer
+       symbol and was paired with the wrong counts.
+     - serious
+     - Posteriors matched by held-symbol number, dropped and counted when
+       the entry was overwritten. D written only while stopped.
+     - ``+test=overrun``, ``+test=stalls``
+   * - R6
+     - A log-table access in flight when the clamps went on, or when
+       ``rst_core_n`` was asserted alone, never completed.
+     - serious
+     - The register block completes it with SLVERR in the cycle it sees the
+       clamp enable or the datapath reset.
+     - ``+test=axi``, ``+test=resets``
+   * - R7
+     - The initial pass's done bit was clamped while it was needed to
+       release the clamps, so power-up hung or released them unchecked.
+     - serious
+     - Clamps off after the datapath reset has acted, then the pass, and
+       enable refused until done.
+     - ``+test=power``; the isolation simulation
+   * - R8
+     - Register writes took effect at once: a scale change at slot 8 split
+       a symbol, and lowering K in mid-batch overran T.
+     - minor
+     - Scale shift at symbol boundaries, K and F at batch starts.
+     - ``+test=registers``
+   * - R9
+     - Single-cycle ``clk_core`` events counted on ``clk_cfg`` were seen on
+       alternate edges only.
+     - minor
+     - Counters and interrupt status kept on ``clk_core``, read as held
+       values.
+     - ``+test=overrun`` (overrun events with random gaps, counted
+       exactly)
+   * - R10
+     - A log-table write while enabled could meet a weight-unit read on the
+       same single port.
+     - minor
+     - Table accesses refused with SLVERR while enabled or not stopped.
+     - ``+test=axi``
+   * - R11
+     - The macro channels had no escape at their outer ends, so 240 to 400
+       wires could leave only past the far ends of their rows.
+     - serious
+     - About 100 um of escape at the outer end of each block, halos of at
+       least 10 um, outline sized with them.
+     - floorplan check in CI; global route with no overflow at the channel
+       ends (first pass)
+   * - R12
+     - The datapath tree behind its root gate landed 0.6 to 1.0 ns after the
+       always-on tree, putting the feed-through registers beyond the
+       port-register spread allowed at sign-off.
+     - serious
+     - Every ``clk_core`` and ``clk_cfg`` tree built to the datapath tree's
+       insertion delay.
+     - sign-off clocks check at both corners and the project's spread
+       figure (first pass)
+   * - R13
+     - The platform's default TopMetal1 straps dropped about 25 mV at 1.25
+       times the peak workload against 24 mV allowed.
+     - serious
+     - TopMetal1 and TopMetal2 straps at about 10% of the area per net.
+     - sign-off ir check on both rails (first pass)
+
+Findings of the second review
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14
+     - A disable or power-down with posteriors owed and LLRs buffered lost
+       the buffered LLRs, and after the next enable the decoder's old
+       posteriors were numbered as new symbols, so every later pairing was
+       offset.
+     - serious
+     - A stop finishes the symbol in progress, drains the LLR buffer and
+       takes every owed posterior before ``STOPPED`` rises. Enable, clamps
+       and ``HOLD`` are refused until then. ``post_ready`` is low while no
+       posterior is owed. ``CTRL.FLUSH`` serves a decoder reset by the
+       system.
+     - ``+test=stop``
+   * - R15
+     - A held posterior passed the intake check, and the ingress then
+       overwrote its count-store entry while the pass was still reading it.
+     - serious
+     - The pass watches its entry until its last count read and is
+       discarded if it was overwritten: means, batch and weights are left
+       as they were, and the discard is counted. The pass also rechecks the
+       entry when it starts, for a posterior that waited in the buffer.
+     - ``+test=overwrite`` (the discard boundary at the buffer's head)
+   * - R16
+     - A swap armed for one batch and delayed by a stalled count stream
+       could activate a bank that the next batch had partly rewritten.
+     - serious
+     - The first write of a new set cancels an armed swap, and a swap is
+       armed only when a set is complete and its pass committed.
+     - ``+test=swap``
+   * - R17
+     - A reset of one side alone, asserted asynchronously, cleared flops
+       whose outputs changed inside the other side's setup window, so an
+       in-flight handshake could be half cleared and hang.
+     - serious
+     - Each reset's assertion is registered on its own clock before it
+       clears any flop, so it reaches the other side only through timed
+       paths (outside test mode).
+     - ``+test=resets``; the timing runs, which time the reset network
+       and the clear-to-output arcs
+   * - R18
+     - With the clamp enable held constant in every mode, its transitions
+       through the clamps to ports and always-on flops were never timed.
+     - serious
+     - In ``func`` only ``test_mode`` and ``scan_en`` are fixed, so the
+       clamp enable's paths are timed. ``pdoff`` alone holds it at 1.
+     - sign-off timing in ``func`` (first pass)
