@@ -19,6 +19,8 @@ BENCH_DEFINES ?= FUNCTIONAL
 BENCH_RUNS := tests/runs.txt
 
 include tools/sim.mk
+include tests/model.mk
+include tests/ci.mk
 
 # one line of runs.txt a run; TEST picks the runs whose plusargs name it
 bench_lines = $(if $(TEST),grep -E '(^| )\+test=$(TEST)( |$$)' $(BENCH_RUNS),cat $(BENCH_RUNS))

@@ -1,0 +1,13 @@
+# what every landing runs: the reference model's test, the function checks of sign-off
+# (lock, design, bench, coverage and mutants), the flow through detailed placement with its
+# own checks and the equivalence proof, and the early sign-off run on the placed layout
+
+CI_DIR ?= build/ci
+CI_THREADS ?= 8
+
+.PHONY: ci ci-function
+
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_DIR)/function
+
+ci: model-test ci-function ci-flow signoff-early
