@@ -46,8 +46,15 @@ module ppmd_weight_bank (
             for (int p = 0; p < 64; p++) begin
                 shadow[8*p +: 8] <= 8'd32;
             end
-        end else if (write_valid) begin
-            shadow[8*write_pixel +: 8] <= write_weight;
+        end else begin
+            // A decoded enable for each pixel. A part-select write at a variable
+            // offset elaborates to a negative shift, which simulates wrongly once
+            // the elaborated netlist is written back as Verilog.
+            for (int p = 0; p < 64; p++) begin
+                if (write_valid && write_pixel == 6'(p)) begin
+                    shadow[8*p +: 8] <= write_weight;
+                end
+            end
         end
     end
 
