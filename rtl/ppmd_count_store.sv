@@ -15,7 +15,10 @@ module ppmd_count_store (
     output logic [5:0]   overwrite_entry,
     input  logic [5:0]   tag_entry,
     input  logic [7:0]   tag_held,
-    output logic         tag_match
+    output logic         tag_match,
+    input  logic [5:0]   est_tag_entry,
+    input  logic [7:0]   est_tag_held,
+    output logic         est_tag_match
 );
 
     logic [1:0]   pair_write;
@@ -117,9 +120,14 @@ module ppmd_count_store (
         end
     end
 
+    // tag queries of the intake and the estimator
     // an entry counts as overwritten already in the cycle of its slot 0 write
     assign tag_match = entry_valid[tag_entry]
                      & (entry_tag[tag_entry] == tag_held)
                      & ~(overwrite & (overwrite_entry == tag_entry));
+
+    assign est_tag_match = entry_valid[est_tag_entry]
+                         & (entry_tag[est_tag_entry] == est_tag_held)
+                         & ~(overwrite & (overwrite_entry == est_tag_entry));
 
 endmodule

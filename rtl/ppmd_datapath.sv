@@ -96,6 +96,9 @@ module ppmd_datapath #(
     logic [5:0]   tag_entry;
     logic [7:0]   tag_held;
     logic         tag_match;
+    logic [5:0]   est_tag_entry;
+    logic [7:0]   est_tag_held;
+    logic         est_tag_match;
 
     logic         pb_valid;
     logic [127:0] pb_post;
@@ -199,7 +202,10 @@ module ppmd_datapath #(
         .overwrite_entry (cs_overwrite_entry),
         .tag_entry       (tag_entry),
         .tag_held        (tag_held),
-        .tag_match       (tag_match)
+        .tag_match       (tag_match),
+        .est_tag_entry   (est_tag_entry),
+        .est_tag_held    (est_tag_held),
+        .est_tag_match   (est_tag_match)
     );
 
     // combiner and weights
@@ -302,6 +308,9 @@ module ppmd_datapath #(
         .cs_rd_data         (cs_rd_data),
         .cs_overwrite       (cs_overwrite),
         .cs_overwrite_entry (cs_overwrite_entry),
+        .cs_tag_entry       (est_tag_entry),
+        .cs_tag_held        (est_tag_held),
+        .cs_tag_match       (est_tag_match),
         .wu_valid           (wu_valid),
         .wu_pixel           (wu_pixel),
         .wu_s               (wu_s),

@@ -9,9 +9,7 @@ module ppmd_estimator (
 
     input  logic         pb_valid,
     input  logic [127:0] pb_post,
-    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [7:0]   pb_held,
-    /* verilator lint_on UNUSEDSIGNAL */
     output logic         pb_pop,
 
     output logic         cs_rd_req,
@@ -21,6 +19,9 @@ module ppmd_estimator (
     input  logic [127:0] cs_rd_data,
     input  logic         cs_overwrite,
     input  logic [5:0]   cs_overwrite_entry,
+    output logic [5:0]   cs_tag_entry,
+    output logic [7:0]   cs_tag_held,
+    input  logic         cs_tag_match,
 
     output logic         wu_valid,
     output logic [5:0]   wu_pixel,
@@ -51,13 +52,8 @@ module ppmd_estimator (
     logic        pass_end;
 
     // overwrite watch
-    logic [5:0]  overwrite_entry;
-    logic [1:0]  overwrite_age;
-    logic        head_seen;
-    logic        head_stale;
+    logic        head_match;
     logic        live_hit;
-    logic        recent_hit;
-    logic        stale_now;
 
     // count reads
     logic        s1_valid;
@@ -161,8 +157,11 @@ module ppmd_estimator (
                 batch_f <= cfg_f;
             end
 
-            if (last_read) begin
-                stale <= stale_now;
+            // entry checked at the start, watched up to the last read
+            if (start) begin
+                stale <= ~head_match | live_hit;
+            end else if (reading) begin
+                stale <= stale | live_hit;
             end
 
             pb_pop <= last_read;
@@ -189,6 +188,8 @@ module ppmd_estimator (
             // a grant answers a request, and a pass starts after the last write of the one before
             assert (!cs_rd_grant || cs_rd_req);
             assert (!start || (!mean_reading && !mean_write));
+            // the watch sees every overwrite that the entry's tag sees
+            assert (!reading || stale || head_match);
         end
     end
 
@@ -201,27 +202,19 @@ module ppmd_estimator (
     assign batch_remaining = (batch_open | busy) ? batch_left : 9'd1 << cfg_k;
 
     // overwrite watch
-    // A posterior reaches the head of an empty buffer four cycles after it was
-    // accepted, so the age of the last overwrite covers the three cycles between.
+    // The head's tag query is registered, which keeps the 64-way tag select off
+    // the pass control. At the start it is one cycle old, and the live overwrite
+    // covers the start cycle itself. pb_held is loaded a cycle before pb_valid
+    // rises, so the registered query is always the head's own.
+    assign cs_tag_entry = pb_held[5:0];
+    assign cs_tag_held = pb_held;
     assign live_hit = cs_overwrite & (cs_overwrite_entry == pb_held[5:0]);
-    assign recent_hit = ~head_seen & (overwrite_age != 2'd3) & (overwrite_entry == pb_held[5:0]);
-    assign stale_now = head_stale | live_hit | recent_hit;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            overwrite_entry <= '0;
-            overwrite_age <= 2'd3;
-            head_seen <= 1'b0;
-            head_stale <= 1'b0;
+            head_match <= 1'b0;
         end else begin
-            if (cs_overwrite) begin
-                overwrite_entry <= cs_overwrite_entry;
-                overwrite_age <= 2'd0;
-            end else if (overwrite_age != 2'd3) begin
-                overwrite_age <= overwrite_age + 2'd1;
-            end
-            head_seen <= pb_valid;
-            head_stale <= pb_valid & stale_now;
+            head_match <= cs_tag_match;
         end
     end
 
