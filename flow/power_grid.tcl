@@ -31,7 +31,7 @@ add_pdn_stripe -grid ao_grid -layer TopMetal1 -width $column_width -pitch $colum
 add_pdn_stripe -grid ao_grid -layer TopMetal1 -width $tm1_strap_width -pitch $tm1_strap_pitch \
     -offset [expr {$west_x1 - $x0 + 20}] -spacing $tm1_spacing
 add_pdn_stripe -grid ao_grid -layer TopMetal2 -width $tm2_strap_width -pitch $tm2_strap_pitch -offset 10 -spacing 30
-add_pdn_connect -grid ao_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid ao_grid -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 add_pdn_connect -grid ao_grid -layers {TopMetal1 TopMetal2}
 
 # switched domain
@@ -41,7 +41,7 @@ add_pdn_stripe -grid pd_grid -layer TopMetal1 -width $tm1_strap_width -pitch $tm
 lassign [region_box PD] - pd_y0 - pd_y1
 set pd_tm2_offset [expr {fmod($pd_y1 - $pd_y0 - $tap_margin - $tm2_strap_width - $tm2_strap_pitch / 2, $tm2_strap_pitch)}]
 add_pdn_stripe -grid pd_grid -layer TopMetal2 -width $tm2_strap_width -pitch $tm2_strap_pitch -offset $pd_tm2_offset -spacing $tm2_spacing
-add_pdn_connect -grid pd_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid pd_grid -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 add_pdn_connect -grid pd_grid -layers {TopMetal1 TopMetal2}
 
 # untrimmed, so that the straps still reach the memories at the north edge
@@ -60,15 +60,17 @@ add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 pdngen -dont_add_pins
 
-# supply taps on TopMetal2, spread along the outermost strap of each net
+# supply taps on TopMetal2, spread along the outermost full-length strap of each net; the short
+# straps of the always-on columns take none
 proc add_taps {net_name edge count} {
     set block [ord::get_db_block]
     set net [$block findNet $net_name]
     set layer [[ord::get_db_tech] findLayer TopMetal2]
+    set least_length [expr {[[$block getCoreArea] dx] / 2}]
     set strap ""
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
-            if {[$box isVia] || [$box getTechLayer] != $layer} {
+            if {[$box isVia] || [$box getTechLayer] != $layer || [$box getDX] < $least_length} {
                 continue
             }
             if {$strap == "" || ($edge == "north" && [$box yMin] > [$strap yMin]) || ($edge == "south" && [$box yMin] < [$strap yMin])} {
@@ -76,8 +78,12 @@ proc add_taps {net_name edge count} {
             }
         }
     }
+    if {$strap == ""} {
+        utl::error FLW 5 "$net_name has no full-length TopMetal2 strap for its taps"
+    }
     set length [um $::tap_length]
     set step [expr {([$strap xMax] - [$strap xMin]) / $count}]
+    set centres {}
     for {set i 0} {$i < $count} {incr i} {
         set x [expr {[$strap xMin] + $step / 2 + $i * $step}]
         set bterm [odb::dbBTerm_create $net ${net_name}_${edge}_$i]
@@ -86,9 +92,15 @@ proc add_taps {net_name edge count} {
         set pin [odb::dbBPin_create $bterm]
         odb::dbBox_create $pin $layer [expr {$x - $length / 2}] [$strap yMin] [expr {$x + $length / 2}] [$strap yMax]
         $pin setPlacementStatus FIRM
+        lappend centres [format {["TopMetal2", %.2f, %.2f]} [dbu_to_um $x] [dbu_to_um [expr {([$strap yMin] + [$strap yMax]) / 2}]]]
     }
-    utl::report [format "taps: %d of %s on TopMetal2 at y %.2f" $count $net_name [dbu_to_um [$strap yMin]]]
+    utl::report [format "taps: %d of %s on TopMetal2 at y %.2f, from x %.2f to %.2f" $count $net_name \
+        [dbu_to_um [$strap yMin]] [dbu_to_um [$strap xMin]] [dbu_to_um [$strap xMax]]]
+    dict lappend ::tap_centres $net_name {*}$centres
 }
+
+# the feed points of the sign-off's drop analysis are the tap centres
+set tap_centres [dict create]
 add_taps VDD_PD north 6
 add_taps VSS north 3
 add_taps VDD_AO south 4
@@ -97,5 +109,11 @@ add_taps VSS south 3
 foreach net {VDD_PD VDD_AO VSS} {
     check_power_grid -net $net
 }
+
+set sources [open $build/reports/supply_sources.toml w]
+dict for {net centres} $tap_centres {
+    puts $sources "sources.$net = \[[join $centres {, }]\]"
+}
+close $sources
 
 save_stage 4_grid

@@ -100,6 +100,21 @@ proc tied_pin {net} {
     return ""
 }
 
+# A datapath chain ends on the data input of its bit of the scan-out clamp, where the text ties it
+# low, so that no datapath net reaches a port unclamped.
+proc datapath_chain_end {number} {
+    set clamp [[ord::get_db_block] findInst "$::scan_out_clamp.g_bit\\\[$number\\\].u_cell"]
+    if {$clamp == "NULL"} {
+        utl::error FLW 22 "no clamp $::scan_out_clamp.g_bit\[$number\].u_cell for datapath chain $number"
+    }
+    set pin [$clamp findITerm A]
+    set source [[$pin getNet] getFirstOutput]
+    if {$source == "NULL" || ![is_tie [$source getInst]]} {
+        return ""
+    }
+    return $pin
+}
+
 set report [open $build/reports/scan_chains.txt w]
 puts $report "chain\tclass\tlength\tfirst\tlast"
 dict for {class members} $classes {
@@ -123,13 +138,15 @@ dict for {class members} $classes {
             [$inst findITerm SCD] connect $net
             set net [[$inst findITerm Q] getNet]
         }
-        set output [$block findBTerm "scan_out\[$number\]"]
-        set pin [tied_pin [$output getNet]]
-        if {$pin != ""} {
-            $pin connect $net
+        if {$number in $scan_pd_chains} {
+            set pin [datapath_chain_end $number]
         } else {
+            set pin [tied_pin [[$block findBTerm "scan_out\[$number\]"] getNet]]
+        }
+        if {$pin == ""} {
             utl::error FLW 21 "scan_out\[$number\] has no tied input to take the chain"
         }
+        $pin connect $net
         puts $report "$number\t$class\t[llength $chain]\t[[lindex $chain 0] getName]\t[[lindex $chain end] getName]"
     }
 }

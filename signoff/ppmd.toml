@@ -2,7 +2,7 @@ include = "signoff/ppmd.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/ppmd.synth.v"
+synth = "build/flow/synth/ppmd.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
@@ -115,12 +115,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and the 16 chains are put in by the flow after synthesis; the RTL declares the scan ports and ties the outputs low"
 
-# IR drop, fed at the TopMetal2 supply taps only: VDD_PD six along the north edge, VDD_AO four along
-# the south edge and VSS three on each. Each point is the centre of a tap on the outermost full-length
-# TopMetal2 strap of its net, spread evenly along it, in the floorplan of a 2198.4 x 1474.2 um die.
-# They come from the floorplan and the power grid, and must be taken again whenever the outline or
-# the top straps move.
+# IR drop, fed at the TopMetal2 supply taps only: VDD_PD six along the north edge on its outermost
+# strap, VDD_AO four along the south edge on the strip's strap, and VSS three on each edge on its
+# outermost full-length strap. The power grid stage writes these points (reports/supply_sources.toml)
+# from the taps that it makes; they must be taken again whenever the outline or the top straps move.
 [power]
 sources.VDD_PD = [["TopMetal2", 203.96, 1446.64], ["TopMetal2", 558.12, 1446.64], ["TopMetal2", 912.28, 1446.64], ["TopMetal2", 1266.44, 1446.64], ["TopMetal2", 1620.60, 1446.64], ["TopMetal2", 1974.76, 1446.64]]
-sources.VDD_AO = [["TopMetal2", 278.40, 57.56], ["TopMetal2", 825.60, 57.56], ["TopMetal2", 1372.80, 57.56], ["TopMetal2", 1920.00, 57.56]]
 sources.VSS = [["TopMetal2", 381.04, 1396.64], ["TopMetal2", 1089.36, 1396.64], ["TopMetal2", 1797.68, 1396.64], ["TopMetal2", 369.60, 17.56], ["TopMetal2", 1099.20, 17.56], ["TopMetal2", 1828.80, 17.56]]
+sources.VDD_AO = [["TopMetal2", 278.40, 57.56], ["TopMetal2", 825.60, 57.56], ["TopMetal2", 1372.80, 57.56], ["TopMetal2", 1920.00, 57.56]]

@@ -1,5 +1,9 @@
 # rails and macro straps
 set rail_width 0.44
+
+# The stacks from the rails up to TopMetal1 take every Metal2 and Metal4 track under a strap as
+# wide as the array, which is a fifth of the core; two columns of cuts leave those tracks free.
+set rail_via_columns 2
 set metal5_strap_width 2.0
 set metal5_strap_pitch 25.0
 

@@ -6,3 +6,6 @@ set scan_band 20
 
 # first stages of the synchronizers, which no chain may end on
 set sync_first_stage {\.stage1(\$|$)}
+
+# clamp that the datapath chains end on, one bit a chain
+set scan_out_clamp u_iso_scan_out
