@@ -39,6 +39,25 @@ proc group_name {inst} {
     return [$group getName]
 }
 
+# every port is on the always-on side, so a cell that drives one stands in the always-on fence at its edge
+proc port_group {bterm} {
+    set core [[ord::get_db_block] getCoreArea]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1)}]
+    foreach region [[ord::get_db_block] getRegions] {
+        if {[$region getName] == "PD"} {
+            continue
+        }
+        foreach box [$region getBoundaries] {
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                return [$region getName]
+            }
+        }
+    }
+    return AO_SOUTH
+}
+
 # a cell that the flow added serves its loads: any always-on load other than a clamp keeps it always-on,
 # so that no always-on cell hangs on the switched supply; a cell before clamps stays on the side of its driver
 proc connected_group {inst} {
@@ -57,6 +76,9 @@ proc connected_group {inst} {
                 set driver_group [group_name [$driver getInst]]
             }
             continue
+        }
+        foreach bterm [$net getBTerms] {
+            return [port_group $bterm]
         }
         foreach load [$net getITerms] {
             set other [$load getInst]
@@ -100,36 +122,71 @@ proc most_votes {votes} {
     return $best
 }
 
+# Cells of the synthesized netlist carry their hierarchy in their names (synthesis names the loose
+# cells of the top _N_). Every other cell was added by the flow, and repair moves such cells between
+# nets and regions, so their domains are derived anew from their connections at every call.
+proc from_netlist {name} {
+    return [expr {[string first . $name] >= 0 || [regexp {^_[0-9]+_$} $name]}]
+}
+
+# fill and antenna diodes have no loads to follow and take the fence that they stand in
+set antenna_master sg13g2_antennanp
+
+proc region_at {inst} {
+    lassign [$inst getLocation] x y
+    set x [expr {$x + [[$inst getMaster] getWidth] / 2}]
+    set y [expr {$y + [[$inst getMaster] getHeight] / 2}]
+    foreach region [[ord::get_db_block] getRegions] {
+        foreach box [$region getBoundaries] {
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                return [$region getName]
+            }
+        }
+    }
+    return AO_SOUTH
+}
+
 proc set_power_domains {{from_hierarchy 0}} {
     set block [ord::get_db_block]
-    set added 0
-    foreach inst [$block getInsts] {
-        if {$from_hierarchy && [group_name $inst] == ""} {
-            [domain_group [hierarchy_group $inst]] addInst $inst
-        }
-    }
     set open {}
+    set before [dict create]
     foreach inst [$block getInsts] {
-        if {[group_name $inst] == ""} {
-            lappend open $inst
+        set group [$inst getGroup]
+        if {[from_netlist [$inst getName]] || [[$inst getMaster] isBlock]} {
+            if {$group == "NULL" || $from_hierarchy} {
+                [domain_group [hierarchy_group $inst]] addInst $inst
+            }
+            continue
         }
+        if {$group != "NULL"} {
+            dict set before $inst [$group getName]
+            $group removeInst $inst
+        }
+        if {[[$inst getMaster] isFiller] || [string match $::antenna_master [[$inst getMaster] getName]]} {
+            [domain_group [region_at $inst]] addInst $inst
+            continue
+        }
+        lappend open $inst
     }
+    set added [llength $open]
+    set moved 0
     while {[llength $open] > 0} {
         set left {}
         foreach inst $open {
             set group [connected_group $inst]
             if {$group == ""} {
                 lappend left $inst
-            } else {
-                [domain_group $group] addInst $inst
-                incr added
+                continue
+            }
+            [domain_group $group] addInst $inst
+            if {[dict exists $before $inst] && [dict get $before $inst] != $group} {
+                incr moved
             }
         }
         if {[llength $left] == [llength $open]} {
             foreach inst $left {
                 utl::warn FLW 1 "[$inst getName] has no domain by hierarchy or connection, so it goes to AO_SOUTH"
                 [domain_group AO_SOUTH] addInst $inst
-                incr added
             }
             break
         }
@@ -154,7 +211,7 @@ proc set_power_domains {{from_hierarchy 0}} {
             }
         }
     }
-    utl::report "power domains: [dict get $counts PD] cells in PD, [dict get $counts AO_SOUTH] in the AO strip, [dict get $counts AO_WEST] in the AO west column, [dict get $counts AO_EAST] in the AO east column, $added newly assigned"
+    utl::report "power domains: [dict get $counts PD] cells in PD, [dict get $counts AO_SOUTH] in the AO strip, [dict get $counts AO_WEST] in the AO west column, [dict get $counts AO_EAST] in the AO east column, $added added by the flow and placed by their connections, $moved of them in another domain than before"
     return $counts
 }
 

@@ -116,7 +116,7 @@ lassign [macro_size [find_macro *LT0.u_macro]] table_width table_height
 set north_x [expr {$pd_x0 + $escape_width}]
 set row1_y [expr {$y1 - $macro_halo - $wide_height}]
 set row2_y [expr {$row1_y - $channel_width - $wide_height}]
-set means_y [expr {$row2_y - $macro_gap - $short_height}]
+set means_y [expr {$row2_y - $stack_gap - $short_height}]
 put_macro *CS0.u_macro $north_x $row1_y R0
 put_macro *CS1.u_macro [expr {$north_x + $wide_width + $macro_gap}] $row1_y R0
 put_macro *CS2.u_macro $north_x $row2_y MX
@@ -144,7 +144,7 @@ if {$table_room >= 2 * $table_width + $macro_gap + 2 * $macro_halo} {
 set south_x1 [expr {$pd_x1 - $escape_width}]
 set south_x0 [expr {$south_x1 - 2 * $wide_width - $macro_gap}]
 set llr_y [expr {$strip_top + $macro_halo}]
-set post_y [expr {$llr_y + $wide_height + $channel_width}]
+set post_y [expr {$llr_y + $wide_height + $south_channel_width}]
 put_macro *LLR0.u_macro $south_x0 $llr_y MX
 put_macro *LLR1.u_macro [expr {$south_x0 + $wide_width + $macro_gap}] $llr_y MX
 put_macro *POST0.u_macro $south_x0 $post_y R0
@@ -155,13 +155,13 @@ utl::report [format "logic band: y %.2f to %.2f" [expr {[lindex $south_box 3] + 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # nor between the domains, so that no rail runs from one domain into the other
-proc split_rows {gap_x0 gap_x1 y_from} {
+proc split_rows {gap_x0 gap_x1 y_from {y_to 1e9}} {
     set block [ord::get_db_block]
     set site_dbu [um $::site_width]
     set count 0
     foreach row [$block getRows] {
         set box [$row getBBox]
-        if {[$box yMin] < [um $y_from] || [$box xMin] >= [um $gap_x1] || [$box xMax] <= [um $gap_x0]} {
+        if {[$box yMin] < [um $y_from] || [$box yMax] > [um $y_to] || [$box xMin] >= [um $gap_x1] || [$box xMax] <= [um $gap_x0]} {
             continue
         }
         set name [$row getName]
@@ -187,6 +187,16 @@ proc split_rows {gap_x0 gap_x1 y_from} {
 set split [split_rows $west_x1 $pd_x0 $strip_top]
 incr split [split_rows $pd_x1 $east_x0 $strip_top]
 utl::report "rows split at the domain borders: $split"
+
+# The gaps between macros side by side are passages for the wires that cross a block. They get no
+# rows, so that neither cells nor the rails and their vias to the straps above take their tracks.
+set gaps 0
+foreach {left right} {CS0 CS1 CS2 CS3 MEAN0 MEAN1 LLR0 LLR1 POST0 POST1} {
+    lassign [macro_box *$left.u_macro] - ly0 lx1 ly1
+    lassign [macro_box *$right.u_macro] rx0 ry0 - ry1
+    incr gaps [split_rows $lx1 $rx0 [expr {max($ly0, $ry0) - $macro_halo}] [expr {min($ly1, $ry1) + $macro_halo}]]
+}
+utl::report "rows cut in the gaps between macros: $gaps"
 
 # cells into their domains
 set_power_domains 1

@@ -24,7 +24,10 @@ proc place_ports {} {
         -region right:[format %.2f-%.2f $channel_bottom $band_top]
     set_io_pin_constraint -pin_names [get_ports {tag_out_valid tag_out_data[*]}] \
         -region right:[format %.2f-%.2f $y0 [expr {$channel_bottom - 20}]]
-    set_io_pin_constraint -pin_names [get_ports {clk_core clk_cfg rst_core_n rst_cfg_n axi_* irq pwr_pd_req pwr_pd_good test_mode scan_en scan_in[*] scan_out[*]}] \
+    set middle [expr {([dbu_to_um [$core xMin]] + [dbu_to_um [$core xMax]]) / 2}]
+    set_io_pin_constraint -pin_names [get_ports {clk_core clk_cfg rst_core_n rst_cfg_n}] \
+        -region bottom:[format %.2f-%.2f [expr {$middle - $::clock_pin_span / 2}] [expr {$middle + $::clock_pin_span / 2}]]
+    set_io_pin_constraint -pin_names [get_ports {axi_* irq pwr_pd_req pwr_pd_good test_mode scan_en scan_in[*] scan_out[*]}] \
         -region bottom:*
     place_pins -hor_layers $::pin_layer_horizontal -ver_layers $::pin_layer_vertical -min_distance 1.68 -corner_avoidance 20
 }

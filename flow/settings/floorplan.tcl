@@ -12,13 +12,16 @@ set domain_gap 1.92
 
 # macros
 set macro_halo 10
-set macro_gap 20
-set channel_width 100
+set macro_gap 100
+set stack_gap 20
+set channel_width 120
+set south_channel_width 140
 set escape_width 100
 set table_channel 40
 
 # pins and routing layers
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
+set clock_pin_span 200
 set signal_layers Metal2-Metal5
 set top_signal_layer Metal5

@@ -1,4 +1,5 @@
 set place_density 0.45
+set ao_strip_density 30
 set place_seed 1
 set setup_margin 0.0
 
