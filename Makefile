@@ -17,10 +17,11 @@ include tools/tools.mk
 -include tests/tests.mk
 
 .PHONY: all synth floorplan scan-swap grid global-place scan-stitch place report picture \
+        clock-tree repair global-route route eco gds final clocks layout-checks handoff signoff \
         check-flow check-floorplan eqcheck signoff-early ci-flow clean-flow FORCE
 .DELETE_ON_ERROR:
 
-all: place
+all: final
 
 # content stamps: a stamp is rewritten only when the content of its file or setting changes,
 # so a stage reruns only when what it reads has changed
@@ -66,6 +67,7 @@ $(BUILD_DIR)/3_scan.def: $(call sum,$(BUILD_DIR)/2_floorplan.def flow/scan_swap.
 	$(call stage,scan_swap,3_scan)
 
 $(BUILD_DIR)/4_grid.def: $(call sum,$(BUILD_DIR)/3_scan.def flow/power_grid.tcl flow/settings/power_grid.tcl $(COMMON))
+	@mkdir -p $(BUILD_DIR)/reports
 	$(call stage,power_grid,4_grid)
 
 $(BUILD_DIR)/5_global.def: $(call sum,$(BUILD_DIR)/4_grid.def $(FLOW_SDC) flow/global_place.tcl flow/settings/place.tcl $(COMMON)) $(SUMS)/FLOW.vars.sum
@@ -77,6 +79,47 @@ $(BUILD_DIR)/6_stitch.def: $(call sum,$(BUILD_DIR)/5_global.def flow/scan_stitch
 
 $(BUILD_DIR)/7_placed.def: $(call sum,$(BUILD_DIR)/6_stitch.def $(FLOW_SDC) flow/detail_place.tcl flow/trees.tcl flow/settings/place.tcl $(COMMON)) $(SUMS)/FLOW.vars.sum
 	$(call stage,detail_place,7_placed)
+
+$(BUILD_DIR)/8_cts.def: $(call sum,$(BUILD_DIR)/7_placed.def $(FLOW_SDC) flow/clock_tree.tcl flow/clocks.tcl flow/settings/clock_tree.tcl $(COMMON)) $(SUMS)/FLOW.vars.sum
+	$(call stage,clock_tree,8_cts)
+
+$(BUILD_DIR)/9_repaired.def: $(call sum,$(BUILD_DIR)/8_cts.def $(FLOW_SDC) flow/repair_timing.tcl flow/settings/repair.tcl $(COMMON)) $(SUMS)/FLOW.vars.sum
+	$(call stage,repair_timing,9_repaired)
+
+$(BUILD_DIR)/10_groute.def: $(call sum,$(BUILD_DIR)/9_repaired.def $(FLOW_SDC) flow/global_route.tcl flow/settings/route.tcl flow/settings/repair.tcl $(COMMON)) $(SUMS)/FLOW.vars.sum
+	$(PNR_RUN) flow/global_route.tcl > $(LOGS)/10_groute.log 2>&1; status=$$?; \
+	    CHECK_STAGE=10_groute $(PNR_RUN) scripts/channel_ends.tcl > $(LOGS)/channel_ends.log 2>&1 && cat $(BUILD_DIR)/reports/channel_ends.txt; \
+	    grep "^global route:" $(LOGS)/10_groute.log; test $$status = 0 || (tail -30 $(LOGS)/10_groute.log; exit 1)
+
+$(BUILD_DIR)/11_routed.def: $(call sum,$(BUILD_DIR)/10_groute.def $(FLOW_SDC) flow/detail_route.tcl flow/settings/route.tcl $(COMMON)) $(SUMS)/FLOW.vars.sum
+	$(call stage,detail_route,11_routed)
+
+# the ECO round on the routed design; it keeps the design as it is when nothing is left to fix
+$(BUILD_DIR)/12_eco.def: $(call sum,$(BUILD_DIR)/11_routed.def $(FLOW_SDC) flow/eco.tcl flow/settings/route.tcl flow/settings/repair.tcl $(COMMON)) $(SUMS)/FLOW.vars.sum
+	$(call stage,eco,12_eco)
+
+# final database, netlist and GDS
+FINAL := $(BUILD_DIR)/final
+KLAYOUT ?= klayout
+LEF_FILES = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+
+$(FINAL).def: $(BUILD_DIR)/12_eco.def
+	cp $(BUILD_DIR)/12_eco.odb $(FINAL).odb
+	cp $< $@
+
+$(FINAL).gds: $(call sum,$(FINAL).def flow/gds.py)
+	$(KLAYOUT) -b -r flow/gds.py -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd def_file=$(FINAL).def \
+	    -rd lefs="$(LEF_FILES)" -rd cells="$(GDS_FILES)" -rd out_file=$@ > $(LOGS)/13_gds.log 2>&1 || (tail -20 $(LOGS)/13_gds.log; exit 1)
+	@tail -1 $(LOGS)/13_gds.log
+
+clock-tree: $(BUILD_DIR)/8_cts.def
+repair: $(BUILD_DIR)/9_repaired.def
+global-route: $(BUILD_DIR)/10_groute.def
+route: $(BUILD_DIR)/11_routed.def
+eco: $(BUILD_DIR)/12_eco.def
+gds: $(FINAL).gds
+final: $(FINAL).def $(FINAL).gds
 
 # placed timing under the flow's constraints and in each sign-off mode
 MODES := flow func pdoff shift

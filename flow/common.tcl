@@ -13,6 +13,24 @@ proc read_libraries {} {
     }
 }
 
+# the stages from the clock tree on are timed at both corners; the SRAMs' fast view is the one at -55 C
+set corners {slow fast}
+set cell_corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
+set macro_corners {slow slow_1p08V_125C fast fast_1p32V_m55C}
+
+proc read_corner_libraries {{corners ""}} {
+    if {$corners == ""} {
+        set corners $::corners
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        read_liberty -corner $corner $::platform/lib/sg13g2_stdcell_[dict get $::cell_corners $corner].lib
+        foreach macro $::env(MACROS) {
+            read_liberty -corner $corner $::env(SRAM_DIR)/lib/${macro}_[dict get $::macro_corners $corner].lib
+        }
+    }
+}
+
 proc read_views {} {
     read_lef $::platform/lef/sg13g2_tech.lef
     read_lef $::platform/lef/sg13g2_stdcell.lef
@@ -30,6 +48,16 @@ proc open_stage {stage} {
     read_libraries
     read_db $::build/$stage.odb
     read_constraints
+    set_routing_layers -signal $::signal_layers -clock $::signal_layers
+}
+
+# a stage behind the clock tree: both corners, and port budgets counted from the tree's mean arrival
+proc open_timed_stage {stage} {
+    read_corner_libraries
+    read_db $::build/$stage.odb
+    set ::clock_tree_built 1
+    read_constraints
+    set_propagated_clock [all_clocks]
     set_routing_layers -signal $::signal_layers -clock $::signal_layers
 }
 

@@ -1,0 +1,178 @@
+source [file dirname [info script]]/common.tcl
+source $flow_dir/settings/clock_tree.tcl
+source $flow_dir/settings/place.tcl
+source $flow_dir/clocks.tcl
+
+read_corner_libraries
+read_db $build/7_placed.odb
+read_constraints
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set block [ord::get_db_block]
+
+proc port_center {name} {
+    set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The root gate stands just inside the datapath's fence above the clock port, so that the datapath
+# tree starts where the clock comes in; a gate amid its sinks needed a long feed from the port.
+set gate [$block findInst $root_gate]
+set pd_net [[$gate findITerm GCLK] getNet]
+lassign [port_center clk_core] port_x port_y
+$gate setLocation $port_x [[lindex [[$block findRegion PD] getBoundaries] 0] yMin]
+detailed_placement
+
+# The always-on sinks of clk_core get a root of their own beside the port, so that the datapath tree
+# behind its gate and the always-on tree are built apart, each with its buffers in its own domain.
+set core_net [[$block findBTerm clk_core] getNet]
+set ao_net [odb::dbNet_create $block clk_core_ao]
+set ao_root [odb::dbInst_create $block [[ord::get_db] findMaster $ao_root_buffer] clk_core_ao_root]
+foreach iterm [$core_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] != $gate} {
+        $iterm connect $ao_net
+    }
+}
+[$ao_root findITerm A] connect $core_net
+[$ao_root findITerm X] connect $ao_net
+$ao_root setLocation $port_x [expr {$port_y + [um 10]}]
+$ao_root setPlacementStatus PLACED
+[domain_group AO_SOUTH] addInst $ao_root
+
+# The datapath reset and the scan enable reach thousands of pins. Their trees by location from the
+# placement have since grown chains of repair buffers, so they are built anew with the clock trees.
+set wide_nets {}
+set wide_buffers {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL" || [regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set sinks [tree_sinks $net]
+    if {[llength $sinks] < $tree_least_loads || [lsearch -exact [lmap iterm $sinks {is_register_pin $iterm}] 1] >= 0} {
+        continue
+    }
+    set buffers [tree_buffers $net]
+    if {[lindex $buffers 0] == "inverted"} {
+        utl::warn FLW 32 "[$net getName] has inverters in its tree and keeps it"
+        continue
+    }
+    utl::report "trees: [$net getName] with [llength $sinks] loads loses [llength $buffers] buffers and is built anew"
+    lappend wide_nets [$net getName]
+    lappend wide_buffers {*}$buffers
+}
+if {[llength $wide_buffers] > 0} {
+    remove_buffers {*}$wide_buffers
+}
+
+# trees: the port net to the gate and the always-on root, the datapath behind the gate,
+# the always-on sinks of clk_core, clk_cfg, and the wide nets
+clock_tree_synthesis -clk_nets [concat [list [$core_net getName] [$pd_net getName] clk_core_ao clk_cfg] $wide_nets] \
+    -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+
+# repair keeps off the nets of the rebuilt trees, which it would otherwise lengthen with chains
+foreach name $wide_nets {
+    set net [$block findNet $name]
+    $net setDoNotTouch 1
+    foreach buffer [tree_buffers $net] {
+        [[[$block findInst $buffer] findITerm X] getNet] setDoNotTouch 1
+    }
+}
+set_propagated_clock [all_clocks]
+set_power_domains
+detailed_placement
+
+# balance: a chain of buffers in front of each always-on root, grown one buffer at a time while it
+# brings the tree's mean insertion delay closer to that of the datapath tree at both corners
+proc add_delay {iterm name} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::balance_buffer] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect [$iterm getNet]
+    [$buffer findITerm X] connect $net
+    $iterm connect $net
+    lassign [[$iterm getInst] getLocation] x y
+    $buffer setLocation [expr {$x - [um $::balance_pitch]}] $y
+    $buffer setPlacementStatus PLACED
+    [domain_group AO_SOUTH] addInst $buffer
+    return $buffer
+}
+
+proc remove_delay {buffer} {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+}
+
+proc mismatch {registers targets} {
+    set worst 0.0
+    foreach corner $::corners {
+        set gap [expr {abs([dict get $targets $corner] - [mean_arrival $registers $corner])}]
+        set worst [expr {max($worst, $gap)}]
+    }
+    return $worst
+}
+
+estimate_parasitics -placement
+set pd_registers [register_sinks $pd_net]
+set targets [dict create]
+foreach corner $corners {
+    dict set targets $corner [mean_arrival $pd_registers $corner]
+}
+
+set cfg_net [[$block findBTerm clk_cfg] getNet]
+set cfg_roots {}
+foreach iterm [$cfg_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend cfg_roots $iterm
+    }
+}
+if {[llength $cfg_roots] != 1} {
+    utl::error FLW 31 "clk_cfg has [llength $cfg_roots] roots, not one"
+}
+foreach {tree root net} [list clk_core_ao [$ao_root findITerm A] $ao_net clk_cfg [lindex $cfg_roots 0] $cfg_net] {
+    set registers [register_sinks $net]
+    set best [mismatch $registers $targets]
+    set count 0
+    for {set step 0} {$step < 40} {incr step} {
+        set buffer [add_delay $root ${tree}_delay_$count]
+        estimate_parasitics -placement
+        set gap [mismatch $registers $targets]
+        if {$gap >= $best} {
+            remove_delay $buffer
+            estimate_parasitics -placement
+            break
+        }
+        set best $gap
+        set root [$buffer findITerm A]
+        incr count
+    }
+    utl::report [format "clock balance: %s gets %d delay buffers, worst mismatch %.3f ns" $tree $count $best]
+}
+
+set_power_domains
+detailed_placement
+estimate_parasitics -placement
+
+# insertion delay and skew of each tree
+foreach {tree net} [list datapath $pd_net clk_core_ao $ao_net clk_cfg $cfg_net] {
+    set registers [register_sinks $net]
+    foreach corner $corners {
+        set arrivals [lmap iterm $registers {clock_arrival $iterm $corner}]
+        utl::report [format "clock tree: %s at %s, %d registers, mean %.3f ns, from %.3f to %.3f ns" $tree $corner \
+            [llength $registers] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+            [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    }
+}
+report_worst_slack -max
+report_worst_slack -min
+
+save_stage 8_cts

@@ -1,0 +1,78 @@
+# register and macro clock pins behind a net, through the buffers and inverters of its tree
+proc tree_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[regexp {^sg13g2_(buf|inv)_} [$master getName] - kind]} {
+            set output [[$iterm getInst] findITerm [expr {$kind == "buf" ? "X" : "Y"}]]
+            if {[$output getNet] != "NULL"} {
+                lappend sinks {*}[tree_sinks [$output getNet]]
+            }
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+proc is_register_pin {iterm} {
+    set master [[$iterm getInst] getMaster]
+    return [expr {[$master isSequential] && ![$master isBlock] && [[$iterm getMTerm] getName] == "CLK"}]
+}
+
+proc pin_of {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# arrival of the rising clock edge at a clock pin at one corner, midway between early and late
+proc clock_arrival {iterm corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 6 [pin_of $iterm]}
+    if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text - early late]} {
+        utl::error FLW 30 "no rising clock edge reaches [[$iterm getInst] getName]: $text"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+proc mean_arrival {iterms corner} {
+    set total 0.0
+    foreach iterm $iterms {
+        set total [expr {$total + [clock_arrival $iterm $corner]}]
+    }
+    return [expr {$total / [llength $iterms]}]
+}
+
+proc register_sinks {net} {
+    set registers {}
+    foreach iterm [tree_sinks $net] {
+        if {[is_register_pin $iterm]} {
+            lappend registers $iterm
+        }
+    }
+    return $registers
+}
+
+# buffers of a net's tree, or "inverted" where an inverter stands in it
+proc tree_buffers {net} {
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_inv_* $master]} {
+            return inverted
+        }
+        if {[string match sg13g2_buf_* $master]} {
+            set below [tree_buffers [[$inst findITerm X] getNet]]
+            if {[lindex $below 0] == "inverted"} {
+                return inverted
+            }
+            lappend buffers [$inst getName] {*}$below
+        }
+    }
+    return $buffers
+}

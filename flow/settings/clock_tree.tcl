@@ -1,0 +1,13 @@
+# cells and limits of the trees; the kit's fanout limit of 8 holds on clock nets too
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+set clock_max_skew 0.1
+
+# the datapath tree starts behind this gate, the always-on trees at their ports
+set root_gate u_datapath.u_clock_gate.u_cell
+set ao_root_buffer sg13g2_buf_8
+
+# always-on trees are delayed to the datapath tree's mean insertion delay by a chain of these at their roots
+set balance_buffer sg13g2_buf_2
+set balance_pitch 3.0
+set balance_rounds 6
