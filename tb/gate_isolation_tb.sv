@@ -360,7 +360,7 @@ module gate_isolation_tb;
         $display("gate_isolation: %0d of %0d forced datapath nets unknown at the end", forced_unknown, FORCED_COUNT);
         $display("gate_isolation: %0d cycles, %0d accesses (%0d refused), %0d feed-through beats compared",
                  cycles, accesses, refused, tag_beats);
-        $display("gate_isolation: %0d unknown outputs, %0d unknown flop pins of %0d, %0d outputs off 0, %0d feed-through and %0d access errors",
+        $display("gate_isolation: %0d unknown output samples, %0d unknown samples at the %0d flop pins, %0d samples off 0, %0d feed-through and %0d access errors",
                  unknown_outputs, unknown_flops, WATCH_COUNT, level_errors, tag_errors, access_errors);
         if (unknown_outputs == 0 && unknown_flops == 0 && level_errors == 0 && tag_errors == 0
             && access_errors == 0 && tag_beats > 0 && accesses >= ACCESSES && forced_unknown == FORCED_COUNT) begin
