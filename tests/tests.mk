@@ -21,6 +21,7 @@ BENCH_RUNS := tests/runs.txt
 include tools/sim.mk
 include tests/model.mk
 include tests/ci.mk
+include tests/gates.mk
 
 # one line of runs.txt a run; TEST picks the runs whose plusargs name it
 bench_lines = $(if $(TEST),grep -E '(^| )\+test=$(TEST)( |$$)' $(BENCH_RUNS),cat $(BENCH_RUNS))
