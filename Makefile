@@ -106,6 +106,7 @@ GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(S
 
 $(FINAL).def: $(BUILD_DIR)/12_eco.def
 	cp $(BUILD_DIR)/12_eco.odb $(FINAL).odb
+	cp $(BUILD_DIR)/12_eco.v $(FINAL).v
 	cp $< $@
 
 $(FINAL).gds: $(call sum,$(FINAL).def flow/gds.py)

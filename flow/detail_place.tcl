@@ -11,6 +11,7 @@ repair_tie_fanout sg13g2_tiehi/L_HI
 set_power_domains
 
 split_domain_nets sg13g2_buf_8
+hold_border_cells
 
 # a buffer at each port, so that no board load or long pin wire sits on a register or a clamp
 buffer_ports
@@ -25,15 +26,17 @@ estimate_parasitics -placement
 repair_design -pre_placement
 set_power_domains
 
-# setup at the slow corner under ideal clocks
-repair_timing -setup -setup_margin $setup_margin
+# Setup at the slow corner under ideal clocks. Here and in every later repair the logic stays as
+# synthesized: rebuilt cones once shared a datapath inverter with the register block, so that an
+# always-on cell read a switched net.
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 set_power_domains
 
 detailed_placement
 
 # once more on the legal places, where long moves into a fence have stretched some nets
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 set_power_domains
 detailed_placement
 check_placement -verbose

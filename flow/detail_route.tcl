@@ -6,14 +6,13 @@ set reports $build/reports
 
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer $top_signal_layer -verbose 1
 
-# antennas: diodes where the routed wires break the ratio, then the router again on the nets they touch
+# antennas: diodes where the routed wires break the ratio; the router puts in diodes of its own too.
+# Every diode then takes the domain of its net, and the router runs again on the nets they touch.
 set diodes [repair_antennas $antenna_diode -ratio_margin $antenna_margin]
 utl::report "antennas: [llength $diodes] diodes inserted"
-if {[llength $diodes] > 0} {
-    set_power_domains
-    detailed_placement
-    detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer $top_signal_layer -verbose 1
-}
+set_power_domains
+detailed_placement
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer $top_signal_layer -verbose 1
 set violations [check_antennas -report_file $reports/antennas.rpt]
 utl::report "antennas: $violations nets in violation after routing"
 

@@ -58,56 +58,99 @@ proc port_group {bterm} {
     return AO_SOUTH
 }
 
-# a cell that the flow added serves its loads: any always-on load other than a clamp keeps it always-on,
-# so that no always-on cell hangs on the switched supply; a cell before clamps stays on the side of its driver
+# A cell that the flow added takes its domain from the netlist cells around it, through any other
+# added cells. Anything that a switched cell drives stays switched, since the netlist leads every
+# datapath output through a clamp. Otherwise any always-on load other than a clamp's data input keeps
+# it always-on, so that no always-on cell hangs on the switched supply, and the rest are switched.
+proc is_flow_cell {inst} {
+    return [expr {![from_netlist [$inst getName]] && ![[$inst getMaster] isBlock]}]
+}
+
+# whether a switched cell drives the net, directly or through added cells
+proc switched_source {net} {
+    if {[dict exists $::source_memo $net]} {
+        return [dict get $::source_memo $net]
+    }
+    dict set ::source_memo $net 0
+    set driver [$net getFirstOutput]
+    set switched 0
+    if {$driver != "NULL"} {
+        set inst [$driver getInst]
+        if {![is_flow_cell $inst]} {
+            set switched [expr {[group_name $inst] == "PD"}]
+        } else {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+                    if {[switched_source [$iterm getNet]]} {
+                        set switched 1
+                    }
+                }
+            }
+        }
+    }
+    dict set ::source_memo $net $switched
+    return $switched
+}
+
+# domains of the netlist loads and ports behind the net, through added cells, one vote each;
+# a clamp's data input counts as a switched load
+proc load_votes {net} {
+    if {[dict exists $::load_memo $net]} {
+        return [dict get $::load_memo $net]
+    }
+    dict set ::load_memo $net {}
+    set votes [dict create]
+    foreach bterm [$net getBTerms] {
+        dict incr votes [port_group $bterm]
+    }
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+            continue
+        }
+        set other [$load getInst]
+        if {[is_flow_cell $other]} {
+            foreach output [$other getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+                    dict for {group count} [load_votes [$output getNet]] {
+                        dict incr votes $group $count
+                    }
+                }
+            }
+        } elseif {[matches_any [$other getName] $::clamp_cells] && [[$load getMTerm] getName] != "B"} {
+            dict incr votes PD
+        } else {
+            dict incr votes [group_name $other]
+        }
+    }
+    dict set ::load_memo $net $votes
+    return $votes
+}
+
 proc connected_group {inst} {
     set votes [dict create]
-    set ao_votes [dict create]
-    set clamp_votes [dict create]
-    set driver_group ""
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net == "NULL" || [$net getSigType] in {POWER GROUND}} {
             continue
         }
         if {[$iterm isInputSignal]} {
-            set driver [$net getFirstOutput]
-            if {$driver != "NULL"} {
-                set driver_group [group_name [$driver getInst]]
+            if {[switched_source $net]} {
+                return PD
             }
-            continue
-        }
-        foreach bterm [$net getBTerms] {
-            return [port_group $bterm]
-        }
-        foreach load [$net getITerms] {
-            set other [$load getInst]
-            if {$other == $inst || ![$load isInputSignal]} {
-                continue
-            }
-            set group [group_name $other]
-            if {$group == ""} {
-                return ""
-            }
-            if {[matches_any [$other getName] $::clamp_cells]} {
-                dict incr clamp_votes $group
-            } elseif {$group != "PD"} {
-                dict incr ao_votes $group
-            } else {
-                dict incr votes $group
+        } else {
+            dict for {group count} [load_votes $net] {
+                dict incr votes $group $count
             }
         }
     }
+    set ao_votes [dict remove $votes PD]
     if {[dict size $ao_votes] > 0} {
         return [most_votes $ao_votes]
     }
-    if {[dict size $votes] > 0} {
-        return [most_votes $votes]
+    if {[dict exists $votes PD]} {
+        return PD
     }
-    if {[dict size $clamp_votes] > 0 && $driver_group != "PD"} {
-        return [most_votes $clamp_votes]
-    }
-    return $driver_group
+    return [region_at $inst]
 }
 
 proc most_votes {votes} {
@@ -129,7 +172,7 @@ proc from_netlist {name} {
     return [expr {[string first . $name] >= 0 || [regexp {^_[0-9]+_$} $name]}]
 }
 
-# fill and antenna diodes have no loads to follow and take the fence that they stand in
+# fill has no net to follow and takes the fence that it stands in
 set antenna_master sg13g2_antennanp
 
 proc region_at {inst} {
@@ -149,6 +192,7 @@ proc region_at {inst} {
 proc set_power_domains {{from_hierarchy 0}} {
     set block [ord::get_db_block]
     set open {}
+    set diodes {}
     set before [dict create]
     foreach inst [$block getInsts] {
         set group [$inst getGroup]
@@ -162,35 +206,38 @@ proc set_power_domains {{from_hierarchy 0}} {
             dict set before $inst [$group getName]
             $group removeInst $inst
         }
-        if {[[$inst getMaster] isFiller] || [string match $::antenna_master [[$inst getMaster] getName]]} {
+        if {[[$inst getMaster] isFiller]} {
             [domain_group [region_at $inst]] addInst $inst
+            continue
+        }
+        if {[string match $::antenna_master [[$inst getMaster] getName]]} {
+            lappend diodes $inst
             continue
         }
         lappend open $inst
     }
     set added [llength $open]
     set moved 0
-    while {[llength $open] > 0} {
-        set left {}
-        foreach inst $open {
-            set group [connected_group $inst]
-            if {$group == ""} {
-                lappend left $inst
-                continue
-            }
-            [domain_group $group] addInst $inst
-            if {[dict exists $before $inst] && [dict get $before $inst] != $group} {
-                incr moved
-            }
+    set ::source_memo [dict create]
+    set ::load_memo [dict create]
+
+    # A diode's anode goes to its rail's supply, so one on an always-on net must stand on VDD_AO,
+    # else it would feed the switched rail while VDD_PD is off. One on a switched net goes to PD.
+    foreach inst $diodes {
+        set group [region_at $inst]
+        if {[switched_source [[$inst findITerm A] getNet]]} {
+            set group PD
+        } elseif {$group == "PD"} {
+            set group AO_SOUTH
         }
-        if {[llength $left] == [llength $open]} {
-            foreach inst $left {
-                utl::warn FLW 1 "[$inst getName] has no domain by hierarchy or connection, so it goes to AO_SOUTH"
-                [domain_group AO_SOUTH] addInst $inst
-            }
-            break
+        [domain_group $group] addInst $inst
+    }
+    foreach inst $open {
+        set group [connected_group $inst]
+        [domain_group $group] addInst $inst
+        if {[dict exists $before $inst] && [dict get $before $inst] != $group} {
+            incr moved
         }
-        set open $left
     }
 
     # supplies
@@ -269,4 +316,42 @@ proc split_domain_nets {buffer_master} {
         incr count
     }
     utl::report "power domains: $count nets split at the border of the switched domain"
+}
+
+# The setup repair's buffering builds fanout trees from the inverters that it finds on a signal, and
+# once chained an always-on inverter into a switched one to feed always-on loads. Inverters and
+# buffers of the netlist that read the other domain's signals are therefore held as they are.
+proc source_group {net} {
+    set driver [$net getFirstOutput]
+    while {$driver != "NULL" && [is_flow_cell [$driver getInst]]} {
+        set input [[$driver getInst] findITerm A]
+        if {$input == "NULL" || [$input getNet] == "NULL"} {
+            return ""
+        }
+        set driver [[$input getNet] getFirstOutput]
+    }
+    if {$driver == "NULL"} {
+        return AO_SOUTH
+    }
+    return [group_name [$driver getInst]]
+}
+
+proc hold_border_cells {} {
+    set held 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[is_flow_cell $inst] || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm A] getNet]
+        if {$net == "NULL"} {
+            continue
+        }
+        set source [source_group $net]
+        set group [group_name $inst]
+        if {$source != "" && ($source == "PD") != ($group == "PD")} {
+            $inst setDoNotTouch 1
+            incr held
+        }
+    }
+    utl::report "power domains: $held inverters and buffers at the border of the switched domain held"
 }

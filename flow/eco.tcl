@@ -31,6 +31,7 @@ utl::report [format "eco: routed design has worst setup slack %.3f ns, worst hol
 
 if {$setup >= 0 && $hold >= 0 && $misses == 0} {
     utl::report "eco: nothing to fix, the routed design is kept as it is"
+    file copy -force $build/11_routed.spef $build/12_eco.spef
 } else {
     # cells, masters and nets as routed
     set before [dict create]
@@ -51,8 +52,8 @@ if {$setup >= 0 && $hold >= 0 && $misses == 0} {
     remove_fillers
     global_route -start_incremental
     repair_design
-    repair_timing -setup -setup_margin 0
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_timing -setup -setup_margin 0 -skip_pin_swap
+    repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap
     set_power_domains
 
     # unchanged cells are locked, so that only new and resized cells move
@@ -110,3 +111,4 @@ if {$setup >= 0 && $hold >= 0 && $misses == 0} {
 }
 
 save_stage 12_eco
+write_verilog $build/12_eco.v

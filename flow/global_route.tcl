@@ -19,18 +19,18 @@ foreach corner $corners {
 # repair on the global routes, then the final route of the repaired netlist
 repair_design
 set_power_domains
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 set_power_domains
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
 set_power_domains
 detailed_placement
 
 # once more on new routes, since legalization moves some of the repaired cells far
 global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations $route_congestion_iterations
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 set_power_domains
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
 set_power_domains
 detailed_placement
 check_placement -verbose

@@ -10,17 +10,17 @@ report_worst_slack -min
 repair_design
 set_power_domains
 
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 set_power_domains
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
 set_power_domains
 detailed_placement
 
 # once more on the legal places
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 set_power_domains
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
 set_power_domains
 detailed_placement
 check_placement -verbose
