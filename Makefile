@@ -17,7 +17,7 @@ include tools/tools.mk
 -include tests/tests.mk
 
 .PHONY: all synth floorplan scan-swap grid global-place scan-stitch place report picture \
-        clock-tree repair global-route route eco gds final clocks layout-checks handoff signoff \
+        clock-tree repair global-route route eco gds final clocks tm2-spacing layout-checks handoff signoff \
         check-flow check-floorplan eqcheck signoff-early ci-flow clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -121,6 +121,49 @@ route: $(BUILD_DIR)/11_routed.def
 eco: $(BUILD_DIR)/12_eco.def
 gds: $(FINAL).gds
 final: $(FINAL).def $(FINAL).gds
+
+# own checks on the final layout: insertion delay, skew and port-register spread at both corners,
+# and the spacing of wide TopMetal2 lines
+CLOCK_CORNERS := slow fast
+PORT_SPREAD_LIMIT ?= 0.5
+clocks: $(FINAL).def
+	$(foreach corner,$(CLOCK_CORNERS),CLOCK_CORNER=$(corner) CHECK_STAGE=12_eco PORT_SPREAD_LIMIT=$(PORT_SPREAD_LIMIT) \
+	    $(PNR_RUN) scripts/clock_report.tcl > $(LOGS)/clocks_$(corner).log 2>&1 || (tail -20 $(LOGS)/clocks_$(corner).log; exit 1) &&) true
+	@cat $(foreach corner,$(CLOCK_CORNERS),$(BUILD_DIR)/reports/clocks_$(corner).txt)
+
+tm2-spacing: $(FINAL).gds
+	$(KLAYOUT) -b -r scripts/check_tm2_spacing.py -rd gds_file=$< -rd report_file=$(BUILD_DIR)/reports/tm2_spacing.txt
+
+layout-checks: clocks tm2-spacing
+
+# views for the chip: GDS, abstract, Liberty for each corner, netlist, parasitics and constraints
+HANDOFF_DIR := build/handoff
+HANDOFF_CORNERS := slow typ fast
+handoff: $(FINAL).def $(FINAL).gds
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/timing_sdc $(LOGS)
+	for file in constraints/*.sdc; do sed '/set_driving_cell/d' $$file > $(HANDOFF_DIR)/timing_sdc/$$(basename $$file); done
+	cp $(FINAL).gds $(HANDOFF_DIR)/$(DESIGN).gds
+	HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_RUN) flow/handoff.tcl > $(LOGS)/handoff.log 2>&1 || (tail -20 $(LOGS)/handoff.log; exit 1)
+	$(foreach corner,$(HANDOFF_CORNERS),HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(corner) \
+	    $(PNR_RUN) flow/timing_model.tcl > $(LOGS)/timing_model_$(corner).log 2>&1 || (tail -20 $(LOGS)/timing_model_$(corner).log; exit 1) &&) true
+	@ls -l $(HANDOFF_DIR)
+
+# the whole flow from an empty build folder, the full sign-off, and the project's own checks on
+# the final layout; the gate-level simulations are another make include's
+signoff: SHELL := /bin/bash
+signoff:
+	rm -rf $(BUILD_DIR)
+	$(MAKE) final THREADS=$(THREADS)
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j 8 --out build/signoff/full || status=1; \
+	$(MAKE) layout-checks THREADS=$(THREADS) || status=1; \
+	if $(MAKE) -n gate-checks > /dev/null 2>&1; then \
+	    $(MAKE) gate-checks GATE_STAGE=final || status=1; \
+	else \
+	    echo "signoff: there is no gate-checks target, so the gate-level simulations did not run"; status=1; \
+	fi; \
+	exit $$status
 
 # placed timing under the flow's constraints and in each sign-off mode
 MODES := flow func pdoff shift

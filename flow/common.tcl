@@ -15,8 +15,8 @@ proc read_libraries {} {
 
 # the stages from the clock tree on are timed at both corners; the SRAMs' fast view is the one at -55 C
 set corners {slow fast}
-set cell_corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
-set macro_corners {slow slow_1p08V_125C fast fast_1p32V_m55C}
+set cell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set macro_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 
 proc read_corner_libraries {{corners ""}} {
     if {$corners == ""} {
