@@ -17,7 +17,7 @@ include tools/tools.mk
 -include tests/tests.mk
 
 .PHONY: all synth floorplan scan-swap grid global-place scan-stitch place report picture \
-        clock-tree repair global-route route eco gds final clocks tm2-spacing layout-checks handoff signoff \
+        clock-tree repair global-route route eco gds final layout-picture clocks tm2-spacing layout-checks handoff signoff \
         check-flow check-floorplan eqcheck signoff-early ci-flow clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -126,8 +126,9 @@ final: $(FINAL).def $(FINAL).gds
 # and the spacing of wide TopMetal2 lines
 CLOCK_CORNERS := slow fast
 PORT_SPREAD_LIMIT ?= 0.5
+TREE_BALANCE_LIMIT ?= 0.15
 clocks: $(FINAL).def
-	$(foreach corner,$(CLOCK_CORNERS),CLOCK_CORNER=$(corner) CHECK_STAGE=12_eco PORT_SPREAD_LIMIT=$(PORT_SPREAD_LIMIT) \
+	$(foreach corner,$(CLOCK_CORNERS),CLOCK_CORNER=$(corner) CHECK_STAGE=12_eco PORT_SPREAD_LIMIT=$(PORT_SPREAD_LIMIT) TREE_BALANCE_LIMIT=$(TREE_BALANCE_LIMIT) \
 	    $(PNR_RUN) scripts/clock_report.tcl > $(LOGS)/clocks_$(corner).log 2>&1 || (tail -20 $(LOGS)/clocks_$(corner).log; exit 1) &&) true
 	@cat $(foreach corner,$(CLOCK_CORNERS),$(BUILD_DIR)/reports/clocks_$(corner).txt)
 
@@ -177,6 +178,11 @@ $(BUILD_DIR)/reports/placed.png: $(BUILD_DIR)/7_placed.def flow/picture.tcl
 	@mkdir -p $(@D)
 	DEF=$< PICTURE=$@ $(PICTURE_RUN) flow/picture.tcl > $(LOGS)/picture.log 2>&1 || (tail -20 $(LOGS)/picture.log; exit 1)
 
+# the routed layout, small enough to be committed
+$(BUILD_DIR)/reports/layout.png: $(FINAL).def flow/picture.tcl
+	@mkdir -p $(@D)
+	DEF=$< PICTURE=$@ PICTURE_WIRES=1 PICTURE_RESOLUTION=4 $(PICTURE_RUN) flow/picture.tcl > $(LOGS)/layout_picture.log 2>&1 || (tail -20 $(LOGS)/layout_picture.log; exit 1)
+
 floorplan: $(BUILD_DIR)/2_floorplan.def
 scan-swap: $(BUILD_DIR)/3_scan.def
 grid: $(BUILD_DIR)/4_grid.def
@@ -185,6 +191,7 @@ scan-stitch: $(BUILD_DIR)/6_stitch.def
 place: $(BUILD_DIR)/7_placed.def report picture
 report: $(BUILD_DIR)/reports/placed_timing.txt
 picture: $(BUILD_DIR)/reports/placed.png
+layout-picture: $(BUILD_DIR)/reports/layout.png
 
 # checks on the flow; each fails the build
 CHECK_SDC ?= $(FLOW_SDC)

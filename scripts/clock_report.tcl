@@ -7,6 +7,7 @@ source $flow_dir/scan_common.tcl
 set corner $::env(CLOCK_CORNER)
 set stage $::env(CHECK_STAGE)
 set limit $::env(PORT_SPREAD_LIMIT)
+set balance_limit $::env(TREE_BALANCE_LIMIT)
 read_corner_libraries $corner
 read_db $build/$stage.odb
 set ::clock_tree_built 1
@@ -92,20 +93,28 @@ set report [open $build/reports/clocks_$corner.txt w]
 puts $report "clocks at $corner on $stage, parasitics $parasitics"
 
 # trees by root
+# trees by root, each against the datapath tree's mean insertion delay
 set gate [$block findInst $root_gate]
 set trees [list datapath [[$gate findITerm GCLK] getNet] clk_core_ao [$block findNet clk_core_ao] clk_cfg [[$block findBTerm clk_cfg] getNet]]
-puts $report [format "%-12s %9s %9s %9s %9s %9s" tree registers mean_ns min_ns max_ns skew_ns]
+set over 0
+puts $report [format "%-12s %9s %9s %9s %9s %9s %9s" tree registers mean_ns min_ns max_ns skew_ns off_ns]
 foreach {tree net} $trees {
     if {$net == "NULL"} {
         utl::error FLW 40 "no net for the $tree tree"
     }
     set registers [register_sinks $net]
     lassign [spread [lmap iterm $registers {clock_arrival $iterm $corner}]] mean low high
-    puts $report [format "%-12s %9d %9.3f %9.3f %9.3f %9.3f" $tree [llength $registers] $mean $low $high [expr {$high - $low}]]
+    if {$tree == "datapath"} {
+        set target $mean
+    }
+    set off [expr {$mean - $target}]
+    puts $report [format "%-12s %9d %9.3f %9.3f %9.3f %9.3f %9.3f" $tree [llength $registers] $mean $low $high [expr {$high - $low}] $off]
+    if {abs($off) > $balance_limit} {
+        incr over
+    }
 }
 
 # port registers of each clock against the mean of all its registers, from which the port budgets count
-set over 0
 puts $report [format "%-12s %9s %9s %9s %9s %9s" clock port_regs all_mean port_mean spread_ns worst_ns]
 foreach clock {clk_core clk_cfg} {
     set all {}
@@ -138,6 +147,6 @@ foreach clock {clk_core clk_cfg} {
 close $report
 puts [read [open $build/reports/clocks_$corner.txt]]
 if {$over > 0} {
-    puts "clocks: port registers of $over clocks lie over $limit ns from the mean at $corner"
+    puts "clocks: $over trees off the datapath tree by over $balance_limit ns, or clocks with port registers over $limit ns from their mean, at $corner"
     exit 1
 }
