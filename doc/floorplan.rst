@@ -4,7 +4,7 @@ PPMD floorplan and power grid
 The block is a rectangle with a 1.5:1 aspect ratio, long west to east. Its core is sized so that the
 cells of the synthesized netlist and the twelve SRAMs fill 52% of it. The floorplan script derives
 every place below from that outline, so the numbers move with the netlist. The figures in this
-manual are those of the netlist with ``LANES`` = 64 (490,011 um2 of cells and 1,158,825 um2 of
+manual are those of the netlist with ``LANES`` = 64 (505,218 um2 of cells and 1,158,825 um2 of
 macros).
 
 Outline
@@ -18,10 +18,10 @@ Outline
      - Value (um)
    * - Core area
      - (cells + macros) / 0.52, height rounded to two rows
-     - 2177.28 x 1451.52
+     - 2188.80 x 1459.08
    * - Die
      - core plus 4.80 east and west, 7.56 north and south
-     - 2186.88 x 1466.64
+     - 2198.40 x 1474.20
    * - Site and row
      - ``CoreSite``
      - 0.48 x 3.78
@@ -32,11 +32,24 @@ Domains
 -------
 
 Cells of ``u_datapath`` and the SRAMs are on VDD_PD. All other cells are on VDD_AO. Each domain is a
-fence. The script assigns every cell to its fence by name before each legalization, and every cell
-that the flow adds takes the fence of its loads. A cell that drives any always-on cell other than a
-clamp is always-on, so that no always-on cell depends on the switched supply. A net from the
-always-on side that also reaches the datapath gets a buffer of its own in PD for those loads, so
-repair never builds one tree for both domains.
+fence. Cells of the synthesized netlist take their fence from their names. Cells that the flow adds
+(buffers, repair cells, clock trees, ties) take theirs from the netlist cells around them, anew
+before every legalization, because repair moves such cells between nets:
+
+* a cell behind a switched cell, directly or through other added cells, is switched, since the
+  netlist leads every datapath output through a clamp;
+* otherwise a cell with any always-on load other than a clamp's data input is always-on, in the
+  fence of most of those loads, so that no always-on cell hangs on the switched supply, and a cell
+  that drives a port stands in the always-on fence at its edge;
+* the rest serve switched loads only and are switched.
+
+An antenna diode joins the domain of its net, because its anode goes to its rail and would feed a
+switched rail from an always-on net while VDD_PD is off. Fill takes the fence that it stands in. A net
+from the always-on side that also reaches the datapath gets a buffer of its own in PD for those
+loads, so that repair never builds one tree for both domains, and the netlist's inverters and
+buffers that read the other domain's signals are held, since the setup repair once chained an
+always-on inverter into a switched one to feed always-on loads. The flow's repairs keep the logic
+as synthesized for the same reason. The log of every stage counts the cells of each fence.
 
 .. list-table::
    :header-rows: 1
@@ -51,10 +64,10 @@ repair never builds one tree for both domains.
      - x 4.80 to 24.96
      - ``u_iso_cnt_ready`` and its port buffer
    * - AO east column
-     - x 2142.24 to 2182.08
+     - x 2153.76 to 2193.60
      - ``u_iso_llr_*``, ``u_iso_post_ready`` and their port buffers
    * - PD
-     - x 26.88 to 2140.32, from the strip to the north edge
+     - x 26.88 to 2151.84, from the strip to the north edge
      - datapath and SRAMs
 
 The strip ends on a VSS rail, so the two domains share only ground at that border. Rows are split
@@ -65,7 +78,9 @@ Macros
 ------
 
 Macros are not rotated. Every macro has a halo of 10 um, kept free by a placement blockage and by the
-rows cut around it. Macros side by side stand 20 um apart.
+rows cut around it. Macros side by side stand 100 um apart, and the gaps between them hold no rows,
+so that neither cells nor rails and their vias take the tracks of the wires that cross the blocks
+there. The 64x64 SRAMs of the means stand 20 um below the lower count store row.
 
 .. list-table::
    :header-rows: 1
@@ -76,36 +91,37 @@ rows cut around it. Macros side by side stand 20 um apart.
      - Rule
    * - CS0, CS1
      - N
-     - 127.14, 1258.74 and 931.62, 1258.74
+     - 127.14, 1266.30 and 1011.78, 1266.30
      - north edge less the halo, west end 100 um east of PD
    * - CS2, CS3
      - FS
-     - 127.14, 967.68 and 931.62, 967.68
-     - 100 um channel below CS0 and CS1
+     - 127.14, 952.56 and 1011.78, 952.56
+     - 120 um channel below CS0 and CS1
    * - MEAN0, MEAN1
      - N
-     - 127.14, 880.74 and 931.62, 880.74
+     - 127.14, 869.40 and 1011.78, 869.40
      - 20 um below CS2 and CS3, back to back with them
    * - LT0, LT1
      - N
-     - 1894.02, 1330.56 and 1894.02, 1171.80
+     - 1905.54, 1338.12 and 1905.54, 1179.36
      - east end of PD less the halo, one above the other 40 um apart
    * - LLR0, LLR1
      - FS
-     - 451.62, 109.62 and 1256.10, 109.62
+     - 383.46, 109.62 and 1267.62, 109.62
      - strip plus the halo, east end 100 um west of PD's east border
    * - POST0, POST1
      - N
-     - 451.62, 400.68 and 1256.10, 400.68
-     - 100 um channel above LLR0 and LLR1
+     - 383.46, 438.48 and 1267.62, 438.48
+     - 140 um channel above LLR0 and LLR1
 
-The log tables stand side by side only where the outline leaves 513.6 um for them (two tables of
-236.8 um, the 20 um gap and two halos) between the count store's halo and the east border of PD. At
-this outline it leaves 404.2 um, so they stand one above the other, and LT0's pins face a 40 um
-channel. The logic band between the two macro blocks runs from y 475.04 to 872.04.
+The log tables stand side by side only where the outline leaves 593.6 um for them (two tables of
+236.8 um, the 100 um gap and two halos) between the count store's halo and the east border of PD. At
+this outline it leaves 335.6 um, so they stand one above the other, and LT0's pins face a 40 um
+channel. The logic band between the two macro blocks runs from y 512.84 to 859.60.
 
-Both channels are 100 um wide and open at both ends. The count store channel has 100 um to the west
-of the block, the LLR and posterior channel 100 um to the east, toward the ports.
+Both channels open at both ends. The count store channel is 122.4 um high and has 100.3 um to the
+west of the block, the LLR and posterior channel is 137.5 um high and has 99.7 um to the east, toward
+the ports. Their widths and the gaps between macros come from the global routes (see Routing).
 
 Pins
 ----
@@ -132,11 +148,74 @@ Signal pins are on Metal3 at the west and east edges and on Metal2 at the south 
      - ``tag_out_*``
      - from the south edge to 20 um below the top of LLR0
    * - South
-     - clocks, resets, AXI4-Lite, ``irq``, power control, test and scan ports
+     - ``clk_core``, ``clk_cfg``, ``rst_core_n``, ``rst_cfg_n``
+     - 200 um about the middle
+   * - South
+     - AXI4-Lite, ``irq``, power control, test and scan ports
      - full width
 
 Pins are placed in the floorplan, again after the first global placement and once more after the
 scan chains are stitched, each time toward the cells that they meet.
+
+Placement
+---------
+
+The feed-through stages stand at the ends of the strip, stage 1 at the west and stage 2 at the east,
+in columns ordered as their pins, and they are held there while the timed placement runs. The
+strip's cell density is capped at 30% while it is placed, since the always-on logic otherwise
+crowds into the middle of the strip and its wires overflow there. Nets of 500 loads and more get a
+tree of buffers by location ahead of repair.
+
+Clock trees
+-----------
+
+``clk_core`` enters at the middle of the south edge. The root gate ``u_datapath.u_clock_gate``
+stands just inside PD above the port, and the always-on sinks of ``clk_core`` get a root buffer of
+their own beside the port. The tree builder then builds four trees in their own domains: the port
+net to the gate and the always-on root, the datapath tree behind the gate, the always-on
+``clk_core`` tree and the ``clk_cfg`` tree. Leaves drive at most 8 pins, the kit's fanout limit, and
+skew is bounded at 0.1 ns. A chain of sg13g2_buf_2 at the root of each always-on tree, grown one
+buffer at a time while the mismatch shrinks at both corners, brings it to the mean insertion delay
+of the datapath tree. The datapath reset gets a balanced tree from the same builder, and repair
+keeps off its nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Registers
+     - Buffers
+     - Balance chain
+   * - datapath, behind the root gate
+     - 5,921 and 12 SRAMs
+     - 1,020 in 7 levels
+     -
+   * - ``clk_core``, always-on
+     - 263
+     - 45
+     - 9 buffers
+   * - ``clk_cfg``
+     - 155
+     - 25
+     - 14 buffers
+
+The insertion delays on the final layout, with extracted parasitics, are given by ``make clocks``
+and stand in the run record of the clock trees. After the tree the constraints are read again with
+``::clock_tree_built`` set, so that port budgets count from the tree's mean arrival, and setup and
+hold are repaired at the slow and fast corners together.
+
+Routing
+-------
+
+Signals use Metal2 to Metal5. Global routing holds back 50% of Metal2, 40% of Metal3 and 10% of
+Metal4 and Metal5, and the stage stops if any gcell edge is over its capacity. The track use where
+the routes leave the macro channels and cross the gaps between macros is written at global route
+(``reports/channel_ends.txt``). After detailed routing, antenna violations get diodes, each diode
+takes the domain of its net and the router runs again. The rows are then filled with sg13g2_fill
+cells, without decap cells. The ECO stage extracts the routed design and repairs it only where
+setup, hold, slew, load or fanout fail, with unchanged cells locked and the wires of the touched
+nets rerouted. The GDS is merged by KLayout from the final DEF, the kit's cell layouts and the SRAM
+layouts, with pins on the kit's pin datatype.
 
 Power grid
 ----------
@@ -171,12 +250,18 @@ Power grid
 
 Each net takes a tenth of TopMetal1 and of TopMetal2, in place of the platform's 2.2 um every
 75.6 um, which drops too much at the peak workload. TopMetal2 lines wider than 5 um that run side by
-side for over 50 um stand at least 5 um apart (TM2.bR), which the floorplan check measures.
+side for over 50 um stand at least 5 um apart (TM2.bR), which the floorplan check measures on the
+placed design and ``make tm2-spacing`` on the final GDS. The closest such lines stand 30 um apart.
+
+The via stacks from the rails up to TopMetal1 are two cuts wide. Stacks as wide as the straps took
+every Metal2 and Metal4 track under them, a fifth of the core.
 
 The Metal5 straps over the SRAMs start with VDD_PD 5 um above each macro's edge, so that every
 VDDARRAY! pin of the 64x64 macros, which are 18.9 um long, is crossed by one.
 
-Supply pins are TopMetal2 taps only, 10 um long on the outermost strap of their net.
+Supply pins are TopMetal2 taps only, 10 um long, spread evenly along the outermost full-length strap
+of their net at their edge. The short straps of the always-on columns take none. The power grid
+stage writes the tap centres for the sign-off's drop analysis (``reports/supply_sources.toml``).
 
 .. list-table::
    :header-rows: 1
@@ -185,13 +270,13 @@ Supply pins are TopMetal2 taps only, 10 um long on the outermost strap of their 
      - Taps
      - Strap (y, um)
    * - VDD_PD
-     - six, spread along the north edge
-     - 1434.08
+     - six along the north edge
+     - 1441.64
    * - VSS
      - three along the north edge
-     - 1412.56
+     - 1391.64
    * - VDD_AO
-     - four, spread along the south edge
+     - four along the south edge
      - 52.56
    * - VSS
      - three along the south edge
@@ -211,7 +296,7 @@ flip-flops are split by clock and domain and stitched by location into 16 chains
      - Length
    * - 0 to 12
      - clk_core, PD
-     - 447 to 448
+     - 455 to 456
    * - 13
      - clk_core, AO
      - 263
@@ -221,5 +306,6 @@ flip-flops are split by clock and domain and stitched by location into 16 chains
 
 Each chain covers a slab of its domain and walks up one half and down the other, so that both of
 its ends lie near the south edge. No chain ends on the first stage of a synchronizer (a register
-``stage1`` inside the synchronizer wrappers). The scan outputs take the chains where the RTL ties
-them low.
+``stage1`` inside the synchronizer wrappers). A datapath chain ends on the data input of its bit of
+the clamp ``u_iso_scan_out``, where the RTL ties it low, so that no datapath net reaches a port
+unclamped. The always-on chains 13 to 15 go to their ports directly.

@@ -1,5 +1,28 @@
-run,flow_commit,rtl_sha256,lanes,cells,registers,cell_area_um2,core_um,placed_util_pct,setup_flow_ns,setup_func_ns,setup_pdoff_ns,setup_shift_ns,hold_ns,equivalence,flow_checks
-synth_lanes64,b129881,da1962247bec,64,26358,6239,489864,,,,,,,,,
-synth_lanes32,b129881,da1962247bec,32,23222,5796,443217,,,,,,,,,
-placed_lanes64,b129881,da1962247bec,64,26358,6239,489864,2177.28x1451.52,56.8,0.070,0.070,0.070,14.756,-0.568,equivalent,pass
-signoff_early_lanes64,b129881,da1962247bec,64,,,,,,,,,,,,fail without design.json; partial with a scratch one
+run,flow_commit,rtl_sha256,lanes,cells,registers,cell_area_um2,core_um,placed_util_pct,setup_flow_ns,setup_func_ns,setup_pdoff_ns,setup_shift_ns,hold_ns,equivalence,flow_checks,stage,wns_ns,tns_ns,overflow_edges,drc_markers
+synth_lanes64,b129881,da1962247bec,64,26358,6239,489864,,,,,,,,,,,,,,
+synth_lanes32,b129881,da1962247bec,32,23222,5796,443217,,,,,,,,,,,,,,
+placed_lanes64,b129881,da1962247bec,64,26358,6239,489864,2177.28x1451.52,56.8,0.070,0.070,0.070,14.756,-0.568,equivalent,pass,,,,,
+signoff_early_lanes64,b129881,da1962247bec,64,,,,,,,,,,,,fail without design.json; partial with a scratch one,,,,,
+route_base,698444e+,,64,,,,,,,,,,0.023,,,12_eco,-0.805,,2249,0
+route_gaps60_channel140,698444e+,,64,,,,,,,,,,0.027,,,12_eco,0.033,0,1688,0
+route_gap_blockages,698444e+,,64,,,,,,,,,,0.007,,,12_eco,0.441,0,3135,0
+route_gaps80_metal2,698444e+,,64,,,,,,,,,,0.089,,,10_groute,-0.300,-6.304,801,
+route_gaps100,698444e+,,64,,,,,,,,,,0.094,,,10_groute,0.422,0,130,
+route_metal3,698444e+,,64,,,,,,,,,,0.099,,,10_groute,0.285,0,32,
+route_gap_rows,698444e+,,64,,,,,,,,,,0.098,,,10_groute,0.021,0,64,
+route_strip_cap35,698444e+,,64,,,,,,,,,,0.100,,,10_groute,-0.538,-7.290,8,
+route_strip_cap30_metal5,698444e+,,64,,,,,,,,,,0.097,,,10_groute,-1.044,-37.226,7,
+route_feedthrough_anchors,698444e+,,64,,,,,,,,,,0.092,,,10_groute,0.325,0,8,
+route_rail_vias,698444e+,,64,,,,,,,,,,0.093,,,10_groute,-0.083,-0.083,1,
+route_iterations,698444e+,,64,,,,,,,,,,0.093,,,10_groute,-0.083,-0.083,1,
+route_north_channel110,698444e+,,64,,,,,,,,,,0.099,,,10_groute,-1.609,-140.300,3,
+route_reset_tree,698444e+,,64,,,,,,,,,,0.099,,,10_groute,0.111,0,1,
+route_north_channel120,698444e+,,64,,,,,,,,,,0.088,,,10_groute,-0.477,-7.409,1,
+route_full_reroute,698444e+,,64,,,,,,,,,,0.038,,,10_groute,-0.575,-11.305,1,
+route_gate_at_port,8c21f42,,64,,,,,,,,,,0.035,,,10_groute,0.516,0,1,
+route_overflow_count,8c21f42,,64,,,,,,,,,,0.060,,,12_eco,0.608,0,0,0
+route_domain_sources,8c21f42+,,64,,,,,,,,,,0.058,,,12_eco,0.335,0,0,0
+route_kept_logic,8c21f42+,,64,,,,,,,,,,0.047,,,10_groute,0.240,0,1,
+route_metal4,8c21f42+,,64,,,,,,,,,,0.030,,,12_eco,0.306,0,0,0
+route_border_cells,8c21f42+,,64,,,,,,,,,,0.050,,,12_eco,0.585,0,0,0
+route_diode_domains,f5a8371,,64,,,,,,,,,,0.050,,,12_eco,0.585,0,0,0
