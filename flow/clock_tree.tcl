@@ -38,8 +38,9 @@ $ao_root setLocation $port_x [expr {$port_y + [um 10]}]
 $ao_root setPlacementStatus PLACED
 [domain_group AO_SOUTH] addInst $ao_root
 
-# The datapath reset and the scan enable reach thousands of pins. Their trees by location from the
-# placement have since grown chains of repair buffers, so they are built anew with the clock trees.
+# Nets of thousands of loads other than clocks, such as the datapath reset, had trees by location from
+# the placement, which have since grown chains of repair buffers. They are built anew with the clock
+# trees. A net that starts at a buffer, such as the datapath's scan enable, keeps its tree.
 set wide_nets {}
 set wide_buffers {}
 foreach net [$block getNets] {
@@ -142,7 +143,7 @@ foreach {tree root net} [list clk_core_ao [$ao_root findITerm A] $ao_net clk_cfg
     set registers [register_sinks $net]
     set best [mismatch $registers $targets]
     set count 0
-    for {set step 0} {$step < 40} {incr step} {
+    for {set step 0} {$step < $balance_rounds} {incr step} {
         set buffer [add_delay $root ${tree}_delay_$count]
         estimate_parasitics -placement
         set gap [mismatch $registers $targets]

@@ -10,4 +10,4 @@ set ao_root_buffer sg13g2_buf_8
 # always-on trees are delayed to the datapath tree's mean insertion delay by a chain of these at their roots
 set balance_buffer sg13g2_buf_2
 set balance_pitch 3.0
-set balance_rounds 6
+set balance_rounds 40
