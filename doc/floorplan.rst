@@ -217,6 +217,12 @@ setup, hold, slew, load or fanout fail, with unchanged cells locked and the wire
 nets rerouted. The GDS is merged by KLayout from the final DEF, the kit's cell layouts and the SRAM
 layouts, with pins on the kit's pin datatype.
 
+.. image:: layout.png
+   :alt: routed layout of ppmd, north up, with the signal wires on Metal2 to Metal5
+
+The picture shows the final layout without the rails and the top straps. ``make layout-picture``
+draws it (``flow/picture.tcl``) into ``reports/layout.png``, from which ``doc/layout.png`` is copied.
+
 Power grid
 ----------
 
