@@ -61,9 +61,15 @@ always-on side, and its paths have a full cycle of ``clk_cfg``.
      - 2.3
      - +0.682
 
-On the final layout of ``make signoff`` the reset reaches its last clear 2.3 ns after the mux on
-extracted wires at the slow corner, the recovery checks keep 4.7 ns, and no reset path is among the
-worst. The worst setup path runs from the LLR egress register to ``llr_data[48]`` with +0.58 ns.
+On the final layout of ``make signoff`` the reset reaches its last clear 2.3 ns after the mux on the
+flow's own extraction at the slow corner, and the recovery checks keep 4.7 ns. The reset's paths
+through the clears are still the worst ones at sign-off, with margin::
+
+    setup/func/slow_1p08V_125C: 0.2961 ns, u_power.u_datapath_rst.stage2$_DFF_P_/Q to u_datapath.u_estimator.s2_posterior[4]$_DFF_PN0_/D
+    output_setup/func/slow_1p08V_125C: 0.57091 ns, u_power.u_datapath_rst.stage2$_DFF_P_/Q to llr_data[48]
+
+The flow's own worst setup slack on the same layout was +0.585 ns. Sign-off takes the extraction's
+capacitance 12% higher at the slow corner, which the flow's extraction does not.
 
 The feed-through's reset paths failed the same way in ``route_strip_cap30_metal5`` (-1.79 ns to
 ``tag_out_data[86]`` after the clock tree), because the capped strip had spread stage 2 over x 80 to
