@@ -5,6 +5,7 @@ longint       period_ps = '0;
 string        test_name = "workload";
 int unsigned  seed = 1;
 longint       limit_cycles = 400000;
+bit           limit_given = '0;
 bit           setup_done = '0;
 bit           finished = '0;
 int           errors = '0;
@@ -63,7 +64,7 @@ function automatic void setup();
   if ($value$plusargs("seed=%d", seed))
     ;
   if ($value$plusargs("limit_cycles=%d", limit_cycles))
-    ;
+    limit_given = 1;
   period_ps = longint'(period_ns * 1000.0 + 0.5);
   skew_ns = real'(period_ps / 4) / 1000.0;
   void'($urandom(seed));
@@ -120,13 +121,18 @@ task automatic cfg_step();
   #(skew_ns);
 endtask
 
-// watchdog
+// watchdog, counted in clk_core cycles so that a long test can raise it
 initial begin
   wait (setup_done);
-  #(real'(limit_cycles) * period_ns);
+  wait (cycle >= limit_cycles);
   fail($sformatf("watchdog: the run did not end within %0d cycles", limit_cycles));
   finish_run();
 end
+
+function automatic void raise_watchdog(input longint cycles);
+  if (!limit_given && limit_cycles < cycles)
+    limit_cycles = cycles;
+endfunction
 
 // the synchronized reset is active after edge n when the port was low at edge n - 1
 function automatic bit core_sync_after(input int edges_back);

@@ -170,6 +170,24 @@ task automatic check_weights();
   end
 endtask
 
+// stopped and out of reset behind the clamps: the datapath's registers read 0 and are kept
+task automatic check_isolated_reads();
+  if (overrun_expected == 0 && discard_expected == 0)
+    fail("bench: no overrun or discard counted before the isolated reads");
+  reg_write(POWER, power_value | 32'h4);
+  ports_close();
+  reg_expect(DROPS, 0);
+  reg_expect(BATCHES, 0);
+  reg_expect(IRQ_STATUS, 0);
+  reg_expect(OWED, 0);
+  reg_expect(STATUS, PD_GOOD, 32'h3F);
+  reg_write(POWER, power_value & ~32'h4);
+  ports_idle = 0;
+  reg_expect(DROPS, {16'(discard_expected), 16'(overrun_expected)});
+  reg_expect(BATCHES, 32'(batches_expected), 32'hFFFF);
+  check_irq();
+endtask
+
 // the datapath's own reset after rst_core_n: back to stopped with INIT_DONE, then enabled again
 task automatic recover_after_core_reset();
   wait_status(INIT_DONE | STOPPED | PD_IN_RESET, INIT_DONE | STOPPED, 2000, "after rst_core_n");

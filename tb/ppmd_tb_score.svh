@@ -12,6 +12,7 @@ typedef struct {
   longint             accepted;
   longint             start_latest;
   longint             reads_latest;
+  longint             reads_earliest;
   int                 state;
 } pass_t;
 
@@ -28,6 +29,7 @@ int                 previous_highest = '0;
 logic [15:0][127:0] held_counts [longint];
 longint             held_overwritten [longint];
 longint             estimator_free_latest = '0;
+longint             reads_earliest_last = -1;
 longint             previous_commit_accepted = -1;
 longint             batch_first_accepted = -1;
 longint             last_unclean = -1;
@@ -47,6 +49,7 @@ longint             last_held_lead = 0;
 int                 symbols_checked = '0;
 int                 symbols_either_shift = '0;
 int                 sets_skipped = '0;
+int                 queued_discards = '0;
 
 // weight latency, from the last posterior of a batch to the first symbol combined with its set
 bit                 weight_latency_check = '0;
@@ -95,13 +98,20 @@ function automatic void sb_symbol_started();
       held_counts.delete(victim);
       foreach (passes[i])
         if (passes[i].held == victim && passes[i].state == PASS_WAIT) begin
-          if (cycle <= passes[i].accepted + 63) begin
+          if (cycle <= passes[i].reads_earliest) begin
             passes[i].state = PASS_DISCARD;
             discard_expected++;
+            if (cycle > passes[i].accepted + 63) begin
+              queued_discards++;
+              note($sformatf("entry of held symbol %0d overwritten %0d cycles after its posterior, which waited behind a pass",
+                             victim, cycle - passes[i].accepted));
+            end
           end else begin
             passes[i].state = PASS_DISCARD_OR_COMMIT;
             discard_or_commit_pending++;
           end
+          if (cycle <= passes[i].start_latest)
+            sb_unchain(i);
           last_unclean = cycle;
         end
     end
@@ -154,8 +164,31 @@ function automatic void sb_posterior_taken(input logic [127:0] data, input longi
     pass.start_latest = (cycle + 2 > estimator_free_latest) ? cycle + 2 : estimator_free_latest;
     pass.reads_latest = pass.start_latest + 64 + 16 + 8;
     estimator_free_latest = pass.reads_latest + 32;
+    pass.reads_earliest = sb_reads_earliest(cycle);
+    reads_earliest_last = pass.reads_earliest;
   end
   passes.push_back(pass);
+endfunction
+
+// Earliest last count read of a pass whose posterior is taken now. A pass starts after the last write
+// of the one before, which updates the last group's 16 pixels after that pass's last read, and it reads
+// for 64 cycles. The bound assumes that the pass before runs to its end, discarded or not.
+function automatic longint sb_reads_earliest(input longint taken);
+  longint start;
+  start = taken;
+  if (reads_earliest_last >= 0 && reads_earliest_last + 16 > start)
+    start = reads_earliest_last + 16;
+  return start + 63;
+endfunction
+
+// a pass whose entry went before it surely started may end early, so the passes behind it lose its bound
+function automatic void sb_unchain(input int position);
+  reads_earliest_last = -1;
+  for (int i = position + 1; i < passes.size(); i++)
+    if (passes[i].state == PASS_WAIT) begin
+      passes[i].reads_earliest = sb_reads_earliest(passes[i].accepted);
+      reads_earliest_last = passes[i].reads_earliest;
+    end
 endfunction
 
 function automatic void sb_commit(input pass_t pass);
@@ -293,15 +326,22 @@ function automatic void sb_resolve(input int overrun_read, input int discard_rea
   if (overrun_expected + discard_expected > 0)
     irq_expected |= IRQ_OVERRUN;
   discarded = discard_read - discard_expected;
-  if (discarded != 0 && discarded != discard_or_commit_pending) begin
-    fail($sformatf("DROPS.DISCARD reads %0d, expected %0d with %0d passes open", discard_read, discard_expected,
-                   discard_or_commit_pending));
+  if (discarded < 0 || discarded > discard_or_commit_pending) begin
+    fail($sformatf("DROPS.DISCARD reads %0d, expected %0d to %0d", discard_read, discard_expected,
+                   discard_expected + discard_or_commit_pending));
     discarded = 0;
   end
+
+  // Open passes settle in queue order. A pass shorter than the 128 cycles between two held symbols
+  // leaves the one behind it more time before its entry goes, so the discards come first.
   foreach (passes[i])
-    if (passes[i].state == PASS_DISCARD_OR_COMMIT)
-      passes[i].state = (discarded != 0) ? PASS_DISCARD : PASS_COMMIT;
-  discard_expected += discarded;
+    if (passes[i].state == PASS_DISCARD_OR_COMMIT) begin
+      passes[i].state = (discarded > 0) ? PASS_DISCARD : PASS_COMMIT;
+      if (discarded > 0) begin
+        discarded--;
+        discard_expected++;
+      end
+    end
   discard_or_commit_pending = 0;
   if (discard_expected > 0)
     irq_expected |= IRQ_OVERRUN;
@@ -334,6 +374,7 @@ function automatic void sb_datapath_start();
   batches_expected = 0;
   irq_expected = 0;
   estimator_free_latest = 0;
+  reads_earliest_last = -1;
   previous_commit_accepted = -1;
   batch_first_accepted = -1;
   last_unclean = -1;

@@ -35,6 +35,8 @@ int unsigned        other_cdf [64][3];
 int                 fixed_pulse [64] = '{default: '0};
 int                 fixed_other [64] = '{default: '0};
 int                 fixed_period [64] = '{default: '0};
+longint             hot_from = -1;
+longint             hot_until = -1;
 
 // count source
 logic [15:0][127:0] source_beats = '0;
@@ -148,6 +150,8 @@ function automatic void generate_symbol();
         else
           count = fixed_other[p];
       end
+      if (source_started >= hot_from && source_started < hot_until)
+        count = 3;
       source_beats[slot][2 * p +: 2] = 2'(count);
     end
   source_last = 16'h8000;

@@ -201,6 +201,7 @@ task automatic test_overrun();
   check_weights();
   check_owed();
   stop_datapath();
+  check_isolated_reads();
 endtask
 
 // means at their edges: spot and dark pixels, zero means, saturation, K = 8, F at both ends
@@ -1034,6 +1035,37 @@ task automatic test_swap();
   check_weights();
   check_counters();
   stop_datapath();
+  long_batch_count();
+endtask
+
+// held symbols that take the batch count to a target, at full rate
+task automatic batches_to(input int target);
+  longint first_held, symbols;
+  while (batches_expected < target) begin
+    first_held = (sym_index + hold_d - 1) / hold_d * hold_d;
+    symbols = first_held - sym_index + longint'(target - batches_expected - 1) * hold_d + 1;
+    send_symbols(int'(symbols));
+    finish_traffic();
+    check_counters();
+  end
+  if (batches_expected != target)
+    fail($sformatf("bench: %0d batches, target %0d", batches_expected, target));
+endtask
+
+// K = 0 completes a batch with every held symbol, so about 33,000 symbols take BATCHES across 4,096.
+// Its saturation at 65535 would take 16 times as long and is not reached.
+task automatic long_batch_count();
+  raise_watchdog(cycle + 700000);
+  write_estimator(0, 3);
+  scene_spot(3.0, 3.5, 1.1, 0.8, 0.08);
+  decoder_latency = 4;
+  enable_datapath();
+  batches_to(4095);
+  batches_to(4096);
+  batches_to(4100);
+  check_weights();
+  check_irq();
+  stop_datapath();
 endtask
 
 // passes whose count-store entry is overwritten while they read it; at D = 16 a held symbol arrives
@@ -1082,6 +1114,64 @@ task automatic test_overwrite();
   check_counters();
   check_weights();
   stop_datapath();
+
+  // posteriors that wait behind a running pass, at D = 8
+  reg_write(HOLD, 32'd8);
+  queued_overwrite(6, 1);
+  queued_overwrite(10, 1);
+  queued_overwrite(40, 0);
+  check_isolated_reads();
+endtask
+
+// The decoder holds every posterior from held symbol 'head' on and returns them as a burst that starts
+// 'lead' cycles before slot 0 of held head + 64. The head's pass is discarded, and the posterior of
+// head + 1 waits behind it while the entry of head + 1 is overwritten 128 cycles after that of the head.
+// The symbols that overwrite the entries carry counts of 3, so that a pass paired with them moves the
+// means far from the model's. With a lead of 40 the outcome for head + 1 is read from DROPS.
+task automatic queued_overwrite(input int lead, input bit expect_queued);
+  longint base, due;
+  int head, symbols, queued_before, discards_before;
+  write_estimator(2, 0);
+  scene_spot(3.5, 3.5, 1.2, 0.8, 0.08);
+  decoder_latency = 4;
+
+  enable_datapath();
+
+  // head and head + 1 come first in a batch of four, so that both are taken without waiting for the estimator
+  head = 4 + (4 - model.batch_count % 4) % 4;
+  symbols = (head + 67) * hold_d;
+  source_started = 0;
+  hot_from = (head + 64) * hold_d;
+  hot_until = (head + 67) * hold_d;
+  queued_before = queued_discards;
+  discards_before = discard_expected;
+  send_symbols(symbols, 0);
+  wait (sym_index > 0);
+  base = last_slot0;
+  expect_cnt_ready = 1;
+  due = base + longint'((head + 64) * hold_d) * 16 - lead;
+  for (int i = 0; i < 2 * hold_d; i++)
+    post_release_at[longint'(head * hold_d + i)] = due + i;
+  wait (source_budget == 0 && !source_busy);
+  expect_cnt_ready = 0;
+
+  // the stream goes on at half rate while the backlog drains, so that every set the burst makes is
+  // combined with some symbols
+  source_gap_percent = 50;
+  while (post_items.size() > 2 * hold_d)
+    send_symbols(hold_d);
+  source_gap_percent = 0;
+  finish_traffic();
+  post_release_at.delete();
+  hot_from = -1;
+  hot_until = -1;
+  check_counters();
+  check_weights();
+  stop_datapath();
+  note($sformatf("burst %0d cycles ahead of the head's overwrite: %0d passes discarded, %0d of them behind a running pass",
+                 lead, discard_expected - discards_before, queued_discards - queued_before));
+  if (expect_queued && queued_discards == queued_before)
+    fail($sformatf("no pass discarded behind a running pass with the burst %0d cycles ahead", lead));
 endtask
 
 initial begin
