@@ -157,7 +157,7 @@ signoff:
 	rm -rf $(BUILD_DIR)
 	$(MAKE) final THREADS=$(THREADS)
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j 8 --out build/signoff/full || status=1; \
+	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(MAKE) layout-checks THREADS=$(THREADS) || status=1; \
 	if $(MAKE) -n gate-checks > /dev/null 2>&1; then \
 	    $(MAKE) gate-checks GATE_STAGE=final || status=1; \
