@@ -18,8 +18,10 @@ verdict was SIGNOFF FAIL, with 27 checks passed::
 Every check of the layout, the timing and the decks passed. The three that failed have no fault in
 the design. ``structure`` and ``crossings`` fail only on their pending rows, which were written
 while the flow ended at placement and are no longer needed. ``record`` fails because the project
-had no recorded figures yet. They were recorded by a second run on the same build with
-``--record`` (``runs/signoff.csv``).
+had no recorded figures yet. A second run on the same build with ``--record`` wrote them to
+``runs/signoff.csv``. It gave the same figures and failed only on the two pending rows::
+
+    SIGNOFF FAIL ppmd (not signed off): 27 passed; failed: structure, crossings; not applicable: frozen, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,18 @@
+name,figure,value
+ppmd,bench_cycles,51549
+ppmd,bench_llr_latency_cycles,10
+ppmd,bench_symbol_rate_msps,7.188
+ppmd,bench_weight_latency_cycles,132
+ppmd,cell_area_um2,683013
+ppmd,core_area_um2,3.19363e+06
+ppmd,die_area_um2,3.24088e+06
+ppmd,excepted_endpoints,38572
+ppmd,exceptions,12
+ppmd,hold_slack_ns,0.029451
+ppmd,max_delays_ns,48.695
+ppmd,period_ns,8.695
+ppmd,power_mw,57.6701
+ppmd,setup_slack_ns,0.296104
+ppmd,synth_cells,27492
+ppmd,timed_endpoints,60606
+ppmd,wire_length_um,3.32163e+06
