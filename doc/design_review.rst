@@ -100,8 +100,8 @@ Findings on the plan
      - serious
      - About 100 um of escape at the outer end of each block, halos of at
        least 10 um, outline sized with them.
-     - floorplan check in CI; global route with no overflow at the channel
-       ends (first pass)
+     - floorplan check in CI; global route with no overflow, channels
+       widened to 120 and 140 um (run record of the route congestion)
    * - R12
      - The datapath tree behind its root gate landed 0.6 to 1.0 ns after the
        always-on tree, putting the feed-through registers beyond the
@@ -109,14 +109,16 @@ Findings on the plan
      - serious
      - Every ``clk_core`` and ``clk_cfg`` tree built to the datapath tree's
        insertion delay.
-     - sign-off clocks check at both corners and the project's spread
-       figure (first pass)
+     - sign-off clocks check at both corners (port registers within 82 ps
+       of their mean) and the project's clock check (run record of the
+       clock trees)
    * - R13
      - The platform's default TopMetal1 straps dropped about 25 mV at 1.25
        times the peak workload against 24 mV allowed.
      - serious
      - TopMetal1 and TopMetal2 straps at about 10% of the area per net.
-     - sign-off ir check on both rails (first pass)
+     - sign-off ir check on every rail at the peak workload (0.97% on VSS,
+       0.55% on VDD_PD, 0.42% on VDD_AO)
 
 Findings of the second review
 -----------------------------
@@ -174,4 +176,4 @@ Findings of the second review
      - serious
      - In ``func`` only ``test_mode`` and ``scan_en`` are fixed, so the
        clamp enable's paths are timed. ``pdoff`` alone holds it at 1.
-     - sign-off timing in ``func`` (first pass)
+     - sign-off timing in ``func`` at both corners (constraints manual)
