@@ -19,13 +19,13 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
 # The checker refuses inputs in its own folder and paths through links, so it runs in the real folder
 # with its inputs one folder below.
 EQ_BUDGET_S ?= 1800
-eqcheck:
+equivalence:
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in $(LOGS)
 	$(SYNTH_TOOL) ref --top $(DESIGN) -G LANES=$(LANES) --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	    $(foreach macro,$(MACROS),--lib $(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib) \
-	    --remove-port scan_out --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(LOGS)/eqcheck_ref.log 2>&1
-	CHECK_STAGE=$(EQ_STAGE) NETLIST_COPY=$(EQ_DIR)/in/net.v $(PNR_RUN) scripts/strip_scan_ports.tcl > $(LOGS)/eqcheck_netlist.log 2>&1
+	    --remove-port scan_out --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(LOGS)/equivalence_ref.log 2>&1
+	CHECK_STAGE=$(EQ_STAGE) NETLIST_COPY=$(EQ_DIR)/in/net.v $(PNR_RUN) scripts/strip_scan_ports.tcl > $(LOGS)/equivalence_netlist.log 2>&1
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	printf '%s\n' \
 	    "input_paths:" \
@@ -46,4 +46,4 @@ eqcheck:
 	    "report_json: 'report.json'" \
 	    > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQUIV_TOOL) --config job.yaml > $(abspath $(LOGS))/eqcheck.log 2>&1 || (tail -20 $(abspath $(LOGS))/eqcheck.log; exit 1)
-	@tail -3 $(LOGS)/eqcheck.log
+	@tail -3 $(LOGS)/equivalence.log
