@@ -18,7 +18,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan scan-swap grid global-place scan-stitch place report picture \
         clock-tree repair global-route route eco gds final layout-picture clocks tm2-spacing layout-checks handoff signoff \
-        check-flow check-floorplan eqcheck signoff-early ci-flow clean-flow FORCE
+        check-flow check-floorplan equivalence signoff-early ci-flow clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -210,14 +210,14 @@ check-floorplan: $(BUILD_DIR)/7_placed.def
 
 # equivalence of the placed, stitched netlist with the text; the recipe is with the tool commands
 EQ_STAGE ?= 7_placed
-EQ_DIR = $(realpath $(dir $(BUILD_DIR)))/$(notdir $(BUILD_DIR))/eqcheck
-eqcheck: $(BUILD_DIR)/$(EQ_STAGE).def $(NETLIST)
+EQ_DIR = $(realpath $(dir $(BUILD_DIR)))/$(notdir $(BUILD_DIR))/equivalence
+equivalence: $(BUILD_DIR)/$(EQ_STAGE).def $(NETLIST)
 
 # constraints and taps of the placed design, in every mode and corner
 signoff-early: $(BUILD_DIR)/7_placed.def
 	signoff run -j $(THREADS) signoff/$(DESIGN).toml --early $(BUILD_DIR)/7_placed.def --out $(BUILD_DIR)/signoff-early
 
-ci-flow: check-flow check-floorplan eqcheck
+ci-flow: check-flow check-floorplan equivalence
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
