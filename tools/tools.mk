@@ -45,5 +45,5 @@ equivalence:
 	    "budget_wall_s: $(EQ_BUDGET_S)" \
 	    "report_json: 'report.json'" \
 	    > $(EQ_DIR)/job.yaml
-	cd $(EQ_DIR) && $(EQUIV_TOOL) --config job.yaml > $(abspath $(LOGS))/eqcheck.log 2>&1 || (tail -20 $(abspath $(LOGS))/eqcheck.log; exit 1)
+	cd $(EQ_DIR) && $(EQUIV_TOOL) --config job.yaml > $(abspath $(LOGS))/equivalence.log 2>&1 || (tail -20 $(abspath $(LOGS))/equivalence.log; exit 1)
 	@tail -3 $(LOGS)/equivalence.log
