@@ -118,7 +118,8 @@ command's function checks (lock, design, testbench, coverage, mutants), the
 flow from synthesis through detailed placement with its own checks
 (constraints, macros, supplies, floorplan and scan), the equivalence proof of
 the placed netlist against the RTL, and the early sign-off run on the placed
-layout.
+layout. From a clean clone with an empty HOME, `make ci` passed at commit
+e5c11e2 in about 10 minutes at 4 threads.
 
 | Command | What it does |
 | --- | --- |
