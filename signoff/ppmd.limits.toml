@@ -104,3 +104,18 @@ load_ff = 20
 [[goal]]
 figure = "bench_symbol_rate_msps"
 min = 7.187
+
+# latency, from the workload run: a count beat accepted at the port to its slot's LLR written into
+# the LLR buffer, and the last posterior of a batch to the first slot combined with the new weights
+[[goal]]
+figure = "bench_llr_write_latency_cycles"
+max = 8
+
+[[goal]]
+figure = "bench_weight_latency_cycles"
+max = 160
+
+# outline at RTL freeze: 1.5:1, cells and SRAMs of the first synthesis at 52% of the core
+[[goal]]
+figure = "die_area_um2"
+max = 3241000

@@ -124,12 +124,8 @@ sources.VDD_PD = [["TopMetal2", 203.96, 1446.64], ["TopMetal2", 558.12, 1446.64]
 sources.VSS = [["TopMetal2", 381.04, 1396.64], ["TopMetal2", 1089.36, 1396.64], ["TopMetal2", 1797.68, 1396.64], ["TopMetal2", 369.60, 17.56], ["TopMetal2", 1099.20, 17.56], ["TopMetal2", 1828.80, 17.56]]
 sources.VDD_AO = [["TopMetal2", 278.40, 57.56], ["TopMetal2", 825.60, 57.56], ["TopMetal2", 1372.80, 57.56], ["TopMetal2", 1920.00, 57.56]]
 
-# latency targets, from the workload run's figures: the first LLR beat follows slot 15 by the
-# six-cycle count-to-LLR-written pipeline and the egress read, which the specification bounds at 12
+# egress latency, the project's own bound: the first LLR beat of a symbol at the port follows its
+# slot 15 by the count-to-LLR-written pipeline and the egress read
 [[goal]]
 figure = "bench_llr_latency_cycles"
 max = 12
-
-[[goal]]
-figure = "bench_weight_latency_cycles"
-max = 160
