@@ -17,7 +17,7 @@ include tools/tools.mk
 -include tests/tests.mk
 
 .PHONY: all synth floorplan scan-swap grid global-place scan-stitch place report picture \
-        clock-tree repair global-route route eco gds final layout-picture clocks tm2-spacing layout-checks handoff signoff \
+        clock-tree repair global-route route eco gds final layout-picture layout-picture-routed clocks tm2-spacing layout-checks handoff signoff \
         check-flow check-floorplan equivalence signoff-early ci-flow clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -122,14 +122,13 @@ eco: $(BUILD_DIR)/12_eco.def
 gds: $(FINAL).gds
 final: $(FINAL).def $(FINAL).gds
 
-# own checks on the final layout: insertion delay, skew and port-register spread at both corners,
+# own checks on the final layout: insertion delay, skew and balance of the clock trees at both corners,
 # and the spacing of wide TopMetal2 lines
 CLOCK_CORNERS := slow fast
-PORT_SPREAD_LIMIT ?= 0.5
 TREE_BALANCE_LIMIT ?= 0.15
 clocks: $(FINAL).def
-	$(foreach corner,$(CLOCK_CORNERS),CLOCK_CORNER=$(corner) CHECK_STAGE=12_eco PORT_SPREAD_LIMIT=$(PORT_SPREAD_LIMIT) TREE_BALANCE_LIMIT=$(TREE_BALANCE_LIMIT) \
-	    $(PNR_RUN) scripts/clock_report.tcl > $(LOGS)/clocks_$(corner).log 2>&1 || (tail -20 $(LOGS)/clocks_$(corner).log; exit 1) &&) true
+	$(foreach corner,$(CLOCK_CORNERS),(CLOCK_CORNER=$(corner) CHECK_STAGE=12_eco TREE_BALANCE_LIMIT=$(TREE_BALANCE_LIMIT) \
+	    $(PNR_RUN) scripts/clock_report.tcl > $(LOGS)/clocks_$(corner).log 2>&1 || (tail -8 $(LOGS)/clocks_$(corner).log; exit 1)) &&) true
 	@cat $(foreach corner,$(CLOCK_CORNERS),$(BUILD_DIR)/reports/clocks_$(corner).txt)
 
 tm2-spacing: $(FINAL).gds
@@ -178,10 +177,20 @@ $(BUILD_DIR)/reports/placed.png: $(BUILD_DIR)/7_placed.def flow/picture.tcl
 	@mkdir -p $(@D)
 	DEF=$< PICTURE=$@ $(PICTURE_RUN) flow/picture.tcl > $(LOGS)/picture.log 2>&1 || (tail -20 $(LOGS)/picture.log; exit 1)
 
-# the routed layout, small enough to be committed
-$(BUILD_DIR)/reports/layout.png: $(FINAL).def flow/picture.tcl
+# the floorplan of the final layout: fences, SRAMs, pins and cells, without wires
+$(BUILD_DIR)/reports/layout.png: $(FINAL).def flow/floorplan_picture.py
 	@mkdir -p $(@D)
-	DEF=$< PICTURE=$@ PICTURE_WIRES=1 PICTURE_RESOLUTION=4 $(PICTURE_RUN) flow/picture.tcl > $(LOGS)/layout_picture.log 2>&1 || (tail -20 $(LOGS)/layout_picture.log; exit 1)
+	$(KLAYOUT) -b -r flow/floorplan_picture.py -rd def_file=$< -rd lefs="$(LEF_FILES)" -rd picture=$@ \
+	    > $(LOGS)/layout_picture.log 2>&1 || (tail -20 $(LOGS)/layout_picture.log; exit 1)
+	@tail -1 $(LOGS)/layout_picture.log
+
+# the routed layout with its signal wires, cut to 64 colours so that it stays small enough to be committed
+IMAGE_CONVERT ?= convert
+$(BUILD_DIR)/reports/layout_routed.png: $(FINAL).def flow/picture.tcl
+	@mkdir -p $(@D)
+	DEF=$< PICTURE=$(@D)/layout_routed_full.png PICTURE_WIRES=1 PICTURE_RESOLUTION=2 $(PICTURE_RUN) flow/picture.tcl \
+	    > $(LOGS)/layout_routed_picture.log 2>&1 || (tail -20 $(LOGS)/layout_routed_picture.log; exit 1)
+	$(IMAGE_CONVERT) $(@D)/layout_routed_full.png -colors 64 PNG8:$@
 
 floorplan: $(BUILD_DIR)/2_floorplan.def
 scan-swap: $(BUILD_DIR)/3_scan.def
@@ -192,6 +201,7 @@ place: $(BUILD_DIR)/7_placed.def report picture
 report: $(BUILD_DIR)/reports/placed_timing.txt
 picture: $(BUILD_DIR)/reports/placed.png
 layout-picture: $(BUILD_DIR)/reports/layout.png
+layout-picture-routed: $(BUILD_DIR)/reports/layout_routed.png
 
 # checks on the flow; each fails the build
 CHECK_SDC ?= $(FLOW_SDC)

@@ -24,32 +24,33 @@ if metal.is_empty():
     print("tm2: no TopMetal2 in %s" % gds_file)
     sys.exit(1)
 
-# parts of lines wider than 5 um survive shrinking by half that width and growing back
+# parts of lines wider than 5 um survive shrinking by half that width and growing back;
+# their sides are the metal edges that lie on them
 wide = metal.sized(-um(WIDE / 2) + 1).sized(um(WIDE / 2) - 1) & metal
-pairs = metal.space_check(um(SPACE), False, pya.Region.Projection, None, um(RUN) + 1, None)
+wide_sides = metal.edges() & wide.edges()
 
-faults = []
-for pair in pairs.each():
-    near = pya.Region()
-    near.insert(pair.first.bbox().enlarged(1, 1))
-    near.insert(pair.second.bbox().enlarged(1, 1))
-    if not (wide & near).is_empty():
-        faults.append(pair)
-
-# closest wide neighbours that run side by side for over 50 um, as a figure
-closest = None
-probe = wide.space_check(um(PROBE), False, pya.Region.Projection, None, um(RUN) + 1, None)
-for pair in probe.each():
-    distance = pair.distance() * layout.dbu
-    closest = distance if closest is None else min(closest, distance)
+# every pair of edges within the probe distance that runs side by side for over 50 um, kept where
+# one of its edges is the side of a wide line
+pairs = []
+for pair in metal.space_check(um(PROBE), False, pya.Region.Projection, None, um(RUN) + 1, None).each():
+    if not (pya.Edges([pair.first, pair.second]) & wide_sides).is_empty():
+        pairs.append(pair)
+faults = [pair for pair in pairs if pair.distance() < um(SPACE)]
 
 with open(report_file, "w") as report:
-    for pair in faults:
+    for pair in sorted(faults, key=lambda pair: pair.distance()):
         box = pair.bbox()
         report.write("%.3f %.3f %.3f %.3f %.3f\n" % (box.left * layout.dbu, box.bottom * layout.dbu,
                                                     box.right * layout.dbu, box.top * layout.dbu,
                                                     pair.distance() * layout.dbu))
-figure = "none within %.1f um" % PROBE if closest is None else "%.3f um" % closest
-print("tm2: %d wide line pairs closer than %.1f um over more than %.0f um; closest wide pair %s" %
+
+if pairs:
+    closest = min(pairs, key=lambda pair: pair.distance())
+    box = closest.bbox()
+    figure = "%.3f um (%.3f %.3f %.3f %.3f)" % (closest.distance() * layout.dbu, box.left * layout.dbu,
+                                                box.bottom * layout.dbu, box.right * layout.dbu, box.top * layout.dbu)
+else:
+    figure = "none within %.1f um" % PROBE
+print("tm2: %d wide line pairs closer than %.1f um over more than %.0f um; closest pair beside a wide line %s" %
       (len(faults), SPACE, RUN, figure))
 sys.exit(1 if faults else 0)

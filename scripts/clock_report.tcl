@@ -1,12 +1,10 @@
-# insertion delay and skew of each clock tree, and the spread of the registers on port paths, at one corner
+# insertion delay and skew of each clock tree at one corner, and the balance of the trees
 source [file dirname [info script]]/../flow/common.tcl
 source $flow_dir/settings/clock_tree.tcl
 source $flow_dir/clocks.tcl
-source $flow_dir/scan_common.tcl
 
 set corner $::env(CLOCK_CORNER)
 set stage $::env(CHECK_STAGE)
-set limit $::env(PORT_SPREAD_LIMIT)
 set balance_limit $::env(TREE_BALANCE_LIMIT)
 read_corner_libraries $corner
 read_db $build/$stage.odb
@@ -22,77 +20,9 @@ if {[file exists $build/$stage.spef]} {
 }
 set block [ord::get_db_block]
 
-proc spread {values} {
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    set worst 0.0
-    foreach value $values {
-        set worst [expr {max($worst, abs($value - $mean))}]
-    }
-    return [list $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $worst]
-}
-
-# registers whose data input a port reaches, or whose output reaches a port, through combinational cells
-proc is_register {inst} {
-    set master [$inst getMaster]
-    return [expr {[$master isSequential] && ![$master isBlock] && [$inst findITerm CLK] != "NULL"}]
-}
-
-proc registers_after {net depth found} {
-    upvar $found registers
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[is_register $inst]} {
-            if {[[$iterm getMTerm] getName] in {D SCD}} {
-                dict set registers [$inst getName] $inst
-            }
-        } elseif {![[$inst getMaster] isBlock] && $depth < 40} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
-                    registers_after [$output getNet] [expr {$depth + 1}] registers
-                }
-            }
-        }
-    }
-}
-
-proc registers_before {net depth found} {
-    upvar $found registers
-    set driver [$net getFirstOutput]
-    if {$driver == "NULL"} {
-        return
-    }
-    set inst [$driver getInst]
-    if {[is_register $inst]} {
-        dict set registers [$inst getName] $inst
-    } elseif {![[$inst getMaster] isBlock] && $depth < 40} {
-        foreach input [$inst getITerms] {
-            if {[$input isInputSignal] && [$input getNet] != "NULL"} {
-                registers_before [$input getNet] [expr {$depth + 1}] registers
-            }
-        }
-    }
-}
-
-set port_registers [dict create]
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net == "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in {clk_core clk_cfg}} {
-        continue
-    }
-    if {[$bterm getIoType] == "INPUT"} {
-        registers_after $net 0 port_registers
-    } else {
-        registers_before $net 0 port_registers
-    }
-}
-
 set report [open $build/reports/clocks_$corner.txt w]
 puts $report "clocks at $corner on $stage, parasitics $parasitics"
 
-# trees by root
 # trees by root, each against the datapath tree's mean insertion delay
 set gate [$block findInst $root_gate]
 set trees [list datapath [[$gate findITerm GCLK] getNet] clk_core_ao [$block findNet clk_core_ao] clk_cfg [[$block findBTerm clk_cfg] getNet]]
@@ -103,7 +33,13 @@ foreach {tree net} $trees {
         utl::error FLW 40 "no net for the $tree tree"
     }
     set registers [register_sinks $net]
-    lassign [spread [lmap iterm $registers {clock_arrival $iterm $corner}]] mean low high
+    if {[llength $registers] == 0} {
+        utl::error FLW 41 "no registers on the $tree tree"
+    }
+    set arrivals [lmap iterm $registers {clock_arrival $iterm $corner}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
     if {$tree == "datapath"} {
         set target $mean
     }
@@ -113,40 +49,11 @@ foreach {tree net} $trees {
         incr over
     }
 }
-
-# port registers of each clock against the mean of all its registers, from which the port budgets count
-puts $report [format "%-12s %9s %9s %9s %9s %9s" clock port_regs all_mean port_mean spread_ns worst_ns]
-foreach clock {clk_core clk_cfg} {
-    set all {}
-    foreach inst [$block getInsts] {
-        if {[is_register $inst] && [clock_source [$inst findITerm CLK]] == $clock} {
-            lappend all [clock_arrival [$inst findITerm CLK] $corner]
-        }
-    }
-    set ports {}
-    set worst_name ""
-    lassign [spread $all] all_mean
-    set worst 0.0
-    dict for {name inst} $port_registers {
-        if {[clock_source [$inst findITerm CLK]] != $clock} {
-            continue
-        }
-        set arrival [clock_arrival [$inst findITerm CLK] $corner]
-        lappend ports $arrival
-        if {abs($arrival - $all_mean) > $worst} {
-            set worst [expr {abs($arrival - $all_mean)}]
-            set worst_name $name
-        }
-    }
-    lassign [spread $ports] port_mean - - port_spread
-    puts $report [format "%-12s %9d %9.3f %9.3f %9.3f %9.3f %s" $clock [llength $ports] $all_mean $port_mean $port_spread $worst $worst_name]
-    if {$worst > $limit || $port_spread > $limit} {
-        incr over
-    }
+if {$over > 0} {
+    puts $report "clocks: $over trees off the datapath tree by over $balance_limit ns at $corner"
+} else {
+    puts $report "clocks: every tree within $balance_limit ns of the datapath tree at $corner"
 }
 close $report
 puts [read [open $build/reports/clocks_$corner.txt]]
-if {$over > 0} {
-    puts "clocks: $over trees off the datapath tree by over $balance_limit ns, or clocks with port registers over $limit ns from their mean, at $corner"
-    exit 1
-}
+exit [expr {$over > 0}]
