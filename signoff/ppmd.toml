@@ -129,3 +129,41 @@ sources.VDD_AO = [["TopMetal2", 278.40, 57.56], ["TopMetal2", 825.60, 57.56], ["
 [[goal]]
 figure = "bench_llr_latency_cycles"
 max = 12
+
+# planted faults for the project's own checks on the final netlist and layout. Each build damages the
+# copy's build in place, and each command runs its check alone with the final files held old, so that
+# make rebuilds nothing in the copy.
+[[fault]]
+name = "scan_skipped_flop"
+build = "python3 tests/faults/scan_skipped_flop.py build/flow/final.v"
+command = "make gate-scan GATE_STAGE=final GATE_THREADS=1"
+says = "FAIL shorter than reported"
+needs = ["build/flow/final.v"]
+
+[[fault]]
+name = "reset_tied_off"
+build = "python3 tests/faults/reset_tied_off.py build/flow/final.v"
+command = "make gate-reset GATE_STAGE=final GATE_THREADS=1"
+says = "pwr_pd_req is unknown"
+needs = ["build/flow/final.v"]
+
+[[fault]]
+name = "clamp_left_out"
+build = "python3 tests/faults/clamp_left_out.py build/flow/final.v build/flow/final.def"
+command = "make gate-isolation GATE_STAGE=final GATE_THREADS=1"
+says = "which is no clamp"
+needs = ["build/flow/final.v", "build/flow/final.def"]
+
+[[fault]]
+name = "tm2_close_strap"
+build = "python3 tests/faults/tm2_close_strap.py build/flow/final.gds build/flow/final.gds"
+command = "make -o build/flow/final.gds tm2-spacing"
+says = "tm2: 1 wide line pairs closer than"
+needs = ["build/flow/final.gds"]
+
+[[fault]]
+name = "clock_extra_buffer"
+build = "make fault-clock-buffer THREADS=1"
+command = "make -o build/flow/final.def clocks THREADS=1"
+says = "trees off the datapath tree by over"
+needs = ["build/flow/12_eco.odb", "build/flow/12_eco.spef"]

@@ -22,6 +22,7 @@ include tools/sim.mk
 include tests/model.mk
 include tests/ci.mk
 include tests/gates.mk
+include tests/faults.mk
 
 # one line of runs.txt a run; TEST picks the runs whose plusargs name it
 bench_lines = $(if $(TEST),grep -E '(^| )\+test=$(TEST)( |$$)' $(BENCH_RUNS),cat $(BENCH_RUNS))
