@@ -17,7 +17,7 @@ include tools/tools.mk
 -include tests/tests.mk
 
 .PHONY: all synth floorplan scan-swap grid global-place scan-stitch place report picture \
-        clock-tree repair global-route route eco gds final layout-picture layout-picture-routed clocks tm2-spacing layout-checks handoff signoff \
+        clock-tree repair global-route route eco gds final layout-picture layout-picture-routed clocks tm2-spacing antenna-strict layout-checks handoff signoff \
         check-flow check-floorplan equivalence signoff-early ci-flow clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -134,7 +134,25 @@ clocks: $(FINAL).def
 tm2-spacing: $(FINAL).gds
 	$(KLAYOUT) -b -r scripts/check_tm2_spacing.py -rd gds_file=$< -rd report_file=$(BUILD_DIR)/reports/tm2_spacing.txt
 
-layout-checks: clocks tm2-spacing
+# the kit's antenna deck, made stricter: a net's diffusion protects its gates only from the layer that
+# joins it. It reads the final GDS without a prerequisite, so that it never starts the flow again.
+ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_DIR = $(BUILD_DIR)/antenna
+ANTENNA_GDS ?= $(FINAL).gds
+ANTENNA_TOP ?= $(DESIGN)
+antenna-strict:
+	@test -f $(ANTENNA_GDS) || (echo "antenna-strict: no layout $(ANTENNA_GDS)"; exit 1)
+	rm -rf $(ANTENNA_DIR)
+	mkdir -p $(ANTENNA_DIR)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
+	$(KLAYOUT) -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(ANTENNA_TOP) \
+	    -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb -rd threads=$(THREADS) > $(ANTENNA_DIR)/deck.log 2>&1 \
+	    || (tail -20 $(ANTENNA_DIR)/deck.log; exit 1)
+	$(KLAYOUT) -b -r scripts/check_antenna_strict.py -rd deck_file=$(ANTENNA_DIR)/strict.drc \
+	    -rd log_file=$(ANTENNA_DIR)/deck.log -rd report_file=$(ANTENNA_DIR)/antenna.lyrdb
+
+layout-checks: clocks tm2-spacing antenna-strict
 
 # views for the chip: GDS, abstract, Liberty for each corner, netlist, parasitics and constraints
 HANDOFF_DIR := build/handoff

@@ -167,3 +167,10 @@ build = "make fault-clock-buffer THREADS=1"
 command = "make -o build/flow/final.def clocks THREADS=1"
 says = "trees off the datapath tree by over"
 needs = ["build/flow/12_eco.odb", "build/flow/12_eco.spef"]
+
+[[fault]]
+name = "antenna_diodes_left_out"
+build = "python3 tests/faults/antenna_no_diodes.py build/flow/final.gds build/flow/final.gds"
+command = "make antenna-strict THREADS=1"
+says = "worst ratio"
+needs = ["build/flow/final.gds"]
