@@ -154,18 +154,53 @@ antenna-strict:
 
 layout-checks: clocks tm2-spacing antenna-strict
 
-# views for the chip: GDS, abstract, Liberty for each corner, netlist, parasitics and constraints
+# views for the chip from the final layout and its full sign-off run: GDS, abstract, netlists,
+# parasitics, standalone constraints of each mode and corner, Liberty of each corner, power intent
+# and IR drop, then their checks and the block's ports timed from its Liberty in a wrapper
 HANDOFF_DIR := build/handoff
+HANDOFF_WORK := build/handoff-work/views
+HANDOFF_SIGNOFF ?= build/signoff/full
+# the drop can also come from a run of the ir check alone on the same layout
+HANDOFF_IR ?= $(HANDOFF_SIGNOFF)
 HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func pdoff shift
+HANDOFF_TIMED_CORNERS := slow fast
+HANDOFF_WRAPPER_LIMIT ?= 0.05
+HANDOFF_LOGS := $(HANDOFF_WORK)/logs
+HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF)
+handoff_run = $(HANDOFF_ENV) $(1) $(PNR_RUN) $(2) > $(HANDOFF_LOGS)/$(3).log 2>&1 || (tail -20 $(HANDOFF_LOGS)/$(3).log; exit 1)
 handoff: $(FINAL).def $(FINAL).gds
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/timing_sdc $(LOGS)
-	for file in constraints/*.sdc; do sed '/set_driving_cell/d' $$file > $(HANDOFF_DIR)/timing_sdc/$$(basename $$file); done
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/sdc $(HANDOFF_LOGS) $(HANDOFF_WORK)/timing
+	python3 scripts/check_signoff_run.py $(HANDOFF_SIGNOFF) $(FINAL).def $(FINAL).gds --checks parasitics
+	python3 scripts/check_signoff_run.py $(HANDOFF_IR) $(FINAL).def --checks ir
 	cp $(FINAL).gds $(HANDOFF_DIR)/$(DESIGN).gds
-	HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_RUN) flow/handoff.tcl > $(LOGS)/handoff.log 2>&1 || (tail -20 $(LOGS)/handoff.log; exit 1)
-	$(foreach corner,$(HANDOFF_CORNERS),HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(corner) \
-	    $(PNR_RUN) flow/timing_model.tcl > $(LOGS)/timing_model_$(corner).log 2>&1 || (tail -20 $(LOGS)/timing_model_$(corner).log; exit 1) &&) true
-	@ls -l $(HANDOFF_DIR)
+	cp power/$(DESIGN).upf $(HANDOFF_DIR)/$(DESIGN).upf
+	$(call handoff_run,,flow/handoff.tcl,handoff)
+	@grep "^handoff:" $(HANDOFF_LOGS)/handoff.log
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	    $(call handoff_run,HANDOFF_MODE=$(mode) HANDOFF_CORNER=$(corner),flow/standalone_sdc.tcl,sdc_$(mode)_$(corner)) &&)) true
+	@grep -h "port delays as numbers" $(HANDOFF_LOGS)/sdc_*.log
+	$(foreach corner,$(HANDOFF_CORNERS),sed '/^set_driving_cell/d' $(HANDOFF_DIR)/sdc/$(DESIGN)_func_$(corner).sdc > $(HANDOFF_WORK)/$(DESIGN)_func_$(corner).model.sdc && \
+	    $(call handoff_run,HANDOFF_CORNER=$(corner) HANDOFF_SDC=$(HANDOFF_WORK)/$(DESIGN)_func_$(corner).model.sdc,flow/timing_model.tcl,timing_model_$(corner)) &&) true
+	@grep -h "^timing model:" $(HANDOFF_LOGS)/timing_model_*.log
+	python3 flow/ir_report.py $(HANDOFF_IR) $(HANDOFF_DIR)/$(DESIGN)_ir.txt --def $(FINAL).def
+	python3 scripts/check_abstract.py $(HANDOFF_DIR)/$(DESIGN).lef --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --def $(FINAL).def \
+	    --taps $(BUILD_DIR)/reports/supply_sources.toml --netlist $(HANDOFF_DIR)/$(DESIGN)_supplies.v
+	python3 scripts/check_supplies.py $(HANDOFF_DIR)/$(DESIGN)_supplies.v --def $(FINAL).def --lef $(filter-out %_tech.lef,$(LEF_FILES))
+	python3 scripts/check_upf.py $(HANDOFF_DIR)/$(DESIGN).upf --netlist $(HANDOFF_DIR)/$(DESIGN).v
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_TIMED_CORNERS),\
+	    $(call handoff_run,PORT_CORNER=$(corner) PORT_SDC=constraints/$(DESIGN)_$(mode).sdc PORT_REPORT=$(HANDOFF_WORK)/timing/original_$(mode)_$(corner).txt,scripts/port_slack.tcl,ports_original_$(mode)_$(corner)) && \
+	    $(call handoff_run,PORT_CORNER=$(corner) PORT_SDC=$(HANDOFF_DIR)/sdc/$(DESIGN)_$(mode)_$(corner).sdc PORT_REPORT=$(HANDOFF_WORK)/timing/standalone_$(mode)_$(corner).txt,scripts/port_slack.tcl,ports_standalone_$(mode)_$(corner)) && \
+	    python3 scripts/compare_port_slack.py $(HANDOFF_WORK)/timing/original_$(mode)_$(corner).txt $(HANDOFF_WORK)/timing/standalone_$(mode)_$(corner).txt \
+	        --limit 0.0005 --title "standalone against original constraints, $(mode) at $(corner)" &&)) true
+	python3 scripts/port_wrapper.py $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_WORK)/$(DESIGN)_wrapper.v
+	$(foreach corner,$(HANDOFF_TIMED_CORNERS),\
+	    $(call handoff_run,PORT_CORNER=$(corner) PORT_MODEL=$(HANDOFF_DIR)/lib/$(DESIGN)_$(corner).lib PORT_WRAPPER=$(HANDOFF_WORK)/$(DESIGN)_wrapper.v \
+	        PORT_SDC=$(HANDOFF_DIR)/sdc/$(DESIGN)_func_$(corner).sdc PORT_REPORT=$(HANDOFF_WORK)/timing/model_func_$(corner).txt,scripts/port_slack.tcl,ports_model_$(corner)) && \
+	    python3 scripts/compare_port_slack.py $(HANDOFF_WORK)/timing/standalone_func_$(corner).txt $(HANDOFF_WORK)/timing/model_func_$(corner).txt \
+	        --limit $(HANDOFF_WRAPPER_LIMIT) --skip all --title "Liberty in a wrapper against flat timing, func at $(corner)" &&) true
+	@ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/sdc
 
 # the whole flow from an empty build folder, the full sign-off, and the project's own checks on
 # the final layout; the gate-level simulations are another make include's

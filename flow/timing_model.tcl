@@ -1,16 +1,108 @@
 source [file dirname [info script]]/common.tcl
+source $flow_dir/supply_pins.tcl
 
-# One corner a session, since a session with several corners gives the fast view the slow clock to
-# output. The constraints are a copy without the driving cells, which name the slow library and
-# would count a port driver into every arc.
+# One corner a session, since with several corners loaded the fast view takes the slow clock to
+# output. The constraints are the standalone ones of the corner without their driving cells, which
+# would count a port's driver into every arc.
 set corner $::env(HANDOFF_CORNER)
 set out $::env(HANDOFF_DIR)
 read_corner_libraries $corner
-read_db $build/12_eco.odb
+read_db $build/final.odb
+merge_supply_pins {VDD_PD VDD_AO VSS}
+read_spef $::env(HANDOFF_SIGNOFF)/parasitics/[dict get $cell_corners $corner].spef
 set ::clock_tree_built 1
-read_sdc $out/timing_sdc/ppmd_func.sdc
-source $platform/setRC.tcl
+read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
-read_spef $build/12_eco.spef
 
-write_timing_model -library_name ppmd_$corner -cell_name ppmd $out/ppmd_$corner.lib
+write_timing_model -library_name ppmd_$corner -cell_name ppmd $out/lib/ppmd_$corner.lib
+
+# The bound on the asynchronous inputs ignores the clock latency, but the model counts each input
+# against the clock at its port and so takes the capture latency off the setup arc. Those arcs get
+# the latency back, row by row at the clock slew of the row, so that the bound reads at the block's
+# edge as it does inside it.
+set captures [dict create]
+foreach port [all_inputs] {
+    foreach path [find_timing_paths -from $port -path_delay max -group_path_count 10 -sort_by_slack] {
+        set capture [$path target_clk_path]
+        if {![$path is_path_delay] || [$path target_clk_delay] != 0 || $capture == "NULL"} {
+            continue
+        }
+        set name [get_full_name $port]
+        if {[dict exists $captures $name]} {
+            utl::error FLW 67 "$name reaches more than one register under a bound that ignores the clock latency"
+        }
+        dict set captures $name [list [get_full_name [$capture pin]] [get_full_name [$path target_clk]]]
+    }
+}
+
+set lib_file $out/lib/ppmd_$corner.lib
+set source [open $lib_file]
+set lines [split [read $source] \n]
+close $source
+
+# clock slews of the first index of each table template
+set templates [dict create]
+set template ""
+set variable ""
+foreach line $lines {
+    regexp {lu_table_template\((\S+)\)} $line - template
+    regexp {variable_1 : (\S+);} $line - variable
+    if {[regexp {index_1\("([^"]+)"\)} $line - values] && $variable == "related_pin_transition"} {
+        dict set templates $template [split $values ,]
+    }
+}
+
+# early arrival at the capture register for a clock slew at the clock's port
+proc capture_arrival {pin clock slew} {
+    set_input_transition $slew [get_ports [get_property [get_clocks $clock] sources]]
+    with_output_to_variable text [list report_arrival -digits 6 [get_pins $pin]]
+    if {![regexp "\\(\\S+ \\^\\) r (\[-0-9.\]+):" $text - early]} {
+        utl::error FLW 69 "no rising arrival at $pin"
+    }
+    return $early
+}
+
+proc shift_values {line shift} {
+    if {![regexp {^(\s*(?:values\()?")([^"]*)(".*)$} $line - head numbers tail]} {
+        return $line
+    }
+    set values [lmap value [split $numbers ,] {format %.5f [expr {$value + $shift}]}]
+    return "$head[join $values ,]$tail"
+}
+
+set pin ""
+set setup 0
+set shifted [dict create]
+set edited {}
+foreach line $lines {
+    if {[regexp {^    pin\("([^"]+)"\)} $line - pin]} {
+        set setup 0
+    } elseif {[regexp {^    \}} $line]} {
+        set pin ""
+    } elseif {[regexp {timing_type : (\S+);} $line - type]} {
+        set setup [expr {$type == "setup_rising" && [dict exists $captures $pin]}]
+    } elseif {[regexp {^      \}} $line]} {
+        set setup 0
+    } elseif {$setup && [regexp {_constraint\((\S+)\)} $line - template]} {
+        if {![dict exists $templates $template]} {
+            utl::error FLW 68 "setup arc of $pin without a clock slew index"
+        }
+        lassign [dict get $captures $pin] register clock
+        set shifts [lmap slew [dict get $templates $template] {capture_arrival $register $clock $slew}]
+        set row 0
+    } elseif {$setup && [string match {*"*} $line]} {
+        set line [shift_values $line [lindex $shifts $row]]
+        incr row
+        dict set shifted $pin [list [lindex $shifts 0] [lindex $shifts end]]
+    }
+    lappend edited $line
+}
+dict for {name latency} $captures {
+    if {![dict exists $shifted $name]} {
+        utl::error FLW 68 "no setup arc of $name in the model"
+    }
+    utl::report [format "timing model: %s setup arcs moved by the capture latency, %.4f to %.4f ns" $name {*}[dict get $shifted $name]]
+}
+set lib [open $lib_file w]
+puts -nonewline $lib [join $edited \n]
+close $lib

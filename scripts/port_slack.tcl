@@ -1,0 +1,73 @@
+source [file dirname [info script]]/../flow/common.tcl
+
+set corner $::env(PORT_CORNER)
+set report_file $::env(PORT_REPORT)
+
+# the final layout with its parasitics, or the block's timing model in a wrapper of its own
+read_corner_libraries $corner
+if {[info exists ::env(PORT_MODEL)]} {
+    read_liberty -corner $corner $::env(PORT_MODEL)
+    read_verilog $::env(PORT_WRAPPER)
+    link_design ppmd_wrapper
+    set design "model $::env(PORT_MODEL)"
+} else {
+    # PORT_DEF reads the layout as DEF, for a timer that cannot read the flow's database
+    if {[info exists ::env(PORT_DEF)]} {
+        read_views
+        read_def $::env(PORT_DEF)
+    } else {
+        read_db $build/final.odb
+    }
+    read_spef $::env(HANDOFF_SIGNOFF)/parasitics/[dict get $cell_corners $corner].spef
+    set ::clock_tree_built 1
+    set design "layout [expr {[info exists ::env(PORT_DEF)] ? $::env(PORT_DEF) : "$build/final.odb"}]"
+}
+read_sdc $::env(PORT_SDC)
+set_propagated_clock [all_clocks]
+
+# worst slack of the paths from a group's inputs and to its outputs
+set groups {
+    cnt {cnt_*}
+    tag {tag_*}
+    llr {llr_*}
+    post {post_*}
+    axi {axi_*}
+    scan {scan_*}
+    irq_pwr {irq pwr_*}
+    reset {rst_*}
+}
+
+proc worst {side args} {
+    set slack ""
+    foreach path [find_timing_paths {*}$args -path_delay $side -group_path_count 1 -sort_by_slack] {
+        set value [expr {[$path slack] * 1e9}]
+        if {$slack == "" || $value < $slack} {
+            set slack $value
+        }
+    }
+    return $slack
+}
+
+proc format_slack {slack} {
+    if {$slack == ""} {
+        return [format %9s -]
+    }
+    return [format %9.4f $slack]
+}
+
+set report [open $report_file w]
+puts $report "# $corner, $design, constraints $::env(PORT_SDC)"
+puts $report [format "%-8s %-6s %5s %9s %9s" group side ports setup_ns hold_ns]
+foreach {group patterns} $groups {
+    foreach {side direction option} {in input -from out output -to} {
+        set ports [get_ports -quiet -filter "direction == $direction" $patterns]
+        if {[llength $ports] == 0} {
+            continue
+        }
+        set setup [worst max $option $ports]
+        set hold [worst min $option $ports]
+        puts $report [format "%-8s %-6s %5d %s %s" $group $side [llength $ports] [format_slack $setup] [format_slack $hold]]
+    }
+}
+puts $report [format "%-8s %-6s %5s %s %s" all - - [format_slack [sta::worst_slack -max]] [format_slack [sta::worst_slack -min]]]
+close $report
