@@ -203,11 +203,14 @@ handoff: $(FINAL).def $(FINAL).gds
 	@ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/sdc
 
 # the whole flow from an empty build folder, the full sign-off, and the project's own checks on
-# the final layout; the gate-level simulations are another make include's
+# the final layout; the gate-level simulations are another make include's. The console output and
+# the excerpts for the run record are kept in build/signoff.
 signoff: SHELL := /bin/bash
 signoff:
 	rm -rf $(BUILD_DIR)
 	$(MAKE) final THREADS=$(THREADS)
+	@mkdir -p build/signoff
+	{ \
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(MAKE) layout-checks THREADS=$(THREADS) || status=1; \
@@ -216,6 +219,10 @@ signoff:
 	else \
 	    echo "signoff: there is no gate-checks target, so the gate-level simulations did not run"; status=1; \
 	fi; \
+	exit $$status; \
+	} 2>&1 | tee build/signoff/console.txt; \
+	status=$${PIPESTATUS[0]}; \
+	python3 scripts/signoff_record.py build/signoff/console.txt build/signoff/full > build/signoff/record.rst || status=1; \
 	exit $$status
 
 # placed timing under the flow's constraints and in each sign-off mode
