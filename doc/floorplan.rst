@@ -218,10 +218,14 @@ nets rerouted. The GDS is merged by KLayout from the final DEF, the kit's cell l
 layouts, with pins on the kit's pin datatype.
 
 .. image:: layout.png
-   :alt: routed layout of ppmd, north up, with the signal wires on Metal2 to Metal5
+   :alt: floorplan of the final layout of ppmd, north up, with the fences, the SRAMs, the pins and the cells
 
-The picture shows the final layout without the rails and the top straps. ``make layout-picture``
-draws it (``flow/picture.tcl``) into ``reports/layout.png``, from which ``doc/layout.png`` is copied.
+The picture shows the final layout's floorplan without wires: the die and core, the VDD_PD fence and
+the VDD_AO fences outlined, every SRAM with its short name, the signal pins on their edges, the
+supply taps and the placed cells in grey. ``make layout-picture`` draws it from the final DEF
+(``flow/floorplan_picture.py``) into ``reports/layout.png``, from which ``doc/layout.png`` is copied.
+A routed view with the signal wires on Metal2 to Metal5 (``make layout-picture-routed``) is kept as
+``runs/layout_routed.png``.
 
 Power grid
 ----------

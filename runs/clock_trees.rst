@@ -62,7 +62,8 @@ and the always-on trees moved by 25 ps and less.
 Sign-off allows 300 ps, or 500 ps with macros, so the feed-through registers, which the design review
 (R12) put 0.35 to 0.55 ns from the mean, now lie within 0.1 ns of it. The script counts a
 register as a port register where a port reaches its data input, or its output reaches a port,
-through combinational cells.
+through combinational cells. That item has since been dropped from the script, since the sign-off
+command's ``clocks`` check judges the same spread; the figures above are from the run of this record.
 
 How the trees were reached
 --------------------------
