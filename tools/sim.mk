@@ -10,6 +10,11 @@ BENCH_BUILD_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -
 	--build-jobs $(BENCH_THREADS) $(addprefix -I,$(BENCH_INCLUDE_DIRS)) $(addprefix -D,$(BENCH_DEFINES))
 
 bench_build = $(VERILATOR) $(BENCH_BUILD_FLAGS) $(BENCH_SOURCES)
+
+# the short build that sign-off makes: the C++ split into groups and compiled at -O1
+BENCH_SHORT_FLAGS = --output-groups 4 --output-split-cfuncs 1000 \
+	-MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_GLOBAL=-O1
+bench_build_short = $(VERILATOR) $(BENCH_BUILD_FLAGS) $(BENCH_SHORT_FLAGS) $(BENCH_SOURCES)
 bench_run = $(BENCH_EXE)
 
 # the event simulator compiles and runs in one call; the seed also sets its random start state
