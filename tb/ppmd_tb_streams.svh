@@ -306,6 +306,77 @@ function automatic void egress_edge();
   llr_last_seen = llr_last;
 endfunction
 
+// count-to-LLR-written latency, beat by beat at the pins of LLR0 and LLR1
+// this bench never reaches into the design, so the measurement stays off unless the latency
+// harness sets llr_write_on and reports each write through llr_write_seen
+typedef struct {
+  longint       accepted;
+  int           slot;
+  int           word;
+} llr_write_t;
+
+bit                 llr_write_on = '0;
+bit                 llr_write_check = '0;
+llr_write_t         llr_writes_due[$];
+int                 llr_write_slot = '0;
+int                 llr_write_word = '0;
+int                 llr_write_max = -1;
+longint             llr_write_count = '0;
+
+// The buffer's fill pointer starts at word 0 after a datapath reset, so the check must start
+// between the power-up and the first enable.
+function automatic void llr_write_start();
+  if (!llr_write_on)
+    return;
+  llr_writes_due.delete();
+  llr_write_slot = 0;
+  llr_write_word = 0;
+  llr_write_max = -1;
+  llr_write_count = 0;
+  llr_write_check = 1;
+endfunction
+
+function automatic void llr_write_seen(input int macro, input logic [8:0] address, input logic [63:0] mask);
+  llr_write_t beat;
+  logic [63:0] mask_due;
+  int latency;
+  if (!llr_write_check)
+    return;
+  if (llr_writes_due.size() == 0) begin
+    fail($sformatf("LLR%0d word %0d written with no count beat waiting", macro, address));
+    return;
+  end
+  beat = llr_writes_due.pop_front();
+  mask_due = 64'hFF << (8 * (beat.slot / 2));
+  latency = int'(cycle - beat.accepted);
+  if (macro != beat.slot % 2 || address !== 9'(beat.word) || mask !== mask_due)
+    fail($sformatf("slot %0d taken at cycle %0d written into LLR%0d word %0d mask %h, expected LLR%0d word %0d mask %h",
+                   beat.slot, beat.accepted, macro, address, mask, beat.slot % 2, beat.word, mask_due));
+  llr_write_count++;
+  if (latency > llr_write_max)
+    llr_write_max = latency;
+endfunction
+
+function automatic void llr_write_report();
+  if (!llr_write_on)
+    return;
+  llr_write_check = 0;
+  $display("FIGURE llr_write_latency_cycles %0d", llr_write_max);
+  note($sformatf("%0d count beats measured from the port to their LLR writes", llr_write_count));
+  if (llr_write_count == 0)
+    fail("no count beat measured from the port to its LLR write");
+  if (llr_writes_due.size() > 0)
+    fail($sformatf("%0d count beats never written into the LLR buffer", llr_writes_due.size()));
+endfunction
+
+always @(posedge clk_core)
+  if (llr_write_check && cnt_valid === 1'b1 && cnt_ready === 1'b1) begin
+    llr_writes_due.push_back('{cycle, llr_write_slot, llr_write_word});
+    llr_write_slot = (llr_write_slot + 1) % 16;
+    if (llr_write_slot == 0)
+      llr_write_word = (llr_write_word + 1) % 512;
+  end
+
 // the core-clock monitor and stream drivers
 always @(posedge clk_core) begin
   bit cnt_taken;

@@ -68,3 +68,43 @@ bench: $(BENCH_EXE)
 bench-sim: SHELL := /bin/bash
 bench-sim:
 	$(call bench_loop,event,$(bench_sim))
+
+# count-to-LLR-written latency: the bench under its own harness, which probes the LLR buffer's
+# write pins, since the sign-off bench may not reach inside the design
+LATENCY_DIR ?= $(BENCH_DIR)/latency
+LATENCY_LIMIT ?= 8
+LATENCY_TESTS ?= workload stalls
+LATENCY_EXE = $(LATENCY_DIR)/obj/ppmd_latency_tb
+
+.PHONY: latency
+
+$(LATENCY_EXE): BENCH_TOP = ppmd_latency_tb
+$(LATENCY_EXE): BENCH_OBJ_DIR = $(LATENCY_DIR)/obj
+$(LATENCY_EXE): BENCH_SOURCES += tb/ppmd_latency_tb.sv
+$(LATENCY_EXE): $(BENCH_SOURCES) tb/ppmd_latency_tb.sv $(wildcard tb/*.svh) tests/tests.mk tools/sim.mk
+	@mkdir -p $(LATENCY_DIR)/obj
+	$(bench_build_short) > $(LATENCY_DIR)/build.log 2>&1 || (tail -40 $(LATENCY_DIR)/build.log; exit 1)
+	@touch $@
+
+# a run passes with BENCH PASS last, exactly one figure and the figure within the limit
+latency: SHELL := /bin/bash
+latency: $(LATENCY_EXE)
+	@mkdir -p $(LATENCY_DIR)/logs
+	@if ! [[ "$(LATENCY_LIMIT)" =~ ^[0-9]+$$ ]]; then echo "LATENCY_LIMIT is no cycle count: $(LATENCY_LIMIT)"; exit 1; fi; \
+	failed=0; \
+	for test in $(LATENCY_TESTS); do \
+	  log=$(LATENCY_DIR)/logs/$$test.log; \
+	  $(LATENCY_EXE) +test=$$test +period_ns=$(PERIOD_NS) > $$log 2>&1 < /dev/null; \
+	  code=$$?; \
+	  last=$$(grep -Ev '$(BENCH_TRAILER)' $$log | grep -v '^$$' | tail -1); \
+	  figures=$$(sed -n 's/^FIGURE llr_write_latency_cycles \([0-9][0-9]*\)$$/\1/p' $$log); \
+	  beats=$$(sed -n 's/^cycle [0-9]*: \([0-9]*\) count beats measured .*/\1/p' $$log); \
+	  verdict=PASS; \
+	  if [ $$code -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q "BENCH FAIL" $$log; then verdict=FAIL; reason="run failed"; \
+	  elif [ $$(echo "$$figures" | grep -c .) -ne 1 ]; then verdict=FAIL; reason="no single figure"; \
+	  elif [ "$$figures" -gt $(LATENCY_LIMIT) ]; then verdict=FAIL; reason="over $(LATENCY_LIMIT) cycles"; fi; \
+	  printf "%s  %-9s llr_write_latency_cycles %s, %s beats" "$$verdict" "$$test" "$${figures:-none}" "$${beats:-no}"; \
+	  if [ $$verdict = PASS ]; then echo; else echo "  $$reason ($$log)"; failed=$$((failed + 1)); fi; \
+	done; \
+	printf "%d failed, limit %s cycles\n" "$$failed" "$(LATENCY_LIMIT)"; \
+	[ $$failed -eq 0 ]
