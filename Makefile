@@ -203,8 +203,8 @@ handoff: $(FINAL).def $(FINAL).gds
 	@ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/sdc
 
 # the whole flow from an empty build folder, the full sign-off, and the project's own checks on
-# the final layout; the gate-level simulations are another make include's. The console output and
-# the excerpts for the run record are kept in build/signoff.
+# the final layout; the gate-level simulations and the latency harness are another make include's.
+# The console output and the excerpts for the run record are kept in build/signoff.
 signoff: SHELL := /bin/bash
 signoff:
 	rm -rf $(BUILD_DIR)
@@ -214,11 +214,13 @@ signoff:
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(MAKE) layout-checks THREADS=$(THREADS) || status=1; \
-	if $(MAKE) -n gate-checks > /dev/null 2>&1; then \
-	    $(MAKE) gate-checks GATE_STAGE=final || status=1; \
-	else \
-	    echo "signoff: there is no gate-checks target, so the gate-level simulations did not run"; status=1; \
-	fi; \
+	for target in gate-checks latency; do \
+	    if $(MAKE) -q $$target > /dev/null 2>&1; [ $$? -le 1 ]; then \
+	        $(MAKE) $$target GATE_STAGE=final || status=1; \
+	    else \
+	        echo "signoff: there is no $$target target, so its check did not run"; status=1; \
+	    fi; \
+	done; \
 	exit $$status; \
 	} 2>&1 | tee build/signoff/console.txt; \
 	status=$${PIPESTATUS[0]}; \

@@ -18,10 +18,10 @@ def verdict_lines(console):
     verdicts = [i for i, line in enumerate(lines) if line.startswith("SIGNOFF ")]
     if not verdicts:
         fail("no SIGNOFF verdict line in the console log")
-    checks = [line for line in lines if re.match(r"^(PASS|FAIL|ERROR|N/A|OPEN)\s+\w+\s", line)]
+    checks = [line for line in lines[:verdicts[-1]] if re.match(r"^(PASS|FAIL|ERROR|N/A|OPEN)\s+\w+\s", line)]
     if not checks:
         fail("no check lines in the console log")
-    return [lines[verdicts[-1]]] + checks
+    return [lines[verdicts[-1]]] + checks, lines[verdicts[-1] + 1:]
 
 
 def read_paths(report):
@@ -71,7 +71,8 @@ def main():
     text = []
 
     text += ["Verdict and checks, as printed::", ""]
-    text += ["    " + line for line in verdict_lines(console)] + [""]
+    verdicts, after = verdict_lines(console)
+    text += ["    " + line for line in verdicts] + [""]
 
     timing = out / "timing"
     modes = sorted(p.name for p in timing.iterdir() if p.is_dir())
@@ -113,8 +114,9 @@ def main():
         text.append(f"Note of the run: {note}.")
         text.append("")
 
-    own = [line for line in console.splitlines()
-           if re.match(r"^(clocks|tm2|antenna-strict|gate-\w+|gate-checks):", line)]
+    own = [line for line in after
+           if re.match(r"^(clocks|tm2|antenna-strict|gate-\w+|gate-checks):", line)
+           or re.match(r"^(PASS|FAIL)\s+\w+\s+llr_write_latency_cycles|^\d+ failed, limit", line)]
     if not own:
         fail("no lines of the project's own checks in the console log")
     text += ["The project's own checks, as printed::", ""]

@@ -1,5 +1,5 @@
 # what every landing runs: the reference model's test, the function checks of sign-off
-# (lock, design, bench, coverage and mutants), the flow through detailed placement with its
+# (lock, design, bench, coverage and mutants), the latency harness, the flow through detailed placement with its
 # own checks and the equivalence proof, and the early sign-off run on the placed layout
 
 CI_DIR ?= build/ci
@@ -10,4 +10,4 @@ CI_THREADS ?= 8
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_DIR)/function
 
-ci: model-test ci-function ci-flow signoff-early
+ci: model-test ci-function latency ci-flow signoff-early
