@@ -200,6 +200,9 @@ handoff: $(FINAL).def $(FINAL).gds
 	        PORT_SDC=$(HANDOFF_DIR)/sdc/$(DESIGN)_func_$(corner).sdc PORT_REPORT=$(HANDOFF_WORK)/timing/model_func_$(corner).txt,scripts/port_slack.tcl,ports_model_$(corner)) && \
 	    python3 scripts/compare_port_slack.py $(HANDOFF_WORK)/timing/standalone_func_$(corner).txt $(HANDOFF_WORK)/timing/model_func_$(corner).txt \
 	        --limit $(HANDOFF_WRAPPER_LIMIT) --skip all --title "Liberty in a wrapper against flat timing, func at $(corner)" &&) true
+	$(foreach corner,$(HANDOFF_CORNERS),\
+	    $(call handoff_run,PHASE_CORNER=$(corner) PHASE_REPORT=$(HANDOFF_WORK)/timing/phase_$(corner).txt,scripts/clock_phase.tcl,phase_$(corner)) &&) true
+	cat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/timing/phase_$(corner).txt) | tee $(HANDOFF_DIR)/$(DESIGN)_clock_phase.txt
 	@ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/sdc
 
 # the whole flow from an empty build folder, the full sign-off, and the project's own checks on
