@@ -177,3 +177,60 @@ Findings of the second review
      - In ``func`` only ``test_mode`` and ``scan_en`` are fixed, so the
        clamp enable's paths are timed. ``pdoff`` alone holds it at 1.
      - sign-off timing in ``func`` at both corners (constraints manual)
+
+Findings on the sign-off evidence
+---------------------------------
+
+These were found by reading the sign-off records and the project's own
+checks against the specification, after the block had signed off once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R19
+     - The count-to-LLR-written limit of 8 cycles was shown only by the
+       pipeline table. The one measured figure, 10 cycles, was taken at the
+       egress port, which is a different quantity.
+     - moderate
+     - A harness around the testbench measures every count beat of the
+       workload and stall runs from its acceptance at the port to its
+       write at the LLR buffer's pins (6 cycles). One more pipeline
+       register moves it to 7. The sign-off bench may not reach inside the
+       design, so the locked goal stands open as a fault of the command.
+     - ``make latency`` (latency run record)
+   * - R20
+     - The SRAM abstracts could hide antenna faults on nets into or out of
+       an SRAM, which the router's check and the sign-off command pass.
+     - moderate
+     - The kit's antenna deck in its stricter form runs on the final GDS
+       in ``make signoff``. It finds no marker: the SRAM abstracts carry
+       antenna values, so the router's repair already covers those nets.
+     - ``make antenna-strict`` (stricter antenna check record)
+   * - R21
+     - The TopMetal2 spacing check printed a closest pair of 30 um on a
+       layout that had a line 3 um from a strap, since its figure counted
+       only pairs of wide lines.
+     - minor
+     - The figure is the closest pair of the same set that the check
+       judges, with its place.
+     - ``make tm2-spacing`` on the planted fault (own checks record)
+   * - R22
+     - The own clock check judged the spread of port registers, which the
+       sign-off command's ``clocks`` check judges already.
+     - minor
+     - The item is dropped. The check keeps tree balance, skew and
+       insertion delay.
+     - ``make clocks`` (own checks record)
+   * - R23
+     - The own checks had no planted fault in the sign-off run, so a check
+       that stopped catching its fault would go unseen.
+     - moderate
+     - Each own check has a ``[[fault]]`` entry that every full sign-off
+       run plants in a copy of the build.
+     - ``faults`` check of the full sign-off run

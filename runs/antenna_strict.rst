@@ -4,7 +4,7 @@ Strict antenna check
 The kit's antenna deck counts a net as protected once any source or drain diffusion is on it with
 all layers joined, and then allows a ratio of 20,000. A gate whose driver is joined only by a
 higher metal therefore passes, although the lower metal was etched while the gate had no discharge
-path. The stricter form given in the kit's notes (closing, section ihp-sg13g2) counts diffusion
+path. The stricter form given in the sign-off command's notes on closing (section ihp-sg13g2) counts diffusion
 over 0.16 um2 only from the layer that joins it, and holds every gate to 200 on the cumulative
 metal ratio (Ant.b) and 20 on the cumulative via ratio (Ant.d).
 
