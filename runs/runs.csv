@@ -29,3 +29,4 @@ route_diode_domains,f5a8371,,64,,,,,,,,,,0.050,,,12_eco,0.585,0,0,0
 signoff_scratch_route_base,698444e+,,64,,,683600,,,,-0.417,-0.417,,-0.024,,,signoff,-0.731,,2249,0
 signoff_scratch_overflow_count,8c21f42,,64,,,687710,,,,0.110,,,0.017,equivalent,,signoff,0.110,,0,0
 signoff_full,00f07dd,cde7feca09f3,64,36674,6339,683013,2188.80x1459.08,57.7,,0.296,0.296,11.444,0.029,equivalent,,signoff,0.296,0,0,0
+signoff_record,c07fdb3,cde7feca09f3,64,36674,6339,683013,2188.80x1459.08,57.7,,0.296,0.296,11.444,0.029,equivalent,,signoff,0.296,0,0,0
