@@ -3,13 +3,19 @@ Views for the chip
 
 The block is handed to the chip as a set of views that ``make handoff`` writes into
 ``build/handoff`` from the final layout in ``build/flow`` and from the full sign-off run of that
-layout. Every figure here comes from one run on the flow at f96193d with the changes that this
+layout. The figures were first taken from a run on the flow at f96193d with the changes that this
 record describes, on the final layout whose DEF has the SHA-256 ``7382d6e0fad8...``::
 
     make handoff THREADS=4 HANDOFF_IR=build/handoff-work/signoff -o build/flow/final.def -o build/flow/final.gds
 
 The ``-o`` options keep make from remaking the final layout, which the views only read. The whole
-target took 46 s. Why the drop comes from another run than the parasitics is told under Open points.
+target took 46 s. Why the drop came from another run than the parasitics is told under Open points.
+
+``make handoff THREADS=4`` ran again after the recorded full sign-off run at c07fdb3 (run record
+of the full sign-off), on its build, whose final DEF has the same SHA-256. It read the parasitics
+and the drop from that run, took about 2 minutes and gave the same views and figures: the Liberty
+in a wrapper within 7.5 ps of flat timing at slow and 2.6 ps at fast, the standalone constraints
+equal to the originals in the flow's timer, and the drops and tap currents of the tables below.
 
 Views
 -----
