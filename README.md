@@ -112,6 +112,26 @@ Known weaknesses:
 - `LANES` = 32 is synthesized and counted but not tested by the top-level
   testbench, which may not override parameters.
 
+## Release 1.0
+
+Release 1.0 is commit 9c49b06. `make signoff SIGNOFF_FLAGS=--release` ran
+on a fresh clone of it from an empty build folder, and `make handoff` after
+it (`runs/release_1.0.rst`).
+
+- Verdict: **SIGNOFF FAIL**, 30 checks passed, 3 not applicable, `goals`
+  failed on its one open row. The block is not signed off.
+- Closed: every check of the sign-off command but that goal, with the same
+  figures as the recorded run (within 2%, its `record` check), and every
+  own check, the six planted faults caught.
+- Open: the count-to-LLR-written latency, a fault of the sign-off command,
+  which cannot measure a figure inside the design. Best figure 6 cycles
+  against the limit of 8, from the latency harness in the same run.
+- Views: `make handoff` builds them in `build/handoff` from that run's final
+  layout and its sign-off reports (GDS, LEF, Liberty at three corners,
+  netlists with and without supply pins, SPEF at the maximum and minimum
+  capacitance, standalone SDC of each mode and corner, UPF, IR drop and
+  clock phase). Their use is described in `doc/integration.rst`.
+
 ## Documents
 
 | Document | Content |
