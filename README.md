@@ -168,9 +168,8 @@ command's function checks (lock, design, testbench, coverage, mutants), the
 latency harness, the flow from synthesis through detailed placement with its
 own checks (constraints, macros, supplies, floorplan and scan), the
 equivalence proof of the placed netlist against the RTL, and the early
-sign-off run on the placed layout. From a clean clone with an empty HOME,
-`make ci CI_THREADS=4 THREADS=4` passed at commit c07fdb3 in about 14
-minutes, beside a full sign-off run.
+sign-off run on the placed layout. `.ci/run` passed on a clean clone of
+commit c1da972 with an empty environment in about 8 minutes.
 
 | Command | What it does |
 | --- | --- |
