@@ -1,14 +1,3 @@
-set constraint_dir [file dirname [info script]]
-
+# func at the 115 MHz grade: clk_core at 8.695 ns, clk_cfg at twice that
 set core_period 8.695
-set cfg_divisor 2
-set async_bound $core_period
-source [file join $constraint_dir ppmd_clocks.sdc]
-
-# test_mode is tied low on the board in operation
-set_case_analysis 0 [get_ports test_mode]
-# scan_en is tied low on the board in operation
-set_case_analysis 0 [get_ports scan_en]
-
-source [file join $constraint_dir ppmd_board.sdc]
-source [file join $constraint_dir ppmd_ports.sdc]
+source [file join [file dirname [info script]] ppmd_func_mode.sdc]
