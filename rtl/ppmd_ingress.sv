@@ -22,6 +22,7 @@ module ppmd_ingress #(
     output logic         sym_start,
     output logic         between_symbols,
     output logic         frame_error,
+    output logic         frame_event,
     output logic         full_event
 );
 
@@ -111,10 +112,12 @@ module ppmd_ingress #(
     end
 
     // cnt_last must mark slot 15 and only slot 15
+    assign frame_event = beat_valid & (beat_last != (beat_slot == 4'd15));
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_error <= 1'b0;
-        end else if (beat_valid & (beat_last != (beat_slot == 4'd15))) begin
+        end else if (frame_event) begin
             frame_error <= 1'b1;
         end
     end

@@ -53,6 +53,20 @@ package ppmd_model_pkg;
     return 8'(difference);
   endfunction
 
+  // cnt_last must mark slot 15 and only slot 15
+  function automatic bit frame_error_beat(input int slot, input bit last);
+    return last != (slot == SLOTS - 1);
+  endfunction
+
+  // IRQ_STATUS over one clk_core edge, FRAME_ERROR in bit 4 from revision 1.2
+  localparam int IRQ_BITS = 5;
+
+  function automatic logic [IRQ_BITS-1:0] irq_next(input logic [IRQ_BITS-1:0] status,
+                                                   input logic [IRQ_BITS-1:0] events,
+                                                   input logic [IRQ_BITS-1:0] clear);
+    return events | (status & ~clear);
+  endfunction
+
   function automatic int count_of(input logic [127:0] beat, input int pixel);
     return int'(beat[2 * pixel +: 2]);
   endfunction

@@ -277,6 +277,18 @@ module ppmd_model_test;
     check("new K latched", model.k_batch, 0);
     check("new F latched", model.f_batch, 15);
 
+    // frame errors
+    check("slot 15 with cnt_last", frame_error_beat(15, 1), 0);
+    check("slot 15 without cnt_last", frame_error_beat(15, 0), 1);
+    check("slot 7 with cnt_last", frame_error_beat(7, 1), 1);
+    check("slot 0 without cnt_last", frame_error_beat(0, 0), 0);
+
+    // interrupt status, an event ahead of a clear
+    check("irq event", irq_next(5'h00, 5'h10, 5'h00), 5'h10);
+    check("irq clear", irq_next(5'h13, 5'h00, 5'h10), 5'h03);
+    check("irq event and clear", irq_next(5'h11, 5'h10, 5'h11), 5'h10);
+    check("irq kept", irq_next(5'h1F, 5'h00, 5'h00), 5'h1F);
+
     $display("%0d checks, %0d failed", checks, failures);
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");

@@ -21,10 +21,11 @@ localparam logic [31:0] PD_GOOD = 32'h08;
 localparam logic [31:0] PD_IN_RESET = 32'h10;
 localparam logic [31:0] FRAME_ERROR = 32'h20;
 
-localparam logic [3:0] IRQ_BATCH = 4'h1;
-localparam logic [3:0] IRQ_OVERRUN = 4'h2;
-localparam logic [3:0] IRQ_STOPPED = 4'h4;
-localparam logic [3:0] IRQ_LLR_FULL = 4'h8;
+localparam logic [IRQ_BITS-1:0] IRQ_BATCH = 5'h01;
+localparam logic [IRQ_BITS-1:0] IRQ_OVERRUN = 5'h02;
+localparam logic [IRQ_BITS-1:0] IRQ_STOPPED = 5'h04;
+localparam logic [IRQ_BITS-1:0] IRQ_LLR_FULL = 5'h08;
+localparam logic [IRQ_BITS-1:0] IRQ_FRAME_ERROR = 5'h10;
 
 localparam int OKAY = 0;
 localparam int SLVERR = 2;
@@ -129,9 +130,9 @@ function automatic void register_written(input logic [11:0] address, input logic
       init_means_value = merge_strobes(init_means_value, data, strobe);
     IRQ_STATUS:
       if (!power_value[2])
-        irq_expected &= ~(merge_strobes(0, data, strobe) & 32'hF);
+        irq_expected &= ~IRQ_BITS'(merge_strobes(0, data, strobe));
     IRQ_ENABLE:
-      irq_enable_value = merge_strobes(irq_enable_value, data, strobe) & 32'hF;
+      irq_enable_value = merge_strobes(irq_enable_value, data, strobe) & 32'h1F;
     default:
       if (address >= LOG_TABLE && address < LOG_TABLE + 12'h400)
         log_table[(address - LOG_TABLE) / 4] = 16'(merge_strobes({16'h0, log_table[(address - LOG_TABLE) / 4]}, data, strobe));

@@ -216,5 +216,5 @@ end
 // state that several parts of the bench share
 int           epoch = '0;
 logic [15:0]  log_table [256] = '{default: '0};
-logic [3:0]   irq_expected = '0;
+logic [IRQ_BITS-1:0] irq_expected = '0;
 longint       ingress_close_edge = -1;

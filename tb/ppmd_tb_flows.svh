@@ -148,11 +148,11 @@ endtask
 task automatic check_irq();
   logic [31:0] data;
   reg_read(IRQ_STATUS, data);
-  if (data[3:0] !== irq_expected)
-    fail($sformatf("IRQ_STATUS reads %h, expected %h", data[3:0], irq_expected));
+  if (data !== 32'(irq_expected))
+    fail($sformatf("IRQ_STATUS reads %h, expected %h", data, irq_expected));
   core_cycles(2);
-  if (irq !== |(data[3:0] & irq_enable_value[3:0]))
-    fail($sformatf("irq is %b with IRQ_STATUS %h and IRQ_ENABLE %h", irq, data[3:0], irq_enable_value[3:0]));
+  if (irq !== |(data[IRQ_BITS-1:0] & irq_enable_value[IRQ_BITS-1:0]))
+    fail($sformatf("irq is %b with IRQ_STATUS %h and IRQ_ENABLE %h", irq, data[IRQ_BITS-1:0], irq_enable_value[IRQ_BITS-1:0]));
 endtask
 
 // active weights against the model's newest set; the bench must be drained

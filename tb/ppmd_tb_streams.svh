@@ -50,6 +50,7 @@ int                 source_hold_slot = -1;
 int                 source_gap_percent = '0;
 longint             source_started = '0;
 bit                 source_frame_error = '0;
+logic [15:0]        source_error_last = 16'h0080;
 
 // decoder: LLR sink and posterior source
 bit                 llr_hold = '0;
@@ -85,6 +86,7 @@ longint             symbols_accepted = '0;
 longint             first_slot0 = -1;
 longint             last_slot0 = -1;
 longint             rate_symbols = '0;
+longint             frame_error_taken = -1;
 
 // scene set-up
 
@@ -156,7 +158,7 @@ function automatic void generate_symbol();
     end
   source_last = 16'h8000;
   if (source_frame_error) begin
-    source_last = 16'h0080;
+    source_last = source_error_last;
     source_frame_error = 0;
   end
 endfunction
@@ -215,7 +217,7 @@ function automatic void decoder_take(input symbol_t symbol);
 endfunction
 
 // ingress: one count beat taken at this edge
-function automatic void ingress_beat(input logic [127:0] data);
+function automatic void ingress_beat(input logic [127:0] data, input logic last);
   symbol_t symbol;
   symbols_accepted += (ingress_slot == 0);
   if (ingress_slot == 0) begin
@@ -254,6 +256,10 @@ function automatic void ingress_beat(input logic [127:0] data);
     in_flight[in_flight.size() - 1].complete = 1;
     in_flight[in_flight.size() - 1].alone = (in_flight.size() == 1);
     sb_store_counts(in_flight[in_flight.size() - 1]);
+  end
+  if (frame_error_beat(ingress_slot, last === 1'b1)) begin
+    irq_expected |= IRQ_FRAME_ERROR;
+    frame_error_taken = cycle;
   end
   ingress_slot = (ingress_slot + 1) % 16;
 endfunction
@@ -402,7 +408,7 @@ always @(posedge clk_core) begin
 
     if (cnt_taken) begin
       if (tracking)
-        ingress_beat(cnt_data);
+        ingress_beat(cnt_data, cnt_last);
       source_slot++;
       if (source_slot == 16) begin
         source_busy = 0;

@@ -285,6 +285,7 @@ endtask
 // settings written in the middle of symbols and batches, frame errors, HOLD limits
 task automatic test_registers();
   bring_up();
+  reg_write(IRQ_ENABLE, 32'(IRQ_FRAME_ERROR));
   write_estimator(4, 2);
   scene_spot(3.5, 3.5, 1.0, 0.8, 0.1);
   enable_datapath();
@@ -307,11 +308,19 @@ task automatic test_registers();
         post_hold = 0;
       end
     end
+    begin
+      // cnt_last on slot 7 as well as on slot 15
+      wait (source_budget < 250);
+      source_error_last = 16'h8080;
+      source_frame_error = 1;
+    end
   join
   wait (source_budget == 0 && !source_busy);
   finish_traffic();
   check_weights();
+  check_irq();
   reg_write(LLR_SCALE, 32'h5);
+  frame_error_interrupt();
 
   // K above 8 is refused
   reg_write(ESTIMATOR, 32'h0009, SLVERR);
@@ -321,6 +330,7 @@ task automatic test_registers();
   write_estimator(2, 2);
 
   // a frame error: cnt_last on slot 7 and not on slot 15, the symbol still 16 beats long
+  source_error_last = 16'h0080;
   source_frame_error = 1;
   send_symbols(8);
   finish_traffic();
@@ -341,6 +351,80 @@ task automatic test_registers();
   check_weights();
   check_counters();
   stop_datapath();
+  check_irq();
+endtask
+
+// IRQ_STATUS.FRAME_ERROR: enable, clear, the second kind of frame error, and a clear that meets an event
+task automatic frame_error_interrupt();
+  int ties;
+
+  // The decoder holds its posteriors, so that no batch can end while IRQ_STATUS is read.
+  post_hold = 1;
+
+  // bits 3:0 cleared and FRAME_ERROR kept, then irq under each enable
+  reg_write(IRQ_STATUS, 32'hF);
+  check_irq();
+  reg_write(IRQ_ENABLE, 32'hF);
+  check_irq();
+  reg_write(IRQ_ENABLE, 32'hFFFF_FFFF);
+  reg_expect(IRQ_ENABLE, 32'h1F);
+  check_irq();
+  reg_write(IRQ_STATUS, 32'(IRQ_FRAME_ERROR));
+  check_irq();
+  reg_expect(STATUS, FRAME_ERROR, FRAME_ERROR);
+
+  // slot 15 without cnt_last
+  source_error_last = 16'h0000;
+  source_frame_error = 1;
+  send_symbols(2);
+  check_irq();
+
+  // a clear against a frame error, one cycle either side
+  ties = 0;
+  for (int offset = -1; offset <= 1; offset++)
+    frame_error_against_clear(offset, ties);
+  if (ties == 0)
+    fail("bench: no frame error met an IRQ_STATUS clear in the same cycle");
+  finish_traffic();
+endtask
+
+// A clear of FRAME_ERROR written while a frame error on slot 0 is taken about 'offset' cycles after the
+// write's handshake. The clear acts at the first clk_core edge after the handshake, and the event one
+// edge after its beat is taken, so the model is stepped over both edges.
+task automatic frame_error_against_clear(input int offset, inout int ties);
+  axi_result_t result;
+  logic [IRQ_BITS-1:0] status;
+  longint start, event_edge, clear_edge;
+  reg_write(IRQ_STATUS, 32'(IRQ_FRAME_ERROR));
+  source_error_last = 16'h8001;
+  source_frame_error = 1;
+  start = cycle;
+  axi_claim();
+  cfg_step();
+  fork
+    axi_write_at(IRQ_STATUS, 32'(IRQ_FRAME_ERROR), 4'hF, result);
+    begin
+      core_cycles(3 + offset);
+      source_budget = 1;
+    end
+  join
+  axi_release();
+  void'(axi_outcome_ok("FRAME_ERROR clear against a frame error", result, OKAY));
+  wait (source_budget == 0 && !source_busy);
+  if (frame_error_taken < start) begin
+    fail("bench: no frame error taken against the clear");
+    return;
+  end
+  event_edge = frame_error_taken + 1;
+  clear_edge = result.accepted + 1;
+  status = '0;
+  for (longint at = (event_edge < clear_edge) ? event_edge : clear_edge; at <= event_edge || at <= clear_edge; at++)
+    status = irq_next(status, (at == event_edge) ? IRQ_FRAME_ERROR : '0, (at == clear_edge) ? IRQ_FRAME_ERROR : '0);
+  irq_expected = (irq_expected & ~IRQ_FRAME_ERROR) | status;
+  ties += (event_edge == clear_edge);
+  note($sformatf("frame error event %0d cycles from an IRQ_STATUS clear: FRAME_ERROR %b", event_edge - clear_edge,
+                 |(status & IRQ_FRAME_ERROR)));
+  check_irq();
 endtask
 
 // length of one datapath access in clk_core cycles, from the edge that takes it to its response
@@ -633,7 +717,7 @@ task automatic test_power();
   else
     fail("the bench could not write ENABLE before the initial pass ended");
 
-  // the table loaded, enable, and traffic
+  // the table loaded, enable, and traffic with a frame error
   load_log_table();
   wait_status(INIT_DONE | STOPPED, INIT_DONE | STOPPED);
   reg_write(POWER, 32'h3, SLVERR);
@@ -643,6 +727,7 @@ task automatic test_power();
   reg_write(IRQ_ENABLE, 32'hF);
   enable_datapath();
   reg_write(POWER, 32'h5, SLVERR);
+  source_frame_error = 1;
   send_symbols(300);
   finish_traffic();
   check_counters();
@@ -668,7 +753,7 @@ task automatic test_power();
   reg_expect(BATCHES, 0);
   reg_expect(IRQ_STATUS, 0);
   reg_expect(STATUS, PD_GOOD, 32'h3F);
-  reg_write(IRQ_STATUS, 32'hF);
+  reg_write(IRQ_STATUS, 32'h1F);
   reg_write(POWER, 32'h1);
   ports_idle = 0;
   reg_expect(BATCHES, 32'(batches_expected), 32'hFFFF);
@@ -812,7 +897,12 @@ task automatic test_resets();
   note("rst_core_n alone in mid-traffic");
   reg_write(IRQ_ENABLE, 32'h3);
   reg_write(HOLD, 32'd10);
+  source_frame_error = 1;
   traffic_with_reset(1, 0, 16);
+
+  // the beat waiting at the release is a frame error, cnt_last on slot 0
+  source_error_last = 16'h8001;
+  source_frame_error = 1;
   source_budget = 1;
   axi_claim();
   cfg_step();
@@ -837,6 +927,7 @@ task automatic test_resets();
   check_weights();
   check_counters();
   stop_datapath();
+  check_irq();
 
   // rst_cfg_n alone in mid-traffic, with an access lost in it
   note("rst_cfg_n alone in mid-traffic");

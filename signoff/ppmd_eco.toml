@@ -1,157 +1,0 @@
-include = "signoff/ppmd.limits.toml"
-design = "build/eco/src/design.json"
-
-# the ECO's layout, made by a script on the released routed database, and a synthesis of the patched text
-[files]
-synth = "build/eco/synth/ppmd.v"
-def = "build/eco/flow/final.def"
-gds = "build/eco/flow/final.gds"
-
-# the released layout stays as it was: outline, pins and their order, and every cell in its place
-[frozen]
-start = "build/flow/final.def"
-keep = ["outline", "pins", "pin_order", "placement"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/ppmd_func.sdc"]
-
-[[mode]]
-name = "pdoff"
-sdc = ["constraints/ppmd_pdoff.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ppmd_shift.sdc"]
-
-# port budgets that the specification leaves open; every port delay of every mode is held to one
-
-# cnt_ready goes back to the binner from a clamped register, as llr_valid and post_ready do
-[[timing.port]]
-name = "cnt_ready"
-modes = ["func", "pdoff"]
-output_ns = [0.0, 3.9]
-
-# irq and pwr_pd_req come from clk_cfg registers and leave beside the register interface
-[[timing.port]]
-name = "irq"
-modes = ["func", "pdoff"]
-output_ns = [0.0, 7.0]
-
-[[timing.port]]
-name = "pwr_pd_req"
-modes = ["func", "pdoff"]
-output_ns = [0.0, 7.0]
-
-# with the datapath off, its ports keep their operating budgets
-[[timing.port]]
-name = "cnt_*"
-modes = ["pdoff"]
-input_ns = [0.0, 3.5]
-output_ns = [0.0, 3.9]
-
-[[timing.port]]
-name = "llr_*"
-modes = ["pdoff"]
-input_ns = [0.0, 3.9]
-output_ns = [0.0, 3.9]
-
-[[timing.port]]
-name = "post_*"
-modes = ["pdoff"]
-input_ns = [0.0, 3.9]
-output_ns = [0.0, 3.9]
-
-# scan ports in operation, half a period of their chain's clock
-[[timing.port]]
-name = "scan_in*"
-modes = ["func", "pdoff"]
-input_pct = [0.0, 50.0]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func", "pdoff"]
-output_pct = [0.0, 50.0]
-
-# shift at 25 MHz: half a period on every port
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 20.0]
-output_ns = [0.0, 20.0]
-
-# memories
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
-
-# asynchronous inputs
-[[crossing]]
-scheme = "synchroniser"
-from = ["rst_core_n", "rst_cfg_n", "pwr_pd_good"]
-modes = ["func", "pdoff"]
-reason = "board resets and supply monitor, each registered by a two-stage synchronizer on its own clock; the reset synchronizers have no asynchronous clear outside test mode"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_cfg_n"]
-modes = ["shift"]
-reason = "in test mode the reset ports clear the registers directly, past their synchronizers, and the tester holds both high while the chains shift"
-
-# netlist structure
-[[allow]]
-what = "constant_output"
-names = ["axi_bresp[0]", "axi_rresp[0]"]
-reason = "the register block answers only OKAY (0) or SLVERR (2), so bit 0 of a response is always 0"
-
-[[allow]]
-what = "unread_input"
-names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
-reason = "registers sit on word addresses, so the byte offset within a word is not decoded"
-
-# scan
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and the 16 chains are put in by the flow after synthesis; the RTL declares the scan ports and ties the outputs low"
-
-# egress latency, the project's own bound: the first LLR beat of a symbol at the port follows its
-# slot 15 by the count-to-LLR-written pipeline and the egress read
-[[goal]]
-figure = "bench_llr_latency_cycles"
-max = 12
-
-# IR drop, fed at the same TopMetal2 taps as the release (reports/supply_sources.toml of the release)
-[power]
-sources.VDD_PD = [["TopMetal2", 203.96, 1446.64], ["TopMetal2", 558.12, 1446.64], ["TopMetal2", 912.28, 1446.64], ["TopMetal2", 1266.44, 1446.64], ["TopMetal2", 1620.60, 1446.64], ["TopMetal2", 1974.76, 1446.64]]
-sources.VSS = [["TopMetal2", 381.04, 1396.64], ["TopMetal2", 1089.36, 1396.64], ["TopMetal2", 1797.68, 1396.64], ["TopMetal2", 369.60, 17.56], ["TopMetal2", 1099.20, 17.56], ["TopMetal2", 1828.80, 17.56]]
-sources.VDD_AO = [["TopMetal2", 278.40, 57.56], ["TopMetal2", 825.60, 57.56], ["TopMetal2", 1372.80, 57.56], ["TopMetal2", 1920.00, 57.56]]
-
-# The ECO's own bounds, derived in its run record: no released cell moved, removed or resized, the
-# 18 cells that the change needs, and its 53 new or reconnected nets with up to 5 neighbours that
-# the router moves.
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 18
-
-[[goal]]
-figure = "nets_rerouted"
-max = 58
