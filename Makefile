@@ -17,7 +17,7 @@ include tools/tools.mk
 -include tests/tests.mk
 
 .PHONY: all synth floorplan scan-swap grid global-place scan-stitch place report picture \
-        clock-tree repair global-route route eco gds final layout-picture layout-picture-routed clocks tm2-spacing antenna-strict layout-checks current-density handoff handoff-views signoff \
+        clock-tree repair global-route route eco gds final layout-picture layout-picture-routed clocks tm2-spacing antenna-strict layout-checks current-density timer-agreement handoff handoff-views signoff \
         check-flow check-floorplan equivalence signoff-early ci-flow clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -193,6 +193,8 @@ signoff:
 	done; \
 	while [ ! -s build/signoff/grade125_status.txt ]; do sleep 10; done; \
 	$(MAKE) current-density CURRENT_RUN=build/signoff/grade125 || status=1; \
+	$(MAKE) timer-agreement || status=1; \
+	$(MAKE) timer-agreement AGREE_RUN=build/signoff/grade125 AGREE_SDC=constraints/$(DESIGN)_func_125.sdc AGREE_NAME=func_125 || status=1; \
 	exit $$status; \
 	} 2>&1 | tee build/signoff/console.txt; \
 	status=$${PIPESTATUS[0]}; \
@@ -201,6 +203,19 @@ signoff:
 	python3 scripts/signoff_record.py build/signoff/console.txt build/signoff/full > build/signoff/record.rst || status=1; \
 	python3 scripts/signoff_record.py build/signoff/grade125_console.txt build/signoff/grade125 > build/signoff/record_125.rst || status=1; \
 	exit $$status
+
+# the flow's timer against a full sign-off run of the final layout, in func: worst setup slack at slow
+# and worst hold slack at fast, from the flow's own extraction
+AGREE_RUN ?= build/signoff/full
+AGREE_SDC ?= constraints/$(DESIGN)_func.sdc
+AGREE_NAME ?= func
+AGREE_LIMIT ?= 0.030
+timer-agreement:
+	@test -f $(FINAL).def || (echo "timer-agreement: no layout $(FINAL).def"; exit 1)
+	@mkdir -p $(BUILD_DIR)/reports $(LOGS)
+	AGREE_DEF=$(FINAL).def AGREE_REPORT=$(BUILD_DIR)/reports/timer_$(AGREE_NAME).txt FLOW_SDC=$(AGREE_SDC) \
+	    $(PNR_RUN) scripts/timer_agreement.tcl > $(LOGS)/timer_$(AGREE_NAME).log 2>&1 || (tail -20 $(LOGS)/timer_$(AGREE_NAME).log; exit 1)
+	python3 scripts/compare_timer.py $(BUILD_DIR)/reports/timer_$(AGREE_NAME).txt $(AGREE_RUN)/report.json --mode func --limit $(AGREE_LIMIT)
 
 # placed timing under the flow's constraints and in each sign-off mode
 MODES := flow func pdoff shift

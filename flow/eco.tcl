@@ -5,12 +5,6 @@ source $flow_dir/settings/repair.tcl
 open_timed_stage 11_routed
 set block [ord::get_db_block]
 
-proc extract {name} {
-    extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
-    write_spef $::build/$name.spef
-    read_spef $::build/$name.spef
-}
-
 proc worst {kind} {
     set slack 1e9
     foreach corner $::corners {
@@ -23,7 +17,7 @@ proc limit_misses {} {
     return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 }
 
-extract 11_routed
+extract_stage 11_routed
 set setup [worst -max]
 set hold [worst -min]
 set misses [limit_misses]
@@ -31,7 +25,9 @@ utl::report [format "eco: routed design has worst setup slack %.3f ns, worst hol
 
 if {$setup >= 0 && $hold >= 0 && $misses == 0} {
     utl::report "eco: nothing to fix, the routed design is kept as it is"
-    file copy -force $build/11_routed.spef $build/12_eco.spef
+    foreach suffix [concat {{}} [lmap corner $corners {string cat . $corner}]] {
+        file copy -force $build/11_routed$suffix.spef $build/12_eco$suffix.spef
+    }
 } else {
     # cells, masters and nets as routed
     set before [dict create]
@@ -106,7 +102,7 @@ if {$setup >= 0 && $hold >= 0 && $misses == 0} {
     set_power_domains
     check_placement -verbose
 
-    extract 12_eco
+    extract_stage 12_eco
     utl::report [format "eco: worst setup slack %.3f ns, worst hold slack %.3f ns and %d pins over a limit after the round" [worst -max] [worst -min] [limit_misses]]
 }
 

@@ -12,7 +12,7 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 if {[file exists $build/$stage.spef]} {
-    read_spef $build/$stage.spef
+    read_stage_parasitics $stage
     set parasitics "extracted"
 } else {
     estimate_parasitics -placement
