@@ -1,6 +1,6 @@
 set constraint_dir [file dirname [info script]]
 
-set core_period 8.695
+set core_period 8.0
 set cfg_divisor 2
 set async_bound $core_period
 source [file join $constraint_dir ppmd_clocks.sdc]

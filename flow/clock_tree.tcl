@@ -159,6 +159,35 @@ foreach {tree root net} [list clk_core_ao [$ao_root findITerm A] $ao_net clk_cfg
     utl::report [format "clock balance: %s gets %d delay buffers, worst mismatch %.3f ns" $tree $count $best]
 }
 
+# The datapath reset is launched early. Its synchronizer's last stage drives a tree of about 1.8 ns
+# at slow to every datapath register, and the registers that it clears drive their loads through their
+# clear arcs, which the constraints time as data. Clocked at the end of the always-on tree, the stage
+# launched those paths 1.8 ns after the root, and they were the five worst of the layout at 8.0 ns.
+# It takes its clock from the root net ahead of the always-on delay chain instead, so that its launch
+# stands ahead of the registers that its tree reaches, as a clock tree's root stands ahead of its leaves.
+set early_net [[$ao_root findITerm A] getNet]
+while {1} {
+    set early_driver [$early_net getFirstOutput]
+    if {$early_driver == "NULL" || ![string match clk_core_ao_delay_* [[$early_driver getInst] getName]]} {
+        break
+    }
+    set early_net [[[$early_driver getInst] findITerm A] getNet]
+}
+foreach pattern $early_clock_registers {
+    set found 0
+    foreach inst [$block getInsts] {
+        set clock [$inst findITerm CLK]
+        if {$clock != "NULL" && [string match $pattern [$inst getName]]} {
+            utl::report "clock tree: [$inst getName] moves from [[$clock getNet] getName] to [$early_net getName]"
+            $clock connect $early_net
+            incr found
+        }
+    }
+    if {$found != 1} {
+        utl::error FLW 33 "$pattern names $found registers, not one"
+    }
+}
+
 set_power_domains
 detailed_placement
 estimate_parasitics -placement

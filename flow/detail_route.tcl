@@ -13,6 +13,18 @@ utl::report "antennas: [llength $diodes] diodes inserted"
 set_power_domains
 detailed_placement
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer $top_signal_layer -verbose 1
+
+# The router's own diodes take their net's domain as well. One that it put outside that domain's
+# region is moved into it, and its net is routed again.
+for {set round 0} {$round < 3} {incr round} {
+    set_power_domains
+    if {![catch {check_placement}]} {
+        break
+    }
+    utl::report "antennas: a diode stands outside its domain, placed and routed again"
+    detailed_placement
+    detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer $top_signal_layer -verbose 1
+}
 set violations [check_antennas -report_file $reports/antennas.rpt]
 utl::report "antennas: $violations nets in violation after routing"
 

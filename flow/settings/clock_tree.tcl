@@ -11,3 +11,7 @@ set ao_root_buffer sg13g2_buf_8
 set balance_buffer sg13g2_buf_2
 set balance_pitch 3.0
 set balance_rounds 40
+
+# registers clocked from the root net ahead of the always-on delay chain: the datapath reset's launch,
+# whose paths pass a tree of their own before they reach the registers of the datapath tree
+set early_clock_registers {u_power.u_datapath_rst.stage2*}
