@@ -58,7 +58,7 @@ module ppmd #(
     logic        clock_enable;
     logic        power_pd_reset;
     logic        power_clamp;
-    logic        clamp_enable;
+    (* keep *) logic clamp_enable;
 
     logic        cfg_enable;
     logic        cfg_flush;
@@ -248,8 +248,13 @@ module ppmd #(
         .st_llr_level   (pd_st_llr_level)
     );
 
-    // clamps, transparent in test mode
-    assign clamp_enable = power_clamp & ~test_mode;
+    // clamps, transparent in test mode. One cell of its own makes the enable, so that its net keeps the
+    // name by which the power intent and later changes find it.
+    sg13g2_nor2b_1 u_clamp_enable (
+        .Y   (clamp_enable),
+        .A   (test_mode),
+        .B_N (power_clamp)
+    );
 
     ppmd_iso_and #(
         .WIDTH (1)
