@@ -17,6 +17,34 @@ hold_border_cells
 buffer_ports
 set_power_domains
 
+# A port buffer of the switched domain stands at that domain's edge nearest its port. The placer had
+# pulled those of the scan inputs up to 360 um towards their chains, and the router then guarded the
+# long pin wire with a diode, which an always-on port net may not have in the switched domain.
+set pd_box [lindex [[$block findRegion PD] getBoundaries] 0]
+set moved_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net == "NULL" || [$net isSpecial]} {
+        continue
+    }
+    set pin [$bterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[group_name $inst] != "PD" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set width [[$inst getMaster] getWidth]
+        set height [[$inst getMaster] getHeight]
+        set x [expr {min(max($pin_x, [$pd_box xMin]), [$pd_box xMax] - $width)}]
+        set y [expr {min(max($pin_y, [$pd_box yMin]), [$pd_box yMax] - $height)}]
+        $inst setLocation $x $y
+        incr moved_buffers
+    }
+}
+utl::report "port buffers: $moved_buffers of the switched domain moved to its edge by their ports"
+
 # trees by location for the widest nets
 build_trees $tree_least_loads sg13g2_buf_8 $tree_tiles
 set_power_domains

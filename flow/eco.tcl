@@ -23,7 +23,8 @@ set hold [worst -min]
 set misses [limit_misses]
 utl::report [format "eco: routed design has worst setup slack %.3f ns, worst hold slack %.3f ns and %d pins over a slew, load or fanout limit" $setup $hold $misses]
 
-if {$setup >= 0 && $hold >= 0 && $misses == 0} {
+# hold is padded to the ECO margin, since sign-off reads hold a few ps apart from the flow
+if {$setup >= 0 && $hold >= $eco_hold_margin && $misses == 0} {
     utl::report "eco: nothing to fix, the routed design is kept as it is"
     foreach suffix [concat {{}} [lmap corner $corners {string cat . $corner}]] {
         file copy -force $build/11_routed$suffix.spef $build/12_eco$suffix.spef
