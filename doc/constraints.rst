@@ -4,8 +4,11 @@ PPMD constraints and power intent
 ``ppmd`` is timed in three modes: ``func`` (normal operation), ``pdoff``
 (VDD_PD off, always-on logic only) and ``shift`` (scan shift at 25 MHz).
 Each mode has its own SDC in ``constraints/``, built from shared parts, and
-the layout flow reads a fourth file that leaves ``scan_en`` free. The
-power intent is ``power/ppmd.upf``.
+the layout flow reads a fourth file that leaves ``scan_en`` free. ``func``
+and ``pdoff`` have one file for each speed grade, which sets the period and
+reads the mode's shared file (``ppmd_func_mode.sdc``,
+``ppmd_pdoff_mode.sdc``). ``shift`` is the same at both grades. The power
+intent is ``power/ppmd.upf``.
 
 Modes
 -----
@@ -28,6 +31,16 @@ Modes
      - 8.695 ns
      - 17.39 ns (divide by 2)
      - ``test_mode`` 0, ``scan_en`` 0, every clamp enabled
+   * - ``func``, 125 MHz grade
+     - ``ppmd_func_125.sdc``
+     - 8.0 ns
+     - 16.0 ns (divide by 2)
+     - ``test_mode`` 0, ``scan_en`` 0
+   * - ``pdoff``, 125 MHz grade
+     - ``ppmd_pdoff_125.sdc``
+     - 8.0 ns
+     - 16.0 ns (divide by 2)
+     - ``test_mode`` 0, ``scan_en`` 0, every clamp enabled
    * - ``shift``
      - ``ppmd_shift.sdc``
      - 40 ns
@@ -35,8 +48,8 @@ Modes
      - ``test_mode`` 1, ``scan_en`` 1
    * - (layout flow)
      - ``ppmd_flow.sdc``
-     - 8.695 ns
-     - 17.39 ns (divide by 2)
+     - 8.0 ns
+     - 16.0 ns (divide by 2)
      - ``test_mode`` 0
 
 The shared parts are ``ppmd_clocks.sdc`` (clocks, uncertainty, derates),
@@ -144,7 +157,8 @@ The specification gives no budget for ``cnt_ready``, ``irq`` and
 ``pwr_pd_req`` leave from ``clk_cfg`` registers beside the register
 interface on the south edge and take its 7.0 ns. The scan ports carry
 nothing in operation and get half a period of their chain's clock each way,
-so that no endpoint is left unconstrained.
+so that no endpoint is left unconstrained. The table gives their budgets at
+115 MHz; at 125 MHz they are 4.0 and 8.0 ns.
 
 ``pdoff`` keeps the operating budgets. In ``shift`` every port gets 20 ns
 each way, half the shift period, on the clock of its interface.
@@ -163,7 +177,7 @@ check.
    * - Port
      - Synchronizer
      - Clock
-     - Bound in ``func``, ``pdoff`` (ns)
+     - Bound in ``func``, ``pdoff`` at 115 MHz (ns)
      - Bound in ``shift`` (ns)
    * - ``rst_core_n``
      - ``u_core_rst``
@@ -181,6 +195,7 @@ check.
      - 8.695
      - 40
 
+At 125 MHz each bound is 8.0 ns, one ``clk_core`` period as at 115 MHz.
 Outside test mode each of these ports reaches only the first stage of its
 synchronizer. In test mode the reset ports clear the registers of their side
 directly, through the synchronizer's bypass, and the ``shift`` bound of one

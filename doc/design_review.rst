@@ -264,3 +264,68 @@ error on the first beat after a datapath reset.
        read it back, which reads 0 on revision 1.1.
      - ``+test=registers`` on the patched copy (bit 4 reads back) and on
        the release (the new checks fail there)
+
+Findings on the 125 MHz grade
+-----------------------------
+
+The grade was worked through before its layout: a release run from an
+empty build folder, a regression of the 115 MHz grade while the faster one
+is still open, the flow's slack against sign-off's on one layout, a release
+of 1.3 at 115 MHz alone, and a rebuild of release 1.2 from history.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The grade's ``frozen`` check starts from release 1.2's final DEF,
+       which no commit holds, so a release run from an empty build folder
+       has nothing to compare with.
+     - major
+     - ``make release-1.2`` rebuilds release 1.1's flow and its ECO from
+       the released commit, with its own scripts at its thread count, and
+       checks both final DEFs against their recorded SHA-256. ``make
+       signoff`` runs it first.
+     - ``make release-1.2`` in the release run (both hashes match), and
+       ``frozen`` of the 125 MHz sign-off run
+   * - G2
+     - Pending rows of the faster grade could stand over a failure of the
+       115 MHz grade or of the function checks, and a release would not show
+       it.
+     - major
+     - Open items stand only under ``ppmd_125`` and never name the
+       function checks. The 115 MHz configuration is signed off with
+       ``--release``, which fails on any pending row of its own.
+     - the release run of ``ppmd`` with ``--release``, and CI's function
+       checks of both grades at every landing
+   * - G3
+     - The flow read a routed layout about 0.3 ns kinder at slow than
+       sign-off did, so a layout judged by the flow at 8.0 ns would have
+       missed at sign-off.
+     - major
+     - The flow extracts with the technology LEF's cut resistances and
+       takes sign-off's capacitance factors at slow and fast, in its
+       estimates too.
+     - ``make timer-agreement`` for each grade in ``make signoff``, within
+       30 ps
+   * - G4
+     - Had the grade missed, a release at 115 MHz alone could not pass,
+       since ``--release`` fails on any pending row.
+     - moderate
+     - ``make signoff`` takes the faster grade's flags apart
+       (``GRADE_FLAGS``), so that a release run can hold ``ppmd`` to the
+       release bars and run ``ppmd_125`` without them.
+     - the ``signoff`` target; not needed in the release 1.3 run, where
+       both grades passed with ``--release``
+   * - G5
+     - A sign-off of the rebuilt release 1.2 would compare it with today's
+       lock, or with none, and so judge nothing.
+     - minor
+     - The rebuilt release is not signed off again. Its final DEFs must
+       equal the released ones byte for byte, and its record stands.
+     - the hash check of ``make release-1.2``

@@ -163,8 +163,13 @@ Placement
 The feed-through stages stand at the ends of the strip, stage 1 at the west and stage 2 at the east,
 in columns ordered as their pins, and they are held there while the timed placement runs. The
 strip's cell density is capped at 30% while it is placed, since the always-on logic otherwise
-crowds into the middle of the strip and its wires overflow there. Nets of 500 loads and more get a
+crowds into the middle of the strip and its wires overflow there. Nets of 200 loads and more get a
 tree of buffers by location ahead of repair.
+
+Each port buffer of the switched domain is placed at that domain's edge nearest its port before
+legalization. Left to the placer, the scan inputs' buffers stood up to 360 um inside PD, near their
+chains, and their long pin wires then needed antenna diodes that an always-on port net may not have
+in PD.
 
 Clock trees
 -----------
@@ -176,27 +181,30 @@ net to the gate and the always-on root, the datapath tree behind the gate, the a
 ``clk_core`` tree and the ``clk_cfg`` tree. Leaves drive at most 8 pins, the kit's fanout limit, and
 skew is bounded at 0.1 ns. A chain of sg13g2_buf_2 at the root of each always-on tree, grown one
 buffer at a time while the mismatch shrinks at both corners, brings it to the mean insertion delay
-of the datapath tree. The datapath reset gets a balanced tree from the same builder, and repair
-keeps off its nets.
+of the datapath tree. The datapath reset and the always-on ``clk_core`` reset get balanced trees
+from the same builder, and repair keeps off their nets.
+
+The last stage of the datapath reset's synchronizer, ``u_power.u_datapath_rst.stage2``, is clocked
+from the root net ahead of the always-on balance chain. Its reset tree takes about 1.8 ns at slow,
+and the registers that it clears drive their loads through their clear arcs, which are timed as
+data. Launched at the end of the always-on tree, these paths were the worst of the layout at 8.0 ns.
+The early clock moves the launch about 1.8 ns ahead, as a tree's root stands ahead of its leaves,
+and hold and removal on its paths are repaired as on any other.
 
 .. list-table::
    :header-rows: 1
 
    * - Tree
-     - Registers
-     - Buffers
+     - Sinks
      - Balance chain
    * - datapath, behind the root gate
-     - 5,921 and 12 SRAMs
-     - 1,020 in 7 levels
+     - 5,923 registers and 12 SRAMs
      -
    * - ``clk_core``, always-on
-     - 263
-     - 45
+     - 262 registers
      - 9 buffers
    * - ``clk_cfg``
-     - 155
-     - 25
+     - 157 registers
      - 14 buffers
 
 The insertion delays on the final layout, with extracted parasitics, are given by ``make clocks``
@@ -207,14 +215,16 @@ hold are repaired at the slow and fast corners together.
 Routing
 -------
 
-Signals use Metal2 to Metal5. Global routing holds back 50% of Metal2, 40% of Metal3 and 10% of
-Metal4 and Metal5, and the stage stops if any gcell edge is over its capacity. The track use where
+Signals use Metal2 to Metal5. Global routing holds back 45% of Metal2, 40% of Metal3 and 10% of
+Metal4 and Metal5, and the stage stops if any gcell edge is over its capacity. At 50% on Metal2 one
+vertical edge by the south-west corner of the means memory ``MEAN0`` had 21 tracks in use for 20. The track use where
 the routes leave the macro channels and cross the gaps between macros is written at global route
 (``reports/channel_ends.txt``). After detailed routing, antenna violations get diodes, each diode
 takes the domain of its net and the router runs again. The rows are then filled with sg13g2_fill
-cells, without decap cells. The ECO stage extracts the routed design and repairs it only where
-setup, hold, slew, load or fanout fail, with unchanged cells locked and the wires of the touched
-nets rerouted. The GDS is merged by KLayout from the final DEF, the kit's cell layouts and the SRAM
+cells, without decap cells. A diode that the router put outside its net's domain is moved into
+that domain and its net routed again. The ECO stage extracts the routed design as sign-off does and
+repairs it only where setup, slew, load or fanout fail or hold is under 0.02 ns, with unchanged
+cells locked and the wires of the touched nets rerouted. The GDS is merged by KLayout from the final DEF, the kit's cell layouts and the SRAM
 layouts, with pins on the kit's pin datatype.
 
 .. image:: layout.png
@@ -312,7 +322,7 @@ flip-flops are split by clock and domain and stitched by location into 16 chains
      - 263
    * - 14, 15
      - clk_cfg, AO
-     - 77, 78
+     - 78, 79
 
 Each chain covers a slab of its domain and walks up one half and down the other, so that both of
 its ends lie near the south edge. No chain ends on the first stage of a synchronizer (a register
@@ -320,7 +330,5 @@ its ends lie near the south edge. No chain ends on the first stage of a synchron
 the clamp ``u_iso_scan_out``, where the RTL ties it low, so that no datapath net reaches a port
 unclamped. The always-on chains 13 to 15 go to their ports directly.
 
-The release 1.2 ECO adds four flip-flops to the routed layout and stitches each into a chain of its
-own clock and domain, so that the chains of each class still differ by one flip-flop at most: ``st_irq[4]`` into chain 7 and
-``irq_clear_seen[4]`` into chain 11 (455 to 456), ``cfg_irq_clear[4]`` into chain 14 (77 to 78) and
-``irq_enable[4]`` into chain 15 (78 to 79). No chain's ends change.
+Revision 1.2 has four flip-flops more than revision 1.1, two of them in the datapath, and its
+chains are stitched anew, so their ends differ from those of release 1.1 and of its ECO.

@@ -7,7 +7,9 @@ each pixel's count by log(1 + s/b), where s and b are the pixel's signal and
 background means, and it tracks both means from the slot posteriors that the
 decoder returns. The block sits between the photon slot binner (west) and the
 decoder (east) of an optical ground receiver. It is one flat block, ``ppmd``,
-in IHP SG13G2 at 115 MHz.
+in IHP SG13G2 at 115 MHz, and one layout also serves a 125 MHz grade (see
+Speed grades). This document describes revision 1.2, which adds the
+frame-error interrupt.
 
 The datapath and its 12 SRAMs are on a switchable supply, VDD_PD. The
 register block, the power control, the isolation clamps and a 129-bit
@@ -378,6 +380,13 @@ Event counters and interrupt status bits are kept in the datapath, on
 ``clk_core`` beside their events, and the register block reads their held
 values, so no single-cycle event is lost at the slower clock.
 
+The ingress counts the slots of each symbol itself and compares its count
+with ``cnt_last`` on every accepted beat. A beat whose ``cnt_last`` is high
+on a slot other than 15, or low on slot 15, is a frame error: it sets the
+sticky ``STATUS.FRAME_ERROR`` until the next datapath reset and raises the
+``FRAME_ERROR`` interrupt event, bit 4. The symbol still ends after its
+sixteenth beat, so one bad beat does not shift the framing of later symbols.
+
 Clocks and resets
 -----------------
 
@@ -409,7 +418,10 @@ Power intent and clamps
 The UPF has two domains: PD (``u_datapath`` with the 12 SRAMs) on VDD_PD and
 AO (the rest of ``ppmd``) on VDD_AO, with VSS shared. Every datapath output
 that reaches a port or an always-on cell passes one clamp cell on VDD_AO
-whose enable is ``POWER.CLAMP``, gated off by ``test_mode``:
+whose enable, ``clamp_enable``, is ``POWER.CLAMP`` gated off by
+``test_mode``. One instantiated cell, ``u_clamp_enable``, makes that enable,
+so that the net keeps its name through synthesis and the power intent can
+name it:
 
 .. list-table::
    :header-rows: 1
@@ -428,6 +440,48 @@ whose enable is ``POWER.CLAMP``, gated off by ``test_mode``:
      - 1
 
 Signals from the always-on domain into the datapath need no clamp.
+
+Speed grades
+------------
+
+One layout is signed off at two speed grades. They differ only in the clock
+period of ``func`` and ``pdoff``. Every port budget is given in ns, because
+the binner's and the decoder's timing does not scale with this block's
+clock, so the budgets are the same at both grades. Uncertainty, on-chip
+variation, corners, modes, the 25 MHz shift clock, the IR-drop limit and the
+latencies in cycles are the same too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 115 MHz grade
+     - 125 MHz grade
+   * - ``clk_core``
+     - 8.695 ns
+     - 8.0 ns
+   * - ``clk_cfg``
+     - 17.39 ns
+     - 16.0 ns
+   * - Symbol rate
+     - 7.1875 Msymbols/s
+     - 7.8125 Msymbols/s
+   * - Coded bit rate
+     - 28.75 Mb/s
+     - 31.25 Mb/s
+   * - Count-to-LLR-written latency
+     - 6 cycles (52 ns)
+     - 6 cycles (48 ns)
+   * - Last posterior of a batch to first new-weight slot
+     - at most 132 cycles
+     - at most 132 cycles
+
+The layout is built at 8.0 ns, which also meets 8.695 ns, since every port
+budget stays and every internal path gains 0.695 ns. Its outline, pins and
+pin order are those of release 1.2, so the chip can take it in place of the
+release 1.2 layout. Each grade has its own constraints of ``func`` and
+``pdoff``, its own sign-off configuration, and its own standalone
+constraints and power figures among the hand-off views.
 
 Structure
 ---------
