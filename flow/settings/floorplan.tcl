@@ -19,9 +19,6 @@ set south_channel_width 140
 set escape_width 100
 set table_channel 40
 
-# pins and routing layers
-set pin_layer_vertical Metal2
-set pin_layer_horizontal Metal3
-set clock_pin_span 200
+# routing layers
 set signal_layers Metal2-Metal5
 set top_signal_layer Metal5

@@ -1,5 +1,5 @@
 # global routing capacity held back by layer; Metal2 carries the pin access and is kept lightest
-set route_adjustments {Metal2 0.45 Metal3 0.4 Metal4 0.1 Metal5 0.1}
+set route_adjustments {Metal2 0.4 Metal3 0.35 Metal4 0.1 Metal5 0.1}
 set route_congestion_iterations 100
 
 # antennas, fill and the antenna diode
