@@ -204,8 +204,9 @@ signoff:
 	python3 scripts/signoff_record.py build/signoff/grade125_console.txt build/signoff/grade125 > build/signoff/record_125.rst || status=1; \
 	exit $$status
 
-# the flow's timer against a full sign-off run of the final layout, in func: worst setup slack at slow
-# and worst hold slack at fast, from the flow's own extraction
+# the flow's timer against a full sign-off run of the final layout, in func: the run's worst paths
+# between registers and memories, setup at slow and hold at fast, timed again with the flow's own
+# extraction
 AGREE_RUN ?= build/signoff/full
 AGREE_SDC ?= constraints/$(DESIGN)_func.sdc
 AGREE_NAME ?= func
@@ -213,9 +214,11 @@ AGREE_LIMIT ?= 0.030
 timer-agreement:
 	@test -f $(FINAL).def || (echo "timer-agreement: no layout $(FINAL).def"; exit 1)
 	@mkdir -p $(BUILD_DIR)/reports $(LOGS)
-	AGREE_DEF=$(FINAL).def AGREE_REPORT=$(BUILD_DIR)/reports/timer_$(AGREE_NAME).txt FLOW_SDC=$(AGREE_SDC) \
-	    $(PNR_RUN) scripts/timer_agreement.tcl > $(LOGS)/timer_$(AGREE_NAME).log 2>&1 || (tail -20 $(LOGS)/timer_$(AGREE_NAME).log; exit 1)
-	python3 scripts/compare_timer.py $(BUILD_DIR)/reports/timer_$(AGREE_NAME).txt $(AGREE_RUN)/report.json --mode func --limit $(AGREE_LIMIT)
+	python3 scripts/signoff_paths.py $(AGREE_RUN)/timing/func/slow_1p08V_125C/setup.rpt $(AGREE_RUN)/timing/func/fast_1p32V_m40C/hold.rpt \
+	    > $(BUILD_DIR)/reports/timer_$(AGREE_NAME)_paths.txt
+	AGREE_DEF=$(FINAL).def AGREE_PATHS=$(BUILD_DIR)/reports/timer_$(AGREE_NAME)_paths.txt AGREE_REPORT=$(BUILD_DIR)/reports/timer_$(AGREE_NAME).txt \
+	    FLOW_SDC=$(AGREE_SDC) $(PNR_RUN) scripts/timer_agreement.tcl > $(LOGS)/timer_$(AGREE_NAME).log 2>&1 || (tail -20 $(LOGS)/timer_$(AGREE_NAME).log; exit 1)
+	python3 scripts/compare_timer.py $(BUILD_DIR)/reports/timer_$(AGREE_NAME).txt --limit $(AGREE_LIMIT)
 
 # placed timing under the flow's constraints and in each sign-off mode
 MODES := flow func pdoff shift

@@ -1,44 +1,38 @@
-"""Compare the flow's timer with a sign-off run of the same layout: worst setup slack at slow and
-worst hold slack at fast of one mode, each within a limit."""
+"""Compare the flow's slack with a sign-off run's on the run's worst paths between registers: setup at
+slow and hold at fast. The worst path of each kind must agree within the limit; the others are
+printed beside it. Every line of the flow's report must be read."""
 import argparse
-import json
 import sys
 
 parser = argparse.ArgumentParser()
-parser.add_argument("flow_report")
-parser.add_argument("signoff_report")
-parser.add_argument("--mode", default="func")
+parser.add_argument("report", help="kind, start, end, sign-off slack and flow slack, one path a line")
 parser.add_argument("--limit", type=float, required=True)
 args = parser.parse_args()
 
-FIGURES = {
-    ("setup", "slow"): "setup_slack_{mode}_slow_1p08V_125C_ns",
-    ("hold", "fast"): "hold_slack_{mode}_fast_1p32V_m40C_ns",
-}
-
-flow = {}
+rows = []
 try:
-    with open(args.flow_report) as text:
-        for line in text:
+    with open(args.report) as text:
+        for number, line in enumerate(text, 1):
             words = line.split()
-            if len(words) != 3 or (words[0], words[1]) not in FIGURES:
-                sys.exit(f"timer agreement: unread line in {args.flow_report}: {line.rstrip()}")
-            flow[(words[0], words[1])] = float(words[2])
-    with open(args.signoff_report) as text:
-        figures = json.load(text)["figures"]
-except (OSError, ValueError, KeyError) as error:
+            if len(words) != 5 or words[0] not in ("max", "min"):
+                sys.exit(f"timer agreement: unread line {number} of {args.report}: {line.rstrip()}")
+            rows.append((words[0], words[1], words[2], float(words[3]), float(words[4])))
+except (OSError, ValueError) as error:
     sys.exit(f"timer agreement: {error}")
 
 failed = False
-for key, name in FIGURES.items():
-    figure = name.format(mode=args.mode)
-    if key not in flow:
-        sys.exit(f"timer agreement: {args.flow_report} has no {key[0]} slack at {key[1]}")
-    if figure not in figures:
-        sys.exit(f"timer agreement: {args.signoff_report} has no figure {figure}")
-    gap = flow[key] - figures[figure]
+for kind in ("max", "min"):
+    chosen = sorted((row for row in rows if row[0] == kind), key=lambda row: row[3])
+    if not chosen:
+        sys.exit(f"timer agreement: no {kind} path in {args.report}")
+    name = "setup at slow" if kind == "max" else "hold at fast"
+    for _, start, end, signoff, flow in chosen[1:]:
+        print(f"timer agreement: {name}, {start} to {end}: flow {flow:+.4f} ns, sign-off {signoff:+.4f} ns, "
+              f"apart {(flow - signoff) * 1000:+.1f} ps")
+    _, start, end, signoff, flow = chosen[0]
+    gap = flow - signoff
     verdict = "ok" if abs(gap) <= args.limit else "FAIL"
     failed |= verdict == "FAIL"
-    print(f"timer agreement: {args.mode} {key[0]} at {key[1]}: flow {flow[key]:+.4f} ns, sign-off {figures[figure]:+.4f} ns, "
+    print(f"timer agreement: worst {name}, {start} to {end}: flow {flow:+.4f} ns, sign-off {signoff:+.4f} ns, "
           f"apart {gap * 1000:+.1f} ps (limit {args.limit * 1000:.0f} ps) {verdict}")
 sys.exit(1 if failed else 0)
