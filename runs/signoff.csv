@@ -3,19 +3,36 @@ ppmd,bench_cycles,51549
 ppmd,bench_llr_latency_cycles,10
 ppmd,bench_symbol_rate_msps,7.188
 ppmd,bench_weight_latency_cycles,132
-ppmd,cell_area_um2,683013
+ppmd,cell_area_um2,708683
 ppmd,core_area_um2,3.19363e+06
 ppmd,die_area_um2,3.24088e+06
-ppmd,excepted_endpoints,38572
+ppmd,excepted_endpoints,38604
 ppmd,exceptions,12
-ppmd,hold_slack_ns,0.029451
+ppmd,hold_slack_ns,0.026145
 ppmd,max_delays_ns,48.695
 ppmd,period_ns,8.695
-ppmd,power_mw,57.6701
-ppmd,setup_slack_ns,0.296104
-ppmd,synth_cells,27492
-ppmd,timed_endpoints,60606
-ppmd,wire_length_um,3.32163e+06
+ppmd,power_mw,58.9505
+ppmd,setup_slack_ns,0.80615
+ppmd,synth_cells,27535
+ppmd,timed_endpoints,60646
+ppmd,wire_length_um,3.50575e+06
+ppmd_125,bench_cycles,51549
+ppmd_125,bench_llr_latency_cycles,10
+ppmd_125,bench_symbol_rate_msps,7.8125
+ppmd_125,bench_weight_latency_cycles,132
+ppmd_125,cell_area_um2,708683
+ppmd_125,core_area_um2,3.19363e+06
+ppmd_125,die_area_um2,3.24088e+06
+ppmd_125,excepted_endpoints,38604
+ppmd_125,exceptions,12
+ppmd_125,hold_slack_ns,0.026145
+ppmd_125,max_delays_ns,48
+ppmd_125,period_ns,8
+ppmd_125,power_mw,64.0702
+ppmd_125,setup_slack_ns,0.11115
+ppmd_125,synth_cells,27535
+ppmd_125,timed_endpoints,60646
+ppmd_125,wire_length_um,3.50575e+06
 ppmd_eco,bench_cycles,51549
 ppmd_eco,bench_llr_latency_cycles,10
 ppmd_eco,bench_symbol_rate_msps,7.188
