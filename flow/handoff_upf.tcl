@@ -106,9 +106,15 @@ set active_levels [lsort -unique $active_levels]
 if {[llength $enable_nets] != 1 || [llength $active_levels] != 1} {
     utl::error FLW 83 "the clamps have the enables [lmap net $enable_nets {$net getName}] active at [join $active_levels { and }]"
 }
-set enable [[lindex $enable_nets 0] getName]
+# The RTL makes the enable in one cell of its own, u_clamp_enable, so that its net keeps the name
+# clamp_enable through synthesis and layout. The UPF names the net that the trace found, whatever it
+# is called, and the view check holds that name.
+set enable_net [lindex $enable_nets 0]
+set enable [$enable_net getName]
 set sense [expr {$active_levels ? "high" : "low"}]
-utl::report "handoff upf: [llength [dict get $clamped 0]] clamps to 0, [llength [dict get $clamped 1]] to 1, enabled by $enable $sense"
+set enable_driver [$enable_net getFirstOutput]
+set enable_cell [expr {$enable_driver == "NULL" ? "no cell" : "[[$enable_driver getInst] getName] ([[[$enable_driver getInst] getMaster] getName])"}]
+utl::report "handoff upf: [llength [dict get $clamped 0]] clamps to 0, [llength [dict get $clamped 1]] to 1, enabled by $enable $sense from $enable_cell"
 
 # second supply pins of the memories; the kit's LEF ends supply pin names with '!', its Liberty does not
 set array_pins {}
@@ -190,7 +196,7 @@ add_pst_state datapath_off -pst ppmd_states -state {on off ground}
 # isolation
 # The clamps are in the netlist already, so each strategy names its own with -instance and no
 # isolation cell is to be added. Their enable is the net that the netlist makes from POWER.CLAMP
-# and test_mode.
+# and test_mode, $enable from $enable_cell.
 "
 write_isolation $upf pd_clamp_low 0
 puts $upf ""

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/common.tcl
 
-set mode $::env(HANDOFF_MODE)
+# constraint file, such as func, or func_125 for the 125 MHz grade
+set set_name $::env(HANDOFF_SET)
 set corner $::env(HANDOFF_CORNER)
 set out $::env(HANDOFF_DIR)
 set work $::env(HANDOFF_WORK)
@@ -11,9 +12,9 @@ read_corner_libraries $corner
 read_db $build/final.odb
 read_spef $::env(HANDOFF_SIGNOFF)/parasitics/[dict get $cell_corners $corner].spef
 set ::clock_tree_built 1
-read_sdc constraints/ppmd_$mode.sdc
+read_sdc constraints/ppmd_$set_name.sdc
 set_propagated_clock [all_clocks]
-write_sdc -no_timestamp -digits 6 $work/ppmd_${mode}_$corner.reference.sdc
+write_sdc -no_timestamp -digits 6 $work/ppmd_${set_name}_$corner.reference.sdc
 
 # inputs under a bound that ignores the clock latency
 proc async_inputs {} {
@@ -67,9 +68,9 @@ foreach clock [all_clocks] {
 set moved 0
 set bounds {}
 set async_inputs [async_inputs]
-set source [open $work/ppmd_${mode}_$corner.reference.sdc]
-set sdc [open $out/sdc/ppmd_${mode}_$corner.sdc w]
-puts $sdc "# mode $mode, corner $corner"
+set source [open $work/ppmd_${set_name}_$corner.reference.sdc]
+set sdc [open $out/sdc/ppmd_${set_name}_$corner.sdc w]
+puts $sdc "# constraints/ppmd_$set_name.sdc, corner $corner"
 dict for {clock mean} $means {
     puts $sdc [format "# port delays of %s count from %.6f ns, its mean arrival at the registers" $clock $mean]
 }
@@ -109,6 +110,6 @@ if {[llength $bounds] > 0} {
 close $sdc
 
 dict for {clock mean} $means {
-    utl::report [format "standalone sdc: %s %s, mean arrival of %s at %.4f" $mode $corner $clock $mean]
+    utl::report [format "standalone sdc: %s %s, mean arrival of %s at %.4f" $set_name $corner $clock $mean]
 }
-utl::report [format "standalone sdc: %s %s, %d port delays as numbers" $mode $corner $moved]
+utl::report [format "standalone sdc: %s %s, %d port delays as numbers" $set_name $corner $moved]

@@ -10,7 +10,12 @@ parser.add_argument("--liberty", nargs="+", required=True, help="cell models, fo
 parser.add_argument("--def", dest="def_file", help="the layout, to count the cells of each domain's supply")
 parser.add_argument("--domain", action="append", default=[], metavar="DOMAIN=NET",
                     help="a domain whose elements must be exactly the netlist's cells on NET in the layout")
+parser.add_argument("--isolation-signal", required=True, metavar="NET", help="the net that every isolation strategy must name")
+parser.add_argument("--isolation-sense", required=True, choices=["high", "low"])
 args = parser.parse_args()
+
+# names that synthesis or the router make up, which change from build to build
+MADE_UP_NAME = re.compile(r"^_\d+_$|\$|^net\d+$|^split\d+$")
 
 # commands and words that reach outside the file
 FILE_COMMANDS = {"source", "load_upf", "load_upf_protected", "include", "find_objects", "set_design_top"}
@@ -195,6 +200,7 @@ named = defaultdict(set)
 created = defaultdict(set)
 elements_of = {}
 strategies = []
+enables = defaultdict(list)
 for number, words, parts in commands:
     command = words[0]
     options = options_of(words[1:])
@@ -208,6 +214,11 @@ for number, words, parts in commands:
     for word in words[1:]:
         if re.search(PATH_WORDS, word) and word not in object_words:
             faults.append(f"line {number} reaches outside the file: {word}")
+
+    if command in ("set_isolation", "set_isolation_control") and "-isolation_signal" in options:
+        for value in options["-isolation_signal"]:
+            for signal in split_words(value, number):
+                enables[words[1]].append((unescape(signal), options.get("-isolation_sense", [""])[0], line_of(signal, number, parts)))
 
     for key, values in options.items():
         kind = OBJECT_OPTIONS.get((command, key))
@@ -260,6 +271,20 @@ for number, words, parts in commands:
         named[("set_isolation", "-instance")].update(pair[0] for pair in pairs if len(pair) == 2)
         strategies.append((words[1], domain, options.get("-clamp_value", ["?"])[0], len(elements), len(pairs),
                            options.get("-isolation_signal", ["?"])[0], options.get("-isolation_sense", ["?"])[0]))
+
+# the enable of every strategy, by the name that the RTL gives it
+if not strategies:
+    faults.append("the file has no isolation strategy")
+for name, *_ in strategies:
+    if not enables[name]:
+        faults.append(f"{name} has no isolation signal")
+    for signal, sense, number in enables[name]:
+        if MADE_UP_NAME.search(signal):
+            faults.append(f"line {number}: {name} is enabled by {signal}, a name made up by a tool")
+        elif signal != args.isolation_signal:
+            faults.append(f"line {number}: {name} is enabled by {signal}, not {args.isolation_signal}")
+        if sense != args.isolation_sense:
+            faults.append(f"line {number}: {name} is active {sense or 'at no level'}, not {args.isolation_sense}")
 
 # each domain against the cells that the layout connects to its supply
 if args.domain and not args.def_file:

@@ -1,13 +1,14 @@
 source [file dirname [info script]]/../flow/common.tcl
 
 # worst slack of the paths between clk_core and clk_cfg at one corner, on the final layout with the
-# sign-off run's parasitics; the slack of a crossing is the phase error that clk_cfg may have at its pin
+# sign-off run's parasitics, in a grade's func constraints; the slack of a crossing is the phase error
+# that clk_cfg may have at its pin
 set corner $::env(PHASE_CORNER)
 read_corner_libraries $corner
 read_db $build/final.odb
 read_spef $::env(HANDOFF_SIGNOFF)/parasitics/[dict get $cell_corners $corner].spef
 set ::clock_tree_built 1
-read_sdc constraints/ppmd_func.sdc
+read_sdc $::env(PHASE_SDC)
 set_propagated_clock [all_clocks]
 
 proc worst {from to side} {
@@ -31,5 +32,5 @@ puts $report [format "%-5s core>cfg setup %.3f hold %.3f  cfg>core setup %.3f ho
     $corner $core_cfg_setup $core_cfg_hold $cfg_core_setup $cfg_core_hold $lead $lag]
 close $report
 if {$lead < 0 || $lag < 0} {
-    utl::error FLW 61 "the paths between clk_core and clk_cfg fail at $corner with the clocks in phase"
+    utl::error FLW 61 "the paths between clk_core and clk_cfg fail at $corner in $::env(PHASE_SDC) with the clocks in phase"
 }

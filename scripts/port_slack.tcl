@@ -69,6 +69,35 @@ foreach {group patterns} $groups {
         puts $report [format "%-8s %-6s %5d %s %s" $group $side [llength $ports] [format_slack $setup] [format_slack $hold]]
     }
 }
+
+# The asynchronous inputs again, each by the clock of the registers that it reaches, where the model
+# has a check at its pin against that clock. In shift the bounds from the resets to the outputs are
+# the worst paths of those ports and would hide the resets' own checks.
+proc worst_capture {side port to clock} {
+    foreach path [find_timing_paths -from $port -to $to -path_delay $side -group_path_count 10 -endpoint_path_count 10 -sort_by_slack] {
+        if {[get_name [$path target_clk]] == $clock} {
+            return [expr {[$path slack] * 1e9}]
+        }
+    }
+    return ""
+}
+
+if {[info exists ::env(PORT_CAPTURES)]} {
+    foreach clock [all_clocks] {
+        set clock [get_name $clock]
+        if {[info exists ::env(PORT_MODEL)]} {
+            set ends [get_pins -filter "direction == input" u_ppmd/*]
+        } else {
+            set ends [all_registers -clock $clock]
+        }
+        foreach port [get_ports -filter "direction == input" {rst_* pwr_*}] {
+            set setup [worst_capture max $port $ends $clock]
+            if {$setup != ""} {
+                puts $report [format "%-8s %-6s %5d %s %s" [get_full_name $port] "in:$clock" 1 [format_slack $setup] [format_slack [worst_capture min $port $ends $clock]]]
+            }
+        }
+    }
+}
 puts $report [format "%-8s %-6s %5s %s %s" all - - [format_slack [sta::worst_slack -max]] [format_slack [sta::worst_slack -min]]]
 close $report
 
