@@ -173,7 +173,7 @@ sign-off that no sign-off run could measure, and it was not signed off.
 | `doc/floorplan.rst` | PPMD floorplan and power grid, clock trees and routing as built |
 | `doc/constraints.rst` | PPMD constraints: modes, budgets and every exception with its reason |
 | `doc/integration.rst` | PPMD integration: outline, ports by edge, supplies and taps, clocks, power sequences, resets, test, hand-off views |
-| `doc/design_review.rst` | PPMD design review: findings R1 to R23, fixes and the runs that show them |
+| `doc/design_review.rst` | PPMD design review: findings R1 to R24 and G1 to G5, fixes and the runs that show them |
 | `runs/` | run table (`runs.csv`), recorded sign-off figures (`signoff.csv`) and a record of each deciding run |
 | `tests/mutants.rst` | mutants that no port can show |
 | `tests/faults/README.rst` | the faults that every sign-off run plants for the own checks |
@@ -184,13 +184,12 @@ sign-off that no sign-off run could measure, and it was not signed off.
 | --- | --- |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | top-level testbench, reference model and its test, gate-level testbenches |
-| `constraints/` | SDC for the modes `func`, `pdoff`, `shift` and for the flow |
+| `constraints/` | SDC for the modes `func`, `pdoff` (one file a grade), `shift`, and for the flow |
 | `power/` | UPF |
-| `flow/` | layout scripts, one a stage, and their settings |
+| `flow/` | layout scripts, one a stage, their settings, the pin list of release 1.2, and the make includes of the hand-off views and of the released layouts' rebuild |
 | `scripts/` | the project's own checks, the checks of the hand-off views and the run record's excerpts |
 | `tests/` | run list, make includes of the tests, planted faults (`faults/`) and test inputs (`cases/`) |
-| `signoff/` | sign-off configurations of the release and the ECO, and the locked limits |
-| `eco/` | the release 1.2 ECO: its RTL and testbench patches and the make includes that apply them, lay it out and check it |
+| `signoff/` | sign-off configurations of both grades, their shared project part, the locked limits and the pending list |
 | `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence tools, with their versions and which runs each step (`tools/README.rst`) |
 
 ## Building and testing
@@ -198,21 +197,21 @@ sign-off that no sign-off run could measure, and it was not signed off.
 The test command is `make ci`, which `.ci/run` calls after installing the
 system packages it needs. It runs the reference model's test and the
 sign-off command's function checks (lock, design, testbench, coverage,
-mutants) on the release and on the ECO's patched copy, the latency harness,
-the flow from synthesis through detailed placement with its own checks
-(constraints, macros, supplies, floorplan and scan), the equivalence proof of
-the placed netlist against the RTL, and the early sign-off run on the placed
-layout. `.ci/run` passed on a clean clone of commit ae1251c with an empty
+mutants) at both grades, the latency harness, the flow from synthesis
+through detailed placement with its own checks (constraints, macros,
+supplies, floorplan and scan), the equivalence proof of the placed netlist
+against the RTL, and the early sign-off run on the placed layout. `.ci/run` passed on a clean clone of commit ae1251c with an empty
 environment in about 10 minutes.
 
 | Command | What it does |
 | --- | --- |
 | `make bench` | every testbench run in Verilator, as sign-off runs it (`make bench-sim` in the event simulator) |
 | `make place` | synthesis to detailed placement, with the placed timing report and picture |
-| `make final` | the whole flow to the routed database and GDS, ECO stage included |
-| `make signoff` | rebuilds `build/flow` from nothing to GDS and the release 1.2 ECO on it (`build/eco`), runs the full sign-off command on both, then on both layouts the own checks (clock trees, TopMetal2 spacing, stricter antenna deck, current density), the gate-level scan, reset and isolation simulations and the latency harness; the console output and the record's excerpts go to `build/signoff` |
-| `make handoff` | after `make signoff`: GDS, LEF, Liberty at each corner, netlists, SPEF, standalone SDC, UPF, IR and clock-phase reports in `build/handoff` and, for the ECO, `build/handoff-eco`, each checked, and the Liberty's port timing against flat timing |
-| `make eco-copy`, `make eco-layout` | the patched copy of the release 1.2 ECO, and its layout on the release's database |
+| `make final` | the whole flow to the routed database and GDS, the ECO round on the routed design included |
+| `make signoff` | rebuilds release 1.2's layouts from history (`make release-1.2`), then `build/flow` from nothing to GDS, runs the full sign-off of both grades on it side by side (`signoff/ppmd.toml`, `signoff/ppmd_125.toml`), then the own checks (clock trees, TopMetal2 spacing, stricter antenna deck, current density at the 125 MHz workload, the flow's timer against each grade's run), the gate-level scan, reset and isolation simulations and the latency harness; the console output and the record's excerpts go to `build/signoff`. `GRADE_FLAGS` gives the 125 MHz run flags of its own |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty of `func` and `shift` at each corner, netlists, SPEF, standalone SDC of each grade, mode and corner, UPF, power, IR and clock-phase reports of each grade in `build/handoff`, each checked, and the Liberty's port timing against flat timing |
+| `make release-1.2` | rebuilds release 1.1's layout and the release 1.2 ECO on it from commit c103d7a, with that commit's scripts, in `build/release/1.2`, and checks both final DEFs against their recorded SHA-256 (`runs/release_layouts.sha256`) |
+| `make timer-agreement` | the flow's timer against a sign-off run on that run's worst paths between registers |
 | `make latency` | the count-to-LLR-written latency in the harness around the testbench |
 | `make gate-checks` | the gate-level simulations on a stage's netlist |
 | `make layout-checks` | the own checks of the final layout |
