@@ -201,7 +201,7 @@ signoff:
 	cat build/signoff/grade125_console.txt; \
 	[ "$$(cat build/signoff/grade125_status.txt)" = 0 ] || status=1; \
 	python3 scripts/signoff_record.py build/signoff/console.txt build/signoff/full > build/signoff/record.rst || status=1; \
-	python3 scripts/signoff_record.py build/signoff/grade125_console.txt build/signoff/grade125 > build/signoff/record_125.rst || status=1; \
+	python3 scripts/signoff_record.py build/signoff/grade125_console.txt build/signoff/grade125 --no-own-checks > build/signoff/record_125.rst || status=1; \
 	exit $$status
 
 # the flow's timer against a full sign-off run of the final layout, in func: the run's worst paths

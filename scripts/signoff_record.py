@@ -62,10 +62,12 @@ def table(header, rows):
 
 
 def main():
-    if len(sys.argv) != 3:
-        fail("usage: signoff_record.py CONSOLE_LOG SIGNOFF_OUT")
-    console = Path(sys.argv[1]).read_text()
-    out = Path(sys.argv[2])
+    arguments = [word for word in sys.argv[1:] if word != "--no-own-checks"]
+    own_checks = len(arguments) == len(sys.argv) - 1
+    if len(arguments) != 2:
+        fail("usage: signoff_record.py CONSOLE_LOG SIGNOFF_OUT [--no-own-checks]")
+    console = Path(arguments[0]).read_text()
+    out = Path(arguments[1])
     report = json.loads((out / "report.json").read_text())
     checks = report["checks"]
     text = []
@@ -114,13 +116,15 @@ def main():
         text.append(f"Note of the run: {note}.")
         text.append("")
 
-    own = [line for line in after
-           if re.match(r"^(clocks|tm2|antenna-strict|current-density|gate-\w+|gate-checks):", line)
-           or re.match(r"^(PASS|FAIL)\s+\w+\s+llr_write_latency_cycles|^\d+ failed, limit", line)]
-    if not own:
-        fail("no lines of the project's own checks in the console log")
-    text += ["The project's own checks, as printed::", ""]
-    text += ["    " + line for line in own] + [""]
+    # a run whose own checks another console holds, such as the second grade's, has none to give
+    if own_checks:
+        own = [line for line in after
+               if re.match(r"^(clocks|tm2|antenna-strict|current-density|gate-\w+|gate-checks|timer agreement: worst [^:]*):", line)
+               or re.match(r"^(PASS|FAIL)\s+\w+\s+llr_write_latency_cycles|^\d+ failed, limit", line)]
+        if not own:
+            fail("no lines of the project's own checks in the console log")
+        text += ["The project's own checks, as printed::", ""]
+        text += ["    " + line for line in own] + [""]
 
     print("\n".join(text))
 
