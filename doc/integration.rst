@@ -2,9 +2,11 @@ PPMD integration
 ================
 
 ``ppmd`` is a flat hard block in IHP SG13G2 that sits between the photon slot
-binner on its west side and the SCPPM decoder on its east side. It runs at 115
-MHz on ``clk_core`` and has an AXI4-Lite register block on ``clk_cfg`` at half
-that rate. It contains 12 SRAMs, a power grid up to TopMetal2 and the
+binner on its west side and the SCPPM decoder on its east side. One layout is
+signed off at two speed grades, 115 MHz and 125 MHz on ``clk_core``, with an
+AXI4-Lite register block on ``clk_cfg`` at half that rate. The grades differ
+only in the clock period, and the operating port budgets are the same in ns at
+both. The block contains 12 SRAMs, a power grid up to TopMetal2 and the
 isolation clamps of its outputs. The datapath and the SRAMs are on VDD_PD,
 which the board switches off between passes. The register block, the power
 control, the clamps and a 129-bit time-tag feed-through are on VDD_AO. Both
@@ -12,23 +14,22 @@ supplies share VSS.
 
 This manual gives what the chip needs to place, power, time and test the
 block. The function, the registers and the software sequences are specified in
-the PPMD interface manual, and the grid and clock trees are described in the
-PPMD floorplan manual.
+the PPMD interface manual, the speed grades in the PPMD specification, and the
+grid and clock trees are described in the PPMD floorplan manual.
 
-Every figure names the run that made it. The recorded run is ``make signoff
-SIGNOFF_FLAGS=--record`` from an empty build folder on a fresh clone of commit
-c07fdb3 (run record of the full sign-off), followed by ``make handoff`` on the
-same build. Release 1.1 (commit deb2f69) has the same final DEF, and its release run
-gave SIGNOFF PASS with the same figures, so the block is signed off at that
-release (release 1.1 record). Places and
-sizes are read from the final DEF of that build. They move with the layout
-and are to be taken again after each sign-off run.
+Every figure names the run that made it. Unless a section says otherwise, the
+figures come from the release 1.3 run: ``make signoff SIGNOFF_FLAGS=--release``
+from an empty build folder on a fresh clone of commit c8d42af, followed
+by ``make handoff`` on the same build. That run signs off one final layout at
+115 MHz (``signoff/ppmd.toml``) and at 125 MHz (``signoff/ppmd_125.toml``).
+Places and sizes are read from its final DEF. They move with the layout and
+are to be taken again after each sign-off run.
 
 Outline
 -------
 
 The block is a rectangle, long west to east, with its origin at the lower left
-corner. Figures are from the final DEF of the recorded run.
+corner. The outline, the pins and their order are those of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -96,8 +97,10 @@ from the clock edge at the block's registers (see Clocks). An input may take
 that long to arrive at its pin, and the chip's path from an output pin to its
 capturing register may take that long, setup included. Every minimum delay is
 0. Every port was timed with an sg13g2_buf_2 driving it and a load of 20 fF.
-Budgets are those of the ``func`` mode. In scan shift every port gets 20 ns
-each way.
+Budgets are those of the ``func`` mode and the same at both grades, but for the
+scan ports, which get half a period of their chain's clock. Where the table
+gives two budgets, the first is that of the 115 MHz grade and the second that of
+the 125 MHz grade. In scan shift every port gets 20 ns each way.
 
 .. list-table::
    :header-rows: 1
@@ -237,37 +240,37 @@ each way.
      - in
      - south, Metal2
      - ``clk_core``
-     - 4.35
+     - 4.35, 4.0
      - VDD_PD cells
    * - ``scan_in[13]``
      - in
      - south, Metal2
      - ``clk_core``
-     - 4.35
+     - 4.35, 4.0
      - VDD_AO cells
    * - ``scan_in[15:14]``
      - in
      - south, Metal2
      - ``clk_cfg``
-     - 8.695
+     - 8.695, 8.0
      - VDD_AO cells
    * - ``scan_out[12:0]``
      - out
      - south, Metal2
      - ``clk_core``
-     - 4.35
+     - 4.35, 4.0
      - clamp on VDD_AO, 0 while clamped
    * - ``scan_out[13]``
      - out
      - south, Metal2
      - ``clk_core``
-     - 4.35
+     - 4.35, 4.0
      - VDD_AO register
    * - ``scan_out[15:14]``
      - out
      - south, Metal2
      - ``clk_cfg``
-     - 8.695
+     - 8.695, 8.0
      - VDD_AO register
 
 A clamped output is driven by an AND gate on VDD_AO whose enable is
@@ -276,17 +279,17 @@ other output leaves a VDD_AO register through VDD_AO buffers and keeps working
 while VDD_PD is off. The feed-through is one of them: ``tag_out_*`` repeats
 ``tag_in_*`` two ``clk_core`` cycles later in both power states.
 
-The inputs marked VDD_PD cells end on port buffers inside the switched region.
-The antenna diodes of port nets stand in the always-on fence, so these nets
-have no path into VDD_PD, and the chip may leave them at either level or let
+The inputs marked VDD_PD cells end on port buffers inside the switched region,
+at its edge nearest the port. No port net has an antenna diode, so these nets
+have no diode into VDD_PD, and the chip may leave them at either level or let
 them toggle while VDD_PD is off. Nothing is accepted on them then, since
 ``cnt_ready``, ``post_ready`` and ``llr_valid`` are clamped low. Every other
 input ends on VDD_AO cells. Those that also serve the datapath, such as
 ``clk_core``, ``scan_en`` and ``rst_core_n``, reach it through VDD_AO buffers.
 
 The asynchronous inputs need no timing relation to either clock. The block
-times each one from its pin to the first stage of its synchronizer within
-8.695 ns.
+times each one from its pin to the first stage of its synchronizer within one
+``clk_core`` period, 8.695 ns at 115 MHz and 8.0 ns at 125 MHz.
 
 Supplies
 --------
@@ -301,11 +304,11 @@ since each output already leaves from VDD_AO cells.
 
 Each supply enters on TopMetal2 taps of 10 x 10 um, placed on the outermost
 full-length 10 um strap of its net at its edge. The table gives the centres
-from the final DEF of the recorded run. The currents are at the peak
-workload, summed from the branch currents at each tap in the static IR
-analysis of the recorded sign-off run, as ``make handoff`` reports them
-(``ppmd_ir.txt``). The currents of a rail add up to its power divided by 1.2
-V within 0.2%.
+from the final DEF. The currents are at each grade's workload, summed from the
+branch currents at each tap in the static IR analysis of that grade's sign-off
+run, as ``make handoff`` reports them (``ppmd_ir.txt`` at 115 MHz,
+``ppmd_ir_125.txt`` at 125 MHz). The currents of a rail add up to its power
+divided by 1.2 V within 0.1%.
 
 .. list-table::
    :header-rows: 1
@@ -314,38 +317,86 @@ V within 0.2%.
      - Taps
      - Centres x (um)
      - Centre y (um)
-     - Current a tap (mA)
-     - Rail current (mA)
+     - Current a tap at 115 MHz (mA)
+     - Current a tap at 125 MHz (mA)
+     - Rail current at 115 and 125 MHz (mA)
    * - VDD_PD
      - 6, north
      - 203.96, 558.12, 912.28, 1266.44, 1620.60, 1974.76
      - 1446.64
-     - 6.92, 7.41, 6.95, 7.76, 7.83, 6.16
-     - 43.0
+     - 7.035, 7.542, 7.056, 7.901, 7.981, 6.198
+     - 7.646, 8.197, 7.670, 8.587, 8.674, 6.737
+     - 43.71 and 47.51
    * - VSS
      - 3, north
      - 381.04, 1089.36, 1797.68
      - 1396.64
-     - 15.41, 14.03, 13.93
-     - 48.1 (both edges)
+     - 15.651, 14.251, 14.100
+     - 17.007, 15.489, 15.325
+     - 49.12 and 53.39 (both edges)
    * - VSS
      - 3, south
      - 369.60, 1099.20, 1828.80
      - 17.56
-     - 2.53, 0.82, 1.34
+     - 2.870, 0.804, 1.449
+     - 3.119, 0.874, 1.574
      -
    * - VDD_AO
      - 4, south
      - 278.40, 825.60, 1372.80, 1920.00
      - 57.56
-     - 2.20, 1.07, 0.36, 1.39
-     - 5.0
+     - 2.466, 1.084, 0.340, 1.522
+     - 2.680, 1.178, 0.369, 1.654
+     - 5.41 and 5.88
 
 Seen from its edge, the north VSS taps lie behind the VDD_PD strap (y 1441.64
 to 1451.64), and the VDD_AO taps lie behind the south VSS strap (y 12.56 to
 22.56). Those taps cannot be reached straight from their edge on TopMetal2.
 They can be reached along their strap from its east or west end, or from
 TopMetal1 in a gap between the block's TopMetal1 straps.
+
+Power
+~~~~~
+
+The power of each grade is that of the testbench's workload run at the grade's
+clock, at the typical corner in ``func``, from the power analysis of the
+grade's sign-off run (``ppmd_power.txt``). The workload run is the peak
+workload, and its power is the mean over the whole run. The energy of the run
+is the same at both grades, so the power scales with the clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 115 MHz (mW)
+     - 125 MHz (mW)
+   * - Total
+     - 58.95
+     - 64.07
+   * - VDD_PD
+     - 52.50
+     - 57.00
+   * - VDD_AO
+     - 6.49
+     - 7.06
+   * - Clock network
+     - 13.11
+     - 14.25
+   * - Registers
+     - 31.54
+     - 34.27
+   * - Logic
+     - 4.96
+     - 5.39
+   * - SRAMs
+     - 9.34
+     - 10.15
+   * - Leakage
+     - 0.012
+     - 0.012
+
+The workload run takes 448.3 us at 115 MHz and 412.4 us at 125 MHz, and uses
+26.4 uJ at both.
 
 IR drop
 ~~~~~~~
@@ -357,51 +408,78 @@ The chip's drop from its supplies to the taps adds to the block's drop. Static
 drop is proportional to current, so the block's share of the chip's 2% at 1.25
 times the workload is 1.25 times the drop measured.
 
-The drops are those of the recorded sign-off run, static, with ideal
-supplies at the taps and the activity of the testbench's workload run, which
-is the peak workload. Its power at the typical corner is 57.7 mW, of which
-51.6 mW is on VDD_PD and 6.0 mW on VDD_AO.
+The drops are those of each grade's sign-off run, static, with ideal supplies
+at the taps and the activity of the workload run at the grade's clock. The
+places are the same at both grades.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
+     - Grade
      - Worst drop at the workload
      - Place of the worst drop (um)
      - At 1.25 times the workload
      - Share of the chip's 2%
      - Left to the chip
    * - VDD_PD
-     - 0.55% (6.6 mV)
-     - 2149.6, 419.3, at the east border of the switched region
+     - 115 MHz
+     - 0.55% (6.62 mV)
+     - 2150.85, 479.89, at the east border of the switched region
      - 0.69% (8.3 mV)
-     - 34%
+     - 35%
      - 1.31% (15.7 mV)
+   * - VDD_PD
+     - 125 MHz
+     - 0.60% (7.20 mV)
+     - as at 115 MHz
+     - 0.75% (9.0 mV)
+     - 38%
+     - 1.25% (15.0 mV)
    * - VDD_AO
+     - 115 MHz
+     - 0.31% (3.69 mV)
+     - 9.32, 56.38, at the west end of the strip
+     - 0.38% (4.6 mV)
+     - 19%
+     - 1.62% (19.4 mV)
+   * - VDD_AO
+     - 125 MHz
+     - 0.33% (4.01 mV)
+     - as at 115 MHz
      - 0.42% (5.0 mV)
-     - 6.9, 48.8, at the west end of the strip
-     - 0.52% (6.3 mV)
-     - 26%
-     - 1.48% (17.7 mV)
+     - 21%
+     - 1.58% (19.0 mV)
    * - VSS
-     - 0.97% (11.6 mV)
-     - 2157.1, 173.7, in the east column
-     - 1.21% (14.6 mV)
-     - 61%
-     - 0.79% (9.4 mV)
+     - 115 MHz
+     - 1.21% (14.52 mV)
+     - 2156.61, 128.31, in the east column
+     - 1.51% (18.2 mV)
+     - 76%
+     - 0.49% (5.9 mV)
+   * - VSS
+     - 125 MHz
+     - 1.31% (15.78 mV)
+     - as at 115 MHz
+     - 1.64% (19.7 mV)
+     - 82%
+     - 0.36% (4.3 mV)
+
+VSS at 125 MHz leaves the chip 0.36% of the supply for its own drop to the
+block's ground taps.
 
 Current density
 ~~~~~~~~~~~~~~~
 
 The supply grid is held to the average DC current limits of the kit's
 technology LEF. The currents are those of every segment and via in the static
-IR analysis of the release 1.1 run (commit deb2f69), whose final DEF is that of
-the recorded run. The analysis runs at the power of the workload
-itself, so the currents are scaled by 1.25, the specification's condition for
-the drop. A segment is judged on the width of the wire under it, where the
-supply pins of the cells and SRAMs count as wires, and a via on its number of
-cuts. The table gives the worst ratio of current to limit on each layer as
-``make current-density`` prints it. No segment or via is over its limit.
+IR analysis of each grade's sign-off run, which runs at the power of the
+workload itself, so the currents are scaled by 1.25, the specification's
+condition for the drop. A segment is judged on the width of the wire under it,
+where the supply pins of the cells and SRAMs count as wires, and a via on its
+number of cuts. The table gives the worst ratio of current to limit on each
+layer as ``make current-density`` prints it, at 115 MHz and at 125 MHz. None of
+the 498,856 segments and vias is over its limit at either grade.
 
 .. list-table::
    :header-rows: 1
@@ -413,113 +491,150 @@ cuts. The table gives the worst ratio of current to limit on each layer as
      - VSS
    * - Metal1
      - 1 mA per um
-     - 0.30
-     - 0.36
-     - 0.51
+     - 0.273, 0.297
+     - 0.358, 0.389
+     - 0.462, 0.502
    * - Via1 to Via4
      - 0.4 mA a cut
-     - 0.11
-     - 0.12
-     - 0.14
+     - 0.110, 0.120
+     - 0.120, 0.130
+     - 0.205, 0.223
    * - Metal4 (SRAM pins)
      - 2 mA per um
-     - 0.05
+     - 0.052, 0.057
      - no wire
-     - 0.05
+     - 0.051, 0.056
    * - Metal5
      - 2 mA per um
-     - 0.06
+     - 0.059, 0.064
      - no wire
-     - 0.06
+     - 0.060, 0.065
    * - TopVia1
      - 1.4 mA a cut
-     - 0.04
-     - 0.03
-     - 0.05
+     - 0.036, 0.039
+     - 0.034, 0.037
+     - 0.059, 0.064
    * - TopMetal1
      - 15 mA per um
-     - 0.02
-     - 0.003
-     - 0.03
+     - 0.019, 0.020
+     - 0.003, 0.003
+     - 0.034, 0.037
    * - TopVia2
      - 10 mA a cut
-     - 0.02
-     - 0.005
-     - 0.03
+     - 0.018, 0.020
+     - 0.005, 0.005
+     - 0.030, 0.033
    * - TopMetal2
      - 16 mA per um
-     - 0.04
-     - 0.01
-     - 0.07
+     - 0.041, 0.044
+     - 0.012, 0.013
+     - 0.074, 0.081
 
-Metal2 and Metal3 carry only via stacks. The worst Metal1 ratios lie on short
-connections from a rail into a finger of a cell's supply pin (0.25 um wide),
-through which the analysis also passes rail current. The worst of them is 0.126
-mA at 2169.9, 98.5 in the VSS pin of ``output43386``. On the rails themselves
-the worst ratio is 0.34 (0.152 mA on 0.44 um at 2110.1, 98.3, VSS). The most
-current flows in the TopMetal2 strap beside the north VSS tap at 381.04, 11.7
-mA after scaling, and a strap of the layer's minimum width (2 um) would carry
-it at 0.37 of its limit.
+Metal2 and Metal3 carry only via stacks. The worst ratio of all is on a VSS
+rail of Metal1 (0.44 um) at 2112.06, 98.28, with 0.203 mA at 115 MHz and 0.221
+mA at 125 MHz after scaling. On VDD_PD and VDD_AO the worst Metal1 ratios lie in
+the supply pins of cells (0.26 um wide), ``hold59880`` at 2063.52, 442.51 and
+``load_slew46645`` at 624.25, 57.06, through which the analysis also passes
+rail current. The most current flows in the TopMetal2 strap beside the north
+VSS tap at 381.04, 11.90 mA at 115 MHz and 12.93 mA at 125 MHz after scaling.
 
 The analysis does not tell which cuts of a large via array carry which part of
-its current, so the cuts of a via share its current evenly. If the largest
-single connection of each via passed one cut only, the worst via would be at
-0.26 (TopVia2 on VDD_PD).
+its current, so the cuts of a via share its current evenly.
 
 Clocks
 ------
 
-``clk_core`` runs at 115 MHz (8.695 ns) and ``clk_cfg`` at 57.5 MHz (17.39
-ns). Both enter at the middle of the south edge and are timed with a 50% duty
-cycle. The chip divides ``clk_cfg`` from ``clk_core`` by two and must deliver
-it in phase at the boundary: each rising edge of ``clk_cfg`` at its pin falls
-on a rising edge of ``clk_core`` at its pin. The block's constraints generate
-``clk_cfg`` from the ``clk_core`` pin with no offset, and the paths between
-the two clocks are timed as synchronous paths without a synchronizer. A phase
-error between the two pins comes out of the slack of those paths. The worst
-slacks below are those that ``make handoff`` reports (``ppmd_clock_phase.txt``)
-from the ``func`` constraints on the final layout of the recorded run, with
-the parasitics that sign-off extracted from it, in the flow's timer.
+Both grades run ``clk_cfg`` at half the rate of ``clk_core``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
+   * - Grade
+     - ``clk_core``
+     - ``clk_cfg``
+   * - 115 MHz
+     - 115 MHz (8.695 ns)
+     - 57.5 MHz (17.39 ns)
+   * - 125 MHz
+     - 125 MHz (8.0 ns)
+     - 62.5 MHz (16.0 ns)
+
+Both clocks enter at the middle of the south edge and are timed with a 50%
+duty cycle. The chip divides ``clk_cfg`` from ``clk_core`` by two and must
+deliver it in phase at the boundary: each rising edge of ``clk_cfg`` at its pin
+falls on a rising edge of ``clk_core`` at its pin. The block's constraints
+generate ``clk_cfg`` from the ``clk_core`` pin with no offset, and the paths
+between the two clocks are timed as synchronous paths without a synchronizer. A
+phase error between the two pins comes out of the slack of those paths. The
+worst slacks below are those that ``make handoff`` reports for each grade
+(``ppmd_clock_phase.txt``, ``ppmd_clock_phase_125.txt``) from the grade's
+``func`` constraints on the final layout, with the parasitics that sign-off
+extracted from it, in the flow's timer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Corner
      - ``clk_core`` to ``clk_cfg``, setup and hold (ns)
      - ``clk_cfg`` to ``clk_core``, setup and hold (ns)
      - ``clk_cfg`` may lead by (ns)
      - ``clk_cfg`` may lag by (ns)
-   * - slow, 1.08 V, 125 C
-     - 2.845, 0.978
-     - 0.947, 0.666
-     - 0.666
-     - 0.947
-   * - typical, 1.2 V, 25 C
-     - 5.080, 0.568
-     - 2.361, 0.337
-     - 0.337
-     - 0.568
-   * - fast, 1.32 V, -40 C
-     - 6.303, 0.310
-     - 2.940, 0.204
-     - 0.204
-     - 0.310
+   * - 115 MHz
+     - slow, 1.08 V, 125 C
+     - 2.608, 0.870
+     - 0.762, 0.528
+     - 0.528
+     - 0.762
+   * - 115 MHz
+     - typical, 1.2 V, 25 C
+     - 4.865, 0.501
+     - 2.048, 0.307
+     - 0.307
+     - 0.501
+   * - 115 MHz
+     - fast, 1.32 V, -40 C
+     - 6.144, 0.278
+     - 2.743, 0.173
+     - 0.173
+     - 0.278
+   * - 125 MHz
+     - slow, 1.08 V, 125 C
+     - 1.913, 0.870
+     - 0.414, 0.528
+     - 0.528
+     - 0.414
+   * - 125 MHz
+     - typical, 1.2 V, 25 C
+     - 4.170, 0.501
+     - 1.701, 0.307
+     - 0.307
+     - 0.501
+   * - 125 MHz
+     - fast, 1.32 V, -40 C
+     - 5.449, 0.278
+     - 2.396, 0.173
+     - 0.173
+     - 0.278
 
-The chip must therefore keep ``clk_cfg`` within 0.20 ns ahead of and 0.31 ns
-behind ``clk_core`` at the pins, the fast corner setting both bounds. The
-slacks already include the block's uncertainty of 0.25 ns for setup and 0.05
-ns for hold.
+At both grades the chip must therefore keep ``clk_cfg`` within 0.17 ns ahead
+of and 0.28 ns behind ``clk_core`` at the pins, the fast corner setting both
+bounds. The hold slacks are the same at both grades, and the setup slacks are
+smaller at 125 MHz, which at the slow corner leaves 0.414 ns of lag.
+The slacks already include the block's uncertainty of 0.25 ns for setup and
+0.05 ns for hold.
 
 Port budgets count from the mean arrival of the clock at the block's
 registers, each register's arrival taken midway between early and late, and
 carry no credit for clock paths inside the block. The chip balances the
 registers on its side of each interface to that arrival, which is the
 insertion delay of the block's clock pin, and covers the variation of its own
-clock tree. The figures are those of the recorded sign-off run. The registers
-on port paths lie within 0.082 ns (``clk_core``) and 0.012 ns (``clk_cfg``)
-of their clock's mean at the slow corner.
+clock tree. The arrivals are those of the sign-off runs, which read one layout
+and give the same figures at both grades. The registers on port paths lie
+within 0.126 ns (``clk_core``) and 0.007 ns (``clk_cfg``) of their clock's mean
+at the slow corner.
 
-.. list-table::
+.. list-table:: Mean clock arrival at the registers
    :header-rows: 1
 
    * - Clock
@@ -527,13 +642,13 @@ of their clock's mean at the slow corner.
      - Typical (ns)
      - Fast (ns)
    * - ``clk_core``
-     - 1.989
-     - 1.262
-     - 0.839
+     - 2.073
+     - 1.306
+     - 0.862
    * - ``clk_cfg``
-     - 2.006
-     - 1.259
-     - 0.854
+     - 2.151
+     - 1.343
+     - 0.900
 
 The block's constraints give each port delay a reference pin, the clock pin
 of the register nearest the mean. Sign-off's timer counts such a delay from
@@ -552,21 +667,44 @@ outputs in ``shift``.
      - Slow, setup and hold (ns)
      - Fast, setup and hold (ns)
    * - ``clk_core``
-     - 0.099, 0.099
-     - 0.042, 0.042
-   * - ``clk_cfg``
-     - 0.100, 0.100
+     - 0.104, 0.104
      - 0.043, 0.043
+   * - ``clk_cfg``
+     - 0.107, 0.108
+     - 0.046, 0.044
 
-Against the budgets the worst output slack is +0.472 ns for setup
-(``llr_data`` at the slow corner) and +0.110 ns for hold (``irq`` at the fast
-corner), where sign-off reports +0.571 ns and +0.153 ns.
+The worst port slacks of ``func`` against the budgets are those of the
+standalone constraints timed in sign-off's timer by ``make handoff``. Setup is
+at the slow corner and hold at the fast corner.
+
+.. list-table:: Worst port slack against the budgets, with sign-off's figure in parentheses
+   :header-rows: 1
+
+   * - Check
+     - 115 MHz (ns)
+     - 125 MHz (ns)
+   * - Input setup
+     - +0.934 (+0.830), ``cnt_*``
+     - +0.239 (+0.135), ``cnt_*``
+   * - Input hold
+     - +0.100 (+0.057), ``scan_in``
+     - +0.100 (+0.057), ``scan_in``
+   * - Output setup
+     - +0.705 (+0.809), ``scan_out``
+     - +0.215 (+0.319), ``llr_*``
+   * - Output hold
+     - +0.123 (+0.167), ``axi_*``
+     - +0.123 (+0.167), ``axi_*``
 
 Inside the block, ``clk_core`` feeds the datapath tree behind the root clock
 gate and an always-on tree, and ``clk_cfg`` feeds the register block. The
-always-on trees are built to the insertion delay of the datapath tree. The
-means and skews below come from ``make clocks`` on the final layout of the
-recorded run, which reads the layout flow's extraction.
+always-on trees are built to the insertion delay of the datapath tree. The last
+stage of the datapath reset's synchronizer, ``u_power.u_datapath_rst.stage2``,
+is clocked from the root net ahead of the always-on balance chain, about 1.8 ns
+early at the slow corner, so that the paths through the clears of the registers
+that it resets start early (PPMD floorplan and power grid, Clock trees). The
+means and skews below come from ``make clocks`` on the final layout, which
+reads the layout flow's extraction.
 
 .. list-table::
    :header-rows: 1
@@ -578,28 +716,29 @@ recorded run, which reads the layout flow's extraction.
      - Mean, fast (ns)
      - Skew, fast (ns)
    * - datapath, behind the root gate
-     - 5,921 and 12 SRAMs
-     - 1.873
-     - 0.148
-     - 0.806
-     - 0.071
+     - 5,923 and 12 SRAMs
+     - 2.077
+     - 0.163
+     - 0.862
+     - 0.095
    * - ``clk_core``, always-on
-     - 263
-     - 1.959
-     - 0.042
-     - 0.847
-     - 0.016
-   * - ``clk_cfg``
-     - 155
-     - 1.980
+     - 262
+     - 2.199
+     - 0.032
+     - 0.935
      - 0.014
-     - 0.845
-     - 0.009
+   * - ``clk_cfg``
+     - 157
+     - 2.172
+     - 0.015
+     - 0.906
+     - 0.016
 
-In the recorded sign-off run the slew at the clock pins was 53.5 ps at
-the typical corner (limit 150 ps) and the clock skew 0.151 ns. Setup slack was
-+0.296 ns at the slow corner in ``func`` and ``pdoff``, and hold slack +0.029
-ns at the fast corner.
+In the sign-off runs the slew at the clock pins was 52.5 ps at the typical
+corner (limit 150 ps). The clock skew that sign-off reports, 1.897 ns, takes in
+the early reset register. Setup slack at the slow corner in ``func`` and
+``pdoff`` was +0.806 ns at 115 MHz and +0.111 ns at 125 MHz, and hold slack at
+the fast corner +0.026 ns at both grades.
 
 Power-down and power-up
 -----------------------
@@ -667,9 +806,10 @@ flip-flops, so ``STATUS.PD_GOOD`` follows it at the second rising edge of
 ``clk_cfg``. The block sets no bound on the time from ``pwr_pd_req`` to
 ``pwr_pd_good``, because software waits for it. The datapath reset is
 released, or asserted, at the second ``clk_core`` edge after ``PD_RESET``
-changes. The initial pass then takes 64 ``clk_core`` cycles (0.56 us) and may
-overlap the loading of the log tables. The stop in Down 1 lasts until the
-decoder has taken the buffered LLRs and returned every owed posterior.
+changes. The initial pass then takes 64 ``clk_core`` cycles (0.56 us at 115
+MHz, 0.51 us at 125 MHz) and may overlap the loading of the log tables. The
+stop in Down 1 lasts until the decoder has taken the buffered LLRs and returned
+every owed posterior.
 
 ``pwr_pd_good`` only gates the steps of power-up. The block does not act when
 it falls, so VDD_PD must stay within its range for as long as ``pwr_pd_req``
@@ -691,12 +831,12 @@ used alone or together, in any order.
      - Acts at
      - Clears
    * - ``rst_core_n``
-     - 16 ``clk_core`` cycles (139 ns)
+     - 16 ``clk_core`` cycles (139 ns at 115 MHz, 128 ns at 125 MHz)
      - second rising ``clk_core`` edge after the pin falls, the datapath at the
        fourth
      - feed-through, datapath, ``CTRL.ENABLE``
    * - ``rst_cfg_n``
-     - 8 ``clk_cfg`` cycles (139 ns)
+     - 8 ``clk_cfg`` cycles (139 ns at 115 MHz, 128 ns at 125 MHz)
      - second rising ``clk_cfg`` edge after the pin falls
      - every register, so that the datapath is isolated, in reset and
        unpowered and ``pwr_pd_req`` is low
@@ -720,11 +860,11 @@ root clock gate of the datapath open. The chip must bypass its divider in test
 mode, so that ``clk_cfg`` equals ``clk_core``, and both clocks shift at 25
 MHz.
 
-Every flip-flop of the block is a rising-edge mux-D scan flip-flop, 6,339 in
-16 chains at release 1.1 and 6,343 at release 1.2, whose ECO stitches each of
-its four flops into a chain of its clock and domain. Chain ``i`` runs from
-``scan_in[i]`` to ``scan_out[i]``, all on the south edge. The lengths come from
-the scan reports of the release runs.
+Every flip-flop of the block is a rising-edge mux-D scan flip-flop, 6,343 in
+16 chains. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, all on the
+south edge. The lengths come from the scan report of the final layout. The
+chains of release 1.3 are stitched anew, so their contents and ends differ from
+those of releases 1.1 and 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -732,37 +872,26 @@ the scan reports of the release runs.
    * - Chains
      - Clock and edge
      - Domain
-     - Length at 1.1
-     - Length at 1.2
-   * - 0, 1, 3, 5, 9
+     - Length
+   * - 0, 2, 5, 7, 10
      - ``clk_core``, rising
      - VDD_PD
      - 455
-     - 455
-   * - 7, 11
+   * - 1, 3, 4, 6, 8, 9, 11, 12
      - ``clk_core``, rising
      - VDD_PD
-     - 455
-     - 456
-   * - 2, 4, 6, 8, 10, 12
-     - ``clk_core``, rising
-     - VDD_PD
-     - 456
      - 456
    * - 13
      - ``clk_core``, rising
      - VDD_AO
      - 263
-     - 263
    * - 14
      - ``clk_cfg``, rising
      - VDD_AO
-     - 77
      - 78
    * - 15
      - ``clk_cfg``, rising
      - VDD_AO
-     - 78
      - 79
 
 A load of the longest chain takes 456 cycles, 18.24 us at 25 MHz. The chains
@@ -773,13 +902,13 @@ VDD_PD must be on for the whole test. The register block's flip-flops shift
 like the rest, so ``pwr_pd_req`` and ``irq`` follow the shifted data, and the
 board must not switch VDD_PD by ``pwr_pd_req`` while ``test_mode`` is 1.
 
-In the recorded sign-off run the ``shift`` mode had +11.444 ns of setup
-slack at the slow corner and +0.029 ns of hold slack at the fast corner.
-Capture has no separate mode. Its data paths are those of ``func``, and the
-paths that ``test_mode`` changes (the reset bypass and the open clamps) are
-timed in ``shift``. Sign-off holds ``scan_en`` constant in all three modes,
-and its changes were timed only in the layout flow, at 115 MHz from a
-``clk_cfg`` edge.
+The ``shift`` mode is the same at both grades. In the sign-off runs it had
++12.753 ns of setup slack at the slow corner and +0.026 ns of hold slack at the
+fast corner. Capture has no separate mode. Its data paths are those of
+``func``, and the paths that ``test_mode`` changes (the reset bypass and the
+open clamps) are timed in ``shift``. Sign-off holds ``scan_en`` constant in all
+three modes, and its changes were timed only in the layout flow, at 8.0 ns from
+a ``clk_cfg`` edge.
 
 Routing over the block
 ----------------------
@@ -820,16 +949,17 @@ Metal fill and density
 The block contains no fill shapes on any layer. Its rows hold filler cells
 (sg13g2_fill, without decap cells). The chip must insert the fill over the
 block and check the kit's density rules on the whole chip, since the block was
-not checked against them. The block's
-parasitics were extracted without fill, so the capacitance that fill adds must
-come out of its slack, +0.296 ns setup at the slow corner and +0.029 ns hold
-at the fast corner in the recorded sign-off run.
+not checked against them. The block's parasitics were extracted without fill,
+so the capacitance that fill adds must come out of its slack. In the sign-off
+runs that is +0.806 ns (115 MHz) and +0.111 ns (125 MHz) of setup at the slow
+corner and +0.026 ns of hold at the fast corner.
 
 DRC and LVS
 -----------
 
-The recorded sign-off run checked the final GDS, merged from the
-block's layout, the kit's cell layouts and the SRAM layouts.
+The sign-off runs of both grades checked the same final GDS, merged from the
+block's layout, the kit's cell layouts and the SRAM layouts, with the same
+results.
 
 .. list-table::
    :header-rows: 1
@@ -848,7 +978,7 @@ block's layout, the kit's cell layouts and the SRAM layouts.
      - whole GDS, SRAM layouts included; ratios up to 1.1 times a rule's
        limit may stand
    * - LVS
-     - pass, 132,119 instances, 37,785 nets and 749 ports compared
+     - pass, 131,610 instances, 38,997 nets and 749 ports compared
      - SRAMs as black boxes, their pins checked at the macro's edge
 
 The SRAMs are the kit's RM_IHPSG13_1P_512x64_c2_bm_bist (six),
@@ -859,8 +989,9 @@ takes the SRAMs as black boxes too, or brings their netlists.
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff`` from the final layout and its full sign-off
-run, after ``make signoff``. It checks each view and ends with an error where one is wrong.
+``make handoff`` writes the views into ``build/handoff`` after ``make signoff``, from the final
+layout and the sign-off runs of both grades. It checks each view and ends with an error where one is
+wrong. Views that do not depend on the clock period serve both grades.
 
 .. list-table::
    :header-rows: 1
@@ -876,42 +1007,57 @@ run, after ``make signoff``. It checks each view and ends with an error where on
      - the final database: the signal pins on their layers and edges, one supply port at each tap on
        TopMetal2, Metal1 to Metal5 obstructed over the whole outline and the straps obstructed on
        TopMetal1 and TopMetal2
-   * - Liberty
+   * - Liberty, ``func``
      - ``lib/ppmd_slow.lib``, ``ppmd_typ.lib``, ``ppmd_fast.lib``
      - the final database with the sign-off parasitics of the corner and the standalone ``func``
-       constraints without driving cells, one corner a session
+       constraints at 115 MHz without driving cells, one corner a session
+   * - Liberty, ``shift``
+     - ``lib/ppmd_shift_slow.lib``, ``ppmd_shift_typ.lib``, ``ppmd_shift_fast.lib``
+     - the same with the standalone ``shift`` constraints
    * - Netlists
      - ``ppmd.v``, ``ppmd_supplies.v``
      - the final database without filler cells; the second has the supply pins of every cell and SRAM
        connected to VDD_PD, VDD_AO and VSS
    * - SPEF
      - ``ppmd_rcmax.spef``, ``ppmd_rcmin.spef``
-     - the sign-off run's extraction at the slow and fast corners
-   * - SDC
+     - the sign-off extraction at the slow and fast corners
+   * - SDC, 115 MHz
      - ``sdc/ppmd_MODE_CORNER.sdc``
      - the constraints of ``func``, ``pdoff`` and ``shift``, each standing alone, with each port delay
        written as a number that counts from the mean clock arrival of the corner
+   * - SDC, 125 MHz
+     - ``sdc/ppmd_MODE_125_CORNER.sdc``
+     - the same for ``func`` and ``pdoff``; ``shift`` is the same at both grades and written once
    * - UPF
      - ``ppmd.upf``
      - the block's power intent for the flat netlist, generated from the final layout
    * - IR drop
-     - ``ppmd_ir.txt``
-     - the static analysis of the sign-off run: the worst drop of each supply, its place and the
-       current of each tap
+     - ``ppmd_ir.txt``, ``ppmd_ir_125.txt``
+     - the static analysis of each grade's sign-off run: the worst drop of each supply, its place and
+       the current of each tap
+   * - Power
+     - ``ppmd_power.txt``
+     - the power analysis of both sign-off runs, side by side by group
    * - Clock phase
-     - ``ppmd_clock_phase.txt``
-     - the worst paths between ``clk_core`` and ``clk_cfg`` on the final layout at each corner
+     - ``ppmd_clock_phase.txt``, ``ppmd_clock_phase_125.txt``
+     - the worst paths between ``clk_core`` and ``clk_cfg`` on the final layout at each corner, in each
+       grade's ``func`` constraints
 
-The kit and the flow's platform give one extraction model. The sign-off run extracts once and scales
-the capacitance by 1.12 at the slow corner and 0.88 at the fast one, without scaling resistance.
-``ppmd_rcmax.spef`` and ``ppmd_rcmin.spef`` are those two files.
+The kit and the flow's platform give one extraction model. Sign-off extracts once and scales the
+capacitance by 1.12 at the slow corner and 0.88 at the fast one, without scaling resistance.
+``ppmd_rcmax.spef`` and ``ppmd_rcmin.spef`` are those two files. Both grades' runs extracted the
+same parasitics from the one layout.
 
-The Liberty models hold the arcs of the ``func`` constraints. They cover ``pdoff`` as well, whose
-arcs are all among them but for the clock-to-output arcs of the clamped outputs, which are constant
-while VDD_PD is off. They do not cover ``shift``: in test mode the reset pins clear the registers
-directly, which adds arcs from ``rst_core_n`` and ``rst_cfg_n`` to the outputs and recovery checks
-against the other clock. A chip that times scan shift against the block needs the flat netlist and
-SPEF, or the ``shift`` constraints on them.
+The ``func`` models cover ``pdoff`` as well, whose arcs are all among them but for the
+clock-to-output arcs of the clamped outputs, which are constant while VDD_PD is off. The ``shift``
+models add the paths of test mode, where the reset pins clear the registers directly: arcs from
+``rst_core_n`` and ``rst_cfg_n`` through the clears to 254 outputs, and a setup check of each reset
+against the other clock. The setup arcs of the asynchronous inputs include the clock latency of
+their capture register, since their bound ignores it. An arc does not depend on the period, so the
+``func`` models serve both grades, each with its own standalone constraints. ``make handoff``
+times the models in a wrapper against flat timing of the final layout, in ``func`` at both grades
+and in ``shift``, and fails when a port group differs by more than 50 ps. The largest difference was
+18.5 ps at the slow corner and 12.4 ps at the fast corner.
 
 The standalone constraints are written once for each corner, since the mean clock arrival differs
 between corners. Each port delay is the budget moved by the mean arrival of its clock, which the
@@ -921,35 +1067,39 @@ the chip shares it. The comments of the block's constraint files, which give the
 exceptions, are not carried over.
 
 ``make handoff`` times each standalone file in sign-off's timer, on the final layout with the
-sign-off parasitics, and compares the worst slack of each port group with the sign-off run's own.
-The slacks differ by half the reference register's spread, as described under Clocks, and the
-target fails when a group is more than 10 ps from that difference.
+sign-off parasitics, and compares the worst slack of each port group with that of its grade's
+sign-off run, and the ``shift`` files with both runs. The slacks differ by half the reference
+register's spread, as described under Clocks, and the target fails when a group is more than 10 ps
+from that difference. Every group came within 0.3 ps of it.
 
 The hand-off UPF (UPF 2.1) is written from the final layout by ``make handoff``, so every object
 that it names is an instance, pin or net of ``ppmd.v``. The domain PD holds every cell that the
 final DEF connects to VDD_PD, filler cells aside, and the twelve SRAMs, whose array supply pins are
 connected to VDD_PD by name. The two isolation strategies name the clamps that the RTL already
-places, with their cell pins, so that no tool adds another. The isolation control is the net that
-drives every clamp's enable, found by tracing the enables back through buffers, and it changes its
-synthesis name from build to build. The RTL keeps its own UPF in ``power/ppmd.upf``. The view check
-reads the file as commands and fails on any object that the netlist lacks, and on a domain whose
-cells differ from those on VDD_PD in the DEF.
+places, with their cell pins, so that no tool adds another. The isolation signal of both is
+``clamp_enable``, active high, the output of the cell ``u_clamp_enable`` that the RTL instantiates,
+so its name is the same in every build. The RTL keeps its own UPF in ``power/ppmd.upf``. The view
+check reads the file as commands and fails on any object that the netlist lacks, on a domain whose
+cells differ from those on VDD_PD in the DEF, and on an isolation signal other than
+``clamp_enable`` active high, such as a name made up by synthesis.
 
 The GDS labels every supply tap with its net's name, ``VDD_PD``, ``VDD_AO`` or ``VSS``, as the
 abstract, the netlists and the UPF name them. The view check fails on a tap without that label and
 on a supply name or a tap's DEF pin name anywhere else.
 
-Revision 1.2
-~~~~~~~~~~~~
+Releases
+~~~~~~~~
 
-``make handoff`` writes the views of release 1.2, the frame-error interrupt ECO on the layout of
-release 1.1, into ``build/handoff-eco`` from the ECO's layout and its own sign-off run, with the same
-checks. The outline, pins, taps, grid and every released cell are unchanged (the ECO record), so
-the abstract, the standalone constraints and the supply figures above hold for both. The ECO adds a
-path from ``clk_core`` to ``clk_cfg`` (``st_irq[4]`` to ``irq``), which moves the slow corner's worst
-setup slack from ``clk_core`` into ``clk_cfg`` from 2.845 to 2.438 ns. The phase error allowed to
-``clk_cfg`` is unchanged within 7 ps: at fast it may lead by 0.206 ns and lag by 0.309 ns. The UPF of
-1.2 has 180 clamps to 0 where 1.1 has 179.
+Release 1.3 (commit c8d42af) is a new layout of revision 1.2, which has the frame-error
+interrupt, built at 8.0 ns in the outline and with the pins and pin order of release 1.2. The
+125 MHz sign-off run compares them with release 1.2's rebuilt layout in its ``frozen`` check, which
+found no change. The chip can take release 1.3 in place of release 1.2's layout, with the views
+above. Its cells, clock trees, scan chains and UPF are new.
+
+Releases 1.1 (commit deb2f69) and 1.2 (commit c103d7a, the frame-error ECO on release 1.1's
+layout) are rebuilt from history by ``make release-1.2`` with the scripts of commit c103d7a. The
+target checks both final DEFs against their recorded SHA-256. The views of those releases are made
+by ``make handoff`` at their own commits.
 
 Not run
 -------

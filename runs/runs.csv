@@ -32,3 +32,11 @@ signoff_full,00f07dd,cde7feca09f3,64,36674,6339,683013,2188.80x1459.08,57.7,,0.2
 signoff_record,c07fdb3,cde7feca09f3,64,36674,6339,683013,2188.80x1459.08,57.7,,0.296,0.296,11.444,0.029,equivalent,,signoff,0.296,0,0,0
 release_1.1,deb2f69,cde7feca09f3,64,36674,6339,683013,2188.80x1459.08,57.7,,0.296,0.296,11.444,0.029,equivalent,,signoff,0.296,0,0,0
 release_1.2_eco,c103d7a,,64,36692,6343,683416,2188.80x1459.08,57.7,,0.295,0.295,11.443,0.029,equivalent,,signoff,0.295,0,0,0
+grade125_attempt0,c103d7a,,64,36692,6343,683416,2188.80x1459.08,57.7,,-0.400,-0.400,11.443,0.029,,,signoff_timing_8.0ns,-0.400,,,
+grade125_attempt1,9094179,de1310b8006c,64,,,,2188.80x1459.08,,0.243,0.253,0.253,12.737,0.066,,,signoff_timing_8.0ns,0.253,,0,
+grade125_attempt2,d4d1e6b,3c4d7b354903,64,,,,2188.80x1459.08,,0.207,0.303,0.303,13.078,0.047,,,signoff_timing_8.0ns,0.303,,0,
+grade125_attempt3,5a5effc,3c4d7b354903,64,37868,6343,708683,2188.80x1459.08,58.5,0.046,0.111,0.111,12.753,0.026,,,signoff_timing_8.0ns,0.111,,0,
+signoff_record_1.3_115,5a5effc,3c4d7b354903,64,37868,6343,708683,2188.80x1459.08,58.5,,0.806,0.806,12.753,0.026,equivalent,pass,signoff,0.806,0,0,0
+signoff_record_1.3_125,5a5effc,3c4d7b354903,64,37868,6343,708683,2188.80x1459.08,58.5,,0.111,0.111,12.753,0.026,equivalent,pass,signoff,0.111,0,0,0
+release_1.3_115,c8d42af,3c4d7b354903,64,37868,6343,708683,2188.80x1459.08,58.5,,0.806,0.806,12.753,0.026,equivalent,pass,signoff,0.806,0,0,0
+release_1.3_125,c8d42af,3c4d7b354903,64,37868,6343,708683,2188.80x1459.08,58.5,,0.111,0.111,12.753,0.026,equivalent,pass,signoff,0.111,0,0,0

@@ -7,11 +7,11 @@ of a PPM symbol, weights each pixel's count by log2(1 + s/b) and sums them into
 tracks every pixel's signal mean s and background mean b, recomputes the
 weights at the end of each batch and swaps them in at a symbol boundary.
 
-The block is one flat design, `ppmd`, in IHP SG13G2 at 115 MHz, with 12
-single-port SRAMs. The datapath and the SRAMs are on a switchable supply
-(VDD_PD). The AXI4-Lite register block, the power sequencing, the isolation
-clamps and a 129-bit time-tag feed-through are on an always-on supply
-(VDD_AO).
+The block is one flat design, `ppmd`, in IHP SG13G2, with 12 single-port
+SRAMs. One layout is signed off at two speed grades, 115 MHz and 125 MHz.
+The datapath and the SRAMs are on a switchable supply (VDD_PD). The
+AXI4-Lite register block, the power sequencing, the isolation clamps and a
+129-bit time-tag feed-through are on an always-on supply (VDD_AO).
 
 ![Floorplan of the final layout](doc/layout.png)
 
@@ -21,41 +21,47 @@ edges and the placed cells. A routed view is in `runs/layout_routed.png`.
 
 ## Targets and results
 
-Figures come from the release 1.1 run: `make signoff SIGNOFF_FLAGS=--release`
-from an empty build folder on a fresh clone at commit deb2f69, followed by
-`make handoff` (`runs/release_1.1.rst`), unless the row says otherwise. The run
-ended in **SIGNOFF PASS**: 31 checks passed and 3 were not applicable, and
-every own check passed. The block is signed off at release 1.1, and the
-release 1.2 run rebuilt it with the same figures. The ECO of release 1.2 is
-signed off too, with its figures in the Releases section.
+Figures come from the release 1.3 run: `make signoff SIGNOFF_FLAGS=--release`
+from an empty build folder on a fresh clone at commit c8d42af, followed by
+`make handoff` (`runs/release_1.3.rst`), unless the row says otherwise. Both
+grades' sign-off runs of the one layout ended in **SIGNOFF PASS**, and every
+own check passed. The grades differ only in the period of `func` and `pdoff`
+(8.695 and 8.0 ns for `clk_core`, twice that for `clk_cfg`); every port
+budget is the same at both.
 
-| Target | Limit | Result |
-| --- | --- | --- |
-| Sustained symbol rate, workload run | at least 7.187 Msymbols/s | 7.188 Msymbols/s (16.000 cycles a symbol) |
-| Count port to slot LLR written | at most 8 cycles | 6 cycles, every beat of the workload and stall runs, at the LLR buffer's write pins (`make latency`, own check, in `make signoff`) |
-| First LLR beat after slot 15, at the ports | at most 12 cycles (own goal) | 10 cycles |
-| Last posterior of a batch to first slot with new weights | at most 160 cycles | 132 cycles |
-| Setup slack, slow corner (1.08 V, 125 C), `func` and `pdoff`, 5% OCV, 250 ps | 0 ns | +0.296 ns |
-| Hold slack, fast corner (1.32 V, -40 C), 50 ps | 0 ns | +0.029 ns |
-| Setup slack, `shift` at 25 MHz | 0 ns | +11.44 ns |
-| Port registers from their mean clock arrival | 500 ps (with macros) | 82 ps |
-| Clock skew, insertion delay, clock-pin slew at typical | slew at most 150 ps | 151 ps, 2.01 ns, 53 ps |
-| Static IR drop at the peak workload | 1.6% (2% at 1.25 times the workload) | 0.97% (11.6 mV, on VSS); VDD_PD 0.55%, VDD_AO 0.42% |
-| DC current density of the supply grid at 1.25 times the workload | at most the technology LEF's limit | worst 0.505 of the limit (VSS, Metal1), own check |
-| Wide TopMetal2 lines side by side over 50 um | at least 5 um apart | 0 pairs closer; closest pair beside a wide line 30 um (own check) |
-| DRC (KLayout deck, main rules), router, antenna | 0 | 0, 0, 0 |
-| Antenna ratio on the GDS, the kit's deck in its stricter form | at most 1.1 times the rule | 0 markers (own check) |
-| LVS | clean | pass |
-| Isolation: every VDD_PD net unknown | no unknown at outputs or always-on flops, feed-through exact | pass on the final netlist (own check) |
-| Scan shift through all 16 chains | every chain flushes | pass on the final netlist (own check) |
-| Control outputs after reset, four states | none unknown | pass on the final netlist (own check) |
-| Planted faults of the own checks | each caught | 7 of 7 caught in the run's `faults` check |
-| Testbench runs together in sign-off | at most 40 s | 7.7 s |
-| Instances | about 30,000 planned | 27,492 after synthesis at `LANES` = 64 (23,222 at 32, `runs/synthesis_lanes.rst`); 36,674 placed with scan, trees and repair |
-| Outline, frozen at RTL freeze | die at most 3,241,000 um2 | die 2198.4 x 1474.2 um (3,240,881 um2), core 2188.8 x 1459.1 um, 57.7% at the end |
-| Line and branch coverage | at least 90% | 100%, 98.4% |
-| Mutants caught, all and control logic | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 |
-| Power at the workload, typical corner | | 57.7 mW |
+| Target | Limit | 115 MHz grade | 125 MHz grade |
+| --- | --- | --- | --- |
+| Sustained symbol rate, workload run | at least 7.187 and 7.812 Msymbols/s | 7.188 Msymbols/s | 7.8125 Msymbols/s |
+| Count port to slot LLR written | at most 8 cycles | 6 cycles (`make latency`, own check) | the same cycles |
+| First LLR beat after slot 15, at the ports | at most 12 cycles (own goal) | 10 cycles | 10 cycles |
+| Last posterior of a batch to first slot with new weights | at most 160 cycles | 132 cycles | 132 cycles |
+| Setup slack, slow corner (1.08 V, 125 C), `func` and `pdoff`, 5% OCV, 250 ps | 0 ns | +0.806 ns | +0.111 ns |
+| Hold slack, fast corner (1.32 V, -40 C), 50 ps, every mode | 0 ns | +0.026 ns | +0.026 ns |
+| Setup slack, `shift` at 25 MHz | 0 ns | +12.75 ns | +12.75 ns |
+| Port registers from their mean clock arrival | 500 ps (with macros) | 126 ps | 126 ps |
+| Clock-pin slew at typical; insertion delay | slew at most 150 ps | 52 ps; 2.15 ns | the same tree |
+| Static IR drop at the peak workload | 1.6% (2% at 1.25 times the workload) | 1.21% (14.5 mV, VSS); VDD_PD 0.55%, VDD_AO 0.31% | 1.31% (15.8 mV, VSS); VDD_PD 0.60%, VDD_AO 0.33% |
+| DC current density of the supply grid at 1.25 times the workload | at most the technology LEF's limit | worst 0.462 of the limit (VSS, Metal1), from the recorded run's currents, by hand | worst 0.502 (VSS, Metal1), own check in `make signoff` |
+| Power at the workload, typical corner | | 58.95 mW | 64.07 mW |
+| Flow's timer against sign-off, worst paths between registers | within 30 ps (own check) | 14.8 ps setup, 2.3 ps hold | 14.9 ps setup, 2.3 ps hold |
+| Outline and pins | those of release 1.2 | frozen check passed at 125 MHz (outline, pins, pin order) | |
+| Wide TopMetal2 lines side by side over 50 um | at least 5 um apart | 0 pairs closer (own check) | |
+| DRC (KLayout deck), router, antenna | 0 | 0, 0, 0 | |
+| Antenna ratio on the GDS, the kit's deck in its stricter form | at most 1.1 times the rule | 0 markers (own check) | |
+| LVS | clean | pass | pass |
+| Isolation, scan shift through 16 chains, control outputs after reset | pass | pass on the final netlist (own checks) | |
+| Planted faults of the own checks | each caught | 7 of 7 | (run once, at 115 MHz) |
+| Testbench runs together in sign-off | at most 40 s | 6.6 s | 6.5 s |
+| Instances | about 30,000 planned | 27,535 after synthesis (26,037 without buffers and ties); 37,868 placed with scan, trees and repair | |
+| Outline, frozen at RTL freeze | die at most 3,241,000 um2 | die 2198.4 x 1474.2 um (3,240,881 um2), core 2188.8 x 1459.1 um, 58.5% at the end | |
+| Line and branch coverage | at least 90% | 100%, 98.4% | 100%, 98.4% |
+| Mutants caught, all and control logic | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+
+The sign-off run's clock-skew figure reads 1.90 ns. It takes every clock
+pin, and the datapath reset's launch register is clocked ahead of the trees
+on purpose (`doc/floorplan.rst`, Clock trees). The registers on port paths
+lie within 126 ps of their mean, and each tree's own skew is in the
+integration notes (`doc/integration.rst`, Clocks).
 
 ## Status
 
@@ -63,27 +69,31 @@ Closed:
 
 - The whole block at full size (all units, `LANES` = 64, all 12 SRAMs) from
   RTL to GDS by `make signoff` from an empty build folder on a fresh clone,
-  signed off at release 1.1 in all three modes at the slow and fast corners,
-  with every own check passing on the final layout.
-- The count-to-LLR-written latency is measured beat by beat where the
-  specification places it, and held to its limit inside `make signoff`
-  (`runs/llr_write_latency.rst`).
-- The supply grid's DC current density, the stricter antenna deck, the
-  TopMetal2 spacing and the clock trees are own checks in `make signoff`,
-  each with a planted fault but the current density
-  (`tests/faults/README.rst`, `runs/own_checks.rst`).
-- The testbench runs take under a third of their former time, with the same
-  cycles, checks and logs (`runs/bench_time.rst`).
-- Hand-off views, each checked (`runs/handoff_views.rst`), and integration
-  notes (`doc/integration.rst`).
+  signed off at release 1.3 at both grades in all three modes at the slow
+  and fast corners, with every own check passing on the final layout.
+- The 125 MHz grade, in release 1.2's outline and pins, after the attempts
+  recorded in `runs/grade_125.rst`. No RTL change and no timing exception
+  was needed.
+- Revision 1.2 is the source: `tb/` equals the locked testbench.
+- Releases 1.1 and 1.2 are rebuilt from history by `make release-1.2`, whose
+  final DEFs match their recorded SHA-256; `make signoff` runs it first.
+- The flow's timer takes sign-off's parasitics and agrees with it within
+  30 ps on the worst paths between registers (`make timer-agreement`).
+- Hand-off views of both grades, each checked, with a Liberty of `shift` and
+  a UPF that names the isolation enable `clamp_enable`
+  (`runs/handoff_views.rst`), and integration notes (`doc/integration.rst`).
+- The count-to-LLR-written latency, the supply grid's current density, the
+  stricter antenna deck, the TopMetal2 spacing and the clock trees are own
+  checks in `make signoff`, each with a planted fault but the current
+  density (`tests/faults/README.rst`, `runs/own_checks.rst`).
 - Specification, interface manual, reference model, self-checking testbench
-  (twelve runs), review table with a covering run for each of R1 to R23.
-- CI (`make ci`): lock, design, testbench, coverage and mutants on the
-  release and on the ECO's patched copy; the latency harness; the flow
-  through placement with its checks; the equivalence proof of the placed
-  netlist; the early sign-off run.
+  (twelve runs), review table with a covering run for each of R1 to R24 and
+  G1 to G5.
+- CI (`make ci`): lock, design, testbench, coverage and mutants at both
+  grades; the latency harness; the flow through placement with its checks;
+  the equivalence proof of the placed netlist; the early sign-off run.
 
-Open: nothing of release 1.1 or 1.2.
+Open: nothing of release 1.3.
 
 Known weaknesses:
 
@@ -94,21 +104,25 @@ Known weaknesses:
   MEAN1 wrapper fires on the first edge, before the datapath reset has acted
   through its synchronizers. Random starts pass, and the gate-level runs of
   sign-off from all ones pass.
-- The always-on `clk_cfg` tree is 0.107 ns (release 1.1) and 0.112 ns
-  (release 1.2) off the datapath tree at the slow corner, against the own
-  check's bound of 0.15 ns.
-- The Liberty views cover `func` and `pdoff` but not `shift`, whose reset
-  arcs in test mode they lack.
+- The always-on `clk_core` tree is 0.121 ns off the datapath tree at the
+  slow corner, against the own check's bound of 0.15 ns.
+- The flow's timer agrees with sign-off within 15 ps on the worst paths, but
+  reads some others further apart: on release 1.2's layout, the always-on
+  reset's recovery paths through a chain of buffers read 72 ps tighter
+  (`runs/grade_125.rst`).
+- The 125 MHz grade's setup slack is +0.111 ns, on the LLR buffer's read
+  from its SRAM (6.8 ns of access time at slow), with `cnt_valid` to the
+  ingress at +0.135 ns. Hold is +0.026 ns into a count-store SRAM.
 - The standalone constraints count the port budgets from the mean clock
-  arrival, and so lie half the reference register's spread (about 100 ps at
-  slow, 42 ps at fast) from the sign-off run's port slacks. The hand-off
-  record gives each port group's figures.
+  arrival, and so lie half the reference register's spread from the sign-off
+  run's port slacks. The hand-off record gives each port group's figures.
 - The current-density check has no planted fault, since the sign-off run's
   copies hold no IR currents. It was seen to fail on a narrowed strap by hand.
-- Not run: the kit's density rules (no metal fill is inserted), its extra
-  DRC rules at a release, and dynamic IR drop. The activity for power comes
-  from a run without cell delays, so glitch power is left out. LVS and DRC
-  take the SRAMs as black boxes.
+- Not run: the kit's density rules (no metal fill is inserted) and dynamic
+  IR drop. The kit's extra DRC rules ran in the recorded runs (862 rules)
+  but not in the release run, which leaves them out at this size. The
+  activity for power comes from a run without cell delays, so glitch power
+  is left out. LVS and DRC take the SRAMs as black boxes.
 - `ID` reads the same in revisions 1.1 and 1.2; software tells them apart
   by writing `IRQ_ENABLE` bit 4 and reading it back (review R24).
 - `LANES` = 32 is synthesized and counted but not tested by the top-level
@@ -116,16 +130,39 @@ Known weaknesses:
 
 ## Releases
 
+### Release 1.3
+
+Release 1.3 is commit c8d42af: a new layout of revision 1.2, built at
+8.0 ns in release 1.2's outline and pins and signed off at 115 MHz and at
+125 MHz. Revision 1.2 is in the source, so the ECO's patches and stage are
+gone from the tree. `make signoff SIGNOFF_FLAGS=--release` ran on a fresh
+clone of it from an empty build folder, and `make handoff` after it
+(`runs/release_1.3.rst`).
+
+- Verdicts: **SIGNOFF PASS** for `signoff/ppmd.toml` (115 MHz) and for
+  `signoff/ppmd_125.toml` (125 MHz, `frozen` against release 1.2 among its
+  checks), both with `--release`, on the one layout.
+- Closed: every check of both configurations, every own check, and every
+  view's check. The pending list is empty.
+- Open: nothing.
+- Views: in `build/handoff`, from that run's final layout and both sign-off
+  runs: standalone SDC for each grade, mode and corner, Liberty of `func`
+  and `shift` at three corners, power, IR drop and clock phases of each
+  grade, and the rest as at release 1.1.
+- Releases 1.1 and 1.2 are rebuilt by `make release-1.2` from commit c103d7a
+  with that commit's own flow and ECO stage; the run checks both final DEFs
+  against `runs/release_layouts.sha256`. The release 1.3 run did so first.
+
 ### Release 1.2
 
 Release 1.2 is commit c103d7a: release 1.1 with the frame-error interrupt
 (`IRQ_STATUS` and `IRQ_ENABLE` bit 4, revision 1.2 of the interface manual),
-made as an ECO on release 1.1's routed database. The RTL and testbench
-changes are patches in `eco/` applied to a copy under `build/eco`, and the
-layout change is the scripted stage `flow/eco_frame_irq.tcl`
-(`runs/eco_frame_irq.rst`). `make signoff SIGNOFF_FLAGS=--release` ran on a
-fresh clone of it from an empty build folder, and `make handoff` after it
-(`runs/release_1.2.rst`).
+made as an ECO on release 1.1's routed database. At that commit the RTL and
+testbench changes were patches in `eco/` applied to a copy under
+`build/eco`, and the layout change the scripted stage
+`flow/eco_frame_irq.tcl` (`runs/eco_frame_irq.rst`). `make signoff
+SIGNOFF_FLAGS=--release` ran on a fresh clone of it from an empty build
+folder, and `make handoff` after it (`runs/release_1.2.rst`).
 
 - Verdicts: **SIGNOFF PASS** for both configurations, `signoff/ppmd.toml`
   (release 1.1 rebuilt, 31 passed, the same final DEF and figures) and
@@ -137,7 +174,7 @@ fresh clone of it from an empty build folder, and `make handoff` after it
   chains 7, 11, 14 and 15 grow by one flop each.
 - Closed: every check of both configurations, every own check on both
   layouts, and every view's check of both.
-- Open: nothing. The weaknesses above stand for both releases.
+- Open: nothing at that release.
 - Views: the release's in `build/handoff` and the ECO's in
   `build/handoff-eco`, from the same run's layouts and sign-off reports.
 
@@ -150,7 +187,7 @@ empty build folder, and `make handoff` after it (`runs/release_1.1.rst`).
 - Verdict: **SIGNOFF PASS**, 31 checks passed, 3 not applicable.
 - Closed: every check of the sign-off command, every own check with its
   planted fault, and every view's check.
-- Open: nothing. The weaknesses above stand.
+- Open: nothing at that release.
 - Views: `make handoff` builds them in `build/handoff` from that run's final
   layout and its sign-off reports (GDS with supply labels of the nets' names,
   LEF, Liberty at three corners, netlists with and without supply pins, SPEF
