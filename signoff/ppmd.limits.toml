@@ -116,3 +116,8 @@ max = 160
 [[goal]]
 figure = "die_area_um2"
 max = 3241000
+
+# power at the workload run, typical corner: 15% below release 1.3's 58.95 mW, by clock gating
+[[goal]]
+figure = "power_mw"
+max = 50.0

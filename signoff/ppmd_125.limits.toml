@@ -116,3 +116,8 @@ max = 160
 [[goal]]
 figure = "die_area_um2"
 max = 3241000
+
+# power at the workload run, typical corner: the 115 MHz bound at the same energy per symbol
+[[goal]]
+figure = "power_mw"
+max = 54.4
