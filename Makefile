@@ -122,15 +122,18 @@ eco: $(BUILD_DIR)/12_eco.def
 gds: $(FINAL).gds
 final: $(FINAL).def $(FINAL).gds
 
-# own checks on the final layout: insertion delay, skew and balance of the clock trees at both corners,
-# and the spacing of wide TopMetal2 lines
+# own checks on the final layout: insertion delay, skew and balance of the clock trees and of the
+# branches behind their clock gates at both corners, and the spacing of wide TopMetal2 lines
 CLOCK_CORNERS := slow fast
 TREE_BALANCE_LIMIT ?= 0.15
+GATE_MIN_REGISTERS ?= 8
 CLOCK_STAGE ?= 12_eco
 clocks: $(FINAL).def
-	$(foreach corner,$(CLOCK_CORNERS),(CLOCK_CORNER=$(corner) CHECK_STAGE=$(CLOCK_STAGE) TREE_BALANCE_LIMIT=$(TREE_BALANCE_LIMIT) \
-	    $(PNR_RUN) scripts/clock_report.tcl > $(LOGS)/clocks_$(corner).log 2>&1 || (tail -8 $(LOGS)/clocks_$(corner).log; exit 1)) &&) true
-	@cat $(foreach corner,$(CLOCK_CORNERS),$(BUILD_DIR)/reports/clocks_$(corner).txt)
+	@mkdir -p $(BUILD_DIR)/reports $(LOGS)
+	CLOCK_CORNERS="$(CLOCK_CORNERS)" CHECK_STAGE=$(CLOCK_STAGE) TREE_BALANCE_LIMIT=$(TREE_BALANCE_LIMIT) GATE_MIN_REGISTERS=$(GATE_MIN_REGISTERS) \
+	    $(PNR_RUN) scripts/clock_report.tcl > $(LOGS)/clocks.log 2>&1 \
+	    || (grep -v -E "^(read |generated-by|\[(WARNING|INFO) )" $(LOGS)/clocks.log; exit 1)
+	@cat $(BUILD_DIR)/reports/clocks.txt
 
 tm2-spacing: $(FINAL).gds
 	$(KLAYOUT) -b -r scripts/check_tm2_spacing.py -rd gds_file=$< -rd report_file=$(BUILD_DIR)/reports/tm2_spacing.txt
@@ -167,15 +170,15 @@ current-density:
 	    --lef $(filter-out %_tech.lef,$(LEF_FILES)) --nets VDD_PD VDD_AO VSS --scale $(CURRENT_SCALE)
 
 # the whole flow from an empty build folder, then both grades' sign-off of the one layout side by side
-# and the project's own checks on it. Release 1.2's layouts are rebuilt from history first, since the
-# grade's frozen check starts from them. GRADE_FLAGS lets a release run hold the 115 MHz grade to the
+# and the project's own checks on it. Release 1.3's layout is rebuilt from history first, since both
+# grades' frozen checks start from it. GRADE_FLAGS lets a release run hold the 115 MHz grade to the
 # release bars while the faster grade still has items open. The console output and the record's
 # excerpts of each run are kept in build/signoff.
 GRADE_FLAGS ?= $(SIGNOFF_FLAGS)
 signoff: SHELL := /bin/bash
 signoff:
 	rm -rf $(BUILD_DIR) build/signoff
-	$(MAKE) release-1.2
+	$(MAKE) release-1.3
 	$(MAKE) final THREADS=$(THREADS)
 	@mkdir -p build/signoff
 	(signoff run signoff/$(DESIGN)_125.toml -j 6 $(GRADE_FLAGS) --out build/signoff/grade125 > build/signoff/grade125_console.txt 2>&1; \

@@ -2,11 +2,23 @@
 # commit. Each rebuilt final DEF must have the SHA-256 recorded at its release. The flow repeats exactly
 # only at a fixed thread count, so the release runs' count is kept.
 
-.PHONY: release-1.2
+.PHONY: release-1.2 release-1.3
 
 RELEASE_DIR := build/release
 RELEASE_THREADS := 8
 RELEASE_HASHES := runs/release_layouts.sha256
+
+# The settings that this make file exports, and any given on its command line, would replace the
+# release's own defaults (today's RTL file list, say), so the release's make runs without them.
+RELEASE_MAKE = env $(addprefix -u ,LANES BUILD_DIR RTL_FILES SYNTH_SDC FLOW_SDC PLATFORM_DIR SRAM_DIR) $(MAKE)
+release-1.2 release-1.3: MAKEOVERRIDES :=
+
+# A release checks only its own rows, and each of its layouts must have one.
+check_release = cd $(RELEASE_DIR) && grep -F ' $(1)/' $(abspath $(RELEASE_HASHES)) > $(1)/layouts.sha256; \
+    for def in $(2); do \
+        grep -q " $(1)/$$def$$" $(1)/layouts.sha256 || { echo "$(RELEASE_HASHES): no row for $(1)/$$def"; exit 1; }; \
+    done; \
+    sha256sum --check --strict $(1)/layouts.sha256
 
 # release 1.2: release 1.1's layout and the frame-error ECO on it
 RELEASE_1.2_COMMIT := c103d7a793e54dc81d58cef1962cfa0427362ba6
@@ -16,11 +28,24 @@ release-1.2:
 	rm -rf $(RELEASE_DIR)/1.2
 	mkdir -p $(RELEASE_1.2_TREE)
 	git archive $(RELEASE_1.2_COMMIT) | tar -x -C $(RELEASE_1.2_TREE)
-	$(MAKE) -C $(RELEASE_1.2_TREE) final THREADS=$(RELEASE_THREADS) > $(RELEASE_DIR)/1.2/flow.log 2>&1 \
+	$(RELEASE_MAKE) -C $(RELEASE_1.2_TREE) final THREADS=$(RELEASE_THREADS) > $(RELEASE_DIR)/1.2/flow.log 2>&1 \
 	    || (tail -20 $(RELEASE_DIR)/1.2/flow.log; exit 1)
-	$(MAKE) -C $(RELEASE_1.2_TREE) eco-copy > $(RELEASE_DIR)/1.2/eco.log 2>&1 \
-	    && $(MAKE) -C $(RELEASE_1.2_TREE) eco-synth build/eco/flow/final.def THREADS=$(RELEASE_THREADS) >> $(RELEASE_DIR)/1.2/eco.log 2>&1 \
+	$(RELEASE_MAKE) -C $(RELEASE_1.2_TREE) eco-copy > $(RELEASE_DIR)/1.2/eco.log 2>&1 \
+	    && $(RELEASE_MAKE) -C $(RELEASE_1.2_TREE) eco-synth build/eco/flow/final.def THREADS=$(RELEASE_THREADS) >> $(RELEASE_DIR)/1.2/eco.log 2>&1 \
 	    || (tail -20 $(RELEASE_DIR)/1.2/eco.log; exit 1)
 	cp $(RELEASE_1.2_TREE)/build/flow/final.def $(RELEASE_DIR)/1.2/final.def
 	cp $(RELEASE_1.2_TREE)/build/eco/flow/final.def $(RELEASE_DIR)/1.2/eco.def
-	cd $(RELEASE_DIR) && sha256sum --check --strict $(abspath $(RELEASE_HASHES))
+	$(call check_release,1.2,final.def eco.def)
+
+# release 1.3: the 8.0 ns layout in release 1.2's outline and pins, both speed grades
+RELEASE_1.3_COMMIT := c8d42af728b6cd611f5f49df98d4c1a384d4a2e6
+RELEASE_1.3_TREE := $(RELEASE_DIR)/1.3/tree
+
+release-1.3:
+	rm -rf $(RELEASE_DIR)/1.3
+	mkdir -p $(RELEASE_1.3_TREE)
+	git archive $(RELEASE_1.3_COMMIT) | tar -x -C $(RELEASE_1.3_TREE)
+	$(RELEASE_MAKE) -C $(RELEASE_1.3_TREE) final THREADS=$(RELEASE_THREADS) BUILD_DIR=build/flow > $(RELEASE_DIR)/1.3/flow.log 2>&1 \
+	    || (tail -20 $(RELEASE_DIR)/1.3/flow.log; exit 1)
+	cp $(RELEASE_1.3_TREE)/build/flow/final.def $(RELEASE_DIR)/1.3/final.def
+	$(call check_release,1.3,final.def)

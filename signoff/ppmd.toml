@@ -6,6 +6,11 @@ synth = "build/flow/synth/ppmd.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
+[frozen]
+start = "build/release/1.3/final.def"
+keep = ["outline", "pins", "pin_order"]
+reason = "the chip takes this layout in place of release 1.3's, so its outline and pins stay"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ppmd_func.sdc"]
@@ -54,6 +59,13 @@ name = "clock_extra_buffer"
 build = "make fault-clock-buffer THREADS=1"
 command = "make -o build/flow/final.def clocks THREADS=1"
 says = "trees off the datapath tree by over"
+needs = ["build/flow/12_eco.odb", "build/flow/12_eco.spef"]
+
+[[fault]]
+name = "clock_gate_late"
+build = "make fault-clock-gate THREADS=1"
+command = "make -o build/flow/final.def clocks THREADS=1"
+says = "gated branches off the datapath tree by over"
 needs = ["build/flow/12_eco.odb", "build/flow/12_eco.spef"]
 
 [[fault]]

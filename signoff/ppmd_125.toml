@@ -9,11 +9,10 @@ synth = "build/flow/synth/ppmd.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
-# the chip takes this layout in place of release 1.2's: the same outline, pins and pin order
 [frozen]
-start = "build/release/1.2/eco.def"
+start = "build/release/1.3/final.def"
 keep = ["outline", "pins", "pin_order"]
-reason = "the 125 MHz grade replaces the release 1.2 layout in the chip, so its outline and pins stay"
+reason = "the chip takes this layout in place of release 1.3's, so its outline and pins stay"
 
 [[mode]]
 name = "func"
