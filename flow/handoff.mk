@@ -77,13 +77,20 @@ handoff-views: $(FINAL).def $(FINAL).gds
 	    cat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/timing/phase_$(grade)_$(corner).txt) | tee $(HANDOFF_DIR)/$(DESIGN)_clock_phase$(call handoff_suffix,$(grade)).txt &&) true
 	@ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/sdc
 
-# the views' own checks
+# the views' own checks; the supply check also reads every text view for the spelling of the SRAM supply pins
+HANDOFF_TEXT_VIEWS = power/ppmd.upf $(addprefix $(HANDOFF_DIR)/$(DESIGN),.v .upf .lef _rcmax.spef _rcmin.spef _power.txt) \
+    $(foreach grade,$(HANDOFF_GRADES),$(addprefix $(HANDOFF_DIR)/$(DESIGN),_ir$(call handoff_suffix,$(grade)).txt _clock_phase$(call handoff_suffix,$(grade)).txt)) \
+    $(foreach mode,$(HANDOFF_MODELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/$(call handoff_lib,$(mode),$(corner)).lib)) \
+    $(foreach set,$(HANDOFF_SETS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/sdc/$(DESIGN)_$(set)_$(corner).sdc))
+
 handoff-checks: handoff-views
 	python3 scripts/check_abstract.py $(HANDOFF_DIR)/$(DESIGN).lef --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --def $(FINAL).def \
 	    --taps $(HANDOFF_TAPS) --netlist $(HANDOFF_DIR)/$(DESIGN)_supplies.v
 	$(KLAYOUT) -b -r scripts/check_gds_labels.py -rd gds_file=$(HANDOFF_DIR)/$(DESIGN).gds -rd def_file=$(FINAL).def
-	python3 scripts/check_supplies.py $(HANDOFF_DIR)/$(DESIGN)_supplies.v --def $(FINAL).def --lef $(filter-out %_tech.lef,$(LEF_FILES))
+	python3 scripts/check_supplies.py $(HANDOFF_DIR)/$(DESIGN)_supplies.v --def $(FINAL).def --lef $(filter-out %_tech.lef,$(LEF_FILES)) \
+	    --views $(HANDOFF_TEXT_VIEWS)
 	python3 scripts/check_upf.py $(HANDOFF_DIR)/$(DESIGN).upf --netlist $(HANDOFF_DIR)/$(DESIGN).v --def $(FINAL).def --domain PD=VDD_PD \
+	    --lef $(filter-out %_tech.lef,$(LEF_FILES)) \
 	    --isolation-signal $(HANDOFF_ISOLATION_SIGNAL) --isolation-sense high \
 	    --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 

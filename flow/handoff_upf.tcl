@@ -116,15 +116,16 @@ set enable_driver [$enable_net getFirstOutput]
 set enable_cell [expr {$enable_driver == "NULL" ? "no cell" : "[[$enable_driver getInst] getName] ([[[$enable_driver getInst] getMaster] getName])"}]
 utl::report "handoff upf: [llength [dict get $clamped 0]] clamps to 0, [llength [dict get $clamped 1]] to 1, enabled by $enable $sense from $enable_cell"
 
-# second supply pins of the memories; the kit's LEF ends supply pin names with '!', its Liberty does not
+# Second supply pins of the memories. They are named as the kit's LEF names them (VDDARRAY!), like
+# the supply netlist, although the kit's Liberty leaves out the '!'.
 set array_pins {}
 foreach inst $pd_cells {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
     foreach iterm [$inst getITerms] {
-        set pin [string trimright [[$iterm getMTerm] getName] !]
-        if {[[$iterm getMTerm] getSigType] == "POWER" && $pin != "VDD"} {
+        set pin [[$iterm getMTerm] getName]
+        if {[[$iterm getMTerm] getSigType] == "POWER" && [string trimright $pin !] != "VDD"} {
             lappend array_pins "[$inst getName]/$pin"
         }
     }

@@ -22,18 +22,18 @@ set_domain_supply_net PD -primary_power_net VDD_PD -primary_ground_net VSS
 
 # The SRAMs have a second supply pin for their array, which is switched with the datapath.
 connect_supply_net VDD_PD -pins {
-    u_datapath/u_count_store/CS0/u_macro/VDDARRAY
-    u_datapath/u_count_store/CS1/u_macro/VDDARRAY
-    u_datapath/u_count_store/CS2/u_macro/VDDARRAY
-    u_datapath/u_count_store/CS3/u_macro/VDDARRAY
-    u_datapath/u_llr_buffer/LLR0/u_macro/VDDARRAY
-    u_datapath/u_llr_buffer/LLR1/u_macro/VDDARRAY
-    u_datapath/u_posterior_buffer/POST0/u_macro/VDDARRAY
-    u_datapath/u_posterior_buffer/POST1/u_macro/VDDARRAY
-    u_datapath/u_estimator/MEAN0/u_macro/VDDARRAY
-    u_datapath/u_estimator/MEAN1/u_macro/VDDARRAY
-    u_datapath/u_weight_unit/LT0/u_macro/VDDARRAY
-    u_datapath/u_weight_unit/LT1/u_macro/VDDARRAY
+    u_datapath/u_count_store/CS0/u_macro/VDDARRAY!
+    u_datapath/u_count_store/CS1/u_macro/VDDARRAY!
+    u_datapath/u_count_store/CS2/u_macro/VDDARRAY!
+    u_datapath/u_count_store/CS3/u_macro/VDDARRAY!
+    u_datapath/u_llr_buffer/LLR0/u_macro/VDDARRAY!
+    u_datapath/u_llr_buffer/LLR1/u_macro/VDDARRAY!
+    u_datapath/u_posterior_buffer/POST0/u_macro/VDDARRAY!
+    u_datapath/u_posterior_buffer/POST1/u_macro/VDDARRAY!
+    u_datapath/u_estimator/MEAN0/u_macro/VDDARRAY!
+    u_datapath/u_estimator/MEAN1/u_macro/VDDARRAY!
+    u_datapath/u_weight_unit/LT0/u_macro/VDDARRAY!
+    u_datapath/u_weight_unit/LT1/u_macro/VDDARRAY!
 }
 
 # VDD_PD is switched off by the board, so the block holds no power switch.

@@ -7,6 +7,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("netlist", help="netlist with the supply connections")
 parser.add_argument("--def", dest="def_file", required=True, help="the layout, for the regions and the placement")
 parser.add_argument("--lef", nargs="+", required=True, help="cell and SRAM abstracts, for sizes and supply pins")
+parser.add_argument("--views", nargs="+", default=[], help="other text views, which must spell the SRAM supply pins as the LEF does")
 args = parser.parse_args()
 
 SWITCHED_REGION = "PD"
@@ -31,6 +32,8 @@ def plain(name):
 # sizes and supply pins of the masters; the netlist leaves out the fill
 masters = {}
 fill = set()
+sram_supply_pins = set()
+other_pins = set()
 for path in args.lef:
     for name, body in re.findall(r"^MACRO (\S+)\s*\n(.*?)^END \1", read(path), re.M | re.S):
         size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", body, re.M)
@@ -40,6 +43,21 @@ for path in args.lef:
         masters[name] = (float(size.group(1)), float(size.group(2)), dict(pins))
         if re.search(r"^\s*CLASS CORE SPACER ;", body, re.M):
             fill.add(name)
+        if re.search(r"^\s*CLASS BLOCK\b", body, re.M):
+            sram_supply_pins.update(pin for pin, use in pins)
+        else:
+            other_pins.update(re.findall(r"^\s*PIN (\S+)", body, re.M))
+
+# The kit's LEF ends the SRAM supply pin names with '!' and its Liberty does not. The other spelling
+# is searched for only where no other master has a pin of that name (VDD and VSS of the cells), and
+# the netlist's pins are checked one by one below.
+misspelt = {}
+for pin in sram_supply_pins:
+    other = pin[:-1] if pin.endswith("!") else pin + "!"
+    if other not in other_pins and other not in sram_supply_pins:
+        misspelt[other] = pin
+if args.views and not misspelt:
+    sys.exit("supplies: the abstracts give no SRAM supply pin to look for in the views")
 
 # regions and placement of the layout
 layout = read(args.def_file)
@@ -122,6 +140,19 @@ for master, name, connections in instances:
 left_out = [name for name, (master, *rest) in placed.items() if name not in seen and master not in fill]
 if left_out:
     faults.append(f"{len(left_out)} cells of the layout are not in the netlist, such as {' '.join(left_out[:3])}")
+
+# one spelling of the SRAM supply pins in every view
+patterns = {name: re.compile(rf"(?<![\w$]){re.escape(name)}(?![\w$!\\])") for name in misspelt}
+for path in [args.netlist] + args.views:
+    text = netlist if path == args.netlist else read(path)
+    for name, pattern in sorted(patterns.items()):
+        found = [match.start() for match in pattern.finditer(text)]
+        if found:
+            faults.append(f"{path} line {text.count(chr(10), 0, found[0]) + 1}: {name}, where the LEF has {misspelt[name]} "
+                          f"({len(found)} in the file)")
+if misspelt:
+    print(f"supplies: {len(args.views) + 1} views searched for {', '.join(sorted(misspelt))}, "
+          f"which the LEF spells {', '.join(misspelt[name] for name in sorted(misspelt))}")
 
 print(f"supplies: {args.netlist}, {len(instances)} instances, {pins_checked} supply pins")
 print(f"{'region':9} {'kind':5} {'count':>6}  supply")

@@ -7,6 +7,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("upf")
 parser.add_argument("--netlist", required=True, help="flat netlist that the chip reads with it")
 parser.add_argument("--liberty", nargs="+", required=True, help="cell models, for the pins of the instances")
+parser.add_argument("--lef", nargs="+", required=True, help="cell and SRAM abstracts, for the names of the supply pins")
 parser.add_argument("--def", dest="def_file", help="the layout, to count the cells of each domain's supply")
 parser.add_argument("--domain", action="append", default=[], metavar="DOMAIN=NET",
                     help="a domain whose elements must be exactly the netlist's cells on NET in the layout")
@@ -25,7 +26,7 @@ PATH_WORDS = r"^(/|~|\.\./|\./|\$)|\[\s*(pwd|file|glob|exec|open)\b|\.(upf|tcl|v
 OBJECT_OPTIONS = {
     ("create_power_domain", "-elements"): "instance",
     ("create_power_domain", "-exclude_elements"): "instance",
-    ("connect_supply_net", "-pins"): "pin",
+    ("connect_supply_net", "-pins"): "supply pin",
     ("set_isolation", "-elements"): "instance or pin",
     ("set_isolation", "-exclude_elements"): "instance or pin",
     ("set_isolation", "-isolation_signal"): "net or pin",
@@ -180,9 +181,21 @@ for path in args.liberty:
         if starts[index] < match.start():
             cell_pins[cells[index][1]].add(match.group(1))
 
+# Supply pins go by the abstracts' names. The kit's Liberty leaves out the '!' that its LEF puts at
+# the end of the SRAM supply pins (VDDARRAY!), and the views keep to the LEF.
+supply_pins = defaultdict(set)
+for path in args.lef:
+    for cell, body in re.findall(r"^MACRO (\S+)\s*\n(.*?)^END \1", read(path), re.M | re.S):
+        supply_pins[cell].update(re.findall(r"^\s*PIN (\S+)\s*\n(?:(?!\s*END).*\n)*?\s*USE (?:POWER|GROUND) ;", body, re.M))
+if not supply_pins:
+    sys.exit(f"upf: no cells in {' '.join(args.lef)}")
+
 
 def found(name, kind):
     flat = unescape(name)
+    if kind == "supply pin":
+        instance, _, pin = flat.rpartition("/")
+        return instance in instances and pin in supply_pins.get(instances[instance], set())
     if "instance" in kind and flat in instances:
         return True
     if "net" in kind and flat in nets:
@@ -193,6 +206,11 @@ def found(name, kind):
             pins = cell_pins.get(instances[instance], set())
             return pin in pins or re.sub(r"\[\d+\]$", "", pin) in pins
     return False
+
+
+def lef_spelling(name):
+    instance, _, pin = unescape(name).rpartition("/")
+    return next((own for own in supply_pins.get(instances.get(instance), set()) if own.rstrip("!") == pin.rstrip("!")), None)
 
 
 # every command, and every object that it names
@@ -226,7 +244,9 @@ for number, words, parts in commands:
             for name in split_words(value, number):
                 named[(command, key)].add(name)
                 if not found(name, kind):
-                    faults.append(f"line {line_of(name, number, parts)}: {command} {key} names {name}, which is no {kind} of the netlist")
+                    spelling = lef_spelling(name) if kind == "supply pin" else None
+                    faults.append(f"line {line_of(name, number, parts)}: {command} {key} names {name}, which is no {kind} of the netlist"
+                                  + (f" (the LEF spells it {spelling})" if spelling else ""))
     if command == "create_supply_port":
         created["port"].add(words[1])
     elif command == "create_supply_net":
