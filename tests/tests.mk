@@ -24,6 +24,7 @@ include tests/model.mk
 include tests/ci.mk
 include tests/gates.mk
 include tests/faults.mk
+include tests/power.mk
 
 # one line of runs.txt a run; TEST picks the runs whose plusargs name it
 bench_lines = $(if $(TEST),grep -E '(^| )\+test=$(TEST)( |$$)' $(BENCH_RUNS),cat $(BENCH_RUNS))
