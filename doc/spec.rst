@@ -397,6 +397,29 @@ is 1 and ``scan_en`` forces it open in shift. ``clk_cfg`` clocks only the
 register block. The clock trees of both domains and of ``clk_cfg`` are built
 to one insertion delay, that of the datapath tree behind its root gate.
 
+Register banks that load in few cycles are clock gated behind the root gate,
+and the register block's settings on ``clk_cfg``. Each bank gate is an
+instance of ``ppmd_clock_gate`` in the RTL, not a gate inferred by synthesis.
+The RTL then fixes what the gates must satisfy, and the bench, the
+equivalence checks and the four-state simulations see the gates as built:
+
+- the test enable of every gate is ``scan_en``, so that shift clocks every
+  flip-flop;
+- a gate drives a bank of at least 8 flip-flops of its own power domain, and
+  its enable comes from reset registers of that domain;
+- a bank that spreads over the die has one gate for each group of its
+  flip-flops that sits together (a lane, a pixel, an entry), so that each
+  gate is placed by its group;
+- an enable that would reach its gate late is registered one stage earlier
+  in the RTL.
+
+Synthesis would infer one gate for each enable whatever the spread of its
+registers, and would leave the test enable and the least bank size to its
+options. The power control, the reset synchronizers and the ``pwr_pd_good``
+synchronizer are never gated, and the root gate keeps its always-on enable.
+A gated bank holds its value through the closed gate, so its flip-flops
+have no hold multiplexer.
+
 Each reset port goes through a ``ppmd_reset_sync`` of two stages that
 registers assertion and release on the side's own clock. Its flip-flops have
 no asynchronous clear outside test mode, so the reset of each side changes

@@ -147,6 +147,7 @@ module ppmd #(
     ppmd_regs u_regs (
         .clk            (clk_cfg),
         .rst_n          (cfg_rst_n),
+        .scan_en        (scan_en),
         .axi_awvalid    (axi_awvalid),
         .axi_awready    (axi_awready),
         .axi_awaddr     (axi_awaddr[11:2]),

@@ -129,6 +129,16 @@ module ppmd_datapath #(
     logic [15:0]  tab_rdata;
     logic         wu_idle;
 
+    logic         acc_rdata_load;
+    logic         acc_rdata_clk;
+    logic         overrun_step;
+    logic         st_overrun_clk;
+    logic         discard_step;
+    logic         st_discard_clk;
+    logic         batch_step;
+    logic         st_batches_clk;
+    logic         in_reset;
+
     // root clock gate, forced open in scan shift
     ppmd_clock_gate u_clock_gate (
         .clk         (clk_core),
@@ -164,6 +174,7 @@ module ppmd_datapath #(
     ) u_ingress (
         .clk              (clk),
         .rst_n            (rst_n),
+        .scan_en          (scan_en),
         .enable           (enable),
         .start            (start),
         .flush            (flush),
@@ -190,6 +201,7 @@ module ppmd_datapath #(
     ppmd_count_store u_count_store (
         .clk             (clk),
         .rst_n           (rst_n),
+        .scan_en         (scan_en),
         .start           (start),
         .write           (beat_valid & beat_held),
         .write_held      (beat_held_number),
@@ -233,6 +245,7 @@ module ppmd_datapath #(
     ppmd_weight_bank u_weight_bank (
         .clk         (clk),
         .rst_n       (rst_n),
+        .scan_en     (scan_en),
         .wr_valid    (wr_valid),
         .wr_pixel    (wr_pixel),
         .wr_weight   (wr_weight),
@@ -248,6 +261,7 @@ module ppmd_datapath #(
     ppmd_llr_buffer u_llr_buffer (
         .clk               (clk),
         .rst_n             (rst_n),
+        .scan_en           (scan_en),
         .flush             (flush),
         .reserve           (sym_start),
         .full              (llr_full),
@@ -267,6 +281,7 @@ module ppmd_datapath #(
     ppmd_posterior_buffer u_posterior_buffer (
         .clk             (clk),
         .rst_n           (rst_n),
+        .scan_en         (scan_en),
         .start           (start),
         .flush           (flush),
         .cfg_hold        (cfg_hold),
@@ -294,6 +309,7 @@ module ppmd_datapath #(
     ppmd_estimator u_estimator (
         .clk                (clk),
         .rst_n              (rst_n),
+        .scan_en            (scan_en),
         .cfg_k              (cfg_k),
         .cfg_f              (cfg_f),
         .cfg_s_init         (cfg_s_init),
@@ -328,6 +344,7 @@ module ppmd_datapath #(
     ppmd_weight_unit u_weight_unit (
         .clk        (clk),
         .rst_n      (rst_n),
+        .scan_en    (scan_en),
         .in_valid   (wu_valid),
         .in_pixel   (wu_pixel),
         .in_s       (wu_s),
@@ -353,16 +370,33 @@ module ppmd_datapath #(
     // the register block samples it at the slower clock.
     assign tab_req = acc_req & acc_table;
     assign acc_ack_next = tab_ack | (acc_req & ~acc_table);
+    assign acc_rdata_load = acc_ack_next & ~acc_ack;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             acc_ack <= 1'b0;
-            acc_rdata <= '0;
         end else begin
             acc_ack <= acc_ack_next;
-            if (acc_ack_next & ~acc_ack) begin
-                acc_rdata <= acc_table ? tab_rdata : {8'd0, read_weight};
-            end
+        end
+    end
+
+    // The gates from here on are held open in reset. A simulation that starts
+    // with rst_n already low has no reset edge, so the gated registers take
+    // their reset values at clock edges.
+    assign in_reset = ~rst_n;
+
+    ppmd_clock_gate u_gate_acc_rdata (
+        .clk         (clk),
+        .enable      (acc_rdata_load | in_reset),
+        .test_enable (scan_en),
+        .gated_clk   (acc_rdata_clk)
+    );
+
+    always_ff @(posedge acc_rdata_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            acc_rdata <= '0;
+        end else begin
+            acc_rdata <= acc_table ? tab_rdata : {8'd0, read_weight};
         end
     end
 
@@ -402,21 +436,52 @@ module ppmd_datapath #(
     end
 
     // event counters, saturating
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign overrun_step = overrun & (st_overrun != 16'hffff);
+    assign discard_step = discard & (st_discard != 16'hffff);
+    assign batch_step = armed_event & (st_batches != 16'hffff);
+
+    ppmd_clock_gate u_gate_st_overrun (
+        .clk         (clk),
+        .enable      (overrun_step | in_reset),
+        .test_enable (scan_en),
+        .gated_clk   (st_overrun_clk)
+    );
+
+    ppmd_clock_gate u_gate_st_discard (
+        .clk         (clk),
+        .enable      (discard_step | in_reset),
+        .test_enable (scan_en),
+        .gated_clk   (st_discard_clk)
+    );
+
+    ppmd_clock_gate u_gate_st_batches (
+        .clk         (clk),
+        .enable      (batch_step | in_reset),
+        .test_enable (scan_en),
+        .gated_clk   (st_batches_clk)
+    );
+
+    always_ff @(posedge st_overrun_clk or negedge rst_n) begin
         if (!rst_n) begin
             st_overrun <= '0;
+        end else begin
+            st_overrun <= st_overrun + 16'd1;
+        end
+    end
+
+    always_ff @(posedge st_discard_clk or negedge rst_n) begin
+        if (!rst_n) begin
             st_discard <= '0;
+        end else begin
+            st_discard <= st_discard + 16'd1;
+        end
+    end
+
+    always_ff @(posedge st_batches_clk or negedge rst_n) begin
+        if (!rst_n) begin
             st_batches <= '0;
         end else begin
-            if (overrun && st_overrun != 16'hffff) begin
-                st_overrun <= st_overrun + 16'd1;
-            end
-            if (discard && st_discard != 16'hffff) begin
-                st_discard <= st_discard + 16'd1;
-            end
-            if (armed_event && st_batches != 16'hffff) begin
-                st_batches <= st_batches + 16'd1;
-            end
+            st_batches <= st_batches + 16'd1;
         end
     end
 

@@ -1,6 +1,8 @@
 module ppmd_est_forget (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
+    input  logic        valid,
     input  logic [3:0]  f,
     input  logic [15:0] mean,
     input  logic [15:0] target,
@@ -10,8 +12,16 @@ module ppmd_est_forget (
     logic [16:0] diff;
     logic [15:0] held_mean;
     logic [17:0] step;
+    logic        operand_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    ppmd_clock_gate u_gate_operand (
+        .clk         (clk),
+        .enable      (valid),
+        .test_enable (scan_en),
+        .gated_clk   (operand_clk)
+    );
+
+    always_ff @(posedge operand_clk or negedge rst_n) begin
         if (!rst_n) begin
             diff <= '0;
             held_mean <= '0;

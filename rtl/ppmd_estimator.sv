@@ -1,6 +1,7 @@
 module ppmd_estimator (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
     input  logic [3:0]   cfg_k,
     input  logic [3:0]   cfg_f,
     input  logic [15:0]  cfg_s_init,
@@ -50,6 +51,7 @@ module ppmd_estimator (
     logic        start;
     logic        last_read;
     logic        pass_end;
+    logic        config_clk;
 
     // overwrite watch
     logic        head_match;
@@ -68,6 +70,9 @@ module ppmd_estimator (
     logic [7:0]  s3_posterior;
     logic [9:0]  s3_triple;
     logic [31:0] s3_counts;
+    logic        s3_valid;
+    logic        s2_clk;
+    logic        s3_clk;
     logic [13:0] lane_e [17];
     logic [5:0]  lane_t [17];
 
@@ -99,6 +104,8 @@ module ppmd_estimator (
     logic        c6_valid;
     logic [15:0] new_s;
     logic [15:0] new_b;
+    logic        u0_clk;
+    logic        u1_clk;
 
     // means write
     logic [6:0]  init_index;
@@ -107,6 +114,8 @@ module ppmd_estimator (
     logic        mean_write_both;
     logic [5:0]  write_address;
     logic [63:0] write_data;
+    logic        write_next;
+    logic        write_data_clk;
 
     // pass start and batch
     // no posterior can arrive before the enable, which waits for init_done
@@ -124,8 +133,6 @@ module ppmd_estimator (
             read_index <= '0;
             batch_open <= 1'b0;
             batch_left <= '0;
-            batch_k <= '0;
-            batch_f <= '0;
             current <= 1'b0;
             pb_pop <= 1'b0;
             discard <= 1'b0;
@@ -149,12 +156,6 @@ module ppmd_estimator (
 
             if (start) begin
                 completing <= start_left == 9'd1;
-            end
-
-            // K and F hold for the whole batch
-            if (start && !batch_open) begin
-                batch_k <= cfg_k;
-                batch_f <= cfg_f;
             end
 
             // entry checked at the start, watched up to the last read
@@ -190,6 +191,24 @@ module ppmd_estimator (
             assert (!start || (!mean_reading && !mean_write));
             // the watch sees every overwrite that the entry's tag sees
             assert (!reading || stale || head_match);
+        end
+    end
+
+    // K and F hold for the whole batch
+    ppmd_clock_gate u_gate_config (
+        .clk         (clk),
+        .enable      (start & ~batch_open),
+        .test_enable (scan_en),
+        .gated_clk   (config_clk)
+    );
+
+    always_ff @(posedge config_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            batch_k <= '0;
+            batch_f <= '0;
+        end else begin
+            batch_k <= cfg_k;
+            batch_f <= cfg_f;
         end
     end
 
@@ -230,31 +249,62 @@ module ppmd_estimator (
             s1_slot <= '0;
             s1_group <= '0;
             s2_valid <= 1'b0;
-            s2_slot <= '0;
-            s2_group <= '0;
-            s2_posterior <= '0;
+            s3_valid <= 1'b0;
             s3_first <= 1'b0;
             s3_last <= 1'b0;
-            s3_posterior <= '0;
-            s3_triple <= '0;
-            s3_counts <= '0;
         end else begin
             s1_valid <= cs_rd_grant;
             s1_slot <= read_index[3:0];
             s1_group <= read_index[5:4];
             s2_valid <= s1_valid;
+            s3_valid <= s2_valid;
+            s3_first <= s2_valid & (s2_slot == 4'd0);
+            s3_last <= s2_valid & (s2_slot == 4'd15);
+        end
+    end
+
+    ppmd_clock_gate u_gate_s2 (
+        .clk         (clk),
+        .enable      (s1_valid),
+        .test_enable (scan_en),
+        .gated_clk   (s2_clk)
+    );
+
+    always_ff @(posedge s2_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            s2_slot <= '0;
+            s2_group <= '0;
+            s2_posterior <= '0;
+        end else begin
             s2_slot <= s1_slot;
             s2_group <= s1_group;
             s2_posterior <= pb_post[{s1_slot, 3'd0} +: 8];
-            s3_first <= s2_valid & (s2_slot == 4'd0);
-            s3_last <= s2_valid & (s2_slot == 4'd15);
+        end
+    end
+
+    // the lanes take the counts only while s3_valid is high
+    ppmd_clock_gate u_gate_s3 (
+        .clk         (clk),
+        .enable      (s2_valid),
+        .test_enable (scan_en),
+        .gated_clk   (s3_clk)
+    );
+
+    always_ff @(posedge s3_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            s3_posterior <= '0;
+            s3_triple <= '0;
+            s3_counts <= '0;
+        end else begin
             s3_posterior <= s2_posterior;
             s3_triple <= {1'b0, s2_posterior, 1'b0} + {2'd0, s2_posterior};
-            s3_counts <= {32{s2_valid}} & cs_rd_data[{s2_group, 5'd0} +: 32];
+            s3_counts <= cs_rd_data[{s2_group, 5'd0} +: 32];
         end
     end
 
     // lanes
+    // The sums drain toward lane 0 while u0_valid is high, which is exactly the
+    // 16 cycles after each last slot. The lanes clock their chain only then.
     assign lane_e[16] = '0;
     assign lane_t[16] = '0;
 
@@ -262,8 +312,11 @@ module ppmd_estimator (
         ppmd_estimator_lane u_lane (
             .clk       (clk),
             .rst_n     (rst_n),
+            .scan_en   (scan_en),
+            .valid     (s3_valid),
             .first     (s3_first),
             .last      (s3_last),
+            .shift     (u0_valid),
             .count     (s3_counts[2 * l +: 2]),
             .posterior (s3_posterior),
             .triple    (s3_triple),
@@ -281,7 +334,6 @@ module ppmd_estimator (
             mean_read_address <= '0;
             mean_wait <= '0;
             u0_valid <= 1'b0;
-            u0_word <= '0;
         end else begin
             if (cs_rd_grant && read_index[3:0] == 4'd15) begin
                 mean_reading <= 1'b1;
@@ -293,6 +345,20 @@ module ppmd_estimator (
             end
             mean_wait <= {mean_wait[0], mean_reading};
             u0_valid <= mean_wait[1];
+        end
+    end
+
+    ppmd_clock_gate u_gate_u0 (
+        .clk         (clk),
+        .enable      (mean_wait[1]),
+        .test_enable (scan_en),
+        .gated_clk   (u0_clk)
+    );
+
+    always_ff @(posedge u0_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            u0_word <= '0;
+        end else begin
             u0_word <= current ? mean1_data : mean0_data;
         end
     end
@@ -303,19 +369,32 @@ module ppmd_estimator (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             u1_valid <= 1'b0;
+            c6_valid <= 1'b0;
+        end else begin
+            u1_valid <= u0_valid;
+            c6_valid <= c5_valid;
+        end
+    end
+
+    ppmd_clock_gate u_gate_u1 (
+        .clk         (clk),
+        .enable      (u0_valid),
+        .test_enable (scan_en),
+        .gated_clk   (u1_clk)
+    );
+
+    always_ff @(posedge u1_clk or negedge rst_n) begin
+        if (!rst_n) begin
             u1_s <= '0;
             u1_b <= '0;
             u1_e <= '0;
             u1_t <= '0;
-            c6_valid <= 1'b0;
         end else begin
-            u1_valid <= u0_valid;
             u1_s <= u0_word[15:0];
             u1_b <= u0_word[31:16];
             u1_e <= e_total[18] ? 18'h3ffff : e_total[17:0];
             // at most 2^8 passes of 48 in a batch, so T cannot overflow
             u1_t <= u0_word[63:50] + {8'd0, lane_t[0]};
-            c6_valid <= c5_valid;
         end
     end
 
@@ -323,6 +402,7 @@ module ppmd_estimator (
     ppmd_est_batch u_batch (
         .clk       (clk),
         .rst_n     (rst_n),
+        .scan_en   (scan_en),
         .k         (batch_k),
         .in_valid  (u1_valid & completing),
         .in_s      (u1_s),
@@ -339,6 +419,8 @@ module ppmd_estimator (
     ppmd_est_forget u_forget_s (
         .clk     (clk),
         .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .valid   (c5_valid),
         .f       (batch_f),
         .mean    (c5_s),
         .target  (c5_xs),
@@ -348,6 +430,8 @@ module ppmd_estimator (
     ppmd_est_forget u_forget_b (
         .clk     (clk),
         .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .valid   (c5_valid),
         .f       (batch_f),
         .mean    (c5_b),
         .target  (c5_xb),
@@ -364,7 +448,6 @@ module ppmd_estimator (
             mean_write <= 1'b0;
             mean_write_both <= 1'b0;
             write_address <= '0;
-            write_data <= '0;
             wu_valid <= 1'b0;
         end else begin
             if (init_write) begin
@@ -373,19 +456,35 @@ module ppmd_estimator (
             if (mean_write_both && write_address == 6'd63) begin
                 init_done <= 1'b1;
             end
-            mean_write <= init_write | (u1_valid & ~completing) | c6_valid;
+            mean_write <= write_next;
             mean_write_both <= init_write;
             if (mean_write) begin
                 write_address <= write_address + 6'd1;
             end
-            if (init_write) begin
-                write_data <= {32'd0, cfg_b_init, cfg_s_init};
-            end else if (c6_valid) begin
-                write_data <= {32'd0, new_b, new_s};
-            end else begin
-                write_data <= {u1_t, u1_e, u1_b, u1_s};
-            end
             wu_valid <= c6_valid;
+        end
+    end
+
+    // The data moves only for a write, which keeps the means memories' data
+    // pins and the weight unit's inputs still between writes.
+    assign write_next = init_write | (u1_valid & ~completing) | c6_valid;
+
+    ppmd_clock_gate u_gate_write_data (
+        .clk         (clk),
+        .enable      (write_next),
+        .test_enable (scan_en),
+        .gated_clk   (write_data_clk)
+    );
+
+    always_ff @(posedge write_data_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_data <= '0;
+        end else if (init_write) begin
+            write_data <= {32'd0, cfg_b_init, cfg_s_init};
+        end else if (c6_valid) begin
+            write_data <= {32'd0, new_b, new_s};
+        end else begin
+            write_data <= {u1_t, u1_e, u1_b, u1_s};
         end
     end
 
@@ -404,6 +503,7 @@ module ppmd_estimator (
     ppmd_sram_64x64 MEAN0 (
         .clk        (clk),
         .rst_n      (rst_n),
+        .scan_en    (scan_en),
         .read       (mean0_read),
         .write      (mean0_write),
         .address    (mean0_address),
@@ -415,6 +515,7 @@ module ppmd_estimator (
     ppmd_sram_64x64 MEAN1 (
         .clk        (clk),
         .rst_n      (rst_n),
+        .scan_en    (scan_en),
         .read       (mean1_read),
         .write      (mean1_write),
         .address    (mean1_address),

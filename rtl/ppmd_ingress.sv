@@ -3,6 +3,7 @@ module ppmd_ingress #(
 ) (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
     input  logic         enable,
     input  logic         start,
     input  logic         flush,
@@ -37,6 +38,16 @@ module ppmd_ingress #(
     logic       beat_last;
     logic [6:0] hold_phase;
     logic [7:0] held_next;
+    logic       numbering_load;
+    logic       numbering_clk;
+    logic       held_load;
+    logic       held_clk;
+    logic       in_reset;
+
+    // Every clock gate is held open in reset. A simulation that starts with
+    // rst_n already low has no reset edge, so the gated registers take their
+    // reset values at clock edges.
+    assign in_reset = ~rst_n;
 
     assign accept = cnt_valid & cnt_ready;
     assign accept_first = accept & (slot == 4'd0);
@@ -92,19 +103,43 @@ module ppmd_ingress #(
     assign sym_start = beat_valid & (beat_slot == 4'd0);
 
     // symbol numbering, held symbols and the shift latch
-    always_ff @(posedge clk or negedge rst_n) begin
+    // A start clears the numbering and leaves the held symbol's registers alone.
+    assign numbering_load = start | accept_first;
+    assign held_load = accept_first & ~start;
+
+    ppmd_clock_gate u_gate_numbering (
+        .clk         (clk),
+        .enable      (numbering_load | in_reset),
+        .test_enable (scan_en),
+        .gated_clk   (numbering_clk)
+    );
+
+    ppmd_clock_gate u_gate_held (
+        .clk         (clk),
+        .enable      (held_load | in_reset),
+        .test_enable (scan_en),
+        .gated_clk   (held_clk)
+    );
+
+    always_ff @(posedge numbering_clk or negedge rst_n) begin
         if (!rst_n) begin
             hold_phase <= '0;
             held_next <= '0;
-            beat_held <= 1'b0;
-            beat_held_number <= '0;
-            beat_shift <= '0;
         end else if (start) begin
             hold_phase <= '0;
             held_next <= '0;
-        end else if (accept_first) begin
+        end else begin
             hold_phase <= (hold_phase + 7'd1 == cfg_hold) ? 7'd0 : hold_phase + 7'd1;
             held_next <= held_next + {7'd0, hold_phase == 7'd0};
+        end
+    end
+
+    always_ff @(posedge held_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            beat_held <= 1'b0;
+            beat_held_number <= '0;
+            beat_shift <= '0;
+        end else begin
             beat_held <= (hold_phase == 7'd0);
             beat_held_number <= held_next;
             beat_shift <= cfg_shift;

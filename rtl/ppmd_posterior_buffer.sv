@@ -1,6 +1,7 @@
 module ppmd_posterior_buffer (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
     input  logic         start,
     input  logic         flush,
     input  logic [6:0]   cfg_hold,
@@ -47,10 +48,21 @@ module ppmd_posterior_buffer (
     logic         taken;
     logic [5:0]   post_address;
 
+    // gated clocks
+    logic [1:0]   store_data_clk;
+    logic         store_held_clk;
+    logic [63:0]  held_memory_clk;
+    logic         pb_held_clk;
+    logic         in_reset;
+
     // ready
     logic [6:0]   next_queued;
     logic [15:0]  next_owed;
     logic         batch_wait;
+
+    // Every clock gate is held open while the reset is asserted. A simulation that starts with
+    // the reset already low has no reset edge, so the banks load their reset values on clock edges.
+    assign in_reset = ~rst_n;
 
     assign accept = post_valid & post_ready;
     assign incoming = accept & (phase == 7'd0);
@@ -65,8 +77,6 @@ module ppmd_posterior_buffer (
             phase <= '0;
             held_number <= '0;
             store <= 1'b0;
-            store_data <= '0;
-            store_held <= '0;
             overrun <= 1'b0;
         end else begin
             phase <= next_phase;
@@ -76,9 +86,40 @@ module ppmd_posterior_buffer (
                 held_number <= held_number + 8'd1;
             end
             store <= incoming & tag_match & ~flush;
-            store_data <= post_data;
-            store_held <= held_number;
             overrun <= incoming & ~tag_match;
+        end
+    end
+
+    // posterior and held number of each held symbol, written into the fifo a cycle later
+    for (genvar h = 0; h < 2; h++) begin : store_data_gate
+        ppmd_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (incoming | in_reset),
+            .test_enable (scan_en),
+            .gated_clk   (store_data_clk[h])
+        );
+
+        always_ff @(posedge store_data_clk[h] or negedge rst_n) begin
+            if (!rst_n) begin
+                store_data[64*h +: 64] <= '0;
+            end else begin
+                store_data[64*h +: 64] <= post_data[64*h +: 64];
+            end
+        end
+    end
+
+    ppmd_clock_gate u_gate_store_held (
+        .clk         (clk),
+        .enable      (incoming | in_reset),
+        .test_enable (scan_en),
+        .gated_clk   (store_held_clk)
+    );
+
+    always_ff @(posedge store_held_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            store_held <= '0;
+        end else begin
+            store_held <= held_number;
         end
     end
 
@@ -87,24 +128,49 @@ module ppmd_posterior_buffer (
     assign fetch = ~pb_valid & ~fetching & ~store & (count != 7'd0);
     assign post_address = store ? write_pointer : read_pointer;
 
+    // held numbers, one gate an entry
+    for (genvar i = 0; i < 64; i++) begin : held_memory_gate
+        ppmd_clock_gate u_gate (
+            .clk         (clk),
+            .enable      ((store & (write_pointer == 6'(i))) | in_reset),
+            .test_enable (scan_en),
+            .gated_clk   (held_memory_clk[i])
+        );
+
+        always_ff @(posedge held_memory_clk[i] or negedge rst_n) begin
+            if (!rst_n) begin
+                held_memory[i] <= '0;
+            end else begin
+                held_memory[i] <= store_held;
+            end
+        end
+    end
+
+    // held number of the head, loaded with the fetch
+    ppmd_clock_gate u_gate_pb_held (
+        .clk         (clk),
+        .enable      (fetch | in_reset),
+        .test_enable (scan_en),
+        .gated_clk   (pb_held_clk)
+    );
+
+    always_ff @(posedge pb_held_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pb_held <= '0;
+        end else begin
+            pb_held <= held_memory[read_pointer];
+        end
+    end
+
+    // pointers and head flags
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int i = 0; i < 64; i++) begin
-                held_memory[i] <= '0;
-            end
             write_pointer <= '0;
             read_pointer <= '0;
             count <= '0;
             fetching <= 1'b0;
             pb_valid <= 1'b0;
-            pb_held <= '0;
         end else begin
-            if (store) begin
-                held_memory[write_pointer] <= store_held;
-            end
-            if (fetch) begin
-                pb_held <= held_memory[read_pointer];
-            end
             if (flush) begin
                 write_pointer <= '0;
                 read_pointer <= '0;
@@ -122,6 +188,7 @@ module ppmd_posterior_buffer (
     ppmd_sram_64x64 POST0 (
         .clk        (clk),
         .rst_n      (rst_n),
+        .scan_en    (scan_en),
         .read       (fetch),
         .write      (store),
         .address    (post_address),
@@ -133,6 +200,7 @@ module ppmd_posterior_buffer (
     ppmd_sram_64x64 POST1 (
         .clk        (clk),
         .rst_n      (rst_n),
+        .scan_en    (scan_en),
         .read       (fetch),
         .write      (store),
         .address    (post_address),

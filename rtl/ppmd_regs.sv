@@ -1,6 +1,7 @@
 module ppmd_regs (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic        axi_awvalid,
     output logic        axi_awready,
@@ -105,6 +106,12 @@ module ppmd_regs (
     logic [2:0]  power_change;
     logic        power_refused;
     logic        hold_refused;
+
+    logic        settings_write;
+    logic        settings_clk;
+    logic        init_means_write;
+    logic [3:0]  init_means_clk;
+    logic        in_reset;
 
     // status kept in the always-on domain
     ppmd_sync u_pd_good_sync (
@@ -229,25 +236,45 @@ module ppmd_regs (
 
     assign commit = execute & write & register_hit & ~write_refused;
 
-    // settings
+    // power control
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pd_req <= 1'b0;
             pd_reset <= 1'b1;
             clamp <= 1'b1;
+        end else if (commit && address == POWER && write_strobe[0]) begin
+            pd_req <= write_data[0];
+            pd_reset <= write_data[1];
+            clamp <= write_data[2];
+        end
+    end
+
+    // Every clock gate is held open in reset. A simulation that starts with
+    // rst_n already low has no reset edge, so the gated registers take their
+    // reset values at clock edges.
+    assign in_reset = ~rst_n;
+
+    // settings
+    // The gate opens on every write to these addresses, so that its enable is a
+    // plain decode, and a refused write leaves the registers as they were.
+    assign settings_write = execute & write
+                          & ((address == HOLD) | (address == ESTIMATOR) | (address == LLR_SCALE) | (address == IRQ_ENABLE));
+
+    ppmd_clock_gate u_gate_settings (
+        .clk         (clk),
+        .enable      (settings_write | in_reset),
+        .test_enable (scan_en),
+        .gated_clk   (settings_clk)
+    );
+
+    always_ff @(posedge settings_clk or negedge rst_n) begin
+        if (!rst_n) begin
             cfg_hold <= 7'd8;
             cfg_k <= 4'd4;
             cfg_f <= 4'd2;
             cfg_shift <= 4'd5;
-            cfg_s_init <= 16'h1000;
-            cfg_b_init <= 16'h0400;
             irq_enable <= '0;
         end else if (commit) begin
-            if (address == POWER && write_strobe[0]) begin
-                pd_req <= write_data[0];
-                pd_reset <= write_data[1];
-                clamp <= write_data[2];
-            end
             if (address == HOLD && write_strobe[0]) begin
                 cfg_hold <= write_data[6:0];
             end
@@ -260,21 +287,54 @@ module ppmd_regs (
             if (address == LLR_SCALE && write_strobe[0]) begin
                 cfg_shift <= write_data[3:0];
             end
-            if (address == INIT_MEANS && write_strobe[0]) begin
-                cfg_s_init[7:0] <= write_data[7:0];
-            end
-            if (address == INIT_MEANS && write_strobe[1]) begin
-                cfg_s_init[15:8] <= write_data[15:8];
-            end
-            if (address == INIT_MEANS && write_strobe[2]) begin
-                cfg_b_init[7:0] <= write_data[23:16];
-            end
-            if (address == INIT_MEANS && write_strobe[3]) begin
-                cfg_b_init[15:8] <= write_data[31:24];
-            end
             if (address == IRQ_ENABLE && write_strobe[0]) begin
                 irq_enable <= write_data[4:0];
             end
+        end
+    end
+
+    // initial means, one gate a byte
+    // INIT_MEANS refuses no write, so the decode stands for the commit.
+    assign init_means_write = execute & write & (address == INIT_MEANS);
+
+    for (genvar b = 0; b < 4; b++) begin : init_means_gate
+        ppmd_clock_gate u_gate (
+            .clk         (clk),
+            .enable      ((init_means_write & write_strobe[b]) | in_reset),
+            .test_enable (scan_en),
+            .gated_clk   (init_means_clk[b])
+        );
+    end
+
+    always_ff @(posedge init_means_clk[0] or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_s_init[7:0] <= 8'h00;
+        end else begin
+            cfg_s_init[7:0] <= write_data[7:0];
+        end
+    end
+
+    always_ff @(posedge init_means_clk[1] or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_s_init[15:8] <= 8'h10;
+        end else begin
+            cfg_s_init[15:8] <= write_data[15:8];
+        end
+    end
+
+    always_ff @(posedge init_means_clk[2] or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_b_init[7:0] <= 8'h00;
+        end else begin
+            cfg_b_init[7:0] <= write_data[23:16];
+        end
+    end
+
+    always_ff @(posedge init_means_clk[3] or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_b_init[15:8] <= 8'h04;
+        end else begin
+            cfg_b_init[15:8] <= write_data[31:24];
         end
     end
 

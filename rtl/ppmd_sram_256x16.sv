@@ -1,6 +1,7 @@
 module ppmd_sram_256x16 (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        read,
     input  logic        write,
     input  logic [7:0]  address,
@@ -10,6 +11,9 @@ module ppmd_sram_256x16 (
 );
 
     logic [15:0] macro_data;
+    logic        returning;
+    logic        read_data_clk;
+    logic        in_reset;
 
     RM_IHPSG13_1P_256x16_c2_bm_bist u_macro (
         .A_CLK       (clk),
@@ -31,15 +35,36 @@ module ppmd_sram_256x16 (
         .A_BIST_BM   ('0)
     );
 
+    // Every clock gate is held open in reset. A simulation that starts with
+    // rst_n already low has no reset edge, so the gated registers take their
+    // reset values at clock edges.
+    assign in_reset = ~rst_n;
+
     // capture at the pins
-    // The macro holds A_DOUT between reads, so the register loads every cycle
-    // with no enable mux, which would eat the little margin after the macro.
+    // A_DOUT changes only on a read, so the register is clocked only on the edge
+    // after one. A gate rather than an enable mux keeps the macro's tight read
+    // path as it was.
     always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            returning <= 1'b0;
+        end else begin
+            returning <= read;
+            assert (!(read && write));
+        end
+    end
+
+    ppmd_clock_gate u_gate_read_data (
+        .clk         (clk),
+        .enable      (returning | in_reset),
+        .test_enable (scan_en),
+        .gated_clk   (read_data_clk)
+    );
+
+    always_ff @(posedge read_data_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_data <= '0;
         end else begin
             read_data <= macro_data;
-            assert (!(read && write));
         end
     end
 

@@ -1,6 +1,7 @@
 module ppmd_weight_bank (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
     input  logic         wr_valid,
     input  logic [5:0]   wr_pixel,
     input  logic [7:0]   wr_weight,
@@ -24,36 +25,58 @@ module ppmd_weight_bank (
     logic         committed_next;
     logic         armed;
     logic         swap;
+    logic         write_broadcast_clk;
+    logic [63:0]  shadow_clk;
+    logic [7:0]   active_clk;
+    logic         in_reset;
+
+    // Every clock gate is held open while the reset is asserted. A simulation that starts with
+    // the reset already low has no reset edge, so the banks load their reset values on clock edges.
+    assign in_reset = ~rst_n;
 
     // write broadcast stage
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_valid <= 1'b0;
-            write_pixel <= '0;
-            write_weight <= '0;
             write_commit <= 1'b0;
         end else begin
             write_valid <= wr_valid;
-            write_pixel <= wr_pixel;
-            write_weight <= wr_weight;
             write_commit <= wr_commit;
         end
     end
 
-    // shadow bank
-    always_ff @(posedge clk or negedge rst_n) begin
+    // pixel and weight, used only with write_valid
+    ppmd_clock_gate u_gate_write_broadcast (
+        .clk         (clk),
+        .enable      (wr_valid | in_reset),
+        .test_enable (scan_en),
+        .gated_clk   (write_broadcast_clk)
+    );
+
+    always_ff @(posedge write_broadcast_clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int p = 0; p < 64; p++) begin
-                shadow[8*p +: 8] <= 8'd32;
-            end
+            write_pixel <= '0;
+            write_weight <= '0;
         end else begin
-            // A decoded enable for each pixel. A part-select write at a variable
-            // offset elaborates to a negative shift, which simulates wrongly once
-            // the elaborated netlist is written back as Verilog.
-            for (int p = 0; p < 64; p++) begin
-                if (write_valid && write_pixel == 6'(p)) begin
-                    shadow[8*p +: 8] <= write_weight;
-                end
+            write_pixel <= wr_pixel;
+            write_weight <= wr_weight;
+        end
+    end
+
+    // shadow bank, one gate a pixel
+    for (genvar p = 0; p < 64; p++) begin : shadow_gate
+        ppmd_clock_gate u_gate (
+            .clk         (clk),
+            .enable      ((write_valid & (write_pixel == 6'(p))) | in_reset),
+            .test_enable (scan_en),
+            .gated_clk   (shadow_clk[p])
+        );
+
+        always_ff @(posedge shadow_clk[p] or negedge rst_n) begin
+            if (!rst_n) begin
+                shadow[8*p +: 8] <= 8'd32;
+            end else begin
+                shadow[8*p +: 8] <= write_weight;
             end
         end
     end
@@ -80,14 +103,21 @@ module ppmd_weight_bank (
         end
     end
 
-    // active bank
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int p = 0; p < 64; p++) begin
-                weights[8*p +: 8] <= 8'd32;
+    // active bank, one gate for eight pixels
+    for (genvar g = 0; g < 8; g++) begin : active_gate
+        ppmd_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (swap | in_reset),
+            .test_enable (scan_en),
+            .gated_clk   (active_clk[g])
+        );
+
+        always_ff @(posedge active_clk[g] or negedge rst_n) begin
+            if (!rst_n) begin
+                weights[64*g +: 64] <= {8{8'd32}};
+            end else begin
+                weights[64*g +: 64] <= shadow[64*g +: 64];
             end
-        end else if (swap) begin
-            weights <= shadow;
         end
     end
 

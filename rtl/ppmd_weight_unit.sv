@@ -1,6 +1,7 @@
 module ppmd_weight_unit (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        in_valid,
     input  logic [5:0]  in_pixel,
     input  logic [15:0] in_s,
@@ -36,6 +37,11 @@ module ppmd_weight_unit (
     logic [15:0] log_d;
     logic [21:0] log_diff;
     logic [10:0] shifted;
+    logic        sum_clk;
+    logic        mantissa_clk;
+    logic        pixel_clk;
+    logic        exponent_clk;
+    logic        result_clk;
 
     logic        table_seen;
     logic        table_go;
@@ -63,43 +69,108 @@ module ppmd_weight_unit (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             valid <= '0;
+            wr_valid <= 1'b0;
+            wr_commit <= 1'b0;
+        end else begin
+            valid <= {valid[2:0], in_valid};
+            wr_valid <= valid[3];
+            // the estimator commits after the last pixel of a set, long after its first weight
+            wr_commit <= in_commit;
+        end
+    end
+
+    // Every register is clocked only when its stage takes valid data, and the
+    // delay lines whenever any of their stages does. The mantissas are the
+    // table addresses, so LT0 and LT1 see them change only ahead of a read.
+    ppmd_clock_gate u_gate_sum (
+        .clk         (clk),
+        .enable      (in_valid),
+        .test_enable (scan_en),
+        .gated_clk   (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            total <= '0;
+            background <= '0;
+        end else begin
+            total <= {1'b0, in_s} + {1'b0, in_b};
+            background <= in_b;
+        end
+    end
+
+    ppmd_clock_gate u_gate_mantissa (
+        .clk         (clk),
+        .enable      (valid[0]),
+        .test_enable (scan_en),
+        .gated_clk   (mantissa_clk)
+    );
+
+    always_ff @(posedge mantissa_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mantissa_a <= '0;
+            mantissa_d <= '0;
+        end else begin
+            mantissa_a <= total_mantissa;
+            mantissa_d <= background_mantissa;
+        end
+    end
+
+    ppmd_clock_gate u_gate_pixel (
+        .clk         (clk),
+        .enable      (in_valid | (|valid[2:0])),
+        .test_enable (scan_en),
+        .gated_clk   (pixel_clk)
+    );
+
+    always_ff @(posedge pixel_clk or negedge rst_n) begin
+        if (!rst_n) begin
             for (int i = 0; i < 4; i++) begin
                 pixel[i] <= '0;
             end
-            total <= '0;
-            background <= '0;
-            for (int i = 0; i < 3; i++) begin
-                exponent_a[i] <= '0;
-                exponent_d[i] <= '0;
-            end
-            mantissa_a <= '0;
-            mantissa_d <= '0;
-            wr_valid <= 1'b0;
-            wr_commit <= 1'b0;
-            wr_pixel <= '0;
-            wr_weight <= '0;
         end else begin
-            valid <= {valid[2:0], in_valid};
             pixel[0] <= in_pixel;
             for (int i = 1; i < 4; i++) begin
                 pixel[i] <= pixel[i - 1];
             end
+        end
+    end
 
-            total <= {1'b0, in_s} + {1'b0, in_b};
-            background <= in_b;
+    ppmd_clock_gate u_gate_exponent (
+        .clk         (clk),
+        .enable      (|valid[2:0]),
+        .test_enable (scan_en),
+        .gated_clk   (exponent_clk)
+    );
 
+    always_ff @(posedge exponent_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int i = 0; i < 3; i++) begin
+                exponent_a[i] <= '0;
+                exponent_d[i] <= '0;
+            end
+        end else begin
             exponent_a[0] <= total_exponent;
             exponent_d[0] <= background_exponent;
-            mantissa_a <= total_mantissa;
-            mantissa_d <= background_mantissa;
             for (int i = 1; i < 3; i++) begin
                 exponent_a[i] <= exponent_a[i - 1];
                 exponent_d[i] <= exponent_d[i - 1];
             end
+        end
+    end
 
-            wr_valid <= valid[3];
-            // the estimator commits after the last pixel of a set, long after its first weight
-            wr_commit <= in_commit;
+    ppmd_clock_gate u_gate_result (
+        .clk         (clk),
+        .enable      (valid[3]),
+        .test_enable (scan_en),
+        .gated_clk   (result_clk)
+    );
+
+    always_ff @(posedge result_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            wr_pixel <= '0;
+            wr_weight <= '0;
+        end else begin
             wr_pixel <= pixel[3];
             wr_weight <= shifted[10] ? 8'd0 : (|shifted[9:8]) ? 8'hff : shifted[7:0];
         end
@@ -130,6 +201,7 @@ module ppmd_weight_unit (
     ppmd_sram_256x16 LT0 (
         .clk        (clk),
         .rst_n      (rst_n),
+        .scan_en    (scan_en),
         .read       (lt0_read),
         .write      (lt_write),
         .address    (lt0_address),
@@ -141,6 +213,7 @@ module ppmd_weight_unit (
     ppmd_sram_256x16 LT1 (
         .clk        (clk),
         .rst_n      (rst_n),
+        .scan_en    (scan_en),
         .read       (valid[1]),
         .write      (lt_write),
         .address    (lt1_address),
