@@ -1,11 +1,11 @@
 PPMD floorplan and power grid
 =============================
 
-The block is a rectangle with a 1.5:1 aspect ratio, long west to east. Its core is sized so that the
-cells of the synthesized netlist and the twelve SRAMs fill 52% of it. The floorplan script derives
-every place below from that outline, so the numbers move with the netlist. The figures in this
-manual are those of the netlist with ``LANES`` = 64 (505,218 um2 of cells and 1,158,825 um2 of
-macros).
+The block is a rectangle with a 1.5:1 aspect ratio, long west to east. Its core was sized in
+release 1.3 so that the cells of that synthesized netlist (505,218 um2 with ``LANES`` = 64) and the
+twelve SRAMs (1,158,825 um2) filled 52% of it. The chip takes every later release in the same
+outline and pins, so the outline is now fixed at those figures, and the floorplan script derives
+every place below from it.
 
 Outline
 -------
@@ -17,7 +17,7 @@ Outline
      - Rule
      - Value (um)
    * - Core area
-     - (cells + macros) / 0.52, height rounded to two rows
+     - release 1.3's: (cells + macros) / 0.52, height rounded to two rows
      - 2188.80 x 1459.08
    * - Die
      - core plus 4.80 east and west, 7.56 north and south
@@ -176,36 +176,29 @@ Clock trees
 
 ``clk_core`` enters at the middle of the south edge. The root gate ``u_datapath.u_clock_gate``
 stands just inside PD above the port, and the always-on sinks of ``clk_core`` get a root buffer of
-their own beside the port. The tree builder then builds four trees in their own domains: the port
-net to the gate and the always-on root, the datapath tree behind the gate, the always-on
-``clk_core`` tree and the ``clk_cfg`` tree. Leaves drive at most 8 pins, the kit's fanout limit, and
-skew is bounded at 0.1 ns. A chain of sg13g2_buf_2 at the root of each always-on tree, grown one
-buffer at a time while the mismatch shrinks at both corners, brings it to the mean insertion delay
-of the datapath tree. The datapath reset and the always-on ``clk_core`` reset get balanced trees
-from the same builder, and repair keeps off their nets.
+their own beside the port. The tree builder then builds the trees from the clocks' own roots. It
+takes each clock gate below the root gate, and the always-on root buffer, as a sink with the
+insertion delay of the branch behind it, and hangs it that much higher in the tree, so that the
+registers behind a bank gate and the free registers arrive together. Leaves drive at most 8 pins,
+the kit's fanout limit, and skew is bounded at 0.1 ns. A chain of sg13g2_buf_2 at the root of
+``clk_cfg``, grown one buffer at a time while the mismatch shrinks at both corners, brings that tree
+to the mean insertion delay of the datapath tree; the always-on ``clk_core`` branch gets the same
+chain where the builder leaves it early. The datapath reset and the always-on ``clk_core`` reset get
+balanced trees from the same builder, and repair keeps off their nets.
+
+The bank gates are placed by the global placer among their registers. Where a gate's registers
+spread, the flow clones the gate before the tree is built: the registers are halved across their
+longer side until a group spans at most 150 um or holds fewer than 16, and each group gets a copy
+of the gate at its centre, on the same clock, enable and test enable. Every copy still drives at
+least 8 registers. Each gate's test enable is tied to the ``scan_en`` port net, as the scan
+flip-flops' enables are, and the enable's tree is built with theirs.
 
 The last stage of the datapath reset's synchronizer, ``u_power.u_datapath_rst.stage2``, is clocked
-from the root net ahead of the always-on balance chain. Its reset tree takes about 1.8 ns at slow,
+from the ``clk_core`` port net ahead of the trees. Its reset tree takes about 1.8 ns at slow,
 and the registers that it clears drive their loads through their clear arcs, which are timed as
 data. Launched at the end of the always-on tree, these paths were the worst of the layout at 8.0 ns.
-The early clock moves the launch about 1.8 ns ahead, as a tree's root stands ahead of its leaves,
-and hold and removal on its paths are repaired as on any other.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Tree
-     - Sinks
-     - Balance chain
-   * - datapath, behind the root gate
-     - 5,923 registers and 12 SRAMs
-     -
-   * - ``clk_core``, always-on
-     - 262 registers
-     - 9 buffers
-   * - ``clk_cfg``
-     - 157 registers
-     - 14 buffers
+The early clock moves the launch ahead, as a tree's root stands ahead of its leaves, and hold and
+removal on its paths are repaired as on any other.
 
 The insertion delays on the final layout, with extracted parasitics, are given by ``make clocks``
 and stand in the run record of the clock trees. After the tree the constraints are read again with

@@ -20,6 +20,87 @@ set gate [$block findInst $root_gate]
 set pd_net [[$gate findITerm GCLK] getNet]
 lassign [port_center clk_core] port_x port_y
 $gate setLocation $port_x [[lindex [[$block findRegion PD] getBoundaries] 0] yMin]
+
+# Bank gates are cloned where their registers spread. The registers are halved across their longer
+# side until a group spans at most gate_group_span or holds fewer than twice the least bank, and each
+# group gets a copy of the gate at its centre, on the same clock, enable and test enable. A gate whose
+# registers spread over half the die once took 1 ns of tree below it.
+proc split_group {iterms} {
+    if {[llength $iterms] < 2 * $::gate_least_registers} {
+        return [list $iterms]
+    }
+    set points {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend points [list $x $y $iterm]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($dx, $dy) <= [um $::gate_group_span]} {
+        return [list $iterms]
+    }
+    set sorted [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $points]
+    set half [expr {[llength $sorted] / 2}]
+    set low [lmap point [lrange $sorted 0 [expr {$half - 1}]] {lindex $point 2}]
+    set high [lmap point [lrange $sorted $half end] {lindex $point 2}]
+    return [concat [split_group $low] [split_group $high]]
+}
+
+proc centre {iterms} {
+    set sx 0
+    set sy 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sx $x
+        incr sy $y
+    }
+    return [list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]]
+}
+
+set bank_gates {}
+foreach inst [$block getInsts] {
+    if {$inst != $gate && [string match $clock_gate_cells [[$inst getMaster] getName]]} {
+        lappend bank_gates $inst
+    }
+}
+set clones 0
+foreach inst $bank_gates {
+    set net [[$inst findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set groups [split_group $loads]
+    set count 0
+    foreach members $groups {
+        if {$count == 0} {
+            set copy $inst
+        } else {
+            set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_clone_$count"]
+            foreach pin {CLK GATE SCE} {
+                [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            set copy_net [odb::dbNet_create $block "[$net getName]_clone_$count"]
+            [$copy findITerm GCLK] connect $copy_net
+            foreach iterm $members {
+                $iterm connect $copy_net
+            }
+            if {[$inst getGroup] != "NULL"} {
+                [$inst getGroup] addInst $copy
+            }
+            incr clones
+        }
+        lassign [centre $members] x y
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        incr count
+    }
+}
+utl::report "clock gates: [llength $bank_gates] bank gates, $clones clones where their registers spread"
 detailed_placement
 
 # The always-on sinks of clk_core get a root of their own beside the port, so that the datapath tree
@@ -68,10 +149,28 @@ if {[llength $wide_buffers] > 0} {
     remove_buffers {*}$wide_buffers
 }
 
-# trees: the port net to the gate and the always-on root, the datapath behind the gate,
-# the always-on sinks of clk_core, clk_cfg, and the wide nets
-clock_tree_synthesis -clk_nets [concat [list [$core_net getName] [$pd_net getName] clk_core_ao clk_cfg] $wide_nets] \
-    -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+# Clock trees from the clocks' own roots. The tree builder then takes each clock gate's branch as a
+# sink with the branch's insertion delay, and hangs the gate that much higher in the tree. Given the
+# nets by name, it built each gated branch apart, and the gated registers came 0.35 to 0.9 ns late.
+clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+
+# the wide nets; cells held at the domain border are freed while their inputs are moved to the trees
+if {[llength $wide_nets] > 0} {
+    set held {}
+    foreach name $wide_nets {
+        foreach iterm [tree_sinks [$block findNet $name]] {
+            if {[[$iterm getInst] isDoNotTouch]} {
+                lappend held [$iterm getInst]
+                [$iterm getInst] setDoNotTouch 0
+            }
+        }
+    }
+    clock_tree_synthesis -clk_nets $wide_nets \
+        -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+    foreach inst $held {
+        $inst setDoNotTouch 1
+    }
+}
 
 # repair keeps off the nets of the rebuilt trees, which it would otherwise lengthen with chains
 foreach name $wide_nets {
@@ -85,34 +184,43 @@ set_propagated_clock [all_clocks]
 set_power_domains
 detailed_placement
 
-# balance: a chain of buffers in front of each always-on root, grown one buffer at a time while it
-# brings the tree's mean insertion delay closer to that of the datapath tree at both corners
-proc add_delay {iterm name} {
-    set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::balance_buffer] $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    [$buffer findITerm A] connect [$iterm getNet]
-    [$buffer findITerm X] connect $net
-    $iterm connect $net
-    lassign [[$iterm getInst] getLocation] x y
-    $buffer setLocation [expr {$x - [um $::balance_pitch]}] $y
-    $buffer setPlacementStatus PLACED
-    [domain_group AO_SOUTH] addInst $buffer
-    return $buffer
-}
-
-proc remove_delay {buffer} {
-    set input [[$buffer findITerm A] getNet]
-    set output [[$buffer findITerm X] getNet]
-    foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal]} {
-            $iterm connect $input
+# The datapath reset is launched early. Its synchronizer's last stage drives a tree of about 1.8 ns
+# at slow to every datapath register, and the registers that it clears drive their loads through their
+# clear arcs, which the constraints time as data. Clocked at the end of the always-on tree, the stage
+# launched those paths 1.8 ns after the root, and they were the five worst of the layout at 8.0 ns.
+# It takes its clock from the port net instead, so that its launch stands ahead of the registers that
+# its tree reaches, as a clock tree's root stands ahead of its leaves.
+set early_net $core_net
+foreach pattern $early_clock_registers {
+    set found 0
+    foreach inst [$block getInsts] {
+        set clock [$inst findITerm CLK]
+        if {$clock != "NULL" && [string match $pattern [$inst getName]]} {
+            utl::report "clock tree: [$inst getName] moves from [[$clock getNet] getName] to [$early_net getName]"
+            $clock connect $early_net
+            incr found
         }
     }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
+    if {$found != 1} {
+        utl::error FLW 33 "$pattern names $found registers, not one"
+    }
 }
 
+# the clock port's net stays short: its loads besides the root gate stand beside the port
+set port_loads 0
+foreach iterm [$core_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && $inst != $gate} {
+        $inst setLocation [expr {$port_x + [um 3] * $port_loads}] [expr {$port_y + [um 20]}]
+        incr port_loads
+    }
+}
+set_power_domains
+detailed_placement
+estimate_parasitics -placement
+
+# balance: a chain of buffers in front of each always-on root, grown one buffer at a time while it
+# brings the tree's mean insertion delay closer to that of the datapath tree at both corners
 proc mismatch {registers targets} {
     set worst 0.0
     foreach corner $::corners {
@@ -127,6 +235,7 @@ set pd_registers [register_sinks $pd_net]
 set targets [dict create]
 foreach corner $corners {
     dict set targets $corner [mean_arrival $pd_registers $corner]
+    utl::report [format "clock balance: datapath tree at %s, %d registers, mean %.3f ns" $corner [llength $pd_registers] [dict get $targets $corner]]
 }
 
 set cfg_net [[$block findBTerm clk_cfg] getNet]
@@ -159,35 +268,6 @@ foreach {tree root net} [list clk_core_ao [$ao_root findITerm A] $ao_net clk_cfg
     utl::report [format "clock balance: %s gets %d delay buffers, worst mismatch %.3f ns" $tree $count $best]
 }
 
-# The datapath reset is launched early. Its synchronizer's last stage drives a tree of about 1.8 ns
-# at slow to every datapath register, and the registers that it clears drive their loads through their
-# clear arcs, which the constraints time as data. Clocked at the end of the always-on tree, the stage
-# launched those paths 1.8 ns after the root, and they were the five worst of the layout at 8.0 ns.
-# It takes its clock from the root net ahead of the always-on delay chain instead, so that its launch
-# stands ahead of the registers that its tree reaches, as a clock tree's root stands ahead of its leaves.
-set early_net [[$ao_root findITerm A] getNet]
-while {1} {
-    set early_driver [$early_net getFirstOutput]
-    if {$early_driver == "NULL" || ![string match clk_core_ao_delay_* [[$early_driver getInst] getName]]} {
-        break
-    }
-    set early_net [[[$early_driver getInst] findITerm A] getNet]
-}
-foreach pattern $early_clock_registers {
-    set found 0
-    foreach inst [$block getInsts] {
-        set clock [$inst findITerm CLK]
-        if {$clock != "NULL" && [string match $pattern [$inst getName]]} {
-            utl::report "clock tree: [$inst getName] moves from [[$clock getNet] getName] to [$early_net getName]"
-            $clock connect $early_net
-            incr found
-        }
-    }
-    if {$found != 1} {
-        utl::error FLW 33 "$pattern names $found registers, not one"
-    }
-}
-
 set_power_domains
 detailed_placement
 estimate_parasitics -placement
@@ -201,6 +281,18 @@ foreach {tree net} [list datapath $pd_net clk_core_ao $ao_net clk_cfg $cfg_net] 
             [llength $registers] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
             [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
     }
+}
+foreach inst [$block getInsts] {
+    if {$inst == $gate || ![string match *slgcp* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set registers [register_sinks [[$inst findITerm GCLK] getNet]]
+    set line [format "clock gate: %s, %d registers" [$inst getName] [llength $registers]]
+    foreach corner $corners {
+        append line [format ", at %s pin %.3f ns and registers %.3f ns" $corner \
+            [clock_arrival [$inst findITerm CLK] $corner] [mean_arrival $registers $corner]]
+    }
+    utl::report $line
 }
 report_worst_slack -max
 report_worst_slack -min

@@ -1,4 +1,5 @@
-# register and macro clock pins behind a net, through the buffers and inverters of its tree
+# register and macro clock pins behind a net, through the buffers and inverters of its tree; buffers
+# and inverters of the netlist are loads of the tree, not part of it
 proc tree_sinks {net} {
     set sinks {}
     foreach iterm [$net getITerms] {
@@ -6,8 +7,13 @@ proc tree_sinks {net} {
             continue
         }
         set master [[$iterm getInst] getMaster]
-        if {[regexp {^sg13g2_(buf|inv)_} [$master getName] - kind]} {
+        if {[regexp {^sg13g2_(buf|inv)_} [$master getName] - kind] && [is_flow_cell [$iterm getInst]]} {
             set output [[$iterm getInst] findITerm [expr {$kind == "buf" ? "X" : "Y"}]]
+            if {[$output getNet] != "NULL"} {
+                lappend sinks {*}[tree_sinks [$output getNet]]
+            }
+        } elseif {[string match *slgcp* [$master getName]] && [[$iterm getMTerm] getName] == "CLK"} {
+            set output [[$iterm getInst] findITerm GCLK]
             if {[$output getNet] != "NULL"} {
                 lappend sinks {*}[tree_sinks [$output getNet]]
             }
@@ -63,6 +69,9 @@ proc tree_buffers {net} {
         }
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
+        if {![is_flow_cell $inst]} {
+            continue
+        }
         if {[string match sg13g2_inv_* $master]} {
             return inverted
         }
@@ -75,4 +84,31 @@ proc tree_buffers {net} {
         }
     }
     return $buffers
+}
+
+# a delay buffer in front of a tree root, and its removal
+proc add_delay {iterm name} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::balance_buffer] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect [$iterm getNet]
+    [$buffer findITerm X] connect $net
+    $iterm connect $net
+    lassign [[$iterm getInst] getLocation] x y
+    $buffer setLocation [expr {$x - [um $::balance_pitch]}] $y
+    $buffer setPlacementStatus PLACED
+    [domain_group AO_SOUTH] addInst $buffer
+    return $buffer
+}
+
+proc remove_delay {buffer} {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
 }

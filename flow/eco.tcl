@@ -1,6 +1,8 @@
 source [file dirname [info script]]/common.tcl
 source $flow_dir/settings/route.tcl
 source $flow_dir/settings/repair.tcl
+source $flow_dir/settings/clock_tree.tcl
+source $flow_dir/clocks.tcl
 
 open_timed_stage 11_routed
 set block [ord::get_db_block]
@@ -23,29 +25,102 @@ set hold [worst -min]
 set misses [limit_misses]
 utl::report [format "eco: routed design has worst setup slack %.3f ns, worst hold slack %.3f ns and %d pins over a slew, load or fanout limit" $setup $hold $misses]
 
+# cells, masters and nets as routed
+set before [dict create]
+set nets_of [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+        continue
+    }
+    dict set before [$inst getName] [[$inst getMaster] getName]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net != "NULL" && ![$net isSpecial]} {
+            dict lappend nets_of [$inst getName] [$net getName]
+        }
+    }
+}
+
+# The always-on trees were balanced on the placement's estimates, which read the datapath tree's long
+# gated branches slower than extraction does. On the extracted routes each always-on tree is moved
+# toward the datapath tree's mean: a buffer that drives only the tree's root is bypassed while that
+# brings the tree closer at both corners, or a delay buffer is added in front of the root.
+proc tree_gaps {registers datapath} {
+    set gaps {}
+    foreach corner $::corners {
+        lappend gaps [expr {[mean_arrival $registers $corner] - [mean_arrival $datapath $corner]}]
+    }
+    return $gaps
+}
+
+proc worst_gap {gaps} {
+    return [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
+}
+
+set rebalanced_nets {}
+set datapath_registers [register_sinks [[[$block findInst $root_gate] findITerm GCLK] getNet]]
+proc first_load {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+set cfg_root [first_load [[$block findBTerm clk_cfg] getNet]]
+while {[string match clk_cfg_delay_* [$cfg_root getName]]} {
+    set cfg_root [first_load [[$cfg_root findITerm X] getNet]]
+}
+set rebalanced 0
+foreach {tree root_name} [list clk_core_ao clk_core_ao_root clk_cfg [$cfg_root getName]] {
+    set root [[$block findInst $root_name] findITerm A]
+    set registers [register_sinks [[[$block findInst $root_name] findITerm X] getNet]]
+    set gaps [tree_gaps $registers $datapath_registers]
+    set start $gaps
+    set bypassed 0
+    set added 0
+    for {set step 0} {$step < $balance_rounds} {incr step} {
+        set net [$root getNet]
+        if {[lindex $gaps 0] > 0} {
+            set driver [$net getFirstOutput]
+            if {$driver == "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]] || [llength [$net getITerms]] != 2} {
+                break
+            }
+            set upstream [[[$driver getInst] findITerm A] getNet]
+            $root connect $upstream
+            set trial [tree_gaps $registers $datapath_registers]
+            if {[worst_gap $trial] >= [worst_gap $gaps]} {
+                $root connect $net
+                break
+            }
+            lappend rebalanced_nets [$upstream getName]
+            odb::dbInst_destroy [$driver getInst]
+            odb::dbNet_destroy $net
+            incr bypassed
+        } else {
+            set buffer [add_delay $root ${tree}_routed_delay_$added]
+            set trial [tree_gaps $registers $datapath_registers]
+            if {[worst_gap $trial] >= [worst_gap $gaps]} {
+                remove_delay $buffer
+                break
+            }
+            set root [$buffer findITerm A]
+            incr added
+        }
+        set gaps $trial
+    }
+    incr rebalanced [expr {$bypassed + $added}]
+    utl::report [format "eco: %s tree from %s to %s ns off the datapath tree at slow and fast, %d buffers bypassed and %d added" $tree \
+        [join [lmap gap $start {format %+.3f $gap}] /] [join [lmap gap $gaps {format %+.3f $gap}] /] $bypassed $added]
+}
+
 # hold is padded to the ECO margin, since sign-off reads hold a few ps apart from the flow
-if {$setup >= 0 && $hold >= $eco_hold_margin && $misses == 0} {
+if {$rebalanced == 0 && $setup >= 0 && $hold >= $eco_hold_margin && $misses == 0} {
     utl::report "eco: nothing to fix, the routed design is kept as it is"
     foreach suffix [concat {{}} [lmap corner $corners {string cat . $corner}]] {
         file copy -force $build/11_routed$suffix.spef $build/12_eco$suffix.spef
     }
 } else {
-    # cells, masters and nets as routed
-    set before [dict create]
-    set nets_of [dict create]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isFiller]} {
-            continue
-        }
-        dict set before [$inst getName] [[$inst getMaster] getName]
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net != "NULL" && ![$net isSpecial]} {
-                dict lappend nets_of [$inst getName] [$net getName]
-            }
-        }
-    }
-
     remove_fillers
     global_route -start_incremental
     repair_design
@@ -81,6 +156,9 @@ if {$setup >= 0 && $hold >= $eco_hold_margin && $misses == 0} {
                 dict set touched [$net getName] 1
             }
         }
+    }
+    foreach name $rebalanced_nets {
+        dict set touched $name 1
     }
     dict for {name nets} $nets_of {
         if {[$block findInst $name] == "NULL"} {

@@ -39,4 +39,47 @@ if {$left > 0} {
     utl::error FLW 11 "$left flip-flops have no scan twin"
 }
 
+# Every clock gate's test enable joins the scan enable net as the twins' enables do. Synthesis
+# buffers the port for the gates, and those buffers would stand at the border of the switched
+# domain, held there and out of reach of the enable's tree.
+set gates 0
+set dropped {}
+foreach inst [$block getInsts] {
+    if {![string match *slgcp* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set pin [$inst findITerm SCE]
+    set net [$pin getNet]
+    while {$net != $enable} {
+        set driver [$net getFirstOutput]
+        if {$driver == "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            utl::error FLW 12 "the test enable of [$inst getName] comes from [$net getName], not from scan_en"
+        }
+        lappend dropped [$driver getInst]
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    $pin connect $enable
+    incr gates
+}
+set removed 0
+set dropped [lsort -unique $dropped]
+while {[llength $dropped] > 0} {
+    set kept {}
+    foreach buffer $dropped {
+        set output [[$buffer findITerm X] getNet]
+        if {[llength [$output getITerms]] == 1} {
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output
+            incr removed
+        } else {
+            lappend kept $buffer
+        }
+    }
+    if {[llength $kept] == [llength $dropped]} {
+        break
+    }
+    set dropped $kept
+}
+utl::report "scan: $gates clock gates take scan_en directly, $removed buffers removed"
+
 save_stage 3_scan

@@ -4,9 +4,10 @@
 proc build_tree {net buffer_master tiles} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $buffer_master]
+    # held cells at the domain border keep their connection to the net
     set loads {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
+        if {[$iterm isInputSignal] && ![[$iterm getInst] isDoNotTouch]} {
             lappend loads $iterm
         }
     }

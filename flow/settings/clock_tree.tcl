@@ -5,6 +5,11 @@ set clock_max_skew 0.1
 
 # the datapath tree starts behind this gate, the always-on trees at their ports
 set root_gate u_datapath.u_clock_gate.u_cell
+
+# bank gates: the cells, and the groups that their clones take
+set clock_gate_cells sg13g2_slgcp_*
+set gate_least_registers 8
+set gate_group_span 150
 set ao_root_buffer sg13g2_buf_8
 
 # always-on trees are delayed to the datapath tree's mean insertion delay by a chain of these at their roots
@@ -12,6 +17,6 @@ set balance_buffer sg13g2_buf_2
 set balance_pitch 3.0
 set balance_rounds 40
 
-# registers clocked from the root net ahead of the always-on delay chain: the datapath reset's launch,
+# registers clocked from the clock port net ahead of the trees: the datapath reset's launch,
 # whose paths pass a tree of their own before they reach the registers of the datapath tree
 set early_clock_registers {u_power.u_datapath_rst.stage2*}

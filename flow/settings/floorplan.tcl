@@ -1,6 +1,7 @@
-# outline
-set utilization 0.52
-set aspect 1.5
+# outline: release 1.3's, which was sized at 52% of the core for the synthesized cells and macros
+# at an aspect ratio of 1.5; the chip takes every later release in the same outline
+set core_width 2188.8
+set core_height 1459.08
 set core_margin_x 4.8
 set core_margin_y 7.56
 

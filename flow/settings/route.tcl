@@ -1,5 +1,12 @@
-# global routing capacity held back by layer; Metal2 carries the pin access and is kept lightest
-set route_adjustments {Metal2 0.4 Metal3 0.35 Metal4 0.1 Metal5 0.1}
+# Global routing capacity held back by layer; Metal2 carries the pin access and is kept lightest.
+# In the always-on strip the feed-through bus takes most of the horizontal tracks, and where the
+# register block's outputs enter the switched domain, the via stacks that drop two TopMetal1 straps
+# (x 1116.9 and 1161.9 um) onto the domain's first rail take more. With the register block's gated
+# branches and the deeper clock trees there, the horizontal layers overflowed by one or two tracks
+# on a dozen gcell edges of those two columns at 0.35 on Metal3 and 0.1 on Metal5, and still on one
+# edge at 0.25 and 0.05. Metal5 is a fifth used, so none of it is held back.
+set route_adjustments {Metal2 0.4 Metal3 0.25 Metal4 0.1 Metal5 0.0}
+
 set route_congestion_iterations 100
 
 # antennas, fill and the antenna diode
