@@ -17,7 +17,7 @@ include tools/tools.mk
 -include tests/tests.mk
 
 .PHONY: all synth floorplan scan-swap grid global-place scan-stitch place report picture \
-        clock-tree repair global-route route eco gds final layout-picture layout-picture-routed clocks tm2-spacing antenna-strict layout-checks current-density timer-agreement handoff handoff-views signoff \
+        clock-tree repair global-route route eco gds final layout-picture layout-picture-routed clocks tm2-spacing antenna-strict layout-checks current-density gating-slack timer-agreement handoff handoff-views signoff \
         check-flow check-floorplan equivalence signoff-early ci-flow clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -95,7 +95,7 @@ $(BUILD_DIR)/11_routed.def: $(call sum,$(BUILD_DIR)/10_groute.def $(FLOW_SDC) fl
 	$(call stage,detail_route,11_routed)
 
 # the ECO round on the routed design; it keeps the design as it is when nothing is left to fix
-$(BUILD_DIR)/12_eco.def: $(call sum,$(BUILD_DIR)/11_routed.def $(FLOW_SDC) flow/eco.tcl flow/settings/route.tcl flow/settings/repair.tcl $(COMMON)) $(SUMS)/FLOW.vars.sum
+$(BUILD_DIR)/12_eco.def: $(call sum,$(BUILD_DIR)/11_routed.def $(FLOW_SDC) flow/eco.tcl flow/settings/route.tcl flow/settings/repair.tcl flow/settings/clock_tree.tcl flow/clocks.tcl $(COMMON)) $(SUMS)/FLOW.vars.sum
 	$(call stage,eco,12_eco)
 
 # final database, netlist and GDS
@@ -168,6 +168,12 @@ current-density:
 	python3 scripts/check_signoff_run.py $(CURRENT_RUN) $(FINAL).def --checks ir
 	python3 scripts/check_current_density.py $(CURRENT_RUN)/ir --def $(FINAL).def --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	    --lef $(filter-out %_tech.lef,$(LEF_FILES)) --nets VDD_PD VDD_AO VSS --scale $(CURRENT_SCALE)
+
+# worst setup and hold slack of the clock gates' enable checks, in every mode and corner of a sign-off run
+GATING_RUN ?= build/signoff/full
+GATING_LEAST ?= 300
+gating-slack:
+	python3 scripts/gating_slack.py $(GATING_RUN) --least-gates $(GATING_LEAST)
 
 # the whole flow from an empty build folder, then both grades' sign-off of the one layout side by side
 # and the project's own checks on it. Release 1.3's layout is rebuilt from history first, since both
