@@ -201,7 +201,10 @@ signoff:
 	    fi; \
 	done; \
 	while [ ! -s build/signoff/grade125_status.txt ]; do sleep 10; done; \
+	$(MAKE) current-density CURRENT_RUN=build/signoff/full || status=1; \
 	$(MAKE) current-density CURRENT_RUN=build/signoff/grade125 || status=1; \
+	$(MAKE) gating-slack GATING_RUN=build/signoff/full || status=1; \
+	$(MAKE) gating-slack GATING_RUN=build/signoff/grade125 || status=1; \
 	$(MAKE) timer-agreement || status=1; \
 	$(MAKE) timer-agreement AGREE_RUN=build/signoff/grade125 AGREE_SDC=constraints/$(DESIGN)_func_125.sdc AGREE_NAME=func_125 || status=1; \
 	exit $$status; \

@@ -40,6 +40,7 @@ def main():
 
     timing = pathlib.Path(args.run) / "timing"
     faults = 0
+    summary = []
     print(f"{'mode':6} {'corner':18} {'gates':>5} {'setup_ns':>9} {'hold_ns':>9}  worst setup endpoint")
     for mode in args.modes:
         corners = sorted(path for path in (timing / mode).glob("*") if path.is_dir())
@@ -65,9 +66,14 @@ def main():
                 continue
             setup, hold = worst["setup"], worst["hold"]
             print(f"{mode:6} {corner.name:18} {len(gates):5d} {setup[0]:9.3f} {hold[0]:9.3f}  {setup[1]}")
+            summary.append((setup[0], hold[0], mode, corner.name, len(gates)))
     if faults:
         print(f"gating: {faults} faults")
         return 1
+    setup = min(summary)
+    hold = min(summary, key=lambda row: row[1])
+    print(f"gating: {args.run}: worst setup {setup[0]:.3f} ns ({setup[2]}, {setup[3]}), "
+          f"worst hold {hold[1]:.3f} ns ({hold[2]}, {hold[3]}), {max(row[4] for row in summary)} gates")
     return 0
 
 

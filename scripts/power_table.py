@@ -18,8 +18,8 @@ FIGURES = [
     ("combinational_power_mw", "logic (mW)"),
     ("macro_power_mw", "SRAMs (mW)"),
     ("pad_power_mw", "pads (mW)"),
-    ("workload_ns", "workload run (us)"),
-    ("workload_energy_nj", "energy of the run (uJ)"),
+    ("workload_ns", "window (us)"),
+    ("workload_energy_nj", "energy in the window (uJ)"),
 ]
 
 
@@ -45,17 +45,20 @@ for pair in args.runs:
     if missing:
         fail(f"{run}/report.json has no figure {', '.join(missing)}")
     total = next((item.get("text", "") for item in power.get("items", []) if item.get("name") == "total"), "")
-    columns.append((grade, run, figures, total))
+    window = next((note for note in power.get("notes", []) if note.startswith("activity is counted from")), "")
+    if not window:
+        fail(f"the power check of {run} names no window of the workload run")
+    columns.append((grade, run, figures, total, window))
 
-lines = ["Power at each grade's workload, from the figures of its sign-off run.", ""]
-for grade, run, figures, total in columns:
-    lines.append(f"{grade}: {run}, {total or 'no total given'}")
+lines = ["Power at each grade's peak, the workload's traffic window, from the figures of its sign-off run.", ""]
+for grade, run, figures, total, window in columns:
+    lines.append(f"{grade}: {run}, {total or 'no total given'}; {window}")
 lines.append("")
-lines.append(f"{'':24}" + "".join(f"{grade:>12}" for grade, *_ in columns))
+lines.append(f"{'':26}" + "".join(f"{grade:>12}" for grade, *_ in columns))
 for name, label in FIGURES:
     # the run's length and energy in us and uJ
     scale = 1e-3 if name in ("workload_ns", "workload_energy_nj") else 1.0
-    lines.append(f"{label:24}" + "".join(f"{figures[name] * scale:12.3f}" for _, _, figures, _ in columns))
+    lines.append(f"{label:26}" + "".join(f"{figures[name] * scale:12.3f}" for _, _, figures, *_ in columns))
 lines.append("")
 
 with open(args.out, "w") as report:

@@ -119,7 +119,7 @@ def main():
     # a run whose own checks another console holds, such as the second grade's, has none to give
     if own_checks:
         own = [line for line in after
-               if re.match(r"^(clocks|tm2|antenna-strict|current-density|gate-\w+|gate-checks|timer agreement: worst [^:]*):", line)
+               if re.match(r"^(clocks|tm2|antenna-strict|current-density|gating|gate-\w+|gate-checks|timer agreement: worst [^:]*):", line)
                or re.match(r"^(PASS|FAIL)\s+\w+\s+llr_write_latency_cycles|^\d+ failed, limit", line)]
         if not own:
             fail("no lines of the project's own checks in the console log")
