@@ -124,7 +124,7 @@ if {$rebalanced == 0 && $setup >= 0 && $hold >= $eco_hold_margin && $misses == 0
     remove_fillers
     global_route -start_incremental
     repair_design
-    repair_timing -setup -setup_margin 0 -skip_pin_swap
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
     repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap
     set_power_domains
 
