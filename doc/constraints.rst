@@ -260,7 +260,7 @@ Power intent
      - VDD_PD
      - VSS
 
-The SRAMs' array supply (``VDDARRAY``) is on VDD_PD as well. VDD_PD is
+The SRAMs' array supply (``VDDARRAY!``) is on VDD_PD as well. VDD_PD is
 switched on the board, so the block has no power switch. The supply states
 are ``run`` (both supplies on) and ``datapath_off`` (VDD_PD off).
 

@@ -329,3 +329,58 @@ of 1.3 at 115 MHz alone, and a rebuild of release 1.2 from history.
      - The rebuilt release is not signed off again. Its final DEFs must
        equal the released ones byte for byte, and its record stands.
      - the hash check of ``make release-1.2``
+
+Findings on the power recovery
+------------------------------
+
+The clock gating of release 1.4 was worked through against release 1.3's records, RTL and scripts
+before its layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The clock check followed only buffers and inverters and took any cell with a ``CLK`` pin
+       for a register, so it measured a gate's pin and never the registers behind it. A gated
+       branch 0.5 ns late would have passed, and the always-on trees were balanced to the wrong
+       mean.
+     - major
+     - The check traces through clock gates, counts no gate pin as a register, reports each gated
+       branch at both corners and fails on a branch more than 0.15 ns off the datapath tree or a
+       gate under 8 registers. The flow balances on the same trace.
+     - the planted fault ``clock_gate_late`` (0.51 ns on one gated branch, caught at slow and
+       fast), and the branch table of ``make clocks`` in the release record
+   * - P2
+     - A 115 MHz power miss left pending would fail ``--release`` on ``ppmd``.
+     - major
+     - A 115 MHz miss after three attempts gives no signed release 1.4; the best run is recorded as
+       SIGNOFF OPEN and release 1.3 stays the signed-off release. A 125 MHz miss alone runs
+       ``ppmd_125`` without ``--release``. Function checks are never pending.
+     - the release record's verdicts as printed; not needed, since both grades met their goals
+   * - P3
+     - Power was the mean of the whole workload run, 19% of which is power-up, table loads and
+       drain, so gating the idle stretches would have lowered the figure with nothing saved at
+       full rate, and the IR drop would not be that of the peak.
+     - major
+     - Both configurations count power from the first accepted count beat to the last LLR beat
+       (cycles 3,739 to 45,349), found by ``make power-window``; the goals apply there.
+     - attempt 0 (release 1.3 in the window: 63.22 and 68.71 mW) and the release record
+   * - P4
+     - A gate on the power control could not reach 8 registers, one on a reset synchronizer would
+       hold the datapath reset released, and the root gate's enable is an always-on register.
+     - major
+     - No gate on the power control, the synchronizers or the root gate, which keeps its always-on
+       enable.
+     - the gate-level reset simulation and the bench's reset tests, unchanged and passing
+   * - P5
+     - ``make release-1.2`` checked every row of the hash file, so a row for release 1.3 would break
+       it, and a release 1.3 target would fail on release 1.2's files.
+     - minor
+     - Each release target checks only its own rows.
+     - both targets run; each failed on a changed hash of its own and passed on the other's

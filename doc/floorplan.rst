@@ -183,7 +183,10 @@ registers behind a bank gate and the free registers arrive together. Leaves driv
 the kit's fanout limit, and skew is bounded at 0.1 ns. A chain of sg13g2_buf_2 at the root of
 ``clk_cfg``, grown one buffer at a time while the mismatch shrinks at both corners, brings that tree
 to the mean insertion delay of the datapath tree; the always-on ``clk_core`` branch gets the same
-chain where the builder leaves it early. The datapath reset and the always-on ``clk_core`` reset get
+chain where the builder leaves it early. These chains are grown on the placement's estimates, which
+read the datapath tree's long gated branches about 0.17 ns slower at slow than extraction does, so
+the ECO round on the routed layout moves each always-on tree again on the extracted routes, by
+bypassing single-load buffers in front of its root or adding delay. The datapath reset and the always-on ``clk_core`` reset get
 balanced trees from the same builder, and repair keeps off their nets.
 
 The bank gates are placed by the global placer among their registers. Where a gate's registers
@@ -208,16 +211,20 @@ hold are repaired at the slow and fast corners together.
 Routing
 -------
 
-Signals use Metal2 to Metal5. Global routing holds back 45% of Metal2, 40% of Metal3 and 10% of
-Metal4 and Metal5, and the stage stops if any gcell edge is over its capacity. At 50% on Metal2 one
-vertical edge by the south-west corner of the means memory ``MEAN0`` had 21 tracks in use for 20. The track use where
+Signals use Metal2 to Metal5. Global routing holds back 40% of Metal2, 25% of Metal3, 10% of Metal4
+and none of Metal5, and the stage stops if any gcell edge is over its capacity. At 50% on Metal2 one
+vertical edge by the south-west corner of the means memory ``MEAN0`` had 21 tracks in use for 20.
+With the bank gates, the horizontal layers overflowed by one or two tracks on a dozen edges of the
+always-on strip beside the register block at 35% on Metal3 and 10% on Metal5, where the feed-through
+bus, the register block's outputs into VDD_PD and the via stacks of two TopMetal1 straps meet. The track use where
 the routes leave the macro channels and cross the gaps between macros is written at global route
 (``reports/channel_ends.txt``). After detailed routing, antenna violations get diodes, each diode
 takes the domain of its net and the router runs again. The rows are then filled with sg13g2_fill
 cells, without decap cells. A diode that the router put outside its net's domain is moved into
 that domain and its net routed again. The ECO stage extracts the routed design as sign-off does and
-repairs it only where setup, slew, load or fanout fail or hold is under 0.02 ns, with unchanged
-cells locked and the wires of the touched nets rerouted. The GDS is merged by KLayout from the final DEF, the kit's cell layouts and the SRAM
+rebalances the always-on clock trees, and repairs setup to a margin of 0.05 ns, hold to 0.02 ns and
+every slew, load or fanout miss, with unchanged cells locked and the wires of the touched nets
+rerouted. The GDS is merged by KLayout from the final DEF, the kit's cell layouts and the SRAM
 layouts, with pins on the kit's pin datatype.
 
 .. image:: layout.png

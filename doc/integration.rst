@@ -740,6 +740,25 @@ the early reset register. Setup slack at the slow corner in ``func`` and
 ``pdoff`` was +0.806 ns at 115 MHz and +0.111 ns at 125 MHz, and hold slack at
 the fast corner +0.026 ns at both grades.
 
+Clock gates
+~~~~~~~~~~~
+
+Behind the root gate, the banks of registers that load in few cycles have
+clock gates of their own: 291 instances of ``ppmd_clock_gate`` in the RTL,
+each an sg13g2_slgcp_1, and 116 copies that the layout added where a gate's
+registers spread, so 407 bank gates in all. They sit in VDD_PD among their
+registers (the weight bank, posterior buffer, count store, LLR buffer,
+estimator, weight unit, the SRAM wrappers' read registers and the datapath's
+access and event registers), except six on ``clk_cfg`` in the register block
+on VDD_AO. Each drives between 8 and 64 registers through a small tree. Every
+gate's test enable is the ``scan_en`` port, so the gates are open while the
+chains shift and every flip-flop is clocked then. In capture and in operation
+they follow their enables, which come from registers of their own domain; the
+datapath's gates also open while the datapath reset is asserted. The gates'
+enable checks are timed in every mode; their worst slacks are in the release
+record. No gate stands on the power control, the reset synchronizers or the
+``pwr_pd_good`` synchronizer. The chip needs to do nothing for them.
+
 Power-down and power-up
 -----------------------
 

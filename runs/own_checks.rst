@@ -2,7 +2,7 @@ Own checks of the layout on bad inputs
 ======================================
 
 ``make layout-checks`` runs the project's three checks of the final layout: ``make clocks``
-(``scripts/clock_report.tcl``, one session a corner), ``make tm2-spacing``
+(``scripts/clock_report.tcl``, both corners in one session, through the clock gates), ``make tm2-spacing``
 (``scripts/check_tm2_spacing.py`` in KLayout on the final GDS) and ``make antenna-strict`` (the kit's
 antenna deck in its stricter form, with ``scripts/check_antenna_strict.py`` reading its report, see
 the stricter antenna check's record). Each exits 1 when it fails. Every full sign-off run also plants

@@ -334,8 +334,54 @@ Attempts
      - +0.001
      - +0.055
      - 0.61 / 0.28
+   * - 3: SRAM clocks one level early
+     -
+     -
+     -
+     -
+     -
+     - -0.004
+     - +0.039
+     -
+   * - 4: LLR read registers at the pins
+     - not routed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 5: LLR read gates delayed
+     - 40.60
+     -
+     -
+     -
+     -
+     - +0.074
+     - +0.032
+     -
+   * - 6: the same, a stronger delay cell
+     - not routed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 7: attempt 2, ECO setup margin 0.05 ns
+     - see the release
+     -
+     -
+     -
+     -
+     - +0.094
+     - +0.056
+     - see the release
 
-Attempt 1 (``build/signoff/att1_115`` and ``att1_t125``, on a work copy of the flow) was the gated
+Attempts 1 to 7 ran in the build folder of a second work tree; their sign-off runs are named below
+as they stand there. Attempt 1 (``att1_115`` and ``att1_t125``) was the gated
 RTL through the flow with the changes needed to route it: the gates' test enables joined to the scan
 enable net, the trees built from the clocks' roots so that the tree builder balances the gated
 branches, the gates cloned where their registers spread, and one more track of Metal3 and Metal5 in
@@ -353,3 +399,34 @@ extracted routes in the ECO stage: the placement's estimates had left them 0.2 n
 Setup passed at +0.001 ns on the LLR0 read (6.78 ns of access into its read register), every tree and
 gated branch was within 0.15 ns of the datapath tree, and the scan, reset and isolation simulations
 passed on its netlist.
+
+Attempts 3 to 7 looked for setup margin at 125 MHz, where attempt 2 left +0.001 ns on the read of
+LLR0 (``att2_t125``)::
+
+    u_datapath.u_llr_buffer.LLR0.u_macro/A_CLK      2.301
+    u_datapath.u_llr_buffer.LLR0.u_macro/A_DOUT[25] 9.079   (6.778 ns access)
+    u_datapath.u_llr_buffer.LLR0.read_data[25]/D    9.522   (slew 0.436 ns)
+    library setup time                             -0.455
+    slack (MET)                                     0.0009
+
+The LLR buffer's SRAMs face the always-on strip, so their read registers stand away from the data
+pins, and the macro's weak output reaches them with a slow edge that costs most of the setup time.
+
+- Attempt 3 moved every SRAM's clock pin one level up its tree, 0.11 ns earlier. The path moved to
+  another bit whose register stood further off (slew 0.54 ns), and read -0.004 ns. Undone.
+- Attempt 4 placed the LLR buffer's read registers at their macros' data pins after global
+  placement. The pins face the strip, so the registers landed in it and legalization moved them;
+  global route read -0.198 ns, and detailed routing stopped because an antenna diode stood outside
+  its domain after the fill. Undone.
+- Attempt 5 clocked the LLR read registers' gates through a sg13g2_buf_1 (``att4_t125``):
+  +0.074 ns setup and +0.032 ns hold at 125 MHz, 40.60 mW at 115 MHz, but those gated branches came
+  0.17 ns after the datapath tree's mean, over the clock check's bound of 0.15 ns. Undone.
+- Attempt 6 used sg13g2_buf_4 for the delay, and detailed routing stopped on an antenna diode outside
+  its domain after the fill, as in attempt 4. Undone. The flow's handling of such a diode stays a
+  known weakness; the layouts of attempts 2 and 7 do not meet it.
+- Attempt 7 kept attempt 2's layout to the routed stage and let the ECO round repair setup to a
+  margin of 0.05 ns instead of zero (``att5_t125``, the same final DEF as the release's). The round
+  resized or buffered 232 cells: +0.094 ns setup (``post_valid`` to ``post_ready``, with the LLR0
+  read at +0.115 ns) and +0.056 ns hold at 125 MHz, every tree and gated branch within 0.15 ns of the
+  datapath tree. It is the release's layout.
+
