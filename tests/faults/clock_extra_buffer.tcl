@@ -1,5 +1,6 @@
-# deliberate test fault: one more balance buffer at the head of the clk_cfg tree, so that every clk_cfg
-# register is a buffer stage later, written back to the checkpoint that the clock check reads
+# deliberate test fault: three more balance buffers at the head of the clk_cfg tree, so that every
+# clk_cfg register is about 0.3 ns later at slow, written back to the checkpoint that the clock check
+# reads. One buffer, about 0.1 ns, stays inside the check's bound on a tree balanced to within 0.01 ns.
 source [file dirname [info script]]/../../flow/common.tcl
 source $flow_dir/settings/clock_tree.tcl
 
@@ -21,16 +22,19 @@ set head [lindex $heads 0]
 
 # The parasitics are not extracted again. The port's wire stays on the port net, and the new net to
 # the head of the chain is timed without a wire.
-set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $balance_buffer] fault_clk_cfg_delay]
-set net [odb::dbNet_create $block fault_clk_cfg_delay_net]
-[$buffer findITerm A] connect $port_net
-[$buffer findITerm X] connect $net
-$head connect $net
 lassign [[$head getInst] getLocation] x y
-$buffer setLocation [expr {$x - [um $balance_pitch]}] $y
-$buffer setPlacementStatus PLACED
-[domain_group AO_SOUTH] addInst $buffer
+for {set index 0} {$index < 3} {incr index} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $balance_buffer] fault_clk_cfg_delay_$index]
+    set net [odb::dbNet_create $block fault_clk_cfg_delay_net_$index]
+    [$buffer findITerm A] connect [$head getNet]
+    [$buffer findITerm X] connect $net
+    $head connect $net
+    $buffer setLocation [expr {$x - ($index + 1) * [um $balance_pitch]}] $y
+    $buffer setPlacementStatus PLACED
+    [domain_group AO_SOUTH] addInst $buffer
+    set head [$buffer findITerm A]
+}
 
 write_db $build/$stage.odb.tmp
 file rename -force $build/$stage.odb.tmp $build/$stage.odb
-utl::report "clock fault: [$buffer getName] ($balance_buffer) drives [[$head getInst] getName] on the clk_cfg tree"
+utl::report "clock fault: three $balance_buffer in front of the clk_cfg tree's head"
