@@ -18,8 +18,8 @@ the PPMD interface manual, the speed grades in the PPMD specification, and the
 grid and clock trees are described in the PPMD floorplan manual.
 
 Every figure names the run that made it. Unless a section says otherwise, the
-figures come from the release 1.3 run: ``make signoff SIGNOFF_FLAGS=--release``
-from an empty build folder on a fresh clone of commit c8d42af, followed
+figures come from the release 1.4 run: ``make signoff SIGNOFF_FLAGS=--release``
+from an empty build folder on a fresh clone of commit 816190b, followed
 by ``make handoff`` on the same build. That run signs off one final layout at
 115 MHz (``signoff/ppmd.toml``) and at 125 MHz (``signoff/ppmd_125.toml``).
 Places and sizes are read from its final DEF. They move with the layout and
@@ -360,9 +360,12 @@ Power
 
 The power of each grade is that of the testbench's workload run at the grade's
 clock, at the typical corner in ``func``, from the power analysis of the
-grade's sign-off run (``ppmd_power.txt``). The workload run is the peak
-workload, and its power is the mean over the whole run. The energy of the run
-is the same at both grades, so the power scales with the clock.
+grade's sign-off run (``ppmd_power.txt``), counted over the run's traffic:
+from the first accepted count beat to the last LLR beat, cycles 3,739 to
+45,349. That window is the block's peak, and the chip should budget its
+power. Power-up, table loads and drain before and after it draw less. The
+energy in the window is the same at both grades, so the power scales with the
+clock.
 
 .. list-table::
    :header-rows: 1
@@ -371,32 +374,33 @@ is the same at both grades, so the power scales with the clock.
      - 115 MHz (mW)
      - 125 MHz (mW)
    * - Total
-     - 58.95
-     - 64.07
+     - 40.63
+     - 44.16
    * - VDD_PD
-     - 52.50
-     - 57.00
+     - 34.30
+     - 37.30
    * - VDD_AO
-     - 6.49
-     - 7.06
+     - 6.33
+     - 6.88
    * - Clock network
-     - 13.11
-     - 14.25
-   * - Registers
-     - 31.54
-     - 34.27
+     - 11.22
+     - 12.19
+   * - Registers and clock gates
+     - 13.69
+     - 14.87
    * - Logic
-     - 4.96
-     - 5.39
+     - 4.23
+     - 4.60
    * - SRAMs
-     - 9.34
-     - 10.15
+     - 11.49
+     - 12.49
    * - Leakage
      - 0.012
      - 0.012
 
-The workload run takes 448.3 us at 115 MHz and 412.4 us at 125 MHz, and uses
-26.4 uJ at both.
+The window lasts 361.8 us at 115 MHz and 332.9 us at 125 MHz, and uses
+14.7 uJ at both. Release 1.3, without the bank gates, drew 63.22 and
+68.71 mW in the same window.
 
 IR drop
 ~~~~~~~
@@ -424,48 +428,48 @@ places are the same at both grades.
      - Left to the chip
    * - VDD_PD
      - 115 MHz
-     - 0.55% (6.62 mV)
-     - 2150.85, 479.89, at the east border of the switched region
-     - 0.69% (8.3 mV)
-     - 35%
-     - 1.31% (15.7 mV)
+     - 0.44% (5.28 mV)
+     - 1202.64, 510.81, at a clock buffer amid the switched region
+     - 0.55% (6.6 mV)
+     - 28%
+     - 1.45% (17.4 mV)
    * - VDD_PD
      - 125 MHz
-     - 0.60% (7.20 mV)
+     - 0.48% (5.74 mV)
      - as at 115 MHz
-     - 0.75% (9.0 mV)
-     - 38%
-     - 1.25% (15.0 mV)
+     - 0.60% (7.2 mV)
+     - 30%
+     - 1.40% (16.8 mV)
    * - VDD_AO
      - 115 MHz
-     - 0.31% (3.69 mV)
-     - 9.32, 56.38, at the west end of the strip
-     - 0.38% (4.6 mV)
+     - 0.30% (3.58 mV)
+     - 6.92, 41.90, at the west end of the strip
+     - 0.37% (4.5 mV)
      - 19%
-     - 1.62% (19.4 mV)
+     - 1.63% (19.5 mV)
    * - VDD_AO
      - 125 MHz
-     - 0.33% (4.01 mV)
+     - 0.32% (3.89 mV)
      - as at 115 MHz
-     - 0.42% (5.0 mV)
-     - 21%
-     - 1.58% (19.0 mV)
+     - 0.41% (4.9 mV)
+     - 20%
+     - 1.59% (19.1 mV)
    * - VSS
      - 115 MHz
-     - 1.21% (14.52 mV)
-     - 2156.61, 128.31, in the east column
-     - 1.51% (18.2 mV)
-     - 76%
-     - 0.49% (5.9 mV)
+     - 1.10% (13.14 mV)
+     - 2191.40, 128.31, in the east column
+     - 1.37% (16.4 mV)
+     - 68%
+     - 0.63% (7.6 mV)
    * - VSS
      - 125 MHz
-     - 1.31% (15.78 mV)
+     - 1.19% (14.28 mV)
      - as at 115 MHz
-     - 1.64% (19.7 mV)
-     - 82%
-     - 0.36% (4.3 mV)
+     - 1.49% (17.8 mV)
+     - 74%
+     - 0.51% (6.1 mV)
 
-VSS at 125 MHz leaves the chip 0.36% of the supply for its own drop to the
+VSS at 125 MHz leaves the chip 0.51% of the supply for its own drop to the
 block's ground taps.
 
 Current density
@@ -479,7 +483,7 @@ condition for the drop. A segment is judged on the width of the wire under it,
 where the supply pins of the cells and SRAMs count as wires, and a via on its
 number of cuts. The table gives the worst ratio of current to limit on each
 layer as ``make current-density`` prints it, at 115 MHz and at 125 MHz. None of
-the 498,856 segments and vias is over its limit at either grade.
+the 506,799 segments and vias is over its limit at either grade.
 
 .. list-table::
    :header-rows: 1
@@ -491,52 +495,52 @@ the 498,856 segments and vias is over its limit at either grade.
      - VSS
    * - Metal1
      - 1 mA per um
-     - 0.273, 0.297
-     - 0.358, 0.389
-     - 0.462, 0.502
+     - 0.205, 0.223
+     - 0.346, 0.376
+     - 0.466, 0.506
    * - Via1 to Via4
      - 0.4 mA a cut
-     - 0.110, 0.120
-     - 0.120, 0.130
-     - 0.205, 0.223
+     - 0.113, 0.122
+     - 0.113, 0.122
+     - 0.213, 0.232
    * - Metal4 (SRAM pins)
      - 2 mA per um
-     - 0.052, 0.057
+     - 0.035, 0.039
      - no wire
-     - 0.051, 0.056
+     - 0.035, 0.038
    * - Metal5
      - 2 mA per um
-     - 0.059, 0.064
+     - 0.038, 0.042
      - no wire
-     - 0.060, 0.065
+     - 0.041, 0.044
    * - TopVia1
      - 1.4 mA a cut
-     - 0.036, 0.039
-     - 0.034, 0.037
-     - 0.059, 0.064
+     - 0.032, 0.035
+     - 0.032, 0.035
+     - 0.061, 0.066
    * - TopMetal1
      - 15 mA per um
-     - 0.019, 0.020
+     - 0.012, 0.013
      - 0.003, 0.003
-     - 0.034, 0.037
+     - 0.023, 0.025
    * - TopVia2
      - 10 mA a cut
-     - 0.018, 0.020
+     - 0.012, 0.013
      - 0.005, 0.005
-     - 0.030, 0.033
+     - 0.021, 0.022
    * - TopMetal2
      - 16 mA per um
-     - 0.041, 0.044
+     - 0.026, 0.028
      - 0.012, 0.013
-     - 0.074, 0.081
+     - 0.050, 0.055
 
 Metal2 and Metal3 carry only via stacks. The worst ratio of all is on a VSS
-rail of Metal1 (0.44 um) at 2112.06, 98.28, with 0.203 mA at 115 MHz and 0.221
-mA at 125 MHz after scaling. On VDD_PD and VDD_AO the worst Metal1 ratios lie in
-the supply pins of cells (0.26 um wide), ``hold59880`` at 2063.52, 442.51 and
-``load_slew46645`` at 624.25, 57.06, through which the analysis also passes
-rail current. The most current flows in the TopMetal2 strap beside the north
-VSS tap at 381.04, 11.90 mA at 115 MHz and 12.93 mA at 125 MHz after scaling.
+rail of Metal1 (0.44 um) at 2121.18, 98.28, with 0.205 mA at 115 MHz and 0.223
+mA at 125 MHz after scaling. On VDD_PD the worst Metal1 ratio is on a rail at
+1251.50, 510.30; on VDD_AO it lies in the supply pin of a cell (0.26 um wide),
+``input45146`` at 89.45, 86.66, through which the analysis also passes rail
+current. The most current flows in the TopMetal2 strap beside the north VSS tap
+at 386.46, 8.04 mA at 115 MHz and 8.73 mA at 125 MHz after scaling.
 
 The analysis does not tell which cuts of a large via array carry which part of
 its current, so the cuts of a via share its current evenly.
@@ -582,45 +586,45 @@ extracted from it, in the flow's timer.
      - ``clk_cfg`` may lag by (ns)
    * - 115 MHz
      - slow, 1.08 V, 125 C
-     - 2.608, 0.870
-     - 0.762, 0.528
-     - 0.528
-     - 0.762
+     - 1.156, 0.993
+     - 1.437, 0.402
+     - 0.402
+     - 0.993
    * - 115 MHz
      - typical, 1.2 V, 25 C
-     - 4.865, 0.501
-     - 2.048, 0.307
-     - 0.307
-     - 0.501
+     - 4.103, 0.570
+     - 2.469, 0.174
+     - 0.174
+     - 0.570
    * - 115 MHz
      - fast, 1.32 V, -40 C
-     - 6.144, 0.278
-     - 2.743, 0.173
-     - 0.173
-     - 0.278
+     - 5.771, 0.320
+     - 3.037, 0.077
+     - 0.077
+     - 0.320
    * - 125 MHz
      - slow, 1.08 V, 125 C
-     - 1.913, 0.870
-     - 0.414, 0.528
-     - 0.528
-     - 0.414
+     - 0.461, 0.993
+     - 0.915, 0.402
+     - 0.402
+     - 0.915
    * - 125 MHz
      - typical, 1.2 V, 25 C
-     - 4.170, 0.501
-     - 1.701, 0.307
-     - 0.307
-     - 0.501
+     - 3.408, 0.570
+     - 2.062, 0.174
+     - 0.174
+     - 0.570
    * - 125 MHz
      - fast, 1.32 V, -40 C
-     - 5.449, 0.278
-     - 2.396, 0.173
-     - 0.173
-     - 0.278
+     - 5.076, 0.320
+     - 2.690, 0.077
+     - 0.077
+     - 0.320
 
-At both grades the chip must therefore keep ``clk_cfg`` within 0.17 ns ahead
-of and 0.28 ns behind ``clk_core`` at the pins, the fast corner setting both
+At both grades the chip must therefore keep ``clk_cfg`` within 0.077 ns ahead
+of and 0.32 ns behind ``clk_core`` at the pins, the fast corner setting both
 bounds. The hold slacks are the same at both grades, and the setup slacks are
-smaller at 125 MHz, which at the slow corner leaves 0.414 ns of lag.
+smaller at 125 MHz, which at the slow corner leaves 0.915 ns of lag.
 The slacks already include the block's uncertainty of 0.25 ns for setup and
 0.05 ns for hold.
 
@@ -631,8 +635,8 @@ registers on its side of each interface to that arrival, which is the
 insertion delay of the block's clock pin, and covers the variation of its own
 clock tree. The arrivals are those of the sign-off runs, which read one layout
 and give the same figures at both grades. The registers on port paths lie
-within 0.126 ns (``clk_core``) and 0.007 ns (``clk_cfg``) of their clock's mean
-at the slow corner.
+within 0.143 ns of their clock's mean at the slow corner (sign-off's port
+register figure).
 
 .. list-table:: Mean clock arrival at the registers
    :header-rows: 1
@@ -642,13 +646,13 @@ at the slow corner.
      - Typical (ns)
      - Fast (ns)
    * - ``clk_core``
-     - 2.073
-     - 1.306
-     - 0.862
+     - 2.166
+     - 1.383
+     - 0.935
    * - ``clk_cfg``
-     - 2.151
-     - 1.343
-     - 0.900
+     - 2.157
+     - 1.359
+     - 0.921
 
 The block's constraints give each port delay a reference pin, the clock pin
 of the register nearest the mean. Sign-off's timer counts such a delay from
@@ -667,11 +671,11 @@ outputs in ``shift``.
      - Slow, setup and hold (ns)
      - Fast, setup and hold (ns)
    * - ``clk_core``
-     - 0.104, 0.104
-     - 0.043, 0.043
+     - 0.108, 0.108
+     - 0.047, 0.047
    * - ``clk_cfg``
-     - 0.107, 0.108
-     - 0.046, 0.044
+     - 0.108, 0.108
+     - 0.046, 0.046
 
 The worst port slacks of ``func`` against the budgets are those of the
 standalone constraints timed in sign-off's timer by ``make handoff``. Setup is
@@ -684,24 +688,24 @@ at the slow corner and hold at the fast corner.
      - 115 MHz (ns)
      - 125 MHz (ns)
    * - Input setup
-     - +0.934 (+0.830), ``cnt_*``
-     - +0.239 (+0.135), ``cnt_*``
+     - +0.897 (+0.789), ``post_*``
+     - +0.202 (+0.094), ``post_*``
    * - Input hold
-     - +0.100 (+0.057), ``scan_in``
-     - +0.100 (+0.057), ``scan_in``
+     - +0.112 (+0.065), ``scan_in``
+     - +0.112 (+0.065), ``scan_in``
    * - Output setup
-     - +0.705 (+0.809), ``scan_out``
-     - +0.215 (+0.319), ``llr_*``
+     - +0.711 (+0.819), ``scan_out``
+     - +0.363 (+0.471), ``scan_out``
    * - Output hold
-     - +0.123 (+0.167), ``axi_*``
-     - +0.123 (+0.167), ``axi_*``
+     - +0.138 (+0.184), ``axi_*``
+     - +0.138 (+0.184), ``axi_*``
 
 Inside the block, ``clk_core`` feeds the datapath tree behind the root clock
-gate and an always-on tree, and ``clk_cfg`` feeds the register block. The
-always-on trees are built to the insertion delay of the datapath tree. The last
-stage of the datapath reset's synchronizer, ``u_power.u_datapath_rst.stage2``,
-is clocked from the root net ahead of the always-on balance chain, about 1.8 ns
-early at the slow corner, so that the paths through the clears of the registers
+gate and its bank gates, and an always-on tree, and ``clk_cfg`` feeds the
+register block and its bank gates. The always-on trees are built to the
+insertion delay of the datapath tree. The last stage of the datapath reset's
+synchronizer, ``u_power.u_datapath_rst.stage2``, is clocked from the
+``clk_core`` port net ahead of the trees, about 2 ns early at the slow corner, so that the paths through the clears of the registers
 that it resets start early (PPMD floorplan and power grid, Clock trees). The
 means and skews below come from ``make clocks`` on the final layout, which
 reads the layout flow's extraction.
@@ -715,30 +719,31 @@ reads the layout flow's extraction.
      - Skew, slow (ns)
      - Mean, fast (ns)
      - Skew, fast (ns)
-   * - datapath, behind the root gate
-     - 5,923 and 12 SRAMs
-     - 2.077
-     - 0.163
-     - 0.862
-     - 0.095
+   * - datapath, behind the root gate and through the bank gates
+     - 5,936 and 12 SRAMs
+     - 2.173
+     - 0.222
+     - 0.940
+     - 0.121
    * - ``clk_core``, always-on
      - 262
-     - 2.199
-     - 0.032
-     - 0.935
-     - 0.014
-   * - ``clk_cfg``
+     - 2.162
+     - 0.081
+     - 0.889
+     - 0.030
+   * - ``clk_cfg``, through its bank gates
      - 157
-     - 2.172
-     - 0.015
-     - 0.906
+     - 2.175
+     - 0.039
+     - 0.926
      - 0.016
 
-In the sign-off runs the slew at the clock pins was 52.5 ps at the typical
-corner (limit 150 ps). The clock skew that sign-off reports, 1.897 ns, takes in
-the early reset register. Setup slack at the slow corner in ``func`` and
-``pdoff`` was +0.806 ns at 115 MHz and +0.111 ns at 125 MHz, and hold slack at
-the fast corner +0.026 ns at both grades.
+In the sign-off runs the worst slew at a clock pin was 129 ps at the typical
+corner (limit 150 ps), at the early reset register on the port net; the
+registers of the trees see less. The clock skew that sign-off reports, 2.161 ns,
+takes in that register. Setup slack at the slow corner in ``func`` and
+``pdoff`` was +0.789 ns at 115 MHz and +0.094 ns at 125 MHz, and hold slack at
+the fast corner +0.056 ns at both grades.
 
 Clock gates
 ~~~~~~~~~~~
@@ -879,11 +884,12 @@ root clock gate of the datapath open. The chip must bypass its divider in test
 mode, so that ``clk_cfg`` equals ``clk_core``, and both clocks shift at 25
 MHz.
 
-Every flip-flop of the block is a rising-edge mux-D scan flip-flop, 6,343 in
+Every flip-flop of the block is a rising-edge mux-D scan flip-flop, 6,356 in
 16 chains. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, all on the
 south edge. The lengths come from the scan report of the final layout. The
-chains of release 1.3 are stitched anew, so their contents and ends differ from
-those of releases 1.1 and 1.2.
+chains are stitched anew at every layout, so their contents and ends differ
+from release to release. The bank clock gates are open while ``scan_en`` is 1,
+so every flip-flop shifts.
 
 .. list-table::
    :header-rows: 1
@@ -895,11 +901,11 @@ those of releases 1.1 and 1.2.
    * - 0, 2, 5, 7, 10
      - ``clk_core``, rising
      - VDD_PD
-     - 455
+     - 456
    * - 1, 3, 4, 6, 8, 9, 11, 12
      - ``clk_core``, rising
      - VDD_PD
-     - 456
+     - 457
    * - 13
      - ``clk_core``, rising
      - VDD_AO
@@ -913,7 +919,7 @@ those of releases 1.1 and 1.2.
      - VDD_AO
      - 79
 
-A load of the longest chain takes 456 cycles, 18.24 us at 25 MHz. The chains
+A load of the longest chain takes 457 cycles, 18.28 us at 25 MHz. The chains
 of the datapath leave through the clamp of ``scan_out[12:0]``, which passes in
 test mode. The tester must hold both resets high while the chains shift.
 
@@ -922,7 +928,7 @@ like the rest, so ``pwr_pd_req`` and ``irq`` follow the shifted data, and the
 board must not switch VDD_PD by ``pwr_pd_req`` while ``test_mode`` is 1.
 
 The ``shift`` mode is the same at both grades. In the sign-off runs it had
-+12.753 ns of setup slack at the slow corner and +0.026 ns of hold slack at the
++11.679 ns of setup slack at the slow corner and +0.056 ns of hold slack at the
 fast corner. Capture has no separate mode. Its data paths are those of
 ``func``, and the paths that ``test_mode`` changes (the reset bypass and the
 open clamps) are timed in ``shift``. Sign-off holds ``scan_en`` constant in all
@@ -970,8 +976,8 @@ The block contains no fill shapes on any layer. Its rows hold filler cells
 block and check the kit's density rules on the whole chip, since the block was
 not checked against them. The block's parasitics were extracted without fill,
 so the capacitance that fill adds must come out of its slack. In the sign-off
-runs that is +0.806 ns (115 MHz) and +0.111 ns (125 MHz) of setup at the slow
-corner and +0.026 ns of hold at the fast corner.
+runs that is +0.789 ns (115 MHz) and +0.094 ns (125 MHz) of setup at the slow
+corner and +0.056 ns of hold at the fast corner.
 
 DRC and LVS
 -----------
@@ -1108,6 +1114,13 @@ on a supply name or a tap's DEF pin name anywhere else.
 
 Releases
 ~~~~~~~~
+
+Release 1.4 (commit 816190b) is revision 1.2 with its register banks clock gated, a new
+layout built at 8.0 ns in the outline and with the pins and pin order of release 1.3. Both grades'
+sign-off runs compare them with release 1.3's rebuilt layout (``make release-1.3``) in their
+``frozen`` checks, which found no change. The chip can take release 1.4 in place of release 1.3,
+with the views above; its function, registers and ports are those of release 1.3, and its cells,
+clock trees, clock gates, scan chains and UPF are new.
 
 Release 1.3 (commit c8d42af) is a new layout of revision 1.2, which has the frame-error
 interrupt, built at 8.0 ns in the outline and with the pins and pin order of release 1.2. The

@@ -16,6 +16,13 @@ isolation signal. The release 1.3 run (commit c8d42af, release 1.3 record) made 
 fresh clone from the same final DEF. Every file of ``build/handoff`` but the GDS equals the one
 recorded here byte for byte, and its checks printed the same figures.
 
+The views of release 1.4 (commit 816190b, final DEF ``ef13e3d2720b...``) were made the same way by
+its release run and are recorded with it (release 1.4 record, Hand-off). Since release 1.3 the
+power table counts each grade's power in the workload's traffic window and states that window, and
+every view spells the SRAMs' array supply ``VDDARRAY!``, as the kit's LEF does. The supply check
+reads every text view, the RTL's power intent among them, for the other spelling, and the UPF check
+takes the supply pins from the LEF. The figures below are release 1.3's.
+
 Views
 -----
 

@@ -371,14 +371,14 @@ Attempts
      -
      -
    * - 7: attempt 2, ECO setup margin 0.05 ns
-     - see the release
-     -
-     -
-     -
-     -
+     - 40.63
+     - 11.22
+     - 13.69
+     - 4.23
+     - 11.49
      - +0.094
      - +0.056
-     - see the release
+     - 0.64 / 0.28
 
 Attempts 1 to 7 ran in the build folder of a second work tree; their sign-off runs are named below
 as they stand there. Attempt 1 (``att1_115`` and ``att1_t125``) was the gated
@@ -428,5 +428,9 @@ pins, and the macro's weak output reaches them with a slow edge that costs most 
   margin of 0.05 ns instead of zero (``att5_t125``, the same final DEF as the release's). The round
   resized or buffered 232 cells: +0.094 ns setup (``post_valid`` to ``post_ready``, with the LLR0
   read at +0.115 ns) and +0.056 ns hold at 125 MHz, every tree and gated branch within 0.15 ns of the
-  datapath tree. It is the release's layout.
+  datapath tree. It is the release's layout (``runs/release_1.4.rst``): 40.63 mW at 115 MHz and
+  44.16 mW at 125 MHz in the window, against goals of 50.0 and 54.4 mW.
+
+The gating slack column is the worst setup and hold of the gates' enable checks at 125 MHz (slow
+and fast corners, every mode), from ``make gating-slack``; attempt 0 has the root gate alone.
 

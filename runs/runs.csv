@@ -40,3 +40,13 @@ signoff_record_1.3_115,5a5effc,3c4d7b354903,64,37868,6343,708683,2188.80x1459.08
 signoff_record_1.3_125,5a5effc,3c4d7b354903,64,37868,6343,708683,2188.80x1459.08,58.5,,0.111,0.111,12.753,0.026,equivalent,pass,signoff,0.111,0,0,0
 release_1.3_115,c8d42af,3c4d7b354903,64,37868,6343,708683,2188.80x1459.08,58.5,,0.806,0.806,12.753,0.026,equivalent,pass,signoff,0.806,0,0,0
 release_1.3_125,c8d42af,3c4d7b354903,64,37868,6343,708683,2188.80x1459.08,58.5,,0.111,0.111,12.753,0.026,equivalent,pass,signoff,0.111,0,0,0
+power_attempt0_release1.3_115,c8d42af,3c4d7b354903,64,37868,6343,708683,2188.80x1459.08,58.5,,0.806,0.806,12.753,0.026,equivalent,pass,signoff_power_window,0.806,,0,
+power_attempt1_125,uncommitted,b2c658002639,64,,6356,,2188.80x1459.08,,,-0.636,-0.636,,0.091,,,signoff_timing_8.0ns,-0.636,-27.86,0,
+power_attempt2_125,cb4b195,b2c658002639,64,,6356,,2188.80x1459.08,,-0.005,0.001,0.001,,0.055,equivalent,pass,signoff_timing_8.0ns,0.001,0,0,
+power_attempt3_125,uncommitted,b2c658002639,64,,6356,,2188.80x1459.08,,-0.058,-0.004,-0.004,,0.039,,,signoff_timing_8.0ns,-0.004,-0.004,0,
+power_attempt4,uncommitted,b2c658002639,64,,6356,,2188.80x1459.08,,-0.198,,,,,,,detail_route_stopped,,,0,
+power_attempt5_125,uncommitted,b2c658002639,64,,6356,,2188.80x1459.08,,0.060,0.074,0.074,,0.032,,,signoff_timing_8.0ns,0.074,0,0,
+power_attempt6,uncommitted,b2c658002639,64,,6356,,2188.80x1459.08,,,,,,,,,detail_route_stopped,,,0,
+power_attempt7_125,4cf7f81,b2c658002639,64,35532,6356,712172,2188.80x1459.08,58.6,0.015,0.094,0.094,11.679,0.056,equivalent,pass,signoff_timing_8.0ns,0.094,0,0,0
+signoff_record_1.4_115,4cf7f81,b2c658002639,64,35532,6356,712172,2188.80x1459.08,58.6,,0.789,0.789,11.679,0.056,equivalent,pass,signoff,0.789,0,0,0
+signoff_record_1.4_125,4cf7f81,b2c658002639,64,35532,6356,712172,2188.80x1459.08,58.6,,0.094,0.094,11.679,0.056,equivalent,pass,signoff,0.094,0,0,0

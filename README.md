@@ -9,7 +9,9 @@ weights at the end of each batch and swaps them in at a symbol boundary.
 
 The block is one flat design, `ppmd`, in IHP SG13G2, with 12 single-port
 SRAMs. One layout is signed off at two speed grades, 115 MHz and 125 MHz.
-The datapath and the SRAMs are on a switchable supply (VDD_PD). The
+The register banks that load in few cycles are clock gated, by 291 gates in
+the RTL and 407 in the layout, which took the power at the peak workload from
+63.2 to 40.6 mW at 115 MHz. The datapath and the SRAMs are on a switchable supply (VDD_PD). The
 AXI4-Lite register block, the power sequencing, the isolation clamps and a
 129-bit time-tag feed-through are on an always-on supply (VDD_AO).
 
@@ -21,47 +23,50 @@ edges and the placed cells. A routed view is in `runs/layout_routed.png`.
 
 ## Targets and results
 
-Figures come from the release 1.3 run: `make signoff SIGNOFF_FLAGS=--release`
-from an empty build folder on a fresh clone at commit c8d42af, followed by
-`make handoff` (`runs/release_1.3.rst`), unless the row says otherwise. Both
+Figures come from the release 1.4 run: `make signoff SIGNOFF_FLAGS=--release`
+from an empty build folder on a fresh clone at commit 816190b, followed by
+`make handoff` (`runs/release_1.4.rst`), unless the row says otherwise. Both
 grades' sign-off runs of the one layout ended in **SIGNOFF PASS**, and every
 own check passed. The grades differ only in the period of `func` and `pdoff`
 (8.695 and 8.0 ns for `clk_core`, twice that for `clk_cfg`); every port
-budget is the same at both.
+budget is the same at both. Power is counted in the workload's traffic
+window, cycles 3,739 to 45,349 (`runs/power_recovery.rst`).
 
 | Target | Limit | 115 MHz grade | 125 MHz grade |
 | --- | --- | --- | --- |
+| Power at the workload's peak, typical corner | at most 50.0 and 54.4 mW | 40.63 mW (release 1.3: 63.22) | 44.16 mW (release 1.3: 68.71) |
 | Sustained symbol rate, workload run | at least 7.187 and 7.812 Msymbols/s | 7.188 Msymbols/s | 7.8125 Msymbols/s |
 | Count port to slot LLR written | at most 8 cycles | 6 cycles (`make latency`, own check) | the same cycles |
 | First LLR beat after slot 15, at the ports | at most 12 cycles (own goal) | 10 cycles | 10 cycles |
 | Last posterior of a batch to first slot with new weights | at most 160 cycles | 132 cycles | 132 cycles |
-| Setup slack, slow corner (1.08 V, 125 C), `func` and `pdoff`, 5% OCV, 250 ps | 0 ns | +0.806 ns | +0.111 ns |
-| Hold slack, fast corner (1.32 V, -40 C), 50 ps, every mode | 0 ns | +0.026 ns | +0.026 ns |
-| Setup slack, `shift` at 25 MHz | 0 ns | +12.75 ns | +12.75 ns |
-| Port registers from their mean clock arrival | 500 ps (with macros) | 126 ps | 126 ps |
-| Clock-pin slew at typical; insertion delay | slew at most 150 ps | 52 ps; 2.15 ns | the same tree |
-| Static IR drop at the peak workload | 1.6% (2% at 1.25 times the workload) | 1.21% (14.5 mV, VSS); VDD_PD 0.55%, VDD_AO 0.31% | 1.31% (15.8 mV, VSS); VDD_PD 0.60%, VDD_AO 0.33% |
-| DC current density of the supply grid at 1.25 times the workload | at most the technology LEF's limit | worst 0.462 of the limit (VSS, Metal1), from the recorded run's currents, by hand | worst 0.502 (VSS, Metal1), own check in `make signoff` |
-| Power at the workload, typical corner | | 58.95 mW | 64.07 mW |
-| Flow's timer against sign-off, worst paths between registers | within 30 ps (own check) | 14.8 ps setup, 2.3 ps hold | 14.9 ps setup, 2.3 ps hold |
-| Outline and pins | those of release 1.2 | frozen check passed at 125 MHz (outline, pins, pin order) | |
+| Setup slack, slow corner (1.08 V, 125 C), `func` and `pdoff`, 5% OCV, 250 ps | 0 ns | +0.789 ns | +0.094 ns |
+| Hold slack, fast corner (1.32 V, -40 C), 50 ps, every mode | 0 ns | +0.056 ns | +0.056 ns |
+| Setup slack, `shift` at 25 MHz | 0 ns | +11.68 ns | +11.68 ns |
+| Clock gates' enable checks, worst setup (slow) and hold (fast), every mode | 0 ns | +1.338 ns, +0.279 ns (408 gates) | +0.643 ns, +0.279 ns |
+| Clock trees and gated branches from the datapath tree's mean, slow and fast | at most 0.15 ns (own check) | trees within 0.011 ns at slow and 0.051 ns at fast, the 407 gated branches from -0.072 to +0.133 ns | the same trees |
+| Port registers from their mean clock arrival | 500 ps (with macros) | 143 ps | 143 ps |
+| Clock-pin slew at typical; insertion delay | slew at most 150 ps | 129 ps; 2.17 ns | the same tree |
+| Static IR drop at the peak workload | 1.6% (2% at 1.25 times the workload) | 1.10% (13.1 mV, VSS); VDD_PD 0.44%, VDD_AO 0.30% | 1.19% (14.3 mV, VSS); VDD_PD 0.48%, VDD_AO 0.32% |
+| DC current density of the supply grid at 1.25 times the workload | at most the technology LEF's limit | worst 0.466 of the limit (VSS, Metal1) | worst 0.506 (VSS, Metal1) |
+| Flow's timer against sign-off, worst paths between registers | within 30 ps (own check) | 0.7 ps setup, 0.4 ps hold | 0.7 ps setup, 0.4 ps hold |
+| Outline and pins | those of release 1.3 | frozen check passed (outline, pins, pin order) | frozen check passed |
 | Wide TopMetal2 lines side by side over 50 um | at least 5 um apart | 0 pairs closer (own check) | |
 | DRC (KLayout deck), router, antenna | 0 | 0, 0, 0 | |
 | Antenna ratio on the GDS, the kit's deck in its stricter form | at most 1.1 times the rule | 0 markers (own check) | |
 | LVS | clean | pass | pass |
 | Isolation, scan shift through 16 chains, control outputs after reset | pass | pass on the final netlist (own checks) | |
-| Planted faults of the own checks | each caught | 7 of 7 | (run once, at 115 MHz) |
-| Testbench runs together in sign-off | at most 40 s | 6.6 s | 6.5 s |
-| Instances | about 30,000 planned | 27,535 after synthesis (26,037 without buffers and ties); 37,868 placed with scan, trees and repair | |
-| Outline, frozen at RTL freeze | die at most 3,241,000 um2 | die 2198.4 x 1474.2 um (3,240,881 um2), core 2188.8 x 1459.1 um, 58.5% at the end | |
-| Line and branch coverage | at least 90% | 100%, 98.4% | 100%, 98.4% |
-| Mutants caught, all and control logic | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| Planted faults of the own checks | each caught | 8 of 8 | (run once, at 115 MHz) |
+| Testbench runs together in sign-off | at most 40 s | 21.3 s | 23.4 s |
+| Instances | about 30,000 planned | 23,804 after synthesis (22,558 without buffers and ties); 35,532 placed with scan, trees and repair | |
+| Outline, frozen at RTL freeze | die at most 3,241,000 um2 | die 2198.4 x 1474.2 um (3,240,881 um2), core 2188.8 x 1459.1 um, 58.6% at the end | |
+| Line and branch coverage | at least 90% | 100%, 98.6% | 100%, 98.6% |
+| Mutants caught, all and control logic | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
 
-The sign-off run's clock-skew figure reads 1.90 ns. It takes every clock
-pin, and the datapath reset's launch register is clocked ahead of the trees
-on purpose (`doc/floorplan.rst`, Clock trees). The registers on port paths
-lie within 126 ps of their mean, and each tree's own skew is in the
-integration notes (`doc/integration.rst`, Clocks).
+The sign-off run's clock-skew figure reads 2.16 ns. It takes every clock
+pin, and the datapath reset's launch register is clocked from the clock
+port, ahead of the trees, on purpose (`doc/floorplan.rst`, Clock trees).
+The registers on port paths lie within 143 ps of their mean, and each tree's
+own skew is in the integration notes (`doc/integration.rst`, Clocks).
 
 ## Status
 
@@ -69,66 +74,98 @@ Closed:
 
 - The whole block at full size (all units, `LANES` = 64, all 12 SRAMs) from
   RTL to GDS by `make signoff` from an empty build folder on a fresh clone,
-  signed off at release 1.3 at both grades in all three modes at the slow
+  signed off at release 1.4 at both grades in all three modes at the slow
   and fast corners, with every own check passing on the final layout.
-- The 125 MHz grade, in release 1.2's outline and pins, after the attempts
-  recorded in `runs/grade_125.rst`. No RTL change and no timing exception
-  was needed.
-- Revision 1.2 is the source: `tb/` equals the locked testbench.
-- Releases 1.1 and 1.2 are rebuilt from history by `make release-1.2`, whose
-  final DEFs match their recorded SHA-256; `make signoff` runs it first.
-- The flow's timer takes sign-off's parasitics and agrees with it within
-  30 ps on the worst paths between registers (`make timer-agreement`).
-- Hand-off views of both grades, each checked, with a Liberty of `shift` and
-  a UPF that names the isolation enable `clamp_enable`
-  (`runs/handoff_views.rst`), and integration notes (`doc/integration.rst`).
-- The count-to-LLR-written latency, the supply grid's current density, the
-  stricter antenna deck, the TopMetal2 spacing and the clock trees are own
-  checks in `make signoff`, each with a planted fault but the current
-  density (`tests/faults/README.rst`, `runs/own_checks.rst`).
+- Power recovery by clock gating (release 1.4): 291 bank gates in the RTL
+  behind the clock-gate wrapper, each with `scan_en` as its test enable,
+  chosen from the banks' measured activity in the workload's traffic
+  (`runs/power_recovery.rst`). Power in that window fell from 63.22 to
+  40.63 mW at 115 MHz and from 68.71 to 44.16 mW at 125 MHz, under the goals
+  of 50.0 and 54.4 mW. The SRAMs' data and address pins hold still while
+  idle. The layout is in release 1.3's outline and pins.
+- The own clock check traces through the clock gates, reports every gated
+  branch at both corners, and catches a planted fault that delays one
+  (review P1).
+- Releases 1.3 and 1.1/1.2 are rebuilt from history by `make release-1.3`
+  and `make release-1.2`, each checking only its own rows of
+  `runs/release_layouts.sha256`; `make signoff` runs `release-1.3` first.
+- The 125 MHz grade, the flow's timer agreement with sign-off, the hand-off
+  views of both grades (with the SRAM array supply spelled `VDDARRAY!` in
+  every view and checked), and the integration notes.
+- The count-to-LLR-written latency, the supply grid's current density at
+  both grades, the gates' enable slacks, the stricter antenna deck, the
+  TopMetal2 spacing and the clock trees are own checks in `make signoff`,
+  each with a planted fault but the current density and the gating slack
+  (`tests/faults/README.rst`, `runs/own_checks.rst`).
 - Specification, interface manual, reference model, self-checking testbench
-  (twelve runs), review table with a covering run for each of R1 to R24 and
-  G1 to G5.
+  (twelve runs), review table with a covering run for each of R1 to R24, G1
+  to G5 and P1 to P5.
 - CI (`make ci`): lock, design, testbench, coverage and mutants at both
   grades; the latency harness; the flow through placement with its checks;
   the equivalence proof of the placed netlist; the early sign-off run.
 
-Open: nothing of release 1.3.
+Open: nothing of release 1.4.
 
 Known weaknesses:
 
-- Two mutants survive: a lane sum register's lost reset and an entry-valid
-  condition of the count store. `tests/mutants.rst` gives why no port can
-  show them.
+- Three mutants survive in the gated RTL (`tests/mutants.rst`). Two change
+  no port: an SRAM read register's gate held open, and the weight bank's
+  write-valid stuck at 1. The third, the weight bank's commit flag stuck at
+  1, would show only if a pass that completes a batch were discarded after
+  writing its weights, a case that no run of the locked testbench makes.
+- The testbench's twelve runs take about 21 s together in sign-off, against
+  7.5 s at release 1.3 and the 40 s allowed: Verilator evaluates the kit's
+  latch model of each of the 291 gates.
+- The 125 MHz grade's setup slack is +0.094 ns (`post_valid` to
+  `post_ready`), with the LLR buffer's SRAM read at +0.115 ns. The LLR
+  macros face the always-on strip, so their read registers stand away from
+  the data pins (`runs/power_recovery.rst`, attempts 3 to 7).
+- The flow stops when an antenna diode on a net across the domain border
+  lands outside its domain after the fill. Two trial layouts met it; the
+  released one does not.
 - With an all-ones start in Verilator, the single-access assertion of the
   MEAN1 wrapper fires on the first edge, before the datapath reset has acted
   through its synchronizers. Random starts pass, and the gate-level runs of
   sign-off from all ones pass.
-- The always-on `clk_core` tree is 0.121 ns off the datapath tree at the
-  slow corner, against the own check's bound of 0.15 ns.
-- The flow's timer agrees with sign-off within 15 ps on the worst paths, but
-  reads some others further apart: on release 1.2's layout, the always-on
-  reset's recovery paths through a chain of buffers read 72 ps tighter
-  (`runs/grade_125.rst`).
-- The 125 MHz grade's setup slack is +0.111 ns, on the LLR buffer's read
-  from its SRAM (6.8 ns of access time at slow), with `cnt_valid` to the
-  ingress at +0.135 ns. Hold is +0.026 ns into a count-store SRAM.
+- The flow's timer agrees with sign-off within a few ps on the worst paths,
+  but reads some others up to 28 ps apart (the datapath reset's clear arcs).
 - The standalone constraints count the port budgets from the mean clock
   arrival, and so lie half the reference register's spread from the sign-off
   run's port slacks. The hand-off record gives each port group's figures.
-- The current-density check has no planted fault, since the sign-off run's
-  copies hold no IR currents. It was seen to fail on a narrowed strap by hand.
+- The current-density check and the gating-slack check have no planted
+  fault in the sign-off run, since its copies hold neither IR currents nor a
+  timing run; both were seen to fail by hand.
 - Not run: the kit's density rules (no metal fill is inserted) and dynamic
-  IR drop. The kit's extra DRC rules ran in the recorded runs (862 rules)
-  but not in the release run, which leaves them out at this size. The
-  activity for power comes from a run without cell delays, so glitch power
-  is left out. LVS and DRC take the SRAMs as black boxes.
-- `ID` reads the same in revisions 1.1 and 1.2; software tells them apart
-  by writing `IRQ_ENABLE` bit 4 and reading it back (review R24).
+  IR drop. The kit's extra DRC rules are left out at a release of this size.
+  The activity for power comes from a run without cell delays, so glitch
+  power is left out. LVS and DRC take the SRAMs as black boxes. No IEEE 1801
+  reader has read the UPF.
+- `ID` reads the same in revisions 1.1 and 1.2, and release 1.4 keeps it;
+  software tells 1.1 from later revisions by writing `IRQ_ENABLE` bit 4 and
+  reading it back (review R24).
 - `LANES` = 32 is synthesized and counted but not tested by the top-level
   testbench, which may not override parameters.
 
 ## Releases
+
+### Release 1.4
+
+Release 1.4 is commit 816190b: revision 1.2 with its register banks clock
+gated, laid out at 8.0 ns in release 1.3's outline and pins and signed off
+at 115 MHz and at 125 MHz. `make signoff SIGNOFF_FLAGS=--release` ran on a
+fresh clone of it from an empty build folder, and `make handoff` after it
+(`runs/release_1.4.rst`).
+
+- Verdicts: **SIGNOFF PASS** for `signoff/ppmd.toml` (115 MHz) and for
+  `signoff/ppmd_125.toml` (125 MHz), both with `--release`, on the one
+  layout, `frozen` against release 1.3 in both.
+- Power in the traffic window: 40.63 mW at 115 MHz and 44.16 mW at 125 MHz
+  (clock 11.22, registers 13.69, logic 4.23, SRAMs 11.49 mW at 115 MHz).
+- Closed: every check of both configurations, every own check, and every
+  view's check. The pending list is empty.
+- Open: nothing.
+- Views: in `build/handoff`, as at release 1.3, with the power table's
+  groups and window.
 
 ### Release 1.3
 
@@ -210,8 +247,8 @@ sign-off that no sign-off run could measure, and it was not signed off.
 | `doc/floorplan.rst` | PPMD floorplan and power grid, clock trees and routing as built |
 | `doc/constraints.rst` | PPMD constraints: modes, budgets and every exception with its reason |
 | `doc/integration.rst` | PPMD integration: outline, ports by edge, supplies and taps, clocks, power sequences, resets, test, hand-off views |
-| `doc/design_review.rst` | PPMD design review: findings R1 to R24 and G1 to G5, fixes and the runs that show them |
-| `runs/` | run table (`runs.csv`), recorded sign-off figures (`signoff.csv`) and a record of each deciding run |
+| `doc/design_review.rst` | PPMD design review: findings R1 to R24, G1 to G5 and P1 to P5, fixes and the runs that show them |
+| `runs/` | run table (`runs.csv`), recorded sign-off figures (`signoff.csv`) and a record of each deciding run, among them the power recovery (`power_recovery.rst`) |
 | `tests/mutants.rst` | mutants that no port can show |
 | `tests/faults/README.rst` | the faults that every sign-off run plants for the own checks |
 
@@ -237,17 +274,21 @@ sign-off command's function checks (lock, design, testbench, coverage,
 mutants) at both grades, the latency harness, the flow from synthesis
 through detailed placement with its own checks (constraints, macros,
 supplies, floorplan and scan), the equivalence proof of the placed netlist
-against the RTL, and the early sign-off run on the placed layout. `.ci/run` passed on a clean clone of commit ae1251c with an empty
-environment in about 10 minutes.
+against the RTL, and the early sign-off run on the placed layout. `.ci/run` passed on a clean clone of commit 4cf7f81 with an empty
+environment in 11 minutes.
 
 | Command | What it does |
 | --- | --- |
 | `make bench` | every testbench run in Verilator, as sign-off runs it (`make bench-sim` in the event simulator) |
 | `make place` | synthesis to detailed placement, with the placed timing report and picture |
 | `make final` | the whole flow to the routed database and GDS, the ECO round on the routed design included |
-| `make signoff` | rebuilds release 1.2's layouts from history (`make release-1.2`), then `build/flow` from nothing to GDS, runs the full sign-off of both grades on it side by side (`signoff/ppmd.toml`, `signoff/ppmd_125.toml`), then the own checks (clock trees, TopMetal2 spacing, stricter antenna deck, current density at the 125 MHz workload, the flow's timer against each grade's run), the gate-level scan, reset and isolation simulations and the latency harness; the console output and the record's excerpts go to `build/signoff`. `GRADE_FLAGS` gives the 125 MHz run flags of its own |
+| `make signoff` | rebuilds release 1.3's layout from history (`make release-1.3`), then `build/flow` from nothing to GDS, runs the full sign-off of both grades on it side by side (`signoff/ppmd.toml`, `signoff/ppmd_125.toml`), then the own checks (clock trees through the clock gates, TopMetal2 spacing, stricter antenna deck, current density and the gates' enable slacks at both grades, the flow's timer against each grade's run), the gate-level scan, reset and isolation simulations and the latency harness; the console output and the record's excerpts go to `build/signoff`. `GRADE_FLAGS` gives the 125 MHz run flags of its own |
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty of `func` and `shift` at each corner, netlists, SPEF, standalone SDC of each grade, mode and corner, UPF, power, IR and clock-phase reports of each grade in `build/handoff`, each checked, and the Liberty's port timing against flat timing |
 | `make release-1.2` | rebuilds release 1.1's layout and the release 1.2 ECO on it from commit c103d7a, with that commit's scripts, in `build/release/1.2`, and checks both final DEFs against their recorded SHA-256 (`runs/release_layouts.sha256`) |
+| `make release-1.3` | rebuilds release 1.3's layout from commit c8d42af with that commit's scripts in `build/release/1.3`, and checks its final DEF against its recorded SHA-256 |
+| `make power-window` | the workload under a probe harness: the traffic window and the load-enable duty of each register bank and clock gate (`POWER_REVISION` takes a commit's RTL) |
+| `make power-units` | a sign-off run's power by unit and group, clock buffers shared by the clock pins they reach |
+| `make gating-slack` | the worst setup and hold of the clock gates' enable checks in every mode and corner of a sign-off run |
 | `make timer-agreement` | the flow's timer against a sign-off run on that run's worst paths between registers |
 | `make latency` | the count-to-LLR-written latency in the harness around the testbench |
 | `make gate-checks` | the gate-level simulations on a stage's netlist |
