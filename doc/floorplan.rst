@@ -189,7 +189,10 @@ the ECO round on the routed layout moves each always-on tree again on the extrac
 bypassing single-load buffers in front of its root or adding delay. The datapath reset and the always-on ``clk_core`` reset get
 balanced trees from the same builder, and repair keeps off their nets.
 
-The bank gates are placed by the global placer among their registers. Where a gate's registers
+The bank gates are instances of ``ppmd_clock_gate`` in the RTL, not gates that synthesis infers, so
+that each gate's test enable, domain and bank of at least 8 registers are fixed in the source and
+seen by the bench and the equivalence checks (PPMD specification, Clocks and resets). The flow finds
+them by their cell, sg13g2_slgcp_1. They are placed by the global placer among their registers. Where a gate's registers
 spread, the flow clones the gate before the tree is built: the registers are halved across their
 longer side until a group spans at most 150 um or holds fewer than 16, and each group gets a copy
 of the gate at its centre, on the same clock, enable and test enable. Every copy still drives at

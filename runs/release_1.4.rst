@@ -632,6 +632,35 @@ slacks; the gates' enable checks are timed in all three modes at all three corne
     gating: build/signoff/full: worst setup 1.338 ns (func, slow_1p08V_125C), worst hold 0.279 ns (func, fast_1p32V_m40C), 408 gates
     gating: build/signoff/grade125: worst setup 0.643 ns (func, slow_1p08V_125C), worst hold 0.279 ns (func, fast_1p32V_m40C), 408 gates
 
+Every mode and corner at 115 MHz::
+
+    mode   corner             gates  setup_ns   hold_ns
+    func   fast_1p32V_m40C      408     3.285     0.279
+    func   slow_1p08V_125C      408     1.338     0.750
+    func   typ_1p20V_25C        408     2.595     0.444
+    pdoff  fast_1p32V_m40C      408     3.285     0.279
+    pdoff  slow_1p08V_125C      408     1.338     0.750
+    pdoff  typ_1p20V_25C        408     2.595     0.444
+    shift  fast_1p32V_m40C      408    18.404     0.279
+    shift  slow_1p08V_125C      408    16.308     0.750
+    shift  typ_1p20V_25C        408    17.652     0.444
+
+and at 125 MHz::
+
+    mode   corner             gates  setup_ns   hold_ns
+    func   fast_1p32V_m40C      408     2.590     0.279
+    func   slow_1p08V_125C      408     0.643     0.750
+    func   typ_1p20V_25C        408     1.900     0.444
+    pdoff  fast_1p32V_m40C      408     2.590     0.279
+    pdoff  slow_1p08V_125C      408     0.643     0.750
+    pdoff  typ_1p20V_25C        408     1.900     0.444
+    shift  fast_1p32V_m40C      408    18.404     0.279
+    shift  slow_1p08V_125C      408    16.308     0.750
+    shift  typ_1p20V_25C        408    17.652     0.444
+
+The worst setup is the enable of a ``store_data`` gate of the posterior buffer, which comes from the
+``post_valid`` port; in ``shift`` it is that of the ingress's held-symbol gate.
+
 ``make clocks`` traced every tree through the gates on the extracted layout::
 
     trees at slow
