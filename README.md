@@ -274,8 +274,8 @@ sign-off command's function checks (lock, design, testbench, coverage,
 mutants) at both grades, the latency harness, the flow from synthesis
 through detailed placement with its own checks (constraints, macros,
 supplies, floorplan and scan), the equivalence proof of the placed netlist
-against the RTL, and the early sign-off run on the placed layout. `.ci/run` passed on a clean clone of commit 4cf7f81 with an empty
-environment in 11 minutes.
+against the RTL, and the early sign-off run on the placed layout. `.ci/run` passed on a clean clone of commit d9db41b with an empty
+environment in 9 minutes.
 
 | Command | What it does |
 | --- | --- |
