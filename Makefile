@@ -184,7 +184,7 @@ GRADE_FLAGS ?= $(SIGNOFF_FLAGS)
 signoff: SHELL := /bin/bash
 signoff:
 	rm -rf $(BUILD_DIR) build/signoff
-	$(MAKE) release-1.3
+	$(MAKE) release-1.4
 	$(MAKE) final THREADS=$(THREADS)
 	@mkdir -p build/signoff
 	(signoff run signoff/$(DESIGN)_125.toml -j 6 $(GRADE_FLAGS) --out build/signoff/grade125 > build/signoff/grade125_console.txt 2>&1; \

@@ -2,7 +2,7 @@
 # commit. Each rebuilt final DEF must have the SHA-256 recorded at its release. The flow repeats exactly
 # only at a fixed thread count, so the release runs' count is kept.
 
-.PHONY: release-1.2 release-1.3
+.PHONY: release-1.2 release-1.3 release-1.4
 
 RELEASE_DIR := build/release
 RELEASE_THREADS := 8
@@ -11,7 +11,7 @@ RELEASE_HASHES := runs/release_layouts.sha256
 # The settings that this make file exports, and any given on its command line, would replace the
 # release's own defaults (today's RTL file list, say), so the release's make runs without them.
 RELEASE_MAKE = env $(addprefix -u ,LANES BUILD_DIR RTL_FILES SYNTH_SDC FLOW_SDC PLATFORM_DIR SRAM_DIR) $(MAKE)
-release-1.2 release-1.3: MAKEOVERRIDES :=
+release-1.2 release-1.3 release-1.4: MAKEOVERRIDES :=
 
 # A release checks only its own rows, and each of its layouts must have one.
 check_release = cd $(RELEASE_DIR) && grep -F ' $(1)/' $(abspath $(RELEASE_HASHES)) > $(1)/layouts.sha256; \
@@ -49,3 +49,16 @@ release-1.3:
 	    || (tail -20 $(RELEASE_DIR)/1.3/flow.log; exit 1)
 	cp $(RELEASE_1.3_TREE)/build/flow/final.def $(RELEASE_DIR)/1.3/final.def
 	$(call check_release,1.3,final.def)
+
+# release 1.4: the clock-gated layout in release 1.3's outline and pins, both speed grades
+RELEASE_1.4_COMMIT := 816190b20fe67063336e1e0ab083363f0c0e97dc
+RELEASE_1.4_TREE := $(RELEASE_DIR)/1.4/tree
+
+release-1.4:
+	rm -rf $(RELEASE_DIR)/1.4
+	mkdir -p $(RELEASE_1.4_TREE)
+	git archive $(RELEASE_1.4_COMMIT) | tar -x -C $(RELEASE_1.4_TREE)
+	$(RELEASE_MAKE) -C $(RELEASE_1.4_TREE) final THREADS=$(RELEASE_THREADS) BUILD_DIR=build/flow > $(RELEASE_DIR)/1.4/flow.log 2>&1 \
+	    || (tail -20 $(RELEASE_DIR)/1.4/flow.log; exit 1)
+	cp $(RELEASE_1.4_TREE)/build/flow/final.def $(RELEASE_DIR)/1.4/final.def
+	$(call check_release,1.4,final.def)

@@ -7,9 +7,9 @@ def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
 [frozen]
-start = "build/release/1.3/final.def"
+start = "build/release/1.4/final.def"
 keep = ["outline", "pins", "pin_order"]
-reason = "the chip takes this layout in place of release 1.3's, so its outline and pins stay"
+reason = "the chip takes this layout in place of release 1.4's, so its outline and pins stay"
 
 # power in the workload's traffic, from the rising edge of the first accepted count beat (cycle 3739)
 # to the edge after the last LLR beat (cycle 45349), 41,611 cycles of 8.696 ns in the bench's own time
