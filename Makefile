@@ -176,7 +176,7 @@ gating-slack:
 	python3 scripts/gating_slack.py $(GATING_RUN) --least-gates $(GATING_LEAST)
 
 # the whole flow from an empty build folder, then both grades' sign-off of the one layout side by side
-# and the project's own checks on it. Release 1.3's layout is rebuilt from history first, since both
+# and the project's own checks on it. Release 1.4's layout is rebuilt from history first, since both
 # grades' frozen checks start from it. GRADE_FLAGS lets a release run hold the 115 MHz grade to the
 # release bars while the faster grade still has items open. The console output and the record's
 # excerpts of each run are kept in build/signoff.
