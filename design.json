@@ -21,6 +21,7 @@
   "rtl/ppmd_power.sv",
   "rtl/ppmd_regs.sv",
   "rtl/ppmd_reset_sync.sv",
+  "rtl/ppmd_revision_cell.sv",
   "rtl/ppmd_sram_256x16.sv",
   "rtl/ppmd_sram_512x64.sv",
   "rtl/ppmd_sram_64x64.sv",

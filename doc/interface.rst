@@ -4,11 +4,30 @@ PPMD interface
 This manual gives what is seen at the ports and registers of ``ppmd``. The
 arithmetic and the pipeline behind them are in the PPMD specification.
 
-It describes revision 1.2 of the block. Revision 1.2 adds the frame-error
-interrupt, bit 4 of ``IRQ_STATUS`` and ``IRQ_ENABLE``, which in revision 1.1
-reads 0 and ignores writes. Everything else is the same in both revisions,
-``ID`` included, so software can tell them apart only by writing
-``IRQ_ENABLE`` bit 4 and reading it back.
+It describes revision 1.3 of the block. Revision 1.3 differs from revision
+1.2 only in ``ID``, whose low byte now names the revision. Revision 1.2 adds
+the frame-error interrupt, bit 4 of ``IRQ_STATUS`` and ``IRQ_ENABLE``, which
+in revision 1.1 reads 0 and ignores writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``ID``
+     - Difference from the revision before
+   * - 1.1
+     - 0x50504D01
+     -
+   * - 1.2
+     - 0x50504D01
+     - frame-error interrupt
+   * - 1.3
+     - 0x50504D13
+     - ``ID`` names the revision
+
+From revision 1.3 on, ``ID`` bits 7:4 give the major and bits 3:0 the minor
+revision number. Revisions 1.1 and 1.2 read the same ``ID``, so software tells
+them apart by writing ``IRQ_ENABLE`` bit 4 and reading it back.
 
 Ports
 -----
@@ -300,8 +319,8 @@ nothing, and a failed read returns 0.
    * - 0x000
      - ``ID``
      - RO
-     - 0x50504D01
-     - constant
+     - 0x50504D13
+     - [31:8] 0x50504D, [7:0] revision
    * - 0x004
      - ``CTRL``
      - RW

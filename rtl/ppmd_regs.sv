@@ -73,6 +73,9 @@ module ppmd_regs (
     localparam logic [9:0] IRQ_ENABLE = 10'd11;
     localparam logic [9:0] OWED       = 10'd12;
 
+    // interface revision 1.3, in ID's low byte
+    localparam logic [7:0] REVISION   = 8'h13;
+
     logic        pd_good;
     logic        datapath_in_reset;
     logic        stopped;
@@ -112,6 +115,16 @@ module ppmd_regs (
     logic        init_means_write;
     logic [3:0]  init_means_clk;
     logic        in_reset;
+    logic [7:0]  revision;
+
+    // revision byte, one metal-configurable cell a bit
+    for (genvar i = 0; i < 8; i++) begin : g_revision
+        ppmd_revision_cell #(
+            .VALUE (REVISION[i])
+        ) u_cell (
+            .value_out (revision[i])
+        );
+    end
 
     // status kept in the always-on domain
     ppmd_sync u_pd_good_sync (
@@ -165,7 +178,7 @@ module ppmd_regs (
         write_refused = 1'b1;
         case (address)
             ID: begin
-                register_value = 32'h50504D01;
+                register_value = {24'h50504D, revision};
             end
             CTRL: begin
                 register_value = {31'd0, cfg_enable};

@@ -1,6 +1,7 @@
 `timescale 1ns / 1ps
 
 module gate_isolation_tb;
+    import ppmd_model_pkg::*;
 
     localparam real PERIOD = 8.695;
     localparam int RESET_CYCLES = 16;
@@ -260,7 +261,7 @@ module gate_isolation_tb;
         data = $urandom;
         strobe = $urandom_range(15);
         case ($urandom_range(19))
-            0: expect_read(12'h000, 32'h50504D01, OKAY);
+            0: expect_read(12'h000, id_value(), OKAY);
             1: expect_write(12'h000, data, 4'hF, SLVERR);
             2: expect_read(12'h004, 32'h0, OKAY);
             // enable is refused while the clamps are on

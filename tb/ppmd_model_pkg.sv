@@ -7,6 +7,13 @@ package ppmd_model_pkg;
   localparam int MEAN_MAX = 65535;
   localparam int WEIGHT_ONE = 32;
 
+  // ID register, interface revision 1.3 in the low byte
+  localparam logic [7:0] REVISION = 8'h13;
+
+  function automatic logic [31:0] id_value();
+    return {24'h50504D, REVISION};
+  endfunction
+
   // log table
   function automatic void default_log_table(output logic [15:0] table_out [256]);
     real value;

@@ -1,6 +1,6 @@
 // common opening: out of reset, powered and stopped with INIT_DONE
 task automatic bring_up(input bit load_table = 1);
-  reg_expect(ID, 32'h50504D01);
+  reg_expect(ID, id_value());
   reg_expect(POWER, 32'h6, 32'h7);
   power_up(load_table);
 endtask
@@ -501,7 +501,7 @@ task automatic test_axi();
   logic [31:0] data;
 
   // unmapped, read-only and isolated accesses
-  reg_expect(ID, 32'h50504D01);
+  reg_expect(ID, id_value());
   reg_read(12'h034, data, SLVERR);
   reg_read(12'h300, data, SLVERR);
   reg_read(12'h800, data, SLVERR);
@@ -572,7 +572,7 @@ task automatic test_axi();
   axi_ready_delay_max = 3;
   for (int i = 0; i < 8; i++) begin
     reg_expect(LOG_TABLE + 12'h10, 32'h3499);
-    reg_expect(ID, 32'h50504D01);
+    reg_expect(ID, id_value());
     reg_write(IRQ_ENABLE, 32'(i));
   end
   axi_ready_delay_max = 0;
@@ -888,7 +888,7 @@ task automatic test_resets();
   cfg_step();
   axi_read_at(ID, result);
   axi_release();
-  if (axi_outcome_ok("ID read in the first cycle after rst_cfg_n", result, OKAY) && result.data !== 32'h50504D01)
+  if (axi_outcome_ok("ID read in the first cycle after rst_cfg_n", result, OKAY) && result.data !== id_value())
     fail($sformatf("ID reads %h right after reset", result.data));
   expect_reset_registers();
   power_up();
@@ -1215,6 +1215,7 @@ task automatic test_overwrite();
   queued_overwrite(6, 1);
   queued_overwrite(10, 1);
   queued_overwrite(40, 0);
+  completing_overwrite(20);
   check_isolated_reads();
 endtask
 
@@ -1267,6 +1268,58 @@ task automatic queued_overwrite(input int lead, input bit expect_queued);
                  lead, discard_expected - discards_before, queued_discards - queued_before));
   if (expect_queued && queued_discards == queued_before)
     fail($sformatf("no pass discarded behind a running pass with the burst %0d cycles ahead", lead));
+endtask
+
+// The pass of held symbol 'head' would complete a batch, and its entry is overwritten by counts of 3
+// 'lead' cycles after its posterior is taken. The pass is discarded after it has written a whole shadow
+// set, which must never become active. The next posterior is kept back until the active weights have
+// been read.
+task automatic completing_overwrite(input int lead);
+  longint base, due, next_held;
+  int head, discards_before;
+  write_estimator(2, 0);
+  scene_spot(3.5, 3.5, 1.2, 0.8, 0.08);
+  decoder_latency = 4;
+
+  enable_datapath();
+
+  // every pass before the head commits, so the head's is the last of its batch
+  head = 4 + (7 - model.batch_count % 4) % 4;
+  next_held = longint'((head + 1) * hold_d);
+  source_started = 0;
+  hot_from = (head + 64) * hold_d;
+  hot_until = hot_from + 1;
+  discards_before = discard_expected;
+  send_symbols((head + 65) * hold_d, 0);
+  wait (sym_index > 0);
+  base = last_slot0;
+  expect_cnt_ready = 1;
+  due = base + longint'((head + 64) * hold_d) * 16 - lead;
+  for (int i = 0; i < hold_d; i++)
+    post_release_at[longint'(head * hold_d + i)] = due + i;
+  post_release_at[next_held] = longint'(1) << 40;
+  wait (source_budget == 0 && !source_busy);
+  expect_cnt_ready = 0;
+  while (cycle < due + 400)
+    @(posedge clk_core);
+
+  // the discarded set against the active one
+  if (discard_expected != discards_before + 1 || model.batch_count != 3)
+    fail($sformatf("bench: %0d passes discarded, batch at %0d of 4 before the next posterior",
+                   discard_expected - discards_before, model.batch_count));
+  check_weights();
+
+  foreach (post_items[i])
+    if (post_items[i].index == next_held)
+      post_items[i].not_before = cycle;
+  finish_traffic();
+  post_release_at.delete();
+  hot_from = -1;
+  hot_until = -1;
+  check_counters();
+  check_weights();
+  stop_datapath();
+  note($sformatf("pass completing a batch discarded %0d cycles after its posterior was taken", lead));
 endtask
 
 initial begin

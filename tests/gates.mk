@@ -65,7 +65,7 @@ gate-run-reset:
 	$(call gate_run,reset,true,gate_reset_tb,$(GATE_TB)/gate_axi.sv $(GATE_TB)/gate_reset_tb.sv,RESET)
 
 gate-run-isolation:
-	$(call gate_run,isolation,tclsh scripts/sim_isolation_lists.tcl $(GATE_NETLIST) $(GATE_DEF) $(GATE_DIR)/isolation $(GATE_CELL_MODELS) $(GATE_MACRO_MODELS),gate_isolation_tb,$(GATE_TB)/gate_axi.sv $(GATE_TB)/gate_isolation_tb.sv,ISOLATION)
+	$(call gate_run,isolation,tclsh scripts/sim_isolation_lists.tcl $(GATE_NETLIST) $(GATE_DEF) $(GATE_DIR)/isolation $(GATE_CELL_MODELS) $(GATE_MACRO_MODELS),gate_isolation_tb,$(GATE_TB)/ppmd_model_pkg.sv $(GATE_TB)/gate_axi.sv $(GATE_TB)/gate_isolation_tb.sv,ISOLATION)
 
 gate-scan gate-reset gate-isolation: gate-%: gate-run-%
 	@$(call gate_passed,$*)
