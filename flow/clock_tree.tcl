@@ -2,6 +2,7 @@ source [file dirname [info script]]/common.tcl
 source $flow_dir/settings/clock_tree.tcl
 source $flow_dir/settings/place.tcl
 source $flow_dir/clocks.tcl
+source $flow_dir/spares.tcl
 
 read_corner_libraries
 read_db $build/7_placed.odb
@@ -103,6 +104,11 @@ foreach inst $bank_gates {
 utl::report "clock gates: [llength $bank_gates] bank gates, $clones clones where their registers spread"
 detailed_placement
 
+# Each spare flip-flop is a sink of an ungated root while the trees are built: of the datapath tree in
+# the switched domain, and of clk_core and clk_cfg in the strip. Tied again afterwards, it leaves a
+# leaf with at most 7 loads beside it, which a later change can join it to without a new buffer.
+hang_spare_flops $pd_net [[$block findBTerm clk_core] getNet] [[$block findBTerm clk_cfg] getNet]
+
 # The always-on sinks of clk_core get a root of their own beside the port, so that the datapath tree
 # behind its gate and the always-on tree are built apart, each with its buffers in its own domain.
 set core_net [[$block findBTerm clk_core] getNet]
@@ -152,7 +158,9 @@ if {[llength $wide_buffers] > 0} {
 # Clock trees from the clocks' own roots. The tree builder then takes each clock gate's branch as a
 # sink with the branch's insertion delay, and hangs the gate that much higher in the tree. Given the
 # nets by name, it built each gated branch apart, and the gated registers came 0.35 to 0.9 ns late.
-clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew \
+    -sink_clustering_max_diameter $clock_cluster_span
+tie_spare_flops
 
 # the wide nets; cells held at the domain border are freed while their inputs are moved to the trees
 if {[llength $wide_nets] > 0} {

@@ -112,3 +112,12 @@ proc remove_delay {buffer} {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $output
 }
+
+# room for the chip's phase error of clk_cfg in the repairs: a late clk_cfg takes hold from clk_core to
+# clk_cfg and setup from clk_cfg to clk_core, an early one the other two
+proc phase_margins {} {
+    set_clock_uncertainty -from [get_clocks clk_core] -to [get_clocks clk_cfg] -hold [expr {$::constraint_hold_uncertainty + $::phase_lag}]
+    set_clock_uncertainty -from [get_clocks clk_cfg] -to [get_clocks clk_core] -setup [expr {$::constraint_setup_uncertainty + $::phase_lag}]
+    set_clock_uncertainty -from [get_clocks clk_cfg] -to [get_clocks clk_core] -hold [expr {$::constraint_hold_uncertainty + $::phase_lead}]
+    set_clock_uncertainty -from [get_clocks clk_core] -to [get_clocks clk_cfg] -setup [expr {$::constraint_setup_uncertainty + $::phase_lead}]
+}

@@ -1,13 +1,20 @@
 source [file dirname [info script]]/common.tcl
 source $flow_dir/settings/place.tcl
 source $flow_dir/trees.tcl
+source $flow_dir/spares.tcl
 
 open_stage 6_stitch
 set block [ord::get_db_block]
 
-# a tie cell next to each tied pin
+# a tie cell next to each tied pin, but for the revision cells, which keep theirs
+hold_revision_cells
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
+set_power_domains
+
+# revision cells, placed and held
+set spare_boxes {}
+place_revision_cells
 set_power_domains
 
 split_domain_nets sg13g2_buf_8
@@ -60,6 +67,11 @@ set_power_domains
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 set_power_domains
 
+detailed_placement
+
+# spare clusters by the legal places of the flip-flops, then legalized again around them
+place_spares
+set_power_domains
 detailed_placement
 
 # once more on the legal places, where long moves into a fence have stretched some nets

@@ -1,10 +1,23 @@
 source [file dirname [info script]]/common.tcl
 source $flow_dir/settings/route.tcl
+source $flow_dir/decaps.tcl
+source $flow_dir/settings/place.tcl
+source $flow_dir/spares.tcl
 
 open_timed_stage 10_groute
 set reports $build/reports
 
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer $top_signal_layer -verbose 1
+proc route_detailed {} {
+    guard_revision_metal
+    detailed_route -output_drc $::reports/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer $::top_signal_layer -verbose 1
+    release_revision_metal
+}
+
+# decoupling cells in a step of their own, ahead of the router
+place_decaps decap_
+check_placement -verbose
+
+route_detailed
 
 # antennas: diodes where the routed wires break the ratio; the router puts in diodes of its own too.
 # Every diode then takes the domain of its net, and the router runs again on the nets they touch.
@@ -12,7 +25,7 @@ set diodes [repair_antennas $antenna_diode -ratio_margin $antenna_margin]
 utl::report "antennas: [llength $diodes] diodes inserted"
 set_power_domains
 detailed_placement
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer $top_signal_layer -verbose 1
+route_detailed
 
 # The router's own diodes take their net's domain as well. One that it put outside that domain's
 # region is moved into it, and its net is routed again.
@@ -23,7 +36,7 @@ for {set round 0} {$round < 3} {incr round} {
     }
     utl::report "antennas: a diode stands outside its domain, placed and routed again"
     detailed_placement
-    detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer $top_signal_layer -verbose 1
+    route_detailed
 }
 set violations [check_antennas -report_file $reports/antennas.rpt]
 utl::report "antennas: $violations nets in violation after routing"
@@ -32,5 +45,6 @@ utl::report "antennas: $violations nets in violation after routing"
 filler_placement $fill_cells
 set_power_domains
 check_placement -verbose
+draw_revision_wires
 
 save_stage 11_routed

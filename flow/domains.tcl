@@ -221,13 +221,15 @@ proc set_power_domains {{from_hierarchy 0}} {
     set ::source_memo [dict create]
     set ::load_memo [dict create]
 
-    # A diode's anode goes to its rail's supply, so one on an always-on net must stand on VDD_AO,
-    # else it would feed the switched rail while VDD_PD is off. One on a switched net goes to PD.
+    # A diode's well goes to its rail's supply, so one on an always-on net must stand on VDD_AO, else
+    # it would feed the switched rail while VDD_PD is off. One on a switched net may stand on either
+    # rail, since no rail is ever below that net, and it stays in the domain where the router put it,
+    # beside the pin that it guards. Forcing such diodes into the switched domain had moved those of
+    # the clamps' inputs away from their pins, and the router's loop then could end with a diode
+    # outside its domain.
     foreach inst $diodes {
         set group [region_at $inst]
-        if {[switched_source [[$inst findITerm A] getNet]]} {
-            set group PD
-        } elseif {$group == "PD"} {
+        if {$group == "PD" && ![switched_source [[$inst findITerm A] getNet]]} {
             set group AO_SOUTH
         }
         [domain_group $group] addInst $inst
@@ -249,6 +251,9 @@ proc set_power_domains {{from_hierarchy 0}} {
         set group [group_name $inst]
         dict incr counts $group
         set supply [expr {$group == "PD" ? $vdd_pd : $vdd_ao}]
+        # held cells, such as spares, are freed while their supplies are joined
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         foreach iterm [$inst getITerms] {
             set type [[$iterm getMTerm] getSigType]
             if {$type == "POWER"} {
@@ -257,6 +262,7 @@ proc set_power_domains {{from_hierarchy 0}} {
                 $iterm connect $vss
             }
         }
+        $inst setDoNotTouch $held
     }
     utl::report "power domains: [dict get $counts PD] cells in PD, [dict get $counts AO_SOUTH] in the AO strip, [dict get $counts AO_WEST] in the AO west column, [dict get $counts AO_EAST] in the AO east column, $added added by the flow and placed by their connections, $moved of them in another domain than before"
     return $counts

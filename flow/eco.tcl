@@ -3,8 +3,12 @@ source $flow_dir/settings/route.tcl
 source $flow_dir/settings/repair.tcl
 source $flow_dir/settings/clock_tree.tcl
 source $flow_dir/clocks.tcl
+source $flow_dir/decaps.tcl
+source $flow_dir/settings/place.tcl
+source $flow_dir/spares.tcl
 
 open_timed_stage 11_routed
+phase_margins
 set block [ord::get_db_block]
 
 proc worst {kind} {
@@ -121,7 +125,17 @@ if {$rebalanced == 0 && $setup >= 0 && $hold >= $eco_hold_margin && $misses == 0
         file copy -force $build/11_routed$suffix.spef $build/12_eco$suffix.spef
     }
 } else {
-    remove_fillers
+    set routed_decaps [count_decaps]
+
+    # the revision cells' wiring goes out while the round places and routes, and comes back after it
+    erase_revision_wires
+
+    # only the fill goes; the decoupling cells stay where they are
+    foreach inst [$block getInsts] {
+        if {[string match $fill_pattern [[$inst getMaster] getName]]} {
+            odb::dbInst_destroy $inst
+        }
+    }
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
@@ -136,7 +150,7 @@ if {$rebalanced == 0 && $setup >= 0 && $hold >= $eco_hold_margin && $misses == 0
             if {[$inst getPlacementStatus] == "PLACED"} {
                 $inst setPlacementStatus LOCKED
             }
-        } elseif {![[$inst getMaster] isBlock]} {
+        } elseif {![[$inst getMaster] isBlock] && ![[$inst getMaster] isFiller]} {
             lappend changed $inst
         }
     }
@@ -176,10 +190,23 @@ if {$rebalanced == 0 && $setup >= 0 && $hold >= $eco_hold_margin && $misses == 0
     utl::report "eco: [llength $changed] cells new or resized, [dict size $touched] nets rerouted"
 
     global_route -end_incremental
+
+    # The decoupling cells stood FIRM through the round, and new cells took the sites kept free beside
+    # them. This step holds them to the routed stage's count in each domain, so that the final layout
+    # has every one of them; where the round freed longer stretches, no new ones are added.
+    set after_decaps [count_decaps]
+    if {$after_decaps != $routed_decaps} {
+        utl::error FLW 75 "eco: decoupling cells by domain were [join $routed_decaps { }] when routed, now [join $after_decaps { }]"
+    }
+    utl::report "eco: decoupling cells by domain [join $after_decaps { }], as routed"
+
+    guard_revision_metal
     detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer $top_signal_layer -verbose 1
+    release_revision_metal
     filler_placement $fill_cells
     set_power_domains
     check_placement -verbose
+    draw_revision_wires
 
     extract_stage 12_eco
     utl::report [format "eco: worst setup slack %.3f ns, worst hold slack %.3f ns and %d pins over a limit after the round" [worst -max] [worst -min] [limit_misses]]

@@ -1,9 +1,16 @@
 source [file dirname [info script]]/common.tcl
 source $flow_dir/settings/route.tcl
 source $flow_dir/settings/repair.tcl
+source $flow_dir/settings/place.tcl
+source $flow_dir/spares.tcl
+source $flow_dir/clocks.tcl
 
 open_timed_stage 9_repaired
+phase_margins
 set reports $build/reports
+
+# the revision cells' nets are kept from the routers
+mark_revision_nets
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

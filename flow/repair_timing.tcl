@@ -1,7 +1,9 @@
 source [file dirname [info script]]/common.tcl
 source $flow_dir/settings/repair.tcl
+source $flow_dir/clocks.tcl
 
 open_timed_stage 8_cts
+phase_margins
 estimate_parasitics -placement
 report_tns
 report_worst_slack -max

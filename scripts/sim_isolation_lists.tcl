@@ -138,7 +138,9 @@ foreach statement [split $body ";"] {
         foreach element [elements $expression] {
             if {$pd && $is_output} {
                 dict set forced $element 1
-            } elseif {!$pd && !$is_output} {
+            } elseif {!$pd && !$is_output && $cell != "sg13g2_antennanp"} {
+                # an antenna diode has no gate, so a switched net that reaches one on the always-on
+                # rail draws no current there while VDD_PD is off
                 dict lappend ao_loads $element "$name/$pin"
             }
             if {!$pd && [dict get $sequential $cell] && $pin in {D Q Q_N}} {

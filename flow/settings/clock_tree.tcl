@@ -1,6 +1,10 @@
 # cells and limits of the trees; the kit's fanout limit of 8 holds on clock nets too
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
+
+# A leaf spans at most this much, so that the leaf built around a spare flip-flop stays within reach
+# of it; left free, the builder had put spare flip-flops 270 um apart on one leaf.
+set clock_cluster_span 100
 set clock_max_skew 0.1
 
 # the datapath tree starts behind this gate, the always-on trees at their ports

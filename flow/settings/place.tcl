@@ -6,3 +6,32 @@ set setup_margin 0.0
 # trees by location for nets of many loads
 set tree_least_loads 200
 set tree_tiles 12
+
+# Spare clusters for metal-only changes. The datapath's clusters stand on a grid of this pitch turned
+# by 45 degrees, which leaves every point within one pitch of a grid point, and alternate between two
+# mixes; the strip's stand along its middle. Every flip-flop is then within spare_planned_reach of a
+# cluster of its domain at placement, which leaves room for legalization within the 150 um asked for.
+set spare_reach 150
+set spare_planned_reach 135
+set spare_pitch 135
+set spare_strip_pitch 200
+set spare_width 24
+set spare_row_width 80
+set spare_pattern spare_*
+set spare_pd_mixes {
+    {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_sdfrbpq_1}
+    {sg13g2_and2_1 sg13g2_or2_1 sg13g2_buf_1 sg13g2_xor2_1 sg13g2_xnor2_1 sg13g2_o21ai_1 sg13g2_sdfrbpq_1}
+}
+# the strip's clusters also carry the clamps' cells and a flip-flop for each of its two clocks
+set spare_ao_mix {
+    sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_and2_1 sg13g2_or2_1 sg13g2_inv_1 sg13g2_buf_1 sg13g2_mux2_1
+    sg13g2_xor2_1 sg13g2_xnor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_and2_1 sg13g2_or2_1
+    sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1
+}
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
+
+# revision cells, and the gap between bits in sites
+set revision_pattern {u_regs.g_revision*.u_cell.u_buffer}
+set revision_gap_sites 4
+set revision_via Via1_YX

@@ -8,3 +8,12 @@ set eco_hold_margin 0.02
 # The ECO round repairs setup to a margin too. At 8.0 ns the routed design read -0.005 ns in the
 # flow's timer and +0.001 ns in sign-off on the LLR buffer's SRAM read, and repair to zero left it so.
 set eco_setup_margin 0.05
+
+# The chip may deliver clk_cfg up to phase_lead ahead of and phase_lag behind clk_core at the pins.
+# Each edge of that window takes hold slack from the paths one way between the two clocks and setup
+# slack from those the other way, so the repairs behind the tree hold the paths between the clocks to
+# that much more uncertainty than the constraints' own (setup 0.25 ns, hold 0.05 ns).
+set phase_lead 0.15
+set phase_lag 0.40
+set constraint_setup_uncertainty 0.25
+set constraint_hold_uncertainty 0.05

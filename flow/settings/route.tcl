@@ -9,7 +9,13 @@ set route_adjustments {Metal2 0.4 Metal3 0.25 Metal4 0.1 Metal5 0.0}
 
 set route_congestion_iterations 100
 
+# decoupling cells before detailed routing, with free sites kept at both ends of each stretch for
+# antenna diodes and repair buffers (4 sites take a diode or a sg13g2_buf_1)
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set decap_reserve_sites 4
+
 # antennas, fill and the antenna diode
 set antenna_margin 10
 set antenna_diode sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set fill_pattern sg13g2_fill_*
