@@ -86,3 +86,26 @@ name = "llr_write_late"
 patch = "tests/faults/llr_write_late.patch"
 command = "make latency BENCH_THREADS=1"
 says = "over 8 cycles"
+
+# spare clusters: one removed, one moved into the other domain, and the only free clock leaves beside
+# one spare flip-flop filled to 8 loads
+[[fault]]
+name = "spare_cluster_removed"
+build = "python3 tests/faults/spare_cluster_removed.py build/flow/final.def"
+command = "make -o build/flow/final.def spares THREADS=1"
+says = "away, over 150 um"
+needs = ["build/flow/final.def"]
+
+[[fault]]
+name = "spare_cluster_moved"
+build = "python3 tests/faults/spare_cluster_moved.py build/flow/final.def"
+command = "make -o build/flow/final.def spares THREADS=1"
+says = "outside the region of its group PD"
+needs = ["build/flow/final.def"]
+
+[[fault]]
+name = "spare_leaf_filled"
+build = "python3 tests/faults/spare_leaf_filled.py build/flow/final.def"
+command = "make -o build/flow/final.def spares THREADS=1"
+says = "has 8 sinks"
+needs = ["build/flow/final.def"]
