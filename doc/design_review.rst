@@ -384,3 +384,50 @@ before its layout.
      - minor
      - Each release target checks only its own rows.
      - both targets run; each failed on a changed hash of its own and passed on the other's
+   * - E1
+     - Nine of the twelve runs, the register and reset tests and the gate-level isolation bench
+       expect ``ID`` = 0x50504D01, so a new revision byte would fail ``bench``, ``gatesim``,
+       ``mutants``, the power run and the latency harness at both grades.
+     - serious
+     - Every test that reads ``ID`` takes the expected value from one revision constant in the
+       model package; no other change to existing tests.
+     - ``bench`` and ``gatesim`` at both grades, the gate-level isolation run, and an RTL copy with
+       the revision byte 0x12, on which 11 runs fail on the ``ID`` read
+   * - E2
+     - The testbench has twelve runs, the most that sign-off allows, so a thirteenth fails
+       ``design`` in both configurations and in CI.
+     - serious
+     - The new case goes into the ``overwrite`` run; the count stays at twelve.
+     - ``design`` passing with twelve runs; ``committed_next`` stuck at 1 caught at both grades
+   * - E3
+     - The kit's decoupling cells are spacers. Placed after routing they meet the wires, and the
+       ECO round's removal of every spacer would take them out and put back only fill.
+     - serious
+     - Decoupling cells in a step of their own before detailed routing, with 4 free sites kept at
+       each end of every stretch; the ECO round removes and restores only ``sg13g2_fill_*`` and
+       stops if a domain's decap count changes.
+     - the routed and final DEF of the release with equal decap counts after an ECO round that
+       acted; ``routing``, ``drc`` and ``antenna`` clean
+   * - E4
+     - The trees are built in clusters of 8 and the fanout limit of 8 holds on clocks, so a spare
+       flip-flop could join no leaf by metal, and a spare buffer as a new leaf adds a stage.
+     - serious
+     - Each spare flip-flop is a sink of an ungated root while the trees are built and is tied
+       after, so a leaf beside it keeps a free load; leaves span at most 100 um.
+     - ``make spares`` on the final layout, and its planted fault that fills a leaf to 8
+   * - E5
+     - A lag of 0.5 ns at fast needs about 0.18 ns more on the ``clk_core`` to ``clk_cfg`` paths,
+       and delay cells are about 2.3 times slower at slow, so the 125 MHz setup of those paths
+       (0.461 ns) would fall to about 0.02 ns.
+     - serious
+     - Window goal 0.15 ns lead and 0.40 ns lag. The repairs behind the tree hold each direction to
+       the window in hold and the opposite direction to it in setup, so hold delay goes only where
+       setup allows it.
+     - the clock-phase reports of both grades at three corners, and 125 MHz setup in sign-off
+   * - E6
+     - The release 1.4 record gives the final DEF's SHA-256 only as a 16-digit prefix, so a new hash
+       row could only be taken from the rebuild itself.
+     - minor
+     - The rebuilt DEF was checked against the prefix before its full row was written; full hashes
+       from now on.
+     - ``make release-1.4``, and its failure on a wrong hash of its own

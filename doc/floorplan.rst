@@ -171,6 +171,56 @@ legalization. Left to the placer, the scan inputs' buffers stood up to 360 um in
 chains, and their long pin wires then needed antenna diodes that an always-on port net may not have
 in PD.
 
+Spare cells and revision cells
+------------------------------
+
+Spare clusters let a later revision change the logic by the metal and via layers alone. They are
+placed after the first legalization, by the legal places of the flip-flops, and held FIRM, so that
+no later step moves, resizes or removes them. The datapath's clusters stand on a grid of 135 um
+pitch turned by 45 degrees, on whose points the row and column numbers add up to an even number.
+No point of the plane is further than one pitch (Manhattan) from such a point. A grid point
+becomes a cluster where a datapath flip-flop lies within 135 um of it, and the cluster takes the
+nearest free place clear of the SRAMs and their halos. A flip-flop that no cluster reaches within
+135 um after that gets a cluster of its own beside it, in one row where the rows between two SRAMs
+are too short for a block. The margin of 15 um to the 150 um that the ECO plan allows is left for
+the later legalizations. The strip's clusters stand along its middle every 200 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Cells of a cluster
+   * - VDD_PD, even clusters
+     - sg13g2_nand2_1, nor2_1, inv_1, mux2_1, a21oi_1, sdfrbpq_1
+   * - VDD_PD, odd clusters
+     - sg13g2_and2_1, or2_1, buf_1, xor2_1, xnor2_1, o21ai_1, sdfrbpq_1
+   * - VDD_AO
+     - sg13g2_nand2_1, nor2_1, and2_1 (2), or2_1 (2), inv_1, buf_1, mux2_1, xor2_1, xnor2_1,
+       a21oi_1, o21ai_1, sdfrbpq_1 (2)
+
+The second sg13g2_and2_1 and sg13g2_or2_1 of the strip's clusters are the clamps' cells. Every input
+of a spare, the flip-flops' clock pins included, is tied low by an sg13g2_tielo of its cluster, with
+at most 8 inputs on each tie, and every output is open. Spares are named ``spare_pd_N_K`` and
+``spare_ao_N_K``, their ties ``spare_pd_N_tie_K`` and ``spare_ao_N_tie_K``, and no other cell
+matches ``spare_*``. They stand outside the scan chains, which are stitched before they exist.
+
+A spare flip-flop can join a clock tree by metal only where a leaf has a free load, since the kit's
+fanout limit of 8 holds on clock nets and the leaves are built in clusters of 8. While the trees are
+built, each spare flip-flop is therefore a sink of an ungated root of its domain: of the datapath
+tree in VDD_PD, and in the strip one of ``clk_core`` and the other of ``clk_cfg``. Leaves span at
+most 100 um. When the trees stand, the flip-flops are tied again, and the leaf that was built around
+each keeps a free load beside it. ``make spares`` checks the result on the final layout.
+
+``ID``'s low byte comes from eight revision cells in the register block (``ppmd_revision_cell``).
+Each holds an sg13g2_tielo, an sg13g2_tiehi and an sg13g2_buf_1 side by side in one row of the
+strip, the tie-low mirrored so that both tie outputs face the buffer. Synthesis keeps all three
+cells, and the flow keeps them, their places and their nets. The flow draws the wiring of each bit:
+a Via1 and a vertical Metal2 pad on each tie cell's output and on the buffer's input, and a Metal2
+wire from the buffer's pad to the pad of the selected tie cell. The nets are kept from both routers,
+and Metal2 over the cells is kept free of other wires while the detailed router runs, so that the
+other wire can be drawn there later. The unused tie cell's pad is on a net of its own
+(``..._open``). The integration notes give the nets and the change for each bit.
+
 Clock trees
 -----------
 
@@ -221,13 +271,31 @@ With the bank gates, the horizontal layers overflowed by one or two tracks on a 
 always-on strip beside the register block at 35% on Metal3 and 10% on Metal5, where the feed-through
 bus, the register block's outputs into VDD_PD and the via stacks of two TopMetal1 straps meet. The track use where
 the routes leave the macro channels and cross the gaps between macros is written at global route
-(``reports/channel_ends.txt``). After detailed routing, antenna violations get diodes, each diode
-takes the domain of its net and the router runs again. The rows are then filled with sg13g2_fill
-cells, without decap cells. A diode that the router put outside its net's domain is moved into
-that domain and its net routed again. The ECO stage extracts the routed design as sign-off does and
+(``reports/channel_ends.txt``).
+
+Decoupling cells (sg13g2_decap_8 and sg13g2_decap_4) are placed in a step of their own before
+detailed routing, so that the router sees them. In each stretch of free sites of each domain, 4
+sites are kept free at both ends, beside the cells, and the rest takes the largest decoupling cells
+that fit. The free sites take antenna diodes and the buffers of later repairs, and after routing
+the rest is filled with sg13g2_fill cells. After detailed routing, antenna violations get diodes and
+the router runs again on their nets. A diode's well is on its rail's supply, so a diode on an
+always-on net that stands in VDD_PD is moved into the strip, while one on a switched net stays
+where the router put it, beside the pin that it guards, in either domain, since no rail is ever
+below a switched net. Moving those into VDD_PD as well had taken the clamps' diodes away from
+their pins, and the router's loop could then end with a diode outside its domain. The ECO stage extracts the routed design as sign-off does and
 rebalances the always-on clock trees, and repairs setup to a margin of 0.05 ns, hold to 0.02 ns and
 every slew, load or fanout miss, with unchanged cells locked and the wires of the touched nets
-rerouted. The GDS is merged by KLayout from the final DEF, the kit's cell layouts and the SRAM
+rerouted. It removes and restores only the fill: the decoupling cells stay FIRM, the round's new
+cells take the free sites beside them, and the round stops if a domain's count of decoupling cells
+differs from the routed stage's. The revision cells' wiring is taken out while the round places and
+routes, and drawn again after it.
+
+From the tree on, every repair holds the paths between ``clk_core`` and ``clk_cfg`` to 0.15 ns more
+hold uncertainty from ``clk_cfg`` to ``clk_core`` and 0.40 ns more from ``clk_core`` to ``clk_cfg``,
+and to the same more setup uncertainty the other way, on top of the constraints' own. This gives the
+chip a window of 0.15 ns lead and 0.40 ns lag for the phase of ``clk_cfg`` at the pins at every
+corner, as the integration notes give it. Hold repair inserts its delay only where setup on the
+other paths through the pin allows it, so the padding lands on the short branches. The GDS is merged by KLayout from the final DEF, the kit's cell layouts and the SRAM
 layouts, with pins on the kit's pin datatype.
 
 .. image:: layout.png

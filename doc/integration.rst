@@ -1011,6 +1011,141 @@ RM_IHPSG13_1P_64x64_c2_bm_bist (four) and RM_IHPSG13_1P_256x16_c2_bm_bist
 (two). The chip's DRC covers their layouts and the density rules. Its LVS
 takes the SRAMs as black boxes too, or brings their netlists.
 
+ECO by metal
+------------
+
+The block is laid out so that a later revision can change its logic by the
+metal and via layers alone. Such a change may touch Via1 to Via4 and Metal2 to
+Metal5. It leaves the base layers, Metal1 (the cells' pins and the supply
+rails), TopVia1, TopMetal1, TopVia2 and TopMetal2 (the straps and taps) as they
+are. Every cell that such a change can use already stands in the layout.
+
+Spare cells stand in clusters of their own domain, held where they are placed.
+The datapath's clusters are on a grid of 135 um pitch turned by 45 degrees, and
+the strip's are every 200 um along its middle. Every flip-flop of the design
+lies within 150 um (Manhattan) of a cluster of its domain, which ``make spares``
+checks on the final layout. The spare list (``ppmd_spares.txt``) gives every
+spare's instance, cell, domain and place, and for each spare flip-flop the
+leaves and the chain net that it can join.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Clusters
+     - Spare cells
+     - Mix
+   * - VDD_PD
+     - 99
+     - 643
+     - NAND2, NOR2, inverter, 2:1 mux, AOI21 and a scan flip-flop, or AND2,
+       OR2, buffer, XOR2, XNOR2, OAI21 and a scan flip-flop, in turn
+   * - VDD_AO
+     - 12
+     - 180
+     - NAND2, NOR2, AND2 and OR2 (the clamps' cells, two each), inverter,
+       buffer, 2:1 mux, XOR2, XNOR2, AOI21, OAI21 and two scan flip-flops
+
+The cells are the kit's sg13g2 cells of drive 1, and the flip-flops are
+sg13g2_sdfrbpq_1, the scan flip-flop with asynchronous clear that the design
+uses. Each spare input, the flip-flops' clock, data, scan and clear pins
+included, is tied low by an sg13g2_tielo of its cluster (``spare_*_tie_*``,
+driving ``spare_*_tied_*``), and each output is open. A spare takes part in a
+change when the Via1 on each of its used pins is joined to the new net instead
+of the tie's wire, and its output is wired to its loads. A switched signal that
+reaches an always-on cell passes a spare clamp of the strip first, as every
+such signal of the design does.
+
+A spare flip-flop joins the clock and the scan chain of its domain by metal
+alone:
+
+- Clock. Each spare flip-flop has an ungated ``clk_core`` leaf of its domain
+  with at most 7 loads within 150 um, and in the strip also a ``clk_cfg``
+  leaf. Its clock pin is cut from the tie and joined to that leaf, which then
+  drives at most 8 loads, the kit's fanout limit, without a new buffer. The
+  spare list names the leaves.
+- Scan. A chain net of the same domain lies within 150 um (spare list). The
+  net from one chain flip-flop's output to the next one's scan input is cut,
+  and the spare is joined between them: the first one's output to the spare's
+  scan input, the spare's output to the second one's scan input. The chain
+  grows by one, which the chip's test program must know. The spare's scan
+  enable and clear are joined to the nearest leaves of the scan enable and
+  reset trees of its domain, whose loads the change must count against the
+  fanout limit.
+
+The timing, the trees and the checks of the block are run again on the changed
+layout.
+
+Revision cells
+^^^^^^^^^^^^^^
+
+``ID`` bits 7:0 name the interface revision (PPMD interface, Register block). Each
+bit comes from a revision cell of the register block in the strip: an
+sg13g2_tielo, an sg13g2_tiehi and an sg13g2_buf_1 side by side in one row,
+with Via1 and a Metal2 pad on each tie cell's output and on the buffer's
+input. A Metal2 wire joins the buffer's pad to the pad of one tie cell, and the
+other tie cell's pad is on a net of its own. The eight cells stand in one row
+of the strip, from x 737.28 um, y 52.92 um, 7.68 um apart. Revision 1.3 reads
+0x13.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Value
+     - Net of the buffer's input
+     - Joined to
+     - Net of the other tie cell
+   * - 0
+     - 1
+     - ``_0319_``
+     - ``u_high``
+     - ``_0905_``
+   * - 1
+     - 1
+     - ``_0357_``
+     - ``u_high``
+     - ``_0904_``
+   * - 2
+     - 0
+     - ``_0383_``
+     - ``u_low``
+     - ``_0899_``
+   * - 3
+     - 0
+     - ``_0405_``
+     - ``u_low``
+     - ``_0898_``
+   * - 4
+     - 1
+     - ``_0425_``
+     - ``u_high``
+     - ``_0903_``
+   * - 5
+     - 0
+     - ``_0455_``
+     - ``u_low``
+     - ``_0900_``
+   * - 6
+     - 0
+     - ``_0470_``
+     - ``u_low``
+     - ``_0902_``
+   * - 7
+     - 0
+     - ``_0488_``
+     - ``u_low``
+     - ``_0901_``
+
+The cells are ``u_regs.g_revision[N].u_cell.u_low``, ``.u_high`` and
+``.u_buffer``. To flip bit N, the Metal2 wire of the buffer's input net is
+drawn to the other tie cell's pad and taken from the one it reaches, and the
+two tie cells' nets swap their names. Only the Metal2 mask changes, since the
+Via1 on every pad stays. The tie-low's pad lies 3.84 um left of the buffer's
+and 1.24 um lower, the tie-high's 0.96 um left and 0.44 um higher, in rows of
+the same orientation as these. Metal2 over the three cells is kept free of
+other wires for that. ``ppmd_revision.txt`` lists the bits as built.
+
 Hand-off views
 --------------
 

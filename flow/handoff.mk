@@ -2,8 +2,8 @@
 
 # views for the chip from the final layout and the sign-off runs of both grades: GDS, abstract,
 # netlists, parasitics, standalone constraints of each grade, mode and corner, Liberty of each corner
-# in func and shift, power intent, IR drop and power of each grade and clock phases, then their
-# checks and the block's ports timed from its Liberty in a wrapper
+# in func and shift, power intent, IR drop and power of each grade and clock phases, the spare list
+# and the revision cells, then their checks and the block's ports timed from its Liberty in a wrapper
 HANDOFF_DIR := build/handoff
 HANDOFF_WORK := build/handoff-work/views
 HANDOFF_SIGNOFF ?= build/signoff/full
@@ -31,6 +31,8 @@ HANDOFF_SIGNOFF_LIMIT ?= 0.010
 HANDOFF_TAPS ?= $(BUILD_DIR)/reports/supply_sources.toml
 # the clamps' enable as the RTL names it
 HANDOFF_ISOLATION_SIGNAL ?= clamp_enable
+# ID's revision byte as the RTL sets it, which the revision cells of the layout must give
+HANDOFF_REVISION ?= 0x13
 
 # grade of a constraint file, its mode, its sign-off run, and a grade's suffix on the views
 handoff_grade = $(if $(filter %_125,$(1)),125,115)
@@ -75,6 +77,9 @@ handoff-views: $(FINAL).def $(FINAL).gds
 	    $(call handoff_run,PHASE_CORNER=$(corner) PHASE_SDC=constraints/$(DESIGN)_func$(call handoff_suffix,$(grade)).sdc HANDOFF_SIGNOFF=$(call handoff_signoff,func$(call handoff_suffix,$(grade))) \
 	        PHASE_REPORT=$(HANDOFF_WORK)/timing/phase_$(grade)_$(corner).txt,scripts/clock_phase.tcl,phase_$(grade)_$(corner)) &&) \
 	    cat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/timing/phase_$(grade)_$(corner).txt) | tee $(HANDOFF_DIR)/$(DESIGN)_clock_phase$(call handoff_suffix,$(grade)).txt &&) true
+	$(MAKE) spare-list
+	cp $(BUILD_DIR)/reports/spares_list.txt $(HANDOFF_DIR)/$(DESIGN)_spares.txt
+	python3 scripts/revision_cells.py $(FINAL).def --expect $(HANDOFF_REVISION) --out $(HANDOFF_DIR)/$(DESIGN)_revision.txt
 	@ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/sdc
 
 # the views' own checks; the supply check also reads every text view for the spelling of the SRAM supply pins
