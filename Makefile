@@ -86,16 +86,16 @@ $(BUILD_DIR)/8_cts.def: $(call sum,$(BUILD_DIR)/7_placed.def $(FLOW_SDC) flow/cl
 $(BUILD_DIR)/9_repaired.def: $(call sum,$(BUILD_DIR)/8_cts.def $(FLOW_SDC) flow/repair_timing.tcl flow/clocks.tcl flow/settings/repair.tcl $(COMMON)) $(SUMS)/FLOW.vars.sum
 	$(call stage,repair_timing,9_repaired)
 
-$(BUILD_DIR)/10_groute.def: $(call sum,$(BUILD_DIR)/9_repaired.def $(FLOW_SDC) flow/global_route.tcl flow/spares.tcl flow/clocks.tcl flow/settings/route.tcl flow/settings/repair.tcl flow/settings/place.tcl $(COMMON)) $(SUMS)/FLOW.vars.sum
+$(BUILD_DIR)/10_groute.def: $(call sum,$(BUILD_DIR)/9_repaired.def $(FLOW_SDC) flow/global_route.tcl flow/spares.tcl flow/revision.tcl flow/clocks.tcl flow/settings/route.tcl flow/settings/repair.tcl flow/settings/place.tcl $(COMMON)) $(SUMS)/FLOW.vars.sum
 	$(PNR_RUN) flow/global_route.tcl > $(LOGS)/10_groute.log 2>&1; status=$$?; \
 	    CHECK_STAGE=10_groute $(PNR_RUN) scripts/channel_ends.tcl > $(LOGS)/channel_ends.log 2>&1 && cat $(BUILD_DIR)/reports/channel_ends.txt; \
 	    grep "^global route:" $(LOGS)/10_groute.log; test $$status = 0 || (tail -30 $(LOGS)/10_groute.log; exit 1)
 
-$(BUILD_DIR)/11_routed.def: $(call sum,$(BUILD_DIR)/10_groute.def $(FLOW_SDC) flow/detail_route.tcl flow/decaps.tcl flow/spares.tcl flow/settings/route.tcl flow/settings/place.tcl $(COMMON)) $(SUMS)/FLOW.vars.sum
+$(BUILD_DIR)/11_routed.def: $(call sum,$(BUILD_DIR)/10_groute.def $(FLOW_SDC) flow/detail_route.tcl flow/decaps.tcl flow/spares.tcl flow/revision.tcl flow/settings/route.tcl flow/settings/place.tcl $(COMMON)) $(SUMS)/FLOW.vars.sum
 	$(call stage,detail_route,11_routed)
 
 # the ECO round on the routed design; it keeps the design as it is when nothing is left to fix
-$(BUILD_DIR)/12_eco.def: $(call sum,$(BUILD_DIR)/11_routed.def $(FLOW_SDC) flow/eco.tcl flow/decaps.tcl flow/spares.tcl flow/settings/place.tcl flow/settings/route.tcl flow/settings/repair.tcl flow/settings/clock_tree.tcl flow/clocks.tcl $(COMMON)) $(SUMS)/FLOW.vars.sum
+$(BUILD_DIR)/12_eco.def: $(call sum,$(BUILD_DIR)/11_routed.def $(FLOW_SDC) flow/eco.tcl flow/decaps.tcl flow/spares.tcl flow/revision.tcl flow/settings/place.tcl flow/settings/route.tcl flow/settings/repair.tcl flow/settings/clock_tree.tcl flow/clocks.tcl $(COMMON)) $(SUMS)/FLOW.vars.sum
 	$(call stage,eco,12_eco)
 
 # final database, netlist and GDS

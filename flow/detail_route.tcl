@@ -3,6 +3,7 @@ source $flow_dir/settings/route.tcl
 source $flow_dir/decaps.tcl
 source $flow_dir/settings/place.tcl
 source $flow_dir/spares.tcl
+source $flow_dir/revision.tcl
 
 open_timed_stage 10_groute
 set reports $build/reports

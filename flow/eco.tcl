@@ -6,6 +6,7 @@ source $flow_dir/clocks.tcl
 source $flow_dir/decaps.tcl
 source $flow_dir/settings/place.tcl
 source $flow_dir/spares.tcl
+source $flow_dir/revision.tcl
 
 open_timed_stage 11_routed
 phase_margins

@@ -3,6 +3,7 @@ source $flow_dir/settings/route.tcl
 source $flow_dir/settings/repair.tcl
 source $flow_dir/settings/place.tcl
 source $flow_dir/spares.tcl
+source $flow_dir/revision.tcl
 source $flow_dir/clocks.tcl
 
 open_timed_stage 9_repaired

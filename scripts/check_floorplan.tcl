@@ -2,6 +2,7 @@
 source [file dirname [info script]]/../flow/common.tcl
 source $flow_dir/settings/scan.tcl
 source $flow_dir/settings/power_grid.tcl
+source $flow_dir/settings/place.tcl
 source $flow_dir/scan_common.tcl
 
 read_db $build/$::env(CHECK_STAGE).odb
@@ -158,6 +159,7 @@ foreach chain $scan_pd_chains { dict set plan $chain clk_core/PD }
 foreach chain $scan_ao_core_chains { dict set plan $chain clk_core/AO }
 foreach chain $scan_cfg_chains { dict set plan $chain clk_cfg/AO }
 set chained 0
+set chained_spares 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set classes {}
@@ -169,6 +171,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             break
         }
         set next [$load getInst]
+        if {[string match $spare_pattern [$next getName]]} {
+            incr chained_spares
+        }
         set class [clock_source [$next findITerm CLK]]/[expr {[group_name $next] == "PD" ? "PD" : "AO"}]
         if {$class ni $classes} {
             lappend classes $class
@@ -187,13 +192,21 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {!$reaches} { fault "chain $chain does not reach scan_out\[$chain\]" }
     if {$last != "" && [is_first_stage $last]} { fault "chain $chain ends on [$last getName]" }
 }
+# every scan flip-flop but the spares, which stay off the chains until a change uses them
 set flops 0
+set spares 0
 foreach inst [$block getInsts] {
     if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-        incr flops
+        if {[string match $spare_pattern [$inst getName]]} {
+            incr spares
+        } else {
+            incr flops
+        }
     }
 }
-if {$chained != $flops} { fault "$chained of $flops scan flip-flops are on a chain" }
+if {$chained_spares > 0} { fault "$chained_spares spare flip-flops are on a chain" }
+if {$chained - $chained_spares != $flops} { fault "[expr {$chained - $chained_spares}] of $flops scan flip-flops are on a chain" }
+puts "floorplan: $spares spare flip-flops off the chains"
 
 puts "floorplan: $faults faults"
 if {$faults > 0} {
