@@ -1,6 +1,7 @@
 # insertion delay and skew of each clock tree and gated branch at both corners, and their balance
 source [file dirname [info script]]/../flow/common.tcl
 source $flow_dir/settings/clock_tree.tcl
+source $flow_dir/settings/place.tcl
 source $flow_dir/clocks.tcl
 
 set clock_corners $::env(CLOCK_CORNERS)
@@ -90,14 +91,21 @@ foreach iterm [tree_sinks [[$block findBTerm clk_core] getNet]] {
         dict set reached $name early
     }
 }
+# Spare flip-flops have their clock pins tied until a change uses them, so each must be on no tree.
 set lost {}
+set spares 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set clock [$inst findITerm CLK]
     if {$clock == "NULL" || [string match $clock_gate_cells [$master getName]] || ![is_register_pin $clock]} {
         continue
     }
-    if {![dict exists $reached [$inst getName]]} {
+    if {[string match $spare_pattern [$inst getName]]} {
+        incr spares
+        if {[dict exists $reached [$inst getName]]} {
+            lappend failures "spare flip-flop [$inst getName] is on the [dict get $reached [$inst getName]] tree"
+        }
+    } elseif {![dict exists $reached [$inst getName]]} {
         lappend lost [$inst getName]
     }
 }
@@ -197,6 +205,7 @@ if {$few > 0} {
 # registers apart from the trees
 puts $report ""
 puts $report "early registers on the clk_core port net: [expr {[llength $early] ? [join [lsort $early] { }] : {none}}]"
+puts $report "spare flip-flops, on no tree: $spares"
 if {[llength $lost] == 0} {
     puts $report "registers on no tree: none"
 } else {
