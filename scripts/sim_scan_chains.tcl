@@ -60,11 +60,17 @@ if {[dict size $lengths] != 16} {
     fail "$report lists [dict size $lengths] chains, not 16"
 }
 
-# every scan flop of the netlist must be on a chain
+# every scan flop of the netlist must be on a chain, but for the layout's spare flip-flops (spare_*),
+# which stay off the chains until a change uses them; the shift shows that no chain holds one
 set flops [dict create PD 0 AO 0]
+set spares 0
 set handle [open $netlist]
 while {[gets $handle line] >= 0} {
     if {[regexp {^\s*sg13g2_sdf\w*\s+\\?(\S+)} $line - name]} {
+        if {[string match spare_* $name]} {
+            incr spares
+            continue
+        }
         dict incr flops [expr {[string match u_datapath.* $name] ? "PD" : "AO"}]
     }
 }
@@ -89,4 +95,4 @@ puts $handle "localparam int CHAIN_LENGTH \[CHAIN_COUNT\] = '{[join $values {, }
 puts $handle "localparam string CHAIN_CLASS \[CHAIN_COUNT\] = '{[join $names {, }]};"
 close $handle
 
-puts "sim_scan_chains: 16 chains, [dict get $flops PD] datapath and [dict get $flops AO] always-on scan flops, all on a chain"
+puts "sim_scan_chains: 16 chains, [dict get $flops PD] datapath and [dict get $flops AO] always-on scan flops, all on a chain, and $spares spare flip-flops off them"
