@@ -569,11 +569,17 @@ deliver it in phase at the boundary: each rising edge of ``clk_cfg`` at its pin
 falls on a rising edge of ``clk_core`` at its pin. The block's constraints
 generate ``clk_cfg`` from the ``clk_core`` pin with no offset, and the paths
 between the two clocks are timed as synchronous paths without a synchronizer. A
-phase error between the two pins comes out of the slack of those paths. The
+phase error between the two pins comes out of the slack of those paths. A
+late ``clk_cfg`` takes hold slack from the paths of ``clk_core`` to
+``clk_cfg`` and setup slack from those of ``clk_cfg`` to ``clk_core``, an
+early one the other two. The layout's repairs hold those paths to a window of
+0.15 ns lead and 0.40 ns lag at every corner (PPMD floorplan and power
+grid, Routing). The
 worst slacks below are those that ``make handoff`` reports for each grade
 (``ppmd_clock_phase.txt``, ``ppmd_clock_phase_125.txt``) from the grade's
 ``func`` constraints on the final layout, with the parasitics that sign-off
-extracted from it, in the flow's timer.
+extracted from it, in the flow's timer; release 1.4's figures are in
+parentheses.
 
 .. list-table::
    :header-rows: 1
@@ -586,45 +592,47 @@ extracted from it, in the flow's timer.
      - ``clk_cfg`` may lag by (ns)
    * - 115 MHz
      - slow, 1.08 V, 125 C
-     - 1.156, 0.993
-     - 1.437, 0.402
-     - 0.402
-     - 0.993
+     - 1.932, 1.505 (1.156, 0.993)
+     - 1.315, 0.802 (1.437, 0.402)
+     - 0.802 (0.402)
+     - 1.315 (0.993)
    * - 115 MHz
      - typical, 1.2 V, 25 C
-     - 4.103, 0.570
-     - 2.469, 0.174
-     - 0.174
-     - 0.570
+     - 4.469, 0.873 (4.103, 0.570)
+     - 2.360, 0.478 (2.469, 0.174)
+     - 0.478 (0.174)
+     - 0.873 (0.570)
    * - 115 MHz
      - fast, 1.32 V, -40 C
-     - 5.771, 0.320
-     - 3.037, 0.077
-     - 0.077
-     - 0.320
+     - 5.890, 0.507 (5.771, 0.320)
+     - 2.934, 0.306 (3.037, 0.077)
+     - 0.306 (0.077)
+     - 0.507 (0.320)
    * - 125 MHz
      - slow, 1.08 V, 125 C
-     - 0.461, 0.993
-     - 0.915, 0.402
-     - 0.402
-     - 0.915
+     - 1.237, 1.505 (0.461, 0.993)
+     - 0.720, 0.802 (0.915, 0.402)
+     - 0.802 (0.402)
+     - 0.720 (0.915)
    * - 125 MHz
      - typical, 1.2 V, 25 C
-     - 3.408, 0.570
-     - 2.062, 0.174
-     - 0.174
-     - 0.570
+     - 3.774, 0.873 (3.408, 0.570)
+     - 1.897, 0.478 (2.062, 0.174)
+     - 0.478 (0.174)
+     - 0.873 (0.570)
    * - 125 MHz
      - fast, 1.32 V, -40 C
-     - 5.076, 0.320
-     - 2.690, 0.077
-     - 0.077
-     - 0.320
+     - 5.195, 0.507 (5.076, 0.320)
+     - 2.536, 0.306 (2.690, 0.077)
+     - 0.306 (0.077)
+     - 0.507 (0.320)
 
-At both grades the chip must therefore keep ``clk_cfg`` within 0.077 ns ahead
-of and 0.32 ns behind ``clk_core`` at the pins, the fast corner setting both
-bounds. The hold slacks are the same at both grades, and the setup slacks are
-smaller at 125 MHz, which at the slow corner leaves 0.915 ns of lag.
+At both grades the chip must therefore keep ``clk_cfg`` within 0.306 ns ahead
+of and 0.507 ns behind ``clk_core`` at the pins, the fast corner setting both
+bounds, where release 1.4 allowed 0.077 ns and 0.320 ns. The hold slacks are
+the same at both grades, and the setup slacks are smaller at 125 MHz, which
+at the slow corner leaves 0.720 ns of lag and 1.237 ns of setup from
+``clk_core`` to ``clk_cfg``.
 The slacks already include the block's uncertainty of 0.25 ns for setup and
 0.05 ns for hold.
 
@@ -971,8 +979,9 @@ signed off with nothing above it.
 Metal fill and density
 ----------------------
 
-The block contains no fill shapes on any layer. Its rows hold filler cells
-(sg13g2_fill, without decap cells). The chip must insert the fill over the
+The block contains no fill shapes on any layer. Its rows hold decoupling cells
+(sg13g2_decap_8 and sg13g2_decap_4), placed before routing, and filler cells
+(sg13g2_fill) where no decoupling cell fits. The chip must insert the fill over the
 block and check the kit's density rules on the whole chip, since the block was
 not checked against them. The block's parasitics were extracted without fill,
 so the capacitance that fill adds must come out of its slack. In the sign-off
@@ -1202,6 +1211,14 @@ wrong. Views that do not depend on the clock period serve both grades.
      - ``ppmd_clock_phase.txt``, ``ppmd_clock_phase_125.txt``
      - the worst paths between ``clk_core`` and ``clk_cfg`` on the final layout at each corner, in each
        grade's ``func`` constraints
+   * - Spare list
+     - ``ppmd_spares.txt``
+     - every spare cell and tie with its cell, domain and place, and for each spare flip-flop the
+       clock leaves and the chain net that it can join (ECO by metal)
+   * - Revision cells
+     - ``ppmd_revision.txt``
+     - each bit of ``ID``'s revision byte as built: its value, its net and the tie cell it is joined
+       to (ECO by metal)
 
 The kit and the flow's platform give one extraction model. Sign-off extracts once and scales the
 capacitance by 1.12 at the slow corner and 0.88 at the fast one, without scaling resistance.
@@ -1275,7 +1292,10 @@ These were not run on the block, and the chip's checks cover them where it
 needs them:
 
 - the kit's density rules, and metal fill
-- dynamic IR drop (the drop above is static, with ideal supplies at the taps)
+- dynamic IR drop (the drop above is static, with ideal supplies at the taps);
+  the release record compares, as an estimate, the charge that one
+  ``clk_core`` edge draws from each rail with the charge that the rail's
+  decoupling cells hold at a 5% droop
 - electromigration on signal and clock nets (only the supply grid's DC current
   density is checked, see Current density)
 - glitch power (the activity for power comes from a run without cell delays)
