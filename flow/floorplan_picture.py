@@ -150,6 +150,8 @@ ao_fence = layer(0, AO_COLOR, 2, fill_shown=False)
 core_line = layer(0, 0x707070, 1, line_style=2, fill_shown=False)
 die_line = layer(0, 0x202020, 2, fill_shown=False)
 macros = layer(0xa9bcd6, 0x23354d, 2)
+spares = layer(0x1f8a3b, 0x0f5a24, 1)
+revision = layer(0xc2188b, 0x7a0f58, 1)
 macro_text = layer(0x14243a)
 pd_text = layer(PD_COLOR)
 ao_text = layer(AO_COLOR)
@@ -166,12 +168,17 @@ def footprint(master, x, y, orient):
     return pya.Box(x, y, x + um(width), y + um(height))
 
 
-# standard cells, without fill
+# standard cells, without fill and decoupling cells; spare and revision cells in colours of their own
 cell_boxes = []
 for name, master, x, y, orient in components:
     if classes.get(master, "").startswith("CORE") and classes[master] != "CORE SPACER":
         cell_boxes.append(footprint(master, x, y, orient))
-        shapes(cells).insert(cell_boxes[-1])
+        if name.startswith("spare_"):
+            shapes(spares).insert(cell_boxes[-1].enlarged(um(2), um(2)))
+        elif name.startswith("u_regs.g_revision"):
+            shapes(revision).insert(cell_boxes[-1].enlarged(um(2), um(2)))
+        else:
+            shapes(cells).insert(cell_boxes[-1])
 
 # fences, PD on VDD_PD and the others on VDD_AO
 for name, boxes in regions.items():
@@ -332,6 +339,7 @@ CHARACTER = 0.8 * LEGEND
 legend_rows = [
     [([[pd_fill, pd_fence]], "VDD_PD fence (switchable)"), ([[ao_fill, ao_fence]], "VDD_AO fences (always-on)"),
      ([[cells]], "standard cells"), ([[macros]], "SRAM")],
+    [([[spares]], "spare cells"), ([[revision]], "revision cells")],
     [([[family_layers["axi"]]], "axi_* (AXI4-Lite)"), ([[family_layers["scan"]]], "scan_*"),
      ([[family_layers[""]]], "control"), ([[index] for index in supply_layers.values()], "supply taps on TopMetal2")],
 ]

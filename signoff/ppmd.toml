@@ -77,7 +77,7 @@ needs = ["build/flow/12_eco.odb", "build/flow/12_eco.spef"]
 [[fault]]
 name = "antenna_diodes_left_out"
 build = "python3 tests/faults/antenna_no_diodes.py build/flow/final.gds build/flow/final.gds"
-command = "make antenna-strict THREADS=1"
+command = "make antenna-strict THREADS=4"
 says = "worst ratio"
 needs = ["build/flow/final.gds"]
 
