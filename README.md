@@ -10,10 +10,12 @@ weights at the end of each batch and swaps them in at a symbol boundary.
 The block is one flat design, `ppmd`, in IHP SG13G2, with 12 single-port
 SRAMs. One layout is signed off at two speed grades, 115 MHz and 125 MHz.
 The register banks that load in few cycles are clock gated, by 291 gates in
-the RTL and 407 in the layout, which took the power at the peak workload from
-63.2 to 40.6 mW at 115 MHz. The datapath and the SRAMs are on a switchable supply (VDD_PD). The
+the RTL. The datapath and the SRAMs are on a switchable supply (VDD_PD). The
 AXI4-Lite register block, the power sequencing, the isolation clamps and a
-129-bit time-tag feed-through are on an always-on supply (VDD_AO).
+129-bit time-tag feed-through are on an always-on supply (VDD_AO). The layout
+holds spare cells in both domains and metal-configurable revision cells, so
+that a later revision can change the logic and `ID` by the metal layers alone,
+and decoupling cells in its free sites.
 
 ![Floorplan of the final layout](doc/layout.png)
 
@@ -246,9 +248,9 @@ sign-off that no sign-off run could measure, and it was not signed off.
 | `doc/interface.rst` | PPMD interface: ports, registers, software sequences, resets, test |
 | `doc/floorplan.rst` | PPMD floorplan and power grid, clock trees and routing as built |
 | `doc/constraints.rst` | PPMD constraints: modes, budgets and every exception with its reason |
-| `doc/integration.rst` | PPMD integration: outline, ports by edge, supplies and taps, clocks, power sequences, resets, test, hand-off views |
-| `doc/design_review.rst` | PPMD design review: findings R1 to R24, G1 to G5 and P1 to P5, fixes and the runs that show them |
-| `runs/` | run table (`runs.csv`), recorded sign-off figures (`signoff.csv`) and a record of each deciding run, among them the power recovery (`power_recovery.rst`) |
+| `doc/integration.rst` | PPMD integration: outline, ports by edge, supplies and taps, clocks, power sequences, resets, test, ECO by metal, hand-off views |
+| `doc/design_review.rst` | PPMD design review: findings R1 to R24, G1 to G5, P1 to P5 and E1 to E6, fixes and the runs that show them |
+| `runs/` | run table (`runs.csv`), recorded sign-off figures (`signoff.csv`) and a record of each deciding run, among them the power recovery (`power_recovery.rst`) and the spare, revision and decoupling cells (`eco_readiness.rst`) |
 | `tests/mutants.rst` | mutants that no port can show |
 | `tests/faults/README.rst` | the faults that every sign-off run plants for the own checks |
 
@@ -282,10 +284,12 @@ environment in 9 minutes.
 | `make bench` | every testbench run in Verilator, as sign-off runs it (`make bench-sim` in the event simulator) |
 | `make place` | synthesis to detailed placement, with the placed timing report and picture |
 | `make final` | the whole flow to the routed database and GDS, the ECO round on the routed design included |
-| `make signoff` | rebuilds release 1.3's layout from history (`make release-1.3`), then `build/flow` from nothing to GDS, runs the full sign-off of both grades on it side by side (`signoff/ppmd.toml`, `signoff/ppmd_125.toml`), then the own checks (clock trees through the clock gates, TopMetal2 spacing, stricter antenna deck, current density and the gates' enable slacks at both grades, the flow's timer against each grade's run), the gate-level scan, reset and isolation simulations and the latency harness; the console output and the record's excerpts go to `build/signoff`. `GRADE_FLAGS` gives the 125 MHz run flags of its own |
-| `make handoff` | after `make signoff`: GDS, LEF, Liberty of `func` and `shift` at each corner, netlists, SPEF, standalone SDC of each grade, mode and corner, UPF, power, IR and clock-phase reports of each grade in `build/handoff`, each checked, and the Liberty's port timing against flat timing |
+| `make signoff` | rebuilds release 1.4's layout from history (`make release-1.4`), then `build/flow` from nothing to GDS, runs the full sign-off of both grades on it side by side (`signoff/ppmd.toml`, `signoff/ppmd_125.toml`), then the own checks (clock trees through the clock gates, TopMetal2 spacing, stricter antenna deck, spare cells, current density and the gates' enable slacks at both grades, the flow's timer against each grade's run), the gate-level scan, reset and isolation simulations and the latency harness; the console output and the record's excerpts go to `build/signoff`. `GRADE_FLAGS` gives the 125 MHz run flags of its own |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty of `func` and `shift` at each corner, netlists, SPEF, standalone SDC of each grade, mode and corner, UPF, power, IR and clock-phase reports of each grade, the spare list and the revision cells in `build/handoff`, each checked, and the Liberty's port timing against flat timing |
 | `make release-1.2` | rebuilds release 1.1's layout and the release 1.2 ECO on it from commit c103d7a, with that commit's scripts, in `build/release/1.2`, and checks both final DEFs against their recorded SHA-256 (`runs/release_layouts.sha256`) |
 | `make release-1.3` | rebuilds release 1.3's layout from commit c8d42af with that commit's scripts in `build/release/1.3`, and checks its final DEF against its recorded SHA-256 |
+| `make release-1.4` | rebuilds release 1.4's layout from commit 816190b with that commit's scripts in `build/release/1.4`, and checks its final DEF against its recorded SHA-256 |
+| `make spares` | the spare clusters of the final layout: every flip-flop within 150 um of a cluster of its domain, every spare in its domain and tied, and the clock leaves and chain nets that each spare flip-flop can join (`make spare-list` writes the list) |
 | `make power-window` | the workload under a probe harness: the traffic window and the load-enable duty of each register bank and clock gate (`POWER_REVISION` takes a commit's RTL) |
 | `make power-units` | a sign-off run's power by unit and group, clock buffers shared by the clock pins they reach |
 | `make gating-slack` | the worst setup and hold of the clock gates' enable checks in every mode and corner of a sign-off run |
@@ -303,5 +307,7 @@ environment in 9 minutes.
 - The synthesis, place-and-route, simulation and equivalence tools named in
   `tools/README.rst`, with OpenROAD, KLayout, Verilator and Yosys.
 - ImageMagick (`convert`), only for the routed picture.
+- ngspice, only for the decoupling cells' capacitance
+  (`scripts/decap_capacitance.py`).
 - The IHP SG13G2 PDK (`$PDK_ROOT/ihp-sg13g2`) and the flow's platform files
   (`$FLOW_HOME/platforms/ihp-sg13g2`).
