@@ -151,6 +151,17 @@ foreach net [$block getNets] {
     lappend wide_nets [$net getName]
     lappend wide_buffers {*}$buffers
 }
+# cells held at the domain border are freed while the nets' buffers go and their inputs move to
+# the trees; a held load had kept a repair buffer of 63 loads on the datapath reset
+set held {}
+foreach name $wide_nets {
+    foreach iterm [tree_sinks [$block findNet $name]] {
+        if {[[$iterm getInst] isDoNotTouch]} {
+            lappend held [$iterm getInst]
+            [$iterm getInst] setDoNotTouch 0
+        }
+    }
+}
 if {[llength $wide_buffers] > 0} {
     remove_buffers {*}$wide_buffers
 }
@@ -162,22 +173,13 @@ clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_clust
     -sink_clustering_max_diameter $clock_cluster_span
 tie_spare_flops
 
-# the wide nets; cells held at the domain border are freed while their inputs are moved to the trees
+# the wide nets
 if {[llength $wide_nets] > 0} {
-    set held {}
-    foreach name $wide_nets {
-        foreach iterm [tree_sinks [$block findNet $name]] {
-            if {[[$iterm getInst] isDoNotTouch]} {
-                lappend held [$iterm getInst]
-                [$iterm getInst] setDoNotTouch 0
-            }
-        }
-    }
     clock_tree_synthesis -clk_nets $wide_nets \
         -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
-    foreach inst $held {
-        $inst setDoNotTouch 1
-    }
+}
+foreach inst $held {
+    $inst setDoNotTouch 1
 }
 
 # repair keeps off the nets of the rebuilt trees, which it would otherwise lengthen with chains
