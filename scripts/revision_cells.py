@@ -50,29 +50,39 @@ for entry in section("COMPONENTS").split(";"):
 if len(cells) != 24:
     fail(f"{len(cells)} revision cells in the DEF, not 24")
 
-# each revision net's pins, from the nets, and its wiring, from the special nets
+# each revision net's pins and wiring; the flow wires them as ordinary nets, and a net that is still
+# special carries its wiring in the special nets
+def read_wiring(net, entry):
+    for statement in re.split(r"\+ ROUTED|\bNEW\b", entry)[1:]:
+        words = statement.split()
+        if not words:
+            continue
+        layer = words[0]
+        points = re.findall(r"\( [-\d* ]+ \)", statement)
+        vias = re.findall(r"\)\s+(Via\w+)", statement)
+        net["vias"] += len(vias)
+        if len(points) >= 2:
+            net["wires"].add(layer)
+
+
 nets = {}
 for entry in section("NETS").split(";"):
     words = entry.split()
     if len(words) < 2 or words[0] != "-":
         continue
     owners = []
-    for inst, pin in re.findall(r"\( (\S+) (\S+) \)", entry):
+    for inst, pin in re.findall(r"\( (\S+) (\S+) \)", entry.split("+")[0]):
         match = cell_name.match(inst)
         if match:
             owners.append((int(match.group(1)), match.group(2), pin))
     if owners:
         nets[words[1]] = {"pins": owners, "wires": set(), "vias": 0}
-for entry in section("SPECIALNETS").split(";"):
+        read_wiring(nets[words[1]], entry)
+special = re.search(r"^SPECIALNETS \d+ ;\n(.*?)^END SPECIALNETS$", text, re.M | re.S)
+for entry in (special.group(1) if special else "").split(";"):
     words = entry.split()
-    if len(words) < 2 or words[0] != "-" or words[1] not in nets:
-        continue
-    for statement in re.split(r"\+ ROUTED|\bNEW\b", entry)[1:]:
-        layer = statement.split()[0]
-        if re.search(r"\)\s+Via\w+", statement):
-            nets[words[1]]["vias"] += 1
-        else:
-            nets[words[1]]["wires"].add(layer)
+    if len(words) >= 2 and words[0] == "-" and words[1] in nets:
+        read_wiring(nets[words[1]], entry)
 
 rows = []
 value = 0
@@ -88,7 +98,7 @@ for bit in range(8):
             elif cell in ("u_high", "u_low"):
                 tie_nets[cell] = name
     if bit_net is None or len(tie_nets) != 2:
-        fail(f"bit {bit}: its buffer input or a tie cell's output is not on a special net")
+        fail(f"bit {bit}: its buffer input or a tie cell's output is on no net")
     selected = [cell for cell, name in tie_nets.items() if name == bit_net]
     if len(selected) != 1:
         fail(f"bit {bit}: the buffer input is on {len(selected)} tie cells")
