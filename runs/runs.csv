@@ -50,3 +50,7 @@ power_attempt6,uncommitted,b2c658002639,64,,6356,,2188.80x1459.08,,,,,,,,,detail
 power_attempt7_125,4cf7f81,b2c658002639,64,35532,6356,712172,2188.80x1459.08,58.6,0.015,0.094,0.094,11.679,0.056,equivalent,pass,signoff_timing_8.0ns,0.094,0,0,0
 signoff_record_1.4_115,4cf7f81,b2c658002639,64,35532,6356,712172,2188.80x1459.08,58.6,,0.789,0.789,11.679,0.056,equivalent,pass,signoff,0.789,0,0,0
 signoff_record_1.4_125,4cf7f81,b2c658002639,64,35532,6356,712172,2188.80x1459.08,58.6,,0.094,0.094,11.679,0.056,equivalent,pass,signoff,0.094,0,0,0
+eco_t1,ed429e7,6fe1c474be9e,64,,6356,,2188.80x1459.08,,,,,,,,,signoff_failed_netlist_names_special_wiring,,,0,
+eco_t2,uncommitted,6fe1c474be9e,64,,6356,,2188.80x1459.08,,,,,,,,,signoff_failed_routing_off_grid,,,0,
+signoff_record_1.5_115,7efccc3,6fe1c474be9e,64,36593,6356,724038,2188.80x1459.08,59.0,0.048,0.626,0.626,14.001,0.059,equivalent,pass,signoff,0.626,0,0,0
+signoff_record_1.5_125,7efccc3,6fe1c474be9e,64,36593,6356,724038,2188.80x1459.08,59.0,0.048,0.071,0.071,14.001,0.059,equivalent,pass,signoff,0.071,0,0,0

@@ -25,49 +25,53 @@ edges and the placed cells. A routed view is in `runs/layout_routed.png`.
 
 ## Targets and results
 
-Figures come from the release 1.4 run: `make signoff SIGNOFF_FLAGS=--release`
-from an empty build folder on a fresh clone at commit 816190b, followed by
-`make handoff` (`runs/release_1.4.rst`), unless the row says otherwise. Both
-grades' sign-off runs of the one layout ended in **SIGNOFF PASS**, and every
-own check passed. The grades differ only in the period of `func` and `pdoff`
-(8.695 and 8.0 ns for `clk_core`, twice that for `clk_cfg`); every port
-budget is the same at both. Power is counted in the workload's traffic
-window, cycles 3,739 to 45,349 (`runs/power_recovery.rst`).
+Figures come from the release 1.5 run: `make signoff SIGNOFF_FLAGS=--release`
+from an empty build folder on a fresh clone at commit 7efccc3, followed by
+`make handoff` (`runs/release_1.5.rst`), unless the row says otherwise;
+release 1.4's figures are in parentheses. Both grades' sign-off runs of the
+one layout ended in **SIGNOFF PASS**, and every own check passed. The grades
+differ only in the period of `func` and `pdoff` (8.695 and 8.0 ns for
+`clk_core`, twice that for `clk_cfg`); every port budget is the same at both.
+Power is counted in the workload's traffic window, cycles 3,739 to 45,349
+(`runs/power_recovery.rst`).
 
 | Target | Limit | 115 MHz grade | 125 MHz grade |
 | --- | --- | --- | --- |
-| Power at the workload's peak, typical corner | at most 50.0 and 54.4 mW | 40.63 mW (release 1.3: 63.22) | 44.16 mW (release 1.3: 68.71) |
+| Power at the workload's peak, typical corner | at most 50.0 and 54.4 mW | 40.42 mW (40.63) | 43.92 mW (44.16) |
 | Sustained symbol rate, workload run | at least 7.187 and 7.812 Msymbols/s | 7.188 Msymbols/s | 7.8125 Msymbols/s |
 | Count port to slot LLR written | at most 8 cycles | 6 cycles (`make latency`, own check) | the same cycles |
 | First LLR beat after slot 15, at the ports | at most 12 cycles (own goal) | 10 cycles | 10 cycles |
 | Last posterior of a batch to first slot with new weights | at most 160 cycles | 132 cycles | 132 cycles |
-| Setup slack, slow corner (1.08 V, 125 C), `func` and `pdoff`, 5% OCV, 250 ps | 0 ns | +0.789 ns | +0.094 ns |
-| Hold slack, fast corner (1.32 V, -40 C), 50 ps, every mode | 0 ns | +0.056 ns | +0.056 ns |
-| Setup slack, `shift` at 25 MHz | 0 ns | +11.68 ns | +11.68 ns |
-| Clock gates' enable checks, worst setup (slow) and hold (fast), every mode | 0 ns | +1.338 ns, +0.279 ns (408 gates) | +0.643 ns, +0.279 ns |
-| Clock trees and gated branches from the datapath tree's mean, slow and fast | at most 0.15 ns (own check) | trees within 0.011 ns at slow and 0.051 ns at fast, the 407 gated branches from -0.072 to +0.133 ns | the same trees |
-| Port registers from their mean clock arrival | 500 ps (with macros) | 143 ps | 143 ps |
-| Clock-pin slew at typical; insertion delay | slew at most 150 ps | 129 ps; 2.17 ns | the same tree |
-| Static IR drop at the peak workload | 1.6% (2% at 1.25 times the workload) | 1.10% (13.1 mV, VSS); VDD_PD 0.44%, VDD_AO 0.30% | 1.19% (14.3 mV, VSS); VDD_PD 0.48%, VDD_AO 0.32% |
-| DC current density of the supply grid at 1.25 times the workload | at most the technology LEF's limit | worst 0.466 of the limit (VSS, Metal1) | worst 0.506 (VSS, Metal1) |
-| Flow's timer against sign-off, worst paths between registers | within 30 ps (own check) | 0.7 ps setup, 0.4 ps hold | 0.7 ps setup, 0.4 ps hold |
-| Outline and pins | those of release 1.3 | frozen check passed (outline, pins, pin order) | frozen check passed |
+| Setup slack, slow corner (1.08 V, 125 C), `func` and `pdoff`, 5% OCV, 250 ps | 0 ns | +0.626 ns (+0.789) | +0.071 ns (+0.094) |
+| Hold slack, fast corner (1.32 V, -40 C), 50 ps, every mode | 0 ns | +0.059 ns (+0.056) | +0.059 ns (+0.056) |
+| Setup slack, `shift` at 25 MHz | 0 ns | +14.00 ns | +14.00 ns |
+| Clock gates' enable checks, worst setup (slow) and hold (fast), every mode | 0 ns | +1.489 ns, +0.308 ns (426 gates) | +0.794 ns, +0.308 ns |
+| Phase of `clk_cfg` at its pin against `clk_core`, every corner | at least 0.15 ns lead and 0.40 ns lag (own goal) | 0.306 ns lead, 0.507 ns lag (0.077, 0.320) | the same |
+| Clock trees and gated branches from the datapath tree's mean, slow and fast | at most 0.15 ns (own check) | trees within 0.049 ns, the 425 gated branches from -0.085 to +0.096 ns | the same trees |
+| Port registers from their mean clock arrival | 500 ps (with macros) | 107 ps (143) | 107 ps |
+| Clock-pin slew at typical; insertion delay | slew at most 150 ps | 69 ps (129); 2.46 ns | the same tree |
+| Static IR drop at the peak workload | 1.6% (2% at 1.25 times the workload) | 1.19% (14.3 mV, VSS); VDD_PD 0.35%, VDD_AO 0.30% (1.10%) | 1.29% (15.5 mV, VSS); VDD_PD 0.38%, VDD_AO 0.32% (1.19%) |
+| DC current density of the supply grid at 1.25 times the workload | at most the technology LEF's limit | worst 0.878 of the limit (VSS, Metal1) (0.466) | worst 0.954 (VSS, Metal1) (0.506) |
+| Flow's timer against sign-off, worst paths between registers | within 30 ps (own check) | 8.4 ps setup, 2.3 ps hold | see the release record |
+| Spare cells: every flip-flop within 150 um of a cluster of its domain, leaves and chains to join | own check, 150 um | 823 spares in 111 clusters, worst 135.6 um (VDD_PD) and 133.4 um (VDD_AO) | |
+| Decoupling cells | | 62,909 cells, 1.60 nF on VDD_PD and 0.54 nF on VDD_AO, 0.048 mW leakage | |
+| Outline and pins | those of release 1.4 | frozen check passed (outline, pins, pin order) | frozen check passed |
 | Wide TopMetal2 lines side by side over 50 um | at least 5 um apart | 0 pairs closer (own check) | |
 | DRC (KLayout deck), router, antenna | 0 | 0, 0, 0 | |
 | Antenna ratio on the GDS, the kit's deck in its stricter form | at most 1.1 times the rule | 0 markers (own check) | |
 | LVS | clean | pass | pass |
 | Isolation, scan shift through 16 chains, control outputs after reset | pass | pass on the final netlist (own checks) | |
-| Planted faults of the own checks | each caught | 8 of 8 | (run once, at 115 MHz) |
-| Testbench runs together in sign-off | at most 40 s | 21.3 s | 23.4 s |
-| Instances | about 30,000 planned | 23,804 after synthesis (22,558 without buffers and ties); 35,532 placed with scan, trees and repair | |
-| Outline, frozen at RTL freeze | die at most 3,241,000 um2 | die 2198.4 x 1474.2 um (3,240,881 um2), core 2188.8 x 1459.1 um, 58.6% at the end | |
-| Line and branch coverage | at least 90% | 100%, 98.6% | 100%, 98.6% |
-| Mutants caught, all and control logic | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
+| Planted faults of the own checks | each caught | 11 of 11 | (run once, at 115 MHz) |
+| Testbench runs together in sign-off | at most 40 s | 21.4 s | 20.6 s |
+| Instances | about 30,000 planned | 23,900 after synthesis (22,657 without buffers and ties); 36,593 placed with scan, trees, repair and spares | |
+| Outline, frozen at RTL freeze | die at most 3,241,000 um2 | die 2198.4 x 1474.2 um (3,240,881 um2), core 2188.8 x 1459.1 um, 59.0% at the end | |
+| Line and branch coverage | at least 90% | 100%, 98.9% | 100%, 98.9% |
+| Mutants caught, all and control logic | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 |
 
-The sign-off run's clock-skew figure reads 2.16 ns. It takes every clock
+The sign-off run's clock-skew figure reads 2.50 ns. It takes every clock
 pin, and the datapath reset's launch register is clocked from the clock
 port, ahead of the trees, on purpose (`doc/floorplan.rst`, Clock trees).
-The registers on port paths lie within 143 ps of their mean, and each tree's
+The registers on port paths lie within 107 ps of their mean, and each tree's
 own skew is in the integration notes (`doc/integration.rst`, Clocks).
 
 ## Status
@@ -76,75 +80,92 @@ Closed:
 
 - The whole block at full size (all units, `LANES` = 64, all 12 SRAMs) from
   RTL to GDS by `make signoff` from an empty build folder on a fresh clone,
-  signed off at release 1.4 at both grades in all three modes at the slow
+  signed off at release 1.5 at both grades in all three modes at the slow
   and fast corners, with every own check passing on the final layout.
-- Power recovery by clock gating (release 1.4): 291 bank gates in the RTL
-  behind the clock-gate wrapper, each with `scan_en` as its test enable,
-  chosen from the banks' measured activity in the workload's traffic
-  (`runs/power_recovery.rst`). Power in that window fell from 63.22 to
-  40.63 mW at 115 MHz and from 68.71 to 44.16 mW at 125 MHz, under the goals
-  of 50.0 and 54.4 mW. The SRAMs' data and address pins hold still while
-  idle. The layout is in release 1.3's outline and pins.
-- The own clock check traces through the clock gates, reports every gated
-  branch at both corners, and catches a planted fault that delays one
-  (review P1).
-- Releases 1.3 and 1.1/1.2 are rebuilt from history by `make release-1.3`
-  and `make release-1.2`, each checking only its own rows of
-  `runs/release_layouts.sha256`; `make signoff` runs `release-1.3` first.
-- The 125 MHz grade, the flow's timer agreement with sign-off, the hand-off
-  views of both grades (with the SRAM array supply spelled `VDDARRAY!` in
-  every view and checked), and the integration notes.
+- Metal-only ECO readiness (release 1.5): 111 spare clusters (823 cells) on
+  a grid turned by 45 degrees in both domains, every flip-flop within 150 um
+  of a cluster of its domain, every spare tied and held, and beside every
+  spare flip-flop a clock leaf with a free load and a chain net it can join
+  (`make spares`, three planted faults). `ID` names interface revision 1.3
+  (0x50504D13) through eight revision cells whose bits flip by a change of
+  Metal2 alone. The integration notes give the ECO procedure, the layers it
+  may touch and each revision bit's net.
+- Decoupling cells (62,909) placed before each detailed routing with free
+  sites kept for diodes and repair buffers; the ECO round removes and
+  restores only the fill, and the decap counts of the routed and final DEF
+  agree after a round that acted.
+- The `clk_cfg` phase window at the pins widened from 0.077 ns lead and
+  0.32 ns lag to 0.306 ns and 0.507 ns at every corner of both grades, with
+  1.237 ns of setup left between the clocks at 125 MHz slow.
+- The testbench's `overwrite` run discards a pass that completes a batch and
+  catches the weight bank's `committed_next` stuck at 1 (mutants 30 of 30 at
+  both grades); every test that reads `ID` takes it from the model package.
+- Antenna diodes on switched nets stay by the pin that they guard, in either
+  domain.
+- Releases 1.4, 1.3 and 1.1/1.2 are rebuilt from history by
+  `make release-1.4`, `make release-1.3` and `make release-1.2`, each
+  checking only its own rows of `runs/release_layouts.sha256`; `make
+  signoff` runs `release-1.4` first, and both grades' `frozen` checks start
+  from its final DEF.
+- Power recovery by clock gating (release 1.4), the 125 MHz grade, the
+  flow's timer agreement with sign-off, the hand-off views of both grades
+  (now with the spare list and the revision cells), and the integration
+  notes.
 - The count-to-LLR-written latency, the supply grid's current density at
   both grades, the gates' enable slacks, the stricter antenna deck, the
-  TopMetal2 spacing and the clock trees are own checks in `make signoff`,
-  each with a planted fault but the current density and the gating slack
-  (`tests/faults/README.rst`, `runs/own_checks.rst`).
-- Specification, interface manual, reference model, self-checking testbench
-  (twelve runs), review table with a covering run for each of R1 to R24, G1
-  to G5 and P1 to P5.
+  TopMetal2 spacing, the clock trees and the spare cells are own checks in
+  `make signoff`, each with a planted fault but the current density and the
+  gating slack (`tests/faults/README.rst`, `runs/own_checks.rst`).
+- Specification, interface manual (revision 1.3), reference model,
+  self-checking testbench (twelve runs), review table with a covering run
+  for each of R1 to R24, G1 to G5, P1 to P5 and E1 to E6.
 - CI (`make ci`): lock, design, testbench, coverage and mutants at both
   grades; the latency harness; the flow through placement with its checks;
   the equivalence proof of the placed netlist; the early sign-off run.
 
-Open: nothing of release 1.4.
+Open: nothing of release 1.5.
 
 Known weaknesses:
 
-- Three mutants survive in the gated RTL (`tests/mutants.rst`). Two change
-  no port: an SRAM read register's gate held open, and the weight bank's
-  write-valid stuck at 1. The third, the weight bank's commit flag stuck at
-  1, would show only if a pass that completes a batch were discarded after
-  writing its weights, a case that no run of the locked testbench makes.
-- The testbench's twelve runs take about 21 s together in sign-off, against
-  7.5 s at release 1.3 and the 40 s allowed: Verilator evaluates the kit's
-  latch model of each of the 291 gates.
-- The 125 MHz grade's setup slack is +0.094 ns (`post_valid` to
-  `post_ready`), with the LLR buffer's SRAM read at +0.115 ns. The LLR
-  macros face the always-on strip, so their read registers stand away from
-  the data pins (`runs/power_recovery.rst`, attempts 3 to 7).
-- The flow stops when an antenna diode on a net across the domain border
-  lands outside its domain after the fill. Two trial layouts met it; the
-  released one does not.
+- The spares are 823 cells, 2.2% of the placed cells, with 307 tie cells
+  beside them, against about 1.5% planned: the 150 um reach needs a cluster
+  with a flip-flop every 135 um across VDD_PD, and 22 clusters stand by
+  flip-flops that the grid's points, moved clear of the SRAMs, left out.
+- The worst ratio of the supply grid's current density rose to 0.954 of the
+  limit at 125 MHz (0.878 at 115 MHz), on the VSS rail at the strip's north
+  edge by the east column, where more and larger buffers stand than at
+  release 1.4.
+- The 125 MHz grade's setup slack is +0.071 ns (+0.094 ns at release 1.4).
+- Two mutants survive in the gated RTL (`tests/mutants.rst`), and neither
+  changes a port by reasoning: an SRAM read register's gate held open, and
+  the weight bank's write-valid stuck at 1.
 - With an all-ones start in Verilator, the single-access assertion of the
-  MEAN1 wrapper fires on the first edge, before the datapath reset has acted
-  through its synchronizers. Random starts pass, and the gate-level runs of
-  sign-off from all ones pass.
+  MEAN1 wrapper fires on the first edge: the datapath reset's synchronizers
+  start at 1, so the wrapper still sees its reset released, with its read
+  and write both driven by registers that also start at 1. The fix, an
+  assertion held off until the wrapper has seen its reset, needs a register
+  in the RTL beside the assertion and was not made. Random starts pass, and
+  the gate-level runs of sign-off from all ones pass.
+- The testbench's twelve runs take about 21 s together in sign-off (limit
+  40 s): Verilator evaluates the kit's latch model of each clock gate.
 - The flow's timer agrees with sign-off within a few ps on the worst paths,
   but reads some others up to 28 ps apart (the datapath reset's clear arcs).
 - The standalone constraints count the port budgets from the mean clock
   arrival, and so lie half the reference register's spread from the sign-off
   run's port slacks. The hand-off record gives each port group's figures.
-- The current-density check and the gating-slack check have no planted
-  fault in the sign-off run, since its copies hold neither IR currents nor a
-  timing run; both were seen to fail by hand.
+- The current-density and gating-slack checks have no planted fault in the
+  sign-off run, since its copies hold neither IR currents nor a timing run;
+  both were seen to fail by hand. The clock check's new rule that no spare
+  flip-flop stands on a tree was not run on a faulty layout.
+- A diode of an always-on net that the router puts in VDD_PD is still moved
+  into the strip, and its net routed again; no release layout has met one.
 - Not run: the kit's density rules (no metal fill is inserted) and dynamic
-  IR drop. The kit's extra DRC rules are left out at a release of this size.
-  The activity for power comes from a run without cell delays, so glitch
-  power is left out. LVS and DRC take the SRAMs as black boxes. No IEEE 1801
+  IR drop, for which the release record gives, as an estimate, each rail's
+  charge per `clk_core` edge against the charge of its decoupling cells.
+  The kit's extra DRC rules are left out at a release of this size. The
+  activity for power comes from a run without cell delays, so glitch power
+  is left out. LVS and DRC take the SRAMs as black boxes. No IEEE 1801
   reader has read the UPF.
-- `ID` reads the same in revisions 1.1 and 1.2, and release 1.4 keeps it;
-  software tells 1.1 from later revisions by writing `IRQ_ENABLE` bit 4 and
-  reading it back (review R24).
 - `LANES` = 32 is synthesized and counted but not tested by the top-level
   testbench, which may not override parameters.
 
