@@ -8,8 +8,8 @@ background means, and it tracks both means from the slot posteriors that the
 decoder returns. The block sits between the photon slot binner (west) and the
 decoder (east) of an optical ground receiver. It is one flat block, ``ppmd``,
 in IHP SG13G2 at 115 MHz, and one layout also serves a 125 MHz grade (see
-Speed grades). This document describes revision 1.2, which adds the
-frame-error interrupt.
+Speed grades). This document describes revision 1.3, whose ``ID`` names the
+revision; revision 1.2 added the frame-error interrupt.
 
 The datapath and its 12 SRAMs are on a switchable supply, VDD_PD. The
 register block, the power control, the isolation clamps and a 129-bit
@@ -368,6 +368,12 @@ edge and the clocks come from one source, every path between the register
 block and the datapath is timed as a synchronous path with no synchronizer.
 ``CTRL.FLUSH`` and the ``IRQ_STATUS`` clears are pulses one ``clk_cfg``
 cycle long, and the datapath acts on their first ``clk_core`` cycle.
+
+``ID`` bits 7:0 come from eight revision cells (``ppmd_revision_cell``), each
+a tie-high and a tie-low cell and a buffer whose input the layout joins to one
+of them by a Metal2 wire, so that a later revision can change the byte by
+that layer alone. The value is the localparam ``REVISION`` (0x13), which the
+cells are built from.
 
 Datapath accesses (``WEIGHT``, ``LOG_TABLE``) use a four-phase handshake:
 the register block raises a request with the address, data and byte mask
