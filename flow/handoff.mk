@@ -107,6 +107,12 @@ handoff_signoff_compare = python3 scripts/signoff_port_slack.py $(2) $(call hand
 	    --expect $(HANDOFF_WORK)/timing/moved_$(1)_$(3)$(4).txt --limit $(HANDOFF_SIGNOFF_LIMIT) --skip all \
 	    --title "standalone $(1) against the sign-off run $(2), at $(3)"
 
+# Outside shift, the reset ports' worst path in flat timing can end at an input of the test-mode reset
+# mux, where the case analysis of test_mode stops it under the ports' delay bound. The timing model has
+# no check there, so its reset group is compared by the lines of each reset port and the clock that it
+# is captured by, not by the group's worst path. In shift those paths reach the registers.
+handoff_wrapper_skip = $(if $(filter shift,$(call handoff_mode,$(1))),,reset)
+
 handoff-ports: handoff-views
 	$(foreach set,$(HANDOFF_SETS),$(foreach corner,$(HANDOFF_TIMED_CORNERS),\
 	    $(call handoff_run,HANDOFF_SIGNOFF=$(call handoff_signoff,$(set)) PORT_CORNER=$(corner) PORT_SDC=$(HANDOFF_DIR)/sdc/$(DESIGN)_$(set)_$(corner).sdc \
@@ -120,6 +126,6 @@ handoff-ports: handoff-views
 	    $(call handoff_run,PORT_CORNER=$(corner) PORT_MODEL=$(HANDOFF_DIR)/lib/$(call handoff_lib,$(call handoff_mode,$(set)),$(corner)).lib PORT_WRAPPER=$(HANDOFF_WORK)/$(DESIGN)_wrapper.v \
 	        PORT_SDC=$(HANDOFF_DIR)/sdc/$(DESIGN)_$(set)_$(corner).sdc PORT_REPORT=$(HANDOFF_WORK)/timing/model_$(set)_$(corner).txt PORT_CAPTURES=1,scripts/port_slack.tcl,ports_model_$(set)_$(corner)) && \
 	    python3 scripts/compare_port_slack.py $(HANDOFF_WORK)/timing/standalone_$(set)_$(corner).txt $(HANDOFF_WORK)/timing/model_$(set)_$(corner).txt \
-	        --limit $(HANDOFF_WRAPPER_LIMIT) --skip all --title "Liberty in a wrapper against flat timing, $(set) at $(corner)" &&)) true
+	        --limit $(HANDOFF_WRAPPER_LIMIT) --skip all $(call handoff_wrapper_skip,$(set)) --title "Liberty in a wrapper against flat timing, $(set) at $(corner)" &&)) true
 
 handoff: handoff-runs handoff-checks handoff-ports
