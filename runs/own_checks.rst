@@ -99,8 +99,8 @@ Spare cells
 fails unless every flip-flop lies within 150 um of a spare cluster of its domain, every spare stands
 in its domain on its rail with its inputs on a tie of that domain and its outputs open, and every
 spare flip-flop has the free clock leaves and a chain net of its domain within 150 um. Three faults
-edit a copy of the final DEF (``tests/faults/spare_*.py``). On the release 1.5 layout, in the
-sign-off run's ``faults`` check and by hand on the first layout with spares:
+edit a copy of the final DEF (``tests/faults/spare_*.py``). Lines of the faulty runs in the
+``faults`` check of the recorded 115 MHz run on the release 1.5 layout (``build/signoff/r15``):
 
 .. list-table::
    :header-rows: 1
@@ -109,13 +109,13 @@ sign-off run's ``faults`` check and by hand on the first layout with spares:
      - Line of the faulty run
    * - ``spare_ao_0`` removed with its ties and tie nets
      - ``FAIL u_feedthrough.stage1_data\[100\]$_DFF_PP0_: nearest ao spare cluster spare_ao_1 is
-       324.3 um away, over 150 um`` (139 such lines)
+       325.3 um away, over 150 um`` (129 such lines)
    * - ``spare_pd_78`` moved 52.92 um down into the strip, still in group PD
-     - ``FAIL spare_pd_78_0: at 1194.7 47.2 um, outside the region of its group PD`` and its VDD pin
-       on VDD_AO (26 lines)
+     - ``FAIL spare_pd_78_0: at 1194.7 47.2 um, outside the region of its group PD`` and ``supply pin
+       VDD on VDD_AO, not VDD_PD`` (16 lines)
    * - the free ``clk_cfg`` leaf beside ``spare_ao_0_13`` filled to 8 loads
      - ``FAIL spare_ao_0_13: no clk_cfg leaf with at most 7 sinks within 150 um, the nearest, at
-       97.8 um, has 8 sinks``
+       10.0 um, has 8 sinks``, and the same for ``spare_ao_0_14``
 
 The first layout with spares failed the check on 10 spare flip-flops, whose leaves the tree builder
 had put up to 273 um away (``runs/eco_readiness.rst``); it was a real fault, not one of the check.
