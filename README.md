@@ -26,7 +26,7 @@ edges and the placed cells. A routed view is in `runs/layout_routed.png`.
 ## Targets and results
 
 Figures come from the release 1.5 run: `make signoff SIGNOFF_FLAGS=--release`
-from an empty build folder on a fresh clone at commit 7efccc3, followed by
+from an empty build folder on a fresh clone at commit deed4fc, followed by
 `make handoff` (`runs/release_1.5.rst`), unless the row says otherwise;
 release 1.4's figures are in parentheses. Both grades' sign-off runs of the
 one layout ended in **SIGNOFF PASS**, and every own check passed. The grades
@@ -52,7 +52,7 @@ Power is counted in the workload's traffic window, cycles 3,739 to 45,349
 | Clock-pin slew at typical; insertion delay | slew at most 150 ps | 69 ps (129); 2.46 ns | the same tree |
 | Static IR drop at the peak workload | 1.6% (2% at 1.25 times the workload) | 1.19% (14.3 mV, VSS); VDD_PD 0.35%, VDD_AO 0.30% (1.10%) | 1.29% (15.5 mV, VSS); VDD_PD 0.38%, VDD_AO 0.32% (1.19%) |
 | DC current density of the supply grid at 1.25 times the workload | at most the technology LEF's limit | worst 0.878 of the limit (VSS, Metal1) (0.466) | worst 0.954 (VSS, Metal1) (0.506) |
-| Flow's timer against sign-off, worst paths between registers | within 30 ps (own check) | 8.4 ps setup, 2.3 ps hold | see the release record |
+| Flow's timer against sign-off, worst paths between registers | within 30 ps (own check) | 8.4 ps setup, 2.3 ps hold | 8.4 ps setup, 2.3 ps hold |
 | Spare cells: every flip-flop within 150 um of a cluster of its domain, leaves and chains to join | own check, 150 um | 823 spares in 111 clusters, worst 135.6 um (VDD_PD) and 133.4 um (VDD_AO) | |
 | Decoupling cells | | 62,909 cells, 1.60 nF on VDD_PD and 0.54 nF on VDD_AO, 0.048 mW leakage | |
 | Outline and pins | those of release 1.4 | frozen check passed (outline, pins, pin order) | frozen check passed |
@@ -170,6 +170,31 @@ Known weaknesses:
   testbench, which may not override parameters.
 
 ## Releases
+
+### Release 1.5
+
+Release 1.5 is commit deed4fc: revision 1.3 of the interface, whose `ID`
+names the revision through eight metal-configurable revision cells, laid out
+anew at 8.0 ns in release 1.4's outline and pins with spare clusters in both
+domains and decoupling cells, and signed off at 115 MHz and at 125 MHz.
+`make signoff SIGNOFF_FLAGS=--release` ran on a fresh clone of it from an
+empty build folder, and `make handoff` after it (`runs/release_1.5.rst`).
+
+- Verdicts: **SIGNOFF PASS** for `signoff/ppmd.toml` (115 MHz, 32 passed,
+  the 11 planted faults and the record among them) and for
+  `signoff/ppmd_125.toml` (125 MHz, 31 passed), both with `--release`, on
+  the one layout, `frozen` against release 1.4 in both.
+- Power in the traffic window: 40.42 mW at 115 MHz and 43.92 mW at 125 MHz
+  (clock 11.03, registers 13.62, logic 4.28, SRAMs 11.49 mW at 115 MHz). The
+  decoupling cells add 0.048 mW of leakage, the spares 0.0002 mW.
+- Closed: every check of both configurations, every own check, and every
+  view's check. The pending list is empty.
+- Open: nothing.
+- Views: in `build/handoff`, as at release 1.4, with the spare list
+  (`ppmd_spares.txt`) and the revision cells (`ppmd_revision.txt`).
+- Release 1.4 is rebuilt by `make release-1.4` from commit 816190b; its
+  final DEF matched the 16-digit prefix of the release 1.4 record before its
+  full hash was written, and the target fails on a wrong hash of its own.
 
 ### Release 1.4
 
