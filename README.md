@@ -62,7 +62,7 @@ Power is counted in the workload's traffic window, cycles 3,739 to 45,349
 | LVS | clean | pass | pass |
 | Isolation, scan shift through 16 chains, control outputs after reset | pass | pass on the final netlist (own checks) | |
 | Planted faults of the own checks | each caught | 11 of 11 | (run once, at 115 MHz) |
-| Testbench runs together in sign-off | at most 40 s | 21.4 s | 20.6 s |
+| Testbench runs together in sign-off | at most 40 s | 24.9 s | 23.3 s |
 | Instances | about 30,000 planned | 23,900 after synthesis (22,657 without buffers and ties); 36,593 placed with scan, trees, repair and spares | |
 | Outline, frozen at RTL freeze | die at most 3,241,000 um2 | die 2198.4 x 1474.2 um (3,240,881 um2), core 2188.8 x 1459.1 um, 59.0% at the end | |
 | Line and branch coverage | at least 90% | 100%, 98.9% | 100%, 98.9% |
@@ -146,8 +146,9 @@ Known weaknesses:
   assertion held off until the wrapper has seen its reset, needs a register
   in the RTL beside the assertion and was not made. Random starts pass, and
   the gate-level runs of sign-off from all ones pass.
-- The testbench's twelve runs take about 21 s together in sign-off (limit
-  40 s): Verilator evaluates the kit's latch model of each clock gate.
+- The testbench's twelve runs take 21 to 25 s together in sign-off (limit
+  40 s; 24.9 s in the release run with the other checks beside it):
+  Verilator evaluates the kit's latch model of each clock gate.
 - The flow's timer agrees with sign-off within a few ps on the worst paths,
   but reads some others up to 28 ps apart (the datapath reset's clear arcs).
 - The standalone constraints count the port budgets from the mean clock
@@ -322,8 +323,8 @@ sign-off command's function checks (lock, design, testbench, coverage,
 mutants) at both grades, the latency harness, the flow from synthesis
 through detailed placement with its own checks (constraints, macros,
 supplies, floorplan and scan), the equivalence proof of the placed netlist
-against the RTL, and the early sign-off run on the placed layout. `.ci/run` passed on a clean clone of commit d9db41b with an empty
-environment in 9 minutes.
+against the RTL, and the early sign-off run on the placed layout. `.ci/run` passed on a clean clone of commit 54bd6c4 with an empty
+environment in 10 minutes.
 
 | Command | What it does |
 | --- | --- |
