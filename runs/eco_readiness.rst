@@ -60,7 +60,16 @@ Two own checks counted the spare flip-flops as design registers: the floorplan c
 scan flip-flops on a chain) and the clock check (123 registers reached by no tree). Both now leave
 the spares out of those counts and fail if a spare flip-flop is on a chain or on a tree. The
 floorplan check's new branch was seen to fail with every flip-flop taken for a spare (6,356 spare
-flip-flops on a chain). The clock check's new branch was not run on a faulty layout.
+flip-flops on a chain). The clock check's new branch could not fail at first: it added its failure
+before the script cleared the list of failures, so release 1.5's run of it proved nothing, and the
+spare check's own rule that no spare flip-flop is a clock sink stood alone there. After the release
+the failure is kept to the end; on a copy of the final database with ``spare_pd_0_5``'s clock pin
+joined to its free leaf the check failed::
+
+    spare flip-flops on a tree: spare_pd_0_5 (datapath)
+    clocks: 1 spare flip-flops on a tree
+
+and on the release layout it passes as before.
 
 Phase window
 ------------

@@ -94,6 +94,7 @@ foreach iterm [tree_sinks [[$block findBTerm clk_core] getNet]] {
 # Spare flip-flops have their clock pins tied until a change uses them, so each must be on no tree.
 set lost {}
 set spares 0
+set spares_on_trees {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set clock [$inst findITerm CLK]
@@ -103,7 +104,7 @@ foreach inst [$block getInsts] {
     if {[string match $spare_pattern [$inst getName]]} {
         incr spares
         if {[dict exists $reached [$inst getName]]} {
-            lappend failures "spare flip-flop [$inst getName] is on the [dict get $reached [$inst getName]] tree"
+            lappend spares_on_trees "[$inst getName] ([dict get $reached [$inst getName]])"
         }
     } elseif {![dict exists $reached [$inst getName]]} {
         lappend lost [$inst getName]
@@ -205,7 +206,12 @@ if {$few > 0} {
 # registers apart from the trees
 puts $report ""
 puts $report "early registers on the clk_core port net: [expr {[llength $early] ? [join [lsort $early] { }] : {none}}]"
-puts $report "spare flip-flops, on no tree: $spares"
+if {[llength $spares_on_trees] == 0} {
+    puts $report "spare flip-flops, on no tree: $spares"
+} else {
+    puts $report "spare flip-flops on a tree: [join $spares_on_trees { }]"
+    lappend failures "[llength $spares_on_trees] spare flip-flops on a tree"
+}
 if {[llength $lost] == 0} {
     puts $report "registers on no tree: none"
 } else {

@@ -156,8 +156,11 @@ Known weaknesses:
   run's port slacks. The hand-off record gives each port group's figures.
 - The current-density and gating-slack checks have no planted fault in the
   sign-off run, since its copies hold neither IR currents nor a timing run;
-  both were seen to fail by hand. The clock check's new rule that no spare
-  flip-flop stands on a tree was not run on a faulty layout.
+  both were seen to fail by hand. The clock check's rule that no spare
+  flip-flop stands on a tree could not fail in the release run (its failure
+  was cleared further on); it was mended after the release and seen to fail
+  on a copy of the layout with one spare on a datapath leaf. The spare check
+  (`make spares`), which passed in the release run, holds the same rule.
 - A diode of an always-on net that the router puts in VDD_PD is still moved
   into the strip, and its net routed again; no release layout has met one.
 - Not run: the kit's density rules (no metal fill is inserted) and dynamic
