@@ -303,3 +303,4 @@ clean-flow:
 include flow/handoff.mk
 include flow/releases.mk
 include tests/spares.mk
+include eco/eco.mk
