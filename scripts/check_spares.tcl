@@ -11,6 +11,8 @@ set def_file $::env(SPARE_DEF)
 set reach_um $::env(SPARE_REACH)
 set leaf_limit $::env(SPARE_LEAF_SINKS)
 set report_file $::env(SPARE_REPORT)
+set used_file [expr {[info exists ::env(ECO_SPARES)] ? $::env(ECO_SPARES) : ""}]
+set fanout_limit [expr {$leaf_limit + 1}]
 
 set failures {}
 proc fail {message} {
@@ -40,6 +42,42 @@ if {$block == "NULL"} {
     exit 1
 }
 set reach [um $reach_um]
+
+# spares that a change used, one a line: instance, master, domain and function
+set used [dict create]
+if {$used_file != ""} {
+    if {[catch {open $used_file} channel]} {
+        puts "FAIL cannot read the used spares: $channel"
+        exit 1
+    }
+    set line_number 0
+    foreach line [split [read $channel] "\n"] {
+        incr line_number
+        set words [regexp -all -inline {\S+} $line]
+        if {[llength $words] == 0 || [string index [lindex $words 0] 0] == "#"} {
+            continue
+        }
+        lassign $words name master domain
+        if {[llength $words] < 4} {
+            fail "$used_file line $line_number: not instance, master, domain and function"
+            continue
+        }
+        if {[dict exists $used $name]} {
+            fail "$used_file line $line_number: $name is listed twice"
+        }
+        dict set used $name [list $master $domain [join [lrange $words 3 end]]]
+        set inst [$block findInst $name]
+        if {![regexp {^spare_(pd|ao)_[0-9]+_[0-9]+$} $name - own_domain] || $inst == "NULL"} {
+            fail "$used_file line $line_number: $name is no spare cell of $def_file"
+        } elseif {[[$inst getMaster] getName] != $master || $own_domain != $domain} {
+            fail "$used_file line $line_number: $name is a $own_domain [[$inst getMaster] getName], not a $domain $master"
+        }
+    }
+    close $channel
+    if {[dict size $used] == 0} {
+        fail "$used_file lists no spare cell"
+    }
+}
 
 proc centre {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -73,6 +111,8 @@ set spare_masters [lsort -unique [concat {*}$spare_pd_mixes $spare_ao_mix]]
 set clusters [dict create]
 set spare_flops {}
 set spare_cells {}
+set used_cells {}
+set used_flops {}
 set tie_cells {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -97,7 +137,13 @@ foreach inst [$block getInsts] {
         fail "$name: $master is no spare master"
     }
     lappend spare_cells $inst
-    if {[[$inst getMaster] isSequential]} {
+    set sequential [[$inst getMaster] isSequential]
+    if {[dict exists $used $name]} {
+        lappend used_cells $inst
+        if {$sequential} {
+            lappend used_flops $inst
+        }
+    } elseif {$sequential} {
         lappend spare_flops $inst
     }
 }
@@ -107,15 +153,21 @@ foreach domain {pd ao} {
     }
 }
 
-# cluster boxes, and their flip-flops: one in the datapath, two in the strip
+# Cluster boxes, and their flip-flops: one in the datapath, two in the strip. A cluster whose cells a
+# change used up is no spare cluster any more.
 set cluster_centres {pd {} ao {}}
+set used_up {}
 dict for {cluster members} $clusters {
     set x0 1e12
     set y0 1e12
     set x1 -1e12
     set y1 -1e12
     set flops 0
+    set free 0
     foreach inst $members {
+        if {![dict exists $used [$inst getName]] && [lsearch -exact $tie_cells $inst] < 0} {
+            incr free
+        }
         set box [$inst getBBox]
         set x0 [expr {min($x0, [$box xMin])}]
         set y0 [expr {min($y0, [$box yMin])}]
@@ -130,15 +182,23 @@ dict for {cluster members} $clusters {
     if {$flops != $want} {
         fail "$cluster: $flops spare flip-flops, not $want"
     }
+    if {$free == 0} {
+        lappend used_up $cluster
+        continue
+    }
     dict lappend cluster_centres $domain [list $cluster [expr {int(($x0 + $x1) / 2)}] [expr {int(($y0 + $y1) / 2)}]]
 }
 
-# flip-flops to the nearest cluster of their domain
+# flip-flops to the nearest cluster of their domain; a used spare flip-flop is one of the design's
 set worst {pd {-1 "" ""} ao {-1 "" ""}}
 set counted {pd 0 ao 0}
+set flop_points {pd {} ao {}}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isSequential] || [$master isBlock] || [string match spare_* [$inst getName]]} {
+    if {![$master isSequential] || [$master isBlock]} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]] && ![dict exists $used [$inst getName]]} {
         continue
     }
     if {[string match $clock_gate_cells [$master getName]] || [is_latch $master]} {
@@ -151,6 +211,7 @@ foreach inst [$block getInsts] {
     }
     dict incr counted $domain
     set point [centre [$inst getBBox]]
+    dict lappend flop_points $domain [list [$inst getName] {*}$point]
     set best 1e12
     set nearest ""
     foreach entry [dict get $cluster_centres $domain] {
@@ -174,6 +235,51 @@ foreach inst [$block getInsts] {
 foreach domain {pd ao} {
     if {[dict get $counted $domain] == 0} {
         fail "no $domain flip-flop found"
+    }
+}
+
+# flip-flops to the nearest free spare of each kind in their domain
+proc farthest_flop {flops points} {
+    set worst -1
+    set far ""
+    foreach flop $flops {
+        lassign $flop name x y
+        set best 1e12
+        foreach {px py} $points {
+            set gap [expr {abs($px - $x) + abs($py - $y)}]
+            if {$gap < $best} {
+                set best $gap
+            }
+        }
+        if {$best > $worst} {
+            set worst $best
+            set far $name
+        }
+    }
+    return [list $worst $far]
+}
+
+set kind_reach {}
+foreach domain {pd ao} {
+    set points [dict create]
+    set kinds {}
+    foreach inst $spare_cells {
+        if {[lindex [split [$inst getName] _] 1] != $domain} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        lappend kinds $master
+        if {![dict exists $used [$inst getName]]} {
+            dict lappend points $master {*}[centre [$inst getBBox]]
+        }
+    }
+    foreach master [lsort -unique $kinds] {
+        if {![dict exists $points $master]} {
+            lappend kind_reach [list $domain $master 0 -1 ""]
+            continue
+        }
+        set free [expr {[llength [dict get $points $master]] / 2}]
+        lappend kind_reach [list $domain $master $free {*}[farthest_flop [dict get $flop_points $domain] [dict get $points $master]]]
     }
 }
 
@@ -263,9 +369,12 @@ foreach inst [concat $spare_cells $tie_cells] {
     }
 }
 
-# every spare input on a tie of its domain, no load on a spare output
+# every free spare input on a tie of its domain, no load on a free spare output
 foreach inst $spare_cells {
     set name [$inst getName]
+    if {[dict exists $used $name]} {
+        continue
+    }
     set domain [lindex [split $name _] 1]
     foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
@@ -376,6 +485,131 @@ foreach {tree net} $roots {
     }
 }
 
+# Reset and scan-enable trees, through the buffers, inverters and delay cells that the flow added. A
+# leaf is a net of the tree with a load of another kind, under an even number of inverters, and takes
+# its domain from its driver; a port's net is always-on.
+set signal_nets [dict create]
+set signal_leaves {}
+proc walk_signal {net tree inverted} {
+    if {[dict exists $::signal_nets [$net getName]]} {
+        return
+    }
+    dict set ::signal_nets [$net getName] [list $tree $inverted]
+    set ends 0
+    set loads 0
+    set points {}
+    foreach iterm [$net getITerms] {
+        lappend points [centre [$iterm getBBox]]
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        incr loads
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName] - kind] && [is_flow_cell $inst]} {
+            set output [[$inst findITerm [expr {$kind == "inv" ? "Y" : "X"}]] getNet]
+            if {$output != "NULL"} {
+                walk_signal $output $tree [expr {$kind == "inv" ? !$inverted : $inverted}]
+            }
+        } else {
+            incr ends
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] == "OUTPUT"} {
+            incr loads
+        }
+    }
+    if {$ends > 0 && !$inverted} {
+        set driver [$net getFirstOutput]
+        set domain [expr {$driver == "NULL" ? "ao" : [domain_of [$driver getInst]]}]
+        lappend ::signal_leaves [list $tree $domain $net $loads $points]
+    }
+}
+
+proc signal_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver == "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm A]
+        if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]] || ![is_flow_cell $inst] || $input == "NULL" || [$input getNet] == "NULL"} {
+            break
+        }
+        set net [$input getNet]
+    }
+    return $net
+}
+
+# The reset of each clock tree is the tree that resets most of its registers: the datapath reset for
+# the datapath tree, and the synchronized rst_core_n and rst_cfg_n for the strip's two clocks.
+set reset_votes [dict create]
+set root_of [dict create]
+foreach inst [$block getInsts] {
+    set reset [$inst findITerm RESET_B]
+    set clock [$inst findITerm CLK]
+    if {$reset == "NULL" || $clock == "NULL" || [$reset getNet] == "NULL" || [$clock getNet] == "NULL"} {
+        continue
+    }
+    if {![is_register_pin $clock] || ![dict exists $clock_nets [[$clock getNet] getName]]} {
+        continue
+    }
+    set net [$reset getNet]
+    if {![dict exists $root_of [$net getName]]} {
+        dict set root_of [$net getName] [signal_root $net]
+    }
+    dict incr reset_votes "[dict get $clock_nets [[$clock getNet] getName]] [[dict get $root_of [$net getName]] getName]"
+}
+set reset_roots [dict create]
+foreach tree {datapath clk_core clk_cfg} {
+    set most 0
+    dict for {key votes} $reset_votes {
+        lassign $key vote_tree root
+        if {$vote_tree == $tree && $votes > $most} {
+            set most $votes
+            dict set reset_roots $tree [list $root $votes]
+        }
+    }
+    if {$most == 0} {
+        fail "no reset tree for the registers of the $tree tree"
+        continue
+    }
+    walk_signal [$block findNet [lindex [dict get $reset_roots $tree] 0]] [lindex [dict get $reset_roots $tree] 0] 0
+}
+set enable_port [$block findBTerm scan_en]
+if {$enable_port == "NULL" || [$enable_port getNet] == "NULL"} {
+    fail "no net on the scan_en port"
+} else {
+    walk_signal [$enable_port getNet] scan_en 0
+}
+
+proc signal_leaf_count {tree domain} {
+    set count 0
+    set free 0
+    foreach leaf $::signal_leaves {
+        if {[lindex $leaf 0] == $tree && [lindex $leaf 1] == $domain} {
+            incr count
+            if {[lindex $leaf 3] <= $::leaf_limit} {
+                incr free
+            }
+        }
+    }
+    return [list $count $free]
+}
+
+set tree_domain {datapath pd clk_core ao clk_cfg ao}
+dict for {tree entry} $reset_roots {
+    if {[lindex [signal_leaf_count [lindex $entry 0] [dict get $tree_domain $tree]] 0] == 0} {
+        fail "no [dict get $tree_domain $tree] leaf on the reset [lindex $entry 0] of the $tree tree"
+    }
+}
+foreach domain {pd ao} {
+    if {[lindex [signal_leaf_count scan_en $domain] 0] == 0} {
+        fail "no $domain leaf on the scan enable"
+    }
+}
+
 # Chains from their scan inputs. The nets from a chain flop's output to the next flop's scan input
 # are the chain's nets, buffers and delay cells that repair put between them included.
 proc scan_step {net nets_name {depth 0}} {
@@ -406,6 +640,7 @@ proc scan_step {net nets_name {depth 0}} {
 
 set chain_nets {}
 set chain_clock [dict create]
+set used_chain [dict create]
 for {set number 0} {$number < $scan_chains} {incr number} {
     set port [$block findBTerm "scan_in\[$number\]"]
     if {$port == "NULL" || [$port getNet] == "NULL"} {
@@ -429,7 +664,9 @@ for {set number 0} {$number < $scan_chains} {incr number} {
             break
         }
         dict set seen [$flop getName] 1
-        if {[string match spare_* [$flop getName]]} {
+        if {[dict exists $used [$flop getName]]} {
+            dict set used_chain [$flop getName] $number
+        } elseif {[string match spare_* [$flop getName]]} {
             fail "[$flop getName]: a spare flip-flop in chain $number"
         }
         if {!$first} {
@@ -472,11 +709,114 @@ proc nearest_pin {point points} {
     return $best
 }
 
-# Leaves and chains for each spare flip-flop. Where the strip's flip-flops can join either clock,
-# the chain of the leaf's clock is taken when one is in reach.
+proc nearest_free_leaf {point tree domain} {
+    set best ""
+    foreach leaf $::signal_leaves {
+        lassign $leaf leaf_tree leaf_domain net loads points
+        if {$leaf_tree != $tree || $leaf_domain != $domain || $loads > $::leaf_limit} {
+            continue
+        }
+        set gap [nearest_pin $point $points]
+        if {$best == "" || $gap < [lindex $best 0]} {
+            set best [list $gap [$net getName] $loads]
+        }
+    }
+    return $best
+}
+
+# Spares that a change used: every net on them within the fanout limit, and each flip-flop on an
+# ungated leaf, the reset of its clock's tree, the scan enable of its domain and a chain of its clock.
+# Nets that the change filled to the limit are noted.
 set trees_of {pd {datapath} ao {clk_core clk_cfg}}
 set tree_clock {datapath clk_core clk_core clk_core clk_cfg clk_cfg}
+set leaf_of [dict create]
+foreach leaf $leaves {
+    dict set leaf_of [[lindex $leaf 1] getName] $leaf
+}
+set filled [dict create]
+set used_rows {}
+foreach inst $used_cells {
+    set name [$inst getName]
+    lassign [dict get $used $name] master domain function
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || $net == "NULL"} {
+            continue
+        }
+        set loads 0
+        foreach other [$net getITerms] {
+            if {[$other isInputSignal]} {
+                incr loads
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] == "OUTPUT"} {
+                incr loads
+            }
+        }
+        set pin $name/[[$iterm getMTerm] getName]
+        set driver [$net getFirstOutput]
+        if {$loads > $fanout_limit} {
+            fail "$pin: on [$net getName], which has $loads loads, over the fanout limit of $fanout_limit"
+        } elseif {$loads == $fanout_limit && [$iterm isInputSignal] && ($driver == "NULL" || ![is_tie [$driver getInst]])} {
+            dict lappend filled [$net getName] $pin
+        }
+    }
+    if {![[$inst getMaster] isSequential]} {
+        lappend used_rows [list $name $master $domain - - - - $function]
+        continue
+    }
+
+    set clock [[$inst findITerm CLK] getNet]
+    set tree ""
+    if {$clock != "NULL" && [dict exists $leaf_of [$clock getName]]} {
+        set tree [lindex [dict get $leaf_of [$clock getName]] 0]
+    }
+    if {$tree ni [dict get $trees_of $domain]} {
+        fail "$name: used, its clock on [expr {$clock == "NULL" ? "no net" : [$clock getName]}], no ungated leaf of a $domain tree"
+        set clock_text -
+    } else {
+        set clock_text $tree:[$clock getName]
+    }
+
+    set reset [[$inst findITerm RESET_B] getNet]
+    set reset_text -
+    set root [expr {$tree == "" || ![dict exists $reset_roots $tree] ? "" : [lindex [dict get $reset_roots $tree] 0]}]
+    if {$reset == "NULL" || ![dict exists $signal_nets [$reset getName]] || [dict get $signal_nets [$reset getName]] != [list $root 0]} {
+        fail "$name: used, its reset on [expr {$reset == "NULL" ? "no net" : [$reset getName]}], not on the reset [expr {$root == "" ? "of its clock" : $root}]"
+    } else {
+        set reset_text [$reset getName]
+    }
+
+    set enable [[$inst findITerm SCE] getNet]
+    set enable_text -
+    if {$enable == "NULL" || ![dict exists $signal_nets [$enable getName]] || [dict get $signal_nets [$enable getName]] != {scan_en 0}} {
+        fail "$name: used, its scan enable on [expr {$enable == "NULL" ? "no net" : [$enable getName]}], no net of the scan_en tree"
+    } elseif {([$enable getFirstOutput] == "NULL" ? "ao" : [domain_of [[$enable getFirstOutput] getInst]]) != $domain} {
+        fail "$name: used, its scan enable on [$enable getName], which a cell of the other domain drives"
+    } else {
+        set enable_text [$enable getName]
+    }
+
+    set chain_text -
+    if {![dict exists $used_chain $name]} {
+        fail "$name: used, in no scan chain"
+    } else {
+        set number [dict get $used_chain $name]
+        set chain_text $number/[dict get $chain_clock $number]
+        set chain_domain [expr {$number in $scan_pd_chains ? "pd" : "ao"}]
+        if {$chain_domain != $domain || ($tree != "" && [dict get $chain_clock $number] != [dict get $tree_clock $tree])} {
+            fail "$name: used, a $domain flip-flop of the $tree tree in chain $number of domain $chain_domain and clock [dict get $chain_clock $number]"
+        }
+    }
+    lappend used_rows [list $name $master $domain $clock_text $reset_text $enable_text $chain_text $function]
+}
+
+# Leaves and chains for each free spare flip-flop. Where the strip's flip-flops can join either clock,
+# the chain of the leaf's clock is taken when one is in reach. A flip-flop whose leaves in reach the
+# change filled is listed apart; it fails only where the leaves were full before the change.
 set joins {}
+set lost {}
 foreach inst $spare_flops {
     set name [$inst getName]
     set domain [lindex [split $name _] 1]
@@ -485,6 +825,7 @@ foreach inst $spare_flops {
         fail "$name: a sink of the [dict get $clock_nets [[$clock getNet] getName]] clock net [[$clock getNet] getName]"
     }
     set point [centre [$inst getBBox]]
+    set enable_leaf [concat [nearest_free_leaf $point scan_en $domain] {"" - -}]
 
     set chain_best {}
     foreach entry $chains {
@@ -507,6 +848,7 @@ foreach inst $spare_flops {
     foreach tree [dict get $trees_of $domain] {
         set best ""
         set nearest ""
+        set taken ""
         set choices 0
         foreach leaf $leaves {
             lassign $leaf leaf_tree net loads points
@@ -517,6 +859,11 @@ foreach inst $spare_flops {
             if {$nearest == "" || $gap < [lindex $nearest 0]} {
                 set nearest [list $gap $loads]
             }
+            if {$gap <= $reach && $loads > $leaf_limit && [dict exists $filled [$net getName]]} {
+                if {$taken == "" || $gap < [lindex $taken 0]} {
+                    set taken [list $gap [$net getName]]
+                }
+            }
             if {$gap > $reach || $loads > $leaf_limit} {
                 continue
             }
@@ -525,10 +872,19 @@ foreach inst $spare_flops {
                 set best [list $gap [$net getName] $loads]
             }
         }
-        if {$best == ""} {
+        if {$best == "" && $taken != ""} {
+            lappend lost [list $name $tree [lindex $taken 1] [dict get $filled [lindex $taken 1]] -]
+            set best [list "" - -]
+        } elseif {$best == ""} {
             set text [expr {$nearest == "" ? "no leaf at all" : "the nearest, at [um_text [lindex $nearest 0]] um, has [lindex $nearest 1] [expr {[lindex $nearest 1] == 1 ? "sink" : "sinks"}]"}]
             fail "$name: no $tree leaf with at most $leaf_limit sinks within $reach_um um, $text"
             set best [list "" - -]
+        } elseif {$taken != "" && [lindex $taken 0] < [lindex $best 0]} {
+            lappend lost [list $name $tree [lindex $taken 1] [dict get $filled [lindex $taken 1]] [lindex $best 1]]
+        }
+        set reset_leaf [list "" - -]
+        if {[dict exists $reset_roots $tree]} {
+            set reset_leaf [concat [nearest_free_leaf $point [lindex [dict get $reset_roots $tree] 0] $domain] {"" - -}]
         }
         set chain [dict get $chain_best any]
         set wanted [dict get $tree_clock $tree]
@@ -537,13 +893,17 @@ foreach inst $spare_flops {
         }
         lassign [concat $chain {- - - -}] chain_gap chain_number chain_clock_name chain_net
         lappend joins [list $name $domain [lindex $point 0] [lindex $point 1] $tree [lindex $best 1] [lindex $best 2] \
-            [lindex $best 0] $choices $chain_number $chain_clock_name $chain_net $chain_gap]
+            [lindex $best 0] $choices $chain_number $chain_clock_name $chain_net $chain_gap \
+            [lindex $reset_leaf 1] [lindex $reset_leaf 2] [lindex $reset_leaf 0] [lindex $enable_leaf 1] [lindex $enable_leaf 2] [lindex $enable_leaf 0]]
     }
 }
 
 # report
 set report [open $report_file w]
 puts $report "spares in $def_file, within $reach_um um, leaves of at most $leaf_limit sinks"
+if {$used_file != ""} {
+    puts $report "used by the change: [llength $used_cells] cells from $used_file, [llength $used_flops] of them flip-flops"
+}
 puts $report ""
 puts $report [format "%-8s %9s %9s %9s %9s" domain clusters cells flops ties]
 foreach domain {pd ao} {
@@ -594,15 +954,77 @@ foreach domain {pd ao} {
 }
 
 puts $report ""
-puts $report "spare flip-flops: nearest free leaf and chain net"
-puts $report [join {flop domain x_um y_um tree leaf sinks leaf_um leaves chain clock chain_net chain_um} "\t"]
-set joined 0
+puts $report "farthest flip-flop from a free spare of each kind in its domain"
+puts $report [format "%-8s %-20s %6s %10s %s" domain master free worst_um flip-flop]
+foreach entry $kind_reach {
+    lassign $entry domain master free gap flop
+    puts $report [format "%-8s %-20s %6d %10s %s" $domain $master $free [expr {$gap < 0 ? "-" : [um_text $gap]}] [expr {$flop == "" ? "-" : $flop}]]
+}
+
+puts $report ""
+puts $report "reset and scan-enable trees: leaves by domain, and those with at most $leaf_limit loads"
+puts $report [format "%-10s %-24s %9s %8s %8s %8s %8s" tree root registers pd_leaves pd_free ao_leaves ao_free]
+set signal_rows {}
+dict for {tree entry} $reset_roots {
+    lappend signal_rows [list $tree {*}$entry]
+}
+lappend signal_rows [list scan_en scan_en -]
+foreach row $signal_rows {
+    lassign $row tree root registers
+    puts $report [format "%-10s %-24s %9s %8d %8d %8d %8d" $tree $root $registers {*}[signal_leaf_count $root pd] {*}[signal_leaf_count $root ao]]
+}
+
+puts $report ""
+puts $report "spare flip-flops: nearest free leaf and chain net, and the nearest reset and scan-enable leaves with a free load"
+puts $report [join {flop domain x_um y_um tree leaf sinks leaf_um leaves chain clock chain_net chain_um
+    reset_leaf reset_sinks reset_um enable_leaf enable_sinks enable_um} "\t"]
 foreach row $joins {
-    lassign $row name domain x y tree leaf loads leaf_gap choices chain_number chain_clock_name chain_net chain_gap
+    lassign $row name domain x y tree leaf loads leaf_gap choices chain_number chain_clock_name chain_net chain_gap \
+        reset_net reset_loads reset_gap enable_net enable_loads enable_gap
     set leaf_text [expr {$leaf_gap == "" ? "-" : [um_text $leaf_gap]}]
     set chain_text [expr {$chain_gap == "-" ? "-" : [um_text $chain_gap]}]
+    set reset_text [expr {$reset_gap == "" ? "-" : [um_text $reset_gap]}]
+    set enable_text [expr {$enable_gap == "" ? "-" : [um_text $enable_gap]}]
     puts $report [join [list $name $domain [um_text $x] [um_text $y] $tree $leaf $loads $leaf_text $choices \
-        $chain_number $chain_clock_name $chain_net $chain_text] "\t"]
+        $chain_number $chain_clock_name $chain_net $chain_text $reset_net $reset_loads $reset_text $enable_net $enable_loads $enable_text] "\t"]
+}
+
+if {$used_file != ""} {
+    puts $report ""
+    puts $report "spares used by the change"
+    puts $report [join {instance master domain clock_leaf reset enable chain function} "\t"]
+    foreach row $used_rows {
+        puts $report [join $row "\t"]
+    }
+    puts $report "clusters that the change used up: [expr {[llength $used_up] ? [join $used_up { }] : {none}}]"
+    puts $report ""
+    puts $report "nets that the change filled to $fanout_limit loads"
+    dict for {net pins} $filled {
+        puts $report "$net\t[join $pins { }]"
+    }
+    if {[dict size $filled] == 0} {
+        puts $report none
+    }
+    puts $report ""
+    puts $report "free spare flip-flops whose nearest leaf in reach the change filled"
+    puts $report [join {flop tree filled_leaf by new_leaf} "\t"]
+    foreach row $lost {
+        lassign $row name tree net pins other
+        puts $report [join [list $name $tree $net [join $pins { }] $other] "\t"]
+    }
+    if {[llength $lost] == 0} {
+        puts $report none
+    }
+    set without [llength [lsearch -all -index 4 -exact $lost -]]
+    lappend summary "spares: [llength $used_cells] used by the change ([llength $used_flops] flip-flops), [dict size $filled] nets filled to $fanout_limit, [llength $lost] free spare flip-flops lost their nearest leaf, $without of them every leaf in reach"
+    foreach domain {pd ao} {
+        set texts {}
+        foreach entry [lsort -index 3 -real -decreasing [lsearch -all -inline -index 0 -exact $kind_reach $domain]] {
+            lassign $entry - master free gap
+            lappend texts "$master [expr {$gap < 0 ? "none free" : "[um_text $gap] um"}]"
+        }
+        lappend summary "spares: $domain farthest flip-flop from a free spare: [join $texts {, }]"
+    }
 }
 lappend summary "spares: [llength $spare_flops] spare flip-flops, [llength $leaves] ungated leaves, [llength $chains] chain nets"
 

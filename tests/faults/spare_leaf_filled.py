@@ -4,16 +4,17 @@
 import re
 import sys
 
-from spare_def import Def, fail, manhattan
+from spare_def import Def, fail, manhattan, used_spares
 
 REACH_UM = 150.0
 MARGIN_UM = 30.0
 LIMIT = 7
 ROOT_GATE = "u_datapath.u_clock_gate.u_cell"
 
-if len(sys.argv) != 2:
-    fail("usage: spare_leaf_filled.py DEF")
+if len(sys.argv) not in (2, 3):
+    fail("usage: spare_leaf_filled.py DEF [USED_SPARES]")
 layout = Def(sys.argv[1])
+used = used_spares(sys.argv[2]) if len(sys.argv) == 3 else set()
 comps = layout.components
 
 
@@ -68,16 +69,19 @@ def gap(point, leaf):
     return min(manhattan(point, place) for place in leaf["places"])
 
 
-# the spare flop and tree with the fewest free leaves in reach
+# The spare flop and tree with the fewest free leaves in reach. Spares that a change used are left
+# alone, and so are leaves that hold one, which the check takes as filled by the change.
 reach = layout.units * (REACH_UM + MARGIN_UM)
 best = None
 for flop in comps.values():
-    if not (flop.name.startswith("spare_") and flop.master.startswith("sg13g2_sdf")):
+    if not (flop.name.startswith("spare_") and flop.master.startswith("sg13g2_sdf")) or flop.name in used:
         continue
     domain = flop.name.split("_")[1]
     for tree in (["datapath"] if domain == "pd" else ["clk_core", "clk_cfg"]):
         free = [leaf for leaf in leaves if leaf["tree"] == tree and leaf["sinks"] <= LIMIT
                 and gap((flop.x, flop.y), leaf) <= reach]
+        if any(inst in used for leaf in free for inst, pin in layout.nets[leaf["net"]]):
+            continue
         if free and (best is None or len(free) < len(best[2])):
             best = (flop, tree, free)
 if best is None:

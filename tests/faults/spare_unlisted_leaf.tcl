@@ -1,0 +1,95 @@
+# deliberate test fault: a spare flip-flop that the change does not list joins the nearest ungated
+# datapath leaf with a free load, written back to the checkpoint that the clock check reads
+source [file dirname [info script]]/../../flow/common.tcl
+source $flow_dir/settings/clock_tree.tcl
+source $flow_dir/settings/place.tcl
+source $flow_dir/clocks.tcl
+
+set stage $::env(CHECK_STAGE)
+set used_file [expr {[info exists ::env(ECO_SPARES)] ? $::env(ECO_SPARES) : ""}]
+read_db $build/$stage.odb
+set block [ord::get_db_block]
+
+# spares that the change lists
+set listed {}
+if {$used_file != ""} {
+    if {[catch {open $used_file} channel]} {
+        utl::error FLW 96 "cannot read the used spares: $channel"
+    }
+    foreach line [split [read $channel] "\n"] {
+        set words [regexp -all -inline {\S+} $line]
+        if {[llength $words] > 0 && [string index [lindex $words 0] 0] != "#"} {
+            lappend listed [lindex $words 0]
+        }
+    }
+    close $channel
+}
+
+# the first unlisted datapath spare flip-flop by name
+set names {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match spare_pd_* $name] && [[$inst getMaster] isSequential] && $name ni $listed} {
+        lappend names $name
+    }
+}
+if {[llength $names] == 0} {
+    utl::error FLW 97 "no datapath spare flip-flop outside $used_file"
+}
+set spare [$block findInst [lindex [lsort -dictionary $names] 0]]
+set clock [$spare findITerm CLK]
+
+# ungated leaves of the datapath tree, through the flow's buffers and inverters
+proc ungated_leaves {net} {
+    set found {}
+    set registers 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        incr loads
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] - kind] && [is_flow_cell $inst]} {
+            set output [[$inst findITerm [expr {$kind == "buf" ? "X" : "Y"}]] getNet]
+            if {$output != "NULL"} {
+                lappend found {*}[ungated_leaves $output]
+            }
+        } elseif {[is_register_pin $iterm]} {
+            incr registers
+        }
+    }
+    if {$registers > 0} {
+        lappend found [list $net $loads]
+    }
+    return $found
+}
+
+lassign [$spare getLocation] x y
+set best ""
+foreach entry [ungated_leaves [[[$block findInst $root_gate] findITerm GCLK] getNet]] {
+    lassign $entry net loads
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] dx dy
+    set gap [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$loads < $clock_cluster_size && ($best == "" || $gap < [lindex $best 0])} {
+        set best [list $gap $net $loads]
+    }
+}
+if {$best == ""} {
+    utl::error FLW 98 "no ungated datapath leaf with a free load"
+}
+lassign $best gap leaf loads
+
+set tie [$clock getNet]
+if {$tie != "NULL"} {
+    $tie setDoNotTouch 0
+}
+$clock connect $leaf
+if {$tie != "NULL"} {
+    $tie setDoNotTouch 1
+}
+
+write_db $build/$stage.odb.tmp
+file rename -force $build/$stage.odb.tmp $build/$stage.odb
+utl::report [format "spare fault: %s joins %s, %d loads before, %.1f um from its driver" [$spare getName] [$leaf getName] $loads [dbu_to_um $gap]]
