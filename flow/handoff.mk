@@ -2,8 +2,8 @@
 
 # views for the chip from the final layout and the sign-off runs of both grades: GDS, abstract,
 # netlists, parasitics, standalone constraints of each grade, mode and corner, Liberty of each corner
-# in func and shift, power intent, IR drop and power of each grade and clock phases, the spare list
-# and the revision cells, then their checks and the block's ports timed from its Liberty in a wrapper
+# in func and shift, power intent, IR drop and power of each grade and clock phases, the spare list,
+# the revision cells and the scan chains, then their checks and the block's ports timed from its Liberty in a wrapper
 HANDOFF_DIR := build/handoff
 HANDOFF_WORK := build/handoff-work/views
 HANDOFF_SIGNOFF ?= build/signoff/full
@@ -43,7 +43,7 @@ handoff_suffix = $(if $(filter 125,$(1)),_125)
 # Liberty of a mode at a corner, ppmd_slow for func as before and ppmd_shift_slow for shift
 handoff_lib = $(DESIGN)_$(if $(filter func,$(1)),,$(1)_)$(2)
 
-.PHONY: handoff-runs handoff-checks handoff-ports
+.PHONY: handoff-runs handoff-checks handoff-ports handoff-layout
 
 # Each sign-off run must have read this layout. The runs are checked apart from the views, so that
 # make -k still writes and times the views when a run is found wrong.
@@ -79,6 +79,7 @@ handoff-views: $(FINAL).def $(FINAL).gds
 	    cat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/timing/phase_$(grade)_$(corner).txt) | tee $(HANDOFF_DIR)/$(DESIGN)_clock_phase$(call handoff_suffix,$(grade)).txt &&) true
 	$(MAKE) spare-list
 	cp $(BUILD_DIR)/reports/spares_list.txt $(HANDOFF_DIR)/$(DESIGN)_spares.txt
+	cp $(BUILD_DIR)/reports/scan_chains.txt $(HANDOFF_DIR)/$(DESIGN)_scan_chains.txt
 	python3 scripts/revision_cells.py $(FINAL).def --expect $(HANDOFF_REVISION) --out $(HANDOFF_DIR)/$(DESIGN)_revision.txt
 	@ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/sdc
 
@@ -128,4 +129,4 @@ handoff-ports: handoff-views
 	    python3 scripts/compare_port_slack.py $(HANDOFF_WORK)/timing/standalone_$(set)_$(corner).txt $(HANDOFF_WORK)/timing/model_$(set)_$(corner).txt \
 	        --limit $(HANDOFF_WRAPPER_LIMIT) --skip all $(call handoff_wrapper_skip,$(set)) --title "Liberty in a wrapper against flat timing, $(set) at $(corner)" &&)) true
 
-handoff: handoff-runs handoff-checks handoff-ports
+handoff-layout: handoff-runs handoff-checks handoff-ports

@@ -34,3 +34,11 @@ close $report
 if {$lead < 0 || $lag < 0} {
     utl::error FLW 61 "the paths between clk_core and clk_cfg fail at $corner in $::env(PHASE_SDC) with the clocks in phase"
 }
+
+# a window that the chip may already be built to, held as published, to the picosecond
+if {[info exists ::env(PHASE_LEAD_MIN)] && [format %.3f $lead] < $::env(PHASE_LEAD_MIN)} {
+    utl::error FLW 62 [format "clk_cfg may lead by %.3f ns at %s, under the published %.3f ns" $lead $corner $::env(PHASE_LEAD_MIN)]
+}
+if {[info exists ::env(PHASE_LAG_MIN)] && [format %.3f $lag] < $::env(PHASE_LAG_MIN)} {
+    utl::error FLW 63 [format "clk_cfg may lag by %.3f ns at %s, under the published %.3f ns" $lag $corner $::env(PHASE_LAG_MIN)]
+}

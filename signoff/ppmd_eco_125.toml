@@ -48,3 +48,10 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The patch routes the nets that reports/eco_nets.txt of the stage lists, each with its reason: 58
+# routed again, 6 of the revision bits drawn again on Metal2, and 4 tie nets left without a load.
+# The planted faults run once, in the 115 MHz configuration.
+[[goal]]
+figure = "nets_rerouted"
+max = 68
