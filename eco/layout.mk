@@ -44,6 +44,9 @@ $(ECO_LAYOUT_DIR)/$(ECO_STAGE).def: $(call eco_sum,$(ECO_INPUTS)) $(ECO_SUMS)/EC
 	    || (tail -30 $(ECO_LOGS)/13_finish.log; exit 1)
 	@grep -h "^\(init irq\|eco route\|revision cells\|\[INFO DRT-0199\]\|\[INFO ANT-000\)" $(ECO_LOGS)/13_patch.log $(ECO_LOGS)/13_route.log $(ECO_LOGS)/13_finish.log
 
+# Checks that run on the ECO's layout set BUILD_DIR to its folder, where the base's rules for the
+# final files already stand.
+ifneq ($(abspath $(ECO_LAYOUT_DIR)),$(abspath $(BUILD_DIR)))
 $(ECO_FINAL).def: $(ECO_LAYOUT_DIR)/$(ECO_STAGE).def
 	cp $(ECO_LAYOUT_DIR)/$(ECO_STAGE).odb $(ECO_FINAL).odb
 	cp $(ECO_LAYOUT_DIR)/$(ECO_STAGE).v $(ECO_FINAL).v
@@ -53,6 +56,7 @@ $(ECO_FINAL).gds: $(call eco_sum,$(ECO_FINAL).def flow/gds.py)
 	$(KLAYOUT) -b -r flow/gds.py -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd def_file=$(ECO_FINAL).def \
 	    -rd lefs="$(LEF_FILES)" -rd cells="$(GDS_FILES)" -rd out_file=$@ > $(ECO_LOGS)/14_gds.log 2>&1 || (tail -20 $(ECO_LOGS)/14_gds.log; exit 1)
 	@tail -1 $(ECO_LOGS)/14_gds.log
+endif
 
 eco-layout: $(ECO_FINAL).def $(ECO_FINAL).gds
 

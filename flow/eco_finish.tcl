@@ -50,6 +50,41 @@ report_checks -path_delay max -through $patch_nets -group_path_count 20 -endpoin
 report_checks -path_delay min -through $patch_nets -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} > $reports/eco_hold.rpt
 utl::report [format "init irq: worst setup slack %.3f ns, worst hold slack %.3f ns and %d pins over a limit" [worst -max] [worst -min] $misses]
 
+# the data, scan, scan-enable and reset pins of the flip-flops that the patch used, and every other
+# flip-flop pin on a new net, each at its worst corner
+set names {}
+set file [open $reports/eco_spares.txt]
+foreach line [split [read $file] "\n"] {
+    lassign [split $line "\t"] inst master
+    if {$master == "sg13g2_sdfrbpq_1"} {
+        foreach pin {D SCD SCE RESET_B} {
+            lappend names $inst/$pin
+        }
+    }
+}
+close $file
+foreach net [get_nets eco_*] {
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        if {[string match "sg13g2_sdfrbpq*" [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend names [get_full_name $pin]
+        }
+    }
+}
+set file [open $reports/eco_flop_pins.txt w]
+puts $file [format "%-64s %9s %9s" pin setup_ns hold_ns]
+set least_setup 1e9
+set least_hold 1e9
+foreach name [lsort -unique $names] {
+    set pin [get_pins $name]
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    puts $file [format "%-64s %9.3f %9.3f" $name $setup $hold]
+    set least_setup [expr {min($least_setup, $setup)}]
+    set least_hold [expr {min($least_hold, $hold)}]
+}
+close $file
+utl::report [format "init irq: pins of the joined flip-flops: worst setup slack %.3f ns, worst hold slack %.3f ns" $least_setup $least_hold]
+
 write_db $build/13_init_irq.odb
 write_def $build/13_init_irq.def
 write_verilog $build/13_init_irq.v
