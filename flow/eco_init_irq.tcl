@@ -44,6 +44,33 @@ set patch {
     status5_next  sg13g2_nor2_1    pd spare_pd_4_5 {A n_status5_next_n B keep Y n_status5_next}
 }
 
+# what each cell does, for the list of used spares
+set functions {
+    irq_enable5   {register u_regs.irq_enable[5]}
+    enable5_hold  {IRQ_ENABLE[5] keeps its value unless the settings gate is open and the write selects it}
+    enable5_load  {IRQ_ENABLE[5] next value, write_data[5] or kept}
+    irq_clear5    {register u_regs.cfg_irq_clear[5]}
+    clear5_write  {write_data[5] and write_strobe[0]}
+    clear5_next   {IRQ_STATUS[5] write-1-to-clear pulse}
+    status5_clamp {clamp of IRQ_STATUS[5] to 0 while the datapath is isolated}
+    irq5_term     {IRQ_STATUS[5] and IRQ_ENABLE[5]}
+    irq_next      {irq next value with bit 5}
+    read5_status  {IRQ_STATUS read of bit 5}
+    read5_select  {bit 5 of IRQ_STATUS or IRQ_ENABLE, inverted}
+    execute_n     {register access not executing}
+    read5_term    {bit 5 of a register read}
+    read5_next    {axi_rdata[5] next value with bit 5}
+    status5       {register u_datapath.st_irq[5]}
+    clear5_n      {cfg_irq_clear[5] inverted in the datapath}
+    clear5_copy   {cfg_irq_clear[5] again, for irq_clear_seen[5]}
+    clear5_seen   {register u_datapath.irq_clear_seen[5]}
+    clear5_not    {no clear of IRQ_STATUS[5] this cycle}
+    init_done_n   {STATUS.INIT_DONE inverted}
+    init_event    {initial pass ends this cycle}
+    status5_hold  {IRQ_STATUS[5] next value, inverted}
+    status5_next  {IRQ_STATUS[5] next value}
+}
+
 # existing pins that move to a new net
 set moves {
     {u_regs.irq$_DFF_PP0_} D n_irq_next
@@ -392,9 +419,11 @@ foreach {function master domain anchor pins} $patch {
         join_pin $spare SCD $scan_net
         join_pin $next SCD [[$spare findITerm Q] getNet]
         dict incr chain_growth $chain
-        set function "$function, chain $chain ahead of [$next getName]"
+        set chain_text ", chain $chain ahead of [string map {\\ ""} [$next getName]]"
+    } else {
+        set chain_text ""
     }
-    lappend spare_rows [list [$spare getName] $master $domain $function]
+    lappend spare_rows [list [$spare getName] $master $domain "[dict get $functions $function]$chain_text"]
 }
 
 foreach {name pin token} $moves {

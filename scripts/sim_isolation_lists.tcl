@@ -165,12 +165,12 @@ if {$pd_cells == 0 || $ao_flops == 0} {
 }
 
 # spare cells that a change used as clamps, from its list (ECO_SPARES): instance, master, domain and
-# a function that ends in _clamp
+# a function that begins with the word clamp
 set spare_clamps {}
 if {[info exists ::env(ECO_SPARES)] && $::env(ECO_SPARES) != ""} {
     foreach line [split [read_file $::env(ECO_SPARES)] "\n"] {
         set words [regexp -all -inline {\S+} $line]
-        if {[llength $words] >= 4 && [string index [lindex $words 0] 0] != "#" && [string match *_clamp* [lindex $words 3]]} {
+        if {[llength $words] >= 4 && [string index [lindex $words 0] 0] != "#" && [lindex $words 3] == "clamp"} {
             lappend spare_clamps [lindex $words 0]
         }
     }
