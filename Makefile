@@ -189,8 +189,9 @@ signoff: SHELL := /bin/bash
 signoff:
 	rm -rf $(BUILD_DIR) build/signoff build/eco
 	$(MAKE) release-1.4
-	$(MAKE) final THREADS=$(THREADS)
-	$(MAKE) eco-final THREADS=$(THREADS)
+	$(MAKE) final THREADS=$(RELEASE_THREADS)
+	$(MAKE) check-release-1.5
+	$(MAKE) eco-final THREADS=$(RELEASE_THREADS)
 	@mkdir -p build/signoff
 	$(call signoff_side,$(DESIGN)_125,3,$(GRADE_FLAGS),grade125)
 	$(call signoff_side,$(DESIGN)_eco_125,3,$(ECO_FLAGS),eco125)

@@ -447,6 +447,39 @@ foreach name [dict keys $changed] {
     }
 }
 
+# Each used spare stands within 300 um of every load of its output, centre to centre, as the rows'
+# distance is counted; a farther load would need a spare buffer between.
+set reach_limit [um [expr {[info exists ::env(ECO_REACH_UM)] ? $::env(ECO_REACH_UM) : 300}]]
+set file [open $reports/eco_reach.txt w]
+puts $file "# spare\toutput net\tloads\tfarthest load\tdistance_um"
+set farthest 0
+foreach row $spare_rows {
+    set spare [$block findInst [lindex $row 0]]
+    foreach iterm [$spare getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] == "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        set worst [list "" 0]
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} {
+                set d [distance [inst_xy $spare] [inst_xy [$load getInst]]]
+                if {$d > [lindex $worst 1]} {
+                    set worst [list [$load getInst] $d]
+                }
+            }
+        }
+        lassign $worst load d
+        puts $file [format "%s\t%s\t%d\t%s\t%.1f" [$spare getName] [$net getName] [sinks $net] [expr {$load == "" ? "-" : [$load getName]}] [dbu_to_um $d]]
+        set farthest [expr {max($farthest, $d)}]
+        if {$d > $reach_limit} {
+            utl::error FLW 216 "[$spare getName] drives [$load getName] [dbu_to_um $d] um away, beyond [dbu_to_um $reach_limit] um"
+        }
+    }
+}
+close $file
+utl::report [format "init irq: every used spare within %.1f um of its loads" [dbu_to_um $farthest]]
+
 # revision bits that change: the buffer's input goes to the other tie cell, and the Metal2 between
 # them is drawn again; the Via1 pads on all three pins stay
 source $flow_dir/settings/place.tcl

@@ -2,7 +2,7 @@
 # commit. Each rebuilt final DEF must have the SHA-256 recorded at its release. The flow repeats exactly
 # only at a fixed thread count, so the release runs' count is kept.
 
-.PHONY: release-1.2 release-1.3 release-1.4
+.PHONY: release-1.2 release-1.3 release-1.4 check-release-1.5
 
 RELEASE_DIR := build/release
 RELEASE_THREADS := 8
@@ -62,3 +62,9 @@ release-1.4:
 	    || (tail -20 $(RELEASE_DIR)/1.4/flow.log; exit 1)
 	cp $(RELEASE_1.4_TREE)/build/flow/final.def $(RELEASE_DIR)/1.4/final.def
 	$(call check_release,1.4,final.def)
+
+# release 1.5 is the layout that this tree's flow builds, and release 1.6's change stands on it, so its
+# final DEF must still have the hash recorded at release 1.5
+check-release-1.5: $(FINAL).def
+	@grep -q ' 1.5/final.def$$' $(RELEASE_HASHES) || { echo "$(RELEASE_HASHES): no row for 1.5/final.def"; exit 1; }
+	grep ' 1.5/final.def$$' $(RELEASE_HASHES) | sed 's| 1.5/final.def$$| $(FINAL).def|' | sha256sum --check --strict
