@@ -431,3 +431,85 @@ before its layout.
      - The rebuilt DEF was checked against the prefix before its full row was written; full hashes
        from now on.
      - ``make release-1.4``, and its failure on a wrong hash of its own
+
+Findings on the INIT_DONE change
+--------------------------------
+
+Release 1.6 makes interface revision 1.4 from the spares of release 1.5's routed layout. The cases
+below concern what a metal-only change may touch, what the chip was promised at release 1.5, and how
+the project's checks read a layout whose spares are in use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Sign-off's ``frozen`` check takes each Via1 cut as a change of Metal1 as well as of Via1. A
+       spare's output has no Via1 until a change joins it, so a change on Via1 to Via4 and Metal2 to
+       Metal5 alone fails the Metal1 item whatever it does (55 new cuts, each inside its pin).
+     - major
+     - Both configurations of the change keep the ``frozen`` check of the base layers, outline, pins
+       and pin order against release 1.5's DEF, with ``cells_added``, ``cells_removed``,
+       ``cells_resized`` and ``cells_moved`` held at 0 and ``nets_rerouted`` at 68 at most. ``make
+       eco-masks`` compares the merged Metal1, TopVia1, TopMetal1, TopVia2 and TopMetal2 masks of
+       the change's GDS with release 1.5's. The Metal1 item stands pending in both configurations as
+       a fault of the command (``signoff/pending``).
+     - the ``frozen`` check of ``signoff/ppmd_eco.toml``, run at commit e818469 (0 cells changed,
+       68 nets rerouted, only the Metal1 item failing), and of ``signoff/ppmd_eco_125.toml`` in
+       ``make signoff``; ``make eco-masks``, run (0 shapes differ on each layer), with its planted
+       fault ``kept_mask_changed``
+   * - M2
+     - Release 1.5's spare check fails every spare whose inputs are not on a tie or whose output
+       has a load, and its clock check fails every spare flip-flop on a tree, so both fail each
+       spare that a change uses. Left out, they would count used spares as free reach.
+     - major
+     - ``make spares`` and ``make clocks`` take the change's list of used spares
+       (``eco_spares.txt``). The spare check leaves them out of the free spares, holds their nets
+       to the fanout limit and reports the cluster reach and the farthest flip-flop from a free
+       spare of each kind. The clock check allows the listed flip-flops on a tree and no other
+       spare.
+     - ``make spares`` with the used list on the change's layout, in ``make signoff``, run (pass,
+       cluster reach 135.6 and 133.4 um as at release 1.5, no free spare flip-flop lost its leaf);
+       ``make clocks`` with the list, run (the four used flip-flops on their trees, 119 on none),
+       and its planted fault ``spare_unlisted_leaf``
+   * - M3
+     - The chip may be built to the phase window that release 1.5 published (0.306 ns lead and
+       0.507 ns lag), while the layout flow's own goal is only 0.15 ns and 0.40 ns. The change adds
+       paths between the clocks in both directions (the clear into the datapath, ``IRQ_STATUS[5]``
+       back to the register block), which could narrow the window unseen.
+     - major
+     - ``make phase-window`` times the paths between ``clk_core`` and ``clk_cfg`` on a layout at
+       both grades and every corner, with each grade's sign-off parasitics, and fails below 0.306
+       ns lead or 0.507 ns lag. ``make signoff`` runs it on both layouts.
+     - ``make phase-window`` at both grades on the change's layout, run (0.317 ns lead and 0.539
+       ns lag at the fast corner, the tightest)
+   * - M4
+     - A spare flip-flop joined to a clock leaf alone keeps its clear, scan enable and scan input on
+       the tie, so it is never reset and never shifted. A clear taken from the other clock's reset
+       would let a reset of one side reach it untimed (PPMD specification, Clocks and resets).
+     - serious
+     - The stage joins each used flip-flop to the reset of its clock's tree (``rst_cfg_n`` in the
+       register block, the datapath reset tree in VDD_PD), to the scan enable of its domain and
+       into a chain of its clock, chain 14 in the strip and chains 2 and 5 in the datapath, so the
+       longest chain stays 457. The spare check fails a used flip-flop that lacks any of the three.
+     - ``make spares`` with the used list, run (pass); the gate-level scan flush of the change's
+       netlist with the change's scan report, run (all 16 chains pass), and its planted fault
+       ``scan_skipped_flop``
+   * - M5
+     - A change made by editing the base's RTL or scripts rebuilds a layout other than release
+       1.5's, and the change's ``frozen`` checks, which start from the rebuilt base, would then
+       judge it against a layout that was never released.
+     - major
+     - The base's RTL, constraints and layout scripts stay as at release 1.5 (commit deed4fc). The
+       change stands as patches in ``eco/``, which ``make eco-copy`` applies to a copy, and as one
+       stage in ``flow/`` (``eco_init_irq.tcl``, ``eco_route.tcl``, ``eco_splice.py`` and
+       ``eco_finish.tcl``) that reads the rebuilt base's routed database. The base's final DEF
+       that ``make`` rebuilds must match row ``1.5/final.def`` of ``runs/release_layouts.sha256``.
+     - ``git diff`` of ``rtl/``, ``tb/``, ``power/``, ``constraints/`` and the base's flow scripts
+       against deed4fc, run (no change); the SHA-256 of the rebuilt final DEF against row
+       ``1.5/final.def``, not yet run

@@ -203,6 +203,8 @@ of a spare, the flip-flops' clock pins included, is tied low by an sg13g2_tielo 
 at most 8 inputs on each tie, and every output is open. Spares are named ``spare_pd_N_K`` and
 ``spare_ao_N_K``, their ties ``spare_pd_N_tie_K`` and ``spare_ao_N_tie_K``, and no other cell
 matches ``spare_*``. They stand outside the scan chains, which are stitched before they exist.
+Release 1.6 uses 23 spares of release 1.5's layout, four flip-flops among them, which it joins into
+chains 2, 5 and 14 (PPMD integration, ECO by metal).
 
 A spare flip-flop can join a clock tree by metal only where a leaf has a free load, since the kit's
 fanout limit of 8 holds on clock nets and the leaves are built in clusters of 8. While the trees are
@@ -384,16 +386,20 @@ flip-flops are split by clock and domain and stitched by location into 16 chains
 
    * - Chains
      - Flip-flops
-     - Length
+     - Length at release 1.5
+     - Length at release 1.6
    * - 0 to 12
      - clk_core, PD
-     - 455 to 456
+     - 456 to 457
+     - 456 to 457, chains 2 and 5 one longer
    * - 13
      - clk_core, AO
+     - 263
      - 263
    * - 14, 15
      - clk_cfg, AO
      - 78, 79
+     - 80, 79
 
 Each chain covers a slab of its domain and walks up one half and down the other, so that both of
 its ends lie near the south edge. No chain ends on the first stage of a synchronizer (a register

@@ -22,8 +22,10 @@ figures come from the release 1.4 run: ``make signoff SIGNOFF_FLAGS=--release``
 from an empty build folder on a fresh clone of commit 816190b, followed
 by ``make handoff`` on the same build. That run signs off one final layout at
 115 MHz (``signoff/ppmd.toml``) and at 125 MHz (``signoff/ppmd_125.toml``).
-Places and sizes are read from its final DEF. They move with the layout and
-are to be taken again after each sign-off run.
+The sections on the spare and revision cells, the decoupling cells, the phase
+window and the changes by metal name the release 1.5 and 1.6 runs that made
+their figures. Places and sizes are read from the final DEF of the run named.
+They move with the layout and are to be taken again after each sign-off run.
 
 Outline
 -------
@@ -927,8 +929,10 @@ so every flip-flop shifts.
      - VDD_AO
      - 79
 
-A load of the longest chain takes 457 cycles, 18.28 us at 25 MHz. The chains
-of the datapath leave through the clamp of ``scan_out[12:0]``, which passes in
+In release 1.6 four spare flip-flops join the chains, so chains 2 and 5 hold
+457 and chain 14 holds 80 (ECO by metal, Release 1.6). A load of the longest
+chain takes 457 cycles, 18.28 us at 25 MHz, in both releases. The chains of
+the datapath leave through the clamp of ``scan_out[12:0]``, which passes in
 test mode. The tester must hold both resets high while the chains shift.
 
 VDD_PD must be on for the whole test. The register block's flip-flops shift
@@ -1086,7 +1090,7 @@ The timing, the trees and the checks of the block are run again on the changed
 layout.
 
 Revision cells
-^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~
 
 ``ID`` bits 7:0 name the interface revision (PPMD interface, Register block). Each
 bit comes from a revision cell of the register block in the strip: an
@@ -1094,8 +1098,9 @@ sg13g2_tielo, an sg13g2_tiehi and an sg13g2_buf_1 side by side in one row,
 with Via1 and a Metal2 pad on each tie cell's output and on the buffer's
 input. A Metal2 wire joins the buffer's pad to the pad of one tie cell, and the
 other tie cell's pad is on a net of its own. The eight cells stand in one row
-of the strip, from x 737.28 um, y 52.92 um, 7.68 um apart. Revision 1.3 reads
-0x13.
+of the strip, from x 737.28 um, y 52.92 um, 7.68 um apart. The table gives
+them as release 1.5 built them for revision 1.3, which reads 0x13. Release 1.6
+rewires bits 0 to 2 (Release 1.6, below).
 
 .. list-table::
    :header-rows: 1
@@ -1147,13 +1152,451 @@ of the strip, from x 737.28 um, y 52.92 um, 7.68 um apart. Revision 1.3 reads
      - ``_0901_``
 
 The cells are ``u_regs.g_revision[N].u_cell.u_low``, ``.u_high`` and
-``.u_buffer``. To flip bit N, the Metal2 wire of the buffer's input net is
-drawn to the other tie cell's pad and taken from the one it reaches, and the
-two tie cells' nets swap their names. Only the Metal2 mask changes, since the
-Via1 on every pad stays. The tie-low's pad lies 3.84 um left of the buffer's
-and 1.24 um lower, the tie-high's 0.96 um left and 0.44 um higher, in rows of
-the same orientation as these. Metal2 over the three cells is kept free of
-other wires for that. ``ppmd_revision.txt`` lists the bits as built.
+``.u_buffer``. To flip bit N, the buffer's input is joined to the other tie
+cell's net, the Metal2 wire from the buffer's pad is drawn to that tie cell's
+pad and taken from the one it reached, and the nets keep their names. Only the
+Metal2 mask changes, since the Via1 on every pad stays. The tie-low's pad lies
+3.84 um left of the buffer's and 1.24 um lower, the tie-high's 0.96 um left
+and 0.44 um higher, in rows of the same orientation as these. Metal2 over the
+three cells is kept free of other wires for that. ``ppmd_revision.txt`` lists
+the bits as built.
+
+Release 1.6
+~~~~~~~~~~~
+
+Release 1.6 is interface revision 1.4 (the ``INIT_DONE`` interrupt, PPMD
+interface, Register block) made on release 1.5's routed layout by the metal
+and via layers alone. The RTL change is ``eco/init_irq_rtl.patch``, which
+``make eco-copy`` applies to a copy of the sources in ``build/eco/src``. The
+layout change is one scripted stage that reads release 1.5's routed database
+(``flow/eco_init_irq.tcl``, ``flow/eco_route.tcl``, ``flow/eco_splice.py`` and
+``flow/eco_finish.tcl``, run by ``make eco-layout``). No cell is added,
+removed, resized or moved, no fill or decoupling cell is touched and no diode
+is added. Ports, pins, outline, clocks, modes, port budgets and the
+workload's power window are those of release 1.5.
+
+The figures below come from the stage's reports (``build/eco/flow/reports``),
+the own checks on the change's layout and sign-off checks of the change's two
+configurations (``signoff/ppmd_eco.toml`` at 115 MHz and
+``signoff/ppmd_eco_125.toml`` at 125 MHz) run group by group, all at commit
+e818469. Recorded sign-off runs of the whole configurations are not among
+them.
+
+The change uses 23 spares, four of them flip-flops. Fourteen come from the
+strip's clusters ``spare_ao_3`` and ``spare_ao_4`` and nine from the
+datapath's clusters ``spare_pd_4`` and ``spare_pd_11``. The stage takes each
+one from release 1.5's spare list, the free spare of its cell nearest the
+logic that it joins, and lists them with their functions (``eco_spares.txt``).
+``IRQ_STATUS[5]`` leaves VDD_PD through a spare AND2 of the strip used as a
+clamp (``spare_ao_3_11``), whose enable pin joins the clamp enable at the
+nearest existing clamp cell with a free load (``net58539``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - Domain
+     - Function
+   * - ``spare_ao_3_13``
+     - sg13g2_sdfrbpq_1
+     - VDD_AO
+     - register ``u_regs.irq_enable[5]``, chain 14
+   * - ``spare_ao_3_9``
+     - sg13g2_a21oi_1
+     - VDD_AO
+     - ``IRQ_ENABLE[5]`` keeps its value unless the settings gate is open and
+       the write selects it
+   * - ``spare_ao_3_6``
+     - sg13g2_mux2_1
+     - VDD_AO
+     - ``IRQ_ENABLE[5]`` next value, ``write_data[5]`` or kept
+   * - ``spare_ao_3_14``
+     - sg13g2_sdfrbpq_1
+     - VDD_AO
+     - register ``u_regs.cfg_irq_clear[5]``, chain 14
+   * - ``spare_ao_3_0``
+     - sg13g2_nand2_1
+     - VDD_AO
+     - ``write_data[5]`` and ``write_strobe[0]``
+   * - ``spare_ao_3_1``
+     - sg13g2_nor2_1
+     - VDD_AO
+     - ``IRQ_STATUS[5]`` write-1-to-clear pulse
+   * - ``spare_ao_3_11``
+     - sg13g2_and2_1
+     - VDD_AO
+     - clamp of ``IRQ_STATUS[5]`` to 0 while the datapath is isolated
+   * - ``spare_ao_3_2``
+     - sg13g2_and2_1
+     - VDD_AO
+     - ``IRQ_STATUS[5]`` and ``IRQ_ENABLE[5]``
+   * - ``spare_ao_3_12``
+     - sg13g2_or2_1
+     - VDD_AO
+     - ``irq`` next value with bit 5
+   * - ``spare_ao_4_2``
+     - sg13g2_and2_1
+     - VDD_AO
+     - ``IRQ_STATUS`` read of bit 5
+   * - ``spare_ao_4_9``
+     - sg13g2_a21oi_1
+     - VDD_AO
+     - bit 5 of ``IRQ_STATUS`` or ``IRQ_ENABLE``, inverted
+   * - ``spare_ao_4_4``
+     - sg13g2_inv_1
+     - VDD_AO
+     - register access not executing
+   * - ``spare_ao_4_1``
+     - sg13g2_nor2_1
+     - VDD_AO
+     - bit 5 of a register read
+   * - ``spare_ao_4_3``
+     - sg13g2_or2_1
+     - VDD_AO
+     - ``axi_rdata[5]`` next value with bit 5
+   * - ``spare_pd_4_5``
+     - sg13g2_sdfrbpq_1
+     - VDD_PD
+     - register ``u_datapath.st_irq[5]``, chain 5
+   * - ``spare_pd_4_2``
+     - sg13g2_inv_1
+     - VDD_PD
+     - ``cfg_irq_clear[5]`` inverted in the datapath
+   * - ``spare_pd_4_0``
+     - sg13g2_nand2_1
+     - VDD_PD
+     - ``cfg_irq_clear[5]`` again, for ``irq_clear_seen[5]``
+   * - ``spare_pd_11_6``
+     - sg13g2_sdfrbpq_1
+     - VDD_PD
+     - register ``u_datapath.irq_clear_seen[5]``, chain 2
+   * - ``spare_pd_11_1``
+     - sg13g2_or2_1
+     - VDD_PD
+     - no clear of ``IRQ_STATUS[5]`` this cycle
+   * - ``spare_pd_11_4``
+     - sg13g2_xnor2_1
+     - VDD_PD
+     - ``STATUS.INIT_DONE`` inverted
+   * - ``spare_pd_11_0``
+     - sg13g2_and2_1
+     - VDD_PD
+     - initial pass ends this cycle
+   * - ``spare_pd_4_4``
+     - sg13g2_a21oi_1
+     - VDD_PD
+     - ``IRQ_STATUS[5]`` next value, inverted
+   * - ``spare_pd_4_1``
+     - sg13g2_nor2_1
+     - VDD_PD
+     - ``IRQ_STATUS[5]`` next value
+
+The two register-block flip-flops stand on the ``clk_cfg`` leaf
+``clknet_leaf_13_clk_cfg``, with their clears on the register block's reset
+nets (``rst_cfg_n``) and their scan enables on the strip's ``scan_en`` net.
+The two datapath flip-flops stand on ungated ``clk_core`` leaves of the
+datapath tree (``clknet_leaf_142_u_datapath__00813_`` and
+``clknet_leaf_163_u_datapath__00813_``), with their clears on leaves of the
+datapath reset tree and their scan enables on VDD_PD's ``scan_en`` nets. Every
+net of the change has at most 8 loads. The unused inputs of the 23 spares stay
+on their ties.
+
+Nets and layers
+^^^^^^^^^^^^^^^
+
+The change touches 68 nets (``reports/eco_nets.txt`` of the stage, which
+names each net with the pins that join or leave it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - Count
+     - Wiring
+   * - new nets of the change (``eco_*``)
+     - 23
+     - routed
+   * - existing logic nets that gain a spare's input (10), hand a flip-flop's
+       data input to a spare (2) or feed the spare clamp's enable (1)
+     - 13
+     - removed and routed again
+   * - scan nets cut for the four flip-flops
+     - 3
+     - removed and routed again
+   * - clock leaves (3), reset nets (4) and scan-enable nets (3)
+     - 10
+     - removed and routed again
+   * - spare tie nets that keep other loads
+     - 9
+     - removed and routed again
+   * - revision-bit nets
+     - 6
+     - drawn again on Metal2 by the stage
+   * - spare tie nets left without a load
+     - 4
+     - removed
+
+The 58 routed nets are routed in a scratch session on the patched layout, in
+which every other net is held as special wiring, and their new wiring is then
+spliced into the patched DEF. The router used Metal2 to Metal5 and no other
+layer, with 1,005 vias:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - New wire (um)
+   * - Metal1
+     - 0
+   * - Metal2
+     - 101
+   * - Metal3
+     - 153
+   * - Metal4
+     - 3,672
+   * - Metal5
+     - 8,047
+   * - TopMetal1, TopMetal2
+     - 0
+   * - Total
+     - 11,976
+
+The router's own check and the antenna check found 0 violations, and no diode
+or buffer was added. Each net comes up from the cells' Metal1 pins through
+Via1 cuts, 260 in the routed nets, whose Metal1 lies inside the pins.
+Sign-off's ``frozen`` check counts the 55 new ones among them as changes of
+Metal1 as well as of Via1, so its Metal1 item fails for any such change and
+stands pending in both configurations of the change (``signoff/pending``). As
+masks, Metal1, TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged. ``make
+eco-masks`` compared the merged shapes of each of these layers in the change's
+GDS with those of release 1.5 and found 0 shapes that differ on each. The
+``frozen`` check of ``signoff/ppmd_eco.toml`` found 0 cells added, removed,
+resized or moved and 68 nets rerouted, and every other item of the check
+passed.
+
+The revision byte goes from 0x13 to 0x14 by Metal2 alone. The buffers of bits
+0 and 1 now take the tie-low's net and that of bit 2 the tie-high's, and the
+Via1 on every pad stays. The nets keep their names, so a buffer's input net is
+the other one of its bit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Value at release 1.5
+     - Value at release 1.6
+     - Net of the buffer's input at release 1.6
+     - Joined to
+   * - 0
+     - 1
+     - 0
+     - ``_0905_``
+     - ``u_low``
+   * - 1
+     - 1
+     - 0
+     - ``_0904_``
+     - ``u_low``
+   * - 2
+     - 0
+     - 1
+     - ``_0899_``
+     - ``u_high``
+
+Scan chains
+^^^^^^^^^^^
+
+Each new flip-flop joins a chain of its clock and domain, ahead of a
+flip-flop near it: ``spare_ao_3_13`` and then ``spare_ao_3_14`` ahead of
+``u_regs.write_data[6]$_DFFE_PP0P_`` in chain 14, ``spare_pd_11_6`` ahead of
+``u_datapath.u_combiner.u_adder_tree.group_sums[15]$_DFF_PN0_`` in chain 2 and
+``spare_pd_4_5`` ahead of ``u_datapath.u_posterior_buffer.phase[3]$_DFF_PN0_``
+in chain 5. The datapath chains that grew were 456 long, so the longest chain
+stays at 457. The lengths come from the stage's scan report
+(``reports/scan_chains.txt``), and the gate-level scan flush on the change's
+netlist passed on all 16 chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock and domain
+     - Release 1.5
+     - Release 1.6
+   * - 0, 7, 10
+     - ``clk_core``, VDD_PD
+     - 456
+     - 456
+   * - 2, 5
+     - ``clk_core``, VDD_PD
+     - 456
+     - 457
+   * - 1, 3, 4, 6, 8, 9, 11, 12
+     - ``clk_core``, VDD_PD
+     - 457
+     - 457
+   * - 13
+     - ``clk_core``, VDD_AO
+     - 263
+     - 263
+   * - 14
+     - ``clk_cfg``, VDD_AO
+     - 78
+     - 80
+   * - 15
+     - ``clk_cfg``, VDD_AO
+     - 79
+     - 79
+
+Timing and phase window
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Sign-off's timing of the change's layout gave +0.596 ns of setup at 115 MHz
+(+0.626 ns at release 1.5) and +0.071 ns at 125 MHz (unchanged), and +0.059 ns
+of hold at both grades (unchanged). In the flow's timer, at both corners, the
+pins of the four new flip-flops and of the flip-flops whose inputs moved have
+at least 1.370 ns of setup and 0.159 ns of hold slack
+(``reports/eco_flop_pins.txt``). The clock check on the change's layout found
+the four used spare flip-flops on their trees, the other 119 on none, and
+every tree and gated branch within 0.15 ns of the datapath tree at slow and
+fast.
+
+The chip may have been built to the ``clk_cfg`` phase window that release
+1.5 published, 0.306 ns lead and 0.507 ns lag at every corner (Clocks).
+``make phase-window`` times the paths between the clocks on the change's
+layout at both grades and every corner, with the parasitics that sign-off
+extracted from it, and fails if either bound is not met. The fast corner
+still sets both bounds, now 0.317 ns and 0.539 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Corner
+     - Lead at release 1.5 (ns)
+     - Lag at release 1.5 (ns)
+     - Lead at release 1.6 (ns)
+     - Lag at release 1.6 (ns)
+   * - 115 MHz
+     - slow
+     - 0.802
+     - 1.315
+     - 0.824
+     - 1.268
+   * - 115 MHz
+     - typical
+     - 0.478
+     - 0.873
+     - 0.494
+     - 0.894
+   * - 115 MHz
+     - fast
+     - 0.306
+     - 0.507
+     - 0.317
+     - 0.539
+   * - 125 MHz
+     - slow
+     - 0.802
+     - 0.720
+     - 0.824
+     - 0.673
+   * - 125 MHz
+     - typical
+     - 0.478
+     - 0.873
+     - 0.494
+     - 0.894
+   * - 125 MHz
+     - fast
+     - 0.306
+     - 0.507
+     - 0.317
+     - 0.539
+
+Spare reach after the change
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make spares`` on the change's layout, with the list of used spares, leaves
+those out of the free spares and passed. The worst distance from a flip-flop
+to a cluster of its domain is unchanged, 135.6 um in VDD_PD over 5,938
+flip-flops and 133.4 um in VDD_AO over 422, the four used spare flip-flops
+among them. 119 spare flip-flops are free, none of them lost its nearest free
+leaf, and the change filled 2 nets to 8 loads. The table gives, for each kind
+of spare, the farthest flip-flop of the domain from a free spare of that kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - VDD_PD (um)
+     - VDD_AO (um)
+   * - sg13g2_and2_1
+     - 369.9
+     - 239.8
+   * - sg13g2_or2_1
+     - 367.5
+     - 135.6
+   * - sg13g2_buf_1
+     - 365.3
+     - 139.2
+   * - sg13g2_xor2_1
+     - 362.5
+     - 143.5
+   * - sg13g2_xnor2_1
+     - 358.6
+     - 141.4
+   * - sg13g2_o21ai_1
+     - 355.5
+     - 135.9
+   * - sg13g2_inv_1
+     - 300.1
+     - 229.3
+   * - sg13g2_nor2_1
+     - 300.1
+     - 316.1
+   * - sg13g2_nand2_1
+     - 299.7
+     - 234.7
+   * - sg13g2_mux2_1
+     - 299.0
+     - 242.4
+   * - sg13g2_a21oi_1
+     - 295.4
+     - 322.0
+   * - sg13g2_sdfrbpq_1
+     - 161.2
+     - 230.8
+
+At release 1.5 the farthest flip-flop was 135.8 um from a spare flip-flop and
+295 to 370 um from a spare gate in VDD_PD, since the clusters alternate two
+mixes, and 130 to 145 um from a spare of every kind in VDD_AO. In VDD_PD only
+the spare flip-flops' reach grows, from 135.8 to 161.2 um. In the strip,
+clusters 3 and 4 gave up 14 of their 30 cells, their NOR2 and AOI21 among
+them, so a later change near them finds those two kinds over 300 um away and
+must reach them through a spare buffer.
+
+Checks for the chip
+^^^^^^^^^^^^^^^^^^^
+
+The chip team can check release 1.6 against release 1.5 as follows:
+
+- Kept masks. ``make eco-masks`` compares Metal1, TopVia1, TopMetal1,
+  TopVia2 and TopMetal2 of ``build/eco/flow/final.gds`` with those of
+  release 1.5's ``build/flow/final.gds``. An XOR of the two ``ppmd.gds``
+  views on those layers, merged by layer with the drawing and pin datatypes
+  together, must be empty. Via1 to Via4 and Metal2 to Metal5 differ.
+- Frozen items. The outline, the pins and their order, and every instance
+  with its cell and place are those of release 1.5, as the ``frozen`` check
+  of both configurations of the change compares them.
+- Revision. ``ppmd_revision.txt`` reads 0x14, and ``ID`` reads 0x50504D14.
+- Spares. The function column of ``ppmd_spares.txt`` names the 23 spares of
+  the table above and no other.
+- Scan. ``ppmd_scan_chains.txt`` gives the lengths of release 1.6 (chains 2
+  and 5 at 457, chain 14 at 80), which the test program must take.
+- Views. Release 1.6's views are in ``build/handoff-eco`` (Hand-off views).
+
 
 Hand-off views
 --------------
@@ -1161,6 +1604,12 @@ Hand-off views
 ``make handoff`` writes the views into ``build/handoff`` after ``make signoff``, from the final
 layout and the sign-off runs of both grades. It checks each view and ends with an error where one is
 wrong. Views that do not depend on the clock period serve both grades.
+
+The same target writes release 1.6's views into ``build/handoff-eco``, with the same names and
+checks, from the change's layout (``build/eco/flow/final.def`` and ``final.gds``) and the sign-off
+runs of ``signoff/ppmd_eco.toml`` and ``signoff/ppmd_eco_125.toml``. Its supply taps are those of
+release 1.5, its revision view must read 0x14, and its spare list gives the function of each spare
+that the change used.
 
 .. list-table::
    :header-rows: 1
@@ -1219,6 +1668,10 @@ wrong. Views that do not depend on the clock period serve both grades.
      - ``ppmd_revision.txt``
      - each bit of ``ID``'s revision byte as built: its value, its net and the tie cell it is joined
        to (ECO by metal)
+   * - Scan chains
+     - ``ppmd_scan_chains.txt``
+     - the scan report of the layout: for each chain its number, clock and domain, length, and first
+       and last flip-flop
 
 The kit and the flow's platform give one extraction model. Sign-off extracts once and scales the
 capacitance by 1.12 at the slow corner and 0.88 at the fast one, without scaling resistance.
@@ -1266,6 +1719,16 @@ on a supply name or a tap's DEF pin name anywhere else.
 
 Releases
 ~~~~~~~~
+
+Release 1.6 is revision 1.4, the ``INIT_DONE`` interrupt, made as a metal-only change on the routed
+layout of release 1.5 (commit deed4fc), whose final DEF is row ``1.5/final.def`` of
+``runs/release_layouts.sha256`` (ECO by metal). Its cells, their places and the supply taps are
+those of release 1.5. Its views come from the change's layout, in ``build/handoff-eco``, and release
+1.5's stay in ``build/handoff``.
+
+Release 1.5 (commit deed4fc) is revision 1.3, ``ID`` naming the revision, on a new layout in
+release 1.4's outline and pins, with spare cells, revision cells and decoupling cells. Both grades'
+sign-off runs compare it with release 1.4's rebuilt layout in their ``frozen`` checks.
 
 Release 1.4 (commit 816190b) is revision 1.2 with its register banks clock gated, a new
 layout built at 8.0 ns in the outline and with the pins and pin order of release 1.3. Both grades'

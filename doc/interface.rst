@@ -4,10 +4,12 @@ PPMD interface
 This manual gives what is seen at the ports and registers of ``ppmd``. The
 arithmetic and the pipeline behind them are in the PPMD specification.
 
-It describes revision 1.3 of the block. Revision 1.3 differs from revision
-1.2 only in ``ID``, whose low byte now names the revision. Revision 1.2 adds
-the frame-error interrupt, bit 4 of ``IRQ_STATUS`` and ``IRQ_ENABLE``, which
-in revision 1.1 reads 0 and ignores writes.
+It describes revision 1.4 of the block. Revision 1.4 adds the initial-pass
+interrupt, bit 5 (``INIT_DONE``) of ``IRQ_STATUS`` and ``IRQ_ENABLE``, which
+in earlier revisions reads 0 and ignores writes. Revision 1.3 differs from
+revision 1.2 only in ``ID``, whose low byte now names the revision. Revision
+1.2 adds the frame-error interrupt, bit 4 of ``IRQ_STATUS`` and
+``IRQ_ENABLE``, which in revision 1.1 reads 0 and ignores writes.
 
 .. list-table::
    :header-rows: 1
@@ -24,6 +26,9 @@ in revision 1.1 reads 0 and ignores writes.
    * - 1.3
      - 0x50504D13
      - ``ID`` names the revision
+   * - 1.4
+     - 0x50504D14
+     - initial-pass interrupt, ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 5
 
 From revision 1.3 on, ``ID`` bits 7:4 give the major and bits 3:0 the minor
 revision number. Revisions 1.1 and 1.2 read the same ``ID``, so software tells
@@ -319,7 +324,7 @@ nothing, and a failed read returns 0.
    * - 0x000
      - ``ID``
      - RO
-     - 0x50504D13
+     - 0x50504D14
      - [31:8] 0x50504D, [7:0] revision
    * - 0x004
      - ``CTRL``
@@ -375,12 +380,13 @@ nothing, and a failed read returns 0.
      - RW1C
      - 0
      - [0] ``BATCH``, [1] ``OVERRUN``, [2] ``STOPPED``, [3] ``LLR_FULL``,
-       [4] ``FRAME_ERROR`` (revision 1.2)
+       [4] ``FRAME_ERROR`` (revision 1.2), [5] ``INIT_DONE`` (revision 1.4)
    * - 0x02C
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - [4:0], one bit for each ``IRQ_STATUS`` bit ([4] from revision 1.2)
+     - [5:0], one bit for each ``IRQ_STATUS`` bit ([4] from revision 1.2, [5]
+       from revision 1.4)
    * - 0x030
      - ``OWED``
      - RO
@@ -420,6 +426,17 @@ Event bits:
 - ``FRAME_ERROR`` (revision 1.2): a count beat was a frame error. The bit is
   set by every such beat, so it can be set again after a clear while
   ``STATUS.FRAME_ERROR`` stays set.
+- ``INIT_DONE`` (revision 1.4): the initial pass has ended. The bit is set in
+  the cycle in which ``STATUS.INIT_DONE`` rises, and at no other time, so it
+  is set once after each release of the datapath reset. A datapath reset
+  clears it with the other bits, and the next power-up's initial pass sets it
+  again.
+
+Because ``INIT_DONE`` is held in the datapath, an initial pass that ends
+before ``POWER.CLAMP`` is cleared still leaves the bit set, and it reads 1
+once the clamps are off. With ``IRQ_ENABLE`` bit 5 set, software can
+therefore wait for ``irq`` in step 5 of power-up instead of polling
+``STATUS.INIT_DONE``.
 
 Datapath accesses
 ~~~~~~~~~~~~~~~~~

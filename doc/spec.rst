@@ -8,8 +8,10 @@ background means, and it tracks both means from the slot posteriors that the
 decoder returns. The block sits between the photon slot binner (west) and the
 decoder (east) of an optical ground receiver. It is one flat block, ``ppmd``,
 in IHP SG13G2 at 115 MHz, and one layout also serves a 125 MHz grade (see
-Speed grades). This document describes revision 1.3, whose ``ID`` names the
-revision; revision 1.2 added the frame-error interrupt.
+Speed grades). This document describes revision 1.4, which adds the
+initial-pass interrupt (``INIT_DONE``, bit 5 of ``IRQ_STATUS`` and
+``IRQ_ENABLE``) and reads 0x14 in the low byte of ``ID``. Revision 1.3 made
+``ID`` name the revision, and revision 1.2 added the frame-error interrupt.
 
 The datapath and its 12 SRAMs are on a switchable supply, VDD_PD. The
 register block, the power control, the isolation clamps and a 129-bit
@@ -304,7 +306,8 @@ Initial pass
 When the datapath reset is released, a pass of 64 cycles writes
 {``S_INIT``, ``B_INIT``, 0, 0} into every word of MEAN0 and MEAN1, sets the
 pointer to MEAN0 and the batch count to zero, and then sets
-``STATUS.INIT_DONE``.
+``STATUS.INIT_DONE``. In revision 1.4 the edge that sets it also sets the
+``INIT_DONE`` interrupt bit (see Register block).
 
 Weight unit
 -----------
@@ -372,8 +375,9 @@ cycle long, and the datapath acts on their first ``clk_core`` cycle.
 ``ID`` bits 7:0 come from eight revision cells (``ppmd_revision_cell``), each
 a tie-high and a tie-low cell and a buffer whose input the layout joins to one
 of them by a Metal2 wire, so that a later revision can change the byte by
-that layer alone. The value is the localparam ``REVISION`` (0x13), which the
-cells are built from.
+that layer alone. The value is the localparam ``REVISION`` (0x14), which the
+cells' wiring must give. Revision 1.4 changed the byte from 0x13 by rewiring
+bits 0, 1 and 2 on Metal2.
 
 Datapath accesses (``WEIGHT``, ``LOG_TABLE``) use a four-phase handshake:
 the register block raises a request with the address, data and byte mask
@@ -392,6 +396,13 @@ on a slot other than 15, or low on slot 15, is a frame error: it sets the
 sticky ``STATUS.FRAME_ERROR`` until the next datapath reset and raises the
 ``FRAME_ERROR`` interrupt event, bit 4. The symbol still ends after its
 sixteenth beat, so one bad beat does not shift the framing of later symbols.
+
+Revision 1.4 adds the ``INIT_DONE`` interrupt event, bit 5. The event is
+the initial pass's done signal high while the ``STATUS.INIT_DONE`` register
+is still low, so the interrupt bit and ``STATUS.INIT_DONE`` rise at the same
+edge, at the end of each initial pass. The bit is held, enabled, cleared and
+clamped like the other five. Bit 5 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` reads
+0 and ignores writes in earlier revisions.
 
 Clocks and resets
 -----------------
