@@ -109,3 +109,11 @@ build = "python3 tests/faults/spare_leaf_filled.py build/flow/final.def"
 command = "make -o build/flow/final.def spares THREADS=1"
 says = "has 8 sinks"
 needs = ["build/flow/final.def"]
+
+# a spare flip-flop joined to a clock leaf, which no change of this layout lists
+[[fault]]
+name = "spare_on_leaf"
+build = "make fault-spare-leaf THREADS=1"
+command = "make -o build/flow/final.def clocks THREADS=1"
+says = "spare flip-flops on a tree"
+needs = ["build/flow/12_eco.odb", "build/flow/12_eco.spef"]
