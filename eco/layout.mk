@@ -1,7 +1,7 @@
 # release 1.6's layout: a scripted stage on release 1.5's routed database, which it reads and never
 # makes. The prerequisites read the Makefile's variables, so this file is included at its end.
 
-.PHONY: eco-layout eco-synth
+.PHONY: eco-layout eco-synth eco-picture
 
 ECO_LAYOUT_DIR ?= build/eco/flow
 ECO_SYNTH_DIR ?= build/eco/synth
@@ -65,3 +65,11 @@ ECO_RTL_FILES = $(sort $(wildcard $(ECO_RTL_DIR)/*.sv))
 eco-synth:
 	@test -n "$(ECO_RTL_FILES)" || (echo "eco-synth: no text in $(ECO_RTL_DIR), run make eco-copy first"; exit 1)
 	$(MAKE) synth BUILD_DIR=$(ECO_LAYOUT_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+
+# the changed part of the layout, cut to 64 colours so that it stays small enough to be committed
+$(ECO_LAYOUT_DIR)/reports/eco.png: $(ECO_LAYOUT_DIR)/$(ECO_STAGE).def flow/eco_picture.tcl
+	DEF=$< ECO_REPORTS=$(ECO_LAYOUT_DIR)/reports PICTURE=$(@D)/eco_full.png $(PICTURE_GUI_RUN) flow/eco_picture.tcl \
+	    > $(ECO_LOGS)/eco_picture.log 2>&1 || (tail -20 $(ECO_LOGS)/eco_picture.log; exit 1)
+	$(IMAGE_CONVERT) $(@D)/eco_full.png -colors 64 PNG8:$@
+
+eco-picture: $(ECO_LAYOUT_DIR)/reports/eco.png
