@@ -88,10 +88,11 @@ if best is None:
     fail("no spare flip-flop with a free leaf in reach")
 flop, tree, free = best
 
-# donors: registers of far leaves of the tree, the fullest leaves first
+# donors: registers of far leaves of the tree, the fullest leaves first, but for the spares that a
+# change used, which would make the filled leaf one that the change filled
 far = [leaf for leaf in leaves if leaf["tree"] == tree and gap((flop.x, flop.y), leaf) > 2 * reach]
 donors = [(leaf["net"], register) for leaf in sorted(far, key=lambda leaf: -len(leaf["registers"]))
-          for register in leaf["registers"]]
+          for register in leaf["registers"] if register not in used]
 added = {}
 removed = {}
 for leaf in free:
