@@ -43,7 +43,7 @@ phase-window:
 	    PHASE_CORNER=$(corner) PHASE_SDC=constraints/$(DESIGN)_func$(if $(filter 125,$(grade)),_125).sdc \
 	    HANDOFF_SIGNOFF=$(if $(filter 125,$(grade)),$(PHASE_RUN_125),$(PHASE_RUN)) PHASE_LEAD_MIN=$(PHASE_LEAD_MIN) PHASE_LAG_MIN=$(PHASE_LAG_MIN) \
 	    PHASE_REPORT=$(BUILD_DIR)/reports/phase_$(grade)_$(corner).txt $(PNR_RUN) scripts/clock_phase.tcl > $(LOGS)/phase_$(grade)_$(corner).log 2>&1 \
-	    || (grep -h "ERROR\|Error" $(LOGS)/phase_$(grade)_$(corner).log; exit 1);)) true
+	    || (grep -h "ERROR\|Error" $(LOGS)/phase_$(grade)_$(corner).log; exit 1) &&)) true
 	@$(foreach grade,115 125,echo "$(grade) MHz"; cat $(foreach corner,$(PHASE_CORNERS),$(BUILD_DIR)/reports/phase_$(grade)_$(corner).txt);) true
 	@echo "phase window: clk_cfg may lead by $(PHASE_LEAD_MIN) ns and lag by $(PHASE_LAG_MIN) ns at every corner of both grades"
 
