@@ -203,6 +203,13 @@ moves from +0.626 to +0.596 ns on the path that binds in both layouts, ``u_core_
 its own wiring unchanged, so the rise is coupling to the new wires beside it. The 125 MHz grade binds
 elsewhere and keeps +0.071 ns.
 
+Before the spares were chosen, the free spares within 150 um of the cells of each crossing path were
+counted from the spare list, for hold repair if it were needed. Beside the clear's path from
+``clk_cfg`` to ``clk_core`` stand one buffer and two inverters of VDD_PD and one buffer, one inverter
+and one OR2 of the strip; beside the status path from ``clk_core`` to ``clk_cfg`` one inverter of
+VDD_PD and two buffers, one inverter, one AND2 and two OR2 of the strip. The crossing paths' hold
+slack left none of them needed.
+
 Phase window
 ------------
 
