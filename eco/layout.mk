@@ -6,7 +6,7 @@
 ECO_LAYOUT_DIR ?= build/eco/flow
 ECO_SYNTH_DIR ?= build/eco/synth
 ECO_RTL_DIR ?= build/eco/src/rtl
-ECO_BASE ?= $(BUILD_DIR)
+ECO_BASE ?= build/flow
 ECO_SPARE_LIST := $(ECO_BASE)/reports/spares_list.txt
 ECO_FINAL := $(ECO_LAYOUT_DIR)/final
 ECO_LOGS := $(ECO_LAYOUT_DIR)/logs
@@ -45,7 +45,8 @@ $(ECO_LAYOUT_DIR)/$(ECO_STAGE).def: $(call eco_sum,$(ECO_INPUTS)) $(ECO_SUMS)/EC
 	@grep -h "^\(init irq\|eco route\|revision cells\|\[INFO DRT-0199\]\|\[INFO ANT-000\)" $(ECO_LOGS)/13_patch.log $(ECO_LOGS)/13_route.log $(ECO_LOGS)/13_finish.log
 
 # Checks that run on the ECO's layout set BUILD_DIR to its folder, where the base's rules for the
-# final files already stand.
+# final files already stand; every make of such a check holds the final files old (-o), since the
+# base's rules would build the base's flow there.
 ifneq ($(abspath $(ECO_LAYOUT_DIR)),$(abspath $(BUILD_DIR)))
 $(ECO_FINAL).def: $(ECO_LAYOUT_DIR)/$(ECO_STAGE).def
 	cp $(ECO_LAYOUT_DIR)/$(ECO_STAGE).odb $(ECO_FINAL).odb

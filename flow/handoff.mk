@@ -77,7 +77,7 @@ handoff-views: $(FINAL).def $(FINAL).gds
 	    $(call handoff_run,PHASE_CORNER=$(corner) PHASE_SDC=constraints/$(DESIGN)_func$(call handoff_suffix,$(grade)).sdc HANDOFF_SIGNOFF=$(call handoff_signoff,func$(call handoff_suffix,$(grade))) \
 	        PHASE_REPORT=$(HANDOFF_WORK)/timing/phase_$(grade)_$(corner).txt,scripts/clock_phase.tcl,phase_$(grade)_$(corner)) &&) \
 	    cat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/timing/phase_$(grade)_$(corner).txt) | tee $(HANDOFF_DIR)/$(DESIGN)_clock_phase$(call handoff_suffix,$(grade)).txt &&) true
-	$(MAKE) spare-list
+	$(MAKE) -o $(FINAL).def -o $(FINAL).gds spare-list
 	cp $(BUILD_DIR)/reports/spares_list.txt $(HANDOFF_DIR)/$(DESIGN)_spares.txt
 	cp $(BUILD_DIR)/reports/scan_chains.txt $(HANDOFF_DIR)/$(DESIGN)_scan_chains.txt
 	python3 scripts/revision_cells.py $(FINAL).def --expect $(HANDOFF_REVISION) --out $(HANDOFF_DIR)/$(DESIGN)_revision.txt
