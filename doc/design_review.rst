@@ -459,10 +459,10 @@ the project's checks read a layout whose spares are in use.
        eco-masks`` compares the merged Metal1, TopVia1, TopMetal1, TopVia2 and TopMetal2 masks of
        the change's GDS with release 1.5's. The Metal1 item stands pending in both configurations as
        a fault of the command (``signoff/pending``).
-     - the ``frozen`` check of ``signoff/ppmd_eco.toml``, run at commit e818469 (0 cells changed,
-       68 nets rerouted, only the Metal1 item failing), and of ``signoff/ppmd_eco_125.toml`` in
-       ``make signoff``; ``make eco-masks``, run (0 shapes differ on each layer), with its planted
-       fault ``kept_mask_changed``
+     - the ``frozen`` check of ``signoff/ppmd_eco.toml`` and ``signoff/ppmd_eco_125.toml`` in the
+       release 1.6 run (0 cells changed, 68 nets rerouted, only the pending Metal1 item open);
+       ``make eco-masks`` in the same run (0 shapes differ on each layer), with its planted fault
+       ``kept_mask_changed``, caught
    * - M2
      - Release 1.5's spare check fails every spare whose inputs are not on a tie or whose output
        has a load, and its clock check fails every spare flip-flop on a tree, so both fail each
@@ -511,5 +511,5 @@ the project's checks read a layout whose spares are in use.
        ``eco_finish.tcl``) that reads the rebuilt base's routed database. The base's final DEF
        that ``make`` rebuilds must match row ``1.5/final.def`` of ``runs/release_layouts.sha256``.
      - ``git diff`` of ``rtl/``, ``tb/``, ``power/``, ``constraints/`` and the base's flow scripts
-       against deed4fc, run (no change); the SHA-256 of the rebuilt final DEF against row
-       ``1.5/final.def``, not yet run
+       against deed4fc, run (no change); ``make check-release-1.5`` in the release 1.6 run, which holds the rebuilt final DEF to row
+       ``1.5/final.def`` (OK), seen to fail on a changed DEF

@@ -1175,12 +1175,13 @@ removed, resized or moved, no fill or decoupling cell is touched and no diode
 is added. Ports, pins, outline, clocks, modes, port budgets and the
 workload's power window are those of release 1.5.
 
-The figures below come from the stage's reports (``build/eco/flow/reports``),
-the own checks on the change's layout and sign-off checks of the change's two
-configurations (``signoff/ppmd_eco.toml`` at 115 MHz and
-``signoff/ppmd_eco_125.toml`` at 125 MHz) run group by group, all at commit
-e818469. Recorded sign-off runs of the whole configurations are not among
-them.
+The figures below come from the release 1.6 run (``make signoff
+SIGNOFF_FLAGS=--release ECO_FLAGS=`` on a fresh clone of commit 87485f9,
+``runs/release_1.6.rst``): the stage's reports (``build/eco/flow/reports``),
+the own checks on the change's layout and the sign-off runs of the change's
+two configurations (``signoff/ppmd_eco.toml`` at 115 MHz and
+``signoff/ppmd_eco_125.toml`` at 125 MHz), which end in SIGNOFF OPEN with the
+``frozen`` Metal1 item pending. Release 1.6 is therefore not signed off.
 
 The change uses 23 spares, four of them flip-flops. Fourteen come from the
 strip's clusters ``spare_ao_3`` and ``spare_ao_4`` and nine from the

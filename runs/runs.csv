@@ -56,3 +56,7 @@ signoff_record_1.5_115,7efccc3,6fe1c474be9e,64,36593,6356,724038,2188.80x1459.08
 signoff_record_1.5_125,7efccc3,6fe1c474be9e,64,36593,6356,724038,2188.80x1459.08,59.0,0.048,0.071,0.071,14.001,0.059,equivalent,pass,signoff,0.071,0,0,0
 eco_record_1.6_115,9d34f74,86a67b6cd59a,64,36593,6360,724038,2188.80x1459.08,59.0,-0.003,0.596,0.596,13.958,0.059,equivalent,pass,signoff_failed_fault_spare_leaf_filled,0.596,0,0,0
 eco_record_1.6_125,9d34f74,86a67b6cd59a,64,36593,6360,724038,2188.80x1459.08,59.0,-0.003,0.071,0.071,13.958,0.059,equivalent,pass,signoff_open_frozen_metal1,0.071,0,0,0
+release_1.6_base_115,87485f9,6fe1c474be9e,64,36593,6356,724038,2188.80x1459.08,59.0,0.048,0.626,0.626,14.001,0.059,equivalent,pass,signoff,0.626,0,0,0
+release_1.6_base_125,87485f9,6fe1c474be9e,64,36593,6356,724038,2188.80x1459.08,59.0,0.048,0.071,0.071,14.001,0.059,equivalent,pass,signoff,0.071,0,0,0
+release_1.6_eco_115,87485f9,86a67b6cd59a,64,36593,6360,724038,2188.80x1459.08,59.0,-0.003,0.596,0.596,13.958,0.059,equivalent,pass,signoff_open_frozen_metal1,0.596,0,0,0
+release_1.6_eco_125,87485f9,86a67b6cd59a,64,36593,6360,724038,2188.80x1459.08,59.0,-0.003,0.071,0.071,13.958,0.059,equivalent,pass,signoff_open_frozen_metal1,0.071,0,0,0

@@ -15,56 +15,62 @@ AXI4-Lite register block, the power sequencing, the isolation clamps and a
 129-bit time-tag feed-through are on an always-on supply (VDD_AO). The layout
 holds spare cells in both domains and metal-configurable revision cells, so
 that a later revision can change the logic and `ID` by the metal layers alone,
-and decoupling cells in its free sites.
+and decoupling cells in its free sites. Release 1.6 is such a change: the
+`INIT_DONE` interrupt of interface revision 1.4, made from 23 of the spares on
+Via1 to Via4 and Metal2 to Metal5 of release 1.5's layout.
 
 ![Floorplan of the final layout](doc/layout.png)
 
 The picture shows the final layout's floorplan (`make layout-picture`): the
 VDD_PD fence and the VDD_AO fences, the twelve SRAMs, the pins on their
-edges and the placed cells. A routed view is in `runs/layout_routed.png`.
+edges and the placed cells. A routed view is in `runs/layout_routed.png`, and
+the part that release 1.6 changed in `runs/eco_init_irq.png`.
 
 ## Targets and results
 
-Figures come from the release 1.5 run: `make signoff SIGNOFF_FLAGS=--release`
-from an empty build folder on a fresh clone at commit deed4fc, followed by
-`make handoff` (`runs/release_1.5.rst`), unless the row says otherwise;
-release 1.4's figures are in parentheses. Both grades' sign-off runs of the
-one layout ended in **SIGNOFF PASS**, and every own check passed. The grades
-differ only in the period of `func` and `pdoff` (8.695 and 8.0 ns for
-`clk_core`, twice that for `clk_cfg`); every port budget is the same at both.
-Power is counted in the workload's traffic window, cycles 3,739 to 45,349
-(`runs/power_recovery.rst`).
+Figures come from the release 1.6 run: `make signoff SIGNOFF_FLAGS=--release
+ECO_FLAGS=` from an empty build folder on a fresh clone at commit 87485f9,
+followed by `make handoff` (`runs/release_1.6.rst`; its second part, the
+change's views, ran again at 7d0f62c after a fault of the make files was
+mended), unless the row says
+otherwise; release 1.5's figures are in parentheses. Release 1.6's layout is
+release 1.5's with the change (`signoff/ppmd_eco.toml`,
+`signoff/ppmd_eco_125.toml`), and both grades' runs of it end in **SIGNOFF
+OPEN** with one pending item, a fault of the sign-off command (Status).
+Release 1.5's layout, rebuilt by the same run with its recorded hash, ends in
+**SIGNOFF PASS** at both grades. The grades differ only in the period of
+`func` and `pdoff` (8.695 and 8.0 ns for `clk_core`, twice that for
+`clk_cfg`); every port budget is the same at both. Power is counted in the
+workload's traffic window, cycles 3,739 to 45,349 (`runs/power_recovery.rst`).
 
 | Target | Limit | 115 MHz grade | 125 MHz grade |
 | --- | --- | --- | --- |
-| Power at the workload's peak, typical corner | at most 50.0 and 54.4 mW | 40.42 mW (40.63) | 43.92 mW (44.16) |
+| Power at the workload's peak, typical corner | at most 50.0 and 54.4 mW | 40.45 mW (40.42) | 43.96 mW (43.92) |
 | Sustained symbol rate, workload run | at least 7.187 and 7.812 Msymbols/s | 7.188 Msymbols/s | 7.8125 Msymbols/s |
 | Count port to slot LLR written | at most 8 cycles | 6 cycles (`make latency`, own check) | the same cycles |
 | First LLR beat after slot 15, at the ports | at most 12 cycles (own goal) | 10 cycles | 10 cycles |
 | Last posterior of a batch to first slot with new weights | at most 160 cycles | 132 cycles | 132 cycles |
-| Setup slack, slow corner (1.08 V, 125 C), `func` and `pdoff`, 5% OCV, 250 ps | 0 ns | +0.626 ns (+0.789) | +0.071 ns (+0.094) |
-| Hold slack, fast corner (1.32 V, -40 C), 50 ps, every mode | 0 ns | +0.059 ns (+0.056) | +0.059 ns (+0.056) |
-| Setup slack, `shift` at 25 MHz | 0 ns | +14.00 ns | +14.00 ns |
-| Clock gates' enable checks, worst setup (slow) and hold (fast), every mode | 0 ns | +1.489 ns, +0.308 ns (426 gates) | +0.794 ns, +0.308 ns |
-| Phase of `clk_cfg` at its pin against `clk_core`, every corner | at least 0.15 ns lead and 0.40 ns lag (own goal) | 0.306 ns lead, 0.507 ns lag (0.077, 0.320) | the same |
-| Clock trees and gated branches from the datapath tree's mean, slow and fast | at most 0.15 ns (own check) | trees within 0.049 ns, the 425 gated branches from -0.085 to +0.096 ns | the same trees |
-| Port registers from their mean clock arrival | 500 ps (with macros) | 107 ps (143) | 107 ps |
-| Clock-pin slew at typical; insertion delay | slew at most 150 ps | 69 ps (129); 2.46 ns | the same tree |
-| Static IR drop at the peak workload | 1.6% (2% at 1.25 times the workload) | 1.19% (14.3 mV, VSS); VDD_PD 0.35%, VDD_AO 0.30% (1.10%) | 1.29% (15.5 mV, VSS); VDD_PD 0.38%, VDD_AO 0.32% (1.19%) |
-| DC current density of the supply grid at 1.25 times the workload | at most the technology LEF's limit | worst 0.878 of the limit (VSS, Metal1) (0.466) | worst 0.954 (VSS, Metal1) (0.506) |
-| Flow's timer against sign-off, worst paths between registers | within 30 ps (own check) | 8.4 ps setup, 2.3 ps hold | 8.4 ps setup, 2.3 ps hold |
-| Spare cells: every flip-flop within 150 um of a cluster of its domain, leaves and chains to join | own check, 150 um | 823 spares in 111 clusters, worst 135.6 um (VDD_PD) and 133.4 um (VDD_AO) | |
-| Decoupling cells | | 62,909 cells, 1.60 nF on VDD_PD and 0.54 nF on VDD_AO, 0.048 mW leakage | |
-| Outline and pins | those of release 1.4 | frozen check passed (outline, pins, pin order) | frozen check passed |
-| Wide TopMetal2 lines side by side over 50 um | at least 5 um apart | 0 pairs closer (own check) | |
+| Setup slack, slow corner (1.08 V, 125 C), `func` and `pdoff`, 5% OCV, 250 ps | 0 ns | +0.596 ns (+0.626) | +0.071 ns (+0.071) |
+| Hold slack, fast corner (1.32 V, -40 C), 50 ps, every mode | 0 ns | +0.059 ns (+0.059) | +0.059 ns (+0.059) |
+| Clock gates' enable checks, worst setup (slow) and hold (fast), every mode | 0 ns | +1.488 ns, +0.308 ns (426 gates) | +0.793 ns, +0.308 ns |
+| Phase of `clk_cfg` at its pin against `clk_core`, every corner | at least release 1.5's 0.306 ns lead and 0.507 ns lag (own check) | 0.317 ns lead, 0.539 ns lag (0.306, 0.507) | the same |
+| Clock trees and gated branches from the datapath tree's mean, slow and fast | at most 0.15 ns (own check) | within 0.15 ns, the four used spare flip-flops on their trees and no other | the same trees |
+| Port registers from their mean clock arrival | 500 ps (with macros) | 107 ps (107) | 107 ps |
+| Static IR drop at the peak workload | 1.6% | 1.19% (14.3 mV, VSS); VDD_PD 0.35%, VDD_AO 0.30% (1.19%) | 1.29% (15.5 mV, VSS) (1.29%) |
+| DC current density of the supply grid at 1.25 times the workload | at most the technology LEF's limit | worst 0.878 of the limit (VSS, Metal1) (0.878) | worst 0.954 (0.954) |
+| Flow's timer against sign-off, worst paths between registers | within 30 ps (own check) | 8.5 ps setup, 2.3 ps hold | 8.4 ps setup, 2.3 ps hold |
+| The change: cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | the same layout |
+| The change: nets rerouted | at most the 68 that the patch lists | 68 | |
+| The change: kept layers (Metal1, TopVia1, TopMetal1, TopVia2, TopMetal2) | unchanged | `frozen`: 55 new Via1 cuts counted on Metal1 (pending); the five masks equal to release 1.5's (`make eco-masks`, own check) | |
+| The change: used spares within reach of their loads | 300 um | 279.3 um | |
+| Spare cells after the change: every flip-flop within 150 um of a cluster of its domain | own check, 150 um | 800 free spares, worst 135.6 um (VDD_PD) and 133.4 um (VDD_AO) | |
+| Base layers, outline and pins | those of release 1.5 | `frozen` passed | passed |
 | DRC (KLayout deck), router, antenna | 0 | 0, 0, 0 | |
 | Antenna ratio on the GDS, the kit's deck in its stricter form | at most 1.1 times the rule | 0 markers (own check) | |
 | LVS | clean | pass | pass |
-| Isolation, scan shift through 16 chains, control outputs after reset | pass | pass on the final netlist (own checks) | |
-| Planted faults of the own checks | each caught | 11 of 11 | (run once, at 115 MHz) |
-| Testbench runs together in sign-off | at most 40 s | 24.9 s | 23.3 s |
-| Instances | about 30,000 planned | 23,900 after synthesis (22,657 without buffers and ties); 36,593 placed with scan, trees, repair and spares | |
-| Outline, frozen at RTL freeze | die at most 3,241,000 um2 | die 2198.4 x 1474.2 um (3,240,881 um2), core 2188.8 x 1459.1 um, 59.0% at the end | |
+| Isolation, scan shift through 16 chains, control outputs after reset | pass | pass on the changed netlist (own checks) | |
+| Planted faults of the own checks | each caught | 13 of 13 on the change, 12 of 12 on release 1.5 | (run once, at 115 MHz) |
+| Testbench runs together in sign-off | at most 40 s | 22.3 s (release 1.5's layout 22.1 s) | 24.2 s (23.4 s) |
 | Line and branch coverage | at least 90% | 100%, 98.9% | 100%, 98.9% |
 | Mutants caught, all and control logic | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 |
 
@@ -76,69 +82,63 @@ own skew is in the integration notes (`doc/integration.rst`, Clocks).
 
 ## Status
 
+Release 1.6 is **not signed off**: both of its configurations end in
+SIGNOFF OPEN. The one open item is the `frozen` check's `layer/Metal1`, in
+`signoff/pending` at both grades with a reason that starts with `tool:`. The
+check takes every Via1 as a change of Metal1 too, so no change made on Via1
+and above can pass it, since a spare's output has no Via1 until a change
+joins it. It counts 55 new Via1 cuts. The project's `make eco-masks` stands
+in for it: the merged Metal1, TopVia1, TopMetal1, TopVia2 and TopMetal2
+shapes of release 1.6's GDS equal release 1.5's, and a Metal1 box drawn into
+the GDS fails it. Every other check of both configurations passed.
+
 Closed:
 
-- The whole block at full size (all units, `LANES` = 64, all 12 SRAMs) from
-  RTL to GDS by `make signoff` from an empty build folder on a fresh clone,
-  signed off at release 1.5 at both grades in all three modes at the slow
-  and fast corners, with every own check passing on the final layout.
-- Metal-only ECO readiness (release 1.5): 111 spare clusters (823 cells) on
-  a grid turned by 45 degrees in both domains, every flip-flop within 150 um
-  of a cluster of its domain, every spare tied and held, and beside every
-  spare flip-flop a clock leaf with a free load and a chain net it can join
-  (`make spares`, three planted faults). `ID` names interface revision 1.3
-  (0x50504D13) through eight revision cells whose bits flip by a change of
-  Metal2 alone. The integration notes give the ECO procedure, the layers it
-  may touch and each revision bit's net.
-- Decoupling cells (62,909) placed before each detailed routing with free
-  sites kept for diodes and repair buffers; the ECO round removes and
-  restores only the fill, and the decap counts of the routed and final DEF
-  agree after a round that acted.
-- The `clk_cfg` phase window at the pins widened from 0.077 ns lead and
-  0.32 ns lag to 0.306 ns and 0.507 ns at every corner of both grades, with
-  1.237 ns of setup left between the clocks at 125 MHz slow.
-- The testbench's `overwrite` run discards a pass that completes a batch and
-  catches the weight bank's `committed_next` stuck at 1 (mutants 30 of 30 at
-  both grades); every test that reads `ID` takes it from the model package.
-- Antenna diodes on switched nets stay by the pin that they guard, in either
-  domain.
-- Releases 1.4, 1.3 and 1.1/1.2 are rebuilt from history by
-  `make release-1.4`, `make release-1.3` and `make release-1.2`, each
-  checking only its own rows of `runs/release_layouts.sha256`; `make
-  signoff` runs `release-1.4` first, and both grades' `frozen` checks start
-  from its final DEF.
-- Power recovery by clock gating (release 1.4), the 125 MHz grade, the
-  flow's timer agreement with sign-off, the hand-off views of both grades
-  (now with the spare list and the revision cells), and the integration
-  notes.
-- The count-to-LLR-written latency, the supply grid's current density at
-  both grades, the gates' enable slacks, the stricter antenna deck, the
-  TopMetal2 spacing, the clock trees and the spare cells are own checks in
-  `make signoff`, each with a planted fault but the current density and the
-  gating slack (`tests/faults/README.rst`, `runs/own_checks.rst`).
-- Specification, interface manual (revision 1.3), reference model,
-  self-checking testbench (twelve runs), review table with a covering run
-  for each of R1 to R24, G1 to G5, P1 to P5 and E1 to E6.
-- CI (`make ci`): lock, design, testbench, coverage and mutants at both
-  grades; the latency harness; the flow through placement with its checks;
-  the equivalence proof of the placed netlist; the early sign-off run.
+- Release 1.6, interface revision 1.4 (`IRQ_STATUS` and `IRQ_ENABLE` bit 5
+  `INIT_DONE`, `ID` 0x50504D14) as a metal-only change on release 1.5's
+  routed database (`runs/eco_init_irq.rst`): 23 spares (4 flip-flops on
+  listed clock, reset and scan-enable leaves and chains 2, 5 and 14), a spare
+  AND2 of the strip as the new clamp, three revision bits flipped on Metal2,
+  68 nets rerouted in a scratch session in which every other net is held, no
+  cell added, removed, resized or moved, no diode. Release 1.5's RTL and
+  scripts are unchanged; `make signoff` holds the rebuilt base DEF to row
+  `1.5/final.def` of `runs/release_layouts.sha256` (`make
+  check-release-1.5`), and the change is the patches in `eco/` and the stage
+  `make eco-layout`.
+- Both grades of the change: timing, electrical, power, IR, clocks, DRC,
+  LVS, both equivalence checks against the resynthesised revision 1.4 RTL,
+  bench, coverage and mutants of the patched copy; the own checks on its
+  layout (clock trees with exactly the used spares, spare reach, kept masks,
+  phase window, current density, gating slack, timer agreement, TopMetal2
+  spacing, stricter antenna deck, gate-level scan, reset and isolation
+  simulations, latency harness) and 13 planted faults.
+- Views of the change at both grades in `build/handoff-eco` (`make
+  handoff`): the spare list marks the used spares, the revision view reads
+  0x14 and `ppmd_scan_chains.txt` gives the new chain lengths.
+- Everything of release 1.5 (below), which the same run signed off again.
 
-Open: nothing of release 1.5.
+Open:
+
+- `ppmd_eco:frozen:layer/Metal1` and `ppmd_eco_125:frozen:layer/Metal1`,
+  a fault of the sign-off command (above).
 
 Known weaknesses:
 
 - The spares are 823 cells, 2.2% of the placed cells, with 307 tie cells
-  beside them, against about 1.5% planned: the 150 um reach needs a cluster
-  with a flip-flop every 135 um across VDD_PD, and 22 clusters stand by
-  flip-flops that the grid's points, moved clear of the SRAMs, left out.
-- The worst ratio of the supply grid's current density rose to 0.954 of the
+  beside them, against about 1.5% planned. After release 1.6, 800 are free;
+  the strip's clusters 3 and 4 gave up their NOR2 and AOI21, so the farthest
+  always-on flip-flop is 316 and 322 um from a free one of those kinds.
+- The change's new wires beside the `clk_core_ao` trunk raise one clock
+  net's capacitance from 85.6 to 106.3 fF, and the 115 MHz setup slack falls
+  from +0.626 to +0.596 ns on a path that the change does not touch.
+- The worst ratio of the supply grid's current density is 0.954 of the
   limit at 125 MHz (0.878 at 115 MHz), on the VSS rail at the strip's north
-  edge by the east column, where more and larger buffers stand than at
-  release 1.4.
-- The 125 MHz grade's setup slack is +0.071 ns (+0.094 ns at release 1.4).
+  edge by the east column.
+- The 125 MHz grade's setup slack is +0.071 ns.
 - Two mutants survive in the gated RTL (`tests/mutants.rst`), and neither
   changes a port by reasoning: an SRAM read register's gate held open, and
-  the weight bank's write-valid stuck at 1.
+  the weight bank's write-valid stuck at 1. No mutant that sign-off draws
+  falls on the new logic but a revision bit; 11 made by hand are caught.
 - With an all-ones start in Verilator, the single-access assertion of the
   MEAN1 wrapper fires on the first edge: the datapath reset's synchronizers
   start at 1, so the wrapper still sees its reset released, with its read
@@ -146,34 +146,57 @@ Known weaknesses:
   assertion held off until the wrapper has seen its reset, needs a register
   in the RTL beside the assertion and was not made. Random starts pass, and
   the gate-level runs of sign-off from all ones pass.
-- The testbench's twelve runs take 21 to 25 s together in sign-off (limit
-  40 s; 24.9 s in the release run with the other checks beside it):
-  Verilator evaluates the kit's latch model of each clock gate.
+- The testbench's twelve runs take 20 to 27 s together in sign-off (limit
+  40 s): Verilator evaluates the kit's latch model of each clock gate.
 - The flow's timer agrees with sign-off within a few ps on the worst paths,
   but reads some others up to 28 ps apart (the datapath reset's clear arcs).
 - The standalone constraints count the port budgets from the mean clock
   arrival, and so lie half the reference register's spread from the sign-off
   run's port slacks. The hand-off record gives each port group's figures.
-- The current-density and gating-slack checks have no planted fault in the
-  sign-off run, since its copies hold neither IR currents nor a timing run;
-  both were seen to fail by hand. The clock check's rule that no spare
-  flip-flop stands on a tree could not fail in the release run (its failure
-  was cleared further on); it was mended after the release and seen to fail
-  on a copy of the layout with one spare on a datapath leaf. The spare check
-  (`make spares`), which passed in the release run, holds the same rule.
+- The current-density, gating-slack and phase-window checks have no planted
+  fault in the sign-off run, since its copies hold neither IR currents nor a
+  timing run; each was seen to fail by hand (the phase window at a 0.320 ns
+  lead bound).
 - A diode of an always-on net that the router puts in VDD_PD is still moved
   into the strip, and its net routed again; no release layout has met one.
 - Not run: the kit's density rules (no metal fill is inserted) and dynamic
-  IR drop, for which the release record gives, as an estimate, each rail's
-  charge per `clk_core` edge against the charge of its decoupling cells.
-  The kit's extra DRC rules are left out at a release of this size. The
-  activity for power comes from a run without cell delays, so glitch power
-  is left out. LVS and DRC take the SRAMs as black boxes. No IEEE 1801
-  reader has read the UPF.
+  IR drop. The kit's extra DRC rules are left out at a release of this size.
+  The activity for power comes from a run without cell delays, so glitch
+  power is left out. LVS and DRC take the SRAMs as black boxes. No IEEE 1801
+  reader has read the UPF. No spare buffer was needed as a new leaf and no
+  hold repair by spares was made, so neither has been exercised.
 - `LANES` = 32 is synthesized and counted but not tested by the top-level
   testbench, which may not override parameters.
 
 ## Releases
+
+### Release 1.6
+
+Release 1.6 is commit 87485f9: interface revision 1.4, the `INIT_DONE`
+interrupt, made on release 1.5's routed layout from its spare cells on Via1
+to Via4 and Metal2 to Metal5 alone (`runs/eco_init_irq.rst`). The RTL and
+testbench changes are patches in `eco/` that `make eco-copy` applies to a
+copy in `build/eco/src`, and the layout change is one stage (`make
+eco-layout`) on the database that `make final` rebuilds with release 1.5's
+hash. `make signoff SIGNOFF_FLAGS=--release ECO_FLAGS=` ran on a fresh clone
+of it from an empty build folder, and `make handoff` after it
+(`runs/release_1.6.rst`).
+
+- Verdicts: **SIGNOFF OPEN** for `signoff/ppmd_eco.toml` (115 MHz) and
+  `signoff/ppmd_eco_125.toml` (125 MHz), run without `--release`, with the
+  pending `frozen` Metal1 item alone open; **SIGNOFF PASS** with `--release`
+  for `signoff/ppmd.toml` and `signoff/ppmd_125.toml` on release 1.5's
+  rebuilt layout. Release 1.6 is not signed off.
+- Power in the traffic window: 40.45 mW at 115 MHz and 43.96 mW at 125 MHz
+  (release 1.5: 40.42 and 43.92 mW).
+- Views: release 1.6's in `build/handoff-eco`, release 1.5's in
+  `build/handoff`. The first `make handoff` wrote release 1.5's views and
+  then failed in the change's: its spare-list step ran the base's flow in
+  the change's folder. That was mended (7d0f62c), the change's final files
+  were restored from its stage and the GDS that sign-off read, and `make
+  handoff-eco` then passed every view's check.
+- Final DEF SHA-256: release 1.5's layout `43856b5d5b5e08a1...` (row
+  `1.5/final.def`), the change's `7930a21957920d5a...` (row `1.6/eco.def`).
 
 ### Release 1.5
 
@@ -299,8 +322,8 @@ sign-off that no sign-off run could measure, and it was not signed off.
 | `doc/floorplan.rst` | PPMD floorplan and power grid, clock trees and routing as built |
 | `doc/constraints.rst` | PPMD constraints: modes, budgets and every exception with its reason |
 | `doc/integration.rst` | PPMD integration: outline, ports by edge, supplies and taps, clocks, power sequences, resets, test, ECO by metal, hand-off views |
-| `doc/design_review.rst` | PPMD design review: findings R1 to R24, G1 to G5, P1 to P5 and E1 to E6, fixes and the runs that show them |
-| `runs/` | run table (`runs.csv`), recorded sign-off figures (`signoff.csv`) and a record of each deciding run, among them the power recovery (`power_recovery.rst`) and the spare, revision and decoupling cells (`eco_readiness.rst`) |
+| `doc/design_review.rst` | PPMD design review: findings R1 to R24, G1 to G5, P1 to P5, E1 to E6 and M1 to M5, fixes and the runs that show them |
+| `runs/` | run table (`runs.csv`), recorded sign-off figures (`signoff.csv`) and a record of each deciding run, among them the power recovery (`power_recovery.rst`), the spare, revision and decoupling cells (`eco_readiness.rst`) and release 1.6's change (`eco_init_irq.rst`) |
 | `tests/mutants.rst` | mutants that no port can show |
 | `tests/faults/README.rst` | the faults that every sign-off run plants for the own checks |
 
@@ -312,10 +335,11 @@ sign-off that no sign-off run could measure, and it was not signed off.
 | `tb/` | top-level testbench, reference model and its test, gate-level testbenches |
 | `constraints/` | SDC for the modes `func`, `pdoff` (one file a grade), `shift`, and for the flow |
 | `power/` | UPF |
+| `eco/` | release 1.6's change: the patches of the RTL and testbench, and the make includes of the patched copy, the change's layout stage and its own checks |
 | `flow/` | layout scripts, one a stage, their settings, the pin list of release 1.2, and the make includes of the hand-off views and of the released layouts' rebuild |
 | `scripts/` | the project's own checks, the checks of the hand-off views and the run record's excerpts |
 | `tests/` | run list, make includes of the tests, planted faults (`faults/`) and test inputs (`cases/`) |
-| `signoff/` | sign-off configurations of both grades, their shared project part, the locked limits and the pending list |
+| `signoff/` | sign-off configurations of both grades of release 1.5's layout and of release 1.6's change, their shared project part, the locked limits and the pending list |
 | `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence tools, with their versions and which runs each step (`tools/README.rst`) |
 
 ## Building and testing
@@ -323,22 +347,26 @@ sign-off that no sign-off run could measure, and it was not signed off.
 The test command is `make ci`, which `.ci/run` calls after installing the
 system packages it needs. It runs the reference model's test and the
 sign-off command's function checks (lock, design, testbench, coverage,
-mutants) at both grades, the latency harness, the flow from synthesis
+mutants) at both grades, the same for the patched copy of release 1.6 with
+its model test, the latency harness, the flow from synthesis
 through detailed placement with its own checks (constraints, macros,
 supplies, floorplan and scan), the equivalence proof of the placed netlist
-against the RTL, and the early sign-off run on the placed layout. `.ci/run` passed on a clean clone of commit 54bd6c4 with an empty
-environment in 10 minutes.
+against the RTL, and the early sign-off run on the placed layout. `.ci/run` passed on a clean clone of commit 8bc5757 with an empty
+environment in 18 minutes, beside the release run.
 
 | Command | What it does |
 | --- | --- |
 | `make bench` | every testbench run in Verilator, as sign-off runs it (`make bench-sim` in the event simulator) |
 | `make place` | synthesis to detailed placement, with the placed timing report and picture |
 | `make final` | the whole flow to the routed database and GDS, the ECO round on the routed design included |
-| `make signoff` | rebuilds release 1.4's layout from history (`make release-1.4`), then `build/flow` from nothing to GDS, runs the full sign-off of both grades on it side by side (`signoff/ppmd.toml`, `signoff/ppmd_125.toml`), then the own checks (clock trees through the clock gates, TopMetal2 spacing, stricter antenna deck, spare cells, current density and the gates' enable slacks at both grades, the flow's timer against each grade's run), the gate-level scan, reset and isolation simulations and the latency harness; the console output and the record's excerpts go to `build/signoff`. `GRADE_FLAGS` gives the 125 MHz run flags of its own |
-| `make handoff` | after `make signoff`: GDS, LEF, Liberty of `func` and `shift` at each corner, netlists, SPEF, standalone SDC of each grade, mode and corner, UPF, power, IR and clock-phase reports of each grade, the spare list and the revision cells in `build/handoff`, each checked, and the Liberty's port timing against flat timing |
+| `make signoff` | rebuilds release 1.4's layout from history (`make release-1.4`), then `build/flow` from nothing to GDS and holds its final DEF to release 1.5's hash (`make check-release-1.5`), then release 1.6's change on it (`make eco-final`: the patched copy, its synthesis and `make eco-layout`), runs the four sign-offs side by side (`signoff/ppmd.toml`, `signoff/ppmd_125.toml`, `signoff/ppmd_eco.toml`, `signoff/ppmd_eco_125.toml`), then the own checks on each layout (clock trees through the clock gates, TopMetal2 spacing, stricter antenna deck, spare cells, current density and the gates' enable slacks at both grades, the flow's timer against each grade's run, the phase window, and on the change the kept masks), the gate-level scan, reset and isolation simulations and the latency harness; the console output and the record's excerpts go to `build/signoff`. `GRADE_FLAGS` and `ECO_FLAGS` give the 125 MHz runs and the change's runs flags of their own |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty of `func` and `shift` at each corner, netlists, SPEF, standalone SDC of each grade, mode and corner, UPF, power, IR and clock-phase reports of each grade, the spare list, the revision cells and the scan chains, each checked, and the Liberty's port timing against flat timing, for release 1.5 in `build/handoff` and release 1.6 in `build/handoff-eco` |
 | `make release-1.2` | rebuilds release 1.1's layout and the release 1.2 ECO on it from commit c103d7a, with that commit's scripts, in `build/release/1.2`, and checks both final DEFs against their recorded SHA-256 (`runs/release_layouts.sha256`) |
 | `make release-1.3` | rebuilds release 1.3's layout from commit c8d42af with that commit's scripts in `build/release/1.3`, and checks its final DEF against its recorded SHA-256 |
 | `make release-1.4` | rebuilds release 1.4's layout from commit 816190b with that commit's scripts in `build/release/1.4`, and checks its final DEF against its recorded SHA-256 |
+| `make eco-copy`, `make eco-layout` | release 1.6's patched copy in `build/eco/src`, and its layout stage on `build/flow`'s database in `build/eco/flow` (`make eco-checks` runs the own checks on it, `make eco-picture` draws it) |
+| `make eco-masks` | the kept layers of release 1.6's GDS against release 1.5's |
+| `make phase-window` | the `clk_cfg` phase window of a layout at both grades and every corner, failing under release 1.5's published window |
 | `make spares` | the spare clusters of the final layout: every flip-flop within 150 um of a cluster of its domain, every spare in its domain and tied, and the clock leaves and chain nets that each spare flip-flop can join (`make spare-list` writes the list) |
 | `make power-window` | the workload under a probe harness: the traffic window and the load-enable duty of each register bank and clock gate (`POWER_REVISION` takes a commit's RTL) |
 | `make power-units` | a sign-off run's power by unit and group, clock buffers shared by the clock pins they reach |
