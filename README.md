@@ -58,19 +58,22 @@ workload's traffic window, cycles 3,739 to 45,349 (`runs/power_recovery.rst`).
 | Port registers from their mean clock arrival | 500 ps (with macros) | 107 ps (107) | 107 ps |
 | Static IR drop at the peak workload | 1.6% | 1.19% (14.3 mV, VSS); VDD_PD 0.35%, VDD_AO 0.30% (1.19%) | 1.29% (15.5 mV, VSS) (1.29%) |
 | DC current density of the supply grid at 1.25 times the workload | at most the technology LEF's limit | worst 0.878 of the limit (VSS, Metal1) (0.878) | worst 0.954 (0.954) |
-| Flow's timer against sign-off, worst paths between registers | within 30 ps (own check) | 8.5 ps setup, 2.3 ps hold | 8.4 ps setup, 2.3 ps hold |
+| Flow's timer against sign-off, worst paths between registers | within 30 ps (own check) | 8.5 ps setup, 2.3 ps hold | 8.5 ps setup, 2.3 ps hold |
 | The change: cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | the same layout |
 | The change: nets rerouted | at most the 68 that the patch lists | 68 | |
 | The change: kept layers (Metal1, TopVia1, TopMetal1, TopVia2, TopMetal2) | unchanged | `frozen`: 55 new Via1 cuts counted on Metal1 (pending); the five masks equal to release 1.5's (`make eco-masks`, own check) | |
 | The change: used spares within reach of their loads | 300 um | 279.3 um | |
 | Spare cells after the change: every flip-flop within 150 um of a cluster of its domain | own check, 150 um | 800 free spares, worst 135.6 um (VDD_PD) and 133.4 um (VDD_AO) | |
 | Base layers, outline and pins | those of release 1.5 | `frozen` passed | passed |
+| Wide TopMetal2 lines side by side over 50 um | at least 5 um apart | 0 pairs closer (own check) | |
 | DRC (KLayout deck), router, antenna | 0 | 0, 0, 0 | |
 | Antenna ratio on the GDS, the kit's deck in its stricter form | at most 1.1 times the rule | 0 markers (own check) | |
 | LVS | clean | pass | pass |
 | Isolation, scan shift through 16 chains, control outputs after reset | pass | pass on the changed netlist (own checks) | |
 | Planted faults of the own checks | each caught | 13 of 13 on the change, 12 of 12 on release 1.5 | (run once, at 115 MHz) |
 | Testbench runs together in sign-off | at most 40 s | 22.3 s (release 1.5's layout 22.1 s) | 24.2 s (23.4 s) |
+| Instances | about 30,000 planned | 23,814 after synthesis of revision 1.4 (23,900 of revision 1.3); 36,593 placed, the 23 used spares among them | |
+| Outline, frozen at RTL freeze | die at most 3,241,000 um2 | die 2198.4 x 1474.2 um (3,240,881 um2), core 2188.8 x 1459.1 um, 59.0% | |
 | Line and branch coverage | at least 90% | 100%, 98.9% | 100%, 98.9% |
 | Mutants caught, all and control logic | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 |
 
