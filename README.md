@@ -354,8 +354,8 @@ mutants) at both grades, the same for the patched copy of release 1.6 with
 its model test, the latency harness, the flow from synthesis
 through detailed placement with its own checks (constraints, macros,
 supplies, floorplan and scan), the equivalence proof of the placed netlist
-against the RTL, and the early sign-off run on the placed layout. `.ci/run` passed on a clean clone of commit 8bc5757 with an empty
-environment in 18 minutes, beside the release run.
+against the RTL, and the early sign-off run on the placed layout. `.ci/run` passed on a clean clone of commit 9e144b1 with an empty
+environment in 18 minutes.
 
 | Command | What it does |
 | --- | --- |
