@@ -119,9 +119,10 @@ handoff_wrapper_skip = $(if $(filter shift,$(call handoff_mode,$(1))),,reset)
 handoff-ports: handoff-views
 	$(foreach set,$(HANDOFF_SETS),$(foreach corner,$(HANDOFF_TIMED_CORNERS),\
 	    $(call handoff_run,HANDOFF_SIGNOFF=$(call handoff_signoff,$(set)) PORT_CORNER=$(corner) PORT_SDC=$(HANDOFF_DIR)/sdc/$(DESIGN)_$(set)_$(corner).sdc \
-	        PORT_REPORT=$(HANDOFF_WORK)/timing/standalone_$(set)_$(corner).txt PORT_CAPTURES=1,scripts/port_slack.tcl,ports_standalone_$(set)_$(corner)) && \
+	        PORT_REPORT=$(HANDOFF_WORK)/timing/standalone_$(set)_$(corner).txt PORT_CAPTURES=1 \
+	        PORT_EXPECT=$(HANDOFF_WORK)/timing/standalone_model_$(set)_$(corner).txt,scripts/port_slack.tcl,ports_standalone_$(set)_$(corner)) && \
 	    $(call handoff_run,HANDOFF_SIGNOFF=$(call handoff_signoff,$(set)) PORT_DEF=$(FINAL).def PORT_CORNER=$(corner) PORT_SDC=$(HANDOFF_DIR)/sdc/$(DESIGN)_$(set)_$(corner).sdc \
-	        PORT_REPORT=$(HANDOFF_WORK)/timing/signoff_timer_$(set)_$(corner).txt PORT_ARRIVALS=$(HANDOFF_WORK)/timing/arrivals_$(set)_$(corner).txt,scripts/port_slack.tcl,ports_signoff_$(set)_$(corner),$(HANDOFF_TIMER)) && \
+	        PORT_REPORT=$(HANDOFF_WORK)/timing/signoff_timer_$(set)_$(corner).txt PORT_LISTED=1 PORT_ARRIVALS=$(HANDOFF_WORK)/timing/arrivals_$(set)_$(corner).txt,scripts/port_slack.tcl,ports_signoff_$(set)_$(corner),$(HANDOFF_TIMER)) && \
 	    $(call handoff_signoff_compare,$(set),$(call handoff_signoff,$(set)),$(corner)) &&)) true
 	$(foreach corner,$(HANDOFF_TIMED_CORNERS),$(call handoff_signoff_compare,shift,$(HANDOFF_SIGNOFF_125),$(corner),_125) &&) true
 	python3 scripts/port_wrapper.py $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_WORK)/$(DESIGN)_wrapper.v
@@ -129,7 +130,7 @@ handoff-ports: handoff-views
 	    $(call handoff_run,PORT_CORNER=$(corner) PORT_MODEL=$(HANDOFF_DIR)/lib/$(call handoff_lib,$(call handoff_mode,$(set)),$(corner)).lib PORT_WRAPPER=$(HANDOFF_WORK)/$(DESIGN)_wrapper.v \
 	        PORT_SDC=$(HANDOFF_DIR)/sdc/$(DESIGN)_$(set)_$(corner).sdc PORT_REPORT=$(HANDOFF_WORK)/timing/model_$(set)_$(corner).txt PORT_CAPTURES=1,scripts/port_slack.tcl,ports_model_$(set)_$(corner)) && \
 	    python3 scripts/compare_port_slack.py $(HANDOFF_WORK)/timing/standalone_$(set)_$(corner).txt $(HANDOFF_WORK)/timing/model_$(set)_$(corner).txt \
-	        --limit $(HANDOFF_WRAPPER_LIMIT) --skip all $(call handoff_wrapper_skip,$(set)) --title "Liberty in a wrapper against flat timing, $(set) at $(corner)" &&)) true
+	        --expect $(HANDOFF_WORK)/timing/standalone_model_$(set)_$(corner).txt --limit $(HANDOFF_WRAPPER_LIMIT) --skip all $(call handoff_wrapper_skip,$(set)) --title "Liberty in a wrapper against flat timing, $(set) at $(corner)" &&)) true
 
 handoff: handoff-runs handoff-checks handoff-ports
 

@@ -55,8 +55,44 @@ proc format_slack {slack} {
     return [format %9.4f $slack]
 }
 
+# With PORT_LISTED, an input group counts as sign-off's report lists it: that report gives the worst
+# path of every endpoint, and an input counts only where such a path starts from it. A path from an
+# input that is not the worst of its endpoint is missing there, so the worst path from the input can
+# be worse than the listed one, and only the listed one can be compared with sign-off's figure.
+proc listed_starts {side} {
+    set starts [dict create]
+    foreach path [find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1 -sort_by_slack] {
+        set start [get_full_name [[[$path path] start_path] pin]]
+        set value [expr {[$path slack] * 1e9}]
+        if {![dict exists $starts $start] || $value < [dict get $starts $start]} {
+            dict set starts $start $value
+        }
+    }
+    return $starts
+}
+
+proc worst_listed {starts ports} {
+    set slack ""
+    foreach port $ports {
+        set name [get_full_name $port]
+        if {[dict exists $starts $name] && ($slack == "" || [dict get $starts $name] < $slack)} {
+            set slack [dict get $starts $name]
+        }
+    }
+    return $slack
+}
+
+set listed [expr {[info exists ::env(PORT_LISTED)] && $::env(PORT_LISTED)}]
+if {$listed} {
+    set listed_max [listed_starts max]
+    set listed_min [listed_starts min]
+    if {[dict size $listed_max] == 0 || [dict size $listed_min] == 0} {
+        error "port slack: no listed path"
+    }
+}
+
 set report [open $report_file w]
-puts $report "# $corner, $design, constraints $::env(PORT_SDC)"
+puts $report "# $corner, $design, constraints $::env(PORT_SDC)[expr {$listed ? ", inputs as listed by endpoint" : ""}]"
 puts $report [format "%-8s %-6s %5s %9s %9s" group side ports setup_ns hold_ns]
 foreach {group patterns} $groups {
     foreach {side direction option} {in input -from out output -to} {
@@ -64,8 +100,13 @@ foreach {group patterns} $groups {
         if {[llength $ports] == 0} {
             continue
         }
-        set setup [worst max $option $ports]
-        set hold [worst min $option $ports]
+        if {$listed && $side == "in"} {
+            set setup [worst_listed $listed_max $ports]
+            set hold [worst_listed $listed_min $ports]
+        } else {
+            set setup [worst max $option $ports]
+            set hold [worst min $option $ports]
+        }
         puts $report [format "%-8s %-6s %5d %s %s" $group $side [llength $ports] [format_slack $setup] [format_slack $hold]]
     }
 }
@@ -82,6 +123,42 @@ proc worst_capture {side port to clock} {
     return ""
 }
 
+# The timing model counts an asynchronous input against the clock at its port and gives its setup
+# arc back the capture latency of the register that ends the worst path here (timing_model.tcl).
+# Where another register reached from the port has an earlier clock, the model's arc is tighter than
+# flat timing: its slack is the least over those registers of the slack plus the register's capture
+# latency, less the latency of the worst path's register. PORT_EXPECT writes the report again with
+# that slack in the model's place, for the comparison with the model in a wrapper.
+proc model_capture {port to clock} {
+    set least ""
+    set worst_latency ""
+    foreach path [find_timing_paths -from $port -to $to -path_delay max -group_path_count 10000000 -endpoint_path_count 1 -sort_by_slack] {
+        if {[get_name [$path target_clk]] != $clock} {
+            continue
+        }
+        if {!([$path is_path_delay] && [$path target_clk_delay] == 0)} {
+            return ""
+        }
+        set capture [$path target_clk_path]
+        if {$capture == "NULL"} {
+            error "port slack: [get_full_name $port] to [get_full_name [$path pin]] has no capture clock path"
+        }
+        set latency [$capture arrival]
+        if {$worst_latency == ""} {
+            set worst_latency $latency
+        }
+        set value [expr {[$path slack] + $latency}]
+        if {$least == "" || $value < $least} {
+            set least $value
+        }
+    }
+    if {$least == ""} {
+        return ""
+    }
+    return [expr {($least - $worst_latency) * 1e9}]
+}
+
+set expect_rows {}
 if {[info exists ::env(PORT_CAPTURES)]} {
     foreach clock [all_clocks] {
         set clock [get_name $clock]
@@ -93,13 +170,42 @@ if {[info exists ::env(PORT_CAPTURES)]} {
         foreach port [get_ports -filter "direction == input" {rst_* pwr_*}] {
             set setup [worst_capture max $port $ends $clock]
             if {$setup != ""} {
-                puts $report [format "%-8s %-6s %5d %s %s" [get_full_name $port] "in:$clock" 1 [format_slack $setup] [format_slack [worst_capture min $port $ends $clock]]]
+                set hold [worst_capture min $port $ends $clock]
+                puts $report [format "%-8s %-6s %5d %s %s" [get_full_name $port] "in:$clock" 1 [format_slack $setup] [format_slack $hold]]
+                if {[info exists ::env(PORT_EXPECT)]} {
+                    set model [model_capture $port $ends $clock]
+                    if {$model == ""} {
+                        set model $setup
+                    }
+                    lappend expect_rows [format "%-8s %-6s %5d %s %s" [get_full_name $port] "in:$clock" 1 [format_slack $model] [format_slack $hold]]
+                }
             }
         }
     }
 }
 puts $report [format "%-8s %-6s %5s %s %s" all - - [format_slack [sta::worst_slack -max]] [format_slack [sta::worst_slack -min]]]
 close $report
+
+# the same report with the model's slack on the asynchronous inputs' rows
+if {[info exists ::env(PORT_EXPECT)]} {
+    if {[info exists ::env(PORT_MODEL)] || ![info exists ::env(PORT_CAPTURES)]} {
+        error "port slack: PORT_EXPECT goes with PORT_CAPTURES on the layout"
+    }
+    set source [open $report_file]
+    set lines [split [string trimright [read $source] \n] \n]
+    close $source
+    set expect [open $::env(PORT_EXPECT) w]
+    puts $expect "# the slacks that the timing model should give, from [file tail $report_file]"
+    set rows [dict create]
+    foreach row $expect_rows {
+        dict set rows [join [lrange $row 0 1]] $row
+    }
+    foreach line [lrange $lines 1 end] {
+        set key [join [lrange $line 0 1]]
+        puts $expect [expr {[dict exists $rows $key] ? [dict get $rows $key] : $line}]
+    }
+    close $expect
+}
 
 # each clock's mean arrival and the register nearest it, as the sign-off command's constraint procedures find them
 if {[info exists ::env(PORT_ARRIVALS)]} {
