@@ -33,37 +33,3 @@ ppmd_125,setup_slack_ns,0.058278
 ppmd_125,synth_cells,23814
 ppmd_125,timed_endpoints,62036
 ppmd_125,wire_length_um,3.50837e+06
-ppmd_eco,bench_cycles,51549
-ppmd_eco,bench_llr_latency_cycles,10
-ppmd_eco,bench_symbol_rate_msps,7.188
-ppmd_eco,bench_weight_latency_cycles,132
-ppmd_eco,cell_area_um2,724038
-ppmd_eco,core_area_um2,3.19363e+06
-ppmd_eco,die_area_um2,3.24088e+06
-ppmd_eco,excepted_endpoints,39562
-ppmd_eco,exceptions,12
-ppmd_eco,hold_slack_ns,0.058986
-ppmd_eco,max_delays_ns,48.695
-ppmd_eco,period_ns,8.695
-ppmd_eco,power_mw,40.4501
-ppmd_eco,setup_slack_ns,0.596209
-ppmd_eco,synth_cells,23814
-ppmd_eco,timed_endpoints,62078
-ppmd_eco,wire_length_um,3.39543e+06
-ppmd_eco_125,bench_cycles,51549
-ppmd_eco_125,bench_llr_latency_cycles,10
-ppmd_eco_125,bench_symbol_rate_msps,7.8125
-ppmd_eco_125,bench_weight_latency_cycles,132
-ppmd_eco_125,cell_area_um2,724038
-ppmd_eco_125,core_area_um2,3.19363e+06
-ppmd_eco_125,die_area_um2,3.24088e+06
-ppmd_eco_125,excepted_endpoints,39562
-ppmd_eco_125,exceptions,12
-ppmd_eco_125,hold_slack_ns,0.058986
-ppmd_eco_125,max_delays_ns,48
-ppmd_eco_125,period_ns,8
-ppmd_eco_125,power_mw,43.9586
-ppmd_eco_125,setup_slack_ns,0.071052
-ppmd_eco_125,synth_cells,23814
-ppmd_eco_125,timed_endpoints,62078
-ppmd_eco_125,wire_length_um,3.39543e+06
