@@ -1009,7 +1009,9 @@ then counts the block as delivered: the abstract closes Metal1 to Metal5 over
 the whole outline, and the block's own figures are in ``ppmd_fill.txt``. A
 chip window that takes in part of the block and part of the chip is for the
 chip's fill to balance. The density rules are judged by the kit's KLayout
-deck (``density.drc``), which the chip runs on its merged GDS.
+deck (``density.drc``), which the chip runs on its merged GDS. The figures
+below are the release 1.7 run's (``make density-figures`` on the GDS before and
+after the fill, in each layer's own windows of 800 um every 400 um).
 
 .. list-table::
    :header-rows: 1
@@ -1020,39 +1022,39 @@ deck (``density.drc``), which the chip runs on its merged GDS.
      - Windows with fill
      - Kit's limits
    * - Activ
-     - 34.58%
-     - 36.34%
-     - 35.48 to 38.03%
+     - 34.56%
+     - 36.36%
+     - 35.58 to 37.94%
      - 35 to 55%, windows 25 to 65%
    * - GatPoly
-     - 22.20%
-     - 22.20%
-     - 18.95 to 25.56%
+     - 22.51%
+     - 22.51%
+     - 19.18 to 25.92%
      - at least 15%
    * - Metal1
-     - 35.00%
-     - 41.83%
-     - 40.22 to 43.81%
+     - 34.98%
+     - 41.77%
+     - 40.11 to 43.75%
      - 35 to 60%, windows 25 to 75%
    * - Metal2
-     - 17.25%
-     - 37.34%
-     - 31.07 to 37.62%
+     - 17.28%
+     - 36.80%
+     - 30.81 to 36.94%
      - 35 to 60%, windows 25 to 75%
    * - Metal3
-     - 21.83%
-     - 37.16%
-     - 32.37 to 39.20%
+     - 22.24%
+     - 37.09%
+     - 32.37 to 39.25%
      - 35 to 60%, windows 25 to 75%
    * - Metal4
      - 20.82%
-     - 41.96%
-     - 36.50 to 42.70%
+     - 41.65%
+     - 36.15 to 43.32%
      - 35 to 60%, windows 25 to 75%
    * - Metal5
-     - 12.82%
-     - 47.23%
-     - 39.32 to 51.51%
+     - 12.56%
+     - 46.85%
+     - 38.66 to 51.75%
      - 35 to 60%, windows 25 to 75%
    * - TopMetal1
      - 28.68%
@@ -1076,7 +1078,87 @@ parasitics of each corner) and every endpoint timed again in ``func``,
 ``pdoff`` and ``shift`` at every corner of both grades. ``ppmd_fill.txt`` gives
 the worst slack of each port group without and with the fill's load at both
 grades. The chip should take the port groups' figures with the fill from that
-file, or subtract the change from the views' figures.
+file, or subtract the change from the views' figures. The release 1.7 run
+(``make fill-timing`` on both grades' sign-off parasitics) gave these worst
+slacks in ``func`` with the fill, and in brackets the change that the fill
+made; ``pdoff`` and ``shift`` and the phase window were timed too and are in
+``ppmd_fill.txt`` and in Timing and phase window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group, ``func``
+     - Setup with fill, 115 MHz
+     - Setup with fill, 125 MHz
+     - Hold with fill, both grades
+   * - ``cnt_*`` inputs
+     - 1.218 ns (-118.5 ps)
+     - 0.523 ns (-118.5 ps)
+     - 0.168 ns (+3.0 ps)
+   * - ``cnt_*`` outputs
+     - 1.494 ns (-61.8 ps)
+     - 0.799 ns (-61.8 ps)
+     - 0.427 ns (+12.9 ps)
+   * - ``tag_*`` inputs
+     - 2.277 ns (-25.2 ps)
+     - 1.582 ns (-25.2 ps)
+     - 0.160 ns (+12.9 ps)
+   * - ``tag_*`` outputs
+     - 1.166 ns (+13.7 ps)
+     - 0.471 ns (+13.7 ps)
+     - 0.167 ns (-7.3 ps)
+   * - ``llr_*`` inputs
+     - 1.264 ns (-44.0 ps)
+     - 0.569 ns (-44.0 ps)
+     - 0.198 ns (+3.2 ps)
+   * - ``llr_*`` outputs
+     - 1.399 ns (-153.2 ps)
+     - 0.704 ns (-153.2 ps)
+     - 0.258 ns (+7.0 ps)
+   * - ``post_*`` inputs
+     - 0.788 ns (-19.0 ps)
+     - 0.093 ns (-19.0 ps)
+     - 0.088 ns (-0.8 ps)
+   * - ``post_*`` outputs
+     - 1.501 ns (-169.6 ps)
+     - 0.806 ns (-169.6 ps)
+     - 0.585 ns (+33.1 ps)
+   * - ``axi_*`` inputs
+     - 8.027 ns (-42.4 ps)
+     - 6.638 ns (-42.4 ps)
+     - 0.110 ns (+1.5 ps)
+   * - ``axi_*`` outputs
+     - 7.483 ns (-67.9 ps)
+     - 6.093 ns (-67.9 ps)
+     - 0.184 ns (+3.7 ps)
+   * - ``scan_*`` inputs
+     - 2.443 ns (-67.7 ps)
+     - 2.095 ns (-67.7 ps)
+     - 0.088 ns (+12.2 ps)
+   * - ``scan_*`` outputs
+     - 0.456 ns (-63.2 ps)
+     - 0.108 ns (-63.2 ps)
+     - 0.197 ns (+1.0 ps)
+   * - ``irq``, ``pwr_*`` inputs
+     - 7.903 ns (-28.3 ps)
+     - 7.208 ns (-28.3 ps)
+     - -
+   * - ``irq``, ``pwr_*`` outputs
+     - 7.337 ns (-53.7 ps)
+     - 5.947 ns (-53.7 ps)
+     - 0.220 ns (+9.1 ps)
+   * - ``rst_*`` inputs
+     - 7.665 ns (-11.8 ps)
+     - 6.970 ns (-11.8 ps)
+     - -
+   * - every endpoint
+     - 0.456 ns (-63.2 ps)
+     - 0.042 ns (-16.0 ps)
+     - 0.065 ns (+9.1 ps)
+
+The hold figures are the fast corner's and the same at both grades. The fill
+loads data and clock nets alike: hold lost 7.3 ps on the ``tag_*`` outputs and
+0.8 ps on the ``post_*`` inputs and gained on the other groups.
 
 DRC and LVS
 -----------
@@ -1093,9 +1175,14 @@ run of each grade of its own (``--only drc``), in the release 1.7 run.
    * - Check
      - Result
      - Scope
-   * - DRC, the kit's KLayout deck
-     - 0 markers of 862 rules
-     - SRAMs as black boxes, density rules not run
+   * - DRC, the kit's KLayout deck and its density rules, in each grade's
+       release run
+     - 0 markers of 590 rules and the density rules
+     - SRAMs as black boxes; the extra rules left out (below)
+   * - DRC with the kit's extra rules and its density rules, in each grade's
+       run of its own (``--only drc``)
+     - 0 markers of 862 rules and the density rules
+     - SRAMs as black boxes
    * - Router's check, antenna check
      - 0 and 0 violations
      -
@@ -1104,7 +1191,7 @@ run of each grade of its own (``--only drc``), in the release 1.7 run.
      - whole GDS, SRAM layouts included; ratios up to 1.1 times a rule's
        limit may stand
    * - LVS
-     - pass, 131,610 instances, 38,997 nets and 749 ports compared
+     - pass, 143,465 instances, 37,824 nets and 749 ports compared
      - SRAMs as black boxes, their pins checked at the macro's edge
 
 The SRAMs are the kit's RM_IHPSG13_1P_512x64_c2_bm_bist (six),

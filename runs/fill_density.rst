@@ -109,3 +109,200 @@ and the timing with it.
    * - 4. The same with 0.9 um on Metal2 and 0.8 um on Metal3 from other wires (released)
      - Metal2 37.34%, Metal3 37.16%; the extra rules, main rules, LVS and antenna clean on a layout
        one step before the release's (30 minutes, 7.9 GB)
+
+Density after the fill (release 1.7)
+------------------------------------
+
+``make density-figures`` in the release 1.7 run (``runs/release_1.7.rst``), on release 1.7's GDS
+before the fill (``final.gds``) and after it (``final_filled.gds``), counted as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Die before
+     - Windows before
+     - Die after
+     - Windows after
+     - Kit's limits
+   * - Activ
+     - 34.56%
+     - 31.80 to 37.46%
+     - 36.36%
+     - 35.58 to 37.94%
+     - 35 to 55%, windows 25 to 65%
+   * - GatPoly
+     - 22.51%
+     - 19.18 to 25.92%
+     - 22.51%
+     - 19.18 to 25.92%
+     - at least 15%
+   * - Metal1
+     - 34.98%
+     - 32.63 to 37.08%
+     - 41.77%
+     - 40.11 to 43.75%
+     - 35 to 60%, windows 25 to 75%
+   * - Metal2
+     - 17.28%
+     - 11.02 to 21.64%
+     - 36.80%
+     - 30.81 to 36.94%
+     - 35 to 60%, windows 25 to 75%
+   * - Metal3
+     - 22.24%
+     - 15.45 to 25.98%
+     - 37.09%
+     - 32.37 to 39.25%
+     - 35 to 60%, windows 25 to 75%
+   * - Metal4
+     - 20.82%
+     - 12.31 to 26.49%
+     - 41.65%
+     - 36.15 to 43.32%
+     - 35 to 60%, windows 25 to 75%
+   * - Metal5
+     - 12.56%
+     - 10.18 to 15.20%
+     - 46.85%
+     - 38.66 to 51.75%
+     - 35 to 60%, windows 25 to 75%
+   * - TopMetal1
+     - 28.68%
+     - 27.71 to 29.65%
+     - 28.68%
+     - 27.71 to 29.65%
+     - 25 to 70%
+   * - TopMetal2
+     - 26.26%
+     - 25.96 to 28.00%
+     - 26.26%
+     - 25.96 to 28.00%
+     - 25 to 70%
+
+Every layer meets its limits over the die and in every window. Metal2 has the least margin, 1.80%
+over the die; its lowest window (30.81%, at the west edge) is 5.8% above the window minimum. The
+sign-off runs of both grades judged the same density rules with the kit's deck (``decks.density``),
+0 markers. TopMetal1 and TopMetal2 are the straps of 14 um and 16 um (PPMD floorplan manual, Power
+grid); on release 1.6's GDS, with straps of 10 um, they read 20.62% and 18.92%.
+
+The fill stage (``make fill``) took 75 s in the release run: the nets' keep-outs from the routed
+database, then the fill in KLayout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Fill shapes
+     - Fill area (um2)
+     - Share of the die
+   * - Activ
+     - 14,547
+     - 58,188
+     - 1.80%
+   * - Metal1
+     - 18,266
+     - 220,144
+     - 6.79%
+   * - Metal2
+     - 53,405
+     - 632,441
+     - 19.51%
+   * - Metal3
+     - 40,655
+     - 481,226
+     - 14.85%
+   * - Metal4
+     - 55,187
+     - 675,062
+     - 20.83%
+   * - Metal5
+     - 76,928
+     - 1,111,416
+     - 34.29%
+
+Free sites and spare reserve
+----------------------------
+
+The fill removes no filler or decoupling cell: Activ fill stands only outside the rows (the SRAMs'
+halos, the channels and the core's margin), so the free sites of the layout are those that the
+flow left, and the wells are unchanged. ``make spare-reserve`` in the release run, which uses
+release 1.6's change once at every cluster of the always-on strip in turn (13 cases), found a free
+spare of every kind within 136.6 um of every always-on flip-flop at worst (limit 150 um). The
+farthest VDD_PD flip-flop is 135.0 um and the farthest always-on flip-flop 122.2 um from a spare
+cluster of its domain (``make spares``).
+
+The kit's extra rules
+---------------------
+
+The sign-off command leaves the kit's extra DRC rules out of a ``--release`` run of a block of
+over 10,000 cells, whatever the configuration says. So ``make signoff`` judges them on the same
+filled GDS in a run of each configuration of its own, without ``--release`` (``signoff run
+CONFIG --only drc`` with its own ``--out``), timed by ``/usr/bin/time -v``. In the release 1.7 run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Result
+     - Run time
+     - Threads
+     - Peak memory
+   * - ``signoff/ppmd.toml``
+     - ``drc`` PASS, 862 rules and the density rules, 0 markers
+     - 24 min 26 s
+     - 4
+     - 4.0 GB
+   * - ``signoff/ppmd_125.toml``
+     - ``drc`` PASS, 862 rules and the density rules, 0 markers
+     - 56 min 18 s
+     - 2
+     - 7.5 GB
+
+No marker was left, in the block's shapes or in the kit's cell layouts. The SRAMs are black boxes
+in every run of the deck, so their own layouts were not judged by the extra rules (nor by the main
+rules). The release runs themselves ran 590 rules and the density rules, 0 markers.
+
+Timing with the fill
+--------------------
+
+Sign-off extracts its parasitics from the database, and the fill stands only in the GDS: the
+command's help says that parasitics are extracted afresh on the flat layout (``signoff help
+timing``), and the extraction scripts of the release runs (``parasitics/CORNER.tcl`` in each run's
+folder) read the routed database, ``layout/final.odb``, which holds no fill. The fill's load is therefore not in sign-off's timing, and ``make fill-timing`` estimates
+it: ``scripts/fill_parasitics.py`` finds, for every net, the fill beside its wires on their layer
+and above and below them, takes the fill as grounded, and adds that capacitance to sign-off's
+parasitics of each corner, scaled by the corner's factor; OpenROAD's timer then times every
+endpoint in ``func``, ``pdoff`` and ``shift`` at the slow, typical and fast corners of both grades,
+with and without the fill, and the ``clk_cfg`` phase window. It fails on any negative slack, on a
+base figure that differs from sign-off's, or on a phase below the published window, and it was
+seen to fail on bad inputs (a wrong parasitics file, a window set above the layout's).
+
+The fill adds 53.96 pF over 36,194 nets (nominal, before each corner's factor), 3.13 pF of it on
+3,212 clock nets; the most on one net is 76.6 fF. In the release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Setup, sign-off (ns)
+     - Setup with fill (ns)
+     - Hold, sign-off (ns)
+     - Hold with fill (ns)
+     - Phase lead, lag with fill (ns)
+   * - 115 MHz
+     - +0.519 (slow, ``func``)
+     - +0.456 (slow, ``func``, ``scan_out[0]``)
+     - +0.056 (fast)
+     - +0.065 (fast)
+     - 0.414 (fast), 0.720 (fast)
+   * - 125 MHz
+     - +0.058 (slow, ``func``)
+     - +0.042 (slow, ``func``, CS3's read register)
+     - +0.056 (fast)
+     - +0.065 (fast)
+     - 0.414 (fast), 0.602 (slow)
+
+The published window is 0.306 ns lead and 0.507 ns lag, so it holds with the fill at every corner
+of both grades. The fill's cost on each port group is in the hand-off's ``ppmd_fill.txt`` and in
+the PPMD integration manual, Metal fill and density.
