@@ -9,7 +9,9 @@ filled on Activ and Metal1 to Metal5 (``runs/fill_density.rst``), and signed off
 row ``1.5/final.def`` (``1.5/final.def: OK``), built this tree's layout from synthesis to GDS and
 its fill, ran both grades' sign-off of the filled GDS side by side with ``--release``, ran the kit's
 extra DRC rules on the same GDS in a run of each grade of its own without the release bars, and then
-the project's own checks. ``make handoff`` ran after it on the same build and failed in its port-timing step (``handoff-ports``): the logs folder of that step was missing when its sessions ran. The GDS with its fill, the abstract, the UPF, the Liberty and standalone constraints of each corner and the fill's summary had been written; the views' own checks and the port timing did not run. The cause was not found.
+the project's own checks. ``make handoff`` then ran on the same build. Its first run, with the
+scripts of commit 3f9c473, failed in the port timing (``handoff-ports``) and its second, with those
+of commit 9fd953f, passed (Hand-off, below).
 
 - ``signoff/ppmd.toml`` (115 MHz): **SIGNOFF PASS**, 32 passed, the 12 planted faults and the record
   among them.
@@ -797,3 +799,83 @@ Fill timing of the 125 MHz grade, as printed::
     net42587                                                         54.43
     net42582                                                         54.29
     net42630                                                         52.99
+
+Hand-off
+--------
+
+``make handoff`` on the release build, with the scripts of commit 3f9c473, wrote every view and
+passed the views' checks (abstract, GDS labels, supplies, UPF), then failed in ``handoff-ports``::
+
+    standalone func against the sign-off run build/signoff/full, at fast
+    axi      in       9.3791    9.4117     32.6      44.6    0.1086    0.1535     44.9      44.6
+    port slack: largest difference from the expected 12.0 ps, limit 10.0 ps
+    port slack: axi in differs by 32.6 ps, -12.0 ps from the expected
+
+The log's later lines, that the next steps' logs could not be opened, follow from that failure: the
+step's commands are joined by ``&&`` and each failure handler prints its log's tail, so every later
+handler ran on a log that had not been written. The first account of this failure, that the logs
+folder was missing, was wrong.
+
+Sign-off's timing lists the worst path of each endpoint, and an input counts where such a path
+starts from it. The check held that listing, moved to the mean clock arrival, against the worst
+path from each input in sign-off's timer with the standalone constraints. At the fast corner the
+worst path from an ``axi_*`` input (9.4 ns of slack) ends at a register whose own worst path starts
+elsewhere, so sign-off's listing does not hold it. The timer's run now counts its inputs the same
+way (``PORT_LISTED``), and the difference came to 0.3 ps.
+
+The same run then failed where the Liberty in a wrapper is held to flat timing, in ``shift`` at the
+slow corner::
+
+    rst_cfg_n in:clk_core   32.8802   32.7245   -155.7
+    port slack: rst_cfg_n in:clk_core differs by -155.7 ps
+
+The model counts an asynchronous input against the clock at its port and gives its setup arc the
+capture latency of the register that ends the worst path. With the useful skew of the ECO round the
+registers that ``rst_cfg_n`` clears in test mode spread further in latency, and one with an earlier
+clock sets the model's arc, which is then tighter than flat timing by the difference. The flat run
+now works out the slack that the model must give (the least, over the registers reached, of the
+slack plus the register's capture latency, less the worst path's latency) and the comparison holds
+the model to it: -155.0 ps expected against -155.7 ps. The model stays on the safe side of flat
+timing for these arcs.
+
+``make handoff`` with the scripts of commit 9fd953f then passed on the same build in 5 min 42 s::
+
+    abstract: 733 signal pins, 3 supply pins, 0 faults
+    labels: 0 faults
+    supplies: 0 faults
+    upf: 0 faults
+    port slack: largest difference from the expected 0.4 ps, limit 10.0 ps    (each set, slow)
+    port slack: largest difference from the expected 0.3 ps, limit 10.0 ps    (each set, fast)
+    port slack: largest difference from the expected 6.5 ps, limit 50.0 ps    (Liberty in a wrapper, func, slow)
+    port slack: largest difference from the expected 3.8 ps, limit 50.0 ps    (func, fast; shift, slow)
+    port slack: largest difference from the expected 2.5 ps, limit 50.0 ps    (shift, fast)
+
+The views are written from the filled layout. ``ppmd.gds`` is the filled GDS that both grades'
+runs signed off (the same SHA-256 as ``final_filled.gds``). ``ppmd.lef`` closes Metal1 to Metal5
+over the outline and has 112 obstructions over the straps on TopMetal1 and 98 on TopMetal2, which
+are not filled. ``ppmd_fill.txt`` gives the fill's layers, densities and keep-outs, and the fill's
+cost on each port group at both grades. The parasitics, Liberty, power and phase reports come from
+sign-off's extraction of the database and do not carry the fill's load, as ``ppmd_fill.txt`` says.
+The Liberty of each corner is written in a session with that corner alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hand-off figure
+     - 115 MHz
+     - 125 MHz
+   * - Power in the window (``ppmd_power.txt``)
+     - 39.758 mW, 14.386 uJ in 361.849 us
+     - 43.206 mW, 14.385 uJ in 332.930 us
+   * - ``clk_cfg`` lead and lag, fast (``ppmd_clock_phase*.txt``)
+     - 0.397 ns, 0.677 ns
+     - 0.397 ns, 0.677 ns
+   * - ``clk_cfg`` lead and lag, slow
+     - 1.219 ns, 0.957 ns
+     - 0.862 ns, 0.610 ns
+   * - Spares (``ppmd_spares.txt``)
+     - 1,366 cells with ties, 146 flip-flops
+     -
+   * - Revision cells (``ppmd_revision.txt``)
+     - 8 bits, 0x14
+     -

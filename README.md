@@ -30,8 +30,8 @@ edges and the placed cells. A routed view is in `runs/layout_routed.png`.
 
 Figures come from the release 1.7 run: `make signoff SIGNOFF_FLAGS=--release`
 from an empty build folder on a fresh clone at commit 3f9c473, followed by
-`make handoff`, which failed in its port-timing step
-(`runs/release_1.7.rst`), unless the row says otherwise;
+`make handoff` on the same build with the hand-off scripts of commit
+9fd953f (`runs/release_1.7.rst`), unless the row says otherwise;
 release 1.5's figures are in parentheses. Both grades' runs of the filled
 layout end in **SIGNOFF PASS** with `--release`. The grades differ only in
 the period of `func` and `pdoff` (8.695 and 8.0 ns for `clk_core`, twice that
@@ -109,14 +109,16 @@ Closed:
   and the tap straps unchanged; the fill's load estimated on every net and
   every endpoint timed again at both grades (`make fill-timing`); the phase
   window held with the fill.
-Open:
+- The hand-off of both grades from the filled layout (`make handoff`, 5 min
+  42 s on the release build): the filled GDS, the abstract with Metal1 to
+  Metal5 closed and the straps' obstructions on the top metals, the fill's
+  summary with its cost on each port group, and every view's check and the
+  port timing passed. The port timing now counts sign-off's inputs as its
+  report lists them, and holds the Liberty's asynchronous-input arcs to the
+  slack that the model must give; the first run had failed on both
+  (`runs/release_1.7.rst`, Hand-off).
 
-- `make handoff` after the release run wrote the GDS with its fill, the
-  abstract, the UPF, the Liberty and constraints of each corner and the
-  fill's summary, then failed in its port-timing step (`handoff-ports`):
-  that step's logs folder was gone when it ran, and the cause was not found
-  in this session. The views were not all checked, so the hand-off of
-  release 1.7 is not complete.
+Open: nothing for release 1.7.
 
 Known weaknesses:
 
@@ -135,6 +137,11 @@ Known weaknesses:
   the weight bank's write-valid stuck at 1.
 - The testbench's twelve runs take about 24 s together in sign-off (limit
   40 s): Verilator evaluates the kit's latch model of each clock gate.
+- The Liberty's setup arcs of the asynchronous inputs take one register's
+  capture latency, so where the registers that an input reaches spread in
+  latency the model is tighter than flat timing: by 155.7 ps for
+  `rst_cfg_n` to `clk_core` in `shift` at the slow corner (32.72 ns of
+  slack against 32.88), never looser.
 - The flow's timer reads port paths up to about 0.2 ns worse than sign-off,
   which times their capture at the reference register's late arrival.
 - The current-density, gating-slack, phase-window, spare-reserve and
@@ -170,9 +177,10 @@ the fill in `runs/fill_density.rst`).
 - Power in the traffic window: 39.76 mW at 115 MHz and 43.21 mW at 125 MHz.
 - Closed: every check of both configurations and every own check. The
   pending list is empty.
-- Open: the hand-off's port-timing step.
-- Views: `make handoff` failed in its port-timing step (Status), after
-  writing the filled GDS, the abstract and the fill's summary.
+- Open: nothing.
+- Views: `make handoff` on the release build (scripts of commit 9fd953f)
+  wrote both grades' views from the filled layout and passed every check
+  and the port timing.
 - Final DEF SHA-256 `746693f93ccddabf...` (row `1.7/final.def`). Releases
   1.5 and 1.6 are rebuilt by `make release-1.5` and `make release-1.6`
   from their commits, and each checks its own rows.
