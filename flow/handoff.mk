@@ -83,6 +83,9 @@ handoff-views: $(FINAL).def $(FILLED)
 	cp $(BUILD_DIR)/reports/spares_list.txt $(HANDOFF_DIR)/$(DESIGN)_spares.txt
 	cp $(BUILD_DIR)/reports/scan_chains.txt $(HANDOFF_DIR)/$(DESIGN)_scan_chains.txt
 	python3 scripts/revision_cells.py $(FINAL).def --expect $(HANDOFF_REVISION) --out $(HANDOFF_DIR)/$(DESIGN)_revision.txt
+	python3 scripts/fill_note.py $(HANDOFF_DIR)/lib/*.lib $(HANDOFF_DIR)/$(DESIGN)_rcmax.spef $(HANDOFF_DIR)/$(DESIGN)_rcmin.spef \
+	    $(HANDOFF_DIR)/$(DESIGN)_power.txt $(foreach grade,$(HANDOFF_GRADES),$(HANDOFF_DIR)/$(DESIGN)_ir$(call handoff_suffix,$(grade)).txt \
+	    $(HANDOFF_DIR)/$(DESIGN)_clock_phase$(call handoff_suffix,$(grade)).txt)
 	@ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/sdc
 
 # the views' own checks; the supply check also reads every text view for the spelling of the SRAM supply pins

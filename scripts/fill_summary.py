@@ -142,9 +142,23 @@ def main():
                 setup = (slow[0][key][0], slow[1][key][0])
                 hold = (fast[0][key][1], fast[1][key][1])
                 lines.append(f"  {key[0]:8} {key[1]:5} {setup[0]:>8} {setup[1]:>10} {hold[0]:>8} {hold[1]:>10}")
-            for line in report.splitlines():
+            report_lines = report.splitlines()
+            for line in report_lines:
                 if line.startswith("Capacitance added by the fill"):
                     lines.append("  " + line)
+            # the phase window with the fill, as the estimate printed it
+            starts = [number for number, line in enumerate(report_lines) if line.startswith("Phase of clk_cfg against clk_core")]
+            if len(starts) != 1:
+                raise Failure(f"{timing} has {len(starts)} phase tables")
+            table = [report_lines[starts[0]]]
+            for line in report_lines[starts[0] + 1:]:
+                if not line.strip() and len(table) > 2:
+                    break
+                if line.strip():
+                    table.append(line)
+            if len(table) != 5 or not table[1].startswith("corner"):
+                raise Failure(f"{timing}: cannot read its phase table")
+            lines.extend("  " + line for line in table)
             lines.append("")
     except (Failure, OSError, KeyError, IndexError, ValueError) as error:
         print(f"fill summary: FAIL {error}")
