@@ -10,8 +10,8 @@ row ``1.5/final.def`` (``1.5/final.def: OK``), built this tree's layout from syn
 its fill, ran both grades' sign-off of the filled GDS side by side with ``--release``, ran the kit's
 extra DRC rules on the same GDS in a run of each grade of its own without the release bars, and then
 the project's own checks. ``make handoff`` then ran on the same build. Its first run, with the
-scripts of commit 3f9c473, failed in the port timing (``handoff-ports``) and its second, with those
-of commit 9fd953f, passed (Hand-off, below).
+scripts of commit 3f9c473, failed in the port timing (``handoff-ports``). Its second and third, with
+those of commits 9fd953f and c0cb514, passed (Hand-off, below).
 
 - ``signoff/ppmd.toml`` (115 MHz): **SIGNOFF PASS**, 32 passed, the 12 planted faults and the record
   among them.
@@ -838,7 +838,9 @@ slack plus the register's capture latency, less the worst path's latency) and th
 the model to it: -155.0 ps expected against -155.7 ps. The model stays on the safe side of flat
 timing for these arcs.
 
-``make handoff`` with the scripts of commit 9fd953f then passed on the same build in 5 min 42 s::
+``make handoff`` with the scripts of commit 9fd953f then passed on the same build in 5 min 42 s, and
+with those of commit c0cb514, which mark the views that leave out the fill's load, in 6 min 0 s,
+with the same figures::
 
     abstract: 733 signal pins, 3 supply pins, 0 faults
     labels: 0 faults
@@ -854,8 +856,12 @@ The views are written from the filled layout. ``ppmd.gds`` is the filled GDS tha
 runs signed off (the same SHA-256 as ``final_filled.gds``). ``ppmd.lef`` closes Metal1 to Metal5
 over the outline and has 112 obstructions over the straps on TopMetal1 and 98 on TopMetal2, which
 are not filled. ``ppmd_fill.txt`` gives the fill's layers, densities and keep-outs, and the fill's
-cost on each port group at both grades. The parasitics, Liberty, power and phase reports come from
-sign-off's extraction of the database and do not carry the fill's load, as ``ppmd_fill.txt`` says.
+cost on each port group and the ``clk_cfg`` phase window with the fill at both grades. The
+parasitics, Liberty, power, IR and phase reports come from sign-off's extraction of the database and
+do not carry the fill's load, and each says so (the Liberty in its library comment, each SPEF in a
+comment line after its header, the reports in a closing line). The SPEF with its comment line read
+in the timer with the same annotation as sign-off's own file (1,055 unannotated drivers in both,
+not read further).
 The Liberty of each corner is written in a session with that corner alone.
 
 .. list-table::

@@ -31,7 +31,7 @@ edges and the placed cells. A routed view is in `runs/layout_routed.png`.
 Figures come from the release 1.7 run: `make signoff SIGNOFF_FLAGS=--release`
 from an empty build folder on a fresh clone at commit 3f9c473, followed by
 `make handoff` on the same build with the hand-off scripts of commit
-9fd953f (`runs/release_1.7.rst`), unless the row says otherwise;
+c0cb514 (`runs/release_1.7.rst`), unless the row says otherwise;
 release 1.5's figures are in parentheses. Both grades' runs of the filled
 layout end in **SIGNOFF PASS** with `--release`. The grades differ only in
 the period of `func` and `pdoff` (8.695 and 8.0 ns for `clk_core`, twice that
@@ -109,8 +109,8 @@ Closed:
   and the tap straps unchanged; the fill's load estimated on every net and
   every endpoint timed again at both grades (`make fill-timing`); the phase
   window held with the fill.
-- The hand-off of both grades from the filled layout (`make handoff`, 5 min
-  42 s on the release build): the filled GDS, the abstract with Metal1 to
+- The hand-off of both grades from the filled layout (`make handoff`, 6
+  min on the release build): the filled GDS, the abstract with Metal1 to
   Metal5 closed and the straps' obstructions on the top metals, the fill's
   summary with its cost on each port group, and every view's check and the
   port timing passed. The port timing now counts sign-off's inputs as its
@@ -178,9 +178,11 @@ the fill in `runs/fill_density.rst`).
 - Closed: every check of both configurations and every own check. The
   pending list is empty.
 - Open: nothing.
-- Views: `make handoff` on the release build (scripts of commit 9fd953f)
+- Views: `make handoff` on the release build (scripts of commit c0cb514)
   wrote both grades' views from the filled layout and passed every check
-  and the port timing.
+  and the port timing. The Liberty, SPEF, power, IR and phase views say
+  that they leave out the fill's load, and `ppmd_fill.txt` gives its cost
+  on each port group and the phase window with it.
 - Final DEF SHA-256 `746693f93ccddabf...` (row `1.7/final.def`). Releases
   1.5 and 1.6 are rebuilt by `make release-1.5` and `make release-1.6`
   from their commits, and each checks its own rows.
