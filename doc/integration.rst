@@ -18,15 +18,16 @@ the PPMD interface manual, the speed grades in the PPMD specification, and the
 grid and clock trees are described in the PPMD floorplan manual.
 
 Every figure names the run that made it. Unless a section says otherwise, the
-figures come from the release 1.4 run: ``make signoff SIGNOFF_FLAGS=--release``
-from an empty build folder on a fresh clone of commit 816190b, followed
-by ``make handoff`` on the same build. That run signs off one final layout at
-115 MHz (``signoff/ppmd.toml``) and at 125 MHz (``signoff/ppmd_125.toml``).
-The sections on the spare and revision cells, the decoupling cells, the phase
-window and the changes by metal name the release 1.5 and 1.6 runs that made
-their figures, and those on routing over the block, metal fill and density,
-DRC and LVS name the release 1.7 run. Places and sizes are read from the final DEF of the run named.
-They move with the layout and are to be taken again after each sign-off run.
+figures come from the release 1.7 run: ``make signoff SIGNOFF_FLAGS=--release``
+from an empty build folder on a fresh clone of commit 3f9c473, followed
+by ``make handoff`` on the same build with the hand-off scripts of commit
+c0cb514. That run signs off one final layout, filled, at 115 MHz
+(``signoff/ppmd.toml``) and at 125 MHz (``signoff/ppmd_125.toml``). The
+sections on the changes by metal (ECO by metal, Release 1.6 and its
+subsections) describe release 1.6 and name the release 1.5 and 1.6 runs that
+made their figures. Places and sizes are read from the final DEF of the run
+named. They move with the layout and are to be taken again after each sign-off
+run.
 
 Outline
 -------
@@ -306,8 +307,10 @@ loads it in the block's scope and adds no isolation on the block's outputs,
 since each output already leaves from VDD_AO cells.
 
 Each supply enters on TopMetal2 taps of 10 x 10 um, placed on the outermost
-full-length 10 um strap of its net at its edge. The table gives the centres
-from the final DEF. The currents are at each grade's workload, summed from the
+full-length 10 um strap of its net at its edge. The taps and the straps that
+carry them are those of release 1.5; the straps between them are wider since
+release 1.7 (Routing over the block). The table gives the centres from the
+final DEF. The currents are at each grade's workload, summed from the
 branch currents at each tap in the static IR analysis of that grade's sign-off
 run, as ``make handoff`` reports them (``ppmd_ir.txt`` at 115 MHz,
 ``ppmd_ir_125.txt`` at 125 MHz). The currents of a rail add up to its power
@@ -327,30 +330,30 @@ divided by 1.2 V within 0.1%.
      - 6, north
      - 203.96, 558.12, 912.28, 1266.44, 1620.60, 1974.76
      - 1446.64
-     - 7.035, 7.542, 7.056, 7.901, 7.981, 6.198
-     - 7.646, 8.197, 7.670, 8.587, 8.674, 6.737
-     - 43.71 and 47.51
+     - 4.880, 4.735, 4.597, 4.808, 4.572, 4.344
+     - 5.304, 5.146, 4.996, 5.225, 4.969, 4.722
+     - 27.94 and 30.36
    * - VSS
      - 3, north
      - 381.04, 1089.36, 1797.68
      - 1396.64
-     - 15.651, 14.251, 14.100
-     - 17.007, 15.489, 15.325
-     - 49.12 and 53.39 (both edges)
+     - 5.688, 5.080, 4.643
+     - 6.183, 5.521, 5.047
+     - 33.09 and 35.97 (both edges)
    * - VSS
      - 3, south
      - 369.60, 1099.20, 1828.80
      - 17.56
-     - 2.870, 0.804, 1.449
-     - 3.119, 0.874, 1.574
+     - 6.397, 5.596, 5.686
+     - 6.953, 6.082, 6.180
      -
    * - VDD_AO
      - 4, south
      - 278.40, 825.60, 1372.80, 1920.00
      - 57.56
-     - 2.466, 1.084, 0.340, 1.522
-     - 2.680, 1.178, 0.369, 1.654
-     - 5.41 and 5.88
+     - 2.193, 1.063, 0.506, 1.394
+     - 2.384, 1.155, 0.549, 1.515
+     - 5.16 and 5.60
 
 Seen from its edge, the north VSS taps lie behind the VDD_PD strap (y 1441.64
 to 1451.64), and the VDD_AO taps lie behind the south VSS strap (y 12.56 to
@@ -377,33 +380,35 @@ clock.
      - 115 MHz (mW)
      - 125 MHz (mW)
    * - Total
-     - 40.63
-     - 44.16
+     - 39.76
+     - 43.21
    * - VDD_PD
-     - 34.30
-     - 37.30
+     - 33.50
+     - 36.40
    * - VDD_AO
-     - 6.33
-     - 6.88
+     - 6.19
+     - 6.72
    * - Clock network
-     - 11.22
-     - 12.19
+     - 10.68
+     - 11.61
    * - Registers and clock gates
-     - 13.69
-     - 14.87
+     - 13.58
+     - 14.76
    * - Logic
-     - 4.23
-     - 4.60
+     - 3.99
+     - 4.34
    * - SRAMs
      - 11.49
      - 12.49
    * - Leakage
-     - 0.012
-     - 0.012
+     - 0.059
+     - 0.059
 
-The window lasts 361.8 us at 115 MHz and 332.9 us at 125 MHz, and uses
-14.7 uJ at both. Release 1.3, without the bank gates, drew 63.22 and
-68.71 mW in the same window.
+The rows of VDD_PD and VDD_AO give each supply's power as the static IR
+analysis of the same run counts it (``ppmd_ir.txt``, ``ppmd_ir_125.txt``), and
+their sum falls a little short of the power analysis's total. The window lasts
+361.8 us at 115 MHz and 332.9 us at 125 MHz, and uses 14.4 uJ at both. Release
+1.3, without the bank gates, drew 63.22 and 68.71 mW in the same window.
 
 IR drop
 ~~~~~~~
@@ -431,48 +436,48 @@ places are the same at both grades.
      - Left to the chip
    * - VDD_PD
      - 115 MHz
-     - 0.44% (5.28 mV)
-     - 1202.64, 510.81, at a clock buffer amid the switched region
-     - 0.55% (6.6 mV)
-     - 28%
-     - 1.45% (17.4 mV)
+     - 0.32% (3.81 mV)
+     - 1808.06, 873.35, at a logic cell in the east half of the switched region
+     - 0.40% (4.8 mV)
+     - 20%
+     - 1.60% (19.2 mV)
    * - VDD_PD
      - 125 MHz
-     - 0.48% (5.74 mV)
+     - 0.34% (4.13 mV)
      - as at 115 MHz
-     - 0.60% (7.2 mV)
-     - 30%
-     - 1.40% (16.8 mV)
+     - 0.43% (5.2 mV)
+     - 22%
+     - 1.57% (18.8 mV)
    * - VDD_AO
      - 115 MHz
-     - 0.30% (3.58 mV)
-     - 6.92, 41.90, at the west end of the strip
-     - 0.37% (4.5 mV)
-     - 19%
-     - 1.63% (19.5 mV)
+     - 0.35% (4.17 mV)
+     - 6.74, 79.04, at the west end of the strip
+     - 0.43% (5.2 mV)
+     - 22%
+     - 1.57% (18.8 mV)
    * - VDD_AO
      - 125 MHz
-     - 0.32% (3.89 mV)
+     - 0.38% (4.53 mV)
      - as at 115 MHz
-     - 0.41% (4.9 mV)
-     - 20%
-     - 1.59% (19.1 mV)
+     - 0.47% (5.7 mV)
+     - 24%
+     - 1.53% (18.3 mV)
    * - VSS
      - 115 MHz
-     - 1.10% (13.14 mV)
-     - 2191.40, 128.31, in the east column
-     - 1.37% (16.4 mV)
-     - 68%
-     - 0.63% (7.6 mV)
+     - 0.70% (8.36 mV)
+     - 2192.61, 135.87, in the east column
+     - 0.87% (10.5 mV)
+     - 44%
+     - 1.13% (13.5 mV)
    * - VSS
      - 125 MHz
-     - 1.19% (14.28 mV)
+     - 0.76% (9.09 mV)
      - as at 115 MHz
-     - 1.49% (17.8 mV)
-     - 74%
-     - 0.51% (6.1 mV)
+     - 0.95% (11.4 mV)
+     - 47%
+     - 1.05% (12.6 mV)
 
-VSS at 125 MHz leaves the chip 0.51% of the supply for its own drop to the
+VSS at 125 MHz leaves the chip 1.05% of the supply for its own drop to the
 block's ground taps.
 
 Current density
@@ -486,7 +491,7 @@ condition for the drop. A segment is judged on the width of the wire under it,
 where the supply pins of the cells and SRAMs count as wires, and a via on its
 number of cuts. The table gives the worst ratio of current to limit on each
 layer as ``make current-density`` prints it, at 115 MHz and at 125 MHz. None of
-the 506,799 segments and vias is over its limit at either grade.
+the 1,197,354 segments and vias is over its limit at either grade.
 
 .. list-table::
    :header-rows: 1
@@ -498,52 +503,55 @@ the 506,799 segments and vias is over its limit at either grade.
      - VSS
    * - Metal1
      - 1 mA per um
-     - 0.205, 0.223
-     - 0.346, 0.376
-     - 0.466, 0.506
+     - 0.175, 0.190
+     - 0.558, 0.606
+     - 0.605, 0.657
    * - Via1 to Via4
      - 0.4 mA a cut
-     - 0.113, 0.122
-     - 0.113, 0.122
-     - 0.213, 0.232
+     - 0.058, 0.063
+     - 0.136, 0.148
+     - 0.175, 0.190
    * - Metal4 (SRAM pins)
      - 2 mA per um
-     - 0.035, 0.039
+     - 0.021, 0.023
      - no wire
-     - 0.035, 0.038
+     - 0.021, 0.022
    * - Metal5
      - 2 mA per um
-     - 0.038, 0.042
+     - 0.026, 0.028
      - no wire
-     - 0.041, 0.044
+     - 0.022, 0.024
    * - TopVia1
      - 1.4 mA a cut
-     - 0.032, 0.035
-     - 0.032, 0.035
-     - 0.061, 0.066
+     - 0.017, 0.018
+     - 0.039, 0.042
+     - 0.050, 0.054
    * - TopMetal1
      - 15 mA per um
-     - 0.012, 0.013
-     - 0.003, 0.003
-     - 0.023, 0.025
+     - 0.009, 0.010
+     - 0.001, 0.002
+     - 0.010, 0.011
    * - TopVia2
      - 10 mA a cut
-     - 0.012, 0.013
-     - 0.005, 0.005
-     - 0.021, 0.022
+     - 0.007, 0.008
+     - 0.002, 0.002
+     - 0.006, 0.007
    * - TopMetal2
      - 16 mA per um
-     - 0.026, 0.028
-     - 0.012, 0.013
-     - 0.050, 0.055
+     - 0.025, 0.027
+     - 0.009, 0.009
+     - 0.029, 0.031
 
-Metal2 and Metal3 carry only via stacks. The worst ratio of all is on a VSS
-rail of Metal1 (0.44 um) at 2121.18, 98.28, with 0.205 mA at 115 MHz and 0.223
-mA at 125 MHz after scaling. On VDD_PD the worst Metal1 ratio is on a rail at
-1251.50, 510.30; on VDD_AO it lies in the supply pin of a cell (0.26 um wide),
-``input45146`` at 89.45, 86.66, through which the analysis also passes rail
-current. The most current flows in the TopMetal2 strap beside the north VSS tap
-at 386.46, 8.04 mA at 115 MHz and 8.73 mA at 125 MHz after scaling.
+Metal2 and Metal3 carry only via stacks. The worst ratio of all is in the VSS
+supply pin of a cell on Metal1 (0.26 um wide), ``rebuffer55395`` at 2158.22,
+98.34, where the east column meets the strip, with 0.157 mA at 115 MHz and
+0.171 mA at 125 MHz after scaling. The worst Metal1 ratios of VDD_PD and
+VDD_AO lie in cell supply pins of the same width too,
+``clkbuf_leaf_4_u_datapath__00913__clone_1`` at 1857.23, 1107.71 and
+``decap_2673`` at 150.02, 33.68; the analysis passes rail current through such
+pins as well. On TopMetal2 the worst ratio is in the
+10 um VSS strap that carries the south taps, at 355.32, 17.56 beside the tap at
+369.60, with 4.63 mA at 115 MHz and 5.03 mA at 125 MHz after scaling.
 
 The analysis does not tell which cuts of a large via array carry which part of
 its current, so the cuts of a via share its current evenly.
@@ -576,12 +584,12 @@ phase error between the two pins comes out of the slack of those paths. A
 late ``clk_cfg`` takes hold slack from the paths of ``clk_core`` to
 ``clk_cfg`` and setup slack from those of ``clk_cfg`` to ``clk_core``, an
 early one the other two. The layout's repairs hold those paths to a window of
-0.15 ns lead and 0.40 ns lag at every corner (PPMD floorplan and power
+0.35 ns lead and 0.55 ns lag at every corner (PPMD floorplan and power
 grid, Routing). The
 worst slacks below are those that ``make handoff`` reports for each grade
 (``ppmd_clock_phase.txt``, ``ppmd_clock_phase_125.txt``) from the grade's
 ``func`` constraints on the final layout, with the parasitics that sign-off
-extracted from it, in the flow's timer; release 1.4's figures are in
+extracted from it, in the flow's timer; release 1.5's figures are in
 parentheses.
 
 .. list-table::
@@ -595,47 +603,54 @@ parentheses.
      - ``clk_cfg`` may lag by (ns)
    * - 115 MHz
      - slow, 1.08 V, 125 C
-     - 1.932, 1.505 (1.156, 0.993)
-     - 1.315, 0.802 (1.437, 0.402)
-     - 0.802 (0.402)
-     - 1.315 (0.993)
+     - 1.557, 1.790 (1.932, 1.505)
+     - 0.957, 1.219 (1.315, 0.802)
+     - 1.219 (0.802)
+     - 0.957 (1.315)
    * - 115 MHz
      - typical, 1.2 V, 25 C
-     - 4.469, 0.873 (4.103, 0.570)
-     - 2.360, 0.478 (2.469, 0.174)
-     - 0.478 (0.174)
-     - 0.873 (0.570)
+     - 4.284, 1.079 (4.469, 0.873)
+     - 2.188, 0.678 (2.360, 0.478)
+     - 0.678 (0.478)
+     - 1.079 (0.873)
    * - 115 MHz
      - fast, 1.32 V, -40 C
-     - 5.890, 0.507 (5.771, 0.320)
-     - 2.934, 0.306 (3.037, 0.077)
-     - 0.306 (0.077)
-     - 0.507 (0.320)
+     - 5.770, 0.677 (5.890, 0.507)
+     - 2.862, 0.397 (2.934, 0.306)
+     - 0.397 (0.306)
+     - 0.677 (0.507)
    * - 125 MHz
      - slow, 1.08 V, 125 C
-     - 1.237, 1.505 (0.461, 0.993)
-     - 0.720, 0.802 (0.915, 0.402)
-     - 0.802 (0.402)
-     - 0.720 (0.915)
+     - 0.862, 1.790 (1.237, 1.505)
+     - 0.610, 1.219 (0.720, 0.802)
+     - 0.862 (0.802)
+     - 0.610 (0.720)
    * - 125 MHz
      - typical, 1.2 V, 25 C
-     - 3.774, 0.873 (3.408, 0.570)
-     - 1.897, 0.478 (2.062, 0.174)
-     - 0.478 (0.174)
-     - 0.873 (0.570)
+     - 3.589, 1.079 (3.774, 0.873)
+     - 1.841, 0.678 (1.897, 0.478)
+     - 0.678 (0.478)
+     - 1.079 (0.873)
    * - 125 MHz
      - fast, 1.32 V, -40 C
-     - 5.195, 0.507 (5.076, 0.320)
-     - 2.536, 0.306 (2.690, 0.077)
-     - 0.306 (0.077)
-     - 0.507 (0.320)
+     - 5.075, 0.677 (5.195, 0.507)
+     - 2.514, 0.397 (2.536, 0.306)
+     - 0.397 (0.306)
+     - 0.677 (0.507)
 
-At both grades the chip must therefore keep ``clk_cfg`` within 0.306 ns ahead
-of and 0.507 ns behind ``clk_core`` at the pins, the fast corner setting both
-bounds, where release 1.4 allowed 0.077 ns and 0.320 ns. The hold slacks are
-the same at both grades, and the setup slacks are smaller at 125 MHz, which
-at the slow corner leaves 0.720 ns of lag and 1.237 ns of setup from
-``clk_core`` to ``clk_cfg``.
+Release 1.5 published a window of 0.306 ns lead and 0.507 ns lag at every
+corner of both grades, the bounds of its fast corner, and the chip may have
+been built to it: the chip must keep ``clk_cfg`` within 0.306 ns ahead of and
+0.507 ns behind ``clk_core`` at the pins, and every later release must meet that
+window (``make phase-window`` in the sign-off run). Release 1.7 meets it at
+every corner of both grades: the least it allows is 0.397 ns of lead, at the
+fast corner, and 0.610 ns of lag, at the slow corner of the 125 MHz grade.
+The hold slacks are the same at both grades, and the setup slacks are smaller
+at 125 MHz: at the slow corner they leave 0.610 ns of lag, and the 0.862 ns of
+setup from ``clk_core`` to ``clk_cfg`` bounds the lead there. With
+the fill's estimated load (``make fill-timing`` in the release 1.7 run; Metal
+fill and density) the least lead is 0.414 ns at the fast corner and the least
+lag 0.602 ns at the slow corner of the 125 MHz grade.
 The slacks already include the block's uncertainty of 0.25 ns for setup and
 0.05 ns for hold.
 
@@ -646,8 +661,9 @@ registers on its side of each interface to that arrival, which is the
 insertion delay of the block's clock pin, and covers the variation of its own
 clock tree. The arrivals are those of the sign-off runs, which read one layout
 and give the same figures at both grades. The registers on port paths lie
-within 0.143 ns of their clock's mean at the slow corner (sign-off's port
-register figure).
+within 0.241 ns of their clock's mean at the slow corner (sign-off's port
+register figure), useful skew included (PPMD floorplan and power grid,
+Routing).
 
 .. list-table:: Mean clock arrival at the registers
    :header-rows: 1
@@ -657,13 +673,13 @@ register figure).
      - Typical (ns)
      - Fast (ns)
    * - ``clk_core``
-     - 2.166
-     - 1.383
-     - 0.935
+     - 2.170
+     - 1.385
+     - 0.931
    * - ``clk_cfg``
-     - 2.157
-     - 1.359
-     - 0.921
+     - 2.133
+     - 1.332
+     - 0.892
 
 The block's constraints give each port delay a reference pin, the clock pin
 of the register nearest the mean. Sign-off's timer counts such a delay from
@@ -682,15 +698,16 @@ outputs in ``shift``.
      - Slow, setup and hold (ns)
      - Fast, setup and hold (ns)
    * - ``clk_core``
-     - 0.108, 0.108
+     - 0.109, 0.108
      - 0.047, 0.047
    * - ``clk_cfg``
-     - 0.108, 0.108
-     - 0.046, 0.046
+     - 0.107, 0.107
+     - 0.045, 0.045
 
 The worst port slacks of ``func`` against the budgets are those of the
-standalone constraints timed in sign-off's timer by ``make handoff``. Setup is
-at the slow corner and hold at the fast corner.
+standalone constraints timed in sign-off's timer by ``make handoff``, with the
+inputs counted as sign-off lists them (Hand-off views). Setup is at the slow
+corner and hold at the fast corner.
 
 .. list-table:: Worst port slack against the budgets, with sign-off's figure in parentheses
    :header-rows: 1
@@ -699,17 +716,17 @@ at the slow corner and hold at the fast corner.
      - 115 MHz (ns)
      - 125 MHz (ns)
    * - Input setup
-     - +0.897 (+0.789), ``post_*``
-     - +0.202 (+0.094), ``post_*``
+     - +0.915 (+0.807), ``post_*``
+     - +0.220 (+0.112), ``post_*``
    * - Input hold
-     - +0.112 (+0.065), ``scan_in``
-     - +0.112 (+0.065), ``scan_in``
+     - +0.123 (+0.076), ``scan_in``
+     - +0.123 (+0.076), ``scan_in``
    * - Output setup
-     - +0.711 (+0.819), ``scan_out``
-     - +0.363 (+0.471), ``scan_out``
+     - +0.411 (+0.519), ``scan_out``
+     - +0.063 (+0.171), ``scan_out``
    * - Output hold
-     - +0.138 (+0.184), ``axi_*``
-     - +0.138 (+0.184), ``axi_*``
+     - +0.127 (+0.174), ``tag_out_*``
+     - +0.127 (+0.174), ``tag_out_*``
 
 Inside the block, ``clk_core`` feeds the datapath tree behind the root clock
 gate and its bank gates, and an always-on tree, and ``clk_cfg`` feeds the
@@ -719,7 +736,9 @@ synchronizer, ``u_power.u_datapath_rst.stage2``, is clocked from the
 ``clk_core`` port net ahead of the trees, about 2 ns early at the slow corner, so that the paths through the clears of the registers
 that it resets start early (PPMD floorplan and power grid, Clock trees). The
 means and skews below come from ``make clocks`` on the final layout, which
-reads the layout flow's extraction.
+reads the layout flow's extraction. They include the useful skew of the
+layout's last repair round (PPMD floorplan and power grid, Routing). The 146
+spare flip-flops stand on no tree (ECO by metal).
 
 .. list-table::
    :header-rows: 1
@@ -731,29 +750,29 @@ reads the layout flow's extraction.
      - Mean, fast (ns)
      - Skew, fast (ns)
    * - datapath, behind the root gate and through the bank gates
-     - 5,936 and 12 SRAMs
-     - 2.173
-     - 0.222
-     - 0.940
-     - 0.121
+     - 5,938 and 12 SRAMs
+     - 2.176
+     - 0.330
+     - 0.935
+     - 0.151
    * - ``clk_core``, always-on
      - 262
-     - 2.162
-     - 0.081
-     - 0.889
-     - 0.030
+     - 2.156
+     - 0.056
+     - 0.887
+     - 0.026
    * - ``clk_cfg``, through its bank gates
-     - 157
-     - 2.175
-     - 0.039
-     - 0.926
-     - 0.016
+     - 159
+     - 2.151
+     - 0.024
+     - 0.898
+     - 0.028
 
-In the sign-off runs the worst slew at a clock pin was 129 ps at the typical
+In the sign-off runs the worst slew at a clock pin was 133 ps at the typical
 corner (limit 150 ps), at the early reset register on the port net; the
-registers of the trees see less. The clock skew that sign-off reports, 2.161 ns,
+registers of the trees see less. The clock skew that sign-off reports, 2.258 ns,
 takes in that register. Setup slack at the slow corner in ``func`` and
-``pdoff`` was +0.789 ns at 115 MHz and +0.094 ns at 125 MHz, and hold slack at
+``pdoff`` was +0.519 ns at 115 MHz and +0.058 ns at 125 MHz, and hold slack at
 the fast corner +0.056 ns at both grades.
 
 Clock gates
@@ -761,12 +780,12 @@ Clock gates
 
 Behind the root gate, the banks of registers that load in few cycles have
 clock gates of their own: 291 instances of ``ppmd_clock_gate`` in the RTL,
-each an sg13g2_slgcp_1, and 116 copies that the layout added where a gate's
-registers spread, so 407 bank gates in all. They sit in VDD_PD among their
+each an sg13g2_slgcp_1, and 120 copies that the layout added where a gate's
+registers spread, so 411 bank gates in all. They sit in VDD_PD among their
 registers (the weight bank, posterior buffer, count store, LLR buffer,
 estimator, weight unit, the SRAM wrappers' read registers and the datapath's
 access and event registers), except six on ``clk_cfg`` in the register block
-on VDD_AO. Each drives between 8 and 64 registers through a small tree. Every
+on VDD_AO. Each drives between 8 and 54 registers through a small tree. Every
 gate's test enable is the ``scan_en`` port, so the gates are open while the
 chains shift and every flip-flop is clocked then. In capture and in operation
 they follow their enables, which come from registers of their own domain; the
@@ -895,8 +914,9 @@ root clock gate of the datapath open. The chip must bypass its divider in test
 mode, so that ``clk_cfg`` equals ``clk_core``, and both clocks shift at 25
 MHz.
 
-Every flip-flop of the block is a rising-edge mux-D scan flip-flop, 6,356 in
-16 chains. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, all on the
+Every flip-flop of the block is a rising-edge mux-D scan flip-flop, 6,360 in
+16 chains, besides the 146 spare flip-flops, which stand on no chain (ECO by
+metal). Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, all on the
 south edge. The lengths come from the scan report of the final layout. The
 chains are stitched anew at every layout, so their contents and ends differ
 from release to release. The bank clock gates are open while ``scan_en`` is 1,
@@ -909,11 +929,11 @@ so every flip-flop shifts.
      - Clock and edge
      - Domain
      - Length
-   * - 0, 2, 5, 7, 10
+   * - 0, 4, 8
      - ``clk_core``, rising
      - VDD_PD
      - 456
-   * - 1, 3, 4, 6, 8, 9, 11, 12
+   * - 1, 2, 3, 5, 6, 7, 9, 10, 11, 12
      - ``clk_core``, rising
      - VDD_PD
      - 457
@@ -924,15 +944,15 @@ so every flip-flop shifts.
    * - 14
      - ``clk_cfg``, rising
      - VDD_AO
-     - 78
+     - 79
    * - 15
      - ``clk_cfg``, rising
      - VDD_AO
-     - 79
+     - 80
 
-In release 1.6 four spare flip-flops join the chains, so chains 2 and 5 hold
-457 and chain 14 holds 80 (ECO by metal, Release 1.6). A load of the longest
-chain takes 457 cycles, 18.28 us at 25 MHz, in both releases. The chains of
+Release 1.6's chains, on release 1.5's layout, are given in ECO by metal,
+Release 1.6. A load of the longest chain takes 457 cycles, 18.28 us at
+25 MHz. The chains of
 the datapath leave through the clamp of ``scan_out[12:0]``, which passes in
 test mode. The tester must hold both resets high while the chains shift.
 
@@ -941,7 +961,7 @@ like the rest, so ``pwr_pd_req`` and ``irq`` follow the shifted data, and the
 board must not switch VDD_PD by ``pwr_pd_req`` while ``test_mode`` is 1.
 
 The ``shift`` mode is the same at both grades. In the sign-off runs it had
-+11.679 ns of setup slack at the slow corner and +0.056 ns of hold slack at the
++13.239 ns of setup slack at the slow corner and +0.056 ns of hold slack at the
 fast corner. Capture has no separate mode. Its data paths are those of
 ``func``, and the paths that ``test_mode`` changes (the reset bypass and the
 open clamps) are timed in ``shift``. Sign-off holds ``scan_en`` constant in all
@@ -1081,8 +1101,8 @@ grades. The chip should take the port groups' figures with the fill from that
 file, or subtract the change from the views' figures. The release 1.7 run
 (``make fill-timing`` on both grades' sign-off parasitics) gave these worst
 slacks in ``func`` with the fill, and in brackets the change that the fill
-made; ``pdoff`` and ``shift`` and the phase window were timed too and are in
-``ppmd_fill.txt`` and in Timing and phase window.
+made. ``pdoff`` and ``shift`` were timed too, and the phase window with the
+fill is in ``ppmd_fill.txt`` and under Clocks.
 
 .. list-table::
    :header-rows: 1
@@ -1859,13 +1879,15 @@ are made at their own commit (Releases).
      - ``ppmd_fill.txt``
      - the fill's layers and each layer's density over the die and in the kit's windows before and
        after the fill, its keep-outs, the layers that the abstract closes, and each grade's port
-       groups timed in ``func`` without and with the fill's estimated load (Metal fill and density)
+       groups timed in ``func`` without and with the fill's estimated load, and the ``clk_cfg``
+       phase window at every corner without and with it (Metal fill and density)
 
 The kit and the flow's platform give one extraction model. Sign-off extracts once and scales the
 capacitance by 1.12 at the slow corner and 0.88 at the fast one, without scaling resistance.
 ``ppmd_rcmax.spef`` and ``ppmd_rcmin.spef`` are those two files. Both grades' runs extracted the
 same parasitics from the one layout. None of the timing views carries the fill's load, which
-``ppmd_fill.txt`` gives.
+``ppmd_fill.txt`` gives. Each says so: the Liberty in its library comment, each SPEF in a comment
+line after its header, and the power, IR drop and clock phase reports in their last line.
 
 The ``func`` models cover ``pdoff`` as well, whose arcs are all among them but for the
 clock-to-output arcs of the clamped outputs, which are constant while VDD_PD is off. The ``shift``
@@ -1875,8 +1897,14 @@ against the other clock. The setup arcs of the asynchronous inputs include the c
 their capture register, since their bound ignores it. An arc does not depend on the period, so the
 ``func`` models serve both grades, each with its own standalone constraints. ``make handoff``
 times the models in a wrapper against flat timing of the final layout, in ``func`` at both grades
-and in ``shift``, and fails when a port group differs by more than 50 ps. The largest difference was
-18.5 ps at the slow corner and 12.4 ps at the fast corner.
+and in ``shift``, and fails when a port group differs by more than 50 ps from the slack that the
+model should give. That slack is flat timing's, but for the setup arcs of the asynchronous inputs:
+where an input reaches registers whose clocks arrive at different times, the model's arc is held to
+the least, over those registers, of the slack plus the register's capture latency, less the latency
+of the register that ends the worst path. In ``shift`` at the slow corner this makes the arc from
+``rst_cfg_n`` to ``clk_core`` 155.0 ps tighter than flat timing, from the spread of capture latency
+that useful skew leaves. The largest difference from the expected slack was 6.5 ps at the slow
+corner and 3.8 ps at the fast corner.
 
 The standalone constraints are written once for each corner, since the mean clock arrival differs
 between corners. Each port delay is the budget moved by the mean arrival of its clock, which the
@@ -1887,9 +1915,11 @@ exceptions, are not carried over.
 
 ``make handoff`` times each standalone file in sign-off's timer, on the final layout with the
 sign-off parasitics, and compares the worst slack of each port group with that of its grade's
-sign-off run, and the ``shift`` files with both runs. The slacks differ by half the reference
-register's spread, as described under Clocks, and the target fails when a group is more than 10 ps
-from that difference. Every group came within 0.3 ps of it.
+sign-off run, and the ``shift`` files with both runs. An input group counts as sign-off's report
+lists it: that report gives the worst path of each endpoint, so an input counts only where such a
+path starts from it. The slacks differ by half the reference register's spread, as described under
+Clocks, and the target fails when a group is more than 10 ps from that difference. Every group came
+within 0.4 ps of it.
 
 The hand-off UPF (UPF 2.1) is written from the final layout by ``make handoff``, so every object
 that it names is an instance, pin or net of ``ppmd.v``. The domain PD holds every cell that the
@@ -1908,6 +1938,18 @@ on a supply name or a tap's DEF pin name anywhere else.
 
 Releases
 ~~~~~~~~
+
+Release 1.7 (commit 3f9c473) is revision 1.4 laid out anew at 8.0 ns in the outline and with the
+pins and pin order of release 1.5, filled on Activ and Metal1 to Metal5, with wider TopMetal1 and
+TopMetal2 straps that keep the published free widths, and with the straps that carry the taps and
+the taps themselves as at release 1.5. Both grades' sign-off runs compare it with release 1.5's
+rebuilt layout (``make release-1.5``) in their ``frozen`` checks, which found the outline, pins and
+pin order unchanged. Its final
+DEF is row ``1.7/final.def`` of ``runs/release_layouts.sha256``. Its views were made by ``make
+handoff`` after the release run, with the hand-off scripts of commit c0cb514. The chip can take
+release 1.7 in place of release 1.5 or 1.6, with the views above; its function, registers and ports
+are those of release 1.6, and its cells, clock trees, clock gates, scan chains, spare cells,
+revision cells and UPF are new.
 
 Release 1.6 (commit 87485f9) is revision 1.4, the ``INIT_DONE`` interrupt, made as a metal-only
 change on the routed layout of release 1.5 (ECO by metal). Its cells, their places and the supply
