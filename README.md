@@ -50,7 +50,7 @@ the workload's traffic window, cycles 3,739 to 45,349
 | The same with the fill's estimated load on every net (`make fill-timing`, own check) | 0 ns | setup +0.456 ns, hold +0.065 ns (53.96 pF added, 3.13 pF on clock nets) | setup +0.042 ns, hold +0.065 ns |
 | Hold slack, fast corner (1.32 V, -40 C), 50 ps, every mode | 0 ns | +0.056 ns (+0.059) | +0.056 ns (+0.059) |
 | Clock gates' enable checks, worst setup (slow) and hold (fast), every mode | 0 ns | +1.493 ns, +0.302 ns (412 gates) | +0.798 ns, +0.302 ns |
-| Phase of `clk_cfg` at its pin against `clk_core`, every corner, with the fill's load | at least release 1.5's 0.306 ns lead and 0.507 ns lag (own check) | 0.397 ns lead, 0.602 ns lag (0.306, 0.507) | the same |
+| Phase of `clk_cfg` at its pin against `clk_core`, least over every corner, without and with the fill's load | at least release 1.5's 0.306 ns lead and 0.507 ns lag (own check) | lead 0.397 ns, 0.414 ns with the fill; lag 0.677 ns, 0.720 ns with the fill (0.306, 0.507) | lead 0.397 ns, 0.414 ns; lag 0.610 ns, 0.602 ns with the fill |
 | Clock trees and gated branches from the datapath tree's mean, slow and fast | at most 0.15 ns (own check) | within 0.15 ns | the same trees |
 | Port registers from their mean clock arrival | 500 ps (with macros) | 241 ps (107) | 241 ps |
 | Clock-pin slew, typical corner | 150 ps | 133 ps | 133 ps |
