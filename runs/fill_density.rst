@@ -226,7 +226,11 @@ Free sites and spare reserve
 
 The fill removes no filler or decoupling cell: Activ fill stands only outside the rows (the SRAMs'
 halos, the channels and the core's margin), so the free sites of the layout are those that the
-flow left, and the wells are unchanged. ``make spare-reserve`` in the release run, which uses
+flow left, and the wells are unchanged. Counted from release 1.7's final DEF, filler cells cover
+140,436 sites of 0.48 um (2,257 of sg13g2_fill_8, 23,744 of sg13g2_fill_4, 8,982 of sg13g2_fill_2
+and 9,440 of sg13g2_fill_1) and decoupling cells 421,007 (57,209 of sg13g2_decap_8 and 5,136 of
+sg13g2_decap_4). The fill stage writes only the GDS, so the database and the DEF after it, and
+these counts, are the same. ``make spare-reserve`` in the release run, which uses
 release 1.6's change once at every cluster of the always-on strip in turn (13 cases), found a free
 spare of every kind within 136.6 um of every always-on flip-flop at worst (limit 150 um). The
 farthest VDD_PD flip-flop is 135.0 um and the farthest always-on flip-flop 122.2 um from a spare
