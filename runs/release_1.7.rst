@@ -885,3 +885,20 @@ The Liberty of each corner is written in a session with that corner alone.
    * - Revision cells (``ppmd_revision.txt``)
      - 8 bits, 0x14
      -
+
+After the release
+-----------------
+
+The strip's reserve check (``make spare-reserve``) got a planted fault after the release,
+``strip_spares_halved``: every always-on cluster keeps half its spares of each gate kind, one of
+most kinds as the strip had before release 1.7. On release 1.7's final DEF the fault leaves the
+cluster reach check passing (``spares: pass``, the farthest always-on flip-flop 122.0 um from a
+cluster) and the reserve check failing, with 75 cases over 150 um::
+
+    .../spares_9.txt: u_regs.write_data\[20\]$_DFFE_PP0P_ is 265.7 um from a free sg13g2_a21oi_1, over 150 um
+    spare reserve: 13 changes like release 1.6's, the farthest strip flip-flop from a free spare of its kind 588.4 um (sg13g2_a21oi_1, spares_0.txt), 75 over 150 um
+
+``signoff run signoff/ppmd.toml -j 4 --only faults`` with the new entry, on the release build, took
+20 min 30 s (3.0 GB peak)::
+
+    PASS  faults       13 of 13 items passed, 1230 s

@@ -116,6 +116,14 @@ command = "make -o build/flow/final.def spares THREADS=1"
 says = "has 8 sinks"
 needs = ["build/flow/final.def"]
 
+# the strip's clusters halved: the reach check passes, the reserve check must not
+[[fault]]
+name = "strip_spares_halved"
+build = "python3 tests/faults/strip_spares_halved.py build/flow/final.def"
+command = "make -o build/flow/final.def spare-reserve THREADS=1"
+says = "from a free sg13g2_"
+needs = ["build/flow/final.def"]
+
 # a spare flip-flop joined to a clock leaf
 [[fault]]
 name = "spare_on_leaf"

@@ -68,7 +68,7 @@ the workload's traffic window, cycles 3,739 to 45,349
 | Spare cells: every flip-flop within 150 um of a cluster of its domain | own check, 150 um | 1,001 spares in 107 clusters, worst 135.0 um (VDD_PD) and 122.2 um (VDD_AO) (135.6 and 133.4) | |
 | The strip after a change like release 1.6's on any two neighbouring clusters | a free spare of every kind within 150 um of every always-on flip-flop (own check) | worst 136.6 um over 13 cases (316 and 322 um after release 1.6) | |
 | Isolation, scan shift through 16 chains, control outputs after reset | pass | pass on the final netlist (own checks) | |
-| Planted faults of the own checks | each caught | 12 of 12 | (run once, at 115 MHz) |
+| Planted faults of the own checks | each caught | 12 of 12; 13 of 13 with the strip's reserve fault, in a run of `faults` alone on the release build (after the release) | (run once, at 115 MHz) |
 | Testbench runs together in sign-off | at most 40 s | 23.6 s | 21.8 s |
 | Instances | about 30,000 planned | 23,814 after synthesis of revision 1.4 (23,900 of revision 1.3); 36,685 placed | |
 | Outline, frozen at RTL freeze | die at most 3,241,000 um2 | die 2198.4 x 1474.2 um (3,240,881 um2), core 2188.8 x 1459.1 um, 59.0% | |
@@ -144,9 +144,12 @@ Known weaknesses:
   slack against 32.88), never looser.
 - The flow's timer reads port paths up to about 0.2 ns worse than sign-off,
   which times their capture at the reference register's late arrival.
-- The current-density, gating-slack, phase-window, spare-reserve and
-  fill-timing checks have no planted fault in the sign-off run; each was seen
-  to fail on a bad input by hand.
+- The current-density, gating-slack, phase-window and fill-timing checks
+  have no planted fault in the sign-off run: each reads the folder of a
+  finished sign-off run, and a fault's copy of the build is made while the
+  run's own folder is still being written. Each was seen to fail on a bad
+  input by hand. The spare-reserve check got
+  its fault (`strip_spares_halved`) after the release.
 - A diode of an always-on net that the router puts in VDD_PD is moved into
   the strip, and its net routed again; a denser spare plan left one with no
   place in its domain, and that plan was undone.
