@@ -836,7 +836,8 @@ clock sets the model's arc, which is then tighter than flat timing by the differ
 now works out the slack that the model must give (the least, over the registers reached, of the
 slack plus the register's capture latency, less the worst path's latency) and the comparison holds
 the model to it: -155.0 ps expected against -155.7 ps. The model stays on the safe side of flat
-timing for these arcs.
+timing for these arcs. A model report with flat timing's slack on that arc (32.8802 ns, what the
+old comparison wanted) now fails, 155.0 ps from the expected.
 
 ``make handoff`` with the scripts of commit 9fd953f then passed on the same build in 5 min 42 s, and
 with those of commit c0cb514, which mark the views that leave out the fill's load, in 6 min 0 s,
