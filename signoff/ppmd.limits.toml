@@ -112,10 +112,11 @@ min = 7.187
 figure = "bench_weight_latency_cycles"
 max = 160
 
-# outline at RTL freeze: 1.5:1, cells and SRAMs of the first synthesis at 52% of the core
+# outline after area recovery: 1.5:1, 15% under the outline of RTL freeze (3,240,881 um2), which
+# held the cells and SRAMs of the first synthesis at 52% of the core
 [[goal]]
 figure = "die_area_um2"
-max = 3241000
+max = 2755000
 
 # power at the workload run, typical corner: 15% below release 1.3's 58.95 mW, by clock gating
 [[goal]]
