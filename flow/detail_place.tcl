@@ -56,6 +56,17 @@ utl::report "port buffers: $moved_buffers of the switched domain moved to its ed
 build_trees $tree_least_loads sg13g2_buf_8 $tree_tiles
 set_power_domains
 
+# The clock tree stage builds these trees anew, so the setup repairs here leave them alone. One repair
+# had put inverter pairs into the datapath reset's tree, which then kept its 120 buffers in chains.
+set tree_nets {}
+foreach net [$block getNets] {
+    if {[regexp {^(.*)_tree_\d+$} [$net getName] -> root]} {
+        lappend tree_nets [$net getName] $root
+    }
+}
+set tree_nets [lsort -unique $tree_nets]
+set_dont_touch [get_nets $tree_nets]
+
 # drive, slew and fanout, with the scan enable and the resets among the wide nets
 estimate_parasitics -placement
 repair_design -pre_placement
@@ -80,6 +91,7 @@ repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 set_power_domains
 detailed_placement
 check_placement -verbose
+unset_dont_touch [get_nets $tree_nets]
 
 estimate_parasitics -placement
 report_worst_slack -max

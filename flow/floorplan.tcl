@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 set row_height 3.78
 set site_width 0.48
 
-# outline, fixed since release 1.3
+# outline
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -116,38 +116,34 @@ set row1_y [expr {$y1 - $macro_halo - $wide_height}]
 set row2_y [expr {$row1_y - $channel_width - $wide_height}]
 set means_y [expr {$row2_y - $stack_gap - $short_height}]
 put_macro *CS0.u_macro $north_x $row1_y R0
-put_macro *CS1.u_macro [expr {$north_x + $wide_width + $macro_gap}] $row1_y R0
+put_macro *CS1.u_macro [expr {$north_x + $wide_width + $north_row_gap}] $row1_y R0
 put_macro *CS2.u_macro $north_x $row2_y MX
 put_macro *CS3.u_macro [expr {$north_x + $wide_width + $macro_gap}] $row2_y MX
 put_macro *MEAN0.u_macro $north_x $means_y R0
 set north_box [put_macro *MEAN1.u_macro [expr {$north_x + $wide_width + $macro_gap}] $means_y R0]
 
-# log tables at the north edge, east of the count store: side by side where the outline leaves room,
-# else one above the other with a channel for the upper one's pins
-set table_room [expr {$pd_x1 - $macro_halo - ([lindex $north_box 2] + $macro_halo)}]
-set table_y [expr {$y1 - $macro_halo - $table_height}]
-if {$table_room >= 2 * $table_width + $macro_gap + 2 * $macro_halo} {
-    set table_x [expr {$pd_x1 - $macro_halo - 2 * $table_width - $macro_gap}]
-    put_macro *LT0.u_macro $table_x $table_y R0
-    put_macro *LT1.u_macro [expr {$table_x + $table_width + $macro_gap}] $table_y R0
-} elseif {$table_room >= $table_width + 2 * $macro_halo} {
-    set table_x [expr {$pd_x1 - $macro_halo - $table_width}]
-    put_macro *LT0.u_macro $table_x $table_y R0
-    put_macro *LT1.u_macro $table_x [expr {$table_y - $table_channel - $table_height}] R0
-} else {
-    utl::error FLW 3 "the log tables find no room east of the count store: the outline is too narrow"
-}
-
 # south block: LLR rows and posterior rows facing a channel, with room to the east for the ports
-set south_x1 [expr {$pd_x1 - $escape_width}]
-set south_x0 [expr {$south_x1 - 2 * $wide_width - $macro_gap}]
+set south_x1 [expr {$pd_x1 - $south_escape_width}]
+set south_x0 [expr {$south_x1 - 2 * $wide_width - $south_gap}]
 set llr_y [expr {$strip_top + $macro_halo}]
 set post_y [expr {$llr_y + $wide_height + $south_channel_width}]
 put_macro *LLR0.u_macro $south_x0 $llr_y MX
-put_macro *LLR1.u_macro [expr {$south_x0 + $wide_width + $macro_gap}] $llr_y MX
+put_macro *LLR1.u_macro [expr {$south_x0 + $wide_width + $south_gap}] $llr_y MX
 put_macro *POST0.u_macro $south_x0 $post_y R0
-set south_box [put_macro *POST1.u_macro [expr {$south_x0 + $wide_width + $macro_gap}] $post_y R0]
+set south_box [put_macro *POST1.u_macro [expr {$south_x0 + $wide_width + $south_gap}] $post_y R0]
 utl::report [format "logic band: y %.2f to %.2f" [expr {[lindex $south_box 3] + $macro_halo}] [expr {$means_y - $macro_halo}]]
+
+# log tables side by side on the posterior row's east memory, pins up into the band, where the weight
+# unit meets the means' stream and the weight banks; the posterior gap stays open to the west
+set tables_width [expr {2 * $table_width + $table_gap}]
+lassign [macro_box *POST1.u_macro] post_x0 - post_x1 post_y1
+set table_x [expr {($post_x0 + $post_x1 - $tables_width) / 2}]
+set table_y [expr {$post_y1 + 2 * $macro_halo}]
+if {$table_y + $table_height + $macro_halo > $means_y - $macro_halo - $table_band} {
+    utl::error FLW 3 "the log tables leave less than $table_band um of the band above them"
+}
+put_macro *LT0.u_macro $table_x $table_y MX
+put_macro *LT1.u_macro [expr {$table_x + $table_width + $table_gap}] $table_y MX
 
 # no rows under the macros and their halos
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo

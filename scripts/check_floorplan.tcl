@@ -41,7 +41,7 @@ if {abs($width - 2188.8) > 0.001 || abs($height - 1459.08) > 0.001} { fault "the
 if {$used > 0.70} { fault "placed utilization [format %.1f [expr {100 * $used}]]% leaves no room for the clock tree and repair" }
 
 # macros: orientation, halos and escape room
-set facing {CS0 R0 CS1 R0 CS2 MX CS3 MX MEAN0 R0 MEAN1 R0 LT0 R0 LT1 R0 LLR0 MX LLR1 MX POST0 R0 POST1 R0}
+set facing {CS0 R0 CS1 R0 CS2 MX CS3 MX MEAN0 R0 MEAN1 R0 LT0 MX LT1 MX LLR0 MX LLR1 MX POST0 R0 POST1 R0}
 set pd [lindex [[$block findRegion PD] getBoundaries] 0]
 dict for {name orient} $facing {
     set box [macro_box *.$name.u_macro]

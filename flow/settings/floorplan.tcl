@@ -1,7 +1,7 @@
-# outline: release 1.3's, which was sized at 52% of the core for the synthesized cells and macros
-# at an aspect ratio of 1.5; the chip takes every later release in the same outline
-set core_width 2188.8
-set core_height 1459.08
+# outline: 15% under release 1.3's die at the same aspect ratio of 1.5, on the row and site grid
+# (floorplan manual, Outline)
+set core_width 2019.84
+set core_height 1338.12
 set core_margin_x 4.8
 set core_margin_y 7.56
 
@@ -14,11 +14,15 @@ set domain_gap 1.92
 # macros
 set macro_halo 10
 set macro_gap 100
+set north_row_gap 20
+set south_gap 120
+set south_escape_width 120
 set stack_gap 20
-set channel_width 120
+set channel_width 100
 set south_channel_width 140
 set escape_width 100
-set table_channel 40
+set table_gap 20
+set table_band 100
 
 # routing layers
 set signal_layers Metal2-Metal5
