@@ -17,7 +17,7 @@ include tools/tools.mk
 -include tests/tests.mk
 
 .PHONY: all synth floorplan scan-swap grid global-place scan-stitch place report picture \
-        clock-tree repair global-route route eco gds final layout-picture layout-picture-routed clocks tm2-spacing antenna-strict layout-checks current-density gating-slack timer-agreement handoff handoff-views signoff \
+        clock-tree repair global-route route eco gds final layout-picture layout-picture-routed region-use clocks tm2-spacing antenna-strict layout-checks current-density gating-slack timer-agreement handoff handoff-views signoff \
         check-flow check-floorplan equivalence signoff-early ci-flow clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -291,6 +291,16 @@ report: $(BUILD_DIR)/reports/placed_timing.txt
 picture: $(BUILD_DIR)/reports/placed.png
 layout-picture: $(BUILD_DIR)/reports/layout.png
 layout-picture-routed: $(BUILD_DIR)/reports/layout_routed.png
+
+# rows and cell area by region and unit, the figures for a new floorplan; the strip's length is the one
+# that the 15% smaller outline leaves
+REGION_DEF ?= $(FINAL).def
+REGION_STRIP_LENGTH ?= 2019.84
+region-use: $(REGION_DEF) scripts/region_use.py
+	@mkdir -p $(BUILD_DIR)/reports
+	python3 scripts/region_use.py $(REGION_DEF) --lef $(LEF_FILES) --strip-length $(REGION_STRIP_LENGTH) \
+	    > $(BUILD_DIR)/reports/region_use.tmp && mv $(BUILD_DIR)/reports/region_use.tmp $(BUILD_DIR)/reports/region_use.txt
+	@cat $(BUILD_DIR)/reports/region_use.txt
 
 # checks on the flow; each fails the build
 CHECK_SDC ?= $(FLOW_SDC)
