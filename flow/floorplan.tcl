@@ -136,7 +136,7 @@ utl::report [format "logic band: y %.2f to %.2f" [expr {[lindex $south_box 3] + 
 # log tables side by side on the posterior row's east memory, pins up into the band, where the weight
 # unit meets the means' stream and the weight banks; the posterior gap stays open to the west
 set tables_width [expr {2 * $table_width + $table_gap}]
-lassign [macro_box *POST1.u_macro] post_x0 - post_x1 post_y1
+lassign [macro_box *$table_row.u_macro] post_x0 - post_x1 post_y1
 set table_x [expr {($post_x0 + $post_x1 - $tables_width) / 2}]
 set table_y [expr {$post_y1 + 2 * $macro_halo}]
 if {$table_y + $table_height + $macro_halo > $means_y - $macro_halo - $table_band} {

@@ -23,6 +23,7 @@ set south_channel_width 140
 set escape_width 100
 set table_gap 20
 set table_band 100
+set table_row POST0
 
 # routing layers
 set signal_layers Metal2-Metal5
