@@ -97,6 +97,13 @@ proc place_decaps {prefix} {
     return $counts
 }
 
+# filler in every site left free, each taking the domain of the fence it stands in
+proc place_filler {} {
+    filler_placement $::fill_cells
+    set_power_domains
+    check_placement -verbose
+}
+
 # decoupling cells of each domain
 proc count_decaps {} {
     set counts [dict create]

@@ -42,10 +42,7 @@ for {set round 0} {$round < 3} {incr round} {
 set violations [check_antennas -report_file $reports/antennas.rpt]
 utl::report "antennas: $violations nets in violation after routing"
 
-# fill, then every supply pin on its domain's net
-filler_placement $fill_cells
-set_power_domains
-check_placement -verbose
+place_filler
 draw_revision_wires
 
 save_stage 11_routed

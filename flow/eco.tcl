@@ -215,9 +215,7 @@ if {$rebalanced == 0 && $setup >= $skew_setup_target && $hold >= $eco_hold_margi
     guard_revision_metal
     detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer $top_signal_layer -verbose 1
     release_revision_metal
-    filler_placement $fill_cells
-    set_power_domains
-    check_placement -verbose
+    place_filler
     draw_revision_wires
 
     extract_stage 12_eco
