@@ -1,7 +1,7 @@
 # metal and active fill of the final GDS, with its own checkpoint (the fill alone) beside the filled
 # layout that sign-off and the hand-off read
 
-.PHONY: fill density-figures fill-summary fill-picture
+.PHONY: fill density-figures fill-summary fill-picture activ-estimate
 
 FILL_DIR := $(BUILD_DIR)/fill
 FILLED := $(FINAL)_filled.gds
@@ -33,6 +33,29 @@ density-figures:
 	    -rd out_file=$(BUILD_DIR)/reports/density_$(DENSITY_NAME).json > $(BUILD_DIR)/reports/density_$(DENSITY_NAME).txt \
 	    || (cat $(BUILD_DIR)/reports/density_$(DENSITY_NAME).txt; exit 1)
 	@cat $(BUILD_DIR)/reports/density_$(DENSITY_NAME).txt
+
+# Activ of a stage before detailed routing, once the decoupling cells, filler and Activ fill of the
+# later stages are in; routing adds no Activ. It reads the stage without a prerequisite.
+ACTIV_STAGE ?= $(BUILD_DIR)/10_groute.odb
+ACTIV_LEAST ?= 35.5
+ACTIV_DIR := $(BUILD_DIR)/activ
+activ-estimate:
+	@test -f $(ACTIV_STAGE) || (echo "activ-estimate: no stage database $(ACTIV_STAGE)"; exit 1)
+	@rm -rf $(ACTIV_DIR)
+	@mkdir -p $(ACTIV_DIR)
+	ACTIV_STAGE=$(ACTIV_STAGE) ACTIV_DEF=$(ACTIV_DIR)/placed.def $(PNR_RUN) flow/activ_estimate.tcl > $(ACTIV_DIR)/place.log 2>&1 \
+	    || (tail -20 $(ACTIV_DIR)/place.log; exit 1)
+	@grep "^decaps:\|^filler:" $(ACTIV_DIR)/place.log
+	$(KLAYOUT) -b -r flow/gds.py -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd def_file=$(ACTIV_DIR)/placed.def \
+	    -rd lefs="$(LEF_FILES)" -rd cells="$(GDS_FILES)" -rd out_file=$(ACTIV_DIR)/placed.gds > $(ACTIV_DIR)/gds.log 2>&1 \
+	    || (tail -20 $(ACTIV_DIR)/gds.log; exit 1)
+	$(KLAYOUT) -b -r flow/fill.py -rd settings_file=flow/settings/fill.tcl -rd fill_layers=Activ -rd gds_file=$(ACTIV_DIR)/placed.gds \
+	    -rd top_name=$(DESIGN) -rd out_file=$(ACTIV_DIR)/fill.gds -rd filled_file=$(ACTIV_DIR)/filled.gds > $(ACTIV_DIR)/fill.log 2>&1 \
+	    || (tail -20 $(ACTIV_DIR)/fill.log; exit 1)
+	@grep "^fill: Activ" $(ACTIV_DIR)/fill.log
+	$(KLAYOUT) -b -r scripts/density_figures.py -rd gds_file=$(abspath $(ACTIV_DIR))/filled.gds -rd layers=Activ \
+	    -rd out_file=$(ACTIV_DIR)/density.json > $(ACTIV_DIR)/density.txt 2>&1 || (cat $(ACTIV_DIR)/density.txt; exit 1)
+	python3 scripts/activ_limit.py $(ACTIV_DIR)/density.json --least $(ACTIV_LEAST)
 
 # The fill's summary for the chip: density before and after, keep-outs, the abstract's closed layers,
 # and each grade's port groups timed in func without and with the fill's load, from the sign-off runs

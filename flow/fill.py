@@ -11,6 +11,10 @@ with open(settings_file) as source:
         if found:
             settings[found.group(1)] = found.group(2).split()
 
+# the caller may fill fewer layers than the settings name
+if globals().get("fill_layers"):
+    settings["fill_layers"] = fill_layers.split()
+
 
 def number(name):
     return float(settings[name][0])

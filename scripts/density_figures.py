@@ -15,6 +15,8 @@ LAYERS = {
     "TopMetal1": ([(126, 0), (126, 22)], (126, 24)),
     "TopMetal2": ([(134, 0), (134, 22)], (134, 24)),
 }
+if globals().get("layers"):
+    LAYERS = {name: LAYERS[name] for name in layers.split()}
 WINDOW = 800.0
 STEP = 400.0
 
