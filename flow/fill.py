@@ -59,8 +59,11 @@ def outlines(cells):
     return region
 
 
+# The routing's vias are cells of their own in the GDS. They hold only metal and cuts, so device fill
+# may stand beside and under them.
 memory_outlines = outlines(memory_ids)
-cell_outlines = outlines({instance.cell_index for instance in top.each_inst()})
+cell_outlines = outlines({instance.cell_index for instance in top.each_inst()
+                          if not layout.cell(instance.cell_index).name.startswith("VIA_")})
 
 
 def drawn(name, skip_memories):
@@ -97,12 +100,10 @@ def grid(width, height, space, area):
 
 def fill_shapes(name, free):
     width, height, space = numbers(name + "_shape")
-    if name in settings["device_layers"]:
-        return grid(width, height, space, free).inside(free)
 
-    # Metal fill takes all the free ground that a grid of cells leaves between its gaps. Pieces
-    # narrower than the kit's least fill width are trimmed off, and a piece that still breaks the
-    # least width or space is dropped whole.
+    # Fill takes all the free ground that a grid of cells leaves between its gaps. Pieces narrower
+    # than the kit's least fill width are trimmed off, and a piece that still breaks the least width
+    # or space is dropped whole.
     least = um(number("fill_least_width"))
     pieces = (free & grid(width, height, space, free)).sized(-(least // 2 - 1)).sized(least // 2 - 1)
     faulty = pieces.width_check(least).extents(1) + pieces.space_check(um(number("fill_least_space"))).extents(1)
@@ -173,8 +174,9 @@ for name in settings["fill_layers"]:
     shapes = fill_shapes(name, free)
     fill_top.shapes(target).insert(shapes)
     area = shapes.area() * dbu * dbu
-    summary.append("%s %d shapes %.0f um2 %.2f%% of the die in %.0f s" % (
-        name, shapes.count(), area, 100 * area / (die.area() * dbu * dbu), time.time() - layer_started))
+    summary.append("%s %d shapes %.0f um2 %.2f%% of the die, %.1f%% of its free ground, in %.0f s" % (
+        name, shapes.count(), area, 100 * area / (die.area() * dbu * dbu), 100 * shapes.area() / max(free.area(), 1),
+        time.time() - layer_started))
     print("fill: " + summary[-1], flush=True)
 
 result.write(out_file)

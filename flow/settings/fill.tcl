@@ -10,23 +10,28 @@ set memory_cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 set memory_keepout_layers {Activ Metal1 Metal2 Metal3 Metal4}
 set memory_margin 1.0
 
-# Device fill stands clear of every cell by the largest of the kit's spacings from active fill to the
-# device layers (1.5 um to PWell:block), so that no cell's own shapes need to be read for it.
-set cell_margin 1.6
+# Device fill stands clear of every cell's bounding box by the kit's space from active fill to
+# contacts and GatPoly (1.1 um), so that no cell's own shapes need to be read for it. That box holds
+# the NWell overhang, and neither the kit's cells nor the SRAMs draw PWell:block, TRANS or nBuLay, whose
+# spaces would be larger.
+set cell_margin 1.1
 
 # pins keep the chip's access free, and nothing is drawn at the die's edge
 set pin_layers {8/2 10/2 30/2 50/2 67/2 126/2 134/2}
 set pin_keepout 5.0
 set edge_margin 1.0
 
-# active fill, in the memories' halos, the channels and the core's margin
+# Active fill takes the memories' halos, the channels and the core's margin in cells of 4.8 um, at the
+# kit's least fill space, which holds 85% of that ground. The cell stays under the largest fill width
+# of 5 um, which the kit checks by shrinking the fill by half of it.
 set Activ_layers {1/0}
 set Activ_fill 1/22
 set Activ_space 0.6
-set Activ_shape {2.0 2.0 1.2}
+set Activ_shape {4.8 4.8 0.42}
 
-# Metal fill takes the free ground in cells of at most 4.6 um, 0.6 um apart, and keeps the kit's least
-# fill width and space. Its space to the block's own metal sets the load that it adds to the wires.
+# Metal fill takes the free ground in cells of at most 4.6 um, 0.6 um apart. Every layer keeps the
+# kit's least fill width and space, the same for active fill and metal fill. The metal's space to the
+# block's own metal sets the load that it adds to the wires.
 set fill_least_width 1.0
 set fill_least_space 0.42
 
