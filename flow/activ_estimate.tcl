@@ -9,11 +9,12 @@ place_decaps decap_
 check_placement -verbose
 place_filler
 
-set filler 0
+set counts [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] in $fill_cells} {
-        incr filler
+    set master [[$inst getMaster] getName]
+    if {$master in $decap_cells || $master in $fill_cells} {
+        dict incr counts $master
     }
 }
-utl::report "filler: $filler cells"
+utl::report "decaps and filler: [join [lmap master [concat $decap_cells $fill_cells] {string cat [expr {[dict exists $counts $master] ? [dict get $counts $master] : 0}] " " $master}] {, }]"
 write_def $::env(ACTIV_DEF)

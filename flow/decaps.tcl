@@ -1,7 +1,7 @@
 # Decoupling cells in the free sites of each domain, before detailed routing. Each stretch of free
 # sites keeps decap_reserve_sites at both ends beside the cells, where antenna diodes and repair
-# buffers can still go; the rest takes the largest decoupling cells that fit. Fill comes after
-# routing, only where no decoupling cell fits.
+# buffers can still go; the rest takes the mix of decoupling cells that covers the most sites, the
+# widest on a tie. Fill comes after routing, only where no decoupling cell fits.
 proc place_decaps {prefix} {
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -15,6 +15,30 @@ proc place_decaps {prefix} {
     }
     set masters [lsort -integer -decreasing -index 0 $masters]
     set reserve $::decap_reserve_sites
+
+    # Best mix for every stretch length up to a row, by counts in the order of the masters. The
+    # widest cell alone would leave up to three sites of a stretch to filler (a decap_8 is 7 sites).
+    set longest 0
+    foreach row [$block getRows] {
+        set longest [expr {max($longest, [$row getSiteCount])}]
+    }
+    set mixes [list [list 0 [lrepeat [llength $masters] 0]]]
+    for {set sites 1} {$sites <= $longest} {incr sites} {
+        set best [lindex $mixes end]
+        set index 0
+        foreach entry $masters {
+            set width [lindex $entry 0]
+            if {$width <= $sites} {
+                lassign [lindex $mixes [expr {$sites - $width}]] covered counts
+                if {$covered + $width > [lindex $best 0]} {
+                    lset counts $index [expr {[lindex $counts $index] + 1}]
+                    set best [list [expr {$covered + $width}] $counts]
+                }
+            }
+            incr index
+        }
+        lappend mixes $best
+    }
 
     # taken sites of each row, by the row's lower edge
     set taken [dict create]
@@ -70,16 +94,16 @@ proc place_decaps {prefix} {
                     set gap_end [expr {min($start, $x1)}]
                     set sites [expr {($gap_end - $free) / $site_width - 2 * $reserve}]
                     set x [expr {$free + $reserve * $site_width}]
-                    foreach entry $masters {
+                    set mix [lindex $mixes [expr {max($sites, 0)}] 1]
+                    foreach entry $masters count $mix {
                         lassign $entry width master
-                        while {$sites >= $width} {
+                        for {set placed 0} {$placed < $count} {incr placed} {
                             set inst [odb::dbInst_create $block $master $prefix$index]
                             $inst setOrient $orient
                             $inst setLocation $x $y
                             $inst setPlacementStatus FIRM
                             [domain_group $name] addInst $inst
                             incr x [expr {$width * $site_width}]
-                            incr sites [expr {-$width}]
                             incr index
                             dict incr counts $name
                         }

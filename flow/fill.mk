@@ -45,7 +45,7 @@ activ-estimate:
 	@mkdir -p $(ACTIV_DIR)
 	ACTIV_STAGE=$(ACTIV_STAGE) ACTIV_DEF=$(ACTIV_DIR)/placed.def $(PNR_RUN) flow/activ_estimate.tcl > $(ACTIV_DIR)/place.log 2>&1 \
 	    || (tail -20 $(ACTIV_DIR)/place.log; exit 1)
-	@grep "^decaps:\|^filler:" $(ACTIV_DIR)/place.log
+	@grep "^decaps" $(ACTIV_DIR)/place.log
 	$(KLAYOUT) -b -r flow/gds.py -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd def_file=$(ACTIV_DIR)/placed.def \
 	    -rd lefs="$(LEF_FILES)" -rd cells="$(GDS_FILES)" -rd out_file=$(ACTIV_DIR)/placed.gds > $(ACTIV_DIR)/gds.log 2>&1 \
 	    || (tail -20 $(ACTIV_DIR)/gds.log; exit 1)
