@@ -282,8 +282,9 @@ the routes leave the macro channels and cross the gaps between macros is written
 
 Decoupling cells (sg13g2_decap_8 and sg13g2_decap_4) are placed in a step of their own before
 detailed routing, so that the router sees them. In each stretch of free sites of each domain, 4
-sites are kept free at both ends, beside the cells, and the rest takes the largest decoupling cells
-that fit. The free sites take antenna diodes and the buffers of later repairs, and after routing
+sites are kept free at both ends, beside the cells, and the rest takes the mix of decoupling cells
+that covers the most sites, with the wider cell on a tie (a decap_8 is 7 sites and a decap_4 is 4, so
+any stretch of 18 sites or more is covered whole). The free sites take antenna diodes and the buffers of later repairs, and after routing
 the rest is filled with sg13g2_fill cells. After detailed routing, antenna violations get diodes and
 the router runs again on their nets. A diode's well is on its rail's supply, so a diode on an
 always-on net that stands in VDD_PD is moved into the strip, while one on a switched net stays
@@ -334,8 +335,13 @@ and drops every piece that the kit's least fill width (1 um) or space (0.42 um) 
 0.8 um (Metal3), 0.9 um (Metal2) or 1.0 um from other wires, 2.0 um from clock wires and 1.6 um from
 the wires of the paths with under 0.3 ns of setup or 0.1 ns of hold on their own layer, and 0.5 um
 beyond clock wires on the layers above and below. ``flow/fill_nets.tcl`` lists those wires from the
-final database. Activ fill is 2 um squares 1.2 um apart, 1.6 um clear of every cell, so it stands
-in the SRAMs' halos, the channels and the core's margin; no filler cell is removed for it. Activ and
+final database. Activ fill takes its free ground in cells of 4.8 um, 0.42 um apart, and drops
+pieces in the same way. It stands 1.1 um clear of every cell's bounding box, the kit's space from
+Activ fill to GatPoly and contacts, and that box takes in the NWell that overhangs a cell. It fills
+the SRAMs' halos, the channels and the core's margin. The routing's vias do not hold it off, and no
+filler cell is removed for it. ``make activ-estimate`` places the decoupling cells, filler and Activ fill on a stage
+before detailed routing (``10_groute.odb`` unless ``ACTIV_STAGE`` names another) and fails when
+Activ over the die or in any 800 um window is under ``ACTIV_LEAST`` (35.5%). Activ and
 Metal1 to Metal4 fill keep 1 um off the SRAM outlines, whose own layouts meet the density rules up to
 Metal4, and Metal5 fill stands over them. All fill keeps 5 um from the block's pins and 1 um from
 the die's edge. TopMetal1 and TopMetal2 take no fill (Power grid). The Metal2 and Metal3 spaces are
