@@ -310,3 +310,303 @@ The fill adds 53.96 pF over 36,194 nets (nominal, before each corner's factor), 
 The published window is 0.306 ns lead and 0.507 ns lag, so it holds with the fill at every corner
 of both grades. The fill's cost on each port group is in the hand-off's ``ppmd_fill.txt`` and in
 the PPMD integration manual, Metal fill and density.
+
+Activ at a smaller die
+----------------------
+
+The die is to shrink by 15%, from 2198.4 x 1474.2 um (3,240,881 um2) to about 2029.44 x 1353.24 um
+(2,746,000 um2), with the same SRAMs, halos, channels and logic. The 494,881 um2 that go are free
+rows, which hold decoupling cells and filler. Activ must then stay at 35.5% or more over the die and
+in every 800 um window, and it must be judged before detailed routing. Every figure in this section
+comes from release 1.7's build (stage databases, final DEF and GDS), counted as in Density before the
+fill.
+
+Estimate before detailed routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make activ-estimate`` reads a stage database before detailed routing (``10_groute.odb`` unless
+``ACTIV_STAGE`` names another) and places the decoupling cells and the filler with the procedures
+of the detailed-route stage (``place_decaps`` and ``place_filler``). It then merges the DEF with the
+cell layouts by ``flow/gds.py``, draws the Activ fill alone by ``flow/fill.py`` and counts Activ with
+``scripts/density_figures.py``. It fails when the die or the worst window is under ``ACTIV_LEAST``
+(35.5%). No antenna diode exists before routing, so filler stands in the few sites that the
+router's diodes and the ECO round take later (206 sites in release 1.7).
+
+On release 1.7's ``10_groute.odb``, with the flow as released:
+
+.. code-block:: text
+
+   decaps: 9933 in AO_SOUTH, 1807 in AO_WEST, 3710 in AO_EAST, 46895 in PD
+   fill: Activ 18191 shapes 72764 um2 2.25% of the die in 5 s
+   activ estimate: die 36.80% worst window 36.06% (limit 35.5%)
+
+The routed and filled release reads 36.36% over the die and 35.58% in its worst window. The cells
+are the same in both: before the fill, the estimate's GDS and the released ``final.gds`` read 34.56%
+with the same 62,345 decoupling cells. The 0.44% lies in the Activ fill alone, 72,764 um2 in the
+estimate against 58,188 um2 released. The fill kept 1.6 um from every instance of the top cell, and
+the routing's vias are instances there (329,812 in the final GDS, 35,826 of the power grid before
+routing). They hold no device layer, yet 4,729 squares of the released fill were lost to them. With
+via cells ignored, ``flow/fill.py`` draws the same 19,276 squares (77,104 um2) on both layouts, so
+the estimate read high only because of that keep-out. The remedy below ignores via cells, and the
+estimate then matches the routed layout. With the new fill, the estimate on ``10_groute.odb`` with
+the released decaps reads 41.459% and the routed ``final.gds`` 41.461%.
+
+With ``ACTIV_LEAST=36.9`` the target failed:
+
+.. code-block:: text
+
+   activ estimate: die 36.80% worst window 36.06% (limit 36.9%)
+   activ estimate: under the limit, the worst window at 0, 674 um
+   make: *** [flow/fill.mk:52: activ-estimate] Error 1
+
+A missing stage database stops it at once. The target took 88 s at 4 threads, 68 s of that in the
+density count and 4 s in placing the cells.
+
+Activ by cell
+~~~~~~~~~~~~~
+
+Activ is counted as the kit's density rule counts it (1/0, 1/20 and 1/22) inside each cell's
+outline, from the kit's cell and SRAM layouts (``scripts/activ_by_master.py``). The substrate taps
+reach 0.15 um past the row edges, where abutting rows share them, so only the part inside the
+outline is counted. The logic is every other cell placed in release 1.7's final DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Outline (um2)
+     - Activ
+     - Placed in release 1.7
+   * - sg13g2_decap_8
+     - 12.70
+     - 42.15%
+     - 57,209
+   * - sg13g2_decap_4
+     - 7.26
+     - 40.81%
+     - 5,136
+   * - sg13g2_fill_8
+     - 14.52
+     - 28.79%
+     - 2,257
+   * - sg13g2_fill_4
+     - 7.26
+     - 26.37%
+     - 23,744
+   * - sg13g2_fill_2
+     - 3.63
+     - 21.52%
+     - 8,982
+   * - sg13g2_fill_1
+     - 1.81
+     - 15.70%
+     - 9,440
+   * - Logic
+     - 726,440 in all
+     - 42.85%
+     - 36,685
+   * - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 150,102
+     - 35.12%
+     - 6
+   * - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 50,489
+     - 41.00%
+     - 4
+   * - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - 28,127
+     - 37.88%
+     - 2
+
+A site of 0.48 um holds 0.765 um2 of Activ under a decap_8, 0.740 um2 under a decap_4, 0.478 um2
+under a fill_4 and 0.285 um2 under a fill_1. The free rows of release 1.7 (decoupling cells and
+filler) hold 37.9% Activ, and their decoupling cells alone 42.1%.
+
+Denser Activ fill
+~~~~~~~~~~~~~~~~~
+
+The kit's rules for Activ fill, from its main and extra DRC rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Value (um)
+   * - AFil.a, largest fill width
+     - 5.0
+   * - AFil.a1, least fill width
+     - 1.0
+   * - AFil.b, least fill space
+     - 0.42
+   * - AFil.c, space to Cont and GatPoly
+     - 1.1
+   * - AFil.c1, space to Activ
+     - 0.42
+   * - AFil.d, space to NWell and nBuLay, and NWell enclosure
+     - 1.0
+   * - AFil.e, space to TRANS
+     - 1.0
+   * - AFil.i, space to the edges of PWell:block
+     - 1.5
+   * - AFil.j, nSD:block and SalBlock enclosure inside PWell:block
+     - 0.25
+
+The fill now takes its free ground in cells of 4.8 um, 0.42 um apart, and drops pieces that break
+the least width or space, as the metal fill does. Open ground is covered by (4.8 / 5.22)^2 = 84.6%.
+The kit checks the largest width by shrinking the fill by 2.5 um from each side, so 4.8 um keeps
+0.2 um below it. The fill keeps 1.1 um from each cell's bounding box, where 1.6 um was kept before.
+That box takes in the NWell that reaches 0.39 um past a standard cell's outline and 0.225 um past an
+SRAM's, so 1.1 um also holds the 1.0 um to NWell. The layout holds no PWell:block, TRANS or nBuLay,
+whose spaces are larger. Via cells no longer keep the fill off.
+
+On release 1.7's ``final.gds``, Activ fill alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Activ fill
+     - Shapes
+     - Area (um2)
+     - Share of the die
+   * - Released: 2 um squares 1.2 um apart, 1.6 um from every instance
+     - 14,547
+     - 58,188
+     - 1.80%
+   * - The same with via cells ignored
+     - 19,276
+     - 77,104
+     - 2.38%
+   * - 4.8 um cells 0.42 um apart, 1.1 um from every cell, via cells ignored
+     - 13,089
+     - 223,649
+     - 6.90%
+
+The new fill covers 84.1% of its free ground of about 266,000 um2. The kit's deck was run on
+release 1.7's ``final.gds`` with the new Activ fill (KLayout, 4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - Main deck, Activ:filler table (AFil.c, AFil.c1, AFil.d, AFil.e, AFil.j), whole layout
+     - passed, 0 markers, 13,089 fill polygons read, no PWell:block, TRANS or nBuLay; 63 s, 6.2 GB
+   * - Extra rules (AFil.a, AFil.a1, AFil.b, AFil.i) on the fill alone
+     - 0 markers, 4 s
+   * - Off-grid and angle tables on the fill alone
+     - 0 markers, 4 s
+   * - Main deck, Activ:filler table, fill 0.5 um from the cells
+     - failed, AFil.c 4 and AFil.d 1 markers
+   * - Extra rules on 5.4 um fill cells
+     - AFil.a 4,375 markers
+
+The extra rules read only the fill and PWell:block, which the layout does not hold, so the fill
+alone serves for them. The rest of the main deck, the density deck, LVS and the metal fill were not
+run with the new Activ fill, and sign-off was not run. The fill's load estimate counts metal fill
+only, so the new Activ fill's coupling to the wires above it was not estimated.
+
+Decoupling cells in place of filler
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/decap_room.py`` reads the stretches of decoupling cells and filler in a DEF. On release
+1.7's final DEF:
+
+.. code-block:: text
+
+   decap room: 19586 stretches of decaps and filler, 140436 filler sites, 124754 of them kept at the stretches' ends
+   decap room: 15791 filler sites beyond the reserve; decaps take 421007 sites, 420863 packed widest first, 430936 in the best mix
+
+Past the 4 sites kept at each end, no filler run is 4 sites long except in two stretches, so no
+decap_4 fits in a run of filler alone, and the kit has no decap_2. The filler beyond the reserve is
+what a decap_8 of 7 sites leaves when it is placed widest first, up to 3 sites a stretch. A mix with
+more decap_4 covers whole every stretch with 18 sites or more past its reserve, so ``place_decaps`` now takes the mix
+that covers the most sites, with the wider cell on a tie. The reserved sites are unchanged. On
+``10_groute.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Decaps
+     - decap_8
+     - decap_4
+     - Decap sites
+     - Filler sites
+     - Activ of the stretches (um2)
+   * - Widest first (release 1.7)
+     - 57,209
+     - 5,136
+     - 421,007
+     - 140,642
+     - 386,135
+   * - Best mix
+     - 47,132
+     - 25,290
+     - 431,084
+     - 130,565
+     - 388,266
+
+The mix adds 2,131 um2 of Activ (0.07% of the die), and at 35.475 fF a decap_8 and 17.921 fF a
+decap_4 (Release 1.5, Decoupling cells) it holds 2,125.2 pF instead of 2,121.5 pF. The domains take 10,798
+decoupling cells in AO_SOUTH, 2,526 in AO_WEST, 4,122 in AO_EAST and 54,976 in PD.
+
+The reserve holds 89% of the filler sites, and in release 1.7 the router's diodes and the ECO round
+took 206 of them. With 2 sites at each end, the best mix would cover 482,781 sites, about 14,900 um2
+more Activ at 0.765 against 0.478 um2 a site. Two sites (0.96 um) no longer take an antenna diode
+(1.44 um) or a sg13g2_buf_1, and the Activ fill alone leaves the smaller die well above its limit, so
+the reserve stays at 4 sites.
+
+The smaller die
+~~~~~~~~~~~~~~~
+
+With the remedy, ``make activ-estimate`` on release 1.7's ``10_groute.odb`` printed:
+
+.. code-block:: text
+
+   decaps: 10798 in AO_SOUTH, 2526 in AO_WEST, 4122 in AO_EAST, 54976 in PD
+   decaps and filler: 47132 sg13g2_decap_8, 25290 sg13g2_decap_4, 2266 sg13g2_fill_8, 23775 sg13g2_fill_4, 5462 sg13g2_fill_2, 6413 sg13g2_fill_1
+   fill: Activ 13089 shapes 223649 um2 6.90% of the die, 84.1% of its free ground, in 1 s
+   activ estimate: die 41.52% worst window 40.30% (limit 35.5%)
+
+The smaller die is not laid out, so its figures are scaled from these. The 494,881 um2 removed take
+their Activ with them, either at the free rows' mix (37.89% before the remedy, 38.10% after it) or as
+decoupling cells alone (42.08% and 41.83%). The second is the likelier, because every stretch keeps
+its reserved sites and the count of stretches follows the logic, not the die. The halos, channels
+and margin keep their fill. The worst window is taken at the die's figure less the gap seen on the
+full die (0.78% released, 1.22% with the remedy), which is only a rough guide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Die
+     - Worst window
+   * - Release 1.7, routed and filled
+     - 36.36%
+     - 35.58%
+   * - Estimate on 10_groute, release 1.7's flow
+     - 36.80%
+     - 36.06%
+   * - Release 1.7's final GDS with the new Activ fill
+     - 41.46%
+     - 40.23%
+   * - Estimate on 10_groute with the remedy
+     - 41.52%
+     - 40.30%
+   * - 2,746,000 um2, release 1.7's flow, decaps removed
+     - 35.33%
+     - about 34.6%
+   * - 2,746,000 um2, release 1.7's flow, the rows' mix removed
+     - 36.08%
+     - about 35.3%
+   * - 2,746,000 um2, remedy, decaps removed
+     - 41.47%
+     - about 40.2%
+   * - 2,746,000 um2, remedy, the rows' mix removed
+     - 42.14%
+     - about 40.9%
+
+With release 1.7's flow, the smaller die loses 208,262 um2 of Activ (187,518 um2 at the rows' mix)
+and ends under 35.5% over the die or in its worst window. The remedy gains back 165,461 um2 of Activ
+fill (6.03% of the smaller die), 18,916 um2 of it from ignoring the via cells and 146,545 um2 from
+the denser pattern and the closer margin, and 2,131 um2 (0.08%) from the decoupling cells' mix. The
+highest window is then 43.6%, under the kit's 65%, and the die under its 55%.
