@@ -17,7 +17,7 @@ include tools/tools.mk
 -include tests/tests.mk
 
 .PHONY: all synth floorplan scan-swap grid global-place scan-stitch place report picture \
-        clock-tree repair global-route route eco gds final layout-picture layout-picture-routed region-use clocks tm2-spacing antenna-strict layout-checks current-density gating-slack timer-agreement handoff handoff-views signoff \
+        clock-tree repair global-route route eco gds final layout-picture layout-picture-routed region-use clocks tm2-spacing antenna-strict layout-checks current-density gating-slack supply-sources timer-agreement handoff handoff-views signoff \
         check-flow check-floorplan equivalence signoff-early ci-flow clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -192,6 +192,7 @@ signoff:
 	$(MAKE) release-1.7
 	$(MAKE) final THREADS=$(RELEASE_THREADS)
 	$(MAKE) fill THREADS=$(RELEASE_THREADS)
+	$(MAKE) supply-sources
 	@mkdir -p build/signoff
 	$(call signoff_side,$(DESIGN)_125,3,$(GRADE_FLAGS),grade125)
 	$(call signoff_side,$(DESIGN),4,--only drc,extra)
@@ -237,6 +238,10 @@ signoff:
 	        > build/signoff/record_$${run}.txt || status=1; \
 	done; \
 	exit $$status
+
+# the IR analysis's supply sources in the project's configuration against the layout's taps
+supply-sources:
+	python3 scripts/check_supply_sources.py signoff/$(DESIGN)_project.toml $(BUILD_DIR)/reports/supply_sources.toml
 
 # the flow's timer against a full sign-off run of the final layout, in func: the run's worst paths
 # between registers and memories, setup at slow and hold at fast, timed again with the flow's own

@@ -318,12 +318,16 @@ proc place_spares {} {
     place_domain_spares pd $candidates $::spare_pd_mixes [flops_of_domain 1] \
         [list [$pd_box xMin] [$pd_box yMin] [$pd_box xMax] [$pd_box yMax]] $::spare_width
 
-    # always-on strip: one line of clusters along its middle
+    # Always-on strip: one line of clusters along its middle, centred on the strip. Started half a
+    # pitch in, the line of the shorter strip ended 20 um from its east end, where the nearest always-on
+    # chain net was 170 um from the last cluster's flip-flops.
     set pitch [um $::spare_strip_pitch]
+    set count [expr {int(ceil(double([$strip dx]) / $pitch))}]
     set candidates {}
     set y [expr {([$strip yMin] + [$strip yMax]) / 2}]
-    for {set x [expr {[$strip xMin] + $pitch / 2}]} {$x < [$strip xMax]} {incr x $pitch} {
-        lappend candidates [list $x $y]
+    set x [expr {[$strip xMin] + ([$strip dx] - ($count - 1) * $pitch) / 2}]
+    for {set index 0} {$index < $count} {incr index} {
+        lappend candidates [list [expr {$x + $index * $pitch}] $y]
     }
     place_domain_spares ao $candidates [list $::spare_ao_mix] [flops_of_domain 0] \
         [list [$strip xMin] [$strip yMin] [$strip xMax] [$strip yMax]] $::spare_width

@@ -14,7 +14,7 @@ proc fault {text} {
 }
 
 # settings against the targets
-if {$core_width != 2188.8 || $core_height != 1459.08} { fault "the core is set to $core_width x $core_height um, not release 1.3's 2188.8 x 1459.08 um" }
+if {$core_width != 2019.84 || $core_height != 1338.12} { fault "the core is set to $core_width x $core_height um, not the derived 2019.84 x 1338.12 um" }
 if {$macro_halo < 10} { fault "macro halos are $macro_halo um, under 10" }
 if {$escape_width < 95 || $channel_width < 95} { fault "escape $escape_width um and channel $channel_width um, under 100" }
 if {$top_signal_layer != "Metal5" || $signal_layers != "Metal2-Metal5"} { fault "signals are routed on $signal_layers" }
@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
 }
 set used [expr {($cell_area + $macro_area) / ($width * $height)}]
 puts [format "floorplan: core %.1f x %.1f um, aspect %.3f, cells and macros fill %.1f%%" $width $height [expr {$width / $height}] [expr {100 * $used}]]
-if {abs($width - 2188.8) > 0.001 || abs($height - 1459.08) > 0.001} { fault "the core is [format %.2f $width] x [format %.2f $height] um" }
+if {abs($width - 2019.84) > 0.001 || abs($height - 1338.12) > 0.001} { fault "the core is [format %.2f $width] x [format %.2f $height] um" }
 if {$used > 0.70} { fault "placed utilization [format %.1f [expr {100 * $used}]]% leaves no room for the clock tree and repair" }
 
 # macros: orientation, halos and escape room

@@ -102,11 +102,11 @@ reason = "scan flops and the 16 chains are put in by the flow after synthesis; t
 # IR drop, fed at the TopMetal2 supply taps only: VDD_PD six along the north edge on its outermost
 # strap, VDD_AO four along the south edge on the strip's strap, and VSS three on each edge on its
 # outermost full-length strap. The power grid stage writes these points (reports/supply_sources.toml)
-# from the taps that it makes; they must be taken again whenever the outline or the top straps move.
+# from the taps that it makes, and make signoff fails where these differ from them.
 [power]
-sources.VDD_PD = [["TopMetal2", 203.96, 1446.64], ["TopMetal2", 558.12, 1446.64], ["TopMetal2", 912.28, 1446.64], ["TopMetal2", 1266.44, 1446.64], ["TopMetal2", 1620.60, 1446.64], ["TopMetal2", 1974.76, 1446.64]]
-sources.VSS = [["TopMetal2", 381.04, 1396.64], ["TopMetal2", 1089.36, 1396.64], ["TopMetal2", 1797.68, 1396.64], ["TopMetal2", 369.60, 17.56], ["TopMetal2", 1099.20, 17.56], ["TopMetal2", 1828.80, 17.56]]
-sources.VDD_AO = [["TopMetal2", 278.40, 57.56], ["TopMetal2", 825.60, 57.56], ["TopMetal2", 1372.80, 57.56], ["TopMetal2", 1920.00, 57.56]]
+sources.VDD_PD = [["TopMetal2", 189.88, 1325.68], ["TopMetal2", 515.88, 1325.68], ["TopMetal2", 841.88, 1325.68], ["TopMetal2", 1167.88, 1325.68], ["TopMetal2", 1493.88, 1325.68], ["TopMetal2", 1819.88, 1325.68]]
+sources.VSS = [["TopMetal2", 352.88, 1275.68], ["TopMetal2", 1004.88, 1275.68], ["TopMetal2", 1656.88, 1275.68], ["TopMetal2", 341.44, 17.56], ["TopMetal2", 1014.72, 17.56], ["TopMetal2", 1688.00, 17.56]]
+sources.VDD_AO = [["TopMetal2", 257.28, 57.56], ["TopMetal2", 762.24, 57.56], ["TopMetal2", 1267.20, 57.56], ["TopMetal2", 1772.16, 57.56]]
 
 # egress latency, the project's own bound: the first LLR beat of a symbol at the port follows its
 # slot 15 by the count-to-LLR-written pipeline and the egress read

@@ -15,8 +15,8 @@ set domain_gap 1.92
 set macro_halo 10
 set macro_gap 100
 set north_row_gap 20
-set south_gap 120
-set south_escape_width 120
+set south_gap 140
+set south_escape_width 110
 set stack_gap 20
 set channel_width 100
 set south_channel_width 140

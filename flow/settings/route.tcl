@@ -5,7 +5,7 @@
 # branches and the deeper clock trees there, the horizontal layers overflowed by one or two tracks
 # on a dozen gcell edges of those two columns at 0.35 on Metal3 and 0.1 on Metal5, and still on one
 # edge at 0.25 and 0.05. Metal5 is a fifth used, so none of it is held back.
-set route_adjustments {Metal2 0.4 Metal3 0.25 Metal4 0.1 Metal5 0.0}
+set route_adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.0}
 
 set route_congestion_iterations 100
 
