@@ -30,14 +30,18 @@ foreach side {max min} {
             utl::error FLW 70 "no $side path at $corner in $::env(FILL_SDC)"
         }
         set path [lindex $paths 0]
-        # a search that finds no failing path stops OpenROAD's timer, so it runs only behind a failing one
+        set slack [expr {[$path slack] * 1e9}]
+        # the path's startpoint is not asked for: that call stops OpenROAD's timer
+        set endpoint [get_full_name [$path pin]]
+
+        # A search while the last one's paths are still held stops OpenROAD's timer, so they are let go
+        # first. A search that finds no failing path stops it too, so it runs only behind a failing one.
+        unset paths path
         set failing 0
-        if {[$path slack] < 0} {
+        if {$slack < 0} {
             set failing [llength [find_timing_paths -path_delay $side {*}$limits -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
         }
-        # the path's startpoint is not asked for: that call stops OpenROAD's timer
-        puts $report [format "%s %s %.4f %d - %s" $side $scope [expr {[$path slack] * 1e9}] $failing \
-            [get_full_name [$path pin]]]
+        puts $report [format "%s %s %.4f %d - %s" $side $scope $slack $failing $endpoint]
     }
 }
 close $report
