@@ -178,7 +178,8 @@ gating-slack:
 # The whole flow from an empty build folder: release 1.5's layout rebuilt from history, since both
 # grades' frozen checks start from it, this tree's layout and its fill, then both grades' sign-off of the
 # filled layout side by side, the kit's extra DRC rules on the same GDS in a run of each grade's own
-# (a release run leaves them out at this size), and the project's own checks. GRADE_FLAGS lets a
+# (a release run leaves them out at this size), the project's own checks, and the planted faults of
+# those own checks that read the finished runs (make own-check-faults). GRADE_FLAGS lets a
 # release run hold the 115 MHz grade to the release bars while the faster grade still has items open.
 # The console output, run time and peak memory of each run and the record's excerpts are kept in
 # build/signoff.
@@ -221,6 +222,7 @@ signoff:
 	$(MAKE) fill-timing FILL_TIMING_RUN=build/signoff/full || status=1; \
 	$(MAKE) fill-timing FILL_TIMING_RUN=build/signoff/grade125 \
 	    FILL_TIMING_SDCS="constraints/$(DESIGN)_func_125.sdc constraints/$(DESIGN)_pdoff_125.sdc constraints/$(DESIGN)_shift.sdc" || status=1; \
+	$(MAKE) own-check-faults || status=1; \
 	exit $$status; \
 	} 2>&1 | tee build/signoff/console.txt; \
 	status=$${PIPESTATUS[0]}; \

@@ -145,10 +145,12 @@ Known weaknesses:
 - The flow's timer reads port paths up to about 0.2 ns worse than sign-off,
   which times their capture at the reference register's late arrival.
 - The current-density, gating-slack, phase-window and fill-timing checks
-  have no planted fault in the sign-off run: each reads the folder of a
-  finished sign-off run, and a fault's copy of the build is made while the
-  run's own folder is still being written. Each was seen to fail on a bad
-  input by hand. The spare-reserve check got
+  have no planted fault in the sign-off command's run: each reads the
+  folder of a finished sign-off run, and a fault's copy of the build is
+  made while the run's own folder is still being written. After release
+  1.7 `make signoff` plants one fault for each of them after both runs
+  have ended (`make own-check-faults`, `tests/faults/README.rst`); all four
+  were caught on copies of release 1.7's runs. The spare-reserve check got
   its fault (`strip_spares_halved`) after the release.
 - A diode of an always-on net that the router puts in VDD_PD is moved into
   the strip, and its net routed again; a denser spare plan left one with no
@@ -380,7 +382,7 @@ environment in 10 minutes.
 | `make bench` | every testbench run in Verilator, as sign-off runs it (`make bench-sim` in the event simulator) |
 | `make place` | synthesis to detailed placement, with the placed timing report and picture |
 | `make final` | the whole flow to the routed database and GDS, the ECO round on the routed design included |
-| `make signoff` | rebuilds release 1.5's layout from history (`make release-1.5`), then `build/flow` from nothing to GDS and its fill (`make fill`), runs both grades' sign-off of the filled layout side by side (`signoff/ppmd.toml`, `signoff/ppmd_125.toml`) with the kit's extra DRC rules in a run of each grade of its own (`--only drc`, without the release bars), then the own checks (clock trees through the clock gates, TopMetal2 spacing, stricter antenna deck, spare cells and the strip's reserve, density figures before and after the fill, current density and the gates' enable slacks at both grades, the flow's timer against each grade's run, the phase window, and the timing with the fill's load at both grades), the gate-level scan, reset and isolation simulations and the latency harness; the console output, each run's time and peak memory and the record's excerpts go to `build/signoff`. `GRADE_FLAGS` gives the 125 MHz run flags of its own |
+| `make signoff` | rebuilds release 1.5's layout from history (`make release-1.5`), then `build/flow` from nothing to GDS and its fill (`make fill`), runs both grades' sign-off of the filled layout side by side (`signoff/ppmd.toml`, `signoff/ppmd_125.toml`) with the kit's extra DRC rules in a run of each grade of its own (`--only drc`, without the release bars), then the own checks (clock trees through the clock gates, TopMetal2 spacing, stricter antenna deck, spare cells and the strip's reserve, density figures before and after the fill, current density and the gates' enable slacks at both grades, the flow's timer against each grade's run, the phase window, and the timing with the fill's load at both grades), the gate-level scan, reset and isolation simulations and the latency harness, and last the planted faults of the checks that read the finished runs (`make own-check-faults`); the console output, each run's time and peak memory and the record's excerpts go to `build/signoff`. `GRADE_FLAGS` gives the 125 MHz run flags of its own |
 | `make handoff` | after `make signoff`: the filled GDS, LEF, Liberty of `func` and `shift` at each corner, netlists, SPEF, standalone SDC of each grade, mode and corner, UPF, power, IR and clock-phase reports of each grade, the fill's summary, the spare list, the revision cells and the scan chains, each checked, and the Liberty's port timing against flat timing, in `build/handoff` |
 | `make release-1.2` | rebuilds release 1.1's layout and the release 1.2 ECO on it from commit c103d7a, with that commit's scripts, in `build/release/1.2`, and checks both final DEFs against their recorded SHA-256 (`runs/release_layouts.sha256`) |
 | `make release-1.3`, `make release-1.4`, `make release-1.5` | rebuild release 1.3's, 1.4's and 1.5's layouts from commits c8d42af, 816190b and deed4fc with those commits' scripts in `build/release`, and check each final DEF against its recorded SHA-256 |
@@ -395,6 +397,7 @@ environment in 10 minutes.
 | `make power-window` | the workload under a probe harness: the traffic window and the load-enable duty of each register bank and clock gate (`POWER_REVISION` takes a commit's RTL) |
 | `make power-units` | a sign-off run's power by unit and group, clock buffers shared by the clock pins they reach |
 | `make gating-slack` | the worst setup and hold of the clock gates' enable checks in every mode and corner of a sign-off run |
+| `make own-check-faults` | a planted fault for each of the current-density, gating-slack, phase-window and fill-timing checks, on scratch copies of a finished run's files (`OWN_FAULT_RUN`, `OWN_FAULT_RUN_125`) |
 | `make timer-agreement` | the flow's timer against a sign-off run on that run's worst paths between registers |
 | `make latency` | the count-to-LLR-written latency in the harness around the testbench |
 | `make gate-checks` | the gate-level simulations on a stage's netlist |
