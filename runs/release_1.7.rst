@@ -903,3 +903,36 @@ cluster) and the reserve check failing, with 75 cases over 150 um::
 20 min 30 s (3.0 GB peak)::
 
     PASS  faults       13 of 13 items passed, 1230 s
+
+Density figures in the release log
+----------------------------------
+
+The release run's console log shows a failed density-figures call in the middle of ``make final``,
+between the repair and global-route stages::
+
+    ERROR: FileNotFoundError: [Errno 2] No such file or directory: 'build/flow/reports/density_filled.json'
+      scripts/density_figures.py:82
+    cat: build/flow/reports/density_filled.txt: No such file or directory
+    make[1]: *** [flow/fill.mk:32: density-figures] Error 1
+    make[1]: Leaving directory '/work/rel17c'
+
+No stage of ``make final`` calls ``density-figures``. The only calls are the sign-off recipe's two,
+after the layout checks. In this run both of them printed every layer's figures, the filled GDS's
+ending in ``TopMetal2 global 26.26%``, and wrote ``density_unfilled.json`` and
+``density_filled.json`` at 16:53 and 16:58. The failed call's command line and its
+``Entering directory`` are nowhere in the log, and its lines are not in
+``build/signoff/console.txt``, which the recipe writes with ``tee``. The call found its GDS and
+opened its text report, and the report folder was gone when the script came to write. This run's
+``build/flow/reports`` existed from the power-grid stage on, so the call was not working in this
+run's folder. It was a make started in a folder that was removed while it ran, most likely an
+earlier checkout at the same path. The files at hand do not show what started it. The two lines
+``/bin/bash: line 1: build/signoff/extra_status.txt: No such file or directory`` (and the same for
+``extra125``) inside the 115 MHz run's output are of the same kind, since the run's own status files
+were written at 16:02 and 16:34 and its wait for them ended.
+
+No check of the release run failed without failing it, so the recipe and ``flow/fill.mk`` are
+unchanged. A failed call sets the recipe's status (``$(MAKE) density-figures || status=1``), and the
+target exits non-zero when its layout is missing
+(``density-figures: no layout build/flow/missing.gds``) and when its report folder is removed while
+the script runs. The second case, on release 1.7's filled GDS, printed the log's lines again and
+ended in ``make: *** [flow/fill.mk:32: density-figures] Error 1`` after 5 min 38 s.
