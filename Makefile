@@ -212,6 +212,7 @@ signoff:
 	done; \
 	$(MAKE) density-figures DENSITY_GDS=$(FINAL).gds DENSITY_NAME=unfilled || status=1; \
 	$(MAKE) density-figures || status=1; \
+	$(MAKE) activ-estimate THREADS=4 || status=1; \
 	$(call signoff_wait,grade125); \
 	$(MAKE) current-density CURRENT_RUN=build/signoff/full || status=1; \
 	$(MAKE) current-density CURRENT_RUN=build/signoff/grade125 || status=1; \
