@@ -330,9 +330,10 @@ The fill is a stage of its own after the final GDS (``make fill``, ``flow/fill.p
 datatype and writes the fill alone (``fill/fill.gds``) beside the filled layout
 (``final_filled.gds``), which sign-off, the own checks that read the GDS and the hand-off take.
 
-Metal fill takes the free ground of Metal1 to Metal5 in cells of at most 4.6 um, 0.6 um apart,
-and drops every piece that the kit's least fill width (1 um) or space (0.42 um) marks. It keeps
-0.8 um (Metal3), 0.9 um (Metal2) or 1.0 um from other wires, 2.0 um from clock wires and 1.6 um from
+Metal fill takes the free ground of Metal1, Metal4 and Metal5 in cells of at most 4.6 um, 0.6 um
+apart, and that of Metal2 and Metal3 in cells of 4.8 um, 0.42 um apart. It drops every piece that the
+kit's least fill width (1 um) or space (0.42 um) marks. It keeps 0.6 um (Metal2 and Metal3) or
+1.0 um from other wires, 2.0 um from clock wires and 1.6 um from
 the wires of the paths with under 0.3 ns of setup or 0.1 ns of hold on their own layer, and 0.5 um
 beyond clock wires on the layers above and below. ``flow/fill_nets.tcl`` lists those wires from the
 final database. Activ fill takes its free ground in cells of 4.8 um, 0.42 um apart, and drops

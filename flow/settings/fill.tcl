@@ -29,9 +29,11 @@ set Activ_fill 1/22
 set Activ_space 0.6
 set Activ_shape {4.8 4.8 0.42}
 
-# Metal fill takes the free ground in cells of at most 4.6 um, 0.6 um apart. Every layer keeps the
-# kit's least fill width and space, the same for active fill and metal fill. The metal's space to the
-# block's own metal sets the load that it adds to the wires.
+# Metal fill takes the free ground in cells of at most 4.6 um, 0.6 um apart, and on Metal2 and Metal3
+# in cells of 4.8 um at the kit's least fill space. Every layer keeps the kit's least fill width and
+# space, the same for active fill and metal fill. The metal's space to the block's own metal sets the
+# load that it adds to the wires. Metal2 and Metal3 keep 0.6 um, because at the smaller die 0.9 and
+# 0.8 um left them under 35% over the die.
 set fill_least_width 1.0
 set fill_least_space 0.42
 
@@ -47,12 +49,12 @@ set Metal1_space 1.0
 set Metal1_shape {4.6 4.6 0.6}
 set Metal2_layers {10/0 10/2}
 set Metal2_fill 10/22
-set Metal2_space 0.9
-set Metal2_shape {4.6 4.6 0.6}
+set Metal2_space 0.6
+set Metal2_shape {4.8 4.8 0.42}
 set Metal3_layers {30/0 30/2}
 set Metal3_fill 30/22
-set Metal3_space 0.8
-set Metal3_shape {4.6 4.6 0.6}
+set Metal3_space 0.6
+set Metal3_shape {4.8 4.8 0.42}
 set Metal4_layers {50/0 50/2}
 set Metal4_fill 50/22
 set Metal4_space 1.0
