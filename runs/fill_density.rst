@@ -610,3 +610,135 @@ and ends under 35.5% over the die or in its worst window. The remedy gains back 
 fill (6.03% of the smaller die), 18,916 um2 of it from ignoring the via cells and 146,545 um2 from
 the denser pattern and the closer margin, and 2,131 um2 (0.08%) from the decoupling cells' mix. The
 highest window is then 43.6%, under the kit's 65%, and the die under its 55%.
+
+Metal fill at a smaller die
+---------------------------
+
+The first routed layout of the smaller die (2029.44 x 1353.24 um, 2,746,319 um2) was filled with
+release 1.7's settings. Metal2 ended at 33.16% and Metal3 at 34.86% over the die, under the kit's
+35%. The SRAM outlines take 42.26% of the die, against 36% before, and over them Metal1 to Metal4
+are the SRAMs' own (Metal2 at 37.4% and Metal3 at 40.8% of the outlines), so the fill must raise the
+logic area. There, drawn Metal2 covers 4.23% of the die and Metal3 8.27%, and the keep-outs around
+clock and critical wires take 12.12% (Metal2) and 13.37% (Metal3). Fill over the SRAMs is allowed
+only on Metal5, which holds none of their shapes and already stands at 47.84%.
+
+Each lever was measured with the fill's own method on this layout, one layer at a time. Free ground
+is the die less the wires widened by the space, the SRAMs, the keep-outs, the pins and the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Space to wires
+     - Free ground
+     - Cells 4.6 um, 0.6 um apart
+     - Cells 4.58 um, 0.42 um apart
+     - Cells 4.8 um, 0.42 um apart
+   * - Metal2
+     - 0.9 um
+     - 19.81%
+     - 33.16% (window 28.77%)
+     - 34.18% (29.57%)
+     -
+   * - Metal2
+     - 0.6 um
+     - 24.78%
+     - 36.35% (32.57%)
+     - 37.68% (33.66%)
+     -
+   * - Metal2
+     - 0.5 um
+     - 26.96%
+     -
+     - 38.98% (35.22%)
+     - 39.04% (35.37%)
+   * - Metal2
+     - 0.42 um
+     - 28.72%
+     -
+     - 39.80% (36.18%)
+     - 39.79% (36.27%)
+   * - Metal3
+     - 0.8 um
+     - 14.43%
+     - 34.86% (29.55%)
+     - 35.64% (30.19%)
+     -
+   * - Metal3
+     - 0.6 um
+     - 17.11%
+     - 36.28% (31.55%)
+     - 37.19% (32.43%)
+     -
+   * - Metal3
+     - 0.5 um
+     - 18.80%
+     -
+     - 37.90% (33.44%)
+     - 38.04% (33.35%)
+   * - Metal3
+     - 0.42 um
+     - 20.52%
+     -
+     - 39.19% (35.30%)
+     - 39.30% (35.17%)
+
+Smaller cells lose ground, because their gaps take a larger share: cells of 2.58 um, 0.42 um apart,
+gave Metal2 34.74% and Metal3 35.40% at 0.6 um. The pieces dropped for the width and space checks
+are 0.2 to 0.5% of the die. Metal2 and Metal3 now keep 0.6 um from the wires, the largest space
+that gives both 37% over the die, in cells of 4.8 um at the kit's least fill space of 0.42 um,
+like the Activ fill. The keep-outs around clock and critical wires and the other layers are
+unchanged. ``make fill`` (the fill step alone, with the nets' list of this layout) took 60 s:
+
+.. code-block:: text
+
+   fill: Metal2 48218 shapes 485344 um2 17.67% of the die, 71.3% of its free ground, in 12 s
+   fill: Metal3 30940 shapes 325038 um2 11.84% of the die, 69.2% of its free ground, in 6 s
+
+``make density-figures`` on the layout before and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Unfilled
+     - Release 1.7's fill
+     - New fill
+     - New fill, windows
+   * - Metal1
+     - 33.87%
+     - 41.58%
+     - 41.58%
+     - 40.40 to 43.74%
+   * - Metal2
+     - 20.05%
+     - 33.16%
+     - 37.73%
+     - 33.80 to 37.67%
+   * - Metal3
+     - 25.50%
+     - 34.86%
+     - 37.33%
+     - 32.39 to 39.75%
+   * - Metal4
+     - 23.98%
+     - 40.18%
+     - 40.18%
+     - 37.70 to 40.43%
+   * - Metal5
+     - 14.65%
+     - 47.84%
+     - 47.84%
+     - 39.93 to 51.37%
+
+Activ reads 41.51% (windows 40.54 to 44.82%) with the denser Activ fill. The kit's deck, run on the
+filled GDS with 4 threads, marked nothing. The density deck printed Metal2 37.73% and Metal3 37.33%
+with no Mn.j, Mn.k, MFil.h or MFil.k marker (293 s). The metal filler table (MFil.c, 0.42 um to
+metal, and MFil.a2, 5 um largest fill) gave 0 markers (277 s). The extra rules on the fill alone
+gave 0 M1Fil to M5Fil width, space and TRANS markers, since the layout holds no TRANS. A Metal2
+filler shape 0.5 um wide gave one M2Fil.a1 marker there.
+
+Metal2 and Metal3 stay under 37% in their lowest windows, which are held down by the keep-outs, and
+even the kit's 0.42 um would leave them at 36.27% and 35.17%. Every window is well above the kit's
+25%. The closer fill adds load to the wires next to it, which has not been estimated yet. The main
+deck, LVS and sign-off were not run on this fill.
