@@ -688,7 +688,7 @@ gave Metal2 34.74% and Metal3 35.40% at 0.6 um. The pieces dropped for the width
 are 0.2 to 0.5% of the die. Metal2 and Metal3 now keep 0.6 um from the wires, the largest space
 that gives both 37% over the die, in cells of 4.8 um at the kit's least fill space of 0.42 um,
 like the Activ fill. The keep-outs around clock and critical wires and the other layers are
-unchanged. ``make fill`` (the fill step alone, with the nets' list of this layout) took 60 s:
+unchanged. The fill in KLayout, run as ``make fill`` runs it on this layout's list of nets, took 60 s:
 
 .. code-block:: text
 
