@@ -80,7 +80,7 @@ $(BUILD_DIR)/6_stitch.def: $(call sum,$(BUILD_DIR)/5_global.def flow/scan_stitch
 $(BUILD_DIR)/7_placed.def: $(call sum,$(BUILD_DIR)/6_stitch.def $(FLOW_SDC) flow/detail_place.tcl flow/trees.tcl flow/spares.tcl flow/settings/place.tcl $(COMMON)) $(SUMS)/FLOW.vars.sum
 	$(call stage,detail_place,7_placed)
 
-$(BUILD_DIR)/8_cts.def: $(call sum,$(BUILD_DIR)/7_placed.def $(FLOW_SDC) flow/clock_tree.tcl flow/clocks.tcl flow/spares.tcl flow/settings/clock_tree.tcl flow/settings/place.tcl $(COMMON)) $(SUMS)/FLOW.vars.sum
+$(BUILD_DIR)/8_cts.def: $(call sum,$(BUILD_DIR)/7_placed.def $(FLOW_SDC) flow/clock_tree.tcl flow/clocks.tcl flow/spares.tcl flow/settings/clock_tree.tcl flow/settings/place.tcl flow/settings/repair.tcl $(COMMON)) $(SUMS)/FLOW.vars.sum
 	$(call stage,clock_tree,8_cts)
 
 $(BUILD_DIR)/9_repaired.def: $(call sum,$(BUILD_DIR)/8_cts.def $(FLOW_SDC) flow/repair_timing.tcl flow/clocks.tcl flow/settings/repair.tcl $(COMMON)) $(SUMS)/FLOW.vars.sum

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/common.tcl
 source $flow_dir/settings/clock_tree.tcl
 source $flow_dir/settings/place.tcl
+source $flow_dir/settings/repair.tcl
 source $flow_dir/clocks.tcl
 source $flow_dir/spares.tcl
 
@@ -289,6 +290,81 @@ foreach {tree root net} [list clk_core_ao [$ao_root findITerm A] $ao_net clk_cfg
     }
     utl::report [format "clock balance: %s gets %d delay buffers, worst mismatch %.3f ns" $tree $count $best]
 }
+
+# The datapath reset's tree, launched from the port's net, is shorter at fast than the datapath tree
+# that clocks its registers, so their removal checks missed there. Hold repair then padded the tree's
+# root with delay cells, which take about three times as long at slow as at fast, and every path
+# through the registers' clear arcs carried them (1.2 ns at slow for 0.3 ns at fast). A chain of
+# buffers at the tree's root brings the removal checks at fast to the repair's margin instead.
+proc reset_removal {net} {
+    set paths [find_timing_paths -path_delay min -through [get_nets [$net getName]] -scene fast]
+    if {[llength $paths] == 0} {
+        utl::error FLW 34 "no removal check through [$net getName]"
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+
+# the wide net that the early register reaches through a few buffers and the test mux
+set reset_net ""
+set front {}
+foreach pattern $early_clock_registers {
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]] && [$inst findITerm Q] != "NULL"} {
+            lappend front [[$inst findITerm Q] getNet]
+        }
+    }
+}
+for {set level 0} {$level < 6 && $reset_net == "" && [llength $front] > 0} {incr level} {
+    set next {}
+    foreach net $front {
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            if {![$iterm isInputSignal] || [[$load getMaster] isBlock] || [is_register_pin $iterm]} {
+                continue
+            }
+            foreach output [$load getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+                    if {[[$output getNet] getName] in $wide_nets} {
+                        set reset_net [$output getNet]
+                    }
+                    lappend next [$output getNet]
+                }
+            }
+        }
+    }
+    set front $next
+}
+if {$reset_net == ""} {
+    utl::error FLW 35 "no tree of the wide nets starts at the early registers"
+}
+set root ""
+foreach iterm [$reset_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        set root $iterm
+    }
+}
+set best [reset_removal $reset_net]
+set start $best
+set count 0
+$reset_net setDoNotTouch 0
+while {$best < $hold_margin && $count < $balance_rounds} {
+    set buffer [add_delay $root reset_delay_$count]
+    estimate_parasitics -placement
+    set slack [reset_removal $reset_net]
+    if {$slack <= $best} {
+        remove_delay $buffer
+        estimate_parasitics -placement
+        break
+    }
+    set best $slack
+    set root [$buffer findITerm A]
+    incr count
+}
+$reset_net setDoNotTouch 1
+for {set index 0} {$index < $count} {incr index} {
+    [$block findNet reset_delay_${index}_net] setDoNotTouch 1
+}
+utl::report [format "clock balance: %s gets %d delay buffers, removal at fast from %.3f to %.3f ns" [$reset_net getName] $count $start $best]
 
 set_power_domains
 detailed_placement
