@@ -10,17 +10,18 @@ set block [ord::get_db_block]
 # cuts: name, direction of the wires that cross, fixed coordinate and span
 lassign [macro_box *CS0.u_macro] cs0_x0 cs0_y0 cs0_x1 cs0_y1
 lassign [macro_box *CS1.u_macro] cs1_x0 - cs1_x1 -
-lassign [macro_box *CS2.u_macro] - cs2_y0 - cs2_y1
+lassign [macro_box *CS2.u_macro] - cs2_y0 cs2_x1 cs2_y1
+lassign [macro_box *CS3.u_macro] cs3_x0 - cs3_x1 -
 lassign [macro_box *LLR0.u_macro] llr0_x0 llr0_y0 llr0_x1 llr0_y1
 lassign [macro_box *LLR1.u_macro] llr1_x0 - llr1_x1 -
 lassign [macro_box *POST0.u_macro] - post_y0 - post_y1
 set cuts [list \
     "north channel, west end" horizontal $cs0_x0 $cs2_y1 $cs0_y0 \
-    "north channel, east end" horizontal $cs1_x1 $cs2_y1 $cs0_y0 \
+    "north channel, east end" horizontal [expr {max($cs1_x1, $cs3_x1)}] $cs2_y1 $cs0_y0 \
     "south channel, west end" horizontal $llr0_x0 $llr0_y1 $post_y0 \
     "south channel, east end" horizontal $llr1_x1 $llr0_y1 $post_y0 \
     "north gap, count store" vertical [expr {($cs0_y0 + $cs0_y1) / 2}] $cs0_x1 $cs1_x0 \
-    "north gap, lower row" vertical [expr {($cs2_y0 + $cs2_y1) / 2}] $cs0_x1 $cs1_x0 \
+    "north gap, lower row" vertical [expr {($cs2_y0 + $cs2_y1) / 2}] $cs2_x1 $cs3_x0 \
     "south gap, LLR buffer" vertical [expr {($llr0_y0 + $llr0_y1) / 2}] $llr0_x1 $llr1_x0 \
     "south gap, posterior buffer" vertical [expr {($post_y0 + $post_y1) / 2}] $llr0_x1 $llr1_x0]
 
