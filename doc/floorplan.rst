@@ -1,11 +1,11 @@
 PPMD floorplan and power grid
 =============================
 
-The block is a rectangle with a 1.5:1 aspect ratio, long west to east. Its core was sized in
-release 1.3 so that the cells of that synthesized netlist (505,218 um2 with ``LANES`` = 64) and the
-twelve SRAMs (1,158,825 um2) filled 52% of it. The chip takes every later release in the same
-outline and pins, so the outline is now fixed at those figures, and the floorplan script derives
-every place below from it.
+The block is a rectangle with a 1.5:1 aspect ratio, long west to east. From release 1.3 to release
+1.7 its core was sized so that release 1.3's synthesized cells (505,218 um2) and the twelve SRAMs
+(1,158,825 um2) filled 52% of it. Release 1.8 gives the chip 15% of that area back: the die is at most
+2,755,000 um2, and the floorplan below is derived from release 1.7's layout as measured
+(``make region-use``, ``runs/region_use_release_1.7.txt``).
 
 Outline
 -------
@@ -16,17 +16,52 @@ Outline
    * - Item
      - Rule
      - Value (um)
-   * - Core area
-     - release 1.3's: (cells + macros) / 0.52, height rounded to two rows
-     - 2188.80 x 1459.08
    * - Die
-     - core plus 4.80 east and west, 7.56 north and south
-     - 2198.40 x 1474.20
+     - at most 2,755,000 um2 at 1.5:1, on the row and site grid
+     - 2029.44 x 1353.24 (2,746,321 um2)
+   * - Core
+     - die less 4.80 east and west, 7.56 north and south
+     - 2019.84 x 1338.12 (354 rows, 4208 sites)
    * - Site and row
      - ``CoreSite``
      - 0.48 x 3.78
 
-The core margin is one site grid step in x and two rows in y, so that the core starts on the row grid.
+At 1.5:1 the limit gives a die 1355.2 um high. The core takes two rows less than that, an even
+number of rows (354), and the width follows from the aspect ratio on the site grid. The core margin
+is one site grid step in x and two rows in y, so that the core starts on the row grid.
+
+Release 1.7's layout holds 726,440 um2 of logic cells (the synthesized netlist with the cells that
+the flow adds, without decoupling cells and filler) and the SRAMs, 1,885,265 um2 together. In the
+smaller core they fill 69.8%, under the 70% that the floorplan check allows at placement, where the
+cells are fewer than after the tree and repair. The SRAMs, their 10 um halos and the gaps between
+them take the same area as before, so the rows lose all of the 490,842 um2 that the core gives up.
+
+.. list-table:: Row area and its use (um2)
+   :header-rows: 1
+
+   * - Item
+     - Release 1.7
+     - Release 1.8
+   * - Core
+     - 3,193,634
+     - 2,702,788
+   * - SRAMs
+     - 1,158,825
+     - 1,158,825
+   * - Halos and gaps between SRAMs
+     - 264,451
+     - 260,991
+   * - Rows
+     - 1,745,123 (41.6% logic)
+     - 1,254,507 (58.3% logic)
+   * - Decoupling cells and filler in them
+     - 763,875 and 254,807
+     - 349,740 and 172,883
+
+The rows outside the strip held release 1.7's datapath at 46 to 52% (band 49.8%, count store
+channel 51.2%, LLR and posterior channel 52.0%), and the ground east of the count store and west of
+the LLR buffer at 28 to 39%. In the smaller core every region of PD is at 62 to 72% after routing.
+The figures of both layouts are in the area recovery record (``runs/area_recovery.rst``).
 
 Domains
 -------
@@ -64,13 +99,15 @@ as synthesized for the same reason. The log of every stage counts the cells of e
      - x 4.80 to 24.96
      - ``u_iso_cnt_ready`` and its port buffer
    * - AO east column
-     - x 2153.76 to 2193.60
+     - x 1984.80 to 2024.64
      - ``u_iso_llr_*``, ``u_iso_post_ready`` and their port buffers
    * - PD
-     - x 26.88 to 2151.84, from the strip to the north edge
+     - x 26.88 to 1982.88, from the strip to the north edge
      - datapath and SRAMs
 
-The strip ends on a VSS rail, so the two domains share only ground at that border. Rows are split
+The strip keeps its 24 rows at the shorter length. Its logic took 28.2% of its rows at release 1.7
+and takes 30.9% now, with the feed-through's columns at both ends at 62 to 67% as before, since they
+keep their width. The strip ends on a VSS rail, so the two domains share only ground at that border. Rows are split
 1.92 um wide at the west and east borders of PD, so that no VDD rail runs from one domain into the
 other.
 
@@ -78,9 +115,9 @@ Macros
 ------
 
 Macros are not rotated. Every macro has a halo of 10 um, kept free by a placement blockage and by the
-rows cut around it. Macros side by side stand 100 um apart, and the gaps between them hold no rows,
-so that neither cells nor rails and their vias take the tracks of the wires that cross the blocks
-there. The 64x64 SRAMs of the means stand 20 um below the lower count store row.
+rows cut around it. The gaps between macros side by side hold no rows, so that neither cells nor
+rails and their vias take the tracks of the wires that cross the blocks there. The 64x64 SRAMs of
+the means stand 20 um below the lower count store row.
 
 .. list-table::
    :header-rows: 1
@@ -91,71 +128,103 @@ there. The 64x64 SRAMs of the means stand 20 um below the lower count store row.
      - Rule
    * - CS0, CS1
      - N
-     - 127.14, 1266.30 and 1011.78, 1266.30
-     - north edge less the halo, west end 100 um east of PD
+     - 127.14, 1145.34 and 931.62, 1145.34
+     - north edge less the halo, west end 100 um east of PD, 20 um apart
    * - CS2, CS3
      - FS
-     - 127.14, 952.56 and 1011.78, 952.56
-     - 120 um channel below CS0 and CS1
+     - 127.14, 854.28 and 1011.78, 854.28
+     - 100 um channel below CS0 and CS1, 100 um apart
    * - MEAN0, MEAN1
      - N
-     - 127.14, 869.40 and 1011.78, 869.40
+     - 127.14, 767.34 and 1011.78, 767.34
      - 20 um below CS2 and CS3, back to back with them
-   * - LT0, LT1
-     - N
-     - 1905.54, 1338.12 and 1905.54, 1179.36
-     - east end of PD less the halo, one above the other 40 um apart
    * - LLR0, LLR1
      - FS
-     - 383.46, 109.62 and 1267.62, 109.62
-     - strip plus the halo, east end 100 um west of PD's east border
+     - 164.58, 109.62 and 1089.06, 109.62
+     - strip plus the halo, east end 110 um west of PD's east border, 140 um apart
    * - POST0, POST1
      - N
-     - 383.46, 438.48 and 1267.62, 438.48
+     - 164.58, 438.48 and 1089.06, 438.48
      - 140 um channel above LLR0 and LLR1
+   * - LT0, LT1
+     - FS
+     - 310.50, 521.64 and 567.30, 521.64
+     - on POST0, centred over it, pins up into the band, 20 um apart
 
-The log tables stand side by side only where the outline leaves 593.6 um for them (two tables of
-236.8 um, the 100 um gap and two halos) between the count store's halo and the east border of PD. At
-this outline it leaves 335.6 um, so they stand one above the other, and LT0's pins face a 40 um
-channel. The logic band between the two macro blocks runs from y 512.84 to 859.60.
+The heights follow from the stack of macro rows in PD, which is 1247.40 um high above the strip.
+The north block takes 588.34 um (two count store rows of 191.34 um, the channel, the means row of
+64.36 um, the 20 um between them and the halos), the south block 414.56 um (the LLR row, the channel,
+the posterior row and the halos), and the logic band between them the remaining 245.80 um, from y
+512.84 to 757.34 (346.76 um at release 1.7).
 
-Both channels open at both ends. The count store channel is 122.4 um high and has 100.3 um to the
-west of the block, the LLR and posterior channel is 137.5 um high and has 99.7 um to the east, toward
-the ports. Their widths and the gaps between macros come from the global routes (see Routing).
+The channels are sized from release 1.7's global routes, where the count store channel's ends used
+31 to 39% of their Metal3 and Metal5 tracks at 122.4 um and the LLR and posterior channel's ends 41
+to 47% at 137.5 um. The count store channel is now 100 um high, and its ends use 57 to 67% of Metal3.
+The LLR and posterior channel stays at 137.5 um: at 110 um the global route overflowed on 23 gcell
+edges at the west side of the posterior gap, where the channel's horizontal wires meet the wires
+that cross into the band. The cells in the channels are the SRAMs' own registers and stand there
+either way, so a channel's height moves rows between it and the band and costs no area.
+
+The gaps between macros side by side are the band's vertical passages to the channels. No route
+crossed the gap between CS0 and CS1 at release 1.7, since the count store's upper row has only the
+die's edge above it, so that gap is the two halos alone and the upper row ends 80 um west of the
+lower one. The lower row's gap stays at 100 um (73 Metal2 and 86 Metal4 routes at release 1.7,
+53 and 60 now). The south block's gaps are 140 um: at 100 um the posterior gap used 94% of its
+Metal2 tracks with one gcell edge over, at 120 um 89% with one edge over at its corner, and at
+140 um 64%.
+
+The escapes are the columns beside the blocks where routes turn between the channels and the band.
+The count store keeps 100 um at its west end, where the count words come up from the ingress
+(release 1.7 had 67 Metal3 and 108 Metal5 routes there), and the LLR and posterior block keeps 110
+um at its east end toward the ports. Release 1.7's estimate that a two-table column needs 256.8 um
+east of the count store no longer holds at this width: 176.6 um is left there beside the lower row.
+
+The log tables therefore stand on the posterior row, pins up, where the weight unit reads them. The
+weight unit takes the means from the estimator and writes the weight banks across the band, and the
+register block loads the tables from the strip, so a place at the band's south edge is as near to
+each of those as the north-east corner was. Over POST1 the tables took the band's east half, the
+posterior buffer's and count store's logic then crowded the LLR and posterior channel's east end
+(21,000 um2 of the count store's logic in the escape by the ports), and the global route overflowed
+on 3 gcell edges there. Over POST0 it ended without overflow, with 0.2% of the die above 100% of what
+detailed routing can fill. The band keeps 116.8 um above the tables.
 
 Pins
 ----
 
 Signal pins are on Metal3 at the west and east edges and on Metal2 at the south edge, at least
-1.68 um apart and 20 um from the corners.
+1.68 um (Metal3) and 1.92 um (Metal2) apart. Every edge keeps its ports in release 1.7's order, which
+is release 1.2's: the flow places them from release 1.2's pin list (``flow/pins_release_1.2.txt``).
+Pins of the west and east edges below the band keep their height, the count stream's pins move with
+the band, and the south edge's pins close up in proportion to its length, each then pushed along
+to the least pitch from its neighbour.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Ports
-     - Range
+     - Range (um)
    * - West
      - ``cnt_*``
-     - height of the logic band
+     - y 514.08 to 771.12, from the band's foot to 13.8 um above its top
    * - West
      - ``tag_in_*``
-     - from the south edge to 20 um below the band
+     - y 20.58 to 235.62
    * - East
      - ``llr_*``, ``post_*``
-     - from the top of LLR0 to the top of the band
+     - y 301.14 to 630.42, from the top of LLR1
    * - East
      - ``tag_out_*``
-     - from the south edge to 20 um below the top of LLR0
+     - y 20.58 to 235.62
    * - South
      - ``clk_core``, ``clk_cfg``, ``rst_core_n``, ``rst_cfg_n``
-     - 200 um about the middle
+     - x 923.04 to 1066.56, about the middle
    * - South
      - AXI4-Lite, ``irq``, power control, test and scan ports
-     - full width
+     - x 19.20 to 2009.28
 
-Pins are placed in the floorplan, again after the first global placement and once more after the
-scan chains are stitched, each time toward the cells that they meet.
+The south edge's first pin (``scan_in[0]``) stands 19.20 um from the west corner, where release 1.7
+kept 20 um. The integration notes give every pin's place.
 
 Placement
 ---------
@@ -183,7 +252,7 @@ becomes a cluster where a datapath flip-flop lies within 135 um of it, and the c
 nearest free place clear of the SRAMs and their halos. A flip-flop that no cluster reaches within
 135 um after that gets a cluster of its own beside it, in one row where the rows between two SRAMs
 are too short for a block. The margin of 15 um to the 150 um that the ECO plan allows is left for
-the later legalizations. The strip's clusters stand along its middle every 160 um, and each holds
+the later legalizations. The strip's clusters stand along its middle every 160 um, centred on the strip, and each holds
 every gate kind twice and four flip-flops, so that a change that takes its cells from two
 neighbouring clusters, as release 1.6 did, still leaves a free spare of every kind within 150 um of
 every always-on flip-flop (``make spare-reserve`` with ``tests/cases/strip_use_release_1.6.txt``).
@@ -263,6 +332,13 @@ data. Launched at the end of the always-on tree, these paths were the worst of t
 The early clock moves the launch ahead, as a tree's root stands ahead of its leaves, and hold and
 removal on its paths are repaired as on any other.
 
+In the smaller outline the reset's tree reached the registers at fast 0.22 ns before the removal
+checks allowed, and hold repair padded the tree's root with delay cells, which take about three times
+as long at slow as at fast: 1.2 ns at slow on every path through the clear arcs. The clock tree stage
+therefore grows a chain of sg13g2_buf_2 at the reset tree's root, one buffer at a time, until the
+removal checks at fast keep the repair's hold margin of 0.1 ns (9 buffers on the final layout, from -0.223 to
++0.130 ns), and marks the chain's nets for repair to keep off.
+
 The insertion delays on the final layout, with extracted parasitics, are given by ``make clocks``
 and stand in the run record of the clock trees. After the tree the constraints are read again with
 ``::clock_tree_built`` set, so that port budgets count from the tree's mean arrival, and setup and
@@ -271,14 +347,16 @@ hold are repaired at the slow and fast corners together.
 Routing
 -------
 
-Signals use Metal2 to Metal5. Global routing holds back 40% of Metal2, 25% of Metal3, 10% of Metal4
+Signals use Metal2 to Metal5. Global routing holds back 30% of Metal2, 25% of Metal3, 10% of Metal4
 and none of Metal5, and the stage stops if any gcell edge is over its capacity. At 50% on Metal2 one
 vertical edge by the south-west corner of the means memory ``MEAN0`` had 21 tracks in use for 20.
 With the bank gates, the horizontal layers overflowed by one or two tracks on a dozen edges of the
 always-on strip beside the register block at 35% on Metal3 and 10% on Metal5, where the feed-through
-bus, the register block's outputs into VDD_PD and the via stacks of two TopMetal1 straps meet. The track use where
-the routes leave the macro channels and cross the gaps between macros is written at global route
-(``reports/channel_ends.txt``).
+bus, the register block's outputs into VDD_PD and the via stacks of two TopMetal1 straps meet. In the
+smaller outline the vertical passages beside the macros' corners, at the posterior gap and at the
+LLR and posterior channel's east end, overflowed by one track on one edge at 40% on Metal2, and 30%
+leaves every edge within its capacity. The track use where the routes leave the macro channels and
+cross the gaps between macros is written at global route (``reports/channel_ends.txt``).
 
 Decoupling cells (sg13g2_decap_8 and sg13g2_decap_4) are placed in a step of their own before
 detailed routing, so that the router sees them. In each stretch of free sites of each domain, 4
@@ -384,7 +462,7 @@ Power grid
    * - TopMetal2
      - horizontal
      - 10.0, one of each net
-     - the northern pair over PD (VSS at y 1396.64, VDD_PD at y 1446.64) and the strip's pair (VSS at
+     - the northern pair over PD (VSS at y 1275.68, VDD_PD at y 1325.68) and the strip's pair (VSS at
        y 17.56, VDD_AO at y 57.56), which carry the taps
 
 The straps leave the free widths between them that the chip was given for its own routing over the
@@ -414,10 +492,10 @@ stage writes the tap centres for the sign-off's drop analysis (``reports/supply_
      - Strap (y, um)
    * - VDD_PD
      - six along the north edge
-     - 1441.64
+     - 1320.68
    * - VSS
      - three along the north edge
-     - 1391.64
+     - 1270.68
    * - VDD_AO
      - four along the south edge
      - 52.56
