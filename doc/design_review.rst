@@ -592,3 +592,55 @@ the chip, and what the fill costs the timing.
      - ``make fill-timing`` of both grades in the release 1.7 run; seen to fail on a SPEF with a
        net missing, on a GDS without fill, on fill laid over wires, and on a uniform trial fill at
        125 MHz (setup -0.029 ns, phase lead 0.292 ns)
+   * - A1
+     - A smaller outline moves every cell, so release 1.7's figures no longer describe the layout:
+       the record check would fail on the die, core, wire length, power and slack, and a floorplan
+       chosen without figures leaves the channels and gaps to chance.
+     - major
+     - The floorplan is derived from release 1.7's layout as measured (``make region-use``): rows,
+       halos and gaps, each region's use by unit, the strip's use along its length and the global
+       route's use of each channel and gap. Each attempt is judged at placement and global route, and
+       the released layout is recorded with ``--record`` before the release run.
+     - ``runs/area_recovery.rst``; ``runs/region_use_release_1.7.txt`` and
+       ``runs/region_use_release_1.8.txt``; the record check of both grades in the release run
+   * - A2
+     - Activ over the die was 36.36% at release 1.7, and the 0.49 mm2 that the smaller die gives up
+       come out of free rows that held decoupling cells and filler, above the die's average; the
+       layer falls to about 35.3% with release 1.7's fill, against the kit's 35%.
+     - critical
+     - The Activ fill stands 1.1 um from each cell in 4.8 um cells 0.42 um apart, in the halos, the
+       gaps and the core's margin, and the decoupling cells take the mix that covers the most sites.
+       ``make activ-estimate`` judges Activ on the stage before detailed routing with its decoupling
+       cells and fails under 35.5% over the die or in any window. Metal2 and Metal3 fill keep 0.6 um
+       from the wires in 4.8 um cells, where 0.9 and 0.8 um left them under 35%.
+     - ``make activ-estimate`` and ``make density-figures`` in the release run; the density rules
+       in both configurations' DRC; the kit's extra rules in a run of each grade
+   * - A3
+     - The current-density, gating-slack, phase-window and fill-timing checks read a finished
+       sign-off run's folder, so a planted fault in the sign-off command's copy of the build cannot
+       reach them, and a weakening of any of them would go unseen.
+     - major
+     - ``make own-check-faults`` damages a scratch copy of what each reads after both grades' runs
+       have ended (a crowded rail, the gates' enable checks removed, a detour on ``clk_cfg``'s
+       chain, fill at the least space around a critical net) and fails unless each check fails with
+       its own message. ``make signoff`` runs it and its console shows the four catches.
+     - ``make own-check-faults`` in the release run; seen to fail with one fault made harmless
+   * - A4
+     - One layout serves both grades, and the 125 MHz grade had 0.058 ns of setup at release 1.7;
+       denser rows and a different placement can take that margin, and the die may not grow back.
+     - major
+     - Every attempt keeps the die at 2,746,321 um2. Each is read at its worst paths and fixed at
+       the cause (the reset tree's removal padding by delay cells, the inverters in the reset tree),
+       and the 125 MHz grade goes into ``signoff/pending`` with its figures, the 115 MHz grade being
+       released alone, if it does not close after three well-founded attempts.
+     - the sign-off of both grades in the release run; ``runs/area_recovery.rst``, Attempts
+   * - A5
+     - The IR analysis's supply sources were written by hand from the taps of release 1.5's outline.
+       In the smaller die the VDD_PD and northern VSS points lie above the die, and the drop
+       analysis would stop, or read the drop from points that no tap feeds.
+     - major
+     - The project's configuration takes the sources from the power grid stage's
+       ``reports/supply_sources.toml``, and ``make supply-sources`` fails ``make signoff`` where the
+       two differ.
+     - ``make supply-sources`` in the release run; seen to fail on release 1.7's taps (16
+       differences)

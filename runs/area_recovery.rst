@@ -1,0 +1,149 @@
+Area recovery (release 1.8)
+===========================
+
+Release 1.8 lays out release 1.7's logic (revision 1.4) anew in an outline 15% smaller: a die of
+2029.44 x 1353.24 um (2,746,321 um2) in place of 2198.40 x 1474.20 um (3,240,881 um2), at the same
+1.5:1 aspect ratio, with the same pins on the same edges in the same order. This record gives the
+figures measured on release 1.7's layout, the floorplan derived from them, each attempt with its
+cause and result, and the die area, power, IR drop, current density, decoupling and spares before
+and after. The derivation itself is in the floorplan manual (PPMD floorplan and power grid, Outline
+and Macros).
+
+Release 1.7 as measured
+-----------------------
+
+``scripts/region_use.py`` (``make region-use``) reads a final DEF, its netlist and the LEFs, derives
+the regions from the macros' placed boxes and the fences, and gives each region's row area, its
+logic cells by unit (unnamed cells take the unit that most of their named neighbours have), and the
+decoupling cells and filler in it. Its output on release 1.7's final DEF is
+``runs/region_use_release_1.7.txt``, and on release 1.8's ``runs/region_use_release_1.8.txt``.
+
+.. list-table:: Release 1.7, logic by region (um2)
+   :header-rows: 1
+
+   * - Region
+     - Rows
+     - Logic
+     - Use
+   * - Logic band (y 512.84 to 859.40)
+     - 730,944
+     - 364,130
+     - 49.8%
+   * - Count store channel
+     - 164,342
+     - 84,110
+     - 51.2%
+   * - LLR and posterior channel
+     - 189,523
+     - 98,467
+     - 52.0%
+   * - East of the count store (weight unit, log tables)
+     - 133,536
+     - 52,322
+     - 39.2%
+   * - West of the count store (escape)
+     - 54,920
+     - 17,582
+     - 32.0%
+   * - West of the LLR buffer
+     - 144,102
+     - 41,111
+     - 28.5%
+   * - East of the LLR buffer (escape)
+     - 37,175
+     - 7,219
+     - 19.4%
+   * - Always-on strip
+     - 198,568
+     - 55,927
+     - 28.2%
+   * - All rows
+     - 1,745,123
+     - 726,440
+     - 41.6%
+
+The SRAMs took 1,158,825 um2, their halos 200,422 um2 and the five gaps between macros side by side
+64,029 um2. The count store's upper gap carried no route. The global routes used 31 to 39% of the
+count store channel's end tracks on Metal3 and Metal5, 41 to 47% of the LLR and posterior channel's,
+and 42 to 62% of the lower gaps' Metal2 and Metal4 tracks (``reports/channel_ends.txt`` of the
+release build). The strip's logic used 28.2% of its rows, 62 to 66% in the 200 um slices at each end
+where the feed-through's columns stand.
+
+Attempts
+--------
+
+Each attempt was judged at placement and global route (overflow, channel use, worst paths at slow
+with sign-off's capacitance factor), and only one without overflow was routed. The flow runs in
+about two minutes at 8 threads from synthesis to GDS; the placement repeats exactly at a fixed thread
+count, and any change of the netlist or the floorplan moves every cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Change and cause
+     - Result
+   * - 1
+     - log tables side by side on POST1, channels 100 and 110 um, gaps 100 um
+     - placement repair had put inverter pairs into the datapath reset's tree, so the clock tree stage
+       kept its 120 buffers in chains: -1.00 ns after repair. With the placement repairs kept off the
+       wide nets' trees, -0.67 ns, and one gcell edge over at the posterior gap (Metal2 94%)
+   * - 2
+     - south block's gaps 140 um, the count store's upper gap 20 um
+     - -0.15 ns after repair, 23 edges over at the west side of the posterior gap in the 110 um channel
+   * - 3
+     - LLR and posterior channel 137.5 um again
+     - 3 edges over at that channel's east end (Metal3 101%), where the posterior buffer's and the
+       count store's logic crowded the escape by the ports
+   * - 4
+     - south gaps and east escape 120 um each
+     - 3 edges over at the same place
+   * - 5
+     - log tables on POST0
+     - no overflow (0.2% of the die over 100%); a trial sign-off of both grades without the new supply
+       sources: setup +0.731 ns (115 MHz) and +0.036 ns (125 MHz), hold +0.054 ns. The strip's last
+       spare cluster stood 20 um from its east end, 158 to 170 um from the nearest always-on chain net
+       (``make spares`` failed)
+   * - 6
+     - strip clusters centred on the strip
+     - one edge over at the posterior gap; with gaps 140 and escape 110 um, one edge over at the
+       channel's east end
+   * - 7
+     - global route holds back 30% of Metal2, not 40%
+     - no overflow; routed; the flow's timer read -0.190 ns at 8.0 ns after the ECO round, on a path
+       from the datapath reset's launch through the tree and a register's clear arc. Hold repair had
+       put 1.2 ns (at slow) of delay cells on the reset tree's root for removal checks that missed
+       by 0.22 ns at fast
+   * - 8
+     - a chain of buffers at the reset tree's root, grown until the removal checks at fast keep the
+       repair's margin (9 buffers, -0.223 to +0.130 ns)
+     - no overflow; -0.112 ns in the flow's timer after the ECO round, on the LLR output ports, whose
+       capture the flow's timer reads up to 0.2 ns worse than sign-off. The recorded and released
+       layout
+
+Two changes were tried and left. With the south block's gaps and escape at 120 um and Metal2 held
+back 30%, the router's antenna repair placed a diode outside its fence and the detailed route stage
+stopped (DPL-0033). Holding the south edge's first pin 20 um from the corner (it stands 19.20 um
+from it) moved the placement so that one gcell edge overflowed, and was taken back.
+
+Release 1.8 against release 1.7
+-------------------------------
+
+The figures of release 1.8 come from the recording runs of the released layout (Recording runs,
+below) unless the row names another run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.7
+     - Release 1.8
+   * - Die
+     - 2198.40 x 1474.20 um, 3,240,881 um2
+     - 2029.44 x 1353.24 um, 2,746,321 um2 (-15.3%)
+   * - Core, and cells and SRAMs in it after routing
+     - 3,193,634 um2, 59.0%
+     - 2,702,788 um2, 70.0%
+   * - Rows, logic in them
+     - 1,745,123 um2, 41.6%
+     - 1,254,507 um2, 58.3%
