@@ -33,7 +33,8 @@ Outline
 -------
 
 The block is a rectangle, long west to east, with its origin at the lower left
-corner. The outline, the pins and their order are those of release 1.2.
+corner. The pins keep release 1.2's edges and order in a smaller outline. The
+places in this section are read from release 1.8's final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -41,20 +42,22 @@ corner. The outline, the pins and their order are those of release 1.2.
    * - Item
      - Place (um)
    * - Die
-     - 2198.40 x 1474.20
+     - 2029.44 x 1353.24
    * - Core
-     - 2188.80 x 1459.08, from (4.80, 7.56)
+     - 2019.84 x 1338.12, from (4.80, 7.56)
    * - Always-on strip, VDD_AO
      - full width, y 7.56 to 98.28
    * - Always-on columns, VDD_AO
-     - x 4.80 to 24.96 (west) and x 2153.76 to 2193.60 (east), y 98.28 to
-       1466.64
+     - x 4.80 to 24.96 (west) and x 1984.80 to 2024.64 (east), y 98.28 to
+       1345.68
    * - Switched region, VDD_PD
-     - x 26.88 to 2151.84, y 98.28 to 1466.64
+     - x 26.88 to 1982.88, y 98.28 to 1345.68
 
-Signal pins are on the die edge, 0.2 um wide and 0.72 um deep, at least 1.68
-um apart. They are on Metal3 at the west and east edges and on Metal2 at the
-south edge. The north edge has no signal pin.
+Signal pins are on the die edge, 0.2 um wide and 0.72 um deep. They are on
+Metal3 at the west and east edges, at least 1.68 um apart, and on Metal2 at the
+south edge, at least 1.92 um apart. The north edge has no signal pin. The
+ranges give the pins' centres. The pin list, which comes with this
+manual, gives every signal pin's layer, place and shape in database units.
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +69,7 @@ south edge. The north edge has no signal pin.
    * - West
      - Metal3
      - ``cnt_valid``, ``cnt_last``, ``cnt_data``, ``cnt_ready``
-     - y 514.50 to 858.90
+     - y 514.08 to 771.12
    * - West
      - Metal3
      - ``tag_in_valid``, ``tag_in_data``
@@ -86,12 +89,12 @@ south edge. The north edge has no signal pin.
    * - South
      - Metal2
      - ``clk_core``, ``clk_cfg``, ``rst_core_n``, ``rst_cfg_n``
-     - x 999.84 to 1155.36
+     - x 923.04 to 1066.56
    * - South
      - Metal2
      - AXI4-Lite, ``irq``, ``pwr_pd_req``, ``pwr_pd_good``, ``test_mode``,
        ``scan_en``, ``scan_in``, ``scan_out``
-     - x 20.64 to 2176.80
+     - x 19.20 to 2009.28
 
 Ports
 -----

@@ -346,6 +346,7 @@ sign-off that no sign-off run could measure, and it was not signed off.
 | `doc/floorplan.rst` | PPMD floorplan and power grid, clock trees and routing as built |
 | `doc/constraints.rst` | PPMD constraints: modes, budgets and every exception with its reason |
 | `doc/integration.rst` | PPMD integration: outline, ports by edge, supplies and taps, clocks, power sequences, resets, test, ECO by metal, hand-off views |
+| `doc/ppmd_pins.txt` | the pin list: every signal pin's layer, place and shape, generated from the final DEF by `scripts/pin_list.py` |
 | `doc/design_review.rst` | PPMD design review: findings R1 to R24, G1 to G5, P1 to P5, E1 to E6, M1 to M5 and F1 to F5, fixes and the runs that show them |
 | `runs/` | run table (`runs.csv`), recorded sign-off figures (`signoff.csv`) and a record of each deciding run, among them the power recovery (`power_recovery.rst`), the spare, revision and decoupling cells (`eco_readiness.rst`), release 1.6's change (`eco_init_irq.rst`) and the fill and density (`fill_density.rst`) |
 | `tests/mutants.rst` | mutants that no port can show |
