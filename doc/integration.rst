@@ -310,14 +310,11 @@ loads it in the block's scope and adds no isolation on the block's outputs,
 since each output already leaves from VDD_AO cells.
 
 Each supply enters on TopMetal2 taps of 10 x 10 um, placed on the outermost
-full-length 10 um strap of its net at its edge. The taps and the straps that
-carry them are those of release 1.5; the straps between them are wider since
-release 1.7 (Routing over the block). The table gives the centres from the
-final DEF. The currents are at each grade's workload, summed from the
-branch currents at each tap in the static IR analysis of that grade's sign-off
-run, as ``make handoff`` reports them (``ppmd_ir.txt`` at 115 MHz,
-``ppmd_ir_125.txt`` at 125 MHz). The currents of a rail add up to its power
-divided by 1.2 V within 0.1%.
+full-length 10 um strap of its net at its edge. The taps of a strap are spread
+evenly, each in the middle of an equal share of its length. The north straps
+run over the switched region (x 26.88 to 1982.88) and the south straps over the
+whole core (x 4.80 to 2024.64). The table gives the centres from release 1.8's
+final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -326,40 +323,60 @@ divided by 1.2 V within 0.1%.
      - Taps
      - Centres x (um)
      - Centre y (um)
+   * - VDD_PD
+     - 6, north
+     - 189.88, 515.88, 841.88, 1167.88, 1493.88, 1819.88
+     - 1325.68
+   * - VSS
+     - 3, north
+     - 352.88, 1004.88, 1656.88
+     - 1275.68
+   * - VSS
+     - 3, south
+     - 341.44, 1014.72, 1688.00
+     - 17.56
+   * - VDD_AO
+     - 4, south
+     - 257.28, 762.24, 1267.20, 1772.16
+     - 57.56
+
+The currents are at each grade's workload, summed from the
+branch currents at each tap in the static IR analysis of that grade's sign-off
+run, as ``make handoff`` reports them (``ppmd_ir.txt`` at 115 MHz,
+``ppmd_ir_125.txt`` at 125 MHz). The currents of a rail add up to its power
+divided by 1.2 V within 0.1%. The taps of each row are given from west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Taps
      - Current a tap at 115 MHz (mA)
      - Current a tap at 125 MHz (mA)
      - Rail current at 115 and 125 MHz (mA)
    * - VDD_PD
      - 6, north
-     - 203.96, 558.12, 912.28, 1266.44, 1620.60, 1974.76
-     - 1446.64
      - 4.880, 4.735, 4.597, 4.808, 4.572, 4.344
      - 5.304, 5.146, 4.996, 5.225, 4.969, 4.722
      - 27.94 and 30.36
    * - VSS
      - 3, north
-     - 381.04, 1089.36, 1797.68
-     - 1396.64
      - 5.688, 5.080, 4.643
      - 6.183, 5.521, 5.047
      - 33.09 and 35.97 (both edges)
    * - VSS
      - 3, south
-     - 369.60, 1099.20, 1828.80
-     - 17.56
      - 6.397, 5.596, 5.686
      - 6.953, 6.082, 6.180
      -
    * - VDD_AO
      - 4, south
-     - 278.40, 825.60, 1372.80, 1920.00
-     - 57.56
      - 2.193, 1.063, 0.506, 1.394
      - 2.384, 1.155, 0.549, 1.515
      - 5.16 and 5.60
 
-Seen from its edge, the north VSS taps lie behind the VDD_PD strap (y 1441.64
-to 1451.64), and the VDD_AO taps lie behind the south VSS strap (y 12.56 to
+Seen from its edge, the north VSS taps lie behind the VDD_PD strap (y 1320.68
+to 1330.68), and the VDD_AO taps lie behind the south VSS strap (y 12.56 to
 22.56). Those taps cannot be reached straight from their edge on TopMetal2.
 They can be reached along their strap from its east or west end, or from
 TopMetal1 in a gap between the block's TopMetal1 straps.
