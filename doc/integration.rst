@@ -995,10 +995,9 @@ The block routes its signals on Metal2 to Metal5, over the whole core, and
 fills Metal1 to Metal5 (Metal fill and density). The chip may not route or
 fill on Metal1 to Metal5 over it. TopMetal1 and TopMetal2 carry only the
 block's straps, with no fill, and the chip may route over the block on both
-between them. Since release 1.7 the straps are wider, so that each layer meets
-the kit's 25% density by itself, and the free widths between them are those
-published before. The straps that carry the taps are as at release 1.5. The
-positions are from the release 1.7 run's final DEF.
+between them. The straps are wide enough for each layer to meet the kit's 25%
+density by itself, and the free widths between them are those published for
+earlier releases. The positions are from release 1.8's final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -1010,19 +1009,21 @@ positions are from the release 1.7 run's final DEF.
    * - TopMetal1
      - vertical
      - 14.0 um wide, VSS and VDD_PD in turn every 50 um with centres from x
-       36.88 to 2136.88 over the switched region, VSS and VDD_AO in turn every
-       50 um from x 44.96 to 2144.96 over the strip, and the VDD_AO and VSS
-       straps of the columns (4.54 and 18.16 um at the west and east edges)
+       36.88 to 1936.88 over the switched region, VSS and VDD_AO in turn every
+       50 um from x 44.96 to 1944.96 over the strip, and the straps of the
+       columns (VDD_AO and VSS 4.54 um wide at x 8.48 and 15.32 in the west
+       column, VDD_AO 18.16 um wide at x 1995.64 and VSS 9.08 um wide at x
+       2014.88 in the east column)
      - 36 um
    * - TopMetal2
      - horizontal
      - 16.0 um wide, VSS and VDD_PD in turn every 56 um with centres from y
-       167.64 to 1343.64; the northern pair of 10.0 um straps, VSS at y 1396.64
-       and VDD_PD at y 1446.64, which carries the north taps; VSS at y 17.56
+       158.68 to 1222.68; the northern pair of 10.0 um straps, VSS at y 1275.68
+       and VDD_PD at y 1325.68, which carries the north taps; VSS at y 17.56
        and VDD_AO at y 57.56 over the strip, 10.0 um wide, which carry the
        south taps; and short straps over the columns
-     - 40 um over the switched region (97 um between the strip's VDD_AO strap
-       and the first switched strap)
+     - 40 um over the switched region (88.12 um between the strip's VDD_AO
+       strap and the first switched strap)
 
 The straps are wider than 5 um, so a chip line on TopMetal2 that runs beside
 one for over 50 um must stand at least 5 um from it (the kit's TM2.bR). The
