@@ -23,9 +23,9 @@ from an empty build folder on a fresh clone of commit 3f9c473, followed
 by ``make handoff`` on the same build with the hand-off scripts of commit
 c0cb514. That run signs off one final layout, filled, at 115 MHz
 (``signoff/ppmd.toml``) and at 125 MHz (``signoff/ppmd_125.toml``). The
-sections on the changes by metal (ECO by metal, Release 1.6 and its
-subsections) describe release 1.6 and name the release 1.5 and 1.6 runs that
-made their figures. Places and sizes are read from the final DEF of the run
+section on the change by metal of release 1.6 (ECO by metal, Release 1.6, and
+its subsections) describes release 1.6 and names the release 1.5 and 1.6 runs
+that made its figures. Places and sizes are read from the final DEF of the run
 named. They move with the layout and are to be taken again after each sign-off
 run.
 
@@ -757,7 +757,7 @@ synchronizer, ``u_power.u_datapath_rst.stage2``, is clocked from the
 that it resets start early (PPMD floorplan and power grid, Clock trees). The
 means and skews below come from ``make clocks`` on the final layout, which
 reads the layout flow's extraction. They include the useful skew of the
-layout's last repair round (PPMD floorplan and power grid, Routing). The 146
+layout's last repair round (PPMD floorplan and power grid, Routing). The 131
 spare flip-flops stand on no tree (ECO by metal).
 
 .. list-table::
@@ -935,7 +935,7 @@ mode, so that ``clk_cfg`` equals ``clk_core``, and both clocks shift at 25
 MHz.
 
 Every flip-flop of the block is a rising-edge mux-D scan flip-flop, 6,360 in
-16 chains, besides the 146 spare flip-flops, which stand on no chain (ECO by
+16 chains, besides the 131 spare flip-flops, which stand on no chain (ECO by
 metal). Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, all on the
 south edge. The lengths come from the scan report of the final layout. The
 chains are stitched anew at every layout, so their contents and ends differ
@@ -1250,12 +1250,15 @@ rails), TopVia1, TopMetal1, TopVia2 and TopMetal2 (the straps and taps) as they
 are. Every cell that such a change can use already stands in the layout.
 
 Spare cells stand in clusters of their own domain, held where they are placed.
-The datapath's clusters are on a grid of 135 um pitch turned by 45 degrees, and
-the strip's are every 200 um along its middle. Every flip-flop of the design
-lies within 150 um (Manhattan) of a cluster of its domain, which ``make spares``
-checks on the final layout. The spare list (``ppmd_spares.txt``) gives every
-spare's instance, cell, domain and place, and for each spare flip-flop the
-leaves and the chain net that it can join.
+The datapath's clusters are on a grid of 135 um pitch turned by 45 degrees.
+The strip's 13 clusters stand every 160 um along it, from x 42.72 to 1984.80,
+each in eight rows centred on the strip's middle (y 37.80 to 68.04). Every
+flip-flop of the design lies within 150 um (Manhattan) of a cluster of its
+domain, which ``make spares`` checks on the final layout. The spare list
+(``ppmd_spares.txt``) gives every spare's instance, cell, domain and place, and
+for each spare flip-flop the leaves and the chain net that it can join. The
+counts and distances below are those of ``make spares`` on release 1.8's final
+DEF.
 
 .. list-table::
    :header-rows: 1
@@ -1263,17 +1266,35 @@ leaves and the chain net that it can join.
    * - Domain
      - Clusters
      - Spare cells
+     - Flip-flops among them
+     - Tie cells
      - Mix
    * - VDD_PD
-     - 99
-     - 643
-     - NAND2, NOR2, inverter, 2:1 mux, AOI21 and a scan flip-flop, or AND2,
-       OR2, buffer, XOR2, XNOR2, OAI21 and a scan flip-flop, in turn
+     - 79
+     - 513
+     - 79
+     - 197
+     - NAND2, NOR2, inverter, 2:1 mux, AOI21 and a scan flip-flop (40
+       clusters), or AND2, OR2, buffer, XOR2, XNOR2, OAI21 and a scan
+       flip-flop (39 clusters), in turn
    * - VDD_AO
-     - 12
-     - 180
-     - NAND2, NOR2, AND2 and OR2 (the clamps' cells, two each), inverter,
-       buffer, 2:1 mux, XOR2, XNOR2, AOI21, OAI21 and two scan flip-flops
+     - 13
+     - 390
+     - 52
+     - 130
+     - two each of NAND2, NOR2, inverter, buffer, 2:1 mux, XOR2, XNOR2, AOI21
+       and OAI21, four each of AND2 and OR2 (half of them for clamps), and four
+       scan flip-flops
+
+The farthest flip-flop from a cluster of its domain is 135.3 um away in
+VDD_PD, of 5,938 flip-flops, and 114.9 um in VDD_AO, of 422. In the strip a
+spare of every kind lies within 123.2 um of every always-on flip-flop. In
+VDD_PD, where the clusters alternate two mixes, a spare flip-flop lies within
+134.8 um of every datapath flip-flop and a spare gate of a given kind within
+283.1 to 395.8 um. A change that takes its cells from two neighbouring clusters
+of the strip, as release 1.6 did, still leaves a free spare of every kind
+within 127.9 um of every always-on flip-flop, wherever in the strip it is made
+(``make spare-reserve``, 13 cases).
 
 The cells are the kit's sg13g2 cells of drive 1, and the flip-flops are
 sg13g2_sdfrbpq_1, the scan flip-flop with asynchronous clear that the design
@@ -1289,18 +1310,25 @@ A spare flip-flop joins the clock and the scan chain of its domain by metal
 alone:
 
 - Clock. Each spare flip-flop has an ungated ``clk_core`` leaf of its domain
-  with at most 7 loads within 150 um, and in the strip also a ``clk_cfg``
-  leaf. Its clock pin is cut from the tie and joined to that leaf, which then
-  drives at most 8 loads, the kit's fanout limit, without a new buffer. The
-  spare list names the leaves.
-- Scan. A chain net of the same domain lies within 150 um (spare list). The
-  net from one chain flip-flop's output to the next one's scan input is cut,
-  and the spare is joined between them: the first one's output to the spare's
-  scan input, the spare's output to the second one's scan input. The chain
-  grows by one, which the chip's test program must know. The spare's scan
-  enable and clear are joined to the nearest leaves of the scan enable and
-  reset trees of its domain, whose loads the change must count against the
-  fanout limit.
+  with at most 7 loads, within 56.7 um in VDD_PD and 22.3 um in the strip, and
+  in the strip also a ``clk_cfg`` leaf within 43.0 um. Its clock pin is cut
+  from the tie and joined to that leaf, which then drives at most 8 loads, the
+  kit's fanout limit, without a new buffer. The spare list names the leaves.
+- Scan. A chain net of the same domain lies within 20.5 um in VDD_PD and 129.0
+  um in the strip (spare list). The net from one chain flip-flop's output to
+  the next one's scan input is cut, and the spare is joined between them: the
+  first one's output to the spare's scan input, the spare's output to the
+  second one's scan input. The chain grows by one, which the chip's test
+  program must know.
+- Scan enable and clear. The spare's scan enable and clear are joined to the
+  nearest leaves of the scan enable and reset trees of its domain, whose loads
+  the change must count against the fanout limit. A scan enable leaf with a
+  free load lies within 44.4 um in VDD_PD and 125.9 um in the strip, and a
+  datapath reset leaf with one within 234.9 um. In the strip only 16 of the 35
+  leaves of the ``clk_core`` reset tree have a free load, and the nearest can
+  be 741.7 um from a spare flip-flop. Every spare flip-flop of the strip has a
+  reset leaf with a free load within 83.0 um on the tree of one of the two
+  clocks.
 
 The timing, the trees and the checks of the block are run again on the changed
 layout.
@@ -1314,9 +1342,9 @@ sg13g2_tielo, an sg13g2_tiehi and an sg13g2_buf_1 side by side in one row,
 with Via1 and a Metal2 pad on each tie cell's output and on the buffer's
 input. A Metal2 wire joins the buffer's pad to the pad of one tie cell, and the
 other tie cell's pad is on a net of its own. The eight cells stand in one row
-of the strip, from x 737.28 um, y 52.92 um, 7.68 um apart. The table gives
-them as release 1.5 built them for revision 1.3, which reads 0x13. Release 1.6
-rewires bits 0 to 2 (Release 1.6, below).
+of the strip at y 52.92 um, 7.68 um apart. The table gives them as release 1.8
+builds them for revision 1.4, which reads 0x14, so ``ID`` reads 0x50504D14.
+Each cell's place is the origin of its tie-low, its leftmost cell.
 
 .. list-table::
    :header-rows: 1
@@ -1326,46 +1354,55 @@ rewires bits 0 to 2 (Release 1.6, below).
      - Net of the buffer's input
      - Joined to
      - Net of the other tie cell
+     - Place x, y (um)
    * - 0
-     - 1
-     - ``_0319_``
-     - ``u_high``
-     - ``_0905_``
-   * - 1
-     - 1
-     - ``_0357_``
-     - ``u_high``
-     - ``_0904_``
-   * - 2
      - 0
-     - ``_0383_``
+     - ``_0287_``
      - ``u_low``
      - ``_0899_``
+     - 707.52, 52.92
+   * - 1
+     - 0
+     - ``_0338_``
+     - ``u_low``
+     - ``_0904_``
+     - 715.20, 52.92
+   * - 2
+     - 1
+     - ``_0369_``
+     - ``u_high``
+     - ``_0906_``
+     - 722.88, 52.92
    * - 3
      - 0
-     - ``_0405_``
-     - ``u_low``
-     - ``_0898_``
-   * - 4
-     - 1
-     - ``_0425_``
-     - ``u_high``
-     - ``_0903_``
-   * - 5
-     - 0
-     - ``_0455_``
+     - ``_0387_``
      - ``u_low``
      - ``_0900_``
+     - 730.56, 52.92
+   * - 4
+     - 1
+     - ``_0408_``
+     - ``u_high``
+     - ``_0905_``
+     - 738.24, 52.92
+   * - 5
+     - 0
+     - ``_0426_``
+     - ``u_low``
+     - ``_0901_``
+     - 745.92, 52.92
    * - 6
+     - 0
+     - ``_0445_``
+     - ``u_low``
+     - ``_0903_``
+     - 753.60, 52.92
+   * - 7
      - 0
      - ``_0470_``
      - ``u_low``
      - ``_0902_``
-   * - 7
-     - 0
-     - ``_0488_``
-     - ``u_low``
-     - ``_0901_``
+     - 761.28, 52.92
 
 The cells are ``u_regs.g_revision[N].u_cell.u_low``, ``.u_high`` and
 ``.u_buffer``. To flip bit N, the buffer's input is joined to the other tie
@@ -1375,9 +1412,8 @@ Metal2 mask changes, since the Via1 on every pad stays. The tie-low's pad lies
 3.84 um left of the buffer's and 1.24 um lower, the tie-high's 0.96 um left
 and 0.44 um higher, in rows of the same orientation as these. Metal2 over the
 three cells is kept free of other wires for that. ``ppmd_revision.txt`` lists
-the bits as built. Revision 1.4 is now in the RTL (``REVISION`` 0x14), so a new
-layout wires bits 0 and 1 to the tie-low and bit 2 to the tie-high from the
-start, and ``make handoff`` holds the view to 0x14.
+the bits as built, and ``make handoff`` holds it to the RTL's ``REVISION``
+(0x14).
 
 Release 1.6
 ~~~~~~~~~~~
