@@ -1251,8 +1251,9 @@ are. Every cell that such a change can use already stands in the layout.
 
 Spare cells stand in clusters of their own domain, held where they are placed.
 The datapath's clusters are on a grid of 135 um pitch turned by 45 degrees.
-The strip's 13 clusters stand every 160 um along it, from x 42.72 to 1984.80,
-each in eight rows centred on the strip's middle (y 37.80 to 68.04). Every
+The strip's 13 clusters stand every 160 um along it, with centres from x 54.72
+to 1974.72, each 24 um wide and eight rows high about the strip's middle (y
+37.80 to 68.04). Every
 flip-flop of the design lies within 150 um (Manhattan) of a cluster of its
 domain, which ``make spares`` checks on the final layout. The spare list
 (``ppmd_spares.txt``) gives every spare's instance, cell, domain and place, and
