@@ -1051,8 +1051,9 @@ the whole outline, and the block's own figures are in ``ppmd_fill.txt``. A
 chip window that takes in part of the block and part of the chip is for the
 chip's fill to balance. The density rules are judged by the kit's KLayout
 deck (``density.drc``), which the chip runs on its merged GDS. The figures
-below are the release 1.7 run's (``make density-figures`` on the GDS before and
-after the fill, in each layer's own windows of 800 um every 400 um).
+below are those of release 1.8's layout, its final GDS before and after the
+fill counted as ``make density-figures`` counts them, in each layer's own
+windows of 800 um every 400 um.
 
 .. list-table::
    :header-rows: 1
@@ -1063,55 +1064,56 @@ after the fill, in each layer's own windows of 800 um every 400 um).
      - Windows with fill
      - Kit's limits
    * - Activ
-     - 34.56%
-     - 36.36%
-     - 35.58 to 37.94%
+     - 33.69%
+     - 41.76%
+     - 40.79 to 45.02%
      - 35 to 55%, windows 25 to 65%
    * - GatPoly
-     - 22.51%
-     - 22.51%
-     - 19.18 to 25.92%
+     - 19.53%
+     - 19.53%
+     - 16.80 to 21.57%
      - at least 15%
    * - Metal1
-     - 34.98%
-     - 41.77%
-     - 40.11 to 43.75%
+     - 34.19%
+     - 41.89%
+     - 40.89 to 43.91%
      - 35 to 60%, windows 25 to 75%
    * - Metal2
-     - 17.28%
-     - 36.80%
-     - 30.81 to 36.94%
+     - 19.93%
+     - 38.41%
+     - 34.56 to 37.88%
      - 35 to 60%, windows 25 to 75%
    * - Metal3
-     - 22.24%
-     - 37.09%
-     - 32.37 to 39.25%
+     - 25.26%
+     - 37.42%
+     - 32.88 to 39.71%
      - 35 to 60%, windows 25 to 75%
    * - Metal4
-     - 20.82%
-     - 41.65%
-     - 36.15 to 43.32%
+     - 24.01%
+     - 39.94%
+     - 36.17 to 40.55%
      - 35 to 60%, windows 25 to 75%
    * - Metal5
-     - 12.56%
-     - 46.85%
-     - 38.66 to 51.75%
+     - 14.72%
+     - 47.78%
+     - 40.16 to 50.96%
      - 35 to 60%, windows 25 to 75%
    * - TopMetal1
-     - 28.68%
-     - 28.68%
-     - 27.71 to 29.65%
+     - 28.31%
+     - 28.31%
+     - 27.67 to 29.65%
      - 25 to 70%
    * - TopMetal2
-     - 26.26%
-     - 26.26%
+     - 26.23%
+     - 26.23%
      - 25.96 to 28.00%
      - 25 to 70%
 
 The fill keeps 2.0 um from clock wires and 1.6 um from the wires of the paths
 with the least slack on their layer, and 0.5 um beyond clock wires on the
-layers above and below. It stands 0.8 to 1.0 um from other wires, 5 um from
-the block's pins and 1 um from the die's edge. The block's parasitics, Liberty,
+layers above and below. It stands 0.6 um (Metal2 and Metal3) or 1.0 um (Metal1,
+Metal4 and Metal5) from other wires, 5 um from the block's pins and 1 um from
+the die's edge. The block's parasitics, Liberty,
 power and phase reports come from sign-off's extraction of the database, which
 holds no fill, so they do not carry the fill's load. The fill's cost was
 estimated on every net (the fill taken as grounded, added to sign-off's
