@@ -1252,16 +1252,15 @@ rails), TopVia1, TopMetal1, TopVia2 and TopMetal2 (the straps and taps) as they
 are. Every cell that such a change can use already stands in the layout.
 
 Spare cells stand in clusters of their own domain, held where they are placed.
-The datapath's clusters are on a grid of 135 um pitch turned by 45 degrees.
-The strip's 13 clusters stand every 160 um along it, with centres from x 54.72
-to 1974.72, each 24 um wide and eight rows high about the strip's middle (y
-37.80 to 68.04). Every
-flip-flop of the design lies within 150 um (Manhattan) of a cluster of its
-domain, which ``make spares`` checks on the final layout. The spare list
-(``ppmd_spares.txt``) gives every spare's instance, cell, domain and place, and
-for each spare flip-flop the leaves and the chain net that it can join. The
-counts and distances below are those of ``make spares`` on release 1.8's final
-DEF.
+The datapath's clusters are on a grid of 135 um pitch turned by 45 degrees. The
+strip's 13 clusters stand every 160 um along it, with centres from x 54.72 to
+1974.72, each 24 um wide and eight rows high about the strip's middle (y 37.80
+to 68.04). Every flip-flop of the design lies within 150 um (Manhattan) of a
+cluster of its domain, which ``make spares`` checks on the final layout. The
+spare list (``ppmd_spares.txt``) gives every spare's instance, cell, domain and
+place, and for each spare flip-flop the leaves and the chain net that it can
+join. The counts and distances below are those of ``make spares`` on release
+1.8's final DEF.
 
 .. list-table::
    :header-rows: 1
