@@ -70,3 +70,13 @@ layout_1.7_attempt7_buffers,1ec9f72,,64,,,,2188.80x1459.08,,0.079,0.128,0.128,,0
 release_1.7_first_run_125,3d04d8c,,64,,,,2188.80x1459.08,,0.006,0.093,0.093,,0.070,equivalent,,signoff_fail_gatesim_record,0.093,0,0,0
 layout_1.7_attempt8_spare_reach,uncommitted,,64,,,,2188.80x1459.08,,,,,,,,,routing_placement_check_fail,,,0,
 layout_1.7_ecolock_125,bfac483,,64,,,,2188.80x1459.08,,-0.033,0.058,0.058,,0.056,,,signoff_125_slack_clocks,0.058,,0,
+layout_1.8_attempt1_tables_post1,faf258a,,64,,,,2019.84x1338.12,,-0.666,,,,,,,global_route_overflow,-0.622,-1.816,1,
+layout_1.8_attempt2_south_gaps_140,uncommitted,,64,,,,2019.84x1338.12,,-0.154,,,,,,,global_route_overflow,-0.207,,23,
+layout_1.8_attempt3_channel_137,uncommitted,,64,,,,2019.84x1338.12,,-0.093,,,,,,,global_route_overflow,-0.324,,3,
+layout_1.8_attempt4_gaps_escape_120,uncommitted,,64,,,,2019.84x1338.12,,-0.332,,,,,,,global_route_overflow,-0.467,-0.341,3,
+layout_1.8_attempt5_tables_post0_115,44a6779,,64,,,,2019.84x1338.12,67.2,-0.095,0.731,0.731,11.605,0.054,,,signoff_trial_ir_sources_spares_fail,0.731,,0,
+layout_1.8_attempt5_tables_post0_125,44a6779,,64,,,,2019.84x1338.12,67.2,-0.095,0.036,0.036,11.605,0.054,,,signoff_trial_ir_sources_spares_fail,0.036,,0,
+layout_1.8_attempt6_strip_spares_centred,uncommitted,,64,,,,2019.84x1338.12,,,,,,,,,global_route_overflow,,,1,
+layout_1.8_attempt7_metal2_capacity,6b9195b,,64,,,,2019.84x1338.12,,-0.190,,,,0.081,,,routed_flow_timer,-0.190,,0,
+layout_1.8_attempt8_reset_chain_115,e66d39a,,64,,,,2019.84x1338.12,66.9,-0.112,0.746,0.746,12.153,0.062,,,signoff_record_run,0.746,,0,
+layout_1.8_attempt8_reset_chain_125,e66d39a,,64,,,,2019.84x1338.12,66.9,-0.112,0.051,0.051,12.153,0.062,,,signoff_record_run,0.051,,0,
