@@ -21,6 +21,34 @@ proc worst {kind} {
     return $slack
 }
 
+# Paths that the setup repair leaves under the round's margin at slow have their weakest inverters and
+# buffers sized up in place to drive 4, which keeps the logic and the domains as they are. The repair
+# had left the clamp enable's last inverter (drive 1, four clamps) and the buffer before it on the LLR
+# outputs' paths from the clamp register, 0.07 ns short of the phase window's lag at 125 MHz.
+proc size_weak_cells {margin} {
+    set block [ord::get_db_block]
+    set sized {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $margin -scene slow] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set cell [get_cells -quiet -of_objects $pin]
+            if {$cell == "" || [get_property $pin direction] != "output"} {
+                continue
+            }
+            set inst [$block findInst [get_full_name $cell]]
+            if {$inst == "NULL" || [lsearch -exact $sized $inst] >= 0 || [string match spare_* [$inst getName]]} {
+                continue
+            }
+            if {[regexp {^sg13g2_(inv|buf)_(1|2)$} [[$inst getMaster] getName] -> kind]} {
+                $inst swapMaster [[ord::get_db] findMaster sg13g2_${kind}_4]
+                lappend sized $inst
+            }
+        }
+    }
+    utl::report "eco: [llength $sized] inverters and buffers on paths under the margin sized up"
+    return [llength $sized]
+}
+
 proc limit_misses {} {
     return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 }
@@ -150,6 +178,9 @@ if {$rebalanced == 0 && $setup >= $skew_setup_target && $hold >= $eco_hold_margi
     delay_late_captures $skew_setup_target
     repair_design
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+    if {[size_weak_cells $eco_setup_margin] > 0} {
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+    }
     repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap
     set_power_domains
 
