@@ -376,7 +376,7 @@ launches keep 0.15 ns, whose hold keeps 0.05 ns and whose clock stays within 0.2
 mean arrival, by up to two buffers on its own clock pin (useful skew). The target lies above the
 repair's margin for the load that the metal fill adds after the layout, on the SRAMs' read paths
 and the long port paths that end on such registers. Delay cells are not used there, since their
-slow edge broke sign-off's 150 ps clock-pin slew. It removes and restores only the fill: the decoupling cells stay FIRM, the round's new
+slow edge broke sign-off's 150 ps clock-pin slew. Where the setup repair leaves a path under its margin at slow, the round sizes the inverters and buffers of drive 1 and 2 on it up to drive 4 in place and repairs again: the repair had left the clamp enable's last inverter, which drives four clamps, and the buffer before it on the LLR outputs' paths from the clamp register, which then missed the phase window's lag at 125 MHz by 8 ps in sign-off. It removes and restores only the fill: the decoupling cells stay FIRM, the round's new
 cells take the free sites beside them, and the round stops if a domain's count of decoupling cells
 differs from the routed stage's. The revision cells' wiring is taken out while the round places and
 routes, and drawn again after it.

@@ -117,9 +117,16 @@ count, and any change of the netlist or the floorplan moves every cell.
    * - 8
      - a chain of buffers at the reset tree's root, grown until the removal checks at fast keep the
        repair's margin (9 buffers, -0.223 to +0.130 ns)
-     - no overflow; -0.112 ns in the flow's timer after the ECO round, on the LLR output ports, whose
-       capture the flow's timer reads up to 0.2 ns worse than sign-off. The recorded and released
-       layout
+     - no overflow; -0.112 ns in the flow's timer after the ECO round. Sign-off (recording runs,
+       later stopped): setup +0.746 ns (115 MHz) and +0.051 ns (125 MHz), hold +0.062 ns, but the
+       phase window's lag at 125 MHz slow was 0.499 ns against the published 0.507 ns, on the LLR
+       outputs' paths from the clamp register through the clamp enable's tree, where the ECO round's
+       setup repair had left an inverter of drive 1 on four clamps and a buffer of drive 1 before it
+   * - 9
+     - the ECO round sizes the inverters and buffers of drive 1 and 2 on paths that its setup repair
+       leaves under the margin up to drive 4 in place (17 cells), and repairs again
+     - the same placement and routes; +0.051 ns in the flow's timer after the ECO round with the
+       phase window's margins. The recorded and released layout
 
 Two changes were tried and left. With the south block's gaps and escape at 120 um and Metal2 held
 back 30%, the router's antenna repair placed a diode outside its fence and the detailed route stage

@@ -80,3 +80,4 @@ layout_1.8_attempt6_strip_spares_centred,uncommitted,,64,,,,2019.84x1338.12,,,,,
 layout_1.8_attempt7_metal2_capacity,6b9195b,,64,,,,2019.84x1338.12,,-0.190,,,,0.081,,,routed_flow_timer,-0.190,,0,
 layout_1.8_attempt8_reset_chain_115,e66d39a,,64,,,,2019.84x1338.12,66.9,-0.112,0.746,0.746,12.153,0.062,,,signoff_record_run,0.746,,0,
 layout_1.8_attempt8_reset_chain_125,e66d39a,,64,,,,2019.84x1338.12,66.9,-0.112,0.051,0.051,12.153,0.062,,,signoff_record_run,0.051,,0,
+layout_1.8_attempt9_eco_sizing,03b8ec3,,64,,,,2019.84x1338.12,66.9,0.051,,,,0.061,,,routed_eco,0.051,,0,0
