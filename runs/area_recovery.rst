@@ -154,3 +154,36 @@ below) unless the row names another run.
    * - Rows, logic in them
      - 1,745,123 um2, 41.6%
      - 1,254,507 um2, 58.3%
+   * - Wire length
+     - 3.508 m
+     - 3.227 m
+   * - Power at the workload, 115 and 125 MHz
+     - 39.76 and 43.21 mW
+     - 38.95 and 42.33 mW (clock 9.58, registers 13.54, logic 4.34, SRAMs 11.49 mW at 115 MHz)
+   * - Setup slack at slow, 115 and 125 MHz
+     - +0.519 and +0.058 ns
+     - +0.806 and +0.120 ns
+   * - Hold slack at fast
+     - +0.056 ns
+     - +0.062 ns
+   * - Static IR drop at the workload, 115 and 125 MHz
+     - 0.70% and 0.76%
+     - 0.64% (7.7 mV) and 0.69% (8.3 mV)
+   * - Port registers from their mean clock arrival, clock-pin slew
+     - 241 ps, 133 ps
+     - 255 ps, 69 ps
+   * - Spare cells and ties, share of the placed cells
+     - 1,001 and 365 in 107 clusters, 2.7% and 1.0% of 36,685
+     - 903 and 327 in 92 clusters, 2.4% and 0.9% of 38,042
+   * - Decoupling cells, VDD_PD
+     - 42,855 decap_8 and 4,040 decap_4, 1.593 nF
+     - 8,103 decap_8 and 10,320 decap_4, 0.472 nF
+   * - Decoupling cells, VDD_AO
+     - 14,354 decap_8 and 1,096 decap_4, 0.529 nF
+     - 10,735 decap_8 and 4,903 decap_4, 0.469 nF
+   * - VDD_PD decoupling charge at 5% droop against one ``clk_core`` edge's charge at 115 MHz
+     - 95.6 against 146.6 pC (0.65)
+     - 28.3 against 139.4 pC (0.20)
+   * - VDD_AO, the same
+     - 31.7 against 29.0 pC (1.09)
+     - 28.1 against 28.0 pC (1.01)
