@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-# deliberate test fault: the fill's keep-out around one net of the worst setup path is dropped, and
-# fill is drawn at the kit's least fill space beside its wires and over and under them, as a fill run
-# would whose nets file lacked that net, for the fill-timing check to catch as a negative slack with
-# the fill. The net is the path's longest one driven by a standard cell.
+# deliberate test fault: the fill's keep-out around the nets of the worst setup path is dropped, and
+# fill is drawn at the kit's least fill space beside their wires and over and under them, as a fill
+# run would whose nets file lacked that path, for the fill-timing check to catch as a negative slack
+# with the fill. The nets are the path's ones driven by a standard cell; on one net alone the fill
+# had taken less than the 125 MHz grade's 0.12 ns of margin.
 import re
 import sys
 
@@ -57,36 +58,38 @@ if not paths:
 worst = min(paths, key=lambda path: path["slack"])
 if not worst["stages"]:
     fail("the worst path of %s has no stage driven by a standard cell" % report_file)
-load, driver = max(worst["stages"])
-instance, pin = driver.rsplit("/", 1)
-
-# its wires in the DEF
+# their wires in the DEF
 text = open(def_file).read()
 units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
 nets = text[text.index("\nNETS "):text.index("\nEND NETS")]
-statement = None
+statements = {}
 for candidate in nets.split(";"):
-    connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", candidate.split("+ ROUTED")[0])
-    if (instance, pin) in [(name.replace("\\", ""), terminal) for name, terminal in connections]:
-        statement = candidate
-        break
-if statement is None:
-    fail("no net of %s joins %s" % (def_file, driver))
-net = statement.split()[1]
+    for name, terminal in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", candidate.split("+ ROUTED")[0]):
+        statements[(name.replace("\\", ""), terminal)] = candidate
 segments = {level: [] for level in LEVELS}
-for part in re.split(r"\+ ROUTED|\bNEW\b", statement)[1:]:
-    words = part.split()
-    if not words or words[0] not in LEVELS:
-        continue
-    points, last = [], [None, None]
-    for group in re.findall(r"\(([^)]*)\)", re.sub(r"RECT\s*\([^)]*\)", "", part)):
-        values = group.split()
-        last = [last[axis] if values[axis] == "*" else int(values[axis]) for axis in (0, 1)]
-        points.append(tuple(last))
-    if len(points) > 1:
-        segments[words[0]] += zip(points, points[1:])
-    elif points:
-        segments[words[0]].append((points[0], points[0]))
+chosen = []
+for load, driver in worst["stages"]:
+    instance, pin = driver.rsplit("/", 1)
+    statement = statements.get((instance, pin))
+    if statement is None:
+        fail("no net of %s joins %s" % (def_file, driver))
+    chosen.append(statement.split()[1])
+    for part in re.split(r"\+ ROUTED|\bNEW\b", statement)[1:]:
+        words = part.split()
+        if not words or words[0] not in LEVELS:
+            continue
+        points, last = [], [None, None]
+        for group in re.findall(r"\(([^)]*)\)", re.sub(r"RECT\s*\([^)]*\)", "", part)):
+            values = group.split()
+            last = [last[axis] if values[axis] == "*" else int(values[axis]) for axis in (0, 1)]
+            points.append(tuple(last))
+        if len(points) > 1:
+            segments[words[0]] += zip(points, points[1:])
+        elif points:
+            segments[words[0]].append((points[0], points[0]))
+load = sum(stage[0] for stage in worst["stages"])
+driver = "%d nets" % len(chosen)
+net = " ".join(chosen)
 
 layout = db.Layout()
 layout.read(input_gds)
