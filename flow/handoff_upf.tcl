@@ -87,6 +87,10 @@ foreach net [$block getNets] {
             continue
         }
         set master [[$clamp getMaster] getName]
+        # an antenna diode has no gate, so a switched net may reach one on the always-on side unclamped
+        if {$master == $::antenna_master} {
+            continue
+        }
         if {![regexp {^sg13g2_(and|or)2_} $master - function]} {
             utl::error FLW 82 "[$net getName] runs from VDD_PD to [$clamp getName] ($master), which is no clamp"
         }
