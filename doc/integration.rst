@@ -18,11 +18,9 @@ the PPMD interface manual, the speed grades in the PPMD specification, and the
 grid and clock trees are described in the PPMD floorplan manual.
 
 Every figure names the run that made it. Unless a section says otherwise, the
-figures come from the release 1.7 run: ``make signoff SIGNOFF_FLAGS=--release``
-from an empty build folder on a fresh clone of commit 3f9c473, followed
-by ``make handoff`` on the same build with the hand-off scripts of commit
-c0cb514. That run signs off one final layout, filled, at 115 MHz
-(``signoff/ppmd.toml``) and at 125 MHz (``signoff/ppmd_125.toml``). The
+figures come from the recording runs of commit 03b8ec3, the released layout,
+and a hand-off of that build. Those runs sign off one final layout, filled, at
+115 MHz (``signoff/ppmd.toml``) and at 125 MHz (``signoff/ppmd_125.toml``). The
 section on the change by metal of release 1.6 (ECO by metal, Release 1.6, and
 its subsections) describes release 1.6 and names the release 1.5 and 1.6 runs
 that made its figures. Places and sizes are read from the final DEF of the run
@@ -344,7 +342,8 @@ The currents are at each grade's workload, summed from the
 branch currents at each tap in the static IR analysis of that grade's sign-off
 run, as ``make handoff`` reports them (``ppmd_ir.txt`` at 115 MHz,
 ``ppmd_ir_125.txt`` at 125 MHz). The currents of a rail add up to its power
-divided by 1.2 V within 0.1%. The taps of each row are given from west to east.
+divided by 1.2 V within 0.03 mA. The taps of each row are given from west to
+east.
 
 .. list-table::
    :header-rows: 1
@@ -356,24 +355,24 @@ divided by 1.2 V within 0.1%. The taps of each row are given from west to east.
      - Rail current at 115 and 125 MHz (mA)
    * - VDD_PD
      - 6, north
-     - 4.880, 4.735, 4.597, 4.808, 4.572, 4.344
-     - 5.304, 5.146, 4.996, 5.225, 4.969, 4.722
-     - 27.94 and 30.36
+     - 5.037, 4.331, 4.157, 4.587, 4.927, 4.290
+     - 5.474, 4.708, 4.517, 4.985, 5.356, 4.662
+     - 27.33 and 29.70
    * - VSS
      - 3, north
-     - 5.688, 5.080, 4.643
-     - 6.183, 5.521, 5.047
-     - 33.09 and 35.97 (both edges)
+     - 5.539, 4.636, 5.558
+     - 6.020, 5.038, 6.041
+     - 32.44 and 35.26 (both edges)
    * - VSS
      - 3, south
-     - 6.397, 5.596, 5.686
-     - 6.953, 6.082, 6.180
+     - 6.657, 4.996, 5.057
+     - 7.235, 5.431, 5.497
      -
    * - VDD_AO
      - 4, south
-     - 2.193, 1.063, 0.506, 1.394
-     - 2.384, 1.155, 0.549, 1.515
-     - 5.16 and 5.60
+     - 2.413, 0.957, 0.449, 1.296
+     - 2.622, 1.040, 0.488, 1.409
+     - 5.12 and 5.56
 
 Seen from its edge, the north VSS taps lie behind the VDD_PD strap (y 1320.68
 to 1330.68), and the VDD_AO taps lie behind the south VSS strap (y 12.56 to
@@ -400,35 +399,36 @@ clock.
      - 115 MHz (mW)
      - 125 MHz (mW)
    * - Total
-     - 39.76
-     - 43.21
+     - 38.95
+     - 42.33
    * - VDD_PD
-     - 33.50
-     - 36.40
+     - 32.80
+     - 35.60
    * - VDD_AO
-     - 6.19
-     - 6.72
+     - 6.14
+     - 6.67
    * - Clock network
-     - 10.68
-     - 11.61
+     - 9.58
+     - 10.41
    * - Registers and clock gates
-     - 13.58
-     - 14.76
+     - 13.54
+     - 14.71
    * - Logic
-     - 3.99
      - 4.34
+     - 4.72
    * - SRAMs
      - 11.49
      - 12.49
    * - Leakage
-     - 0.059
-     - 0.059
+     - 0.033
+     - 0.033
 
 The rows of VDD_PD and VDD_AO give each supply's power as the static IR
 analysis of the same run counts it (``ppmd_ir.txt``, ``ppmd_ir_125.txt``), and
 their sum falls a little short of the power analysis's total. The window lasts
-361.8 us at 115 MHz and 332.9 us at 125 MHz, and uses 14.4 uJ at both. Release
-1.3, without the bank gates, drew 63.22 and 68.71 mW in the same window.
+361.8 us at 115 MHz and 332.9 us at 125 MHz, and uses 14.1 uJ at both. Release
+1.7 drew 39.76 and 43.21 mW in the same window, and release 1.3, without the
+bank gates, 63.22 and 68.71 mW.
 
 IR drop
 ~~~~~~~
@@ -456,48 +456,48 @@ places are the same at both grades.
      - Left to the chip
    * - VDD_PD
      - 115 MHz
-     - 0.32% (3.81 mV)
-     - 1808.06, 873.35, at a logic cell in the east half of the switched region
+     - 0.30% (3.55 mV)
+     - 1959.31, 993.65, at a flip-flop near the east edge of the switched region
+     - 0.37% (4.4 mV)
+     - 18%
+     - 1.63% (19.6 mV)
+   * - VDD_PD
+     - 125 MHz
+     - 0.32% (3.86 mV)
+     - as at 115 MHz
      - 0.40% (4.8 mV)
      - 20%
      - 1.60% (19.2 mV)
-   * - VDD_PD
-     - 125 MHz
-     - 0.34% (4.13 mV)
-     - as at 115 MHz
-     - 0.43% (5.2 mV)
-     - 22%
-     - 1.57% (18.8 mV)
    * - VDD_AO
      - 115 MHz
-     - 0.35% (4.17 mV)
-     - 6.74, 79.04, at the west end of the strip
-     - 0.43% (5.2 mV)
-     - 22%
-     - 1.57% (18.8 mV)
+     - 0.30% (3.62 mV)
+     - 5.73, 94.67, at the west end of the strip
+     - 0.38% (4.5 mV)
+     - 19%
+     - 1.62% (19.5 mV)
    * - VDD_AO
      - 125 MHz
-     - 0.38% (4.53 mV)
+     - 0.33% (3.93 mV)
      - as at 115 MHz
-     - 0.47% (5.7 mV)
-     - 24%
-     - 1.53% (18.3 mV)
+     - 0.41% (4.9 mV)
+     - 20%
+     - 1.59% (19.1 mV)
    * - VSS
      - 115 MHz
-     - 0.70% (8.36 mV)
-     - 2192.61, 135.87, in the east column
-     - 0.87% (10.5 mV)
-     - 44%
-     - 1.13% (13.5 mV)
+     - 0.64% (7.67 mV)
+     - 2023.64, 136.29, in the east column
+     - 0.80% (9.6 mV)
+     - 40%
+     - 1.20% (14.4 mV)
    * - VSS
      - 125 MHz
-     - 0.76% (9.09 mV)
+     - 0.69% (8.34 mV)
      - as at 115 MHz
-     - 0.95% (11.4 mV)
-     - 47%
-     - 1.05% (12.6 mV)
+     - 0.87% (10.4 mV)
+     - 43%
+     - 1.13% (13.6 mV)
 
-VSS at 125 MHz leaves the chip 1.05% of the supply for its own drop to the
+VSS at 125 MHz leaves the chip 1.13% of the supply for its own drop to the
 block's ground taps.
 
 Current density
@@ -510,8 +510,9 @@ workload itself, so the currents are scaled by 1.25, the specification's
 condition for the drop. A segment is judged on the width of the wire under it,
 where the supply pins of the cells and SRAMs count as wires, and a via on its
 number of cuts. The table gives the worst ratio of current to limit on each
-layer as ``make current-density`` prints it, at 115 MHz and at 125 MHz. None of
-the 1,197,354 segments and vias is over its limit at either grade.
+layer as ``make current-density`` prints it for each grade's recording run, at
+115 MHz and at 125 MHz. None of the 825,107 segments and vias is over its limit
+at either grade.
 
 .. list-table::
    :header-rows: 1
@@ -523,55 +524,55 @@ the 1,197,354 segments and vias is over its limit at either grade.
      - VSS
    * - Metal1
      - 1 mA per um
-     - 0.175, 0.190
-     - 0.558, 0.606
-     - 0.605, 0.657
+     - 0.268, 0.291
+     - 0.359, 0.391
+     - 0.550, 0.598
    * - Via1 to Via4
      - 0.4 mA a cut
-     - 0.058, 0.063
-     - 0.136, 0.148
-     - 0.175, 0.190
+     - 0.093, 0.101
+     - 0.109, 0.119
+     - 0.158, 0.172
    * - Metal4 (SRAM pins)
      - 2 mA per um
-     - 0.021, 0.023
+     - 0.023, 0.025
      - no wire
-     - 0.021, 0.022
+     - 0.022, 0.023
    * - Metal5
      - 2 mA per um
-     - 0.026, 0.028
+     - 0.028, 0.031
      - no wire
-     - 0.022, 0.024
+     - 0.025, 0.028
    * - TopVia1
      - 1.4 mA a cut
-     - 0.017, 0.018
-     - 0.039, 0.042
-     - 0.050, 0.054
+     - 0.026, 0.029
+     - 0.031, 0.034
+     - 0.045, 0.049
    * - TopMetal1
      - 15 mA per um
-     - 0.009, 0.010
-     - 0.001, 0.002
-     - 0.010, 0.011
+     - 0.011, 0.011
+     - 0.002, 0.002
+     - 0.012, 0.013
    * - TopVia2
      - 10 mA a cut
-     - 0.007, 0.008
-     - 0.002, 0.002
-     - 0.006, 0.007
+     - 0.008, 0.009
+     - 0.002, 0.003
+     - 0.008, 0.008
    * - TopMetal2
      - 16 mA per um
-     - 0.025, 0.027
-     - 0.009, 0.009
-     - 0.029, 0.031
+     - 0.024, 0.026
+     - 0.010, 0.011
+     - 0.028, 0.031
 
 Metal2 and Metal3 carry only via stacks. The worst ratio of all is in the VSS
-supply pin of a cell on Metal1 (0.26 um wide), ``rebuffer55395`` at 2158.22,
-98.34, where the east column meets the strip, with 0.157 mA at 115 MHz and
-0.171 mA at 125 MHz after scaling. The worst Metal1 ratios of VDD_PD and
-VDD_AO lie in cell supply pins of the same width too,
-``clkbuf_leaf_4_u_datapath__00913__clone_1`` at 1857.23, 1107.71 and
-``decap_2673`` at 150.02, 33.68; the analysis passes rail current through such
-pins as well. On TopMetal2 the worst ratio is in the
-10 um VSS strap that carries the south taps, at 355.32, 17.56 beside the tap at
-369.60, with 4.63 mA at 115 MHz and 5.03 mA at 125 MHz after scaling.
+supply pin of a cell on Metal1 (0.26 um wide), ``_0929_`` at 1974.04, 98.22,
+where the switched region meets the strip near the east column, with 0.143 mA
+at 115 MHz and 0.156 mA at 125 MHz after scaling. The worst Metal1
+ratios of VDD_PD and VDD_AO lie in cell supply pins of the same width too,
+``clkbuf_2_0__f_u_datapath__00806_`` at 1181.93, 518.20 and ``hold56110`` at
+91.20, 11.14. The analysis passes rail current through such pins as well. On
+TopMetal2 the worst ratio is in the 10 um VSS strap that carries the north
+taps, at 347.32, 1275.68 beside the tap at 352.88, with 4.53 mA at 115 MHz and
+4.92 mA at 125 MHz after scaling.
 
 The analysis does not tell which cuts of a large via array carry which part of
 its current, so the cuts of a via share its current evenly.
