@@ -610,7 +610,7 @@ grid, Routing). The
 worst slacks below are those that ``make handoff`` reports for each grade
 (``ppmd_clock_phase.txt``, ``ppmd_clock_phase_125.txt``) from the grade's
 ``func`` constraints on the final layout, with the parasitics that sign-off
-extracted from it, in the flow's timer; release 1.5's figures are in
+extracted from it, in the flow's timer; release 1.7's figures are in
 parentheses.
 
 .. list-table::
@@ -624,54 +624,55 @@ parentheses.
      - ``clk_cfg`` may lag by (ns)
    * - 115 MHz
      - slow, 1.08 V, 125 C
-     - 1.557, 1.790 (1.932, 1.505)
-     - 0.957, 1.219 (1.315, 0.802)
-     - 1.219 (0.802)
-     - 0.957 (1.315)
+     - 1.652, 1.755 (1.557, 1.790)
+     - 1.143, 1.174 (0.957, 1.219)
+     - 1.174 (1.219)
+     - 1.143 (0.957)
    * - 115 MHz
      - typical, 1.2 V, 25 C
-     - 4.284, 1.079 (4.469, 0.873)
-     - 2.188, 0.678 (2.360, 0.478)
-     - 0.678 (0.478)
-     - 1.079 (0.873)
+     - 4.245, 1.082 (4.284, 1.079)
+     - 2.296, 0.708 (2.188, 0.678)
+     - 0.708 (0.678)
+     - 1.082 (1.079)
    * - 115 MHz
      - fast, 1.32 V, -40 C
-     - 5.770, 0.677 (5.890, 0.507)
-     - 2.862, 0.397 (2.934, 0.306)
-     - 0.397 (0.306)
-     - 0.677 (0.507)
+     - 5.740, 0.678 (5.770, 0.677)
+     - 2.915, 0.454 (2.862, 0.397)
+     - 0.454 (0.397)
+     - 0.678 (0.677)
    * - 125 MHz
      - slow, 1.08 V, 125 C
-     - 0.862, 1.790 (1.237, 1.505)
-     - 0.610, 1.219 (0.720, 0.802)
-     - 0.862 (0.802)
-     - 0.610 (0.720)
+     - 0.957, 1.755 (0.862, 1.790)
+     - 0.658, 1.174 (0.610, 1.219)
+     - 0.957 (0.862)
+     - 0.658 (0.610)
    * - 125 MHz
      - typical, 1.2 V, 25 C
-     - 3.589, 1.079 (3.774, 0.873)
-     - 1.841, 0.678 (1.897, 0.478)
-     - 0.678 (0.478)
-     - 1.079 (0.873)
+     - 3.550, 1.082 (3.589, 1.079)
+     - 1.897, 0.708 (1.841, 0.678)
+     - 0.708 (0.678)
+     - 1.082 (1.079)
    * - 125 MHz
      - fast, 1.32 V, -40 C
-     - 5.075, 0.677 (5.195, 0.507)
-     - 2.514, 0.397 (2.536, 0.306)
-     - 0.397 (0.306)
-     - 0.677 (0.507)
+     - 5.045, 0.678 (5.075, 0.677)
+     - 2.567, 0.454 (2.514, 0.397)
+     - 0.454 (0.397)
+     - 0.678 (0.677)
 
 Release 1.5 published a window of 0.306 ns lead and 0.507 ns lag at every
 corner of both grades, the bounds of its fast corner, and the chip may have
 been built to it: the chip must keep ``clk_cfg`` within 0.306 ns ahead of and
 0.507 ns behind ``clk_core`` at the pins, and every later release must meet that
-window (``make phase-window`` in the sign-off run). Release 1.7 meets it at
-every corner of both grades: the least it allows is 0.397 ns of lead, at the
-fast corner, and 0.610 ns of lag, at the slow corner of the 125 MHz grade.
+window (``make phase-window`` in the sign-off run). Release 1.8 meets it at
+every corner of both grades: the least it allows is 0.454 ns of lead, at the
+fast corner, and 0.658 ns of lag, at the slow corner of the 125 MHz grade.
 The hold slacks are the same at both grades, and the setup slacks are smaller
-at 125 MHz: at the slow corner they leave 0.610 ns of lag, and the 0.862 ns of
-setup from ``clk_core`` to ``clk_cfg`` bounds the lead there. With
-the fill's estimated load (``make fill-timing`` in the release 1.7 run; Metal
-fill and density) the least lead is 0.414 ns at the fast corner and the least
-lag 0.602 ns at the slow corner of the 125 MHz grade.
+at 125 MHz: at the slow corner they leave 0.658 ns of lag, and the 0.957 ns of
+setup from ``clk_core`` to ``clk_cfg`` bounds the lead there. With the fill's
+estimated load (``make fill-timing`` in the recording runs; Metal fill and
+density) the least lead is 0.454 ns at the fast corner and the least lag
+0.623 ns at the slow corner of the 125 MHz grade, where the lead also falls
+from 0.957 to 0.663 ns.
 The slacks already include the block's uncertainty of 0.25 ns for setup and
 0.05 ns for hold.
 
@@ -682,7 +683,7 @@ registers on its side of each interface to that arrival, which is the
 insertion delay of the block's clock pin, and covers the variation of its own
 clock tree. The arrivals are those of the sign-off runs, which read one layout
 and give the same figures at both grades. The registers on port paths lie
-within 0.241 ns of their clock's mean at the slow corner (sign-off's port
+within 0.255 ns of their clock's mean at the slow corner (sign-off's port
 register figure), useful skew included (PPMD floorplan and power grid,
 Routing).
 
@@ -694,13 +695,13 @@ Routing).
      - Typical (ns)
      - Fast (ns)
    * - ``clk_core``
-     - 2.170
-     - 1.385
-     - 0.931
+     - 2.420
+     - 1.550
+     - 1.045
    * - ``clk_cfg``
-     - 2.133
-     - 1.332
-     - 0.892
+     - 2.431
+     - 1.523
+     - 1.031
 
 The block's constraints give each port delay a reference pin, the clock pin
 of the register nearest the mean. Sign-off's timer counts such a delay from
@@ -719,11 +720,11 @@ outputs in ``shift``.
      - Slow, setup and hold (ns)
      - Fast, setup and hold (ns)
    * - ``clk_core``
-     - 0.109, 0.108
-     - 0.047, 0.047
+     - 0.121, 0.121
+     - 0.052, 0.052
    * - ``clk_cfg``
-     - 0.107, 0.107
-     - 0.045, 0.045
+     - 0.122, 0.122
+     - 0.052, 0.052
 
 The worst port slacks of ``func`` against the budgets are those of the
 standalone constraints timed in sign-off's timer by ``make handoff``, with the
@@ -737,17 +738,17 @@ corner and hold at the fast corner.
      - 115 MHz (ns)
      - 125 MHz (ns)
    * - Input setup
-     - +0.915 (+0.807), ``post_*``
-     - +0.220 (+0.112), ``post_*``
+     - +0.935 (+0.815), ``post_*``
+     - +0.240 (+0.120), ``post_*``
    * - Input hold
-     - +0.123 (+0.076), ``scan_in``
-     - +0.123 (+0.076), ``scan_in``
+     - +0.133 (+0.082), ``scan_in``
+     - +0.133 (+0.082), ``scan_in``
    * - Output setup
-     - +0.411 (+0.519), ``scan_out``
-     - +0.063 (+0.171), ``scan_out``
+     - +0.686 (+0.806), ``scan_out``
+     - +0.339 (+0.459), ``scan_out``
    * - Output hold
-     - +0.127 (+0.174), ``tag_out_*``
-     - +0.127 (+0.174), ``tag_out_*``
+     - +0.073 (+0.125), ``tag_out_*``
+     - +0.073 (+0.125), ``tag_out_*``
 
 Inside the block, ``clk_core`` feeds the datapath tree behind the root clock
 gate and its bank gates, and an always-on tree, and ``clk_cfg`` feeds the
@@ -772,37 +773,40 @@ spare flip-flops stand on no tree (ECO by metal).
      - Skew, fast (ns)
    * - datapath, behind the root gate and through the bank gates
      - 5,938 and 12 SRAMs
-     - 2.176
-     - 0.330
-     - 0.935
-     - 0.151
+     - 2.442
+     - 0.360
+     - 1.056
+     - 0.189
    * - ``clk_core``, always-on
      - 262
-     - 2.156
-     - 0.056
-     - 0.887
-     - 0.026
+     - 2.408
+     - 0.061
+     - 0.979
+     - 0.018
    * - ``clk_cfg``, through its bank gates
      - 159
-     - 2.151
-     - 0.024
-     - 0.898
-     - 0.028
+     - 2.452
+     - 0.031
+     - 1.037
+     - 0.014
 
-In the sign-off runs the worst slew at a clock pin was 133 ps at the typical
-corner (limit 150 ps), at the early reset register on the port net; the
-registers of the trees see less. The clock skew that sign-off reports, 2.258 ns,
+In the sign-off runs the worst slew at a clock pin was 69 ps at the typical
+corner (limit 150 ps), at the early reset register on the port net, and the
+registers of the trees see less. The clock skew that sign-off reports, 2.604 ns,
 takes in that register. Setup slack at the slow corner in ``func`` and
-``pdoff`` was +0.519 ns at 115 MHz and +0.058 ns at 125 MHz, and hold slack at
-the fast corner +0.056 ns at both grades.
+``pdoff`` was +0.806 ns at 115 MHz and +0.120 ns at 125 MHz, and hold slack at
+the fast corner +0.062 ns at both grades. The mean arrival of each of the 416
+gated branches lies between 0.107 ns before and 0.146 ns after that of the
+datapath tree at the slow corner, and between 0.056 ns before and 0.083 ns
+after it at the fast corner, within the 0.15 ns that ``make clocks`` allows.
 
 Clock gates
 ~~~~~~~~~~~
 
 Behind the root gate, the banks of registers that load in few cycles have
 clock gates of their own: 291 instances of ``ppmd_clock_gate`` in the RTL,
-each an sg13g2_slgcp_1, and 120 copies that the layout added where a gate's
-registers spread, so 411 bank gates in all. They sit in VDD_PD among their
+each an sg13g2_slgcp_1, and 125 copies that the layout added where a gate's
+registers spread, so 416 bank gates in all. They sit in VDD_PD among their
 registers (the weight bank, posterior buffer, count store, LLR buffer,
 estimator, weight unit, the SRAM wrappers' read registers and the datapath's
 access and event registers), except six on ``clk_cfg`` in the register block
@@ -982,7 +986,7 @@ like the rest, so ``pwr_pd_req`` and ``irq`` follow the shifted data, and the
 board must not switch VDD_PD by ``pwr_pd_req`` while ``test_mode`` is 1.
 
 The ``shift`` mode is the same at both grades. In the sign-off runs it had
-+13.239 ns of setup slack at the slow corner and +0.056 ns of hold slack at the
++12.153 ns of setup slack at the slow corner and +0.062 ns of hold slack at the
 fast corner. Capture has no separate mode. Its data paths are those of
 ``func``, and the paths that ``test_mode`` changes (the reset bypass and the
 open clamps) are timed in ``shift``. Sign-off holds ``scan_en`` constant in all
