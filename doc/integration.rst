@@ -1126,7 +1126,7 @@ parasitics of each corner) and every endpoint timed again in ``func``,
 ``pdoff`` and ``shift`` at every corner of both grades. ``ppmd_fill.txt`` gives
 the worst slack of each port group without and with the fill's load at both
 grades. The chip should take the port groups' figures with the fill from that
-file, or subtract the change from the views' figures. The release 1.7 run
+file, or subtract the change from the views' figures. The recording runs
 (``make fill-timing`` on both grades' sign-off parasitics) gave these worst
 slacks in ``func`` with the fill, and in brackets the change that the fill
 made. ``pdoff`` and ``shift`` were timed too, and the phase window with the
@@ -1140,73 +1140,75 @@ fill is in ``ppmd_fill.txt`` and under Clocks.
      - Setup with fill, 125 MHz
      - Hold with fill, both grades
    * - ``cnt_*`` inputs
-     - 1.218 ns (-118.5 ps)
-     - 0.523 ns (-118.5 ps)
-     - 0.168 ns (+3.0 ps)
+     - 0.966 ns (-102.1 ps)
+     - 0.271 ns (-102.1 ps)
+     - 0.233 ns (+13.9 ps)
    * - ``cnt_*`` outputs
-     - 1.494 ns (-61.8 ps)
-     - 0.799 ns (-61.8 ps)
-     - 0.427 ns (+12.9 ps)
+     - 1.646 ns (-15.5 ps)
+     - 0.951 ns (-15.5 ps)
+     - 0.442 ns (+14.7 ps)
    * - ``tag_*`` inputs
-     - 2.277 ns (-25.2 ps)
-     - 1.582 ns (-25.2 ps)
-     - 0.160 ns (+12.9 ps)
+     - 2.311 ns (-23.2 ps)
+     - 1.616 ns (-23.2 ps)
+     - 0.178 ns (+11.2 ps)
    * - ``tag_*`` outputs
-     - 1.166 ns (+13.7 ps)
-     - 0.471 ns (+13.7 ps)
-     - 0.167 ns (-7.3 ps)
+     - 1.460 ns (-58.2 ps)
+     - 0.765 ns (-58.2 ps)
+     - 0.123 ns (-2.6 ps)
    * - ``llr_*`` inputs
-     - 1.264 ns (-44.0 ps)
-     - 0.569 ns (-44.0 ps)
-     - 0.198 ns (+3.2 ps)
+     - 0.911 ns (-14.9 ps)
+     - 0.216 ns (-14.9 ps)
+     - 0.244 ns (+1.7 ps)
    * - ``llr_*`` outputs
-     - 1.399 ns (-153.2 ps)
-     - 0.704 ns (-153.2 ps)
-     - 0.258 ns (+7.0 ps)
+     - 1.559 ns (+5.2 ps)
+     - 0.864 ns (+5.2 ps)
+     - 0.294 ns (+3.9 ps)
    * - ``post_*`` inputs
-     - 0.788 ns (-19.0 ps)
-     - 0.093 ns (-19.0 ps)
-     - 0.088 ns (-0.8 ps)
+     - 0.791 ns (-23.5 ps)
+     - 0.096 ns (-23.5 ps)
+     - 0.152 ns (+10.5 ps)
    * - ``post_*`` outputs
-     - 1.501 ns (-169.6 ps)
-     - 0.806 ns (-169.6 ps)
-     - 0.585 ns (+33.1 ps)
+     - 1.917 ns (-80.5 ps)
+     - 1.222 ns (-80.5 ps)
+     - 0.510 ns (+21.7 ps)
    * - ``axi_*`` inputs
-     - 8.027 ns (-42.4 ps)
-     - 6.638 ns (-42.4 ps)
-     - 0.110 ns (+1.5 ps)
+     - 7.699 ns (-68.9 ps)
+     - 6.309 ns (-68.9 ps)
+     - 0.110 ns (+6.4 ps)
    * - ``axi_*`` outputs
-     - 7.483 ns (-67.9 ps)
-     - 6.093 ns (-67.9 ps)
-     - 0.184 ns (+3.7 ps)
+     - 7.682 ns (-54.0 ps)
+     - 6.292 ns (-54.0 ps)
+     - 0.168 ns (+3.8 ps)
    * - ``scan_*`` inputs
-     - 2.443 ns (-67.7 ps)
-     - 2.095 ns (-67.7 ps)
-     - 0.088 ns (+12.2 ps)
+     - 1.681 ns (-106.1 ps)
+     - 1.334 ns (-106.1 ps)
+     - 0.090 ns (+7.7 ps)
    * - ``scan_*`` outputs
-     - 0.456 ns (-63.2 ps)
-     - 0.108 ns (-63.2 ps)
-     - 0.197 ns (+1.0 ps)
+     - 0.736 ns (-70.6 ps)
+     - 0.388 ns (-70.6 ps)
+     - 0.241 ns (+7.9 ps)
    * - ``irq``, ``pwr_*`` inputs
-     - 7.903 ns (-28.3 ps)
-     - 7.208 ns (-28.3 ps)
+     - 7.964 ns (-49.7 ps)
+     - 7.269 ns (-49.7 ps)
      - -
    * - ``irq``, ``pwr_*`` outputs
-     - 7.337 ns (-53.7 ps)
-     - 5.947 ns (-53.7 ps)
-     - 0.220 ns (+9.1 ps)
+     - 7.827 ns (-88.1 ps)
+     - 6.438 ns (-88.1 ps)
+     - 0.218 ns (+15.6 ps)
    * - ``rst_*`` inputs
-     - 7.665 ns (-11.8 ps)
-     - 6.970 ns (-11.8 ps)
+     - 7.606 ns (-18.1 ps)
+     - 6.911 ns (-18.1 ps)
      - -
    * - every endpoint
-     - 0.456 ns (-63.2 ps)
-     - 0.042 ns (-16.0 ps)
-     - 0.065 ns (+9.1 ps)
+     - 0.736 ns (-70.6 ps)
+     - 0.096 ns (-23.5 ps)
+     - 0.068 ns (+5.6 ps)
 
 The hold figures are the fast corner's and the same at both grades. The fill
-loads data and clock nets alike: hold lost 7.3 ps on the ``tag_*`` outputs and
-0.8 ps on the ``post_*`` inputs and gained on the other groups.
+loads data and clock nets alike. Hold lost 2.6 ps on the ``tag_*`` outputs and
+gained on the other groups, and setup gained 5.2 ps on the ``llr_*`` outputs.
+At 125 MHz the ``post_*`` inputs keep the least setup slack, 0.096 ns with the
+fill.
 
 DRC and LVS
 -----------
@@ -1214,8 +1216,8 @@ DRC and LVS
 The sign-off runs of both grades checked the same filled GDS, merged from the
 block's layout and fill, the kit's cell layouts and the SRAM layouts, with the
 same results. The sign-off command leaves the kit's extra rules out of a
-release run of a block of this size, so they were judged on the same GDS in a
-run of each grade of its own (``--only drc``), in the release 1.7 run.
+release run of a block of this size. The recording runs are not release runs,
+so their DRC ran the kit's deck with its extra rules and its density rules.
 
 .. list-table::
    :header-rows: 1
@@ -1223,23 +1225,20 @@ run of each grade of its own (``--only drc``), in the release 1.7 run.
    * - Check
      - Result
      - Scope
-   * - DRC, the kit's KLayout deck and its density rules, in each grade's
-       release run
-     - 0 markers of 590 rules and the density rules
-     - SRAMs as black boxes; the extra rules left out (below)
-   * - DRC with the kit's extra rules and its density rules, in each grade's
-       run of its own (``--only drc``)
+   * - DRC, the kit's KLayout deck with its extra rules and its density
+       rules, in each grade's recording run
      - 0 markers of 862 rules and the density rules
      - SRAMs as black boxes
    * - Router's check, antenna check
      - 0 and 0 violations
      -
-   * - The kit's antenna deck in its stricter form (``make antenna-strict``)
+   * - The kit's antenna deck in its stricter form (``make antenna-strict``),
+       release 1.7 run
      - 0 markers
      - whole GDS, SRAM layouts included; ratios up to 1.1 times a rule's
-       limit may stand
+       limit may stand; not run on release 1.8's layout
    * - LVS
-     - pass, 143,465 instances, 37,824 nets and 749 ports compared
+     - pass, 101,084 instances, 39,190 nets and 749 ports compared
      - SRAMs as black boxes, their pins checked at the macro's edge
 
 The SRAMs are the kit's RM_IHPSG13_1P_512x64_c2_bm_bist (six),
