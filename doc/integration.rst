@@ -1965,9 +1965,10 @@ model should give. That slack is flat timing's, but for the setup arcs of the as
 where an input reaches registers whose clocks arrive at different times, the model's arc is held to
 the least, over those registers, of the slack plus the register's capture latency, less the latency
 of the register that ends the worst path. In ``shift`` at the slow corner this makes the arc from
-``rst_cfg_n`` to ``clk_core`` 155.0 ps tighter than flat timing, from the spread of capture latency
-that useful skew leaves. The largest difference from the expected slack was 6.5 ps at the slow
-corner and 3.8 ps at the fast corner.
+``rst_cfg_n`` to ``clk_core`` 84.1 ps tighter than flat timing, from the spread of capture latency
+that useful skew leaves. The largest difference from the expected slack was 39.1 ps at the slow
+corner and 26.4 ps at the fast corner, both on the ``scan_in`` group, where the model is the more
+pessimistic.
 
 The standalone constraints are written once for each corner, since the mean clock arrival differs
 between corners. Each port delay is the budget moved by the mean arrival of its clock, which the
@@ -1982,7 +1983,7 @@ sign-off run, and the ``shift`` files with both runs. An input group counts as s
 lists it: that report gives the worst path of each endpoint, so an input counts only where such a
 path starts from it. The slacks differ by half the reference register's spread, as described under
 Clocks, and the target fails when a group is more than 10 ps from that difference. Every group came
-within 0.4 ps of it.
+within 0.8 ps of it.
 
 The hand-off UPF (UPF 2.1) is written from the final layout by ``make handoff``, so every object
 that it names is an instance, pin or net of ``ppmd.v``. The domain PD holds every cell that the
@@ -2001,6 +2002,10 @@ on a supply name or a tap's DEF pin name anywhere else.
 
 Releases
 ~~~~~~~~
+
+Release 1.8 lays release 1.7's logic out anew in an outline 15% smaller, and the chip takes its new
+outline, pins and taps. Its function, registers and ports are those of release 1.7, and its cells,
+clock trees, clock gates, scan chains, spare cells, revision cells and UPF are new.
 
 Release 1.7 (commit 3f9c473) is revision 1.4 laid out anew at 8.0 ns in the outline and with the
 pins and pin order of release 1.5, filled on Activ and Metal1 to Metal5, with wider TopMetal1 and
@@ -2065,4 +2070,6 @@ needs them:
   capacitance scaled by 1.12 at slow and 0.88 at fast)
 - a power-aware check of the netlist against the UPF
 - the gate-level scan, reset and isolation simulations with cell delays
+- the kit's antenna deck in its stricter form on release 1.8's layout (the
+  result under DRC and LVS is release 1.7's)
 
