@@ -18,11 +18,9 @@ the PPMD interface manual, the speed grades in the PPMD specification, and the
 grid and clock trees are described in the PPMD floorplan manual.
 
 Every figure names the run that made it. Unless a section says otherwise, the
-figures come from the release 1.7 run: ``make signoff SIGNOFF_FLAGS=--release``
-from an empty build folder on a fresh clone of commit 3f9c473, followed
-by ``make handoff`` on the same build with the hand-off scripts of commit
-c0cb514. That run signs off one final layout, filled, at 115 MHz
-(``signoff/ppmd.toml``) and at 125 MHz (``signoff/ppmd_125.toml``). The
+figures come from the recording runs of commit 03b8ec3, the released layout,
+and a hand-off of that build. Those runs sign off one final layout, filled, at
+115 MHz (``signoff/ppmd.toml``) and at 125 MHz (``signoff/ppmd_125.toml``). The
 section on the change by metal of release 1.6 (ECO by metal, Release 1.6, and
 its subsections) describes release 1.6 and names the release 1.5 and 1.6 runs
 that made its figures. Places and sizes are read from the final DEF of the run
@@ -344,7 +342,8 @@ The currents are at each grade's workload, summed from the
 branch currents at each tap in the static IR analysis of that grade's sign-off
 run, as ``make handoff`` reports them (``ppmd_ir.txt`` at 115 MHz,
 ``ppmd_ir_125.txt`` at 125 MHz). The currents of a rail add up to its power
-divided by 1.2 V within 0.1%. The taps of each row are given from west to east.
+divided by 1.2 V within 0.03 mA. The taps of each row are given from west to
+east.
 
 .. list-table::
    :header-rows: 1
@@ -356,24 +355,24 @@ divided by 1.2 V within 0.1%. The taps of each row are given from west to east.
      - Rail current at 115 and 125 MHz (mA)
    * - VDD_PD
      - 6, north
-     - 4.880, 4.735, 4.597, 4.808, 4.572, 4.344
-     - 5.304, 5.146, 4.996, 5.225, 4.969, 4.722
-     - 27.94 and 30.36
+     - 5.037, 4.331, 4.157, 4.587, 4.927, 4.290
+     - 5.474, 4.708, 4.517, 4.985, 5.356, 4.662
+     - 27.33 and 29.70
    * - VSS
      - 3, north
-     - 5.688, 5.080, 4.643
-     - 6.183, 5.521, 5.047
-     - 33.09 and 35.97 (both edges)
+     - 5.539, 4.636, 5.558
+     - 6.020, 5.038, 6.041
+     - 32.44 and 35.26 (both edges)
    * - VSS
      - 3, south
-     - 6.397, 5.596, 5.686
-     - 6.953, 6.082, 6.180
+     - 6.657, 4.996, 5.057
+     - 7.235, 5.431, 5.497
      -
    * - VDD_AO
      - 4, south
-     - 2.193, 1.063, 0.506, 1.394
-     - 2.384, 1.155, 0.549, 1.515
-     - 5.16 and 5.60
+     - 2.413, 0.957, 0.449, 1.296
+     - 2.622, 1.040, 0.488, 1.409
+     - 5.12 and 5.56
 
 Seen from its edge, the north VSS taps lie behind the VDD_PD strap (y 1320.68
 to 1330.68), and the VDD_AO taps lie behind the south VSS strap (y 12.56 to
@@ -400,35 +399,36 @@ clock.
      - 115 MHz (mW)
      - 125 MHz (mW)
    * - Total
-     - 39.76
-     - 43.21
+     - 38.95
+     - 42.33
    * - VDD_PD
-     - 33.50
-     - 36.40
+     - 32.80
+     - 35.60
    * - VDD_AO
-     - 6.19
-     - 6.72
+     - 6.14
+     - 6.67
    * - Clock network
-     - 10.68
-     - 11.61
+     - 9.58
+     - 10.41
    * - Registers and clock gates
-     - 13.58
-     - 14.76
+     - 13.54
+     - 14.71
    * - Logic
-     - 3.99
      - 4.34
+     - 4.72
    * - SRAMs
      - 11.49
      - 12.49
    * - Leakage
-     - 0.059
-     - 0.059
+     - 0.033
+     - 0.033
 
 The rows of VDD_PD and VDD_AO give each supply's power as the static IR
 analysis of the same run counts it (``ppmd_ir.txt``, ``ppmd_ir_125.txt``), and
 their sum falls a little short of the power analysis's total. The window lasts
-361.8 us at 115 MHz and 332.9 us at 125 MHz, and uses 14.4 uJ at both. Release
-1.3, without the bank gates, drew 63.22 and 68.71 mW in the same window.
+361.8 us at 115 MHz and 332.9 us at 125 MHz, and uses 14.1 uJ at both. Release
+1.7 drew 39.76 and 43.21 mW in the same window, and release 1.3, without the
+bank gates, 63.22 and 68.71 mW.
 
 IR drop
 ~~~~~~~
@@ -456,48 +456,48 @@ places are the same at both grades.
      - Left to the chip
    * - VDD_PD
      - 115 MHz
-     - 0.32% (3.81 mV)
-     - 1808.06, 873.35, at a logic cell in the east half of the switched region
+     - 0.30% (3.55 mV)
+     - 1959.31, 993.65, at a flip-flop near the east edge of the switched region
+     - 0.37% (4.4 mV)
+     - 18%
+     - 1.63% (19.6 mV)
+   * - VDD_PD
+     - 125 MHz
+     - 0.32% (3.86 mV)
+     - as at 115 MHz
      - 0.40% (4.8 mV)
      - 20%
      - 1.60% (19.2 mV)
-   * - VDD_PD
-     - 125 MHz
-     - 0.34% (4.13 mV)
-     - as at 115 MHz
-     - 0.43% (5.2 mV)
-     - 22%
-     - 1.57% (18.8 mV)
    * - VDD_AO
      - 115 MHz
-     - 0.35% (4.17 mV)
-     - 6.74, 79.04, at the west end of the strip
-     - 0.43% (5.2 mV)
-     - 22%
-     - 1.57% (18.8 mV)
+     - 0.30% (3.62 mV)
+     - 5.73, 94.67, at the west end of the strip
+     - 0.38% (4.5 mV)
+     - 19%
+     - 1.62% (19.5 mV)
    * - VDD_AO
      - 125 MHz
-     - 0.38% (4.53 mV)
+     - 0.33% (3.93 mV)
      - as at 115 MHz
-     - 0.47% (5.7 mV)
-     - 24%
-     - 1.53% (18.3 mV)
+     - 0.41% (4.9 mV)
+     - 20%
+     - 1.59% (19.1 mV)
    * - VSS
      - 115 MHz
-     - 0.70% (8.36 mV)
-     - 2192.61, 135.87, in the east column
-     - 0.87% (10.5 mV)
-     - 44%
-     - 1.13% (13.5 mV)
+     - 0.64% (7.67 mV)
+     - 2023.64, 136.29, in the east column
+     - 0.80% (9.6 mV)
+     - 40%
+     - 1.20% (14.4 mV)
    * - VSS
      - 125 MHz
-     - 0.76% (9.09 mV)
+     - 0.69% (8.34 mV)
      - as at 115 MHz
-     - 0.95% (11.4 mV)
-     - 47%
-     - 1.05% (12.6 mV)
+     - 0.87% (10.4 mV)
+     - 43%
+     - 1.13% (13.6 mV)
 
-VSS at 125 MHz leaves the chip 1.05% of the supply for its own drop to the
+VSS at 125 MHz leaves the chip 1.13% of the supply for its own drop to the
 block's ground taps.
 
 Current density
@@ -510,8 +510,9 @@ workload itself, so the currents are scaled by 1.25, the specification's
 condition for the drop. A segment is judged on the width of the wire under it,
 where the supply pins of the cells and SRAMs count as wires, and a via on its
 number of cuts. The table gives the worst ratio of current to limit on each
-layer as ``make current-density`` prints it, at 115 MHz and at 125 MHz. None of
-the 1,197,354 segments and vias is over its limit at either grade.
+layer as ``make current-density`` prints it for each grade's recording run, at
+115 MHz and at 125 MHz. None of the 825,107 segments and vias is over its limit
+at either grade.
 
 .. list-table::
    :header-rows: 1
@@ -523,55 +524,55 @@ the 1,197,354 segments and vias is over its limit at either grade.
      - VSS
    * - Metal1
      - 1 mA per um
-     - 0.175, 0.190
-     - 0.558, 0.606
-     - 0.605, 0.657
+     - 0.268, 0.291
+     - 0.359, 0.391
+     - 0.550, 0.598
    * - Via1 to Via4
      - 0.4 mA a cut
-     - 0.058, 0.063
-     - 0.136, 0.148
-     - 0.175, 0.190
+     - 0.093, 0.101
+     - 0.109, 0.119
+     - 0.158, 0.172
    * - Metal4 (SRAM pins)
      - 2 mA per um
-     - 0.021, 0.023
+     - 0.023, 0.025
      - no wire
-     - 0.021, 0.022
+     - 0.022, 0.023
    * - Metal5
      - 2 mA per um
-     - 0.026, 0.028
+     - 0.028, 0.031
      - no wire
-     - 0.022, 0.024
+     - 0.025, 0.028
    * - TopVia1
      - 1.4 mA a cut
-     - 0.017, 0.018
-     - 0.039, 0.042
-     - 0.050, 0.054
+     - 0.026, 0.029
+     - 0.031, 0.034
+     - 0.045, 0.049
    * - TopMetal1
      - 15 mA per um
-     - 0.009, 0.010
-     - 0.001, 0.002
-     - 0.010, 0.011
+     - 0.011, 0.011
+     - 0.002, 0.002
+     - 0.012, 0.013
    * - TopVia2
      - 10 mA a cut
-     - 0.007, 0.008
-     - 0.002, 0.002
-     - 0.006, 0.007
+     - 0.008, 0.009
+     - 0.002, 0.003
+     - 0.008, 0.008
    * - TopMetal2
      - 16 mA per um
-     - 0.025, 0.027
-     - 0.009, 0.009
-     - 0.029, 0.031
+     - 0.024, 0.026
+     - 0.010, 0.011
+     - 0.028, 0.031
 
 Metal2 and Metal3 carry only via stacks. The worst ratio of all is in the VSS
-supply pin of a cell on Metal1 (0.26 um wide), ``rebuffer55395`` at 2158.22,
-98.34, where the east column meets the strip, with 0.157 mA at 115 MHz and
-0.171 mA at 125 MHz after scaling. The worst Metal1 ratios of VDD_PD and
-VDD_AO lie in cell supply pins of the same width too,
-``clkbuf_leaf_4_u_datapath__00913__clone_1`` at 1857.23, 1107.71 and
-``decap_2673`` at 150.02, 33.68; the analysis passes rail current through such
-pins as well. On TopMetal2 the worst ratio is in the
-10 um VSS strap that carries the south taps, at 355.32, 17.56 beside the tap at
-369.60, with 4.63 mA at 115 MHz and 5.03 mA at 125 MHz after scaling.
+supply pin of a cell on Metal1 (0.26 um wide), ``_0929_`` at 1974.04, 98.22,
+where the switched region meets the strip near the east column, with 0.143 mA
+at 115 MHz and 0.156 mA at 125 MHz after scaling. The worst Metal1
+ratios of VDD_PD and VDD_AO lie in cell supply pins of the same width too,
+``clkbuf_2_0__f_u_datapath__00806_`` at 1181.93, 518.20 and ``hold56110`` at
+91.20, 11.14. The analysis passes rail current through such pins as well. On
+TopMetal2 the worst ratio is in the 10 um VSS strap that carries the north
+taps, at 347.32, 1275.68 beside the tap at 352.88, with 4.53 mA at 115 MHz and
+4.92 mA at 125 MHz after scaling.
 
 The analysis does not tell which cuts of a large via array carry which part of
 its current, so the cuts of a via share its current evenly.
@@ -609,7 +610,7 @@ grid, Routing). The
 worst slacks below are those that ``make handoff`` reports for each grade
 (``ppmd_clock_phase.txt``, ``ppmd_clock_phase_125.txt``) from the grade's
 ``func`` constraints on the final layout, with the parasitics that sign-off
-extracted from it, in the flow's timer; release 1.5's figures are in
+extracted from it, in the flow's timer; release 1.7's figures are in
 parentheses.
 
 .. list-table::
@@ -623,54 +624,55 @@ parentheses.
      - ``clk_cfg`` may lag by (ns)
    * - 115 MHz
      - slow, 1.08 V, 125 C
-     - 1.557, 1.790 (1.932, 1.505)
-     - 0.957, 1.219 (1.315, 0.802)
-     - 1.219 (0.802)
-     - 0.957 (1.315)
+     - 1.652, 1.755 (1.557, 1.790)
+     - 1.143, 1.174 (0.957, 1.219)
+     - 1.174 (1.219)
+     - 1.143 (0.957)
    * - 115 MHz
      - typical, 1.2 V, 25 C
-     - 4.284, 1.079 (4.469, 0.873)
-     - 2.188, 0.678 (2.360, 0.478)
-     - 0.678 (0.478)
-     - 1.079 (0.873)
+     - 4.245, 1.082 (4.284, 1.079)
+     - 2.296, 0.708 (2.188, 0.678)
+     - 0.708 (0.678)
+     - 1.082 (1.079)
    * - 115 MHz
      - fast, 1.32 V, -40 C
-     - 5.770, 0.677 (5.890, 0.507)
-     - 2.862, 0.397 (2.934, 0.306)
-     - 0.397 (0.306)
-     - 0.677 (0.507)
+     - 5.740, 0.678 (5.770, 0.677)
+     - 2.915, 0.454 (2.862, 0.397)
+     - 0.454 (0.397)
+     - 0.678 (0.677)
    * - 125 MHz
      - slow, 1.08 V, 125 C
-     - 0.862, 1.790 (1.237, 1.505)
-     - 0.610, 1.219 (0.720, 0.802)
-     - 0.862 (0.802)
-     - 0.610 (0.720)
+     - 0.957, 1.755 (0.862, 1.790)
+     - 0.658, 1.174 (0.610, 1.219)
+     - 0.957 (0.862)
+     - 0.658 (0.610)
    * - 125 MHz
      - typical, 1.2 V, 25 C
-     - 3.589, 1.079 (3.774, 0.873)
-     - 1.841, 0.678 (1.897, 0.478)
-     - 0.678 (0.478)
-     - 1.079 (0.873)
+     - 3.550, 1.082 (3.589, 1.079)
+     - 1.897, 0.708 (1.841, 0.678)
+     - 0.708 (0.678)
+     - 1.082 (1.079)
    * - 125 MHz
      - fast, 1.32 V, -40 C
-     - 5.075, 0.677 (5.195, 0.507)
-     - 2.514, 0.397 (2.536, 0.306)
-     - 0.397 (0.306)
-     - 0.677 (0.507)
+     - 5.045, 0.678 (5.075, 0.677)
+     - 2.567, 0.454 (2.514, 0.397)
+     - 0.454 (0.397)
+     - 0.678 (0.677)
 
 Release 1.5 published a window of 0.306 ns lead and 0.507 ns lag at every
 corner of both grades, the bounds of its fast corner, and the chip may have
 been built to it: the chip must keep ``clk_cfg`` within 0.306 ns ahead of and
 0.507 ns behind ``clk_core`` at the pins, and every later release must meet that
-window (``make phase-window`` in the sign-off run). Release 1.7 meets it at
-every corner of both grades: the least it allows is 0.397 ns of lead, at the
-fast corner, and 0.610 ns of lag, at the slow corner of the 125 MHz grade.
+window (``make phase-window`` in the sign-off run). Release 1.8 meets it at
+every corner of both grades: the least it allows is 0.454 ns of lead, at the
+fast corner, and 0.658 ns of lag, at the slow corner of the 125 MHz grade.
 The hold slacks are the same at both grades, and the setup slacks are smaller
-at 125 MHz: at the slow corner they leave 0.610 ns of lag, and the 0.862 ns of
-setup from ``clk_core`` to ``clk_cfg`` bounds the lead there. With
-the fill's estimated load (``make fill-timing`` in the release 1.7 run; Metal
-fill and density) the least lead is 0.414 ns at the fast corner and the least
-lag 0.602 ns at the slow corner of the 125 MHz grade.
+at 125 MHz: at the slow corner they leave 0.658 ns of lag, and the 0.957 ns of
+setup from ``clk_core`` to ``clk_cfg`` bounds the lead there. With the fill's
+estimated load (``make fill-timing`` in the recording runs; Metal fill and
+density) the least lead is 0.454 ns at the fast corner and the least lag
+0.623 ns at the slow corner of the 125 MHz grade, where the lead also falls
+from 0.957 to 0.663 ns.
 The slacks already include the block's uncertainty of 0.25 ns for setup and
 0.05 ns for hold.
 
@@ -681,7 +683,7 @@ registers on its side of each interface to that arrival, which is the
 insertion delay of the block's clock pin, and covers the variation of its own
 clock tree. The arrivals are those of the sign-off runs, which read one layout
 and give the same figures at both grades. The registers on port paths lie
-within 0.241 ns of their clock's mean at the slow corner (sign-off's port
+within 0.255 ns of their clock's mean at the slow corner (sign-off's port
 register figure), useful skew included (PPMD floorplan and power grid,
 Routing).
 
@@ -693,13 +695,13 @@ Routing).
      - Typical (ns)
      - Fast (ns)
    * - ``clk_core``
-     - 2.170
-     - 1.385
-     - 0.931
+     - 2.420
+     - 1.550
+     - 1.045
    * - ``clk_cfg``
-     - 2.133
-     - 1.332
-     - 0.892
+     - 2.431
+     - 1.523
+     - 1.031
 
 The block's constraints give each port delay a reference pin, the clock pin
 of the register nearest the mean. Sign-off's timer counts such a delay from
@@ -718,11 +720,11 @@ outputs in ``shift``.
      - Slow, setup and hold (ns)
      - Fast, setup and hold (ns)
    * - ``clk_core``
-     - 0.109, 0.108
-     - 0.047, 0.047
+     - 0.121, 0.121
+     - 0.052, 0.052
    * - ``clk_cfg``
-     - 0.107, 0.107
-     - 0.045, 0.045
+     - 0.122, 0.122
+     - 0.052, 0.052
 
 The worst port slacks of ``func`` against the budgets are those of the
 standalone constraints timed in sign-off's timer by ``make handoff``, with the
@@ -736,17 +738,17 @@ corner and hold at the fast corner.
      - 115 MHz (ns)
      - 125 MHz (ns)
    * - Input setup
-     - +0.915 (+0.807), ``post_*``
-     - +0.220 (+0.112), ``post_*``
+     - +0.935 (+0.815), ``post_*``
+     - +0.240 (+0.120), ``post_*``
    * - Input hold
-     - +0.123 (+0.076), ``scan_in``
-     - +0.123 (+0.076), ``scan_in``
+     - +0.133 (+0.082), ``scan_in``
+     - +0.133 (+0.082), ``scan_in``
    * - Output setup
-     - +0.411 (+0.519), ``scan_out``
-     - +0.063 (+0.171), ``scan_out``
+     - +0.686 (+0.806), ``scan_out``
+     - +0.339 (+0.459), ``scan_out``
    * - Output hold
-     - +0.127 (+0.174), ``tag_out_*``
-     - +0.127 (+0.174), ``tag_out_*``
+     - +0.073 (+0.125), ``tag_out_*``
+     - +0.073 (+0.125), ``tag_out_*``
 
 Inside the block, ``clk_core`` feeds the datapath tree behind the root clock
 gate and its bank gates, and an always-on tree, and ``clk_cfg`` feeds the
@@ -771,37 +773,40 @@ spare flip-flops stand on no tree (ECO by metal).
      - Skew, fast (ns)
    * - datapath, behind the root gate and through the bank gates
      - 5,938 and 12 SRAMs
-     - 2.176
-     - 0.330
-     - 0.935
-     - 0.151
+     - 2.442
+     - 0.360
+     - 1.056
+     - 0.189
    * - ``clk_core``, always-on
      - 262
-     - 2.156
-     - 0.056
-     - 0.887
-     - 0.026
+     - 2.408
+     - 0.061
+     - 0.979
+     - 0.018
    * - ``clk_cfg``, through its bank gates
      - 159
-     - 2.151
-     - 0.024
-     - 0.898
-     - 0.028
+     - 2.452
+     - 0.031
+     - 1.037
+     - 0.014
 
-In the sign-off runs the worst slew at a clock pin was 133 ps at the typical
-corner (limit 150 ps), at the early reset register on the port net; the
-registers of the trees see less. The clock skew that sign-off reports, 2.258 ns,
+In the sign-off runs the worst slew at a clock pin was 69 ps at the typical
+corner (limit 150 ps), at the early reset register on the port net, and the
+registers of the trees see less. The clock skew that sign-off reports, 2.604 ns,
 takes in that register. Setup slack at the slow corner in ``func`` and
-``pdoff`` was +0.519 ns at 115 MHz and +0.058 ns at 125 MHz, and hold slack at
-the fast corner +0.056 ns at both grades.
+``pdoff`` was +0.806 ns at 115 MHz and +0.120 ns at 125 MHz, and hold slack at
+the fast corner +0.062 ns at both grades. The mean arrival of each of the 416
+gated branches lies between 0.107 ns before and 0.146 ns after that of the
+datapath tree at the slow corner, and between 0.056 ns before and 0.083 ns
+after it at the fast corner, within the 0.15 ns that ``make clocks`` allows.
 
 Clock gates
 ~~~~~~~~~~~
 
 Behind the root gate, the banks of registers that load in few cycles have
 clock gates of their own: 291 instances of ``ppmd_clock_gate`` in the RTL,
-each an sg13g2_slgcp_1, and 120 copies that the layout added where a gate's
-registers spread, so 411 bank gates in all. They sit in VDD_PD among their
+each an sg13g2_slgcp_1, and 125 copies that the layout added where a gate's
+registers spread, so 416 bank gates in all. They sit in VDD_PD among their
 registers (the weight bank, posterior buffer, count store, LLR buffer,
 estimator, weight unit, the SRAM wrappers' read registers and the datapath's
 access and event registers), except six on ``clk_cfg`` in the register block
@@ -981,7 +986,7 @@ like the rest, so ``pwr_pd_req`` and ``irq`` follow the shifted data, and the
 board must not switch VDD_PD by ``pwr_pd_req`` while ``test_mode`` is 1.
 
 The ``shift`` mode is the same at both grades. In the sign-off runs it had
-+13.239 ns of setup slack at the slow corner and +0.056 ns of hold slack at the
++12.153 ns of setup slack at the slow corner and +0.062 ns of hold slack at the
 fast corner. Capture has no separate mode. Its data paths are those of
 ``func``, and the paths that ``test_mode`` changes (the reset bypass and the
 open clamps) are timed in ``shift``. Sign-off holds ``scan_en`` constant in all
@@ -1121,7 +1126,7 @@ parasitics of each corner) and every endpoint timed again in ``func``,
 ``pdoff`` and ``shift`` at every corner of both grades. ``ppmd_fill.txt`` gives
 the worst slack of each port group without and with the fill's load at both
 grades. The chip should take the port groups' figures with the fill from that
-file, or subtract the change from the views' figures. The release 1.7 run
+file, or subtract the change from the views' figures. The recording runs
 (``make fill-timing`` on both grades' sign-off parasitics) gave these worst
 slacks in ``func`` with the fill, and in brackets the change that the fill
 made. ``pdoff`` and ``shift`` were timed too, and the phase window with the
@@ -1135,73 +1140,75 @@ fill is in ``ppmd_fill.txt`` and under Clocks.
      - Setup with fill, 125 MHz
      - Hold with fill, both grades
    * - ``cnt_*`` inputs
-     - 1.218 ns (-118.5 ps)
-     - 0.523 ns (-118.5 ps)
-     - 0.168 ns (+3.0 ps)
+     - 0.966 ns (-102.1 ps)
+     - 0.271 ns (-102.1 ps)
+     - 0.233 ns (+13.9 ps)
    * - ``cnt_*`` outputs
-     - 1.494 ns (-61.8 ps)
-     - 0.799 ns (-61.8 ps)
-     - 0.427 ns (+12.9 ps)
+     - 1.646 ns (-15.5 ps)
+     - 0.951 ns (-15.5 ps)
+     - 0.442 ns (+14.7 ps)
    * - ``tag_*`` inputs
-     - 2.277 ns (-25.2 ps)
-     - 1.582 ns (-25.2 ps)
-     - 0.160 ns (+12.9 ps)
+     - 2.311 ns (-23.2 ps)
+     - 1.616 ns (-23.2 ps)
+     - 0.178 ns (+11.2 ps)
    * - ``tag_*`` outputs
-     - 1.166 ns (+13.7 ps)
-     - 0.471 ns (+13.7 ps)
-     - 0.167 ns (-7.3 ps)
+     - 1.460 ns (-58.2 ps)
+     - 0.765 ns (-58.2 ps)
+     - 0.123 ns (-2.6 ps)
    * - ``llr_*`` inputs
-     - 1.264 ns (-44.0 ps)
-     - 0.569 ns (-44.0 ps)
-     - 0.198 ns (+3.2 ps)
+     - 0.911 ns (-14.9 ps)
+     - 0.216 ns (-14.9 ps)
+     - 0.244 ns (+1.7 ps)
    * - ``llr_*`` outputs
-     - 1.399 ns (-153.2 ps)
-     - 0.704 ns (-153.2 ps)
-     - 0.258 ns (+7.0 ps)
+     - 1.559 ns (+5.2 ps)
+     - 0.864 ns (+5.2 ps)
+     - 0.294 ns (+3.9 ps)
    * - ``post_*`` inputs
-     - 0.788 ns (-19.0 ps)
-     - 0.093 ns (-19.0 ps)
-     - 0.088 ns (-0.8 ps)
+     - 0.791 ns (-23.5 ps)
+     - 0.096 ns (-23.5 ps)
+     - 0.152 ns (+10.5 ps)
    * - ``post_*`` outputs
-     - 1.501 ns (-169.6 ps)
-     - 0.806 ns (-169.6 ps)
-     - 0.585 ns (+33.1 ps)
+     - 1.917 ns (-80.5 ps)
+     - 1.222 ns (-80.5 ps)
+     - 0.510 ns (+21.7 ps)
    * - ``axi_*`` inputs
-     - 8.027 ns (-42.4 ps)
-     - 6.638 ns (-42.4 ps)
-     - 0.110 ns (+1.5 ps)
+     - 7.699 ns (-68.9 ps)
+     - 6.309 ns (-68.9 ps)
+     - 0.110 ns (+6.4 ps)
    * - ``axi_*`` outputs
-     - 7.483 ns (-67.9 ps)
-     - 6.093 ns (-67.9 ps)
-     - 0.184 ns (+3.7 ps)
+     - 7.682 ns (-54.0 ps)
+     - 6.292 ns (-54.0 ps)
+     - 0.168 ns (+3.8 ps)
    * - ``scan_*`` inputs
-     - 2.443 ns (-67.7 ps)
-     - 2.095 ns (-67.7 ps)
-     - 0.088 ns (+12.2 ps)
+     - 1.681 ns (-106.1 ps)
+     - 1.334 ns (-106.1 ps)
+     - 0.090 ns (+7.7 ps)
    * - ``scan_*`` outputs
-     - 0.456 ns (-63.2 ps)
-     - 0.108 ns (-63.2 ps)
-     - 0.197 ns (+1.0 ps)
+     - 0.736 ns (-70.6 ps)
+     - 0.388 ns (-70.6 ps)
+     - 0.241 ns (+7.9 ps)
    * - ``irq``, ``pwr_*`` inputs
-     - 7.903 ns (-28.3 ps)
-     - 7.208 ns (-28.3 ps)
+     - 7.964 ns (-49.7 ps)
+     - 7.269 ns (-49.7 ps)
      - -
    * - ``irq``, ``pwr_*`` outputs
-     - 7.337 ns (-53.7 ps)
-     - 5.947 ns (-53.7 ps)
-     - 0.220 ns (+9.1 ps)
+     - 7.827 ns (-88.1 ps)
+     - 6.438 ns (-88.1 ps)
+     - 0.218 ns (+15.6 ps)
    * - ``rst_*`` inputs
-     - 7.665 ns (-11.8 ps)
-     - 6.970 ns (-11.8 ps)
+     - 7.606 ns (-18.1 ps)
+     - 6.911 ns (-18.1 ps)
      - -
    * - every endpoint
-     - 0.456 ns (-63.2 ps)
-     - 0.042 ns (-16.0 ps)
-     - 0.065 ns (+9.1 ps)
+     - 0.736 ns (-70.6 ps)
+     - 0.096 ns (-23.5 ps)
+     - 0.068 ns (+5.6 ps)
 
 The hold figures are the fast corner's and the same at both grades. The fill
-loads data and clock nets alike: hold lost 7.3 ps on the ``tag_*`` outputs and
-0.8 ps on the ``post_*`` inputs and gained on the other groups.
+loads data and clock nets alike. Hold lost 2.6 ps on the ``tag_*`` outputs and
+gained on the other groups, and setup gained 5.2 ps on the ``llr_*`` outputs.
+At 125 MHz the ``post_*`` inputs keep the least setup slack, 0.096 ns with the
+fill.
 
 DRC and LVS
 -----------
@@ -1209,8 +1216,8 @@ DRC and LVS
 The sign-off runs of both grades checked the same filled GDS, merged from the
 block's layout and fill, the kit's cell layouts and the SRAM layouts, with the
 same results. The sign-off command leaves the kit's extra rules out of a
-release run of a block of this size, so they were judged on the same GDS in a
-run of each grade of its own (``--only drc``), in the release 1.7 run.
+release run of a block of this size. The recording runs are not release runs,
+so their DRC ran the kit's deck with its extra rules and its density rules.
 
 .. list-table::
    :header-rows: 1
@@ -1218,23 +1225,20 @@ run of each grade of its own (``--only drc``), in the release 1.7 run.
    * - Check
      - Result
      - Scope
-   * - DRC, the kit's KLayout deck and its density rules, in each grade's
-       release run
-     - 0 markers of 590 rules and the density rules
-     - SRAMs as black boxes; the extra rules left out (below)
-   * - DRC with the kit's extra rules and its density rules, in each grade's
-       run of its own (``--only drc``)
+   * - DRC, the kit's KLayout deck with its extra rules and its density
+       rules, in each grade's recording run
      - 0 markers of 862 rules and the density rules
      - SRAMs as black boxes
    * - Router's check, antenna check
      - 0 and 0 violations
      -
-   * - The kit's antenna deck in its stricter form (``make antenna-strict``)
+   * - The kit's antenna deck in its stricter form (``make antenna-strict``),
+       release 1.7 run
      - 0 markers
      - whole GDS, SRAM layouts included; ratios up to 1.1 times a rule's
-       limit may stand
+       limit may stand; not run on release 1.8's layout
    * - LVS
-     - pass, 143,465 instances, 37,824 nets and 749 ports compared
+     - pass, 101,084 instances, 39,190 nets and 749 ports compared
      - SRAMs as black boxes, their pins checked at the macro's edge
 
 The SRAMs are the kit's RM_IHPSG13_1P_512x64_c2_bm_bist (six),
@@ -1961,9 +1965,10 @@ model should give. That slack is flat timing's, but for the setup arcs of the as
 where an input reaches registers whose clocks arrive at different times, the model's arc is held to
 the least, over those registers, of the slack plus the register's capture latency, less the latency
 of the register that ends the worst path. In ``shift`` at the slow corner this makes the arc from
-``rst_cfg_n`` to ``clk_core`` 155.0 ps tighter than flat timing, from the spread of capture latency
-that useful skew leaves. The largest difference from the expected slack was 6.5 ps at the slow
-corner and 3.8 ps at the fast corner.
+``rst_cfg_n`` to ``clk_core`` 84.1 ps tighter than flat timing, from the spread of capture latency
+that useful skew leaves. The largest difference from the expected slack was 39.1 ps at the slow
+corner and 26.4 ps at the fast corner, both on the ``scan_in`` group, where the model is the more
+pessimistic.
 
 The standalone constraints are written once for each corner, since the mean clock arrival differs
 between corners. Each port delay is the budget moved by the mean arrival of its clock, which the
@@ -1978,7 +1983,7 @@ sign-off run, and the ``shift`` files with both runs. An input group counts as s
 lists it: that report gives the worst path of each endpoint, so an input counts only where such a
 path starts from it. The slacks differ by half the reference register's spread, as described under
 Clocks, and the target fails when a group is more than 10 ps from that difference. Every group came
-within 0.4 ps of it.
+within 0.8 ps of it.
 
 The hand-off UPF (UPF 2.1) is written from the final layout by ``make handoff``, so every object
 that it names is an instance, pin or net of ``ppmd.v``. The domain PD holds every cell that the
@@ -1997,6 +2002,10 @@ on a supply name or a tap's DEF pin name anywhere else.
 
 Releases
 ~~~~~~~~
+
+Release 1.8 lays release 1.7's logic out anew in an outline 15% smaller, and the chip takes its new
+outline, pins and taps. Its function, registers and ports are those of release 1.7, and its cells,
+clock trees, clock gates, scan chains, spare cells, revision cells and UPF are new.
 
 Release 1.7 (commit 3f9c473) is revision 1.4 laid out anew at 8.0 ns in the outline and with the
 pins and pin order of release 1.5, filled on Activ and Metal1 to Metal5, with wider TopMetal1 and
@@ -2061,4 +2070,6 @@ needs them:
   capacitance scaled by 1.12 at slow and 0.88 at fast)
 - a power-aware check of the netlist against the UPF
 - the gate-level scan, reset and isolation simulations with cell delays
+- the kit's antenna deck in its stricter form on release 1.8's layout (the
+  result under DRC and LVS is release 1.7's)
 
