@@ -18,8 +18,9 @@ the PPMD interface manual, the speed grades in the PPMD specification, and the
 grid and clock trees are described in the PPMD floorplan manual.
 
 Every figure names the run that made it. Unless a section says otherwise, the
-figures come from the recording runs of commit 03b8ec3, the released layout,
-and a hand-off of that build. Those runs sign off one final layout, filled, at
+figures come from the release 1.8 run (commit a68ccba) and its hand-off, whose
+figures and views equal those of the recording runs of commit 03b8ec3 and a
+hand-off of that build. Those runs sign off one final layout, filled, at
 115 MHz (``signoff/ppmd.toml``) and at 125 MHz (``signoff/ppmd_125.toml``). The
 section on the change by metal of release 1.6 (ECO by metal, Release 1.6, and
 its subsections) describes release 1.6 and names the release 1.5 and 1.6 runs
@@ -669,7 +670,7 @@ fast corner, and 0.658 ns of lag, at the slow corner of the 125 MHz grade.
 The hold slacks are the same at both grades, and the setup slacks are smaller
 at 125 MHz: at the slow corner they leave 0.658 ns of lag, and the 0.957 ns of
 setup from ``clk_core`` to ``clk_cfg`` bounds the lead there. With the fill's
-estimated load (``make fill-timing`` in the recording runs; Metal fill and
+estimated load (``make fill-timing`` in the release run; Metal fill and
 density) the least lead is 0.454 ns at the fast corner and the least lag
 0.623 ns at the slow corner of the 125 MHz grade, where the lead also falls
 from 0.957 to 0.663 ns.
@@ -1056,7 +1057,7 @@ the whole outline, and the block's own figures are in ``ppmd_fill.txt``. A
 chip window that takes in part of the block and part of the chip is for the
 chip's fill to balance. The density rules are judged by the kit's KLayout
 deck (``density.drc``), which the chip runs on its merged GDS. The figures
-below are those of release 1.8's layout, its final GDS before and after the
+below are those of the release 1.8 run, its final GDS before and after the
 fill counted as ``make density-figures`` counts them, in each layer's own
 windows of 800 um every 400 um.
 
@@ -1074,34 +1075,34 @@ windows of 800 um every 400 um.
      - 40.79 to 45.02%
      - 35 to 55%, windows 25 to 65%
    * - GatPoly
-     - 19.53%
-     - 19.53%
+     - 19.52%
+     - 19.52%
      - 16.80 to 21.57%
      - at least 15%
    * - Metal1
      - 34.19%
-     - 41.89%
+     - 41.90%
      - 40.89 to 43.91%
      - 35 to 60%, windows 25 to 75%
    * - Metal2
      - 19.93%
      - 38.41%
-     - 34.56 to 37.88%
+     - 34.56 to 37.87%
      - 35 to 60%, windows 25 to 75%
    * - Metal3
      - 25.26%
      - 37.42%
-     - 32.88 to 39.71%
+     - 32.90 to 39.71%
      - 35 to 60%, windows 25 to 75%
    * - Metal4
      - 24.01%
-     - 39.94%
-     - 36.17 to 40.55%
+     - 39.93%
+     - 36.16 to 40.55%
      - 35 to 60%, windows 25 to 75%
    * - Metal5
      - 14.72%
      - 47.78%
-     - 40.16 to 50.96%
+     - 40.19 to 50.96%
      - 35 to 60%, windows 25 to 75%
    * - TopMetal1
      - 28.31%
@@ -1126,7 +1127,7 @@ parasitics of each corner) and every endpoint timed again in ``func``,
 ``pdoff`` and ``shift`` at every corner of both grades. ``ppmd_fill.txt`` gives
 the worst slack of each port group without and with the fill's load at both
 grades. The chip should take the port groups' figures with the fill from that
-file, or subtract the change from the views' figures. The recording runs
+file, or subtract the change from the views' figures. The release run
 (``make fill-timing`` on both grades' sign-off parasitics) gave these worst
 slacks in ``func`` with the fill, and in brackets the change that the fill
 made. ``pdoff`` and ``shift`` were timed too, and the phase window with the
@@ -1216,8 +1217,9 @@ DRC and LVS
 The sign-off runs of both grades checked the same filled GDS, merged from the
 block's layout and fill, the kit's cell layouts and the SRAM layouts, with the
 same results. The sign-off command leaves the kit's extra rules out of a
-release run of a block of this size. The recording runs are not release runs,
-so their DRC ran the kit's deck with its extra rules and its density rules.
+release run of a block of this size, so the release run ran them on the same
+GDS in a run of each grade of its own (``--only drc``), and the recording runs,
+which are not release runs, ran them in their DRC as well.
 
 .. list-table::
    :header-rows: 1
@@ -1225,18 +1227,18 @@ so their DRC ran the kit's deck with its extra rules and its density rules.
    * - Check
      - Result
      - Scope
-   * - DRC, the kit's KLayout deck with its extra rules and its density
-       rules, in each grade's recording run
+   * - DRC, the kit's KLayout deck with its density rules, in both grades'
+       release runs, and with its extra rules in a run of each grade of its own
      - 0 markers of 862 rules and the density rules
      - SRAMs as black boxes
    * - Router's check, antenna check
      - 0 and 0 violations
      -
    * - The kit's antenna deck in its stricter form (``make antenna-strict``),
-       release 1.7 run
+       release 1.8 run
      - 0 markers
      - whole GDS, SRAM layouts included; ratios up to 1.1 times a rule's
-       limit may stand; not run on release 1.8's layout
+       limit may stand
    * - LVS
      - pass, 101,084 instances, 39,190 nets and 749 ports compared
      - SRAMs as black boxes, their pins checked at the macro's edge
@@ -2003,8 +2005,8 @@ on a supply name or a tap's DEF pin name anywhere else.
 Releases
 ~~~~~~~~
 
-Release 1.8 lays release 1.7's logic out anew in an outline 15% smaller, and the chip takes its new
-outline, pins and taps. Its function, registers and ports are those of release 1.7, and its cells,
+Release 1.8 (commit a68ccba) lays release 1.7's logic out anew in an outline 15% smaller, and the
+chip takes its new outline, pins and taps. Its function, registers and ports are those of release 1.7, and its cells,
 clock trees, clock gates, scan chains, spare cells, revision cells and UPF are new.
 
 Release 1.7 (commit 3f9c473) is revision 1.4 laid out anew at 8.0 ns in the outline and with the
@@ -2070,6 +2072,4 @@ needs them:
   capacitance scaled by 1.12 at slow and 0.88 at fast)
 - a power-aware check of the netlist against the UPF
 - the gate-level scan, reset and isolation simulations with cell delays
-- the kit's antenna deck in its stricter form on release 1.8's layout (the
-  result under DRC and LVS is release 1.7's)
 
