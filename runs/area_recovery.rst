@@ -187,3 +187,36 @@ below) unless the row names another run.
    * - VDD_AO, the same
      - 31.7 against 29.0 pC (1.09)
      - 28.1 against 28.0 pC (1.01)
+   * - Current density of the grid at 1.25 times the workload, worst ratio, 115 and 125 MHz
+     - 0.605 and 0.657
+     - 0.550 and 0.598 (VSS, Metal1, at the strip's edge by the east column)
+   * - Activ over the die with the fill, worst 800 um window
+     - 36.36%, 35.58%
+     - 41.76%, 40.79% (the same on the stage before detailed routing, ``make activ-estimate``)
+
+Recording runs
+--------------
+
+Both configurations ran with ``--record`` on commit 03b8ec3, each in a clone of its own whose build
+held the layout of that commit (final DEF ``2ad0d998634cf7ab...``) and its fill. Both ended in
+SIGNOFF PASS: ``signoff/ppmd.toml`` with 31 passed and the 13 planted faults among them, and
+``signoff/ppmd_125.toml`` with 30 passed. Their figures went into ``runs/signoff.csv`` (commit
+3a18456) before the release run. Two earlier recording runs were stopped: one on attempt 7's layout,
+once attempt 8 had found the reset tree's delay cells, and one on attempt 8's, once its 125 MHz
+phase window had read 0.499 ns of lag.
+
+What the smaller die costs
+--------------------------
+
+The rows that the smaller die gave up held decoupling cells and filler, so the VDD_PD decoupling
+cells fell from 1.593 to 0.472 nF: 28.3 pC at a 5% droop against the 139.4 pC that one ``clk_core``
+edge draws from VDD_PD in the workload (``scripts/decap_figures.py`` on the 115 MHz run's power
+table, an estimate and no sign-off check). The decoupling cells now take the mix of decap_8 and
+decap_4 that covers the most sites, so that stretches too short for a decap_8 no longer stay filler.
+Dynamic IR drop, which would show what the smaller decoupling costs, was not run; the static drop
+fell to 0.64% at 115 MHz with the shorter straps. The spares fell from 1,001 to 903 cells, 2.4% of
+the placed cells against 2.7%, since the smaller die holds fewer grid points and the strip is
+shorter, and every flip-flop still lies within 135.3 um of a cluster of its domain. The Activ fill,
+denser and closer to the cells, more than makes up the Activ that the decoupling cells took with
+them (``runs/fill_density.rst``, Activ at a smaller die). Metal2 and Metal3 fill stands 0.6 um from
+the wires, where it stood 0.9 and 0.8 um, and its estimated cost at 125 MHz is 0.024 ns of setup.

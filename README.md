@@ -15,10 +15,11 @@ AXI4-Lite register block, the power sequencing, the isolation clamps and a
 129-bit time-tag feed-through are on an always-on supply (VDD_AO). The layout
 holds spare cells in both domains and metal-configurable revision cells, so
 that a later revision can change the logic and `ID` by the metal layers alone,
-and decoupling cells in its free sites. Release 1.7 is the tapeout database:
-interface revision 1.4 laid out anew in release 1.5's outline and pins, with
-metal and active fill that meets the kit's density rules, signed off with the
-fill's load estimated on every net.
+and decoupling cells in its free sites. Release 1.8 is release 1.7's logic
+(interface revision 1.4) laid out anew in an outline 15% smaller, with the
+same pins on the same edges in the same order, filled so that it meets the
+kit's density rules, and signed off at both grades with the fill's load
+estimated on every net.
 
 ![Floorplan of the final layout](doc/layout.png)
 
@@ -28,133 +29,133 @@ edges and the placed cells. A routed view is in `runs/layout_routed.png`.
 
 ## Targets and results
 
-Figures come from the release 1.7 run: `make signoff SIGNOFF_FLAGS=--release`
-from an empty build folder on a fresh clone at commit 3f9c473, followed by
-`make handoff` on the same build with the hand-off scripts of commit
-c0cb514 (`runs/release_1.7.rst`), unless the row says otherwise;
-release 1.5's figures are in parentheses. Both grades' runs of the filled
-layout end in **SIGNOFF PASS** with `--release`. The grades differ only in
-the period of `func` and `pdoff` (8.695 and 8.0 ns for `clk_core`, twice that
-for `clk_cfg`); every port budget is the same at both. Power is counted in
-the workload's traffic window, cycles 3,739 to 45,349
-(`runs/power_recovery.rst`).
+Figures come from the release 1.8 run: `make signoff SIGNOFF_FLAGS=--release`
+from an empty build folder on a fresh clone at commit a68ccba, followed by
+`make handoff` on the same build (`runs/release_1.8.rst`), unless the row
+says otherwise; release 1.7's figures are in parentheses. Both grades' runs
+of the filled layout end in **SIGNOFF PASS** with `--release`. The grades
+differ only in the period of `func` and `pdoff` (8.695 and 8.0 ns for
+`clk_core`, twice that for `clk_cfg`); every port budget is the same at both.
+Power is counted in the workload's traffic window, cycles 3,739 to 45,349
+(`runs/power_recovery.rst`). The smaller outline's derivation and attempts
+are in `runs/area_recovery.rst`.
 
 | Target | Limit | 115 MHz grade | 125 MHz grade |
 | --- | --- | --- | --- |
-| Power at the workload's peak, typical corner | at most 50.0 and 54.4 mW | 39.76 mW (40.42) | 43.21 mW (43.92) |
+| Die area, 1.5:1 | at most 2,755,000 um2 | 2029.44 x 1353.24 um, 2,746,321 um2 (3,240,881); core 2019.84 x 1338.12 um, cells and SRAMs 70.0% of it after routing | the same layout |
+| Power at the workload's peak, typical corner | at most 50.0 and 54.4 mW | 38.95 mW (39.76) | 42.33 mW (43.21) |
 | Sustained symbol rate, workload run | at least 7.187 and 7.812 Msymbols/s | 7.188 Msymbols/s | 7.8125 Msymbols/s |
 | Count port to slot LLR written | at most 8 cycles | 6 cycles (`make latency`, own check) | the same cycles |
 | First LLR beat after slot 15, at the ports | at most 12 cycles (own goal) | 10 cycles | 10 cycles |
 | Last posterior of a batch to first slot with new weights | at most 160 cycles | 132 cycles | 132 cycles |
-| Setup slack, slow corner (1.08 V, 125 C), `func` and `pdoff`, 5% OCV, 250 ps | 0 ns | +0.519 ns (+0.626) | +0.058 ns (+0.071) |
-| The same with the fill's estimated load on every net (`make fill-timing`, own check) | 0 ns | setup +0.456 ns, hold +0.065 ns (53.96 pF added, 3.13 pF on clock nets) | setup +0.042 ns, hold +0.065 ns |
-| Hold slack, fast corner (1.32 V, -40 C), 50 ps, every mode | 0 ns | +0.056 ns (+0.059) | +0.056 ns (+0.059) |
-| Clock gates' enable checks, worst setup (slow) and hold (fast), every mode | 0 ns | +1.493 ns, +0.302 ns (412 gates) | +0.798 ns, +0.302 ns |
-| Phase of `clk_cfg` at its pin against `clk_core`, least over every corner, without and with the fill's load | at least release 1.5's 0.306 ns lead and 0.507 ns lag (own check) | lead 0.397 ns, 0.414 ns with the fill; lag 0.677 ns, 0.720 ns with the fill (0.306, 0.507) | lead 0.397 ns, 0.414 ns; lag 0.610 ns, 0.602 ns with the fill |
+| Setup slack, slow corner (1.08 V, 125 C), `func` and `pdoff`, 5% OCV, 250 ps | 0 ns | +0.806 ns (+0.519) | +0.120 ns (+0.058) |
+| The same with the fill's estimated load on every net (`make fill-timing`, own check) | 0 ns | setup +0.736 ns, hold +0.068 ns (51.36 pF added, 3.21 pF on clock nets) (+0.456, +0.065) | setup +0.096 ns, hold +0.068 ns (+0.042, +0.065) |
+| Hold slack, fast corner (1.32 V, -40 C), 50 ps, every mode | 0 ns | +0.062 ns (+0.056) | +0.062 ns (+0.056) |
+| Clock gates' enable checks, worst setup (slow) and hold (fast), every mode | 0 ns | +1.500 ns, +0.274 ns (417 gates) (+1.493, +0.302) | +0.805 ns, +0.274 ns |
+| Phase of `clk_cfg` at its pin against `clk_core`, least over every corner, without and with the fill's load | at least release 1.5's 0.306 ns lead and 0.507 ns lag (own check) | lead 0.454 ns, 0.454 ns with the fill; lag 0.678 ns, 0.737 ns with the fill | lead 0.454 ns, 0.454 ns; lag 0.658 ns, 0.623 ns with the fill (0.610, 0.602) |
 | Clock trees and gated branches from the datapath tree's mean, slow and fast | at most 0.15 ns (own check) | within 0.15 ns | the same trees |
-| Port registers from their mean clock arrival | 500 ps (with macros) | 241 ps (107) | 241 ps |
-| Clock-pin slew, typical corner | 150 ps | 133 ps | 133 ps |
-| Static IR drop at the peak workload | 1.6% | 0.70% (8.4 mV) (1.19%) | 0.76% (9.1 mV) (1.29%) |
-| DC current density of the supply grid at 1.25 times the workload | at most the technology LEF's limit | worst 0.605 of the limit (VSS, Metal1) (0.878) | worst 0.657 (0.954) |
-| Flow's timer against sign-off, worst paths between registers | within 30 ps (own check) | 6.2 ps setup, 0.6 ps hold | 0.7 ps setup, 0.6 ps hold |
-| Density of each layer the kit checks, over the die and in every 800 um window, with the fill | the kit's limits | every rule met; lowest margins Activ 36.36% and Metal2 36.80% over the die (min 35%), TopMetal2 26.26% (min 25%) | the same GDS |
+| Port registers from their mean clock arrival | 500 ps (with macros) | 255 ps (241) | 255 ps |
+| Clock-pin slew, typical corner | 150 ps | 69 ps (133) | 69 ps |
+| Static IR drop at the peak workload | 1.6% | 0.64% (7.7 mV) (0.70%) | 0.69% (8.3 mV) (0.76%) |
+| DC current density of the supply grid at 1.25 times the workload | at most the technology LEF's limit | worst 0.550 of the limit (VSS, Metal1) (0.605) | worst 0.598 (0.657) |
+| Flow's timer against sign-off, worst paths between registers | within 30 ps (own check) | 9.7 ps setup, 1.2 ps hold | 9.7 ps setup, 1.2 ps hold |
+| Activ over the die and in every 800 um window, judged on the stage before detailed routing with its decoupling cells | at least 35.5% (own goal; the kit's 35%) | 41.76% over the die, 40.79% in the worst window (`make activ-estimate`); 41.76% over the filled die |  the same layout |
+| Density of each layer the kit checks, over the die and in every 800 um window, with the fill | the kit's limits | every rule met; lowest over the die Metal3 37.42% and Metal2 38.41% (min 35%), TopMetal2 26.23% (min 25%); Activ 41.76% | the same GDS |
 | DRC (KLayout deck with density), router, antenna | 0 | 0, 0, 0 | 0, 0, 0 |
-| The kit's extra DRC rules, a run of each grade of its own on the same GDS | 0 | 0 markers (24 min at 4 threads, 4.0 GB) | 0 markers (56 min at 2 threads, 7.5 GB) |
+| The kit's extra DRC rules, a run of each grade of its own on the same GDS | 0 | 0 markers (23 min at 4 threads, 3.2 GB) | 0 markers (50 min at 2 threads, 6.0 GB) |
 | Antenna ratio on the GDS, the kit's deck in its stricter form | at most 1.1 times the rule | 0 markers (own check) | |
 | LVS | clean | pass | pass |
-| Outline, signal pins and pin order | those of release 1.5 | `frozen` passed | passed |
-| Top straps: TopMetal1, TopMetal2 | free widths of 36 and 40 um, taps as at release 1.5 | 14 um every 50 um, 16 um every 56 um; taps unchanged (`frozen` pins) | |
+| Pin order on each edge | release 1.7's | `frozen` (`pin_order`) passed | passed |
+| Top straps: TopMetal1, TopMetal2 | free widths of 36 and 40 um | 14 um every 50 um, 16 um every 56 um, as at release 1.7; taps along the new edges | |
+| IR analysis's supply sources against the layout's taps | equal (own check) | 16 taps, 0 differences (`make supply-sources`) | |
 | Wide TopMetal2 lines side by side over 50 um | at least 5 um apart | 0 pairs closer (own check) | |
-| Spare cells: every flip-flop within 150 um of a cluster of its domain | own check, 150 um | 1,001 spares in 107 clusters, worst 135.0 um (VDD_PD) and 122.2 um (VDD_AO) (135.6 and 133.4) | |
-| The strip after a change like release 1.6's on any two neighbouring clusters | a free spare of every kind within 150 um of every always-on flip-flop (own check) | worst 136.6 um over 13 cases (316 and 322 um after release 1.6) | |
+| Spare cells: every flip-flop within 150 um of a cluster of its domain | own check, 150 um | 903 spares in 92 clusters, worst 135.3 um (VDD_PD) and 114.9 um (VDD_AO) (1,001, 135.0 and 122.2) | |
+| The strip after a change like release 1.6's on any two neighbouring clusters | a free spare of every kind within 150 um of every always-on flip-flop (own check) | worst 127.9 um over 13 cases (136.6) | |
 | Isolation, scan shift through 16 chains, control outputs after reset | pass | pass on the final netlist (own checks) | |
-| Planted faults of the own checks | each caught | 12 of 12; 13 of 13 with the strip's reserve fault, in a run of `faults` alone on the release build (after the release) | (run once, at 115 MHz) |
-| Testbench runs together in sign-off | at most 40 s | 23.6 s | 21.8 s |
-| Instances | about 30,000 planned | 23,814 after synthesis of revision 1.4 (23,900 of revision 1.3); 36,685 placed | |
-| Outline, frozen at RTL freeze | die at most 3,241,000 um2 | die 2198.4 x 1474.2 um (3,240,881 um2), core 2188.8 x 1459.1 um, 59.0% | |
+| Planted faults of the own checks | each caught | 13 of 13 in the 115 MHz run; 4 of 4 for the checks that read the finished runs (`make own-check-faults`) | |
+| Testbench runs together in sign-off | at most 40 s | 24.6 s | 25.2 s |
+| Instances | about 30,000 planned | 23,814 after synthesis of revision 1.4; 38,042 placed (36,685) | |
 | Line and branch coverage | at least 90% | 100%, 98.9% | 100%, 98.9% |
 | Mutants caught, all and control logic | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 |
 
-The sign-off run's clock-skew figure reads 2.26 ns. It takes every clock
+The sign-off run's clock-skew figure reads 2.60 ns. It takes every clock
 pin, and the datapath reset's launch register is clocked from the clock
 port, ahead of the trees, on purpose (`doc/floorplan.rst`, Clock trees).
-The registers on port paths lie within 241 ps of their mean, the useful
-skew of the ECO round included, and each tree's own skew is in the
-integration notes (`doc/integration.rst`, Clocks).
+The registers on port paths lie within 255 ps of their mean, the useful
+skew of the ECO round included.
 
 ## Status
 
-Release 1.7 is **signed off**: both configurations end in SIGNOFF PASS with
-`--release`, and the kit's extra DRC rules, which a release run of a block
-of this size leaves out, passed on the same filled GDS in a run of each
-grade of its own. The pending list is empty.
+Release 1.8 is **signed off**: both configurations end in SIGNOFF PASS with
+`--release` on the smaller outline, and the kit's extra DRC rules, which a
+release run of a block of this size leaves out, passed on the same filled
+GDS in a run of each grade of its own. The pending list is empty.
 
 Closed:
 
-- Revision 1.4 in the source: the `INIT_DONE` interrupt in `rtl/`, `tb/`
-  and the model, `ID` 0x50504D14 through the revision cells, the MEAN1
-  wrapper's single-access assertion after its reset; release 1.6's patches,
-  stage and configurations gone from the tree (`make release-1.6` rebuilds
-  that release from its commit and holds both DEFs to their rows).
-- A new layout at 8.0 ns in release 1.5's outline, signal pins and pin
-  order (`frozen` against release 1.5 at both grades), with the spares,
-  revision cells, decoupling cells, clock gating and 16 chains as at release
-  1.5; the strip's clusters every 160 um with each gate kind twice, so that
-  after a change like release 1.6's on any two neighbouring clusters every
-  always-on flip-flop is within 136.6 um of a free spare of every kind
-  (`make spare-reserve`).
-- Fill on Activ and Metal1 to Metal5 (`make fill`,
-  `runs/fill_density.rst`), meeting every density rule of the kit by
-  itself; wider TopMetal1 and TopMetal2 straps with the published free widths
-  and the tap straps unchanged; the fill's load estimated on every net and
-  every endpoint timed again at both grades (`make fill-timing`); the phase
-  window held with the fill.
-- The hand-off of both grades from the filled layout (`make handoff`, 6
-  min on the release build): the filled GDS, the abstract with Metal1 to
-  Metal5 closed and the straps' obstructions on the top metals, the fill's
-  summary with its cost on each port group, and every view's check and the
-  port timing passed. The port timing now counts sign-off's inputs as its
-  report lists them, and holds the Liberty's asynchronous-input arcs to the
-  slack that the model must give; the first run had failed on both
-  (`runs/release_1.7.rst`, Hand-off).
+- The outline 15% smaller at both grades: a die of 2,746,321 um2 at 1.5:1,
+  derived from release 1.7's measured layout (`make region-use`,
+  `doc/floorplan.rst`, Outline and Macros), with release 1.7's pins on the
+  same edges in the same order (`frozen` with `pin_order` against release
+  1.7, which `make release-1.7` rebuilds and holds to its row).
+- The log tables on the posterior row, the count store channel at 100 um,
+  the south block's gaps at 140 um, the count store's upper gap at the
+  halos alone, and Metal2 held back 30% in global routing; the datapath
+  reset's tree delayed at its root by buffers rather than padded by delay
+  cells; the ECO round sizes the weak inverters and buffers that its repair
+  leaves on failing paths (`runs/area_recovery.rst`, Attempts).
+- Activ judged before detailed routing with the decoupling cells
+  (`make activ-estimate`), with a denser Activ fill and the decoupling cells'
+  best mix; Metal2 and Metal3 fill 0.6 um from the wires; every density
+  rule of the kit met (`runs/fill_density.rst`).
+- The IR analysis's supply sources taken from the layout's taps, and
+  `make supply-sources` in `make signoff`.
+- Planted faults for the current-density, gating-slack, phase-window and
+  fill-timing checks after both runs (`make own-check-faults`), and the
+  density-figures error of release 1.7's log explained
+  (`runs/release_1.7.rst`).
+- The hand-off of both grades from the filled layout, with the new abstract,
+  pin list (`doc/ppmd_pins.txt`) and taps; the integration notes give the
+  new outline, pins, taps, straps, densities, spares and revision cells.
 
-Open: nothing for release 1.7.
+Open: nothing for release 1.8.
 
 Known weaknesses:
 
-- The 125 MHz grade's setup slack is +0.058 ns in sign-off and +0.042 ns
-  with the fill's estimated load, on CS3's read registers; `post_ready`
-  from `post_valid` is next. Both are held by useful skew in the ECO round.
+- The 125 MHz grade's setup slack is +0.120 ns in sign-off and +0.096 ns
+  with the fill's estimated load, on `post_ready` from `post_valid`; the
+  SRAMs' read registers follow at +0.13 ns.
+- The VDD_PD decoupling cells hold 0.472 nF, down from 1.593 nF at release
+  1.7, since the smaller die's free rows went to logic: 28.3 pC at a 5%
+  droop against 139.4 pC drawn by one `clk_core` edge (0.20, against 0.65 at
+  release 1.7). Dynamic IR drop, which would show what that costs, was not
+  run; the static drop is 0.64% at 115 MHz.
 - The fill's load is an estimate (fill taken as grounded, within 2 um, two
-  layers each way); sign-off's own parasitics hold no fill.
-- The spares are 1,001 cells, 2.7% of the 36,685 placed cells, with 365 tie
-  cells beside them, against about 1.5% planned; the strip's share grew
-  from 180 to 390 cells for its reserve.
-- The worst ratio of the supply grid's current density is 0.657 of the
-  limit at 125 MHz (0.605 at 115 MHz), down from 0.954 with the wider straps.
+  layers each way); sign-off's own parasitics hold no fill. Metal2 and
+  Metal3 fill now stands 0.6 um from the wires (0.9 and 0.8 um at release
+  1.7), and its worst cost is 0.071 ns on a scan output at 115 MHz.
+- The lowest 800 um windows of Metal2 and Metal3 read 34.56% and 32.88%
+  after fill, above the kit's 25% window minimum but under the 35% over the
+  die.
+- The spares are 903 cells, 2.4% of the 38,042 placed cells, with 327 tie
+  cells beside them, against about 1.5% planned.
+- The south edge's first pin stands 19.20 um from the west corner, where
+  earlier releases kept 20 um; holding it at 20 um moved the placement into
+  an overflow (`runs/area_recovery.rst`).
 - Two mutants survive in the gated RTL (`tests/mutants.rst`), and neither
   changes a port by reasoning: an SRAM read register's gate held open, and
   the weight bank's write-valid stuck at 1.
-- The testbench's twelve runs take about 24 s together in sign-off (limit
-  40 s): Verilator evaluates the kit's latch model of each clock gate.
 - The Liberty's setup arcs of the asynchronous inputs take one register's
   capture latency, so where the registers that an input reaches spread in
-  latency the model is tighter than flat timing: by 155.7 ps for
-  `rst_cfg_n` to `clk_core` in `shift` at the slow corner (32.72 ns of
-  slack against 32.88), never looser.
+  latency the model is tighter than flat timing, never looser (release 1.7:
+  by 155.7 ps for `rst_cfg_n` to `clk_core` in `shift` at slow).
 - The flow's timer reads port paths up to about 0.2 ns worse than sign-off,
   which times their capture at the reference register's late arrival.
-- The current-density, gating-slack, phase-window and fill-timing checks
-  have no planted fault in the sign-off command's run: each reads the
-  folder of a finished sign-off run, and a fault's copy of the build is
-  made while the run's own folder is still being written. After release
-  1.7 `make signoff` plants one fault for each of them after both runs
-  have ended (`make own-check-faults`, `tests/faults/README.rst`); all four
-  were caught on copies of release 1.7's runs. The spare-reserve check got
-  its fault (`strip_spares_halved`) after the release.
-- A diode of an always-on net that the router puts in VDD_PD is moved into
-  the strip, and its net routed again; a denser spare plan left one with no
-  place in its domain, and that plan was undone.
+- The planted fault of the fill-timing check is caught by 0.026 ns at 125
+  MHz; it drops the keep-out around every net of the worst path, since on
+  one net it was not caught on this layout.
+- An antenna diode on a switched net may stand on the always-on side; the
+  isolation check and the UPF writer pass it, since a diode has no gate.
 - Not run: dynamic IR drop, glitch power (the activity comes from a run
   without cell delays), DRC and LVS inside the SRAMs (black boxes). No IEEE
   1801 reader has read the UPF. No spare buffer was needed as a new leaf and
@@ -163,6 +164,36 @@ Known weaknesses:
   testbench, which may not override parameters.
 
 ## Releases
+
+### Release 1.8
+
+Release 1.8 is commit a68ccba: release 1.7's logic (interface revision 1.4)
+laid out anew in an outline 15% smaller, 2029.44 x 1353.24 um, with release
+1.7's pins on the same edges in the same order, filled, and signed off at
+115 MHz and at 125 MHz. `make signoff SIGNOFF_FLAGS=--release` ran on a
+fresh clone of it from an empty build folder, and `make handoff` after it
+with the hand-off scripts of commit 194c042 (`runs/release_1.8.rst`; the
+outline's derivation and attempts in `runs/area_recovery.rst`).
+
+- Verdicts: **SIGNOFF PASS** for `signoff/ppmd.toml` (115 MHz, 32 passed,
+  the 13 planted faults and the record among them) and for
+  `signoff/ppmd_125.toml` (125 MHz, 31 passed), both with `--release`,
+  `frozen` (`pin_order`) against release 1.7 in both. The extra rules:
+  `drc` passed in each grade's run of its own (`--only drc`).
+- Power in the traffic window: 38.95 mW at 115 MHz and 42.33 mW at 125 MHz
+  (release 1.7: 39.76 and 43.21 mW).
+- Closed: every check of both configurations and every own check. The
+  pending list is empty.
+- Open: nothing.
+- Views: `make handoff` on the release build, with the hand-off scripts of
+  commit 194c042, wrote both grades' views from the filled layout and passed
+  every view's check and the port timing. The release commit's UPF writer
+  had stopped on an antenna diode beside a switched net's always-on pin, in
+  a hand-off of the recording runs' build; a diode has no gate, so the
+  writer now passes it, as the isolation check does.
+- Final DEF SHA-256 `2ad0d998634cf7ab...` (row `1.8/final.def`). Release
+  1.7 is rebuilt by `make release-1.7` from commit 3f9c473 and held to its
+  row, and both grades' `frozen` checks start from it.
 
 ### Release 1.7
 
@@ -347,8 +378,8 @@ sign-off that no sign-off run could measure, and it was not signed off.
 | `doc/constraints.rst` | PPMD constraints: modes, budgets and every exception with its reason |
 | `doc/integration.rst` | PPMD integration: outline, ports by edge, supplies and taps, clocks, power sequences, resets, test, ECO by metal, hand-off views |
 | `doc/ppmd_pins.txt` | the pin list: every signal pin's layer, place and shape, generated from the final DEF by `scripts/pin_list.py` |
-| `doc/design_review.rst` | PPMD design review: findings R1 to R24, G1 to G5, P1 to P5, E1 to E6, M1 to M5 and F1 to F5, fixes and the runs that show them |
-| `runs/` | run table (`runs.csv`), recorded sign-off figures (`signoff.csv`) and a record of each deciding run, among them the power recovery (`power_recovery.rst`), the spare, revision and decoupling cells (`eco_readiness.rst`), release 1.6's change (`eco_init_irq.rst`) and the fill and density (`fill_density.rst`) |
+| `doc/design_review.rst` | PPMD design review: findings R1 to R24, G1 to G5, P1 to P5, E1 to E6, M1 to M5, F1 to F5 and A1 to A5, fixes and the runs that show them |
+| `runs/` | run table (`runs.csv`), recorded sign-off figures (`signoff.csv`) and a record of each deciding run, among them the power recovery (`power_recovery.rst`), the spare, revision and decoupling cells (`eco_readiness.rst`), release 1.6's change (`eco_init_irq.rst`), the fill and density (`fill_density.rst`) and the area recovery (`area_recovery.rst`, with `region_use_release_1.7.txt` and `region_use_release_1.8.txt`) |
 | `tests/mutants.rst` | mutants that no port can show |
 | `tests/faults/README.rst` | the faults that every sign-off run plants for the own checks |
 
@@ -360,7 +391,7 @@ sign-off that no sign-off run could measure, and it was not signed off.
 | `tb/` | top-level testbench, reference model and its test, gate-level testbenches |
 | `constraints/` | SDC for the modes `func`, `pdoff` (one file a grade), `shift`, and for the flow |
 | `power/` | UPF |
-| `flow/` | layout scripts, one a stage, the fill stage, their settings, the pin list of release 1.2, and the make includes of the fill, the fill's timing, the hand-off views and the released layouts' rebuild |
+| `flow/` | layout scripts, one a stage, the fill stage, their settings, the pin list of release 1.2 that every release's pins follow, and the make includes of the fill, the fill's timing, the hand-off views and the released layouts' rebuild |
 | `scripts/` | the project's own checks, the checks of the hand-off views and the run record's excerpts |
 | `tests/` | run list, make includes of the tests, planted faults (`faults/`) and test inputs (`cases/`) |
 | `signoff/` | sign-off configurations of both grades, their shared project part, the locked limits and the pending list |
@@ -375,21 +406,25 @@ mutants) at both grades, the latency harness, the flow from synthesis
 through detailed placement with its own checks (constraints, macros,
 supplies, floorplan and scan), the equivalence proof of the placed netlist
 against the RTL, and the early sign-off run on the placed layout.
-`.ci/run` passed on a clean clone of commit 81fc459 with an empty
-environment in 10 minutes.
+`.ci/run` passed on a clean clone of commit 1750824 with an empty
+environment in 11 minutes.
 
 | Command | What it does |
 | --- | --- |
 | `make bench` | every testbench run in Verilator, as sign-off runs it (`make bench-sim` in the event simulator) |
 | `make place` | synthesis to detailed placement, with the placed timing report and picture |
 | `make final` | the whole flow to the routed database and GDS, the ECO round on the routed design included |
-| `make signoff` | rebuilds release 1.5's layout from history (`make release-1.5`), then `build/flow` from nothing to GDS and its fill (`make fill`), runs both grades' sign-off of the filled layout side by side (`signoff/ppmd.toml`, `signoff/ppmd_125.toml`) with the kit's extra DRC rules in a run of each grade of its own (`--only drc`, without the release bars), then the own checks (clock trees through the clock gates, TopMetal2 spacing, stricter antenna deck, spare cells and the strip's reserve, density figures before and after the fill, current density and the gates' enable slacks at both grades, the flow's timer against each grade's run, the phase window, and the timing with the fill's load at both grades), the gate-level scan, reset and isolation simulations and the latency harness, and last the planted faults of the checks that read the finished runs (`make own-check-faults`); the console output, each run's time and peak memory and the record's excerpts go to `build/signoff`. `GRADE_FLAGS` gives the 125 MHz run flags of its own |
+| `make signoff` | rebuilds release 1.7's layout from history (`make release-1.7`), then `build/flow` from nothing to GDS and its fill (`make fill`), holds the IR analysis's supply sources to the layout's taps (`make supply-sources`), runs both grades' sign-off of the filled layout side by side (`signoff/ppmd.toml`, `signoff/ppmd_125.toml`) with the kit's extra DRC rules in a run of each grade of its own (`--only drc`, without the release bars), then the own checks (clock trees through the clock gates, TopMetal2 spacing, stricter antenna deck, spare cells and the strip's reserve, density figures before and after the fill, Activ on the stage before detailed routing, current density and the gates' enable slacks at both grades, the flow's timer against each grade's run, the phase window, and the timing with the fill's load at both grades), the gate-level scan, reset and isolation simulations and the latency harness, and last the planted faults of the checks that read the finished runs (`make own-check-faults`); the console output, each run's time and peak memory and the record's excerpts go to `build/signoff`. `GRADE_FLAGS` gives the 125 MHz run flags of its own |
 | `make handoff` | after `make signoff`: the filled GDS, LEF, Liberty of `func` and `shift` at each corner, netlists, SPEF, standalone SDC of each grade, mode and corner, UPF, power, IR and clock-phase reports of each grade, the fill's summary, the spare list, the revision cells and the scan chains, each checked, and the Liberty's port timing against flat timing, in `build/handoff` |
 | `make release-1.2` | rebuilds release 1.1's layout and the release 1.2 ECO on it from commit c103d7a, with that commit's scripts, in `build/release/1.2`, and checks both final DEFs against their recorded SHA-256 (`runs/release_layouts.sha256`) |
 | `make release-1.3`, `make release-1.4`, `make release-1.5` | rebuild release 1.3's, 1.4's and 1.5's layouts from commits c8d42af, 816190b and deed4fc with those commits' scripts in `build/release`, and check each final DEF against its recorded SHA-256 |
 | `make release-1.6` | rebuilds release 1.5's layout and release 1.6's change on it from commit 87485f9, with that commit's scripts and stage, and checks both final DEFs |
+| `make release-1.7` | rebuilds release 1.7's layout from commit 3f9c473 with that commit's scripts in `build/release/1.7`, and checks its final DEF against its recorded SHA-256; both grades' `frozen` checks start from it |
 | `make fill` | the fill stage on the final GDS: the fill alone (`fill/fill.gds`) and the filled layout (`final_filled.gds`) |
 | `make density-figures` | each layer's density over the die and in the kit's 800 um windows, of the filled GDS or of `DENSITY_GDS` |
+| `make activ-estimate` | decoupling cells, filler and Activ fill placed on a stage before detailed routing (`10_groute` unless `ACTIV_STAGE` names another), failing under `ACTIV_LEAST` (35.5%) over the die or in any 800 um window |
+| `make supply-sources` | the IR analysis's supply sources in `signoff/ppmd_project.toml` against the power grid stage's taps |
+| `make region-use` | row area, logic by unit, decoupling cells and filler of each region of a final DEF, the strip's use along its length and the channels' use at global route |
 | `make fill-timing` | the fill's capacitance on every net added to a sign-off run's parasitics, every mode and corner of its grade timed again with and without it, and the phase window with it |
 | `make fill-summary` | the fill's summary for the hand-off |
 | `make spare-reserve` | the spare check after a change like release 1.6's on each always-on cluster and its nearest neighbour |
