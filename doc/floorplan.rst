@@ -56,7 +56,7 @@ them take the same area as before, so the rows lose all of the 490,842 um2 that 
      - 1,254,507 (58.3% logic)
    * - Decoupling cells and filler in them
      - 763,875 and 254,807
-     - 349,740 and 172,883
+     - 349,740 and 172,783
 
 The rows outside the strip held release 1.7's datapath at 46 to 52% (band 49.8%, count store
 channel 51.2%, LLR and posterior channel 52.0%), and the ground east of the count store and west of
