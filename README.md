@@ -406,7 +406,7 @@ mutants) at both grades, the latency harness, the flow from synthesis
 through detailed placement with its own checks (constraints, macros,
 supplies, floorplan and scan), the equivalence proof of the placed netlist
 against the RTL, and the early sign-off run on the placed layout.
-`.ci/run` passed on a clean clone of commit 1750824 with an empty
+`.ci/run` passed on a clean clone of commit cfbf53c with an empty
 environment in 11 minutes.
 
 | Command | What it does |
