@@ -2,7 +2,7 @@
 # commit. Each rebuilt final DEF must have the SHA-256 recorded at its release. The flow repeats exactly
 # only at a fixed thread count, so the release runs' count is kept.
 
-.PHONY: release-1.2 release-1.3 release-1.4 release-1.5 release-1.6 release-1.7
+.PHONY: release-1.2 release-1.3 release-1.4 release-1.5 release-1.6 release-1.7 release-1.8
 
 RELEASE_DIR := build/release
 RELEASE_THREADS := 8
@@ -11,7 +11,7 @@ RELEASE_HASHES := runs/release_layouts.sha256
 # The settings that this make file exports, and any given on its command line, would replace the
 # release's own defaults (today's RTL file list, say), so the release's make runs without them.
 RELEASE_MAKE = env $(addprefix -u ,LANES BUILD_DIR RTL_FILES SYNTH_SDC FLOW_SDC PLATFORM_DIR SRAM_DIR) $(MAKE)
-release-1.2 release-1.3 release-1.4 release-1.5 release-1.6 release-1.7: MAKEOVERRIDES :=
+release-1.2 release-1.3 release-1.4 release-1.5 release-1.6 release-1.7 release-1.8: MAKEOVERRIDES :=
 
 # A release checks only its own rows, and each of its layouts must have one. A layout that an earlier
 # release made is held to that release's row, given as ROW=FILE.
@@ -108,3 +108,17 @@ release-1.7:
 	    || (tail -20 $(RELEASE_DIR)/1.7/flow.log; exit 1)
 	cp $(RELEASE_1.7_TREE)/build/flow/final.def $(RELEASE_DIR)/1.7/final.def
 	$(call check_release,1.7,final.def)
+
+# release 1.8: revision 1.4 in the smaller outline, with release 1.7's pin order; its final DEF is the
+# start of both grades' frozen checks
+RELEASE_1.8_COMMIT := a68ccba96b2f55ed083515203d4370f2ce5f3ab8
+RELEASE_1.8_TREE := $(RELEASE_DIR)/1.8/tree
+
+release-1.8:
+	rm -rf $(RELEASE_DIR)/1.8
+	mkdir -p $(RELEASE_1.8_TREE)
+	git archive $(RELEASE_1.8_COMMIT) | tar -x -C $(RELEASE_1.8_TREE)
+	$(RELEASE_MAKE) -C $(RELEASE_1.8_TREE) final THREADS=$(RELEASE_THREADS) BUILD_DIR=build/flow > $(RELEASE_DIR)/1.8/flow.log 2>&1 \
+	    || (tail -20 $(RELEASE_DIR)/1.8/flow.log; exit 1)
+	cp $(RELEASE_1.8_TREE)/build/flow/final.def $(RELEASE_DIR)/1.8/final.def
+	$(call check_release,1.8,final.def)
