@@ -14,6 +14,7 @@ typedef struct {
   longint             reads_latest;
   longint             reads_earliest;
   int                 state;
+  bit                 counts_pending;
 } pass_t;
 
 typedef struct {
@@ -66,6 +67,11 @@ function automatic longint sb_owed();
   return sym_index - post_index;
 endfunction
 
+// a posterior can be taken from the second edge after its symbol's slot 15
+function automatic bit sb_posterior_due(input longint index, input longint at);
+  return slot15_edges.exists(index) && slot15_edges[index] <= at - 2;
+endfunction
+
 function automatic void sb_clear_sets();
   weight_set_t initial_set;
   for (int p = 0; p < pixels; p++)
@@ -84,6 +90,7 @@ function automatic void sb_new_epoch();
   post_index = 0;
   held_counts.delete();
   held_overwritten.delete();
+  slot15_edges.delete();
   hold_d = int'(hold_value[6:0]);
   ingress_slot = 0;
 endfunction
@@ -122,19 +129,37 @@ endfunction
 
 // counts of a held symbol are complete once its last beat is in; they are kept from slot 0 on
 function automatic void sb_store_counts(input symbol_t symbol);
-  if (symbol.index % hold_d == 0)
-    held_counts[symbol.index / hold_d] = symbol.counts;
+  longint held;
+  if (symbol.index % hold_d != 0)
+    return;
+  held = symbol.index / hold_d;
+  held_counts[held] = symbol.counts;
+
+  // a posterior taken ahead of these counts is modelled on them
+  foreach (passes[i])
+    if (passes[i].counts_pending && passes[i].held == held) begin
+      passes[i].counts = symbol.counts;
+      passes[i].counts_pending = 0;
+      held_counts.delete(held);
+    end
 endfunction
 
 function automatic void sb_posterior_taken(input logic [127:0] data, input longint owed_before);
   pass_t pass;
   longint index, overwritten;
+  bit complete;
   index = post_index;
   post_index++;
   if (owed_before <= 0) begin
     fail("posterior taken ahead of its symbol");
     return;
   end
+  complete = slot15_edges.exists(index);
+  if (!sb_posterior_due(index, cycle))
+    fail($sformatf("posterior of symbol %0d taken %s", index,
+                   complete ? $sformatf("%0d edges after its slot 15, expected 2 at least", cycle - slot15_edges[index]) :
+                              "before its slot 15"));
+  slot15_edges.delete(index);
   if (index % hold_d != 0)
     return;
   last_held_accepted = cycle;
@@ -142,6 +167,7 @@ function automatic void sb_posterior_taken(input logic [127:0] data, input longi
   pass.posterior = data;
   pass.accepted = cycle;
   pass.counts = '0;
+  pass.counts_pending = 0;
   last_held_lead = 9999;
   if (held_overwritten.exists(pass.held)) begin
     overwritten = held_overwritten[pass.held];
@@ -155,12 +181,15 @@ function automatic void sb_posterior_taken(input logic [127:0] data, input longi
       drop_or_discard_pending++;
       last_unclean = cycle;
     end
-  end else if (!held_counts.exists(pass.held)) begin
+  end else if (!held_counts.exists(pass.held) && complete) begin
     fail($sformatf("bench lost the counts of held symbol %0d", pass.held));
     return;
   end else begin
-    pass.counts = held_counts[pass.held];
-    held_counts.delete(pass.held);
+    pass.counts_pending = !complete;
+    if (complete) begin
+      pass.counts = held_counts[pass.held];
+      held_counts.delete(pass.held);
+    end
     pass.state = PASS_WAIT;
     pass.start_latest = (cycle + 2 > estimator_free_latest) ? cycle + 2 : estimator_free_latest;
     pass.reads_latest = pass.start_latest + 64 + 16 + 8;
@@ -307,7 +336,7 @@ endfunction
 function automatic void sb_step();
   pass_t pass;
   foreach (passes[i])
-    if (passes[i].state == PASS_WAIT && cycle > passes[i].reads_latest)
+    if (passes[i].state == PASS_WAIT && cycle > passes[i].reads_latest && !passes[i].counts_pending)
       passes[i].state = PASS_COMMIT;
   while (passes.size() > 0 && passes[0].state != PASS_WAIT && passes[0].state != PASS_DISCARD_OR_COMMIT) begin
     pass = passes.pop_front();
@@ -398,5 +427,6 @@ function automatic void sb_datapath_start();
   last_unclean = -1;
   sym_index = 0;
   post_index = 0;
+  slot15_edges.delete();
   tracking = 1;
 endfunction

@@ -88,6 +88,9 @@ longint             last_slot0 = -1;
 longint             rate_symbols = '0;
 longint             frame_error_taken = -1;
 
+// edge of slot 15 of each symbol whose posterior has not been taken
+longint             slot15_edges [longint];
+
 // scene set-up
 
 function automatic void poisson_cdf(input real mean, output int unsigned t0, output int unsigned t1, output int unsigned t2);
@@ -252,6 +255,7 @@ function automatic void ingress_beat(input logic [127:0] data, input logic last)
   if (ingress_slot == 0)
     sb_symbol_started();
   if (ingress_slot == 15) begin
+    slot15_edges[in_flight[in_flight.size() - 1].index] = cycle;
     in_flight[in_flight.size() - 1].slot15 = cycle;
     in_flight[in_flight.size() - 1].complete = 1;
     in_flight[in_flight.size() - 1].alone = (in_flight.size() == 1);
