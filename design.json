@@ -78,7 +78,8 @@
    "+test=stop",
    "+test=swap",
    "+test=overwrite",
-   "+test=resets +seed=5"
+   "+test=resets +seed=5",
+   "+test=wraparound"
   ],
   "timescale": "1ns/1ps"
  },

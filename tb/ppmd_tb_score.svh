@@ -51,6 +51,7 @@ int                 symbols_checked = '0;
 int                 symbols_either_shift = '0;
 int                 sets_skipped = '0;
 int                 queued_discards = '0;
+int                 wrapped_posteriors = '0;
 bit                 init_pending = 1;
 
 // weight latency, from the last posterior of a batch to the first symbol combined with its set
@@ -146,7 +147,7 @@ endfunction
 
 function automatic void sb_posterior_taken(input logic [127:0] data, input longint owed_before);
   pass_t pass;
-  longint index, overwritten;
+  longint index, overwritten, lag;
   bit complete;
   index = post_index;
   post_index++;
@@ -169,6 +170,12 @@ function automatic void sb_posterior_taken(input logic [127:0] data, input longi
   pass.counts = '0;
   pass.counts_pending = 0;
   last_held_lead = 9999;
+
+  // held symbols started since this one: at 256 and more, modulo 256 below 64, its entry holds a held
+  // number equal to its own modulo 256
+  lag = (sym_index - 1) / hold_d - pass.held;
+  if (lag >= 256 && lag % 256 < 64)
+    wrapped_posteriors++;
   if (held_overwritten.exists(pass.held)) begin
     overwritten = held_overwritten[pass.held];
     last_held_lead = overwritten - cycle;

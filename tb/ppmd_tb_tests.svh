@@ -1433,6 +1433,56 @@ task automatic completing_overwrite(input int lead);
   note($sformatf("pass completing a batch discarded %0d cycles after its posterior was taken", lead));
 endtask
 
+// Held posteriors returned after 256 more held symbols have started. The entries of the first held
+// symbols then hold held numbers equal to their own modulo 256, so the tag check alone would pair them
+// with the counts of h + 256. Every such posterior must be dropped and counted. K = 0 makes a wrong
+// pairing complete a batch, and the counts of 3 in held 256 on move the means far from the model's.
+task automatic test_wraparound();
+  int wrapped;
+  longint symbols;
+  bring_up();
+  reg_write(IRQ_ENABLE, 32'h2);
+  write_estimator(0, 2);
+  scene_spot(3.5, 3.5, 1.2, 0.8, 0.08);
+  decoder_latency = 4;
+  enable_datapath();
+
+  // LLRs taken at once, posteriors held until slot 0 of held symbol 256 + wrapped - 1
+  wrapped = 4;
+  symbols = longint'(255 + wrapped) * hold_d + 1;
+  source_started = 0;
+  hot_from = 256 * hold_d;
+  hot_until = symbols;
+  post_hold = 1;
+  send_symbols(int'(symbols));
+  wait (in_flight.size() == 0);
+  hot_from = -1;
+  hot_until = -1;
+
+  // posteriors of the wrapped held symbols alone, then the counters and weights read while nothing moves
+  post_hold = 0;
+  wait (post_index >= longint'(wrapped * hold_d));
+  post_hold = 1;
+  check_counters();
+  check_weights();
+  note($sformatf("%0d held posteriors taken after their entry was rewritten with the same held number modulo 256",
+                 wrapped_posteriors));
+  if (wrapped_posteriors != wrapped)
+    fail($sformatf("bench: %0d posteriors met a wrapped entry, expected %0d", wrapped_posteriors, wrapped));
+
+  // the rest of the backlog, then symbols combined with the batches of held 256 on
+  post_hold = 0;
+  drain();
+  check_counters();
+  check_owed();
+  send_symbols(4 * hold_d);
+  finish_traffic();
+  check_counters();
+  check_weights();
+  check_irq();
+  stop_datapath();
+endtask
+
 initial begin
   setup();
   start_inputs();
@@ -1450,6 +1500,7 @@ initial begin
     "stop": test_stop();
     "swap": test_swap();
     "overwrite": test_overwrite();
+    "wraparound": test_wraparound();
     default: fail($sformatf("no test named %s", test_name));
   endcase
   summary();
