@@ -79,7 +79,8 @@
    "+test=swap",
    "+test=overwrite",
    "+test=resets +seed=5",
-   "+test=wraparound"
+   "+test=wraparound",
+   "+test=partial"
   ],
   "timescale": "1ns/1ps"
  },

@@ -68,6 +68,10 @@ function automatic longint sb_owed();
   return sym_index - post_index;
 endfunction
 
+function automatic longint sb_oldest_owed();
+  return post_index;
+endfunction
+
 // a posterior can be taken from the second edge after its symbol's slot 15
 function automatic bit sb_posterior_due(input longint index, input longint at);
   return slot15_edges.exists(index) && slot15_edges[index] <= at - 2;

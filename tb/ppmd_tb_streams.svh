@@ -62,6 +62,9 @@ bit                 post_hold = '0;
 int                 post_gap_percent = '0;
 posterior_t         post_items[$];
 longint             post_release_at [longint];
+longint             post_offered_early = -1;
+bit                 post_ready_strict = '0;
+longint             post_ready_early = -1;
 
 // bench view of the datapath
 symbol_t            in_flight[$];
@@ -208,7 +211,7 @@ endfunction
 
 function automatic void decoder_take(input symbol_t symbol);
   posterior_t item;
-  if (!decoder_on)
+  if (!decoder_on || symbol.index == post_offered_early)
     return;
   item.index = symbol.index;
   item.epoch = symbol.epoch;
@@ -407,6 +410,11 @@ always @(posedge clk_core) begin
     cnt_taken = core_reset_settled && (cnt_valid === 1'b1 && cnt_ready === 1'b1);
     post_taken = core_reset_settled && (post_valid === 1'b1 && post_ready === 1'b1);
     owed_before = sb_owed();
+    if (tracking && post_ready_strict && post_ready === 1'b1 && owed_before > 0 && !sb_posterior_due(sb_oldest_owed(), cycle)) begin
+      if (sb_oldest_owed() != post_ready_early)
+        fail($sformatf("post_ready high while no owed symbol has all 16 count beats in (symbol %0d owed)", sb_oldest_owed()));
+      post_ready_early = sb_oldest_owed();
+    end
 
     // ports that must be idle
     if (core_reset_history[7:0] == 8'hFF || cfg_reset_history[3:0] == 4'hF || (ports_idle && cycle >= ports_idle_from)) begin

@@ -1483,6 +1483,46 @@ task automatic test_wraparound();
   stop_datapath();
 endtask
 
+// The posterior of held symbol 65, in entry 1 over held symbol 1, offered while its symbol stops after
+// slot 2. It must wait for slot 15, and its pass and the weights after it use its own counts.
+task automatic test_partial();
+  symbol_t symbol;
+  bring_up();
+  write_estimator(0, 0);
+  scene_spot(3.5, 3.5, 1.2, 0.8, 0.08);
+  decoder_latency = 4;
+  enable_datapath();
+
+  // every entry written once
+  send_symbols(65 * hold_d);
+  finish_traffic();
+
+  // symbol 520 paused for 300 cycles after slot 2, its posterior offered in the pause
+  post_ready_strict = 1;
+  post_ready_early = -1;
+  source_hold_slot = 3;
+  send_symbols(1, 0);
+  wait (source_busy && source_slot == 3 && cnt_valid !== 1'b1);
+  symbol = in_flight[in_flight.size() - 1];
+  decoder_take(symbol);
+  post_offered_early = symbol.index;
+  core_cycles(300);
+  source_hold_slot = -1;
+  wait (!source_busy);
+
+  // symbols after the batch of held 65
+  send_symbols(4 * hold_d);
+  finish_traffic();
+  post_ready_strict = 0;
+  post_offered_early = -1;
+  check_counters();
+  if (overrun_expected != 0 || discard_expected != 0)
+    fail($sformatf("bench: %0d overruns and %0d discards expected", overrun_expected, discard_expected));
+  check_weights();
+  check_owed();
+  stop_datapath();
+endtask
+
 initial begin
   setup();
   start_inputs();
@@ -1501,6 +1541,7 @@ initial begin
     "swap": test_swap();
     "overwrite": test_overwrite();
     "wraparound": test_wraparound();
+    "partial": test_partial();
     default: fail($sformatf("no test named %s", test_name));
   endcase
   summary();
