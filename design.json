@@ -80,7 +80,8 @@
    "+test=overwrite",
    "+test=resets +seed=5",
    "+test=wraparound",
-   "+test=partial"
+   "+test=partial",
+   "+test=reset_window"
   ],
   "timescale": "1ns/1ps"
  },

@@ -1523,6 +1523,94 @@ task automatic test_partial();
   stop_datapath();
 endtask
 
+// rst_core_n alone in traffic with a backlog of LLRs, raised again after 16 cycles. Until the datapath
+// reset acts at the fourth edge every LLR beat taken is the next one due, and after it no stream port
+// takes a transfer. K = 8 keeps every weight at 1.0, so the LLRs due are the slots' count sums.
+int window_beats [2] = '{0, 0};
+
+function automatic logic [63:0] beat_llrs(input logic [15:0][127:0] counts, input int beat, input logic [63:0][7:0] weights,
+                                          input int shift);
+  logic [63:0] data;
+  for (int n = 0; n < slots / 2; n++)
+    data[8 * n +: 8] = expected_llr(counts[8 * beat + n], weights, shift);
+  return data;
+endfunction
+
+task automatic reset_in_window();
+  logic [64:0] due [$];
+  logic [64:0] beat;
+  logic [31:0] scale_first, scale_second;
+  int taken;
+  core_step();
+  if (sets.size() != 1)
+    fail("bench: a batch ended before rst_core_n, so the LLRs due are not known");
+  foreach (in_flight[i]) begin
+    if (!in_flight[i].complete)
+      break;
+    scale_at(in_flight[i].slot0, scale_first, scale_second);
+    for (int half = (i == 0) ? egress_beat : 0; half < 2; half++)
+      due.push_back({half == 1, beat_llrs(in_flight[i].counts, half, sets[0].weights, int'(scale_first[3:0]))});
+  end
+  core_reset_low();
+  taken = 0;
+  for (int after = 1; after <= 8; after++) begin
+    @(posedge clk_core);
+    if (after <= 4 && llr_valid === 1'b1 && llr_ready === 1'b1) begin
+      if (after == 3)
+        window_beats[llr_last === 1'b1]++;
+      if (due.size() == 0) begin
+        fail($sformatf("LLR beat taken %0d edges after rst_core_n fell with no beat due", after));
+        continue;
+      end
+      beat = due.pop_front();
+      taken++;
+      if ({llr_last, llr_data} !== beat)
+        fail($sformatf("LLR beat %0d after rst_core_n (edge %0d) is %b %h, expected %b %h", taken, after, llr_last, llr_data,
+                       beat[64], beat[63:0]));
+    end
+    if (after > 4 && (cnt_ready !== 1'b0 || post_ready !== 1'b0 || llr_valid !== 1'b0))
+      fail($sformatf("stream port open %0d edges after rst_core_n fell: cnt_ready %b post_ready %b llr_valid %b", after,
+                     cnt_ready, post_ready, llr_valid));
+  end
+  #(skew_ns);
+  sb_datapath_reset();
+  ports_close();
+  post_valid = 1'b0;
+  note($sformatf("rst_core_n alone with %0d LLR beats due: %0d taken before the datapath reset", due.size() + taken, taken));
+endtask
+
+task automatic test_reset_window();
+  bring_up();
+  write_estimator(8, 0);
+  scene_spot(3.5, 3.5, 1.2, 0.8, 0.08);
+  decoder_latency = 4;
+  for (int trial = 0; trial < 6; trial++) begin
+    enable_datapath();
+    source_budget = -1;
+    llr_hold = 1;
+    wait (in_flight.size() >= 10);
+    llr_hold = 0;
+    core_cycles(2 + trial);
+    reset_in_window();
+    wait (core_reset_history[15:0] == 16'hFFFF);
+    #(skew_ns);
+    rst_core_n = 1'b1;
+    recover_after_core_reset();
+  end
+  note($sformatf("beats valid at the third edge after rst_core_n: %0d first, %0d second", window_beats[0], window_beats[1]));
+  if (window_beats[0] == 0 || window_beats[1] == 0)
+    fail("bench: the resets did not meet both beats of a symbol at the third edge");
+
+  // traffic after the last reset
+  enable_datapath();
+  send_symbols(40);
+  finish_traffic();
+  check_weights();
+  check_counters();
+  check_irq();
+  stop_datapath();
+endtask
+
 initial begin
   setup();
   start_inputs();
@@ -1542,6 +1630,7 @@ initial begin
     "overwrite": test_overwrite();
     "wraparound": test_wraparound();
     "partial": test_partial();
+    "reset_window": test_reset_window();
     default: fail($sformatf("no test named %s", test_name));
   endcase
   summary();
