@@ -1487,6 +1487,7 @@ endtask
 // slot 2. It must wait for slot 15, and its pass and the weights after it use its own counts.
 task automatic test_partial();
   symbol_t symbol;
+  longint slot15;
   bring_up();
   write_estimator(0, 0);
   scene_spot(3.5, 3.5, 1.2, 0.8, 0.08);
@@ -1507,8 +1508,15 @@ task automatic test_partial();
   decoder_take(symbol);
   post_offered_early = symbol.index;
   core_cycles(300);
+  if (post_index <= symbol.index && post_valid !== 1'b1)
+    fail($sformatf("bench: the posterior of symbol %0d was not offered in the pause", symbol.index));
   source_hold_slot = -1;
   wait (!source_busy);
+  slot15 = cycle;
+  if (post_index <= symbol.index) begin
+    wait (post_index > symbol.index);
+    note($sformatf("posterior of symbol %0d taken %0d edges after its slot 15", symbol.index, cycle - slot15));
+  end
 
   // symbols after the batch of held 65
   send_symbols(4 * hold_d);
