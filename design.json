@@ -69,19 +69,16 @@
   "plusargs": [
    "+test=workload",
    "+test=stalls",
-   "+test=overrun",
+   "+test=overrun +then=wraparound",
    "+test=means",
    "+test=registers",
    "+test=axi",
    "+test=power",
-   "+test=resets",
-   "+test=stop",
+   "+test=resets +then=reset_window",
+   "+test=stop +then=partial",
    "+test=swap",
    "+test=overwrite",
-   "+test=resets +seed=5",
-   "+test=wraparound",
-   "+test=partial",
-   "+test=reset_window"
+   "+test=resets +seed=5"
   ],
   "timescale": "1ns/1ps"
  },

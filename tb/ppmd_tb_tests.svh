@@ -1619,12 +1619,8 @@ task automatic test_reset_window();
   stop_datapath();
 endtask
 
-initial begin
-  setup();
-  start_inputs();
-  if (test_name != "resets")
-    release_resets(20);
-  case (test_name)
+task automatic run_test(input string name);
+  case (name)
     "workload": test_workload();
     "stalls": test_stalls();
     "overrun": test_overrun();
@@ -1639,8 +1635,43 @@ initial begin
     "wraparound": test_wraparound();
     "partial": test_partial();
     "reset_window": test_reset_window();
-    default: fail($sformatf("no test named %s", test_name));
+    default: fail($sformatf("no test named %s", name));
   endcase
+endtask
+
+// Sign-off takes at most 12 runs, so a run can go on with a second test (+then=NAME). Both resets
+// at minimum length return the block to its power-on state between the two.
+task automatic reset_between_tests();
+  core_step();
+  cfg_reset_low();
+  core_reset_low();
+  axi_idle_outputs();
+  registers_reset_values(cycle, cycle + 24);
+  sb_datapath_reset();
+  ports_close();
+  wait (cfg_reset_history[7:0] == 8'hFF && core_reset_history[15:0] == 16'hFFFF);
+  #(skew_ns);
+  rst_core_n = 1'b1;
+  rst_cfg_n = 1'b1;
+  cfg_step();
+  cfg_step();
+  cfg_step();
+  expect_reset_registers();
+  wait_status(PD_GOOD, 0);
+endtask
+
+initial begin
+  string next_test;
+  setup();
+  start_inputs();
+  if (test_name != "resets")
+    release_resets(20);
+  run_test(test_name);
+  if ($value$plusargs("then=%s", next_test)) begin
+    note($sformatf("both resets, then test %s", next_test));
+    reset_between_tests();
+    run_test(next_test);
+  end
   summary();
   finish_run();
 end
