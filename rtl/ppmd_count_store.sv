@@ -4,7 +4,7 @@ module ppmd_count_store (
     input  logic         scan_en,
     input  logic         start,
     input  logic         write,
-    input  logic [7:0]   write_held,
+    input  logic [15:0]  write_held,
     input  logic [3:0]   write_slot,
     input  logic [127:0] write_counts,
     input  logic         rd_req,
@@ -14,11 +14,9 @@ module ppmd_count_store (
     output logic [127:0] rd_data,
     output logic         overwrite,
     output logic [5:0]   overwrite_entry,
-    input  logic [5:0]   tag_entry,
-    input  logic [7:0]   tag_held,
+    input  logic [15:0]  tag_held,
     output logic         tag_match,
-    input  logic [5:0]   est_tag_entry,
-    input  logic [7:0]   est_tag_held,
+    input  logic [15:0]  est_tag_held,
     output logic         est_tag_match
 );
 
@@ -30,10 +28,11 @@ module ppmd_count_store (
     logic [255:0] pair_data;
     logic         read_pair_granted;
     logic         read_pair_data;
-    logic [7:0]   entry_tag [64];
-    logic [63:0]  entry_valid;
-    logic [63:0]  entry_tag_clk;
-    logic [7:0]   entry_valid_clk;
+    logic [15:0]  latest_held;
+    logic         written;
+    logic         latest_clk;
+    logic [15:0]  tag_lag;
+    logic [15:0]  est_tag_lag;
     logic         in_reset;
 
     // Every clock gate is held open while the reset is asserted. A simulation that starts with
@@ -124,52 +123,46 @@ module ppmd_count_store (
     assign overwrite = write & (write_slot == 4'd0);
     assign overwrite_entry = write_held[5:0];
 
-    // tags, one gate an entry
-    for (genvar e = 0; e < 64; e++) begin : entry_tag_gate
-        ppmd_clock_gate u_gate (
-            .clk         (clk),
-            .enable      ((~start & overwrite & (overwrite_entry == 6'(e))) | in_reset),
-            .test_enable (scan_en),
-            .gated_clk   (entry_tag_clk[e])
-        );
+    // held number of the latest slot 0 write
+    ppmd_clock_gate u_gate_latest (
+        .clk         (clk),
+        .enable      ((~start & overwrite) | in_reset),
+        .test_enable (scan_en),
+        .gated_clk   (latest_clk)
+    );
 
-        always_ff @(posedge entry_tag_clk[e] or negedge rst_n) begin
-            if (!rst_n) begin
-                entry_tag[e] <= '0;
-            end else begin
-                entry_tag[e] <= write_held;
-            end
+    always_ff @(posedge latest_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            latest_held <= '0;
+        end else begin
+            latest_held <= write_held;
         end
     end
 
-    // valid bits, one gate for eight entries
-    for (genvar g = 0; g < 8; g++) begin : entry_valid_gate
-        ppmd_clock_gate u_gate (
-            .clk         (clk),
-            .enable      (start | (overwrite & (overwrite_entry[5:3] == 3'(g))) | in_reset),
-            .test_enable (scan_en),
-            .gated_clk   (entry_valid_clk[g])
-        );
-
-        always_ff @(posedge entry_valid_clk[g] or negedge rst_n) begin
-            if (!rst_n) begin
-                entry_valid[8*g +: 8] <= '0;
-            end else if (start) begin
-                entry_valid[8*g +: 8] <= '0;
-            end else begin
-                entry_valid[8*g +: 8] <= entry_valid[8*g +: 8] | (8'd1 << overwrite_entry[2:0]);
-            end
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            written <= 1'b0;
+        end else if (start) begin
+            written <= 1'b0;
+        end else if (overwrite) begin
+            written <= 1'b1;
         end
     end
 
     // tag queries of the intake and the estimator
-    // an entry counts as overwritten already in the cycle of its slot 0 write
-    assign tag_match = entry_valid[tag_entry]
-                     & (entry_tag[tag_entry] == tag_held)
-                     & ~(overwrite & (overwrite_entry == tag_entry));
+    // Held symbols are numbered in the order of their slot 0 writes, so entry h mod 64 holds held
+    // symbol h while h is one of the last 64 written. The numbers are as wide as OWED, which keeps
+    // the test exact for any lag of the decoder. An entry counts as overwritten already in the cycle
+    // of its slot 0 write.
+    assign tag_lag = latest_held - tag_held;
+    assign est_tag_lag = latest_held - est_tag_held;
 
-    assign est_tag_match = entry_valid[est_tag_entry]
-                         & (entry_tag[est_tag_entry] == est_tag_held)
-                         & ~(overwrite & (overwrite_entry == est_tag_entry));
+    assign tag_match = written
+                     & (tag_lag < 16'd64)
+                     & ~(overwrite & (overwrite_entry == tag_held[5:0]));
+
+    assign est_tag_match = written
+                         & (est_tag_lag < 16'd64)
+                         & ~(overwrite & (overwrite_entry == est_tag_held[5:0]));
 
 endmodule

@@ -69,8 +69,9 @@ module ppmd_datapath #(
     logic [3:0]   beat_slot;
     logic [3:0]   beat_shift;
     logic         beat_held;
-    logic [7:0]   beat_held_number;
+    logic [15:0]  beat_held_number;
     logic         sym_start;
+    logic         sym_end;
     logic         between_symbols;
     logic         full_event;
     logic         frame_event;
@@ -94,16 +95,14 @@ module ppmd_datapath #(
     logic [127:0] cs_rd_data;
     logic         cs_overwrite;
     logic [5:0]   cs_overwrite_entry;
-    logic [5:0]   tag_entry;
-    logic [7:0]   tag_held;
+    logic [15:0]  tag_held;
     logic         tag_match;
-    logic [5:0]   est_tag_entry;
-    logic [7:0]   est_tag_held;
+    logic [15:0]  est_tag_held;
     logic         est_tag_match;
 
     logic         pb_valid;
     logic [127:0] pb_post;
-    logic [7:0]   pb_held;
+    logic [15:0]  pb_held;
     logic         pb_pop;
     logic [15:0]  owed;
     logic         post_empty;
@@ -192,6 +191,7 @@ module ppmd_datapath #(
         .beat_held        (beat_held),
         .beat_held_number (beat_held_number),
         .sym_start        (sym_start),
+        .sym_end          (sym_end),
         .between_symbols  (between_symbols),
         .frame_error      (st_frame_error),
         .frame_event      (frame_event),
@@ -214,10 +214,8 @@ module ppmd_datapath #(
         .rd_data         (cs_rd_data),
         .overwrite       (cs_overwrite),
         .overwrite_entry (cs_overwrite_entry),
-        .tag_entry       (tag_entry),
         .tag_held        (tag_held),
         .tag_match       (tag_match),
-        .est_tag_entry   (est_tag_entry),
         .est_tag_held    (est_tag_held),
         .est_tag_match   (est_tag_match)
     );
@@ -289,7 +287,7 @@ module ppmd_datapath #(
         .post_data       (post_data),
         .post_ready      (post_ready),
         .sym_start       (sym_start),
-        .tag_entry       (tag_entry),
+        .sym_end         (sym_end),
         .tag_held        (tag_held),
         .tag_match       (tag_match),
         .batch_remaining (batch_remaining),
@@ -326,7 +324,6 @@ module ppmd_datapath #(
         .cs_rd_data         (cs_rd_data),
         .cs_overwrite       (cs_overwrite),
         .cs_overwrite_entry (cs_overwrite_entry),
-        .cs_tag_entry       (est_tag_entry),
         .cs_tag_held        (est_tag_held),
         .cs_tag_match       (est_tag_match),
         .wu_valid           (wu_valid),

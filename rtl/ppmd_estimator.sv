@@ -10,7 +10,7 @@ module ppmd_estimator (
 
     input  logic         pb_valid,
     input  logic [127:0] pb_post,
-    input  logic [7:0]   pb_held,
+    input  logic [15:0]  pb_held,
     output logic         pb_pop,
 
     output logic         cs_rd_req,
@@ -20,8 +20,7 @@ module ppmd_estimator (
     input  logic [127:0] cs_rd_data,
     input  logic         cs_overwrite,
     input  logic [5:0]   cs_overwrite_entry,
-    output logic [5:0]   cs_tag_entry,
-    output logic [7:0]   cs_tag_held,
+    output logic [15:0]  cs_tag_held,
     input  logic         cs_tag_match,
 
     output logic         wu_valid,
@@ -225,7 +224,6 @@ module ppmd_estimator (
     // the pass control. At the start it is one cycle old, and the live overwrite
     // covers the start cycle itself. pb_held is loaded a cycle before pb_valid
     // rises, so the registered query is always the head's own.
-    assign cs_tag_entry = pb_held[5:0];
     assign cs_tag_held = pb_held;
     assign live_hit = cs_overwrite & (cs_overwrite_entry == pb_held[5:0]);
 

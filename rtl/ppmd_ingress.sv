@@ -19,8 +19,9 @@ module ppmd_ingress #(
     output logic [3:0]   beat_slot,
     output logic [3:0]   beat_shift,
     output logic         beat_held,
-    output logic [7:0]   beat_held_number,
+    output logic [15:0]  beat_held_number,
     output logic         sym_start,
+    output logic         sym_end,
     output logic         between_symbols,
     output logic         frame_error,
     output logic         frame_event,
@@ -37,7 +38,7 @@ module ppmd_ingress #(
     logic       full_block_next;
     logic       beat_last;
     logic [6:0] hold_phase;
-    logic [7:0] held_next;
+    logic [15:0] held_next;
     logic       numbering_load;
     logic       numbering_clk;
     logic       held_load;
@@ -101,6 +102,7 @@ module ppmd_ingress #(
     end
 
     assign sym_start = beat_valid & (beat_slot == 4'd0);
+    assign sym_end = beat_valid & (beat_slot == 4'd15);
 
     // symbol numbering, held symbols and the shift latch
     // A start clears the numbering and leaves the held symbol's registers alone.
@@ -130,7 +132,7 @@ module ppmd_ingress #(
             held_next <= '0;
         end else begin
             hold_phase <= (hold_phase + 7'd1 == cfg_hold) ? 7'd0 : hold_phase + 7'd1;
-            held_next <= held_next + {7'd0, hold_phase == 7'd0};
+            held_next <= held_next + {15'd0, hold_phase == 7'd0};
         end
     end
 

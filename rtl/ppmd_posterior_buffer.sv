@@ -10,16 +10,16 @@ module ppmd_posterior_buffer (
     input  logic [127:0] post_data,
     output logic         post_ready,
     input  logic         sym_start,
+    input  logic         sym_end,
 
-    output logic [5:0]   tag_entry,
-    output logic [7:0]   tag_held,
+    output logic [15:0]  tag_held,
     input  logic         tag_match,
     input  logic [8:0]   batch_remaining,
     input  logic         est_idle,
 
     output logic         pb_valid,
     output logic [127:0] pb_post,
-    output logic [7:0]   pb_held,
+    output logic [15:0]  pb_held,
     input  logic         pb_pop,
 
     output logic [15:0]  owed,
@@ -31,15 +31,15 @@ module ppmd_posterior_buffer (
     logic [6:0]   phase;
     logic [6:0]   phase_step;
     logic [6:0]   next_phase;
-    logic [7:0]   held_number;
+    logic [15:0]  held_number;
     logic         accept;
     logic         incoming;
 
     // fifo
     logic         store;
     logic [127:0] store_data;
-    logic [7:0]   store_held;
-    logic [7:0]   held_memory [64];
+    logic [15:0]  store_held;
+    logic [15:0]  held_memory [64];
     logic [5:0]   write_pointer;
     logic [5:0]   read_pointer;
     logic [6:0]   count;
@@ -58,6 +58,8 @@ module ppmd_posterior_buffer (
     // ready
     logic [6:0]   next_queued;
     logic [15:0]  next_owed;
+    logic         partial;
+    logic         next_partial;
     logic         batch_wait;
 
     // Every clock gate is held open while the reset is asserted. A simulation that starts with
@@ -69,7 +71,6 @@ module ppmd_posterior_buffer (
     assign phase_step = phase + 7'd1;
     assign next_phase = start ? 7'd0 : !accept ? phase : (phase_step == cfg_hold) ? 7'd0 : phase_step;
 
-    assign tag_entry = held_number[5:0];
     assign tag_held = held_number;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -83,7 +84,7 @@ module ppmd_posterior_buffer (
             if (start) begin
                 held_number <= '0;
             end else if (incoming) begin
-                held_number <= held_number + 8'd1;
+                held_number <= held_number + 16'd1;
             end
             store <= incoming & tag_match & ~flush;
             overrun <= incoming & ~tag_match;
@@ -215,6 +216,12 @@ module ppmd_posterior_buffer (
     // tag check is known, which can only hold ready low one cycle longer.
     assign next_queued = count + {6'd0, store} + {6'd0, incoming} - {6'd0, taken};
     assign next_owed = owed + {15'd0, sym_start} - {15'd0, accept};
+
+    // The newest owed symbol is partial until its slot 15 is in. A posterior waits for all 16
+    // count beats of its symbol, so that a pass never reads a word that the ingress has still to
+    // write for that held symbol. Only the newest owed symbol can be partial.
+    assign next_partial = sym_start | (partial & ~sym_end);
+
     assign batch_wait = (next_phase == 7'd0)
                       & ({2'd0, next_queued} + 9'd1 == batch_remaining)
                       & ~((next_queued == 7'd0) & est_idle);
@@ -222,12 +229,14 @@ module ppmd_posterior_buffer (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             owed <= '0;
+            partial <= 1'b0;
             post_ready <= 1'b0;
         end else begin
             owed <= flush ? 16'd0 : next_owed;
-            post_ready <= ~flush & (next_owed != 16'd0) & (next_queued != 7'd64) & ~batch_wait;
+            partial <= ~flush & next_partial;
+            post_ready <= ~flush & (next_owed > {15'd0, next_partial}) & (next_queued != 7'd64) & ~batch_wait;
             assert (!store || count != 7'd64);
-            assert (!accept || owed != 16'd0);
+            assert (!accept || owed > {15'd0, partial});
         end
     end
 

@@ -20,12 +20,10 @@ module ppmd_power (
         .rst_out_n (datapath_rst_n)
     );
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            clock_enable <= 1'b0;
-        end else begin
-            clock_enable <= pd_req;
-        end
+    // The root gate follows PD_REQ alone, which rst_cfg_n resets. A clk_core reset then leaves
+    // the datapath clock running until the datapath reset acts, so the ports stall no earlier.
+    always_ff @(posedge clk) begin
+        clock_enable <= pd_req;
     end
 
 endmodule

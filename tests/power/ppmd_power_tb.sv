@@ -115,14 +115,12 @@ module ppmd_power_tb;
   );
 
   ppmd_power_bank #(
-    .NAME      ("count store entry tags"),
-    .ENABLE    ("~start & overwrite & overwrite_entry == e"),
-    .REGISTERS ("u_datapath.u_count_store.entry_tag"),
-    .WORDS     (64)
-  ) entry_tags (
+    .NAME      ("count store latest held number"),
+    .ENABLE    ("~start & overwrite"),
+    .REGISTERS ("u_datapath.u_count_store.latest_held")
+  ) latest_held (
     .clk    (`DATAPATH.clk),
-    .enable ({64{~`DATAPATH.u_count_store.start & `DATAPATH.u_count_store.overwrite}}
-             & (64'd1 << `DATAPATH.u_count_store.overwrite_entry)),
+    .enable (~`DATAPATH.u_count_store.start & `DATAPATH.u_count_store.overwrite),
     .valid  (1'b0)
   );
 
