@@ -252,7 +252,9 @@ Streams
 All three streams follow the usual valid and ready rules. A beat is
 transferred on a rising edge of ``clk_core`` where valid and ready are both
 high. A valid, once high, must stay high with its data unchanged until the
-beat is taken. A ready may fall without a transfer.
+beat is taken. A ready may fall without a transfer. The block lowers
+``llr_valid`` without a transfer only when the clamps go on, when a datapath
+reset acts or when ``CTRL.FLUSH`` empties the LLR buffer.
 
 Count ingress
 ~~~~~~~~~~~~~
@@ -270,6 +272,12 @@ disabled (except for the rest of a symbol already started when the enable
 was cleared), and while the LLR buffer has no room for another symbol. Room
 is reserved for a whole symbol when its slot 0 is accepted, so a started
 symbol is never held up in the middle by a full buffer.
+
+After a datapath reset, or a ``CTRL.FLUSH`` that meets a symbol of which the
+ingress has taken only some beats, the binner must start again with slot 0
+of a new symbol. Because the ingress counts slots itself and ``cnt_last``
+only flags errors, a binner that sends the rest of the abandoned symbol
+misframes every later symbol.
 
 LLR egress
 ~~~~~~~~~~
@@ -307,15 +315,18 @@ Register block
 --------------
 
 AXI4-Lite, 12-bit byte address, 32-bit data, on ``clk_cfg``. Registers sit
-on word addresses. The block takes one access at a time: ``axi_awready`` and
-``axi_wready`` rise together, in the same cycle, only when both
-``axi_awvalid`` and ``axi_wvalid`` are high and no response is outstanding.
+on word addresses, and address bits 1:0 are ignored, so an unaligned address
+reads and writes its word. The block takes one access at a time:
+``axi_awready`` and ``axi_wready`` rise together, in the same cycle, only
+when both ``axi_awvalid`` and ``axi_wvalid`` are high and no response is
+outstanding.
 When a write and a read are both presented to an idle block in the same
 cycle, the write is taken first. Byte strobes are honoured on every
 read-write field. Responses are OKAY (0) or SLVERR (2). SLVERR is returned for
 an unmapped address, a write to a read-only register, a refused write and a
 datapath access that could not be made. A refused or failed write changes
-nothing, and a failed read returns 0.
+nothing, except a ``LOG_TABLE`` write aborted by a reset (see Datapath
+accesses), and a failed read returns 0.
 
 .. list-table::
    :header-rows: 1
@@ -339,7 +350,9 @@ nothing, and a failed read returns 0.
      - ``STATUS``
      - RO
      -
-     - [0] ``RUNNING``, [1] ``STOPPED``, [2] ``INIT_DONE``, [3] ``PD_GOOD``,
+     - [0] ``RUNNING``, the datapath's copy of ``CTRL.ENABLE`` (1 while
+       enabled, 0 while a stop runs, when stopped, in reset and while
+       isolated), [1] ``STOPPED``, [2] ``INIT_DONE``, [3] ``PD_GOOD``,
        [4] ``PD_IN_RESET``, [5] ``FRAME_ERROR``
    * - 0x00C
      - ``POWER``
@@ -395,7 +408,9 @@ nothing, and a failed read returns 0.
      - ``OWED``
      - RO
      - 0
-     - [15:0] symbols owed a posterior; [25:16] symbols in the LLR buffer
+     - [15:0] symbols owed a posterior; [25:16] symbols with room reserved in
+       the LLR buffer, from the acceptance of slot 0 to the transfer of the
+       second beat (512 when full)
    * - 0x200 to 0x2FC
      - ``WEIGHT[64]``
      - RO
@@ -425,7 +440,8 @@ Event bits:
 - ``BATCH``: a batch ended and its weights were written to the shadow bank.
 - ``OVERRUN``: a held posterior was dropped at intake, or a pass was
   discarded.
-- ``STOPPED``: a stop after ``ENABLE`` was cleared has completed.
+- ``STOPPED``: a stop after ``ENABLE`` was cleared has completed, also when
+  ``CTRL.FLUSH`` ended it.
 - ``LLR_FULL``: ``cnt_ready`` fell because the LLR buffer was full.
 - ``FRAME_ERROR`` (revision 1.2): a count beat was a frame error. The bit is
   set by every such beat, so it can be set again after a clear while
@@ -457,7 +473,9 @@ select the bytes written.
 An access already sent to the datapath completes with SLVERR in the cycle in
 which the register block sees ``POWER.CLAMP`` at 1 or the datapath's reset
 asserted, and the datapath's late answer, if any, is ignored. No access can
-hang.
+hang. A ``LOG_TABLE`` write aborted by a reset may already have been made,
+because the entry can be written before the abort and the tables are SRAMs
+that no reset clears.
 
 Enable and stop
 ~~~~~~~~~~~~~~~
@@ -472,13 +490,20 @@ A write of 0 to ``CTRL.ENABLE`` starts a stop. The ingress finishes the
 symbol in progress, if any, and then holds ``cnt_ready`` low. The LLR buffer
 drains to the decoder, posteriors are taken until ``OWED`` is 0, and the
 estimator finishes the passes queued. ``STATUS.STOPPED`` then rises and
-``IRQ_STATUS.STOPPED`` is set. A write of 1 to ``CTRL.FLUSH``, refused while
-``CTRL.ENABLE`` is 1, ends a stop at once: it empties the LLR buffer and the
-posterior buffer and sets ``OWED`` to 0. It serves when the decoder has been
-reset by the system and will return no more posteriors.
+``IRQ_STATUS.STOPPED`` is set.
+
+``CTRL.FLUSH`` serves when the decoder has been reset by the system and will
+return no more posteriors. A write of 1 to it is refused while
+``CTRL.ENABLE`` is 1, and so is a ``CTRL`` write with ``ENABLE`` and
+``FLUSH`` both 1. The flush empties the LLR buffer and the posterior buffer,
+drops the posteriors still queued without counting them, sets ``OWED`` to 0
+and abandons a partly received symbol (see Count ingress). A pass already
+started finishes and is not discarded by the flush, and ``STATUS.STOPPED``
+rises once it and the weight unit are done.
 
 ``HOLD`` is refused while ``CTRL.ENABLE`` is 1 or ``STATUS.STOPPED`` is 0,
-and for a value outside 8 to 64. ``ESTIMATOR`` is refused for ``K`` above 8.
+and for a ``D`` outside 8 to 64. The check reads bits 6:0 only, so a write
+of 0x88 is taken as ``D`` = 8. ``ESTIMATOR`` is refused for ``K`` above 8.
 
 Update points
 ~~~~~~~~~~~~~
@@ -491,11 +516,16 @@ Update points
    * - ``LLR_SCALE.SHIFT``
      - for each symbol, the value when its slot 0 is accepted
    * - ``ESTIMATOR.K``, ``ESTIMATOR.F``
-     - for each batch, the values when its first pass starts
+     - for each batch, the values when its first pass that is not discarded
+       starts
    * - ``HOLD.D``
      - written only while stopped, used from the next enable
    * - ``INIT_MEANS``
-     - read by the initial pass after each release of the datapath reset
+     - read by the initial pass after each release of the datapath reset, at
+       every word it writes
+
+``INIT_MEANS`` must not be written while the initial pass runs, since a
+write then gives the pixels different starting means.
 
 A write's new value reaches the datapath no later than the cycle in which
 its write response is valid, and never before its address and data are
