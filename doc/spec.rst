@@ -47,11 +47,11 @@ Main figures
      - 28.75 Mb/s
      - 4 bits per 16-PPM symbol
    * - Count-to-LLR-written latency
-     - 6 cycles
+     - 6 cycles (7 at 32 lanes)
      - pipeline below, limit 8
    * - Last posterior of a batch to first new-weight slot
-     - at most 132 cycles
-     - 16 + 64 + 36 + 16, limit 160
+     - at most 132 cycles (148 at 32 lanes)
+     - 16 + 64 + 36 + 16 (16 + 64 + 36 + 32 at 32 lanes), limit 160
    * - Held symbols in the count store
      - 64
      - 4 x 512 words of 64 bits, 16 words of 128 bits a symbol
@@ -141,6 +141,13 @@ accepts a count beat (edge 0):
 
 The count beat is also written into the count store at edge 1 when its
 symbol is held.
+
+At 32 lanes the second half of each beat reaches the lanes one edge after
+the first, so the pipeline takes one more edge and the slot LLR is written
+at edge 7, within the limit of 8. A symbol then lasts 32 cycles, which is
+also the longest wait for a symbol boundary (see Pass spacing and order).
+The first LLR beat of a symbol is valid at most 12 cycles after its slot 15
+is accepted at both widths.
 
 Weights
 ~~~~~~~
@@ -263,9 +270,12 @@ shifts bring both estimates to 14 fraction bits and divide by 2^K. The
 completing pass also sends each pixel's new s and b to the weight unit in
 pixel order, one pixel per cycle.
 
-``K`` and ``F`` are latched when the first pass of a batch starts. So a write
-to ``ESTIMATOR`` in the middle of a batch takes effect for the next batch,
-which keeps a batch from running past its accumulators' range.
+``K`` and ``F`` are latched when the first committed pass of a batch starts.
+The latch is loaded at the start of every pass while no batch is open, and a
+batch opens only when such a pass is committed, so a discarded first pass
+leaves them to the next pass. A write to ``ESTIMATOR`` in the middle of a
+batch therefore takes effect for the next batch, which keeps a batch from
+running past its accumulators' range.
 
 Commit and discard
 ~~~~~~~~~~~~~~~~~~
@@ -295,10 +305,16 @@ drains after a decoder burst.
 A held posterior that would complete a batch (counting the passes in
 progress and those queued in the posterior buffer) is accepted only when the
 posterior buffer is empty and the estimator is idle. Its pass then starts at
-once, so the time from the last posterior of a batch to the first slot
-combined with the new weights is at most 16 (count-store wait) + 64 (count
-reads) + 36 (intake, update, weight unit and swap arming) + 16 (symbol
-boundary) = 132 cycles, within the limit of 160.
+once. With symbols arriving at full rate, the edge that accepts the last
+posterior of a batch and the edge that accepts slot 0 of the first symbol
+combined with the new set are therefore at most 16 (count-store wait) + 64
+(count reads) + 36 (intake, update, weight unit and swap arming) + 16
+(symbol boundary) = 132 cycles apart, within the limit of 160. At 32 lanes
+the symbol boundary takes up to 32 cycles, which gives 16 + 64 + 36 + 32 =
+148 cycles, also within the limit.
+
+While the binner pauses inside a symbol the swap waits. A set still waiting
+when the first weight of the next set is written is never used.
 
 Initial pass
 ~~~~~~~~~~~~
@@ -356,6 +372,8 @@ Stop and flush
 ``STATUS.STOPPED`` is high when the datapath is disabled, no symbol is in
 progress at the ingress or in the combiner, the LLR buffer and the posterior
 buffer are empty, ``OWED`` is 0 and the estimator and weight unit are idle.
+The initial pass does not count as estimator activity and does not hold
+``STATUS.STOPPED`` low, so the log tables can be loaded while it runs.
 Because ``OWED`` must reach 0 before a stop ends, every symbol sent to the
 decoder gets its posterior before the datapath can be enabled again or
 powered down. The numbering of posteriors after the next enable therefore
