@@ -295,8 +295,8 @@ One beat carries the 16 slot posteriors of one symbol, 8 bits each, in units
 of 1/256. The i-th posterior beat after an enable belongs to the i-th symbol.
 ``post_ready`` is low while the datapath is in reset or isolated, and also:
 
-- while no symbol is owed a posterior (``OWED`` is 0), so that a posterior can
-  never arrive ahead of its symbol;
+- while no owed symbol has all 16 count beats accepted, so that a posterior
+  never arrives ahead of its symbol's counts;
 - while the posterior buffer is full (64 held posteriors);
 - for a held posterior that would be the last of a batch, until the posterior
   buffer is empty and the estimator is idle.
@@ -483,7 +483,7 @@ Enable and stop
 A write of 1 to ``CTRL.ENABLE`` is refused unless ``POWER.CLAMP`` is 0,
 ``STATUS.INIT_DONE`` is 1 and ``STATUS.STOPPED`` is 1. An accepted enable
 numbers symbols from 0 again on both the count and the posterior side and
-clears the held-symbol numbers of the count store. The means, the batch in
+leaves the count store holding no held symbol. The means, the batch in
 progress and the weights are kept.
 
 A write of 0 to ``CTRL.ENABLE`` starts a stop. The ingress finishes the
@@ -603,12 +603,14 @@ after the port rises. The datapath reset passes one more synchronizer of two
 stages on ``clk_core``, so after ``rst_core_n`` falls the datapath is reset
 at the fourth rising edge of ``clk_core``, and after ``POWER.PD_RESET`` is
 set, at the second ``clk_core`` edge after the register changes. It is
-released in the same way. Until the reset acts, the datapath's ports work as
-before, and a transfer that they accept in those cycles is lost with the
-reset. Each reset must be held low for at least 16 cycles of
-``clk_core`` (8 of ``clk_cfg``) with both clocks running. That covers the
-synchronizers, the datapath reset's own synchronizer, the register block's
-view of the datapath reset and the abort of an access in flight.
+released in the same way. The datapath clock keeps running through a reset
+of the ``clk_core`` side, so until the reset acts the datapath's ports work
+as before. A transfer that they accept in those cycles is lost with the
+reset, and a beat once taken is never presented again. Each reset must be
+held low for at least 16 cycles of ``clk_core`` (8 of ``clk_cfg``) with both
+clocks running. That covers the synchronizers, the datapath reset's own
+synchronizer, the register block's view of the datapath reset and the abort
+of an access in flight.
 
 .. list-table::
    :header-rows: 1

@@ -190,25 +190,44 @@ pixels 32 to 63 into the second. The ingress writes one word per cycle and
 has priority. An estimator read that meets a write to the same pair waits,
 for at most 16 cycles.
 
-Each of the 64 entries carries the held-symbol number of the symbol written
-into it, modulo 256, and a valid bit. An enable clears the valid bits.
+Held-symbol numbers are 16 bits wide in the ingress, the posterior intake,
+the posterior buffer and the estimator. For its entries the count store
+keeps only the number of the held symbol whose slot 0 it wrote last, and a
+flag that such a write sets and an enable clears. Entry h mod 64 holds held
+symbol h when the flag is set and (latest - h) mod 65536 is below 64, where
+latest is the kept number. An entry counts as overwritten from the cycle in
+which slot 0 of the later held symbol is written (edge 1 after its
+acceptance). The test is exact for every lag that ``OWED`` can count, which
+is at most 65,535 symbols, or 8,192 held symbols at D = 8.
 
 Posterior intake
 ~~~~~~~~~~~~~~~~
 
 The posterior intake numbers posterior beats as the ingress numbers symbols.
 The posterior of held symbol h is put into the posterior buffer if, in the
-cycle in which it is accepted, entry h mod 64 is valid and holds held symbol
-h. Otherwise the ingress has already started to overwrite the entry with held
-symbol h + 64: the posterior is dropped and ``DROPS.OVERRUN`` counts it. An
-entry is overwritten from the cycle in which slot 0 of the new held symbol is
-written (edge 1 after its acceptance). A posterior is never paired with the
+cycle in which it is accepted, entry h mod 64 holds held symbol h by the
+count store's test. Otherwise the ingress has already started to overwrite
+the entry with a later held symbol, and the posterior is dropped and counted
+in ``DROPS.OVERRUN``, whatever its lag. A posterior is never paired with the
 counts of another symbol.
 
 ``OWED`` counts symbols whose slot 0 has been accepted and whose posterior
-has not. The posterior buffer is a FIFO of 64 entries over POST0 (slots 0 to
-7) and POST1 (slots 8 to 15), with the held-symbol number of each entry,
-modulo 256, in flip-flops beside it.
+has not. A symbol enters the count at the edge after its slot 0 is accepted,
+and a posterior leaves it at its own acceptance edge. A symbol counts as
+complete, with all 16 count beats accepted, from the edge after its slot 15
+is accepted, and ``post_ready`` is held low while no owed symbol is
+complete. A posterior is therefore taken at the
+earliest at the second edge after slot 15 of its symbol is accepted, and a
+pass never reads a count word before the ingress has written it for that
+held symbol. Only the newest owed symbol can be incomplete, so with two or
+more symbols owed this rule never holds ready low. A posterior held back for
+its counts is not taken, so it cannot be dropped as an overrun.
+``CTRL.FLUSH`` and a datapath reset abandon a partly received symbol and set
+``OWED`` to 0, so no posterior is left waiting and a stop still ends.
+
+The posterior buffer is a FIFO of 64 entries over POST0 (slots 0 to 7) and
+POST1 (slots 8 to 15), with the held-symbol number of each entry in
+flip-flops beside it.
 
 Estimator
 ---------
@@ -283,8 +302,8 @@ Commit and discard
 A pass is discarded if the ingress writes into its count-store entry in or
 before the cycle of the pass's last count read (that is, if slot 0 of held
 symbol h + 64 is accepted before the pass has read all its counts). The
-pass checks the entry's held-symbol number when it starts, since the entry
-may have been overwritten while the posterior waited in the buffer, and
+pass applies the count store's test to its entry when it starts, since the
+entry may have been overwritten while the posterior waited in the buffer, and
 watches the ingress's writes from then until its last count read. A
 discarded pass is counted in ``DROPS.DISCARD``, leaves the current means
 memory as it is (the ping-pong pointer does not move), does not advance the
@@ -428,8 +447,12 @@ Clocks and resets
 
 ``clk_core`` clocks the feed-through and the power control in the always-on
 domain, and the datapath through a root clock gate (``ppmd_clock_gate``,
-sg13g2_slgcp_1) inside the datapath. The gate is open while ``POWER.PD_REQ``
-is 1 and ``scan_en`` forces it open in shift. ``clk_cfg`` clocks only the
+sg13g2_slgcp_1) inside the datapath. The gate's enable is ``POWER.PD_REQ``
+registered on ``clk_core`` in the power control, and nothing else, and
+``scan_en`` forces the gate open in shift. That register has no reset of its
+own (``PD_REQ`` is reset by ``rst_cfg_n``), so after ``rst_core_n`` falls
+alone the datapath clock keeps running until and after the datapath reset
+acts at the fourth rising edge of ``clk_core``. ``clk_cfg`` clocks only the
 register block. The clock trees of both domains and of ``clk_cfg`` are built
 to one insertion delay, that of the datapath tree behind its root gate.
 
@@ -441,8 +464,8 @@ equivalence checks and the four-state simulations see the gates as built:
 
 - the test enable of every gate is ``scan_en``, so that shift clocks every
   flip-flop;
-- a gate drives a bank of at least 8 flip-flops of its own power domain, and
-  its enable comes from reset registers of that domain;
+- a bank gate drives a bank of at least 8 flip-flops of its own power
+  domain, and its enable comes from reset registers of that domain;
 - a bank that spreads over the die has one gate for each group of its
   flip-flops that sits together (a lane, a pixel, an entry), so that each
   gate is placed by its group;
@@ -586,7 +609,7 @@ floorplan, the constraints and the power intent find cells through them.
    * - ``u_count_store``
      - ``ppmd_count_store``
      - PD
-     - CS0 to CS3, entry tags, read arbitration
+     - CS0 to CS3, latest held number, read arbitration
    * - ``u_combiner``
      - ``ppmd_combiner``
      - PD
