@@ -47,11 +47,11 @@ Main figures
      - 28.75 Mb/s
      - 4 bits per 16-PPM symbol
    * - Count-to-LLR-written latency
-     - 6 cycles
+     - 6 cycles (7 at 32 lanes)
      - pipeline below, limit 8
    * - Last posterior of a batch to first new-weight slot
-     - at most 132 cycles
-     - 16 + 64 + 36 + 16, limit 160
+     - at most 132 cycles (148 at 32 lanes)
+     - 16 + 64 + 36 + 16 (16 + 64 + 36 + 32 at 32 lanes), limit 160
    * - Held symbols in the count store
      - 64
      - 4 x 512 words of 64 bits, 16 words of 128 bits a symbol
@@ -142,6 +142,13 @@ accepts a count beat (edge 0):
 The count beat is also written into the count store at edge 1 when its
 symbol is held.
 
+At 32 lanes the second half of each beat reaches the lanes one edge after
+the first, so the pipeline takes one more edge and the slot LLR is written
+at edge 7, within the limit of 8. A symbol then lasts 32 cycles, which is
+also the longest wait for a symbol boundary (see Pass spacing and order).
+The first LLR beat of a symbol is valid at most 12 cycles after its slot 15
+is accepted at both widths.
+
 Weights
 ~~~~~~~
 
@@ -183,25 +190,44 @@ pixels 32 to 63 into the second. The ingress writes one word per cycle and
 has priority. An estimator read that meets a write to the same pair waits,
 for at most 16 cycles.
 
-Each of the 64 entries carries the held-symbol number of the symbol written
-into it, modulo 256, and a valid bit. An enable clears the valid bits.
+Held-symbol numbers are 16 bits wide in the ingress, the posterior intake,
+the posterior buffer and the estimator. For its entries the count store
+keeps only the number of the held symbol whose slot 0 it wrote last, and a
+flag that such a write sets and an enable clears. Entry h mod 64 holds held
+symbol h when the flag is set and (latest - h) mod 65536 is below 64, where
+latest is the kept number. An entry counts as overwritten from the cycle in
+which slot 0 of the later held symbol is written (edge 1 after its
+acceptance). The test is exact for every lag that ``OWED`` can count, which
+is at most 65,535 symbols, or 8,192 held symbols at D = 8.
 
 Posterior intake
 ~~~~~~~~~~~~~~~~
 
 The posterior intake numbers posterior beats as the ingress numbers symbols.
 The posterior of held symbol h is put into the posterior buffer if, in the
-cycle in which it is accepted, entry h mod 64 is valid and holds held symbol
-h. Otherwise the ingress has already started to overwrite the entry with held
-symbol h + 64: the posterior is dropped and ``DROPS.OVERRUN`` counts it. An
-entry is overwritten from the cycle in which slot 0 of the new held symbol is
-written (edge 1 after its acceptance). A posterior is never paired with the
+cycle in which it is accepted, entry h mod 64 holds held symbol h by the
+count store's test. Otherwise the ingress has already started to overwrite
+the entry with a later held symbol, and the posterior is dropped and counted
+in ``DROPS.OVERRUN``, whatever its lag. A posterior is never paired with the
 counts of another symbol.
 
 ``OWED`` counts symbols whose slot 0 has been accepted and whose posterior
-has not. The posterior buffer is a FIFO of 64 entries over POST0 (slots 0 to
-7) and POST1 (slots 8 to 15), with the held-symbol number of each entry,
-modulo 256, in flip-flops beside it.
+has not. A symbol enters the count at the edge after its slot 0 is accepted,
+and a posterior leaves it at its own acceptance edge. A symbol counts as
+complete, with all 16 count beats accepted, from the edge after its slot 15
+is accepted, and ``post_ready`` is held low while no owed symbol is
+complete. A posterior is therefore taken at the
+earliest at the second edge after slot 15 of its symbol is accepted, and a
+pass never reads a count word before the ingress has written it for that
+held symbol. Only the newest owed symbol can be incomplete, so with two or
+more symbols owed this rule never holds ready low. A posterior held back for
+its counts is not taken, so it cannot be dropped as an overrun.
+``CTRL.FLUSH`` and a datapath reset abandon a partly received symbol and set
+``OWED`` to 0, so no posterior is left waiting and a stop still ends.
+
+The posterior buffer is a FIFO of 64 entries over POST0 (slots 0 to 7) and
+POST1 (slots 8 to 15), with the held-symbol number of each entry in
+flip-flops beside it.
 
 Estimator
 ---------
@@ -263,9 +289,12 @@ shifts bring both estimates to 14 fraction bits and divide by 2^K. The
 completing pass also sends each pixel's new s and b to the weight unit in
 pixel order, one pixel per cycle.
 
-``K`` and ``F`` are latched when the first pass of a batch starts. So a write
-to ``ESTIMATOR`` in the middle of a batch takes effect for the next batch,
-which keeps a batch from running past its accumulators' range.
+``K`` and ``F`` are latched when the first committed pass of a batch starts.
+The latch is loaded at the start of every pass while no batch is open, and a
+batch opens only when such a pass is committed, so a discarded first pass
+leaves them to the next pass. A write to ``ESTIMATOR`` in the middle of a
+batch therefore takes effect for the next batch, which keeps a batch from
+running past its accumulators' range.
 
 Commit and discard
 ~~~~~~~~~~~~~~~~~~
@@ -273,8 +302,8 @@ Commit and discard
 A pass is discarded if the ingress writes into its count-store entry in or
 before the cycle of the pass's last count read (that is, if slot 0 of held
 symbol h + 64 is accepted before the pass has read all its counts). The
-pass checks the entry's held-symbol number when it starts, since the entry
-may have been overwritten while the posterior waited in the buffer, and
+pass applies the count store's test to its entry when it starts, since the
+entry may have been overwritten while the posterior waited in the buffer, and
 watches the ingress's writes from then until its last count read. A
 discarded pass is counted in ``DROPS.DISCARD``, leaves the current means
 memory as it is (the ping-pong pointer does not move), does not advance the
@@ -295,10 +324,16 @@ drains after a decoder burst.
 A held posterior that would complete a batch (counting the passes in
 progress and those queued in the posterior buffer) is accepted only when the
 posterior buffer is empty and the estimator is idle. Its pass then starts at
-once, so the time from the last posterior of a batch to the first slot
-combined with the new weights is at most 16 (count-store wait) + 64 (count
-reads) + 36 (intake, update, weight unit and swap arming) + 16 (symbol
-boundary) = 132 cycles, within the limit of 160.
+once. With symbols arriving at full rate, the edge that accepts the last
+posterior of a batch and the edge that accepts slot 0 of the first symbol
+combined with the new set are therefore at most 16 (count-store wait) + 64
+(count reads) + 36 (intake, update, weight unit and swap arming) + 16
+(symbol boundary) = 132 cycles apart, within the limit of 160. At 32 lanes
+the symbol boundary takes up to 32 cycles, which gives 16 + 64 + 36 + 32 =
+148 cycles, also within the limit.
+
+While the binner pauses inside a symbol the swap waits. A set still waiting
+when the first weight of the next set is written is never used.
 
 Initial pass
 ~~~~~~~~~~~~
@@ -356,6 +391,8 @@ Stop and flush
 ``STATUS.STOPPED`` is high when the datapath is disabled, no symbol is in
 progress at the ingress or in the combiner, the LLR buffer and the posterior
 buffer are empty, ``OWED`` is 0 and the estimator and weight unit are idle.
+The initial pass does not count as estimator activity and does not hold
+``STATUS.STOPPED`` low, so the log tables can be loaded while it runs.
 Because ``OWED`` must reach 0 before a stop ends, every symbol sent to the
 decoder gets its posterior before the datapath can be enabled again or
 powered down. The numbering of posteriors after the next enable therefore
@@ -410,8 +447,12 @@ Clocks and resets
 
 ``clk_core`` clocks the feed-through and the power control in the always-on
 domain, and the datapath through a root clock gate (``ppmd_clock_gate``,
-sg13g2_slgcp_1) inside the datapath. The gate is open while ``POWER.PD_REQ``
-is 1 and ``scan_en`` forces it open in shift. ``clk_cfg`` clocks only the
+sg13g2_slgcp_1) inside the datapath. The gate's enable is ``POWER.PD_REQ``
+registered on ``clk_core`` in the power control, and nothing else, and
+``scan_en`` forces the gate open in shift. That register has no reset of its
+own (``PD_REQ`` is reset by ``rst_cfg_n``), so after ``rst_core_n`` falls
+alone the datapath clock keeps running until and after the datapath reset
+acts at the fourth rising edge of ``clk_core``. ``clk_cfg`` clocks only the
 register block. The clock trees of both domains and of ``clk_cfg`` are built
 to one insertion delay, that of the datapath tree behind its root gate.
 
@@ -423,8 +464,8 @@ equivalence checks and the four-state simulations see the gates as built:
 
 - the test enable of every gate is ``scan_en``, so that shift clocks every
   flip-flop;
-- a gate drives a bank of at least 8 flip-flops of its own power domain, and
-  its enable comes from reset registers of that domain;
+- a bank gate drives a bank of at least 8 flip-flops of its own power
+  domain, and its enable comes from reset registers of that domain;
 - a bank that spreads over the die has one gate for each group of its
   flip-flops that sits together (a lane, a pixel, an entry), so that each
   gate is placed by its group;
@@ -568,7 +609,7 @@ floorplan, the constraints and the power intent find cells through them.
    * - ``u_count_store``
      - ``ppmd_count_store``
      - PD
-     - CS0 to CS3, entry tags, read arbitration
+     - CS0 to CS3, latest held number, read arbitration
    * - ``u_combiner``
      - ``ppmd_combiner``
      - PD
