@@ -36,7 +36,7 @@ proc size_weak_cells {margin} {
                 continue
             }
             set inst [$block findInst [get_full_name $cell]]
-            if {$inst == "NULL" || [lsearch -exact $sized $inst] >= 0 || [string match spare_* [$inst getName]]} {
+            if {$inst == "NULL" || [lsearch -exact $sized $inst] >= 0 || [string match spare_* [$inst getName]] || [$inst isDoNotTouch]} {
                 continue
             }
             if {[regexp {^sg13g2_(inv|buf)_(1|2)$} [[$inst getMaster] getName] -> kind]} {

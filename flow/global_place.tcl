@@ -1,4 +1,5 @@
 source [file dirname [info script]]/common.tcl
+source $flow_dir/settings/floorplan.tcl
 source $flow_dir/settings/place.tcl
 
 open_stage 4_grid
@@ -9,6 +10,28 @@ open_stage 4_grid
 set strip [lindex [[[ord::get_db_block] findRegion AO_SOUTH] getBoundaries] 0]
 set strip_cap [create_blockage -region [list [dbu_to_um [$strip xMin]] [dbu_to_um [$strip yMin]] [dbu_to_um [$strip xMax]] [dbu_to_um [$strip yMax]]] \
     -max_density $ao_strip_density]
+
+# The south channel crosses the gaps between LLR0 and LLR1 and between POST0 and POST1 in the middle
+# of the die. The gaps' vertical wires and the channel's horizontal ones meet there, and cells packed
+# at the crossing overflowed the channel's horizontal tracks beside it, so the crossing's density is
+# capped while the cells are spread, as the strip's is.
+proc macro_bbox {pattern} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+            set box [$inst getBBox]
+            return [list [dbu_to_um [$box xMin]] [dbu_to_um [$box yMin]] [dbu_to_um [$box xMax]] [dbu_to_um [$box yMax]]]
+        }
+    }
+    utl::error FLW 3 "no macro matches $pattern"
+}
+lassign [macro_bbox *LLR0.u_macro] - - llr_gap_x0 llr_top
+lassign [macro_bbox *POST0.u_macro] - post_bottom post_gap_x0 -
+lassign [macro_bbox *LLR1.u_macro] llr_gap_x1 - - -
+lassign [macro_bbox *POST1.u_macro] post_gap_x1 - - -
+set crossing [list [expr {min($llr_gap_x0, $post_gap_x0) - $crossing_reach}] [expr {$llr_top + $macro_halo}] \
+    [expr {max($llr_gap_x1, $post_gap_x1) + $crossing_reach}] [expr {$post_bottom - $macro_halo}]]
+set crossing_cap [create_blockage -region $crossing -max_density $crossing_density]
+utl::report [format "south crossing: cells capped at %d%% in %.2f %.2f %.2f %.2f" $crossing_density {*}$crossing]
 
 # a first spread, then pins move toward their logic and the timed placement starts from there
 global_placement -skip_io -density $place_density -random_seed $place_seed
@@ -66,6 +89,7 @@ anchor_stage u_feedthrough.stage2_* east
 global_placement -timing_driven -density $place_density -random_seed $place_seed -keep_resize_below_overflow 0
 
 odb::dbBlockage_destroy $strip_cap
+odb::dbBlockage_destroy $crossing_cap
 foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] == "FIRM" && ![[$inst getMaster] isBlock]} {
         $inst setPlacementStatus PLACED

@@ -1,5 +1,7 @@
 set place_density 0.45
 set ao_strip_density 30
+set crossing_density 40
+set crossing_reach 100
 set place_seed 1
 set setup_margin 0.0
 

@@ -4,8 +4,10 @@
 # (x 1116.9 and 1161.9 um) onto the domain's first rail take more. With the register block's gated
 # branches and the deeper clock trees there, the horizontal layers overflowed by one or two tracks
 # on a dozen gcell edges of those two columns at 0.35 on Metal3 and 0.1 on Metal5, and still on one
-# edge at 0.25 and 0.05. Metal5 is a fifth used, so none of it is held back.
-set route_adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.0}
+# edge at 0.25 and 0.05. Metal4 and Metal5 are each about a fifth used, so none of them is held back.
+# A gcell that a macro's edge leaves only a sliver of, as at POST0's east end beside the posterior gap,
+# then keeps the Metal4 tracks that it has.
+set route_adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.0 Metal5 0.0}
 
 set route_congestion_iterations 100
 
