@@ -190,7 +190,7 @@ signoff_wait = while [ ! -s build/signoff/$(1)_status.txt ]; do sleep 10; done
 signoff: SHELL := /bin/bash
 signoff:
 	rm -rf $(BUILD_DIR) build/signoff
-	$(MAKE) release-1.7
+	$(MAKE) release-1.8
 	$(MAKE) final THREADS=$(RELEASE_THREADS)
 	$(MAKE) fill THREADS=$(RELEASE_THREADS)
 	$(MAKE) supply-sources

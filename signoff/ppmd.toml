@@ -7,9 +7,9 @@ def = "build/flow/final.def"
 gds = "build/flow/final_filled.gds"
 
 [frozen]
-start = "build/release/1.7/final.def"
-keep = ["pin_order"]
-reason = "the smaller outline keeps release 1.7's pins on the same edges in the same order; the outline and the pin shapes change by design"
+start = "build/release/1.8/final.def"
+keep = ["outline", "pins", "pin_order"]
+reason = "the mended datapath is laid out anew in release 1.8's outline, with its pin shapes on the same edges in the same order, so the chip's wiring to the block is unchanged"
 
 # the kit's density rules on the filled layout, and its extra rules, which a release run of a block of
 # this size leaves out; they are judged in a run of their own on the same GDS
