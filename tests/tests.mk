@@ -27,7 +27,7 @@ include tests/faults.mk
 include tests/power.mk
 
 # one line of runs.txt a run; TEST picks the runs whose plusargs name it
-bench_lines = $(if $(TEST),grep -E '(^| )\+test=$(TEST)( |$$)' $(BENCH_RUNS),cat $(BENCH_RUNS))
+bench_lines = $(if $(TEST),grep -E '(^| )\+(test|then)=$(TEST)( |$$)' $(BENCH_RUNS),cat $(BENCH_RUNS))
 
 .PHONY: bench bench-build bench-sim
 
