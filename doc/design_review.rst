@@ -644,3 +644,66 @@ the chip, and what the fill costs the timing.
        two differ.
      - ``make supply-sources`` in the release run; seen to fail on release 1.7's taps (16
        differences)
+
+Findings on release 1.8's datapath
+----------------------------------
+
+The intake, the count store and the resets were worked through again with
+input that the interface manual allows. Each fault was shown on release
+1.8's RTL by the case named in the last column, which fails there at 64 and
+at 32 lanes and passes on the mended RTL (at 32 lanes in a run of the case
+alone). The three cases follow existing runs after both resets, since
+sign-off takes at most 12 runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Held-symbol numbers were 8 bits, so the intake's check and the pass's
+       start check compared them modulo 256 while ``OWED`` lets the decoder
+       lag by up to 65,535 symbols. With ``D`` = 8 and every posterior held
+       back until slot 0 of held symbol 259, the posteriors of held symbols
+       0 to 3 met entries holding 256 to 259. None was counted in
+       ``DROPS.OVERRUN`` (0 read, 4 expected), and their passes completed
+       batches on the counts of h + 256 (``WEIGHT`` read 1 where the model
+       gives 32).
+     - critical
+     - The numbers are 16 bits, as wide as ``OWED``. The count store keeps
+       the number of its latest slot 0 write in place of 64 tags, and entry
+       h mod 64 holds h while latest - h is below 64 (specification, Held
+       symbols and the count store).
+     - ``+test=overrun +then=wraparound``
+   * - D2
+     - A posterior was taken from its symbol's slot 0 on. With the binner
+       paused after slot 2 of held symbol 65 (entry 1, over held symbol 1)
+       and its posterior offered in the pause, ``post_ready`` was high, the
+       posterior was taken, and its pass read entry 1 before slots 3 to 15
+       were written. The LLRs from the next symbol on matched no weight set
+       of the model.
+     - critical
+     - ``post_ready`` also waits until the newest owed symbol has all 16
+       count beats in, so a posterior is taken at the earliest at the second
+       edge after its symbol's slot 15; a flush or a datapath reset clears
+       the wait (specification, Posterior intake; interface manual,
+       Posterior ingress).
+     - ``+test=stop +then=partial``
+   * - D3
+     - The root clock gate's enable register was cleared by the
+       ``clk_core`` reset, two edges before the datapath reset acts. The
+       datapath clock stopped while ``llr_valid`` and its data stayed up,
+       so the LLR beat taken at the third edge after ``rst_core_n`` fell
+       was taken again at the fourth.
+     - critical
+     - The register has no reset and follows ``POWER.PD_REQ``, which
+       ``rst_cfg_n`` resets. The clamps go on with ``rst_cfg_n``,
+       ``POWER.PD_RESET`` can be set only with the clamps on and
+       ``PD_REQ`` can fall only after it, so no other reset path closes the
+       gate ahead of its reset on open outputs (specification, Clocks and
+       resets).
+     - ``+test=resets +then=reset_window``

@@ -81,3 +81,8 @@ layout_1.8_attempt7_metal2_capacity,6b9195b,,64,,,,2019.84x1338.12,,-0.190,,,,0.
 layout_1.8_attempt8_reset_chain_115,e66d39a,,64,,,,2019.84x1338.12,66.9,-0.112,0.746,0.746,12.153,0.062,,,signoff_record_run,0.746,,0,
 layout_1.8_attempt8_reset_chain_125,e66d39a,,64,,,,2019.84x1338.12,66.9,-0.112,0.051,0.051,12.153,0.062,,,signoff_record_run,0.051,,0,
 layout_1.8_attempt9_eco_sizing,03b8ec3,,64,,,,2019.84x1338.12,66.9,0.051,,,,0.061,,,routed_eco,0.051,,0,0
+layout_1.9_attempt1_mended_rtl,53f2ac6,,64,23063,6354,,2019.84x1338.12,67.2,-0.239,,,,0.053,,,global_route_overflow,-0.239,-0.472,6,
+layout_1.9_attempt2_crossing_cap,uncommitted,,64,23063,6354,,2019.84x1338.12,,-0.023,,,,0.045,,,global_route_overflow,-0.023,-0.039,1,
+layout_1.9_attempt3_gap_caps,uncommitted,,64,23063,6354,,2019.84x1338.12,,-0.023,,,,0.045,,,global_route_overflow,-0.023,-0.039,1,
+layout_1.9_attempt4_metal4_capacity,uncommitted,,64,23063,6354,,2019.84x1338.12,,-0.018,,,,0.072,,,routed_eco_stopped,-0.018,-0.049,0,0
+layout_1.9_attempt5_eco_dont_touch,d3bb21a,,64,23063,6354,,2019.84x1338.12,,0.059,,,,0.049,,,routed_eco,0.059,,0,0
