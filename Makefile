@@ -175,11 +175,13 @@ GATING_LEAST ?= 300
 gating-slack:
 	python3 scripts/gating_slack.py $(GATING_RUN) --least-gates $(GATING_LEAST)
 
-# The whole flow from an empty build folder: release 1.5's layout rebuilt from history, since both
+# The whole flow from an empty build folder: release 1.8's layout rebuilt from history, since both
 # grades' frozen checks start from it, this tree's layout and its fill, then both grades' sign-off of the
 # filled layout side by side, the kit's extra DRC rules on the same GDS in a run of each grade's own
 # (a release run leaves them out at this size), the project's own checks, and the planted faults of
-# those own checks that read the finished runs (make own-check-faults). GRADE_FLAGS lets a
+# those own checks that read the finished runs (make own-check-faults). The own checks that read only
+# the layout and its netlist run while the sign-off runs do, and their output follows the 115 MHz
+# run's in the console; the others wait for both runs. GRADE_FLAGS lets a
 # release run hold the 115 MHz grade to the release bars while the faster grade still has items open.
 # The console output, run time and peak memory of each run and the record's excerpts are kept in
 # build/signoff.
@@ -196,11 +198,12 @@ signoff:
 	$(MAKE) supply-sources
 	@mkdir -p build/signoff
 	$(call signoff_side,$(DESIGN)_125,3,$(GRADE_FLAGS),grade125)
+	$(call signoff_side,$(DESIGN),4,$(SIGNOFF_FLAGS),full)
 	$(call signoff_side,$(DESIGN),4,--only drc,extra)
 	$(call signoff_side,$(DESIGN)_125,2,--only drc,extra125)
 	{ \
 	status=0; \
-	/usr/bin/time -v -o build/signoff/full_time.txt signoff run signoff/$(DESIGN).toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
+	{ \
 	$(MAKE) layout-checks THREADS=$(THREADS) || status=1; \
 	$(MAKE) spare-reserve || status=1; \
 	for target in gate-checks latency; do \
@@ -213,6 +216,12 @@ signoff:
 	$(MAKE) density-figures DENSITY_GDS=$(FINAL).gds DENSITY_NAME=unfilled || status=1; \
 	$(MAKE) density-figures || status=1; \
 	$(MAKE) activ-estimate THREADS=4 || status=1; \
+	} > build/signoff/layout_checks.txt 2>&1; \
+	$(call signoff_wait,full); \
+	cat build/signoff/full_console.txt; \
+	grep -h "Elapsed\|Maximum resident" build/signoff/full_time.txt; \
+	[ "$$(cat build/signoff/full_status.txt)" = 0 ] || status=1; \
+	cat build/signoff/layout_checks.txt; \
 	$(call signoff_wait,grade125); \
 	$(MAKE) current-density CURRENT_RUN=build/signoff/full || status=1; \
 	$(MAKE) current-density CURRENT_RUN=build/signoff/grade125 || status=1; \
