@@ -69,15 +69,60 @@ proc remove_clock_buffer {register buffer} {
     odb::dbNet_destroy $net
 }
 
+# The clock gate that a register sits behind, through the buffers, inverters and delay cells of its
+# leaf, or NULL where none is
+proc register_gate {register} {
+    set net [[[[ord::get_db_block] findInst $register] findITerm CLK] getNet]
+    while {$net != "NULL"} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver == "NULL"} {
+            return NULL
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match $::clock_gate_cells $master]} {
+            return $driver
+        }
+        if {![regexp {^sg13g2_(buf|inv|dlygate4sd[1-3])_} $master]} {
+            return NULL
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return NULL
+}
+
+# A delay also moves the mean arrival of the register's gated branch, which the clock check holds to
+# the datapath tree's mean; the branch keeps within skew_branch_reach of it at both corners.
+proc branch_off {register} {
+    set gate [register_gate $register]
+    if {$gate == "NULL" || [$gate getName] == $::root_gate} {
+        return 0.0
+    }
+    set registers [register_sinks [[$gate findITerm GCLK] getNet]]
+    set worst 0.0
+    foreach corner $::corners {
+        if {![dict exists $::skew_tree_means $corner]} {
+            dict set ::skew_tree_means $corner [mean_arrival $::datapath_registers $corner]
+        }
+        set worst [expr {max($worst, abs([mean_arrival $registers $corner] - [dict get $::skew_tree_means $corner]))}]
+    }
+    return $worst
+}
+
 proc skew_allowed {register margin} {
     return [expr {[capture_slacks $register min] >= $::skew_hold_margin && [launch_slack $register] >= $margin
-        && [off_mean $register] <= $::skew_mean_reach}]
+        && [off_mean $register] <= $::skew_mean_reach && [branch_off $register] <= $::skew_branch_reach}]
 }
 
 # Each register takes up to skew_most_cells buffers in a chain, each tried as each cell of skew_cells in
 # turn; the last trial that keeps the bounds stands.
 proc delay_late_captures {margin} {
     set ::skew_means [dict create]
+    set ::skew_tree_means [dict create]
     set block [ord::get_db_block]
     set delayed 0
     set cells 0

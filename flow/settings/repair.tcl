@@ -31,6 +31,10 @@ set skew_cells {sg13g2_buf_2 sg13g2_buf_1}
 set skew_most_cells 2
 set skew_hold_margin 0.05
 set skew_mean_reach 0.25
+# A gated branch's mean stays this near the datapath tree's, under the clock check's 0.15 ns, since the
+# round still has to route the new wires: at 0.13 the acc_rdata branch ended 0.124 ns off, at 0.14 it
+# ended 0.138 ns off, and without the bound 0.170 ns.
+set skew_branch_reach 0.13
 set skew_least_ends 40
 
 # nets that metal fill keeps further from: those of the paths with less slack than this, at most so
