@@ -232,8 +232,12 @@ Placement
 The feed-through stages stand at the ends of the strip, stage 1 at the west and stage 2 at the east,
 in columns ordered as their pins, and they are held there while the timed placement runs. The
 strip's cell density is capped at 30% while it is placed, since the always-on logic otherwise
-crowds into the middle of the strip and its wires overflow there. Nets of 200 loads and more get a
-tree of buffers by location ahead of repair.
+crowds into the middle of the strip and its wires overflow there. The LLR and posterior channel's
+crossing with the two south gaps (the gaps' span and 100 um on each side, between the rows' halos)
+is capped at 40% in the same way. The gaps' vertical wires and the channel's horizontal ones meet
+there, and with the posterior buffer's 16-bit held numbers the cells packed at the crossing
+overflowed five horizontal Metal3 edges beside it. Nets of 200 loads and more get a tree of buffers
+by location ahead of repair.
 
 Each port buffer of the switched domain is placed at that domain's edge nearest its port before
 legalization. Left to the placer, the scan inputs' buffers stood up to 360 um inside PD, near their
@@ -347,8 +351,10 @@ hold are repaired at the slow and fast corners together.
 Routing
 -------
 
-Signals use Metal2 to Metal5. Global routing holds back 30% of Metal2, 25% of Metal3, 10% of Metal4
-and none of Metal5, and the stage stops if any gcell edge is over its capacity. At 50% on Metal2 one
+Signals use Metal2 to Metal5. Global routing holds back 30% of Metal2 and 25% of Metal3, and none
+of Metal4 and Metal5, which are each about a fifth used, and the stage stops if any gcell edge is
+over its capacity. At 10% on Metal4 the gcell that POST0's east edge leaves only a sliver of, beside
+the posterior gap, had 3 vertical tracks in use for 2. At 50% on Metal2 one
 vertical edge by the south-west corner of the means memory ``MEAN0`` had 21 tracks in use for 20.
 With the bank gates, the horizontal layers overflowed by one or two tracks on a dozen edges of the
 always-on strip beside the register block at 35% on Metal3 and 10% on Metal5, where the feed-through

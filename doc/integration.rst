@@ -922,7 +922,10 @@ used alone or together, in any order.
        unpowered and ``pwr_pd_req`` is low
 
 A reset ends at the second rising edge of its clock after the pin rises. A
-shorter low pulse, a glitch included, is outside the specification. Until the
+shorter low pulse, a glitch included, is outside the specification. After
+``rst_core_n`` falls alone, the datapath's clock keeps running and its ports
+work as before until the datapath reset acts at the fourth edge, so the
+decoder never sees an LLR beat twice. Until the
 resets have acted after the chip powers up, the flip-flops of each side hold
 unknown values, the ``POWER`` register included. The chip must assert both
 resets from power-up with both clocks running, and the board must ignore
