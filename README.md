@@ -9,17 +9,20 @@ weights at the end of each batch and swaps them in at a symbol boundary.
 
 The block is one flat design, `ppmd`, in IHP SG13G2, with 12 single-port
 SRAMs. One layout is signed off at two speed grades, 115 MHz and 125 MHz.
-The register banks that load in few cycles are clock gated, by 291 gates in
+The register banks that load in few cycles are clock gated, by 220 gates in
 the RTL. The datapath and the SRAMs are on a switchable supply (VDD_PD). The
 AXI4-Lite register block, the power sequencing, the isolation clamps and a
 129-bit time-tag feed-through are on an always-on supply (VDD_AO). The layout
 holds spare cells in both domains and metal-configurable revision cells, so
 that a later revision can change the logic and `ID` by the metal layers alone,
-and decoupling cells in its free sites. Release 1.8 is release 1.7's logic
-(interface revision 1.4) laid out anew in an outline 15% smaller, with the
-same pins on the same edges in the same order, filled so that it meets the
-kit's density rules, and signed off at both grades with the fill's load
-estimated on every net.
+and decoupling cells in its free sites. Release 1.9 mends three faults of
+release 1.8's datapath, in one change of the RTL laid out once in release
+1.8's outline and pins: held-symbol numbers are exact for every lag that
+`OWED` can count, a posterior is taken only once its symbol's 16 count beats
+are in, and the datapath clock keeps running through `rst_core_n` until the
+datapath reset acts (`doc/design_review.rst`, D1 to D3). The layout is
+filled so that it meets the kit's density rules and is signed off at both
+grades with the fill's load estimated on every net.
 
 ![Floorplan of the final layout](doc/layout.png)
 
@@ -86,10 +89,21 @@ skew of the ECO round included.
 
 ## Status
 
-Release 1.8 is **signed off**: both configurations end in SIGNOFF PASS with
-`--release` on the smaller outline, and the kit's extra DRC rules, which a
-release run of a block of this size leaves out, passed on the same filled
-GDS in a run of each grade of its own. The pending list is empty.
+Release 1.9 (commit 228fb7a, the mended datapath) is **not yet signed
+off**: its release run had not ended at this commit. The table above and
+the closed items below are release 1.8's, which is signed off (both
+configurations SIGNOFF PASS with `--release`, the kit's extra DRC rules in a
+run of each grade of its own). The pending list is empty.
+
+Release 1.9 so far: the three faults of release 1.8 are mended in the RTL
+(review rows D1 to D3) and each has a case in the testbench that fails on
+release 1.8's RTL and passes on the mended RTL. The recording runs of the
+mended layout (commit 1be4975, `--record`) ended in SIGNOFF PASS at 125 MHz
+(30 passed) and SIGNOFF FAIL at 115 MHz on one item: the planted faults of
+the clock check could not run, since `make clocks` failed on that layout
+itself (the `u_gate_acc_rdata` branch 0.170 ns after the datapath tree,
+over 0.15 ns). Commit 1cf3e8f bounds the ECO round's useful skew by each
+gated branch's mean, and the branch is now 0.124 ns off.
 
 Closed:
 
@@ -164,6 +178,16 @@ Known weaknesses:
   testbench, which may not override parameters.
 
 ## Releases
+
+### Release 1.9
+
+Release 1.9 is commit 228fb7a: the mended datapath (review rows D1 to D3)
+laid out anew in release 1.8's outline, with its pin shapes on the same
+edges in the same order, filled, and signed off at 115 MHz and at 125 MHz.
+`make signoff SIGNOFF_FLAGS=--release` ran on a fresh clone of it from an
+empty build folder, and `make handoff` after it (`runs/release_1.9.rst`).
+
+The release run was under way at this commit; its results are not yet in.
 
 ### Release 1.8
 
