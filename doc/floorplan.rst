@@ -379,10 +379,12 @@ rebalances the always-on clock trees, and repairs setup to a margin of 0.05 ns, 
 every slew, load or fanout miss, with every placed cell locked while it repairs, so that only new
 and resized cells are legalized, and the wires of the touched nets rerouted. Ahead of that repair it clocks later each register with under 0.15 ns of setup whose own
 launches keep 0.15 ns, whose hold keeps 0.05 ns and whose clock stays within 0.25 ns of its clock's
-mean arrival, by up to two buffers on its own clock pin (useful skew). The target lies above the
+mean arrival, by up to two buffers on its own clock pin (useful skew), as long as the register's gated
+branch keeps its mean within 0.13 ns of the datapath tree's at both corners, under the 0.15 ns that
+``make clocks`` allows. The target lies above the
 repair's margin for the load that the metal fill adds after the layout, on the SRAMs' read paths
 and the long port paths that end on such registers. Delay cells are not used there, since their
-slow edge broke sign-off's 150 ps clock-pin slew. Where the setup repair leaves a path under its margin at slow, the round sizes the inverters and buffers of drive 1 and 2 on it up to drive 4 in place and repairs again: the repair had left the clamp enable's last inverter, which drives four clamps, and the buffer before it on the LLR outputs' paths from the clamp register, which then missed the phase window's lag at 125 MHz by 8 ps in sign-off. It removes and restores only the fill: the decoupling cells stay FIRM, the round's new
+slow edge broke sign-off's 150 ps clock-pin slew. Where the setup repair leaves a path under its margin at slow, the round sizes the inverters and buffers of drive 1 and 2 on it (dont_touch cells excepted) up to drive 4 in place and repairs again: the repair had left the clamp enable's last inverter, which drives four clamps, and the buffer before it on the LLR outputs' paths from the clamp register, which then missed the phase window's lag at 125 MHz by 8 ps in sign-off. It removes and restores only the fill: the decoupling cells stay FIRM, the round's new
 cells take the free sites beside them, and the round stops if a domain's count of decoupling cells
 differs from the routed stage's. The revision cells' wiring is taken out while the round places and
 routes, and drawn again after it.
