@@ -32,150 +32,160 @@ edges and the placed cells. A routed view is in `runs/layout_routed.png`.
 
 ## Targets and results
 
-Figures come from the release 1.8 run: `make signoff SIGNOFF_FLAGS=--release`
-from an empty build folder on a fresh clone at commit a68ccba, followed by
-`make handoff` on the same build (`runs/release_1.8.rst`), unless the row
-says otherwise; release 1.7's figures are in parentheses. Both grades' runs
+Figures come from the release 1.9 run: `make signoff SIGNOFF_FLAGS=--release`
+from an empty build folder on a fresh clone at commit 228fb7a, followed by
+`make handoff` on the same build (`runs/release_1.9.rst`), unless the row
+says otherwise; release 1.8's figures are in parentheses. Both grades' runs
 of the filled layout end in **SIGNOFF PASS** with `--release`. The grades
 differ only in the period of `func` and `pdoff` (8.695 and 8.0 ns for
 `clk_core`, twice that for `clk_cfg`); every port budget is the same at both.
 Power is counted in the workload's traffic window, cycles 3,739 to 45,349
-(`runs/power_recovery.rst`). The smaller outline's derivation and attempts
-are in `runs/area_recovery.rst`.
+(`runs/power_recovery.rst`). The outline's derivation is in
+`runs/area_recovery.rst`.
 
 | Target | Limit | 115 MHz grade | 125 MHz grade |
 | --- | --- | --- | --- |
-| Die area, 1.5:1 | at most 2,755,000 um2 | 2029.44 x 1353.24 um, 2,746,321 um2 (3,240,881); core 2019.84 x 1338.12 um, cells and SRAMs 70.0% of it after routing | the same layout |
-| Power at the workload's peak, typical corner | at most 50.0 and 54.4 mW | 38.95 mW (39.76) | 42.33 mW (43.21) |
+| Die area, 1.5:1 | at most 2,755,000 um2 | 2029.44 x 1353.24 um, 2,746,319 um2, release 1.8's outline; core 2019.84 x 1338.12 um, cells and SRAMs 70.0% of it after routing | the same layout |
+| Power at the workload's peak, typical corner | at most 50.0 and 54.4 mW | 40.77 mW (38.95) | 44.31 mW (42.33) |
 | Sustained symbol rate, workload run | at least 7.187 and 7.812 Msymbols/s | 7.188 Msymbols/s | 7.8125 Msymbols/s |
 | Count port to slot LLR written | at most 8 cycles | 6 cycles (`make latency`, own check) | the same cycles |
 | First LLR beat after slot 15, at the ports | at most 12 cycles (own goal) | 10 cycles | 10 cycles |
 | Last posterior of a batch to first slot with new weights | at most 160 cycles | 132 cycles | 132 cycles |
-| Setup slack, slow corner (1.08 V, 125 C), `func` and `pdoff`, 5% OCV, 250 ps | 0 ns | +0.806 ns (+0.519) | +0.120 ns (+0.058) |
-| The same with the fill's estimated load on every net (`make fill-timing`, own check) | 0 ns | setup +0.736 ns, hold +0.068 ns (51.36 pF added, 3.21 pF on clock nets) (+0.456, +0.065) | setup +0.096 ns, hold +0.068 ns (+0.042, +0.065) |
-| Hold slack, fast corner (1.32 V, -40 C), 50 ps, every mode | 0 ns | +0.062 ns (+0.056) | +0.062 ns (+0.056) |
-| Clock gates' enable checks, worst setup (slow) and hold (fast), every mode | 0 ns | +1.500 ns, +0.274 ns (417 gates) (+1.493, +0.302) | +0.805 ns, +0.274 ns |
-| Phase of `clk_cfg` at its pin against `clk_core`, least over every corner, without and with the fill's load | at least release 1.5's 0.306 ns lead and 0.507 ns lag (own check) | lead 0.454 ns, 0.454 ns with the fill; lag 0.678 ns, 0.737 ns with the fill | lead 0.454 ns, 0.454 ns; lag 0.658 ns, 0.623 ns with the fill (0.610, 0.602) |
-| Clock trees and gated branches from the datapath tree's mean, slow and fast | at most 0.15 ns (own check) | within 0.15 ns | the same trees |
-| Port registers from their mean clock arrival | 500 ps (with macros) | 255 ps (241) | 255 ps |
-| Clock-pin slew, typical corner | 150 ps | 69 ps (133) | 69 ps |
-| Static IR drop at the peak workload | 1.6% | 0.64% (7.7 mV) (0.70%) | 0.69% (8.3 mV) (0.76%) |
-| DC current density of the supply grid at 1.25 times the workload | at most the technology LEF's limit | worst 0.550 of the limit (VSS, Metal1) (0.605) | worst 0.598 (0.657) |
-| Flow's timer against sign-off, worst paths between registers | within 30 ps (own check) | 9.7 ps setup, 1.2 ps hold | 9.7 ps setup, 1.2 ps hold |
-| Activ over the die and in every 800 um window, judged on the stage before detailed routing with its decoupling cells | at least 35.5% (own goal; the kit's 35%) | 41.76% over the die, 40.79% in the worst window (`make activ-estimate`); 41.76% over the filled die |  the same layout |
-| Density of each layer the kit checks, over the die and in every 800 um window, with the fill | the kit's limits | every rule met; lowest over the die Metal3 37.42% and Metal2 38.41% (min 35%), TopMetal2 26.23% (min 25%); Activ 41.76% | the same GDS |
+| Setup slack, slow corner (1.08 V, 125 C), `func` and `pdoff`, 5% OCV, 250 ps | 0 ns | +0.759 ns (+0.806) | +0.067 ns (+0.120) |
+| The same with the fill's estimated load on every net (`make fill-timing`, own check) | 0 ns | setup +0.678 ns, hold +0.049 ns (50.25 pF added, 3.26 pF on clock nets) (+0.736, +0.068) | **missed**: setup -0.017 ns at `u_estimator.s2_posterior[3]`, from the datapath reset's launch register; hold +0.049 ns (+0.096, +0.068) |
+| Hold slack, fast corner (1.32 V, -40 C), 50 ps, every mode | 0 ns | +0.048 ns (+0.062) | +0.048 ns (+0.062) |
+| Clock gates' enable checks, worst setup (slow) and hold (fast), every mode | 0 ns | +1.033 ns, +0.240 ns (401 gates) (+1.500, +0.274) | +0.338 ns, +0.240 ns (+0.805, +0.274) |
+| Phase of `clk_cfg` at its pin against `clk_core`, least over every corner, without and with the fill's load | at least release 1.5's 0.306 ns lead and 0.507 ns lag (own check) | lead 0.426 ns, 0.429 ns with the fill; lag 0.625 ns, 0.637 ns with the fill (0.454, 0.678) | lead 0.426 ns, 0.429 ns with the fill; lag 0.625 ns, 0.570 ns with the fill (0.454, 0.658; with the fill 0.623) |
+| Clock trees and gated branches from the datapath tree's mean, slow and fast | at most 0.15 ns (own check) | within 0.15 ns; worst branch 0.124 ns (`u_gate_acc_rdata` at slow) | the same trees |
+| Port registers from their mean clock arrival | 500 ps (with macros) | 243 ps (255) | 243 ps |
+| Clock-pin slew, typical corner | 150 ps | 106 ps (69) | 106 ps |
+| Static IR drop at the peak workload | 1.6% | 0.97% (11.7 mV, VSS) (0.64%) | 1.06% (12.7 mV, VSS) (0.69%) |
+| DC current density of the supply grid at 1.25 times the workload | at most the technology LEF's limit | worst 0.716 of the limit (VSS, Metal1) (0.550) | worst 0.778 (0.598) |
+| Flow's timer against sign-off, worst paths between registers | within 30 ps (own check) | 7.4 ps setup, 1.1 ps hold | 7.4 ps setup, 1.1 ps hold |
+| Activ over the die and in every 800 um window, judged on the stage before detailed routing with its decoupling cells | at least 35.5% (own goal; the kit's 35%) | 41.74% over the die, 40.76% in the worst window (`make activ-estimate`); 41.75% over the filled die | the same layout |
+| Density of each layer the kit checks, over the die and in every 800 um window, with the fill | the kit's limits | every rule met; lowest over the die Metal3 37.23% and Metal2 37.69% (min 35%), TopMetal2 26.23% (min 25%); Activ 41.75% | the same GDS |
 | DRC (KLayout deck with density), router, antenna | 0 | 0, 0, 0 | 0, 0, 0 |
-| The kit's extra DRC rules, a run of each grade of its own on the same GDS | 0 | 0 markers (23 min at 4 threads, 3.2 GB) | 0 markers (50 min at 2 threads, 6.0 GB) |
-| Antenna ratio on the GDS, the kit's deck in its stricter form | at most 1.1 times the rule | 0 markers (own check) | |
-| LVS | clean | pass | pass |
-| Pin order on each edge | release 1.7's | `frozen` (`pin_order`) passed | passed |
-| Top straps: TopMetal1, TopMetal2 | free widths of 36 and 40 um | 14 um every 50 um, 16 um every 56 um, as at release 1.7; taps along the new edges | |
-| IR analysis's supply sources against the layout's taps | equal (own check) | 16 taps, 0 differences (`make supply-sources`) | |
-| Wide TopMetal2 lines side by side over 50 um | at least 5 um apart | 0 pairs closer (own check) | |
-| Spare cells: every flip-flop within 150 um of a cluster of its domain | own check, 150 um | 903 spares in 92 clusters, worst 135.3 um (VDD_PD) and 114.9 um (VDD_AO) (1,001, 135.0 and 122.2) | |
-| The strip after a change like release 1.6's on any two neighbouring clusters | a free spare of every kind within 150 um of every always-on flip-flop (own check) | worst 127.9 um over 13 cases (136.6) | |
-| Isolation, scan shift through 16 chains, control outputs after reset | pass | pass on the final netlist (own checks) | |
-| Planted faults of the own checks | each caught | 13 of 13 in the 115 MHz run; 4 of 4 for the checks that read the finished runs (`make own-check-faults`) | |
-| Testbench runs together in sign-off | at most 40 s | 24.6 s | 25.2 s |
-| Instances | about 30,000 planned | 23,814 after synthesis of revision 1.4; 38,042 placed (36,685) | |
-| Line and branch coverage | at least 90% | 100%, 98.9% | 100%, 98.9% |
-| Mutants caught, all and control logic | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 |
+| The kit's extra DRC rules, a run of each grade of its own on the same GDS | 0 | 0 markers (own run at 4 threads) | 0 markers (own run at 2 threads) |
+| Antenna ratio on the GDS, the kit's deck in its stricter form | at most 1.1 times the rule | 0 markers (own check) |  |
+| LVS | clean | pass (100,924 instances) | pass |
+| Outline, pin shapes and pin order | release 1.8's | `frozen` (`outline`, `pins`, `pin_order`) against release 1.8: 0 changes | 0 changes |
+| Top straps: TopMetal1, TopMetal2 | free widths of 36 and 40 um | 14 um every 50 um, 16 um every 56 um, as at release 1.8 |  |
+| IR analysis's supply sources against the layout's taps | equal (own check) | 16 taps, 0 differences (`make supply-sources`) |  |
+| Wide TopMetal2 lines side by side over 50 um | at least 5 um apart | 0 pairs closer (own check) |  |
+| Spare cells: every flip-flop within 150 um of a cluster of its domain | own check, 150 um | 903 spares in 92 clusters, worst 134.8 um (VDD_PD) and 114.4 um (VDD_AO) (135.3 and 114.9) |  |
+| The strip after a change like release 1.6's on any two neighbouring clusters | a free spare of every kind within 150 um of every always-on flip-flop (own check) | worst 128.6 um over 13 cases (127.9) |  |
+| Isolation, scan shift through 16 chains, control outputs after reset | pass | pass on the final netlist (own checks) |  |
+| Planted faults of the own checks | each caught | 13 of 13 in the 115 MHz run; 4 of 4 caught, the fill-timing one only as the clean run misses (-0.017 ns at 125 MHz either way) for the checks that read the finished runs (`make own-check-faults`) |  |
+| Testbench runs together in sign-off | at most 40 s (sign-off's guidance) | 48.6 s, over the guidance (the recording runs, with release 1.8's testbench, took 50 s on this machine) | 52.7 s, over |
+| Instances | about 30,000 planned | 23,051 after synthesis of the mended RTL (23,814); 36,959 placed (38,042) |  |
+| Line and branch coverage | at least 90% | 100%, 99.2% | 100%, 98.9% |
+| Mutants caught, all and control logic | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 29 of 30, 18 of 20 |
 
-The sign-off run's clock-skew figure reads 2.60 ns. It takes every clock
+The sign-off run's clock-skew figure reads 2.48 ns. It takes every clock
 pin, and the datapath reset's launch register is clocked from the clock
 port, ahead of the trees, on purpose (`doc/floorplan.rst`, Clock trees).
-The registers on port paths lie within 255 ps of their mean, the useful
+The registers on port paths lie within 243 ps of their mean, the useful
 skew of the ECO round included.
 
 ## Status
 
-Release 1.9 (commit 228fb7a, the mended datapath) is **not yet signed
-off**: its release run had not ended at this commit. The table above and
-the closed items below are release 1.8's, which is signed off (both
-configurations SIGNOFF PASS with `--release`, the kit's extra DRC rules in a
-run of each grade of its own). The pending list is empty.
-
-Release 1.9 so far: the three faults of release 1.8 are mended in the RTL
-(review rows D1 to D3) and each has a case in the testbench that fails on
-release 1.8's RTL and passes on the mended RTL. The recording runs of the
-mended layout (commit 1be4975, `--record`) ended in SIGNOFF PASS at 125 MHz
-(30 passed) and SIGNOFF FAIL at 115 MHz on one item: the planted faults of
-the clock check could not run, since `make clocks` failed on that layout
-itself (the `u_gate_acc_rdata` branch 0.170 ns after the datapath tree,
-over 0.15 ns). Commit 1cf3e8f bounds the ECO round's useful skew by each
-gated branch's mean, and the branch is now 0.124 ns off.
+Release 1.9 is **signed off at 115 MHz** and **not signed off at 125 MHz**.
+Both configurations end in SIGNOFF PASS with `--release` on release 1.8's
+outline and pins, and the kit's extra DRC rules, which a release run of a
+block of this size leaves out, passed on the same filled GDS in a run of
+each grade of its own. Every own check passed but one: at 125 MHz the
+timing with the fill's estimated load (`make fill-timing`) misses setup by
+0.017 ns at `u_datapath.u_estimator.s2_posterior[3]`, on a path from the
+datapath reset's launch register, so `make signoff` exited 1. The sign-off
+command's pending list is empty; the miss is an own check's and stands
+below as open.
 
 Closed:
 
-- The outline 15% smaller at both grades: a die of 2,746,321 um2 at 1.5:1,
-  derived from release 1.7's measured layout (`make region-use`,
-  `doc/floorplan.rst`, Outline and Macros), with release 1.7's pins on the
-  same edges in the same order (`frozen` with `pin_order` against release
-  1.7, which `make release-1.7` rebuilds and holds to its row).
-- The log tables on the posterior row, the count store channel at 100 um,
-  the south block's gaps at 140 um, the count store's upper gap at the
-  halos alone, and Metal2 held back 30% in global routing; the datapath
-  reset's tree delayed at its root by buffers rather than padded by delay
-  cells; the ECO round sizes the weak inverters and buffers that its repair
-  leaves on failing paths (`runs/area_recovery.rst`, Attempts).
-- Activ judged before detailed routing with the decoupling cells
-  (`make activ-estimate`), with a denser Activ fill and the decoupling cells'
-  best mix; Metal2 and Metal3 fill 0.6 um from the wires; every density
-  rule of the kit met (`runs/fill_density.rst`).
-- The IR analysis's supply sources taken from the layout's taps, and
-  `make supply-sources` in `make signoff`.
-- Planted faults for the current-density, gating-slack, phase-window and
-  fill-timing checks after both runs (`make own-check-faults`), and the
-  density-figures error of release 1.7's log explained
-  (`runs/release_1.7.rst`).
-- The hand-off of both grades from the filled layout, with the new abstract,
-  pin list (`doc/ppmd_pins.txt`) and taps; the integration notes give the
-  new outline, pins, taps, straps, densities, spares and revision cells.
+- The three faults of release 1.8's datapath (`doc/design_review.rst`, D1
+  to D3), mended in one change of the RTL. Held-symbol numbers are 16 bits,
+  as wide as `OWED`, and the count store keeps the number of its latest
+  slot 0 write in place of 64 tags, so the intake's check and the pass's
+  start check are exact for every lag. `post_ready` waits until the newest
+  owed symbol has all 16 count beats in. The root clock gate's enable
+  register has no reset and follows `POWER.PD_REQ`.
+- A case in the testbench for each fault, failing on release 1.8's RTL and
+  passing on the mended RTL; each follows an existing run after both
+  resets (`+then=NAME`), since sign-off takes at most 12 runs.
+- The interface manual and the specification state the behaviour that a
+  reader had to guess or that they stated wrongly (register decode, aborted
+  table writes, `RUNNING`, `OWED`, flush and stop, `HOLD`, `INIT_MEANS`, the
+  initial pass and `STOPPED`, `K` and `F` latching, pass spacing, 32 lanes)
+  and the mended rules above.
+- The layout: the south crossing's density capped while the cells are
+  spread and no Metal4 held back in global routing, which took the global
+  route from 6 edges over capacity to none; the ECO round's sizing skips
+  dont_touch cells, and its useful skew keeps each gated branch within
+  0.13 ns of the datapath tree (`runs/release_1.9.rst`).
+- `make signoff` runs the 115 MHz sign-off beside the 125 MHz one and the
+  extra-rule runs, with the own checks that read only the layout meanwhile.
 
-Open: nothing for release 1.8.
+Open:
+
+- 125 MHz: `make fill-timing` on the 125 MHz run, setup -0.017 ns with the
+  fill's estimated load in `func` and `pdoff` at slow, at
+  `u_datapath.u_estimator.s2_posterior[3]` (sign-off without the fill
+  +0.115 ns on that path, +0.067 ns worst). The path starts at the datapath
+  reset synchronizer's last stage, whose tree the fill loads. Not yet
+  looked into; the 115 MHz grade has +0.678 ns with the fill.
 
 Known weaknesses:
 
-- The 125 MHz grade's setup slack is +0.120 ns in sign-off and +0.096 ns
-  with the fill's estimated load, on `post_ready` from `post_valid`; the
-  SRAMs' read registers follow at +0.13 ns.
-- The VDD_PD decoupling cells hold 0.472 nF, down from 1.593 nF at release
-  1.7, since the smaller die's free rows went to logic: 28.3 pC at a 5%
-  droop against 139.4 pC drawn by one `clk_core` edge (0.20, against 0.65 at
-  release 1.7). Dynamic IR drop, which would show what that costs, was not
-  run; the static drop is 0.64% at 115 MHz.
+- The 125 MHz grade's setup slack is +0.067 ns in sign-off (release 1.8:
+  +0.120 ns), on a count store SRAM's read register (CS0 to
+  `read_data[29]`), and -0.017 ns with the fill's estimated load (Open).
+- At 125 MHz the mutant check's draw caught 29 of 30: the `sym_end` mutant
+  of `ppmd_ingress` survives there, while the same draw at 115 MHz was
+  caught by the `partial` case. The cause was not found (`tests/mutants.rst`).
+  Two control mutants survive at both grades, and neither changes a port by
+  reasoning: an SRAM read register's gate held open, and the weight bank's
+  write-valid stuck at 1.
+- The testbench's twelve runs took 48.6 s and 52.7 s in sign-off, over the
+  40 s that sign-off asks for; with release 1.8's testbench the recording
+  runs took 50 s on this machine, and release 1.8's release run 24.6 s on
+  an earlier one. The three new cases add about 4 s.
+- `ID` still reads 0x50504D14 (interface revision 1.4), since the reference
+  model's test expects that value, so software cannot tell release 1.9 from
+  1.8 by `ID`; the revision cells allow a later change by metal.
+- The VSS static drop rose to 0.97% at 115 MHz and 1.06% at 125 MHz (0.64%
+  and 0.69%), at an output buffer by the east edge (2017.4, 173.7 um), and
+  the worst current density to 0.716 and 0.778 of the limit on VSS Metal1 by
+  the strip's east end; both are within their limits, and the cause was not
+  looked into.
+- The VDD_PD decoupling cells hold 0.449 nF (release 1.8: 0.472 nF, release
+  1.7: 1.593 nF), since the smaller die's free rows went to logic. Dynamic
+  IR drop, which would show what that costs, was not run.
 - The fill's load is an estimate (fill taken as grounded, within 2 um, two
-  layers each way); sign-off's own parasitics hold no fill. Metal2 and
-  Metal3 fill now stands 0.6 um from the wires (0.9 and 0.8 um at release
-  1.7), and its worst cost is 0.071 ns on a scan output at 115 MHz.
-- The lowest 800 um windows of Metal2 and Metal3 read 34.56% and 32.88%
+  layers each way); sign-off's own parasitics hold no fill.
+- The lowest 800 um windows of Metal2 and Metal3 read 33.36% and 32.51%
   after fill, above the kit's 25% window minimum but under the 35% over the
   die.
-- The spares are 903 cells, 2.4% of the 38,042 placed cells, with 327 tie
+- The spares are 903 cells, 2.4% of the 36,959 placed cells, with 327 tie
   cells beside them, against about 1.5% planned.
 - The south edge's first pin stands 19.20 um from the west corner, where
-  earlier releases kept 20 um; holding it at 20 um moved the placement into
-  an overflow (`runs/area_recovery.rst`).
-- Two mutants survive in the gated RTL (`tests/mutants.rst`), and neither
-  changes a port by reasoning: an SRAM read register's gate held open, and
-  the weight bank's write-valid stuck at 1.
+  releases up to 1.7 kept 20 um (`runs/area_recovery.rst`).
 - The Liberty's setup arcs of the asynchronous inputs take one register's
   capture latency, so where the registers that an input reaches spread in
-  latency the model is tighter than flat timing, never looser (release 1.7:
-  by 155.7 ps for `rst_cfg_n` to `clk_core` in `shift` at slow).
-- The flow's timer reads port paths up to about 0.2 ns worse than sign-off,
-  which times their capture at the reference register's late arrival.
-- The planted fault of the fill-timing check is caught by 0.026 ns at 125
-  MHz; it drops the keep-out around every net of the worst path, since on
-  one net it was not caught on this layout.
+  latency the model is tighter than flat timing, never looser.
+- The flow's timer reads some paths from the datapath reset's launch
+  register up to 60.5 ps worse than sign-off (its worst paths agree within
+  7.4 ps), and port paths up to about 0.2 ns worse.
+- The planted fault of the fill-timing check drops the keep-out around every
+  net of the worst path; on release 1.9's layout the 125 MHz check misses without it as well, so its catch shows nothing there.
 - An antenna diode on a switched net may stand on the always-on side; the
   isolation check and the UPF writer pass it, since a diode has no gate.
 - Not run: dynamic IR drop, glitch power (the activity comes from a run
   without cell delays), DRC and LVS inside the SRAMs (black boxes). No IEEE
   1801 reader has read the UPF. No spare buffer was needed as a new leaf and
   no hold repair by spares was made, so neither has been exercised.
-- `LANES` = 32 is synthesized and counted but not tested by the top-level
-  testbench, which may not override parameters.
+- `LANES` = 32 is synthesized and counted but not run by the top-level
+  testbench's run list, which may not override parameters; the three new
+  cases were run at 32 lanes on a copy of the RTL.
 
 ## Releases
 
@@ -183,11 +193,30 @@ Known weaknesses:
 
 Release 1.9 is commit 228fb7a: the mended datapath (review rows D1 to D3)
 laid out anew in release 1.8's outline, with its pin shapes on the same
-edges in the same order, filled, and signed off at 115 MHz and at 125 MHz.
-`make signoff SIGNOFF_FLAGS=--release` ran on a fresh clone of it from an
+edges in the same order, filled, and signed off at 115 MHz; at 125 MHz one
+own check misses. `make signoff SIGNOFF_FLAGS=--release` ran on a fresh clone of it from an
 empty build folder, and `make handoff` after it (`runs/release_1.9.rst`).
 
-The release run was under way at this commit; its results are not yet in.
+- Verdicts: **SIGNOFF PASS** for `signoff/ppmd.toml` (115 MHz, 32 passed,
+  the 13 planted faults and the record among them) and for
+  `signoff/ppmd_125.toml` (125 MHz, 31 passed), both with `--release`,
+  `frozen` (`outline`, `pins`, `pin_order`) against release 1.8 with 0
+  changes in both. The extra rules: `drc` passed in each grade's run of its
+  own (`--only drc`).
+- Power in the traffic window: 40.77 mW at 115 MHz and 44.31 mW at 125 MHz
+  (release 1.8: 38.95 and 42.33 mW).
+- Closed: every check of both configurations and every own check but one.
+  The pending list is empty.
+- Open: the fill-timing check at 125 MHz (setup -0.017 ns with the fill's
+  estimated load), so `make signoff` exited 1.
+- Views: `make handoff` was running on the release build at this commit.
+- Final DEF SHA-256 `841400277ca03e3c...` (row `1.9/final.def`). Release
+  1.8 is rebuilt by `make release-1.8` from commit a68ccba and held to its
+  row, and both grades' `frozen` checks start from it; `make release-1.9`
+  rebuilds this one.
+- The recording runs (commit 1be4975) had found the clock check failing on
+  one gated branch (0.170 ns over the datapath tree); commit 1cf3e8f bounds
+  the useful skew by the branches before the release run.
 
 ### Release 1.8
 
@@ -403,7 +432,7 @@ sign-off that no sign-off run could measure, and it was not signed off.
 | `doc/integration.rst` | PPMD integration: outline, ports by edge, supplies and taps, clocks, power sequences, resets, test, ECO by metal, hand-off views |
 | `doc/ppmd_pins.txt` | the pin list: every signal pin's layer, place and shape, generated from the final DEF by `scripts/pin_list.py` |
 | `doc/design_review.rst` | PPMD design review: findings R1 to R24, G1 to G5, P1 to P5, E1 to E6, M1 to M5, F1 to F5 and A1 to A5, fixes and the runs that show them |
-| `runs/` | run table (`runs.csv`), recorded sign-off figures (`signoff.csv`) and a record of each deciding run, among them the power recovery (`power_recovery.rst`), the spare, revision and decoupling cells (`eco_readiness.rst`), release 1.6's change (`eco_init_irq.rst`), the fill and density (`fill_density.rst`) and the area recovery (`area_recovery.rst`, with `region_use_release_1.7.txt` and `region_use_release_1.8.txt`) |
+| `runs/` | run table (`runs.csv`), recorded sign-off figures (`signoff.csv`) and a record of each deciding run, among them the power recovery (`power_recovery.rst`), the spare, revision and decoupling cells (`eco_readiness.rst`), release 1.6's change (`eco_init_irq.rst`), the fill and density (`fill_density.rst`), the area recovery (`area_recovery.rst`, with `region_use_release_1.7.txt` and `region_use_release_1.8.txt`) and release 1.9's datapath mends and layout (`release_1.9.rst`) |
 | `tests/mutants.rst` | mutants that no port can show |
 | `tests/faults/README.rst` | the faults that every sign-off run plants for the own checks |
 
@@ -430,20 +459,23 @@ mutants) at both grades, the latency harness, the flow from synthesis
 through detailed placement with its own checks (constraints, macros,
 supplies, floorplan and scan), the equivalence proof of the placed netlist
 against the RTL, and the early sign-off run on the placed layout.
-`.ci/run` passed on a clean clone of commit cfbf53c with an empty
-environment in 11 minutes.
+`.ci/run` passed on a clean clone of commit 6be2a3c with an empty
+environment in 39 minutes, on a machine busy with the recording runs; the
+later commits change the sign-off recipe, the ECO round, the recorded
+figures and the documents, which CI does not run.
 
 | Command | What it does |
 | --- | --- |
 | `make bench` | every testbench run in Verilator, as sign-off runs it (`make bench-sim` in the event simulator) |
 | `make place` | synthesis to detailed placement, with the placed timing report and picture |
 | `make final` | the whole flow to the routed database and GDS, the ECO round on the routed design included |
-| `make signoff` | rebuilds release 1.7's layout from history (`make release-1.7`), then `build/flow` from nothing to GDS and its fill (`make fill`), holds the IR analysis's supply sources to the layout's taps (`make supply-sources`), runs both grades' sign-off of the filled layout side by side (`signoff/ppmd.toml`, `signoff/ppmd_125.toml`) with the kit's extra DRC rules in a run of each grade of its own (`--only drc`, without the release bars), then the own checks (clock trees through the clock gates, TopMetal2 spacing, stricter antenna deck, spare cells and the strip's reserve, density figures before and after the fill, Activ on the stage before detailed routing, current density and the gates' enable slacks at both grades, the flow's timer against each grade's run, the phase window, and the timing with the fill's load at both grades), the gate-level scan, reset and isolation simulations and the latency harness, and last the planted faults of the checks that read the finished runs (`make own-check-faults`); the console output, each run's time and peak memory and the record's excerpts go to `build/signoff`. `GRADE_FLAGS` gives the 125 MHz run flags of its own |
+| `make signoff` | rebuilds release 1.8's layout from history (`make release-1.8`), then `build/flow` from nothing to GDS and its fill (`make fill`), holds the IR analysis's supply sources to the layout's taps (`make supply-sources`), runs both grades' sign-off of the filled layout side by side (`signoff/ppmd.toml`, `signoff/ppmd_125.toml`) with the kit's extra DRC rules in a run of each grade of its own (`--only drc`, without the release bars), and the own checks (clock trees through the clock gates, TopMetal2 spacing, stricter antenna deck, spare cells and the strip's reserve, density figures before and after the fill, Activ on the stage before detailed routing, current density and the gates' enable slacks at both grades, the flow's timer against each grade's run, the phase window, and the timing with the fill's load at both grades), the gate-level scan, reset and isolation simulations and the latency harness (those that read only the layout and its netlist while the sign-off runs go on, the others after them), and last the planted faults of the checks that read the finished runs (`make own-check-faults`); the console output, each run's time and peak memory and the record's excerpts go to `build/signoff`. `GRADE_FLAGS` gives the 125 MHz run flags of its own |
 | `make handoff` | after `make signoff`: the filled GDS, LEF, Liberty of `func` and `shift` at each corner, netlists, SPEF, standalone SDC of each grade, mode and corner, UPF, power, IR and clock-phase reports of each grade, the fill's summary, the spare list, the revision cells and the scan chains, each checked, and the Liberty's port timing against flat timing, in `build/handoff` |
 | `make release-1.2` | rebuilds release 1.1's layout and the release 1.2 ECO on it from commit c103d7a, with that commit's scripts, in `build/release/1.2`, and checks both final DEFs against their recorded SHA-256 (`runs/release_layouts.sha256`) |
 | `make release-1.3`, `make release-1.4`, `make release-1.5` | rebuild release 1.3's, 1.4's and 1.5's layouts from commits c8d42af, 816190b and deed4fc with those commits' scripts in `build/release`, and check each final DEF against its recorded SHA-256 |
 | `make release-1.6` | rebuilds release 1.5's layout and release 1.6's change on it from commit 87485f9, with that commit's scripts and stage, and checks both final DEFs |
-| `make release-1.7` | rebuilds release 1.7's layout from commit 3f9c473 with that commit's scripts in `build/release/1.7`, and checks its final DEF against its recorded SHA-256; both grades' `frozen` checks start from it |
+| `make release-1.7` | rebuilds release 1.7's layout from commit 3f9c473 with that commit's scripts in `build/release/1.7`, and checks its final DEF against its recorded SHA-256 |
+| `make release-1.8`, `make release-1.9` | rebuild release 1.8's and 1.9's layouts from commits a68ccba and 228fb7a with those commits' scripts in `build/release`, and check each final DEF against its recorded SHA-256; both grades' `frozen` checks start from release 1.8's |
 | `make fill` | the fill stage on the final GDS: the fill alone (`fill/fill.gds`) and the filled layout (`final_filled.gds`) |
 | `make density-figures` | each layer's density over the die and in the kit's 800 um windows, of the filled GDS or of `DENSITY_GDS` |
 | `make activ-estimate` | decoupling cells, filler and Activ fill placed on a stage before detailed routing (`10_groute` unless `ACTIV_STAGE` names another), failing under `ACTIV_LEAST` (35.5%) over the die or in any 800 um window |
