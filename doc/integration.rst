@@ -17,8 +17,10 @@ block. The function, the registers and the software sequences are specified in
 the PPMD interface manual, the speed grades in the PPMD specification, and the
 grid and clock trees are described in the PPMD floorplan manual.
 
-Every figure names the run that made it. Unless a section says otherwise, the
-figures come from the release 1.8 run (commit a68ccba) and its hand-off, whose
+Every figure names the run that made it. Release 1.9 (commit 228fb7a) keeps
+release 1.8's outline, pins, taps and straps, and its hand-off views have not
+been built (see Releases), so unless a section says otherwise, the figures
+come from the release 1.8 run (commit a68ccba) and its hand-off, whose
 figures and views equal those of the recording runs of commit 03b8ec3 and a
 hand-off of that build. Those runs sign off one final layout, filled, at
 115 MHz (``signoff/ppmd.toml``) and at 125 MHz (``signoff/ppmd_125.toml``). The
@@ -2007,6 +2009,19 @@ on a supply name or a tap's DEF pin name anywhere else.
 
 Releases
 ~~~~~~~~
+
+Release 1.9 (commit 228fb7a) mends three faults of release 1.8's datapath (a
+posterior is taken only once its symbol's 16 count beats are in, held-symbol
+numbers are exact for every lag, and the datapath clock runs through
+``rst_core_n`` until the datapath reset acts; PPMD interface manual, Posterior
+ingress and Resets) and lays the block out anew in release 1.8's outline with
+the same pin shapes, taps and straps, as both grades' ``frozen`` checks found.
+Its cells, clock trees, clock gates, scan chains, spare cells and UPF are new.
+Both grades' sign-off runs pass, but at 125 MHz the timing with the fill's
+estimated load misses setup by 0.017 ns, and ``make handoff`` stops at the fill
+summary for that reason, so no views of release 1.9 have been built. The
+chip keeps release 1.8's views until they are. Its final DEF is row
+``1.9/final.def`` of ``runs/release_layouts.sha256``.
 
 Release 1.8 (commit a68ccba) lays release 1.7's logic out anew in an outline 15% smaller, and the
 chip takes its new outline, pins and taps. Its function, registers and ports are those of release 1.7, and its cells,

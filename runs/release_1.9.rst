@@ -11,7 +11,8 @@ its fill, held the IR analysis's supply sources to the layout's taps, ran both g
 the filled GDS side by side with ``--release`` and the kit's extra DRC rules on the same GDS in a run
 of each grade of its own, ran the project's own checks that read only the layout while those ran,
 and then the own checks that read the finished runs and their planted faults. ``make handoff`` then
-ran on the same build.
+ran on the same build and stopped at the fill summary, which refuses a fill-timing run that does
+not pass (the 125 MHz one below), so no hand-off views of release 1.9 were built.
 
 - ``signoff/ppmd.toml`` (115 MHz): **SIGNOFF PASS**, 32 passed, the 13 planted faults and the record
   among them.

@@ -133,6 +133,8 @@ Open:
   +0.115 ns on that path, +0.067 ns worst). The path starts at the datapath
   reset synchronizer's last stage, whose tree the fill loads. Not yet
   looked into; the 115 MHz grade has +0.678 ns with the fill.
+- The hand-off views of release 1.9: `make handoff` stops at the fill
+  summary while the 125 MHz fill timing misses, so none were built.
 
 Known weaknesses:
 
@@ -208,8 +210,11 @@ empty build folder, and `make handoff` after it (`runs/release_1.9.rst`).
 - Closed: every check of both configurations and every own check but one.
   The pending list is empty.
 - Open: the fill-timing check at 125 MHz (setup -0.017 ns with the fill's
-  estimated load), so `make signoff` exited 1.
-- Views: `make handoff` was running on the release build at this commit.
+  estimated load), so `make signoff` exited 1 and the hand-off views were
+  not built.
+- Views: not built. `make handoff` on the release build stopped at the fill
+  summary, which refuses a fill-timing run that does not pass (the 125 MHz
+  one), so the chip keeps release 1.8's views (commit 194c042's hand-off).
 - Final DEF SHA-256 `841400277ca03e3c...` (row `1.9/final.def`). Release
   1.8 is rebuilt by `make release-1.8` from commit a68ccba and held to its
   row, and both grades' `frozen` checks start from it; `make release-1.9`
