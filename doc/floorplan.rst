@@ -419,9 +419,10 @@ datatype and writes the fill alone (``fill/fill.gds``) beside the filled layout
 Metal fill takes the free ground of Metal1, Metal4 and Metal5 in cells of at most 4.6 um, 0.6 um
 apart, and that of Metal2 and Metal3 in cells of 4.8 um, 0.42 um apart. It drops every piece that the
 kit's least fill width (1 um) or space (0.42 um) marks. It keeps 0.6 um (Metal2 and Metal3) or
-1.0 um from other wires, 2.0 um from clock wires and 1.6 um from
-the wires of the paths with under 0.3 ns of setup or 0.1 ns of hold on their own layer, and 0.5 um
-beyond clock wires on the layers above and below. ``flow/fill_nets.tcl`` lists those wires from the
+1.0 um from other wires, and 2.0 um from clock wires and from the wires of the paths with under
+0.3 ns of setup or 0.1 ns of hold on their own layer. On the layers above and below it keeps 0.5 um
+beyond clock wires and 1.0 um beyond those critical wires, more than the 0.5 to 0.54 um between
+neighbouring metals, so that it adds neither overlap nor fringe to them. ``flow/fill_nets.tcl`` lists those wires from the
 final database. Activ fill takes its free ground in cells of 4.8 um, 0.42 um apart, and drops
 pieces in the same way. It stands 1.1 um clear of every cell's bounding box, the kit's space from
 Activ fill to GatPoly and contacts, and that box takes in the NWell that overhangs a cell. It fills

@@ -1120,9 +1120,9 @@ windows of 800 um every 400 um.
      - 25.96 to 28.00%
      - 25 to 70%
 
-The fill keeps 2.0 um from clock wires and 1.6 um from the wires of the paths
-with the least slack on their layer, and 0.5 um beyond clock wires on the
-layers above and below. It stands 0.6 um (Metal2 and Metal3) or 1.0 um (Metal1,
+The fill keeps 2.0 um from clock wires and from the wires of the paths with
+the least slack on their layer, and 0.5 um beyond clock wires and 1.0 um beyond
+those critical wires on the layers above and below. It stands 0.6 um (Metal2 and Metal3) or 1.0 um (Metal1,
 Metal4 and Metal5) from other wires, 5 um from the block's pins and 1 um from
 the die's edge. The block's parasitics, Liberty,
 power and phase reports come from sign-off's extraction of the database, which

@@ -108,7 +108,8 @@ def main():
                            ("cell_margin", "from every cell, Activ"),
                            ("fill_clock_space", "from clock wires on their layer"),
                            ("fill_clock_cover", "beyond clock wires on the layers above and below"),
-                           ("fill_critical_space", "from the wires of paths with little slack")):
+                           ("fill_critical_space", "from the wires of paths with little slack on their layer"),
+                           ("fill_critical_cover", "beyond the wires of paths with little slack on the layers above and below")):
             if name not in values:
                 raise Failure(f"{args.settings}: no {name}")
             lines.append(f"  {values[name][0]:>5}  {text}")

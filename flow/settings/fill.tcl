@@ -38,11 +38,17 @@ set fill_least_width 1.0
 set fill_least_space 0.42
 
 # Clock nets and the nets of the paths with the least slack keep fill further off on their own layer,
-# and off their footprint widened by the cover on the layers above and below.
+# and off their footprint widened by the cover on the layers above and below. Critical nets keep the
+# clocks' space and a cover of 1 um, wider than the 0.5 to 0.54 um between neighbouring metals, so
+# that no fill above or below adds overlap or fringe to them. With a space of 1.6 um and no cover,
+# the 125 MHz grade's path from the datapath reset through the estimator's slot register to
+# s2_posterior took 56 fF of fill and lost 0.13 ns; with these it took 7 fF. A cover of 0.5 um alone
+# gave 75 fF: the fill's tiling follows the free ground, and more of it stood beside the reset tree
+# (12 fF on its root net against 6).
 set fill_clock_space 2.0
 set fill_clock_cover 0.5
-set fill_critical_space 1.6
-set fill_critical_cover 0.0
+set fill_critical_space 2.0
+set fill_critical_cover 1.0
 set Metal1_layers {8/0 8/2}
 set Metal1_fill 8/22
 set Metal1_space 1.0
