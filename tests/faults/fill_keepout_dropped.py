@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-# deliberate test fault: the fill's keep-out around the nets of the worst setup path is dropped, and
+# deliberate test fault: the fill's keep-out around the nets of the worst setup paths is dropped, and
 # fill is drawn at the kit's least fill space beside their wires and over and under them, as a fill
-# run would whose nets file lacked that path, for the fill-timing check to catch as a negative slack
-# with the fill. The nets are the path's ones driven by a standard cell; on one net alone the fill
-# had taken less than the 125 MHz grade's 0.12 ns of margin.
+# run would whose nets file lacked those paths, for the fill-timing check to catch as a negative slack
+# with the fill. The nets are those driven by a standard cell on every path of the report within
+# PATH_REACH of the worst. The worst path alone is not enough: at 125 MHz it runs from an SRAM through
+# one such net, whose fill took 0.038 of its 0.067 ns.
 import re
 import sys
 
@@ -12,6 +13,7 @@ import klayout.db as db
 LEVELS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
 FILL_DATATYPE = 22
 MARGIN = 10.0
+PATH_REACH = 0.1
 
 if len(sys.argv) != 6:
     sys.exit("usage: fill_keepout_dropped.py SETUP_REPORT DEF FILL_SETTINGS INPUT_GDS OUTPUT_GDS")
@@ -56,8 +58,13 @@ for line in open(report_file):
 if not paths:
     fail("no path in %s" % report_file)
 worst = min(paths, key=lambda path: path["slack"])
-if not worst["stages"]:
-    fail("the worst path of %s has no stage driven by a standard cell" % report_file)
+stages = {}
+for near in paths:
+    if near["slack"] <= worst["slack"] + PATH_REACH:
+        for load, driver in near["stages"]:
+            stages[driver] = load
+if not stages:
+    fail("the worst paths of %s have no stage driven by a standard cell" % report_file)
 # their wires in the DEF
 text = open(def_file).read()
 units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
@@ -68,7 +75,7 @@ for candidate in nets.split(";"):
         statements[(name.replace("\\", ""), terminal)] = candidate
 segments = {level: [] for level in LEVELS}
 chosen = []
-for load, driver in worst["stages"]:
+for driver in stages:
     instance, pin = driver.rsplit("/", 1)
     statement = statements.get((instance, pin))
     if statement is None:
@@ -87,9 +94,9 @@ for load, driver in worst["stages"]:
             segments[words[0]] += zip(points, points[1:])
         elif points:
             segments[words[0]].append((points[0], points[0]))
-load = sum(stage[0] for stage in worst["stages"])
+load = sum(stages.values())
 driver = "%d nets" % len(chosen)
-net = " ".join(chosen)
+net = " ".join(chosen[:4] + (["..."] if len(chosen) > 4 else []))
 
 layout = db.Layout()
 layout.read(input_gds)
@@ -104,7 +111,7 @@ reach = db.Region()
 for region in lines.values():
     reach += region
 if reach.is_empty():
-    fail("net %s has no routing on %s in %s" % (net, ", ".join(LEVELS), def_file))
+    fail("nets %s have no routing on %s in %s" % (net, ", ".join(LEVELS), def_file))
 window = reach.bbox().enlarged(um(MARGIN), um(MARGIN))
 
 # each level's drawn shapes near the net, and the net's own among them
@@ -132,7 +139,7 @@ for position, level in enumerate(names):
         top.shapes(layout.layer(LEVELS[level], FILL_DATATYPE)).insert(fill.merged())
         added[level] = fill.area() * dbu * dbu
 if not added:
-    fail("no free ground beside or over net %s" % net)
+    fail("no free ground beside or over nets %s" % net)
 layout.write(output_gds)
-print("fill_keepout_dropped: net %s (%s, %.1f fF on the path with %.3f ns of slack) takes %s" %
+print("fill_keepout_dropped: nets %s (%s, %.1f fF on the paths from %.3f ns of slack) take %s" %
       (net, driver, load, worst["slack"], ", ".join("%.1f um2 on %s" % (area, level) for level, area in added.items())))
