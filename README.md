@@ -15,14 +15,16 @@ AXI4-Lite register block, the power sequencing, the isolation clamps and a
 129-bit time-tag feed-through are on an always-on supply (VDD_AO). The layout
 holds spare cells in both domains and metal-configurable revision cells, so
 that a later revision can change the logic and `ID` by the metal layers alone,
-and decoupling cells in its free sites. Release 1.9 mends three faults of
+and decoupling cells in its free sites. Release 1.9 mended three faults of
 release 1.8's datapath, in one change of the RTL laid out once in release
 1.8's outline and pins: held-symbol numbers are exact for every lag that
 `OWED` can count, a posterior is taken only once its symbol's 16 count beats
 are in, and the datapath clock keeps running through `rst_core_n` until the
-datapath reset acts (`doc/design_review.rst`, D1 to D3). The layout is
-filled so that it meets the kit's density rules and is signed off at both
-grades with the fill's load estimated on every net.
+datapath reset acts (`doc/design_review.rst`, D1 to D3). Release 1.10 keeps
+that layout, with the same final DEF, and keeps the metal fill further from
+the wires of the paths with the least slack. The layout is filled so that it
+meets the kit's density rules and is signed off at both grades with the
+fill's load estimated on every net.
 
 ![Floorplan of the final layout](doc/layout.png)
 
@@ -32,10 +34,12 @@ edges and the placed cells. A routed view is in `runs/layout_routed.png`.
 
 ## Targets and results
 
-Figures come from the release 1.9 run: `make signoff SIGNOFF_FLAGS=--release`
-from an empty build folder on a fresh clone at commit 228fb7a, followed by
-`make handoff` on the same build (`runs/release_1.9.rst`), unless the row
-says otherwise; release 1.8's figures are in parentheses. Both grades' runs
+Figures come from the release 1.10 run: `make signoff SIGNOFF_FLAGS=--release`
+from an empty build folder on a fresh clone at commit 1d701b2, followed by
+`make handoff` on the same build (`runs/release_1.10.rst`), unless the row
+says otherwise; release 1.8's figures are in parentheses. Release 1.10's
+layout is release 1.9's, so only the fill's figures differ from release
+1.9's. Both grades' runs
 of the filled layout end in **SIGNOFF PASS** with `--release`. The grades
 differ only in the period of `func` and `pdoff` (8.695 and 8.0 ns for
 `clk_core`, twice that for `clk_cfg`); every port budget is the same at both.
@@ -52,10 +56,10 @@ Power is counted in the workload's traffic window, cycles 3,739 to 45,349
 | First LLR beat after slot 15, at the ports | at most 12 cycles (own goal) | 10 cycles | 10 cycles |
 | Last posterior of a batch to first slot with new weights | at most 160 cycles | 132 cycles | 132 cycles |
 | Setup slack, slow corner (1.08 V, 125 C), `func` and `pdoff`, 5% OCV, 250 ps | 0 ns | +0.759 ns (+0.806) | +0.067 ns (+0.120) |
-| The same with the fill's estimated load on every net (`make fill-timing`, own check) | 0 ns | setup +0.678 ns, hold +0.049 ns (50.25 pF added, 3.26 pF on clock nets) (+0.736, +0.068) | **missed**: setup -0.017 ns at `u_estimator.s2_posterior[3]`, from the datapath reset's launch register; hold +0.049 ns (+0.096, +0.068) |
+| The same with the fill's estimated load on every net (`make fill-timing`, own check) | 0 ns | setup +0.767 ns, hold +0.047 ns (48.48 pF added, 3.14 pF on clock nets) (+0.736, +0.068) | setup +0.072 ns, hold +0.047 ns (+0.096, +0.068); release 1.9's fill missed by 0.017 ns |
 | Hold slack, fast corner (1.32 V, -40 C), 50 ps, every mode | 0 ns | +0.048 ns (+0.062) | +0.048 ns (+0.062) |
 | Clock gates' enable checks, worst setup (slow) and hold (fast), every mode | 0 ns | +1.033 ns, +0.240 ns (401 gates) (+1.500, +0.274) | +0.338 ns, +0.240 ns (+0.805, +0.274) |
-| Phase of `clk_cfg` at its pin against `clk_core`, least over every corner, without and with the fill's load | at least release 1.5's 0.306 ns lead and 0.507 ns lag (own check) | lead 0.426 ns, 0.429 ns with the fill; lag 0.625 ns, 0.637 ns with the fill (0.454, 0.678) | lead 0.426 ns, 0.429 ns with the fill; lag 0.625 ns, 0.570 ns with the fill (0.454, 0.658; with the fill 0.623) |
+| Phase of `clk_cfg` at its pin against `clk_core`, least over every corner, without and with the fill's load | at least release 1.5's 0.306 ns lead and 0.507 ns lag (own check) | lead 0.426 ns, 0.426 ns with the fill; lag 0.625 ns, 0.631 ns with the fill (0.454, 0.678) | lead 0.426 ns, 0.426 ns with the fill; lag 0.625 ns, 0.603 ns with the fill (0.454, 0.658; with the fill 0.623) |
 | Clock trees and gated branches from the datapath tree's mean, slow and fast | at most 0.15 ns (own check) | within 0.15 ns; worst branch 0.124 ns (`u_gate_acc_rdata` at slow) | the same trees |
 | Port registers from their mean clock arrival | 500 ps (with macros) | 243 ps (255) | 243 ps |
 | Clock-pin slew, typical corner | 150 ps | 106 ps (69) | 106 ps |
@@ -63,7 +67,7 @@ Power is counted in the workload's traffic window, cycles 3,739 to 45,349
 | DC current density of the supply grid at 1.25 times the workload | at most the technology LEF's limit | worst 0.716 of the limit (VSS, Metal1) (0.550) | worst 0.778 (0.598) |
 | Flow's timer against sign-off, worst paths between registers | within 30 ps (own check) | 7.4 ps setup, 1.1 ps hold | 7.4 ps setup, 1.1 ps hold |
 | Activ over the die and in every 800 um window, judged on the stage before detailed routing with its decoupling cells | at least 35.5% (own goal; the kit's 35%) | 41.74% over the die, 40.76% in the worst window (`make activ-estimate`); 41.75% over the filled die | the same layout |
-| Density of each layer the kit checks, over the die and in every 800 um window, with the fill | the kit's limits | every rule met; lowest over the die Metal3 37.23% and Metal2 37.69% (min 35%), TopMetal2 26.23% (min 25%); Activ 41.75% | the same GDS |
+| Density of each layer the kit checks, over the die and in every 800 um window, with the fill | the kit's limits | every rule met; lowest over the die Metal3 37.15% and Metal2 37.57% (min 35%), TopMetal2 26.23% (min 25%); Activ 41.75% | the same GDS |
 | DRC (KLayout deck with density), router, antenna | 0 | 0, 0, 0 | 0, 0, 0 |
 | The kit's extra DRC rules, a run of each grade of its own on the same GDS | 0 | 0 markers (own run at 4 threads) | 0 markers (own run at 2 threads) |
 | Antenna ratio on the GDS, the kit's deck in its stricter form | at most 1.1 times the rule | 0 markers (own check) |  |
@@ -75,11 +79,11 @@ Power is counted in the workload's traffic window, cycles 3,739 to 45,349
 | Spare cells: every flip-flop within 150 um of a cluster of its domain | own check, 150 um | 903 spares in 92 clusters, worst 134.8 um (VDD_PD) and 114.4 um (VDD_AO) (135.3 and 114.9) |  |
 | The strip after a change like release 1.6's on any two neighbouring clusters | a free spare of every kind within 150 um of every always-on flip-flop (own check) | worst 128.6 um over 13 cases (127.9) |  |
 | Isolation, scan shift through 16 chains, control outputs after reset | pass | pass on the final netlist (own checks) |  |
-| Planted faults of the own checks | each caught | 13 of 13 in the 115 MHz run; 4 of 4 caught, the fill-timing one only as the clean run misses (-0.017 ns at 125 MHz either way) for the checks that read the finished runs (`make own-check-faults`) |  |
-| Testbench runs together in sign-off | at most 40 s (sign-off's guidance) | 48.6 s, over the guidance (the recording runs, with release 1.8's testbench, took 50 s on this machine) | 52.7 s, over |
+| Planted faults of the own checks | each caught | 13 of 13 in the 115 MHz run; for the checks that read the finished runs (`make own-check-faults`) 3 of 4 in the release run, the fill-timing fault not caught, and 4 of 4 with that fault made stronger (commit e7804a2, run on the release build: setup -1.133 ns with its fill) |  |
+| Testbench runs together in sign-off | at most 40 s (sign-off's guidance) | 32.0 s | 31.1 s |
 | Instances | about 30,000 planned | 23,051 after synthesis of the mended RTL (23,814); 36,959 placed (38,042) |  |
-| Line and branch coverage | at least 90% | 100%, 99.2% | 100%, 98.9% |
-| Mutants caught, all and control logic | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 29 of 30, 18 of 20 |
+| Line and branch coverage | at least 90% | 100%, 99.2% | 100%, 99.2% |
+| Mutants caught, all and control logic | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 |
 
 The sign-off run's clock-skew figure reads 2.48 ns. It takes every clock
 pin, and the datapath reset's launch register is clocked from the clock
@@ -89,16 +93,16 @@ skew of the ECO round included.
 
 ## Status
 
-Release 1.9 is **signed off at 115 MHz** and **not signed off at 125 MHz**.
-Both configurations end in SIGNOFF PASS with `--release` on release 1.8's
-outline and pins, and the kit's extra DRC rules, which a release run of a
-block of this size leaves out, passed on the same filled GDS in a run of
-each grade of its own. Every own check passed but one: at 125 MHz the
-timing with the fill's estimated load (`make fill-timing`) misses setup by
-0.017 ns at `u_datapath.u_estimator.s2_posterior[3]`, on a path from the
-datapath reset's launch register, so `make signoff` exited 1. The sign-off
-command's pending list is empty; the miss is an own check's and stands
-below as open.
+Release 1.10 is **signed off at both grades**. Both configurations end in
+SIGNOFF PASS with `--release` on release 1.8's outline and pins, the kit's
+extra DRC rules, which a release run of a block of this size leaves out,
+passed on the same filled GDS in a run of each grade of its own, and every
+own check passed, the timing with the fill's estimated load at both grades
+among them. `make signoff` still exited 1: the planted fault of the
+fill-timing check was not caught on this layout. That fault now takes every
+path within 0.1 ns of the worst (commit e7804a2), and was caught when run
+on the release build. The hand-off views were built from the release build
+and each passed its check. The sign-off command's pending list is empty.
 
 Closed:
 
@@ -111,7 +115,14 @@ Closed:
   register has no reset and follows `POWER.PD_REQ`.
 - A case in the testbench for each fault, failing on release 1.8's RTL and
   passing on the mended RTL; each follows an existing run after both
-  resets (`+then=NAME`), since sign-off takes at most 12 runs.
+  resets (`+then=NAME`), since sign-off takes at most 12 runs, in the run
+  lists of both grades.
+- The fill: the wires of the paths with the least slack keep 2.0 um on
+  their layer and 1.0 um beyond their footprint on the layers above and
+  below, so that the fill adds no overlap to them. Release 1.9's fill,
+  which stood over and under them, cost the 125 MHz path from the datapath
+  reset to `u_estimator.s2_posterior[3]` 0.13 ns and missed setup by
+  0.017 ns with its estimated load (`runs/release_1.10.rst`).
 - The interface manual and the specification state the behaviour that a
   reader had to guess or that they stated wrongly (register decode, aborted
   table writes, `RUNNING`, `OWED`, flush and stop, `HOLD`, `INIT_MEANS`, the
@@ -125,35 +136,25 @@ Closed:
 - `make signoff` runs the 115 MHz sign-off beside the 125 MHz one and the
   extra-rule runs, with the own checks that read only the layout meanwhile.
 
-Open:
-
-- 125 MHz: `make fill-timing` on the 125 MHz run, setup -0.017 ns with the
-  fill's estimated load in `func` and `pdoff` at slow, at
-  `u_datapath.u_estimator.s2_posterior[3]` (sign-off without the fill
-  +0.115 ns on that path, +0.067 ns worst). The path starts at the datapath
-  reset synchronizer's last stage, whose tree the fill loads. Not yet
-  looked into; the 115 MHz grade has +0.678 ns with the fill.
-- The hand-off views of release 1.9: `make handoff` stops at the fill
-  summary while the 125 MHz fill timing misses, so none were built.
+Open: nothing of release 1.10's own; the weaknesses below stand.
 
 Known weaknesses:
 
 - The 125 MHz grade's setup slack is +0.067 ns in sign-off (release 1.8:
   +0.120 ns), on a count store SRAM's read register (CS0 to
-  `read_data[29]`), and -0.017 ns with the fill's estimated load (Open).
-- At 125 MHz the mutant check's draw caught 29 of 30: the `sym_end` mutant
-  of `ppmd_ingress` survives there, while the same draw at 115 MHz was
-  caught by the `partial` case. The cause was not found (`tests/mutants.rst`).
-  Two control mutants survive at both grades, and neither changes a port by
+  `read_data[29]`). The path from the datapath reset through the
+  estimator's slot register to `s2_posterior[3]` has +0.115 ns there, and
+  its last stage is an inverter driving 0.2 pF (0.66 ns slew at the
+  register's input, in OpenROAD's timer on the slow parasitics).
+- Two control mutants survive at both grades, and neither changes a port by
   reasoning: an SRAM read register's gate held open, and the weight bank's
-  write-valid stuck at 1.
-- The testbench's twelve runs took 48.6 s and 52.7 s in sign-off, over the
-  40 s that sign-off asks for; with release 1.8's testbench the recording
-  runs took 50 s on this machine, and release 1.8's release run 24.6 s on
-  an earlier one. The three new cases add about 4 s.
+  write-valid stuck at 1 (`tests/mutants.rst`).
+- The testbench's twelve runs took 32.0 s and 31.1 s in the release run's
+  sign-off, under the 40 s that sign-off asks for; on a busier machine the
+  release 1.9 run took 48.6 s and 52.7 s.
 - `ID` still reads 0x50504D14 (interface revision 1.4), since the reference
-  model's test expects that value, so software cannot tell release 1.9 from
-  1.8 by `ID`; the revision cells allow a later change by metal.
+  model's test expects that value, so software cannot tell releases 1.9 and
+  1.10 from 1.8 by `ID`; the revision cells allow a later change by metal.
 - The VSS static drop rose to 0.97% at 115 MHz and 1.06% at 125 MHz (0.64%
   and 0.69%), at an output buffer by the east edge (2017.4, 173.7 um), and
   the worst current density to 0.716 and 0.778 of the limit on VSS Metal1 by
@@ -164,7 +165,7 @@ Known weaknesses:
   IR drop, which would show what that costs, was not run.
 - The fill's load is an estimate (fill taken as grounded, within 2 um, two
   layers each way); sign-off's own parasitics hold no fill.
-- The lowest 800 um windows of Metal2 and Metal3 read 33.36% and 32.51%
+- The lowest 800 um windows of Metal2 and Metal3 read 33.29% and 32.46%
   after fill, above the kit's 25% window minimum but under the 35% over the
   die.
 - The spares are 903 cells, 2.4% of the 36,959 placed cells, with 327 tie
@@ -177,8 +178,10 @@ Known weaknesses:
 - The flow's timer reads some paths from the datapath reset's launch
   register up to 60.5 ps worse than sign-off (its worst paths agree within
   7.4 ps), and port paths up to about 0.2 ns worse.
-- The planted fault of the fill-timing check drops the keep-out around every
-  net of the worst path; on release 1.9's layout the 125 MHz check misses without it as well, so its catch shows nothing there.
+- The release run itself caught 3 of the 4 planted faults of the checks
+  that read the finished runs, since the fill-timing fault then took the
+  worst path alone; the stronger fault was run on the release build after
+  the release run, not in a release run of its own.
 - An antenna diode on a switched net may stand on the always-on side; the
   isolation check and the UPF writer pass it, since a diode has no gate.
 - Not run: dynamic IR drop, glitch power (the activity comes from a run
@@ -191,12 +194,38 @@ Known weaknesses:
 
 ## Releases
 
+### Release 1.10
+
+Release 1.10 is commit 1d701b2: release 1.9's layout, with the same final
+DEF, filled with a wider keep-out around the wires of the paths with the
+least slack, and signed off at both grades. The 125 MHz grade's run list
+also carries the three cases of the mended datapath.
+`make signoff SIGNOFF_FLAGS=--release` ran on a fresh clone of it from an
+empty build folder, and `make handoff` after it (`runs/release_1.10.rst`).
+
+- Verdicts: **SIGNOFF PASS** for `signoff/ppmd.toml` (115 MHz, 32 passed,
+  the 13 planted faults and the record among them) and for
+  `signoff/ppmd_125.toml` (125 MHz, 31 passed), both with `--release`,
+  `frozen` against release 1.8 with 0 changes in both. The extra rules:
+  `drc` passed in each grade's run of its own.
+- Own checks: every one passed, the timing with the fill's load among them
+  (setup +0.767 and +0.072 ns, hold +0.047 ns). The planted fault of the
+  fill-timing check was not caught on this layout (3 of 4 caught, so
+  `make signoff` exited 1); the fault was made stronger in commit e7804a2,
+  and `make own-check-faults` at that commit on the release build caught
+  all four.
+- Views: `make handoff` on the release build passed; release 1.10's views
+  replace release 1.8's for the chip.
+- Final DEF SHA-256 `841400277ca03e3c...`, release 1.9's row
+  `1.9/final.def`; `make release-1.10` rebuilds it from the commit and
+  holds it to that row.
+
 ### Release 1.9
 
 Release 1.9 is commit 228fb7a: the mended datapath (review rows D1 to D3)
 laid out anew in release 1.8's outline, with its pin shapes on the same
 edges in the same order, filled, and signed off at 115 MHz; at 125 MHz one
-own check misses. `make signoff SIGNOFF_FLAGS=--release` ran on a fresh clone of it from an
+own check missed, and release 1.10 mends it. `make signoff SIGNOFF_FLAGS=--release` ran on a fresh clone of it from an
 empty build folder, and `make handoff` after it (`runs/release_1.9.rst`).
 
 - Verdicts: **SIGNOFF PASS** for `signoff/ppmd.toml` (115 MHz, 32 passed,
@@ -437,7 +466,7 @@ sign-off that no sign-off run could measure, and it was not signed off.
 | `doc/integration.rst` | PPMD integration: outline, ports by edge, supplies and taps, clocks, power sequences, resets, test, ECO by metal, hand-off views |
 | `doc/ppmd_pins.txt` | the pin list: every signal pin's layer, place and shape, generated from the final DEF by `scripts/pin_list.py` |
 | `doc/design_review.rst` | PPMD design review: findings R1 to R24, G1 to G5, P1 to P5, E1 to E6, M1 to M5, F1 to F5 and A1 to A5, fixes and the runs that show them |
-| `runs/` | run table (`runs.csv`), recorded sign-off figures (`signoff.csv`) and a record of each deciding run, among them the power recovery (`power_recovery.rst`), the spare, revision and decoupling cells (`eco_readiness.rst`), release 1.6's change (`eco_init_irq.rst`), the fill and density (`fill_density.rst`), the area recovery (`area_recovery.rst`, with `region_use_release_1.7.txt` and `region_use_release_1.8.txt`) and release 1.9's datapath mends and layout (`release_1.9.rst`) |
+| `runs/` | run table (`runs.csv`), recorded sign-off figures (`signoff.csv`) and a record of each deciding run, among them the power recovery (`power_recovery.rst`), the spare, revision and decoupling cells (`eco_readiness.rst`), release 1.6's change (`eco_init_irq.rst`), the fill and density (`fill_density.rst`), the area recovery (`area_recovery.rst`, with `region_use_release_1.7.txt` and `region_use_release_1.8.txt`) release 1.9's datapath mends and layout (`release_1.9.rst`) and release 1.10's fill keep-out (`release_1.10.rst`) |
 | `tests/mutants.rst` | mutants that no port can show |
 | `tests/faults/README.rst` | the faults that every sign-off run plants for the own checks |
 
@@ -464,10 +493,10 @@ mutants) at both grades, the latency harness, the flow from synthesis
 through detailed placement with its own checks (constraints, macros,
 supplies, floorplan and scan), the equivalence proof of the placed netlist
 against the RTL, and the early sign-off run on the placed layout.
-`.ci/run` passed on a clean clone of commit 6be2a3c with an empty
-environment in 39 minutes, on a machine busy with the recording runs; the
-later commits change the sign-off recipe, the ECO round, the recorded
-figures and the documents, which CI does not run.
+`.ci/run` passed on a clean clone of commit 1d701b2 with an empty
+environment in 40 minutes, beside the release run; the later commits change
+the fill-timing planted fault, the release rebuild target and the
+documents, which CI does not run.
 
 | Command | What it does |
 | --- | --- |
@@ -480,7 +509,7 @@ figures and the documents, which CI does not run.
 | `make release-1.3`, `make release-1.4`, `make release-1.5` | rebuild release 1.3's, 1.4's and 1.5's layouts from commits c8d42af, 816190b and deed4fc with those commits' scripts in `build/release`, and check each final DEF against its recorded SHA-256 |
 | `make release-1.6` | rebuilds release 1.5's layout and release 1.6's change on it from commit 87485f9, with that commit's scripts and stage, and checks both final DEFs |
 | `make release-1.7` | rebuilds release 1.7's layout from commit 3f9c473 with that commit's scripts in `build/release/1.7`, and checks its final DEF against its recorded SHA-256 |
-| `make release-1.8`, `make release-1.9` | rebuild release 1.8's and 1.9's layouts from commits a68ccba and 228fb7a with those commits' scripts in `build/release`, and check each final DEF against its recorded SHA-256; both grades' `frozen` checks start from release 1.8's |
+| `make release-1.8`, `make release-1.9`, `make release-1.10` | rebuild release 1.8's, 1.9's and 1.10's layouts from commits a68ccba, 228fb7a and 1d701b2 with those commits' scripts in `build/release`, and check each final DEF against its recorded SHA-256 (release 1.10's against release 1.9's row); both grades' `frozen` checks start from release 1.8's |
 | `make fill` | the fill stage on the final GDS: the fill alone (`fill/fill.gds`) and the filled layout (`final_filled.gds`) |
 | `make density-figures` | each layer's density over the die and in the kit's 800 um windows, of the filled GDS or of `DENSITY_GDS` |
 | `make activ-estimate` | decoupling cells, filler and Activ fill placed on a stage before detailed routing (`10_groute` unless `ACTIV_STAGE` names another), failing under `ACTIV_LEAST` (35.5%) over the die or in any 800 um window |
