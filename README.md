@@ -225,7 +225,8 @@ empty build folder, and `make handoff` after it (`runs/release_1.10.rst`).
 Release 1.9 is commit 228fb7a: the mended datapath (review rows D1 to D3)
 laid out anew in release 1.8's outline, with its pin shapes on the same
 edges in the same order, filled, and signed off at 115 MHz; at 125 MHz one
-own check missed, and release 1.10 mends it. `make signoff SIGNOFF_FLAGS=--release` ran on a fresh clone of it from an
+own check missed, and release 1.10 mends it.
+`make signoff SIGNOFF_FLAGS=--release` ran on a fresh clone of it from an
 empty build folder, and `make handoff` after it (`runs/release_1.9.rst`).
 
 - Verdicts: **SIGNOFF PASS** for `signoff/ppmd.toml` (115 MHz, 32 passed,
@@ -238,12 +239,11 @@ empty build folder, and `make handoff` after it (`runs/release_1.9.rst`).
   (release 1.8: 38.95 and 42.33 mW).
 - Closed: every check of both configurations and every own check but one.
   The pending list is empty.
-- Open: the fill-timing check at 125 MHz (setup -0.017 ns with the fill's
-  estimated load), so `make signoff` exited 1 and the hand-off views were
-  not built.
-- Views: not built. `make handoff` on the release build stopped at the fill
+- Missed: the fill-timing check at 125 MHz (setup -0.017 ns with the
+  fill's estimated load), so `make signoff` exited 1.
+- Views: none. `make handoff` on the release build stopped at the fill
   summary, which refuses a fill-timing run that does not pass (the 125 MHz
-  one), so the chip keeps release 1.8's views (commit 194c042's hand-off).
+  one); release 1.10's views follow release 1.8's.
 - Final DEF SHA-256 `841400277ca03e3c...` (row `1.9/final.def`). Release
   1.8 is rebuilt by `make release-1.8` from commit a68ccba and held to its
   row, and both grades' `frozen` checks start from it; `make release-1.9`
