@@ -17,13 +17,12 @@ block. The function, the registers and the software sequences are specified in
 the PPMD interface manual, the speed grades in the PPMD specification, and the
 grid and clock trees are described in the PPMD floorplan manual.
 
-Every figure names the run that made it. Release 1.9 (commit 228fb7a) keeps
-release 1.8's outline, pins, taps and straps, and its hand-off views have not
-been built (see Releases), so unless a section says otherwise, the figures
-come from the release 1.8 run (commit a68ccba) and its hand-off, whose
-figures and views equal those of the recording runs of commit 03b8ec3 and a
-hand-off of that build. Those runs sign off one final layout, filled, at
-115 MHz (``signoff/ppmd.toml``) and at 125 MHz (``signoff/ppmd_125.toml``). The
+Every figure names the run that made it. Unless a section says otherwise, the
+figures come from the release 1.10 run (commit 1d701b2) and its hand-off.
+Release 1.10 has the final DEF of release 1.9 (commit 228fb7a) and a new metal
+fill (Releases), and its layout keeps release 1.8's outline, pins, taps and
+straps. The release run signs off one final layout, filled, at 115 MHz
+(``signoff/ppmd.toml``) and at 125 MHz (``signoff/ppmd_125.toml``). The
 section on the change by metal of release 1.6 (ECO by metal, Release 1.6, and
 its subsections) describes release 1.6 and names the release 1.5 and 1.6 runs
 that made its figures. Places and sizes are read from the final DEF of the run
@@ -35,7 +34,9 @@ Outline
 
 The block is a rectangle, long west to east, with its origin at the lower left
 corner. The pins keep release 1.2's edges and order in a smaller outline. The
-places in this section are read from release 1.8's final DEF.
+places in this section are read from release 1.10's final DEF. The outline and
+the pins are those of release 1.8, as the ``frozen`` checks of both grades
+found.
 
 .. list-table::
    :header-rows: 1
@@ -314,8 +315,8 @@ Each supply enters on TopMetal2 taps of 10 x 10 um, placed on the outermost
 full-length 10 um strap of its net at its edge. The taps of a strap are spread
 evenly, each in the middle of an equal share of its length. The north straps
 run over the switched region (x 26.88 to 1982.88) and the south straps over the
-whole core (x 4.80 to 2024.64). The table gives the centres from release 1.8's
-final DEF.
+whole core (x 4.80 to 2024.64). The table gives the centres from release
+1.10's final DEF, which are those of release 1.8.
 
 .. list-table::
    :header-rows: 1
@@ -1008,7 +1009,8 @@ fill on Metal1 to Metal5 over it. TopMetal1 and TopMetal2 carry only the
 block's straps, with no fill, and the chip may route over the block on both
 between them. The straps are wide enough for each layer to meet the kit's 25%
 density by itself, and the free widths between them are those published for
-earlier releases. The positions are from release 1.8's final DEF.
+earlier releases. The positions are from release 1.10's final DEF and are those
+of release 1.8.
 
 .. list-table::
    :header-rows: 1
