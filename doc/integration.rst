@@ -514,8 +514,8 @@ workload itself, so the currents are scaled by 1.25, the specification's
 condition for the drop. A segment is judged on the width of the wire under it,
 where the supply pins of the cells and SRAMs count as wires, and a via on its
 number of cuts. The table gives the worst ratio of current to limit on each
-layer as ``make current-density`` prints it for each grade's recording run, at
-115 MHz and at 125 MHz. None of the 825,107 segments and vias is over its limit
+layer as ``make current-density`` prints it for each grade's sign-off run, at
+115 MHz and at 125 MHz. None of the 821,599 segments and vias is over its limit
 at either grade.
 
 .. list-table::
@@ -528,55 +528,55 @@ at either grade.
      - VSS
    * - Metal1
      - 1 mA per um
-     - 0.268, 0.291
-     - 0.359, 0.391
-     - 0.550, 0.598
+     - 0.208, 0.226
+     - 0.380, 0.413
+     - 0.716, 0.778
    * - Via1 to Via4
      - 0.4 mA a cut
-     - 0.093, 0.101
-     - 0.109, 0.119
-     - 0.158, 0.172
+     - 0.088, 0.096
+     - 0.115, 0.125
+     - 0.264, 0.286
    * - Metal4 (SRAM pins)
      - 2 mA per um
-     - 0.023, 0.025
+     - 0.023, 0.026
      - no wire
      - 0.022, 0.023
    * - Metal5
      - 2 mA per um
-     - 0.028, 0.031
+     - 0.030, 0.032
      - no wire
-     - 0.025, 0.028
+     - 0.026, 0.029
    * - TopVia1
      - 1.4 mA a cut
-     - 0.026, 0.029
-     - 0.031, 0.034
-     - 0.045, 0.049
+     - 0.025, 0.027
+     - 0.033, 0.036
+     - 0.075, 0.082
    * - TopMetal1
      - 15 mA per um
-     - 0.011, 0.011
+     - 0.011, 0.012
      - 0.002, 0.002
-     - 0.012, 0.013
+     - 0.012, 0.014
    * - TopVia2
      - 10 mA a cut
      - 0.008, 0.009
      - 0.002, 0.003
-     - 0.008, 0.008
+     - 0.008, 0.009
    * - TopMetal2
      - 16 mA per um
-     - 0.024, 0.026
-     - 0.010, 0.011
-     - 0.028, 0.031
+     - 0.025, 0.027
+     - 0.010, 0.010
+     - 0.030, 0.032
 
 Metal2 and Metal3 carry only via stacks. The worst ratio of all is in the VSS
-supply pin of a cell on Metal1 (0.26 um wide), ``_0929_`` at 1974.04, 98.22,
-where the switched region meets the strip near the east column, with 0.143 mA
-at 115 MHz and 0.156 mA at 125 MHz after scaling. The worst Metal1
-ratios of VDD_PD and VDD_AO lie in cell supply pins of the same width too,
-``clkbuf_2_0__f_u_datapath__00806_`` at 1181.93, 518.20 and ``hold56110`` at
-91.20, 11.14. The analysis passes rail current through such pins as well. On
+supply pin of a cell on Metal1 (0.26 um wide), ``load_slew58897`` at 1892.82,
+98.26, where the switched region meets the strip near its east end, with
+0.186 mA at 115 MHz and 0.202 mA at 125 MHz after scaling. The worst Metal1
+ratios of VDD_PD and VDD_AO also lie in cell supply pins, ``max_cap58735``
+(0.26 um wide) at 1511.69, 1062.35 and ``decap_9467`` (0.27 um wide) at
+1895.20, 94.83. The analysis passes rail current through such pins as well. On
 TopMetal2 the worst ratio is in the 10 um VSS strap that carries the north
-taps, at 347.32, 1275.68 beside the tap at 352.88, with 4.53 mA at 115 MHz and
-4.92 mA at 125 MHz after scaling.
+taps, at 347.32, 1275.68 beside the tap at 352.88, with 4.72 mA at 115 MHz and
+5.13 mA at 125 MHz after scaling.
 
 The analysis does not tell which cuts of a large via array carry which part of
 its current, so the cuts of a via share its current evenly.
