@@ -687,7 +687,7 @@ registers on its side of each interface to that arrival, which is the
 insertion delay of the block's clock pin, and covers the variation of its own
 clock tree. The arrivals are those of the sign-off runs, which read one layout
 and give the same figures at both grades. The registers on port paths lie
-within 0.255 ns of their clock's mean at the slow corner (sign-off's port
+within 0.243 ns of their clock's mean at the slow corner (sign-off's port
 register figure), useful skew included (PPMD floorplan and power grid,
 Routing).
 
@@ -699,13 +699,13 @@ Routing).
      - Typical (ns)
      - Fast (ns)
    * - ``clk_core``
-     - 2.420
-     - 1.550
-     - 1.045
+     - 2.335
+     - 1.512
+     - 1.037
    * - ``clk_cfg``
-     - 2.431
-     - 1.523
-     - 1.031
+     - 2.303
+     - 1.453
+     - 0.993
 
 The block's constraints give each port delay a reference pin, the clock pin
 of the register nearest the mean. Sign-off's timer counts such a delay from
@@ -776,41 +776,41 @@ spare flip-flops stand on no tree (ECO by metal).
      - Mean, fast (ns)
      - Skew, fast (ns)
    * - datapath, behind the root gate and through the bank gates
-     - 5,938 and 12 SRAMs
-     - 2.442
-     - 0.360
-     - 1.056
-     - 0.189
+     - 5,932 and 12 SRAMs
+     - 2.348
+     - 0.383
+     - 1.045
+     - 0.170
    * - ``clk_core``, always-on
      - 262
-     - 2.408
-     - 0.061
-     - 0.979
-     - 0.018
+     - 2.372
+     - 0.042
+     - 0.982
+     - 0.020
    * - ``clk_cfg``, through its bank gates
      - 159
-     - 2.452
-     - 0.031
-     - 1.037
-     - 0.014
+     - 2.318
+     - 0.029
+     - 0.998
+     - 0.027
 
-In the sign-off runs the worst slew at a clock pin was 69 ps at the typical
+In the sign-off runs the worst slew at a clock pin was 106 ps at the typical
 corner (limit 150 ps), at the early reset register on the port net, and the
-registers of the trees see less. The clock skew that sign-off reports, 2.604 ns,
+registers of the trees see less. The clock skew that sign-off reports, 2.475 ns,
 takes in that register. Setup slack at the slow corner in ``func`` and
-``pdoff`` was +0.806 ns at 115 MHz and +0.120 ns at 125 MHz, and hold slack at
-the fast corner +0.062 ns at both grades. The mean arrival of each of the 416
-gated branches lies between 0.107 ns before and 0.146 ns after that of the
-datapath tree at the slow corner, and between 0.056 ns before and 0.083 ns
+``pdoff`` was +0.759 ns at 115 MHz and +0.067 ns at 125 MHz, and hold slack at
+the fast corner +0.048 ns at both grades. The mean arrival of each of the 400
+gated branches lies between 0.112 ns before and 0.124 ns after that of the
+datapath tree at the slow corner, and between 0.060 ns before and 0.067 ns
 after it at the fast corner, within the 0.15 ns that ``make clocks`` allows.
 
 Clock gates
 ~~~~~~~~~~~
 
 Behind the root gate, the banks of registers that load in few cycles have
-clock gates of their own: 291 instances of ``ppmd_clock_gate`` in the RTL,
-each an sg13g2_slgcp_1, and 125 copies that the layout added where a gate's
-registers spread, so 416 bank gates in all. They sit in VDD_PD among their
+clock gates of their own: 220 instances of ``ppmd_clock_gate`` in the RTL,
+each an sg13g2_slgcp_1, and 180 copies that the layout added where a gate's
+registers spread, so 400 bank gates in all. They sit in VDD_PD among their
 registers (the weight bank, posterior buffer, count store, LLR buffer,
 estimator, weight unit, the SRAM wrappers' read registers and the datapath's
 access and event registers), except six on ``clk_cfg`` in the register block
