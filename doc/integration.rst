@@ -946,7 +946,7 @@ root clock gate of the datapath open. The chip must bypass its divider in test
 mode, so that ``clk_cfg`` equals ``clk_core``, and both clocks shift at 25
 MHz.
 
-Every flip-flop of the block is a rising-edge mux-D scan flip-flop, 6,360 in
+Every flip-flop of the block is a rising-edge mux-D scan flip-flop, 6,354 in
 16 chains, besides the 131 spare flip-flops, which stand on no chain (ECO by
 metal). Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, all on the
 south edge. The lengths come from the scan report of the final layout. The
@@ -961,11 +961,11 @@ so every flip-flop shifts.
      - Clock and edge
      - Domain
      - Length
-   * - 0, 4, 8
+   * - 0, 1, 2, 4, 5, 7, 8, 10, 11
      - ``clk_core``, rising
      - VDD_PD
      - 456
-   * - 1, 2, 3, 5, 6, 7, 9, 10, 11, 12
+   * - 3, 6, 9, 12
      - ``clk_core``, rising
      - VDD_PD
      - 457
@@ -993,7 +993,7 @@ like the rest, so ``pwr_pd_req`` and ``irq`` follow the shifted data, and the
 board must not switch VDD_PD by ``pwr_pd_req`` while ``test_mode`` is 1.
 
 The ``shift`` mode is the same at both grades. In the sign-off runs it had
-+12.153 ns of setup slack at the slow corner and +0.062 ns of hold slack at the
++13.219 ns of setup slack at the slow corner and +0.048 ns of hold slack at the
 fast corner. Capture has no separate mode. Its data paths are those of
 ``func``, and the paths that ``test_mode`` changes (the reset bypass and the
 open clamps) are timed in ``shift``. Sign-off holds ``scan_en`` constant in all
