@@ -1273,7 +1273,7 @@ cluster of its domain, which ``make spares`` checks on the final layout. The
 spare list (``ppmd_spares.txt``) gives every spare's instance, cell, domain and
 place, and for each spare flip-flop the leaves and the chain net that it can
 join. The counts and distances below are those of ``make spares`` on release
-1.8's final DEF.
+1.10's final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -1301,14 +1301,14 @@ join. The counts and distances below are those of ``make spares`` on release
        and OAI21, four each of AND2 and OR2 (half of them for clamps), and four
        scan flip-flops
 
-The farthest flip-flop from a cluster of its domain is 135.3 um away in
-VDD_PD, of 5,938 flip-flops, and 114.9 um in VDD_AO, of 422. In the strip a
-spare of every kind lies within 123.2 um of every always-on flip-flop. In
+The farthest flip-flop from a cluster of its domain is 134.8 um away in
+VDD_PD, of 5,932 flip-flops, and 114.4 um in VDD_AO, of 422. In the strip a
+spare of every kind lies within 120.2 um of every always-on flip-flop. In
 VDD_PD, where the clusters alternate two mixes, a spare flip-flop lies within
-134.8 um of every datapath flip-flop and a spare gate of a given kind within
-283.1 to 395.8 um. A change that takes its cells from two neighbouring clusters
+134.7 um of every datapath flip-flop and a spare gate of a given kind within
+291.7 to 418.0 um. A change that takes its cells from two neighbouring clusters
 of the strip, as release 1.6 did, still leaves a free spare of every kind
-within 127.9 um of every always-on flip-flop, wherever in the strip it is made
+within 128.6 um of every always-on flip-flop, wherever in the strip it is made
 (``make spare-reserve``, 13 cases).
 
 The cells are the kit's sg13g2 cells of drive 1, and the flip-flops are
@@ -1325,11 +1325,11 @@ A spare flip-flop joins the clock and the scan chain of its domain by metal
 alone:
 
 - Clock. Each spare flip-flop has an ungated ``clk_core`` leaf of its domain
-  with at most 7 loads, within 56.7 um in VDD_PD and 22.3 um in the strip, and
-  in the strip also a ``clk_cfg`` leaf within 43.0 um. Its clock pin is cut
+  with at most 7 loads, within 98.8 um in VDD_PD and 37.6 um in the strip, and
+  in the strip also a ``clk_cfg`` leaf within 51.2 um. Its clock pin is cut
   from the tie and joined to that leaf, which then drives at most 8 loads, the
   kit's fanout limit, without a new buffer. The spare list names the leaves.
-- Scan. A chain net of the same domain lies within 20.5 um in VDD_PD and 129.0
+- Scan. A chain net of the same domain lies within 15.0 um in VDD_PD and 146.8
   um in the strip (spare list). The net from one chain flip-flop's output to
   the next one's scan input is cut, and the spare is joined between them: the
   first one's output to the spare's scan input, the spare's output to the
@@ -1338,11 +1338,11 @@ alone:
 - Scan enable and clear. The spare's scan enable and clear are joined to the
   nearest leaves of the scan enable and reset trees of its domain, whose loads
   the change must count against the fanout limit. A scan enable leaf with a
-  free load lies within 44.4 um in VDD_PD and 125.9 um in the strip, and a
-  datapath reset leaf with one within 234.9 um. In the strip only 16 of the 35
+  free load lies within 62.5 um in VDD_PD and 96.7 um in the strip, and a
+  datapath reset leaf with one within 219.0 um. In the strip only 8 of the 34
   leaves of the ``clk_core`` reset tree have a free load, and the nearest can
-  be 741.7 um from a spare flip-flop. Every spare flip-flop of the strip has a
-  reset leaf with a free load within 83.0 um on the tree of one of the two
+  be 745.8 um from a spare flip-flop. Every spare flip-flop of the strip has a
+  reset leaf with a free load within 120.9 um on the tree of one of the two
   clocks.
 
 The timing, the trees and the checks of the block are run again on the changed
