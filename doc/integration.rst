@@ -609,13 +609,13 @@ phase error between the two pins comes out of the slack of those paths. A
 late ``clk_cfg`` takes hold slack from the paths of ``clk_core`` to
 ``clk_cfg`` and setup slack from those of ``clk_cfg`` to ``clk_core``, an
 early one the other two. The layout's repairs hold those paths to a window of
-0.35 ns lead and 0.55 ns lag at every corner (PPMD floorplan and power
-grid, Routing). The
-worst slacks below are those that ``make handoff`` reports for each grade
-(``ppmd_clock_phase.txt``, ``ppmd_clock_phase_125.txt``) from the grade's
-``func`` constraints on the final layout, with the parasitics that sign-off
-extracted from it, in the flow's timer; release 1.7's figures are in
-parentheses.
+0.35 ns lead and 0.55 ns lag at every corner (PPMD floorplan and power grid,
+Routing). The worst slacks below are those that ``make phase-window`` reports
+for each grade in the release run, from the grade's ``func`` constraints on the
+final layout, with the parasitics that sign-off extracted from it, in the
+flow's timer. The hand-off's phase reports (``ppmd_clock_phase.txt``,
+``ppmd_clock_phase_125.txt``) are made by the same script from the same
+inputs. Release 1.8's figures are in parentheses.
 
 .. list-table::
    :header-rows: 1
@@ -628,55 +628,54 @@ parentheses.
      - ``clk_cfg`` may lag by (ns)
    * - 115 MHz
      - slow, 1.08 V, 125 C
-     - 1.652, 1.755 (1.557, 1.790)
-     - 1.143, 1.174 (0.957, 1.219)
-     - 1.174 (1.219)
-     - 1.143 (0.957)
+     - 1.508, 1.583 (1.652, 1.755)
+     - 1.070, 1.006 (1.143, 1.174)
+     - 1.006 (1.174)
+     - 1.070 (1.143)
    * - 115 MHz
      - typical, 1.2 V, 25 C
-     - 4.245, 1.082 (4.284, 1.079)
-     - 2.296, 0.708 (2.188, 0.678)
-     - 0.708 (0.678)
-     - 1.082 (1.079)
+     - 4.226, 0.992 (4.245, 1.082)
+     - 2.254, 0.630 (2.296, 0.708)
+     - 0.630 (0.708)
+     - 0.992 (1.082)
    * - 115 MHz
      - fast, 1.32 V, -40 C
-     - 5.740, 0.678 (5.770, 0.677)
-     - 2.915, 0.454 (2.862, 0.397)
-     - 0.454 (0.397)
-     - 0.678 (0.677)
+     - 5.766, 0.625 (5.740, 0.678)
+     - 2.886, 0.426 (2.915, 0.454)
+     - 0.426 (0.454)
+     - 0.625 (0.678)
    * - 125 MHz
      - slow, 1.08 V, 125 C
-     - 0.957, 1.755 (0.862, 1.790)
-     - 0.658, 1.174 (0.610, 1.219)
-     - 0.957 (0.862)
-     - 0.658 (0.610)
+     - 0.813, 1.583 (0.957, 1.755)
+     - 0.643, 1.006 (0.658, 1.174)
+     - 0.813 (0.957)
+     - 0.643 (0.658)
    * - 125 MHz
      - typical, 1.2 V, 25 C
-     - 3.550, 1.082 (3.589, 1.079)
-     - 1.897, 0.708 (1.841, 0.678)
-     - 0.708 (0.678)
-     - 1.082 (1.079)
+     - 3.531, 0.992 (3.550, 1.082)
+     - 1.906, 0.630 (1.897, 0.708)
+     - 0.630 (0.708)
+     - 0.992 (1.082)
    * - 125 MHz
      - fast, 1.32 V, -40 C
-     - 5.045, 0.678 (5.075, 0.677)
-     - 2.567, 0.454 (2.514, 0.397)
-     - 0.454 (0.397)
-     - 0.678 (0.677)
+     - 5.071, 0.625 (5.045, 0.678)
+     - 2.539, 0.426 (2.567, 0.454)
+     - 0.426 (0.454)
+     - 0.625 (0.678)
 
 Release 1.5 published a window of 0.306 ns lead and 0.507 ns lag at every
 corner of both grades, the bounds of its fast corner, and the chip may have
 been built to it: the chip must keep ``clk_cfg`` within 0.306 ns ahead of and
 0.507 ns behind ``clk_core`` at the pins, and every later release must meet that
-window (``make phase-window`` in the sign-off run). Release 1.8 meets it at
-every corner of both grades: the least it allows is 0.454 ns of lead, at the
-fast corner, and 0.658 ns of lag, at the slow corner of the 125 MHz grade.
-The hold slacks are the same at both grades, and the setup slacks are smaller
-at 125 MHz: at the slow corner they leave 0.658 ns of lag, and the 0.957 ns of
-setup from ``clk_core`` to ``clk_cfg`` bounds the lead there. With the fill's
-estimated load (``make fill-timing`` in the release run; Metal fill and
-density) the least lead is 0.454 ns at the fast corner and the least lag
-0.623 ns at the slow corner of the 125 MHz grade, where the lead also falls
-from 0.957 to 0.663 ns.
+window (``make phase-window`` in the sign-off run). Release 1.10 meets it at
+every corner of both grades: the least it allows is 0.426 ns of lead and
+0.625 ns of lag, both at the fast corner. The hold slacks are the same at both
+grades, and the setup slacks are smaller at 125 MHz: at the slow corner they
+leave 0.643 ns of lag, and the 0.813 ns of setup from ``clk_core`` to
+``clk_cfg`` bounds the lead there. With the fill's estimated load (``make
+fill-timing`` in the release run; Metal fill and density) the least lead is
+0.426 ns at the fast corner and the least lag 0.603 ns at the slow corner of
+the 125 MHz grade, where the lead also falls from 0.813 to 0.596 ns.
 The slacks already include the block's uncertainty of 0.25 ns for setup and
 0.05 ns for hold.
 
@@ -715,9 +714,11 @@ early-to-late spread away from the budgets. Against the budgets, every output
 has that much less slack than sign-off reports and every input that much
 more. ``rst_core_n``, ``rst_cfg_n`` and ``pwr_pd_good`` have no reference pin
 and are not affected, and neither are the reset bounds that end at the
-outputs in ``shift``.
+outputs in ``shift``. The spreads and the port slacks below are release 1.8's,
+from its hand-off, and are to be taken again from the port timing of release
+1.10's hand-off.
 
-.. list-table:: Half the early-to-late spread at the reference register
+.. list-table:: Half the early-to-late spread at the reference register, release 1.8
    :header-rows: 1
 
    * - Clock
@@ -735,7 +736,7 @@ standalone constraints timed in sign-off's timer by ``make handoff``, with the
 inputs counted as sign-off lists them (Hand-off views). Setup is at the slow
 corner and hold at the fast corner.
 
-.. list-table:: Worst port slack against the budgets, with sign-off's figure in parentheses
+.. list-table:: Worst port slack against the budgets at release 1.8, with sign-off's figure in parentheses
    :header-rows: 1
 
    * - Check
