@@ -346,7 +346,7 @@ The currents are at each grade's workload, summed from the
 branch currents at each tap in the static IR analysis of that grade's sign-off
 run, as ``make handoff`` reports them (``ppmd_ir.txt`` at 115 MHz,
 ``ppmd_ir_125.txt`` at 125 MHz). The currents of a rail add up to its power
-divided by 1.2 V within 0.03 mA. The taps of each row are given from west to
+divided by 1.2 V within 0.04 mA. The taps of each row are given from west to
 east.
 
 .. list-table::
@@ -359,24 +359,24 @@ east.
      - Rail current at 115 and 125 MHz (mA)
    * - VDD_PD
      - 6, north
-     - 5.037, 4.331, 4.157, 4.587, 4.927, 4.290
-     - 5.474, 4.708, 4.517, 4.985, 5.356, 4.662
-     - 27.33 and 29.70
+     - 5.220, 4.511, 4.330, 4.778, 5.128, 4.486
+     - 5.674, 4.904, 4.706, 5.193, 5.573, 4.875
+     - 28.45 and 30.93
    * - VSS
      - 3, north
-     - 5.539, 4.636, 5.558
-     - 6.020, 5.038, 6.041
-     - 32.44 and 35.26 (both edges)
+     - 5.784, 4.853, 5.820
+     - 6.286, 5.274, 6.325
+     - 33.96 and 36.91 (both edges)
    * - VSS
      - 3, south
-     - 6.657, 4.996, 5.057
-     - 7.235, 5.431, 5.497
+     - 6.856, 5.218, 5.431
+     - 7.451, 5.671, 5.902
      -
    * - VDD_AO
      - 4, south
-     - 2.413, 0.957, 0.449, 1.296
-     - 2.622, 1.040, 0.488, 1.409
-     - 5.12 and 5.56
+     - 2.391, 1.015, 0.550, 1.550
+     - 2.599, 1.103, 0.598, 1.684
+     - 5.51 and 5.98
 
 Seen from its edge, the north VSS taps lie behind the VDD_PD strap (y 1320.68
 to 1330.68), and the VDD_AO taps lie behind the south VSS strap (y 12.56 to
@@ -403,23 +403,23 @@ clock.
      - 115 MHz (mW)
      - 125 MHz (mW)
    * - Total
-     - 38.95
-     - 42.33
+     - 40.77
+     - 44.31
    * - VDD_PD
-     - 32.80
-     - 35.60
+     - 34.1
+     - 37.1
    * - VDD_AO
-     - 6.14
-     - 6.67
+     - 6.61
+     - 7.18
    * - Clock network
-     - 9.58
-     - 10.41
+     - 11.21
+     - 12.19
    * - Registers and clock gates
-     - 13.54
-     - 14.71
+     - 13.60
+     - 14.78
    * - Logic
-     - 4.34
-     - 4.72
+     - 4.47
+     - 4.86
    * - SRAMs
      - 11.49
      - 12.49
@@ -428,11 +428,11 @@ clock.
      - 0.033
 
 The rows of VDD_PD and VDD_AO give each supply's power as the static IR
-analysis of the same run counts it (``ppmd_ir.txt``, ``ppmd_ir_125.txt``), and
-their sum falls a little short of the power analysis's total. The window lasts
-361.8 us at 115 MHz and 332.9 us at 125 MHz, and uses 14.1 uJ at both. Release
-1.7 drew 39.76 and 43.21 mW in the same window, and release 1.3, without the
-bank gates, 63.22 and 68.71 mW.
+analysis of the same run counts it, to three significant figures
+(``ppmd_ir.txt``, ``ppmd_ir_125.txt``), and their sum falls a little short of
+the power analysis's total. The window lasts 361.8 us at 115 MHz and 332.9 us at
+125 MHz, and uses 14.8 uJ at both. Release 1.8 drew 38.95 and 42.33 mW in the
+same window, and release 1.3, without the bank gates, 63.22 and 68.71 mW.
 
 IR drop
 ~~~~~~~
@@ -460,49 +460,49 @@ places are the same at both grades.
      - Left to the chip
    * - VDD_PD
      - 115 MHz
-     - 0.30% (3.55 mV)
-     - 1959.31, 993.65, at a flip-flop near the east edge of the switched region
-     - 0.37% (4.4 mV)
-     - 18%
-     - 1.63% (19.6 mV)
-   * - VDD_PD
-     - 125 MHz
-     - 0.32% (3.86 mV)
-     - as at 115 MHz
-     - 0.40% (4.8 mV)
-     - 20%
-     - 1.60% (19.2 mV)
-   * - VDD_AO
-     - 115 MHz
      - 0.30% (3.62 mV)
-     - 5.73, 94.67, at the west end of the strip
+     - 143.98, 472.99, at a clock buffer in the west of the switched region
      - 0.38% (4.5 mV)
      - 19%
      - 1.62% (19.5 mV)
-   * - VDD_AO
+   * - VDD_PD
      - 125 MHz
-     - 0.33% (3.93 mV)
+     - 0.33% (3.94 mV)
      - as at 115 MHz
      - 0.41% (4.9 mV)
-     - 20%
+     - 21%
      - 1.59% (19.1 mV)
+   * - VDD_AO
+     - 115 MHz
+     - 0.28% (3.41 mV)
+     - 6.74, 72.16, at the west end of the strip
+     - 0.36% (4.3 mV)
+     - 18%
+     - 1.64% (19.7 mV)
+   * - VDD_AO
+     - 125 MHz
+     - 0.31% (3.71 mV)
+     - as at 115 MHz
+     - 0.39% (4.6 mV)
+     - 19%
+     - 1.61% (19.4 mV)
    * - VSS
      - 115 MHz
-     - 0.64% (7.67 mV)
-     - 2023.64, 136.29, in the east column
-     - 0.80% (9.6 mV)
-     - 40%
-     - 1.20% (14.4 mV)
+     - 0.97% (11.70 mV)
+     - 2017.40, 173.67, in the east column
+     - 1.22% (14.6 mV)
+     - 61%
+     - 0.78% (9.4 mV)
    * - VSS
      - 125 MHz
-     - 0.69% (8.34 mV)
+     - 1.06% (12.71 mV)
      - as at 115 MHz
-     - 0.87% (10.4 mV)
-     - 43%
-     - 1.13% (13.6 mV)
+     - 1.32% (15.9 mV)
+     - 66%
+     - 0.68% (8.1 mV)
 
-VSS at 125 MHz leaves the chip 1.13% of the supply for its own drop to the
-block's ground taps.
+VSS at 125 MHz leaves the chip 0.68% of the supply for its own drop to the
+block's ground taps, against 1.13% at release 1.8.
 
 Current density
 ~~~~~~~~~~~~~~~
