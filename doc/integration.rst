@@ -1358,8 +1358,9 @@ sg13g2_tielo, an sg13g2_tiehi and an sg13g2_buf_1 side by side in one row,
 with Via1 and a Metal2 pad on each tie cell's output and on the buffer's
 input. A Metal2 wire joins the buffer's pad to the pad of one tie cell, and the
 other tie cell's pad is on a net of its own. The eight cells stand in one row
-of the strip at y 52.92 um, 7.68 um apart. The table gives them as release 1.8
-builds them for revision 1.4, which reads 0x14, so ``ID`` reads 0x50504D14.
+of the strip at y 52.92 um, 7.68 um apart. The table gives them as release
+1.10 builds them for revision 1.4, which reads 0x14, so ``ID`` reads
+0x50504D14.
 Each cell's place is the origin of its tie-low, its leftmost cell.
 
 .. list-table::
@@ -1373,52 +1374,52 @@ Each cell's place is the origin of its tie-low, its leftmost cell.
      - Place x, y (um)
    * - 0
      - 0
-     - ``_0287_``
+     - ``_0304_``
      - ``u_low``
-     - ``_0899_``
-     - 707.52, 52.92
+     - ``_0898_``
+     - 715.68, 52.92
    * - 1
      - 0
-     - ``_0338_``
-     - ``u_low``
-     - ``_0904_``
-     - 715.20, 52.92
-   * - 2
-     - 1
-     - ``_0369_``
-     - ``u_high``
-     - ``_0906_``
-     - 722.88, 52.92
-   * - 3
-     - 0
-     - ``_0387_``
-     - ``u_low``
-     - ``_0900_``
-     - 730.56, 52.92
-   * - 4
-     - 1
-     - ``_0408_``
-     - ``u_high``
-     - ``_0905_``
-     - 738.24, 52.92
-   * - 5
-     - 0
-     - ``_0426_``
-     - ``u_low``
-     - ``_0901_``
-     - 745.92, 52.92
-   * - 6
-     - 0
-     - ``_0445_``
+     - ``_0344_``
      - ``u_low``
      - ``_0903_``
-     - 753.60, 52.92
-   * - 7
+     - 723.36, 52.92
+   * - 2
+     - 1
+     - ``_0368_``
+     - ``u_high``
+     - ``_0905_``
+     - 731.04, 52.92
+   * - 3
      - 0
-     - ``_0470_``
+     - ``_0385_``
+     - ``u_low``
+     - ``_0899_``
+     - 738.72, 52.92
+   * - 4
+     - 1
+     - ``_0402_``
+     - ``u_high``
+     - ``_0904_``
+     - 746.40, 52.92
+   * - 5
+     - 0
+     - ``_0420_``
+     - ``u_low``
+     - ``_0900_``
+     - 754.08, 52.92
+   * - 6
+     - 0
+     - ``_0441_``
      - ``u_low``
      - ``_0902_``
-     - 761.28, 52.92
+     - 761.76, 52.92
+   * - 7
+     - 0
+     - ``_0462_``
+     - ``u_low``
+     - ``_0901_``
+     - 769.44, 52.92
 
 The cells are ``u_regs.g_revision[N].u_cell.u_low``, ``.u_high`` and
 ``.u_buffer``. To flip bit N, the buffer's input is joined to the other tie
