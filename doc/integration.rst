@@ -1065,7 +1065,7 @@ the whole outline, and the block's own figures are in ``ppmd_fill.txt``. A
 chip window that takes in part of the block and part of the chip is for the
 chip's fill to balance. The density rules are judged by the kit's KLayout
 deck (``density.drc``), which the chip runs on its merged GDS. The figures
-below are those of the release 1.8 run, its final GDS before and after the
+below are those of the release 1.10 run, its final GDS before and after the
 fill counted as ``make density-figures`` counts them, in each layer's own
 windows of 800 um every 400 um.
 
@@ -1078,39 +1078,39 @@ windows of 800 um every 400 um.
      - Windows with fill
      - Kit's limits
    * - Activ
-     - 33.69%
-     - 41.76%
-     - 40.79 to 45.02%
+     - 33.67%
+     - 41.75%
+     - 40.76 to 45.00%
      - 35 to 55%, windows 25 to 65%
    * - GatPoly
      - 19.52%
      - 19.52%
-     - 16.80 to 21.57%
+     - 16.83 to 21.20%
      - at least 15%
    * - Metal1
-     - 34.19%
-     - 41.90%
-     - 40.89 to 43.91%
+     - 34.08%
+     - 41.84%
+     - 40.75 to 43.95%
      - 35 to 60%, windows 25 to 75%
    * - Metal2
-     - 19.93%
-     - 38.41%
-     - 34.56 to 37.87%
+     - 20.17%
+     - 37.57%
+     - 33.29 to 38.35%
      - 35 to 60%, windows 25 to 75%
    * - Metal3
-     - 25.26%
-     - 37.42%
-     - 32.90 to 39.71%
+     - 25.30%
+     - 37.15%
+     - 32.46 to 39.13%
      - 35 to 60%, windows 25 to 75%
    * - Metal4
-     - 24.01%
-     - 39.93%
-     - 36.16 to 40.55%
+     - 24.00%
+     - 38.85%
+     - 35.71 to 39.91%
      - 35 to 60%, windows 25 to 75%
    * - Metal5
-     - 14.72%
-     - 47.78%
-     - 40.19 to 50.96%
+     - 14.78%
+     - 48.22%
+     - 40.23 to 51.18%
      - 35 to 60%, windows 25 to 75%
    * - TopMetal1
      - 28.31%
@@ -1132,16 +1132,37 @@ power and phase reports come from sign-off's extraction of the database, which
 holds no fill, so they do not carry the fill's load. The fill's cost was
 estimated on every net (the fill taken as grounded, added to sign-off's
 parasitics of each corner) and every endpoint timed again in ``func``,
-``pdoff`` and ``shift`` at every corner of both grades. ``ppmd_fill.txt`` gives
-the worst slack of each port group without and with the fill's load at both
-grades. The chip should take the port groups' figures with the fill from that
-file, or subtract the change from the views' figures. The release run
-(``make fill-timing`` on both grades' sign-off parasitics) gave these worst
-slacks in ``func`` with the fill, and in brackets the change that the fill
-made. ``pdoff`` and ``shift`` were timed too, and the phase window with the
-fill is in ``ppmd_fill.txt`` and under Clocks.
+``pdoff`` and ``shift`` at every corner of both grades (``make fill-timing``
+on both grades' sign-off parasitics, in the release run). The fill adds
+48.5 pF before each corner's scaling to 36,389 data and clock nets, 3.1 pF of
+it on clock nets. No endpoint has negative slack
+with the fill in any mode or corner of either grade, and the phase window
+holds (Clocks). The worst slacks in ``func`` with the fill are these, with the
+change that the fill made in brackets:
 
 .. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Setup with fill, slow
+     - Hold with fill, fast
+   * - 115 MHz
+     - +0.767 ns (+0.007 ns)
+     - +0.047 ns (-0.001 ns)
+   * - 125 MHz
+     - +0.072 ns (+0.005 ns)
+     - +0.047 ns (-0.001 ns)
+
+Both setup figures end at ``u_datapath.u_count_store.CS0.read_data[29]``, the
+endpoint of sign-off's worst path between registers. ``ppmd_fill.txt`` gives the worst slack of
+each port group without and with the fill's load at both grades, and the phase
+window with the fill. The chip should take the port groups' figures with the
+fill from that file, or subtract the change from the views' figures. The port
+groups below are release 1.8's, from its hand-off and with its fill, in
+``func`` with the fill and in brackets the change that the fill made. Release
+1.10's are to be taken from the ``ppmd_fill.txt`` of its hand-off.
+
+.. list-table:: Port groups at release 1.8, with its fill
    :header-rows: 1
 
    * - Port group, ``func``
@@ -1213,11 +1234,8 @@ fill is in ``ppmd_fill.txt`` and under Clocks.
      - 0.096 ns (-23.5 ps)
      - 0.068 ns (+5.6 ps)
 
-The hold figures are the fast corner's and the same at both grades. The fill
-loads data and clock nets alike. Hold lost 2.6 ps on the ``tag_*`` outputs and
-gained on the other groups, and setup gained 5.2 ps on the ``llr_*`` outputs.
-At 125 MHz the ``post_*`` inputs keep the least setup slack, 0.096 ns with the
-fill.
+The hold figures of the port groups are the fast corner's and the same at
+both grades.
 
 DRC and LVS
 -----------
