@@ -2032,18 +2032,28 @@ on a supply name or a tap's DEF pin name anywhere else.
 Releases
 ~~~~~~~~
 
-Release 1.9 (commit 228fb7a) mends three faults of release 1.8's datapath (a
+Release 1.10 (commit 1d701b2) is release 1.9's layout with a wider fill
+keep-out around the paths with the least slack. Its final DEF is that of release
+1.9, row ``1.9/final.def`` of ``runs/release_layouts.sha256``, so its function,
+registers, ports, cells, places, routing, clock trees, scan chains, spare cells,
+revision cells, UPF, power, IR drop and sign-off timing are those of release
+1.9. The fill now keeps 2.0 um from the wires of those paths on their own layer
+and 1.0 um beyond their footprint on the layers above and below (Metal fill and
+density), and the 125 MHz grade meets setup with the fill's estimated load by
+0.072 ns. The 125 MHz grade's testbench also runs the three cases of
+release 1.9's mended datapath. Its views are the chip's views from now on.
+
+Release 1.9 (commit 228fb7a) mended three faults of release 1.8's datapath (a
 posterior is taken only once its symbol's 16 count beats are in, held-symbol
 numbers are exact for every lag, and the datapath clock runs through
 ``rst_core_n`` until the datapath reset acts; PPMD interface manual, Posterior
-ingress and Resets) and lays the block out anew in release 1.8's outline with
-the same pin shapes, taps and straps, as both grades' ``frozen`` checks found.
-Its cells, clock trees, clock gates, scan chains, spare cells and UPF are new.
-Both grades' sign-off runs pass, but at 125 MHz the timing with the fill's
-estimated load misses setup by 0.017 ns, and ``make handoff`` stops at the fill
-summary for that reason, so no views of release 1.9 have been built. The
-chip keeps release 1.8's views until they are. Its final DEF is row
-``1.9/final.def`` of ``runs/release_layouts.sha256``.
+ingress and Resets) and laid the block out anew in release 1.8's outline with
+the same pin shapes, as both grades' ``frozen`` checks found, and with the same
+taps and straps. Its cells, clock trees, clock gates, scan chains, spare cells
+and UPF were new. Both grades' sign-off runs passed, but at 125 MHz the timing
+with the fill's estimated load missed setup by 0.017 ns, so ``make handoff``
+stopped at the fill summary and no views of release 1.9 were built. Its final
+DEF is row ``1.9/final.def`` of ``runs/release_layouts.sha256``.
 
 Release 1.8 (commit a68ccba) lays release 1.7's logic out anew in an outline 15% smaller, and the
 chip takes its new outline, pins and taps. Its function, registers and ports are those of release 1.7, and its cells,
