@@ -1123,22 +1123,22 @@ windows of 800 um every 400 um.
      - 25.96 to 28.00%
      - 25 to 70%
 
-The fill keeps 2.0 um from clock wires and from the wires of the paths with
-the least slack on their layer, and 0.5 um beyond clock wires and 1.0 um beyond
-those critical wires on the layers above and below. It stands 0.6 um (Metal2 and Metal3) or 1.0 um (Metal1,
-Metal4 and Metal5) from other wires, 5 um from the block's pins and 1 um from
-the die's edge. The block's parasitics, Liberty,
+The fill keeps 2.0 um from clock wires and from the wires of the paths with the
+least slack on their layer, and 0.5 um beyond clock wires and 1.0 um beyond
+those critical wires on the layers above and below. It stands 0.6 um (Metal2
+and Metal3) or 1.0 um (Metal1, Metal4 and Metal5) from other wires, 5 um from
+the block's pins and 1 um from the die's edge. The block's parasitics, Liberty,
 power and phase reports come from sign-off's extraction of the database, which
 holds no fill, so they do not carry the fill's load. The fill's cost was
 estimated on every net (the fill taken as grounded, added to sign-off's
 parasitics of each corner) and every endpoint timed again in ``func``,
-``pdoff`` and ``shift`` at every corner of both grades (``make fill-timing``
-on both grades' sign-off parasitics, in the release run). The fill adds
-48.5 pF before each corner's scaling to 36,389 data and clock nets, 3.1 pF of
-it on clock nets. No endpoint has negative slack
-with the fill in any mode or corner of either grade, and the phase window
-holds (Clocks). The worst slacks in ``func`` with the fill are these, with the
-change that the fill made in brackets:
+``pdoff`` and ``shift`` at every corner of both grades (``make fill-timing`` on
+both grades' sign-off parasitics, in the release run). The fill adds 48.5 pF
+before each corner's scaling to 36,389 data and clock nets, 3.1 pF of it on
+clock nets. No endpoint has negative slack with the fill in any mode or corner
+of either grade, and the phase window holds (Clocks). The worst slacks in
+``func`` with the fill are these, with the change that the fill made in
+brackets:
 
 .. list-table::
    :header-rows: 1
@@ -1154,13 +1154,14 @@ change that the fill made in brackets:
      - +0.047 ns (-0.001 ns)
 
 Both setup figures end at ``u_datapath.u_count_store.CS0.read_data[29]``, the
-endpoint of sign-off's worst path between registers. ``ppmd_fill.txt`` gives the worst slack of
-each port group without and with the fill's load at both grades, and the phase
-window with the fill. The chip should take the port groups' figures with the
-fill from that file, or subtract the change from the views' figures. The port
-groups below are release 1.8's, from its hand-off and with its fill, in
-``func`` with the fill and in brackets the change that the fill made. Release
-1.10's are to be taken from the ``ppmd_fill.txt`` of its hand-off.
+endpoint of sign-off's worst path between registers. ``ppmd_fill.txt`` gives
+the worst slack of each port group without and with the fill's load at both
+grades, and the phase window with the fill. The chip should take the port
+groups' figures with the fill from that file, or subtract the change from the
+views' figures. The port groups below are release 1.8's, from its hand-off and
+with its fill, in ``func`` with the fill and in brackets the change that the
+fill made. Release 1.10's are to be taken from the ``ppmd_fill.txt`` of its
+hand-off.
 
 .. list-table:: Port groups at release 1.8, with its fill
    :header-rows: 1
