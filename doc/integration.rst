@@ -1245,8 +1245,7 @@ The sign-off runs of both grades checked the same filled GDS, merged from the
 block's layout and fill, the kit's cell layouts and the SRAM layouts, with the
 same results. The sign-off command leaves the kit's extra rules out of a
 release run of a block of this size, so the release run ran them on the same
-GDS in a run of each grade of its own (``--only drc``), and the recording runs,
-which are not release runs, ran them in their DRC as well.
+GDS in a run of each grade of its own (``--only drc``).
 
 .. list-table::
    :header-rows: 1
@@ -1262,12 +1261,12 @@ which are not release runs, ran them in their DRC as well.
      - 0 and 0 violations
      -
    * - The kit's antenna deck in its stricter form (``make antenna-strict``),
-       release 1.8 run
+       release 1.10 run
      - 0 markers
      - whole GDS, SRAM layouts included; ratios up to 1.1 times a rule's
        limit may stand
    * - LVS
-     - pass, 101,084 instances, 39,190 nets and 749 ports compared
+     - pass, 100,924 instances, 38,099 nets and 749 ports compared
      - SRAMs as black boxes, their pins checked at the macro's edge
 
 The SRAMs are the kit's RM_IHPSG13_1P_512x64_c2_bm_bist (six),
