@@ -1134,36 +1134,17 @@ estimated on every net (the fill taken as grounded, added to sign-off's
 parasitics of each corner) and every endpoint timed again in ``func``,
 ``pdoff`` and ``shift`` at every corner of both grades (``make fill-timing`` on
 both grades' sign-off parasitics, in the release run). The fill adds 48.5 pF
-before each corner's scaling to 36,389 data and clock nets, 3.1 pF of it on
-clock nets. No endpoint has negative slack with the fill in any mode or corner
-of either grade, and the phase window holds (Clocks). The worst slacks in
-``func`` with the fill are these, with the change that the fill made in
-brackets:
+before each corner's scaling to 36,389 nets, 3.1 pF of it on clock nets. No
+endpoint has negative slack with the fill in any mode or corner of either
+grade, and the phase window holds (Clocks). ``ppmd_fill.txt`` gives the worst
+slack of each port group without and with the fill's load at both grades, and
+the phase window with the fill. The chip should take the port groups' figures
+with the fill from that file, or subtract the change from the views' figures.
+The table gives the hand-off's worst slacks in ``func`` with the fill, and in
+brackets the change that the fill made, which is the difference of the file's
+two figures.
 
 .. list-table::
-   :header-rows: 1
-
-   * - Grade
-     - Setup with fill, slow
-     - Hold with fill, fast
-   * - 115 MHz
-     - +0.767 ns (+0.007 ns)
-     - +0.047 ns (-0.001 ns)
-   * - 125 MHz
-     - +0.072 ns (+0.005 ns)
-     - +0.047 ns (-0.001 ns)
-
-Both setup figures end at ``u_datapath.u_count_store.CS0.read_data[29]``, the
-endpoint of sign-off's worst path between registers. ``ppmd_fill.txt`` gives
-the worst slack of each port group without and with the fill's load at both
-grades, and the phase window with the fill. The chip should take the port
-groups' figures with the fill from that file, or subtract the change from the
-views' figures. The port groups below are release 1.8's, from its hand-off and
-with its fill, in ``func`` with the fill and in brackets the change that the
-fill made. Release 1.10's are to be taken from the ``ppmd_fill.txt`` of its
-hand-off.
-
-.. list-table:: Port groups at release 1.8, with its fill
    :header-rows: 1
 
    * - Port group, ``func``
@@ -1171,72 +1152,78 @@ hand-off.
      - Setup with fill, 125 MHz
      - Hold with fill, both grades
    * - ``cnt_*`` inputs
-     - 0.966 ns (-102.1 ps)
-     - 0.271 ns (-102.1 ps)
-     - 0.233 ns (+13.9 ps)
+     - 0.961 ns (-14.1 ps)
+     - 0.266 ns (-14.1 ps)
+     - 0.155 ns (+0.9 ps)
    * - ``cnt_*`` outputs
-     - 1.646 ns (-15.5 ps)
-     - 0.951 ns (-15.5 ps)
-     - 0.442 ns (+14.7 ps)
+     - 1.656 ns (-59.5 ps)
+     - 0.961 ns (-59.5 ps)
+     - 0.366 ns (+10.6 ps)
    * - ``tag_*`` inputs
-     - 2.311 ns (-23.2 ps)
-     - 1.616 ns (-23.2 ps)
-     - 0.178 ns (+11.2 ps)
+     - 2.337 ns (-26.1 ps)
+     - 1.642 ns (-26.1 ps)
+     - 0.109 ns (+6.6 ps)
    * - ``tag_*`` outputs
-     - 1.460 ns (-58.2 ps)
-     - 0.765 ns (-58.2 ps)
-     - 0.123 ns (-2.6 ps)
+     - 1.081 ns (+14.7 ps)
+     - 0.386 ns (+14.7 ps)
+     - 0.306 ns (-6.4 ps)
    * - ``llr_*`` inputs
-     - 0.911 ns (-14.9 ps)
-     - 0.216 ns (-14.9 ps)
-     - 0.244 ns (+1.7 ps)
+     - 0.925 ns (-107.8 ps)
+     - 0.230 ns (-107.8 ps)
+     - 0.260 ns (+11.8 ps)
    * - ``llr_*`` outputs
-     - 1.559 ns (+5.2 ps)
-     - 0.864 ns (+5.2 ps)
-     - 0.294 ns (+3.9 ps)
+     - 1.417 ns (-14.3 ps)
+     - 0.722 ns (-14.3 ps)
+     - 0.243 ns (+5.6 ps)
    * - ``post_*`` inputs
-     - 0.791 ns (-23.5 ps)
-     - 0.096 ns (-23.5 ps)
-     - 0.152 ns (+10.5 ps)
+     - 0.930 ns (-8.4 ps)
+     - 0.235 ns (-8.4 ps)
+     - 0.133 ns (+19.5 ps)
    * - ``post_*`` outputs
-     - 1.917 ns (-80.5 ps)
-     - 1.222 ns (-80.5 ps)
-     - 0.510 ns (+21.7 ps)
+     - 1.642 ns (-54.5 ps)
+     - 0.947 ns (-54.5 ps)
+     - 0.480 ns (+8.7 ps)
    * - ``axi_*`` inputs
-     - 7.699 ns (-68.9 ps)
-     - 6.309 ns (-68.9 ps)
-     - 0.110 ns (+6.4 ps)
+     - 7.399 ns (-146.8 ps)
+     - 6.009 ns (-146.8 ps)
+     - 0.104 ns (+10.0 ps)
    * - ``axi_*`` outputs
-     - 7.682 ns (-54.0 ps)
-     - 6.292 ns (-54.0 ps)
-     - 0.168 ns (+3.8 ps)
+     - 7.581 ns (-82.9 ps)
+     - 6.191 ns (-82.9 ps)
+     - 0.175 ns (+8.2 ps)
    * - ``scan_*`` inputs
-     - 1.681 ns (-106.1 ps)
-     - 1.334 ns (-106.1 ps)
-     - 0.090 ns (+7.7 ps)
+     - 1.596 ns (-97.3 ps)
+     - 1.248 ns (-97.3 ps)
+     - 0.108 ns (+2.4 ps)
    * - ``scan_*`` outputs
-     - 0.736 ns (-70.6 ps)
-     - 0.388 ns (-70.6 ps)
-     - 0.241 ns (+7.9 ps)
+     - 0.770 ns (+10.7 ps)
+     - 0.423 ns (+10.7 ps)
+     - 0.205 ns (+5.4 ps)
    * - ``irq``, ``pwr_*`` inputs
-     - 7.964 ns (-49.7 ps)
-     - 7.269 ns (-49.7 ps)
+     - 7.991 ns (-36.2 ps)
+     - 7.296 ns (-36.2 ps)
      - -
    * - ``irq``, ``pwr_*`` outputs
-     - 7.827 ns (-88.1 ps)
-     - 6.438 ns (-88.1 ps)
-     - 0.218 ns (+15.6 ps)
+     - 7.743 ns (-106.6 ps)
+     - 6.353 ns (-106.6 ps)
+     - 0.184 ns (+3.3 ps)
    * - ``rst_*`` inputs
-     - 7.606 ns (-18.1 ps)
-     - 6.911 ns (-18.1 ps)
+     - 7.011 ns (-22.2 ps)
+     - 6.316 ns (-22.2 ps)
      - -
    * - every endpoint
-     - 0.736 ns (-70.6 ps)
-     - 0.096 ns (-23.5 ps)
-     - 0.068 ns (+5.6 ps)
+     - 0.767 ns (+7.4 ps)
+     - 0.072 ns (+5.0 ps)
+     - 0.047 ns (-0.8 ps)
 
-The hold figures of the port groups are the fast corner's and the same at
-both grades.
+The hold figures are the fast corner's and the same at both grades. The fill
+loads data and clock nets alike. Among the port groups, hold lost 6.4 ps on the
+``tag_*`` outputs and gained on the others, and setup gained 14.7 ps on the
+``tag_*`` outputs and 10.7 ps on the ``scan_*`` outputs. The worst endpoint
+with the fill is ``u_datapath.u_count_store.CS0.read_data[29]`` at both
+grades, the endpoint of sign-off's worst path between registers. At 125 MHz
+the ``llr_*`` inputs keep the least setup slack of the port groups, 0.230 ns
+with the fill.
 
 DRC and LVS
 -----------
