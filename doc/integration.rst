@@ -1971,20 +1971,20 @@ line after its header, and the power, IR drop and clock phase reports in their l
 The ``func`` models cover ``pdoff`` as well, whose arcs are all among them but for the
 clock-to-output arcs of the clamped outputs, which are constant while VDD_PD is off. The ``shift``
 models add the paths of test mode, where the reset pins clear the registers directly: arcs from
-``rst_core_n`` and ``rst_cfg_n`` through the clears to the outputs (254 in release 1.8's models),
-and a setup check of each reset against the other clock. The setup arcs of the asynchronous inputs
-include the clock latency of their capture register, since their bound ignores it. An arc does not
-depend on the period, so the ``func`` models serve both grades, each with its own standalone
-constraints. ``make handoff`` times the models in a wrapper against flat timing of the final layout,
-in ``func`` at both grades and in ``shift``, and fails when a port group differs by more than 50 ps
-from the slack that the model should give. That slack is flat timing's, but for the setup arcs of
-the asynchronous inputs: where an input reaches registers whose clocks arrive at different times,
-the model's arc is held to the least, over those registers, of the slack plus the register's capture
-latency, less the latency of the register that ends the worst path. In release 1.8's hand-off, in
-``shift`` at the slow corner, this made the arc from ``rst_cfg_n`` to ``clk_core`` 84.1 ps tighter
-than flat timing, from the spread of capture latency that useful skew leaves, and the largest
-difference from the expected slack was 39.1 ps at the slow corner and 26.4 ps at the fast corner,
-both on the ``scan_in`` group, where the model is the more pessimistic.
+``rst_core_n`` and ``rst_cfg_n`` through the clears to 254 outputs, and a setup check of each reset
+against the other clock. The setup arcs of the asynchronous inputs include the clock latency of
+their capture register, since their bound ignores it. An arc does not depend on the period, so the
+``func`` models serve both grades, each with its own standalone constraints. ``make handoff`` times
+the models in a wrapper against flat timing of the final layout, in ``func`` at both grades and in
+``shift``, and fails when a port group differs by more than 50 ps from the slack that the model
+should give. That slack is flat timing's, but for the setup arcs of the asynchronous inputs: where
+an input reaches registers whose clocks arrive at different times, the model's arc is held to the
+least, over those registers, of the slack plus the register's capture latency, less the latency of
+the register that ends the worst path. In ``shift`` at the fast corner this makes the arc from
+``rst_cfg_n`` to ``clk_core`` 45.9 ps tighter than flat timing, from the spread of capture latency
+that useful skew leaves. The largest difference from the expected slack was 42.2 ps at the slow
+corner and 28.9 ps at the fast corner, both on the ``scan_in`` group, where the model is the more
+pessimistic.
 
 The standalone constraints are written once for each corner, since the mean clock arrival differs
 between corners. Each port delay is the budget moved by the mean arrival of its clock, which the
@@ -1998,8 +1998,8 @@ sign-off parasitics, and compares the worst slack of each port group with that o
 sign-off run, and the ``shift`` files with both runs. An input group counts as sign-off's report
 lists it: that report gives the worst path of each endpoint, so an input counts only where such a
 path starts from it. The slacks differ by half the reference register's spread, as described under
-Clocks, and the target fails when a group is more than 10 ps from that difference. In release 1.8's
-hand-off every group came within 0.8 ps of it.
+Clocks, and the target fails when a group is more than 10 ps from that difference. Every group came
+within 0.7 ps of it.
 
 The hand-off UPF (UPF 2.1) is written from the final layout by ``make handoff``, so every object
 that it names is an instance, pin or net of ``ppmd.v``. The domain PD holds every cell that the
