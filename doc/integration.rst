@@ -714,46 +714,45 @@ early-to-late spread away from the budgets. Against the budgets, every output
 has that much less slack than sign-off reports and every input that much
 more. ``rst_core_n``, ``rst_cfg_n`` and ``pwr_pd_good`` have no reference pin
 and are not affected, and neither are the reset bounds that end at the
-outputs in ``shift``. The spreads and the port slacks below are release 1.8's,
-from its hand-off, and are to be taken again from the port timing of release
-1.10's hand-off.
+outputs in ``shift``. The spreads are those of the reference registers in the
+hand-off's port timing.
 
-.. list-table:: Half the early-to-late spread at the reference register, release 1.8
+.. list-table:: Half the early-to-late spread at the reference register
    :header-rows: 1
 
    * - Clock
      - Slow, setup and hold (ns)
      - Fast, setup and hold (ns)
    * - ``clk_core``
-     - 0.121, 0.121
+     - 0.117, 0.117
      - 0.052, 0.052
    * - ``clk_cfg``
-     - 0.122, 0.122
-     - 0.052, 0.052
+     - 0.115, 0.115
+     - 0.050, 0.050
 
 The worst port slacks of ``func`` against the budgets are those of the
 standalone constraints timed in sign-off's timer by ``make handoff``, with the
 inputs counted as sign-off lists them (Hand-off views). Setup is at the slow
 corner and hold at the fast corner.
 
-.. list-table:: Worst port slack against the budgets at release 1.8, with sign-off's figure in parentheses
+.. list-table:: Worst port slack against the budgets, with sign-off's figure in parentheses
    :header-rows: 1
 
    * - Check
      - 115 MHz (ns)
      - 125 MHz (ns)
    * - Input setup
-     - +0.935 (+0.815), ``post_*``
-     - +0.240 (+0.120), ``post_*``
+     - +1.055 (+0.939), ``post_*``
+     - +0.360 (+0.244), ``post_*``
    * - Input hold
-     - +0.133 (+0.082), ``scan_in``
-     - +0.133 (+0.082), ``scan_in``
+     - +0.144 (+0.094), ``axi_*``
+     - +0.144 (+0.094), ``axi_*``
    * - Output setup
-     - +0.686 (+0.806), ``scan_out``
-     - +0.339 (+0.459), ``scan_out``
+     - +0.643 (+0.759), ``scan_out``
+     - +0.256 (+0.372), ``tag_out_*``
    * - Output hold
-     - +0.073 (+0.125), ``tag_out_*``
-     - +0.073 (+0.125), ``tag_out_*``
+     - +0.117 (+0.167), ``axi_*``
+     - +0.117 (+0.167), ``axi_*``
 
 Inside the block, ``clk_core`` feeds the datapath tree behind the root clock
 gate and its bank gates, and an always-on tree, and ``clk_cfg`` feeds the
