@@ -17,13 +17,12 @@ block. The function, the registers and the software sequences are specified in
 the PPMD interface manual, the speed grades in the PPMD specification, and the
 grid and clock trees are described in the PPMD floorplan manual.
 
-Every figure names the run that made it. Release 1.9 (commit 228fb7a) keeps
-release 1.8's outline, pins, taps and straps, and its hand-off views have not
-been built (see Releases), so unless a section says otherwise, the figures
-come from the release 1.8 run (commit a68ccba) and its hand-off, whose
-figures and views equal those of the recording runs of commit 03b8ec3 and a
-hand-off of that build. Those runs sign off one final layout, filled, at
-115 MHz (``signoff/ppmd.toml``) and at 125 MHz (``signoff/ppmd_125.toml``). The
+Every figure names the run that made it. Unless a section says otherwise, the
+figures come from the release 1.10 run (commit 1d701b2) and its hand-off.
+Release 1.10 has the final DEF of release 1.9 (commit 228fb7a) and a new metal
+fill (Releases), and its layout keeps release 1.8's outline, pins, taps and
+straps. The release run signs off one final layout, filled, at 115 MHz
+(``signoff/ppmd.toml``) and at 125 MHz (``signoff/ppmd_125.toml``). The
 section on the change by metal of release 1.6 (ECO by metal, Release 1.6, and
 its subsections) describes release 1.6 and names the release 1.5 and 1.6 runs
 that made its figures. Places and sizes are read from the final DEF of the run
@@ -35,7 +34,9 @@ Outline
 
 The block is a rectangle, long west to east, with its origin at the lower left
 corner. The pins keep release 1.2's edges and order in a smaller outline. The
-places in this section are read from release 1.8's final DEF.
+places in this section are read from release 1.10's final DEF. The outline and
+the pins are those of release 1.8, as the ``frozen`` checks of both grades
+found.
 
 .. list-table::
    :header-rows: 1
@@ -314,8 +315,8 @@ Each supply enters on TopMetal2 taps of 10 x 10 um, placed on the outermost
 full-length 10 um strap of its net at its edge. The taps of a strap are spread
 evenly, each in the middle of an equal share of its length. The north straps
 run over the switched region (x 26.88 to 1982.88) and the south straps over the
-whole core (x 4.80 to 2024.64). The table gives the centres from release 1.8's
-final DEF.
+whole core (x 4.80 to 2024.64). The table gives the centres from release
+1.10's final DEF, which are those of release 1.8.
 
 .. list-table::
    :header-rows: 1
@@ -345,7 +346,7 @@ The currents are at each grade's workload, summed from the
 branch currents at each tap in the static IR analysis of that grade's sign-off
 run, as ``make handoff`` reports them (``ppmd_ir.txt`` at 115 MHz,
 ``ppmd_ir_125.txt`` at 125 MHz). The currents of a rail add up to its power
-divided by 1.2 V within 0.03 mA. The taps of each row are given from west to
+divided by 1.2 V within 0.04 mA. The taps of each row are given from west to
 east.
 
 .. list-table::
@@ -358,24 +359,24 @@ east.
      - Rail current at 115 and 125 MHz (mA)
    * - VDD_PD
      - 6, north
-     - 5.037, 4.331, 4.157, 4.587, 4.927, 4.290
-     - 5.474, 4.708, 4.517, 4.985, 5.356, 4.662
-     - 27.33 and 29.70
+     - 5.220, 4.511, 4.330, 4.778, 5.128, 4.486
+     - 5.674, 4.904, 4.706, 5.193, 5.573, 4.875
+     - 28.45 and 30.93
    * - VSS
      - 3, north
-     - 5.539, 4.636, 5.558
-     - 6.020, 5.038, 6.041
-     - 32.44 and 35.26 (both edges)
+     - 5.784, 4.853, 5.820
+     - 6.286, 5.274, 6.325
+     - 33.96 and 36.91 (both edges)
    * - VSS
      - 3, south
-     - 6.657, 4.996, 5.057
-     - 7.235, 5.431, 5.497
+     - 6.856, 5.218, 5.431
+     - 7.451, 5.671, 5.902
      -
    * - VDD_AO
      - 4, south
-     - 2.413, 0.957, 0.449, 1.296
-     - 2.622, 1.040, 0.488, 1.409
-     - 5.12 and 5.56
+     - 2.391, 1.015, 0.550, 1.550
+     - 2.599, 1.103, 0.598, 1.684
+     - 5.51 and 5.98
 
 Seen from its edge, the north VSS taps lie behind the VDD_PD strap (y 1320.68
 to 1330.68), and the VDD_AO taps lie behind the south VSS strap (y 12.56 to
@@ -402,23 +403,23 @@ clock.
      - 115 MHz (mW)
      - 125 MHz (mW)
    * - Total
-     - 38.95
-     - 42.33
+     - 40.77
+     - 44.31
    * - VDD_PD
-     - 32.80
-     - 35.60
+     - 34.1
+     - 37.1
    * - VDD_AO
-     - 6.14
-     - 6.67
+     - 6.61
+     - 7.18
    * - Clock network
-     - 9.58
-     - 10.41
+     - 11.21
+     - 12.19
    * - Registers and clock gates
-     - 13.54
-     - 14.71
+     - 13.60
+     - 14.78
    * - Logic
-     - 4.34
-     - 4.72
+     - 4.47
+     - 4.86
    * - SRAMs
      - 11.49
      - 12.49
@@ -427,11 +428,11 @@ clock.
      - 0.033
 
 The rows of VDD_PD and VDD_AO give each supply's power as the static IR
-analysis of the same run counts it (``ppmd_ir.txt``, ``ppmd_ir_125.txt``), and
-their sum falls a little short of the power analysis's total. The window lasts
-361.8 us at 115 MHz and 332.9 us at 125 MHz, and uses 14.1 uJ at both. Release
-1.7 drew 39.76 and 43.21 mW in the same window, and release 1.3, without the
-bank gates, 63.22 and 68.71 mW.
+analysis of the same run counts it, to three significant figures
+(``ppmd_ir.txt``, ``ppmd_ir_125.txt``), and their sum falls a little short of
+the power analysis's total. The window lasts 361.8 us at 115 MHz and 332.9 us at
+125 MHz, and uses 14.8 uJ at both. Release 1.8 drew 38.95 and 42.33 mW in the
+same window, and release 1.3, without the bank gates, 63.22 and 68.71 mW.
 
 IR drop
 ~~~~~~~
@@ -459,49 +460,49 @@ places are the same at both grades.
      - Left to the chip
    * - VDD_PD
      - 115 MHz
-     - 0.30% (3.55 mV)
-     - 1959.31, 993.65, at a flip-flop near the east edge of the switched region
-     - 0.37% (4.4 mV)
-     - 18%
-     - 1.63% (19.6 mV)
-   * - VDD_PD
-     - 125 MHz
-     - 0.32% (3.86 mV)
-     - as at 115 MHz
-     - 0.40% (4.8 mV)
-     - 20%
-     - 1.60% (19.2 mV)
-   * - VDD_AO
-     - 115 MHz
      - 0.30% (3.62 mV)
-     - 5.73, 94.67, at the west end of the strip
+     - 143.98, 472.99, at a clock buffer in the west of the switched region
      - 0.38% (4.5 mV)
      - 19%
      - 1.62% (19.5 mV)
-   * - VDD_AO
+   * - VDD_PD
      - 125 MHz
-     - 0.33% (3.93 mV)
+     - 0.33% (3.94 mV)
      - as at 115 MHz
      - 0.41% (4.9 mV)
-     - 20%
+     - 21%
      - 1.59% (19.1 mV)
+   * - VDD_AO
+     - 115 MHz
+     - 0.28% (3.41 mV)
+     - 6.74, 72.16, at the west end of the strip
+     - 0.36% (4.3 mV)
+     - 18%
+     - 1.64% (19.7 mV)
+   * - VDD_AO
+     - 125 MHz
+     - 0.31% (3.71 mV)
+     - as at 115 MHz
+     - 0.39% (4.6 mV)
+     - 19%
+     - 1.61% (19.4 mV)
    * - VSS
      - 115 MHz
-     - 0.64% (7.67 mV)
-     - 2023.64, 136.29, in the east column
-     - 0.80% (9.6 mV)
-     - 40%
-     - 1.20% (14.4 mV)
+     - 0.97% (11.70 mV)
+     - 2017.40, 173.67, in the east column
+     - 1.22% (14.6 mV)
+     - 61%
+     - 0.78% (9.4 mV)
    * - VSS
      - 125 MHz
-     - 0.69% (8.34 mV)
+     - 1.06% (12.71 mV)
      - as at 115 MHz
-     - 0.87% (10.4 mV)
-     - 43%
-     - 1.13% (13.6 mV)
+     - 1.32% (15.9 mV)
+     - 66%
+     - 0.68% (8.1 mV)
 
-VSS at 125 MHz leaves the chip 1.13% of the supply for its own drop to the
-block's ground taps.
+VSS at 125 MHz leaves the chip 0.68% of the supply for its own drop to the
+block's ground taps, against 1.13% at release 1.8.
 
 Current density
 ~~~~~~~~~~~~~~~
@@ -513,8 +514,8 @@ workload itself, so the currents are scaled by 1.25, the specification's
 condition for the drop. A segment is judged on the width of the wire under it,
 where the supply pins of the cells and SRAMs count as wires, and a via on its
 number of cuts. The table gives the worst ratio of current to limit on each
-layer as ``make current-density`` prints it for each grade's recording run, at
-115 MHz and at 125 MHz. None of the 825,107 segments and vias is over its limit
+layer as ``make current-density`` prints it for each grade's sign-off run, at
+115 MHz and at 125 MHz. None of the 821,599 segments and vias is over its limit
 at either grade.
 
 .. list-table::
@@ -527,55 +528,55 @@ at either grade.
      - VSS
    * - Metal1
      - 1 mA per um
-     - 0.268, 0.291
-     - 0.359, 0.391
-     - 0.550, 0.598
+     - 0.208, 0.226
+     - 0.380, 0.413
+     - 0.716, 0.778
    * - Via1 to Via4
      - 0.4 mA a cut
-     - 0.093, 0.101
-     - 0.109, 0.119
-     - 0.158, 0.172
+     - 0.088, 0.096
+     - 0.115, 0.125
+     - 0.264, 0.286
    * - Metal4 (SRAM pins)
      - 2 mA per um
-     - 0.023, 0.025
+     - 0.023, 0.026
      - no wire
      - 0.022, 0.023
    * - Metal5
      - 2 mA per um
-     - 0.028, 0.031
+     - 0.030, 0.032
      - no wire
-     - 0.025, 0.028
+     - 0.026, 0.029
    * - TopVia1
      - 1.4 mA a cut
-     - 0.026, 0.029
-     - 0.031, 0.034
-     - 0.045, 0.049
+     - 0.025, 0.027
+     - 0.033, 0.036
+     - 0.075, 0.082
    * - TopMetal1
      - 15 mA per um
-     - 0.011, 0.011
+     - 0.011, 0.012
      - 0.002, 0.002
-     - 0.012, 0.013
+     - 0.012, 0.014
    * - TopVia2
      - 10 mA a cut
      - 0.008, 0.009
      - 0.002, 0.003
-     - 0.008, 0.008
+     - 0.008, 0.009
    * - TopMetal2
      - 16 mA per um
-     - 0.024, 0.026
-     - 0.010, 0.011
-     - 0.028, 0.031
+     - 0.025, 0.027
+     - 0.010, 0.010
+     - 0.030, 0.032
 
 Metal2 and Metal3 carry only via stacks. The worst ratio of all is in the VSS
-supply pin of a cell on Metal1 (0.26 um wide), ``_0929_`` at 1974.04, 98.22,
-where the switched region meets the strip near the east column, with 0.143 mA
-at 115 MHz and 0.156 mA at 125 MHz after scaling. The worst Metal1
-ratios of VDD_PD and VDD_AO lie in cell supply pins of the same width too,
-``clkbuf_2_0__f_u_datapath__00806_`` at 1181.93, 518.20 and ``hold56110`` at
-91.20, 11.14. The analysis passes rail current through such pins as well. On
+supply pin of a cell on Metal1 (0.26 um wide), ``load_slew58897`` at 1892.82,
+98.26, where the switched region meets the strip near its east end, with
+0.186 mA at 115 MHz and 0.202 mA at 125 MHz after scaling. The worst Metal1
+ratios of VDD_PD and VDD_AO also lie in cell supply pins, ``max_cap58735``
+(0.26 um wide) at 1511.69, 1062.35 and ``decap_9467`` (0.27 um wide) at
+1895.20, 94.83. The analysis passes rail current through such pins as well. On
 TopMetal2 the worst ratio is in the 10 um VSS strap that carries the north
-taps, at 347.32, 1275.68 beside the tap at 352.88, with 4.53 mA at 115 MHz and
-4.92 mA at 125 MHz after scaling.
+taps, at 347.32, 1275.68 beside the tap at 352.88, with 4.72 mA at 115 MHz and
+5.13 mA at 125 MHz after scaling.
 
 The analysis does not tell which cuts of a large via array carry which part of
 its current, so the cuts of a via share its current evenly.
@@ -608,13 +609,13 @@ phase error between the two pins comes out of the slack of those paths. A
 late ``clk_cfg`` takes hold slack from the paths of ``clk_core`` to
 ``clk_cfg`` and setup slack from those of ``clk_cfg`` to ``clk_core``, an
 early one the other two. The layout's repairs hold those paths to a window of
-0.35 ns lead and 0.55 ns lag at every corner (PPMD floorplan and power
-grid, Routing). The
-worst slacks below are those that ``make handoff`` reports for each grade
-(``ppmd_clock_phase.txt``, ``ppmd_clock_phase_125.txt``) from the grade's
-``func`` constraints on the final layout, with the parasitics that sign-off
-extracted from it, in the flow's timer; release 1.7's figures are in
-parentheses.
+0.35 ns lead and 0.55 ns lag at every corner (PPMD floorplan and power grid,
+Routing). The worst slacks below are those that ``make phase-window`` reports
+for each grade in the release run, from the grade's ``func`` constraints on the
+final layout, with the parasitics that sign-off extracted from it, in the
+flow's timer. The hand-off's phase reports (``ppmd_clock_phase.txt``,
+``ppmd_clock_phase_125.txt``) are made by the same script from the same
+inputs. Release 1.8's figures are in parentheses.
 
 .. list-table::
    :header-rows: 1
@@ -627,55 +628,54 @@ parentheses.
      - ``clk_cfg`` may lag by (ns)
    * - 115 MHz
      - slow, 1.08 V, 125 C
-     - 1.652, 1.755 (1.557, 1.790)
-     - 1.143, 1.174 (0.957, 1.219)
-     - 1.174 (1.219)
-     - 1.143 (0.957)
+     - 1.508, 1.583 (1.652, 1.755)
+     - 1.070, 1.006 (1.143, 1.174)
+     - 1.006 (1.174)
+     - 1.070 (1.143)
    * - 115 MHz
      - typical, 1.2 V, 25 C
-     - 4.245, 1.082 (4.284, 1.079)
-     - 2.296, 0.708 (2.188, 0.678)
-     - 0.708 (0.678)
-     - 1.082 (1.079)
+     - 4.226, 0.992 (4.245, 1.082)
+     - 2.254, 0.630 (2.296, 0.708)
+     - 0.630 (0.708)
+     - 0.992 (1.082)
    * - 115 MHz
      - fast, 1.32 V, -40 C
-     - 5.740, 0.678 (5.770, 0.677)
-     - 2.915, 0.454 (2.862, 0.397)
-     - 0.454 (0.397)
-     - 0.678 (0.677)
+     - 5.766, 0.625 (5.740, 0.678)
+     - 2.886, 0.426 (2.915, 0.454)
+     - 0.426 (0.454)
+     - 0.625 (0.678)
    * - 125 MHz
      - slow, 1.08 V, 125 C
-     - 0.957, 1.755 (0.862, 1.790)
-     - 0.658, 1.174 (0.610, 1.219)
-     - 0.957 (0.862)
-     - 0.658 (0.610)
+     - 0.813, 1.583 (0.957, 1.755)
+     - 0.643, 1.006 (0.658, 1.174)
+     - 0.813 (0.957)
+     - 0.643 (0.658)
    * - 125 MHz
      - typical, 1.2 V, 25 C
-     - 3.550, 1.082 (3.589, 1.079)
-     - 1.897, 0.708 (1.841, 0.678)
-     - 0.708 (0.678)
-     - 1.082 (1.079)
+     - 3.531, 0.992 (3.550, 1.082)
+     - 1.906, 0.630 (1.897, 0.708)
+     - 0.630 (0.708)
+     - 0.992 (1.082)
    * - 125 MHz
      - fast, 1.32 V, -40 C
-     - 5.045, 0.678 (5.075, 0.677)
-     - 2.567, 0.454 (2.514, 0.397)
-     - 0.454 (0.397)
-     - 0.678 (0.677)
+     - 5.071, 0.625 (5.045, 0.678)
+     - 2.539, 0.426 (2.567, 0.454)
+     - 0.426 (0.454)
+     - 0.625 (0.678)
 
 Release 1.5 published a window of 0.306 ns lead and 0.507 ns lag at every
 corner of both grades, the bounds of its fast corner, and the chip may have
 been built to it: the chip must keep ``clk_cfg`` within 0.306 ns ahead of and
 0.507 ns behind ``clk_core`` at the pins, and every later release must meet that
-window (``make phase-window`` in the sign-off run). Release 1.8 meets it at
-every corner of both grades: the least it allows is 0.454 ns of lead, at the
-fast corner, and 0.658 ns of lag, at the slow corner of the 125 MHz grade.
-The hold slacks are the same at both grades, and the setup slacks are smaller
-at 125 MHz: at the slow corner they leave 0.658 ns of lag, and the 0.957 ns of
-setup from ``clk_core`` to ``clk_cfg`` bounds the lead there. With the fill's
-estimated load (``make fill-timing`` in the release run; Metal fill and
-density) the least lead is 0.454 ns at the fast corner and the least lag
-0.623 ns at the slow corner of the 125 MHz grade, where the lead also falls
-from 0.957 to 0.663 ns.
+window (``make phase-window`` in the sign-off run). Release 1.10 meets it at
+every corner of both grades: the least it allows is 0.426 ns of lead and
+0.625 ns of lag, both at the fast corner. The hold slacks are the same at both
+grades, and the setup slacks are smaller at 125 MHz: at the slow corner they
+leave 0.643 ns of lag, and the 0.813 ns of setup from ``clk_core`` to
+``clk_cfg`` bounds the lead there. With the fill's estimated load (``make
+fill-timing`` in the release run; Metal fill and density) the least lead is
+0.426 ns at the fast corner and the least lag 0.603 ns at the slow corner of
+the 125 MHz grade, where the lead also falls from 0.813 to 0.596 ns.
 The slacks already include the block's uncertainty of 0.25 ns for setup and
 0.05 ns for hold.
 
@@ -686,7 +686,7 @@ registers on its side of each interface to that arrival, which is the
 insertion delay of the block's clock pin, and covers the variation of its own
 clock tree. The arrivals are those of the sign-off runs, which read one layout
 and give the same figures at both grades. The registers on port paths lie
-within 0.255 ns of their clock's mean at the slow corner (sign-off's port
+within 0.243 ns of their clock's mean at the slow corner (sign-off's port
 register figure), useful skew included (PPMD floorplan and power grid,
 Routing).
 
@@ -698,13 +698,13 @@ Routing).
      - Typical (ns)
      - Fast (ns)
    * - ``clk_core``
-     - 2.420
-     - 1.550
-     - 1.045
+     - 2.335
+     - 1.512
+     - 1.037
    * - ``clk_cfg``
-     - 2.431
-     - 1.523
-     - 1.031
+     - 2.303
+     - 1.453
+     - 0.993
 
 The block's constraints give each port delay a reference pin, the clock pin
 of the register nearest the mean. Sign-off's timer counts such a delay from
@@ -714,7 +714,8 @@ early-to-late spread away from the budgets. Against the budgets, every output
 has that much less slack than sign-off reports and every input that much
 more. ``rst_core_n``, ``rst_cfg_n`` and ``pwr_pd_good`` have no reference pin
 and are not affected, and neither are the reset bounds that end at the
-outputs in ``shift``.
+outputs in ``shift``. The spreads are those of the reference registers in the
+hand-off's port timing.
 
 .. list-table:: Half the early-to-late spread at the reference register
    :header-rows: 1
@@ -723,11 +724,11 @@ outputs in ``shift``.
      - Slow, setup and hold (ns)
      - Fast, setup and hold (ns)
    * - ``clk_core``
-     - 0.121, 0.121
+     - 0.117, 0.117
      - 0.052, 0.052
    * - ``clk_cfg``
-     - 0.122, 0.122
-     - 0.052, 0.052
+     - 0.115, 0.115
+     - 0.050, 0.050
 
 The worst port slacks of ``func`` against the budgets are those of the
 standalone constraints timed in sign-off's timer by ``make handoff``, with the
@@ -741,17 +742,17 @@ corner and hold at the fast corner.
      - 115 MHz (ns)
      - 125 MHz (ns)
    * - Input setup
-     - +0.935 (+0.815), ``post_*``
-     - +0.240 (+0.120), ``post_*``
+     - +1.055 (+0.939), ``post_*``
+     - +0.360 (+0.244), ``post_*``
    * - Input hold
-     - +0.133 (+0.082), ``scan_in``
-     - +0.133 (+0.082), ``scan_in``
+     - +0.144 (+0.094), ``axi_*``
+     - +0.144 (+0.094), ``axi_*``
    * - Output setup
-     - +0.686 (+0.806), ``scan_out``
-     - +0.339 (+0.459), ``scan_out``
+     - +0.643 (+0.759), ``scan_out``
+     - +0.256 (+0.372), ``tag_out_*``
    * - Output hold
-     - +0.073 (+0.125), ``tag_out_*``
-     - +0.073 (+0.125), ``tag_out_*``
+     - +0.117 (+0.167), ``axi_*``
+     - +0.117 (+0.167), ``axi_*``
 
 Inside the block, ``clk_core`` feeds the datapath tree behind the root clock
 gate and its bank gates, and an always-on tree, and ``clk_cfg`` feeds the
@@ -775,41 +776,41 @@ spare flip-flops stand on no tree (ECO by metal).
      - Mean, fast (ns)
      - Skew, fast (ns)
    * - datapath, behind the root gate and through the bank gates
-     - 5,938 and 12 SRAMs
-     - 2.442
-     - 0.360
-     - 1.056
-     - 0.189
+     - 5,932 and 12 SRAMs
+     - 2.348
+     - 0.383
+     - 1.045
+     - 0.170
    * - ``clk_core``, always-on
      - 262
-     - 2.408
-     - 0.061
-     - 0.979
-     - 0.018
+     - 2.372
+     - 0.042
+     - 0.982
+     - 0.020
    * - ``clk_cfg``, through its bank gates
      - 159
-     - 2.452
-     - 0.031
-     - 1.037
-     - 0.014
+     - 2.318
+     - 0.029
+     - 0.998
+     - 0.027
 
-In the sign-off runs the worst slew at a clock pin was 69 ps at the typical
+In the sign-off runs the worst slew at a clock pin was 106 ps at the typical
 corner (limit 150 ps), at the early reset register on the port net, and the
-registers of the trees see less. The clock skew that sign-off reports, 2.604 ns,
+registers of the trees see less. The clock skew that sign-off reports, 2.475 ns,
 takes in that register. Setup slack at the slow corner in ``func`` and
-``pdoff`` was +0.806 ns at 115 MHz and +0.120 ns at 125 MHz, and hold slack at
-the fast corner +0.062 ns at both grades. The mean arrival of each of the 416
-gated branches lies between 0.107 ns before and 0.146 ns after that of the
-datapath tree at the slow corner, and between 0.056 ns before and 0.083 ns
+``pdoff`` was +0.759 ns at 115 MHz and +0.067 ns at 125 MHz, and hold slack at
+the fast corner +0.048 ns at both grades. The mean arrival of each of the 400
+gated branches lies between 0.112 ns before and 0.124 ns after that of the
+datapath tree at the slow corner, and between 0.060 ns before and 0.067 ns
 after it at the fast corner, within the 0.15 ns that ``make clocks`` allows.
 
 Clock gates
 ~~~~~~~~~~~
 
 Behind the root gate, the banks of registers that load in few cycles have
-clock gates of their own: 291 instances of ``ppmd_clock_gate`` in the RTL,
-each an sg13g2_slgcp_1, and 125 copies that the layout added where a gate's
-registers spread, so 416 bank gates in all. They sit in VDD_PD among their
+clock gates of their own: 220 instances of ``ppmd_clock_gate`` in the RTL,
+each an sg13g2_slgcp_1, and 180 copies that the layout added where a gate's
+registers spread, so 400 bank gates in all. They sit in VDD_PD among their
 registers (the weight bank, posterior buffer, count store, LLR buffer,
 estimator, weight unit, the SRAM wrappers' read registers and the datapath's
 access and event registers), except six on ``clk_cfg`` in the register block
@@ -945,7 +946,7 @@ root clock gate of the datapath open. The chip must bypass its divider in test
 mode, so that ``clk_cfg`` equals ``clk_core``, and both clocks shift at 25
 MHz.
 
-Every flip-flop of the block is a rising-edge mux-D scan flip-flop, 6,360 in
+Every flip-flop of the block is a rising-edge mux-D scan flip-flop, 6,354 in
 16 chains, besides the 131 spare flip-flops, which stand on no chain (ECO by
 metal). Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, all on the
 south edge. The lengths come from the scan report of the final layout. The
@@ -960,11 +961,11 @@ so every flip-flop shifts.
      - Clock and edge
      - Domain
      - Length
-   * - 0, 4, 8
+   * - 0, 1, 2, 4, 5, 7, 8, 10, 11
      - ``clk_core``, rising
      - VDD_PD
      - 456
-   * - 1, 2, 3, 5, 6, 7, 9, 10, 11, 12
+   * - 3, 6, 9, 12
      - ``clk_core``, rising
      - VDD_PD
      - 457
@@ -992,7 +993,7 @@ like the rest, so ``pwr_pd_req`` and ``irq`` follow the shifted data, and the
 board must not switch VDD_PD by ``pwr_pd_req`` while ``test_mode`` is 1.
 
 The ``shift`` mode is the same at both grades. In the sign-off runs it had
-+12.153 ns of setup slack at the slow corner and +0.062 ns of hold slack at the
++13.219 ns of setup slack at the slow corner and +0.048 ns of hold slack at the
 fast corner. Capture has no separate mode. Its data paths are those of
 ``func``, and the paths that ``test_mode`` changes (the reset bypass and the
 open clamps) are timed in ``shift``. Sign-off holds ``scan_en`` constant in all
@@ -1008,7 +1009,8 @@ fill on Metal1 to Metal5 over it. TopMetal1 and TopMetal2 carry only the
 block's straps, with no fill, and the chip may route over the block on both
 between them. The straps are wide enough for each layer to meet the kit's 25%
 density by itself, and the free widths between them are those published for
-earlier releases. The positions are from release 1.8's final DEF.
+earlier releases. The positions are from release 1.10's final DEF and are those
+of release 1.8.
 
 .. list-table::
    :header-rows: 1
@@ -1062,7 +1064,7 @@ the whole outline, and the block's own figures are in ``ppmd_fill.txt``. A
 chip window that takes in part of the block and part of the chip is for the
 chip's fill to balance. The density rules are judged by the kit's KLayout
 deck (``density.drc``), which the chip runs on its merged GDS. The figures
-below are those of the release 1.8 run, its final GDS before and after the
+below are those of the release 1.10 run, its final GDS before and after the
 fill counted as ``make density-figures`` counts them, in each layer's own
 windows of 800 um every 400 um.
 
@@ -1075,39 +1077,39 @@ windows of 800 um every 400 um.
      - Windows with fill
      - Kit's limits
    * - Activ
-     - 33.69%
-     - 41.76%
-     - 40.79 to 45.02%
+     - 33.67%
+     - 41.75%
+     - 40.76 to 45.00%
      - 35 to 55%, windows 25 to 65%
    * - GatPoly
      - 19.52%
      - 19.52%
-     - 16.80 to 21.57%
+     - 16.83 to 21.20%
      - at least 15%
    * - Metal1
-     - 34.19%
-     - 41.90%
-     - 40.89 to 43.91%
+     - 34.08%
+     - 41.84%
+     - 40.75 to 43.95%
      - 35 to 60%, windows 25 to 75%
    * - Metal2
-     - 19.93%
-     - 38.41%
-     - 34.56 to 37.87%
+     - 20.17%
+     - 37.57%
+     - 33.29 to 38.35%
      - 35 to 60%, windows 25 to 75%
    * - Metal3
-     - 25.26%
-     - 37.42%
-     - 32.90 to 39.71%
+     - 25.30%
+     - 37.15%
+     - 32.46 to 39.13%
      - 35 to 60%, windows 25 to 75%
    * - Metal4
-     - 24.01%
-     - 39.93%
-     - 36.16 to 40.55%
+     - 24.00%
+     - 38.85%
+     - 35.71 to 39.91%
      - 35 to 60%, windows 25 to 75%
    * - Metal5
-     - 14.72%
-     - 47.78%
-     - 40.19 to 50.96%
+     - 14.78%
+     - 48.22%
+     - 40.23 to 51.18%
      - 35 to 60%, windows 25 to 75%
    * - TopMetal1
      - 28.31%
@@ -1120,23 +1122,26 @@ windows of 800 um every 400 um.
      - 25.96 to 28.00%
      - 25 to 70%
 
-The fill keeps 2.0 um from clock wires and from the wires of the paths with
-the least slack on their layer, and 0.5 um beyond clock wires and 1.0 um beyond
-those critical wires on the layers above and below. It stands 0.6 um (Metal2 and Metal3) or 1.0 um (Metal1,
-Metal4 and Metal5) from other wires, 5 um from the block's pins and 1 um from
-the die's edge. The block's parasitics, Liberty,
+The fill keeps 2.0 um from clock wires and from the wires of the paths with the
+least slack on their layer, and 0.5 um beyond clock wires and 1.0 um beyond
+those critical wires on the layers above and below. It stands 0.6 um (Metal2
+and Metal3) or 1.0 um (Metal1, Metal4 and Metal5) from other wires, 5 um from
+the block's pins and 1 um from the die's edge. The block's parasitics, Liberty,
 power and phase reports come from sign-off's extraction of the database, which
 holds no fill, so they do not carry the fill's load. The fill's cost was
 estimated on every net (the fill taken as grounded, added to sign-off's
 parasitics of each corner) and every endpoint timed again in ``func``,
-``pdoff`` and ``shift`` at every corner of both grades. ``ppmd_fill.txt`` gives
-the worst slack of each port group without and with the fill's load at both
-grades. The chip should take the port groups' figures with the fill from that
-file, or subtract the change from the views' figures. The release run
-(``make fill-timing`` on both grades' sign-off parasitics) gave these worst
-slacks in ``func`` with the fill, and in brackets the change that the fill
-made. ``pdoff`` and ``shift`` were timed too, and the phase window with the
-fill is in ``ppmd_fill.txt`` and under Clocks.
+``pdoff`` and ``shift`` at every corner of both grades (``make fill-timing`` on
+both grades' sign-off parasitics, in the release run). The fill adds 48.5 pF
+before each corner's scaling to 36,389 nets, 3.1 pF of it on clock nets. No
+endpoint has negative slack with the fill in any mode or corner of either
+grade, and the phase window holds (Clocks). ``ppmd_fill.txt`` gives the worst
+slack of each port group without and with the fill's load at both grades, and
+the phase window with the fill. The chip should take the port groups' figures
+with the fill from that file, or subtract the change from the views' figures.
+The table gives the hand-off's worst slacks in ``func`` with the fill, and in
+brackets the change that the fill made, which is the difference of the file's
+two figures.
 
 .. list-table::
    :header-rows: 1
@@ -1146,75 +1151,78 @@ fill is in ``ppmd_fill.txt`` and under Clocks.
      - Setup with fill, 125 MHz
      - Hold with fill, both grades
    * - ``cnt_*`` inputs
-     - 0.966 ns (-102.1 ps)
-     - 0.271 ns (-102.1 ps)
-     - 0.233 ns (+13.9 ps)
+     - 0.961 ns (-14.1 ps)
+     - 0.266 ns (-14.1 ps)
+     - 0.155 ns (+0.9 ps)
    * - ``cnt_*`` outputs
-     - 1.646 ns (-15.5 ps)
-     - 0.951 ns (-15.5 ps)
-     - 0.442 ns (+14.7 ps)
+     - 1.656 ns (-59.5 ps)
+     - 0.961 ns (-59.5 ps)
+     - 0.366 ns (+10.6 ps)
    * - ``tag_*`` inputs
-     - 2.311 ns (-23.2 ps)
-     - 1.616 ns (-23.2 ps)
-     - 0.178 ns (+11.2 ps)
+     - 2.337 ns (-26.1 ps)
+     - 1.642 ns (-26.1 ps)
+     - 0.109 ns (+6.6 ps)
    * - ``tag_*`` outputs
-     - 1.460 ns (-58.2 ps)
-     - 0.765 ns (-58.2 ps)
-     - 0.123 ns (-2.6 ps)
+     - 1.081 ns (+14.7 ps)
+     - 0.386 ns (+14.7 ps)
+     - 0.306 ns (-6.4 ps)
    * - ``llr_*`` inputs
-     - 0.911 ns (-14.9 ps)
-     - 0.216 ns (-14.9 ps)
-     - 0.244 ns (+1.7 ps)
+     - 0.925 ns (-107.8 ps)
+     - 0.230 ns (-107.8 ps)
+     - 0.260 ns (+11.8 ps)
    * - ``llr_*`` outputs
-     - 1.559 ns (+5.2 ps)
-     - 0.864 ns (+5.2 ps)
-     - 0.294 ns (+3.9 ps)
+     - 1.417 ns (-14.3 ps)
+     - 0.722 ns (-14.3 ps)
+     - 0.243 ns (+5.6 ps)
    * - ``post_*`` inputs
-     - 0.791 ns (-23.5 ps)
-     - 0.096 ns (-23.5 ps)
-     - 0.152 ns (+10.5 ps)
+     - 0.930 ns (-8.4 ps)
+     - 0.235 ns (-8.4 ps)
+     - 0.133 ns (+19.5 ps)
    * - ``post_*`` outputs
-     - 1.917 ns (-80.5 ps)
-     - 1.222 ns (-80.5 ps)
-     - 0.510 ns (+21.7 ps)
+     - 1.642 ns (-54.5 ps)
+     - 0.947 ns (-54.5 ps)
+     - 0.480 ns (+8.7 ps)
    * - ``axi_*`` inputs
-     - 7.699 ns (-68.9 ps)
-     - 6.309 ns (-68.9 ps)
-     - 0.110 ns (+6.4 ps)
+     - 7.399 ns (-146.8 ps)
+     - 6.009 ns (-146.8 ps)
+     - 0.104 ns (+10.0 ps)
    * - ``axi_*`` outputs
-     - 7.682 ns (-54.0 ps)
-     - 6.292 ns (-54.0 ps)
-     - 0.168 ns (+3.8 ps)
+     - 7.581 ns (-82.9 ps)
+     - 6.191 ns (-82.9 ps)
+     - 0.175 ns (+8.2 ps)
    * - ``scan_*`` inputs
-     - 1.681 ns (-106.1 ps)
-     - 1.334 ns (-106.1 ps)
-     - 0.090 ns (+7.7 ps)
+     - 1.596 ns (-97.3 ps)
+     - 1.248 ns (-97.3 ps)
+     - 0.108 ns (+2.4 ps)
    * - ``scan_*`` outputs
-     - 0.736 ns (-70.6 ps)
-     - 0.388 ns (-70.6 ps)
-     - 0.241 ns (+7.9 ps)
+     - 0.770 ns (+10.7 ps)
+     - 0.423 ns (+10.7 ps)
+     - 0.205 ns (+5.4 ps)
    * - ``irq``, ``pwr_*`` inputs
-     - 7.964 ns (-49.7 ps)
-     - 7.269 ns (-49.7 ps)
+     - 7.991 ns (-36.2 ps)
+     - 7.296 ns (-36.2 ps)
      - -
    * - ``irq``, ``pwr_*`` outputs
-     - 7.827 ns (-88.1 ps)
-     - 6.438 ns (-88.1 ps)
-     - 0.218 ns (+15.6 ps)
+     - 7.743 ns (-106.6 ps)
+     - 6.353 ns (-106.6 ps)
+     - 0.184 ns (+3.3 ps)
    * - ``rst_*`` inputs
-     - 7.606 ns (-18.1 ps)
-     - 6.911 ns (-18.1 ps)
+     - 7.011 ns (-22.2 ps)
+     - 6.316 ns (-22.2 ps)
      - -
    * - every endpoint
-     - 0.736 ns (-70.6 ps)
-     - 0.096 ns (-23.5 ps)
-     - 0.068 ns (+5.6 ps)
+     - 0.767 ns (+7.4 ps)
+     - 0.072 ns (+5.0 ps)
+     - 0.047 ns (-0.8 ps)
 
 The hold figures are the fast corner's and the same at both grades. The fill
-loads data and clock nets alike. Hold lost 2.6 ps on the ``tag_*`` outputs and
-gained on the other groups, and setup gained 5.2 ps on the ``llr_*`` outputs.
-At 125 MHz the ``post_*`` inputs keep the least setup slack, 0.096 ns with the
-fill.
+loads data and clock nets alike. Among the port groups, hold lost 6.4 ps on the
+``tag_*`` outputs and gained on the others, and setup gained 14.7 ps on the
+``tag_*`` outputs and 10.7 ps on the ``scan_*`` outputs. The worst endpoint
+with the fill is ``u_datapath.u_count_store.CS0.read_data[29]`` at both
+grades, the endpoint of sign-off's worst path between registers. At 125 MHz
+the ``llr_*`` inputs keep the least setup slack of the port groups, 0.230 ns
+with the fill.
 
 DRC and LVS
 -----------
@@ -1223,8 +1231,7 @@ The sign-off runs of both grades checked the same filled GDS, merged from the
 block's layout and fill, the kit's cell layouts and the SRAM layouts, with the
 same results. The sign-off command leaves the kit's extra rules out of a
 release run of a block of this size, so the release run ran them on the same
-GDS in a run of each grade of its own (``--only drc``), and the recording runs,
-which are not release runs, ran them in their DRC as well.
+GDS in a run of each grade of its own (``--only drc``).
 
 .. list-table::
    :header-rows: 1
@@ -1240,12 +1247,12 @@ which are not release runs, ran them in their DRC as well.
      - 0 and 0 violations
      -
    * - The kit's antenna deck in its stricter form (``make antenna-strict``),
-       release 1.8 run
+       release 1.10 run
      - 0 markers
      - whole GDS, SRAM layouts included; ratios up to 1.1 times a rule's
        limit may stand
    * - LVS
-     - pass, 101,084 instances, 39,190 nets and 749 ports compared
+     - pass, 100,924 instances, 38,099 nets and 749 ports compared
      - SRAMs as black boxes, their pins checked at the macro's edge
 
 The SRAMs are the kit's RM_IHPSG13_1P_512x64_c2_bm_bist (six),
@@ -1271,7 +1278,7 @@ cluster of its domain, which ``make spares`` checks on the final layout. The
 spare list (``ppmd_spares.txt``) gives every spare's instance, cell, domain and
 place, and for each spare flip-flop the leaves and the chain net that it can
 join. The counts and distances below are those of ``make spares`` on release
-1.8's final DEF.
+1.10's final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -1299,14 +1306,14 @@ join. The counts and distances below are those of ``make spares`` on release
        and OAI21, four each of AND2 and OR2 (half of them for clamps), and four
        scan flip-flops
 
-The farthest flip-flop from a cluster of its domain is 135.3 um away in
-VDD_PD, of 5,938 flip-flops, and 114.9 um in VDD_AO, of 422. In the strip a
-spare of every kind lies within 123.2 um of every always-on flip-flop. In
+The farthest flip-flop from a cluster of its domain is 134.8 um away in
+VDD_PD, of 5,932 flip-flops, and 114.4 um in VDD_AO, of 422. In the strip a
+spare of every kind lies within 120.2 um of every always-on flip-flop. In
 VDD_PD, where the clusters alternate two mixes, a spare flip-flop lies within
-134.8 um of every datapath flip-flop and a spare gate of a given kind within
-283.1 to 395.8 um. A change that takes its cells from two neighbouring clusters
+134.7 um of every datapath flip-flop and a spare gate of a given kind within
+291.7 to 418.0 um. A change that takes its cells from two neighbouring clusters
 of the strip, as release 1.6 did, still leaves a free spare of every kind
-within 127.9 um of every always-on flip-flop, wherever in the strip it is made
+within 128.6 um of every always-on flip-flop, wherever in the strip it is made
 (``make spare-reserve``, 13 cases).
 
 The cells are the kit's sg13g2 cells of drive 1, and the flip-flops are
@@ -1323,11 +1330,11 @@ A spare flip-flop joins the clock and the scan chain of its domain by metal
 alone:
 
 - Clock. Each spare flip-flop has an ungated ``clk_core`` leaf of its domain
-  with at most 7 loads, within 56.7 um in VDD_PD and 22.3 um in the strip, and
-  in the strip also a ``clk_cfg`` leaf within 43.0 um. Its clock pin is cut
+  with at most 7 loads, within 98.8 um in VDD_PD and 37.6 um in the strip, and
+  in the strip also a ``clk_cfg`` leaf within 51.2 um. Its clock pin is cut
   from the tie and joined to that leaf, which then drives at most 8 loads, the
   kit's fanout limit, without a new buffer. The spare list names the leaves.
-- Scan. A chain net of the same domain lies within 20.5 um in VDD_PD and 129.0
+- Scan. A chain net of the same domain lies within 15.0 um in VDD_PD and 146.8
   um in the strip (spare list). The net from one chain flip-flop's output to
   the next one's scan input is cut, and the spare is joined between them: the
   first one's output to the spare's scan input, the spare's output to the
@@ -1336,11 +1343,11 @@ alone:
 - Scan enable and clear. The spare's scan enable and clear are joined to the
   nearest leaves of the scan enable and reset trees of its domain, whose loads
   the change must count against the fanout limit. A scan enable leaf with a
-  free load lies within 44.4 um in VDD_PD and 125.9 um in the strip, and a
-  datapath reset leaf with one within 234.9 um. In the strip only 16 of the 35
+  free load lies within 62.5 um in VDD_PD and 96.7 um in the strip, and a
+  datapath reset leaf with one within 219.0 um. In the strip only 8 of the 34
   leaves of the ``clk_core`` reset tree have a free load, and the nearest can
-  be 741.7 um from a spare flip-flop. Every spare flip-flop of the strip has a
-  reset leaf with a free load within 83.0 um on the tree of one of the two
+  be 745.8 um from a spare flip-flop. Every spare flip-flop of the strip has a
+  reset leaf with a free load within 120.9 um on the tree of one of the two
   clocks.
 
 The timing, the trees and the checks of the block are run again on the changed
@@ -1355,8 +1362,9 @@ sg13g2_tielo, an sg13g2_tiehi and an sg13g2_buf_1 side by side in one row,
 with Via1 and a Metal2 pad on each tie cell's output and on the buffer's
 input. A Metal2 wire joins the buffer's pad to the pad of one tie cell, and the
 other tie cell's pad is on a net of its own. The eight cells stand in one row
-of the strip at y 52.92 um, 7.68 um apart. The table gives them as release 1.8
-builds them for revision 1.4, which reads 0x14, so ``ID`` reads 0x50504D14.
+of the strip at y 52.92 um, 7.68 um apart. The table gives them as release
+1.10 builds them for revision 1.4, which reads 0x14, so ``ID`` reads
+0x50504D14.
 Each cell's place is the origin of its tie-low, its leftmost cell.
 
 .. list-table::
@@ -1370,52 +1378,52 @@ Each cell's place is the origin of its tie-low, its leftmost cell.
      - Place x, y (um)
    * - 0
      - 0
-     - ``_0287_``
+     - ``_0304_``
      - ``u_low``
-     - ``_0899_``
-     - 707.52, 52.92
+     - ``_0898_``
+     - 715.68, 52.92
    * - 1
      - 0
-     - ``_0338_``
-     - ``u_low``
-     - ``_0904_``
-     - 715.20, 52.92
-   * - 2
-     - 1
-     - ``_0369_``
-     - ``u_high``
-     - ``_0906_``
-     - 722.88, 52.92
-   * - 3
-     - 0
-     - ``_0387_``
-     - ``u_low``
-     - ``_0900_``
-     - 730.56, 52.92
-   * - 4
-     - 1
-     - ``_0408_``
-     - ``u_high``
-     - ``_0905_``
-     - 738.24, 52.92
-   * - 5
-     - 0
-     - ``_0426_``
-     - ``u_low``
-     - ``_0901_``
-     - 745.92, 52.92
-   * - 6
-     - 0
-     - ``_0445_``
+     - ``_0344_``
      - ``u_low``
      - ``_0903_``
-     - 753.60, 52.92
-   * - 7
+     - 723.36, 52.92
+   * - 2
+     - 1
+     - ``_0368_``
+     - ``u_high``
+     - ``_0905_``
+     - 731.04, 52.92
+   * - 3
      - 0
-     - ``_0470_``
+     - ``_0385_``
+     - ``u_low``
+     - ``_0899_``
+     - 738.72, 52.92
+   * - 4
+     - 1
+     - ``_0402_``
+     - ``u_high``
+     - ``_0904_``
+     - 746.40, 52.92
+   * - 5
+     - 0
+     - ``_0420_``
+     - ``u_low``
+     - ``_0900_``
+     - 754.08, 52.92
+   * - 6
+     - 0
+     - ``_0441_``
      - ``u_low``
      - ``_0902_``
-     - 761.28, 52.92
+     - 761.76, 52.92
+   * - 7
+     - 0
+     - ``_0462_``
+     - ``u_low``
+     - ``_0901_``
+     - 769.44, 52.92
 
 The cells are ``u_regs.g_revision[N].u_cell.u_low``, ``.u_high`` and
 ``.u_buffer``. To flip bit N, the buffer's input is joined to the other tie
@@ -1965,16 +1973,16 @@ models add the paths of test mode, where the reset pins clear the registers dire
 ``rst_core_n`` and ``rst_cfg_n`` through the clears to 254 outputs, and a setup check of each reset
 against the other clock. The setup arcs of the asynchronous inputs include the clock latency of
 their capture register, since their bound ignores it. An arc does not depend on the period, so the
-``func`` models serve both grades, each with its own standalone constraints. ``make handoff``
-times the models in a wrapper against flat timing of the final layout, in ``func`` at both grades
-and in ``shift``, and fails when a port group differs by more than 50 ps from the slack that the
-model should give. That slack is flat timing's, but for the setup arcs of the asynchronous inputs:
-where an input reaches registers whose clocks arrive at different times, the model's arc is held to
-the least, over those registers, of the slack plus the register's capture latency, less the latency
-of the register that ends the worst path. In ``shift`` at the slow corner this makes the arc from
-``rst_cfg_n`` to ``clk_core`` 84.1 ps tighter than flat timing, from the spread of capture latency
-that useful skew leaves. The largest difference from the expected slack was 39.1 ps at the slow
-corner and 26.4 ps at the fast corner, both on the ``scan_in`` group, where the model is the more
+``func`` models serve both grades, each with its own standalone constraints. ``make handoff`` times
+the models in a wrapper against flat timing of the final layout, in ``func`` at both grades and in
+``shift``, and fails when a port group differs by more than 50 ps from the slack that the model
+should give. That slack is flat timing's, but for the setup arcs of the asynchronous inputs: where
+an input reaches registers whose clocks arrive at different times, the model's arc is held to the
+least, over those registers, of the slack plus the register's capture latency, less the latency of
+the register that ends the worst path. In ``shift`` at the fast corner this makes the arc from
+``rst_cfg_n`` to ``clk_core`` 45.9 ps tighter than flat timing, from the spread of capture latency
+that useful skew leaves. The largest difference from the expected slack was 42.2 ps at the slow
+corner and 28.9 ps at the fast corner, both on the ``scan_in`` group, where the model is the more
 pessimistic.
 
 The standalone constraints are written once for each corner, since the mean clock arrival differs
@@ -1990,7 +1998,7 @@ sign-off run, and the ``shift`` files with both runs. An input group counts as s
 lists it: that report gives the worst path of each endpoint, so an input counts only where such a
 path starts from it. The slacks differ by half the reference register's spread, as described under
 Clocks, and the target fails when a group is more than 10 ps from that difference. Every group came
-within 0.8 ps of it.
+within 0.7 ps of it.
 
 The hand-off UPF (UPF 2.1) is written from the final layout by ``make handoff``, so every object
 that it names is an instance, pin or net of ``ppmd.v``. The domain PD holds every cell that the
@@ -2010,18 +2018,28 @@ on a supply name or a tap's DEF pin name anywhere else.
 Releases
 ~~~~~~~~
 
-Release 1.9 (commit 228fb7a) mends three faults of release 1.8's datapath (a
+Release 1.10 (commit 1d701b2) is release 1.9's layout with a wider fill
+keep-out around the paths with the least slack. Its final DEF is that of release
+1.9, row ``1.9/final.def`` of ``runs/release_layouts.sha256``, so its function,
+registers, ports, cells, places, routing, clock trees, scan chains, spare cells,
+revision cells, UPF, power, IR drop and sign-off timing are those of release
+1.9. The fill now keeps 2.0 um from the wires of those paths on their own layer
+and 1.0 um beyond their footprint on the layers above and below (Metal fill and
+density), and the 125 MHz grade meets setup with the fill's estimated load by
+0.072 ns. The 125 MHz grade's testbench also runs the three cases of
+release 1.9's mended datapath. Its views are the chip's views from now on.
+
+Release 1.9 (commit 228fb7a) mended three faults of release 1.8's datapath (a
 posterior is taken only once its symbol's 16 count beats are in, held-symbol
 numbers are exact for every lag, and the datapath clock runs through
 ``rst_core_n`` until the datapath reset acts; PPMD interface manual, Posterior
-ingress and Resets) and lays the block out anew in release 1.8's outline with
-the same pin shapes, taps and straps, as both grades' ``frozen`` checks found.
-Its cells, clock trees, clock gates, scan chains, spare cells and UPF are new.
-Both grades' sign-off runs pass, but at 125 MHz the timing with the fill's
-estimated load misses setup by 0.017 ns, and ``make handoff`` stops at the fill
-summary for that reason, so no views of release 1.9 have been built. The
-chip keeps release 1.8's views until they are. Its final DEF is row
-``1.9/final.def`` of ``runs/release_layouts.sha256``.
+ingress and Resets) and laid the block out anew in release 1.8's outline with
+the same pin shapes, as both grades' ``frozen`` checks found, and with the same
+taps and straps. Its cells, clock trees, clock gates, scan chains, spare cells
+and UPF were new. Both grades' sign-off runs passed, but at 125 MHz the timing
+with the fill's estimated load missed setup by 0.017 ns, so ``make handoff``
+stopped at the fill summary and no views of release 1.9 were built. Its final
+DEF is row ``1.9/final.def`` of ``runs/release_layouts.sha256``.
 
 Release 1.8 (commit a68ccba) lays release 1.7's logic out anew in an outline 15% smaller, and the
 chip takes its new outline, pins and taps. Its function, registers and ports are those of release 1.7, and its cells,
