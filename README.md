@@ -493,10 +493,9 @@ mutants) at both grades, the latency harness, the flow from synthesis
 through detailed placement with its own checks (constraints, macros,
 supplies, floorplan and scan), the equivalence proof of the placed netlist
 against the RTL, and the early sign-off run on the placed layout.
-`.ci/run` passed on a clean clone of commit 1d701b2 with an empty
-environment in 40 minutes, beside the release run; the later commits change
-the fill-timing planted fault, the release rebuild target and the
-documents, which CI does not run.
+`.ci/run` passed on a clean clone of commit 489dd9b with an empty
+environment in 39 minutes, beside a release run; the later commits change
+only documents.
 
 | Command | What it does |
 | --- | --- |
