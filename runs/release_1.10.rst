@@ -18,7 +18,8 @@ every own check. ``make handoff`` then ran on the same build and passed.
 - ``make own-check-faults`` caught 3 of its 4 planted faults, so ``make signoff`` exited 1. The
   fill-timing fault did not reach the 125 MHz margin on this layout. The fault was made stronger in
   commit e7804a2, and ``make own-check-faults`` at that commit on the release build caught all four
-  (below).
+  (below). A second release run at commit 489dd9b then passed ``make signoff`` with exit 0 (Second
+  release run).
 - ``make handoff``: every view written and checked, exit 0.
 
 The final DEF has the SHA-256 ``841400277ca03e3c409f7bc017751df32f64dc447428fd976f6014e27f528169``,
@@ -130,6 +131,23 @@ build, with the release run's finished runs:
     planted fault cfg_chain_detour: caught by phase-window ([ERROR FLW-0063] clk_cfg may lag by 0.379 ns at slow, under the published 0.507 ns), 3 s
     planted fault fill_keepout_dropped: caught by fill-timing (fill timing: FAIL setup slack -1.133 ns at 27 endpoints in func at slow (fill)), 630 s
     planted faults of the run checks: 4 of 4 caught
+
+Second release run
+------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran again on a fresh clone of commit 489dd9b with an empty
+build folder. That commit adds to 1d701b2 only the stronger fill-timing fault, ``make release-1.10``
+and documents. It built the same final DEF (SHA-256 ``841400277ca03e3c...``), and both grades ended
+in SIGNOFF PASS with ``--release`` (32 and 31 passed) with the same figures (setup +0.759 and
++0.067 ns, hold +0.048 ns, power 40.77 and 44.31 mW, setup with the fill +0.072 ns at 125 MHz). The
+extra rules passed in both, every own check passed, and::
+
+    planted fault fill_keepout_dropped: caught by fill-timing (fill timing: FAIL setup slack -1.133 ns at 27 endpoints in func at slow (fill)), 589 s
+    planted faults of the run checks: 4 of 4 caught
+    make signoff exit 0
+
+The run took 1 hour 45 minutes beside ``.ci/run``. The testbench's runs took 30.0 s and 31.7 s. The
+hand-off was not built again from it, since its inputs are those of the first run.
 
 Own checks
 ----------

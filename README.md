@@ -79,7 +79,7 @@ Power is counted in the workload's traffic window, cycles 3,739 to 45,349
 | Spare cells: every flip-flop within 150 um of a cluster of its domain | own check, 150 um | 903 spares in 92 clusters, worst 134.8 um (VDD_PD) and 114.4 um (VDD_AO) (135.3 and 114.9) |  |
 | The strip after a change like release 1.6's on any two neighbouring clusters | a free spare of every kind within 150 um of every always-on flip-flop (own check) | worst 128.6 um over 13 cases (127.9) |  |
 | Isolation, scan shift through 16 chains, control outputs after reset | pass | pass on the final netlist (own checks) |  |
-| Planted faults of the own checks | each caught | 13 of 13 in the 115 MHz run; for the checks that read the finished runs (`make own-check-faults`) 3 of 4 in the release run, the fill-timing fault not caught, and 4 of 4 with that fault made stronger (commit e7804a2, run on the release build: setup -1.133 ns with its fill) |  |
+| Planted faults of the own checks | each caught | 13 of 13 in the 115 MHz run; for the checks that read the finished runs (`make own-check-faults`) 3 of 4 in the release run, the fill-timing fault not caught, and 4 of 4 with that fault made stronger (commit e7804a2), in the second release run at commit 489dd9b (setup -1.133 ns with its fill) |  |
 | Testbench runs together in sign-off | at most 40 s (sign-off's guidance) | 32.0 s | 31.1 s |
 | Instances | about 30,000 planned | 23,051 after synthesis of the mended RTL (23,814); 36,959 placed (38,042) |  |
 | Line and branch coverage | at least 90% | 100%, 99.2% | 100%, 99.2% |
@@ -98,11 +98,14 @@ SIGNOFF PASS with `--release` on release 1.8's outline and pins, the kit's
 extra DRC rules, which a release run of a block of this size leaves out,
 passed on the same filled GDS in a run of each grade of its own, and every
 own check passed, the timing with the fill's estimated load at both grades
-among them. `make signoff` still exited 1: the planted fault of the
-fill-timing check was not caught on this layout. That fault now takes every
-path within 0.1 ns of the worst (commit e7804a2), and was caught when run
-on the release build. The hand-off views were built from the release build
-and each passed its check. The sign-off command's pending list is empty.
+among them. In that run `make signoff` still exited 1, only because the
+planted fault of the fill-timing check was not caught on this layout. That
+fault now takes every path within 0.1 ns of the worst (commit e7804a2). A
+second release run at commit 489dd9b, which adds only that fault, the
+release rebuild target and documents, built the same final DEF, gave the
+same verdicts and figures, caught 4 of 4 of those planted faults and
+exited 0. The hand-off views were built from the first release build and
+each passed its check. The sign-off command's pending list is empty.
 
 Closed:
 
@@ -178,10 +181,6 @@ Known weaknesses:
 - The flow's timer reads some paths from the datapath reset's launch
   register up to 60.5 ps worse than sign-off (its worst paths agree within
   7.4 ps), and port paths up to about 0.2 ns worse.
-- The release run itself caught 3 of the 4 planted faults of the checks
-  that read the finished runs, since the fill-timing fault then took the
-  worst path alone; the stronger fault was run on the release build after
-  the release run, not in a release run of its own.
 - An antenna diode on a switched net may stand on the always-on side; the
   isolation check and the UPF writer pass it, since a diode has no gate.
 - Not run: dynamic IR drop, glitch power (the activity comes from a run
@@ -212,8 +211,8 @@ empty build folder, and `make handoff` after it (`runs/release_1.10.rst`).
   (setup +0.767 and +0.072 ns, hold +0.047 ns). The planted fault of the
   fill-timing check was not caught on this layout (3 of 4 caught, so
   `make signoff` exited 1); the fault was made stronger in commit e7804a2,
-  and `make own-check-faults` at that commit on the release build caught
-  all four.
+  and the second release run, at commit 489dd9b, caught all four and
+  exited 0 with the same final DEF, verdicts and figures.
 - Views: `make handoff` on the release build passed; release 1.10's views
   replace release 1.8's for the chip.
 - Final DEF SHA-256 `841400277ca03e3c...`, release 1.9's row
