@@ -8,9 +8,9 @@ source $flow_dir/revision.tcl
 open_timed_stage 10_groute
 set reports $build/reports
 
-proc route_detailed {} {
+proc route_detailed {args} {
     guard_revision_metal
-    detailed_route -output_drc $::reports/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer $::top_signal_layer -verbose 1
+    detailed_route -output_drc $::reports/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer $::top_signal_layer -verbose 1 {*}$args
     release_revision_metal
 }
 
@@ -29,7 +29,9 @@ detailed_placement
 route_detailed
 
 # The router's own diodes take their net's domain as well. One that it put outside that domain's
-# region is moved into it, and its net is routed again.
+# region is moved into it, and its net is routed again, curing what is left by metal bridges alone:
+# the router's cure would put a new diode beside the same pin, outside the domain again, since the
+# pin that needs it is a switched cell's input on an always-on net.
 for {set round 0} {$round < 3} {incr round} {
     set_power_domains
     if {![catch {check_placement}]} {
@@ -37,7 +39,7 @@ for {set round 0} {$round < 3} {incr round} {
     }
     utl::report "antennas: a diode stands outside its domain, placed and routed again"
     detailed_placement
-    route_detailed
+    route_detailed -bridge_antennas
 }
 set violations [check_antennas -report_file $reports/antennas.rpt]
 utl::report "antennas: $violations nets in violation after routing"
