@@ -7,9 +7,9 @@ set core_margin_y 7.56
 
 # domains
 set ao_strip_height 90
-set ao_west_width 20
-set ao_east_width 40
-set domain_gap 1.92
+set ao_west_width 19.2
+set ao_east_width 38.88
+set domain_gap 2.88
 
 # macros
 set macro_halo 10
