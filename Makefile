@@ -17,7 +17,7 @@ include tools/tools.mk
 -include tests/tests.mk
 
 .PHONY: all synth floorplan scan-swap grid global-place scan-stitch place report picture \
-        clock-tree repair global-route route eco gds final layout-picture layout-picture-routed region-use clocks tm2-spacing antenna-strict layout-checks current-density gating-slack supply-sources timer-agreement handoff handoff-views signoff \
+        clock-tree repair global-route route eco gds final layout-picture layout-picture-routed region-use clocks tm2-spacing antenna-strict border-drc layout-checks current-density gating-slack supply-sources timer-agreement handoff handoff-views signoff \
         check-flow check-floorplan equivalence signoff-early ci-flow clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -156,7 +156,34 @@ antenna-strict:
 	$(KLAYOUT) -b -r scripts/check_antenna_strict.py -rd deck_file=$(ANTENNA_DIR)/strict.drc \
 	    -rd log_file=$(ANTENNA_DIR)/deck.log -rd report_file=$(ANTENNA_DIR)/antenna.lyrdb
 
-layout-checks: clocks tm2-spacing antenna-strict spares
+# the kit's main and extra DRC decks on windows cut along the borders between the switched and the
+# always-on fences, where wells on different supplies meet (rule NW.b1). On the whole layout the decks'
+# connectivity joins both supplies through the cells' transistors to the shared ground, so that wells
+# of different supplies count as one net there and NW.b1 can't fire between the domains; in a window
+# the two supplies stay apart. It reads the layout without a prerequisite.
+KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+KIT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
+BORDER_DIR = $(BUILD_DIR)/border_drc
+BORDER_GDS ?= $(FINAL)_filled.gds
+BORDER_DEF ?= $(FINAL).def
+BORDER_MARGIN := 20
+BORDER_JOBS ?= $(THREADS)
+border-drc:
+	@test -f $(BORDER_GDS) || (echo "border-drc: no layout $(BORDER_GDS)"; exit 1)
+	@test -f $(BORDER_DEF) || (echo "border-drc: no DEF $(BORDER_DEF)"; exit 1)
+	@test -f $(KIT_DRC) || (echo "border-drc: no kit DRC runner $(KIT_DRC)"; exit 1)
+	rm -rf $(BORDER_DIR)
+	mkdir -p $(BORDER_DIR)/windows $(BORDER_DIR)/runs
+	python3 scripts/border_windows.py $(BORDER_DEF) --margin $(BORDER_MARGIN) > $(BORDER_DIR)/windows.txt
+	$(KLAYOUT) -b -r scripts/cut_windows.py -rd gds_file=$(abspath $(BORDER_GDS)) -rd windows_file=$(BORDER_DIR)/windows.txt \
+	    -rd out_dir=$(BORDER_DIR)/windows > $(BORDER_DIR)/cut.log 2>&1 || (cat $(BORDER_DIR)/cut.log; exit 1)
+	cut -d' ' -f1 $(BORDER_DIR)/windows.txt | xargs -P $(BORDER_JOBS) -I{} sh -c \
+	    '$(KIT_PYTHON) $(KIT_DRC) --path=$(BORDER_DIR)/windows/{}.gds --topcell={} --run_dir=$(abspath $(BORDER_DIR))/runs/{} \
+	    --mp=1 --no_density > $(BORDER_DIR)/runs/{}.log 2>&1; true'
+	$(KLAYOUT) -b -r scripts/border_drc.py -rd windows_file=$(BORDER_DIR)/windows.txt -rd runs_dir=$(BORDER_DIR)/runs \
+	    -rd margin=$(BORDER_MARGIN) -rd report_file=$(BORDER_DIR)/report.txt
+
+layout-checks: clocks tm2-spacing antenna-strict spares border-drc
 
 # DC current density of the supply grid against the technology LEF, from the currents of the full
 # sign-off run's IR analysis of the final DEF. That analysis runs at the workload's own power, so the
