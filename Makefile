@@ -167,7 +167,7 @@ BORDER_DIR = $(BUILD_DIR)/border_drc
 BORDER_GDS ?= $(FINAL)_filled.gds
 BORDER_DEF ?= $(FINAL).def
 BORDER_MARGIN := 20
-BORDER_JOBS ?= $(THREADS)
+BORDER_JOBS ?= 4
 border-drc:
 	@test -f $(BORDER_GDS) || (echo "border-drc: no layout $(BORDER_GDS)"; exit 1)
 	@test -f $(BORDER_DEF) || (echo "border-drc: no DEF $(BORDER_DEF)"; exit 1)
