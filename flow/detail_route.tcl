@@ -28,6 +28,11 @@ set_power_domains
 detailed_placement
 route_detailed
 
+# a router without a bridge-only cure leaves these rounds to diodes
+if {![info exists ::bridge_route_options]} {
+    set ::bridge_route_options {}
+}
+
 # The router's own diodes take their net's domain as well. One that it put outside that domain's
 # region is moved into it, and its net is routed again, curing what is left by metal bridges alone:
 # the router's cure would put a new diode beside the same pin, outside the domain again, since the
@@ -39,7 +44,7 @@ for {set round 0} {$round < 3} {incr round} {
     }
     utl::report "antennas: a diode stands outside its domain, placed and routed again"
     detailed_placement
-    route_detailed -bridge_antennas
+    route_detailed {*}$::bridge_route_options
 }
 set violations [check_antennas -report_file $reports/antennas.rpt]
 utl::report "antennas: $violations nets in violation after routing"
