@@ -157,10 +157,11 @@ antenna-strict:
 	    -rd log_file=$(ANTENNA_DIR)/deck.log -rd report_file=$(ANTENNA_DIR)/antenna.lyrdb
 
 # the kit's main and extra DRC decks on windows cut along the borders between the switched and the
-# always-on fences, where wells on different supplies meet (rule NW.b1). On the whole layout the decks'
-# connectivity joins both supplies through the cells' transistors to the shared ground, so that wells
-# of different supplies count as one net there and NW.b1 can't fire between the domains; in a window
-# the two supplies stay apart. It reads the layout without a prerequisite.
+# always-on fences, where wells on different supplies meet (rule NW.b1). The decks' connectivity takes
+# a transistor's Activ as conducting, which joins both supplies to the shared ground, so that wells of
+# different supplies count as one net and NW.b1 can't fire between the domains, on the whole layout
+# and in some windows. The well rules therefore run once more, on the same windows with Activ cut
+# away under GatPoly. It reads the layout without a prerequisite.
 KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 KIT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 BORDER_DIR = $(BUILD_DIR)/border_drc
@@ -168,20 +169,28 @@ BORDER_GDS ?= $(FINAL)_filled.gds
 BORDER_DEF ?= $(FINAL).def
 BORDER_MARGIN := 20
 BORDER_JOBS ?= 4
+border_runs = cut -d' ' -f1 $(BORDER_DIR)/windows.txt | xargs -P $(BORDER_JOBS) -I{} sh -c \
+	    '$(KIT_PYTHON) $(KIT_DRC) --path=$(BORDER_DIR)/$(1)/{}.gds --topcell={} --run_dir=$(abspath $(BORDER_DIR))/$(1)_runs/{} \
+	    --mp=1 --no_density $(2) > $(BORDER_DIR)/$(1)_runs/{}.log 2>&1; true'
 border-drc:
 	@test -f $(BORDER_GDS) || (echo "border-drc: no layout $(BORDER_GDS)"; exit 1)
 	@test -f $(BORDER_DEF) || (echo "border-drc: no DEF $(BORDER_DEF)"; exit 1)
 	@test -f $(KIT_DRC) || (echo "border-drc: no kit DRC runner $(KIT_DRC)"; exit 1)
 	rm -rf $(BORDER_DIR)
-	mkdir -p $(BORDER_DIR)/windows $(BORDER_DIR)/runs
+	mkdir -p $(BORDER_DIR)/windows_runs $(BORDER_DIR)/wells_runs
 	python3 scripts/border_windows.py $(BORDER_DEF) --margin $(BORDER_MARGIN) > $(BORDER_DIR)/windows.txt
 	$(KLAYOUT) -b -r scripts/cut_windows.py -rd gds_file=$(abspath $(BORDER_GDS)) -rd windows_file=$(BORDER_DIR)/windows.txt \
 	    -rd out_dir=$(BORDER_DIR)/windows > $(BORDER_DIR)/cut.log 2>&1 || (cat $(BORDER_DIR)/cut.log; exit 1)
-	cut -d' ' -f1 $(BORDER_DIR)/windows.txt | xargs -P $(BORDER_JOBS) -I{} sh -c \
-	    '$(KIT_PYTHON) $(KIT_DRC) --path=$(BORDER_DIR)/windows/{}.gds --topcell={} --run_dir=$(abspath $(BORDER_DIR))/runs/{} \
-	    --mp=1 --no_density > $(BORDER_DIR)/runs/{}.log 2>&1; true'
-	$(KLAYOUT) -b -r scripts/border_drc.py -rd windows_file=$(BORDER_DIR)/windows.txt -rd runs_dir=$(BORDER_DIR)/runs \
-	    -rd margin=$(BORDER_MARGIN) -rd report_file=$(BORDER_DIR)/report.txt
+	$(KLAYOUT) -b -r scripts/cut_windows.py -rd gds_file=$(abspath $(BORDER_GDS)) -rd windows_file=$(BORDER_DIR)/windows.txt \
+	    -rd out_dir=$(BORDER_DIR)/wells -rd open_channels=1 > $(BORDER_DIR)/cut_wells.log 2>&1 || (cat $(BORDER_DIR)/cut_wells.log; exit 1)
+	$(call border_runs,windows,)
+	$(call border_runs,wells,--table=nwell)
+	status=0; \
+	$(KLAYOUT) -b -r scripts/border_drc.py -rd windows_file=$(BORDER_DIR)/windows.txt -rd runs_dir=$(BORDER_DIR)/windows_runs \
+	    -rd margin=$(BORDER_MARGIN) -rd report_file=$(BORDER_DIR)/report.txt -rd label='main and extra decks' || status=1; \
+	$(KLAYOUT) -b -r scripts/border_drc.py -rd windows_file=$(BORDER_DIR)/windows.txt -rd runs_dir=$(BORDER_DIR)/wells_runs \
+	    -rd margin=$(BORDER_MARGIN) -rd report_file=$(BORDER_DIR)/report_wells.txt -rd reports='*_nwell.lyrdb' -rd label='well rules, channels open' || status=1; \
+	exit $$status
 
 layout-checks: clocks tm2-spacing antenna-strict spares border-drc
 

@@ -4,8 +4,10 @@
 # the margin, so every place of the border band is judged in one window.
 #
 # klayout -b -r scripts/border_drc.py -rd windows_file=WINDOWS.txt -rd runs_dir=DIR -rd margin=20 -rd report_file=OUT.txt
+#     [-rd reports=GLOB] [-rd label=TEXT]
 #
-# DIR/NAME/ holds each window's run: its report (*_full.lyrdb) and DIR/NAME.log its log.
+# DIR/NAME/ holds each window's run with one report that GLOB matches (*_full.lyrdb unless told), and
+# DIR/NAME.log its log.
 import glob
 import os
 import sys
@@ -14,6 +16,8 @@ from collections import Counter
 import pya
 
 margin_um = float(margin)
+report_glob = globals().get("reports", "*_full.lyrdb")
+title = "border drc" + (f" ({label})" if globals().get("label") else "")
 problems = []
 lines = []
 
@@ -38,13 +42,13 @@ cut_total = Counter()
 say(f"{'window':<16} {'x0':>9} {'y0':>9} {'x1':>9} {'y1':>9} {'at the cut':>10} {'inside':>7}")
 for name, (x0, y0, x1, y1) in windows:
     log = os.path.join(runs_dir, f"{name}.log")
-    reports = glob.glob(os.path.join(runs_dir, name, "*_full.lyrdb"))
+    reports = glob.glob(os.path.join(runs_dir, name, report_glob))
     finished = os.path.exists(log) and "Total DRC Run time" in open(log, errors="replace").read()
     if not finished:
         problems.append(f"{name}: the deck's run did not finish (no 'Total DRC Run time' in {log})")
         continue
     if len(reports) != 1:
-        problems.append(f"{name}: {len(reports)} full reports in {os.path.join(runs_dir, name)}, expected 1")
+        problems.append(f"{name}: {len(reports)} reports {report_glob} in {os.path.join(runs_dir, name)}, expected 1")
         continue
     database = pya.ReportDatabase("")
     database.load(reports[0])
@@ -85,15 +89,15 @@ for name, (x0, y0, x1, y1) in windows:
     cut_total.update(cut)
     say(f"{name:<16} {x0:9.2f} {y0:9.2f} {x1:9.2f} {y1:9.2f} {sum(cut.values()):10d} {sum(inside.values()):7d}")
 
-say(f"border drc: {len(windows)} windows, margin {margin_um:g} um, {sum(cut_total.values())} markers at the cuts, "
+say(f"{title}: {len(windows)} windows, margin {margin_um:g} um, {sum(cut_total.values())} markers at the cuts, "
     f"{sum(inside_total.values())} inside")
 for rule, count in sorted(inside_total.items()):
     say(f"  inside: {rule} {count}")
 for problem in problems:
-    say(f"border drc: cannot judge: {problem}")
+    say(f"{title}: cannot judge: {problem}")
 with open(report_file, "w") as handle:
     handle.write("\n".join(lines) + "\n")
 if problems or inside_total:
-    say("border drc: FAIL")
+    say(f"{title}: FAIL")
     sys.exit(1)
-say("border drc: pass")
+say(f"{title}: pass")

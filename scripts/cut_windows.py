@@ -1,7 +1,7 @@
 # Cuts windows out of a GDS, each into a file of its own with the window as its top cell, so that the
 # kit's DRC decks can run on a part of a large layout. Cells that cross a window's edge are clipped.
 #
-# klayout -b -r scripts/cut_windows.py -rd gds_file=LAYOUT.gds -rd windows_file=WINDOWS.txt -rd out_dir=DIR
+# klayout -b -r scripts/cut_windows.py -rd gds_file=LAYOUT.gds -rd windows_file=WINDOWS.txt -rd out_dir=DIR [-rd open_channels=1]
 #
 # WINDOWS.txt holds one window a line: NAME X0 Y0 X1 Y1 (um, in the top cell's coordinates); '#' starts
 # a comment. Each window is written flat to DIR/NAME.gds with the top cell NAME, so that every marker of
@@ -44,6 +44,13 @@ if len(tops) != 1:
     fail(f"{gds_file} has {len(tops)} top cells")
 top = tops[0]
 die = top.bbox()
+
+# With open_channels, Activ is cut away under GatPoly, so that no transistor joins its source and drain
+# in a deck's connectivity. The kit's deck otherwise takes each cell's Activ as conducting, which joins
+# every supply to VSS and makes wells of different supplies one net.
+open_channels = globals().get("open_channels", "0") == "1"
+ACTIV = (1, 0)
+GATPOLY = (5, 0)
 os.makedirs(out_dir, exist_ok=True)
 
 for name, x0, y0, x1, y1 in windows:
@@ -54,6 +61,12 @@ for name, x0, y0, x1, y1 in windows:
     layout.rename_cell(clipped, name)
     # the cells under the window stay for the windows after it
     layout.flatten(clipped, -1, False)
+    if open_channels:
+        activ = layout.layer(*ACTIV)
+        shapes = layout.cell(clipped).shapes(activ)
+        opened = pya.Region(shapes) - pya.Region(layout.cell(clipped).shapes(layout.layer(*GATPOLY)))
+        shapes.clear()
+        shapes.insert(opened)
     options = pya.SaveLayoutOptions()
     options.select_cell(clipped)
     path = os.path.join(out_dir, f"{name}.gds")
