@@ -707,3 +707,36 @@ sign-off takes at most 12 runs.
        gate ahead of its reset on open outputs (specification, Clocks and
        resets).
      - ``+test=resets +then=reset_window``
+
+Findings on the domain borders
+------------------------------
+
+The filled layout of release 1.10 was cut into windows along the borders
+between the switched and the always-on fences, and the kit's main and extra
+DRC decks were run on each window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Rows were split 1.92 um wide at PD's west and east borders, and the
+       cells' NWell reaches 0.24 to 0.30 um past their edges, so 1.44 um of
+       PWell stood between the wells of VDD_AO and VDD_PD all along both
+       borders, under the 1.8 um of rule NW.b1 for wells of different
+       nets. The sign-off run's deck on the whole layout showed no marker,
+       since its connectivity takes a transistor's Activ as conducting and
+       so joins both supplies to VSS.
+     - serious
+     - The split is 2.88 um, taken from the always-on columns, so at least
+       2.28 um of PWell remains; PD, the SRAMs and the pins keep their
+       places (floorplan manual, Domains).
+     - ``make border-drc`` in ``make signoff``, whose well rules also run
+       with Activ cut away under GatPoly: 0 markers inside the windows of
+       release 1.11, NW.b1 in every window along the west and east borders
+       on release 1.10's layout

@@ -96,10 +96,10 @@ as synthesized for the same reason. The log of every stage counts the cells of e
      - full width, y 7.56 to 98.28 (24 rows)
      - register block, power control, feed-through, clamps of status and access data
    * - AO west column
-     - x 4.80 to 24.96
+     - x 4.80 to 24.00
      - ``u_iso_cnt_ready`` and its port buffer
    * - AO east column
-     - x 1984.80 to 2024.64
+     - x 1985.76 to 2024.64
      - ``u_iso_llr_*``, ``u_iso_post_ready`` and their port buffers
    * - PD
      - x 26.88 to 1982.88, from the strip to the north edge
@@ -107,9 +107,18 @@ as synthesized for the same reason. The log of every stage counts the cells of e
 
 The strip keeps its 24 rows at the shorter length. Its logic took 28.2% of its rows at release 1.7
 and takes 30.9% now, with the feed-through's columns at both ends at 62 to 67% as before, since they
-keep their width. The strip ends on a VSS rail, so the two domains share only ground at that border. Rows are split
-1.92 um wide at the west and east borders of PD, so that no VDD rail runs from one domain into the
-other.
+keep their width. The strip ends on a VSS rail, so the two domains share only ground at that border, and the wells of
+the two rows that meet there stand over 3 um apart. Rows are split 2.88 um wide at the west and east
+borders of PD, so that no VDD rail runs from one domain into the other and the wells of VDD_AO and
+VDD_PD, which reach up to 0.30 um past the cells' edges, keep at least 2.28 um of PWell between them,
+over the kit's 1.8 um for wells of different nets (NW.b1). The columns give up that width; PD, the
+SRAMs and the pins keep their places. ``make border-drc`` runs the kit's main and extra DRC decks on
+24 windows cut from the filled layout along every border between PD and an always-on fence, 30 um to
+each side of it, and fails on any marker more than 20 um inside a window; markers nearer a window's
+edge come from the cut. The decks' connectivity takes a transistor's Activ as conducting, which joins
+both supplies to the shared VSS, so that the two supplies' wells count as one net on the whole layout
+and in some windows, and NW.b1 can't fire between them there. The well rules therefore run once more
+on the same windows with Activ cut away under GatPoly.
 
 Macros
 ------
@@ -374,7 +383,9 @@ the router runs again on their nets. A diode's well is on its rail's supply, so 
 always-on net that stands in VDD_PD is moved into the strip, while one on a switched net stays
 where the router put it, beside the pin that it guards, in either domain, since no rail is ever
 below a switched net. Moving those into VDD_PD as well had taken the clamps' diodes away from
-their pins, and the router's loop could then end with a diode outside its domain. The ECO stage extracts the routed design as sign-off does and
+their pins, and the router's loop could then end with a diode outside its domain. Once a diode has
+been moved, the router runs again with metal bridges as its only antenna cure, since its own cure
+would put a new diode beside the same switched input of the always-on net, in VDD_PD again. The ECO stage extracts the routed design as sign-off does and
 rebalances the always-on clock trees, and repairs setup to a margin of 0.05 ns, hold to 0.02 ns and
 every slew, load or fanout miss, with every placed cell locked while it repairs, so that only new
 and resized cells are legalized, and the wires of the touched nets rerouted. Ahead of that repair it clocks later each register with under 0.15 ns of setup whose own
@@ -462,8 +473,8 @@ Power grid
      - VDD_PD and VSS over PD, VDD_AO and VSS over the strip
    * - TopMetal1
      - vertical
-     - 18.16, one in each column
-     - VDD_AO from the strip up the columns
+     - 4.30 of each net in the west column, 17.20 (VDD_AO) and 8.60 (VSS) in the east column
+     - VDD_AO and VSS from the strip up the columns
    * - TopMetal2
      - horizontal
      - 16.0 every 112 for each net
