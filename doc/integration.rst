@@ -18,23 +18,24 @@ the PPMD interface manual, the speed grades in the PPMD specification, and the
 grid and clock trees are described in the PPMD floorplan manual.
 
 Every figure names the run that made it. Unless a section says otherwise, the
-figures come from the release 1.10 run (commit 1d701b2) and its hand-off.
-Release 1.10 has the final DEF of release 1.9 (commit 228fb7a) and a new metal
-fill (Releases), and its layout keeps release 1.8's outline, pins, taps and
-straps. The release run signs off one final layout, filled, at 115 MHz
-(``signoff/ppmd.toml``) and at 125 MHz (``signoff/ppmd_125.toml``). The
-section on the change by metal of release 1.6 (ECO by metal, Release 1.6, and
-its subsections) describes release 1.6 and names the release 1.5 and 1.6 runs
-that made its figures. Places and sizes are read from the final DEF of the run
-named. They move with the layout and are to be taken again after each sign-off
-run.
+figures come from the sign-off runs of release 1.11 (commit fdd90c2) and its
+hand-off. Release 1.11 is a new layout in release 1.8's outline, with release
+1.8's pins, pin order and supply taps, whose rows are split wider at the west
+and east borders of the switched region and whose TopMetal1 straps over the
+strip and the columns have moved (Releases). Sign-off takes one final layout,
+filled, at 115 MHz (``signoff/ppmd.toml``) and at 125 MHz
+(``signoff/ppmd_125.toml``). The section on the change by metal of release 1.6
+(ECO by metal, Release 1.6, and its subsections) describes release 1.6 and
+names the release 1.5 and 1.6 runs that made its figures. Places and sizes are
+read from the final DEF of the run named. They move with the layout and are to
+be taken again after each sign-off run.
 
 Outline
 -------
 
 The block is a rectangle, long west to east, with its origin at the lower left
 corner. The pins keep release 1.2's edges and order in a smaller outline. The
-places in this section are read from release 1.10's final DEF. The outline and
+places in this section are read from release 1.11's final DEF. The outline and
 the pins are those of release 1.8, as the ``frozen`` checks of both grades
 found.
 
@@ -50,7 +51,7 @@ found.
    * - Always-on strip, VDD_AO
      - full width, y 7.56 to 98.28
    * - Always-on columns, VDD_AO
-     - x 4.80 to 24.96 (west) and x 1984.80 to 2024.64 (east), y 98.28 to
+     - x 4.80 to 24.00 (west) and x 1985.76 to 2024.64 (east), y 98.28 to
        1345.68
    * - Switched region, VDD_PD
      - x 26.88 to 1982.88, y 98.28 to 1345.68
@@ -316,7 +317,7 @@ full-length 10 um strap of its net at its edge. The taps of a strap are spread
 evenly, each in the middle of an equal share of its length. The north straps
 run over the switched region (x 26.88 to 1982.88) and the south straps over the
 whole core (x 4.80 to 2024.64). The table gives the centres from release
-1.10's final DEF, which are those of release 1.8.
+1.11's final DEF, which are those of release 1.8.
 
 .. list-table::
    :header-rows: 1
@@ -359,24 +360,24 @@ east.
      - Rail current at 115 and 125 MHz (mA)
    * - VDD_PD
      - 6, north
-     - 5.220, 4.511, 4.330, 4.778, 5.128, 4.486
-     - 5.674, 4.904, 4.706, 5.193, 5.573, 4.875
-     - 28.45 and 30.93
+     - 5.245, 4.533, 4.347, 4.780, 5.131, 4.489
+     - 5.701, 4.927, 4.725, 5.195, 5.576, 4.878
+     - 28.52 and 31.00
    * - VSS
      - 3, north
-     - 5.784, 4.853, 5.820
-     - 6.286, 5.274, 6.325
-     - 33.96 and 36.91 (both edges)
+     - 5.837, 4.866, 5.833
+     - 6.344, 5.289, 6.339
+     - 34.00 and 36.96 (both edges)
    * - VSS
      - 3, south
-     - 6.856, 5.218, 5.431
-     - 7.451, 5.671, 5.902
+     - 6.840, 5.210, 5.417
+     - 7.435, 5.661, 5.888
      -
    * - VDD_AO
      - 4, south
-     - 2.391, 1.015, 0.550, 1.550
-     - 2.599, 1.103, 0.598, 1.684
-     - 5.51 and 5.98
+     - 2.411, 1.036, 0.502, 1.529
+     - 2.620, 1.126, 0.545, 1.662
+     - 5.48 and 5.95
 
 Seen from its edge, the north VSS taps lie behind the VDD_PD strap (y 1320.68
 to 1330.68), and the VDD_AO taps lie behind the south VSS strap (y 12.56 to
@@ -403,36 +404,37 @@ clock.
      - 115 MHz (mW)
      - 125 MHz (mW)
    * - Total
-     - 40.77
-     - 44.31
+     - 40.82
+     - 44.37
    * - VDD_PD
-     - 34.1
-     - 37.1
+     - 34.2
+     - 37.2
    * - VDD_AO
-     - 6.61
-     - 7.18
+     - 6.57
+     - 7.14
    * - Clock network
-     - 11.21
-     - 12.19
+     - 11.36
+     - 12.34
    * - Registers and clock gates
-     - 13.60
-     - 14.78
+     - 13.58
+     - 14.76
    * - Logic
-     - 4.47
-     - 4.86
+     - 4.40
+     - 4.78
    * - SRAMs
      - 11.49
      - 12.49
    * - Leakage
-     - 0.033
-     - 0.033
+     - 0.034
+     - 0.034
 
 The rows of VDD_PD and VDD_AO give each supply's power as the static IR
 analysis of the same run counts it, to three significant figures
 (``ppmd_ir.txt``, ``ppmd_ir_125.txt``), and their sum falls a little short of
 the power analysis's total. The window lasts 361.8 us at 115 MHz and 332.9 us at
-125 MHz, and uses 14.8 uJ at both. Release 1.8 drew 38.95 and 42.33 mW in the
-same window, and release 1.3, without the bank gates, 63.22 and 68.71 mW.
+125 MHz, and uses 14.8 uJ at both. Release 1.10 drew 40.77 and 44.31 mW in
+the same window, release 1.8 38.95 and 42.33 mW, and release 1.3, without the
+bank gates, 63.22 and 68.71 mW.
 
 IR drop
 ~~~~~~~
@@ -460,49 +462,51 @@ places are the same at both grades.
      - Left to the chip
    * - VDD_PD
      - 115 MHz
-     - 0.30% (3.62 mV)
-     - 143.98, 472.99, at a clock buffer in the west of the switched region
-     - 0.38% (4.5 mV)
-     - 19%
-     - 1.62% (19.5 mV)
+     - 0.38% (4.53 mV)
+     - 930.20, 843.39, at a clock buffer in the middle of the switched region
+     - 0.47% (5.7 mV)
+     - 24%
+     - 1.53% (18.3 mV)
    * - VDD_PD
      - 125 MHz
-     - 0.33% (3.94 mV)
+     - 0.41% (4.92 mV)
      - as at 115 MHz
-     - 0.41% (4.9 mV)
-     - 21%
-     - 1.59% (19.1 mV)
+     - 0.51% (6.2 mV)
+     - 26%
+     - 1.49% (17.8 mV)
    * - VDD_AO
      - 115 MHz
-     - 0.28% (3.41 mV)
-     - 6.74, 72.16, at the west end of the strip
-     - 0.36% (4.3 mV)
-     - 18%
-     - 1.64% (19.7 mV)
+     - 0.37% (4.41 mV)
+     - 6.92, 26.77, at the west end of the strip
+     - 0.46% (5.5 mV)
+     - 23%
+     - 1.54% (18.5 mV)
    * - VDD_AO
      - 125 MHz
-     - 0.31% (3.71 mV)
+     - 0.40% (4.79 mV)
      - as at 115 MHz
-     - 0.39% (4.6 mV)
-     - 19%
-     - 1.61% (19.4 mV)
+     - 0.50% (6.0 mV)
+     - 25%
+     - 1.50% (18.0 mV)
    * - VSS
      - 115 MHz
-     - 0.97% (11.70 mV)
-     - 2017.40, 173.67, in the east column
-     - 1.22% (14.6 mV)
-     - 61%
-     - 0.78% (9.4 mV)
+     - 1.17% (13.99 mV)
+     - 1992.20, 106.05, at an output buffer in the east column
+     - 1.46% (17.5 mV)
+     - 73%
+     - 0.54% (6.5 mV)
    * - VSS
      - 125 MHz
-     - 1.06% (12.71 mV)
+     - 1.27% (15.20 mV)
      - as at 115 MHz
-     - 1.32% (15.9 mV)
-     - 66%
-     - 0.68% (8.1 mV)
+     - 1.58% (19.0 mV)
+     - 79%
+     - 0.42% (5.0 mV)
 
-VSS at 125 MHz leaves the chip 0.68% of the supply for its own drop to the
-block's ground taps, against 1.13% at release 1.8.
+VSS at 125 MHz leaves the chip 0.42% of the supply for its own drop to the
+block's ground taps, against 0.68% at release 1.10 and 1.13% at release 1.8.
+The worst VSS drop lies at the foot of the east column, beside the Metal1
+segments that are over their current limit at 125 MHz (Current density).
 
 Current density
 ~~~~~~~~~~~~~~~
@@ -515,8 +519,9 @@ condition for the drop. A segment is judged on the width of the wire under it,
 where the supply pins of the cells and SRAMs count as wires, and a via on its
 number of cuts. The table gives the worst ratio of current to limit on each
 layer as ``make current-density`` prints it for each grade's sign-off run, at
-115 MHz and at 125 MHz. None of the 821,599 segments and vias is over its limit
-at either grade.
+115 MHz and at 125 MHz. At 115 MHz none of the 824,755 segments and vias is
+over its limit. At 125 MHz three segments of VSS on Metal1 are over it, so
+release 1.11 misses the check at that grade (below).
 
 .. list-table::
    :header-rows: 1
@@ -528,55 +533,63 @@ at either grade.
      - VSS
    * - Metal1
      - 1 mA per um
-     - 0.208, 0.226
-     - 0.380, 0.413
-     - 0.716, 0.778
+     - 0.339, 0.368
+     - 0.443, 0.481
+     - 0.962, 1.045
    * - Via1 to Via4
      - 0.4 mA a cut
-     - 0.088, 0.096
-     - 0.115, 0.125
-     - 0.264, 0.286
+     - 0.124, 0.135
+     - 0.146, 0.159
+     - 0.268, 0.291
    * - Metal4 (SRAM pins)
      - 2 mA per um
-     - 0.023, 0.026
+     - 0.024, 0.026
      - no wire
-     - 0.022, 0.023
+     - 0.022, 0.024
    * - Metal5
      - 2 mA per um
      - 0.030, 0.032
      - no wire
-     - 0.026, 0.029
+     - 0.027, 0.029
    * - TopVia1
      - 1.4 mA a cut
-     - 0.025, 0.027
-     - 0.033, 0.036
-     - 0.075, 0.082
+     - 0.035, 0.039
+     - 0.042, 0.045
+     - 0.077, 0.083
    * - TopMetal1
      - 15 mA per um
      - 0.011, 0.012
      - 0.002, 0.002
-     - 0.012, 0.014
+     - 0.013, 0.014
    * - TopVia2
      - 10 mA a cut
      - 0.008, 0.009
-     - 0.002, 0.003
+     - 0.003, 0.003
      - 0.008, 0.009
    * - TopMetal2
      - 16 mA per um
      - 0.025, 0.027
-     - 0.010, 0.010
+     - 0.010, 0.011
      - 0.030, 0.032
 
-Metal2 and Metal3 carry only via stacks. The worst ratio of all is in the VSS
-supply pin of a cell on Metal1 (0.26 um wide), ``load_slew58897`` at 1892.82,
-98.26, where the switched region meets the strip near its east end, with
-0.186 mA at 115 MHz and 0.202 mA at 125 MHz after scaling. The worst Metal1
-ratios of VDD_PD and VDD_AO also lie in cell supply pins, ``max_cap58735``
-(0.26 um wide) at 1511.69, 1062.35 and ``decap_9467`` (0.27 um wide) at
-1895.20, 94.83. The analysis passes rail current through such pins as well. On
-TopMetal2 the worst ratio is in the 10 um VSS strap that carries the north
-taps, at 347.32, 1275.68 beside the tap at 352.88, with 4.72 mA at 115 MHz and
-5.13 mA at 125 MHz after scaling.
+Metal2 and Metal3 carry only via stacks. The worst ratio of all is on the VSS
+rail at y 98.28 that the strip shares with the regions above it, near its east
+end. It lies in the VSS supply pin of a cell on Metal1 (0.26 um wide),
+``_0933_`` at 1970.21, 98.22, with 0.250 mA at 115 MHz and 0.272 mA at 125 MHz
+after scaling, which is 0.962 and 1.045 of the limit. At 125 MHz two more
+segments on Metal1, 0.25 um wide at 1998.16, 98.33 and 1998.28, 98.49 at the
+foot of the east column, carry 0.259 mA, 1.034 of the limit. This is a known
+miss of release 1.11 at 125 MHz. The east column's VSS strap on TopMetal1
+starts at the strip's top edge (y 97.65), so the column's ground current
+reaches the south taps through that Metal1 rail to the strip's last VSS strap
+at x 1944.00. The worst VSS drop lies in the same corner (IR drop).
+
+The worst Metal1 ratios of VDD_PD and VDD_AO also lie in cell supply pins,
+``load_slew51101`` (0.26 um wide) at 760.26, 1062.35 and ``decap_6560``
+(0.26 um wide) at 143.76, 72.16. The analysis passes rail current through such
+pins as well. On TopMetal2 the worst ratio is in the 10 um VSS strap that
+carries the north taps, at 347.32, 1275.68 beside the tap at 352.88, with
+4.77 mA at 115 MHz and 5.18 mA at 125 MHz after scaling.
 
 The analysis does not tell which cuts of a large via array carry which part of
 its current, so the cuts of a via share its current evenly.
@@ -611,11 +624,11 @@ late ``clk_cfg`` takes hold slack from the paths of ``clk_core`` to
 early one the other two. The layout's repairs hold those paths to a window of
 0.35 ns lead and 0.55 ns lag at every corner (PPMD floorplan and power grid,
 Routing). The worst slacks below are those that ``make phase-window`` reports
-for each grade in the release run, from the grade's ``func`` constraints on the
+for each grade of release 1.11, from the grade's ``func`` constraints on the
 final layout, with the parasitics that sign-off extracted from it, in the
 flow's timer. The hand-off's phase reports (``ppmd_clock_phase.txt``,
 ``ppmd_clock_phase_125.txt``) are made by the same script from the same
-inputs. Release 1.8's figures are in parentheses.
+inputs. Release 1.10's figures are in parentheses.
 
 .. list-table::
    :header-rows: 1
@@ -628,54 +641,55 @@ inputs. Release 1.8's figures are in parentheses.
      - ``clk_cfg`` may lag by (ns)
    * - 115 MHz
      - slow, 1.08 V, 125 C
-     - 1.508, 1.583 (1.652, 1.755)
-     - 1.070, 1.006 (1.143, 1.174)
-     - 1.006 (1.174)
-     - 1.070 (1.143)
+     - 1.700, 1.904 (1.508, 1.583)
+     - 0.946, 1.370 (1.070, 1.006)
+     - 1.370 (1.006)
+     - 0.946 (1.070)
    * - 115 MHz
      - typical, 1.2 V, 25 C
-     - 4.226, 0.992 (4.245, 1.082)
-     - 2.254, 0.630 (2.296, 0.708)
-     - 0.630 (0.708)
-     - 0.992 (1.082)
+     - 4.343, 1.161 (4.226, 0.992)
+     - 2.139, 0.768 (2.254, 0.630)
+     - 0.768 (0.630)
+     - 1.161 (0.992)
    * - 115 MHz
      - fast, 1.32 V, -40 C
-     - 5.766, 0.625 (5.740, 0.678)
-     - 2.886, 0.426 (2.915, 0.454)
-     - 0.426 (0.454)
-     - 0.625 (0.678)
+     - 5.813, 0.745 (5.766, 0.625)
+     - 2.817, 0.460 (2.886, 0.426)
+     - 0.460 (0.426)
+     - 0.745 (0.625)
    * - 125 MHz
      - slow, 1.08 V, 125 C
-     - 0.813, 1.583 (0.957, 1.755)
-     - 0.643, 1.006 (0.658, 1.174)
-     - 0.813 (0.957)
-     - 0.643 (0.658)
+     - 1.005, 1.904 (0.813, 1.583)
+     - 0.599, 1.370 (0.643, 1.006)
+     - 1.005 (0.813)
+     - 0.599 (0.643)
    * - 125 MHz
      - typical, 1.2 V, 25 C
-     - 3.531, 0.992 (3.550, 1.082)
-     - 1.906, 0.630 (1.897, 0.708)
-     - 0.630 (0.708)
-     - 0.992 (1.082)
+     - 3.648, 1.161 (3.531, 0.992)
+     - 1.791, 0.768 (1.906, 0.630)
+     - 0.768 (0.630)
+     - 1.161 (0.992)
    * - 125 MHz
      - fast, 1.32 V, -40 C
-     - 5.071, 0.625 (5.045, 0.678)
-     - 2.539, 0.426 (2.567, 0.454)
-     - 0.426 (0.454)
-     - 0.625 (0.678)
+     - 5.118, 0.745 (5.071, 0.625)
+     - 2.469, 0.460 (2.539, 0.426)
+     - 0.460 (0.426)
+     - 0.745 (0.625)
 
 Release 1.5 published a window of 0.306 ns lead and 0.507 ns lag at every
 corner of both grades, the bounds of its fast corner, and the chip may have
 been built to it: the chip must keep ``clk_cfg`` within 0.306 ns ahead of and
 0.507 ns behind ``clk_core`` at the pins, and every later release must meet that
-window (``make phase-window`` in the sign-off run). Release 1.10 meets it at
-every corner of both grades: the least it allows is 0.426 ns of lead and
-0.625 ns of lag, both at the fast corner. The hold slacks are the same at both
-grades, and the setup slacks are smaller at 125 MHz: at the slow corner they
-leave 0.643 ns of lag, and the 0.813 ns of setup from ``clk_core`` to
-``clk_cfg`` bounds the lead there. With the fill's estimated load (``make
-fill-timing`` in the release run; Metal fill and density) the least lead is
-0.426 ns at the fast corner and the least lag 0.603 ns at the slow corner of
-the 125 MHz grade, where the lead also falls from 0.813 to 0.596 ns.
+window (``make phase-window`` in the sign-off run). Release 1.11 meets it at
+every corner of both grades: the least it allows is 0.460 ns of lead, at the
+fast corner, and 0.599 ns of lag, at the slow corner of the 125 MHz grade. The
+hold slacks are the same at both grades, and the setup slacks are smaller at
+125 MHz: at the slow corner the 0.599 ns of setup from ``clk_cfg`` to
+``clk_core`` bounds the lag, and the 1.005 ns of setup from ``clk_core`` to
+``clk_cfg`` bounds the lead. With the fill's estimated load (``make
+fill-timing``, Metal fill and density) the least lead is 0.472 ns at the fast
+corner and the least lag 0.610 ns at the slow corner of the 125 MHz grade,
+where the lead falls from 1.005 to 0.841 ns.
 The slacks already include the block's uncertainty of 0.25 ns for setup and
 0.05 ns for hold.
 
@@ -686,7 +700,7 @@ registers on its side of each interface to that arrival, which is the
 insertion delay of the block's clock pin, and covers the variation of its own
 clock tree. The arrivals are those of the sign-off runs, which read one layout
 and give the same figures at both grades. The registers on port paths lie
-within 0.243 ns of their clock's mean at the slow corner (sign-off's port
+within 0.214 ns of their clock's mean at the slow corner (sign-off's port
 register figure), useful skew included (PPMD floorplan and power grid,
 Routing).
 
@@ -698,13 +712,13 @@ Routing).
      - Typical (ns)
      - Fast (ns)
    * - ``clk_core``
-     - 2.335
-     - 1.512
-     - 1.037
+     - 2.281
+     - 1.462
+     - 1.000
    * - ``clk_cfg``
-     - 2.303
-     - 1.453
-     - 0.993
+     - 2.246
+     - 1.415
+     - 0.957
 
 The block's constraints give each port delay a reference pin, the clock pin
 of the register nearest the mean. Sign-off's timer counts such a delay from
@@ -724,11 +738,11 @@ hand-off's port timing.
      - Slow, setup and hold (ns)
      - Fast, setup and hold (ns)
    * - ``clk_core``
-     - 0.117, 0.117
-     - 0.052, 0.052
-   * - ``clk_cfg``
-     - 0.115, 0.115
+     - 0.114, 0.114
      - 0.050, 0.050
+   * - ``clk_cfg``
+     - 0.112, 0.112
+     - 0.048, 0.048
 
 The worst port slacks of ``func`` against the budgets are those of the
 standalone constraints timed in sign-off's timer by ``make handoff``, with the
@@ -742,17 +756,17 @@ corner and hold at the fast corner.
      - 115 MHz (ns)
      - 125 MHz (ns)
    * - Input setup
-     - +1.055 (+0.939), ``post_*``
-     - +0.360 (+0.244), ``post_*``
+     - +1.027 (+0.913), ``post_*``
+     - +0.332 (+0.218), ``post_*``
    * - Input hold
-     - +0.144 (+0.094), ``axi_*``
-     - +0.144 (+0.094), ``axi_*``
+     - +0.168 (+0.120), ``axi_*``
+     - +0.168 (+0.120), ``axi_*``
    * - Output setup
-     - +0.643 (+0.759), ``scan_out``
-     - +0.256 (+0.372), ``tag_out_*``
+     - +0.845 (+0.959), ``scan_out``
+     - +0.304 (+0.418), ``llr_*``
    * - Output hold
-     - +0.117 (+0.167), ``axi_*``
-     - +0.117 (+0.167), ``axi_*``
+     - +0.118 (+0.166), ``axi_*``
+     - +0.118 (+0.166), ``axi_*``
 
 Inside the block, ``clk_core`` feeds the datapath tree behind the root clock
 gate and its bank gates, and an always-on tree, and ``clk_cfg`` feeds the
@@ -763,7 +777,7 @@ synchronizer, ``u_power.u_datapath_rst.stage2``, is clocked from the
 that it resets start early (PPMD floorplan and power grid, Clock trees). The
 means and skews below come from ``make clocks`` on the final layout, which
 reads the layout flow's extraction. They include the useful skew of the
-layout's last repair round (PPMD floorplan and power grid, Routing). The 131
+layout's last repair round (PPMD floorplan and power grid, Routing). The 132
 spare flip-flops stand on no tree (ECO by metal).
 
 .. list-table::
@@ -777,31 +791,31 @@ spare flip-flops stand on no tree (ECO by metal).
      - Skew, fast (ns)
    * - datapath, behind the root gate and through the bank gates
      - 5,932 and 12 SRAMs
-     - 2.348
-     - 0.383
-     - 1.045
-     - 0.170
+     - 2.290
+     - 0.369
+     - 1.006
+     - 0.157
    * - ``clk_core``, always-on
      - 262
-     - 2.372
-     - 0.042
-     - 0.982
-     - 0.020
+     - 2.343
+     - 0.030
+     - 0.964
+     - 0.024
    * - ``clk_cfg``, through its bank gates
      - 159
-     - 2.318
-     - 0.029
-     - 0.998
-     - 0.027
+     - 2.262
+     - 0.042
+     - 0.962
+     - 0.015
 
-In the sign-off runs the worst slew at a clock pin was 106 ps at the typical
+In the sign-off runs the worst slew at a clock pin was 113 ps at the typical
 corner (limit 150 ps), at the early reset register on the port net, and the
-registers of the trees see less. The clock skew that sign-off reports, 2.475 ns,
+registers of the trees see less. The clock skew that sign-off reports, 2.418 ns,
 takes in that register. Setup slack at the slow corner in ``func`` and
-``pdoff`` was +0.759 ns at 115 MHz and +0.067 ns at 125 MHz, and hold slack at
-the fast corner +0.048 ns at both grades. The mean arrival of each of the 400
-gated branches lies between 0.112 ns before and 0.124 ns after that of the
-datapath tree at the slow corner, and between 0.060 ns before and 0.067 ns
+``pdoff`` was +0.846 ns at 115 MHz and +0.151 ns at 125 MHz, and hold slack at
+the fast corner +0.080 ns at both grades. The mean arrival of each of the 389
+gated branches lies between 0.074 ns before and 0.086 ns after that of the
+datapath tree at the slow corner, and between 0.050 ns before and 0.055 ns
 after it at the fast corner, within the 0.15 ns that ``make clocks`` allows.
 
 Clock gates
@@ -809,8 +823,8 @@ Clock gates
 
 Behind the root gate, the banks of registers that load in few cycles have
 clock gates of their own: 220 instances of ``ppmd_clock_gate`` in the RTL,
-each an sg13g2_slgcp_1, and 180 copies that the layout added where a gate's
-registers spread, so 400 bank gates in all. They sit in VDD_PD among their
+each an sg13g2_slgcp_1, and 169 copies that the layout added where a gate's
+registers spread, so 389 bank gates in all. They sit in VDD_PD among their
 registers (the weight bank, posterior buffer, count store, LLR buffer,
 estimator, weight unit, the SRAM wrappers' read registers and the datapath's
 access and event registers), except six on ``clk_cfg`` in the register block
@@ -947,7 +961,7 @@ mode, so that ``clk_cfg`` equals ``clk_core``, and both clocks shift at 25
 MHz.
 
 Every flip-flop of the block is a rising-edge mux-D scan flip-flop, 6,354 in
-16 chains, besides the 131 spare flip-flops, which stand on no chain (ECO by
+16 chains, besides the 132 spare flip-flops, which stand on no chain (ECO by
 metal). Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, all on the
 south edge. The lengths come from the scan report of the final layout. The
 chains are stitched anew at every layout, so their contents and ends differ
@@ -993,7 +1007,7 @@ like the rest, so ``pwr_pd_req`` and ``irq`` follow the shifted data, and the
 board must not switch VDD_PD by ``pwr_pd_req`` while ``test_mode`` is 1.
 
 The ``shift`` mode is the same at both grades. In the sign-off runs it had
-+13.219 ns of setup slack at the slow corner and +0.048 ns of hold slack at the
++11.941 ns of setup slack at the slow corner and +0.080 ns of hold slack at the
 fast corner. Capture has no separate mode. Its data paths are those of
 ``func``, and the paths that ``test_mode`` changes (the reset bypass and the
 open clamps) are timed in ``shift``. Sign-off holds ``scan_en`` constant in all
@@ -1009,8 +1023,10 @@ fill on Metal1 to Metal5 over it. TopMetal1 and TopMetal2 carry only the
 block's straps, with no fill, and the chip may route over the block on both
 between them. The straps are wide enough for each layer to meet the kit's 25%
 density by itself, and the free widths between them are those published for
-earlier releases. The positions are from release 1.10's final DEF and are those
-of release 1.8.
+earlier releases. The positions are from release 1.11's final DEF. Those of
+TopMetal2 are release 1.8's. On TopMetal1 the straps over the switched region
+are release 1.8's, while those over the strip lie 0.96 um further west and
+those of the columns are narrower and placed anew (Releases).
 
 .. list-table::
    :header-rows: 1
@@ -1023,10 +1039,10 @@ of release 1.8.
      - vertical
      - 14.0 um wide, VSS and VDD_PD in turn every 50 um with centres from x
        36.88 to 1936.88 over the switched region, VSS and VDD_AO in turn every
-       50 um from x 44.96 to 1944.96 over the strip, and the straps of the
-       columns (VDD_AO and VSS 4.54 um wide at x 8.48 and 15.32 in the west
-       column, VDD_AO 18.16 um wide at x 1995.64 and VSS 9.08 um wide at x
-       2014.88 in the east column)
+       50 um from x 44.00 to 1944.00 over the strip, and the straps of the
+       columns (VDD_AO and VSS 4.30 um wide at x 10.76 and 17.60 in the west
+       column, VDD_AO 17.20 um wide at x 1996.60 from y 7.34 through the strip
+       and VSS 8.60 um wide at x 2014.88 from y 97.65 in the east column)
      - 36 um
    * - TopMetal2
      - horizontal
@@ -1064,9 +1080,9 @@ the whole outline, and the block's own figures are in ``ppmd_fill.txt``. A
 chip window that takes in part of the block and part of the chip is for the
 chip's fill to balance. The density rules are judged by the kit's KLayout
 deck (``density.drc``), which the chip runs on its merged GDS. The figures
-below are those of the release 1.10 run, its final GDS before and after the
-fill counted as ``make density-figures`` counts them, in each layer's own
-windows of 800 um every 400 um.
+below are those of release 1.11, its final GDS before and after the fill
+counted as ``make density-figures`` counts them, in each layer's own windows of
+800 um every 400 um.
 
 .. list-table::
    :header-rows: 1
@@ -1077,44 +1093,44 @@ windows of 800 um every 400 um.
      - Windows with fill
      - Kit's limits
    * - Activ
-     - 33.67%
-     - 41.75%
-     - 40.76 to 45.00%
+     - 33.63%
+     - 41.71%
+     - 40.68 to 45.00%
      - 35 to 55%, windows 25 to 65%
    * - GatPoly
-     - 19.52%
-     - 19.52%
-     - 16.83 to 21.20%
+     - 19.65%
+     - 19.65%
+     - 17.01 to 21.35%
      - at least 15%
    * - Metal1
-     - 34.08%
-     - 41.84%
-     - 40.75 to 43.95%
+     - 34.12%
+     - 41.88%
+     - 40.76 to 44.04%
      - 35 to 60%, windows 25 to 75%
    * - Metal2
-     - 20.17%
-     - 37.57%
-     - 33.29 to 38.35%
+     - 19.98%
+     - 38.14%
+     - 34.25 to 38.38%
      - 35 to 60%, windows 25 to 75%
    * - Metal3
-     - 25.30%
-     - 37.15%
-     - 32.46 to 39.13%
+     - 25.25%
+     - 37.48%
+     - 32.99 to 39.53%
      - 35 to 60%, windows 25 to 75%
    * - Metal4
-     - 24.00%
-     - 38.85%
-     - 35.71 to 39.91%
+     - 23.99%
+     - 39.47%
+     - 35.77 to 40.53%
      - 35 to 60%, windows 25 to 75%
    * - Metal5
-     - 14.78%
-     - 48.22%
-     - 40.23 to 51.18%
+     - 14.48%
+     - 48.52%
+     - 40.10 to 52.38%
      - 35 to 60%, windows 25 to 75%
    * - TopMetal1
-     - 28.31%
-     - 28.31%
-     - 27.67 to 29.65%
+     - 28.22%
+     - 28.22%
+     - 27.48 to 29.48%
      - 25 to 70%
    * - TopMetal2
      - 26.23%
@@ -1132,16 +1148,15 @@ holds no fill, so they do not carry the fill's load. The fill's cost was
 estimated on every net (the fill taken as grounded, added to sign-off's
 parasitics of each corner) and every endpoint timed again in ``func``,
 ``pdoff`` and ``shift`` at every corner of both grades (``make fill-timing`` on
-both grades' sign-off parasitics, in the release run). The fill adds 48.5 pF
-before each corner's scaling to 36,389 nets, 3.1 pF of it on clock nets. No
-endpoint has negative slack with the fill in any mode or corner of either
-grade, and the phase window holds (Clocks). ``ppmd_fill.txt`` gives the worst
-slack of each port group without and with the fill's load at both grades, and
-the phase window with the fill. The chip should take the port groups' figures
-with the fill from that file, or subtract the change from the views' figures.
-The table gives the hand-off's worst slacks in ``func`` with the fill, and in
-brackets the change that the fill made, which is the difference of the file's
-two figures.
+both grades' sign-off parasitics). The fill adds 50.4 pF before each corner's
+scaling to 35,748 nets, 3.2 pF of it on clock nets. No endpoint has negative
+slack with the fill in any mode or corner of either grade, and the phase window
+holds (Clocks). ``ppmd_fill.txt`` gives the worst slack of each port group
+without and with the fill's load at both grades, and the phase window with the
+fill. The chip should take the port groups' figures with the fill from that
+file, or subtract the change from the views' figures. The table gives the
+hand-off's worst slacks in ``func`` with the fill, and in brackets the change
+that the fill made, which is the difference of the file's two figures.
 
 .. list-table::
    :header-rows: 1
@@ -1151,87 +1166,90 @@ two figures.
      - Setup with fill, 125 MHz
      - Hold with fill, both grades
    * - ``cnt_*`` inputs
-     - 0.961 ns (-14.1 ps)
-     - 0.266 ns (-14.1 ps)
-     - 0.155 ns (+0.9 ps)
+     - 0.955 ns (-135.4 ps)
+     - 0.260 ns (-135.4 ps)
+     - 0.130 ns (-0.2 ps)
    * - ``cnt_*`` outputs
-     - 1.656 ns (-59.5 ps)
-     - 0.961 ns (-59.5 ps)
-     - 0.366 ns (+10.6 ps)
+     - 1.594 ns (-39.7 ps)
+     - 0.899 ns (-39.7 ps)
+     - 0.500 ns (+21.8 ps)
    * - ``tag_*`` inputs
-     - 2.337 ns (-26.1 ps)
-     - 1.642 ns (-26.1 ps)
-     - 0.109 ns (+6.6 ps)
+     - 2.284 ns (-39.3 ps)
+     - 1.589 ns (-39.3 ps)
+     - 0.191 ns (+12.3 ps)
    * - ``tag_*`` outputs
-     - 1.081 ns (+14.7 ps)
-     - 0.386 ns (+14.7 ps)
-     - 0.306 ns (-6.4 ps)
+     - 1.249 ns (+15.2 ps)
+     - 0.554 ns (+15.2 ps)
+     - 0.246 ns (+4.1 ps)
    * - ``llr_*`` inputs
-     - 0.925 ns (-107.8 ps)
-     - 0.230 ns (-107.8 ps)
-     - 0.260 ns (+11.8 ps)
+     - 0.941 ns (-10.5 ps)
+     - 0.245 ns (-10.5 ps)
+     - 0.268 ns (+3.2 ps)
    * - ``llr_*`` outputs
-     - 1.417 ns (-14.3 ps)
-     - 0.722 ns (-14.3 ps)
-     - 0.243 ns (+5.6 ps)
+     - 1.123 ns (+10.4 ps)
+     - 0.428 ns (+10.4 ps)
+     - 0.288 ns (+0.9 ps)
    * - ``post_*`` inputs
-     - 0.930 ns (-8.4 ps)
-     - 0.235 ns (-8.4 ps)
-     - 0.133 ns (+19.5 ps)
+     - 0.905 ns (-8.1 ps)
+     - 0.210 ns (-8.1 ps)
+     - 0.191 ns (+7.7 ps)
    * - ``post_*`` outputs
-     - 1.642 ns (-54.5 ps)
-     - 0.947 ns (-54.5 ps)
-     - 0.480 ns (+8.7 ps)
+     - 1.680 ns (+9.1 ps)
+     - 0.985 ns (+9.1 ps)
+     - 0.426 ns (+10.7 ps)
    * - ``axi_*`` inputs
-     - 7.399 ns (-146.8 ps)
-     - 6.009 ns (-146.8 ps)
-     - 0.104 ns (+10.0 ps)
+     - 7.414 ns (-91.8 ps)
+     - 6.024 ns (-91.8 ps)
+     - 0.129 ns (+9.5 ps)
    * - ``axi_*`` outputs
-     - 7.581 ns (-82.9 ps)
-     - 6.191 ns (-82.9 ps)
-     - 0.175 ns (+8.2 ps)
+     - 7.441 ns (-62.1 ps)
+     - 6.051 ns (-62.1 ps)
+     - 0.171 ns (+5.0 ps)
    * - ``scan_*`` inputs
-     - 1.596 ns (-97.3 ps)
-     - 1.248 ns (-97.3 ps)
-     - 0.108 ns (+2.4 ps)
+     - 2.254 ns (-123.3 ps)
+     - 1.907 ns (-123.3 ps)
+     - 0.128 ns (+7.4 ps)
    * - ``scan_*`` outputs
-     - 0.770 ns (+10.7 ps)
-     - 0.423 ns (+10.7 ps)
-     - 0.205 ns (+5.4 ps)
+     - 0.825 ns (-134.0 ps)
+     - 0.478 ns (-134.0 ps)
+     - 0.218 ns (+3.1 ps)
    * - ``irq``, ``pwr_*`` inputs
-     - 7.991 ns (-36.2 ps)
-     - 7.296 ns (-36.2 ps)
+     - 7.957 ns (-8.8 ps)
+     - 7.262 ns (-8.8 ps)
      - -
    * - ``irq``, ``pwr_*`` outputs
-     - 7.743 ns (-106.6 ps)
-     - 6.353 ns (-106.6 ps)
-     - 0.184 ns (+3.3 ps)
+     - 7.626 ns (-119.2 ps)
+     - 6.236 ns (-119.2 ps)
+     - 0.187 ns (+6.9 ps)
    * - ``rst_*`` inputs
-     - 7.011 ns (-22.2 ps)
-     - 6.316 ns (-22.2 ps)
+     - 7.406 ns (-52.8 ps)
+     - 6.711 ns (-52.8 ps)
      - -
    * - every endpoint
-     - 0.767 ns (+7.4 ps)
-     - 0.072 ns (+5.0 ps)
-     - 0.047 ns (-0.8 ps)
+     - 0.825 ns (-20.2 ps)
+     - 0.148 ns (-2.2 ps)
+     - 0.082 ns (+1.3 ps)
 
 The hold figures are the fast corner's and the same at both grades. The fill
-loads data and clock nets alike. Among the port groups, hold lost 6.4 ps on the
-``tag_*`` outputs and gained on the others, and setup gained 14.7 ps on the
-``tag_*`` outputs and 10.7 ps on the ``scan_*`` outputs. The worst endpoint
-with the fill is ``u_datapath.u_count_store.CS0.read_data[29]`` at both
-grades, the endpoint of sign-off's worst path between registers. At 125 MHz
-the ``llr_*`` inputs keep the least setup slack of the port groups, 0.230 ns
-with the fill.
+loads data and clock nets alike. Among the port groups, hold lost 0.2 ps on the
+``cnt_*`` inputs and gained on the others. Setup gained on the ``tag_*``,
+``llr_*`` and ``post_*`` outputs and lost on every other group, most on the
+``cnt_*`` inputs (135.4 ps) and the ``scan_*`` outputs (134.0 ps). With the
+fill the worst endpoint is ``scan_out[0]`` at 115 MHz, and at 125 MHz
+``u_datapath.u_count_store.CS2.read_data[3]``, a read register of a count
+store SRAM like the endpoint of sign-off's worst path. At 125 MHz the
+``post_*`` inputs keep the least setup slack of the port groups, 0.210 ns with
+the fill.
 
 DRC and LVS
 -----------
 
 The sign-off runs of both grades checked the same filled GDS, merged from the
 block's layout and fill, the kit's cell layouts and the SRAM layouts, with the
-same results. The sign-off command leaves the kit's extra rules out of a
-release run of a block of this size, so the release run ran them on the same
-GDS in a run of each grade of its own (``--only drc``).
+same results. Their DRC ran the kit's deck with its density rules and its
+extra rules. In a release run the sign-off command leaves the extra rules out
+for a block of this size, and they run on the same GDS in a run of each grade
+of its own (``--only drc``).
 
 .. list-table::
    :header-rows: 1
@@ -1239,21 +1257,36 @@ GDS in a run of each grade of its own (``--only drc``).
    * - Check
      - Result
      - Scope
-   * - DRC, the kit's KLayout deck with its density rules, in both grades'
-       release runs, and with its extra rules in a run of each grade of its own
+   * - DRC, the kit's KLayout deck with its density and extra rules, in both
+       grades' sign-off runs
      - 0 markers of 862 rules and the density rules
      - SRAMs as black boxes
+   * - DRC along the domain borders (``make border-drc``), the kit's main and
+       extra decks on 24 windows cut along every border between the switched
+       region and an always-on fence, and the well rules again on the same
+       windows with Activ cut away under GatPoly
+     - 0 markers inside the windows
+     - markers within 20 um of a window's edge come from the cut and are not
+       counted
    * - Router's check, antenna check
      - 0 and 0 violations
      -
-   * - The kit's antenna deck in its stricter form (``make antenna-strict``),
-       release 1.10 run
+   * - The kit's antenna deck in its stricter form (``make antenna-strict``)
      - 0 markers
      - whole GDS, SRAM layouts included; ratios up to 1.1 times a rule's
        limit may stand
    * - LVS
-     - pass, 100,924 instances, 38,099 nets and 749 ports compared
+     - pass, 100,347 instances, 37,310 nets and 749 ports compared
      - SRAMs as black boxes, their pins checked at the macro's edge
+
+The drc check of the sign-off command runs the kit's deck on the whole layout,
+and there it cannot judge rule NW.b1 between the wells of VDD_AO and VDD_PD.
+The deck's connectivity takes a transistor's Activ as conducting, which joins
+both supplies to the shared VSS, so the wells of the two supplies count as one
+net. That item stands as a pending row of both sign-off configurations
+(``signoff/pending``), and ``make border-drc`` stands in for it. The chip's run
+of the same deck on its merged GDS has the same limit at the block's domain
+borders.
 
 The SRAMs are the kit's RM_IHPSG13_1P_512x64_c2_bm_bist (six),
 RM_IHPSG13_1P_64x64_c2_bm_bist (four) and RM_IHPSG13_1P_256x16_c2_bm_bist
@@ -1278,7 +1311,7 @@ cluster of its domain, which ``make spares`` checks on the final layout. The
 spare list (``ppmd_spares.txt``) gives every spare's instance, cell, domain and
 place, and for each spare flip-flop the leaves and the chain net that it can
 join. The counts and distances below are those of ``make spares`` on release
-1.10's final DEF.
+1.11's final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -1290,13 +1323,13 @@ join. The counts and distances below are those of ``make spares`` on release
      - Tie cells
      - Mix
    * - VDD_PD
-     - 79
-     - 513
-     - 79
-     - 197
+     - 80
+     - 520
+     - 80
+     - 200
      - NAND2, NOR2, inverter, 2:1 mux, AOI21 and a scan flip-flop (40
        clusters), or AND2, OR2, buffer, XOR2, XNOR2, OAI21 and a scan
-       flip-flop (39 clusters), in turn
+       flip-flop (40 clusters), in turn
    * - VDD_AO
      - 13
      - 390
@@ -1306,14 +1339,14 @@ join. The counts and distances below are those of ``make spares`` on release
        and OAI21, four each of AND2 and OR2 (half of them for clamps), and four
        scan flip-flops
 
-The farthest flip-flop from a cluster of its domain is 134.8 um away in
-VDD_PD, of 5,932 flip-flops, and 114.4 um in VDD_AO, of 422. In the strip a
-spare of every kind lies within 120.2 um of every always-on flip-flop. In
+The farthest flip-flop from a cluster of its domain is 130.3 um away in
+VDD_PD, of 5,932 flip-flops, and 115.3 um in VDD_AO, of 422. In the strip a
+spare of every kind lies within 123.7 um of every always-on flip-flop. In
 VDD_PD, where the clusters alternate two mixes, a spare flip-flop lies within
-134.7 um of every datapath flip-flop and a spare gate of a given kind within
-291.7 to 418.0 um. A change that takes its cells from two neighbouring clusters
+133.4 um of every datapath flip-flop and a spare gate of a given kind within
+298.6 to 393.3 um. A change that takes its cells from two neighbouring clusters
 of the strip, as release 1.6 did, still leaves a free spare of every kind
-within 128.6 um of every always-on flip-flop, wherever in the strip it is made
+within 128.8 um of every always-on flip-flop, wherever in the strip it is made
 (``make spare-reserve``, 13 cases).
 
 The cells are the kit's sg13g2 cells of drive 1, and the flip-flops are
@@ -1330,11 +1363,11 @@ A spare flip-flop joins the clock and the scan chain of its domain by metal
 alone:
 
 - Clock. Each spare flip-flop has an ungated ``clk_core`` leaf of its domain
-  with at most 7 loads, within 98.8 um in VDD_PD and 37.6 um in the strip, and
-  in the strip also a ``clk_cfg`` leaf within 51.2 um. Its clock pin is cut
+  with at most 7 loads, within 72.0 um in VDD_PD and 24.8 um in the strip, and
+  in the strip also a ``clk_cfg`` leaf within 69.3 um. Its clock pin is cut
   from the tie and joined to that leaf, which then drives at most 8 loads, the
   kit's fanout limit, without a new buffer. The spare list names the leaves.
-- Scan. A chain net of the same domain lies within 15.0 um in VDD_PD and 146.8
+- Scan. A chain net of the same domain lies within 17.7 um in VDD_PD and 143.2
   um in the strip (spare list). The net from one chain flip-flop's output to
   the next one's scan input is cut, and the spare is joined between them: the
   first one's output to the spare's scan input, the spare's output to the
@@ -1343,12 +1376,13 @@ alone:
 - Scan enable and clear. The spare's scan enable and clear are joined to the
   nearest leaves of the scan enable and reset trees of its domain, whose loads
   the change must count against the fanout limit. A scan enable leaf with a
-  free load lies within 62.5 um in VDD_PD and 96.7 um in the strip, and a
-  datapath reset leaf with one within 219.0 um. In the strip only 8 of the 34
-  leaves of the ``clk_core`` reset tree have a free load, and the nearest can
-  be 745.8 um from a spare flip-flop. Every spare flip-flop of the strip has a
-  reset leaf with a free load within 120.9 um on the tree of one of the two
-  clocks.
+  free load lies within 59.4 um in VDD_PD and 90.7 um in the strip. Only 106
+  of the 758 leaves of the datapath reset tree have a free load, so the
+  nearest can be 763.8 um from a spare flip-flop of VDD_PD. In the strip only
+  16 of the 35 leaves of the ``clk_core`` reset tree have a free load, and the
+  nearest can be 735.5 um from a spare flip-flop. Every spare flip-flop of the
+  strip has a reset leaf with a free load within 41.4 um on the tree of one of
+  the two clocks.
 
 The timing, the trees and the checks of the block are run again on the changed
 layout.
@@ -1363,7 +1397,7 @@ with Via1 and a Metal2 pad on each tie cell's output and on the buffer's
 input. A Metal2 wire joins the buffer's pad to the pad of one tie cell, and the
 other tie cell's pad is on a net of its own. The eight cells stand in one row
 of the strip at y 52.92 um, 7.68 um apart. The table gives them as release
-1.10 builds them for revision 1.4, which reads 0x14, so ``ID`` reads
+1.11 builds them for revision 1.4, which reads 0x14, so ``ID`` reads
 0x50504D14.
 Each cell's place is the origin of its tie-low, its leftmost cell.
 
@@ -1381,49 +1415,49 @@ Each cell's place is the origin of its tie-low, its leftmost cell.
      - ``_0304_``
      - ``u_low``
      - ``_0898_``
-     - 715.68, 52.92
+     - 725.28, 52.92
    * - 1
      - 0
      - ``_0344_``
      - ``u_low``
      - ``_0903_``
-     - 723.36, 52.92
+     - 732.96, 52.92
    * - 2
      - 1
      - ``_0368_``
      - ``u_high``
      - ``_0905_``
-     - 731.04, 52.92
+     - 740.64, 52.92
    * - 3
      - 0
      - ``_0385_``
      - ``u_low``
      - ``_0899_``
-     - 738.72, 52.92
+     - 748.32, 52.92
    * - 4
      - 1
      - ``_0402_``
      - ``u_high``
      - ``_0904_``
-     - 746.40, 52.92
+     - 756.00, 52.92
    * - 5
      - 0
      - ``_0420_``
      - ``u_low``
      - ``_0900_``
-     - 754.08, 52.92
+     - 763.68, 52.92
    * - 6
      - 0
      - ``_0441_``
      - ``u_low``
      - ``_0902_``
-     - 761.76, 52.92
+     - 771.36, 52.92
    * - 7
      - 0
      - ``_0462_``
      - ``u_low``
      - ``_0901_``
-     - 769.44, 52.92
+     - 779.04, 52.92
 
 The cells are ``u_regs.g_revision[N].u_cell.u_low``, ``.u_high`` and
 ``.u_buffer``. To flip bit N, the buffer's input is joined to the other tie
@@ -1979,11 +2013,11 @@ the models in a wrapper against flat timing of the final layout, in ``func`` at 
 should give. That slack is flat timing's, but for the setup arcs of the asynchronous inputs: where
 an input reaches registers whose clocks arrive at different times, the model's arc is held to the
 least, over those registers, of the slack plus the register's capture latency, less the latency of
-the register that ends the worst path. In ``shift`` at the fast corner this makes the arc from
-``rst_cfg_n`` to ``clk_core`` 45.9 ps tighter than flat timing, from the spread of capture latency
-that useful skew leaves. The largest difference from the expected slack was 42.2 ps at the slow
-corner and 28.9 ps at the fast corner, both on the ``scan_in`` group, where the model is the more
-pessimistic.
+the register that ends the worst path. Where useful skew leaves a spread of capture latency, this
+makes an arc tighter than flat timing. In release 1.11's hand-off it gives flat timing's slack on
+every asynchronous input, in every mode and corner compared. The largest difference from the
+expected slack was 40.4 ps at the slow corner and 26.1 ps at the fast corner, both on the
+``scan_in`` group, where the model is the more pessimistic.
 
 The standalone constraints are written once for each corner, since the mean clock arrival differs
 between corners. Each port delay is the budget moved by the mean arrival of its clock, which the
@@ -1998,7 +2032,7 @@ sign-off run, and the ``shift`` files with both runs. An input group counts as s
 lists it: that report gives the worst path of each endpoint, so an input counts only where such a
 path starts from it. The slacks differ by half the reference register's spread, as described under
 Clocks, and the target fails when a group is more than 10 ps from that difference. Every group came
-within 0.7 ps of it.
+within 0.2 ps of it.
 
 The hand-off UPF (UPF 2.1) is written from the final layout by ``make handoff``, so every object
 that it names is an instance, pin or net of ``ppmd.v``. The domain PD holds every cell that the
@@ -2018,16 +2052,37 @@ on a supply name or a tap's DEF pin name anywhere else.
 Releases
 ~~~~~~~~
 
-Release 1.10 (commit 1d701b2) is release 1.9's layout with a wider fill
-keep-out around the paths with the least slack. Its final DEF is that of release
-1.9, row ``1.9/final.def`` of ``runs/release_layouts.sha256``, so its function,
-registers, ports, cells, places, routing, clock trees, scan chains, spare cells,
-revision cells, UPF, power, IR drop and sign-off timing are those of release
-1.9. The fill now keeps 2.0 um from the wires of those paths on their own layer
-and 1.0 um beyond their footprint on the layers above and below (Metal fill and
-density), and the 125 MHz grade meets setup with the fill's estimated load by
-0.072 ns. The 125 MHz grade's testbench also runs the three cases of
-release 1.9's mended datapath. Its views are the chip's views from now on.
+Release 1.11 (commit fdd90c2) lays release 1.10's logic out anew in release
+1.8's outline, with release 1.8's pins, pin order and supply taps, as both
+grades' ``frozen`` checks found. Its rows are split 2.88 um wide at the west
+and east borders of the switched region, where release 1.10 split them 1.92 um
+wide and left 1.44 um of PWell between the wells of VDD_AO and VDD_PD, under
+the kit's 1.8 um for wells of different nets (rule NW.b1). At least 2.28 um of
+PWell now remains. The switched region, the SRAMs and the pins keep their
+places, and the always-on columns are narrower (Outline). On TopMetal1 the
+straps over the strip lie 0.96 um further west, from x 44.00 to 1944.00, and
+the straps of the columns are narrower and placed anew (Routing over the
+block). Its function, registers, ports and port budgets are those of release
+1.10, and its cells, places, routing, clock trees, clock gates, scan chains,
+spare cells, revision cells, decoupling cells, fill and UPF are new. Both
+grades' sign-off runs passed, with rule NW.b1 pending and ``make border-drc``
+standing in for it (DRC and LVS). At 125 MHz the block misses the project's
+current-density check on three VSS segments of Metal1 at the east end of the
+strip, the worst at 1.045 of the limit, and meets it at 115 MHz (Current
+density). The chip takes release 1.11's views, and its own wiring on TopMetal1
+over the strip and the columns must follow the new strap places.
+
+Release 1.10 (commit 1d701b2) was release 1.9's layout with a wider fill
+keep-out around the paths with the least slack. Its final DEF was that of
+release 1.9, row ``1.9/final.def`` of ``runs/release_layouts.sha256``, so its
+function, registers, ports, cells, places, routing, clock trees, scan chains,
+spare cells, revision cells, UPF, power, IR drop and sign-off timing were those
+of release 1.9. Its fill kept 2.0 um from the wires of those paths on their own
+layer and 1.0 um beyond their footprint on the layers above and below, as
+release 1.11's does, and the 125 MHz grade met setup with the fill's estimated
+load by 0.072 ns. The 125 MHz grade's testbench also ran the three cases of
+release 1.9's mended datapath. Its views were the chip's views until release
+1.11.
 
 Release 1.9 (commit 228fb7a) mended three faults of release 1.8's datapath (a
 posterior is taken only once its symbol's 16 count beats are in, held-symbol
