@@ -2,7 +2,7 @@
 # commit. Each rebuilt final DEF must have the SHA-256 recorded at its release. The flow repeats exactly
 # only at a fixed thread count, so the release runs' count is kept.
 
-.PHONY: release-1.2 release-1.3 release-1.4 release-1.5 release-1.6 release-1.7 release-1.8 release-1.9 release-1.10
+.PHONY: release-1.2 release-1.3 release-1.4 release-1.5 release-1.6 release-1.7 release-1.8 release-1.9 release-1.10 release-1.11
 
 RELEASE_DIR := build/release
 RELEASE_THREADS := 8
@@ -11,7 +11,7 @@ RELEASE_HASHES := runs/release_layouts.sha256
 # The settings that this make file exports, and any given on its command line, would replace the
 # release's own defaults (today's RTL file list, say), so the release's make runs without them.
 RELEASE_MAKE = env $(addprefix -u ,LANES BUILD_DIR RTL_FILES SYNTH_SDC FLOW_SDC PLATFORM_DIR SRAM_DIR) $(MAKE)
-release-1.2 release-1.3 release-1.4 release-1.5 release-1.6 release-1.7 release-1.8 release-1.9 release-1.10: MAKEOVERRIDES :=
+release-1.2 release-1.3 release-1.4 release-1.5 release-1.6 release-1.7 release-1.8 release-1.9 release-1.10 release-1.11: MAKEOVERRIDES :=
 
 # A release checks only its own rows, and each of its layouts must have one. A layout that an earlier
 # release made is held to that release's row, given as ROW=FILE.
@@ -149,3 +149,17 @@ release-1.10:
 	    || (tail -20 $(RELEASE_DIR)/1.10/flow.log; exit 1)
 	cp $(RELEASE_1.10_TREE)/build/flow/final.def $(RELEASE_DIR)/1.10/final.def
 	$(call check_release,1.10,,1.9/final.def=final.def)
+
+# release 1.11: the rows split 2.88 um wide at the switched fence's west and east borders, laid out
+# anew in release 1.8's outline, pins and taps
+RELEASE_1.11_COMMIT := fdd90c26531951d968d6597070f81e4ff3750788
+RELEASE_1.11_TREE := $(RELEASE_DIR)/1.11/tree
+
+release-1.11:
+	rm -rf $(RELEASE_DIR)/1.11
+	mkdir -p $(RELEASE_1.11_TREE)
+	git archive $(RELEASE_1.11_COMMIT) | tar -x -C $(RELEASE_1.11_TREE)
+	$(RELEASE_MAKE) -C $(RELEASE_1.11_TREE) final THREADS=$(RELEASE_THREADS) BUILD_DIR=build/flow > $(RELEASE_DIR)/1.11/flow.log 2>&1 \
+	    || (tail -20 $(RELEASE_DIR)/1.11/flow.log; exit 1)
+	cp $(RELEASE_1.11_TREE)/build/flow/final.def $(RELEASE_DIR)/1.11/final.def
+	$(call check_release,1.11,final.def)
