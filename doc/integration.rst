@@ -18,8 +18,7 @@ the PPMD interface manual, the speed grades in the PPMD specification, and the
 grid and clock trees are described in the PPMD floorplan manual.
 
 Every figure names the run that made it. Unless a section says otherwise, the
-figures come from the sign-off runs of release 1.11 (commit fdd90c2) and its
-hand-off. Release 1.11 is a new layout in release 1.8's outline, with release
+figures come from the release 1.11 run (commit fdd90c2) and its hand-off. Release 1.11 is a new layout in release 1.8's outline, with release
 1.8's pins, pin order and supply taps, whose rows are split wider at the west
 and east borders of the switched region and whose TopMetal1 straps over the
 strip and the columns have moved (Releases). Sign-off takes one final layout,
@@ -580,9 +579,11 @@ after scaling, which is 0.962 and 1.045 of the limit. At 125 MHz two more
 segments on Metal1, 0.25 um wide at 1998.16, 98.33 and 1998.28, 98.49 at the
 foot of the east column, carry 0.259 mA, 1.034 of the limit. This is a known
 miss of release 1.11 at 125 MHz. The east column's VSS strap on TopMetal1
-starts at the strip's top edge (y 97.65), so the column's ground current
-reaches the south taps through that Metal1 rail to the strip's last VSS strap
-at x 1944.00. The worst VSS drop lies in the same corner (IR drop).
+starts at the strip's top edge (y 97.65), so by the grid's shape the column's
+ground current reaches the south taps through the strip's Metal1 rails, that
+one first, to the strip's last VSS strap at x 1944.00; the analysis's currents
+were not traced along that way. The worst VSS drop lies in the same corner (IR
+drop).
 
 The worst Metal1 ratios of VDD_PD and VDD_AO also lie in cell supply pins,
 ``load_slew51101`` (0.26 um wide) at 760.26, 1062.35 and ``decap_6560``
@@ -1246,10 +1247,10 @@ DRC and LVS
 
 The sign-off runs of both grades checked the same filled GDS, merged from the
 block's layout and fill, the kit's cell layouts and the SRAM layouts, with the
-same results. Their DRC ran the kit's deck with its density rules and its
-extra rules. In a release run the sign-off command leaves the extra rules out
-for a block of this size, and they run on the same GDS in a run of each grade
-of its own (``--only drc``).
+same results. Their DRC ran the kit's deck with its density rules (590 rules).
+A release run leaves the kit's extra rules out for a block of this size, so
+they ran on the same GDS in a run of each grade of its own (``--only drc``,
+862 rules).
 
 .. list-table::
    :header-rows: 1
@@ -1257,8 +1258,8 @@ of its own (``--only drc``).
    * - Check
      - Result
      - Scope
-   * - DRC, the kit's KLayout deck with its density and extra rules, in both
-       grades' sign-off runs
+   * - DRC, the kit's KLayout deck with its density rules, and with its extra
+       rules in a run of its own, at both grades
      - 0 markers of 862 rules and the density rules
      - SRAMs as black boxes
    * - DRC along the domain borders (``make border-drc``), the kit's main and

@@ -15,16 +15,12 @@ AXI4-Lite register block, the power sequencing, the isolation clamps and a
 129-bit time-tag feed-through are on an always-on supply (VDD_AO). The layout
 holds spare cells in both domains and metal-configurable revision cells, so
 that a later revision can change the logic and `ID` by the metal layers alone,
-and decoupling cells in its free sites. Release 1.9 mended three faults of
-release 1.8's datapath, in one change of the RTL laid out once in release
-1.8's outline and pins: held-symbol numbers are exact for every lag that
-`OWED` can count, a posterior is taken only once its symbol's 16 count beats
-are in, and the datapath clock keeps running through `rst_core_n` until the
-datapath reset acts (`doc/design_review.rst`, D1 to D3). Release 1.10 keeps
-that layout, with the same final DEF, and keeps the metal fill further from
-the wires of the paths with the least slack. The layout is filled so that it
-meets the kit's density rules and is signed off at both grades with the
-fill's load estimated on every net.
+and decoupling cells in its free sites. The rows are split 2.88 um wide where
+the switched fence meets the always-on columns, so that the wells of the two
+supplies keep the kit's spacing for wells of different nets (NW.b1); release
+1.11 is the first layout built so, in release 1.8's outline, pins and taps.
+The layout is filled so that it meets the kit's density rules and is signed
+off at both grades with the fill's load estimated on every net.
 
 ![Floorplan of the final layout](doc/layout.png)
 
@@ -34,14 +30,13 @@ edges and the placed cells. A routed view is in `runs/layout_routed.png`.
 
 ## Targets and results
 
-Figures come from the release 1.10 run: `make signoff SIGNOFF_FLAGS=--release`
-from an empty build folder on a fresh clone at commit 1d701b2, followed by
-`make handoff` on the same build (`runs/release_1.10.rst`), unless the row
-says otherwise; release 1.8's figures are in parentheses. Release 1.10's
-layout is release 1.9's, so only the fill's figures differ from release
-1.9's. Both grades' runs
-of the filled layout end in **SIGNOFF PASS** with `--release`. The grades
-differ only in the period of `func` and `pdoff` (8.695 and 8.0 ns for
+Figures come from the release 1.11 run: `make signoff SIGNOFF_FLAGS=--release`
+from an empty build folder on a fresh clone at commit fdd90c2, followed by
+`make handoff` on the same build (`runs/release_1.11.rst`), unless the row
+says otherwise; release 1.10's figures are in parentheses. Both grades' runs
+of the filled layout end in **SIGNOFF PASS** with `--release`, with the
+drc item NW.b1 on the pending list as a fault of the command (Status). The
+grades differ only in the period of `func` and `pdoff` (8.695 and 8.0 ns for
 `clk_core`, twice that for `clk_cfg`); every port budget is the same at both.
 Power is counted in the workload's traffic window, cycles 3,739 to 45,349
 (`runs/power_recovery.rst`). The outline's derivation is in
@@ -49,138 +44,144 @@ Power is counted in the workload's traffic window, cycles 3,739 to 45,349
 
 | Target | Limit | 115 MHz grade | 125 MHz grade |
 | --- | --- | --- | --- |
-| Die area, 1.5:1 | at most 2,755,000 um2 | 2029.44 x 1353.24 um, 2,746,319 um2, release 1.8's outline; core 2019.84 x 1338.12 um, cells and SRAMs 70.0% of it after routing | the same layout |
-| Power at the workload's peak, typical corner | at most 50.0 and 54.4 mW | 40.77 mW (38.95) | 44.31 mW (42.33) |
+| Die area, 1.5:1 | at most 2,755,000 um2 | 2029.44 x 1353.24 um, 2,746,319 um2, release 1.8's outline; core 2019.84 x 1338.12 um | the same layout |
+| Power at the workload's peak, typical corner | at most 50.0 and 54.4 mW | 40.82 mW (40.77) | 44.37 mW (44.31) |
 | Sustained symbol rate, workload run | at least 7.187 and 7.812 Msymbols/s | 7.188 Msymbols/s | 7.8125 Msymbols/s |
 | Count port to slot LLR written | at most 8 cycles | 6 cycles (`make latency`, own check) | the same cycles |
 | First LLR beat after slot 15, at the ports | at most 12 cycles (own goal) | 10 cycles | 10 cycles |
 | Last posterior of a batch to first slot with new weights | at most 160 cycles | 132 cycles | 132 cycles |
-| Setup slack, slow corner (1.08 V, 125 C), `func` and `pdoff`, 5% OCV, 250 ps | 0 ns | +0.759 ns (+0.806) | +0.067 ns (+0.120) |
-| The same with the fill's estimated load on every net (`make fill-timing`, own check) | 0 ns | setup +0.767 ns, hold +0.047 ns (48.48 pF added, 3.14 pF on clock nets) (+0.736, +0.068) | setup +0.072 ns, hold +0.047 ns (+0.096, +0.068); release 1.9's fill missed by 0.017 ns |
-| Hold slack, fast corner (1.32 V, -40 C), 50 ps, every mode | 0 ns | +0.048 ns (+0.062) | +0.048 ns (+0.062) |
-| Clock gates' enable checks, worst setup (slow) and hold (fast), every mode | 0 ns | +1.033 ns, +0.240 ns (401 gates) (+1.500, +0.274) | +0.338 ns, +0.240 ns (+0.805, +0.274) |
-| Phase of `clk_cfg` at its pin against `clk_core`, least over every corner, without and with the fill's load | at least release 1.5's 0.306 ns lead and 0.507 ns lag (own check) | lead 0.426 ns, 0.426 ns with the fill; lag 0.625 ns, 0.631 ns with the fill (0.454, 0.678) | lead 0.426 ns, 0.426 ns with the fill; lag 0.625 ns, 0.603 ns with the fill (0.454, 0.658; with the fill 0.623) |
-| Clock trees and gated branches from the datapath tree's mean, slow and fast | at most 0.15 ns (own check) | within 0.15 ns; worst branch 0.124 ns (`u_gate_acc_rdata` at slow) | the same trees |
-| Port registers from their mean clock arrival | 500 ps (with macros) | 243 ps (255) | 243 ps |
-| Clock-pin slew, typical corner | 150 ps | 106 ps (69) | 106 ps |
-| Static IR drop at the peak workload | 1.6% | 0.97% (11.7 mV, VSS) (0.64%) | 1.06% (12.7 mV, VSS) (0.69%) |
-| DC current density of the supply grid at 1.25 times the workload | at most the technology LEF's limit | worst 0.716 of the limit (VSS, Metal1) (0.550) | worst 0.778 (0.598) |
-| Flow's timer against sign-off, worst paths between registers | within 30 ps (own check) | 7.4 ps setup, 1.1 ps hold | 7.4 ps setup, 1.1 ps hold |
-| Activ over the die and in every 800 um window, judged on the stage before detailed routing with its decoupling cells | at least 35.5% (own goal; the kit's 35%) | 41.74% over the die, 40.76% in the worst window (`make activ-estimate`); 41.75% over the filled die | the same layout |
-| Density of each layer the kit checks, over the die and in every 800 um window, with the fill | the kit's limits | every rule met; lowest over the die Metal3 37.15% and Metal2 37.57% (min 35%), TopMetal2 26.23% (min 25%); Activ 41.75% | the same GDS |
+| Setup slack, slow corner (1.08 V, 125 C), `func` and `pdoff`, 5% OCV, 250 ps | 0 ns | +0.846 ns (+0.759) | +0.151 ns (+0.067) |
+| The same with the fill's estimated load on every net (`make fill-timing`, own check) | 0 ns | setup +0.825 ns, hold +0.082 ns (50.44 pF added, 3.19 pF on clock nets) (+0.767, +0.047) | setup +0.148 ns, hold +0.082 ns (+0.072, +0.047) |
+| Hold slack, fast corner (1.32 V, -40 C), 50 ps, every mode | 0 ns | +0.080 ns (+0.048) | +0.080 ns (+0.048) |
+| Clock gates' enable checks, worst setup (slow) and hold (fast), every mode | 0 ns | +1.189 ns, +0.228 ns (390 gates) (+1.033, +0.240) | +0.494 ns, +0.228 ns (+0.338, +0.240) |
+| Phase of `clk_cfg` at its pin against `clk_core`, least over every corner, without and with the fill's load | at least release 1.5's 0.306 ns lead and 0.507 ns lag (own check) | lead 0.460 ns, 0.472 ns with the fill; lag 0.745 ns, 0.787 ns with the fill (0.426, 0.625) | lead 0.460 ns, 0.472 ns with the fill; lag 0.599 ns, 0.610 ns with the fill (0.426, 0.625) |
+| Clock trees and gated branches from the datapath tree's mean, slow and fast | at most 0.15 ns (own check) | within 0.15 ns; worst branch 0.086 ns (`active_gate[5]` of the weight bank, at slow) (0.124) | the same trees |
+| Port registers from their mean clock arrival | 500 ps (with macros) | 214 ps (243) | 214 ps |
+| Clock-pin slew, typical corner | 150 ps | 113 ps (106) | 113 ps |
+| Static IR drop at the peak workload | 1.6% | 1.17% (14.0 mV, VSS) (0.97%) | 1.27% (15.2 mV, VSS) (1.06%) |
+| DC current density of the supply grid at 1.25 times the workload | at most the technology LEF's limit (own check) | worst 0.962 of the limit (VSS, Metal1) (0.716) | **missed**: worst 1.045 of the limit, 3 of 824,755 segments and vias over it (VSS Metal1 at 1970.21, 98.22 um) (0.778) |
+| Flow's timer against sign-off, worst paths between registers | within 30 ps (own check) | 3.5 ps setup, 0.4 ps hold | 3.5 ps setup, 0.4 ps hold |
+| Activ over the die and in every 800 um window, judged on the stage before detailed routing with its decoupling cells | at least 35.5% (own goal; the kit's 35%) | 41.70% over the die, 40.68% in the worst window (`make activ-estimate`); 41.71% over the filled die | the same layout |
+| Density of each layer the kit checks, over the die and in every 800 um window, with the fill | the kit's limits | every rule met; lowest over the die Metal3 37.48% and Metal2 38.14% (min 35%), TopMetal2 26.23% (min 25%); Activ 41.71% | the same GDS |
 | DRC (KLayout deck with density), router, antenna | 0 | 0, 0, 0 | 0, 0, 0 |
 | The kit's extra DRC rules, a run of each grade of its own on the same GDS | 0 | 0 markers (own run at 4 threads) | 0 markers (own run at 2 threads) |
+| The kit's main and extra DRC decks on 24 windows along the borders between the fences, and its well rules on them with the transistors' channels open (`make border-drc`, own check, standing in for NW.b1) | 0 markers inside the windows | 0 and 0 (release 1.10: NW.b1 at 246 and 346 places) | the same GDS |
 | Antenna ratio on the GDS, the kit's deck in its stricter form | at most 1.1 times the rule | 0 markers (own check) |  |
-| LVS | clean | pass (100,924 instances) | pass |
+| LVS | clean | pass (100,347 instances) | pass |
 | Outline, pin shapes and pin order | release 1.8's | `frozen` (`outline`, `pins`, `pin_order`) against release 1.8: 0 changes | 0 changes |
 | Top straps: TopMetal1, TopMetal2 | free widths of 36 and 40 um | 14 um every 50 um, 16 um every 56 um, as at release 1.8 |  |
 | IR analysis's supply sources against the layout's taps | equal (own check) | 16 taps, 0 differences (`make supply-sources`) |  |
 | Wide TopMetal2 lines side by side over 50 um | at least 5 um apart | 0 pairs closer (own check) |  |
-| Spare cells: every flip-flop within 150 um of a cluster of its domain | own check, 150 um | 903 spares in 92 clusters, worst 134.8 um (VDD_PD) and 114.4 um (VDD_AO) (135.3 and 114.9) |  |
-| The strip after a change like release 1.6's on any two neighbouring clusters | a free spare of every kind within 150 um of every always-on flip-flop (own check) | worst 128.6 um over 13 cases (127.9) |  |
+| Spare cells: every flip-flop within 150 um of a cluster of its domain | own check, 150 um | 910 spares in 93 clusters, worst 130.3 um (VDD_PD) and 115.3 um (VDD_AO) (134.8 and 114.4) |  |
+| The strip after a change like release 1.6's on any two neighbouring clusters | a free spare of every kind within 150 um of every always-on flip-flop (own check) | worst 128.8 um over 13 cases (128.6) |  |
 | Isolation, scan shift through 16 chains, control outputs after reset | pass | pass on the final netlist (own checks) |  |
-| Planted faults of the own checks | each caught | 13 of 13 in the 115 MHz run; for the checks that read the finished runs (`make own-check-faults`) 3 of 4 in the release run, the fill-timing fault not caught, and 4 of 4 with that fault made stronger (commit e7804a2), in the second release run at commit 489dd9b (setup -1.133 ns with its fill) |  |
-| Testbench runs together in sign-off | at most 40 s (sign-off's guidance) | 32.0 s | 31.1 s |
-| Instances | about 30,000 planned | 23,051 after synthesis of the mended RTL (23,814); 36,959 placed (38,042) |  |
+| Planted faults of the own checks | each caught | 13 of 13 in the 115 MHz run; for the checks that read the finished runs (`make own-check-faults`) 3 of 4, the fill-timing fault not caught (setup +0.110 ns with its fill at 125 MHz) |  |
+| Testbench runs together in sign-off | at most 40 s (sign-off's guidance) | 32.1 s (32.0) | 28.0 s (31.1) |
+| Instances | about 30,000 planned | 23,051 after synthesis; 36,161 placed (36,959) |  |
 | Line and branch coverage | at least 90% | 100%, 99.2% | 100%, 99.2% |
 | Mutants caught, all and control logic | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 |
 
-The sign-off run's clock-skew figure reads 2.48 ns. It takes every clock
+The sign-off run's clock-skew figure reads 2.42 ns. It takes every clock
 pin, and the datapath reset's launch register is clocked from the clock
 port, ahead of the trees, on purpose (`doc/floorplan.rst`, Clock trees).
-The registers on port paths lie within 243 ps of their mean, the useful
+The registers on port paths lie within 214 ps of their mean, the useful
 skew of the ECO round included.
 
 ## Status
 
-Release 1.10 is **signed off at both grades**. Both configurations end in
-SIGNOFF PASS with `--release` on release 1.8's outline and pins, the kit's
-extra DRC rules, which a release run of a block of this size leaves out,
-passed on the same filled GDS in a run of each grade of its own, and every
-own check passed, the timing with the fill's estimated load at both grades
-among them. In that run `make signoff` still exited 1, only because the
-planted fault of the fill-timing check was not caught on this layout. That
-fault now takes every path within 0.1 ns of the worst (commit e7804a2). A
-second release run at commit 489dd9b, which adds only that fault, the
-release rebuild target and documents, built the same final DEF, gave the
-same verdicts and figures, caught 4 of 4 of those planted faults and
-exited 0. The hand-off views were built from the first release build and
-each passed its check. The sign-off command's pending list is empty.
+Release 1.11 ends in **SIGNOFF PASS** at both grades with `--release`, on
+release 1.8's outline and pins, with the drc item NW.b1 pending as a fault
+of the command and `make border-drc` standing in for it, and the kit's extra
+DRC rules passed on the same filled GDS in a run of each grade of its own.
+Every own check passed at 115 MHz, so that grade is signed off. At 125 MHz
+the own current-density check missed (worst 1.045 of the limit), so that
+grade is not. The planted fault of the fill-timing check was not caught on
+this layout either, so `make signoff` exited 1 (Open). The hand-off views
+were built from the release build.
 
 Closed:
 
-- The three faults of release 1.8's datapath (`doc/design_review.rst`, D1
-  to D3), mended in one change of the RTL. Held-symbol numbers are 16 bits,
-  as wide as `OWED`, and the count store keeps the number of its latest
-  slot 0 write in place of 64 tags, so the intake's check and the pass's
-  start check are exact for every lag. `post_ready` waits until the newest
-  owed symbol has all 16 count beats in. The root clock gate's enable
-  register has no reset and follows `POWER.PD_REQ`.
-- A case in the testbench for each fault, failing on release 1.8's RTL and
-  passing on the mended RTL; each follows an existing run after both
-  resets (`+then=NAME`), since sign-off takes at most 12 runs, in the run
-  lists of both grades.
-- The fill: the wires of the paths with the least slack keep 2.0 um on
-  their layer and 1.0 um beyond their footprint on the layers above and
-  below, so that the fill adds no overlap to them. Release 1.9's fill,
-  which stood over and under them, cost the 125 MHz path from the datapath
-  reset to `u_estimator.s2_posterior[3]` 0.13 ns and missed setup by
-  0.017 ns with its estimated load (`runs/release_1.10.rst`).
-- The interface manual and the specification state the behaviour that a
-  reader had to guess or that they stated wrongly (register decode, aborted
-  table writes, `RUNNING`, `OWED`, flush and stop, `HOLD`, `INIT_MEANS`, the
-  initial pass and `STOPPED`, `K` and `F` latching, pass spacing, 32 lanes)
-  and the mended rules above.
-- The layout: the south crossing's density capped while the cells are
-  spread and no Metal4 held back in global routing, which took the global
-  route from 6 edges over capacity to none; the ECO round's sizing skips
-  dont_touch cells, and its useful skew keeps each gated branch within
-  0.13 ns of the datapath tree (`runs/release_1.9.rst`).
-- `make signoff` runs the 115 MHz sign-off beside the 125 MHz one and the
-  extra-rule runs, with the own checks that read only the layout meanwhile.
+- The wells at the domain borders. Release 1.10's rows were split 1.92 um
+  wide at PD's west and east borders, which left 1.44 um of PWell between
+  the wells of VDD_AO and VDD_PD, under the kit's 1.8 um for wells of
+  different nets (NW.b1), all along both borders. The split is 2.88 um, taken
+  from the always-on columns, so PD, the SRAMs, the pins and the taps keep
+  their places (`doc/design_review.rst`, B1; `runs/release_1.11.rst`).
+- `make border-drc` in `make signoff`: the kit's main and extra DRC decks on
+  24 windows cut along every border between PD and an always-on fence, and
+  the well rules once more on the same windows with Activ cut away under
+  GatPoly. It found NW.b1 inside the windows on release 1.10's layout and
+  finds no marker on release 1.11's.
+- The routing stage's rounds after a diode is moved into its domain cure
+  antennas by metal bridges alone; the router's own cure had put a new
+  diode beside the same switched input of an always-on net, in PD again.
 
-Open: nothing of release 1.10's own; the weaknesses below stand.
+Open:
+
+- `drc` item `rule/NW.b1` of both configurations is pending as a fault of
+  the command (`signoff/pending`). The sign-off run's drc check runs the
+  kit's deck on the whole filled layout, where the deck's connectivity takes
+  a transistor's Activ as conducting and joins both supplies to VSS, so the
+  two supplies' wells count as one net and NW.b1 can't fire between them.
+  It passed on release 1.10's layout, which breaks the rule. `make
+  border-drc` stands in for it.
+- **Missed**: the own current-density check at 125 MHz, worst 1.045 of the
+  technology LEF's limit (3 of 824,755 segments and vias over it), on the
+  VSS Metal1 rail shared by the strip and PD at the east end (1970.21,
+  98.22 um); at 115 MHz the worst is 0.962. The east column's VSS TopMetal1
+  strap starts at the strip's top edge (y 97.65 um), while its VDD_AO strap
+  runs down through the strip, so by the grid's shape the east column's VSS
+  current reaches the south taps through the strip's Metal1 rails, that one
+  first, to the strip's last VSS strap at x 1944.00.
+  The worst static drop, 1.27% on VSS at 125 MHz, is at an output buffer of
+  that column (1992.2, 106.0 um). Release 1.10's worst was 0.778, on the
+  same rail at x 1892.82. The grid is unchanged but for the columns' and the
+  strip's TopMetal1 straps, and the cause of the rise was not traced further;
+  a VSS strap of the east column carried down through the strip was not
+  tried.
+- **Missed**: the fill-timing check's planted fault. It draws fill at the
+  kit's least space beside, over and under the nets that standard cells
+  drive on the report's paths within 0.1 ns of the worst. On this layout
+  those are the count store's SRAM read paths, whose 7 such nets cost
+  0.041 ns, so the worst path kept +0.110 ns with the fault and the check
+  passed. The fault was not made stronger.
 
 Known weaknesses:
 
-- The 125 MHz grade's setup slack is +0.067 ns in sign-off (release 1.8:
-  +0.120 ns), on a count store SRAM's read register (CS0 to
-  `read_data[29]`). The path from the datapath reset through the
-  estimator's slot register to `s2_posterior[3]` has +0.115 ns there, and
-  its last stage is an inverter driving 0.2 pF (0.66 ns slew at the
-  register's input, in OpenROAD's timer on the slow parasitics).
+- The 125 MHz grade's setup slack is +0.151 ns in sign-off, on a count
+  store SRAM's read register (CS0 to `read_data[11]`).
 - Two control mutants survive at both grades, and neither changes a port by
   reasoning: an SRAM read register's gate held open, and the weight bank's
   write-valid stuck at 1 (`tests/mutants.rst`).
-- The testbench's twelve runs took 32.0 s and 31.1 s in the release run's
-  sign-off, under the 40 s that sign-off asks for; on a busier machine the
-  release 1.9 run took 48.6 s and 52.7 s.
 - `ID` still reads 0x50504D14 (interface revision 1.4), since the reference
-  model's test expects that value, so software cannot tell releases 1.9 and
-  1.10 from 1.8 by `ID`; the revision cells allow a later change by metal.
-- The VSS static drop rose to 0.97% at 115 MHz and 1.06% at 125 MHz (0.64%
-  and 0.69%), at an output buffer by the east edge (2017.4, 173.7 um), and
-  the worst current density to 0.716 and 0.778 of the limit on VSS Metal1 by
-  the strip's east end; both are within their limits, and the cause was not
-  looked into.
-- The VDD_PD decoupling cells hold 0.449 nF (release 1.8: 0.472 nF, release
-  1.7: 1.593 nF), since the smaller die's free rows went to logic. Dynamic
-  IR drop, which would show what that costs, was not run.
+  model's test expects that value, so software cannot tell releases 1.9 to
+  1.11 from 1.8 by `ID`; the revision cells allow a later change by metal.
+- `make border-drc` has no planted fault in the sign-off run; it was seen to
+  fail on release 1.10's layout, which breaks NW.b1. It judges the windows
+  along the fences' borders only: elsewhere every well stands on one supply.
+- A spare flip-flop of VDD_PD may be 763.8 um from the nearest leaf of the
+  datapath reset tree with a free load (release 1.10: 219.0 um), since only
+  106 of its 758 leaves have one (`doc/integration.rst`, ECO by metal).
+- The VDD_PD decoupling cells held 0.449 nF at release 1.10 (1.593 nF at
+  release 1.7), since the smaller die's free rows went to logic; release
+  1.11's was not measured. Dynamic IR drop, which would show what that
+  costs, was not run.
 - The fill's load is an estimate (fill taken as grounded, within 2 um, two
   layers each way); sign-off's own parasitics hold no fill.
-- The lowest 800 um windows of Metal2 and Metal3 read 33.29% and 32.46%
+- The lowest 800 um windows of Metal2 and Metal3 read 34.25% and 32.99%
   after fill, above the kit's 25% window minimum but under the 35% over the
   die.
-- The spares are 903 cells, 2.4% of the 36,959 placed cells, with 327 tie
+- The spares are 910 cells, 2.5% of the 36,161 placed cells, with 330 tie
   cells beside them, against about 1.5% planned.
 - The south edge's first pin stands 19.20 um from the west corner, where
   releases up to 1.7 kept 20 um (`runs/area_recovery.rst`).
 - The Liberty's setup arcs of the asynchronous inputs take one register's
   capture latency, so where the registers that an input reaches spread in
   latency the model is tighter than flat timing, never looser.
-- The flow's timer reads some paths from the datapath reset's launch
-  register up to 60.5 ps worse than sign-off (its worst paths agree within
-  7.4 ps), and port paths up to about 0.2 ns worse.
+- The flow's timer reads the paths from the datapath reset's launch
+  register to the register block's read data up to 77.0 ps more optimistic
+  than sign-off, on paths with over 1.5 ns of slack; its worst paths agree
+  within 3.5 ps.
 - An antenna diode on a switched net may stand on the always-on side; the
   isolation check and the UPF writer pass it, since a diode has no gate.
 - Not run: dynamic IR drop, glitch power (the activity comes from a run
@@ -188,10 +189,38 @@ Known weaknesses:
   1801 reader has read the UPF. No spare buffer was needed as a new leaf and
   no hold repair by spares was made, so neither has been exercised.
 - `LANES` = 32 is synthesized and counted but not run by the top-level
-  testbench's run list, which may not override parameters; the three new
-  cases were run at 32 lanes on a copy of the RTL.
+  testbench's run list, which may not override parameters.
 
 ## Releases
+
+### Release 1.11
+
+Release 1.11 is commit fdd90c2: release 1.10's RTL and constraints laid out
+anew with the rows split 2.88 um wide at the west and east borders of the
+switched fence, so that the wells of VDD_AO and VDD_PD keep the kit's NW.b1
+spacing, in release 1.8's outline, pins, pin order and taps.
+`make signoff SIGNOFF_FLAGS=--release` ran on a fresh clone of it from an
+empty build folder, and `make handoff` after it (`runs/release_1.11.rst`).
+
+- Verdicts: **SIGNOFF PASS** for `signoff/ppmd.toml` (115 MHz, 32 passed,
+  the 13 planted faults and the record among them) and for
+  `signoff/ppmd_125.toml` (125 MHz, 31 passed), both with `--release`, with
+  the drc item NW.b1 on the pending list as a fault of the command, and
+  `frozen` against release 1.8 with 0 changes in both. The extra rules:
+  `drc` passed in each grade's run of its own.
+- Own checks: `make border-drc` found no marker inside its 24 windows (it
+  finds NW.b1 on release 1.10's layout); every own check passed but the
+  current density at 125 MHz (worst 1.045 of the limit).
+  `make own-check-faults` caught 3 of its 4 planted faults (the fill-timing
+  fault not), so `make signoff` exited 1 after 1 hour 44 minutes.
+- Views: `make handoff` on the release build passed (7.5 minutes); every
+  view was written and checked, and release 1.11's views replace release
+  1.10's for the chip.
+- Final DEF SHA-256 `2d2e92b4a13a44e7...`, row `1.11/final.def`;
+  `make release-1.11` rebuilds it from the commit and holds it to that row.
+- The recording runs on commit 9a6112f (both SIGNOFF PASS) renewed
+  `runs/signoff.csv` before the release run, since wire length and cell
+  area moved by 2.4%.
 
 ### Release 1.10
 
@@ -214,7 +243,7 @@ empty build folder, and `make handoff` after it (`runs/release_1.10.rst`).
   and the second release run, at commit 489dd9b, caught all four and
   exited 0 with the same final DEF, verdicts and figures.
 - Views: `make handoff` on the release build passed; release 1.10's views
-  replace release 1.8's for the chip.
+  replaced release 1.8's for the chip, and release 1.11's replace them.
 - Final DEF SHA-256 `841400277ca03e3c...`, release 1.9's row
   `1.9/final.def`; `make release-1.10` rebuilds it from the commit and
   holds it to that row.
@@ -464,8 +493,8 @@ sign-off that no sign-off run could measure, and it was not signed off.
 | `doc/constraints.rst` | PPMD constraints: modes, budgets and every exception with its reason |
 | `doc/integration.rst` | PPMD integration: outline, ports by edge, supplies and taps, clocks, power sequences, resets, test, ECO by metal, hand-off views |
 | `doc/ppmd_pins.txt` | the pin list: every signal pin's layer, place and shape, generated from the final DEF by `scripts/pin_list.py` |
-| `doc/design_review.rst` | PPMD design review: findings R1 to R24, G1 to G5, P1 to P5, E1 to E6, M1 to M5, F1 to F5 and A1 to A5, fixes and the runs that show them |
-| `runs/` | run table (`runs.csv`), recorded sign-off figures (`signoff.csv`) and a record of each deciding run, among them the power recovery (`power_recovery.rst`), the spare, revision and decoupling cells (`eco_readiness.rst`), release 1.6's change (`eco_init_irq.rst`), the fill and density (`fill_density.rst`), the area recovery (`area_recovery.rst`, with `region_use_release_1.7.txt` and `region_use_release_1.8.txt`) release 1.9's datapath mends and layout (`release_1.9.rst`) and release 1.10's fill keep-out (`release_1.10.rst`) |
+| `doc/design_review.rst` | PPMD design review: findings R1 to R24, G1 to G5, P1 to P5, E1 to E6, M1 to M5, F1 to F5, A1 to A5, D1 to D3 and B1, fixes and the runs that show them |
+| `runs/` | run table (`runs.csv`), recorded sign-off figures (`signoff.csv`) and a record of each deciding run, among them the power recovery (`power_recovery.rst`), the spare, revision and decoupling cells (`eco_readiness.rst`), release 1.6's change (`eco_init_irq.rst`), the fill and density (`fill_density.rst`), the area recovery (`area_recovery.rst`, with `region_use_release_1.7.txt` and `region_use_release_1.8.txt`) release 1.9's datapath mends and layout (`release_1.9.rst`), release 1.10's fill keep-out (`release_1.10.rst`) and release 1.11's wells at the domain borders (`release_1.11.rst`) |
 | `tests/mutants.rst` | mutants that no port can show |
 | `tests/faults/README.rst` | the faults that every sign-off run plants for the own checks |
 
@@ -492,22 +521,23 @@ mutants) at both grades, the latency harness, the flow from synthesis
 through detailed placement with its own checks (constraints, macros,
 supplies, floorplan and scan), the equivalence proof of the placed netlist
 against the RTL, and the early sign-off run on the placed layout.
-`.ci/run` passed on a clean clone of commit 489dd9b with an empty
-environment in 39 minutes, beside a release run; the later commits change
-only documents.
+`.ci/run` passed on a clean clone of commit 3d7807d with an empty
+environment in 25 minutes, beside the release run; the later commits change
+documents, the release record and the release rebuild target
+(`make release-1.11`, run on its own).
 
 | Command | What it does |
 | --- | --- |
 | `make bench` | every testbench run in Verilator, as sign-off runs it (`make bench-sim` in the event simulator) |
 | `make place` | synthesis to detailed placement, with the placed timing report and picture |
 | `make final` | the whole flow to the routed database and GDS, the ECO round on the routed design included |
-| `make signoff` | rebuilds release 1.8's layout from history (`make release-1.8`), then `build/flow` from nothing to GDS and its fill (`make fill`), holds the IR analysis's supply sources to the layout's taps (`make supply-sources`), runs both grades' sign-off of the filled layout side by side (`signoff/ppmd.toml`, `signoff/ppmd_125.toml`) with the kit's extra DRC rules in a run of each grade of its own (`--only drc`, without the release bars), and the own checks (clock trees through the clock gates, TopMetal2 spacing, stricter antenna deck, spare cells and the strip's reserve, density figures before and after the fill, Activ on the stage before detailed routing, current density and the gates' enable slacks at both grades, the flow's timer against each grade's run, the phase window, and the timing with the fill's load at both grades), the gate-level scan, reset and isolation simulations and the latency harness (those that read only the layout and its netlist while the sign-off runs go on, the others after them), and last the planted faults of the checks that read the finished runs (`make own-check-faults`); the console output, each run's time and peak memory and the record's excerpts go to `build/signoff`. `GRADE_FLAGS` gives the 125 MHz run flags of its own |
+| `make signoff` | rebuilds release 1.8's layout from history (`make release-1.8`), then `build/flow` from nothing to GDS and its fill (`make fill`), holds the IR analysis's supply sources to the layout's taps (`make supply-sources`), runs both grades' sign-off of the filled layout side by side (`signoff/ppmd.toml`, `signoff/ppmd_125.toml`) with the kit's extra DRC rules in a run of each grade of its own (`--only drc`, without the release bars), and the own checks (clock trees through the clock gates, TopMetal2 spacing, stricter antenna deck, the kit's DRC decks on windows along the borders between the fences, spare cells and the strip's reserve, density figures before and after the fill, Activ on the stage before detailed routing, current density and the gates' enable slacks at both grades, the flow's timer against each grade's run, the phase window, and the timing with the fill's load at both grades), the gate-level scan, reset and isolation simulations and the latency harness (those that read only the layout and its netlist while the sign-off runs go on, the others after them), and last the planted faults of the checks that read the finished runs (`make own-check-faults`); the console output, each run's time and peak memory and the record's excerpts go to `build/signoff`. `GRADE_FLAGS` gives the 125 MHz run flags of its own |
 | `make handoff` | after `make signoff`: the filled GDS, LEF, Liberty of `func` and `shift` at each corner, netlists, SPEF, standalone SDC of each grade, mode and corner, UPF, power, IR and clock-phase reports of each grade, the fill's summary, the spare list, the revision cells and the scan chains, each checked, and the Liberty's port timing against flat timing, in `build/handoff` |
 | `make release-1.2` | rebuilds release 1.1's layout and the release 1.2 ECO on it from commit c103d7a, with that commit's scripts, in `build/release/1.2`, and checks both final DEFs against their recorded SHA-256 (`runs/release_layouts.sha256`) |
 | `make release-1.3`, `make release-1.4`, `make release-1.5` | rebuild release 1.3's, 1.4's and 1.5's layouts from commits c8d42af, 816190b and deed4fc with those commits' scripts in `build/release`, and check each final DEF against its recorded SHA-256 |
 | `make release-1.6` | rebuilds release 1.5's layout and release 1.6's change on it from commit 87485f9, with that commit's scripts and stage, and checks both final DEFs |
 | `make release-1.7` | rebuilds release 1.7's layout from commit 3f9c473 with that commit's scripts in `build/release/1.7`, and checks its final DEF against its recorded SHA-256 |
-| `make release-1.8`, `make release-1.9`, `make release-1.10` | rebuild release 1.8's, 1.9's and 1.10's layouts from commits a68ccba, 228fb7a and 1d701b2 with those commits' scripts in `build/release`, and check each final DEF against its recorded SHA-256 (release 1.10's against release 1.9's row); both grades' `frozen` checks start from release 1.8's |
+| `make release-1.8`, `make release-1.9`, `make release-1.10`, `make release-1.11` | rebuild release 1.8's, 1.9's, 1.10's and 1.11's layouts from commits a68ccba, 228fb7a, 1d701b2 and fdd90c2 with those commits' scripts in `build/release`, and check each final DEF against its recorded SHA-256 (release 1.10's against release 1.9's row); both grades' `frozen` checks start from release 1.8's |
 | `make fill` | the fill stage on the final GDS: the fill alone (`fill/fill.gds`) and the filled layout (`final_filled.gds`) |
 | `make density-figures` | each layer's density over the die and in the kit's 800 um windows, of the filled GDS or of `DENSITY_GDS` |
 | `make activ-estimate` | decoupling cells, filler and Activ fill placed on a stage before detailed routing (`10_groute` unless `ACTIV_STAGE` names another), failing under `ACTIV_LEAST` (35.5%) over the die or in any 800 um window |
@@ -525,6 +555,7 @@ only documents.
 | `make timer-agreement` | the flow's timer against a sign-off run on that run's worst paths between registers |
 | `make latency` | the count-to-LLR-written latency in the harness around the testbench |
 | `make gate-checks` | the gate-level simulations on a stage's netlist |
+| `make border-drc` | the kit's main and extra DRC decks on windows cut from the filled GDS along every border between the switched fence and an always-on one, and the well rules again on those windows with Activ cut away under GatPoly; fails on a marker more than 20 um inside a window (`BORDER_GDS`, `BORDER_DEF` name another layout) |
 | `make layout-checks` | the own checks of the final layout |
 
 `build/` is best made a link to a local cache folder before the first run.
