@@ -521,10 +521,9 @@ mutants) at both grades, the latency harness, the flow from synthesis
 through detailed placement with its own checks (constraints, macros,
 supplies, floorplan and scan), the equivalence proof of the placed netlist
 against the RTL, and the early sign-off run on the placed layout.
-`.ci/run` passed on a clean clone of commit 3d7807d with an empty
-environment in 25 minutes, beside the release run; the later commits change
-documents, the release record and the release rebuild target
-(`make release-1.11`, run on its own).
+`.ci/run` passed on a clean clone of commit e3dd4bf with an empty
+environment in 13 minutes (and on 3d7807d in 25 minutes beside the release
+run); the later commits change only this README.
 
 | Command | What it does |
 | --- | --- |
