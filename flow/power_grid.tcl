@@ -21,13 +21,17 @@ set tm2_spacing [expr {$tm2_strap_pitch / 2 - $tm2_strap_width}]
 set_voltage_domain -name CORE -power VDD_AO -ground VSS
 set_voltage_domain -name PD -region PD -power VDD_PD -ground VSS
 
-# always-on strip and columns; the columns carry VDD_AO up from the strip on TopMetal1
-set column_width [expr {$west_x1 - $west_x0 - 2}]
-set column_pitch [expr {($east_x0 + $east_x1) / 2 - ($west_x0 + $west_x1) / 2}]
+# always-on strip and columns: each column's own straps run the core's full height, through the
+# strip and across its TopMetal2 pair (an offset is a strap's centre from the core's west edge)
 define_pdn_grid -name ao_grid -voltage_domains CORE
 add_pdn_stripe -grid ao_grid -layer Metal1 -width $rail_width -followpins
-add_pdn_stripe -grid ao_grid -layer TopMetal1 -width $column_width -pitch $column_pitch \
-    -offset [expr {($west_x0 + $west_x1) / 2 - $x0 - $column_width / 2}] -nets VDD_AO
+foreach {region straps} $column_straps {
+    set column_x0 [lindex [region_box $region] 0]
+    foreach {net centre width} $straps {
+        add_pdn_stripe -grid ao_grid -layer TopMetal1 -width $width -pitch $tm1_strap_pitch -number_of_straps 1 \
+            -offset [expr {$column_x0 + $centre - $x0}] -nets $net
+    }
+}
 add_pdn_stripe -grid ao_grid -layer TopMetal1 -width $tm1_strap_width -pitch $tm1_strap_pitch \
     -offset [expr {$west_x1 - $x0 + 20}] -spacing $tm1_spacing
 add_pdn_stripe -grid ao_grid -layer TopMetal2 -width $strip_tm2_width -pitch $strip_tm2_pitch -offset $strip_tm2_offset \

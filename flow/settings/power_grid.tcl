@@ -7,6 +7,14 @@ set rail_via_columns 2
 set metal5_strap_width 2.0
 set metal5_strap_pitch 25.0
 
+# TopMetal1 straps of the always-on columns: net, centre from the column's west edge and width (um).
+# Each runs the core's full height, down through the strip to its TopMetal2 pair, so that a column's
+# current reaches the south taps on its own straps rather than along the strip's Metal1 rails.
+set column_straps {
+    AO_WEST {VDD_AO 3.68 4.3 VSS 12.80 4.3}
+    AO_EAST {VDD_AO 10.84 17.2 VSS 29.12 8.6}
+}
+
 # Top straps of the switched domain. Between a strap and the next the chip may route over the block
 # (36 um on TopMetal1, 40 um on TopMetal2, as published), and the straps are as wide as the kit's
 # 25% density on these layers asks: 28% of the switched domain's area on TopMetal1 and 28.6% on
