@@ -87,10 +87,10 @@ own-check-faults:
 	\
 	start=$$SECONDS; \
 	if { mkdir -p $(OWN_FAULT_DIR)/fill \
-	    && python3 tests/faults/fill_keepout_dropped.py $(OWN_FAULT_RUN_125)/timing/func/slow_1p08V_125C/setup.rpt $(FINAL).def \
+	    && python3 tests/faults/fill_keepout_dropped.py $(FILL_NETS) \
 	        flow/settings/fill.tcl $(FILLED) $(OWN_FAULT_DIR)/fill/final_filled.gds; \
 	    } > $(OWN_FAULT_DIR)/fill_keepout_dropped.build.log 2>&1; then \
-	    judge fill_keepout_dropped fill-timing "fill timing: FAIL setup slack .* \(fill\)" \
+	    judge fill_keepout_dropped fill-timing "fill timing: FAIL " \
 	        $(MAKE) --no-print-directory fill-timing FILL_TIMING_RUN=$(OWN_FAULT_RUN_125) FILL_GDS=$(OWN_FAULT_DIR)/fill/final_filled.gds \
 	            FILL_TIMING_DIR=$(OWN_FAULT_DIR)/fill/timing FILL_TIMING_SDCS=constraints/$(DESIGN)_func_125.sdc; \
 	else planted fill_keepout_dropped; fi; \

@@ -1,10 +1,9 @@
 #!/usr/bin/env python3
-# deliberate test fault: the fill's keep-out around the nets of the worst setup paths is dropped, and
-# fill is drawn at the kit's least fill space beside their wires and over and under them, as a fill
-# run would whose nets file lacked those paths, for the fill-timing check to catch as a negative slack
-# with the fill. The nets are those driven by a standard cell on every path of the report within
-# PATH_REACH of the worst. The worst path alone is not enough: at 125 MHz it runs from an SRAM through
-# one such net, whose fill took 0.038 of its 0.067 ns.
+# deliberate test fault: the fill's keep-out around the wires of the critical paths is dropped, and fill
+# is drawn at the kit's least fill space beside those wires and over and under them, as a fill run
+# would whose nets file lacked its critical class, for the fill-timing check to catch. The wires are
+# every rectangle of class "critical" in the fill's nets file: the nets of the paths with the least
+# setup and hold slack, as the fill keeps them off. The memories stay free of it, as in the fill.
 import re
 import sys
 
@@ -12,12 +11,10 @@ import klayout.db as db
 
 LEVELS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
 FILL_DATATYPE = 22
-MARGIN = 10.0
-PATH_REACH = 0.1
 
-if len(sys.argv) != 6:
-    sys.exit("usage: fill_keepout_dropped.py SETUP_REPORT DEF FILL_SETTINGS INPUT_GDS OUTPUT_GDS")
-report_file, def_file, settings_file, input_gds, output_gds = sys.argv[1:]
+if len(sys.argv) != 5:
+    sys.exit("usage: fill_keepout_dropped.py NETS_FILE FILL_SETTINGS INPUT_GDS OUTPUT_GDS")
+nets_file, settings_file, input_gds, output_gds = sys.argv[1:]
 
 
 def fail(message):
@@ -34,87 +31,46 @@ try:
     space = float(settings["fill_least_space"][0])
     width = float(settings["fill_least_width"][0])
     keepout = float(settings["fill_critical_space"][0])
+    memory_cells = set(settings["memory_cells"])
+    memory_layers = set(settings["memory_keepout_layers"])
+    memory_margin = float(settings["memory_margin"][0])
 except KeyError as error:
     fail("%s sets no %s" % (settings_file, error))
-
-# the worst path of the report and its longest net with a standard cell driving it
-paths, path = [], None
-for line in open(report_file):
-    if line.startswith("Startpoint:"):
-        path = {"stages": [], "pins": 0}
-    elif path is not None and re.search(r"slack \((MET|VIOLATED)\)", line):
-        path["slack"] = float(line.split()[0])
-        paths.append(path)
-        path = None
-    elif path is not None and "data arrival time" in line:
-        path["pins"] = 2
-    elif path is not None and path["pins"] < 2:
-        words = line.split()
-        if len(words) > 4 and words[3] in ("^", "v") and all(re.fullmatch(r"-?\d+\.\d+", word) for word in words[:3]):
-            path["pins"] += 1
-        elif path["pins"] == 1 and len(words) > 7 and words[0].isdigit() and words[5] in ("^", "v") \
-                and words[7].startswith("(sg13g2_"):
-            path["stages"].append((float(words[1]), words[6]))
-if not paths:
-    fail("no path in %s" % report_file)
-worst = min(paths, key=lambda path: path["slack"])
-stages = {}
-for near in paths:
-    if near["slack"] <= worst["slack"] + PATH_REACH:
-        for load, driver in near["stages"]:
-            stages[driver] = load
-if not stages:
-    fail("the worst paths of %s have no stage driven by a standard cell" % report_file)
-# their wires in the DEF
-text = open(def_file).read()
-units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
-nets = text[text.index("\nNETS "):text.index("\nEND NETS")]
-statements = {}
-for candidate in nets.split(";"):
-    for name, terminal in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", candidate.split("+ ROUTED")[0]):
-        statements[(name.replace("\\", ""), terminal)] = candidate
-segments = {level: [] for level in LEVELS}
-chosen = []
-for driver in stages:
-    instance, pin = driver.rsplit("/", 1)
-    statement = statements.get((instance, pin))
-    if statement is None:
-        fail("no net of %s joins %s" % (def_file, driver))
-    chosen.append(statement.split()[1])
-    for part in re.split(r"\+ ROUTED|\bNEW\b", statement)[1:]:
-        words = part.split()
-        if not words or words[0] not in LEVELS:
-            continue
-        points, last = [], [None, None]
-        for group in re.findall(r"\(([^)]*)\)", re.sub(r"RECT\s*\([^)]*\)", "", part)):
-            values = group.split()
-            last = [last[axis] if values[axis] == "*" else int(values[axis]) for axis in (0, 1)]
-            points.append(tuple(last))
-        if len(points) > 1:
-            segments[words[0]] += zip(points, points[1:])
-        elif points:
-            segments[words[0]].append((points[0], points[0]))
-load = sum(stages.values())
-driver = "%d nets" % len(chosen)
-net = " ".join(chosen[:4] + (["..."] if len(chosen) > 4 else []))
 
 layout = db.Layout()
 layout.read(input_gds)
 top = layout.top_cell()
 dbu = layout.dbu
-scale = 1.0 / units / dbu
 um = lambda value: int(round(value / dbu))
-lines = {level: db.Region([db.Box(round(min(a[0], b[0]) * scale) - 1, round(min(a[1], b[1]) * scale) - 1,
-                                  round(max(a[0], b[0]) * scale) + 1, round(max(a[1], b[1]) * scale) + 1)
-                           for a, b in found]) for level, found in segments.items()}
+
+# the memories, which the fill keeps out of on the layers that their views leave unseen
+memories = db.Region()
+for instance in top.each_inst():
+    if layout.cell(instance.cell_index).name in memory_cells:
+        memories.insert(instance.bbox())
+if memories.is_empty():
+    fail("%s places none of the memories %s" % (input_gds, " ".join(sorted(memory_cells))))
+memories = memories.sized(um(memory_margin))
+
+# the critical wires of the nets file, a rectangle a line in um: class, layer and corners
+lines = {level: db.Region() for level in LEVELS}
+count = 0
+for number, line in enumerate(open(nets_file), 1):
+    words = line.split()
+    if len(words) != 6 or words[0] not in ("clock", "critical") or words[1] not in LEVELS:
+        fail("%s line %d is not a wire of the fill's nets file: %s" % (nets_file, number, line.strip()))
+    if words[0] == "critical":
+        x0, y0, x1, y1 = (um(float(value)) for value in words[2:])
+        lines[words[1]].insert(db.Box(x0, y0, x1, y1))
+        count += 1
+if count == 0:
+    fail("%s holds no critical wire" % nets_file)
 reach = db.Region()
 for region in lines.values():
     reach += region
-if reach.is_empty():
-    fail("nets %s have no routing on %s in %s" % (net, ", ".join(LEVELS), def_file))
-window = reach.bbox().enlarged(um(MARGIN), um(MARGIN))
+window = reach.bbox().enlarged(um(10.0), um(10.0))
 
-# each level's drawn shapes near the net, and the net's own among them
+# each level's drawn shapes, and the critical wires' own among them
 drawn, footprint = {}, {}
 for level, number in LEVELS.items():
     drawn[level] = db.Region()
@@ -125,7 +81,7 @@ for level, number in LEVELS.items():
     drawn[level].merge()
     footprint[level] = drawn[level].interacting(lines[level])
 
-# fill at the least space beside the net up to the kept-out ring, and over and under it
+# fill at the least space beside the wires up to the kept-out ring, and over and under them
 names = list(LEVELS)
 added = {}
 for position, level in enumerate(names):
@@ -134,12 +90,14 @@ for position, level in enumerate(names):
         if other != level:
             fill += footprint[other].sized(um(width / 2))
     fill -= drawn[level].sized(um(space))
+    if level in memory_layers:
+        fill -= memories
     fill = fill.sized(-um(width / 2)).sized(um(width / 2)) & fill
     if not fill.is_empty():
         top.shapes(layout.layer(LEVELS[level], FILL_DATATYPE)).insert(fill.merged())
         added[level] = fill.area() * dbu * dbu
 if not added:
-    fail("no free ground beside or over nets %s" % net)
+    fail("no free ground beside or over the critical wires of %s" % nets_file)
 layout.write(output_gds)
-print("fill_keepout_dropped: nets %s (%s, %.1f fF on the paths from %.3f ns of slack) take %s" %
-      (net, driver, load, worst["slack"], ", ".join("%.1f um2 on %s" % (area, level) for level, area in added.items())))
+print("fill_keepout_dropped: %d critical wires of %s take %s" %
+      (count, nets_file, ", ".join("%.1f um2 on %s" % (area, level) for level, area in added.items())))
