@@ -473,8 +473,9 @@ Power grid
      - VDD_PD and VSS over PD, VDD_AO and VSS over the strip
    * - TopMetal1
      - vertical
-     - 4.30 of each net in the west column, 17.20 (VDD_AO) and 8.60 (VSS) in the east column
-     - VDD_AO and VSS from the strip up the columns
+     - 4.30 of each net in the west column (VDD_AO at x 8.48, VSS at 17.60), 17.20 (VDD_AO at
+       1996.60) and 8.60 (VSS at 2014.88) in the east column
+     - VDD_AO and VSS over the core's full height, down through the strip to its TopMetal2 pair
    * - TopMetal2
      - horizontal
      - 16.0 every 112 for each net
@@ -496,6 +497,10 @@ placed design and ``make tm2-spacing`` on the final GDS. The closest such lines 
 
 The via stacks from the rails up to TopMetal1 are two cuts wide. Stacks as wide as the straps took
 every Metal2 and Metal4 track under them, a fifth of the core.
+
+Each always-on column has one TopMetal1 strap of each of its nets over the core's full height. In
+the strip they take a via stack on every rail and join their net's TopMetal2 strap, so that a
+column's current reaches the south taps on its own straps and not along the strip's Metal1 rails.
 
 The Metal5 straps over the SRAMs start with VDD_PD 5 um above each macro's edge, so that every
 VDDARRAY! pin of the 64x64 macros, which are 18.9 um long, is crossed by one.
