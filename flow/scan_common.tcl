@@ -33,30 +33,6 @@ proc is_first_stage {inst} {
     return [regexp $::sync_first_stage [$inst getName]]
 }
 
-# whether a net reaches a port through combinational cells, such as a clamp and port buffers
-proc reaches_port {net port {depth 0}} {
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getName] == $port} {
-            return 1
-        }
-    }
-    if {$depth > 8} {
-        return 0
-    }
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || [[$inst getMaster] isSequential]} {
-            continue
-        }
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] != "NULL" && [reaches_port [$output getNet] $port [expr {$depth + 1}]]} {
-                return 1
-            }
-        }
-    }
-    return 0
-}
-
 # the scan data pin that a net feeds, also behind buffers and inverters that repair put in, where
 # repair at high effort can route it through a functional net's inverter and its fanout buffers
 proc scan_load {net {depth 0}} {

@@ -13,6 +13,45 @@ proc fault {text} {
     incr ::faults
 }
 
+# whether a net reaches a port: through as many buffers and inverters as repair put in (up to 64 on
+# one path) and through up to 9 other combinational cells, such as the output clamp; each net is
+# searched once at its lowest count of other cells
+proc reaches_port {net port {depth 0} {hops 0}} {
+    if {$hops == 0} {
+        array unset ::reach_seen
+    }
+    set key [$net getId]
+    if {[info exists ::reach_seen($key)] && $::reach_seen($key) <= $depth} {
+        return 0
+    }
+    set ::reach_seen($key) $depth
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] == $port} {
+            return 1
+        }
+    }
+    if {$hops >= 64} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$inst getMaster] isSequential]} {
+            continue
+        }
+        set buffer [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
+        if {!$buffer && $depth > 8} {
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] != "NULL"
+                && [reaches_port [$output getNet] $port [expr {$buffer ? $depth : $depth + 1}] [expr {$hops + 1}]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 # settings against the targets
 if {$core_width != 2019.84 || $core_height != 1338.12} { fault "the core is set to $core_width x $core_height um, not the derived 2019.84 x 1338.12 um" }
 if {$macro_halo < 10} { fault "macro halos are $macro_halo um, under 10" }
