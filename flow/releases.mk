@@ -2,7 +2,7 @@
 # commit. Each rebuilt final DEF must have the SHA-256 recorded at its release. The flow repeats exactly
 # only at a fixed thread count, so the release runs' count is kept.
 
-.PHONY: release-1.2 release-1.3 release-1.4 release-1.5 release-1.6 release-1.7 release-1.8 release-1.9 release-1.10 release-1.11
+.PHONY: release-1.2 release-1.3 release-1.4 release-1.5 release-1.6 release-1.7 release-1.8 release-1.9 release-1.10 release-1.11 release-1.12
 
 RELEASE_DIR := build/release
 RELEASE_THREADS := 8
@@ -11,7 +11,7 @@ RELEASE_HASHES := runs/release_layouts.sha256
 # The settings that this make file exports, and any given on its command line, would replace the
 # release's own defaults (today's RTL file list, say), so the release's make runs without them.
 RELEASE_MAKE = env $(addprefix -u ,LANES BUILD_DIR RTL_FILES SYNTH_SDC FLOW_SDC PLATFORM_DIR SRAM_DIR) $(MAKE)
-release-1.2 release-1.3 release-1.4 release-1.5 release-1.6 release-1.7 release-1.8 release-1.9 release-1.10 release-1.11: MAKEOVERRIDES :=
+release-1.2 release-1.3 release-1.4 release-1.5 release-1.6 release-1.7 release-1.8 release-1.9 release-1.10 release-1.11 release-1.12: MAKEOVERRIDES :=
 
 # A release checks only its own rows, and each of its layouts must have one. A layout that an earlier
 # release made is held to that release's row, given as ROW=FILE.
@@ -163,3 +163,17 @@ release-1.11:
 	    || (tail -20 $(RELEASE_DIR)/1.11/flow.log; exit 1)
 	cp $(RELEASE_1.11_TREE)/build/flow/final.def $(RELEASE_DIR)/1.11/final.def
 	$(call check_release,1.11,final.def)
+
+# release 1.12: each always-on column's TopMetal1 straps run the core's full height, through the strip
+# to its TopMetal2 pair, laid out anew in release 1.11's outline, rows, pins and taps
+RELEASE_1.12_COMMIT := 92ea70d852340d1963a0949fdba4277053f67779
+RELEASE_1.12_TREE := $(RELEASE_DIR)/1.12/tree
+
+release-1.12:
+	rm -rf $(RELEASE_DIR)/1.12
+	mkdir -p $(RELEASE_1.12_TREE)
+	git archive $(RELEASE_1.12_COMMIT) | tar -x -C $(RELEASE_1.12_TREE)
+	$(RELEASE_MAKE) -C $(RELEASE_1.12_TREE) final THREADS=$(RELEASE_THREADS) BUILD_DIR=build/flow > $(RELEASE_DIR)/1.12/flow.log 2>&1 \
+	    || (tail -20 $(RELEASE_DIR)/1.12/flow.log; exit 1)
+	cp $(RELEASE_1.12_TREE)/build/flow/final.def $(RELEASE_DIR)/1.12/final.def
+	$(call check_release,1.12,final.def)
