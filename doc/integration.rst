@@ -15,14 +15,15 @@ supplies share VSS.
 This manual gives what the chip needs to place, power, time and test the
 block. The function, the registers and the software sequences are specified in
 the PPMD interface manual, the speed grades in the PPMD specification, and the
-grid and clock trees are described in the PPMD floorplan manual.
+grid and clock trees are described in PPMD floorplan and power grid.
 
 Every figure names the run that made it. Unless a section says otherwise, the
-figures come from the release 1.11 run (commit fdd90c2) and its hand-off. Release 1.11 is a new layout in release 1.8's outline, with release
-1.8's pins, pin order and supply taps, whose rows are split wider at the west
-and east borders of the switched region and whose TopMetal1 straps over the
-strip and the columns have moved (Releases). Sign-off takes one final layout,
-filled, at 115 MHz (``signoff/ppmd.toml``) and at 125 MHz
+figures come from the release 1.12 run (commit 92ea70d) and its hand-off.
+Release 1.12 is a new layout of release 1.11's logic in the same outline, rows,
+pins, pin order and supply taps. It differs only in the supply grid of the two
+always-on columns, whose TopMetal1 straps now run the core's full height, down
+through the always-on strip to its TopMetal2 pair (Releases). Sign-off takes
+one final layout, filled, at 115 MHz (``signoff/ppmd.toml``) and at 125 MHz
 (``signoff/ppmd_125.toml``). The section on the change by metal of release 1.6
 (ECO by metal, Release 1.6, and its subsections) describes release 1.6 and
 names the release 1.5 and 1.6 runs that made its figures. Places and sizes are
@@ -34,7 +35,7 @@ Outline
 
 The block is a rectangle, long west to east, with its origin at the lower left
 corner. The pins keep release 1.2's edges and order in a smaller outline. The
-places in this section are read from release 1.11's final DEF. The outline and
+places in this section are read from release 1.12's final DEF. The outline and
 the pins are those of release 1.8, as the ``frozen`` checks of both grades
 found.
 
@@ -316,7 +317,7 @@ full-length 10 um strap of its net at its edge. The taps of a strap are spread
 evenly, each in the middle of an equal share of its length. The north straps
 run over the switched region (x 26.88 to 1982.88) and the south straps over the
 whole core (x 4.80 to 2024.64). The table gives the centres from release
-1.11's final DEF, which are those of release 1.8.
+1.12's final DEF, which are those of release 1.8.
 
 .. list-table::
    :header-rows: 1
@@ -346,7 +347,7 @@ The currents are at each grade's workload, summed from the
 branch currents at each tap in the static IR analysis of that grade's sign-off
 run, as ``make handoff`` reports them (``ppmd_ir.txt`` at 115 MHz,
 ``ppmd_ir_125.txt`` at 125 MHz). The currents of a rail add up to its power
-divided by 1.2 V within 0.04 mA. The taps of each row are given from west to
+divided by 1.2 V within 0.05 mA. The taps of each row are given from west to
 east.
 
 .. list-table::
@@ -359,24 +360,24 @@ east.
      - Rail current at 115 and 125 MHz (mA)
    * - VDD_PD
      - 6, north
-     - 5.245, 4.533, 4.347, 4.780, 5.131, 4.489
-     - 5.701, 4.927, 4.725, 5.195, 5.576, 4.878
-     - 28.52 and 31.00
+     - 5.061, 4.354, 4.181, 4.594, 4.922, 4.264
+     - 5.501, 4.732, 4.544, 4.993, 5.348, 4.634
+     - 27.38 and 29.75
    * - VSS
      - 3, north
-     - 5.837, 4.866, 5.833
-     - 6.344, 5.289, 6.339
-     - 34.00 and 36.96 (both edges)
+     - 5.576, 4.646, 5.510
+     - 6.061, 5.049, 5.989
+     - 32.45 and 35.27 (both edges)
    * - VSS
      - 3, south
-     - 6.840, 5.210, 5.417
-     - 7.435, 5.661, 5.888
+     - 6.604, 4.965, 5.153
+     - 7.176, 5.397, 5.601
      -
    * - VDD_AO
      - 4, south
-     - 2.411, 1.036, 0.502, 1.529
-     - 2.620, 1.126, 0.545, 1.662
-     - 5.48 and 5.95
+     - 2.406, 0.875, 0.419, 1.378
+     - 2.615, 0.951, 0.456, 1.499
+     - 5.08 and 5.52
 
 Seen from its edge, the north VSS taps lie behind the VDD_PD strap (y 1320.68
 to 1330.68), and the VDD_AO taps lie behind the south VSS strap (y 12.56 to
@@ -403,23 +404,23 @@ clock.
      - 115 MHz (mW)
      - 125 MHz (mW)
    * - Total
-     - 40.82
-     - 44.37
+     - 38.97
+     - 42.35
    * - VDD_PD
-     - 34.2
-     - 37.2
+     - 32.8
+     - 35.7
    * - VDD_AO
-     - 6.57
-     - 7.14
+     - 6.10
+     - 6.62
    * - Clock network
-     - 11.36
-     - 12.34
+     - 9.62
+     - 10.45
    * - Registers and clock gates
-     - 13.58
-     - 14.76
+     - 13.56
+     - 14.74
    * - Logic
-     - 4.40
-     - 4.78
+     - 4.30
+     - 4.67
    * - SRAMs
      - 11.49
      - 12.49
@@ -431,9 +432,9 @@ The rows of VDD_PD and VDD_AO give each supply's power as the static IR
 analysis of the same run counts it, to three significant figures
 (``ppmd_ir.txt``, ``ppmd_ir_125.txt``), and their sum falls a little short of
 the power analysis's total. The window lasts 361.8 us at 115 MHz and 332.9 us at
-125 MHz, and uses 14.8 uJ at both. Release 1.10 drew 40.77 and 44.31 mW in
-the same window, release 1.8 38.95 and 42.33 mW, and release 1.3, without the
-bank gates, 63.22 and 68.71 mW.
+125 MHz, and uses 14.1 uJ at both. Release 1.11 drew 40.82 and 44.37 mW in
+the same window, release 1.10 40.77 and 44.31 mW, release 1.8 38.95 and
+42.33 mW, and release 1.3, without the bank gates, 63.22 and 68.71 mW.
 
 IR drop
 ~~~~~~~
@@ -461,51 +462,50 @@ places are the same at both grades.
      - Left to the chip
    * - VDD_PD
      - 115 MHz
-     - 0.38% (4.53 mV)
-     - 930.20, 843.39, at a clock buffer in the middle of the switched region
-     - 0.47% (5.7 mV)
-     - 24%
-     - 1.53% (18.3 mV)
+     - 0.31% (3.73 mV)
+     - 141.50, 276.11, at a logic cell in the south-west of the switched region
+     - 0.39% (4.7 mV)
+     - 19%
+     - 1.61% (19.3 mV)
    * - VDD_PD
      - 125 MHz
-     - 0.41% (4.92 mV)
+     - 0.34% (4.06 mV)
      - as at 115 MHz
-     - 0.51% (6.2 mV)
-     - 26%
-     - 1.49% (17.8 mV)
+     - 0.42% (5.1 mV)
+     - 21%
+     - 1.58% (18.9 mV)
    * - VDD_AO
      - 115 MHz
-     - 0.37% (4.41 mV)
-     - 6.92, 26.77, at the west end of the strip
-     - 0.46% (5.5 mV)
-     - 23%
-     - 1.54% (18.5 mV)
+     - 0.20% (2.41 mV)
+     - 338.84, 56.25, at a buffer in the strip
+     - 0.25% (3.0 mV)
+     - 13%
+     - 1.75% (21.0 mV)
    * - VDD_AO
      - 125 MHz
-     - 0.40% (4.79 mV)
+     - 0.22% (2.62 mV)
      - as at 115 MHz
-     - 0.50% (6.0 mV)
-     - 25%
-     - 1.50% (18.0 mV)
+     - 0.27% (3.3 mV)
+     - 14%
+     - 1.73% (20.7 mV)
    * - VSS
      - 115 MHz
-     - 1.17% (13.99 mV)
-     - 1992.20, 106.05, at an output buffer in the east column
-     - 1.46% (17.5 mV)
-     - 73%
-     - 0.54% (6.5 mV)
+     - 0.24% (2.88 mV)
+     - 116.27, 930.13, at an inverter near the west edge of the switched region
+     - 0.30% (3.6 mV)
+     - 15%
+     - 1.70% (20.4 mV)
    * - VSS
      - 125 MHz
-     - 1.27% (15.20 mV)
+     - 0.26% (3.13 mV)
      - as at 115 MHz
-     - 1.58% (19.0 mV)
-     - 79%
-     - 0.42% (5.0 mV)
+     - 0.33% (3.9 mV)
+     - 16%
+     - 1.67% (20.1 mV)
 
-VSS at 125 MHz leaves the chip 0.42% of the supply for its own drop to the
-block's ground taps, against 0.68% at release 1.10 and 1.13% at release 1.8.
-The worst VSS drop lies at the foot of the east column, beside the Metal1
-segments that are over their current limit at 125 MHz (Current density).
+VDD_PD at 125 MHz leaves the chip the least, 1.58% of the supply for its own
+drop to the block's taps. VSS at 125 MHz leaves 1.67%, against 0.42% at
+release 1.11, 0.68% at release 1.10 and 1.13% at release 1.8.
 
 Current density
 ~~~~~~~~~~~~~~~
@@ -518,9 +518,8 @@ condition for the drop. A segment is judged on the width of the wire under it,
 where the supply pins of the cells and SRAMs count as wires, and a via on its
 number of cuts. The table gives the worst ratio of current to limit on each
 layer as ``make current-density`` prints it for each grade's sign-off run, at
-115 MHz and at 125 MHz. At 115 MHz none of the 824,755 segments and vias is
-over its limit. At 125 MHz three segments of VSS on Metal1 are over it, so
-release 1.11 misses the check at that grade (below).
+115 MHz and at 125 MHz. At both grades none of the 829,467 segments and vias
+is over its limit.
 
 .. list-table::
    :header-rows: 1
@@ -532,65 +531,60 @@ release 1.11 misses the check at that grade (below).
      - VSS
    * - Metal1
      - 1 mA per um
-     - 0.339, 0.368
-     - 0.443, 0.481
-     - 0.962, 1.045
+     - 0.220, 0.239
+     - 0.371, 0.403
+     - 0.426, 0.463
    * - Via1 to Via4
      - 0.4 mA a cut
-     - 0.124, 0.135
-     - 0.146, 0.159
-     - 0.268, 0.291
+     - 0.087, 0.095
+     - 0.082, 0.089
+     - 0.081, 0.088
    * - Metal4 (SRAM pins)
      - 2 mA per um
-     - 0.024, 0.026
+     - 0.023, 0.025
      - no wire
-     - 0.022, 0.024
+     - 0.021, 0.023
    * - Metal5
      - 2 mA per um
-     - 0.030, 0.032
+     - 0.029, 0.031
      - no wire
-     - 0.027, 0.029
+     - 0.026, 0.028
    * - TopVia1
      - 1.4 mA a cut
-     - 0.035, 0.039
-     - 0.042, 0.045
-     - 0.077, 0.083
+     - 0.025, 0.027
+     - 0.023, 0.025
+     - 0.023, 0.025
    * - TopMetal1
      - 15 mA per um
      - 0.011, 0.012
-     - 0.002, 0.002
-     - 0.013, 0.014
+     - 0.006, 0.007
+     - 0.012, 0.013
    * - TopVia2
      - 10 mA a cut
      - 0.008, 0.009
-     - 0.003, 0.003
-     - 0.008, 0.009
+     - 0.005, 0.006
+     - 0.008, 0.008
    * - TopMetal2
      - 16 mA per um
-     - 0.025, 0.027
-     - 0.010, 0.011
-     - 0.030, 0.032
+     - 0.024, 0.026
+     - 0.011, 0.012
+     - 0.028, 0.031
 
-Metal2 and Metal3 carry only via stacks. The worst ratio of all is on the VSS
-rail at y 98.28 that the strip shares with the regions above it, near its east
-end. It lies in the VSS supply pin of a cell on Metal1 (0.26 um wide),
-``_0933_`` at 1970.21, 98.22, with 0.250 mA at 115 MHz and 0.272 mA at 125 MHz
-after scaling, which is 0.962 and 1.045 of the limit. At 125 MHz two more
-segments on Metal1, 0.25 um wide at 1998.16, 98.33 and 1998.28, 98.49 at the
-foot of the east column, carry 0.259 mA, 1.034 of the limit. This is a known
-miss of release 1.11 at 125 MHz. The east column's VSS strap on TopMetal1
-starts at the strip's top edge (y 97.65), so by the grid's shape the column's
-ground current reaches the south taps through the strip's Metal1 rails, that
-one first, to the strip's last VSS strap at x 1944.00; the analysis's currents
-were not traced along that way. The worst VSS drop lies in the same corner (IR
-drop).
+Metal2 and Metal3 carry only via stacks. The always-on columns' TopMetal1
+straps run down through the strip to its TopMetal2 pair, with a via stack on
+every Metal1 rail that they cross, so the columns' current reaches the south
+taps on those straps and not along the strip's Metal1 rails (PPMD floorplan and
+power grid, Power grid). The worst ratio of all lies in the strip, in the VSS
+supply pin of a cell on Metal1 (0.26 um wide),
+``u_regs.clamp$_DFFE_PP1P_`` at 429.17, 22.92, with 0.111 mA at 115 MHz and
+0.121 mA at 125 MHz after scaling, which is 0.426 and 0.463 of the limit.
 
 The worst Metal1 ratios of VDD_PD and VDD_AO also lie in cell supply pins,
-``load_slew51101`` (0.26 um wide) at 760.26, 1062.35 and ``decap_6560``
-(0.26 um wide) at 143.76, 72.16. The analysis passes rail current through such
+``decap_26900`` (0.26 um wide) at 1093.20, 381.44 and ``decap_7077``
+(0.27 um wide) at 1901.44, 72.16. The analysis passes rail current through such
 pins as well. On TopMetal2 the worst ratio is in the 10 um VSS strap that
 carries the north taps, at 347.32, 1275.68 beside the tap at 352.88, with
-4.77 mA at 115 MHz and 5.18 mA at 125 MHz after scaling.
+4.56 mA at 115 MHz and 4.95 mA at 125 MHz after scaling.
 
 The analysis does not tell which cuts of a large via array carry which part of
 its current, so the cuts of a via share its current evenly.
@@ -625,11 +619,11 @@ late ``clk_cfg`` takes hold slack from the paths of ``clk_core`` to
 early one the other two. The layout's repairs hold those paths to a window of
 0.35 ns lead and 0.55 ns lag at every corner (PPMD floorplan and power grid,
 Routing). The worst slacks below are those that ``make phase-window`` reports
-for each grade of release 1.11, from the grade's ``func`` constraints on the
+for each grade of release 1.12, from the grade's ``func`` constraints on the
 final layout, with the parasitics that sign-off extracted from it, in the
 flow's timer. The hand-off's phase reports (``ppmd_clock_phase.txt``,
 ``ppmd_clock_phase_125.txt``) are made by the same script from the same
-inputs. Release 1.10's figures are in parentheses.
+inputs. Release 1.11's figures are in parentheses.
 
 .. list-table::
    :header-rows: 1
@@ -642,55 +636,56 @@ inputs. Release 1.10's figures are in parentheses.
      - ``clk_cfg`` may lag by (ns)
    * - 115 MHz
      - slow, 1.08 V, 125 C
-     - 1.700, 1.904 (1.508, 1.583)
-     - 0.946, 1.370 (1.070, 1.006)
-     - 1.370 (1.006)
-     - 0.946 (1.070)
+     - 1.872, 1.810 (1.700, 1.904)
+     - 0.954, 1.140 (0.946, 1.370)
+     - 1.140 (1.370)
+     - 0.954 (0.946)
    * - 115 MHz
      - typical, 1.2 V, 25 C
-     - 4.343, 1.161 (4.226, 0.992)
-     - 2.139, 0.768 (2.254, 0.630)
-     - 0.768 (0.630)
-     - 1.161 (0.992)
+     - 4.456, 1.105 (4.343, 1.161)
+     - 2.199, 0.709 (2.139, 0.768)
+     - 0.709 (0.768)
+     - 1.105 (1.161)
    * - 115 MHz
      - fast, 1.32 V, -40 C
-     - 5.813, 0.745 (5.766, 0.625)
-     - 2.817, 0.460 (2.886, 0.426)
-     - 0.460 (0.426)
-     - 0.745 (0.625)
+     - 5.886, 0.696 (5.813, 0.745)
+     - 2.872, 0.436 (2.817, 0.460)
+     - 0.436 (0.460)
+     - 0.696 (0.745)
    * - 125 MHz
      - slow, 1.08 V, 125 C
-     - 1.005, 1.904 (0.813, 1.583)
-     - 0.599, 1.370 (0.643, 1.006)
-     - 1.005 (0.813)
-     - 0.599 (0.643)
+     - 1.177, 1.810 (1.005, 1.904)
+     - 0.607, 1.140 (0.599, 1.370)
+     - 1.140 (1.005)
+     - 0.607 (0.599)
    * - 125 MHz
      - typical, 1.2 V, 25 C
-     - 3.648, 1.161 (3.531, 0.992)
-     - 1.791, 0.768 (1.906, 0.630)
-     - 0.768 (0.630)
-     - 1.161 (0.992)
+     - 3.761, 1.105 (3.648, 1.161)
+     - 1.851, 0.709 (1.791, 0.768)
+     - 0.709 (0.768)
+     - 1.105 (1.161)
    * - 125 MHz
      - fast, 1.32 V, -40 C
-     - 5.118, 0.745 (5.071, 0.625)
-     - 2.469, 0.460 (2.539, 0.426)
-     - 0.460 (0.426)
-     - 0.745 (0.625)
+     - 5.191, 0.696 (5.118, 0.745)
+     - 2.525, 0.436 (2.469, 0.460)
+     - 0.436 (0.460)
+     - 0.696 (0.745)
 
 Release 1.5 published a window of 0.306 ns lead and 0.507 ns lag at every
 corner of both grades, the bounds of its fast corner, and the chip may have
 been built to it: the chip must keep ``clk_cfg`` within 0.306 ns ahead of and
 0.507 ns behind ``clk_core`` at the pins, and every later release must meet that
-window (``make phase-window`` in the sign-off run). Release 1.11 meets it at
-every corner of both grades: the least it allows is 0.460 ns of lead, at the
-fast corner, and 0.599 ns of lag, at the slow corner of the 125 MHz grade. The
+window (``make phase-window`` in the sign-off run). Release 1.12 meets it at
+every corner of both grades. The least it allows is 0.436 ns of lead, at the
+fast corner, and 0.607 ns of lag, at the slow corner of the 125 MHz grade. The
 hold slacks are the same at both grades, and the setup slacks are smaller at
-125 MHz: at the slow corner the 0.599 ns of setup from ``clk_cfg`` to
-``clk_core`` bounds the lag, and the 1.005 ns of setup from ``clk_core`` to
-``clk_cfg`` bounds the lead. With the fill's estimated load (``make
-fill-timing``, Metal fill and density) the least lead is 0.472 ns at the fast
-corner and the least lag 0.610 ns at the slow corner of the 125 MHz grade,
-where the lead falls from 1.005 to 0.841 ns.
+125 MHz. At the slow corner of that grade the 0.607 ns of setup from
+``clk_cfg`` to ``clk_core`` bounds the lag, and the lead of 1.140 ns is bounded
+by the hold from ``clk_cfg`` to ``clk_core``, just under the 1.177 ns of setup
+from ``clk_core`` to ``clk_cfg``. With the fill's estimated load (``make
+fill-timing``, Metal fill and density) the least lead is 0.430 ns at the fast
+corner and the least lag 0.617 ns at the slow corner of the 125 MHz grade,
+where the lead falls from 1.140 to 0.809 ns.
 The slacks already include the block's uncertainty of 0.25 ns for setup and
 0.05 ns for hold.
 
@@ -701,7 +696,7 @@ registers on its side of each interface to that arrival, which is the
 insertion delay of the block's clock pin, and covers the variation of its own
 clock tree. The arrivals are those of the sign-off runs, which read one layout
 and give the same figures at both grades. The registers on port paths lie
-within 0.214 ns of their clock's mean at the slow corner (sign-off's port
+within 0.219 ns of their clock's mean at the slow corner (sign-off's port
 register figure), useful skew included (PPMD floorplan and power grid,
 Routing).
 
@@ -713,13 +708,13 @@ Routing).
      - Typical (ns)
      - Fast (ns)
    * - ``clk_core``
-     - 2.281
-     - 1.462
-     - 1.000
+     - 2.061
+     - 1.332
+     - 0.907
    * - ``clk_cfg``
-     - 2.246
-     - 1.415
-     - 0.957
+     - 2.020
+     - 1.266
+     - 0.854
 
 The block's constraints give each port delay a reference pin, the clock pin
 of the register nearest the mean. Sign-off's timer counts such a delay from
@@ -739,11 +734,11 @@ hand-off's port timing.
      - Slow, setup and hold (ns)
      - Fast, setup and hold (ns)
    * - ``clk_core``
-     - 0.114, 0.114
-     - 0.050, 0.050
+     - 0.103, 0.103
+     - 0.045, 0.045
    * - ``clk_cfg``
-     - 0.112, 0.112
-     - 0.048, 0.048
+     - 0.101, 0.101
+     - 0.043, 0.043
 
 The worst port slacks of ``func`` against the budgets are those of the
 standalone constraints timed in sign-off's timer by ``make handoff``, with the
@@ -757,17 +752,17 @@ corner and hold at the fast corner.
      - 115 MHz (ns)
      - 125 MHz (ns)
    * - Input setup
-     - +1.027 (+0.913), ``post_*``
-     - +0.332 (+0.218), ``post_*``
+     - +1.080 (+0.978), ``post_*``
+     - +0.385 (+0.283), ``post_*``
    * - Input hold
-     - +0.168 (+0.120), ``axi_*``
-     - +0.168 (+0.120), ``axi_*``
+     - +0.128 (+0.083), ``post_*``
+     - +0.128 (+0.083), ``post_*``
    * - Output setup
-     - +0.845 (+0.959), ``scan_out``
-     - +0.304 (+0.418), ``llr_*``
+     - +0.998 (+1.101), ``scan_out``
+     - +0.377 (+0.479), ``tag_*``
    * - Output hold
-     - +0.118 (+0.166), ``axi_*``
-     - +0.118 (+0.166), ``axi_*``
+     - +0.130 (+0.172), ``axi_*``
+     - +0.130 (+0.172), ``axi_*``
 
 Inside the block, ``clk_core`` feeds the datapath tree behind the root clock
 gate and its bank gates, and an always-on tree, and ``clk_cfg`` feeds the
@@ -792,31 +787,31 @@ spare flip-flops stand on no tree (ECO by metal).
      - Skew, fast (ns)
    * - datapath, behind the root gate and through the bank gates
      - 5,932 and 12 SRAMs
-     - 2.290
-     - 0.369
-     - 1.006
-     - 0.157
+     - 2.071
+     - 0.421
+     - 0.913
+     - 0.172
    * - ``clk_core``, always-on
      - 262
-     - 2.343
-     - 0.030
-     - 0.964
+     - 2.126
+     - 0.054
+     - 0.864
      - 0.024
    * - ``clk_cfg``, through its bank gates
      - 159
-     - 2.262
-     - 0.042
-     - 0.962
-     - 0.015
+     - 2.036
+     - 0.047
+     - 0.858
+     - 0.021
 
-In the sign-off runs the worst slew at a clock pin was 113 ps at the typical
+In the sign-off runs the worst slew at a clock pin was 102 ps at the typical
 corner (limit 150 ps), at the early reset register on the port net, and the
-registers of the trees see less. The clock skew that sign-off reports, 2.418 ns,
+registers of the trees see less. The clock skew that sign-off reports, 2.233 ns,
 takes in that register. Setup slack at the slow corner in ``func`` and
-``pdoff`` was +0.846 ns at 115 MHz and +0.151 ns at 125 MHz, and hold slack at
-the fast corner +0.080 ns at both grades. The mean arrival of each of the 389
-gated branches lies between 0.074 ns before and 0.086 ns after that of the
-datapath tree at the slow corner, and between 0.050 ns before and 0.055 ns
+``pdoff`` was +0.788 ns at 115 MHz and +0.093 ns at 125 MHz, and hold slack at
+the fast corner +0.058 ns at both grades. The mean arrival of each of the 387
+gated branches lies between 0.115 ns before and 0.117 ns after that of the
+datapath tree at the slow corner, and between 0.056 ns before and 0.075 ns
 after it at the fast corner, within the 0.15 ns that ``make clocks`` allows.
 
 Clock gates
@@ -824,8 +819,8 @@ Clock gates
 
 Behind the root gate, the banks of registers that load in few cycles have
 clock gates of their own: 220 instances of ``ppmd_clock_gate`` in the RTL,
-each an sg13g2_slgcp_1, and 169 copies that the layout added where a gate's
-registers spread, so 389 bank gates in all. They sit in VDD_PD among their
+each an sg13g2_slgcp_1, and 167 copies that the layout added where a gate's
+registers spread, so 387 bank gates in all. They sit in VDD_PD among their
 registers (the weight bank, posterior buffer, count store, LLR buffer,
 estimator, weight unit, the SRAM wrappers' read registers and the datapath's
 access and event registers), except six on ``clk_cfg`` in the register block
@@ -1008,7 +1003,7 @@ like the rest, so ``pwr_pd_req`` and ``irq`` follow the shifted data, and the
 board must not switch VDD_PD by ``pwr_pd_req`` while ``test_mode`` is 1.
 
 The ``shift`` mode is the same at both grades. In the sign-off runs it had
-+11.941 ns of setup slack at the slow corner and +0.080 ns of hold slack at the
++12.707 ns of setup slack at the slow corner and +0.058 ns of hold slack at the
 fast corner. Capture has no separate mode. Its data paths are those of
 ``func``, and the paths that ``test_mode`` changes (the reset bypass and the
 open clamps) are timed in ``shift``. Sign-off holds ``scan_en`` constant in all
@@ -1024,10 +1019,12 @@ fill on Metal1 to Metal5 over it. TopMetal1 and TopMetal2 carry only the
 block's straps, with no fill, and the chip may route over the block on both
 between them. The straps are wide enough for each layer to meet the kit's 25%
 density by itself, and the free widths between them are those published for
-earlier releases. The positions are from release 1.11's final DEF. Those of
+earlier releases. The positions are from release 1.12's final DEF. Those of
 TopMetal2 are release 1.8's. On TopMetal1 the straps over the switched region
-are release 1.8's, while those over the strip lie 0.96 um further west and
-those of the columns are narrower and placed anew (Releases).
+are release 1.8's and those over the strip release 1.11's. The columns'
+straps run the core's full height from the strip's south edge, at y 7.34
+(VDD_AO) and 6.93 (VSS), and join the strip's TopMetal2 strap of their net
+(Releases).
 
 .. list-table::
    :header-rows: 1
@@ -1041,9 +1038,9 @@ those of the columns are narrower and placed anew (Releases).
      - 14.0 um wide, VSS and VDD_PD in turn every 50 um with centres from x
        36.88 to 1936.88 over the switched region, VSS and VDD_AO in turn every
        50 um from x 44.00 to 1944.00 over the strip, and the straps of the
-       columns (VDD_AO and VSS 4.30 um wide at x 10.76 and 17.60 in the west
-       column, VDD_AO 17.20 um wide at x 1996.60 from y 7.34 through the strip
-       and VSS 8.60 um wide at x 2014.88 from y 97.65 in the east column)
+       columns over the core's full height (VDD_AO and VSS 4.30 um wide at x
+       8.48 and 17.60 in the west column, VDD_AO 17.20 um wide at x 1996.60
+       and VSS 8.60 um wide at x 2014.88 in the east column)
      - 36 um
    * - TopMetal2
      - horizontal
@@ -1054,6 +1051,14 @@ those of the columns are narrower and placed anew (Releases).
        south taps; and short straps over the columns
      - 40 um over the switched region (88.12 um between the strip's VDD_AO
        strap and the first switched strap)
+
+The columns' straps cross the strip at both of its ends, so the chip's own
+TopMetal1 wiring over the strip must keep off them as well. Beside the columns
+the free widths are narrower than 36 um: 10.13 um between the west column's
+VSS strap and the first strap over the switched region, 17.25 um between that
+strap and the strip's first strap, and 5.38 um between the east column's two
+straps. The abstract obstructs the straps on both layers, with 102
+obstructions on TopMetal1 and 90 on TopMetal2.
 
 The straps are wider than 5 um, so a chip line on TopMetal2 that runs beside
 one for over 50 um must stand at least 5 um from it (the kit's TM2.bR). The
@@ -1081,7 +1086,7 @@ the whole outline, and the block's own figures are in ``ppmd_fill.txt``. A
 chip window that takes in part of the block and part of the chip is for the
 chip's fill to balance. The density rules are judged by the kit's KLayout
 deck (``density.drc``), which the chip runs on its merged GDS. The figures
-below are those of release 1.11, its final GDS before and after the fill
+below are those of release 1.12, its final GDS before and after the fill
 counted as ``make density-figures`` counts them, in each layer's own windows of
 800 um every 400 um.
 
@@ -1094,43 +1099,43 @@ counted as ``make density-figures`` counts them, in each layer's own windows of
      - Windows with fill
      - Kit's limits
    * - Activ
-     - 33.63%
-     - 41.71%
-     - 40.68 to 45.00%
+     - 33.65%
+     - 41.72%
+     - 40.70 to 45.04%
      - 35 to 55%, windows 25 to 65%
    * - GatPoly
-     - 19.65%
-     - 19.65%
+     - 19.62%
+     - 19.62%
      - 17.01 to 21.35%
      - at least 15%
    * - Metal1
-     - 34.12%
-     - 41.88%
-     - 40.76 to 44.04%
+     - 34.14%
+     - 41.89%
+     - 40.77 to 44.21%
      - 35 to 60%, windows 25 to 75%
    * - Metal2
-     - 19.98%
-     - 38.14%
-     - 34.25 to 38.38%
+     - 19.88%
+     - 38.48%
+     - 34.49 to 39.44%
      - 35 to 60%, windows 25 to 75%
    * - Metal3
-     - 25.25%
-     - 37.48%
-     - 32.99 to 39.53%
+     - 25.16%
+     - 37.46%
+     - 32.80 to 39.75%
      - 35 to 60%, windows 25 to 75%
    * - Metal4
-     - 23.99%
-     - 39.47%
-     - 35.77 to 40.53%
+     - 24.09%
+     - 39.65%
+     - 36.56 to 40.33%
      - 35 to 60%, windows 25 to 75%
    * - Metal5
-     - 14.48%
-     - 48.52%
-     - 40.10 to 52.38%
+     - 14.59%
+     - 48.06%
+     - 40.40 to 51.55%
      - 35 to 60%, windows 25 to 75%
    * - TopMetal1
-     - 28.22%
-     - 28.22%
+     - 28.27%
+     - 28.27%
      - 27.48 to 29.48%
      - 25 to 70%
    * - TopMetal2
@@ -1149,8 +1154,8 @@ holds no fill, so they do not carry the fill's load. The fill's cost was
 estimated on every net (the fill taken as grounded, added to sign-off's
 parasitics of each corner) and every endpoint timed again in ``func``,
 ``pdoff`` and ``shift`` at every corner of both grades (``make fill-timing`` on
-both grades' sign-off parasitics). The fill adds 50.4 pF before each corner's
-scaling to 35,748 nets, 3.2 pF of it on clock nets. No endpoint has negative
+both grades' sign-off parasitics). The fill adds 51.0 pF before each corner's
+scaling to 36,070 nets, 3.3 pF of it on clock nets. No endpoint has negative
 slack with the fill in any mode or corner of either grade, and the phase window
 holds (Clocks). ``ppmd_fill.txt`` gives the worst slack of each port group
 without and with the fill's load at both grades, and the phase window with the
@@ -1167,80 +1172,79 @@ that the fill made, which is the difference of the file's two figures.
      - Setup with fill, 125 MHz
      - Hold with fill, both grades
    * - ``cnt_*`` inputs
-     - 0.955 ns (-135.4 ps)
-     - 0.260 ns (-135.4 ps)
-     - 0.130 ns (-0.2 ps)
+     - 0.994 ns (-134.8 ps)
+     - 0.299 ns (-134.8 ps)
+     - 0.162 ns (+7.4 ps)
    * - ``cnt_*`` outputs
-     - 1.594 ns (-39.7 ps)
-     - 0.899 ns (-39.7 ps)
-     - 0.500 ns (+21.8 ps)
+     - 1.286 ns (-182.3 ps)
+     - 0.591 ns (-182.3 ps)
+     - 0.592 ns (+23.4 ps)
    * - ``tag_*`` inputs
-     - 2.284 ns (-39.3 ps)
-     - 1.589 ns (-39.3 ps)
-     - 0.191 ns (+12.3 ps)
+     - 2.606 ns (-39.5 ps)
+     - 1.911 ns (-39.5 ps)
+     - 0.126 ns (+18.0 ps)
    * - ``tag_*`` outputs
-     - 1.249 ns (+15.2 ps)
-     - 0.554 ns (+15.2 ps)
-     - 0.246 ns (+4.1 ps)
+     - 1.188 ns (+13.2 ps)
+     - 0.493 ns (+13.2 ps)
+     - 0.203 ns (-6.5 ps)
    * - ``llr_*`` inputs
-     - 0.941 ns (-10.5 ps)
-     - 0.245 ns (-10.5 ps)
-     - 0.268 ns (+3.2 ps)
+     - 1.348 ns (-62.2 ps)
+     - 0.653 ns (-62.2 ps)
+     - 0.173 ns (+9.2 ps)
    * - ``llr_*`` outputs
-     - 1.123 ns (+10.4 ps)
-     - 0.428 ns (+10.4 ps)
-     - 0.288 ns (+0.9 ps)
+     - 1.196 ns (-226.3 ps)
+     - 0.501 ns (-226.3 ps)
+     - 0.272 ns (+1.6 ps)
    * - ``post_*`` inputs
-     - 0.905 ns (-8.1 ps)
-     - 0.210 ns (-8.1 ps)
-     - 0.191 ns (+7.7 ps)
+     - 0.972 ns (-6.0 ps)
+     - 0.277 ns (-6.0 ps)
+     - 0.090 ns (+7.8 ps)
    * - ``post_*`` outputs
-     - 1.680 ns (+9.1 ps)
-     - 0.985 ns (+9.1 ps)
-     - 0.426 ns (+10.7 ps)
+     - 1.551 ns (+6.1 ps)
+     - 0.856 ns (+6.1 ps)
+     - 0.496 ns (+12.7 ps)
    * - ``axi_*`` inputs
-     - 7.414 ns (-91.8 ps)
-     - 6.024 ns (-91.8 ps)
-     - 0.129 ns (+9.5 ps)
+     - 7.303 ns (-109.4 ps)
+     - 5.913 ns (-109.4 ps)
+     - 0.112 ns (+4.6 ps)
    * - ``axi_*`` outputs
-     - 7.441 ns (-62.1 ps)
-     - 6.051 ns (-62.1 ps)
-     - 0.171 ns (+5.0 ps)
+     - 7.412 ns (-43.7 ps)
+     - 6.022 ns (-43.7 ps)
+     - 0.180 ns (+7.4 ps)
    * - ``scan_*`` inputs
-     - 2.254 ns (-123.3 ps)
-     - 1.907 ns (-123.3 ps)
-     - 0.128 ns (+7.4 ps)
+     - 2.183 ns (-116.5 ps)
+     - 1.836 ns (-116.5 ps)
+     - 0.128 ns (+9.2 ps)
    * - ``scan_*`` outputs
-     - 0.825 ns (-134.0 ps)
-     - 0.478 ns (-134.0 ps)
-     - 0.218 ns (+3.1 ps)
+     - 0.862 ns (-239.4 ps)
+     - 0.514 ns (-239.4 ps)
+     - 0.195 ns (+3.6 ps)
    * - ``irq``, ``pwr_*`` inputs
-     - 7.957 ns (-8.8 ps)
-     - 7.262 ns (-8.8 ps)
+     - 7.985 ns (-34.3 ps)
+     - 7.290 ns (-34.3 ps)
      - -
    * - ``irq``, ``pwr_*`` outputs
-     - 7.626 ns (-119.2 ps)
-     - 6.236 ns (-119.2 ps)
-     - 0.187 ns (+6.9 ps)
+     - 7.674 ns (-95.3 ps)
+     - 6.284 ns (-95.3 ps)
+     - 0.205 ns (+5.7 ps)
    * - ``rst_*`` inputs
-     - 7.406 ns (-52.8 ps)
-     - 6.711 ns (-52.8 ps)
+     - 7.148 ns (-22.8 ps)
+     - 6.453 ns (-22.8 ps)
      - -
    * - every endpoint
-     - 0.825 ns (-20.2 ps)
-     - 0.148 ns (-2.2 ps)
-     - 0.082 ns (+1.3 ps)
+     - 0.788 ns (+0.0 ps)
+     - 0.093 ns (+0.0 ps)
+     - 0.057 ns (-1.4 ps)
 
 The hold figures are the fast corner's and the same at both grades. The fill
-loads data and clock nets alike. Among the port groups, hold lost 0.2 ps on the
-``cnt_*`` inputs and gained on the others. Setup gained on the ``tag_*``,
-``llr_*`` and ``post_*`` outputs and lost on every other group, most on the
-``cnt_*`` inputs (135.4 ps) and the ``scan_*`` outputs (134.0 ps). With the
-fill the worst endpoint is ``scan_out[0]`` at 115 MHz, and at 125 MHz
-``u_datapath.u_count_store.CS2.read_data[3]``, a read register of a count
-store SRAM like the endpoint of sign-off's worst path. At 125 MHz the
-``post_*`` inputs keep the least setup slack of the port groups, 0.210 ns with
-the fill.
+loads data and clock nets alike. Among the port groups, hold lost 6.5 ps on the
+``tag_*`` outputs and gained on the others. Setup gained on the ``tag_*`` and
+``post_*`` outputs and lost on every other group, most on the ``scan_*``
+outputs (239.4 ps) and the ``llr_*`` outputs (226.3 ps). With the fill the
+worst endpoint at both grades is still that of sign-off's worst path,
+``u_datapath.u_count_store.CS2.read_data[15]``, a read register of a count
+store SRAM, whose slack the fill does not change. At 125 MHz the ``post_*``
+inputs keep the least setup slack of the port groups, 0.277 ns with the fill.
 
 DRC and LVS
 -----------
@@ -1277,7 +1281,7 @@ they ran on the same GDS in a run of each grade of its own (``--only drc``,
      - whole GDS, SRAM layouts included; ratios up to 1.1 times a rule's
        limit may stand
    * - LVS
-     - pass, 100,347 instances, 37,310 nets and 749 ports compared
+     - pass, 100,649 instances, 37,648 nets and 749 ports compared
      - SRAMs as black boxes, their pins checked at the macro's edge
 
 The drc check of the sign-off command runs the kit's deck on the whole layout,
@@ -1312,7 +1316,7 @@ cluster of its domain, which ``make spares`` checks on the final layout. The
 spare list (``ppmd_spares.txt``) gives every spare's instance, cell, domain and
 place, and for each spare flip-flop the leaves and the chain net that it can
 join. The counts and distances below are those of ``make spares`` on release
-1.11's final DEF.
+1.12's final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -1340,14 +1344,14 @@ join. The counts and distances below are those of ``make spares`` on release
        and OAI21, four each of AND2 and OR2 (half of them for clamps), and four
        scan flip-flops
 
-The farthest flip-flop from a cluster of its domain is 130.3 um away in
+The farthest flip-flop from a cluster of its domain is 129.2 um away in
 VDD_PD, of 5,932 flip-flops, and 115.3 um in VDD_AO, of 422. In the strip a
-spare of every kind lies within 123.7 um of every always-on flip-flop. In
+spare of every kind lies within 127.0 um of every always-on flip-flop. In
 VDD_PD, where the clusters alternate two mixes, a spare flip-flop lies within
-133.4 um of every datapath flip-flop and a spare gate of a given kind within
-298.6 to 393.3 um. A change that takes its cells from two neighbouring clusters
+129.8 um of every datapath flip-flop and a spare gate of a given kind within
+298.5 to 391.3 um. A change that takes its cells from two neighbouring clusters
 of the strip, as release 1.6 did, still leaves a free spare of every kind
-within 128.8 um of every always-on flip-flop, wherever in the strip it is made
+within 129.2 um of every always-on flip-flop, wherever in the strip it is made
 (``make spare-reserve``, 13 cases).
 
 The cells are the kit's sg13g2 cells of drive 1, and the flip-flops are
@@ -1364,11 +1368,11 @@ A spare flip-flop joins the clock and the scan chain of its domain by metal
 alone:
 
 - Clock. Each spare flip-flop has an ungated ``clk_core`` leaf of its domain
-  with at most 7 loads, within 72.0 um in VDD_PD and 24.8 um in the strip, and
-  in the strip also a ``clk_cfg`` leaf within 69.3 um. Its clock pin is cut
+  with at most 7 loads, within 68.1 um in VDD_PD and 24.0 um in the strip, and
+  in the strip also a ``clk_cfg`` leaf within 48.3 um. Its clock pin is cut
   from the tie and joined to that leaf, which then drives at most 8 loads, the
   kit's fanout limit, without a new buffer. The spare list names the leaves.
-- Scan. A chain net of the same domain lies within 17.7 um in VDD_PD and 143.2
+- Scan. A chain net of the same domain lies within 14.4 um in VDD_PD and 142.5
   um in the strip (spare list). The net from one chain flip-flop's output to
   the next one's scan input is cut, and the spare is joined between them: the
   first one's output to the spare's scan input, the spare's output to the
@@ -1377,13 +1381,13 @@ alone:
 - Scan enable and clear. The spare's scan enable and clear are joined to the
   nearest leaves of the scan enable and reset trees of its domain, whose loads
   the change must count against the fanout limit. A scan enable leaf with a
-  free load lies within 59.4 um in VDD_PD and 90.7 um in the strip. Only 106
-  of the 758 leaves of the datapath reset tree have a free load, so the
-  nearest can be 763.8 um from a spare flip-flop of VDD_PD. In the strip only
-  16 of the 35 leaves of the ``clk_core`` reset tree have a free load, and the
-  nearest can be 735.5 um from a spare flip-flop. Every spare flip-flop of the
-  strip has a reset leaf with a free load within 41.4 um on the tree of one of
-  the two clocks.
+  free load lies within 44.3 um in VDD_PD and 101.2 um in the strip. Of the
+  1,046 leaves of the datapath reset tree, 928 have a free load, and the
+  nearest lies within 238.5 um of every spare flip-flop of VDD_PD. In the
+  strip only 8 of the 34 leaves of the ``clk_core`` reset tree have a free
+  load, and the nearest can be 753.6 um from a spare flip-flop. Every spare
+  flip-flop of the strip has a reset leaf with a free load within 96.6 um on
+  the tree of one of the two clocks.
 
 The timing, the trees and the checks of the block are run again on the changed
 layout.
@@ -1398,7 +1402,7 @@ with Via1 and a Metal2 pad on each tie cell's output and on the buffer's
 input. A Metal2 wire joins the buffer's pad to the pad of one tie cell, and the
 other tie cell's pad is on a net of its own. The eight cells stand in one row
 of the strip at y 52.92 um, 7.68 um apart. The table gives them as release
-1.11 builds them for revision 1.4, which reads 0x14, so ``ID`` reads
+1.12 builds them for revision 1.4, which reads 0x14, so ``ID`` reads
 0x50504D14.
 Each cell's place is the origin of its tie-low, its leftmost cell.
 
@@ -2015,9 +2019,10 @@ should give. That slack is flat timing's, but for the setup arcs of the asynchro
 an input reaches registers whose clocks arrive at different times, the model's arc is held to the
 least, over those registers, of the slack plus the register's capture latency, less the latency of
 the register that ends the worst path. Where useful skew leaves a spread of capture latency, this
-makes an arc tighter than flat timing. In release 1.11's hand-off it gives flat timing's slack on
-every asynchronous input, in every mode and corner compared. The largest difference from the
-expected slack was 40.4 ps at the slow corner and 26.1 ps at the fast corner, both on the
+makes an arc tighter than flat timing. In release 1.12's hand-off it gives flat timing's slack on
+every asynchronous input in every mode and corner compared, but for ``rst_core_n`` to ``clk_core``
+in ``shift`` at the fast corner, whose arc is held 14.4 ps tighter. The largest difference from the
+expected slack was 34.0 ps at the slow corner and 10.2 ps at the fast corner, both on the
 ``scan_in`` group, where the model is the more pessimistic.
 
 The standalone constraints are written once for each corner, since the mean clock arrival differs
@@ -2033,7 +2038,7 @@ sign-off run, and the ``shift`` files with both runs. An input group counts as s
 lists it: that report gives the worst path of each endpoint, so an input counts only where such a
 path starts from it. The slacks differ by half the reference register's spread, as described under
 Clocks, and the target fails when a group is more than 10 ps from that difference. Every group came
-within 0.2 ps of it.
+within 0.4 ps of it.
 
 The hand-off UPF (UPF 2.1) is written from the final layout by ``make handoff``, so every object
 that it names is an instance, pin or net of ``ppmd.v``. The domain PD holds every cell that the
@@ -2053,25 +2058,29 @@ on a supply name or a tap's DEF pin name anywhere else.
 Releases
 ~~~~~~~~
 
-Release 1.11 (commit fdd90c2) lays release 1.10's logic out anew in release
-1.8's outline, with release 1.8's pins, pin order and supply taps, as both
-grades' ``frozen`` checks found. Its rows are split 2.88 um wide at the west
-and east borders of the switched region, where release 1.10 split them 1.92 um
-wide and left 1.44 um of PWell between the wells of VDD_AO and VDD_PD, under
-the kit's 1.8 um for wells of different nets (rule NW.b1). At least 2.28 um of
-PWell now remains. The switched region, the SRAMs and the pins keep their
-places, and the always-on columns are narrower (Outline). On TopMetal1 the
-straps over the strip lie 0.96 um further west, from x 44.00 to 1944.00, and
-the straps of the columns are narrower and placed anew (Routing over the
-block). Its function, registers, ports and port budgets are those of release
-1.10, and its cells, places, routing, clock trees, clock gates, scan chains,
-spare cells, revision cells, decoupling cells, fill and UPF are new. Both
-grades' sign-off runs passed, with rule NW.b1 pending and ``make border-drc``
-standing in for it (DRC and LVS). At 125 MHz the block misses the project's
-current-density check on three VSS segments of Metal1 at the east end of the
-strip, the worst at 1.045 of the limit, and meets it at 115 MHz (Current
-density). The chip takes release 1.11's views, and its own wiring on TopMetal1
-over the strip and the columns must follow the new strap places.
+Release 1.12 (commit 92ea70d) lays release 1.11's logic out anew in the same
+outline, rows, pins, pin order and supply taps. Only the always-on columns'
+supply grid changed. Each column's TopMetal1 straps of VDD_AO and VSS now run
+the core's full height, down through the strip, with a via stack on every
+Metal1 rail of the strip that they cross and TopVia2 onto the strip's
+TopMetal2 pair (Routing over the block). The west column's VDD_AO strap moved
+from x 10.76 to 8.48. Both grades' sign-off runs passed, with rule NW.b1
+pending and ``make border-drc`` standing in for it (DRC and LVS), and the
+current-density check now passes at both grades (Current density). Its final
+DEF is row ``1.12/final.def`` of ``runs/release_layouts.sha256``, which
+``make release-1.12`` rebuilds from the commit. Its views replace release
+1.11's for the chip, whose own TopMetal1 wiring over the strip must keep off
+the columns' straps.
+
+Release 1.11 (commit fdd90c2) laid release 1.10's logic out anew in release
+1.8's outline, pins, pin order and supply taps. Its rows were split 2.88 um
+wide at the west and east borders of the switched region, which left at
+least 2.28 um of PWell between the wells of VDD_AO and VDD_PD against the
+kit's 1.8 um for wells of different nets (rule NW.b1). Release 1.10 had split
+them 1.92 um wide and left 1.44 um. At 125 MHz release 1.11 missed the
+project's current-density check on three VSS segments of Metal1 at the east
+end of the strip, the worst at 1.045 of the limit. Its views were the chip's
+views until release 1.12.
 
 Release 1.10 (commit 1d701b2) was release 1.9's layout with a wider fill
 keep-out around the paths with the least slack. Its final DEF was that of
