@@ -2089,7 +2089,7 @@ function, registers, ports, cells, places, routing, clock trees, scan chains,
 spare cells, revision cells, UPF, power, IR drop and sign-off timing were those
 of release 1.9. Its fill kept 2.0 um from the wires of those paths on their own
 layer and 1.0 um beyond their footprint on the layers above and below, as
-release 1.11's does, and the 125 MHz grade met setup with the fill's estimated
+the later releases' fill does, and the 125 MHz grade met setup with the fill's estimated
 load by 0.072 ns. The 125 MHz grade's testbench also ran the three cases of
 release 1.9's mended datapath. Its views were the chip's views until release
 1.11.
