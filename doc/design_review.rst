@@ -738,5 +738,5 @@ DRC decks were run on each window.
        places (floorplan manual, Domains).
      - ``make border-drc`` in ``make signoff``, whose well rules also run
        with Activ cut away under GatPoly: 0 markers inside the windows of
-       release 1.11, NW.b1 in every window along the west and east borders
+       releases 1.11 and 1.12, NW.b1 in every window along the west and east borders
        on release 1.10's layout
