@@ -532,10 +532,9 @@ mutants) at both grades, the latency harness, the flow from synthesis
 through detailed placement with its own checks (constraints, macros,
 supplies, floorplan and scan), the equivalence proof of the placed netlist
 against the RTL, and the early sign-off run on the placed layout.
-`.ci/run` passed on a clean clone of commit 6a7d8cf with an empty
-environment in 17 minutes, beside a rebuild of release 1.12's layout; the
-later commits change only documents, run records, the layout pictures and the
-release rule of 1.12 (`flow/releases.mk`).
+`.ci/run` passed on a clean clone of commit d2f5851 with an empty
+environment in 14 minutes (and on 6a7d8cf in 17 minutes); the later commits
+change only documents.
 
 | Command | What it does |
 | --- | --- |
